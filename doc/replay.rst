@@ -1,0 +1,375 @@
+Versions and replay
+===================
+
+Every design-memory line is held twice. The current SRAM of a bank pair holds a committed version of the line, and the
+next SRAM holds either a newer committed version or the version written by the cluster's run-ahead cycle. Each version
+is a 64-bit entry of an 8-bit stamp and a 56-bit word. Stamps are local labels. The link carries emulated cycle numbers,
+and the replay control maps them onto stamps.
+
+The cluster runs one emulated cycle ahead of the committed one. Its reads return committed data, and its writes go into
+the next slot under the run-ahead stamp. Remote writes of the committed cycle arrive while it runs ahead. When such a
+write lands on a line that the run-ahead cycle has already read, that cycle read stale data, so we squash it: its stamp is
+declared squashed, the cluster is told on lf_squash, and it replays the cycle under a new stamp. When the cluster has
+finished the run-ahead cycle it pulses cyc_advance, and the run-ahead stamp becomes the committed one.
+
+This document gives every rule of the replay control exactly. The rules were checked with the two models in protocol/
+(see `Model checking`_), and the cases that they found are listed as testbench cases in
+tests/cases/replay_sequences.rst.
+
+Terms and timing
+----------------
+
+- Cycle k is the clock period that begins at rising edge k of clk_core. A register loaded at edge k holds the new value
+  in cycle k.
+- A local access is taken at edge e when lf_req_valid and lf_req_ready are both high in cycle e - 1. Its T0 is cycle e
+  (local port register), its T1 cycle e + 1, and so on.
+- A remote access is taken at edge r when the channel-port register loads it. Its T0 is cycle r.
+- An access is granted at the end of T2 and its issue slot is its T3. The SRAMs capture the read at the end of T3. The
+  stamps are compared and the version selected in T4. A write of a read-modify-write is captured by the SRAMs at the end
+  of T4 and performed by them in T5. Its bank takes no other access in the slot after its issue slot (R1), so a write
+  or a scrubber step holds two issue slots.
+- Stamp arithmetic is modulo 256. "The stamp after s" is s + 1.
+
+State
+-----
+
+=================== ============== ============================================================================
+Register            Bits           Contents
+=================== ============== ============================================================================
+committed_cycle     8              Emulated cycle number of the committed cycle (low eight bits)
+committed_stamp     8              Label given to committed-cycle writes and to scrubbed lines
+runahead_stamp      8              Stamp of the cluster's run-ahead cycle
+next_stamp          8              The next stamp to be allocated
+floor_stamp         8              The oldest stamp that a line may still carry
+pass_floor          8              Value that floor_stamp takes at the end of the scrub pass now running
+label_state         2              normal, squashed or relabeled (see `Stamp allocation`_)
+squash entry 0 to 3 4 x (8 + 8 + 2) First stamp, last stamp and state (free, active or draining) of a squashed range
+newest_entry        2              The entry written by the latest squash
+signature0, 1       2 x 256        Read signatures of the run-ahead cycle, indexed by H0 and H1
+active_seed         16             Hash seed in use since the last clearing of the signatures
+advance_pending     1              A cyc_advance has been taken and is neither applied nor cancelled
+scrub_row           8              Row of the next scrubber step
+slot_count          4              Position in the sixteen-cycle scrub period
+init_row            9              Row of the initialization pass, and whether it still runs
+=================== ============== ============================================================================
+
+The free stamps are those from next_stamp up to floor_stamp - 1. Their number is
+
+  free_stamps = (floor_stamp - next_stamp) mod 256.
+
+Every line slot, and every write in flight that can still be performed, carries a stamp from floor_stamp up to
+next_stamp - 1. The models check this window invariant in every state.
+
+Every bank pair uses these registers as they stand in its own T4 cycle. The RTL may keep copies beside the bank pairs
+(the squash distribution register is one), provided that every copy changes at the edge given here.
+
+Stamp classes
+-------------
+
+At T4 the stamp of the line's next slot is classified:
+
+- run-ahead, when it equals runahead_stamp;
+- squashed, when it lies in the range of an entry that is active or draining, that is when
+  (s - first) mod 256 <= (last - first) mod 256;
+- committed otherwise.
+
+The run-ahead test comes first. The current slot's stamp is never classified. The current slot always holds a committed
+version, and its stamp only goes into responses.
+
+Line versions
+-------------
+
+The table gives what each access does at T4. "Write" means that the new entries are captured by the SRAMs at the end of
+T4. Both SRAMs are written where both columns change.
+
+============================================ ============ ====================== ==================== ===============
+Access                                       Next slot    Current becomes        Next becomes         Returns
+============================================ ============ ====================== ==================== ===============
+read (local or remote)                       committed    unchanged              unchanged            next
+read (local or remote)                       run-ahead or unchanged              unchanged            current
+                                             squashed
+local write, own stamp = runahead_stamp      run-ahead    unchanged              (run-ahead, word)
+local write, own stamp = runahead_stamp      committed    old next entry         (run-ahead, word)
+local write, own stamp = runahead_stamp      squashed     unchanged              (run-ahead, word)
+local write, own stamp other than run-ahead  any          not written            not written
+remote write of the committed cycle          run-ahead    (committed, word)      unchanged
+remote write of the committed cycle          committed    old next entry         (committed, word)
+remote write of the committed cycle          squashed     unchanged              (committed, word)
+scrubber step                                committed    (committed, next word) (committed, next word)
+scrubber step                                run-ahead    (committed, cur. word) unchanged
+scrubber step                                squashed     (committed, cur. word) (committed, cur. word)
+============================================ ============ ====================== ==================== ===============
+
+In the table, "committed" in a new entry is committed_stamp and "run-ahead" is runahead_stamp, both as they stand in T4.
+A remote write takes its stamp at T4 and not at T1, because the committed stamp can be relabeled while the write waits in
+its queue (see `Stamp allocation`_). A local write whose own stamp is no longer the run-ahead stamp belongs to a squashed
+cycle, and its write enables are held low (the write-enable suppression of the plan).
+
+The scrubber step puts the committed stamp on every slot that it rewrites, so that after a whole pass no line carries a
+stamp older than the committed stamp at the pass start.
+
+Pipeline
+--------
+
+======= ===================================================== ===================================================
+Stage   Local access                                          Remote access
+======= ===================================================== ===================================================
+T0      Local port register. Holds the request and the        Channel-port register. The cycle field is compared
+        runahead_stamp of the cycle in which it was taken     with committed_cycle (d = req_cycle -
+        (the access's own stamp).                             committed_cycle mod 256): d = 0 is the committed
+                                                              cycle, 1 to 127 waits here, 128 to 255 is late.
+T1      Bank decode, H0 and H1 with active_seed, enqueue. A   Bank decode, H0 and H1, enqueue. A waiting write
+        read is inserted into both signatures at the end of   stays in T0 and holds the channel's port until d =
+        T1 if its own stamp equals runahead_stamp and no      0. Reads pass whatever their cycle field.
+        squash or advance takes effect at that edge.
+T2      Per-bank arbitration.                                 A write of the committed cycle looks up both
+                                                              signatures in this cycle, whether granted or
+                                                              queued. Arbitration.
+T3      Issue slot; SRAM read captured at the end.            Same.
+T4      Classification and the action of `Line versions`_.    Same.
+T5      The SRAMs perform the write.                          Same.
+T6      Response crossbar to the local response queue.        Response crossbar to the channel.
+======= ===================================================== ===================================================
+
+A late remote write and any access to a disabled bank are not inserted, not looked up and not performed. They pass
+through their bank queue, take one issue slot without an SRAM operation, and are answered with the error bit. The bank
+enable is sampled at T1.
+
+Arbitration within one bank obeys these rules, and is otherwise free:
+
+- Each source's accesses to one bank are granted in the order in which they were taken.
+- A local read is not granted while a remote write of the committed cycle to the same bank, enqueued at an earlier edge,
+  is still waiting (R9). A read enqueued at the same edge as the write is already in the signatures when the write looks
+  up, so it may go first.
+- A write or a scrubber step holds its issue slot and the next one.
+- The issue slot with slot_count = 0 belongs to the scrubber in every bank pair. The slot before it may not be given to a
+  write.
+- A read is granted only with an entry reserved in its response queue, so T3 to T6 never stall.
+
+Hashes
+------
+
+With the line address a[10:0] and s = active_seed:
+
+- H0 = a[7:0] ^ {a[10:8], a[10:6]} ^ s[7:0]
+- H1 = {a[4:0], a[10:8]} ^ {a[7:5], 5'b0} ^ s[15:8]
+
+A remote write hits when bit H0 of signature0 and bit H1 of signature1 are both set. For one seed the pair (H0, H1)
+differs between any two line addresses, so a hit without a read of the same line needs at least two other reads in the
+signatures (a false hit). active_seed takes the configured seed at every clearing of the signatures and at the end of
+the initialization pass (R13).
+
+Squash
+------
+
+Let a remote write W of the committed cycle hit in its T2 cycle l.
+
+============= ===================================================================================================
+Edge or cycle Effect
+============= ===================================================================================================
+cycle l       W hits. Hits in a cycle in which lf_squash is already high are ignored, so every squash has one hit.
+edge l + 1    The squash register is loaded. lf_squash is high in cycle l + 1.
+edge l + 2    The squash edge. The old runahead_stamp becomes squashed (see `Squashed ranges`_), runahead_stamp
+              takes next_stamp, next_stamp advances, label_state becomes squashed, both signatures are cleared,
+              active_seed takes the configured seed, and a pending advance is cancelled. sq_valid is raised to every
+              channel whose link is up, with sq_cycle = committed_cycle + 1.
+============= ===================================================================================================
+
+Consequences that the cluster and the testbench see:
+
+- A local access taken at or before the squash edge (lf_req_valid and lf_req_ready in the lf_squash cycle or earlier)
+  carries the old stamp and belongs to the squashed cycle. It is answered. A read returns committed data and is not
+  inserted after the squash edge. A write that reaches T4 after the squash edge is not written, and one that reached T4
+  before it is written under the squashed stamp, which no read will select.
+- A cyc_advance that is high in the lf_squash cycle or earlier belongs to the squashed cycle and is dropped.
+- A local access taken after the squash edge belongs to the replay and carries the new stamp.
+- W itself is performed at T4 in cycle l + 2 with the new state. A read of the replay is enqueued at least two cycles
+  after W, so it is granted after W and returns W's data.
+- The first suppressed write has its T4 in cycle l + 2 and its write enables low at edge l + 3, four cycles after W's
+  T0. This meets the limit of five cycles from the channel-port register.
+- Two squashes are at least five cycles apart, because the second needs a read that was taken after the first.
+
+Advance
+-------
+
+cyc_advance is sampled at every edge. A pulse is taken at edge a unless the initialization pass runs, an advance is
+already pending, or a squash takes effect at edge a. A taken pulse sets advance_pending, and lf_req_ready is low from
+cycle a. An access taken at edge a itself belongs to the cycle that ends.
+
+The advance is applied at edge p when, in cycle p - 1:
+
+- advance_pending is set and lf_squash is low;
+- no local access is in the local port register, a queue, or T1 to T5;
+- no remote write of the committed cycle is in a channel-port register, a queue, or T1 to T5 (this includes writes taken
+  after edge a, see decision 2 below);
+- free_stamps >= 1.
+
+At edge p, committed_cycle advances by one, committed_stamp takes runahead_stamp, runahead_stamp takes next_stamp,
+next_stamp advances, label_state becomes normal, both signatures are cleared, active_seed takes the configured seed and
+advance_pending is cleared. Remote reads are not drained. A remote read returns the committed version as it stands in
+its T4.
+
+A remote write in a channel-port register is classified against committed_cycle in each T0 cycle. One loaded at edge p
+is classified against the new cycle number, so a write of the old committed cycle taken at the apply edge is late. A
+waiting write whose cycle becomes the committed one enters T1 in the cycle after p at the earliest.
+
+A squash cancels a pending advance at its squash edge. lf_req_ready may then rise again. The cluster replays the cycle
+and pulses cyc_advance again when it has finished.
+
+Stamp allocation
+----------------
+
+A stamp is allocated at every squash (the new runahead_stamp), every advance (the new runahead_stamp) and every relabel
+(the new committed_stamp). It is always next_stamp, which then advances by one.
+
+The reserve rules keep the allocations inside the free stamps:
+
+- lf_req_ready is low while free_stamps < 2.
+- An advance waits while free_stamps = 0.
+- A squash never waits. A squash needs a read that was taken while free_stamps >= 2. Between that read and the squash at
+  most one relabel can occur, since a relabel needs a squash before it and a squash clears the read's bit. So a squash
+  always finds free_stamps >= 1.
+
+Squashes of one cycle would otherwise stop the scrubber from freeing any stamp. The committed stamp is the oldest stamp
+that a scrubbed line carries, and without an advance it does not move, so a long run of squashes of one cycle would use
+up the free stamps and leave the cluster unable to finish the cycle. We found this in the pipeline model (see
+`Model checking`_). The relabel moves the committed label past the squashed stamps instead:
+
+- label_state is normal after an advance, becomes squashed at a squash, and relabeled at a relabel.
+- At the start of a scrub pass, when label_state is squashed and free_stamps >= 1, committed_stamp takes next_stamp,
+  next_stamp advances, and label_state becomes relabeled. Lines that carry the old committed stamp stay committed,
+  because that stamp is neither run-ahead nor squashed.
+- At the start of a pass, after any relabel, pass_floor takes runahead_stamp when label_state is relabeled and
+  committed_stamp otherwise (the older of the two).
+- At the end of the pass, floor_stamp takes pass_floor.
+
+Squashed ranges
+---------------
+
+Squashed stamps are kept as up to four ranges. Squashes without an advance or a pass start between them use consecutive
+stamps and extend one range (decision 6).
+
+- At a squash, when label_state is squashed and entry newest_entry is active, its last stamp takes the squashed stamp.
+  Otherwise a free entry becomes active with first = last = the squashed stamp, and newest_entry points at it. The lowest
+  free entry is used.
+- At the start of a scrub pass, every active entry becomes draining.
+- At the end of a pass, every draining entry becomes free.
+- lf_req_ready is low while no entry is free. A squash therefore always finds an entry, by the argument given for the
+  stamps.
+
+A stamp leaves the squashed class only when no line carries it. Its writes that had reached T4 before its squash edge
+were performed before the pass that drains it began, later ones were not written, and every step of that pass restored
+the lines that carried it.
+
+Scrubber
+--------
+
+slot_count counts clk_core cycles from the end of the initialization pass. In every cycle with slot_count = 0 each bank
+pair's arbiter grants the scrubber, so every bank pair steps on row scrub_row in the same issue slot, and scrub_row then
+advances. The step is the read-modify-write of `Line versions`_. It uses no other slot, so a pass is 256 steps and 4,096
+cycles.
+
+- A pass starts at the edge that begins the issue slot of its row 0 step.
+- It ends at the edge that ends the T4 of its row 255 step, where that step's write is captured.
+- When a squash or an advance takes effect at the edge at which a pass starts, it is taken first, and the pass start
+  then acts on the new state.
+
+The scrubber and the initialization pass ignore the bank enables.
+
+Local port
+----------
+
+lf_req_ready is high in a cycle only when all of these hold in it:
+
+- the core reset and the initialization pass are over;
+- advance_pending is clear;
+- free_stamps >= 2 and at least one squash entry is free;
+- the local request queue has room.
+
+lf_squash is high for exactly the one cycle before each squash edge.
+
+Stamps in responses:
+
+============================ ======================================================================
+Response                     Stamp
+============================ ======================================================================
+local or remote read         Stamp stored with the version returned
+local write                  The write's own stamp, whether it was written or not
+remote write                 committed_stamp at its T4
+error (disabled bank, late)  0
+============================ ======================================================================
+
+The cluster must follow these rules:
+
+- After a cyc_advance pulse it sends no further pulse until lf_req_ready has been high, or lf_squash has been seen.
+- After a pulse, an lf_squash that comes before any access is taken squashes the cycle that the pulse tried to end, and
+  the advance is cancelled. Otherwise the advance was applied before the first access was taken.
+- It keeps taking responses while an advance is pending, because the drain waits for its reads, and a read is granted
+  only with a response entry.
+
+Reset and initialization
+------------------------
+
+After rst_core_n ends, the initialization pass writes the entry (stamp 0, word 0) into both SRAMs of every row of every
+bank pair, one row a cycle in all bank pairs together, for 256 cycles. During the reset and the pass, lf_req_ready and
+every req_ready are low, cyc_advance is ignored and lf_squash is low. Accesses in flight at the reset are lost without
+a response. At the end of the pass:
+
+============================ ======
+Register                     Value
+============================ ======
+committed_cycle              0
+committed_stamp, floor_stamp 0
+runahead_stamp               1
+next_stamp                   2
+pass_floor                   0
+label_state                  normal
+squash entries               free
+signatures                   clear
+advance_pending              0
+scrub_row, slot_count        0
+============================ ======
+
+The emulated memory therefore starts every run with all words 0 at committed cycle 0, and a stamp left in an SRAM by a
+power-up or by traffic before the reset is never classified (decision 1).
+
+Decisions on the second review
+------------------------------
+
+== ======================================================== =================================================================
+#  Case                                                     Decision
+== ======================================================== =================================================================
+1  Stamps left in the SRAMs at power-up or a core reset     Initialization pass after every core reset, ports closed until it
+   make committed writes disappear                          ends (`Reset and initialization`_)
+2  A remote write taken while an advance is pending         The drain covers every remote write of the committed cycle taken
+   overwrites the newer cycle's data                        before the apply edge, from the channel-port register on. Reads are
+                                                            not drained. A write of an older cycle taken later is late, and is
+                                                            answered with an error and not performed
+3  An advance or local write that crosses lf_squash is      Local accesses and cyc_advance up to and including the lf_squash
+   applied to the replayed cycle                            cycle belong to the squashed cycle. Accesses carry the stamp of the
+                                                            cycle in which they were taken, and the pulse is dropped
+4  Channel credits                                          Not part of the replay control (see :doc:`interface`)
+5  A squash can move the run-ahead stamp onto a stamp that  Reserve of two free stamps for the local port and one for an
+   lines still carry                                        advance, and the relabel at a pass start, which the reserve alone
+                                                            would have left in a deadlock
+6  Mixed traffic fills the squashed list                    Ranges of consecutive squashed stamps, split at each pass start, in
+                                                            four entries
+== ======================================================== =================================================================
+
+Cost of an advance and a squash
+-------------------------------
+
+An advance closes the local port from the cycle after the pulse until the drain ends, that is until the last access of
+the cycle has left T5. An access taken just before the pulse can wait in its queue, so the closed time depends on the
+traffic. A squash costs the block only the lf_squash cycle. The cluster then replays the cycle.
+
+The port also closes when the stamps or the squash entries run out. With the scrubber at one slot in sixteen, a squashed
+range lives for at most two passes (8,192 cycles) after it is closed, and a stamp returns to the free ones at most two
+passes after it stops being the committed or run-ahead stamp. The port therefore never closes for stamps while fewer than
+about 250 stamps are allocated in 8,192 cycles (one in 32 cycles), and never for entries while at most three squashed
+emulated cycles are closed within 8,192 cycles.
+
+Model checking
+--------------
+
+The models and their results are described here when they have run.
