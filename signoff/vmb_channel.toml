@@ -3,7 +3,7 @@ design = "designs/vmb_channel.json"
 
 [files]
 synth = "build/flow/vmb_channel/1_synth.v"
-odb = "build/flow/vmb_channel/3_place.odb"
+odb = "build/flow/vmb_channel/5_place.odb"
 gds = "build/flow/vmb_channel/6_final.gds"
 
 # MODES

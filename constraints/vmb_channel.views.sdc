@@ -1,0 +1,30 @@
+# CORE CLOCK
+create_clock -name clk_core -period 888.889 [get_ports clk_core]
+set_clock_uncertainty -setup 27 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# DIVIDED AND FORWARDED CLOCKS
+# Left undefined for the timing views: write_timing_model keeps only clocks that enter at a port, and drops the arcs of
+# every register on a generated clock. clk_core then reaches the divided registers through the gates, and each port's
+# arc counts from the clk_core pin, which is how the top times every transfer with a channel.
+
+# MODE
+# Functional mode: scan_mode low lets the divider enables drive the gates, and scan_en low selects every flop's D input.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The views carry no input driver, because write_timing_model would fold the clock port's driver into every arc.
+set ::views_without_driver 1
+source [file join [file dirname [info script]] vmb_channel.electrical.sdc]
+
+# PORTS
+# The arcs do not depend on these delays. They keep every port timed while the model is made.
+set clocked_inputs [get_ports {core_rst_n scan_in* phy_rx_* req_ready rsp_valid rsp_data* rsp_stamp* rsp_tag* rsp_epoch
+  rsp_error sq_*}]
+set_input_delay -clock clk_core 0 $clocked_inputs
+set_output_delay -clock clk_core 0 [all_outputs]
+
+# LINK RESET
+# link_rst_n is asynchronous at the pin and enters a two-flop synchronizer, as in the functional constraints.
+set_max_delay 444.444 -ignore_clock_latency -from [get_ports link_rst_n]
+set_false_path -hold -from [get_ports link_rst_n]
