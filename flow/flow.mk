@@ -1,0 +1,80 @@
+FLOW_DIR := flow
+FLOW_BUILD := build/flow
+FLOW_THREADS := 4
+FLOW_KIT := $(FLOW_HOME)/platforms/asap7
+FLOW_STAMP := $(FLOW_DIR)/stamp.sh
+FLOW_RTL := $(wildcard rtl/*.sv)
+
+FLOW_ENV = FLOW_DIR=$(CURDIR)/$(FLOW_DIR) FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD) RTL_DIR=$(CURDIR)/rtl \
+  FLOW_THREADS=$(FLOW_THREADS)
+FLOW_YOSYS = TMPDIR=/tmp $(FLOW_ENV) yosys -c
+FLOW_OPENROAD = $(FLOW_ENV) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+FLOW_PYTHON = $(FLOW_ENV) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit -python
+
+.PHONY: flow flow-synth flow-channel flow-top flow-ci flow-views flow-images flow-clean FORCE
+
+flow: flow-channel flow-top
+
+# KIT LIBRARIES
+# Uncompressed run-time copies of every corner's Liberty, for the tools that read no gzip.
+FLOW_LIB_NAMES := $(notdir $(basename $(wildcard $(FLOW_KIT)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[SFT][SFT]_nldm_2[12]*.lib.gz))) \
+  $(notdir $(wildcard $(FLOW_KIT)/lib/NLDM/asap7sc7p5t_SEQ_*VT_[SFT][SFT]_nldm_2*.lib)) fakeram_256x64.lib
+FLOW_LIBS := $(addprefix $(FLOW_BUILD)/lib/,$(FLOW_LIB_NAMES))
+
+$(FLOW_BUILD)/lib/%.lib: $(FLOW_KIT)/lib/NLDM/%.lib.gz
+	@mkdir -p $(dir $@)
+	gunzip -c $< > $@.tmp && mv $@.tmp $@
+
+$(FLOW_BUILD)/lib/%.lib: $(FLOW_KIT)/lib/NLDM/%.lib
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# CONSTRAINTS
+FLOW_SDC_vmb_channel ?= constraints/vmb_channel.func.sdc
+FLOW_SDC_vmb_top ?= constraints/vmb_top.func.sdc
+FLOW_SHIFT_SDC_vmb_channel ?= constraints/vmb_channel.shift.sdc
+FLOW_SHIFT_SDC_vmb_top ?= constraints/vmb_top.shift.sdc
+FLOW_SETTINGS = $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(1).tcl
+
+# STAGES
+# Each stage is rerun when the content of its inputs changes: its stamp holds their hash and is rewritten only
+# when that changes. Outputs are written under a temporary name and moved into place once the stage succeeds.
+# $(call flow_stage,LEVEL,OUTPUT,INPUT,RUNNER,SCRIPT,OTHER INPUTS)
+define flow_stage
+$(FLOW_BUILD)/$(1)/$(2).stamp: $(3) FORCE
+	@$(FLOW_STAMP) $$@ $(3) $(5) $(6) $(call FLOW_SETTINGS,$(1))
+
+$(FLOW_BUILD)/$(1)/$(2): $(FLOW_BUILD)/$(1)/$(2).stamp | $(FLOW_LIBS)
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports
+	@echo "flow: $(1) $(2)"
+	@LEVEL=$(1) FLOW_INPUT=$(CURDIR)/$(firstword $(3)) FLOW_OUTPUT=$(CURDIR)/$$@.tmp FLOW_SDC=$(CURDIR)/$(FLOW_SDC_$(1)) \
+	  FLOW_SHIFT_SDC=$(CURDIR)/$(FLOW_SHIFT_SDC_$(1)) FLOW_REPORTS=$(CURDIR)/$(FLOW_BUILD)/$(1)/reports \
+	  $(4) $(5) > $(FLOW_BUILD)/$(1)/logs/$(basename $(2)).log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/$(1)/logs/$(basename $(2)).log; exit 1)
+	@mv $$@.tmp $$@
+
+.PRECIOUS: $(FLOW_BUILD)/$(1)/$(2).stamp
+endef
+
+# SYNTHESIS
+FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_DIR)/cells/vmb_clock_gate.sv
+
+$(eval $(call flow_stage,vmb_channel,1_synth.v,$(FLOW_SYNTH_INPUTS),$(FLOW_YOSYS),$(FLOW_DIR)/synth.tcl))
+$(eval $(call flow_stage,vmb_top,1_synth.v,$(FLOW_SYNTH_INPUTS),$(FLOW_YOSYS),$(FLOW_DIR)/synth.tcl))
+
+flow-synth: $(FLOW_BUILD)/vmb_channel/1_synth.v $(FLOW_BUILD)/vmb_top/1_synth.v
+
+# CHANNEL
+FLOW_CHANNEL := $(FLOW_BUILD)/vmb_channel
+
+$(eval $(call flow_stage,vmb_channel,2_scan.odb,$(FLOW_CHANNEL)/1_synth.v,$(FLOW_PYTHON),$(FLOW_DIR)/scan_replace.py))
+$(eval $(call flow_stage,vmb_channel,3_floorplan.odb,$(FLOW_CHANNEL)/2_scan.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/floorplan_channel.tcl,$(FLOW_DIR)/pins.tcl))
+$(eval $(call flow_stage,vmb_channel,4_pdn.odb,$(FLOW_CHANNEL)/3_floorplan.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/pdn_channel.tcl))
+$(eval $(call flow_stage,vmb_channel,5_place.odb,$(FLOW_CHANNEL)/4_pdn.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/place.tcl,$(FLOW_SDC_vmb_channel) $(wildcard constraints/vmb_channel.*.sdc)))
+
+flow-channel: $(FLOW_CHANNEL)/5_place.odb
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
+
+FORCE:

@@ -1,0 +1,47 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/reports.tcl
+read_sdc $::env(FLOW_SDC)
+# The scan enable is left free, so that its tree is built and shift paths are repaired with the rest.
+unset_case_analysis [get_ports scan_en]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# PARASITICS
+# The kit's per-layer values, with clock wires estimated on M5 rather than the kit's average of all layers.
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+
+# PORT BUFFERS
+# buffer_ports skips inputs held by case analysis, so those get their buffer by name.
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+foreach port $case_analysis_ports {
+  set net [[[[ord::get_db_block] findBTerm $port] getNet] getName]
+  insert_buffer -buffer_cell $buffer_cell -net $net -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+set reports $::env(FLOW_REPORTS)
+report_clock_slack $reports/5_place_clocks.txt
+report_unit_paths $reports/5_place_units.txt
+report_cell_utilization $reports/5_place_area.txt
+report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} -digits 1 > $reports/5_place_setup.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_place_electrical.txt
+foreach file {5_place_clocks.txt 5_place_area.txt 5_place_units.txt} {
+  puts [string trim [read [open $reports/$file]]]
+}
+
+write_db $::env(FLOW_OUTPUT)

@@ -1,0 +1,81 @@
+# Worst setup slack and total negative slack of each clock's path group, with the share of its period.
+proc report_clock_slack {file} {
+  set out [open $file w]
+  puts $out [format "%-18s %10s %10s %10s %8s %8s" clock period_ps wns_ps tns_ps wns_pct failing]
+  set clocks {}
+  foreach clock [all_clocks] {
+    lappend clocks [get_name $clock]
+  }
+  foreach clock [lsort $clocks] {
+    set period [get_property [get_clocks $clock] period]
+    set paths [find_timing_paths -path_delay max -path_group $clock -group_path_count 100000 \
+      -endpoint_path_count 1 -sort_by_slack]
+    set worst ""
+    set total 0.0
+    set failing 0
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+    }
+    if {$worst eq ""} {
+      puts $out [format "%-18s %10.1f %10s %10s %8s %8s" $clock $period - - - -]
+    } else {
+      puts $out [format "%-18s %10.1f %10.1f %10.1f %8.1f %8d" $clock $period $worst $total \
+        [expr {100.0 * $worst / $period}] $failing]
+    }
+  }
+  close $out
+}
+
+# Failing endpoints grouped by the units (first instance in the name) that launch and capture them.
+proc report_unit_paths {file} {
+  set worst [dict create]
+  set count [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    set key "[lindex [split $start /] 0] -> [lindex [split $end /] 0]"
+    set slack [get_property $path slack]
+    if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+      dict set worst $key $slack
+    }
+    dict incr count $key
+  }
+  set out [open $file w]
+  puts $out [format "%-60s %10s %8s" "from -> to" wns_ps paths]
+  foreach key [lsort -command {apply {{a b} {upvar worst worst; expr {[dict get $worst $a] < [dict get $worst $b] ? -1 : 1}}}} [dict keys $worst]] {
+    puts $out [format "%-60s %10.1f %8d" $key [dict get $worst $key] [dict get $count $key]]
+  }
+  close $out
+}
+
+# Standard-cell area over the core, taps left out, as the floorplan defines utilization.
+proc report_cell_utilization {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ne "CORE_WELLTAP" && ![$master isEndCap]} {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+  set out [open $file w]
+  puts $out [format "cells %d\ncell_area_um2 %.1f\nmacro_area_um2 %.1f\ncore_area_um2 %.1f\nutilization_pct %.1f" \
+    $cells $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  close $out
+}

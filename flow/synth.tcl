@@ -1,0 +1,68 @@
+yosys -import
+
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL).tcl
+set out_dir [file dirname $::env(FLOW_OUTPUT)]
+set report_dir $::env(FLOW_REPORTS)
+
+# LIBRARIES
+foreach lib [concat $liberty_files [list $sram_liberty]] {
+  read_liberty -lib -overwrite -setattr liberty_cell $lib
+}
+
+# SOURCES
+# The behavioural clock gate is replaced by the kit's ICG cell, so the gate is one cell that the clock tree sees.
+set sources {}
+foreach file [lsort [glob $::env(RTL_DIR)/*.sv]] {
+  if {[file tail $file] ne "vmb_clock_gate.sv"} {
+    lappend sources $file
+  }
+}
+lappend sources $::env(FLOW_DIR)/cells/vmb_clock_gate.sv
+
+set blackbox_args {}
+foreach module $blackboxes {
+  lappend blackbox_args --blackboxed-module $module
+}
+read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design {*}$blackbox_args {*}$sources
+setattr -unset init
+hierarchy -check -top $design
+
+# GENERIC SYNTHESIS
+# Module boundaries are kept, so that cells carry their unit's name and are counted by unit.
+synth -top $design -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -purge
+
+# MAPPING
+set dont_use_args {}
+foreach pattern $dont_use {
+  lappend dont_use_args -dont_use $pattern
+}
+set liberty_args {}
+foreach lib $liberty_files {
+  lappend liberty_args -liberty $lib
+}
+
+dfflibmap -liberty $flop_liberty {*}$dont_use_args
+opt
+setundef -zero
+
+set constraints [open $out_dir/abc.constr w]
+puts $constraints "set_driving_cell $buffer_cell"
+puts $constraints "set_load 3.898"
+close $constraints
+
+# The adder map is left out and ABC maps for delay: the kit's full adders made the slowest paths.
+abc -D $clock_period -constr $out_dir/abc.constr {*}$liberty_args {*}$dont_use_args \
+  -script "+strash;dch;map,-B,0.9,-D,$clock_period;topo;stime,-c;buffer,-c;upsize,-c,-D,$clock_period;dnsize,-c,-D,$clock_period"
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf $buffer_cell A Y
+
+# REPORTS
+tee -o $report_dir/synth_check.txt check -assert -mapped
+tee -o $report_dir/synth_stat.txt stat {*}$liberty_args -liberty $sram_liberty
+
+write_verilog -noexpr -nohex -nodec -noattr $::env(FLOW_OUTPUT)

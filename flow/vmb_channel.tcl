@@ -1,0 +1,32 @@
+# SYNTHESIS
+set design vmb_channel
+set blackboxes {}
+set clock_period 888.9
+set block_lefs {}
+set block_liberty {}
+
+# FLOORPLAN
+set utilization 0.62
+set aspect_ratio 1.0
+set core_margin_sites 20
+set core_margin_rows 4
+set pin_layer M5
+set north_pin_groups {
+  {req_valid req_ready req_write req_addr* req_data* req_cycle* req_tag* req_epoch}
+  {cfg_valid cfg_bank_enable* cfg_hash_seed*}
+  {half_phase quarter_phase link_up}
+  {clk_core core_rst_n link_rst_n scan_mode scan_en scan_in* scan_out*}
+  {sq_valid sq_cycle*}
+  {rsp_valid rsp_ready rsp_data* rsp_stamp* rsp_tag* rsp_epoch rsp_error}
+}
+set tap_distance 25
+
+# POWER GRID
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+set m6_strap_pitch 5.4
+set m6_strap_offset 0.513
+
+# PLACEMENT
+set place_density 0.70
+set case_analysis_ports {scan_mode}
