@@ -52,10 +52,53 @@ module vmb_channel
   output logic                      link_up
 );
 
+  localparam int ACCESS_W = 1 + ADDR_W + CYCLE_W + TAG_W + DATA_W;
+
   logic clk_half;
   logic clk_quarter;
   logic link_rst_sync_n;
   logic link_reset;
+
+  // RESETS AND PHASE
+  logic link_reset_half;
+  logic link_reset_quarter;
+  logic core_reset_half;
+  logic quarter_edge;
+  logic epoch;
+
+  // RECEIVE PATH
+  logic [FLIT_W-1:0]   rx_flit;
+  logic                rx_flit_valid;
+  logic                access_valid;
+  logic                access_write;
+  logic [ADDR_W-1:0]   access_addr;
+  logic [CYCLE_W-1:0]  access_cycle;
+  logic [TAG_W-1:0]    access_tag;
+  logic [DATA_W-1:0]   access_data;
+  logic [ACCESS_W-1:0] access_entry;
+  logic                config_valid;
+  logic [BANKS-1:0]    config_bank_enable;
+  logic [SEED_W-1:0]   config_hash_seed;
+  logic [COUNT_W-1:0]  freed;
+  logic [COUNT_W-1:0]  partner_freed;
+  logic                rx_head_valid;
+  logic [ACCESS_W-1:0] rx_head_entry;
+  logic                rx_pop;
+  logic                rx_bypass;
+  logic                rx_dropped;
+  logic                rx_taken;
+
+  // TRANSMIT PATH
+  logic                tx_head_valid;
+  logic                tx_head_error;
+  logic [STAMP_W-1:0]  tx_head_stamp;
+  logic [TAG_W-1:0]    tx_head_tag;
+  logic [DATA_W-1:0]   tx_head_data;
+  logic                tx_pop;
+  logic [FLIT_W-1:0]   tx_flit;
+  logic                tx_started;
+  logic                squash_valid;
+  logic [CYCLE_W-1:0]  squash_cycle;
 
   // CLOCKS
   vmb_sync u_link_reset_sync (
@@ -75,6 +118,153 @@ module vmb_channel
     .phy_clk      (phy_clk),
     .half_phase   (half_phase),
     .quarter_phase(quarter_phase)
+  );
+
+  // RESETS AND PHASE
+  vmb_link_control u_link_control (
+    .clk_core          (clk_core),
+    .clk_half          (clk_half),
+    .clk_quarter       (clk_quarter),
+    .core_rst_n        (core_rst_n),
+    .link_reset        (link_reset),
+    .quarter_phase     (quarter_phase),
+    .link_reset_half   (link_reset_half),
+    .link_reset_quarter(link_reset_quarter),
+    .core_reset_half   (core_reset_half),
+    .quarter_edge      (quarter_edge),
+    .epoch             (epoch),
+    .link_up           (link_up)
+  );
+
+  // RECEIVE PATH
+  vmb_rx_gearbox u_rx_gearbox (
+    .clk_quarter       (clk_quarter),
+    .link_reset_quarter(link_reset_quarter),
+    .quarter_edge      (quarter_edge),
+    .phy_rx_data       (phy_rx_data),
+    .phy_rx_valid      (phy_rx_valid),
+    .flit              (rx_flit),
+    .flit_valid        (rx_flit_valid)
+  );
+
+  vmb_deframer u_deframer (
+    .clk_half          (clk_half),
+    .link_reset_half   (link_reset_half),
+    .flit              (rx_flit),
+    .flit_valid        (rx_flit_valid),
+    .entry_taken       (rx_taken),
+    .entry_dropped     (rx_dropped),
+    .access_valid      (access_valid),
+    .access_write      (access_write),
+    .access_addr       (access_addr),
+    .access_cycle      (access_cycle),
+    .access_tag        (access_tag),
+    .access_data       (access_data),
+    .config_valid      (config_valid),
+    .config_bank_enable(config_bank_enable),
+    .config_hash_seed  (config_hash_seed),
+    .freed             (freed),
+    .partner_freed     (partner_freed)
+  );
+
+  assign access_entry = {access_write, access_addr, access_cycle, access_tag, access_data};
+
+  vmb_rx_queue u_rx_queue (
+    .clk_half       (clk_half),
+    .link_reset_half(link_reset_half),
+    .push_valid     (access_valid),
+    .push_entry     (access_entry),
+    .bypass         (rx_bypass),
+    .pop            (rx_pop),
+    .head_valid     (rx_head_valid),
+    .head_entry     (rx_head_entry),
+    .dropped        (rx_dropped)
+  );
+
+  vmb_request_port u_request_port (
+    .clk_half       (clk_half),
+    .link_reset_half(link_reset_half),
+    .head_valid     (rx_head_valid),
+    .head_entry     (rx_head_entry),
+    .incoming_valid (access_valid),
+    .incoming_entry (access_entry),
+    .pop            (rx_pop),
+    .bypass         (rx_bypass),
+    .taken          (rx_taken),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_write      (req_write),
+    .req_addr       (req_addr),
+    .req_data       (req_data),
+    .req_cycle      (req_cycle),
+    .req_tag        (req_tag)
+  );
+
+  assign req_epoch = epoch;
+
+  vmb_config_extract u_config_extract (
+    .clk_half          (clk_half),
+    .link_reset_half   (link_reset_half),
+    .core_reset_half   (core_reset_half),
+    .config_valid      (config_valid),
+    .config_bank_enable(config_bank_enable),
+    .config_hash_seed  (config_hash_seed),
+    .cfg_valid         (cfg_valid),
+    .cfg_bank_enable   (cfg_bank_enable),
+    .cfg_hash_seed     (cfg_hash_seed)
+  );
+
+  // TRANSMIT PATH
+  vmb_tx_queue u_tx_queue (
+    .clk_half       (clk_half),
+    .link_reset_half(link_reset_half),
+    .epoch          (epoch),
+    .rsp_valid      (rsp_valid),
+    .rsp_ready      (rsp_ready),
+    .rsp_data       (rsp_data),
+    .rsp_stamp      (rsp_stamp),
+    .rsp_tag        (rsp_tag),
+    .rsp_epoch      (rsp_epoch),
+    .rsp_error      (rsp_error),
+    .pop            (tx_pop),
+    .head_valid     (tx_head_valid),
+    .head_error     (tx_head_error),
+    .head_stamp     (tx_head_stamp),
+    .head_tag       (tx_head_tag),
+    .head_data      (tx_head_data)
+  );
+
+  vmb_framer u_framer (
+    .clk_half       (clk_half),
+    .link_reset_half(link_reset_half),
+    .quarter_edge   (quarter_edge),
+    .squash_valid   (squash_valid),
+    .squash_cycle   (squash_cycle),
+    .head_valid     (tx_head_valid),
+    .head_error     (tx_head_error),
+    .head_stamp     (tx_head_stamp),
+    .head_tag       (tx_head_tag),
+    .head_data      (tx_head_data),
+    .pop            (tx_pop),
+    .freed          (freed),
+    .partner_freed  (partner_freed),
+    .flit           (tx_flit),
+    .started        (tx_started)
+  );
+
+  vmb_tx_gearbox u_tx_gearbox (
+    .clk_half          (clk_half),
+    .clk_quarter       (clk_quarter),
+    .link_reset_quarter(link_reset_quarter),
+    .quarter_edge      (quarter_edge),
+    .flit              (tx_flit),
+    .started           (tx_started),
+    .phy_tx_data       (phy_tx_data),
+    .phy_tx_valid      (phy_tx_valid),
+    .sq_valid          (sq_valid),
+    .sq_cycle          (sq_cycle),
+    .squash_valid      (squash_valid),
+    .squash_cycle      (squash_cycle)
   );
 
   // Scan chains are stitched in the layout; the RTL ties them off.
