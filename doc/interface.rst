@@ -190,6 +190,16 @@ Credits use running totals, so a lost flit costs nothing once a good one arrives
 
 A lost access gets no response. The link partner must time it out. A lost response likewise.
 
+A channel sends no reads or writes, so it receives no responses or squash notices in normal operation, and its partner
+never queues more than the credits allow. A channel handles the other cases as follows.
+
+- A response or squash-notice flit is dropped after its counts are taken. A response is a queued flit, so it is also
+  counted as freed at once.
+- A read or write whose sent count equals the channel's count of queued flits received is a repeat. Only its freed count
+  is taken.
+- A read or write that finds all QUEUE_DEPTH entries held was sent without credit. It is dropped and counted as freed at
+  once, and it gets no response.
+
 Each channel sends a flit in every half period while the link is up: a squash notice when one is pending, else a response
 when one is queued and the partner has credit, else an idle flit. phy_tx_valid is high in every word while the link is
 up. The receive side takes a word only while phy_rx_valid is high.
@@ -199,6 +209,11 @@ Responses with an epoch other than the channel's present one are dropped by the 
 flit updates cfg_bank_enable and cfg_hash_seed and pulses cfg_valid. The top keeps one configuration for all channels,
 and when several channels present one in the same core cycle the highest-numbered channel's is kept. The top uses a new
 hash seed only from the next clearing of the signatures.
+
+A channel's present configuration is the one from its last configuration flit since its own link reset. After a core
+reset the channel raises cfg_valid with it for one half period, launched at the second half edge at which core_rst_n is
+seen high, which is 3 or 4 core cycles after core_rst_n rises. A channel that has received no configuration flit since
+its link reset sends nothing then.
 
 When the top squashes the run-ahead cycle it raises sq_valid to every channel whose link is up, with the squashed cycle,
 and each of them sends one squash-notice flit ahead of any other flit. Notices that meet in one channel before the first
