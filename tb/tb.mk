@@ -1,0 +1,47 @@
+# TESTBENCH
+BENCH_DIR    := build/bench
+BENCH_RTL    := rtl/vmb_pkg.sv $(filter-out rtl/vmb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_FILES  := tb/models/fakeram_256x64.sv tb/vmb_flit_pkg.sv tb/vmb_scoreboard_pkg.sv tb/vmb_stimulus_pkg.sv \
+                tb/vmb_link_partner.sv tb/vmb_local_driver.sv tb/vmb_monitor.sv tb/vmb_tests.sv tb/vmb_tb.sv
+BENCH_BINARY := $(BENCH_DIR)/obj/Vvmb_tb
+BENCH_PERIOD := 0.88889
+
+# One entry per run, fields joined by commas (test=squash,seed=2 runs as +test=squash +seed=2)
+BENCH_RUNS   := test=workload
+
+.PHONY: bench bench-build bench-run model-test cases cases-check
+
+bench: bench-build bench-run
+
+bench-build: $(BENCH_BINARY)
+
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES) tb/tb.mk
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module vmb_tb --Mdir $(BENCH_DIR)/obj -o Vvmb_tb $(BENCH_RTL) $(BENCH_FILES) \
+	  > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; false)
+
+# Every run must end on BENCH PASS with no BENCH FAIL before it. Lines from Verilator's own report start with '- '.
+bench-run: $(BENCH_BINARY)
+	@status=0; for run in $(BENCH_RUNS); do \
+	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD)"; \
+	  log=$(BENCH_DIR)/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BINARY) $$args > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then result=pass; else result=FAIL; status=1; fi; \
+	  printf '%-32s %s %6.2f s  %s\n' "$$run" $$result $$(echo "$$end - $$start" | bc) "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	done; exit $$status
+
+# REFERENCE MODEL
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+cases:
+	python3 model/generate_cases.py tests/cases
+
+# The committed cases must be what the generator writes now.
+cases-check:
+	rm -rf $(BENCH_DIR)/cases && mkdir -p $(BENCH_DIR)/cases
+	python3 model/generate_cases.py $(BENCH_DIR)/cases
+	diff -r tests/cases $(BENCH_DIR)/cases
