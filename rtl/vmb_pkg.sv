@@ -16,7 +16,7 @@ package vmb_pkg;
   localparam int SIGNATURE_BITS = 256;
 
   // CHANNEL SIZES
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 12;
   localparam int PHY_W = 256;
   localparam int FLIT_W = 128;
   localparam int PAYLOAD_W = 96;
