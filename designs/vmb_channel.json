@@ -42,16 +42,14 @@
     "files": [
       "rtl/vmb_clock_mux.sv",
       "rtl/vmb_sram.sv",
-      "rtl/vmb_hash.sv",
-      "rtl/vmb_config.sv",
-      "rtl/vmb_port_register.sv",
-      "rtl/vmb_local_port.sv",
-      "rtl/vmb_request_queue.sv",
-      "rtl/vmb_request_crossbar.sv",
-      "rtl/vmb_response_queue.sv",
       "rtl/vmb_top.sv",
       "tb/vmb_flit_pkg.sv",
       "tb/vmb_scoreboard_pkg.sv",
+      "tb/vmb_stimulus_pkg.sv",
+      "tb/vmb_link_partner.sv",
+      "tb/vmb_local_driver.sv",
+      "tb/vmb_monitor.sv",
+      "tb/vmb_tests.sv",
       "tb/vmb_tb.sv"
     ],
     "inc": [],

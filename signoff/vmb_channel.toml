@@ -74,8 +74,11 @@ modes = ["shift"]
 reason = "in shift mode the synchronizer flops are ordinary chain stages on clk_scan, and the reset pin is held by the tester"
 
 # MACROS
+# The project's model returns a marker word while ce_in is low, so that read data used outside the cycle after
+# a read shows as a data error in every simulation.
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
 
 # POWER
 [power]

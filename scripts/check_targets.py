@@ -1,0 +1,394 @@
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import odb  # noqa: E402
+from utilization import TARGET_PCT, finish, load_block, measure  # noqa: E402
+
+CHECKS = ["utilization", "keepouts", "pins", "macros", "scan", "layers"]
+TOP_LAYER = {"vmb_channel": "M6", "vmb_top": "M7"}
+SCAN_PORTS = {"vmb_channel": 4, "vmb_top": 24}
+TOP_CHAINS = 8
+CHANNEL_CHAINS = 4
+
+# A placed design may sit this far from the starting utilization: repair and buffering add cells after the floorplan.
+UTILIZATION_BELOW = 3.0
+UTILIZATION_ABOVE = 8.0
+CHANNEL_GAP_UM = 10.0
+SRAM_COUNT = 16
+
+
+class Results:
+    def __init__(self, level):
+        self.level = level
+        self.items = []
+
+    def add(self, check, passed, text):
+        self.items.append((check, passed, text))
+        print(f"{'PASS' if passed else 'FAIL'}  {check:12s} {text}")
+
+
+# SETTINGS
+def read_settings(path):
+    """Values of the plain 'set NAME VALUE' lines of a flow settings file; braced values may span lines."""
+    settings = {}
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    index = 0
+    while index < len(lines):
+        match = re.match(r"^set\s+(\w+)\s+(.*)$", lines[index])
+        index += 1
+        if not match:
+            continue
+        name, value = match.group(1), match.group(2).strip()
+        while value.count("{") > value.count("}") and index < len(lines):
+            value += "\n" + lines[index]
+            index += 1
+        if value.startswith("{") and value.endswith("}"):
+            value = value[1:-1].strip()
+        settings[name] = value
+    return settings
+
+
+def read_pending(path, level):
+    keys = set()
+    if not os.path.isfile(path):
+        return keys
+    with open(path) as stream:
+        for line in stream:
+            fields = line.split()
+            if fields and fields[0].startswith(f"targets/{level}/"):
+                keys.add(fields[0].split("/", 2)[2])
+    return keys
+
+
+# GEOMETRY
+def microns(value, dbu):
+    return value / float(dbu)
+
+
+def pin_boxes(bterm):
+    boxes = []
+    for bpin in bterm.getBPins():
+        if bpin.getPlacementStatus() in ("NONE", "UNPLACED"):
+            continue
+        for box in bpin.getBoxes():
+            boxes.append(box)
+    return boxes
+
+
+def pin_edge(boxes, die):
+    """The die edge that the pin's shapes touch, or None."""
+    edges = set()
+    for box in boxes:
+        if box.yMin() <= die.yMin():
+            edges.add("south")
+        if box.yMax() >= die.yMax():
+            edges.add("north")
+        if box.xMin() <= die.xMin():
+            edges.add("west")
+        if box.xMax() >= die.xMax():
+            edges.add("east")
+    return edges.pop() if len(edges) == 1 else None
+
+
+def pin_x(boxes):
+    return sum((box.xMin() + box.xMax()) / 2.0 for box in boxes) / len(boxes)
+
+
+# CHECKS
+def check_utilization(block, level, settings, results):
+    figures = measure(block, level)
+    target = TARGET_PCT[level]
+    setting = settings.get("utilization")
+    if setting is None:
+        results.add("utilization", False, "the flow settings give no utilization")
+    else:
+        results.add("utilization", abs(float(setting) * 100.0 - target) < 0.05,
+                    f"floorplan setting {float(setting) * 100.0:.1f}% against the target {target:.0f}%")
+    low, high = target - UTILIZATION_BELOW, target + UTILIZATION_ABOVE
+    value = figures["utilization_pct"]
+    results.add("utilization", low <= value <= high,
+                f"placed {value:.1f}% ({figures['cell_area_um2']:.1f} um2 of cells, {figures['sram_area_um2']:.1f} um2 "
+                f"of SRAM, {figures['core_area_um2']:.1f} um2 of core) within {low:.0f}% to {high:.0f}%")
+
+
+def check_keepouts(block, level, settings, results):
+    dbu = block.getDbUnitsPerMicron()
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    if not macros:
+        results.add("keepouts", True, "no macros at this level")
+        return
+    if "macro_halo" not in settings:
+        results.add("keepouts", False, "the flow settings give no macro_halo")
+        return
+    halo = int(round(float(settings["macro_halo"]) * dbu))
+    intruders = []
+    cells = [inst for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_WELLTAP"]
+    for macro in macros:
+        box = macro.getBBox().getBox()
+        for cell in cells:
+            other = cell.getBBox().getBox()
+            if other.xMax() > box.xMin() - halo and other.xMin() < box.xMax() + halo \
+                    and other.yMax() > box.yMin() - halo and other.yMin() < box.yMax() + halo:
+                intruders.append(f"{cell.getName()} by {macro.getName()}")
+    results.add("keepouts", not intruders,
+                f"{len(intruders)} cells inside a macro's {microns(halo, dbu):.2f} um halo"
+                + (f": {', '.join(intruders[:5])}" if intruders else ""))
+
+    channels = sorted((inst for inst in macros if inst.getMaster().getName() == "vmb_channel"),
+                      key=lambda inst: inst.getBBox().xMin())
+    gaps = [microns(right.getBBox().xMin() - left.getBBox().xMax(), dbu) for left, right in zip(channels, channels[1:])]
+    if gaps:
+        results.add("keepouts", all(0.0 < gap <= CHANNEL_GAP_UM for gap in gaps),
+                    "gaps between channels " + ", ".join(f"{gap:.2f}" for gap in gaps)
+                    + f" um, at most {CHANNEL_GAP_UM:.0f} um")
+
+
+def expected_pin_place(name, level, channels):
+    """(edge, x_low, x_high) that the pin must lie on, in database units; None for x means anywhere on that edge."""
+    if level == "vmb_channel":
+        if name.startswith("phy_rx_"):
+            return "south", "west"
+        if name.startswith("phy_tx_"):
+            return "south", "east"
+        if name == "phy_clk":
+            return "south", None
+        return "north", None
+    match = re.match(r"^ch(\d)_phy_(rx|tx|clk)", name)
+    if match:
+        lane = int(match.group(1))
+        side = {"rx": "west", "tx": "east", "clk": None}[match.group(2)]
+        return "south", (lane, side)
+    return "north", None
+
+
+def check_pins(block, level, results):
+    die = block.getDieArea()
+    dbu = block.getDbUnitsPerMicron()
+    channels = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "vmb_channel"),
+                      key=lambda inst: inst.getBBox().xMin())
+    if level == "vmb_top" and [inst.getName() for inst in channels] != [f"u_channel{k}" for k in range(4)]:
+        results.add("pins", False, "channels are not u_channel0 to u_channel3 from west to east: "
+                    + ", ".join(inst.getName() for inst in channels))
+        return
+    misplaced = []
+    count = 0
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        count += 1
+        name = bterm.getName()
+        boxes = pin_boxes(bterm)
+        if not boxes:
+            misplaced.append(f"{name} is not placed")
+            continue
+        edge, span = expected_pin_place(name, level, channels)
+        actual = pin_edge(boxes, die)
+        if actual != edge:
+            misplaced.append(f"{name} on {actual or 'no edge'}, expected {edge}")
+            continue
+        if span is None:
+            continue
+        if level == "vmb_channel":
+            x_low, x_high = die.xMin(), die.xMax()
+            half = span
+        else:
+            lane, half = span
+            box = channels[lane].getBBox()
+            x_low, x_high = box.xMin(), box.xMax()
+            if half is None and not x_low <= pin_x(boxes) <= x_high:
+                misplaced.append(f"{name} at x {microns(pin_x(boxes), dbu):.2f} um, outside channel {lane}")
+                continue
+        middle = (x_low + x_high) / 2.0
+        x = pin_x(boxes)
+        if half == "west" and not x_low <= x < middle or half == "east" and not middle <= x <= x_high:
+            misplaced.append(f"{name} at x {microns(x, dbu):.2f} um, expected the {half} half")
+    results.add("pins", count > 0 and not misplaced,
+                f"{len(misplaced)} of {count} signal pins off their side" + (f": {'; '.join(misplaced[:6])}" if misplaced else ""))
+
+
+def signal_pin_x(inst):
+    xs = []
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        box = iterm.getBBox()
+        xs.append((box.xMin() + box.xMax()) / 2.0)
+    return sum(xs) / len(xs) if xs else None
+
+
+def check_macros(block, level, results):
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    srams = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x64"),
+                   key=lambda inst: inst.getBBox().xMin())
+    if level == "vmb_channel":
+        results.add("macros", not srams, "no SRAM at this level" if not srams else f"{len(srams)} SRAMs in the channel")
+        return
+    if len(srams) != SRAM_COUNT:
+        results.add("macros", False, f"{len(srams)} SRAMs, expected {SRAM_COUNT}")
+        return
+    faults = []
+    for left, right in zip(srams[0::2], srams[1::2]):
+        left_box, right_box = left.getBBox(), right.getBBox()
+        left_pins, right_pins = signal_pin_x(left), signal_pin_x(right)
+        if left_pins is None or right_pins is None:
+            faults.append(f"{left.getName()} or {right.getName()} has no signal pins")
+            continue
+        if left_pins <= (left_box.xMin() + left_box.xMax()) / 2.0 or right_pins >= (right_box.xMin() + right_box.xMax()) / 2.0:
+            faults.append(f"{left.getName()} ({left.getOrient()}) and {right.getName()} ({right.getOrient()}) do not face")
+        gap = microns(right_box.xMin() - left_box.xMax(), dbu)
+        print(f"      macros       {left.getName()} {left.getOrient()} | {gap:.2f} um | {right.getName()} {right.getOrient()}")
+    for sram in srams:
+        if abs(sram.getBBox().yMax() - core.yMax()) > 0.27 * dbu:
+            faults.append(f"{sram.getName()} is not flush with the north core edge")
+    results.add("macros", not faults, f"{SRAM_COUNT // 2} facing pairs in one row on the north core edge"
+                + (f": {'; '.join(faults[:6])}" if faults else ""))
+
+
+def trace_chain(block, start_net, level):
+    """Scan flops met from a scan_in net until a scan_out port, through buffers and inverters."""
+    flops = []
+    net = start_net
+    seen = set()
+    while net is not None and net.getName() not in seen:
+        seen.add(net.getName())
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
+                return flops, bterm.getName()
+        following = None
+        for iterm in net.getITerms():
+            master = iterm.getInst().getMaster()
+            pin = iterm.getMTerm().getName()
+            if master.getName().startswith("SDF") and pin == "SI":
+                flops.append(iterm.getInst().getName())
+                following = [other.getNet() for other in iterm.getInst().getITerms()
+                             if other.getMTerm().getName() in ("QN", "Q")][0]
+                break
+            if master.isBlock() and pin.startswith("scan_in"):
+                return flops, f"{iterm.getInst().getName()}/{pin}"
+            if re.match(r"^(BUF|INV|HB)", master.getName()) and iterm.isInputSignal():
+                outputs = [other.getNet() for other in iterm.getInst().getITerms() if other.isOutputSignal()]
+                following = outputs[0] if outputs else None
+                break
+        net = following
+    return flops, None
+
+
+def check_scan(block, level, results):
+    sequential = [inst for inst in block.getInsts() if inst.getMaster().isSequential()]
+    plain = [inst for inst in sequential
+             if not inst.getMaster().getName().startswith(("SDF", "ICG"))]
+    results.add("scan", not plain and sequential != [],
+                f"{len(sequential) - len(plain)} of {len(sequential)} sequential cells are scan flops or clock gates"
+                + (f"; plain: {', '.join(inst.getName() for inst in plain[:5])}" if plain else ""))
+
+    ports_in = [bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in")]
+    ports_out = [bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_out")]
+    expected = SCAN_PORTS[level]
+    results.add("scan", len(ports_in) == expected and len(ports_out) == expected,
+                f"{len(ports_in)} scan_in and {len(ports_out)} scan_out ports, expected {expected} each")
+
+    scan_flops = {inst.getName() for inst in sequential if inst.getMaster().getName().startswith("SDF")}
+    chained = set()
+    broken = []
+    for bterm in sorted(ports_in, key=lambda term: int(re.sub(r"\D", "", term.getName()) or 0)):
+        index = int(re.sub(r"\D", "", bterm.getName()) or 0)
+        flops, end = trace_chain(block, bterm.getNet(), level) if bterm.getNet() else ([], None)
+        chained.update(flops)
+        own = level == "vmb_channel" or index < TOP_CHAINS
+        if own and (not flops or end is None or not end.startswith("scan_out")):
+            broken.append(f"{bterm.getName()} reaches {len(flops)} flops and ends at {end or 'nothing'}")
+        if not own:
+            lane, chain = divmod(index - TOP_CHAINS, CHANNEL_CHAINS)
+            if end != f"u_channel{lane}/scan_in[{chain}]":
+                broken.append(f"{bterm.getName()} ends at {end or 'nothing'}, expected u_channel{lane}/scan_in[{chain}]")
+    results.add("scan", not broken, "every chain runs from its scan_in to a scan_out"
+                + (f": {'; '.join(broken[:4])}" if broken else ""))
+    results.add("scan", scan_flops <= chained, f"{len(chained & scan_flops)} of {len(scan_flops)} scan flops on a chain")
+
+
+def check_layers(block, level, settings, results):
+    top = block.getTech().findLayer(TOP_LAYER[level]).getRoutingLevel()
+    above = set()
+    for bterm in block.getBTerms():
+        for box in pin_boxes(bterm):
+            layer = box.getTechLayer()
+            if layer is not None and layer.getRoutingLevel() > top:
+                above.add(f"pin {bterm.getName()} on {layer.getName()}")
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                if not wire.isVia() and wire.getTechLayer().getRoutingLevel() > top:
+                    above.add(f"{net.getName()} strap on {wire.getTechLayer().getName()}")
+        wire = net.getWire()
+        if wire is not None:
+            shapes = odb.dbWireShapeItr()
+            shape = odb.dbShape()
+            shapes.begin(wire)
+            while shapes.next(shape):
+                layer = shape.getTechLayer()
+                if layer is not None and layer.getRoutingLevel() > top:
+                    above.add(f"{net.getName()} on {layer.getName()}")
+    for key in ("pin_layer", "max_routing_layer", "top_layer"):
+        value = settings.get(key)
+        if value is not None:
+            layer = block.getTech().findLayer(value)
+            if layer is None or layer.getRoutingLevel() > top:
+                above.add(f"setting {key} = {value}")
+    results.add("layers", not above, f"nothing above {TOP_LAYER[level]}" + (f": {'; '.join(sorted(above)[:6])}" if above else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed level to its floorplan and scan targets.")
+    parser.add_argument("level", choices=sorted(TARGET_PCT))
+    parser.add_argument("database", help="placed database (.odb), or a DEF read with the kit's LEFs")
+    parser.add_argument("--settings", help="flow settings file; default flow/LEVEL.tcl")
+    parser.add_argument("--checks", default=",".join(CHECKS), help="comma-separated subset of " + ", ".join(CHECKS))
+    parser.add_argument("--pending", default="signoff/pending", help="rows targets/LEVEL/CHECK list known misses")
+    args = parser.parse_args()
+
+    checks = args.checks.split(",")
+    unknown = [check for check in checks if check not in CHECKS]
+    if unknown:
+        finish(1, f"check_targets: unknown checks {', '.join(unknown)}")
+    settings_path = args.settings or f"flow/{args.level}.tcl"
+    if not os.path.isfile(settings_path):
+        finish(1, f"check_targets: no settings file {settings_path}")
+    settings = read_settings(settings_path)
+    block = load_block(args.database)
+    results = Results(args.level)
+
+    if "utilization" in checks:
+        check_utilization(block, args.level, settings, results)
+    if "keepouts" in checks:
+        check_keepouts(block, args.level, settings, results)
+    if "pins" in checks:
+        check_pins(block, args.level, results)
+    if "macros" in checks:
+        check_macros(block, args.level, results)
+    if "scan" in checks:
+        check_scan(block, args.level, results)
+    if "layers" in checks:
+        check_layers(block, args.level, settings, results)
+
+    pending = read_pending(args.pending, args.level)
+    failed = {check for check, passed, _ in results.items if not passed}
+    stale = sorted(key for key in pending if key in checks and key not in failed)
+    unlisted = sorted(failed - pending)
+    passed = sum(1 for _, ok, _ in results.items if ok)
+    for key in stale:
+        print(f"FAIL  pending      targets/{args.level}/{key} is listed in {args.pending}, but nothing under it fails")
+    for key in sorted(failed & pending):
+        print(f"OPEN  {key:12s} listed in {args.pending}")
+    print(f"{args.level}: {passed} passed, {len(results.items) - passed} failed")
+    finish(0 if not unlisted and not stale else 1)
+
+
+if __name__ == "__main__":
+    main()
