@@ -17,6 +17,17 @@
     "rtl/vmb_tx_gearbox.sv",
     "rtl/vmb_clock_mux.sv",
     "rtl/vmb_sram.sv",
+    "rtl/vmb_bank_pair.sv",
+    "rtl/vmb_hash.sv",
+    "rtl/vmb_signature.sv",
+    "rtl/vmb_config.sv",
+    "rtl/vmb_port_register.sv",
+    "rtl/vmb_local_port.sv",
+    "rtl/vmb_request_queue.sv",
+    "rtl/vmb_request_crossbar.sv",
+    "rtl/vmb_response_queue.sv",
+    "rtl/vmb_response_crossbar.sv",
+    "rtl/vmb_replay_control.sv",
     "rtl/vmb_channel.sv",
     "rtl/vmb_top.sv"
   ],

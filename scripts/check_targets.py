@@ -382,11 +382,12 @@ def main():
     stale = sorted(key for key in pending if key in checks and key not in failed)
     unlisted = sorted(failed - pending)
     passed = sum(1 for _, ok, _ in results.items if ok)
+    listed = sum(1 for check, ok, _ in results.items if not ok and check in pending)
     for key in stale:
         print(f"FAIL  pending      targets/{args.level}/{key} is listed in {args.pending}, but nothing under it fails")
     for key in sorted(failed & pending):
         print(f"OPEN  {key:12s} listed in {args.pending}")
-    print(f"{args.level}: {passed} passed, {len(results.items) - passed} failed")
+    print(f"{args.level}: {passed} passed, {len(results.items) - passed - listed} failed, {listed} open")
     finish(0 if not unlisted and not stale else 1)
 
 
