@@ -7,7 +7,7 @@ BENCH_BINARY := $(BENCH_DIR)/obj/Vvmb_tb
 BENCH_PERIOD := 0.88889
 
 # One entry per run, fields joined by commas (test=squash,seed=2 runs as +test=squash +seed=2)
-BENCH_RUNS   := test=workload
+BENCH_RUNS   := test=workload test=resets test=squash test=advance test=config test=link test=order test=stamps
 
 .PHONY: bench bench-build bench-run model-test cases cases-check
 

@@ -50,12 +50,16 @@ module vmb_link_partner
     flit_t flit;
     logic corrupt;
     logic have_request;
+    logic repeat_flit;
+    logic uncredited;
     int tag;
 
     have_request = lane_requests[LANE].size() > 0 || lane_traffic[LANE] != 0;
     corrupt = corrupt_this();
     tag = free_tag();
-    if (have_request && ((sent - partner_freed) & 4'hF) < QUEUE_DEPTH && tag >= 0) begin
+    repeat_flit = lane_repeat_next[LANE] > 0 && have_request;
+    uncredited = lane_uncredited_next[LANE] > 0 && have_request;
+    if (have_request && (((sent - partner_freed) & 4'hF) < QUEUE_DEPTH || uncredited) && tag >= 0) begin
       request_t r;
       logic [CYCLE_W-1:0] emulated;
       int board_mode;
@@ -70,8 +74,8 @@ module vmb_link_partner
       end
       case (r.mode)
         WRITE_NEXT: begin
-          emulated = vmb_scoreboard_pkg::committed_cycle + 8'd1;
-          board_mode = 1;
+          emulated = next_cycle_target;
+          board_mode = (emulated == vmb_scoreboard_pkg::committed_cycle) ? 0 : 1;
         end
         WRITE_MAYBE_LATE: begin
           emulated = vmb_scoreboard_pkg::committed_cycle;
@@ -84,13 +88,19 @@ module vmb_link_partner
       endcase
       if (!r.write)
         emulated = 8'($urandom);
-      sent = sent + 1;
+      if (!repeat_flit)
+        sent = sent + 1;
       payload = access_payload(r.write, r.addr, emulated, 8'(tag), r.data);
       tag_busy[tag] = 1;
       sent_cycle[tag] = vmb_scoreboard_pkg::cycle;
       lane_last_sent_cycle[LANE] = vmb_scoreboard_pkg::cycle;
       if (corrupt) begin
         lane_corrupted[LANE]++;
+      end else if (repeat_flit) begin
+        // A repeat only carries counts, and its tag stays busy so that a response to it shows as unexpected.
+        lane_repeat_next[LANE]--;
+      end else if (uncredited) begin
+        lane_uncredited_next[LANE]--;
       end else begin
         lane_accesses_sent[LANE]++;
         vmb_scoreboard_pkg::remote_send(LANE, r.write, r.addr, r.data, emulated, 8'(tag),
@@ -105,6 +115,8 @@ module vmb_link_partner
         vmb_scoreboard_pkg::configure(lane_config_enables[LANE], lane_config_seed[LANE]);
       end
     end else begin
+      if (have_request)
+        lane_credit_stalls[LANE]++;
       payload = header(FLIT_IDLE, 4'd0, 4'd0);
       if (corrupt)
         lane_corrupted[LANE]++;

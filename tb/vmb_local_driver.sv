@@ -41,6 +41,7 @@ module vmb_local_driver
 
     if (local_taken) begin
       local_taken = 0;
+      local_offered = 0;
       lf_req_valid = 0;
       tag = tag + 1;
     end
@@ -53,6 +54,8 @@ module vmb_local_driver
       if (local_requests.size() > 0 && $urandom_range(99) < local_valid_percent) begin
         lf_req_data = request_word(local_requests.pop_front());
         lf_req_valid = 1;
+        local_offered = 1;
+        local_offered_addr = lf_req_data[LF_ADDR_LO +: ADDR_W];
       end else begin
         lf_req_data = {$urandom, $urandom, $urandom, $urandom};
       end

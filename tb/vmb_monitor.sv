@@ -20,6 +20,7 @@ module vmb_monitor
 
   localparam int SYNC_CYCLES = 3;           // two-flop synchronizer and the register behind it
   localparam int INIT_CYCLES = 256;
+  localparam int LINK_SETTLE_CYCLES = 8;    // synchronizer, retiming flop and the next quarter edge
 
   typedef enum int {POWER_UP, IN_RESET, INIT, RUNNING} core_state_t;
 
@@ -118,10 +119,15 @@ module vmb_monitor
         advance_open = 0;
       end
 
+      if (pass_end == c)
+        pass_end_edge(c);
       if (next_pass_start == c) begin
         pass_start_edge(c);
         next_pass_start = c + PASS_CYCLES;
       end
+      if (lf_req_ready && reserve_closed())
+        fail($sformatf("lf_req_ready high with %0d free stamps and %0s free squash entry", free_stamps(),
+                       entry_free() ? "a" : "no"));
 
       // Local request taken at the next edge, with the stamp as it stands before a squash there
       if (lf_req_valid && lf_req_ready) begin
@@ -178,7 +184,7 @@ module vmb_monitor
       if (!link_rst_n[k]) begin
         lane_low[k]++;
         lane_high[k] = 0;
-        if (lane_low[k] > SYNC_CYCLES) begin
+        if (lane_low[k] > LINK_SETTLE_CYCLES) begin
           lane_was_reset[k] = 1;
           if (!phy_clk[k])
             fail($sformatf("lane %0d phy_clk low during the link reset", k));

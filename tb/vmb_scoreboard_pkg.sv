@@ -5,15 +5,17 @@ package vmb_scoreboard_pkg;
   localparam int LINES = 1 << ADDR_W;
   localparam int SOURCES = CHANNELS + 1;
   localparam int LOCAL = CHANNELS;          // source number of the local port
-  localparam int CANDIDATES = 4;
+  localparam int CANDIDATES = 6;
   localparam int PASS_CYCLES = 4096;
+  localparam int SETTLE_CYCLES = 200;       // a configuration flit has reached the top after this long
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // RUN
-  int errors;
-  int checked;
-  longint cycle;                            // number of the last rising edge of clk_core
-  string test_name;
+  int      errors;
+  int      checked;
+  longint  cycle;                           // number of the last rising edge of clk_core
+  string   test_name;
+  logic    verbose;
 
   function automatic void fail(string text);
     errors++;
@@ -21,7 +23,8 @@ package vmb_scoreboard_pkg;
   endfunction
 
   function automatic void note(string text);
-    $display("[%0d] %s", cycle, text);
+    if (verbose)
+      $display("[%0d] %s", cycle, text);
   endfunction
 
   // HASHES
@@ -41,7 +44,7 @@ package vmb_scoreboard_pkg;
   logic [7:0]  runahead_stamp;
   logic [7:0]  next_stamp;
   label_t      label_state;
-  longint      init_end;                    // first edge after the initialization pass, NEVER while unknown
+  longint      init_end;                    // first edge after the initialization pass
   longint      next_pass_start;
   logic        in_reset;                    // core reset or initialization pass
   logic        advance_pending;
@@ -51,6 +54,18 @@ package vmb_scoreboard_pkg;
   int          relabels;
   longint      last_squash_edge;
   longint      last_clear_edge;
+  logic [7:0]  squashed_stamps[$];
+  logic [7:0]  floor_stamp;
+  logic [7:0]  pass_floor;
+  longint      pass_end;                    // edge at which the running pass ends
+
+  // Squashed ranges
+  typedef enum int {ENTRY_FREE, ENTRY_ACTIVE, ENTRY_DRAINING} entry_state_t;
+  localparam int ENTRIES = 4;
+  entry_state_t entry_state[ENTRIES];
+  logic [7:0]   entry_first[ENTRIES];
+  logic [7:0]   entry_last[ENTRIES];
+  int           newest_entry;
 
   // Cycles that the local port stays closed after a taken cyc_advance and after lf_squash
   int          advance_closed_total;
@@ -59,32 +74,40 @@ package vmb_scoreboard_pkg;
   int          squash_closed_total;
   int          squash_closed_count;
 
-  // Committed stamps with the edge from which each was held
+  // Committed stamps, each with the edge from which it was held and the committed cycle it labelled
   logic [7:0]  history_stamp[$];
   longint      history_from[$];
+  logic [7:0]  history_cycle[$];
 
   // CONFIGURATION
   logic [BANKS-1:0]  bank_enable;
   logic [SEED_W-1:0] configured_seed;
   logic [SEED_W-1:0] active_seed;
-  logic [SEED_W-1:0] previous_seed;         // configured seed before the last change
-  longint            config_changed;        // cycle of the last configuration flit sent
+  logic [SEED_W-1:0] previous_seed;
+  longint            config_changed;
   logic              seed_uncertain;        // the signatures were cleared while a new seed was on its way
 
-  // SIGNATURES (edge of insertion, NEVER when clear)
+  // SIGNATURES (edge of insertion, NEVER while clear)
   longint signature0[256];
   longint signature1[256];
 
   // LINES
   typedef struct {
     logic [DATA_W-1:0] word;
-    int                stamp;               // -1 until the write's response gives it
+    int                stamp;               // -1 until the write's response gives it, -2 for any committed stamp
     int                write_id;
+    int                source;
     longint            written;
   } version_t;
 
+  // A line keeps the committed words that a read may return. While remote writes are in flight, a read from another
+  // source may still see the words before them, which stay in the prior list until the writes are answered.
   int       line_count[LINES];              // 0: unknown, any word is accepted
   version_t line_version[LINES][CANDIDATES];
+  int       prior_count[LINES];
+  version_t prior_version[LINES][CANDIDATES];
+  int       inflight_count[LINES];
+  int       inflight_sources[LINES];
   logic     runahead_valid[LINES];
   logic [DATA_W-1:0] runahead_word[LINES];
   int       runahead_owner[LINES];          // stamp of the run-ahead version
@@ -95,22 +118,23 @@ package vmb_scoreboard_pkg;
   typedef enum int {EXPECT_DONE, EXPECT_ERROR, EXPECT_ANY} expect_kind_t;
 
   typedef struct {
-    int                source;
-    logic [TAG_W-1:0]  tag;
-    logic              write;
-    logic [ADDR_W-1:0] addr;
-    logic [DATA_W-1:0] data;
+    int                 source;
+    logic [TAG_W-1:0]   tag;
+    logic               write;
+    logic [ADDR_W-1:0]  addr;
+    logic [DATA_W-1:0]  data;
     logic [CYCLE_W-1:0] emulated;
-    expect_kind_t      kind;
-    int                own_stamp;           // local write: exact stamp
-    int                count;
-    version_t          version[CANDIDATES];
-    int                write_id;
-    longint            taken;
-    logic              lookup;              // remote write of the committed cycle
-    logic              must_hit;
-    longint            hit_since;           // latest insertion of the two bits that made must_hit
-    logic              maybe_late;
+    expect_kind_t       kind;
+    int                 own_stamp;          // local write: its exact stamp
+    int                 count;
+    version_t           version[CANDIDATES];
+    int                 write_id;
+    longint             taken;
+    logic               inflight;           // counted in the line's writes in flight
+    logic               lookup;             // remote write of the committed cycle
+    logic               must_hit;
+    longint             hit_since;
+    logic               maybe_late;
   } expect_t;
 
   function automatic expect_t blank_expect();
@@ -126,6 +150,7 @@ package vmb_scoreboard_pkg;
     e.count = 0;
     e.write_id = 0;
     e.taken = 0;
+    e.inflight = 0;
     e.lookup = 0;
     e.must_hit = 0;
     e.hit_since = NEVER;
@@ -135,15 +160,13 @@ package vmb_scoreboard_pkg;
 
   expect_t local_pending[BANKS][$];
   expect_t remote_pending[CHANNELS][BANKS][$];
+  expect_t lookups[$];                      // remote writes of the committed cycle in flight
   int      local_responses;
-  int      remote_responses[CHANNELS];
   int      local_taken_count;
   int      remote_sent_count;
+  int      errors_answered;
 
-  // Reads and writes of the committed cycle still in flight, for explaining a squash
-  expect_t lookups[$];
-
-  // Local reads taken and not yet inserted: edge of insertion and address
+  // Local reads taken and not yet inserted
   longint  insert_edge[$];
   int      insert_addr[$];
   int      insert_stamp[$];
@@ -153,29 +176,9 @@ package vmb_scoreboard_pkg;
   logic [CYCLE_W-1:0] notice_cycle[CHANNELS][$];
   logic    lane_up[CHANNELS];
 
-  // SETUP
+  // SIGNATURES AND CONFIGURATION
   function automatic logic seed_settled();
-    return cycle - config_changed > 200;
-  endfunction
-
-  // A configuration flit has been sent on some lane. Accesses near the change may see either setting.
-  function automatic void configure(logic [BANKS-1:0] enables, logic [SEED_W-1:0] seed);
-    if (enables == bank_enable && seed == configured_seed)
-      return;
-    note($sformatf("configuration: bank enables %02h, seed %04h", enables, seed));
-    if (enables != bank_enable)
-      for (int b = 0; b < BANKS; b++)
-        if (enables[b] != bank_enable[b]) begin
-          foreach (local_pending[b][i])
-            local_pending[b][i].kind = EXPECT_ANY;
-          for (int k = 0; k < CHANNELS; k++)
-            foreach (remote_pending[k][b][i])
-              remote_pending[k][b][i].kind = EXPECT_ANY;
-        end
-    previous_seed = configured_seed;
-    bank_enable = enables;
-    configured_seed = seed;
-    config_changed = cycle;
+    return cycle - config_changed > SETTLE_CYCLES;
   endfunction
 
   function automatic void clear_signatures(longint edge_number);
@@ -188,9 +191,61 @@ package vmb_scoreboard_pkg;
     active_seed = configured_seed;
   endfunction
 
+  // A configuration flit has been sent on some lane. Accesses near the change may see either setting.
+  function automatic void configure(logic [BANKS-1:0] enables, logic [SEED_W-1:0] seed);
+    if (enables == bank_enable && seed == configured_seed)
+      return;
+    note($sformatf("configuration: bank enables %02h, seed %04h", enables, seed));
+    for (int b = 0; b < BANKS; b++)
+      if (enables[b] != bank_enable[b]) begin
+        foreach (local_pending[b][i])
+          local_pending[b][i].kind = EXPECT_ANY;
+        for (int k = 0; k < CHANNELS; k++)
+          foreach (remote_pending[k][b][i])
+            remote_pending[k][b][i].kind = EXPECT_ANY;
+      end
+    previous_seed = configured_seed;
+    bank_enable = enables;
+    configured_seed = seed;
+    config_changed = cycle;
+  endfunction
+
+  function automatic logic bank_known(logic [ADDR_W-1:0] a, output logic enabled);
+    enabled = bank_enable[a[BANK_W-1:0]];
+    return cycle - config_changed > SETTLE_CYCLES;
+  endfunction
+
+  // STAMP HISTORY
   function automatic void push_history(longint edge_number);
     history_stamp.push_back(committed_stamp);
     history_from.push_back(edge_number);
+    history_cycle.push_back(committed_cycle);
+  endfunction
+
+  // Whether stamp was the committed stamp at some edge in [from_edge, to_edge], of any cycle or of one cycle.
+  function automatic logic committed_between(int stamp, longint from_edge, longint to_edge, int of_cycle = -1);
+    for (int i = 0; i < history_stamp.size(); i++) begin
+      longint held_to;
+      held_to = (i + 1 < history_stamp.size()) ? history_from[i + 1] : NEVER;
+      if (history_stamp[i] == stamp && history_from[i] <= to_edge && held_to > from_edge &&
+          (of_cycle < 0 || int'(history_cycle[i]) == of_cycle))
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic logic committed_of_cycle(int stamp, int of_cycle);
+    return committed_between(stamp, 0, NEVER, of_cycle);
+  endfunction
+
+  // RESET
+  function automatic void clear_line(int a);
+    line_count[a] = 1;
+    line_version[a][0] = '{word: '0, stamp: 0, write_id: 0, source: LOCAL, written: cycle};
+    prior_count[a] = 0;
+    inflight_count[a] = 0;
+    inflight_sources[a] = 0;
+    runahead_valid[a] = 0;
   endfunction
 
   // Core reset seen at the pin: every line returns to word 0 under stamp 0 when the pass ends.
@@ -199,11 +254,9 @@ package vmb_scoreboard_pkg;
     init_end = NEVER;
     next_pass_start = NEVER;
     advance_pending = 0;
-    for (int a = 0; a < LINES; a++) begin
-      line_count[a] = 1;
-      line_version[a][0] = '{word: '0, stamp: 0, write_id: 0, written: cycle};
-      runahead_valid[a] = 0;
-    end
+    committed_cycle = 0;
+    for (int a = 0; a < LINES; a++)
+      clear_line(a);
     runahead_lines.delete();
     insert_edge.delete();
     insert_addr.delete();
@@ -212,14 +265,16 @@ package vmb_scoreboard_pkg;
     for (int b = 0; b < BANKS; b++)
       foreach (local_pending[b][i])
         local_pending[b][i].kind = EXPECT_ANY;
-    // Remote accesses still in a channel queue are performed after the pass, others are lost.
+
+    // Remote accesses still in a channel queue are performed after the pass, the others are lost.
     for (int k = 0; k < CHANNELS; k++)
       for (int b = 0; b < BANKS; b++)
         foreach (remote_pending[k][b][i]) begin
           remote_pending[k][b][i].kind = EXPECT_ANY;
+          remote_pending[k][b][i].inflight = 0;
           if (remote_pending[k][b][i].write)
-            add_committed(int'(remote_pending[k][b][i].addr),
-                          '{word: remote_pending[k][b][i].data, stamp: -2, write_id: 0, written: cycle});
+            add_committed(int'(remote_pending[k][b][i].addr), '{word: remote_pending[k][b][i].data, stamp: -2,
+                          write_id: 0, source: k, written: cycle});
         end
   endfunction
 
@@ -232,8 +287,16 @@ package vmb_scoreboard_pkg;
     runahead_stamp = 1;
     next_stamp = 2;
     label_state = NORMAL;
+    floor_stamp = 0;
+    pass_floor = 0;
+    pass_end = NEVER;
+    for (int i = 0; i < ENTRIES; i++)
+      entry_state[i] = ENTRY_FREE;
+    newest_entry = 0;
+    squashed_stamps.delete();
     history_stamp.delete();
     history_from.delete();
+    history_cycle.delete();
     push_history(edge_number);
     clear_signatures(edge_number);
     for (int b = 0; b < BANKS; b++)
@@ -243,37 +306,18 @@ package vmb_scoreboard_pkg;
 
   function automatic void start();
     errors = 0;
+    checked = 0;
     write_ids = 0;
     bank_enable = '1;
     configured_seed = '0;
     previous_seed = '0;
     active_seed = '0;
-    config_changed = 0;
+    config_changed = -1000;
     last_squash_edge = -100;
+    seed_uncertain = 0;
     core_reset();
     for (int k = 0; k < CHANNELS; k++)
       lane_up[k] = 0;
-  endfunction
-
-  // STAMP CHECKS
-  function automatic logic committed_between(int stamp, longint from_edge, longint to_edge);
-    for (int i = 0; i < history_stamp.size(); i++) begin
-      longint held_to;
-      held_to = (i + 1 < history_stamp.size()) ? history_from[i + 1] : NEVER;
-      if (history_stamp[i] == stamp && history_from[i] <= to_edge && held_to > from_edge)
-        return 1;
-    end
-    return 0;
-  endfunction
-
-  // The scrubber puts the committed stamp on every line it steps over, so a version read later may carry any
-  // committed stamp held since it was written.
-  function automatic logic version_stamp_ok(version_t v, int stamp, longint now);
-    if (v.stamp >= 0 && v.stamp == stamp)
-      return 1;
-    if (v.stamp < 0)
-      return committed_between(stamp, v.written, now);
-    return committed_between(stamp, v.written, now);
   endfunction
 
   // LINE RULES
@@ -293,10 +337,6 @@ package vmb_scoreboard_pkg;
     line_count[a]++;
   endfunction
 
-  function automatic void forget_line(int a);
-    line_count[a] = 0;
-  endfunction
-
   function automatic void fill_write_stamp(int a, int id, int stamp);
     for (int i = 0; i < line_count[a]; i++)
       if (line_version[a][i].write_id == id)
@@ -309,8 +349,61 @@ package vmb_scoreboard_pkg;
         for (int j = i; j + 1 < line_count[a]; j++)
           line_version[a][j] = line_version[a][j + 1];
         line_count[a]--;
+        if (line_count[a] == 0 && prior_count[a] > 0) begin
+          line_count[a] = prior_count[a];
+          for (int j = 0; j < prior_count[a]; j++)
+            line_version[a][j] = prior_version[a][j];
+        end
         return;
       end
+  endfunction
+
+  // A remote write in flight. Writes of one source to one line are performed in order, those of two sources in
+  // either order.
+  function automatic expect_t widened(expect_t e, version_t v);
+    if (e.count == 0 || e.count == CANDIDATES)
+      e.count = 0;
+    else begin
+      e.version[e.count] = v;
+      e.count++;
+    end
+    return e;
+  endfunction
+
+  function automatic void remote_write_sent(int a, version_t v, logic certain);
+    int b;
+    b = a % BANKS;
+
+    // A read of another source still waiting may be performed after this write.
+    foreach (local_pending[b][i])
+      if (!local_pending[b][i].write && int'(local_pending[b][i].addr) == a)
+        local_pending[b][i] = widened(local_pending[b][i], v);
+    for (int k = 0; k < CHANNELS; k++)
+      if (k != v.source)
+        foreach (remote_pending[k][b][i])
+          if (!remote_pending[k][b][i].write && int'(remote_pending[k][b][i].addr) == a)
+            remote_pending[k][b][i] = widened(remote_pending[k][b][i], v);
+
+    if (inflight_count[a] == 0) begin
+      prior_count[a] = line_count[a];
+      for (int i = 0; i < line_count[a]; i++)
+        prior_version[a][i] = line_version[a][i];
+    end
+    if (!certain || (inflight_sources[a] & ~(1 << v.source)) != 0)
+      add_committed(a, v);
+    else
+      set_committed(a, v);
+    inflight_count[a]++;
+    inflight_sources[a] |= 1 << v.source;
+  endfunction
+
+  function automatic void remote_write_done(int a);
+    if (inflight_count[a] > 0)
+      inflight_count[a]--;
+    if (inflight_count[a] == 0) begin
+      inflight_sources[a] = 0;
+      prior_count[a] = 0;
+    end
   endfunction
 
   function automatic void read_expectation(ref expect_t e);
@@ -319,6 +412,14 @@ package vmb_scoreboard_pkg;
     e.count = line_count[a];
     for (int i = 0; i < line_count[a]; i++)
       e.version[i] = line_version[a][i];
+    if (line_count[a] > 0 && (inflight_sources[a] & ~(1 << e.source)) != 0) begin
+      for (int i = 0; i < prior_count[a] && e.count < CANDIDATES; i++) begin
+        e.version[e.count] = prior_version[a][i];
+        e.count++;
+      end
+      if (prior_count[a] == 0 || e.count == CANDIDATES)
+        e.count = 0;
+    end
   endfunction
 
   // EVENTS AT EDGES
@@ -326,6 +427,29 @@ package vmb_scoreboard_pkg;
     squashes++;
     note($sformatf("squash edge %0d: stamp %0d squashed, cycle %0d", edge_number, runahead_stamp,
                    committed_cycle + 8'd1));
+    squashed_stamps.push_back(runahead_stamp);
+    if (label_state == SQUASHED && entry_state[newest_entry] == ENTRY_ACTIVE) begin
+      entry_last[newest_entry] = runahead_stamp;
+      if (8'(committed_stamp - entry_first[newest_entry]) <= 8'(runahead_stamp - entry_first[newest_entry]))
+        fail($sformatf("squashed range %0d to %0d takes in committed stamp %0d, so lines that carry it read as squashed",
+                       entry_first[newest_entry], runahead_stamp, committed_stamp));
+    end else begin
+      int chosen;
+      chosen = -1;
+      for (int i = ENTRIES - 1; i >= 0; i--)
+        if (entry_state[i] == ENTRY_FREE)
+          chosen = i;
+      if (chosen < 0) begin
+        fail("squash with no free squashed-range entry");
+      end else begin
+        entry_state[chosen] = ENTRY_ACTIVE;
+        entry_first[chosen] = runahead_stamp;
+        entry_last[chosen] = runahead_stamp;
+        newest_entry = chosen;
+      end
+    end
+    if (free_stamps() < 1)
+      fail("squash with no free stamp");
     runahead_stamp = next_stamp;
     next_stamp = next_stamp + 1;
     label_state = SQUASHED;
@@ -344,6 +468,10 @@ package vmb_scoreboard_pkg;
 
   function automatic void advance_edge(longint edge_number);
     advances++;
+    if (free_stamps() < 1)
+      fail("advance applied with no free stamp");
+    note($sformatf("advance edge %0d: cycle %0d committed under stamp %0d", edge_number, committed_cycle + 8'd1,
+                   runahead_stamp));
     committed_cycle = committed_cycle + 1;
     committed_stamp = runahead_stamp;
     runahead_stamp = next_stamp;
@@ -356,14 +484,40 @@ package vmb_scoreboard_pkg;
       int a;
       a = runahead_lines[i];
       if (runahead_valid[a])
-        set_committed(a, '{word: runahead_word[a], stamp: runahead_owner[a], write_id: 0, written: edge_number});
+        set_committed(a, '{word: runahead_word[a], stamp: runahead_owner[a], write_id: 0, source: LOCAL,
+                           written: edge_number});
       runahead_valid[a] = 0;
     end
     runahead_lines.delete();
   endfunction
 
+  function automatic int free_stamps();
+    return int'(8'(floor_stamp - next_stamp));
+  endfunction
+
+  function automatic logic entry_free();
+    for (int i = 0; i < ENTRIES; i++)
+      if (entry_state[i] == ENTRY_FREE)
+        return 1;
+    return 0;
+  endfunction
+
+  // The port must be closed when the stamps or the squash entries run out.
+  function automatic logic reserve_closed();
+    return free_stamps() < 2 || !entry_free();
+  endfunction
+
+  function automatic void pass_end_edge(longint edge_number);
+    floor_stamp = pass_floor;
+    for (int i = 0; i < ENTRIES; i++)
+      if (entry_state[i] == ENTRY_DRAINING)
+        entry_state[i] = ENTRY_FREE;
+    pass_end = NEVER;
+    note($sformatf("pass end %0d: floor stamp %0d, %0d free", edge_number, floor_stamp, free_stamps()));
+  endfunction
+
   function automatic void pass_start_edge(longint edge_number);
-    if (label_state == SQUASHED) begin
+    if (label_state == SQUASHED && free_stamps() >= 1) begin
       relabels++;
       committed_stamp = next_stamp;
       next_stamp = next_stamp + 1;
@@ -371,14 +525,21 @@ package vmb_scoreboard_pkg;
       push_history(edge_number);
       note($sformatf("relabel at pass start %0d: committed stamp %0d", edge_number, committed_stamp));
     end
+    pass_floor = (label_state == RELABELED) ? runahead_stamp : committed_stamp;
+    for (int i = 0; i < ENTRIES; i++)
+      if (entry_state[i] == ENTRY_ACTIVE)
+        entry_state[i] = ENTRY_DRAINING;
+    pass_end = edge_number + 255 * 16 + 2;
   endfunction
 
   function automatic void insert_due(longint edge_number);
     while (insert_edge.size() > 0 && insert_edge[0] <= edge_number) begin
       int a;
+      int stamp;
       a = insert_addr.pop_front();
+      stamp = insert_stamp.pop_front();
       void'(insert_edge.pop_front());
-      if (insert_stamp.pop_front() == int'(runahead_stamp) && last_clear_edge < edge_number) begin
+      if (stamp == int'(runahead_stamp) && last_clear_edge < edge_number) begin
         logic [7:0] h0, h1;
         h0 = hash0(a[ADDR_W-1:0], active_seed);
         h1 = hash1(a[ADDR_W-1:0], active_seed);
@@ -390,7 +551,7 @@ package vmb_scoreboard_pkg;
     end
   endfunction
 
-  // Whether a remote write would hit with the signatures as they stand, and since which edge.
+  // The edge since which a remote write would hit, or NEVER.
   function automatic longint hit_since(logic [ADDR_W-1:0] a, logic [SEED_W-1:0] seed);
     longint t0, t1;
     t0 = signature0[hash0(a, seed)];
@@ -400,31 +561,48 @@ package vmb_scoreboard_pkg;
     return (t0 > t1) ? t0 : t1;
   endfunction
 
-
   // A squash must have a remote write of the committed cycle in flight that hits.
   function automatic void explain_squash(longint hit_cycle);
     if (seed_uncertain)
       return;
-    foreach (lookups[i]) begin
+    foreach (lookups[i])
       if (lookups[i].taken < hit_cycle) begin
         if (hit_since(lookups[i].addr, active_seed) <= hit_cycle)
           return;
         if (!seed_settled() && hit_since(lookups[i].addr, previous_seed) <= hit_cycle)
           return;
       end
-    end
     fail("lf_squash with no remote write of the committed cycle in flight that hits the signatures");
   endfunction
 
-  // LOCAL PORT
-  function automatic logic [7:0] line_bank(logic [ADDR_W-1:0] a);
-    return 8'(a[BANK_W-1:0]);
+  // READ CHECK
+  function automatic void check_read(expect_t e, logic [DATA_W-1:0] word, int stamp, string who);
+    if (e.count == 0)
+      return;
+    for (int i = 0; i < e.count; i++)
+      if (e.version[i].word == word) begin
+        version_t v;
+        v = e.version[i];
+        // The scrubber puts the committed stamp on every line that it steps over, so a version may also carry any
+        // committed stamp held since it was written.
+        if (v.stamp >= 0 && v.stamp == stamp)
+          return;
+        if (committed_between(stamp, v.written, cycle))
+          return;
+        fail($sformatf("%s read of line %03h: stamp %0d, expected %0d or a committed stamp held since edge %0d", who,
+                       e.addr, stamp, v.stamp, v.written));
+        return;
+      end
+    fail($sformatf("%s read of line %03h: word %014h, expected %014h%0s", who, e.addr, word, e.version[0].word,
+                   (e.count > 1) ? " or another candidate" : ""));
   endfunction
 
+  // LOCAL PORT
   function automatic void local_take(logic write, logic [ADDR_W-1:0] addr, logic [DATA_W-1:0] data,
                                      logic [TAG_W-1:0] tag, longint edge_number);
     expect_t e;
     int a;
+    logic enabled;
     a = int'(addr);
     e = blank_expect();
     e.source = LOCAL;
@@ -435,46 +613,23 @@ package vmb_scoreboard_pkg;
     e.taken = edge_number;
     e.own_stamp = runahead_stamp;
     local_taken_count++;
-    if (!bank_enable[addr[BANK_W-1:0]]) begin
-      e.kind = (cycle - config_changed > 200) ? EXPECT_ERROR : EXPECT_ANY;
+    if (!bank_known(addr, enabled)) begin
+      e.kind = EXPECT_ANY;
+    end else if (!enabled) begin
+      e.kind = EXPECT_ERROR;
+    end else if (write) begin
+      if (!runahead_valid[a])
+        runahead_lines.push_back(a);
+      runahead_valid[a] = 1;
+      runahead_word[a] = data;
+      runahead_owner[a] = runahead_stamp;
     end else begin
-      e.kind = EXPECT_DONE;
-      if (write) begin
-        if (!runahead_valid[a])
-          runahead_lines.push_back(a);
-        runahead_valid[a] = 1;
-        runahead_word[a] = data;
-        runahead_owner[a] = runahead_stamp;
-      end else begin
-        read_expectation(e);
-        insert_edge.push_back(edge_number + 2);
-        insert_addr.push_back(a);
-        insert_stamp.push_back(runahead_stamp);
-      end
+      read_expectation(e);
+      insert_edge.push_back(edge_number + 2);
+      insert_addr.push_back(a);
+      insert_stamp.push_back(runahead_stamp);
     end
     local_pending[addr[BANK_W-1:0]].push_back(e);
-  endfunction
-
-  function automatic void check_read(expect_t e, logic [DATA_W-1:0] word, int stamp, string who);
-    if (e.count == 0)
-      return;
-    for (int i = 0; i < e.count; i++)
-      if (e.version[i].word == word) begin
-        version_t v;
-        v = e.version[i];
-        if (v.stamp < 0) begin
-          // The write's own response has not come yet, so its stamp is taken from the history.
-          if (!committed_between(stamp, v.written, cycle))
-            fail($sformatf("%s read of line %03h: stamp %0d was never committed since the write", who, e.addr,
-                           stamp));
-        end else if (!version_stamp_ok(v, stamp, cycle)) begin
-          fail($sformatf("%s read of line %03h: stamp %0d, expected %0d or a later committed stamp", who,
-                         e.addr, stamp, v.stamp));
-        end
-        return;
-      end
-    fail($sformatf("%s read of line %03h: word %014h, expected %014h%s", who, e.addr, word, e.version[0].word,
-                   e.count > 1 ? " or another candidate" : ""));
   endfunction
 
   function automatic void local_response(logic [127:0] response);
@@ -482,7 +637,6 @@ package vmb_scoreboard_pkg;
     logic write, error;
     logic [DATA_W-1:0] word;
     int stamp;
-    int bank;
     int found;
     expect_t e;
     tag = response[LF_TAG_LO +: TAG_W];
@@ -505,6 +659,8 @@ package vmb_scoreboard_pkg;
     end
     e = local_pending[found].pop_front();
     checked++;
+    if (error)
+      errors_answered++;
     if (e.kind == EXPECT_ANY)
       return;
     if (e.kind == EXPECT_ERROR) begin
@@ -534,6 +690,7 @@ package vmb_scoreboard_pkg;
                                       logic [CYCLE_W-1:0] emulated, logic [TAG_W-1:0] tag, int mode);
     expect_t e;
     int a;
+    logic enabled;
     a = int'(addr);
     e = blank_expect();
     e.source = lane;
@@ -544,34 +701,33 @@ package vmb_scoreboard_pkg;
     e.emulated = emulated;
     e.taken = cycle;
     remote_sent_count++;
-    if (mode == 3) begin
+    if (!bank_known(addr, enabled)) begin
+      e.kind = EXPECT_ANY;
+      if (write)
+        add_committed(a, '{word: data, stamp: -2, write_id: 0, source: lane, written: cycle});
+    end else if (!enabled) begin
+      e.kind = EXPECT_ERROR;
+    end else if (mode == 3) begin
       // Sent before the link was seen up: the channel may or may not take it.
       e.kind = EXPECT_ANY;
       if (write)
-        add_committed(a, '{word: data, stamp: -2, write_id: 0, written: cycle});
-    end else if (!bank_enable[addr[BANK_W-1:0]]) begin
-      e.kind = (cycle - config_changed > 200) ? EXPECT_ERROR : EXPECT_ANY;
+        add_committed(a, '{word: data, stamp: -2, write_id: 0, source: lane, written: cycle});
     end else if (write) begin
-      version_t v;
       write_ids++;
       e.write_id = write_ids;
-      v = '{word: data, stamp: -1, write_id: write_ids, written: cycle};
-      e.kind = EXPECT_DONE;
-      e.maybe_late = (mode == 2);
-      if (mode == 2)
-        add_committed(a, v);
-      else
-        set_committed(a, v);
-      if (mode == 0) begin
+      note($sformatf("lane %0d write %03h %014h cycle %0d tag %02h mode %0d", lane, addr, data, emulated, tag, mode));
+      e.maybe_late = mode == 2;
+      e.inflight = 1;
+      remote_write_sent(a, '{word: data, stamp: -1, write_id: write_ids, source: lane, written: cycle}, mode != 2);
+      if (mode != 1) begin
         longint since;
         e.lookup = 1;
         since = hit_since(addr, active_seed);
-        e.must_hit = seed_settled() && !seed_uncertain && since != NEVER;
+        e.must_hit = mode == 0 && seed_settled() && !seed_uncertain && since != NEVER;
         e.hit_since = since;
         lookups.push_back(e);
       end
     end else begin
-      e.kind = EXPECT_DONE;
       read_expectation(e);
     end
     remote_pending[lane][addr[BANK_W-1:0]].push_back(e);
@@ -585,31 +741,39 @@ package vmb_scoreboard_pkg;
       end
   endfunction
 
-  // An access lost on the link gets no response and changes nothing.
+  // A response lost on the link: its access was performed, but nothing more is known of it.
   function automatic void remote_lost(int lane, logic [TAG_W-1:0] tag);
     for (int b = 0; b < BANKS; b++)
       foreach (remote_pending[lane][b][i])
         if (remote_pending[lane][b][i].tag == tag) begin
           expect_t e;
           e = remote_pending[lane][b][i];
+          if (e.inflight)
+            remote_write_done(int'(e.addr));
+          if (e.write && e.maybe_late)
+            line_count[int'(e.addr)] = 0;
           if (e.write)
-            drop_candidate(int'(e.addr), e.write_id);
+            fill_write_stamp(int'(e.addr), e.write_id, -2);
           remote_pending[lane][b].delete(i);
           retire_lookup(lane, tag);
           return;
         end
   endfunction
 
-  // After a link reset no response of the old epoch may arrive, but its accesses already taken are performed.
+  // After a link reset no response of the old epoch may arrive, but those of its accesses that the top had taken
+  // are performed.
   function automatic void link_reset(int lane);
     for (int b = 0; b < BANKS; b++) begin
       foreach (remote_pending[lane][b][i]) begin
         expect_t e;
         e = remote_pending[lane][b][i];
         if (e.write && e.kind != EXPECT_ERROR) begin
-          drop_candidate(int'(e.addr), e.write_id);
-          add_committed(int'(e.addr), '{word: e.data, stamp: -2, write_id: 0, written: e.taken});
-          // Keep the old word too: a write still in the channel's queue is dropped.
+          int a;
+          a = int'(e.addr);
+          drop_candidate(a, e.write_id);
+          add_committed(a, '{word: e.data, stamp: -2, write_id: 0, source: lane, written: e.taken});
+          if (e.inflight)
+            remote_write_done(a);
         end
         retire_lookup(lane, e.tag);
       end
@@ -632,14 +796,15 @@ package vmb_scoreboard_pkg;
     expect_t e;
     int bank;
     int position;
+    int a;
     bank = -1;
+    position = 0;
     for (int b = 0; b < BANKS && bank < 0; b++)
       foreach (remote_pending[lane][b][i])
         if (remote_pending[lane][b][i].tag == tag && bank < 0) begin
           bank = b;
           position = i;
         end
-    remote_responses[lane]++;
     if (bank < 0) begin
       fail($sformatf("lane %0d response with tag %02h matches no access in flight", lane, tag));
       return;
@@ -658,10 +823,15 @@ package vmb_scoreboard_pkg;
         remote_pending[lane][bank].delete(i);
     retire_lookup(lane, tag);
     checked++;
+    if (error)
+      errors_answered++;
+    a = int'(e.addr);
+    if (e.inflight)
+      remote_write_done(a);
 
     if (e.kind == EXPECT_ANY) begin
       if (e.write && !error)
-        fill_write_stamp(int'(e.addr), e.write_id, int'(stamp));
+        fill_write_stamp(a, e.write_id, int'(stamp));
       return;
     end
     if (e.kind == EXPECT_ERROR) begin
@@ -672,25 +842,26 @@ package vmb_scoreboard_pkg;
     end
     if (error) begin
       if (e.write && e.maybe_late && word == 0 && stamp == 0) begin
-        drop_candidate(int'(e.addr), e.write_id);
+        drop_candidate(a, e.write_id);
         return;
       end
       fail($sformatf("lane %0d access to line %03h (tag %02h) answered with an error", lane, e.addr, tag));
       return;
     end
     if (e.write) begin
+      note($sformatf("lane %0d write response %03h stamp %0d tag %02h", lane, e.addr, stamp, tag));
       if (word != 0)
         fail($sformatf("lane %0d write response to line %03h has word %014h", lane, e.addr, word));
-      if (!committed_between(int'(stamp), e.taken, cycle))
-        fail($sformatf("lane %0d write to line %03h: stamp %0d was not the committed stamp while in flight", lane,
-                       e.addr, stamp));
-      fill_write_stamp(int'(e.addr), e.write_id, int'(stamp));
-      if (e.maybe_late) begin
-        // Performed, so the older words of the line are gone.
-        for (int i = 0; i < line_count[int'(e.addr)]; i++)
-          if (line_version[int'(e.addr)][i].write_id == e.write_id)
-            set_committed(int'(e.addr), line_version[int'(e.addr)][i]);
-      end
+      if (!committed_of_cycle(int'(stamp), int'(e.emulated)) || !committed_between(int'(stamp), e.taken, cycle))
+        fail($sformatf("lane %0d write of cycle %0d to line %03h: stamp %0d was not that cycle's committed stamp",
+                       lane, e.emulated, e.addr, stamp));
+      fill_write_stamp(a, e.write_id, int'(stamp));
+      if (e.maybe_late && inflight_count[a] == 0)
+        for (int i = 0; i < line_count[a]; i++)
+          if (line_version[a][i].write_id == e.write_id) begin
+            set_committed(a, line_version[a][i]);
+            break;
+          end
       if (e.must_hit && last_squash_edge < e.hit_since)
         fail($sformatf("lane %0d write to line %03h hit the signatures (set since %0d) and no squash followed",
                        lane, e.addr, e.hit_since));
@@ -715,8 +886,9 @@ package vmb_scoreboard_pkg;
   function automatic void check_notices(longint limit);
     for (int k = 0; k < CHANNELS; k++)
       if (notice_due[k].size() > 0 && cycle - notice_due[k][0] > limit) begin
-        fail($sformatf("lane %0d got no squash notice within %0d cycles of the squash at %0d", k, limit,
-                       notice_due[k][0]));
+        if (lane_up[k])
+          fail($sformatf("lane %0d got no squash notice within %0d cycles of the squash at %0d", k, limit,
+                         notice_due[k][0]));
         notice_due[k].delete();
         notice_cycle[k].delete();
       end
@@ -749,6 +921,17 @@ package vmb_scoreboard_pkg;
           if (remote_pending[k][b][i].kind != EXPECT_ANY)
             fail($sformatf("lane %0d access to line %03h (tag %02h) got no response", k,
                            remote_pending[k][b][i].addr, remote_pending[k][b][i].tag));
+    end
+  endfunction
+
+  // Drops what a core reset left: accesses that will never be answered.
+  function automatic void forget_lost();
+    for (int b = 0; b < BANKS; b++) begin
+      local_pending[b].delete();
+      for (int k = 0; k < CHANNELS; k++)
+        for (int i = remote_pending[k][b].size() - 1; i >= 0; i--)
+          if (remote_pending[k][b][i].kind == EXPECT_ANY)
+            remote_pending[k][b].delete(i);
     end
   endfunction
 

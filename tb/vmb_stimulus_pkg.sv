@@ -29,10 +29,15 @@ package vmb_stimulus_pkg;
   int  lane_row_count[CHANNELS];
   int  lane_bank_mask[CHANNELS];
   int  lane_eager[CHANNELS];                // send before the link is seen up
+  int  lane_repeat_next[CHANNELS];          // accesses sent again under the last sent count
+  int  lane_uncredited_next[CHANNELS];      // accesses sent without credit, to a full queue
   request_t lane_requests[CHANNELS][$];
   logic lane_config_pending[CHANNELS];
   logic [BANKS-1:0]  lane_config_enables[CHANNELS];
   logic [SEED_W-1:0] lane_config_seed[CHANNELS];
+
+  // Cycle carried by writes of the next cycle, set when cyc_advance is pulsed
+  logic [CYCLE_W-1:0] next_cycle_target;
 
   // LANE COUNTERS
   int  lane_accesses_sent[CHANNELS];
@@ -42,7 +47,7 @@ package vmb_stimulus_pkg;
   longint lane_last_sent_cycle[CHANNELS];
   int  lane_corrupted[CHANNELS];
   int  lane_dropped[CHANNELS];
-  int  lane_in_flight[CHANNELS];
+  int  lane_credit_stalls[CHANNELS];        // flits that had an access to send but no credit
   logic lane_up[CHANNELS];
 
   // LOCAL KNOBS
@@ -56,6 +61,8 @@ package vmb_stimulus_pkg;
   int  local_bank_mask;
   request_t local_requests[$];
   logic local_taken;
+  logic local_offered;                      // the driver holds a request on the port
+  logic [ADDR_W-1:0] local_offered_addr;
   logic local_advance;
 
   // Private rows keep each line to one source. Row bit 4 is 0 everywhere and row bit 7 splits the local port from
@@ -85,6 +92,8 @@ package vmb_stimulus_pkg;
       lane_free_per_word[k] = 2;
       lane_bank_mask[k] = 8'hFF;
       lane_eager[k] = 0;
+      lane_repeat_next[k] = 0;
+      lane_uncredited_next[k] = 0;
       lane_config_pending[k] = 0;
       lane_requests[k].delete();
     end
@@ -95,6 +104,7 @@ package vmb_stimulus_pkg;
     local_bank_mask = 8'hFF;
     local_requests.delete();
     local_taken = 0;
+    local_offered = 0;
     local_advance = 0;
     private_rows();
   endfunction

@@ -16,14 +16,34 @@ module vmb_tests
   timeprecision 1ps;
 
   localparam int MAX_ERRORS = 20;
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int LINK_RESET_CYCLES = 16;
 
   string  test = "workload";
   int     seed = 1;
   longint cycle_limit = 60000;
+  int     squash_latency;                   // from the flit that carries a write to its lf_squash cycle
+
+  // Lines that no random traffic uses: rows 64 to 127 of every bank
+  function automatic logic [ADDR_W-1:0] shared_line(int index);
+    return {8'(64 + index / BANKS), 3'(index % BANKS)};
+  endfunction
+
+  function automatic logic [ADDR_W-1:0] line_in_bank(int bank, int index);
+    return {8'(64 + index), 3'(bank)};
+  endfunction
+
+  function automatic logic [DATA_W-1:0] random_word();
+    return {$urandom, $urandom};
+  endfunction
 
   // COMMON STEPS
   task automatic cycles(int count);
     repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic phase(string name);
+    $display("[%0d] phase %s", vmb_scoreboard_pkg::cycle, name);
   endtask
 
   function automatic logic lanes_quiet();
@@ -52,26 +72,16 @@ module vmb_tests
     local_traffic = local_port;
   endfunction
 
-  function automatic int remote_writes_in_flight();
-    int count;
-    count = 0;
-    for (int k = 0; k < CHANNELS; k++)
-      for (int b = 0; b < BANKS; b++)
-        foreach (remote_pending[k][b][i])
-          if (remote_pending[k][b][i].write && remote_pending[k][b][i].kind != EXPECT_ANY)
-            count++;
-    return count;
-  endfunction
-
-  function automatic logic local_line_pending(logic [ADDR_W-1:0] addr);
-    foreach (local_pending[addr[BANK_W-1:0]][i])
-      if (local_pending[addr[BANK_W-1:0]][i].addr == addr)
-        return 1;
-    return 0;
+  function automatic logic local_quiet();
+    for (int b = 0; b < BANKS; b++)
+      foreach (local_pending[b][i])
+        if (local_pending[b][i].kind != EXPECT_ANY)
+          return 0;
+    return local_requests.size() == 0 && !lf_req_valid;
   endfunction
 
   // Waits until every access has been answered and nothing is left to send.
-  task automatic settle(int limit = 3000);
+  task automatic settle(int limit = 10000);
     int waited;
     waited = 0;
     while (waited < limit && (outstanding() > 0 || !lanes_quiet() || local_requests.size() > 0 || lf_req_valid)) begin
@@ -84,6 +94,19 @@ module vmb_tests
     end
   endtask
 
+  task automatic settle_local(int limit = 1000);
+    int waited;
+    wait_open();
+    waited = 0;
+    while (waited < limit && !local_quiet()) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("local accesses not answered within %0d cycles (lf_req_valid %0d, lf_req_ready %0d, advance pending %0d)",
+                     limit, lf_req_valid, lf_req_ready, advance_pending));
+  endtask
+
   task automatic configure_all(logic [BANKS-1:0] enables, logic [SEED_W-1:0] seed_value);
     int waited;
     for (int k = 0; k < CHANNELS; k++)
@@ -93,7 +116,7 @@ module vmb_tests
       cycles(1);
       waited++;
     end
-    cycles(60);
+    cycles(SETTLE_CYCLES + 10);
   endtask
 
   task automatic wait_running(int limit = 600);
@@ -113,6 +136,7 @@ module vmb_tests
     rst_core_n = 0;
     link_rst_n = '0;
     cycles(24);
+    #0.05;
     rst_core_n = 1;
     link_rst_n = '1;
     wait_running();
@@ -121,27 +145,32 @@ module vmb_tests
 
   // The cluster's side of an advance. Remote writes of the ending cycle are answered first, so that none is late,
   // and writes sent meanwhile carry the next cycle and wait for the advance.
-  task automatic advance(output logic applied, input int limit = 2000);
+  int advance_limit = 10000;
+
+  task automatic advance(output logic applied);
+    int limit;
     int advances_before;
+    int squashes_before;
     int waited;
     int saved_mode[CHANNELS];
+    limit = advance_limit;
     for (int k = 0; k < CHANNELS; k++) begin
       saved_mode[k] = lane_write_mode[k];
       if (lane_write_mode[k] == WRITE_COMMITTED)
         lane_write_mode[k] = WRITE_NONE;
     end
     waited = 0;
-    while (remote_writes_in_flight() > 0 && waited < limit) begin
+    while ((lookups.size() > 0 || free_stamps() < 3 || !entry_free()) && waited < limit) begin
       cycles(1);
       waited++;
     end
     applied = 0;
     while (!applied && waited < limit) begin
-      int squashes_before;
       advances_before = advances;
       squashes_before = squashes;
       @(posedge clk_core);
       local_advance = 1;
+      next_cycle_target = committed_cycle + 8'd1;
       for (int k = 0; k < CHANNELS; k++)
         if (saved_mode[k] == WRITE_COMMITTED)
           lane_write_mode[k] = WRITE_NEXT;
@@ -158,14 +187,90 @@ module vmb_tests
       lane_write_mode[k] = saved_mode[k];
   endtask
 
+  task automatic advance_quiet();
+    logic applied;
+    advance(applied);
+  endtask
+
+  // Waits until the local accesses to one line have been answered, whatever else the port carries.
+  task automatic wait_local_line(logic [ADDR_W-1:0] line, int limit = 1000);
+    int waited;
+    logic busy;
+    waited = 0;
+    do begin
+      busy = local_offered && local_offered_addr == line;
+      foreach (local_requests[i])
+        if (local_requests[i].addr == line)
+          busy = 1;
+      foreach (local_pending[line[BANK_W-1:0]][i])
+        if (local_pending[line[BANK_W-1:0]][i].addr == line && local_pending[line[BANK_W-1:0]][i].kind != EXPECT_ANY)
+          busy = 1;
+      if (busy) begin
+        cycles(1);
+        waited++;
+      end
+    end while (busy && waited < limit);
+    if (busy)
+      fail($sformatf("local accesses to line %03h not answered within %0d cycles", line, limit));
+  endtask
+
+  // Waits until a taken cyc_advance has been applied or cancelled.
+  task automatic wait_advance_done(int limit = 10000);
+    int waited;
+    waited = 0;
+    while (advance_pending && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (advance_pending)
+      fail($sformatf("cyc_advance neither applied nor cancelled within %0d cycles", limit));
+  endtask
+
+  // Waits until the stamps and squash entries let the local port open.
+  task automatic wait_open(int limit = 9000);
+    int waited;
+    waited = 0;
+    while (reserve_closed() && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit)
+      fail("the squash entries or stamps stayed used up");
+  endtask
+
+  // A local read of a line, then a write of the committed cycle to it from a lane: a true hit.
+  task automatic conflict(int lane, logic [ADDR_W-1:0] line, output int latency, input logic expect_squash = 1);
+    int squashes_before;
+    longint sent;
+    int waited;
+    wait_open();
+    local_send(0, line, '0);
+    cycles(1);
+    wait_local_line(line);
+    squashes_before = squashes;
+    lane_send(lane, 1, line, random_word());
+    while (lane_requests[lane].size() > 0)
+      cycles(1);
+    sent = lane_last_sent_cycle[lane];
+    waited = 0;
+    while (squashes == squashes_before && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    latency = (squashes != squashes_before) ? int'(last_squash_edge - 1 - sent) : -1;
+    if (expect_squash && squashes == squashes_before)
+      fail($sformatf("no squash after lane %0d wrote line %03h that the run-ahead cycle read", lane, line));
+  endtask
+
   task automatic end_run();
     traffic_off();
     settle();
-    cycles(20);
+    cycles(40);
+    forget_lost();
     if (errors == 0 && checked == 0)
       fail("no response was checked");
-    $display("checked %0d responses, %0d local and %0d remote accesses, %0d squashes, %0d advances, %0d relabels",
-             checked, local_taken_count, remote_sent_count, squashes, advances, relabels);
+    $display("checked %0d responses (%0d errors answered), %0d local and %0d remote accesses, %0d squashes, %0d advances, %0d relabels",
+             checked, errors_answered, local_taken_count, remote_sent_count, squashes, advances, relabels);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -173,19 +278,22 @@ module vmb_tests
     $finish(0);
   endtask
 
-  // WORKLOAD
+  // WORKLOAD (R5)
   task automatic run_workload();
     longint start;
-    int local_start, remote_start, window;
-    int remote_now;
+    int local_start, remote_start, remote_now, window, writes, latency;
     real rate;
-    logic applied;
 
     power_up(16'h3C5A);
+    if ($value$plusargs("writes=%d", writes)) begin
+      for (int k = 0; k < CHANNELS; k++)
+        lane_write_percent[k] = writes;
+      local_write_percent = writes;
+    end
     traffic_on();
     cycles(600);
 
-    // Steady window
+    phase("workload_window");
     window = 4000;
     start = vmb_scoreboard_pkg::cycle;
     local_start = local_taken_count;
@@ -198,17 +306,640 @@ module vmb_tests
       remote_now += lane_accesses_sent[k];
     rate = real'((local_taken_count - local_start) + (remote_now - remote_start)) / real'(window);
     $display("FIGURE accesses_per_cycle %0.3f", rate);
-    $display("window of %0d cycles: %0d local, %0d remote", window, local_taken_count - local_start,
-             remote_now - remote_start);
+    $display("window of %0d cycles from cycle %0d: %0d local, %0d remote accesses", window, start,
+             local_taken_count - local_start, remote_now - remote_start);
+    for (int k = 0; k < CHANNELS; k++)
+      $display("lane %0d: %0d accesses, %0d flits without credit", k, lane_accesses_sent[k], lane_credit_stalls[k]);
 
-    // Advances in traffic
+    phase("workload_advances");
     for (int i = 0; i < 6; i++) begin
-      advance(applied);
+      advance_quiet();
       cycles(150 + $urandom_range(100));
     end
-    $display("FIGURE advance_cycles %0.1f",
-             real'(advance_closed_total) / real'(advance_closed_count + 0.0));
+    $display("FIGURE advance_cycles %0.1f", real'(advance_closed_total) / real'(advance_closed_count));
+    $display("advance closed the local port for at most %0d cycles", advance_closed_max);
 
+    phase("workload_squashes");
+    for (int i = 0; i < 6; i++) begin
+      conflict(i % CHANNELS, shared_line(i), latency);
+      cycles(100 + $urandom_range(100));
+    end
+    $display("FIGURE squash_cycles %0.1f", (squash_closed_count == 0) ? 0.0 :
+             real'(squash_closed_total) / real'(squash_closed_count));
+    end_run();
+  endtask
+
+  // RESETS (R6)
+  // A reset starts phase cycles after a rising edge of lane 0's phy_clk, at the edge after the call.
+  task automatic align(int lane, int offset);
+    @(posedge phy_clk[lane]);
+    cycles(offset);
+    #0.05;
+  endtask
+
+  task automatic core_reset_pulse(int length);
+    rst_core_n = 0;
+    cycles(length);
+    #0.05;
+    rst_core_n = 1;
+  endtask
+
+  task automatic link_reset_pulse(int lane, int length);
+    link_reset(lane);
+    link_rst_n[lane] = 0;
+    cycles(length);
+    #0.05;
+    link_rst_n[lane] = 1;
+    lane_configure(lane, bank_enable, configured_seed);
+  endtask
+
+  task automatic both_reset_pulse(int length);
+    for (int k = 0; k < CHANNELS; k++)
+      link_reset(k);
+    rst_core_n = 0;
+    link_rst_n = '0;
+    cycles(length);
+    #0.05;
+    rst_core_n = 1;
+    link_rst_n = '1;
+  endtask
+
+  task automatic run_resets();
+    phase("reset_power_up");
+    power_up(16'h0F0F);
+    for (int k = 0; k < CHANNELS; k++)
+      lane_write_percent[k] = 40;
+    traffic_on();
+    cycles(200);
+
+    // The local port keeps offering through every reset, so an access waits in the first cycle after each.
+    for (int offset = 0; offset < 4; offset++) begin
+      phase($sformatf("reset_core_phase%0d", offset));
+      align(0, offset);
+      core_reset_pulse(CORE_RESET_CYCLES);
+      wait_running();
+      cycles(150);
+    end
+
+    for (int k = 0; k < CHANNELS; k++)
+      for (int offset = 0; offset < 4; offset++) begin
+        phase($sformatf("reset_link%0d_phase%0d", k, offset));
+        align(k, offset);
+        lane_eager[k] = offset == 1;
+        link_reset_pulse(k, LINK_RESET_CYCLES);
+        wait_running();
+        lane_eager[k] = 0;
+        cycles(120);
+      end
+
+    for (int offset = 0; offset < 4; offset++) begin
+      phase($sformatf("reset_both_phase%0d", offset));
+      align(offset, offset);
+      both_reset_pulse(LINK_RESET_CYCLES);
+      wait_running();
+      configure_all(8'hFF, 16'h0F0F);
+      cycles(150);
+    end
+
+    phase("reset_link_long");
+    align(2, 1);
+    link_reset_pulse(2, 200);
+    wait_running();
+    cycles(150);
+    end_run();
+  endtask
+
+  // SQUASH AND REPLAY
+  task automatic run_squash();
+    int latency, quiet_latency;
+    logic applied;
+    logic [ADDR_W-1:0] line;
+
+    power_up(16'h1234);
+
+    phase("squash_basic");
+    for (int k = 0; k < CHANNELS; k++) begin
+      conflict(k, shared_line(k), latency);
+      if (k == 0)
+        quiet_latency = latency;
+      $display("squash from lane %0d: %0d cycles from the flit to lf_squash", k, latency);
+      cycles(30);
+    end
+
+    // Run-ahead writes are dropped by a squash and written again by the replay.
+    phase("squash_replay");
+    for (int i = 0; i < 8; i++)
+      local_send(1, shared_line(16 + i), random_word());
+    local_send(0, shared_line(40), '0);
+    settle_local();
+    conflict(1, shared_line(40), latency);
+    for (int i = 0; i < 8; i++)
+      local_send(0, shared_line(16 + i), '0);
+    for (int i = 0; i < 8; i += 2)
+      local_send(1, shared_line(16 + i), random_word());
+    settle_local();
+    advance_quiet();
+    for (int i = 0; i < 8; i++)
+      local_send(0, shared_line(16 + i), '0);
+    for (int k = 0; k < CHANNELS; k++)
+      lane_send(k, 0, shared_line(16 + k), '0);
+    settle();
+
+    // R4: a partner one cycle ahead waits at its port through a squash, its replay and the advance.
+    phase("r4_partner_ahead");
+    line = {8'(128 + 32 * 1), 3'd6};
+    next_cycle_target = committed_cycle + 8'd1;
+    lane_send(1, 1, line, random_word(), WRITE_NEXT);
+    lane_send(1, 0, line, '0);
+    cycles(40);
+    conflict(0, shared_line(41), latency);
+    local_send(1, shared_line(41), random_word());
+    settle_local();
+    conflict(2, shared_line(42), latency);
+    advance_quiet();
+    settle();
+    lane_send(1, 0, line, '0);
+    next_cycle_target = committed_cycle + 8'd1;
+    lane_send(3, 1, {8'(128 + 32 * 3), 3'd6}, random_word(), WRITE_NEXT);
+    conflict(0, shared_line(43), latency);
+    advance_quiet();
+    settle();
+
+    // R9: the hit is looked up at a fixed stage, so the squash comes as soon with the bank held by other traffic.
+    phase("r9_squash_latency");
+    local_bank_mask = 8'h08;
+    local_write_percent = 100;
+    local_row_base = 0;
+    local_row_count = 16;
+    lane_bank_mask[2] = 8'h08;
+    lane_write_percent[2] = 100;
+    traffic_on(4'b0100, 1);
+    cycles(100);
+    local_traffic = 0;
+    cycles(2);
+    conflict(0, line_in_bank(3, 5), latency);
+    $display("squash latency %0d cycles with bank 3 busy, %0d with it idle", latency, quiet_latency);
+    if (latency < 0 || latency > quiet_latency + 2)
+      fail($sformatf("squash came %0d cycles after the flit with bank 3 busy, against %0d with it idle", latency,
+                     quiet_latency));
+    traffic_off();
+    settle();
+    local_bank_mask = 8'hFF;
+    local_write_percent = 50;
+    lane_bank_mask[2] = 8'hFF;
+    lane_write_percent[2] = 50;
+
+    // Decision 3: a local write and a cyc_advance offered around the lf_squash cycle. Whichever cycle each lands
+    // in, the monitor holds it to the rule for that cycle.
+    phase("squash_crossing");
+    squash_latency = quiet_latency;
+    for (int d = -3; d <= 2; d++) begin
+      longint sent;
+      int squashes_before;
+      line = shared_line(48 + d + 3);
+      local_send(0, line, '0);
+      settle_local();
+      squashes_before = squashes;
+      lane_send(0, 1, line, random_word());
+      while (lane_requests[0].size() > 0)
+        cycles(1);
+      sent = lane_last_sent_cycle[0];
+      while (vmb_scoreboard_pkg::cycle < sent + squash_latency + d)
+        cycles(1);
+      local_send(1, shared_line(56), random_word());
+      local_advance = 1;
+      cycles(30);
+      settle();
+      wait_advance_done();
+      if (squashes == squashes_before)
+        fail("no squash in the crossing sweep");
+      for (int i = 0; i < 4; i++)
+        local_send(0, shared_line(56), '0);
+      settle_local();
+    end
+    advance_quiet();
+    local_send(0, shared_line(56), '0);
+    settle();
+
+    // Squashes in random traffic
+    phase("squash_in_traffic");
+    traffic_on();
+    for (int i = 0; i < 12; i++) begin
+      local_traffic = 0;
+      conflict(i % CHANNELS, shared_line(60 + i), latency);
+      local_traffic = 1;
+      if (i % 3 == 2)
+        advance_quiet();
+      cycles(40 + $urandom_range(60));
+    end
+    end_run();
+  endtask
+
+  // ADVANCE
+  task automatic run_advance();
+    int latency;
+    logic applied;
+    logic [ADDR_W-1:0] line;
+
+    power_up(16'hA5A5);
+
+    // R2: a write of the committed cycle in flight when the advance is asked for. The line's next slot holds the
+    // run-ahead version and its current slot an older committed one.
+    phase("r2_advance_drain");
+    for (int d = 0; d < 24; d += 3) begin
+      line = shared_line(d);
+      local_send(1, line, random_word());
+      settle_local();
+      advance_quiet();
+      advance_quiet();
+      local_send(1, line, random_word());
+      settle_local();
+      lane_send(d % CHANNELS, 1, line, random_word(), WRITE_MAYBE_LATE);
+      while (lane_requests[d % CHANNELS].size() > 0)
+        cycles(1);
+      cycles(d);
+      local_advance = 1;
+      cycles(3);
+      wait_advance_done();
+      settle();
+      local_send(0, line, '0);
+      lane_send((d + 1) % CHANNELS, 0, line, '0);
+      settle();
+    end
+
+    // R3 and decision 2: remote writes queued behind a busy bank, and local accesses offered, while the advance
+    // waits. Writes that the lanes send meanwhile may be taken before the apply edge or be late.
+    phase("r3_advance_wait");
+    for (int i = 0; i < 6; i++) begin
+      for (int k = 0; k < CHANNELS; k++) begin
+        lane_bank_mask[k] = 8'h30;
+        lane_write_percent[k] = 80;
+        lane_write_mode[k] = WRITE_MAYBE_LATE;
+      end
+      local_bank_mask = 8'h30;
+      traffic_on();
+      cycles(60);
+      @(posedge clk_core);
+      local_advance = 1;
+      next_cycle_target = committed_cycle + 8'd1;
+      cycles(20);
+
+      // The drain waits for every write of the committed cycle that is taken, so the partners must move on.
+      for (int k = 0; k < CHANNELS; k++)
+        lane_write_mode[k] = WRITE_NEXT;
+      wait_advance_done();
+      cycles(20);
+      traffic_off();
+      settle();
+      for (int k = 0; k < CHANNELS; k++)
+        lane_write_mode[k] = WRITE_COMMITTED;
+    end
+    for (int k = 0; k < CHANNELS; k++) begin
+      lane_bank_mask[k] = 8'hFF;
+      lane_write_percent[k] = 50;
+    end
+    local_bank_mask = 8'hFF;
+
+    // Advances with random traffic in flight, and writes of the next cycle that wait at their ports
+    phase("advance_in_traffic");
+    traffic_on();
+    for (int i = 0; i < 20; i++) begin
+      cycles(20 + $urandom_range(80));
+      advance_quiet();
+    end
+
+    phase("advance_partner_ahead");
+    traffic_off();
+    settle();
+    next_cycle_target = committed_cycle + 8'd1;
+    for (int k = 0; k < CHANNELS; k++)
+      lane_send(k, 1, {8'(128 + 32 * k + 3), 3'(k)}, random_word(), WRITE_NEXT);
+    cycles(50);
+    advance_quiet();
+    for (int k = 0; k < CHANNELS; k++)
+      lane_send(k, 0, {8'(128 + 32 * k + 3), 3'(k)}, '0);
+    settle();
+    end_run();
+  endtask
+
+  // CONFIGURATION
+  task automatic run_config();
+    int latency;
+    logic [ADDR_W-1:0] line;
+    logic [SEED_W-1:0] seed_value;
+
+    power_up(16'h0000);
+    traffic_on();
+    cycles(300);
+
+    phase("config_bank_enables");
+    traffic_off();
+    settle();
+    configure_all(8'b1101_1011, 16'h0000);
+    traffic_on();
+    cycles(400);
+    traffic_off();
+    settle();
+    lane_configure(3, 8'hFF, 16'h0000);
+    cycles(SETTLE_CYCLES + 10);
+    traffic_on();
+    cycles(300);
+    traffic_off();
+    settle();
+
+    // R13: a new seed arrives between a read and the remote write that hits it.
+    phase("r13_seed_change");
+    for (int i = 0; i < 6; i++) begin
+      int squashes_before;
+      line = shared_line(i * 5);
+      seed_value = 16'($urandom);
+      local_send(0, line, '0);
+      settle_local();
+      configure_all(8'hFF, seed_value);
+      squashes_before = squashes;
+      lane_send(i % CHANNELS, 1, line, random_word());
+      settle();
+      cycles(20);
+      if (squashes == squashes_before)
+        fail($sformatf("seed change to %04h lost the hit of line %03h", seed_value, line));
+      conflict((i + 1) % CHANNELS, shared_line(i * 5 + 1), latency);
+    end
+
+    // False hits: reads of two lines set the bits that a third line's write looks up.
+    phase("config_false_hit");
+    for (int i = 0; i < 4; i++) begin
+      logic [ADDR_W-1:0] first, second, third;
+      int squashes_before;
+      third = shared_line(100 + i);
+      first = third ^ 11'h008;
+      second = first;
+      for (int a = 0; a < LINES; a++)
+        if (hash0(11'(a), active_seed) != hash0(third, active_seed) &&
+            hash1(11'(a), active_seed) == hash1(third, active_seed) && a[10:9] == 2'b01) begin
+          second = 11'(a);
+          break;
+        end
+      for (int a = 0; a < LINES; a++)
+        if (hash0(11'(a), active_seed) == hash0(third, active_seed) && 11'(a) != third && a[10:9] == 2'b01) begin
+          first = 11'(a);
+          break;
+        end
+      local_send(0, first, '0);
+      local_send(0, second, '0);
+      settle_local();
+      cycles(5);
+      squashes_before = squashes;
+      lane_send(i, 1, third, random_word());
+      settle();
+      cycles(20);
+      if (squashes == squashes_before)
+        fail($sformatf("reads of lines %03h and %03h set the bits of line %03h, and its write did not squash",
+                       first, second, third));
+      advance_quiet();
+    end
+
+    phase("config_in_traffic");
+    traffic_on();
+    for (int i = 0; i < 4; i++) begin
+      cycles(200);
+      traffic_off();
+      settle();
+      configure_all(8'($urandom) | 8'h81, 16'($urandom));
+      traffic_on();
+    end
+    cycles(200);
+    traffic_off();
+    settle();
+    configure_all(8'hFF, 16'h0000);
+    end_run();
+  endtask
+
+  // LINK ERRORS AND CREDITS
+  task automatic run_link();
+    logic applied;
+
+    power_up(16'h0000);
+
+    phase("link_crc_errors");
+    for (int k = 0; k < CHANNELS; k++) begin
+      lane_corrupt_permille[k] = 20 + 20 * k;
+      lane_drop_permille[k] = 30 - 5 * k;
+    end
+    traffic_on();
+    cycles(2500);
+    traffic_off();
+    settle();
+    for (int k = 0; k < CHANNELS; k++) begin
+      lane_corrupt_permille[k] = 0;
+      lane_drop_permille[k] = 0;
+    end
+
+    phase("link_full_queues");
+    for (int k = 0; k < CHANNELS; k++) begin
+      lane_free_percent[k] = 10 + 10 * k;
+      lane_free_per_word[k] = 1;
+    end
+    traffic_on();
+    cycles(1500);
+    for (int k = 0; k < CHANNELS; k++)
+      lane_drop_next[k] = 3;
+    cycles(500);
+    for (int k = 0; k < CHANNELS; k++) begin
+      lane_free_percent[k] = 100;
+      lane_free_per_word[k] = 2;
+    end
+    traffic_off();
+    settle();
+
+    // A write of the next cycle holds lane 0's port, the queue behind it fills, and an access sent without credit
+    // must be dropped. Repeats carry only counts.
+    phase("link_credit_exhaustion");
+    next_cycle_target = committed_cycle + 8'd1;
+    lane_send(0, 1, {8'(128 + 2), 3'd1}, random_word(), WRITE_NEXT);
+    for (int i = 0; i < QUEUE_DEPTH + 4; i++)
+      lane_send(0, 0, {8'(128 + 4 + i), 3'(i)}, '0);
+    cycles(150);
+    lane_uncredited_next[0] = 1;
+    lane_send(0, 1, {8'(128 + 9), 3'd2}, random_word());
+    cycles(60);
+    if (lane_uncredited_next[0] != 0)
+      fail("the uncredited access was never sent");
+    advance_quiet();
+    settle();
+    lane_repeat_next[1] = 2;
+    for (int i = 0; i < 6; i++)
+      lane_send(1, 0, {8'(160 + i), 3'(i)}, '0);
+    settle();
+    for (int k = 0; k < CHANNELS; k++)
+      lane_corrupt_next[k] = 2;
+    for (int i = 0; i < 8; i++)
+      lane_send(i % CHANNELS, 1, {8'(128 + 32 * (i % CHANNELS) + 10), 3'(i)}, random_word());
+    cycles(100);
+    for (int i = 0; i < 8; i++)
+      lane_send(i % CHANNELS, 0, {8'(128 + 32 * (i % CHANNELS) + 10), 3'(i)}, '0);
+    settle();
+
+    // R8: a link reset while that channel's responses fill every queue, with local reads to the same bank.
+    phase("r8_link_reset_full_queue");
+    lane_free_percent[2] = 0;
+    lane_bank_mask[2] = 8'h20;
+    lane_write_percent[2] = 0;
+    local_bank_mask = 8'h20;
+    local_write_percent = 0;
+    traffic_on(4'b0100, 1);
+    cycles(400);
+    lane_traffic[2] = 0;
+    link_reset(2);
+    #0.05;
+    link_rst_n[2] = 0;
+    cycles(60);
+    local_traffic = 0;
+    settle_local(300);
+    cycles(200);
+    #0.05;
+    link_rst_n[2] = 1;
+    lane_configure(2, bank_enable, configured_seed);
+    lane_free_percent[2] = 100;
+    wait_running();
+    local_traffic = 1;
+    traffic_on(4'b0100, 1);
+    cycles(300);
+    traffic_off();
+    settle();
+    lane_bank_mask[2] = 8'hFF;
+    local_bank_mask = 8'hFF;
+    end_run();
+  endtask
+
+  // ORDER IN A BANK (R1)
+  task automatic run_order();
+    logic [ADDR_W-1:0] line, other;
+
+    power_up(16'h5555);
+
+    // A local write and a remote write to one line, and to two lines of one bank, at offsets that make them
+    // meet at the bank in consecutive issue slots
+    phase("r1_write_write");
+    for (int d = 0; d < 20; d++) begin
+      line = shared_line(8 * d + 1);
+      other = shared_line(8 * d + 9);
+      lane_send(d % CHANNELS, 1, line, random_word());
+      while (lane_requests[d % CHANNELS].size() > 0)
+        cycles(1);
+      cycles(d);
+      local_send(1, line, random_word());
+      local_send(1, other, random_word());
+      settle();
+      local_send(0, line, '0);
+      local_send(0, other, '0);
+      lane_send((d + 1) % CHANNELS, 0, line, '0);
+      settle();
+      advance_quiet();
+      local_send(0, line, '0);
+      lane_send((d + 2) % CHANNELS, 0, other, '0);
+      settle();
+    end
+
+    phase("r1_write_read");
+    for (int d = 0; d < 20; d++) begin
+      line = shared_line(8 * d + 2);
+      other = shared_line(8 * d + 10);
+      lane_send(d % CHANNELS, 1, line, random_word());
+      lane_send((d + 1) % CHANNELS, 1, other, random_word());
+      while (lane_requests[d % CHANNELS].size() > 0)
+        cycles(1);
+      cycles(d);
+      local_send(0, line, '0);
+      local_send(0, other, '0);
+      local_send(1, line, random_word());
+      local_send(0, line, '0);
+      settle();
+    end
+    advance_quiet();
+    for (int d = 0; d < 20; d++) begin
+      local_send(0, shared_line(8 * d + 2), '0);
+      local_send(0, shared_line(8 * d + 10), '0);
+    end
+    settle();
+
+    // Accesses of one source to one bank keep their order; banks answer out of order.
+    phase("order_per_bank");
+    local_bank_mask = 8'h11;
+    local_row_count = 4;
+    for (int k = 0; k < CHANNELS; k++) begin
+      lane_bank_mask[k] = 8'h11;
+      lane_row_count[k] = 4;
+    end
+    local_ready_percent = 40;
+    traffic_on();
+    cycles(1500);
+    local_ready_percent = 100;
+    traffic_off();
+    settle();
+    end_run();
+  endtask
+
+  // STAMPS, SCRUBBER AND SQUASHED RANGES (R7)
+  task automatic run_stamps();
+    int latency;
+    logic applied;
+
+    power_up(16'h0000);
+
+    // R7: local reads to bank 0 in every cycle, over more than 256 advances
+    phase("r7_single_bank_advances");
+    for (int i = 0; i < 32; i++)
+      local_send(1, {8'(i * 3), 3'd0}, random_word());
+    settle_local();
+    advance_quiet();
+    local_bank_mask = 8'h01;
+    local_row_base = 0;
+    local_row_count = 96;
+    local_write_percent = 10;
+    traffic_on(4'b0000, 1);
+    for (int i = 0; i < 300; i++) begin
+      cycles(12 + $urandom_range(16));
+      advance_quiet();
+    end
+    traffic_off();
+    settle();
+
+    // A burst of squashes without an advance, then across a pass start
+    phase("r7_squash_burst");
+    local_bank_mask = 8'hFF;
+    local_row_count = 16;
+    for (int i = 0; i < 24; i++)
+      conflict(i % CHANNELS, shared_line(i), latency);
+    advance_quiet();
+    for (int i = 0; i < 16; i++) begin
+      conflict(i % CHANNELS, shared_line(24 + i), latency);
+      cycles(200);
+    end
+    advance_quiet();
+
+    // Decision 5: stamps allocated faster than the scrubber frees them
+    phase("stamp_reserve");
+    advance_limit = 12000;
+    traffic_on(4'b1111, 1);
+    for (int i = 0; i < 260; i++) begin
+      cycles(4 + $urandom_range(8));
+      advance_quiet();
+    end
+    traffic_off();
+    settle();
+
+    // Decision 6: a squash in most emulated cycles, which fills the squashed ranges
+    phase("squash_ranges");
+    for (int i = 0; i < 40; i++) begin
+      local_traffic = 0;
+      conflict(i % CHANNELS, shared_line(64 + i), latency);
+      traffic_on(4'b1111, 1);
+      cycles(60 + $urandom_range(80));
+      if (i % 2 == 1)
+        advance_quiet();
+    end
+    traffic_off();
+    settle();
     end_run();
   endtask
 
@@ -218,6 +949,7 @@ module vmb_tests
     link_rst_n = '0;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     test_name = test;
     defaults();
@@ -225,6 +957,16 @@ module vmb_tests
     $display("test %s seed %0d", test, seed);
     case (test)
       "workload": run_workload();
+      "resets": run_resets();
+      "squash": run_squash();
+      "advance": run_advance();
+      "config": run_config();
+      "link": run_link();
+      "order": run_order();
+      "stamps": begin
+        cycle_limit = 120000;
+        run_stamps();
+      end
       default: begin
         fail($sformatf("unknown test %s", test));
         $display("BENCH FAIL");
