@@ -7,6 +7,10 @@ all: bench flow
 
 include flow/flow.mk
 include tb/tb.mk
+include scripts/checks.mk
 
 # Quick local check, the same bench that sign-off runs
 test: model-test cases-check bench
+
+# CI: sign-off's function checks, the channel through global placement, early sign-off and the target checks
+ci: model-test cases-check flow-ci checks-ci
