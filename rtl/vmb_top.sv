@@ -78,6 +78,125 @@ module vmb_top
   logic [CHANNELS-1:0]              ch_quarter_phase;
   logic [CHANNELS-1:0]              ch_link_up;
 
+  // QUEUE SIZES (derived in the pipeline document)
+  localparam int SOURCES = CHANNELS + 1;
+  localparam int PORTS = CHANNELS + 2;     // issue ports, two of them local
+  localparam int LOCAL = CHANNELS;
+  localparam int CHANNEL_QUEUE = 8;
+  localparam int LOCAL_QUEUE = 12;
+  localparam int CHANNEL_RESPONSES = 8;
+  localparam int LOCAL_RESPONSES = 12;
+  localparam int RANGES = 4;
+  localparam int WAIT_W = CHANNELS * CHANNEL_QUEUE;
+
+  // ACCESS FIELDS IN THE QUEUES AND THE CROSSBAR
+  localparam int P_WRITE = 0;
+  localparam int P_REFUSED = 1;
+  localparam int P_ROW = 2;
+  localparam int P_DATA = P_ROW + ROW_W;
+  localparam int P_STAMP = P_DATA + DATA_W;
+  localparam int P_TAG = P_STAMP + STAMP_W;
+  localparam int P_EPOCH = P_TAG + TAG_W;
+  localparam int P_COUNTED = P_EPOCH + 1;
+  localparam int ACCESS_W = P_COUNTED + 1;
+
+  // RESPONSE FIELDS
+  localparam int R_DATA = 0;
+  localparam int R_STAMP = R_DATA + DATA_W;
+  localparam int R_TAG = R_STAMP + STAMP_W;
+  localparam int R_EPOCH = R_TAG + TAG_W;
+  localparam int R_WRITE = R_EPOCH + 1;
+  localparam int R_ERROR = R_WRITE + 1;
+  localparam int RESPONSE_W = R_ERROR + 1;
+
+  // PORT REGISTERS AND T1
+  logic [CHANNELS-1:0]                ch_config_valid;
+  logic [CHANNELS-1:0][BANKS-1:0]     ch_config_bank_enable;
+  logic [CHANNELS-1:0][SEED_W-1:0]    ch_config_hash_seed;
+  logic [CHANNELS-1:0]                ch_committed_write_t0;
+  logic [CHANNELS-1:0]                ch_committed_write_t1;
+  logic [CHANNELS-1:0]                ch_t1_valid;
+  logic [CHANNELS-1:0]                ch_t1_write;
+  logic [CHANNELS-1:0]                ch_t1_late;
+  logic [CHANNELS-1:0][ADDR_W-1:0]    ch_t1_addr;
+  logic [CHANNELS-1:0][DATA_W-1:0]    ch_t1_data;
+  logic [CHANNELS-1:0][TAG_W-1:0]     ch_t1_tag;
+  logic [CHANNELS-1:0]                ch_t1_epoch;
+  logic [CHANNELS-1:0]                ch_t1_counted;
+  logic [CHANNELS-1:0]                ch_refused;
+  logic [CHANNELS-1:0]                ch_lookup;
+  logic                               local_take;
+  logic                               local_t1_valid;
+  logic                               local_t1_write;
+  logic [ADDR_W-1:0]                  local_t1_addr;
+  logic [DATA_W-1:0]                  local_t1_data;
+  logic [STAMP_W-1:0]                 local_t1_stamp;
+  logic [TAG_W-1:0]                   local_t1_tag;
+  logic                               local_refused;
+  logic                               local_insert;
+  logic [WAIT_W-1:0]                  local_wait;
+  logic [WAIT_W-1:0]                  remote_issued;
+
+  // QUEUES AND CROSSBAR
+  logic [SOURCES-1:0]                 enqueue;
+  logic [SOURCES-1:0][BANK_W-1:0]     enqueue_bank;
+  logic [SOURCES-1:0]                 enqueue_long;
+  logic [SOURCES-1:0][ACCESS_W-1:0]  enqueue_payload;
+  logic [SOURCES-1:0][BANKS-1:0]      request;
+  logic [SOURCES-1:0][BANKS-1:0]      request_long;
+  logic [PORTS-1:0][BANKS-1:0]        accept;
+  logic [CHANNELS-1:0]                issued;
+  logic [1:0]                         local_issued;
+  logic [PORTS-1:0][ACCESS_W-1:0]    issue_payload;
+  logic [CHANNELS-1:0]                response_credit;
+  logic                               local_credit;
+  logic                               local_credit_two;
+  logic [CHANNELS-1:0][CHANNEL_QUEUE-1:0]             channel_grant_slot;
+  logic [CHANNELS-1:0][CHANNEL_QUEUE-1:0]             channel_slot_long;
+  logic [CHANNELS-1:0][CHANNEL_QUEUE-1:0][BANK_W-1:0] channel_slot_bank;
+  logic                               bank_scrub;
+  logic [BANKS-1:0][PORTS-1:0]        bank_port;
+  logic [BANKS-1:0][ACCESS_W-1:0]    bank_payload;
+
+  // BANKS AND RESPONSES
+  logic [BANKS-1:0]                   rsp_valid;
+  logic [BANKS-1:0][PORTS-1:0]        rsp_destination;
+  logic [BANKS-1:0][DATA_W-1:0]       rsp_data;
+  logic [BANKS-1:0][STAMP_W-1:0]      rsp_stamp;
+  logic [BANKS-1:0][TAG_W-1:0]        rsp_tag;
+  logic [BANKS-1:0]                   rsp_epoch;
+  logic [BANKS-1:0]                   rsp_write;
+  logic [BANKS-1:0]                   rsp_error;
+  logic [BANKS-1:0]                   rsp_counted;
+  logic [BANKS-1:0][RESPONSE_W-1:0]   bank_response;
+  logic [PORTS-1:0]                   push;
+  logic [PORTS-1:0][RESPONSE_W-1:0]   push_response;
+  logic [SOURCES-1:0]                 response_waiting;
+  logic [SOURCES-1:0][RESPONSE_W-1:0] response_head;
+  logic [SOURCES-1:0]                 response_pop;
+  logic [BANKS-1:0]                   local_response;
+
+  // CONFIGURATION AND REPLAY
+  logic [BANKS-1:0]                   bank_enable;
+  logic [SEED_W-1:0]                  hash_seed;
+  logic                               hit;
+  logic                               clear_signatures;
+  logic                               load_seed;
+  logic                               local_open;
+  logic                               remote_open;
+  logic [CYCLE_W-1:0]                 committed_cycle;
+  logic [STAMP_W-1:0]                 committed_stamp;
+  logic [STAMP_W-1:0]                 runahead_stamp;
+  logic [CYCLE_W-1:0]                 squash_cycle;
+  logic [RANGES-1:0]                  range_live;
+  logic [RANGES-1:0][STAMP_W-1:0]     range_first;
+  logic [RANGES-1:0][STAMP_W-1:0]     range_last;
+  logic                               scrub_slot;
+  logic                               scrub_next;
+  logic [ROW_W-1:0]                   scrub_issue_row;
+  logic                               init_write;
+  logic [ROW_W-1:0]                   init_row;
+
   // CLOCK AND RESET
   vmb_clock_mux u_clock_mux (
     .clk_func   (clk_core),
@@ -243,6 +362,333 @@ module vmb_top
     .half_phase     (ch_half_phase[3]),
     .quarter_phase  (ch_quarter_phase[3]),
     .link_up        (ch_link_up[3])
+  );
+
+  // CHANNEL-PORT REGISTERS
+  for (genvar k = 0; k < CHANNELS; k++) begin : g_port
+    vmb_port_register #(
+      .QUEUE_ENTRIES   (CHANNEL_QUEUE),
+      .RESPONSE_ENTRIES(CHANNEL_RESPONSES)
+    ) u_port_register (
+      .clk               (clk_tree),
+      .rst_n             (rst_core_sync_n),
+      .half_phase        (ch_half_phase[k]),
+      .quarter_phase     (ch_quarter_phase[k]),
+      .link_up           (ch_link_up[k]),
+      .req_valid         (ch_req_valid[k]),
+      .req_ready         (ch_req_ready[k]),
+      .req_write         (ch_req_write[k]),
+      .req_addr          (ch_req_addr[k]),
+      .req_data          (ch_req_data[k]),
+      .req_cycle         (ch_req_cycle[k]),
+      .req_tag           (ch_req_tag[k]),
+      .req_epoch         (ch_req_epoch[k]),
+      .rsp_ready         (ch_rsp_ready[k]),
+      .rsp_valid         (ch_rsp_valid[k]),
+      .rsp_data          (ch_rsp_data[k]),
+      .rsp_stamp         (ch_rsp_stamp[k]),
+      .rsp_tag           (ch_rsp_tag[k]),
+      .rsp_epoch         (ch_rsp_epoch[k]),
+      .rsp_error         (ch_rsp_error[k]),
+      .cfg_valid         (ch_cfg_valid[k]),
+      .cfg_bank_enable   (ch_cfg_bank_enable[k]),
+      .cfg_hash_seed     (ch_cfg_hash_seed[k]),
+      .config_valid      (ch_config_valid[k]),
+      .config_bank_enable(ch_config_bank_enable[k]),
+      .config_hash_seed  (ch_config_hash_seed[k]),
+      .sq_valid          (ch_sq_valid[k]),
+      .sq_cycle          (ch_sq_cycle[k]),
+      .squash            (lf_squash),
+      .squash_cycle      (squash_cycle),
+      .take_enable       (remote_open),
+      .committed_cycle   (committed_cycle),
+      .committed_write_t0(ch_committed_write_t0[k]),
+      .committed_write_t1(ch_committed_write_t1[k]),
+      .t1_valid          (ch_t1_valid[k]),
+      .t1_write          (ch_t1_write[k]),
+      .t1_late           (ch_t1_late[k]),
+      .t1_addr           (ch_t1_addr[k]),
+      .t1_data           (ch_t1_data[k]),
+      .t1_tag            (ch_t1_tag[k]),
+      .t1_epoch          (ch_t1_epoch[k]),
+      .t1_counted        (ch_t1_counted[k]),
+      .issued            (issued[k]),
+      .response_waiting  (response_waiting[k]),
+      .response_data     (response_head[k][R_DATA +: DATA_W]),
+      .response_stamp    (response_head[k][R_STAMP +: STAMP_W]),
+      .response_tag      (response_head[k][R_TAG +: TAG_W]),
+      .response_epoch    (response_head[k][R_EPOCH]),
+      .response_error    (response_head[k][R_ERROR]),
+      .response_pop      (response_pop[k]),
+      .response_credit   (response_credit[k])
+    );
+
+    // T1: bank decode and bank enable
+    assign ch_refused[k] = ch_t1_late[k] || !bank_enable[ch_t1_addr[k][BANK_W-1:0]];
+    assign ch_lookup[k] = ch_t1_valid[k] && ch_t1_counted[k] && !ch_refused[k];
+
+    assign enqueue[k] = ch_t1_valid[k];
+    assign enqueue_bank[k] = ch_t1_addr[k][BANK_W-1:0];
+    assign enqueue_long[k] = ch_t1_write[k] && !ch_refused[k];
+    assign enqueue_payload[k] = {ch_t1_counted[k], ch_t1_epoch[k], ch_t1_tag[k], STAMP_W'(0), ch_t1_data[k],
+                                 ch_t1_addr[k][ADDR_W-1:BANK_W], ch_refused[k], ch_t1_write[k]};
+
+    vmb_request_queue #(
+      .DEPTH    (CHANNEL_QUEUE),
+      .ACCESS_W(ACCESS_W),
+      .WAIT_W   (1)
+    ) u_request_queue (
+      .clk            (clk_tree),
+      .rst_n          (rst_core_sync_n),
+      .enqueue        (enqueue[k]),
+      .enqueue_bank   (enqueue_bank[k]),
+      .enqueue_long   (enqueue_long[k]),
+      .enqueue_payload(enqueue_payload[k]),
+      .enqueue_wait   (1'b0),
+      .wait_issued    (1'b0),
+      .request        (request[k]),
+      .request_long   (request_long[k]),
+      .accept         (accept[k]),
+      .issued         (issued[k]),
+      .grant_slot     (channel_grant_slot[k]),
+      .slot_long      (channel_slot_long[k]),
+      .slot_bank      (channel_slot_bank[k]),
+      .issue_payload  (issue_payload[k])
+    );
+
+    vmb_response_queue #(
+      .DEPTH(CHANNEL_RESPONSES),
+      .WIDTH(RESPONSE_W)
+    ) u_response_queue (
+      .clk      (clk_tree),
+      .rst_n    (rst_core_sync_n),
+      .push     (push[k]),
+      .push_data(push_response[k]),
+      .pop      (response_pop[k]),
+      .not_empty(response_waiting[k]),
+      .head     (response_head[k])
+    );
+  end
+
+  // LOCAL PORT
+  vmb_local_port #(
+    .QUEUE_ENTRIES   (LOCAL_QUEUE),
+    .RESPONSE_ENTRIES(LOCAL_RESPONSES)
+  ) u_local_port (
+    .clk                (clk_tree),
+    .rst_n              (rst_core_sync_n),
+    .lf_req_valid       (lf_req_valid),
+    .lf_req_ready       (lf_req_ready),
+    .lf_req_data        (lf_req_data),
+    .lf_rsp_valid       (lf_rsp_valid),
+    .lf_rsp_ready       (lf_rsp_ready),
+    .lf_rsp_data        (lf_rsp_data),
+    .take_enable        (local_open),
+    .runahead_stamp     (runahead_stamp),
+    .take               (local_take),
+    .t1_valid           (local_t1_valid),
+    .t1_write           (local_t1_write),
+    .t1_addr            (local_t1_addr),
+    .t1_data            (local_t1_data),
+    .t1_stamp           (local_t1_stamp),
+    .t1_tag             (local_t1_tag),
+    .issued             (local_issued),
+    .response_waiting   (response_waiting[LOCAL]),
+    .response_data      (response_head[LOCAL][R_DATA +: DATA_W]),
+    .response_stamp     (response_head[LOCAL][R_STAMP +: STAMP_W]),
+    .response_write     (response_head[LOCAL][R_WRITE]),
+    .response_tag       (response_head[LOCAL][R_TAG +: TAG_W]),
+    .response_error     (response_head[LOCAL][R_ERROR]),
+    .response_pop       (response_pop[LOCAL]),
+    .response_credit    (local_credit),
+    .response_credit_two(local_credit_two)
+  );
+
+  // T1: bank decode, bank enable and the signature insertion of a read of the run-ahead cycle
+  assign local_refused = !bank_enable[local_t1_addr[BANK_W-1:0]];
+  assign local_insert = local_t1_valid && !local_t1_write && !local_refused && local_t1_stamp == runahead_stamp;
+
+  assign enqueue[LOCAL] = local_t1_valid;
+  assign enqueue_bank[LOCAL] = local_t1_addr[BANK_W-1:0];
+  assign enqueue_long[LOCAL] = local_t1_write && !local_refused;
+  assign enqueue_payload[LOCAL] = {1'b0, 1'b0, local_t1_tag, local_t1_stamp, local_t1_data,
+                                   local_t1_addr[ADDR_W-1:BANK_W], local_refused, local_t1_write};
+
+  // A local read waits for the committed-cycle writes to its bank that were enqueued before it.
+  for (genvar k = 0; k < CHANNELS; k++) begin : g_wait
+    for (genvar i = 0; i < CHANNEL_QUEUE; i++) begin : g_slot
+      assign local_wait[k * CHANNEL_QUEUE + i] = !local_t1_write && channel_slot_long[k][i]
+                                                 && channel_slot_bank[k][i] == local_t1_addr[BANK_W-1:0];
+      assign remote_issued[k * CHANNEL_QUEUE + i] = channel_grant_slot[k][i];
+    end
+  end
+
+  vmb_request_queue #(
+    .DEPTH    (LOCAL_QUEUE),
+    .ACCESS_W(ACCESS_W),
+    .WAIT_W   (WAIT_W),
+    .ISSUE    (2)
+  ) u_local_queue (
+    .clk            (clk_tree),
+    .rst_n          (rst_core_sync_n),
+    .enqueue        (enqueue[LOCAL]),
+    .enqueue_bank   (enqueue_bank[LOCAL]),
+    .enqueue_long   (enqueue_long[LOCAL]),
+    .enqueue_payload(enqueue_payload[LOCAL]),
+    .enqueue_wait   (local_wait),
+    .wait_issued    (remote_issued),
+    .request        (request[LOCAL]),
+    .request_long   (request_long[LOCAL]),
+    .accept         (accept[LOCAL +: 2]),
+    .issued         (local_issued),
+    .grant_slot     (),
+    .slot_long      (),
+    .slot_bank      (),
+    .issue_payload  (issue_payload[LOCAL +: 2])
+  );
+
+  vmb_response_queue #(
+    .DEPTH (LOCAL_RESPONSES),
+    .WIDTH (RESPONSE_W),
+    .PUSHES(2)
+  ) u_local_response_queue (
+    .clk      (clk_tree),
+    .rst_n    (rst_core_sync_n),
+    .push     (push[LOCAL +: 2]),
+    .push_data(push_response[LOCAL +: 2]),
+    .pop      (response_pop[LOCAL]),
+    .not_empty(response_waiting[LOCAL]),
+    .head     (response_head[LOCAL])
+  );
+
+  // CONFIGURATION AND SIGNATURES
+  vmb_config u_config (
+    .clk               (clk_tree),
+    .rst_n             (rst_core_sync_n),
+    .config_valid      (ch_config_valid),
+    .config_bank_enable(ch_config_bank_enable),
+    .config_hash_seed  (ch_config_hash_seed),
+    .bank_enable       (bank_enable),
+    .hash_seed         (hash_seed)
+  );
+
+  vmb_signature u_signature (
+    .clk            (clk_tree),
+    .rst_n          (rst_core_sync_n),
+    .insert         (local_insert),
+    .insert_address (local_t1_addr),
+    .lookup         (ch_lookup),
+    .lookup_address (ch_t1_addr),
+    .hit            (hit),
+    .clear          (clear_signatures),
+    .seed_load      (load_seed),
+    .configured_seed(hash_seed)
+  );
+
+  // REPLAY CONTROL
+  for (genvar b = 0; b < BANKS; b++) begin : g_leave
+    assign local_response[b] = rsp_valid[b] && (rsp_destination[b][LOCAL] || rsp_destination[b][LOCAL + 1]);
+  end
+
+  vmb_replay_control #(
+    .RANGES(RANGES)
+  ) u_replay_control (
+    .clk             (clk_tree),
+    .rst_n           (rst_core_sync_n),
+    .cyc_advance     (cyc_advance),
+    .lf_squash       (lf_squash),
+    .local_open      (local_open),
+    .remote_open     (remote_open),
+    .local_take      (local_take),
+    .local_leave     (local_response),
+    .remote_enter    (ch_committed_write_t1),
+    .remote_leave    (rsp_counted),
+    .remote_waiting  (ch_committed_write_t0),
+    .hit             (hit),
+    .clear_signatures(clear_signatures),
+    .load_seed       (load_seed),
+    .committed_cycle (committed_cycle),
+    .committed_stamp (committed_stamp),
+    .runahead_stamp  (runahead_stamp),
+    .squash_cycle    (squash_cycle),
+    .range_live      (range_live),
+    .range_first     (range_first),
+    .range_last      (range_last),
+    .scrub_slot      (scrub_slot),
+    .scrub_next      (scrub_next),
+    .scrub_issue_row (scrub_issue_row),
+    .init_write      (init_write),
+    .init_row        (init_row)
+  );
+
+  // REQUEST CROSSBAR
+  vmb_request_crossbar #(
+    .ACCESS_W(ACCESS_W)
+  ) u_request_crossbar (
+    .clk             (clk_tree),
+    .rst_n           (rst_core_sync_n),
+    .request         (request),
+    .request_long    (request_long),
+    .channel_credit  (response_credit),
+    .local_credit    (local_credit),
+    .local_credit_two(local_credit_two),
+    .scrub_slot      (scrub_slot),
+    .scrub_next      (scrub_next),
+    .accept          (accept),
+    .issue_payload   (issue_payload),
+    .bank_scrub      (bank_scrub),
+    .bank_port       (bank_port),
+    .bank_payload    (bank_payload)
+  );
+
+  // BANK PAIRS
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    vmb_bank_pair #(
+      .RANGES(RANGES)
+    ) u_bank_pair (
+      .clk            (clk_tree),
+      .rst_n          (rst_core_sync_n),
+      .access_port    (bank_port[b]),
+      .access_scrub   (bank_scrub),
+      .access_write   (bank_payload[b][P_WRITE]),
+      .access_refused (bank_payload[b][P_REFUSED]),
+      .access_row     (bank_payload[b][P_ROW +: ROW_W]),
+      .access_data    (bank_payload[b][P_DATA +: DATA_W]),
+      .access_stamp   (bank_payload[b][P_STAMP +: STAMP_W]),
+      .access_tag     (bank_payload[b][P_TAG +: TAG_W]),
+      .access_epoch   (bank_payload[b][P_EPOCH]),
+      .access_counted (bank_payload[b][P_COUNTED]),
+      .scrub_row      (scrub_issue_row),
+      .init_write     (init_write),
+      .init_row       (init_row),
+      .runahead_stamp (runahead_stamp),
+      .committed_stamp(committed_stamp),
+      .range_live     (range_live),
+      .range_first    (range_first),
+      .range_last     (range_last),
+      .rsp_valid      (rsp_valid[b]),
+      .rsp_destination(rsp_destination[b]),
+      .rsp_data       (rsp_data[b]),
+      .rsp_stamp      (rsp_stamp[b]),
+      .rsp_tag        (rsp_tag[b]),
+      .rsp_epoch      (rsp_epoch[b]),
+      .rsp_write      (rsp_write[b]),
+      .rsp_error      (rsp_error[b]),
+      .rsp_counted    (rsp_counted[b])
+    );
+
+    assign bank_response[b] = {rsp_error[b], rsp_write[b], rsp_epoch[b], rsp_tag[b], rsp_stamp[b], rsp_data[b]};
+  end
+
+  // RESPONSE CROSSBAR
+  vmb_response_crossbar #(
+    .RESPONSE_W(RESPONSE_W)
+  ) u_response_crossbar (
+    .bank_valid      (rsp_valid),
+    .bank_destination(rsp_destination),
+    .bank_response   (bank_response),
+    .push            (push),
+    .push_response   (push_response)
   );
 
   // Top scan chains are stitched in the layout; the RTL ties them off.

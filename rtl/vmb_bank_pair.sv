@@ -1,0 +1,269 @@
+// One bank pair: current and next SRAMs, stamp classification, version select and read-modify-write.
+module vmb_bank_pair
+  import vmb_pkg::*;
+#(
+  parameter int RANGES = 4,
+  localparam int PORTS = CHANNELS + 2
+)(
+  input  logic                            clk,
+  input  logic                            rst_n,
+
+  // T3 ACCESS FROM THE CROSSBAR
+  input  logic [PORTS-1:0]                access_port,        // one-hot, zero when idle
+  input  logic                            access_scrub,
+  input  logic                            access_write,
+  input  logic                            access_refused,     // late or disabled bank: no SRAM operation
+  input  logic [ROW_W-1:0]                access_row,
+  input  logic [DATA_W-1:0]               access_data,
+  input  logic [STAMP_W-1:0]              access_stamp,       // a local access's own stamp
+  input  logic [TAG_W-1:0]                access_tag,
+  input  logic                            access_epoch,
+  input  logic                            access_counted,     // a remote write of the committed cycle
+  input  logic [ROW_W-1:0]                scrub_row,
+
+  // INITIALIZATION PASS
+  input  logic                            init_write,
+  input  logic [ROW_W-1:0]                init_row,
+
+  // REPLAY STATE, AS IT STANDS IN T4
+  input  logic [STAMP_W-1:0]              runahead_stamp,
+  input  logic [STAMP_W-1:0]              committed_stamp,
+  input  logic [RANGES-1:0]               range_live,         // active or draining
+  input  logic [RANGES-1:0][STAMP_W-1:0]  range_first,
+  input  logic [RANGES-1:0][STAMP_W-1:0]  range_last,
+
+  // RESPONSE, END OF T4
+  output logic                            rsp_valid,
+  output logic [PORTS-1:0]                rsp_destination,
+  output logic [DATA_W-1:0]               rsp_data,
+  output logic [STAMP_W-1:0]              rsp_stamp,
+  output logic [TAG_W-1:0]                rsp_tag,
+  output logic                            rsp_epoch,
+  output logic                            rsp_write,
+  output logic                            rsp_error,
+  output logic                            rsp_counted
+);
+
+  // T4 REGISTER
+  logic                 t4_valid;
+  logic                 t4_read;            // the SRAMs were read at the end of T3
+  logic                 t4_scrub;
+  logic [PORTS-1:0]     t4_port;
+  logic                 t4_write;
+  logic                 t4_refused;
+  logic [ROW_W-1:0]     t4_row;
+  logic [DATA_W-1:0]    t4_data;
+  logic [STAMP_W-1:0]   t4_stamp;
+  logic [TAG_W-1:0]     t4_tag;
+  logic                 t4_epoch;
+  logic                 t4_counted;
+
+  // SRAM PINS
+  logic                 t3_valid;
+  logic                 t3_read;
+  logic [ROW_W-1:0]     t3_row;
+  logic                 current_enable;
+  logic                 current_write;
+  logic [ROW_W-1:0]     current_address;
+  logic [ENTRY_W-1:0]   current_write_data;
+  logic [ENTRY_W-1:0]   current_read_data;
+  logic                 next_enable;
+  logic                 next_write;
+  logic [ROW_W-1:0]     next_address;
+  logic [ENTRY_W-1:0]   next_write_data;
+  logic [ENTRY_W-1:0]   next_read_data;
+
+  // T4 DECISION
+  logic [STAMP_W-1:0]   current_stamp;
+  logic [DATA_W-1:0]    current_word;
+  logic [STAMP_W-1:0]   next_stamp;
+  logic [DATA_W-1:0]    next_word;
+  logic                 next_runahead;
+  logic                 next_squashed;
+  logic                 next_committed;
+  logic                 local_access;
+  logic                 local_write_live;   // own stamp still the run-ahead stamp
+  logic                 remote_write;
+  logic                 read_access;
+  logic                 take_current;       // current becomes the old next entry
+  logic                 write_current;
+  logic                 write_next;
+  logic [ENTRY_W-1:0]   new_current;
+  logic [ENTRY_W-1:0]   new_next;
+  logic [RANGES-1:0]    in_range;
+
+  // T3
+  assign t3_valid = access_scrub || |access_port;
+  assign t3_read = access_scrub || (|access_port && !access_refused);
+  assign t3_row = access_scrub ? scrub_row : access_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      t4_valid <= 1'b0;
+      t4_read <= 1'b0;
+      t4_scrub <= 1'b0;
+      t4_port <= '0;
+    end else begin
+      t4_valid <= t3_valid;
+      t4_read <= t3_read;
+      t4_scrub <= access_scrub;
+      t4_port <= access_port;
+    end
+  end
+
+  // The crossbar drives zeros in an idle slot, so these fields load without an enable.
+  always_ff @(posedge clk) begin
+    t4_write <= access_write;
+    t4_refused <= access_refused;
+    t4_row <= t3_row;
+    t4_data <= access_data;
+    t4_stamp <= access_stamp;
+    t4_tag <= access_tag;
+    t4_epoch <= access_epoch;
+    t4_counted <= access_counted;
+  end
+
+  // STAMP CLASS OF THE NEXT SLOT
+  assign current_stamp = current_read_data[DATA_W +: STAMP_W];
+  assign current_word = current_read_data[DATA_W-1:0];
+  assign next_stamp = next_read_data[DATA_W +: STAMP_W];
+  assign next_word = next_read_data[DATA_W-1:0];
+
+  // A range runs upward from first to last and may wrap through 255.
+  always_comb begin
+    for (int i = 0; i < RANGES; i++) begin
+      if (range_first[i] <= range_last[i]) begin
+        in_range[i] = range_live[i] && next_stamp >= range_first[i] && next_stamp <= range_last[i];
+      end else begin
+        in_range[i] = range_live[i] && (next_stamp >= range_first[i] || next_stamp <= range_last[i]);
+      end
+    end
+  end
+
+  assign next_runahead = next_stamp == runahead_stamp;
+  assign next_squashed = !next_runahead && |in_range;
+  assign next_committed = !next_runahead && !next_squashed;
+
+  // LINE VERSIONS
+  assign local_access = t4_port[CHANNELS] || t4_port[CHANNELS + 1];
+  assign read_access = t4_read && !t4_scrub && !t4_write;
+  assign local_write_live = t4_read && local_access && t4_write && t4_stamp == runahead_stamp;
+  assign remote_write = t4_read && !t4_scrub && !local_access && t4_write;
+
+  assign take_current = (local_write_live || remote_write) && next_committed;
+  assign write_current = (t4_read && t4_scrub) || take_current || (remote_write && next_runahead);
+  assign write_next = (t4_read && t4_scrub && !next_runahead) || local_write_live || (remote_write && !next_runahead);
+
+  always_comb begin
+    if (t4_scrub) begin
+      new_current = {committed_stamp, next_committed ? next_word : current_word};
+    end else if (take_current) begin
+      new_current = next_read_data;
+    end else begin
+      new_current = {committed_stamp, t4_data};
+    end
+  end
+
+  always_comb begin
+    if (t4_scrub) begin
+      new_next = {committed_stamp, next_committed ? next_word : current_word};
+    end else if (local_access) begin
+      new_next = {runahead_stamp, t4_data};
+    end else begin
+      new_next = {committed_stamp, t4_data};
+    end
+  end
+
+  // SRAMS
+  // A write is captured at the end of T4, where the crossbar has left the next slot empty.
+  always_comb begin
+    if (init_write) begin
+      current_enable = 1'b1;
+      current_write = 1'b1;
+      current_address = init_row;
+      current_write_data = '0;
+    end else if (write_current) begin
+      current_enable = 1'b1;
+      current_write = 1'b1;
+      current_address = t4_row;
+      current_write_data = new_current;
+    end else begin
+      current_enable = t3_read;
+      current_write = 1'b0;
+      current_address = t3_row;
+      current_write_data = new_current;
+    end
+  end
+
+  always_comb begin
+    if (init_write) begin
+      next_enable = 1'b1;
+      next_write = 1'b1;
+      next_address = init_row;
+      next_write_data = '0;
+    end else if (write_next) begin
+      next_enable = 1'b1;
+      next_write = 1'b1;
+      next_address = t4_row;
+      next_write_data = new_next;
+    end else begin
+      next_enable = t3_read;
+      next_write = 1'b0;
+      next_address = t3_row;
+      next_write_data = new_next;
+    end
+  end
+
+  vmb_sram u_current (
+    .clk       (clk),
+    .enable    (current_enable),
+    .write     (current_write),
+    .address   (current_address),
+    .write_data(current_write_data),
+    .read_data (current_read_data)
+  );
+
+  vmb_sram u_next (
+    .clk       (clk),
+    .enable    (next_enable),
+    .write     (next_write),
+    .address   (next_address),
+    .write_data(next_write_data),
+    .read_data (next_read_data)
+  );
+
+  // RESPONSE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+      rsp_destination <= '0;
+      rsp_counted <= 1'b0;
+    end else begin
+      rsp_valid <= t4_valid && !t4_scrub;
+      rsp_destination <= t4_scrub ? '0 : t4_port;
+      rsp_counted <= t4_counted;
+    end
+  end
+
+  // Read data is taken only from a read made at the end of T3.
+  always_ff @(posedge clk) begin
+    rsp_tag <= t4_tag;
+    rsp_epoch <= t4_epoch;
+    rsp_write <= t4_write;
+    rsp_error <= t4_refused;
+    if (read_access) begin
+      rsp_data <= next_committed ? next_word : current_word;
+      rsp_stamp <= next_committed ? next_stamp : current_stamp;
+    end else begin
+      rsp_data <= '0;
+      if (t4_refused) begin
+        rsp_stamp <= '0;
+      end else if (local_access) begin
+        rsp_stamp <= t4_stamp;
+      end else begin
+        rsp_stamp <= committed_stamp;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,138 @@
+// Local fabric port: request register, ready from queue room, and the response output register.
+module vmb_local_port
+  import vmb_pkg::*;
+#(
+  parameter int QUEUE_ENTRIES = 8,
+  parameter int RESPONSE_ENTRIES = 8
+)(
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // PORT
+  input  logic                lf_req_valid,
+  output logic                lf_req_ready,
+  input  logic [127:0]        lf_req_data,
+  output logic                lf_rsp_valid,
+  input  logic                lf_rsp_ready,
+  output logic [127:0]        lf_rsp_data,
+
+  // T0 AND T1 TOWARD THE QUEUE
+  input  logic                take_enable,        // ready may be raised for the next cycle
+  input  logic [STAMP_W-1:0]  runahead_stamp,
+  output logic                take,               // a request is taken at this edge
+  output logic                t1_valid,
+  output logic                t1_write,
+  output logic [ADDR_W-1:0]   t1_addr,
+  output logic [DATA_W-1:0]   t1_data,
+  output logic [STAMP_W-1:0]  t1_stamp,           // the access's own stamp
+  output logic [TAG_W-1:0]    t1_tag,
+  input  logic [1:0]          issued,             // grants of ours at this edge
+
+  // RESPONSE QUEUE
+  input  logic                response_waiting,
+  input  logic [DATA_W-1:0]   response_data,
+  input  logic [STAMP_W-1:0]  response_stamp,
+  input  logic                response_write,
+  input  logic [TAG_W-1:0]    response_tag,
+  input  logic                response_error,
+  output logic                response_pop,
+  output logic                response_credit,
+  output logic                response_credit_two
+);
+
+  localparam int TAKEN_W = $clog2(QUEUE_ENTRIES + 1);
+  localparam int CREDIT_W = $clog2(RESPONSE_ENTRIES + 2);
+
+  logic [TAKEN_W-1:0]  taken;             // in T0, T1 or the queue
+  logic                t0_valid;
+  logic                t0_write;
+  logic [ADDR_W-1:0]   t0_addr;
+  logic [DATA_W-1:0]   t0_data;
+  logic [STAMP_W-1:0]  t0_stamp;
+  logic [TAG_W-1:0]    t0_tag;
+  logic [TAKEN_W-1:0]  taken_next;
+  logic [CREDIT_W-1:0] credit;            // free places in the queue and the output register
+  logic                response_taken;
+  logic                response_load;
+  logic [DATA_W-1:0]   out_data;
+  logic [STAMP_W-1:0]  out_stamp;
+  logic                out_write;
+  logic [TAG_W-1:0]    out_tag;
+  logic                out_error;
+
+  // REQUEST
+  assign take = lf_req_valid && lf_req_ready;
+  assign taken_next = taken + TAKEN_W'(take) - TAKEN_W'(issued);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lf_req_ready <= 1'b0;
+      t0_valid <= 1'b0;
+      t1_valid <= 1'b0;
+      taken <= '0;
+    end else begin
+      lf_req_ready <= take_enable && taken_next < TAKEN_W'(QUEUE_ENTRIES);
+      t0_valid <= take;
+      t1_valid <= t0_valid;
+      taken <= taken_next;
+    end
+  end
+
+  // An access carries the run-ahead stamp of the cycle in which it was taken.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      t0_addr <= lf_req_data[LF_ADDR_LO +: ADDR_W];
+      t0_write <= lf_req_data[LF_WRITE];
+      t0_data <= lf_req_data[LF_DATA_LO +: DATA_W];
+      t0_tag <= lf_req_data[LF_TAG_LO +: TAG_W];
+      t0_stamp <= runahead_stamp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    t1_addr <= t0_addr;
+    t1_write <= t0_write;
+    t1_data <= t0_data;
+    t1_tag <= t0_tag;
+    t1_stamp <= t0_stamp;
+  end
+
+  // RESPONSE
+  assign response_taken = lf_rsp_valid && lf_rsp_ready;
+  assign response_load = !lf_rsp_valid || lf_rsp_ready;
+  assign response_pop = response_load && response_waiting;
+  assign response_credit = credit != '0;
+  assign response_credit_two = credit > CREDIT_W'(1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lf_rsp_valid <= 1'b0;
+      credit <= CREDIT_W'(RESPONSE_ENTRIES + 1);
+    end else begin
+      if (response_load) begin
+        lf_rsp_valid <= response_waiting;
+      end
+      credit <= credit - CREDIT_W'(issued) + CREDIT_W'(response_taken);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_pop) begin
+      out_data <= response_data;
+      out_stamp <= response_stamp;
+      out_write <= response_write;
+      out_tag <= response_tag;
+      out_error <= response_error;
+    end
+  end
+
+  always_comb begin
+    lf_rsp_data = '0;
+    lf_rsp_data[LF_DATA_LO +: DATA_W] = out_data;
+    lf_rsp_data[LF_STAMP_LO +: STAMP_W] = out_stamp;
+    lf_rsp_data[LF_WRITE] = out_write;
+    lf_rsp_data[LF_TAG_LO +: TAG_W] = out_tag;
+    lf_rsp_data[LF_ERROR] = out_error;
+  end
+
+endmodule

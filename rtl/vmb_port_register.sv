@@ -1,0 +1,248 @@
+// Phase-qualified registers between one channel and the top's core logic.
+module vmb_port_register
+  import vmb_pkg::*;
+#(
+  parameter int QUEUE_ENTRIES = 4,
+  parameter int RESPONSE_ENTRIES = 4
+)(
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // CHANNEL STATUS
+  input  logic                half_phase,
+  input  logic                quarter_phase,
+  input  logic                link_up,
+
+  // REQUESTS FROM THE CHANNEL
+  input  logic                req_valid,
+  output logic                req_ready,
+  input  logic                req_write,
+  input  logic [ADDR_W-1:0]   req_addr,
+  input  logic [DATA_W-1:0]   req_data,
+  input  logic [CYCLE_W-1:0]  req_cycle,
+  input  logic [TAG_W-1:0]    req_tag,
+  input  logic                req_epoch,
+
+  // RESPONSES TO THE CHANNEL
+  input  logic                rsp_ready,
+  output logic                rsp_valid,
+  output logic [DATA_W-1:0]   rsp_data,
+  output logic [STAMP_W-1:0]  rsp_stamp,
+  output logic [TAG_W-1:0]    rsp_tag,
+  output logic                rsp_epoch,
+  output logic                rsp_error,
+
+  // CONFIGURATION FROM THE CHANNEL
+  input  logic                cfg_valid,
+  input  logic [BANKS-1:0]    cfg_bank_enable,
+  input  logic [SEED_W-1:0]   cfg_hash_seed,
+  output logic                config_valid,
+  output logic [BANKS-1:0]    config_bank_enable,
+  output logic [SEED_W-1:0]   config_hash_seed,
+
+  // SQUASH NOTICE TO THE CHANNEL
+  output logic                sq_valid,
+  output logic [CYCLE_W-1:0]  sq_cycle,
+  input  logic                squash,
+  input  logic [CYCLE_W-1:0]  squash_cycle,
+
+  // T0 AND T1 TOWARD THE QUEUE
+  input  logic                take_enable,
+  input  logic [CYCLE_W-1:0]  committed_cycle,
+  output logic                committed_write_t0, // a committed-cycle write is in the T0 register
+  output logic                committed_write_t1, // and enters T1 at this edge
+  output logic                t1_valid,
+  output logic                t1_write,
+  output logic                t1_late,
+  output logic [ADDR_W-1:0]   t1_addr,
+  output logic [DATA_W-1:0]   t1_data,
+  output logic [TAG_W-1:0]    t1_tag,
+  output logic                t1_epoch,
+  output logic                t1_counted,         // a committed-cycle write
+  input  logic                issued,             // the queue granted one of ours
+
+  // RESPONSE QUEUE
+  input  logic                response_waiting,
+  input  logic [DATA_W-1:0]   response_data,
+  input  logic [STAMP_W-1:0]  response_stamp,
+  input  logic [TAG_W-1:0]    response_tag,
+  input  logic                response_epoch,
+  input  logic                response_error,
+  output logic                response_pop,
+  output logic                response_credit     // an entry is free for one more grant
+);
+
+  localparam int TAKEN_W = $clog2(QUEUE_ENTRIES + 1);
+  localparam int CREDIT_W = $clog2(RESPONSE_ENTRIES + 1);
+
+  logic               half_phase_q;
+  logic               link_up_q;
+  logic [2:0]         quarter_phase_q;
+  logic               half_edge;          // sample and launch toward clk_half at this edge
+  logic               quarter_edge;       // launch toward clk_quarter at this edge
+  logic               capture;
+  logic [TAKEN_W-1:0] taken;              // in T0, T1 or the queue
+  logic [CREDIT_W-1:0] credit;
+  logic               squash_pending;
+  logic               t0_valid;
+  logic               t0_write;
+  logic [ADDR_W-1:0]  t0_addr;
+  logic [DATA_W-1:0]  t0_data;
+  logic [CYCLE_W-1:0] t0_cycle;
+  logic [TAG_W-1:0]   t0_tag;
+  logic               t0_epoch;
+  logic [CYCLE_W-1:0] distance;           // request cycle less the committed cycle
+  logic               waiting;
+  logic               move;               // T0 to T1 at this edge
+  logic [CYCLE_W-1:0] squash_pending_cycle;
+
+  // PHASES
+  // Half-rate signals are sampled and launched at the edge that closes the cycle after a half_phase cycle.
+  // Quarter-rate signals are launched three cycles after a quarter_phase cycle, at the start of the next one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half_phase_q <= 1'b0;
+      quarter_phase_q <= '0;
+      link_up_q <= 1'b0;
+    end else begin
+      half_phase_q <= half_phase;
+      quarter_phase_q <= {quarter_phase_q[1:0], quarter_phase};
+      link_up_q <= link_up;
+    end
+  end
+
+  assign half_edge = half_phase_q;
+  assign quarter_edge = quarter_phase_q[2];
+
+  // REQUEST CAPTURE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_ready <= 1'b0;
+      t0_valid <= 1'b0;
+      taken <= '0;
+    end else begin
+      if (half_edge) begin
+        req_ready <= capture;
+      end
+      t0_valid <= capture || (t0_valid && !move);
+      taken <= taken + TAKEN_W'(capture) - TAKEN_W'(issued);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      t0_write <= req_write;
+      t0_addr <= req_addr;
+      t0_data <= req_data;
+      t0_cycle <= req_cycle;
+      t0_tag <= req_tag;
+      t0_epoch <= req_epoch;
+    end
+  end
+
+  // CYCLE CHECK
+  // A write of a later cycle (distance 1 to 127) waits in T0 and holds the port. An earlier one is late.
+  assign distance = t0_cycle - committed_cycle;
+  assign waiting = t0_write && distance != '0 && !distance[CYCLE_W-1];
+  assign move = t0_valid && !waiting;
+  assign capture = half_edge && link_up_q && take_enable && req_valid && taken < TAKEN_W'(QUEUE_ENTRIES)
+                   && !(t0_valid && waiting);
+  assign committed_write_t0 = t0_valid && t0_write && distance == '0;
+  assign committed_write_t1 = move && t0_write && distance == '0;
+
+  // T1
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      t1_valid <= 1'b0;
+    end else begin
+      t1_valid <= move;
+    end
+  end
+
+  // T1 fields need no enable, because t1_valid qualifies them.
+  always_ff @(posedge clk) begin
+    t1_write <= t0_write;
+    t1_late <= t0_write && distance[CYCLE_W-1];
+    t1_counted <= t0_write && distance == '0;
+    t1_addr <= t0_addr;
+    t1_data <= t0_data;
+    t1_tag <= t0_tag;
+    t1_epoch <= t0_epoch;
+  end
+
+  // RESPONSE LAUNCH
+  // While the link is down, responses are popped every cycle and dropped.
+  assign response_pop = response_waiting && (link_up_q ? half_edge && rsp_ready : 1'b1);
+  assign response_credit = credit != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+      credit <= CREDIT_W'(RESPONSE_ENTRIES);
+    end else begin
+      if (!link_up_q) begin
+        rsp_valid <= 1'b0;
+      end else if (half_edge) begin
+        rsp_valid <= response_pop;
+      end
+      credit <= credit - CREDIT_W'(issued) + CREDIT_W'(response_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_pop) begin
+      rsp_data <= response_data;
+      rsp_stamp <= response_stamp;
+      rsp_tag <= response_tag;
+      rsp_epoch <= response_epoch;
+      rsp_error <= response_error;
+    end
+  end
+
+  // CONFIGURATION
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_valid <= 1'b0;
+    end else begin
+      config_valid <= half_edge && link_up_q && cfg_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (half_edge && cfg_valid) begin
+      config_bank_enable <= cfg_bank_enable;
+      config_hash_seed <= cfg_hash_seed;
+    end
+  end
+
+  // SQUASH NOTICE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      squash_pending <= 1'b0;
+      sq_valid <= 1'b0;
+    end else begin
+      if (!link_up_q || quarter_edge) begin
+        squash_pending <= 1'b0;
+      end else if (squash) begin
+        squash_pending <= 1'b1;
+      end
+      if (!link_up_q) begin
+        sq_valid <= 1'b0;
+      end else if (quarter_edge) begin
+        sq_valid <= squash || squash_pending;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (squash) begin
+      squash_pending_cycle <= squash_cycle;
+    end
+    if (quarter_edge && squash) begin
+      sq_cycle <= squash_cycle;
+    end else if (quarter_edge && squash_pending) begin
+      sq_cycle <= squash_pending_cycle;
+    end
+  end
+
+endmodule

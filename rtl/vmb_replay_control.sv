@@ -1,0 +1,310 @@
+// Stamps, squash, advance, squashed ranges, scrubber position and the initialization pass.
+module vmb_replay_control
+  import vmb_pkg::*;
+#(
+  parameter int RANGES = 4,
+  parameter int LOCAL_COUNT_W = 5,
+  parameter int REMOTE_COUNT_W = 6
+)(
+  input  logic                            clk,
+  input  logic                            rst_n,
+
+  // CLUSTER
+  input  logic                            cyc_advance,
+  output logic                            lf_squash,
+  output logic                            local_open,       // lf_req_ready may be high in the next cycle
+  output logic                            remote_open,      // req_ready may be raised
+
+  // ACCESSES IN FLIGHT
+  input  logic                            local_take,
+  input  logic [BANKS-1:0]                local_leave,      // a local access leaves T5
+  input  logic [CHANNELS-1:0]             remote_enter,     // a committed-cycle write enters T1
+  input  logic [BANKS-1:0]                remote_leave,     // a committed-cycle write leaves T5
+  input  logic [CHANNELS-1:0]             remote_waiting,   // a committed-cycle write is in a channel-port register
+
+  // SIGNATURES
+  input  logic                            hit,
+  output logic                            clear_signatures,
+  output logic                            load_seed,
+
+  // STAMPS
+  output logic [CYCLE_W-1:0]              committed_cycle,
+  output logic [STAMP_W-1:0]              committed_stamp,
+  output logic [STAMP_W-1:0]              runahead_stamp,
+  output logic [CYCLE_W-1:0]              squash_cycle,
+  output logic [RANGES-1:0]               range_live,
+  output logic [RANGES-1:0][STAMP_W-1:0]  range_first,
+  output logic [RANGES-1:0][STAMP_W-1:0]  range_last,
+
+  // SCRUBBER AND INITIALIZATION
+  output logic                            scrub_slot,       // the scrubber is granted at this edge
+  output logic                            scrub_next,       // and at the next edge
+  output logic [ROW_W-1:0]                scrub_issue_row,  // row of the step in its issue slot
+  output logic                            init_write,
+  output logic [ROW_W-1:0]                init_row
+);
+
+  localparam logic [1:0] LABEL_NORMAL = 2'd0;
+  localparam logic [1:0] LABEL_SQUASHED = 2'd1;
+  localparam logic [1:0] LABEL_RELABELED = 2'd2;
+
+  localparam logic [1:0] RANGE_FREE = 2'd0;
+  localparam logic [1:0] RANGE_ACTIVE = 2'd1;
+  localparam logic [1:0] RANGE_DRAINING = 2'd2;
+
+  localparam int RANGE_INDEX_W = $clog2(RANGES);
+
+  // STATE
+  logic [STAMP_W-1:0]                  next_stamp;
+  logic [STAMP_W-1:0]                  floor_stamp;
+  logic [STAMP_W-1:0]                  pass_floor;
+  logic [1:0]                          label_state;
+  logic [RANGES-1:0][1:0]              range_state;
+  logic [RANGE_INDEX_W-1:0]            newest_entry;
+  logic                                advance_pending;
+  logic [ROW_W-1:0]                    scrub_row;
+  logic [3:0]                          slot_count;
+  logic                                init_running;
+  logic                                last_step_t3;     // the row 255 step is in T3
+  logic                                last_step_t4;     // and in T4
+  logic [LOCAL_COUNT_W-1:0]            local_count;
+  logic [REMOTE_COUNT_W-1:0]           remote_count;
+
+  // NEXT STATE
+  logic                                squash_edge;
+  logic                                advance_take;
+  logic                                apply;
+  logic                                pass_start;
+  logic                                pass_end;
+  logic [STAMP_W-1:0]                  free_stamps;
+  logic [CYCLE_W-1:0]                  cycle_d;
+  logic [STAMP_W-1:0]                  committed_d;
+  logic [STAMP_W-1:0]                  runahead_d;
+  logic [STAMP_W-1:0]                  next_d;
+  logic [STAMP_W-1:0]                  floor_d;
+  logic [STAMP_W-1:0]                  pass_floor_d;
+  logic [1:0]                          label_d;
+  logic [RANGES-1:0][1:0]              range_state_d;
+  logic [RANGES-1:0][STAMP_W-1:0]      range_first_d;
+  logic [RANGES-1:0][STAMP_W-1:0]      range_last_d;
+  logic [RANGE_INDEX_W-1:0]            newest_d;
+  logic                                pending_d;
+  logic [RANGE_INDEX_W-1:0]            free_entry;
+  logic                                any_free_d;
+  logic [STAMP_W-1:0]                  free_stamps_d;
+  logic                                init_running_d;
+  logic [REMOTE_COUNT_W-1:0]           remote_enter_count;
+  logic [REMOTE_COUNT_W-1:0]           remote_leave_count;
+  logic [LOCAL_COUNT_W-1:0]            local_leave_count;
+
+  // EVENTS
+  assign squash_edge = lf_squash;
+  assign free_stamps = floor_stamp - next_stamp;
+  assign advance_take = cyc_advance && !init_running && !advance_pending && !lf_squash;
+  assign apply = advance_pending && !lf_squash && local_count == '0 && remote_count == '0
+                 && !(|remote_waiting) && free_stamps != '0;
+  assign scrub_slot = !init_running && slot_count == 4'd0;
+  assign scrub_next = !init_running && slot_count == 4'd15;
+  assign pass_start = scrub_slot && scrub_row == '0;
+  assign pass_end = last_step_t4;
+
+  assign clear_signatures = squash_edge || apply;
+  assign load_seed = clear_signatures || (init_running && init_row == '1);
+
+  always_comb begin
+    free_entry = '0;
+    for (int i = RANGES - 1; i >= 0; i--) begin
+      if (range_state[i] == RANGE_FREE) begin
+        free_entry = RANGE_INDEX_W'(i);
+      end
+    end
+  end
+
+  // A squash or an advance is taken first, then a pass start acts on the new state.
+  always_comb begin
+    cycle_d = committed_cycle;
+    committed_d = committed_stamp;
+    runahead_d = runahead_stamp;
+    next_d = next_stamp;
+    floor_d = floor_stamp;
+    pass_floor_d = pass_floor;
+    label_d = label_state;
+    range_state_d = range_state;
+    range_first_d = range_first;
+    range_last_d = range_last;
+    newest_d = newest_entry;
+    pending_d = advance_pending;
+
+    // SQUASH OR ADVANCE
+    if (squash_edge) begin
+      if (label_state == LABEL_SQUASHED && range_state[newest_entry] == RANGE_ACTIVE) begin
+        range_last_d[newest_entry] = runahead_stamp;
+      end else begin
+        range_state_d[free_entry] = RANGE_ACTIVE;
+        range_first_d[free_entry] = runahead_stamp;
+        range_last_d[free_entry] = runahead_stamp;
+        newest_d = free_entry;
+      end
+      runahead_d = next_stamp;
+      next_d = next_stamp + 1'b1;
+      label_d = LABEL_SQUASHED;
+      pending_d = 1'b0;
+    end else if (apply) begin
+      cycle_d = committed_cycle + 1'b1;
+      committed_d = runahead_stamp;
+      runahead_d = next_stamp;
+      next_d = next_stamp + 1'b1;
+      label_d = LABEL_NORMAL;
+      pending_d = 1'b0;
+    end else if (advance_take) begin
+      pending_d = 1'b1;
+    end
+
+    // PASS START
+    if (pass_start) begin
+      if (label_d == LABEL_SQUASHED && floor_stamp != next_d) begin
+        committed_d = next_d;
+        next_d = next_d + 1'b1;
+        label_d = LABEL_RELABELED;
+      end
+      pass_floor_d = label_d == LABEL_RELABELED ? runahead_d : committed_d;
+      for (int i = 0; i < RANGES; i++) begin
+        if (range_state_d[i] == RANGE_ACTIVE) begin
+          range_state_d[i] = RANGE_DRAINING;
+        end
+      end
+    end
+
+    // PASS END
+    if (pass_end) begin
+      floor_d = pass_floor;
+      for (int i = 0; i < RANGES; i++) begin
+        if (range_state_d[i] == RANGE_DRAINING) begin
+          range_state_d[i] = RANGE_FREE;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    any_free_d = 1'b0;
+    for (int i = 0; i < RANGES; i++) begin
+      any_free_d = any_free_d || range_state_d[i] == RANGE_FREE;
+    end
+  end
+
+  assign free_stamps_d = floor_d - next_d;
+  assign init_running_d = init_running && init_row != '1;
+
+  // PORTS
+  assign local_open = !init_running_d && !pending_d && free_stamps_d >= STAMP_W'(2) && any_free_d;
+  assign remote_open = !init_running;
+
+  // REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      committed_cycle <= '0;
+      committed_stamp <= '0;
+      runahead_stamp <= 8'd1;
+      next_stamp <= 8'd2;
+      floor_stamp <= '0;
+      pass_floor <= '0;
+      label_state <= LABEL_NORMAL;
+      range_state <= '0;
+      newest_entry <= '0;
+      advance_pending <= 1'b0;
+      lf_squash <= 1'b0;
+    end else begin
+      committed_cycle <= cycle_d;
+      committed_stamp <= committed_d;
+      runahead_stamp <= runahead_d;
+      next_stamp <= next_d;
+      floor_stamp <= floor_d;
+      pass_floor <= pass_floor_d;
+      label_state <= label_d;
+      range_state <= range_state_d;
+      newest_entry <= newest_d;
+      advance_pending <= pending_d;
+      lf_squash <= hit && !lf_squash && !init_running;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    range_first <= range_first_d;
+    range_last <= range_last_d;
+  end
+
+  always_comb begin
+    for (int i = 0; i < RANGES; i++) begin
+      range_live[i] = range_state[i] != RANGE_FREE;
+    end
+  end
+
+  // The notice names the run-ahead cycle, one after the committed one.
+  assign squash_cycle = committed_cycle + 1'b1;
+
+  // ACCESSES IN FLIGHT
+  always_comb begin
+    remote_enter_count = '0;
+    for (int k = 0; k < CHANNELS; k++) begin
+      remote_enter_count = remote_enter_count + REMOTE_COUNT_W'(remote_enter[k]);
+    end
+    remote_leave_count = '0;
+    local_leave_count = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      remote_leave_count = remote_leave_count + REMOTE_COUNT_W'(remote_leave[b]);
+      local_leave_count = local_leave_count + LOCAL_COUNT_W'(local_leave[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      local_count <= '0;
+      remote_count <= '0;
+    end else begin
+      local_count <= local_count + LOCAL_COUNT_W'(local_take) - local_leave_count;
+      remote_count <= remote_count + remote_enter_count - remote_leave_count;
+    end
+  end
+
+  // SCRUBBER POSITION
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_count <= '0;
+      scrub_row <= '0;
+      last_step_t3 <= 1'b0;
+      last_step_t4 <= 1'b0;
+    end else begin
+      if (!init_running) begin
+        slot_count <= slot_count + 1'b1;
+      end
+      if (scrub_slot) begin
+        scrub_row <= scrub_row + 1'b1;
+      end
+      last_step_t3 <= scrub_slot && scrub_row == '1;
+      last_step_t4 <= last_step_t3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scrub_slot) begin
+      scrub_issue_row <= scrub_row;
+    end
+  end
+
+  // INITIALIZATION PASS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_running <= 1'b1;
+      init_row <= '0;
+    end else begin
+      init_running <= init_running_d;
+      if (init_running) begin
+        init_row <= init_row + 1'b1;
+      end
+    end
+  end
+
+  assign init_write = init_running;
+
+endmodule
