@@ -1,0 +1,259 @@
+Top pipeline
+============
+
+The top's own logic moves every access through seven stages, T0 to T6, on clk_core. Each source (the four channels
+and the local port) has a port register, a T1 register and a request queue. Eight per-bank arbiters grant from the
+queues, the granted access crosses the request crossbar into its bank pair, and the response crosses back into a
+response queue of its source. The replay control sits beside the crossbars and feeds its state to every bank pair.
+The rules of versions, squash and advance are in :doc:`replay`, and the port signals in :doc:`interface`. This note gives
+the registers, latencies, queue sizes and arbitration that a verifier needs.
+
+Cycles are numbered as in :doc:`replay`: cycle k begins at rising edge k, and a register loaded at edge k holds the new
+value in cycle k.
+
+Stages
+------
+
+===== ==================================================== =========================================================
+Stage Local access (taken at edge e)                       Remote access (captured at edge r)
+===== ==================================================== =========================================================
+T0    Cycle e. Local port register, with the run-ahead     Cycle r and later. Channel-port register. The cycle field
+      stamp of cycle e - 1 as the access's own stamp.      is checked against committed_cycle in every T0 cycle. A
+                                                           write of a later cycle stays here.
+T1    Cycle e + 1. T1 register. Bank decode, bank enable,  T1 register. Bank decode, bank enable, refusal of a late
+      hashes. A read is inserted into the signatures and   write or a disabled bank, lookup address registered.
+      the access enters the queue at the end of T1.        Enqueue at the end of T1.
+T2    In the queue. Per-bank arbitration; the grant is     In the queue. A committed-cycle write looks up the
+      registered at the end of T2.                         signatures in its first T2 cycle. Arbitration.
+T3    Issue slot. The access crosses the request           Same.
+      crossbar and the SRAMs capture the read at the end.
+T4    Read data, stamp class, version select. A write is   Same.
+      captured by the SRAMs and the response is
+      registered at the end of T4.
+T5    The SRAMs perform the write. The response crosses    Same, into the channel's response queue.
+      the response crossbar and is written into the local
+      response queue at the end of T5.
+T6    Response queue, then the lf_rsp output register.     Response queue, then the channel's rsp register, loaded
+                                                           only at a half-rate launch edge.
+===== ==================================================== =========================================================
+
+The replay specification places the response crossbar in T6. Here it is crossed in T5, from the response register
+loaded at the end of T4, and the response queue is the T6 stage. Nothing in the replay rules depends on the
+difference. An access that leaves T5 has left the drain of an advance.
+
+Latencies
+---------
+
+With no waiting in a queue:
+
+====================================================== ===============================================
+Path                                                   Cycles
+====================================================== ===============================================
+local take edge e to lf_rsp_valid                      high in cycle e + 7, taken at edge e + 8 at the
+                                                       earliest
+local take edge to the SRAM read capture               edge e + 4
+remote capture edge r to the grant                     edge r + 3
+remote capture edge r to rsp_valid launch              edge r + 8 (the first half-rate launch edge after
+                                                       the response reaches its queue at edge r + 6)
+remote write captured at r: signature lookup           cycle r + 2
+lf_squash high                                         cycle r + 3
+squash edge                                            edge r + 4
+first write with its enables held low                  T4 in cycle r + 4, enables low at edge r + 5
+====================================================== ===============================================
+
+The last row is the limit of five cycles from the channel-port register to write-enable suppression at all sixteen
+SRAMs. The suppression is the T4 test of a local write's own stamp against runahead_stamp, and runahead_stamp changes
+at the squash edge, so every bank pair suppresses from the same edge.
+
+Channel-port registers
+----------------------
+
+Each channel has one vmb_port_register beside it. It acts at two kinds of edge, taken from the channel's phase outputs
+as :doc:`interface` requires:
+
+- a half edge closes the cycle after a half_phase cycle (half_phase delayed by one register);
+- a quarter edge closes the cycle three cycles after a quarter_phase cycle (quarter_phase delayed by three registers),
+  which is the start of the next quarter phase cycle.
+
+link_up is registered once and gates every capture and launch.
+
+=================== ====== ============== ===========================================================================
+Register            Bits   Loaded         Contents
+=================== ====== ============== ===========================================================================
+half_phase_q        1      every edge     half_phase of the last cycle
+quarter_phase_q     3      every edge     quarter_phase of the last three cycles
+link_up_q           1      every edge     link_up of the last cycle
+req_ready           1      half edge      1 when the request sampled at this edge was captured
+t0_valid, fields    85     half edge      the captured request (write, address, word, cycle, tag, epoch)
+taken               4      every edge     accesses of this channel in T0, T1 or the queue
+t1_valid, fields    80     every edge     the request that left T0, with its late and committed-write flags
+rsp_valid           1      half edge      1 when rsp_ready was high at this edge and a response was waiting
+rsp fields          74     half edge      word, stamp, tag, epoch and error of that response
+credit              4      every edge     free entries of the channel's response queue, less those reserved
+config_valid        1      every edge     a configuration was sampled at the last half edge
+config fields       24     half edge      cfg_bank_enable and cfg_hash_seed
+squash_pending      1      every edge     a squash notice waits for the next quarter edge
+sq_valid, sq_cycle  9      quarter edge   the squash notice, held for one quarter period
+=================== ====== ============== ===========================================================================
+
+A request is captured at a half edge when req_valid is high, link_up_q is high, the initialization pass is over, taken
+is below the queue size, and the T0 register is not held by a waiting write. req_ready then stays high until the next
+half edge, so the channel sees it at its own edge in between.
+
+In every T0 cycle the distance d = t0_cycle - committed_cycle (mod 256) is formed. A write with d from 1 to 127 waits in
+T0 and no further request is captured. A write with d from 128 to 255 moves on as late. Every other request moves to T1
+at the end of the cycle. A committed-cycle write (d = 0) in T0 holds a pending advance.
+
+A response waiting at the head of the queue is launched at a half edge when rsp_ready, sampled at that edge, is high.
+While link_up_q is low the head is popped in every cycle and dropped, and no rsp_valid is driven, so the channel's
+accesses already taken are still performed and nothing waits for a dead link.
+
+When the replay control squashes, squash_pending is set at the squash edge (or the notice goes straight out if that edge
+is a quarter edge) and sq_valid carries committed_cycle + 1 for one quarter period. Notices are sent only while
+link_up_q is high.
+
+Local port
+----------
+
+======================= ====== ============ ======================================================================
+Register                Bits   Loaded       Contents
+======================= ====== ============ ======================================================================
+lf_req_ready            1      every edge   see below
+t0_valid, fields        85     take edge    write, address, word, tag and the access's own stamp
+t1_valid, fields        85     every edge   the access in T1
+taken                   4      every edge   local accesses in T0, T1 or the queue
+lf_rsp_valid            1      every edge   the output register holds a response
+lf_rsp_data fields      74     on a pop     word, stamp, write, tag and error, placed as :doc:`interface` gives
+credit                  4      every edge   free places in the response queue and the output register, less those
+                                            reserved
+======================= ====== ============ ======================================================================
+
+lf_req_ready is loaded at every edge with the replay control's conditions for the next cycle (reset and initialization
+over, no pending advance, at least two free stamps and one free squash entry) and taken_next < 12, where taken_next
+counts the access taken at this edge and subtracts those granted at it. The ready is registered, so the output leaves
+from a flip-flop, and the count is exact, so no entry is held back.
+
+The output register loads the head of the local response queue when it is empty or its response is taken at this edge.
+
+Request queues
+--------------
+
+Each source has a vmb_request_queue: an array of entries with a valid bit, the bank, a flag for an access that holds two
+issue slots (a performed write), and the payload. An entry's "after" row records the older entries of its own bank,
+set when it is written, so an entry is eligible only when no older entry of its bank remains. The queue therefore
+issues in order within a bank and out of order across banks, and offers at most one head per bank to the arbiters.
+A granted entry is freed at the grant edge, and its payload is read across the crossbar in the next cycle, before the
+entry can be written again.
+
+The local queue also keeps, for each entry, the set of channel-queue entries that it must wait for (R9). When a local
+read is enqueued, every channel-queue entry that holds a committed-cycle write to the same bank, and is not granted at
+that edge, is recorded. The read is not eligible until all of them have been granted. A remote write enqueued at the
+same edge is not recorded, because the read is already in the signatures when the write looks up.
+
+Queue sizes
+-----------
+
+The sizes are set by the latency each queue covers at the full rate of its source, plus room for the cycles that an
+access waits for its bank.
+
+- Local request queue, 12 entries. A local access is counted from its take edge until its grant edge, at least three
+  cycles (T0, T1, T2), and ready must already be high for the next take, so four entries keep one take in every cycle
+  without any wait. Every sixteenth cycle all banks are given to the scrubber, and in the cycle after it the scrubber
+  step still holds them, so the local source falls two grants behind every sixteen cycles and recovers them by taking
+  two grants in one cycle. Banks are also held for a cycle after every write. The remaining eight entries cover these
+  waits.
+- Channel request queue, 8 entries. A channel access is counted from its capture edge until its grant, at least three
+  cycles, and a channel offers one access every two cycles, so two entries suffice without waits. The channel loses the
+  contested banks to the local source every other time (see `Arbitration`_), and a refused access costs the link its
+  slot for good, so six more entries cover the waits.
+- Local response queue, 12 entries, plus the output register. An entry is reserved at the grant edge g, written at edge
+  g + 3, moved to the output register at g + 4 and freed when the response is taken at g + 5, so it comes back for the
+  grant at g + 6. Six places carry one grant a cycle. Grants come in pairs after the scrubber's cycles, and the
+  response port takes at most one response a cycle, so the queue also holds the pairs until the port catches up.
+- Channel response queue, 8 entries. An entry is reserved at the grant edge g, written at g + 3 and popped at the next
+  half edge, g + 4 or g + 5. At one access every two cycles three entries carry the rate. The others absorb a channel's
+  bursts after a wait, and half periods in which rsp_ready is low.
+
+In a trial simulation of four links and the local port, each at full rate, with uniformly random banks and half of the
+accesses writes, these sizes took 2.996 accesses per core cycle over 16,000 cycles. With four-entry channel request
+queues the same traffic gave 2.86. The figure of record is the testbench's workload run.
+
+Arbitration
+-----------
+
+Arbitration is in T2 and is registered at its end. A bank is available unless a write or a scrubber step was granted
+to it at the last edge (R1), or the scrubber is granted this cycle. In the cycle before the scrubber's grant no write
+is granted, because it would hold the scrubber's slot.
+
+1. Every source offers its eligible head in each bank, provided it has a free response entry. A channel's or the local
+   source's write is withheld in the cycle before a scrubber grant.
+2. The local source takes up to two available banks from those where it wins, round robin from the bank after its last
+   grant. It needs two response entries for a second grant. It wins a bank where no channel offers, and also where a
+   channel offers unless a channel lost that bank to the local source at its last contest (channel_turn). A channel
+   that loses a bank to the local source therefore wins the next contest for it.
+3. Each bank that the local source did not take grants one of the channels that offer it, round robin from the channel
+   after its last grant there.
+4. Each channel accepts one of its grants, round robin from the bank after its last accepted grant. Banks whose grant
+   is not accepted stay empty in that cycle.
+
+No source is starved. Every pointer moves past the source or bank that it served, a channel that loses a bank to the
+local source wins the next contest for it, and the local source is passed over at a contested bank only every other
+time. The local source needs the two grants a cycle
+because it offers one access in every cycle, and only fourteen cycles in sixteen are open to sources.
+
+The scrubber is granted in every bank pair at the end of every cycle with slot_count = 0 (:doc:`replay`), and its issue
+slot is the following cycle. The replay specification also calls this cycle "the issue slot with slot_count = 0".
+Here the grant cycle carries that count.
+
+Where requests meet
+-------------------
+
+- Two accesses to one bank from one source are performed and answered in the order in which they were taken.
+- Accesses to one bank from different sources are performed in grant order. Which of them is granted first is free,
+  subject to the rules above and to R9. A local read is never granted before a committed-cycle remote write to its bank
+  that was enqueued at an earlier edge.
+- Accesses to one line are performed as if one at a time in grant order. A write holds the next slot, so the next
+  access of the bank reads the line after the write has been captured.
+- Responses of different banks to one source can come in any order. The local response queue takes two responses in a
+  cycle (those of the two local grants of one cycle), port 0 first. The tag tells them apart.
+- Several channels presenting a configuration in one cycle: the highest-numbered channel's is kept.
+- A squash at the edge at which a pass starts, or at which an advance would be applied: as :doc:`replay` gives.
+
+Bank pair
+---------
+
+================== ====== =============== ===================================================================
+Register           Bits   Loaded          Contents
+================== ====== =============== ===================================================================
+t4 flags           3      every edge      t4_valid, t4_read (the SRAMs were read) and t4_scrub
+t4_port            6      every edge      issue port of the access, one-hot (channels 0 to 3, local 0 and 1)
+t4 fields          84     every edge      write, refused, row, word, own stamp, tag, epoch, committed-write flag
+rsp_valid, dest    7      every edge      a response leaves T4, and its issue port
+rsp fields         76     every edge      word, stamp, tag, epoch, write, error, committed-write flag
+================== ====== =============== ===================================================================
+
+In T3 the SRAM pins take the read of the granted access (ce high, we low, the access's row, or scrub_row for a scrubber
+step). A refused access makes no SRAM operation. In T4 both SRAMs' read data, which exists only after a read, give the
+next slot's stamp. Its class (run-ahead, squashed in one of the four ranges, else committed) chooses the action of the
+line-versions table in :doc:`replay`, and the new entries drive the SRAM pins with ce and we high, so the write is
+captured at the end of T4. The arbiter has left that edge's read slot empty. During the initialization pass both SRAMs
+of every bank pair write (0, 0) at init_row in every cycle.
+
+The response word is the selected version's for a read and 0 otherwise. Its stamp follows the response table of
+:doc:`replay`, and the error bit is set for a refused access.
+
+Response crossbar
+-----------------
+
+Each bank's response register goes to its destination port's queue in T5. Every issue port is granted at most once a
+cycle and every bank has the same latency from grant to response, so each port receives at most one response a cycle.
+The two local ports both write the local response queue, port 0 first.
+
+Reset
+-----
+
+Every control register has a synchronous reset on the top's synchronized core reset. The initialization pass starts in
+the first cycle after the reset and lasts 256 cycles. During the reset and the pass every req_ready and lf_req_ready
+is low. The configuration register resets to every bank enabled and seed 0, and each channel sends its present
+configuration again after a core reset. Queue payloads, T1 and T4 fields and the response word registers have no
+reset, because a valid bit or the crossbar's zero payload qualifies them.
