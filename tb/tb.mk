@@ -7,7 +7,7 @@ BENCH_BINARY := $(BENCH_DIR)/obj/Vvmb_tb
 BENCH_PERIOD := 0.88889
 
 # One entry per run, fields joined by commas (test=squash,seed=2 runs as +test=squash +seed=2)
-BENCH_RUNS   := test=workload test=resets test=squash test=advance test=config test=link test=order test=stamps
+BENCH_RUNS   := test=workload test=resets test=squash test=advance test=config test=link test=order test=stamps test=cases
 
 .PHONY: bench bench-build bench-run model-test cases cases-check
 
@@ -34,14 +34,16 @@ bench-run: $(BENCH_BINARY)
 	done; exit $$status
 
 # REFERENCE MODEL
+MODEL_CASES := tests/cases/bench
+
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
 cases:
-	python3 model/generate_cases.py tests/cases
+	python3 model/generate_cases.py $(MODEL_CASES)
 
 # The committed cases must be what the generator writes now.
 cases-check:
 	rm -rf $(BENCH_DIR)/cases && mkdir -p $(BENCH_DIR)/cases
 	python3 model/generate_cases.py $(BENCH_DIR)/cases
-	diff -r tests/cases $(BENCH_DIR)/cases
+	diff -r $(MODEL_CASES) $(BENCH_DIR)/cases

@@ -162,6 +162,13 @@ package vmb_scoreboard_pkg;
   expect_t remote_pending[CHANNELS][BANKS][$];
   expect_t lookups[$];                      // remote writes of the committed cycle in flight
   int      local_responses;
+  logic [DATA_W-1:0] last_local_word;
+  int      last_local_stamp;
+  logic    last_local_error;
+  int      remote_responses[CHANNELS];
+  logic [DATA_W-1:0] last_remote_word[CHANNELS];
+  int      last_remote_stamp[CHANNELS];
+  logic    last_remote_error[CHANNELS];
   int      local_taken_count;
   int      remote_sent_count;
   int      errors_answered;
@@ -645,6 +652,9 @@ package vmb_scoreboard_pkg;
     word = response[LF_DATA_LO +: DATA_W];
     stamp = int'(response[LF_STAMP_LO +: STAMP_W]);
     local_responses++;
+    last_local_word = word;
+    last_local_stamp = stamp;
+    last_local_error = error;
     if (response[66:64] != 0 || response[127:77] != 0)
       fail($sformatf("local response %032h has reserved bits set", response));
 
@@ -797,6 +807,10 @@ package vmb_scoreboard_pkg;
     int bank;
     int position;
     int a;
+    remote_responses[lane]++;
+    last_remote_word[lane] = word;
+    last_remote_stamp[lane] = int'(stamp);
+    last_remote_error[lane] = error;
     bank = -1;
     position = 0;
     for (int b = 0; b < BANKS && bank < 0; b++)

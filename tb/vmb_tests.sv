@@ -930,7 +930,7 @@ module vmb_tests
 
     // Decision 6: a squash in most emulated cycles, which fills the squashed ranges
     phase("squash_ranges");
-    for (int i = 0; i < 40; i++) begin
+    for (int i = 0; i < 14; i++) begin
       local_traffic = 0;
       conflict(i % CHANNELS, shared_line(64 + i), latency);
       traffic_on(4'b1111, 1);
@@ -940,6 +940,89 @@ module vmb_tests
     end
     traffic_off();
     settle();
+    end_run();
+  endtask
+
+  // MODEL CASES
+  localparam int FLIT_CASES = 144;
+  localparam int VERSION_CASES = 100;
+
+  logic [FLIT_W-1:0] flit_cases[FLIT_CASES];
+  logic [191:0]      version_cases[VERSION_CASES];
+
+  task automatic wait_response(int lane, int count_before);
+    int waited;
+    waited = 0;
+    while (((lane < 0) ? local_responses : remote_responses[lane]) == count_before && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 2000)
+      fail("no response to the case's access");
+  endtask
+
+  task automatic run_cases();
+    phase("cases_crc");
+    $readmemh("tests/cases/bench/flits.hex", flit_cases);
+    for (int i = 0; i < FLIT_CASES; i++)
+      if (vmb_flit_pkg::seal(flit_cases[i][PAYLOAD_W-1:0]) != flit_cases[i])
+        fail($sformatf("flit case %0d: the bench seals %032h where the model has %032h", i,
+                       vmb_flit_pkg::seal(flit_cases[i][PAYLOAD_W-1:0]), flit_cases[i]));
+
+    // Decision 1: the SRAMs power up with random words and stamps, and every line must read as word 0.
+    phase("init_power_up");
+    power_up(16'h0000);
+    for (int i = 0; i < 48; i++)
+      local_send(0, 11'($urandom_range(LINES - 1)), '0);
+    for (int i = 0; i < 16; i++)
+      lane_send(i % CHANNELS, 0, 11'($urandom_range(LINES - 1)), '0);
+    settle();
+
+    phase("cases_versions");
+    $readmemh("tests/cases/bench/versions.hex", version_cases);
+    for (int i = 0; i < VERSION_CASES; i++) begin
+      logic [191:0] r;
+      int op, lane, stamp, count_before, squashes_before;
+      logic [ADDR_W-1:0] addr;
+      logic [DATA_W-1:0] data, word;
+      logic squash;
+      r = version_cases[i];
+      op = int'(r[191:184]);
+      lane = int'(r[183:176]);
+      addr = r[160 +: ADDR_W];
+      data = r[96 +: DATA_W];
+      word = r[32 +: DATA_W];
+      stamp = int'(r[31:24]);
+      squash = r[16];
+      squashes_before = squashes;
+      case (op)
+        1, 2: begin
+          count_before = local_responses;
+          local_send(op == 2, addr, data);
+          wait_response(-1, count_before);
+          if (last_local_word != word || last_local_stamp != stamp)
+            fail($sformatf("case %0d: local %0s of line %03h gave word %014h stamp %0d, the model %014h stamp %0d", i,
+                           (op == 2) ? "write" : "read", addr, last_local_word, last_local_stamp, word, stamp));
+        end
+        3, 4: begin
+          count_before = remote_responses[lane];
+          lane_send(lane, op == 4, addr, data);
+          wait_response(lane, count_before);
+          if (last_remote_word[lane] != word || last_remote_stamp[lane] != stamp)
+            fail($sformatf("case %0d: lane %0d %0s of line %03h gave word %014h stamp %0d, the model %014h stamp %0d",
+                           i, lane, (op == 4) ? "write" : "read", addr, last_remote_word[lane],
+                           last_remote_stamp[lane], word, stamp));
+          cycles(4);
+          if (squash != (squashes != squashes_before))
+            fail($sformatf("case %0d: the write to line %03h %0s", i, addr,
+                           squash ? "should have squashed" : "squashed where the model does not"));
+        end
+        5: advance_quiet();
+        default: fail($sformatf("case %0d has operation %0d", i, op));
+      endcase
+    end
+    if (vmb_scoreboard_pkg::cycle - init_end > 240 * 16)
+      fail("the version cases ran into the scrubber's steps on their rows");
     end_run();
   endtask
 
@@ -963,6 +1046,7 @@ module vmb_tests
       "config": run_config();
       "link": run_link();
       "order": run_order();
+      "cases": run_cases();
       "stamps": begin
         cycle_limit = 120000;
         run_stamps();

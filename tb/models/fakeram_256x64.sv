@@ -9,6 +9,11 @@ module fakeram_256x64 (
 
   logic [63:0] memory [0:255];
 
+  // Power-up contents are random, stamps included
+  initial
+    for (int i = 0; i < 256; i++)
+      memory[i] = {$urandom, $urandom};
+
   // A write returns the old word. Without ce_in the output takes a marker word instead of holding, so
   // that logic using read data outside the cycle after a read shows up as a data error.
   always_ff @(posedge clk) begin

@@ -1,0 +1,135 @@
+import random
+import unittest
+
+from vmb_model import (CONFIG, LINES, QUEUE_DEPTH, READ, RESPONSE, SQUASH, WRITE, Ideal, LinkSide, Replay, crc32,
+                       crc_good, hash0, hash1, pack, unpack)
+
+
+class LinkFormat(unittest.TestCase):
+
+    @staticmethod
+    def bitwise_crc(data):
+        crc = 0xFFFFFFFF
+        for byte in data:
+            crc ^= byte
+            for _ in range(8):
+                crc = (crc >> 1) ^ (0xEDB88320 if crc & 1 else 0)
+        return crc ^ 0xFFFFFFFF
+
+    def test_crc_against_a_bitwise_reference(self):
+        self.assertEqual(self.bitwise_crc(b"123456789"), 0xCBF43926)
+        rng = random.Random(5)
+        for _ in range(100):
+            payload = rng.randrange(1 << 96)
+            self.assertEqual(crc32(payload), self.bitwise_crc(payload.to_bytes(12, "little")))
+
+    def test_round_trip(self):
+        rng = random.Random(3)
+        for _ in range(200):
+            fields = dict(sent=rng.randrange(16), freed=rng.randrange(16), addr=rng.randrange(2048),
+                          cycle=rng.randrange(256), tag=rng.randrange(256), word=rng.randrange(1 << 56))
+            flit = pack(WRITE, **fields)
+            back = unpack(flit)
+            self.assertTrue(back["crc_good"])
+            for name, value in fields.items():
+                self.assertEqual(back[name], value)
+
+    def test_corrupted_flit_fails_its_crc(self):
+        flit = pack(RESPONSE, sent=3, freed=5, stamp=7, tag=9, word=0x123456789ABCDE)
+        for bit in range(128):
+            self.assertFalse(crc_good(flit ^ (1 << bit)))
+
+    def test_unused_bits_are_zero(self):
+        self.assertEqual((pack(SQUASH, cycle=0x1FF) & ((1 << 84) - 1)) >> 8, 0)
+        self.assertEqual(unpack(pack(CONFIG, enables=0xA5, seed=0x1234))["enables"], 0xA5)
+
+
+class Credits(unittest.TestCase):
+
+    def test_lost_flit_is_restored_by_the_next(self):
+        sender = LinkSide()
+        receiver = LinkSide()
+        for _ in range(QUEUE_DEPTH):
+            self.assertTrue(sender.can_send())
+            sender.send(READ)
+        self.assertFalse(sender.can_send())
+        # The third flit is lost; the fourth brings its count
+        lost = [receiver.receive(READ, n, 0) for n in (1, 2, 4)]
+        self.assertEqual(lost, [0, 0, 1])
+        receiver.free(3)
+        sender.receive(0, 0, receiver.freed)
+        self.assertEqual(receiver.freed, 4)
+        self.assertTrue(sender.can_send())
+
+
+class Hashes(unittest.TestCase):
+
+    def test_pairs_differ_between_lines(self):
+        for seed in (0x0000, 0x5A3C, 0xFFFF):
+            pairs = {(hash0(a, seed), hash1(a, seed)) for a in range(LINES)}
+            self.assertEqual(len(pairs), LINES)
+
+
+class Versions(unittest.TestCase):
+
+    def run_sequence(self, rng, steps, passes=False):
+        replay = Replay()
+        ideal = Ideal()
+        lines = [rng.randrange(LINES) for _ in range(6)]
+        for step in range(steps):
+            a = rng.choice(lines)
+            choice = rng.random()
+            if passes and step % 9 == 8:
+                replay.scrub_pass()
+            elif step % 13 == 12:
+                replay.advance()
+                ideal.advance()
+            elif choice < 0.35:
+                self.assertEqual(replay.read(a)[0], ideal.read(a), f"step {step} line {a:03x}")
+                replay.insert(a)
+            elif choice < 0.6:
+                word = rng.randrange(1 << 56)
+                replay.local_write(a, word, replay.runahead_stamp)
+                ideal.local_write(a, word)
+            elif replay.port_open_after_squash() or not replay.hits(a):
+                word = rng.randrange(1 << 56)
+                if replay.hits(a):
+                    replay.squash()
+                    ideal.squash()
+                replay.remote_write(a, word)
+                ideal.remote_write(a, word)
+
+    def test_versions_match_the_ideal_memory(self):
+        for seed in range(20):
+            self.run_sequence(random.Random(seed), 300)
+
+    def test_review_r1_example(self):
+        replay = Replay()
+        a = 0x123
+        replay.current[a] = (0, 0xA)
+        replay.next[a] = (0, 0xB)
+        replay.local_write(a, 0x6, replay.runahead_stamp)
+        replay.remote_write(a, 0x5)
+        self.assertEqual(replay.read(a)[0], 0x5)
+        replay.advance()
+        self.assertEqual(replay.read(a)[0], 0x6)
+
+    def test_squash_drops_the_runahead_write(self):
+        replay = Replay()
+        a = 0x40
+        replay.local_write(a, 0x77, replay.runahead_stamp)
+        replay.insert(a)
+        self.assertTrue(replay.hits(a))
+        replay.squash()
+        replay.advance()
+        self.assertEqual(replay.read(a)[0], 0)
+
+    # Scrub passes between squashes: a relabel can fall between the allocation of the run-ahead stamp and its
+    # squash, and the next squash then extends the range over the relabeled committed stamp.
+    def test_versions_with_scrub_passes(self):
+        for seed in range(20):
+            self.run_sequence(random.Random(seed), 300, passes=True)
+
+
+if __name__ == "__main__":
+    unittest.main()
