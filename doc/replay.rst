@@ -249,7 +249,8 @@ Squashed ranges
 Squashed stamps are kept as up to four ranges. Squashes without an advance or a pass start between them use consecutive
 stamps and extend one range (decision 6).
 
-- At a squash, when label_state is squashed and entry newest_entry is active, its last stamp takes the squashed stamp.
+- At a squash, when label_state is squashed, entry newest_entry is active and the squashed stamp is that entry's last
+  stamp + 1, its last stamp takes the squashed stamp.
   Otherwise a free entry becomes active with first = last = the squashed stamp, and newest_entry points at it. The lowest
   free entry is used.
 - At the start of a scrub pass, every active entry becomes draining.

@@ -137,7 +137,10 @@ module vmb_replay_control
 
     // SQUASH OR ADVANCE
     if (squash_edge) begin
-      if (label_state == LABEL_SQUASHED && range_state[newest_entry] == RANGE_ACTIVE) begin
+      // A relabel between two squashes leaves the new committed stamp between their stamps, so only a squashed stamp
+      // right after the range extends it.
+      if (label_state == LABEL_SQUASHED && range_state[newest_entry] == RANGE_ACTIVE
+          && runahead_stamp == range_last[newest_entry] + 1'b1) begin
         range_last_d[newest_entry] = runahead_stamp;
       end else begin
         range_state_d[free_entry] = RANGE_ACTIVE;
