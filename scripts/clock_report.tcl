@@ -1,0 +1,288 @@
+# Run as: openroad -exit scripts/clock_report.tcl (a level's database) or sta -exit scripts/clock_report.tcl (flat)
+# Environment: REPORT_LEVEL (vmb_channel, vmb_top or flat), FLOW_CORNER (SS or FF), REPORT_SDC, REPORT_OUT,
+# and REPORT_INPUT (a database) with REPORT_SPEF (optional) for a level, or the FLAT_* names of flat_timing.tcl.
+
+# LIMITS IN PS
+set insertion_limit(vmb_top,core) 350
+set insertion_limit(vmb_channel,core) 595
+set insertion_limit(vmb_channel,half) 714
+set insertion_limit(vmb_channel,quarter) 714
+set skew_limit 80
+set hierarchy_skew_limit 100
+set crossing_limit 100
+
+set level $::env(REPORT_LEVEL)
+set corner $::env(FLOW_CORNER)
+set failures {}
+
+proc fail {message} {
+  lappend ::failures $message
+}
+
+# DESIGN AND PARASITICS
+if {$level eq "flat"} {
+  set ::flat_timing_load_only 1
+  source [file join [file dirname [info script]] flat_timing.tcl]
+  load_flat_design $::env(REPORT_SDC)
+  set expected_partitions {vmb_top u_channel0 u_channel1 u_channel2 u_channel3}
+} else {
+  set ::env(LEVEL) $level
+  set ::env(FLOW_INPUT) $::env(REPORT_INPUT)
+  source $::env(FLOW_DIR)/load.tcl
+  read_sdc $::env(REPORT_SDC)
+  if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
+    read_spef $::env(REPORT_SPEF)
+  } else {
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
+  set expected_partitions [list $level]
+}
+
+# The targets are the tree's own delays at one corner, so the OCV derates of the constraints are taken off.
+unset_timing_derate
+set_propagated_clock [all_clocks]
+
+# REGISTERS BY PARTITION AND DOMAIN
+proc domain_of {clock_name} {
+  foreach domain {core half quarter} {
+    if {[string match clk_${domain}* $clock_name] && ![string match *_fwd* $clock_name]} {
+      return $domain
+    }
+  }
+  return ""
+}
+
+proc partition_of {name} {
+  global level
+  if {$level ne "flat"} {
+    return $level
+  }
+  set first [lindex [split $name /] 0]
+  return [expr {[string match u_channel* $first] ? $first : "vmb_top"}]
+}
+
+set register_pins {}
+array set pin_clock {}
+array set pin_arrival {}
+array set pin_partition {}
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match *_ASAP7_75t_* [get_property $cell ref_name]]} {
+    continue
+  }
+  set name [get_full_name $pin]
+  set clock_names {}
+  foreach clock [get_property $pin clocks] {
+    if {[domain_of [get_name $clock]] ne ""} {
+      lappend clock_names [get_name $clock]
+    }
+  }
+  if {[llength $clock_names] != 1} {
+    fail "register clock pin $name has [llength $clock_names] functional clocks ([join $clock_names { }])"
+    continue
+  }
+  set clock [lindex $clock_names 0]
+  set edge [lindex [[get_clocks $clock] waveform] 0]
+  lappend register_pins $name
+  set pin_clock($name) $clock
+  set pin_arrival($name) [expr {[get_property $pin arrival_max_rise] - $edge}]
+  set pin_partition($name) [partition_of $name]
+}
+if {[llength $register_pins] == 0} {
+  fail "no clocked register found"
+}
+
+# INSERTION DELAY AND SKEW
+array set group_pins {}
+foreach name $register_pins {
+  lappend group_pins($pin_partition($name),[domain_of $pin_clock($name)]) $name
+}
+
+proc arrival_stats {names} {
+  set values {}
+  foreach name $names {
+    lappend values $::pin_arrival($name)
+  }
+  set values [lsort -real $values]
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  return [list [lindex $values 0] [lindex $values end] [expr {$total / [llength $values]}]]
+}
+
+set out [open $::env(REPORT_OUT) w]
+puts $out "# Clock arrivals at register clock pins, $level, corner $corner, propagated clocks, no derates (ps)"
+puts $out ""
+puts $out "# INSERTION DELAY AND SKEW"
+puts $out [format "%-12s %-8s %7s %9s %9s %9s %9s %9s %9s %s" partition domain registers min mean max \
+  limit skew limit result]
+foreach partition $expected_partitions {
+  set kind [expr {$partition eq "vmb_top" ? "vmb_top" : "vmb_channel"}]
+  foreach domain {core half quarter} {
+    if {![info exists insertion_limit($kind,$domain)]} {
+      continue
+    }
+    if {![info exists group_pins($partition,$domain)]} {
+      fail "no $domain registers in $partition"
+      puts $out [format "%-12s %-8s %7d %9s %9s %9s %9s %9s %9s %s" $partition $domain 0 - - - - - - FAIL]
+      continue
+    }
+    lassign [arrival_stats $group_pins($partition,$domain)] minimum maximum mean
+    set skew [expr {$maximum - $minimum}]
+    set result PASS
+    if {$maximum > $insertion_limit($kind,$domain)} {
+      fail [format "%s %s insertion delay %.1f ps against at most %d" $partition $domain $maximum \
+        $insertion_limit($kind,$domain)]
+      set result FAIL
+    }
+    if {$skew > $skew_limit} {
+      fail [format "%s %s skew %.1f ps against at most %d" $partition $domain $skew $skew_limit]
+      set result FAIL
+    }
+    puts $out [format "%-12s %-8s %7d %9.1f %9.1f %9.1f %9d %9.1f %9d %s" $partition $domain \
+      [llength $group_pins($partition,$domain)] $minimum $mean $maximum $insertion_limit($kind,$domain) $skew \
+      $skew_limit $result]
+  }
+}
+
+# The core clock across the hierarchy, top and channel flops together
+if {$level eq "flat"} {
+  set core_pins {}
+  foreach partition $expected_partitions {
+    if {[info exists group_pins($partition,core)]} {
+      set core_pins [concat $core_pins $group_pins($partition,core)]
+    }
+  }
+  lassign [arrival_stats $core_pins] minimum maximum mean
+  set skew [expr {$maximum - $minimum}]
+  set result [expr {$skew > $hierarchy_skew_limit ? "FAIL" : "PASS"}]
+  if {$result eq "FAIL"} {
+    fail [format "core clock skew across the hierarchy %.1f ps against at most %d" $skew $hierarchy_skew_limit]
+  }
+  puts $out [format "%-12s %-8s %7d %9.1f %9.1f %9.1f %9s %9.1f %9d %s" hierarchy core [llength $core_pins] \
+    $minimum $mean $maximum - $skew $hierarchy_skew_limit $result]
+}
+
+# CROSSING REGISTERS
+# Every pair of registers joined by logic whose clocks are of different ratios is judged. Pairs are found from each
+# divided-clock register, backwards from its D pin and forwards from its outputs, because every crossing has a
+# divided-clock register at one end. The report gives each crossing register once, with its worst partner.
+proc register_of_pin {pin} {
+  if {[get_property $pin is_port]} {
+    return ""
+  }
+  set cell [get_cells -of_objects $pin]
+  foreach clock_pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[info exists ::pin_clock([get_full_name $clock_pin])]} {
+      return [get_full_name $clock_pin]
+    }
+  }
+  return ""
+}
+
+array set pair_seen {}
+array set partners {}
+array set worst_partner {}
+array set clock_pair_count {}
+set crossing_count 0
+set crossing_failures 0
+set crossing_worst 0.0
+
+proc add_pair {launch capture} {
+  global pair_seen partners worst_partner clock_pair_count crossing_count crossing_failures crossing_worst
+  global pin_arrival pin_clock crossing_limit
+  if {[info exists pair_seen($launch,$capture)]} {
+    return
+  }
+  set pair_seen($launch,$capture) 1
+  set difference [expr {$pin_arrival($capture) - $pin_arrival($launch)}]
+  incr crossing_count
+  incr clock_pair_count($pin_clock($launch),$pin_clock($capture))
+  if {abs($difference) > $crossing_limit} {
+    incr crossing_failures
+  }
+  if {abs($difference) > abs($crossing_worst)} {
+    set crossing_worst $difference
+  }
+  foreach {register partner} [list $launch $capture $capture $launch] {
+    incr partners($register)
+    if {![info exists worst_partner($register)] || abs($difference) > abs([lindex $worst_partner($register) 1])} {
+      set worst_partner($register) [list $partner $difference]
+    }
+  }
+}
+
+foreach name $register_pins {
+  if {[domain_of $pin_clock($name)] eq "core"} {
+    continue
+  }
+  set cell [get_cells -of_objects [get_pins $name]]
+  foreach data_pin [get_pins -of_objects $cell -filter "lib_pin_name == D"] {
+    foreach start [get_fanin -to $data_pin -startpoints_only -flat] {
+      set launch [register_of_pin $start]
+      if {$launch ne "" && [domain_of $pin_clock($launch)] ne [domain_of $pin_clock($name)]} {
+        add_pair $launch $name
+      }
+    }
+  }
+  foreach output_pin [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach end [get_fanout -from $output_pin -endpoints_only -flat] {
+      if {[get_property $end is_port] || [get_property $end lib_pin_name] ne "D"} {
+        continue
+      }
+      set capture [register_of_pin $end]
+      if {$capture ne "" && [domain_of $pin_clock($capture)] ne [domain_of $pin_clock($name)]} {
+        add_pair $name $capture
+      }
+    }
+  }
+}
+
+puts $out ""
+puts $out "# CROSSING PAIRS BY CLOCK"
+puts $out [format "%-16s %-16s %9s" launch_clock capture_clock pairs]
+foreach key [lsort [array names clock_pair_count]] {
+  lassign [split $key ,] launch_clock capture_clock
+  puts $out [format "%-16s %-16s %9d" $launch_clock $capture_clock $clock_pair_count($key)]
+}
+
+puts $out ""
+puts $out "# CROSSING REGISTERS"
+puts $out "# Difference is the capture register's arrival less the launch register's, for the worst partner."
+puts $out [format "%-48s %-14s %9s %8s  %-48s %-14s %9s %10s %s" register clock arrival partners worst_partner \
+  partner_clock arrival difference result]
+foreach name [lsort [array names partners]] {
+  lassign $worst_partner($name) partner difference
+  set result [expr {abs($difference) > $crossing_limit ? "FAIL" : "PASS"}]
+  puts $out [format "%-48s %-14s %9.1f %8d  %-48s %-14s %9.1f %10.1f %s" [file dirname $name] $pin_clock($name) \
+    $pin_arrival($name) $partners($name) [file dirname $partner] $pin_clock($partner) $pin_arrival($partner) \
+    $difference $result]
+}
+if {$level ne "vmb_top" && $crossing_count == 0} {
+  fail "no crossing register pair found"
+}
+if {$crossing_failures > 0} {
+  fail [format "%d of %d crossing register pairs differ by more than %d ps (worst %.1f ps)" $crossing_failures \
+    $crossing_count $crossing_limit $crossing_worst]
+}
+
+# RESULT
+puts $out ""
+foreach message $failures {
+  puts $out "FAIL: $message"
+}
+close $out
+puts [format "clock_report %s %s: %d registers, %d crossing pairs, worst crossing difference %.1f ps" $level \
+  $corner [llength $register_pins] $crossing_count $crossing_worst]
+foreach message [lrange $failures 0 19] {
+  puts "clock_report $level $corner: $message: FAIL"
+}
+if {[llength $failures] > 0} {
+  puts "clock_report $level $corner: [llength $failures] failures, report in $::env(REPORT_OUT): FAIL"
+  exit 1
+}
+puts "clock_report $level $corner: every limit met, report in $::env(REPORT_OUT): PASS"
