@@ -11,7 +11,7 @@ FLOW_YOSYS = TMPDIR=/tmp $(FLOW_ENV) yosys -c
 FLOW_OPENROAD = $(FLOW_ENV) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 FLOW_PYTHON = $(FLOW_ENV) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit -python
 
-.PHONY: flow flow-synth flow-channel flow-top flow-ci flow-views flow-images flow-clean FORCE
+.PHONY: flow flow-synth flow-channel flow-top flow-ci flow-ci-bad-case flow-views flow-image flow-clean FORCE
 
 flow: flow-channel flow-top
 
@@ -34,6 +34,7 @@ FLOW_SDC_vmb_channel ?= constraints/vmb_channel.func.sdc
 FLOW_SDC_vmb_top ?= constraints/vmb_top.func.sdc
 FLOW_SHIFT_SDC_vmb_channel ?= constraints/vmb_channel.shift.sdc
 FLOW_SHIFT_SDC_vmb_top ?= constraints/vmb_top.shift.sdc
+FLOW_VIEWS_SDC_vmb_channel ?= constraints/vmb_channel.views.sdc
 FLOW_SETTINGS = $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(1).tcl
 
 # STAGES
@@ -48,7 +49,7 @@ $(FLOW_BUILD)/$(1)/$(2): $(FLOW_BUILD)/$(1)/$(2).stamp | $(FLOW_LIBS)
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports
 	@echo "flow: $(1) $(2)"
 	@LEVEL=$(1) FLOW_INPUT=$(CURDIR)/$(firstword $(3)) FLOW_OUTPUT=$(CURDIR)/$$@.tmp FLOW_SDC=$(CURDIR)/$(FLOW_SDC_$(1)) \
-	  FLOW_SHIFT_SDC=$(CURDIR)/$(FLOW_SHIFT_SDC_$(1)) FLOW_REPORTS=$(CURDIR)/$(FLOW_BUILD)/$(1)/reports \
+	  FLOW_SHIFT_SDC=$(CURDIR)/$(FLOW_SHIFT_SDC_$(1)) FLOW_VIEWS_SDC=$(CURDIR)/$(FLOW_VIEWS_SDC_$(1)) FLOW_REPORTS=$(CURDIR)/$(FLOW_BUILD)/$(1)/reports \
 	  $(4) $(5) > $(FLOW_BUILD)/$(1)/logs/$(basename $(2)).log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/$(1)/logs/$(basename $(2)).log; exit 1)
 	@mv $$@.tmp $$@
@@ -70,9 +71,49 @@ FLOW_CHANNEL := $(FLOW_BUILD)/vmb_channel
 $(eval $(call flow_stage,vmb_channel,2_scan.odb,$(FLOW_CHANNEL)/1_synth.v,$(FLOW_PYTHON),$(FLOW_DIR)/scan_replace.py))
 $(eval $(call flow_stage,vmb_channel,3_floorplan.odb,$(FLOW_CHANNEL)/2_scan.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/floorplan_channel.tcl,$(FLOW_DIR)/pins.tcl))
 $(eval $(call flow_stage,vmb_channel,4_pdn.odb,$(FLOW_CHANNEL)/3_floorplan.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/pdn_channel.tcl))
-$(eval $(call flow_stage,vmb_channel,5_place.odb,$(FLOW_CHANNEL)/4_pdn.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/place.tcl,$(FLOW_SDC_vmb_channel) $(wildcard constraints/vmb_channel.*.sdc)))
+$(eval $(call flow_stage,vmb_channel,5_place.odb,$(FLOW_CHANNEL)/4_pdn.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/place.tcl,$(FLOW_DIR)/reports.tcl $(wildcard constraints/vmb_channel.*.sdc)))
+
+# CHANNEL VIEWS FOR THE TOP
+$(eval $(call flow_stage,vmb_channel,vmb_channel.lef,$(FLOW_CHANNEL)/5_place.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/abstract.tcl))
+$(eval $(call flow_stage,vmb_channel,vmb_channel_ss.lib,$(FLOW_CHANNEL)/5_place.odb,FLOW_CORNER=SS $(FLOW_OPENROAD),$(FLOW_DIR)/timing_model.tcl,$(wildcard constraints/vmb_channel.*.sdc)))
+$(eval $(call flow_stage,vmb_channel,vmb_channel_tt.lib,$(FLOW_CHANNEL)/5_place.odb,FLOW_CORNER=TT $(FLOW_OPENROAD),$(FLOW_DIR)/timing_model.tcl,$(wildcard constraints/vmb_channel.*.sdc)))
+$(eval $(call flow_stage,vmb_channel,vmb_channel_ff.lib,$(FLOW_CHANNEL)/5_place.odb,FLOW_CORNER=FF $(FLOW_OPENROAD),$(FLOW_DIR)/timing_model.tcl,$(wildcard constraints/vmb_channel.*.sdc)))
+FLOW_CHANNEL_VIEWS := $(addprefix $(FLOW_CHANNEL)/,vmb_channel.lef vmb_channel_ss.lib vmb_channel_tt.lib vmb_channel_ff.lib)
 
 flow-channel: $(FLOW_CHANNEL)/5_place.odb
+	@cat $(FLOW_CHANNEL)/reports/5_place_clocks.txt $(FLOW_CHANNEL)/reports/5_place_area.txt
+
+flow-views: $(FLOW_CHANNEL_VIEWS)
+
+# TOP
+# The top reads the channel as its abstract and its SS timing view, so a new channel view reruns every top stage.
+FLOW_TOP := $(FLOW_BUILD)/vmb_top
+
+$(eval $(call flow_stage,vmb_top,2_scan.odb,$(FLOW_TOP)/1_synth.v,$(FLOW_PYTHON),$(FLOW_DIR)/scan_replace.py,$(FLOW_CHANNEL_VIEWS)))
+$(eval $(call flow_stage,vmb_top,3_floorplan.odb,$(FLOW_TOP)/2_scan.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/floorplan_top.tcl,$(FLOW_DIR)/pins.tcl))
+$(eval $(call flow_stage,vmb_top,4_pdn.odb,$(FLOW_TOP)/3_floorplan.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/pdn_top.tcl))
+$(eval $(call flow_stage,vmb_top,5_place.odb,$(FLOW_TOP)/4_pdn.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/place.tcl,$(FLOW_DIR)/reports.tcl $(wildcard constraints/vmb_top.*.sdc)))
+
+flow-top: $(FLOW_TOP)/5_place.odb
+	@cat $(FLOW_TOP)/reports/5_place_clocks.txt $(FLOW_TOP)/reports/5_place_area.txt
+
+# CI
+# The channel through placement, then its placed database against each mode's constraints: an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply pin fails the target.
+FLOW_CI_CHECK = LEVEL=vmb_channel FLOW_INPUT=$(CURDIR)/$(FLOW_CHANNEL)/5_place.odb $(FLOW_OPENROAD) $(FLOW_DIR)/ci_checks.tcl
+
+flow-ci: $(FLOW_CHANNEL)/5_place.odb
+	FLOW_MODE=func FLOW_SDC=$(CURDIR)/$(FLOW_SDC_vmb_channel) $(FLOW_CI_CHECK) > $(FLOW_CHANNEL)/logs/ci_func.log 2>&1 \
+	  || (grep -E "^(FAIL|ci:|Error)" $(FLOW_CHANNEL)/logs/ci_func.log; exit 1)
+	@grep "^ci:" $(FLOW_CHANNEL)/logs/ci_func.log
+	FLOW_MODE=shift FLOW_SDC=$(CURDIR)/$(FLOW_SHIFT_SDC_vmb_channel) $(FLOW_CI_CHECK) > $(FLOW_CHANNEL)/logs/ci_shift.log 2>&1 \
+	  || (grep -E "^(FAIL|ci:|Error)" $(FLOW_CHANNEL)/logs/ci_shift.log; exit 1)
+	@grep "^ci:" $(FLOW_CHANNEL)/logs/ci_shift.log
+
+# The same check on constraints with a port that does not exist must fail, and name that port.
+flow-ci-bad-case: $(FLOW_CHANNEL)/5_place.odb
+	! FLOW_MODE=func FLOW_SDC=$(CURDIR)/tests/cases/flow_ci_unmatched_port.sdc $(FLOW_CI_CHECK) > $(FLOW_CHANNEL)/logs/ci_bad_case.log 2>&1
+	grep "^FAIL sdc: get_ports phy_tx_ready matches nothing" $(FLOW_CHANNEL)/logs/ci_bad_case.log
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

@@ -15,12 +15,26 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 
 # PORT BUFFERS
-# buffer_ports skips inputs held by case analysis, so those get their buffer by name.
-buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+# buffer_ports skips inputs held by case analysis, so those get their buffer by name. A port wired straight to a
+# macro pin (the top's PHY lanes) keeps its bare wire, because the channel buffers its own pins and the band under the
+# channels holds no rows.
 foreach port $case_analysis_ports {
   set net [[[[ord::get_db_block] findBTerm $port] getNet] getName]
   insert_buffer -buffer_cell $buffer_cell -net $net -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set_dont_touch [get_nets [$net getName]]
+      break
+    }
+  }
+}
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
@@ -28,7 +42,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 global_connect
 

@@ -6,14 +6,16 @@ set lib_dir $::env(FLOW_BUILD)/lib
 set vt_list {L R}
 set vt_first [lindex $vt_list 0]
 
-# LIBERTY, SLOW CORNER
+# LIBERTY
+# One corner a session: SS unless a stage names another, because several loaded together mix their clock latencies.
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
 set liberty_files {}
 foreach vt $vt_list {
   foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    lappend liberty_files $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_${date}.lib
+    lappend liberty_files $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${date}.lib
   }
 }
-set flop_liberty $lib_dir/asap7sc7p5t_SEQ_${vt_first}VT_SS_nldm_220123.lib
+set flop_liberty $lib_dir/asap7sc7p5t_SEQ_${vt_first}VT_${corner}_nldm_220123.lib
 set sram_liberty $lib_dir/fakeram_256x64.lib
 
 # LEF

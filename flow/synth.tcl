@@ -28,6 +28,14 @@ read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design {*}$b
 setattr -unset init
 hierarchy -check -top $design
 
+# slang hands a black box's local parameters to its instances, and the netlist readers reject parameters on a macro.
+foreach module $blackboxes {
+  set dump [tee -q -s result.string dump t:$module]
+  foreach {match name} [regexp -all -inline {parameter \\(\S+)} $dump] {
+    setparam -unset $name t:$module
+  }
+}
+
 # GENERIC SYNTHESIS
 # Module boundaries are kept, so that cells carry their unit's name and are counted by unit.
 synth -top $design -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

@@ -29,4 +29,5 @@ set m6_strap_offset 0.513
 
 # PLACEMENT
 set place_density 0.70
+set max_displacement {30 50}
 set case_analysis_ports {scan_mode}

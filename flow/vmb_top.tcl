@@ -3,4 +3,40 @@ set design vmb_top
 set blackboxes {vmb_channel}
 set clock_period 888.9
 set block_lefs [list $::env(FLOW_BUILD)/vmb_channel/vmb_channel.lef]
-set block_liberty [list $::env(FLOW_BUILD)/vmb_channel/vmb_channel_ss.lib]
+set block_liberty [list $::env(FLOW_BUILD)/vmb_channel/vmb_channel_[string tolower $corner].lib]
+
+# FLOORPLAN
+set utilization 0.56
+set channel_master vmb_channel
+set sram_master fakeram_256x64
+set channel_gap 8.0
+set channel_side_margin 4.0
+set channel_halo 2.0
+set sram_pin_gap 3.0
+set sram_pair_gap 1.0
+set macro_halo 1.0
+set macro_grid 0.432
+set core_margin_sites 20
+set core_margin_rows 4
+set pin_layer M5
+set north_pin_groups {
+  {clk_core clk_scan rst_core_n link_rst_n*}
+  {lf_req_valid lf_req_ready lf_req_data*}
+  {cyc_advance lf_squash}
+  {lf_rsp_valid lf_rsp_ready lf_rsp_data*}
+  {scan_mode scan_en scan_in* scan_out*}
+}
+set tap_distance 25
+
+# POWER GRID
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+set m6_strap_pitch 5.4
+set m6_strap_offset 0.513
+set m7_strap_pitch 10.8
+set m7_strap_offset 2.0
+
+# PLACEMENT
+set place_density 0.70
+set max_displacement {30 50}
+set case_analysis_ports {scan_mode}
