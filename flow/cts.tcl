@@ -1,0 +1,182 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/clock_arrivals.tcl
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# PARASITICS
+# Clock wires are estimated on M5, which has a third of the platform's average clock-wire resistance, and are routed
+# on M4 to M6 to match.
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# CLOCK GATES
+# The divided clocks leave an ICG each, which drives the root of a tree of 500 to 2,200 sinks. The strongest plain
+# ICG drives that root without a buffer of its own.
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$vt_first]
+  }
+}
+
+# FORWARDED CLOCK REGISTER
+# phy_clk is a core register's output, and the PHY takes phy_tx_ data on its edge with no hold margin. The register,
+# its inverter and the port buffer are moved to the pin and sized up, so that the clock leaves the channel as
+# directly as the data does from its registers at the pins.
+set forward_cells {}
+set net [[$block findBTerm phy_clk] getNet]
+while {1} {
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lappend forward_cells $driver
+  if {[[$driver getMaster] isSequential]} {
+    break
+  }
+  set net [[$driver findITerm A] getNet]
+}
+set forward_register [lindex $forward_cells end]
+set pin_box [lindex [[lindex [[$block findBTerm phy_clk] getBPins] 0] getBoxes] 0]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set core_box [$block getCoreArea]
+set row [[[lindex [$block getRows] 0] getSite] getHeight]
+set offset 0
+foreach inst $forward_cells {
+  set master [$inst getMaster]
+  if {[string match INV* [$master getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster INVx3_ASAP7_75t_$vt_first]
+  } elseif {[string match BUF* [$master getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt_first]
+  }
+  $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] [expr {[$core_box yMin] + $offset}]
+  incr offset $row
+}
+detailed_placement
+
+# TREES
+# Only the gated nets get a tree. clk_core itself feeds just the two gates and a few registers, so the port drives
+# them directly and the divided trees start one gate from the pin.
+set clock_buffers [list BUFx8_ASAP7_75t_$vt_first BUFx12_ASAP7_75t_$vt_first BUFx16f_ASAP7_75t_$vt_first]
+clock_tree_synthesis -clk_nets {clk_half clk_quarter} -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 16 -buf_list $clock_buffers -root_buf [lindex $clock_buffers end]
+detailed_placement
+
+# PORT BUDGETS AFTER THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# BALANCE
+# Buffers are put in front of a group of clock pins, one at a time, until the mean arrival of the registers behind
+# them comes within half a buffer of the target registers' mean less a lead. The target is measured again after each
+# buffer, because the first one takes load off the net that also feeds the gates. Plain buffers scale with the
+# corner as the trees do, so a balance made at SS holds at FF.
+proc delay_clock_pins {load_pins registers target_registers lead cell location name} {
+  set stage 0
+  set step 0.0
+  while {1} {
+    set mean [mean_of_pins $registers]
+    set target [expr {[mean_of_pins $target_registers] - $lead}]
+    if {$mean + $step / 2.0 >= $target} {
+      break
+    }
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pins] -location $location \
+      -buffer_name ${name}_delay$stage -net_name ${name}_delayed$stage
+    estimate_parasitics -placement
+    set step [expr {[mean_of_pins $registers] - $mean}]
+    incr stage
+  }
+  puts [format "cts: %d buffers put %s at %.1f ps against %.1f ps" $stage $name [mean_of_pins $registers] \
+    [expr {[mean_of_pins $target_registers] - $lead}]]
+}
+
+proc mean_of_pins {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set early [get_property [get_pins $pin] arrival_min_rise]
+    set late [get_property [get_pins $pin] arrival_max_rise]
+    set total [expr {$total + ($early + $late) / 2.0}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc centre_of_pins {pins} {
+  set block [ord::get_db_block]
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    set box [[$block findInst [file dirname $pin]] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr {$sum_x / [llength $pins] / double($dbu)}] [expr {$sum_y / [llength $pins] / double($dbu)}]]
+}
+
+# The quarter-rate tree is smaller than the half-rate one, so its root is delayed to match.
+set arrivals [clock_arrivals]
+set half_pins [dict keys [dict get $arrivals clk_half]]
+set quarter_pins [dict keys [dict get $arrivals clk_quarter]]
+set quarter_roots {}
+foreach iterm [[$block findNet clk_quarter] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend quarter_roots [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+}
+delay_clock_pins $quarter_roots $quarter_pins $half_pins 0.0 BUFx4_ASAP7_75t_$vt_first \
+  [centre_of_pins $quarter_roots] clk_quarter
+
+# The core registers hang straight on clk_core, while every divided register sits behind a gate and a tree. A chain
+# of buffers brings them to the divided registers' mean, so that core and divided registers meet within the skew
+# limit at every crossing.
+#
+# The forwarded clock register is a clock source rather than a sink, and taps the chain forward_lead ahead of the
+# divided registers. phy_clk then leaves the pin ahead of the phy_tx_ data, which the PHY takes with no hold margin,
+# and behind the phy_rx_ data's capture by less than the input path, so that both directions hold at the pins.
+set forward_lead 75.0
+set core_pins [dict keys [dict get $arrivals clk_core]]
+set forward_pin [$forward_register getName]/CLK
+set other_core_pins [lsearch -all -inline -not -exact $core_pins $forward_pin]
+delay_clock_pins $core_pins [list $forward_pin] [concat $half_pins $quarter_pins] $forward_lead BUFx4_ASAP7_75t_$vt_first \
+  [centre_of_pins $core_pins] clk_core_forward
+delay_clock_pins $other_core_pins $other_core_pins [concat $half_pins $quarter_pins] 0.0 BUFx4_ASAP7_75t_$vt_first \
+  [centre_of_pins $other_core_pins] clk_core
+detailed_placement
+estimate_parasitics -placement
+
+set reports $::env(FLOW_REPORTS)
+report_clock_arrivals $reports/6_1_tree_balance.txt
+puts [string trim [read [open $reports/6_1_tree_balance.txt]]]
+
+# REPAIR
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 > $reports/6_1_tree_hold_before.txt
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/reports.tcl
+report_clock_arrivals $reports/6_1_tree_clocks.txt
+report_clock_slack $reports/6_1_tree_slack.txt
+report_cell_utilization $reports/6_1_tree_area.txt
+report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} -digits 1 > $reports/6_1_tree_setup.txt
+report_checks -path_delay min -group_path_count 1 -digits 1 > $reports/6_1_tree_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_1_tree_electrical.txt
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+foreach file {6_1_tree_clocks.txt 6_1_tree_slack.txt 6_1_tree_area.txt} {
+  puts [string trim [read [open $reports/$file]]]
+}
+
+write_db $::env(FLOW_OUTPUT)

@@ -1,0 +1,47 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/clock_arrivals.tcl
+source $::env(FLOW_DIR)/reports.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+set_dont_use $dont_use
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set reports $::env(FLOW_REPORTS)
+
+# LAYERS
+# Signals route on M2 to M6 and clocks on M4 to M6, as their estimate assumed. M1 holds the cells' pins and rails.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $reports/7_1_grt_congestion.rpt -verbose
+
+# REPAIR WITH ROUTED PARASITICS
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 > $reports/7_1_grt_setup_before.txt
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_1_grt_congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -global_routing
+report_clock_arrivals $reports/7_1_grt_clocks.txt
+report_clock_slack $reports/7_1_grt_slack.txt
+report_unit_paths $reports/7_1_grt_units.txt
+report_cell_utilization $reports/7_1_grt_area.txt
+report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} -digits 1 > $reports/7_1_grt_setup.txt
+report_checks -path_delay min -group_path_count 1 -digits 1 > $reports/7_1_grt_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_1_grt_electrical.txt
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+foreach file {7_1_grt_clocks.txt 7_1_grt_slack.txt 7_1_grt_area.txt} {
+  puts [string trim [read [open $reports/$file]]]
+}
+
+write_db $::env(FLOW_OUTPUT)
