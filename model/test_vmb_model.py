@@ -125,7 +125,7 @@ class Versions(unittest.TestCase):
         self.assertEqual(replay.read(a)[0], 0)
 
     # Scrub passes between squashes: a relabel can fall between the allocation of the run-ahead stamp and its
-    # squash, and the next squash then extends the range over the relabeled committed stamp.
+    # squash, so the next squashed stamp is not the one after the range's last.
     def test_versions_with_scrub_passes(self):
         for seed in range(20):
             self.run_sequence(random.Random(seed), 300, passes=True)

@@ -157,7 +157,8 @@ class Replay:
 
     def port_open_after_squash(self):
         newest = self.entries[self.newest_entry]
-        extends = self.label_state == "squashed" and newest.state == "active"
+        extends = (self.label_state == "squashed" and newest.state == "active"
+                   and self.runahead_stamp == (newest.last + 1) % STAMPS)
         free = sum(entry.state == "free" for entry in self.entries)
         return self.free_stamps() >= 3 and (extends or free >= 2)
 
@@ -217,7 +218,7 @@ class Replay:
         """Returns the emulated cycle squashed."""
         stamp = self.runahead_stamp
         newest = self.entries[self.newest_entry]
-        if self.label_state == "squashed" and newest.state == "active":
+        if self.label_state == "squashed" and newest.state == "active" and stamp == (newest.last + 1) % STAMPS:
             newest.last = stamp
         else:
             index = next(i for i, entry in enumerate(self.entries) if entry.state == "free")

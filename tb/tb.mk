@@ -5,6 +5,7 @@ BENCH_FILES  := tb/models/fakeram_256x64.sv tb/vmb_flit_pkg.sv tb/vmb_scoreboard
                 tb/vmb_link_partner.sv tb/vmb_local_driver.sv tb/vmb_monitor.sv tb/vmb_tests.sv tb/vmb_tb.sv
 BENCH_BINARY := $(BENCH_DIR)/obj/Vvmb_tb
 BENCH_PERIOD := 0.88889
+BENCH_START  :=                            # +verilator+rand+reset+2 +verilator+seed+N starts from random state
 
 # One entry per run, fields joined by commas (test=squash,seed=2 runs as +test=squash +seed=2)
 BENCH_RUNS   := test=workload test=resets test=squash test=advance test=config test=link test=order test=stamps test=cases
@@ -18,13 +19,14 @@ bench-build: $(BENCH_BINARY)
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES) tb/tb.mk
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --x-initial unique --x-assign unique \
 	  --top-module vmb_tb --Mdir $(BENCH_DIR)/obj -o Vvmb_tb $(BENCH_RTL) $(BENCH_FILES) \
 	  > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; false)
 
 # Every run must end on BENCH PASS with no BENCH FAIL before it. Lines from Verilator's own report start with '- '.
 bench-run: $(BENCH_BINARY)
 	@status=0; for run in $(BENCH_RUNS); do \
-	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD)"; \
+	  args="$(BENCH_START) +$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD)"; \
 	  log=$(BENCH_DIR)/$$run.log; \
 	  start=$$(date +%s.%N); \
 	  $(BENCH_BINARY) $$args > $$log 2>&1; \

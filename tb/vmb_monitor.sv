@@ -109,6 +109,10 @@ module vmb_monitor
         else
           advance_edge(c);
       end
+      // With nothing of the local port or of the committed cycle in flight, the drain is over as soon as the advance
+      // is taken, so it is applied at the next edge if a stamp is free. lf_req_ready may stay low after it.
+      if (advance_pending && c >= advance_taken && !lf_squash && pipeline_idle() && free_stamps() >= 1)
+        advance_edge(c + 1);
       if (advance_open && lf_req_ready) begin
         int closed;
         closed = int'(c - advance_pulse_cycle);
@@ -125,6 +129,8 @@ module vmb_monitor
         pass_start_edge(c);
         next_pass_start = c + PASS_CYCLES;
       end
+      if (free_stamps() < 2)
+        stamp_closed_cycles++;
       if (lf_req_ready && reserve_closed())
         fail($sformatf("lf_req_ready high with %0d free stamps and %0s free squash entry", free_stamps(),
                        entry_free() ? "a" : "no"));

@@ -73,6 +73,7 @@ package vmb_scoreboard_pkg;
   int          advance_closed_max;
   int          squash_closed_total;
   int          squash_closed_count;
+  int          stamp_closed_cycles;        // cycles in which fewer than two stamps were free
 
   // Committed stamps, each with the edge from which it was held and the committed cycle it labelled
   logic [7:0]  history_stamp[$];
@@ -435,7 +436,8 @@ package vmb_scoreboard_pkg;
     note($sformatf("squash edge %0d: stamp %0d squashed, cycle %0d", edge_number, runahead_stamp,
                    committed_cycle + 8'd1));
     squashed_stamps.push_back(runahead_stamp);
-    if (label_state == SQUASHED && entry_state[newest_entry] == ENTRY_ACTIVE) begin
+    if (label_state == SQUASHED && entry_state[newest_entry] == ENTRY_ACTIVE &&
+        runahead_stamp == entry_last[newest_entry] + 8'd1) begin
       entry_last[newest_entry] = runahead_stamp;
       if (8'(committed_stamp - entry_first[newest_entry]) <= 8'(runahead_stamp - entry_first[newest_entry]))
         fail($sformatf("squashed range %0d to %0d takes in committed stamp %0d, so lines that carry it read as squashed",
@@ -507,6 +509,15 @@ package vmb_scoreboard_pkg;
       if (entry_state[i] == ENTRY_FREE)
         return 1;
     return 0;
+  endfunction
+
+  function automatic logic pipeline_idle();
+    if (lookups.size() > 0)
+      return 0;
+    for (int b = 0; b < BANKS; b++)
+      if (local_pending[b].size() > 0)
+        return 0;
+    return 1;
   endfunction
 
   // The port must be closed when the stamps or the squash entries run out.

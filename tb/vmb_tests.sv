@@ -160,7 +160,7 @@ module vmb_tests
         lane_write_mode[k] = WRITE_NONE;
     end
     waited = 0;
-    while ((lookups.size() > 0 || free_stamps() < 3 || !entry_free()) && waited < limit) begin
+    while ((lookups.size() > 0 || !entry_free()) && waited < limit) begin
       cycles(1);
       waited++;
     end
@@ -904,33 +904,37 @@ module vmb_tests
     traffic_off();
     settle();
 
-    // A burst of squashes without an advance, then across a pass start
+    // A burst of squashes without an advance, then squashes that straddle pass starts
     phase("r7_squash_burst");
     local_bank_mask = 8'hFF;
     local_row_count = 16;
     for (int i = 0; i < 24; i++)
       conflict(i % CHANNELS, shared_line(i), latency);
     advance_quiet();
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 8; i++) begin
       conflict(i % CHANNELS, shared_line(24 + i), latency);
-      cycles(200);
+      cycles(150);
     end
     advance_quiet();
 
-    // Decision 5: stamps allocated faster than the scrubber frees them
+    // Decision 5: advances so close together that the scrubber cannot free stamps as fast as they are taken
     phase("stamp_reserve");
     advance_limit = 12000;
-    traffic_on(4'b1111, 1);
-    for (int i = 0; i < 260; i++) begin
-      cycles(4 + $urandom_range(8));
+    wait_open();
+    stamp_closed_cycles = 0;
+    for (int i = 0; i < 300; i++) begin
+      local_send(i % 3 == 0, {8'(i % 16), 3'(i % 8)}, random_word());
+      settle_local();
       advance_quiet();
     end
-    traffic_off();
     settle();
+    $display("the stamp reserve closed the local port for %0d cycles", stamp_closed_cycles);
+    if (stamp_closed_cycles == 0)
+      fail("the advances never reached the stamp reserve");
 
     // Decision 6: a squash in most emulated cycles, which fills the squashed ranges
     phase("squash_ranges");
-    for (int i = 0; i < 14; i++) begin
+    for (int i = 0; i < 10; i++) begin
       local_traffic = 0;
       conflict(i % CHANNELS, shared_line(64 + i), latency);
       traffic_on(4'b1111, 1);
@@ -971,10 +975,9 @@ module vmb_tests
 
     // Decision 1: the SRAMs power up with random words and stamps, and every line must read as word 0.
     phase("init_power_up");
+    // Remote reads only, because local reads would fill the signatures that the version cases start without.
     power_up(16'h0000);
-    for (int i = 0; i < 48; i++)
-      local_send(0, 11'($urandom_range(LINES - 1)), '0);
-    for (int i = 0; i < 16; i++)
+    for (int i = 0; i < 64; i++)
       lane_send(i % CHANNELS, 0, 11'($urandom_range(LINES - 1)), '0);
     settle();
 

@@ -1,0 +1,180 @@
+Verification
+============
+
+The top-level testbench vmb_tb drives vmb_top only through its ports: four PHY lanes, the local fabric port,
+cyc_advance and the resets. It was written from :doc:`interface`, :doc:`replay`, :doc:`channel` and :doc:`pipeline`,
+without reference to the RTL's internals. Verilator builds it once (``make -f tb/tb.mk bench-build``), and every run
+is the same binary with its own plusargs. A run passes when its last line is BENCH PASS and no BENCH FAIL came before.
+
+Testbench
+---------
+
+======================== ==========================================================================================
+File                     Contents
+======================== ==========================================================================================
+tb/vmb_tb.sv             Clocks, the design as dut, four link partners, the local port driver, monitor and tests
+tb/vmb_link_partner.sv   One lane's far end: flit framing, CRC-32, running-total credits, its own receive queue of
+                         QUEUE_DEPTH entries, error injection on both directions, repeats and uncredited flits
+tb/vmb_local_driver.sv   Local requests and cyc_advance, driven just after the rising edge; random lf_rsp_ready
+tb/vmb_monitor.sv        Samples every output in mid-cycle and applies each event at the edge where it acts
+tb/vmb_scoreboard_pkg.sv The replay rules: committed and run-ahead versions, stamps, signatures, squashed ranges,
+                         stamp floor, relabels, and the expected response of every access
+tb/vmb_stimulus_pkg.sv   Traffic knobs and request queues shared by the partners, the driver and the tests
+tb/vmb_flit_pkg.sv       Flit fields, packing and CRC-32
+tb/vmb_tests.sv          The runs, the watchdog and the verdict
+tb/models/               A behavioural fakeram_256x64 with random power-up contents and a marker word on reads
+                         without ce_in
+======================== ==========================================================================================
+
+The partners work on the falling edge of their lane's phy_clk, half a quarter period from the block's edges, and
+start sending once phy_tx_valid has been seen. The local port is driven 50 ps after the rising edge and sampled at the
+falling edge. Random traffic keeps every line to one source: the local port uses rows 0 to 15 and lane k rows
+128 + 32k to 143 + 32k. Row bit 4 is 0 in all of them and row bit 7 separates the local port from the lanes, so bit 7
+of H0 differs between any local read and any remote write whatever the seed, and random traffic never hits the
+signatures. Every squash in a run is one that a test set up, on rows 64 to 127.
+
+What is checked
+---------------
+
+- Every access gets exactly one response, with the data and stamp that the scoreboard predicts. Reads return the
+  committed word. A read's stamp is the version's own, or a committed stamp held since the version was written,
+  because the scrubber relabels every line once a pass. A remote write's stamp is the committed stamp of the cycle it
+  carries, and a local write's is its own stamp.
+- Where the order is free, every allowed outcome is accepted and nothing else: a read that a remote write of another
+  source may overtake takes either word, and writes that may be late, lost in a reset or refused by a link in reset add
+  candidates rather than replace them.
+- Local responses of one bank come in the order taken, and so do each lane's. Reserved and unused bits are 0, and
+  errors carry word 0 and stamp 0.
+- lf_squash lasts one cycle, squash edges are at least five cycles apart, every squash has a remote write of the
+  committed cycle in flight that hits the modelled signatures, and every such write that hits before it is sent is
+  followed by a squash. Every lane whose link is up gets a squash notice with cycle committed_cycle + 1.
+- lf_req_ready is low in the cycle a cyc_advance is taken, during a core reset and the initialization pass, and
+  whenever the modelled stamps (fewer than two free) or squash entries (none free) close the port. The pass lasts at
+  least 256 cycles and ends within 272.
+- The handshakes hold their data until taken. phy_clk is two cycles high and two low, and stays high through a link
+  reset, during which phy_tx_valid is low. phy_tx_valid stays high while a link is up.
+- Every flit from the block has a good CRC, a known type, unused bits 0, a sent count that accounts for every flit the
+  partner dropped, and a freed count that never passes the partner's accesses. The partner's receive queue never
+  overflows.
+
+Reference model
+---------------
+
+model/vmb_model.py is the block at transaction level: flit packing and CRC-32 through zlib.crc32, the credit counts,
+the hashes, each line's two slots with the stamp classes and the line-versions table of :doc:`replay`, squash, advance,
+scrub passes with relabels and squashed ranges, and an ideal memory that holds only committed and run-ahead words.
+``make -f tb/tb.mk model-test`` runs its self-test, which compares the slot model with the ideal memory over random
+sequences with and without scrub passes. We ran the self-test once on a copy with the CRC's byte order reversed, and it
+failed as it should.
+
+model/generate_cases.py writes tests/cases/bench/ (``make -f tb/tb.mk cases``), and ``cases-check`` fails when the
+committed files differ from what it writes now. flits.hex holds 48 flits of every type and 96 single-bit payloads with
+their CRC, which the cases run checks against the bench's own CRC. versions.hex is a sequence of 100 accesses and
+advances, one at a time, with the word and stamp that the slot model gives for each and whether a remote write must
+squash. The generator stops if the slot model and the ideal memory disagree.
+
+Runs
+----
+
+The lead's design file lists these plusargs, each run once with +period_ns=0.88889 added last.
+
+============ ========================================================================================================
+Run          Phases
+============ ========================================================================================================
+workload     Sustained traffic on all four lanes and the local port, half writes, uniformly random banks; a 4,000-cycle
+             window after 600 cycles of warm-up; six advances and six squashes in traffic for their cost
+resets       Both resets from power-up; rst_core_n alone for 8 cycles, starting in each of the four phases of lane 0's
+             quarter period; each link_rst_n alone for 16 cycles in each phase of its lane; both together for 16
+             cycles in each phase; a 200-cycle link reset. The local port and the lanes offer accesses throughout,
+             so an access waits in the first cycle after every reset, and lanes send in the first word after some
+             link resets
+squash       True hits from each lane; run-ahead writes dropped and replayed; a partner one cycle ahead; squash
+             latency with the bank held by other traffic; a local write and cyc_advance swept across the lf_squash
+             cycle; squashes with advances in random traffic
+advance      Advance requested while a write of the committed cycle is in flight; remote writes queued behind busy
+             banks and local accesses offered while the advance waits; twenty advances in random traffic; writes of
+             the next cycle waiting at every port
+config       Banks 2 and 5 disabled under random traffic, then enabled from one lane; a new seed between a read and the
+             write that hits it; false hits built from two reads; configuration changes between traffic bursts
+link         CRC errors and dropped flits both ways under traffic; slow partners that fill every transmit queue; an
+             access sent without credit to a full queue; repeats; a link reset while that lane's responses fill every
+             queue and the local port reads the same bank
+order        A remote and a local write to one line, and to two lines of one bank, at twenty offsets; a remote write and
+             local reads at twenty offsets; per-bank order with two banks and random lf_rsp_ready
+stamps       Local traffic on bank 0 over 300 advances; 32 squashes in a burst and across pass starts; 300 advances in
+             quick succession, which close the port on the stamp reserve; 10 squashes in close emulated cycles that use
+             up the squashed ranges
+cases        The model's CRC vectors; 64 reads of random lines after power-up from random SRAM contents; the model's
+             version sequence
+============ ========================================================================================================
+
+All nine runs take about 1.3 s on the RTL. The longest, stamps, is about 38,000 core cycles, and squash about 25,000.
+
+Review findings and replay decisions
+------------------------------------
+
+========================== ======================================================================================
+Finding                    Test
+========================== ======================================================================================
+R1 write then read or      order: r1_write_write, r1_write_read
+write on one bank
+R2 advance at T2           advance: r2_advance_drain
+R3 local access during     advance: r3_advance_wait
+the advance
+R4 partner a cycle ahead   squash: r4_partner_ahead; advance: advance_partner_ahead
+R5 workload at the depth   workload: workload_window
+R6 reset phases            resets: reset_core_phase0 to 3, reset_link0_phase0 to reset_link3_phase3,
+                           reset_both_phase0 to 3
+R7 scrubber starvation     stamps: r7_single_bank_advances, r7_squash_burst
+R8 link reset with full    link: r8_link_reset_full_queue
+queues
+R9 lookup behind the queue squash: r9_squash_latency (the squash may come at most 2 cycles later with bank 3
+                           held than with it idle)
+R10, R11                   placed timing runs, not the testbench
+R13 seed change            config: r13_seed_change, config_false_hit
+Decision 1                 cases: init_power_up; resets: every core reset
+Decision 2                 advance: r2_advance_drain, r3_advance_wait
+Decision 3                 squash: squash_crossing
+Decision 4 (credits)       link: link_crc_errors, link_full_queues, link_credit_exhaustion
+Decision 5                 stamps: stamp_reserve
+Decision 6                 stamps: squash_ranges, r7_squash_burst
+========================== ======================================================================================
+
+Results of the last run
+-----------------------
+
+========= ====== ==================================================================================================
+Run       Result Notes
+========= ====== ==================================================================================================
+workload  pass   FIGURE accesses_per_cycle 2.994, advance_cycles 9.2, squash_cycles 0.0
+resets    pass
+squash    pass
+advance   pass
+config    pass
+link      pass
+order     pass
+stamps    pass
+cases     pass
+========= ====== ==================================================================================================
+
+The squash run found that a squashed range could be extended over a committed stamp. A relabel at a pass start falls
+between the allocation of the run-ahead stamp and its squash, so the next squashed stamp is two past the range's last,
+and the range then held the relabeled committed stamp: lines written under it read as squashed, and the squash run
+read older words at cycle 16821. The rule in :doc:`replay` now extends a range only with the stamp right after its
+last. The model's self-test shows the same fault under the old rule.
+
+In the workload window the four lanes sent 8,000 accesses in 4,000 cycles with no flit held back for credit, and the
+local port took 3,978 of the 4,000 it offered. The rate of 2.994 is therefore 0.2% under the goal of 3.0, which is also
+the most that the ports can offer.
+
+Not checked
+-----------
+
+- The scan ports and clk_scan. No run uses shift mode, and the RTL ties scan_out low.
+- The exact cycle of a remote access's T0, which the ports do not show. The R9 check compares the squash latency
+  from the flit with and without a busy bank instead.
+- lf_req_ready high: the bench checks when it must be low, not that it rises as soon as it may.
+- The edge at which an advance is applied is not seen at the ports. With no local access and no committed-cycle write
+  in flight, the bench applies it at the edge after it was taken, as the drain rule gives. Otherwise it takes the
+  first cycle in which lf_req_ready is high again, so the tests pulse cyc_advance in traffic only while a squash
+  entry is free.
