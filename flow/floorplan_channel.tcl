@@ -50,6 +50,12 @@ foreach group $north_pin_groups {
 }
 place_pin_groups north $pin_layer $north_groups $margin_x [expr {$die_width - $margin_x}]
 
+# DENSITY LIMIT BESIDE THE PHY PINS
+# The PHY registers, gearboxes and CRC sit in the south band, where every PHY wire enters, so cells there are capped
+# below the channel's average to leave room for routing.
+set band_top [expr {$margin_y + $phy_band_fraction * $core_height}]
+create_blockage -region [list $margin_x $margin_y [expr {$margin_x + $core_width}] $band_top] -max_density $phy_band_density
+
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 

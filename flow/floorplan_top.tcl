@@ -70,14 +70,10 @@ foreach lane [lsort -integer [dict keys $channels]] {
   set inst [dict get $channels $lane]
   place_macro -macro_name [$inst getName] -location [list [expr {$row_x + $lane * $pitch}] $margin_y] -orientation R0
 }
-set band_top [expr {$margin_y + $band_height}]
-set row_end [expr {$row_x + 3 * $pitch + $channel_width}]
-create_blockage -region [list $row_x $margin_y $row_end $band_top]
 
 # SRAM ROW
 # Bank pair k sits over the k-th eighth of the core. Its current SRAM is mirrored so that both pin edges face one
-# narrow gap in the middle of the pair, and the row is flush with the north core edge. The gaps in the row carry
-# wires only, so the whole row is blocked to cells.
+# narrow gap in the middle of the pair, and the row is flush with the north core edge.
 set sram_y [expr {floor(($margin_y + $core_height - $sram_height) / $macro_grid) * $macro_grid}]
 set pair_pitch [expr {$core_width / 8.0}]
 set index 0
@@ -90,7 +86,6 @@ foreach parent [lsort -dictionary [dict keys $pairs]] {
   place_macro -macro_name [[lindex $members 1] getName] -location [list $east $sram_y] -orientation R0
   incr index
 }
-create_blockage -region [list $margin_x $sram_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
 # PHY PINS, SOUTH EDGE
 # Each lane's pins stand at the die edge straight below the channel's own pin, on the same layer.
@@ -119,7 +114,9 @@ foreach group $north_pin_groups {
 place_pin_groups north $pin_layer $north_groups $margin_x [expr {$die_width - $margin_x}]
 
 # TAPS
+# Rows are cut around every macro. The x halo is half the channel gap, so no row is left between channels or in the
+# gaps of the SRAM row, and those gaps carry wires only.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x [expr {$channel_gap / 2}] -halo_width_y $channel_halo
 
 write_db $::env(FLOW_OUTPUT)

@@ -40,8 +40,20 @@ buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 global_placement -timing_driven -routability_driven -density $place_density
 
 # REPAIR AND LEGALIZATION
+# The detailed placer counts a partial blockage's sites as blocked and then rejects the taps under it, so the
+# density limits are lifted once global placement has spread the cells.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 estimate_parasitics -placement
 repair_design
+detailed_placement -max_displacement $max_displacement
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 global_connect

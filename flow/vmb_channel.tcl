@@ -19,6 +19,8 @@ set north_pin_groups {
   {sq_valid sq_cycle*}
   {rsp_valid rsp_ready rsp_data* rsp_stamp* rsp_tag* rsp_epoch rsp_error}
 }
+set phy_band_fraction 0.25
+set phy_band_density 55
 set tap_distance 25
 
 # POWER GRID

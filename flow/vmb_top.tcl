@@ -14,7 +14,6 @@ set channel_side_margin 4.0
 set channel_halo 2.0
 set sram_pin_gap 3.0
 set sram_pair_gap 1.0
-set macro_halo 1.0
 set macro_grid 0.432
 set core_margin_sites 20
 set core_margin_rows 4
