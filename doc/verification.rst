@@ -128,8 +128,8 @@ R6 reset phases            resets: reset_core_phase0 to 3, reset_link0_phase0 to
 R7 scrubber starvation     stamps: r7_single_bank_advances, r7_squash_burst
 R8 link reset with full    link: r8_link_reset_full_queue
 queues
-R9 lookup behind the queue squash: r9_squash_latency (the squash may come at most 2 cycles later with bank 3
-                           held than with it idle)
+R9 lookup behind the queue squash: r9_squash_latency (lf_squash at most 8 cycles after the partner drives the
+                           flit with the bank idle, and at most 2 cycles later with bank 3 held)
 R10, R11                   placed timing runs, not the testbench
 R13 seed change            config: r13_seed_change, config_false_hit
 Decision 1                 cases: init_power_up; resets: every core reset

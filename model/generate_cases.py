@@ -85,7 +85,8 @@ def version_cases(rng, count):
 
 def write_hex(path, width, values):
     digits = width // 4
-    path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
+    text = "// Written by model/generate_cases.py, do not edit\n"
+    path.write_text(text + "".join(f"{value:0{digits}x}\n" for value in values))
 
 
 def main():

@@ -1,9 +1,11 @@
 # TESTBENCH
 BENCH_DIR    := build/bench
-BENCH_RTL    := rtl/vmb_pkg.sv $(filter-out rtl/vmb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_DIR      := rtl
+BENCH_RTL    := $(RTL_DIR)/vmb_pkg.sv $(filter-out $(RTL_DIR)/vmb_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 BENCH_FILES  := tb/models/fakeram_256x64.sv tb/vmb_flit_pkg.sv tb/vmb_scoreboard_pkg.sv tb/vmb_stimulus_pkg.sv \
                 tb/vmb_link_partner.sv tb/vmb_local_driver.sv tb/vmb_monitor.sv tb/vmb_tests.sv tb/vmb_tb.sv
-BENCH_BINARY := $(BENCH_DIR)/obj/Vvmb_tb
+BENCH_OBJ    := $(BENCH_DIR)/obj
+BENCH_BINARY := $(BENCH_OBJ)/Vvmb_tb
 BENCH_PERIOD := 0.88889
 BENCH_START  :=                            # +verilator+rand+reset+2 +verilator+seed+N starts from random state
 
@@ -20,8 +22,8 @@ $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES) tb/tb.mk
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --x-initial unique --x-assign unique \
-	  --top-module vmb_tb --Mdir $(BENCH_DIR)/obj -o Vvmb_tb $(BENCH_RTL) $(BENCH_FILES) \
-	  > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; false)
+	  --top-module vmb_tb --Mdir $(BENCH_OBJ) -o Vvmb_tb $(BENCH_RTL) $(BENCH_FILES) \
+	  > $(BENCH_OBJ).log 2>&1 || (tail -40 $(BENCH_OBJ).log; false)
 
 # Every run must end on BENCH PASS with no BENCH FAIL before it. Lines from Verilator's own report start with '- '.
 bench-run: $(BENCH_BINARY)

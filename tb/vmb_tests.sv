@@ -479,6 +479,11 @@ module vmb_tests
     cycles(2);
     conflict(0, line_in_bank(3, 5), latency);
     $display("squash latency %0d cycles with bank 3 busy, %0d with it idle", latency, quiet_latency);
+    // From the partner's drive: 2 cycles to the quarter edge, 2 to req_valid, 1 to the channel-port register (T0),
+    // and lf_squash in T0 + 3 after the lookup in T2.
+    if (quiet_latency > 8)
+      fail($sformatf("squash came %0d cycles after the flit with the bank idle, where the latencies give 8",
+                     quiet_latency));
     if (latency < 0 || latency > quiet_latency + 2)
       fail($sformatf("squash came %0d cycles after the flit with bank 3 busy, against %0d with it idle", latency,
                      quiet_latency));
