@@ -16,8 +16,6 @@ module vmb_bank_pair
   input  logic [ROW_W-1:0]                access_row,
   input  logic [DATA_W-1:0]               access_data,
   input  logic [STAMP_W-1:0]              access_stamp,       // a local access's own stamp
-  input  logic [TAG_W-1:0]                access_tag,
-  input  logic                            access_epoch,
   input  logic                            access_counted,     // a remote write of the committed cycle
   input  logic [ROW_W-1:0]                scrub_row,
 
@@ -37,10 +35,6 @@ module vmb_bank_pair
   output logic [PORTS-1:0]                rsp_destination,
   output logic [DATA_W-1:0]               rsp_data,
   output logic [STAMP_W-1:0]              rsp_stamp,
-  output logic [TAG_W-1:0]                rsp_tag,
-  output logic                            rsp_epoch,
-  output logic                            rsp_write,
-  output logic                            rsp_error,
   output logic                            rsp_counted
 );
 
@@ -54,8 +48,6 @@ module vmb_bank_pair
   logic [ROW_W-1:0]     t4_row;
   logic [DATA_W-1:0]    t4_data;
   logic [STAMP_W-1:0]   t4_stamp;
-  logic [TAG_W-1:0]     t4_tag;
-  logic                 t4_epoch;
   logic                 t4_counted;
 
   // SRAM PINS
@@ -118,8 +110,6 @@ module vmb_bank_pair
     t4_row <= t3_row;
     t4_data <= access_data;
     t4_stamp <= access_stamp;
-    t4_tag <= access_tag;
-    t4_epoch <= access_epoch;
     t4_counted <= access_counted;
   end
 
@@ -176,22 +166,24 @@ module vmb_bank_pair
 
   // SRAMS
   // A write is captured at the end of T4, where the crossbar has left the next slot empty.
+  // The initialization pass writes new_current and new_next as they stand: no access is issued during the pass, so the
+  // crossbar's zero payload and committed_stamp 0 make both entries zero.
+  assign current_write_data = new_current;
+  assign next_write_data = new_next;
+
   always_comb begin
     if (init_write) begin
       current_enable = 1'b1;
       current_write = 1'b1;
       current_address = init_row;
-      current_write_data = '0;
     end else if (write_current) begin
       current_enable = 1'b1;
       current_write = 1'b1;
       current_address = t4_row;
-      current_write_data = new_current;
     end else begin
       current_enable = t3_read;
       current_write = 1'b0;
       current_address = t3_row;
-      current_write_data = new_current;
     end
   end
 
@@ -200,17 +192,14 @@ module vmb_bank_pair
       next_enable = 1'b1;
       next_write = 1'b1;
       next_address = init_row;
-      next_write_data = '0;
     end else if (write_next) begin
       next_enable = 1'b1;
       next_write = 1'b1;
       next_address = t4_row;
-      next_write_data = new_next;
     end else begin
       next_enable = t3_read;
       next_write = 1'b0;
       next_address = t3_row;
-      next_write_data = new_next;
     end
   end
 
@@ -247,10 +236,6 @@ module vmb_bank_pair
 
   // Read data is taken only from a read made at the end of T3.
   always_ff @(posedge clk) begin
-    rsp_tag <= t4_tag;
-    rsp_epoch <= t4_epoch;
-    rsp_write <= t4_write;
-    rsp_error <= t4_refused;
     if (read_access) begin
       rsp_data <= next_committed ? next_word : current_word;
       rsp_stamp <= next_committed ? next_stamp : current_stamp;

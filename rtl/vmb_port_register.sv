@@ -26,11 +26,6 @@ module vmb_port_register
   // RESPONSES TO THE CHANNEL
   input  logic                rsp_ready,
   output logic                rsp_valid,
-  output logic [DATA_W-1:0]   rsp_data,
-  output logic [STAMP_W-1:0]  rsp_stamp,
-  output logic [TAG_W-1:0]    rsp_tag,
-  output logic                rsp_epoch,
-  output logic                rsp_error,
 
   // CONFIGURATION FROM THE CHANNEL
   input  logic                cfg_valid,
@@ -61,13 +56,9 @@ module vmb_port_register
   output logic                t1_counted,         // a committed-cycle write
   input  logic                issued,             // the queue granted one of ours
 
-  // RESPONSE QUEUE
+  // RESPONSE QUEUE, WHOSE HEAD DRIVES THE RSP FIELDS
   input  logic                response_waiting,
-  input  logic [DATA_W-1:0]   response_data,
-  input  logic [STAMP_W-1:0]  response_stamp,
-  input  logic [TAG_W-1:0]    response_tag,
-  input  logic                response_epoch,
-  input  logic                response_error,
+  input  logic                response_two_waiting,
   output logic                response_pop,
   output logic                response_credit     // an entry is free for one more grant
 );
@@ -94,6 +85,7 @@ module vmb_port_register
   logic [CYCLE_W-1:0] distance;           // request cycle less the committed cycle
   logic               waiting;
   logic               move;               // T0 to T1 at this edge
+  logic               launch;
   logic [CYCLE_W-1:0] squash_pending_cycle;
 
   // PHASES
@@ -171,8 +163,10 @@ module vmb_port_register
   end
 
   // RESPONSE LAUNCH
-  // While the link is down, responses are popped every cycle and dropped.
-  assign response_pop = response_waiting && (link_up_q ? half_edge && rsp_ready : 1'b1);
+  // The queue head drives the rsp fields, so a launched response stays in the queue until the next half edge, when
+  // the channel has taken it. While the link is down, responses are popped every cycle and dropped.
+  assign launch = half_edge && rsp_ready && (rsp_valid ? response_two_waiting : response_waiting);
+  assign response_pop = link_up_q ? half_edge && rsp_valid : response_waiting;
   assign response_credit = credit != '0;
 
   always_ff @(posedge clk) begin
@@ -183,19 +177,9 @@ module vmb_port_register
       if (!link_up_q) begin
         rsp_valid <= 1'b0;
       end else if (half_edge) begin
-        rsp_valid <= response_pop;
+        rsp_valid <= launch;
       end
       credit <= credit - CREDIT_W'(issued) + CREDIT_W'(response_pop);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (response_pop) begin
-      rsp_data <= response_data;
-      rsp_stamp <= response_stamp;
-      rsp_tag <= response_tag;
-      rsp_epoch <= response_epoch;
-      rsp_error <= response_error;
     end
   end
 

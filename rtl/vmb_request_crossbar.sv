@@ -4,7 +4,8 @@ module vmb_request_crossbar
 #(
   parameter int ACCESS_W = 80,
   localparam int SOURCES = CHANNELS + 1,
-  localparam int PORTS = CHANNELS + 2       // the local source issues through two ports
+  localparam int PORTS = CHANNELS + 2,      // the local source issues through two ports
+  parameter logic [PORTS-1:0][ACCESS_W-1:0] PORT_FIELDS = '1  // fields that each port can carry
 )(
   input  logic                                clk,
   input  logic                                rst_n,
@@ -216,7 +217,7 @@ module vmb_request_crossbar
       bank_payload[b] = '0;
       for (int p = 0; p < PORTS; p++) begin
         if (bank_port[b][p]) begin
-          bank_payload[b] = bank_payload[b] | issue_payload[p];
+          bank_payload[b] = bank_payload[b] | (issue_payload[p] & PORT_FIELDS[p]);
         end
       end
     end

@@ -29,6 +29,7 @@ module vmb_request_queue
   output logic [DEPTH-1:0][BANK_W-1:0]   slot_bank,
 
   // ISSUE, T3
+  output logic [ISSUE-1:0]               issue_valid,
   output logic [ISSUE-1:0][ACCESS_W-1:0] issue_payload
 );
 
@@ -151,6 +152,8 @@ module vmb_request_queue
   end
 
   for (genvar p = 0; p < ISSUE; p++) begin : g_issue
+    assign issue_valid[p] = |issue_select[p];
+
     always_comb begin
       issue_payload[p] = '0;
       for (int i = 0; i < DEPTH; i++) begin

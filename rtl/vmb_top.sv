@@ -85,29 +85,48 @@ module vmb_top
   localparam int CHANNEL_QUEUE = 8;
   localparam int LOCAL_QUEUE = 12;
   localparam int CHANNEL_RESPONSES = 8;
-  localparam int LOCAL_RESPONSES = 12;
+  localparam int LOCAL_RESPONSES = 8;
   localparam int RANGES = 4;
   localparam int WAIT_W = CHANNELS * CHANNEL_QUEUE;
 
-  // ACCESS FIELDS IN THE QUEUES AND THE CROSSBAR
+  // ACCESS FIELDS IN THE CROSSBAR AND THE BANK PAIRS
   localparam int P_WRITE = 0;
   localparam int P_REFUSED = 1;
   localparam int P_ROW = 2;
   localparam int P_DATA = P_ROW + ROW_W;
-  localparam int P_STAMP = P_DATA + DATA_W;
-  localparam int P_TAG = P_STAMP + STAMP_W;
-  localparam int P_EPOCH = P_TAG + TAG_W;
-  localparam int P_COUNTED = P_EPOCH + 1;
+  localparam int P_STAMP = P_DATA + DATA_W;      // local ports only
+  localparam int P_COUNTED = P_STAMP + STAMP_W;  // channel ports only
   localparam int ACCESS_W = P_COUNTED + 1;
 
-  // RESPONSE FIELDS
-  localparam int R_DATA = 0;
-  localparam int R_STAMP = R_DATA + DATA_W;
-  localparam int R_TAG = R_STAMP + STAMP_W;
-  localparam int R_EPOCH = R_TAG + TAG_W;
-  localparam int R_WRITE = R_EPOCH + 1;
-  localparam int R_ERROR = R_WRITE + 1;
-  localparam int RESPONSE_W = R_ERROR + 1;
+  // TAG FIELDS, WRITTEN INTO THE RESPONSE QUEUE IN T3
+  localparam int N_TAG = 0;
+  localparam int N_FLAG = N_TAG + TAG_W;         // epoch of a channel access, write flag of a local one
+  localparam int N_ERROR = N_FLAG + 1;
+  localparam int NOTE_W = N_ERROR + 1;
+
+  // RESPONSE WORD FROM THE BANK PAIRS
+  localparam int W_DATA = 0;
+  localparam int W_STAMP = W_DATA + DATA_W;
+  localparam int WORD_W = W_STAMP + STAMP_W;
+
+  // QUEUE PAYLOADS: THE CROSSBAR FIELDS THAT THE SOURCE USES, THEN ITS TAG FIELDS
+  localparam int CHANNEL_ACCESS_W = P_STAMP;
+  localparam int CHANNEL_PAYLOAD_W = CHANNEL_ACCESS_W + 1 + TAG_W + 1;
+  localparam int LOCAL_ACCESS_W = P_COUNTED;
+  localparam int LOCAL_PAYLOAD_W = LOCAL_ACCESS_W + TAG_W;
+
+  function automatic logic [PORTS-1:0][ACCESS_W-1:0] port_fields();
+    logic [PORTS-1:0][ACCESS_W-1:0] fields;
+    fields = '1;
+    for (int p = 0; p < PORTS; p++) begin
+      if (p < LOCAL) begin
+        fields[p][P_STAMP +: STAMP_W] = '0;
+      end else begin
+        fields[p][P_COUNTED] = 1'b0;
+      end
+    end
+    return fields;
+  endfunction
 
   // PORT REGISTERS AND T1
   logic [CHANNELS-1:0]                ch_config_valid;
@@ -141,7 +160,12 @@ module vmb_top
   logic [SOURCES-1:0]                 enqueue;
   logic [SOURCES-1:0][BANK_W-1:0]     enqueue_bank;
   logic [SOURCES-1:0]                 enqueue_long;
-  logic [SOURCES-1:0][ACCESS_W-1:0]  enqueue_payload;
+  logic [CHANNELS-1:0][CHANNEL_PAYLOAD_W-1:0] channel_payload;
+  logic [CHANNELS-1:0][CHANNEL_PAYLOAD_W-1:0] channel_issue;
+  logic [LOCAL_PAYLOAD_W-1:0]         local_payload;
+  logic [1:0][LOCAL_PAYLOAD_W-1:0]    local_issue;
+  logic [PORTS-1:0]                   issue_valid;
+  logic [PORTS-1:0][NOTE_W-1:0]       issue_note;
   logic [SOURCES-1:0][BANKS-1:0]      request;
   logic [SOURCES-1:0][BANKS-1:0]      request_long;
   logic [PORTS-1:0][BANKS-1:0]        accept;
@@ -163,16 +187,14 @@ module vmb_top
   logic [BANKS-1:0][PORTS-1:0]        rsp_destination;
   logic [BANKS-1:0][DATA_W-1:0]       rsp_data;
   logic [BANKS-1:0][STAMP_W-1:0]      rsp_stamp;
-  logic [BANKS-1:0][TAG_W-1:0]        rsp_tag;
-  logic [BANKS-1:0]                   rsp_epoch;
-  logic [BANKS-1:0]                   rsp_write;
-  logic [BANKS-1:0]                   rsp_error;
   logic [BANKS-1:0]                   rsp_counted;
-  logic [BANKS-1:0][RESPONSE_W-1:0]   bank_response;
+  logic [BANKS-1:0][WORD_W-1:0]       bank_response;
   logic [PORTS-1:0]                   push;
-  logic [PORTS-1:0][RESPONSE_W-1:0]   push_response;
+  logic [PORTS-1:0][WORD_W-1:0]       push_response;
   logic [SOURCES-1:0]                 response_waiting;
-  logic [SOURCES-1:0][RESPONSE_W-1:0] response_head;
+  logic [SOURCES-1:0]                 response_two_waiting;
+  logic [SOURCES-1:0][NOTE_W-1:0]     response_note;
+  logic [SOURCES-1:0][WORD_W-1:0]     response_word;
   logic [SOURCES-1:0]                 response_pop;
   logic [BANKS-1:0]                   local_response;
 
@@ -385,11 +407,6 @@ module vmb_top
       .req_epoch         (ch_req_epoch[k]),
       .rsp_ready         (ch_rsp_ready[k]),
       .rsp_valid         (ch_rsp_valid[k]),
-      .rsp_data          (ch_rsp_data[k]),
-      .rsp_stamp         (ch_rsp_stamp[k]),
-      .rsp_tag           (ch_rsp_tag[k]),
-      .rsp_epoch         (ch_rsp_epoch[k]),
-      .rsp_error         (ch_rsp_error[k]),
       .cfg_valid         (ch_cfg_valid[k]),
       .cfg_bank_enable   (ch_cfg_bank_enable[k]),
       .cfg_hash_seed     (ch_cfg_hash_seed[k]),
@@ -414,11 +431,7 @@ module vmb_top
       .t1_counted        (ch_t1_counted[k]),
       .issued            (issued[k]),
       .response_waiting  (response_waiting[k]),
-      .response_data     (response_head[k][R_DATA +: DATA_W]),
-      .response_stamp    (response_head[k][R_STAMP +: STAMP_W]),
-      .response_tag      (response_head[k][R_TAG +: TAG_W]),
-      .response_epoch    (response_head[k][R_EPOCH]),
-      .response_error    (response_head[k][R_ERROR]),
+      .response_two_waiting(response_two_waiting[k]),
       .response_pop      (response_pop[k]),
       .response_credit   (response_credit[k])
     );
@@ -430,12 +443,12 @@ module vmb_top
     assign enqueue[k] = ch_t1_valid[k];
     assign enqueue_bank[k] = ch_t1_addr[k][BANK_W-1:0];
     assign enqueue_long[k] = ch_t1_write[k] && !ch_refused[k];
-    assign enqueue_payload[k] = {ch_t1_counted[k], ch_t1_epoch[k], ch_t1_tag[k], STAMP_W'(0), ch_t1_data[k],
+    assign channel_payload[k] = {ch_t1_epoch[k], ch_t1_tag[k], ch_t1_counted[k], ch_t1_data[k],
                                  ch_t1_addr[k][ADDR_W-1:BANK_W], ch_refused[k], ch_t1_write[k]};
 
     vmb_request_queue #(
       .DEPTH    (CHANNEL_QUEUE),
-      .ACCESS_W(ACCESS_W),
+      .ACCESS_W(CHANNEL_PAYLOAD_W),
       .WAIT_W   (1)
     ) u_request_queue (
       .clk            (clk_tree),
@@ -443,7 +456,7 @@ module vmb_top
       .enqueue        (enqueue[k]),
       .enqueue_bank   (enqueue_bank[k]),
       .enqueue_long   (enqueue_long[k]),
-      .enqueue_payload(enqueue_payload[k]),
+      .enqueue_payload(channel_payload[k]),
       .enqueue_wait   (1'b0),
       .wait_issued    (1'b0),
       .request        (request[k]),
@@ -453,21 +466,37 @@ module vmb_top
       .grant_slot     (channel_grant_slot[k]),
       .slot_long      (channel_slot_long[k]),
       .slot_bank      (channel_slot_bank[k]),
-      .issue_payload  (issue_payload[k])
+      .issue_valid    (issue_valid[k]),
+      .issue_payload  (channel_issue[k])
     );
 
+    assign issue_payload[k] = ACCESS_W'(channel_issue[k][CHANNEL_ACCESS_W-1:0]) |
+                              (ACCESS_W'(channel_issue[k][CHANNEL_ACCESS_W]) << P_COUNTED);
+    assign issue_note[k] = {channel_issue[k][P_REFUSED], channel_issue[k][CHANNEL_PAYLOAD_W-1 -: 1 + TAG_W]};
+
     vmb_response_queue #(
-      .DEPTH(CHANNEL_RESPONSES),
-      .WIDTH(RESPONSE_W)
+      .DEPTH       (CHANNEL_RESPONSES),
+      .TAG_FIELDS_W(NOTE_W),
+      .WORD_W      (WORD_W)
     ) u_response_queue (
-      .clk      (clk_tree),
-      .rst_n    (rst_core_sync_n),
-      .push     (push[k]),
-      .push_data(push_response[k]),
-      .pop      (response_pop[k]),
-      .not_empty(response_waiting[k]),
-      .head     (response_head[k])
+      .clk            (clk_tree),
+      .rst_n          (rst_core_sync_n),
+      .note           (issue_valid[k]),
+      .note_data      (issue_note[k]),
+      .push           (push[k]),
+      .push_data      (push_response[k]),
+      .pop            (response_pop[k]),
+      .not_empty      (response_waiting[k]),
+      .two_waiting    (response_two_waiting[k]),
+      .head_tag_fields(response_note[k]),
+      .head_word      (response_word[k])
     );
+
+    assign ch_rsp_data[k] = response_word[k][W_DATA +: DATA_W];
+    assign ch_rsp_stamp[k] = response_word[k][W_STAMP +: STAMP_W];
+    assign ch_rsp_tag[k] = response_note[k][N_TAG +: TAG_W];
+    assign ch_rsp_epoch[k] = response_note[k][N_FLAG];
+    assign ch_rsp_error[k] = response_note[k][N_ERROR];
   end
 
   // LOCAL PORT
@@ -494,11 +523,11 @@ module vmb_top
     .t1_tag             (local_t1_tag),
     .issued             (local_issued),
     .response_waiting   (response_waiting[LOCAL]),
-    .response_data      (response_head[LOCAL][R_DATA +: DATA_W]),
-    .response_stamp     (response_head[LOCAL][R_STAMP +: STAMP_W]),
-    .response_write     (response_head[LOCAL][R_WRITE]),
-    .response_tag       (response_head[LOCAL][R_TAG +: TAG_W]),
-    .response_error     (response_head[LOCAL][R_ERROR]),
+    .response_data      (response_word[LOCAL][W_DATA +: DATA_W]),
+    .response_stamp     (response_word[LOCAL][W_STAMP +: STAMP_W]),
+    .response_write     (response_note[LOCAL][N_FLAG]),
+    .response_tag       (response_note[LOCAL][N_TAG +: TAG_W]),
+    .response_error     (response_note[LOCAL][N_ERROR]),
     .response_pop       (response_pop[LOCAL]),
     .response_credit    (local_credit),
     .response_credit_two(local_credit_two)
@@ -511,8 +540,8 @@ module vmb_top
   assign enqueue[LOCAL] = local_t1_valid;
   assign enqueue_bank[LOCAL] = local_t1_addr[BANK_W-1:0];
   assign enqueue_long[LOCAL] = local_t1_write && !local_refused;
-  assign enqueue_payload[LOCAL] = {1'b0, 1'b0, local_t1_tag, local_t1_stamp, local_t1_data,
-                                   local_t1_addr[ADDR_W-1:BANK_W], local_refused, local_t1_write};
+  assign local_payload = {local_t1_tag, local_t1_stamp, local_t1_data, local_t1_addr[ADDR_W-1:BANK_W], local_refused,
+                          local_t1_write};
 
   // A local read waits for the committed-cycle writes to its bank that were enqueued before it.
   for (genvar k = 0; k < CHANNELS; k++) begin : g_wait
@@ -525,7 +554,7 @@ module vmb_top
 
   vmb_request_queue #(
     .DEPTH    (LOCAL_QUEUE),
-    .ACCESS_W(ACCESS_W),
+    .ACCESS_W(LOCAL_PAYLOAD_W),
     .WAIT_W   (WAIT_W),
     .ISSUE    (2)
   ) u_local_queue (
@@ -534,7 +563,7 @@ module vmb_top
     .enqueue        (enqueue[LOCAL]),
     .enqueue_bank   (enqueue_bank[LOCAL]),
     .enqueue_long   (enqueue_long[LOCAL]),
-    .enqueue_payload(enqueue_payload[LOCAL]),
+    .enqueue_payload(local_payload),
     .enqueue_wait   (local_wait),
     .wait_issued    (remote_issued),
     .request        (request[LOCAL]),
@@ -544,21 +573,33 @@ module vmb_top
     .grant_slot     (),
     .slot_long      (),
     .slot_bank      (),
-    .issue_payload  (issue_payload[LOCAL +: 2])
+    .issue_valid    (issue_valid[LOCAL +: 2]),
+    .issue_payload  (local_issue)
   );
 
+  for (genvar p = 0; p < 2; p++) begin : g_local_issue
+    assign issue_payload[LOCAL + p] = ACCESS_W'(local_issue[p][LOCAL_ACCESS_W-1:0]);
+    assign issue_note[LOCAL + p] = {local_issue[p][P_REFUSED], local_issue[p][P_WRITE],
+                                    local_issue[p][LOCAL_PAYLOAD_W-1 -: TAG_W]};
+  end
+
   vmb_response_queue #(
-    .DEPTH (LOCAL_RESPONSES),
-    .WIDTH (RESPONSE_W),
-    .PUSHES(2)
+    .DEPTH       (LOCAL_RESPONSES),
+    .TAG_FIELDS_W(NOTE_W),
+    .WORD_W      (WORD_W),
+    .PUSHES      (2)
   ) u_local_response_queue (
-    .clk      (clk_tree),
-    .rst_n    (rst_core_sync_n),
-    .push     (push[LOCAL +: 2]),
-    .push_data(push_response[LOCAL +: 2]),
-    .pop      (response_pop[LOCAL]),
-    .not_empty(response_waiting[LOCAL]),
-    .head     (response_head[LOCAL])
+    .clk            (clk_tree),
+    .rst_n          (rst_core_sync_n),
+    .note           (issue_valid[LOCAL +: 2]),
+    .note_data      (issue_note[LOCAL +: 2]),
+    .push           (push[LOCAL +: 2]),
+    .push_data      (push_response[LOCAL +: 2]),
+    .pop            (response_pop[LOCAL]),
+    .not_empty      (response_waiting[LOCAL]),
+    .two_waiting    (response_two_waiting[LOCAL]),
+    .head_tag_fields(response_note[LOCAL]),
+    .head_word      (response_word[LOCAL])
   );
 
   // CONFIGURATION AND SIGNATURES
@@ -623,7 +664,8 @@ module vmb_top
 
   // REQUEST CROSSBAR
   vmb_request_crossbar #(
-    .ACCESS_W(ACCESS_W)
+    .ACCESS_W   (ACCESS_W),
+    .PORT_FIELDS(port_fields())
   ) u_request_crossbar (
     .clk             (clk_tree),
     .rst_n           (rst_core_sync_n),
@@ -655,8 +697,6 @@ module vmb_top
       .access_row     (bank_payload[b][P_ROW +: ROW_W]),
       .access_data    (bank_payload[b][P_DATA +: DATA_W]),
       .access_stamp   (bank_payload[b][P_STAMP +: STAMP_W]),
-      .access_tag     (bank_payload[b][P_TAG +: TAG_W]),
-      .access_epoch   (bank_payload[b][P_EPOCH]),
       .access_counted (bank_payload[b][P_COUNTED]),
       .scrub_row      (scrub_issue_row),
       .init_write     (init_write),
@@ -670,19 +710,15 @@ module vmb_top
       .rsp_destination(rsp_destination[b]),
       .rsp_data       (rsp_data[b]),
       .rsp_stamp      (rsp_stamp[b]),
-      .rsp_tag        (rsp_tag[b]),
-      .rsp_epoch      (rsp_epoch[b]),
-      .rsp_write      (rsp_write[b]),
-      .rsp_error      (rsp_error[b]),
       .rsp_counted    (rsp_counted[b])
     );
 
-    assign bank_response[b] = {rsp_error[b], rsp_write[b], rsp_epoch[b], rsp_tag[b], rsp_stamp[b], rsp_data[b]};
+    assign bank_response[b] = {rsp_stamp[b], rsp_data[b]};
   end
 
   // RESPONSE CROSSBAR
   vmb_response_crossbar #(
-    .RESPONSE_W(RESPONSE_W)
+    .RESPONSE_W(WORD_W)
   ) u_response_crossbar (
     .bank_valid      (rsp_valid),
     .bank_destination(rsp_destination),
