@@ -64,6 +64,7 @@ set reports $::env(FLOW_REPORTS)
 report_clock_slack $reports/5_place_clocks.txt
 report_unit_paths $reports/5_place_units.txt
 report_cell_utilization $reports/5_place_area.txt
+report_unit_locations $reports/5_place_locations.txt
 report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} -digits 1 > $reports/5_place_setup.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_place_electrical.txt
 foreach file {5_place_clocks.txt 5_place_area.txt 5_place_units.txt} {

@@ -79,3 +79,37 @@ proc report_cell_utilization {file} {
     $cells $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
   close $out
 }
+
+# Where each unit (first instance in a cell's name) landed: cell count and centroid, to hold the placement to the
+# floorplan's data flow.
+proc report_unit_locations {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sum_x [dict create]
+  set sum_y [dict create]
+  set count [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first / $name] < 0} {
+      continue
+    }
+    set unit [lindex [split $name /] 0]
+    set box [$inst getBBox]
+    if {![dict exists $count $unit]} {
+      dict set count $unit 0
+      dict set sum_x $unit 0.0
+      dict set sum_y $unit 0.0
+    }
+    dict incr count $unit
+    dict set sum_x $unit [expr {[dict get $sum_x $unit] + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    dict set sum_y $unit [expr {[dict get $sum_y $unit] + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  set out [open $file w]
+  puts $out [format "%-48s %8s %10s %10s" unit cells x_um y_um]
+  foreach unit [lsort -dictionary [dict keys $count]] {
+    set cells [dict get $count $unit]
+    puts $out [format "%-48s %8d %10.1f %10.1f" $unit $cells [expr {[dict get $sum_x $unit] / $cells}] \
+      [expr {[dict get $sum_y $unit] / $cells}]]
+  }
+  close $out
+}
