@@ -108,7 +108,7 @@ cases        The model's CRC vectors; 64 reads of random lines after power-up fr
              version sequence
 ============ ========================================================================================================
 
-All nine runs take about 1.3 s on the RTL. The longest, stamps, is about 38,000 core cycles, and squash about 25,000.
+All nine runs take about 1 s on the RTL. The longest, stamps, is about 38,000 core cycles, and squash about 25,000.
 
 Review findings and replay decisions
 ------------------------------------
@@ -166,6 +166,20 @@ last. The model's self-test shows the same fault under the old rule.
 In the workload window the four lanes sent 8,000 accesses in 4,000 cycles with no flit held back for credit, and the
 local port took 3,978 of the 4,000 it offered. The rate of 2.994 is therefore 0.2% under the goal of 3.0, which is also
 the most that the ports can offer.
+
+We ran signoff's design, bench, coverage and mutants checks on these nine runs, with the RTL as committed beside this
+plan, through a configuration that differs from signoff/vmb_top.toml only in naming the runs.
+
+=================================== ========= ====================================================================
+Check                               Result    Figure
+=================================== ========= ====================================================================
+bench                               pass      nine runs, 1.04 s of simulation
+coverage                            pass      99.7% of lines, 98.8% of branches
+mutants                             pass      28 of 30 over all modules, 18 of 20 in control logic
+=================================== ========= ====================================================================
+
+The four survivors are the test enable of a divider clock gate and the scan input of the clock mux, which only shift
+mode uses, and two round-robin pointers of the request crossbar, whose arbitration order the specification leaves free.
 
 Not checked
 -----------
