@@ -8,9 +8,10 @@ all: bench flow
 include flow/flow.mk
 include tb/tb.mk
 include scripts/checks.mk
+include formal/formal.mk
 
 # Quick local check, the same bench that sign-off runs
 test: model-test cases-check bench
 
 # CI: sign-off's function checks, the channel through global placement, early sign-off and the target checks
-ci: model-test cases-check flow-ci checks-ci
+ci: model-test cases-check proof proof-bad-case flow-ci checks-ci

@@ -31,7 +31,8 @@ foreach lane {0 1 2 3} {
 
   # The channel's timing view relates its PHY pins to clk_core, but inside the channel they meet clk_quarter
   # registers, whose gate opens in the same divider state that raises phy_clk. A received word therefore has four
-  # core cycles from its forwarded edge, and is held at the same edge.
+  # core cycles from its forwarded edge, and is held at the same edge. The phase relation is proved in
+  # formal/clock_gen_phase.sv.
   set_multicycle_path -setup 4 -end -from [get_ports ch${lane}_phy_rx_*]
   set_multicycle_path -hold 3 -end -from [get_ports ch${lane}_phy_rx_*]
 

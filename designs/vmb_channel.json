@@ -64,12 +64,23 @@
       "tb/vmb_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/bench"
+    ],
     "seconds": 40,
     "instance": "dut.u_channel0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=resets",
+      "+test=squash",
+      "+test=advance",
+      "+test=config",
+      "+test=link",
+      "+test=order",
+      "+test=stamps",
+      "+test=cases"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": null,

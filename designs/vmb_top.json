@@ -69,14 +69,25 @@
       "tb/vmb_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/bench"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=resets",
+      "+test=squash",
+      "+test=advance",
+      "+test=config",
+      "+test=link",
+      "+test=order",
+      "+test=stamps",
+      "+test=cases"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/vmb_model.py",
   "macros": [
     "fakeram_256x64",
     "vmb_channel"

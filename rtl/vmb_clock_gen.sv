@@ -47,13 +47,6 @@ module vmb_clock_gen (
     .gated_clk  (clk_quarter)
   );
 
-  // FORWARDED CLOCK PHASE
-  // The top times its PHY ports against clk_core with multicycle paths, which hold only while phy_clk rises at
-  // clk_quarter's edges and those come every fourth core edge.
-  assert property (@(posedge clk_core) disable iff (link_reset) $rose(phy_clk_q) |-> $past(quarter_enable));
-  assert property (@(posedge clk_core) quarter_enable == (count == 2'd3));
-  assert property (@(posedge clk_core) disable iff (link_reset) $past(link_reset) || count == $past(count) + 2'd1);
-
   assign phy_clk = phy_clk_q;
   assign half_phase = half_enable;
   assign quarter_phase = quarter_enable;

@@ -1,0 +1,144 @@
+Specification
+=============
+
+Brookite-VMB is the cycle-versioned design memory of one emulation-processor cluster. The chip carries six of them.
+Four channel partitions each terminate one 72 Gb/s link, and the top serves their remote accesses and the cluster's own
+local fabric port from eight bank pairs of SRAM. Every line is kept in two versions, so that an emulated cycle that ran
+ahead on stale data can be squashed and replayed. The block is built in ASAP7 at 1.125 GHz. The channel is hardened once
+and placed four times.
+
+What is seen at the ports is in :doc:`interface`, the rules of versions and replay in :doc:`replay`, and the top's
+pipeline in :doc:`pipeline`.
+
+Levels and units
+----------------
+
+============ ========================= ============ ==================================================================
+Level        Unit                      Clock        Function
+============ ========================= ============ ==================================================================
+vmb_channel  clock generation          clk_core     divider count, gates for clk_half and clk_quarter, phy_clk, phases
+vmb_channel  PHY receive, RX gearbox   clk_quarter  256 bits at the quarter rate to two 128-bit flits at the half rate
+vmb_channel  deframer                  clk_half     type decode, CRC-32 check, link counts
+vmb_channel  RX queue                  clk_half     QUEUE_DEPTH received accesses
+vmb_channel  configuration             clk_half     bank enables and hash seed from configuration flits
+vmb_channel  request port              clk_half     one access per half-rate cycle to the top, with the link epoch
+vmb_channel  TX queue and framer       clk_half     QUEUE_DEPTH responses, CRC-32, credits, stale-epoch drop
+vmb_channel  TX gearbox, squash notice clk_quarter  two flits to one PHY word, squash notice from the core domain
+vmb_top      channel-port registers    clk_core     phase-qualified capture and launch, cycle-number check
+vmb_top      local port                clk_core     128-bit valid/ready request and response
+vmb_top      request crossbar          clk_core     five sources to eight banks, per-bank issue
+vmb_top      bank pair (eight)         clk_core     two 256x64 SRAMs, stamp compare and select, read-modify-write, scrub
+vmb_top      response crossbar         clk_core     eight banks to five destinations
+vmb_top      replay control            clk_core     stamps, signatures, squash, advance, squashed stamps
+============ ========================= ============ ==================================================================
+
+SRAMs, clock gates, the scan clock mux and synchronizers sit behind the wrappers vmb_sram, vmb_clock_gate,
+vmb_clock_mux and vmb_sync. The SRAM is the kit's fakeram_256x64 (16.72 x 42 um, 218 ps from clock to data, 50 ps
+setup and hold on every input).
+
+Throughput
+----------
+
+A PHY word carries two flits and arrives once a quarter period, so each link moves one flit each half period. With every
+received flit an access, a channel offers 0.5 accesses per core cycle, and the four channels and the local port together
+offer 4 x 0.5 + 1 = 3.0 accesses per core cycle. That is the block's rate, and the ports must take every offered access
+in steady traffic with banks chosen at random.
+
+The eight banks have one issue slot each per core cycle. A write holds its bank for two slots (R1) and the scrubber takes
+one slot in sixteen, so with half of the accesses writes a bank is busy 3.0 x 1.5 / 8 + 1/16 = 63% of the time. The
+queues in front of the banks absorb the random conflicts.
+
+Each link's flow control is a loop of credits. A received access frees its RX queue entry when the top takes it, and the
+freed count returns to the partner in the next transmitted flit. The partner can have at most QUEUE_DEPTH accesses in
+flight, so the link runs at full rate only while the loop, counted in half periods, is no longer than QUEUE_DEPTH. Below
+a depth of 8 the rate falls toward 2.5 accesses per core cycle (R5). QUEUE_DEPTH is set from the first synthesis within
+8 to 12.
+
+Clocks and modes
+----------------
+
+========= =================================== ========== ================ ======
+Clock     Source                              Period     Uncertainty      Mode
+                                                         (setup / hold)
+========= =================================== ========== ================ ======
+clk_core  top port clk_core                   888.889 ps 27 / 8 ps        func
+clk_half  channel clock gate on the core tree 1,777.778  53 / 8 ps        func
+clk_quarter channel clock gate on the core tree 3,555.556 107 / 8 ps      func
+clk_quarter_fwd channel port phy_clk          3,555.556  107 / 8 ps       func
+clk_scan  top port clk_scan                   5,000 ps   107 / 8 ps       shift
+========= =================================== ========== ================ ======
+
+The divided clocks are made by clock gates on each channel's core tree, so a divided sink differs from a core sink by one
+gate delay (R11). Every transfer between ratios is a single-cycle path of the faster clock: the top launches toward a
+channel only at the start of a phase cycle and samples a channel's half-rate outputs only in the cycle after one, as
+:doc:`interface` states. The timed relations are core to half and half to core at the channel port, half to quarter and
+quarter to half in both gearboxes, and core to quarter for the squash notice. None of them needs a multicycle path or a
+false path, and no clock groups are used.
+
+The scan-clock uncertainty is our own choice, since the requirements give none.
+
+There are two modes. In func, scan_mode and scan_en are 0. In shift, both are 1, the top's clock mux drives the core tree
+from clk_scan and scan_mode holds the channels' gates open.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at our registers, as the fabric's registers are balanced to ours (R12).
+An output of the local port therefore keeps 888.9 - 490 - 27 = 372 ps for the register's clock-to-output and the
+crossing of the SRAM row, and an input keeps the same for its path to the first register. cyc_advance keeps
+888.9 - 445 - 27 = 417 ps.
+
+The PHY ports are timed against the forwarded clock at the phy_clk pin. An input leaves 3,555.6 - 1,420 - 107 = 2,029 ps
+from the pin to the first flop, less the setup time and the difference between phy_clk's pin and the capture clock.
+
+Floorplan
+---------
+
+The planned sizes are about 22,000 cells per channel, 3,000 um2 after scan, and about 17,000 cells, 2,500 um2, of the
+top's own logic, beside 16 x 16.72 x 42 = 11,235 um2 of SRAM. We define a channel's utilization as cell area over its
+core, and the top's as its own cells and SRAMs over the top's core less the channel footprints and the gaps beside them.
+
+- Channel: 3,000 / 0.62 = 4,840 um2 of core, about 68 x 72 um.
+- Top width: four channels and three gaps of 10 um, 4 x 68 + 3 x 10 = 302 um, plus margins, so about 310 um.
+- Top height: (2,500 + 11,235) / 0.56 = 24,530 um2 for the top's own core, and the channel row takes 302 x 72 = 21,740,
+  so (24,530 + 21,740) / 310 = 149 um, about 155 um with the edge margins.
+
+The first synthesis sets these figures again, and the outline is fixed at RTL freeze.
+
+- The four channels abut the south edge in lane order 0 to 3, west to east, 7 to 10 um apart, with their PHY pins on the
+  top's south edge. The gaps carry routing only.
+- Inside a channel the receive path runs north up the west half and the transmit path south down the east half. The PHY
+  registers sit at the pins, and the gearboxes and CRC logic are placed a row of registers in from them, under a
+  placement density limit, because at 62% they congest beside the pins.
+- The sixteen SRAMs form one row flush with the top's north core edge, in facing pairs (one mirrored) so that each pair's
+  left-edge pins share one narrow gap. fakeram blocks M1 to M4, so signals cross it on M5 and M7. Bank pair k sits above
+  the band of logic that serves it.
+- The band between the channels and the SRAM row holds the channel-port registers above each channel, the crossbars,
+  and the replay control and signatures at the centre. The local port's registers sit at the band's north edge under the
+  middle of the SRAM row.
+
+Clock trees
+-----------
+
+========================================== ============
+Figure                                     Limit
+========================================== ============
+Core insertion delay at top flops          350 ps
+Core insertion delay at channel flops      595 ps
+Divided-clock insertion delay              714 ps
+Skew per domain within a partition         80 ps
+Core skew across the hierarchy             100 ps
+Core to divided skew at crossing registers 100 ps
+========================================== ============
+
+The top's tree feeds each channel's clk_core pin early enough that the channel's flops, core and gated, arrive with the
+top's flops. SRAM clock pins are taken off the macro tree and clocked 40 to 60 ps ahead of their bank's registers, which
+helps the read cycle and the SRAMs' 50 ps input hold at the fast corner (R10).
+
+Power
+-----
+
+Channels route on M1 to M6 with supply pins on M6, and the top on M1 to M7. The top's grid has M5 straps over the SRAMs'
+M4 pins and the cell rails, M6 straps outside the channel footprints, and M7 straps that join both and the channels' M6
+pins (R14). The 3% static IR-drop budget is split 1% to the channel and 2% to the top, since the two drops add, with
+3.5 mW for each SRAM.
