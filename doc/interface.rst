@@ -152,23 +152,23 @@ The link
 A link carries 128-bit flits, two in each PHY word, flit 0 first. Both directions use the same format. The payload is
 bits 95 to 0, and bits 127 to 96 hold its CRC-32.
 
-============ ========= ============================================================================
-Bits         Flit      Field
-============ ========= ============================================================================
-127:96       all       CRC-32 of bits 95:0
-95:92        all       Type: 0 idle, 1 read, 2 write, 3 response, 4 configuration, 5 squash notice
-91:88        all       Sent count: queued flits sent by this side since the link reset, modulo 16
-87:84        all       Freed count: receive-queue entries freed by this side since the link reset, modulo 16
-82:72        read/write Line address
-71:64        read/write Emulated cycle (low eight bits)
-71:64        response  Stamp
-72           response  Error
-63:56        read/write/response Tag
-55:0         write/response Word
-23:16        config    Bank enables
-15:0         config    Hash seed
-7:0          squash    Squashed emulated cycle
-============ ========= ============================================================================
+=============== =================== ======================================================================
+Bits            Flit                Field
+=============== =================== ======================================================================
+127:96          all                 CRC-32 of bits 95:0
+95:92           all                 Type: 0 idle, 1 read, 2 write, 3 response, 4 configuration, 5 squash notice
+91:88           all                 Sent count: queued flits sent by this side since the link reset, modulo 16
+87:84           all                 Freed count: receive-queue entries freed by this side since the link reset, modulo 16
+82:72           read, write         Line address
+71:64           read, write         Emulated cycle (low eight bits)
+71:64           response            Stamp
+72              response            Error
+63:56           read, write, resp.  Tag
+55:0            write, response     Word
+23:16           configuration       Bank enables
+15:0            configuration       Hash seed
+7:0             squash notice       Squashed emulated cycle
+=============== =================== ======================================================================
 
 Unused bits are sent as 0 and ignored on receipt. The CRC is the common CRC-32 (reflected polynomial 0xEDB88320, initial
 value and final XOR 0xFFFFFFFF) over the twelve payload bytes, byte 0 being bits 7:0 and byte 11 bits 95:88. It equals

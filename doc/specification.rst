@@ -57,16 +57,16 @@ a depth of 8 the rate falls toward 2.5 accesses per core cycle (R5). QUEUE_DEPTH
 Clocks and modes
 ----------------
 
-========= =================================== ========== ================ ======
-Clock     Source                              Period     Uncertainty      Mode
-                                                         (setup / hold)
-========= =================================== ========== ================ ======
-clk_core  top port clk_core                   888.889 ps 27 / 8 ps        func
-clk_half  channel clock gate on the core tree 1,777.778  53 / 8 ps        func
-clk_quarter channel clock gate on the core tree 3,555.556 107 / 8 ps      func
-clk_quarter_fwd channel port phy_clk          3,555.556  107 / 8 ps       func
-clk_scan  top port clk_scan                   5,000 ps   107 / 8 ps       shift
-========= =================================== ========== ================ ======
+=============== ==================================== ============ ============== ======
+Clock           Source                               Period       Setup / hold   Mode
+                                                                  uncertainty
+=============== ==================================== ============ ============== ======
+clk_core        top port clk_core                    888.889 ps   27 / 8 ps      func
+clk_half        channel clock gate on the core tree  1,777.778 ps 53 / 8 ps      func
+clk_quarter     channel clock gate on the core tree  3,555.556 ps 107 / 8 ps     func
+clk_quarter_fwd channel port phy_clk                 3,555.556 ps 107 / 8 ps     func
+clk_scan        top port clk_scan                    5,000 ps     107 / 8 ps     shift
+=============== ==================================== ============ ============== ======
 
 The divided clocks are made by clock gates on each channel's core tree, so a divided sink differs from a core sink by one
 gate delay (R11). Every transfer between ratios is a single-cycle path of the faster clock: the top launches toward a

@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in it and had only the requirements and the
+plan. They worked concrete cases through it by hand and reported only faults that they could show. A second review of
+the plan added six cases (S1 to S6), and the testbench found one more fault in the specification (L1). Every fix is in
+the specification, and each row names the test or run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - A read-modify-write and the next grant meet on a single-port SRAM: a local write at t and a remote write at t + 1 to one bank, and the first write is lost
+     - A write or scrubber step holds its bank for two issue slots
+     - order: r1_write_write, r1_write_read
+   * - R2
+     - serious
+     - The advance was applied once old writes passed T2, but versions are chosen at T4, so a cycle-5 write lands as the newer version
+     - The advance waits until no access taken before it remains from the queues through T5
+     - advance: r2_advance_drain
+   * - R3
+     - serious
+     - Local requests taken while an advance was pending got the old stamp and overwrote the next cycle
+     - lf_req_ready is low from the capture of cyc_advance until it is applied
+     - advance: r3_advance_wait
+   * - R4
+     - serious
+     - A squash renumbered stamps while remote writes carried stamps, so a partner a cycle ahead hangs
+     - The link carries emulated cycle numbers, which the top maps to the committed stamp
+     - squash: r4_partner_ahead; advance: advance_partner_ahead
+   * - R5
+     - serious
+     - Sizing by cells would set QUEUE_DEPTH to 6, where the rate falls toward 2.5 accesses per cycle
+     - QUEUE_DEPTH is chosen within 8 to 12, and the top's queues are sized from the latency they cover
+     - workload: workload_window
+   * - R6
+     - serious
+     - Dividers on the core reset stop the divided clocks, so the link logic starts from power-up state
+     - The count holds with the gates open during a link reset only, and a core reset does not touch it
+     - resets: reset_*_phase0 to 3; four-state reset simulation
+   * - R7
+     - serious
+     - The scrubber ran only in idle slots, so a busy bank was never scrubbed and an old stamp returned as current
+     - One slot in sixteen for the scrubber, advances held for stamps, local reads stopped when entries run out
+     - stamps: r7_single_bank_advances, r7_squash_burst
+   * - R8
+     - serious
+     - A link reset left that channel's requests and responses in the top, so a reused tag got old data and a full response queue blocked a bank
+     - A link epoch travels with every request and response, and the top performs a dead link's accesses and drops their responses
+     - link: r8_link_reset_full_queue
+   * - R9
+     - serious
+     - The signature lookup sat behind the request queues, so a queued write reached suppression after seven cycles
+     - Every committed-cycle remote write is looked up at T2 whatever its queue does, and local reads are inserted at T1
+     - squash: r9_squash_latency
+   * - R10
+     - serious
+     - The SRAMs sampled a request with the register that loaded it, so reads came a cycle late, and input hold was short
+     - The crossbar drives the SRAM pins and the SRAMs capture at the end of T3, with their clocks 40 to 60 ps early
+     - placed timing of T3 and T4 at SS, SRAM input hold at FF
+   * - R11
+     - serious
+     - The divider's own delay put divided sinks 255 ps after core sinks, over both 100 ps limits
+     - Divided clocks are clock gates on the channel's core tree
+     - clock report at SS and FF
+   * - R12
+     - serious
+     - The local port's outputs looked short of 490 ps at 350 ps of insertion
+     - Port budgets count from the mean clock arrival, which leaves 372 ps
+     - placed timing of the ``lf_`` outputs
+   * - R13
+     - minor
+     - A hash seed change in mid-cycle missed a squash
+     - A new seed takes effect only when the signatures are cleared
+     - config: r13_seed_change
+   * - R14
+     - minor
+     - The top's M5 and M7 straps never crossed
+     - M6 straps in the top outside the channel footprints
+     - the flow's unconnected-supply check, sign-off grid
+   * - R15
+     - minor
+     - The die arithmetic did not give 56% at the top
+     - Width from the channel row, height from the top's area
+     - utilization script at placement
+
+Second review
+-------------
+
+Each case held for the plan as written. The decisions are in :doc:`replay` and :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - A line that powers up, or survives a core reset, with the run-ahead stamp in its next slot loses a committed remote write at the next advance
+     - After every core reset an initialization pass writes stamp 0 and word 0 into both slots of every line, with every ready low until it ends
+     - cases: init_power_up; resets: every core reset
+   * - S2
+     - serious
+     - A committed-cycle remote write taken while an advance waits overwrites the newer cycle's word
+     - The drain covers every committed-cycle remote write taken before the apply edge, and an older cycle's write after it is late and answered with an error
+     - advance: r2_advance_drain, r3_advance_wait
+   * - S3
+     - serious
+     - A cyc_advance or local write in the lf_squash cycle is applied to the replayed cycle
+     - Accesses and pulses up to and including the lf_squash cycle belong to the squashed cycle, and such a pulse is dropped
+     - squash: squash_crossing
+   * - S4
+     - serious
+     - Credits read as a free-entry count overflow the receive queue under link delay, and read as increments a CRC error loses them until the link hangs
+     - Four-bit running totals of queued flits sent and entries freed in every flit, with missing flits counted as freed
+     - link: link_crc_errors, link_full_queues, link_credit_exhaustion
+   * - S5
+     - serious
+     - A squash moves the run-ahead stamp onto a stamp that committed lines still carry
+     - A reserve of free stamps closes the local port and holds advances, and a relabel at a pass start frees squashed stamps
+     - stamps: stamp_reserve
+   * - S6
+     - serious
+     - Ordinary mixed traffic fills an eight-entry squashed list and stops local reads
+     - Squashed stamps are kept as four ranges of consecutive stamps
+     - stamps: squash_ranges, r7_squash_burst
+
+Found later
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - serious
+     - Squash of 12, relabel to committed stamp 14, squash of 13, squash of 15: the range 13 to 15 holds the committed stamp, and reads return older words
+     - A range grows only by the stamp right after its last
+     - squash run's range check; the model's self-test
