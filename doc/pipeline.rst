@@ -88,8 +88,7 @@ t0_valid, fields    85     half edge      the captured request (write, address, 
 taken               4      every edge     accesses of this channel in T0, T1 or the queue
 t1_valid, fields    80     every edge     the request that left T0, with its late and committed-write flags
 rsp_valid           1      half edge      1 when rsp_ready was high at this edge and a response was waiting
-rsp fields          74     half edge      word, stamp, tag, epoch and error of that response
-credit              4      every edge     free entries of the channel's response queue, less those reserved
+credit              3      every edge     free entries of the channel's response queue, less those reserved
 config_valid        1      every edge     a configuration was sampled at the last half edge
 config fields       24     half edge      cfg_bank_enable and cfg_hash_seed
 squash_pending      1      every edge     a squash notice waits for the next quarter edge
@@ -104,9 +103,14 @@ In every T0 cycle the distance d = t0_cycle - committed_cycle (mod 256) is forme
 T0 and no further request is captured. A write with d from 128 to 255 moves on as late. Every other request moves to T1
 at the end of the cycle. A committed-cycle write (d = 0) in T0 holds a pending advance.
 
-A response waiting at the head of the queue is launched at a half edge when rsp_ready, sampled at that edge, is high.
-While link_up_q is low the head is popped in every cycle and dropped, and no rsp_valid is driven, so the channel's
-accesses already taken are still performed and nothing waits for a dead link.
+The rsp fields (word, stamp, tag, epoch and error) are driven by the head entry of the channel's response queue and
+have no register of their own. A response waiting at the head is launched at a half edge when rsp_ready, sampled at that
+edge, is high, by raising rsp_valid. The entry stays at the head until the next half edge, where the channel has taken
+it, and is popped there, so the fields hold from one half edge to the next. The next response can be launched at the
+same edge. The entry's credit returns at the launch. A grant made with that credit is at the next edge at the earliest,
+and writes its tag fields at the end of its T3, which is the pop edge, so the entry on the port is never overwritten
+while it is driven. While link_up_q is low the head is popped in every cycle and dropped, and no rsp_valid is driven, so the
+channel's accesses already taken are still performed and nothing waits for a dead link.
 
 When the replay control squashes, squash_pending is set at the squash edge (or the notice goes straight out if that edge
 is a quarter edge) and sq_valid carries committed_cycle + 1 for one quarter period. Notices are sent only while
@@ -139,11 +143,18 @@ Request queues
 --------------
 
 Each source has a vmb_request_queue: an array of entries with a valid bit, the bank, a flag for an access that holds two
-issue slots (a performed write), and the payload. An entry's "after" row records the older entries of its own bank,
+issue slots (a performed write), and the payload. The payload holds only what the source's accesses use:
+
+- a channel entry has write, refused, row, word, the committed-write flag, tag and epoch (76 bits);
+- a local entry has write, refused, row, word, the access's own stamp and tag (82 bits).
+
+An entry's "after" row records the older entries of its own bank,
 set when it is written, so an entry is eligible only when no older entry of its bank remains. The queue therefore
 issues in order within a bank and out of order across banks, and offers at most one head per bank to the arbiters.
 A granted entry is freed at the grant edge, and its payload is read across the crossbar in the next cycle, before the
-entry can be written again.
+entry can be written again. In that cycle (T3) the tag fields (tag, error, and the epoch of a channel access or the write
+flag of a local one) are also written into the next entry of the source's response queue, so they do not travel through
+the crossbar and the bank pair.
 
 The local queue also keeps, for each entry, the set of channel-queue entries that it must wait for (R9). When a local
 read is enqueued, every channel-queue entry that holds a committed-cycle write to the same bank, and is not granted at
@@ -166,17 +177,36 @@ access waits for its bank.
   cycles, and a channel offers one access every two cycles, so two entries suffice without waits. The channel loses the
   contested banks to the local source every other time (see `Arbitration`_), and a refused access costs the link its
   slot for good, so six more entries cover the waits.
-- Local response queue, 12 entries, plus the output register. An entry is reserved at the grant edge g, written at edge
-  g + 3, moved to the output register at g + 4 and freed when the response is taken at g + 5, so it comes back for the
-  grant at g + 6. Six places carry one grant a cycle. Grants come in pairs after the scrubber's cycles, and the
-  response port takes at most one response a cycle, so the queue also holds the pairs until the port catches up.
-- Channel response queue, 8 entries. An entry is reserved at the grant edge g, written at g + 3 and popped at the next
-  half edge, g + 4 or g + 5. At one access every two cycles three entries carry the rate. The others absorb a channel's
-  bursts after a wait, and half periods in which rsp_ready is low.
+- Local response queue, 8 entries, plus the output register. A place is reserved at the grant edge g, the tag fields
+  are written at g + 1 and the word at g + 3, the response moves to the output register at g + 4 and is taken at g + 5
+  at the earliest, so the place comes back for the grant at g + 6. A place is therefore held for six grant edges. The
+  local source makes sixteen grants in every sixteen cycles but none at the scrubber's grant edge and the one after it,
+  so it makes two pairs of grants after them, and six consecutive grant edges then carry 2 + 2 + 1 + 1 + 1 + 1 = 8
+  grants. Nine places leave one for a response port that is not ready. The queue has two lanes, so each entry is
+  written from one of the two local issue ports. While the output register is empty, at most six entries are written
+  (four grants not yet answered and two responses of one edge), so the eight entries never overflow.
+- Channel response queue, 8 entries. Its head drives the channel's rsp fields until the next half edge, and the credit
+  returns at the launch (see `Channel-port registers`_). An entry is reserved at the grant edge g, written at g + 3 and
+  launched at the next half edge, g + 4 or g + 5, so it is held for five or six grant edges, and at one access every two
+  cycles three entries carry the rate. The other five take a channel's bursts of one grant a cycle after a wait, and
+  half periods in which rsp_ready is low. A channel without credit also delays the local reads that wait for its
+  committed-cycle writes (R9), so this queue sets part of the local rate too.
 
-In a trial simulation of four links and the local port, each at full rate, with uniformly random banks and half of the
-accesses writes, these sizes took 2.996 accesses per core cycle over 16,000 cycles. With four-entry channel request
-queues the same traffic gave 2.86. The figure of record is the testbench's workload run.
+The testbench's workload run (seed 1, four links and the local port at full rate, uniformly random banks, 4,000 cycles)
+was repeated with single sizes changed from those above, keeping the others:
+
+=================================================== ===================== ===============================
+Sizes                                               Accesses per cycle    Local and remote accesses
+=================================================== ===================== ===============================
+as above                                            2.997                 3,988 and 8,000
+channel request queue 6                             2.987                 3,987 and 7,960
+local request queue 8                               2.944                 3,775 and 8,000
+channel response queue 6                            2.973                 3,893 and 8,000
+channel response queue 6, credit at the pop         2.919                 3,699 and 7,977
+=================================================== ===================== ===============================
+
+The local request queue is the size that the local source's rate is most sensitive to, because it absorbs both the
+scrubber's two closed grant edges in sixteen and every bank wait, and a take refills it in every cycle.
 
 Arbitration
 -----------
@@ -227,9 +257,9 @@ Register           Bits   Loaded          Contents
 ================== ====== =============== ===================================================================
 t4 flags           3      every edge      t4_valid, t4_read (the SRAMs were read) and t4_scrub
 t4_port            6      every edge      issue port of the access, one-hot (channels 0 to 3, local 0 and 1)
-t4 fields          84     every edge      write, refused, row, word, own stamp, tag, epoch, committed-write flag
+t4 fields          75     every edge      write, refused, row, word, own stamp, committed-write flag
 rsp_valid, dest    7      every edge      a response leaves T4, and its issue port
-rsp fields         76     every edge      word, stamp, tag, epoch, write, error, committed-write flag
+rsp fields         65     every edge      word, stamp, committed-write flag
 ================== ====== =============== ===================================================================
 
 In T3 the SRAM pins take the read of the granted access (ce high, we low, the access's row, or scrub_row for a scrubber
@@ -237,7 +267,8 @@ step). A refused access makes no SRAM operation. In T4 both SRAMs' read data, wh
 next slot's stamp. Its class (run-ahead, squashed in one of the four ranges, else committed) chooses the action of the
 line-versions table in :doc:`replay`, and the new entries drive the SRAM pins with ce and we high, so the write is
 captured at the end of T4. The arbiter has left that edge's read slot empty. During the initialization pass both SRAMs
-of every bank pair write (0, 0) at init_row in every cycle.
+of every bank pair write (0, 0) at init_row in every cycle. No access is issued during the pass, so the new entries that
+the T4 logic forms from the crossbar's zero payload and committed_stamp 0 are written unchanged.
 
 The response word is the selected version's for a read and 0 otherwise. Its stamp follows the response table of
 :doc:`replay`, and the error bit is set for a refused access.
@@ -245,9 +276,12 @@ The response word is the selected version's for a read and 0 otherwise. Its stam
 Response crossbar
 -----------------
 
-Each bank's response register goes to its destination port's queue in T5. Every issue port is granted at most once a
-cycle and every bank has the same latency from grant to response, so each port receives at most one response a cycle.
-The two local ports both write the local response queue, port 0 first.
+Each bank's response word and stamp go to its destination port's queue in T5. Every issue port is granted at most once
+a cycle and every bank has the same latency from grant to response, so each port receives at most one response a cycle,
+and a source's responses arrive in the order of its grants. That order is the one in which the tag fields were written
+in T3, so the word completes the entry that the tag fields started. The two local ports both write the local response
+queue, port 0 first. The crossbar carries only the fields that a port uses: the own stamp from the local ports and the
+committed-write flag from the channel ports.
 
 Reset
 -----

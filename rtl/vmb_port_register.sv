@@ -86,6 +86,7 @@ module vmb_port_register
   logic               waiting;
   logic               move;               // T0 to T1 at this edge
   logic               launch;
+  logic               credit_return;
   logic [CYCLE_W-1:0] squash_pending_cycle;
 
   // PHASES
@@ -164,9 +165,12 @@ module vmb_port_register
 
   // RESPONSE LAUNCH
   // The queue head drives the rsp fields, so a launched response stays in the queue until the next half edge, when
-  // the channel has taken it. While the link is down, responses are popped every cycle and dropped.
+  // the channel has taken it. Its credit returns at the launch: a grant made with it writes its tag fields at the end
+  // of its T3, two edges later, which is no earlier than the pop. While the link is down, responses are popped every
+  // cycle and dropped.
   assign launch = half_edge && rsp_ready && (rsp_valid ? response_two_waiting : response_waiting);
   assign response_pop = link_up_q ? half_edge && rsp_valid : response_waiting;
+  assign credit_return = (link_up_q && launch) || (response_pop && !rsp_valid);
   assign response_credit = credit != '0;
 
   always_ff @(posedge clk) begin
@@ -179,7 +183,7 @@ module vmb_port_register
       end else if (half_edge) begin
         rsp_valid <= launch;
       end
-      credit <= credit - CREDIT_W'(issued) + CREDIT_W'(response_pop);
+      credit <= credit - CREDIT_W'(issued) + CREDIT_W'(credit_return);
     end
   end
 
