@@ -142,8 +142,8 @@ Arbitration within one bank obeys these rules, and is otherwise free:
   is still waiting (R9). A read enqueued at the same edge as the write is already in the signatures when the write looks
   up, so it may go first.
 - A write or a scrubber step holds its issue slot and the next one.
-- The issue slot with slot_count = 0 belongs to the scrubber in every bank pair. The slot before it may not be given to a
-  write.
+- Bank pair k's arbiter grants its scrubber in the cycle with slot_count = 2k, so the scrubber owns the issue slot that
+  follows. That bank pair's slot before it may not be given to a write.
 - A read is granted only with an entry reserved in its response queue, so T3 to T6 never stall.
 
 Hashes
@@ -151,12 +151,15 @@ Hashes
 
 With the line address a[10:0] and s = active_seed:
 
-- H0 = a[7:0] ^ {a[10:8], a[10:6]} ^ s[7:0]
-- H1 = {a[4:0], a[10:8]} ^ {a[7:5], 5'b0} ^ s[15:8]
+- G = (a[8] ? s[7:0] : 0) ^ (a[9] ? s[15:8] : 0) ^ (a[10] ? {s[3:0], s[15:12]} : 0)
+- H0 = a[7:0] ^ {a[10:8], a[10:6]} ^ G
+- H1 = {a[4:0], a[10:8]} ^ {a[7:5], 5'b0}
 
-A remote write hits when bit H0 of signature0 and bit H1 of signature1 are both set. For one seed the pair (H0, H1)
-differs between any two line addresses, so a hit without a read of the same line needs at least two other reads in the
-signatures (a false hit). active_seed takes the configured seed at every clearing of the signatures and at the end of
+A remote write hits when bit H0 of signature0 and bit H1 of signature1 are both set. The pair (H0, H1) differs between
+any two line addresses for every seed, because H1 fixes a[10:8] and H0 then fixes a[7:0]. A hit without a read of the
+same line therefore needs at least two other reads in the signatures (a false hit). The seed decides which addresses
+share an H0 bit, so a false hit that repeats under one seed goes away under another. A seed that only inverted index
+bits would change nothing, because the reads and the lookups would move together. active_seed takes the configured seed at every clearing of the signatures and at the end of
 the initialization pass (R13).
 
 Squash
@@ -265,13 +268,14 @@ the lines that carried it.
 Scrubber
 --------
 
-slot_count counts clk_core cycles from the end of the initialization pass. In every cycle with slot_count = 0 each bank
-pair's arbiter grants the scrubber, so every bank pair steps on row scrub_row in the same issue slot, and scrub_row then
-advances. The step is the read-modify-write of `Line versions`_. It uses no other slot, so a pass is 256 steps and 4,096
+slot_count counts clk_core cycles from the end of the initialization pass. Bank pair k's arbiter grants its scrubber in
+every cycle with slot_count = 2k, and the step works on row scrub_row. scrub_row advances after bank pair 7's grant. The
+bank pairs take their steps in turn, so the sources lose one bank at a time rather than all eight at once. The step is
+the read-modify-write of `Line versions`_. It uses no other slot, so a pass is 256 rounds of eight steps and 4,096
 cycles.
 
-- A pass starts at the edge that begins the issue slot of its row 0 step.
-- It ends at the edge that ends the T4 of its row 255 step, where that step's write is captured.
+- A pass starts at the edge that begins the issue slot of bank pair 0's row 0 step.
+- It ends at the edge that ends the T4 of bank pair 7's row 255 step, where that step's write is captured.
 - When a squash or an advance takes effect at the edge at which a pass starts, it is taken first, and the pass start
   then acts on the new state.
 
