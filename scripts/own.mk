@@ -8,7 +8,7 @@ OWN_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('desig
 OWN_CHANNEL_NETLIST ?= build/flow/vmb_channel/1_synth.v
 OWN_TOP_NETLIST ?= build/flow/vmb_top/1_synth.v
 
-.PHONY: own-checks own-cases reset-sim reset-sim-netlist clock-report
+.PHONY: own-checks own-cases own-export reset-sim reset-sim-netlist clock-report clock-report-flat scan-sim flat-timing
 
 own-checks: reset-sim reset-sim-netlist own-cases
 
@@ -45,6 +45,70 @@ endef
 
 $(foreach level,vmb_channel vmb_top,$(foreach corner,$(OWN_CORNERS),$(eval $(call own_clock_report,$(level),$(corner)))))
 
+# FINAL NETLISTS AND PARASITICS
+# Until a level is routed, its netlist and estimated parasitics are written from the newest placed database by
+# own-export. Once signoff has run, point these at its OUT/layout/final.v and OUT/parasitics/CORNER.spef.
+OWN_EXPORT_DB_vmb_channel ?= build/flow/vmb_channel/6_cts.odb
+OWN_EXPORT_DB_vmb_top ?= build/flow/vmb_top/5_place.odb
+OWN_FINAL_NETLIST_vmb_channel ?= $(OWN_BUILD)/export/vmb_channel.v
+OWN_FINAL_NETLIST_vmb_top ?= $(OWN_BUILD)/export/vmb_top.v
+OWN_SPEF_vmb_channel_SS ?= $(OWN_BUILD)/export/vmb_channel.spef
+OWN_SPEF_vmb_channel_FF ?= $(OWN_BUILD)/export/vmb_channel.spef
+OWN_SPEF_vmb_top_SS ?= $(OWN_BUILD)/export/vmb_top.spef
+OWN_SPEF_vmb_top_FF ?= $(OWN_BUILD)/export/vmb_top.spef
+
+own-export:
+	@mkdir -p $(OWN_BUILD)/export
+	@for level in vmb_channel vmb_top; do \
+	  db=$$(eval echo \$$OWN_EXPORT_DB_$$level); \
+	  $(OWN_ENV) LEVEL=$$level FLOW_INPUT=$(CURDIR)/$$db FLOW_SDC=constraints/$$level.func.sdc \
+	    EXPORT_NETLIST=$(OWN_BUILD)/export/$$level.v EXPORT_SPEF=$(OWN_BUILD)/export/$$level.spef \
+	    $(OWN_OPENROAD) scripts/flat_timing_export.tcl > $(OWN_BUILD)/export/$$level.log 2>&1 \
+	    || { tail -5 $(OWN_BUILD)/export/$$level.log; exit 1; }; \
+	  echo "own-export: $$level from $$db"; \
+	done
+
+# SCAN SHIFT SIMULATION
+OWN_SCAN_CHAINS_vmb_channel ?= build/flow/vmb_channel/scan_chains.txt
+OWN_SCAN_CHAINS_vmb_top ?= build/flow/vmb_top/scan_chains.txt
+
+scan-sim: scan-sim-vmb_channel scan-sim-vmb_top
+
+scan-sim-vmb_channel:
+	python3 scripts/scan_sim.py vmb_channel $(OWN_SCAN_CHAINS_vmb_channel) $(OWN_BUILD)/scan_sim/vmb_channel \
+	  $(OWN_FINAL_NETLIST_vmb_channel)
+
+scan-sim-vmb_top:
+	python3 scripts/scan_sim.py vmb_top $(OWN_SCAN_CHAINS_vmb_top) $(OWN_BUILD)/scan_sim/vmb_top \
+	  $(OWN_FINAL_NETLIST_vmb_top) $(OWN_FINAL_NETLIST_vmb_channel)
+
+# FLAT TIMING AND THE FLAT CLOCK REPORT
+# The top's netlist with the four channel instances linked in, in one sta session a mode and corner.
+OWN_STA := sta -no_init -no_splash -threads 2 -exit
+OWN_FLAT_ENV = $(OWN_ENV) FLAT_TOP_NETLIST=$(OWN_FINAL_NETLIST_vmb_top) FLAT_CHANNEL_NETLIST=$(OWN_FINAL_NETLIST_vmb_channel)
+
+# $(call own_flat_run,TARGET,CORNER,SCRIPT,ENVIRONMENT,LOG)
+define own_flat_run
+$(1):
+	@mkdir -p $(OWN_BUILD)/flat
+	@$(OWN_FLAT_ENV) FLOW_CORNER=$(2) FLAT_TOP_SPEF=$$(OWN_SPEF_vmb_top_$(2)) \
+	  FLAT_CHANNEL_SPEF=$$(OWN_SPEF_vmb_channel_$(2)) $(4) $(OWN_STA) $(3) > $(OWN_BUILD)/flat/$(5).log 2>&1; \
+	  status=$$$$?; grep -E '^(flat_timing|clock_report)' $(OWN_BUILD)/flat/$(5).log || tail -20 $(OWN_BUILD)/flat/$(5).log; \
+	  exit $$$$status
+
+.PHONY: $(1)
+endef
+
+own_flat_timing_env = FLAT_MODE=$(1) FLAT_OUT=$(OWN_BUILD)/flat/timing_$(1)_$(2).rpt
+own_flat_clock_env = REPORT_LEVEL=flat REPORT_SDC=constraints/vmb_top.func.sdc REPORT_OUT=$(OWN_BUILD)/flat/clock_$(1).rpt
+
+$(foreach corner,$(OWN_CORNERS),$(foreach mode,func shift,$(eval $(call own_flat_run,flat-timing-$(mode)-$(corner),$(corner),scripts/flat_timing.tcl,$(call own_flat_timing_env,$(mode),$(corner)),timing_$(mode)_$(corner)))))
+$(foreach corner,$(OWN_CORNERS),$(foreach mode,func shift,$(eval flat-timing: flat-timing-$(mode)-$(corner))))
+
+$(foreach corner,$(OWN_CORNERS),$(eval $(call own_flat_run,clock-report-flat-$(corner),$(corner),scripts/clock_report.tcl,$(call own_flat_clock_env,$(corner)),clock_$(corner))))
+$(foreach corner,$(OWN_CORNERS),$(eval clock-report-flat: clock-report-flat-$(corner)))
+clock-report: clock-report-flat
+
 # BAD INPUTS
 # Each case must make its script exit with 1 and print the stated line; a pass or any other failure stops the target.
 define own_expect_failure
@@ -55,6 +119,11 @@ define own_expect_failure
 	fi; echo "case $(2): fails as expected: $(3)"
 endef
 
+own_comma := ,
+OWN_CASE_SCAN = python3 scripts/scan_sim.py vmb_channel tests/cases/scan_sim_broken_chain.txt \
+  $(OWN_BUILD)/cases/scan_sim_broken_chain tests/cases/scan_sim_broken_chain.v
+OWN_CASE_SCAN_LINE = scan_in[2] -> scan_out[2]: listed length 3$(own_comma) inverted 1$(own_comma) the output fits length 2
+
 own-cases:
 	$(call own_expect_failure,scripts/reset_sim/run.sh $(OWN_BUILD)/cases/reset_sim_unreset_ready rtl/vmb_pkg.sv \
 	  tests/cases/reset_sim_unreset_ready.sv,reset_sim_unreset_ready,RESET SIM FAIL: lf_req_ready is x after reset)
@@ -64,3 +133,4 @@ own-cases:
 	  REPORT_INPUT=$(CURDIR)/tests/cases/clock_report_late_half.v REPORT_SDC=tests/cases/clock_report_late_half.sdc \
 	  REPORT_OUT=$(OWN_BUILD)/cases/clock_report_late_half.rpt $(OWN_OPENROAD) \
 	  scripts/clock_report.tcl,clock_report_late_half,1 of 1 crossing register pairs differ by more than 100 ps)
+	$(call own_expect_failure,$(OWN_CASE_SCAN),scan_sim_broken_chain,$(OWN_CASE_SCAN_LINE))
