@@ -114,6 +114,14 @@ proc arrival_stats {names} {
   return [list [lindex $values 0] [lindex $values end] [expr {$total / [llength $values]}]]
 }
 
+proc by_arrival {names} {
+  set pairs {}
+  foreach name $names {
+    lappend pairs [list $name $::pin_arrival($name)]
+  }
+  return [lsort -real -index 1 $pairs]
+}
+
 set out [open $::env(REPORT_OUT) w]
 puts $out "# Clock arrivals at register clock pins, $level, corner $corner, propagated clocks, no derates (ps)"
 puts $out ""
@@ -165,6 +173,15 @@ if {$level eq "flat"} {
   }
   puts $out [format "%-12s %-8s %7d %9.1f %9.1f %9.1f %9s %9.1f %9d %s" hierarchy core [llength $core_pins] \
     $minimum $mean $maximum - $skew $hierarchy_skew_limit $result]
+}
+
+puts $out ""
+puts $out "# EARLIEST AND LATEST REGISTERS"
+foreach key [lsort [array names group_pins]] {
+  set sorted [by_arrival $group_pins($key)]
+  foreach {label entry} [list earliest [lindex $sorted 0] latest [lindex $sorted end]] {
+    puts $out [format "%-24s %-8s %9.1f  %s" $key $label [lindex $entry 1] [file dirname [lindex $entry 0]]]
+  }
 }
 
 # CROSSING REGISTERS

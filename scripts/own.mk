@@ -8,9 +8,12 @@ OWN_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('desig
 OWN_CHANNEL_NETLIST ?= build/flow/vmb_channel/1_synth.v
 OWN_TOP_NETLIST ?= build/flow/vmb_top/1_synth.v
 
-.PHONY: own-checks own-cases own-export reset-sim reset-sim-netlist clock-report clock-report-flat scan-sim flat-timing
+.PHONY: own-checks own-signoff own-cases own-export reset-sim reset-sim-netlist reset-sim-final clock-report clock-report-flat \
+  scan-sim scan-sim-vmb_channel scan-sim-vmb_top flat-timing
 
+# own-checks runs in minutes on what exists now; own-signoff needs the final netlists, chain lists and parasitics.
 own-checks: reset-sim reset-sim-netlist own-cases
+own-signoff: reset-sim reset-sim-final scan-sim clock-report flat-timing own-cases
 
 # FOUR-STATE RESET SIMULATION
 reset-sim:
@@ -67,6 +70,10 @@ own-export:
 	    || { tail -5 $(OWN_BUILD)/export/$$level.log; exit 1; }; \
 	  echo "own-export: $$level from $$db"; \
 	done
+
+reset-sim-final:
+	scripts/reset_sim/run.sh $(OWN_BUILD)/reset_sim/final scripts/reset_sim/fakeram_256x64.sv rtl/vmb_pkg.sv \
+	  $(OWN_FINAL_NETLIST_vmb_channel) $(OWN_FINAL_NETLIST_vmb_top) $(OWN_CELL_MODELS)
 
 # SCAN SHIFT SIMULATION
 OWN_SCAN_CHAINS_vmb_channel ?= build/flow/vmb_channel/scan_chains.txt
