@@ -1,6 +1,7 @@
 # Run as: sta -no_init -exit scripts/flat_timing.tcl
 # Environment: FLOW_DIR, FLOW_BUILD, FLOW_CORNER (SS or FF), FLAT_MODE (func or shift), FLAT_OUT, and each level's
-# netlist and parasitics: FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_CHANNEL_NETLIST, FLAT_CHANNEL_SPEF.
+# netlist and parasitics: FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_CHANNEL_NETLIST, FLAT_CHANNEL_SPEF. FLAT_SDC
+# replaces the top's constraints of the mode.
 
 set channels {u_channel0 u_channel1 u_channel2 u_channel3}
 
@@ -109,7 +110,12 @@ if {[info exists ::flat_timing_load_only] && $::flat_timing_load_only} {
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLOW_CORNER)
-load_flat_design [file join [file dirname [info script]] .. constraints vmb_top.$mode.sdc]
+if {[info exists ::env(FLAT_SDC)]} {
+  set sdc $::env(FLAT_SDC)
+} else {
+  set sdc [file join [file dirname [info script]] .. constraints vmb_top.$mode.sdc]
+}
+load_flat_design $sdc
 set failures {}
 
 # CONSTRAINT CHECKS

@@ -131,6 +131,11 @@ OWN_CASE_SCAN = python3 scripts/scan_sim.py vmb_channel tests/cases/scan_sim_bro
   $(OWN_BUILD)/cases/scan_sim_broken_chain tests/cases/scan_sim_broken_chain.v
 OWN_CASE_SCAN_LINE = scan_in[2] -> scan_out[2]: listed length 3$(own_comma) inverted 1$(own_comma) the output fits length 2
 
+OWN_CASE_FLAT = $(OWN_ENV) FLOW_CORNER=SS FLAT_MODE=func FLAT_SDC=tests/cases/flat_timing_long_path.sdc \
+  FLAT_TOP_NETLIST=tests/cases/flat_timing_long_path_top.v FLAT_CHANNEL_NETLIST=tests/cases/flat_timing_long_path_channel.v \
+  FLAT_TOP_SPEF=tests/cases/flat_timing_clock_only.spef FLAT_CHANNEL_SPEF=tests/cases/flat_timing_clock_only.spef \
+  FLAT_OUT=$(OWN_BUILD)/cases/flat_timing_long_path.rpt $(OWN_STA) scripts/flat_timing.tcl
+
 own-cases:
 	$(call own_expect_failure,scripts/reset_sim/run.sh $(OWN_BUILD)/cases/reset_sim_unreset_ready rtl/vmb_pkg.sv \
 	  tests/cases/reset_sim_unreset_ready.sv,reset_sim_unreset_ready,RESET SIM FAIL: lf_req_ready is x after reset)
@@ -141,3 +146,4 @@ own-cases:
 	  REPORT_OUT=$(OWN_BUILD)/cases/clock_report_late_half.rpt $(OWN_OPENROAD) \
 	  scripts/clock_report.tcl,clock_report_late_half,1 of 1 crossing register pairs differ by more than 100 ps)
 	$(call own_expect_failure,$(OWN_CASE_SCAN),scan_sim_broken_chain,$(OWN_CASE_SCAN_LINE))
+	$(call own_expect_failure,$(OWN_CASE_FLAT),flat_timing_long_path,over 1 endpoints of clk_half0: FAIL)
