@@ -169,10 +169,9 @@ access waits for its bank.
 
 - Local request queue, 12 entries. A local access is counted from its take edge until its grant edge, at least three
   cycles (T0, T1, T2), and ready must already be high for the next take, so four entries keep one take in every cycle
-  without any wait. Every sixteenth cycle all banks are given to the scrubber, and in the cycle after it the scrubber
-  step still holds them, so the local source falls two grants behind every sixteen cycles and recovers them by taking
-  two grants in one cycle. Banks are also held for a cycle after every write. The remaining eight entries cover these
-  waits.
+  without any wait. The remaining eight entries cover the cycles that an access waits for its bank, which is held for a
+  cycle after every write and for two cycles in sixteen by its scrubber. The local source recovers such a wait by taking
+  two grants in one cycle.
 - Channel request queue, 8 entries. A channel access is counted from its capture edge until its grant, at least three
   cycles, and a channel offers one access every two cycles, so two entries suffice without waits. The channel loses the
   contested banks to the local source every other time (see `Arbitration`_), and a refused access costs the link its
@@ -180,10 +179,9 @@ access waits for its bank.
 - Local response queue, 8 entries, plus the output register. A place is reserved at the grant edge g, the tag fields
   are written at g + 1 and the word at g + 3, the response moves to the output register at g + 4 and is taken at g + 5
   at the earliest, so the place comes back for the grant at g + 6. A place is therefore held for six grant edges. The
-  local source makes sixteen grants in every sixteen cycles but none at the scrubber's grant edge and the one after it,
-  so it makes two pairs of grants after them, and six consecutive grant edges then carry 2 + 2 + 1 + 1 + 1 + 1 = 8
-  grants. Nine places leave one for a response port that is not ready. The queue has two lanes, so each entry is
-  written from one of the two local issue ports. While the output register is empty, at most six entries are written
+  local source makes one grant an edge on average, and after a wait for a bank it makes pairs of grants, so six
+  consecutive grant edges can carry eight grants. Nine places leave one for a response port that is not ready. The
+  queue has two lanes, so each entry is written from one of the two local issue ports. While the output register is empty, at most six entries are written
   (four grants not yet answered and two responses of one edge), so the eight entries never overflow.
 - Channel response queue, 8 entries. Its head drives the channel's rsp fields until the next half edge, and the credit
   returns at the launch (see `Channel-port registers`_). An entry is reserved at the grant edge g, written at g + 3 and
@@ -193,7 +191,9 @@ access waits for its bank.
   committed-cycle writes (R9), so this queue sets part of the local rate too.
 
 The testbench's workload run (seed 1, four links and the local port at full rate, uniformly random banks, 4,000 cycles)
-was repeated with single sizes changed from those above, keeping the others:
+was repeated with single sizes changed from those above, keeping the others. These runs were made while every bank pair
+took its scrubber step in the same cycle (slot_count = 0), which closed all banks for two cycles in sixteen. With the
+steps in turn, the sizes above give 3.000 (3,999 local and 8,000 remote accesses).
 
 =================================================== ===================== ===============================
 Sizes                                               Accesses per cycle    Local and remote accesses
@@ -205,18 +205,19 @@ channel response queue 6                            2.973                 3,893 
 channel response queue 6, credit at the pop         2.919                 3,699 and 7,977
 =================================================== ===================== ===============================
 
-The local request queue is the size that the local source's rate is most sensitive to, because it absorbs both the
-scrubber's two closed grant edges in sixteen and every bank wait, and a take refills it in every cycle.
+With the shared scrubber slot, the local request queue was the size that the local source's rate was most sensitive
+to, because it absorbed the two closed grant edges in sixteen as well as every bank wait, and a take refills it in
+every cycle.
 
 Arbitration
 -----------
 
 Arbitration is in T2 and is registered at its end. A bank is available unless a write or a scrubber step was granted
-to it at the last edge (R1), or the scrubber is granted this cycle. In the cycle before the scrubber's grant no write
-is granted, because it would hold the scrubber's slot.
+to it at the last edge (R1), or its scrubber is granted this cycle. In the cycle before a bank's scrubber grant no write
+is granted to that bank, because it would hold the scrubber's slot.
 
 1. Every source offers its eligible head in each bank, provided it has a free response entry. A channel's or the local
-   source's write is withheld in the cycle before a scrubber grant.
+   source's write to a bank is withheld in the cycle before that bank's scrubber grant.
 2. The local source takes up to two available banks from those where it wins, round robin from the bank after its last
    grant. It needs two response entries for a second grant. It wins a bank where no channel offers, and also where a
    channel offers unless a channel lost that bank to the local source at its last contest (channel_turn). A channel
@@ -228,12 +229,13 @@ is granted, because it would hold the scrubber's slot.
 
 No source is starved. Every pointer moves past the source or bank that it served, a channel that loses a bank to the
 local source wins the next contest for it, and the local source is passed over at a contested bank only every other
-time. The local source needs the two grants a cycle
-because it offers one access in every cycle, and only fourteen cycles in sixteen are open to sources.
+time. The local source offers one access in every cycle, and the second grant a cycle lets it catch up after a wait
+for a bank.
 
-The scrubber is granted in every bank pair at the end of every cycle with slot_count = 0 (:doc:`replay`), and its issue
-slot is the following cycle. The replay specification also calls this cycle "the issue slot with slot_count = 0".
-Here the grant cycle carries that count.
+Bank pair k's scrubber is granted at the end of every cycle with slot_count = 2k (:doc:`replay`), and its issue slot is
+the following cycle. One register, scrub_issue_row, holds scrub_row from each scrubber grant through the issue slot
+that follows, and scrub_row advances at bank pair 7's grant. In every cycle exactly one bank is closed to the sources by
+the scrubber, either for its grant or for the slot that its step holds.
 
 Where requests meet
 -------------------

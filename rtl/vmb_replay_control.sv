@@ -37,8 +37,8 @@ module vmb_replay_control
   output logic [RANGES-1:0][STAMP_W-1:0]  range_last,
 
   // SCRUBBER AND INITIALIZATION
-  output logic                            scrub_slot,       // the scrubber is granted at this edge
-  output logic                            scrub_next,       // and at the next edge
+  output logic [BANKS-1:0]                scrub_slot,       // the bank's scrubber is granted at this edge
+  output logic [BANKS-1:0]                scrub_next,       // and at the next edge
   output logic [ROW_W-1:0]                scrub_issue_row,  // row of the step in its issue slot
   output logic                            init_write,
   output logic [ROW_W-1:0]                init_row
@@ -103,9 +103,13 @@ module vmb_replay_control
   assign advance_take = cyc_advance && !init_running && !advance_pending && !lf_squash;
   assign apply = advance_pending && !lf_squash && local_count == '0 && remote_count == '0
                  && !(|remote_waiting) && free_stamps != '0;
-  assign scrub_slot = !init_running && slot_count == 4'd0;
-  assign scrub_next = !init_running && slot_count == 4'd15;
-  assign pass_start = scrub_slot && scrub_row == '0;
+  // Bank pair k steps at slot_count 2k, so the sources lose one bank at a time.
+  for (genvar b = 0; b < BANKS; b++) begin : g_scrub
+    assign scrub_slot[b] = !init_running && slot_count == 4'(2 * b);
+    assign scrub_next[b] = !init_running && slot_count == 4'(2 * b - 1);
+  end
+
+  assign pass_start = scrub_slot[0] && scrub_row == '0;
   assign pass_end = last_step_t4;
 
   assign clear_signatures = squash_edge || apply;
@@ -281,16 +285,16 @@ module vmb_replay_control
       if (!init_running) begin
         slot_count <= slot_count + 1'b1;
       end
-      if (scrub_slot) begin
+      if (scrub_slot[BANKS-1]) begin
         scrub_row <= scrub_row + 1'b1;
       end
-      last_step_t3 <= scrub_slot && scrub_row == '1;
+      last_step_t3 <= scrub_slot[BANKS-1] && scrub_row == '1;
       last_step_t4 <= last_step_t3;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (scrub_slot) begin
+    if (|scrub_slot) begin
       scrub_issue_row <= scrub_row;
     end
   end

@@ -5,7 +5,7 @@ module vmb_request_crossbar
   parameter int ACCESS_W = 80,
   localparam int SOURCES = CHANNELS + 1,
   localparam int PORTS = CHANNELS + 2,      // the local source issues through two ports
-  parameter logic [PORTS-1:0][ACCESS_W-1:0] PORT_FIELDS = '1  // fields that each port can carry
+  parameter logic [PORTS*ACCESS_W-1:0] PORT_FIELDS = '1  // fields that each port can carry, port 0 lowest
 )(
   input  logic                                clk,
   input  logic                                rst_n,
@@ -16,13 +16,13 @@ module vmb_request_crossbar
   input  logic [CHANNELS-1:0]                 channel_credit,   // a response entry is free
   input  logic                                local_credit,     // one local response entry is free
   input  logic                                local_credit_two, // and a second one
-  input  logic                                scrub_slot,       // every bank grants its scrubber
-  input  logic                                scrub_next,       // the scrubber is granted at the next edge
+  input  logic [BANKS-1:0]                    scrub_slot,       // the bank grants its scrubber
+  input  logic [BANKS-1:0]                    scrub_next,       // the bank's scrubber is granted at the next edge
   output logic [PORTS-1:0][BANKS-1:0]         accept,
 
   // T3 CROSSING
   input  logic [PORTS-1:0][ACCESS_W-1:0]      issue_payload,
-  output logic                                bank_scrub,
+  output logic [BANKS-1:0]                    bank_scrub,
   output logic [BANKS-1:0][PORTS-1:0]         bank_port,        // one-hot
   output logic [BANKS-1:0][ACCESS_W-1:0]      bank_payload
 );
@@ -120,12 +120,12 @@ module vmb_request_crossbar
   // captured, so that slot stays empty. A write may not take the slot before the scrubber's either.
   for (genvar b = 0; b < BANKS; b++) begin : g_offer
     for (genvar k = 0; k < CHANNELS; k++) begin : g_channel
-      assign channel_offer[b][k] = request[k][b] && source_enable[k] && !(scrub_next && request_long[k][b])
-                                   && !long_slot_q[b] && !scrub_slot;
+      assign channel_offer[b][k] = request[k][b] && source_enable[k] && !(scrub_next[b] && request_long[k][b])
+                                   && !long_slot_q[b] && !scrub_slot[b];
     end
 
-    assign local_offer[b] = request[LOCAL][b] && source_enable[LOCAL] && !(scrub_next && request_long[LOCAL][b])
-                            && !long_slot_q[b] && !scrub_slot;
+    assign local_offer[b] = request[LOCAL][b] && source_enable[LOCAL] && !(scrub_next[b] && request_long[LOCAL][b])
+                            && !long_slot_q[b] && !scrub_slot[b];
     assign local_wins[b] = local_offer[b] && !(|channel_offer[b] && channel_turn[b]);
   end
 
@@ -150,7 +150,7 @@ module vmb_request_crossbar
     assign accepted[b][LOCAL] = local_first[b];
     assign accepted[b][LOCAL + 1] = local_second[b];
     assign accepted_channel[b] = |accepted[b][CHANNELS-1:0];
-    assign long_slot[b] = scrub_slot || (local_taken[b] && request_long[LOCAL][b]) || |channel_long[b];
+    assign long_slot[b] = scrub_slot[b] || (local_taken[b] && request_long[LOCAL][b]) || |channel_long[b];
   end
 
   for (genvar k = 0; k < CHANNELS; k++) begin : g_accept
@@ -205,7 +205,7 @@ module vmb_request_crossbar
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_port <= '0;
-      bank_scrub <= 1'b0;
+      bank_scrub <= '0;
     end else begin
       bank_port <= accepted;
       bank_scrub <= scrub_slot;
@@ -217,7 +217,7 @@ module vmb_request_crossbar
       bank_payload[b] = '0;
       for (int p = 0; p < PORTS; p++) begin
         if (bank_port[b][p]) begin
-          bank_payload[b] = bank_payload[b] | (issue_payload[p] & PORT_FIELDS[p]);
+          bank_payload[b] = bank_payload[b] | (issue_payload[p] & PORT_FIELDS[p * ACCESS_W +: ACCESS_W]);
         end
       end
     end

@@ -115,14 +115,15 @@ module vmb_top
   localparam int LOCAL_ACCESS_W = P_COUNTED;
   localparam int LOCAL_PAYLOAD_W = LOCAL_ACCESS_W + TAG_W;
 
-  function automatic logic [PORTS-1:0][ACCESS_W-1:0] port_fields();
-    logic [PORTS-1:0][ACCESS_W-1:0] fields;
+  // Icarus takes no packed array parameter, so the port masks are one vector.
+  function automatic logic [PORTS*ACCESS_W-1:0] port_fields();
+    logic [PORTS*ACCESS_W-1:0] fields;
     fields = '1;
     for (int p = 0; p < PORTS; p++) begin
       if (p < LOCAL) begin
-        fields[p][P_STAMP +: STAMP_W] = '0;
+        fields[p * ACCESS_W + P_STAMP +: STAMP_W] = '0;
       end else begin
-        fields[p][P_COUNTED] = 1'b0;
+        fields[p * ACCESS_W + P_COUNTED] = 1'b0;
       end
     end
     return fields;
@@ -178,7 +179,7 @@ module vmb_top
   logic [CHANNELS-1:0][CHANNEL_QUEUE-1:0]             channel_grant_slot;
   logic [CHANNELS-1:0][CHANNEL_QUEUE-1:0]             channel_slot_long;
   logic [CHANNELS-1:0][CHANNEL_QUEUE-1:0][BANK_W-1:0] channel_slot_bank;
-  logic                               bank_scrub;
+  logic [BANKS-1:0]                   bank_scrub;
   logic [BANKS-1:0][PORTS-1:0]        bank_port;
   logic [BANKS-1:0][ACCESS_W-1:0]    bank_payload;
 
@@ -213,8 +214,8 @@ module vmb_top
   logic [RANGES-1:0]                  range_live;
   logic [RANGES-1:0][STAMP_W-1:0]     range_first;
   logic [RANGES-1:0][STAMP_W-1:0]     range_last;
-  logic                               scrub_slot;
-  logic                               scrub_next;
+  logic [BANKS-1:0]                   scrub_slot;
+  logic [BANKS-1:0]                   scrub_next;
   logic [ROW_W-1:0]                   scrub_issue_row;
   logic                               init_write;
   logic [ROW_W-1:0]                   init_row;
@@ -691,7 +692,7 @@ module vmb_top
       .clk            (clk_tree),
       .rst_n          (rst_core_sync_n),
       .access_port    (bank_port[b]),
-      .access_scrub   (bank_scrub),
+      .access_scrub   (bank_scrub[b]),
       .access_write   (bank_payload[b][P_WRITE]),
       .access_refused (bank_payload[b][P_REFUSED]),
       .access_row     (bank_payload[b][P_ROW +: ROW_W]),
