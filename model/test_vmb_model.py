@@ -3,6 +3,7 @@ import unittest
 
 from vmb_model import (CONFIG, LINES, QUEUE_DEPTH, READ, RESPONSE, SQUASH, WRITE, Ideal, LinkSide, Replay, crc32,
                        crc_good, hash0, hash1, pack, unpack)
+from vmb_model import BANKS, PASS_CYCLES, ROWS, pass_end, pass_start, scrub_grant, scrub_slots, write_barred
 
 
 class LinkFormat(unittest.TestCase):
@@ -65,9 +66,90 @@ class Credits(unittest.TestCase):
 class Hashes(unittest.TestCase):
 
     def test_pairs_differ_between_lines(self):
-        for seed in (0x0000, 0x5A3C, 0xFFFF):
-            pairs = {(hash0(a, seed), hash1(a, seed)) for a in range(LINES)}
+        for seed in (0x0000, 0x5A3C, 0xFFFF, 0x0180):
+            pairs = {(hash0(a, seed), hash1(a)) for a in range(LINES)}
             self.assertEqual(len(pairs), LINES)
+
+    def test_hand_worked_line(self):
+        # a = 0x5A7, seed 0x1234: G = 0x34 ^ 0x41, H0 = 0xA7 ^ 0xB6 ^ G, H1 = 0x3D ^ 0xA0
+        self.assertEqual(hash0(0x5A7, 0x1234), 0x64)
+        self.assertEqual(hash1(0x5A7), 0x9D)
+        self.assertEqual(hash0(0x0A7, 0xFFFF), 0xA5)
+
+    @staticmethod
+    def hits_after_reads(seed, reads, write):
+        replay = Replay(configured_seed=seed)
+        replay.clear()
+        for a in reads:
+            replay.insert(a)
+        return replay.hits(write)
+
+    # Two reads that set both bits of a third line under seed 0 must stop doing so under some other seed. A seed
+    # that only inverted index bits would keep every such hit.
+    def test_seed_moves_a_false_hit(self):
+        third = 0x241
+        seconds = [a for a in range(LINES) if hash1(a) == hash1(third) and a != third]
+        moved = 0
+        for first in range(LINES):
+            if first == third or hash0(first, 0) != hash0(third, 0):
+                continue
+            for second in seconds:
+                self.assertTrue(self.hits_after_reads(0x0000, (first, second), third))
+                moved += not self.hits_after_reads(0x5A3C, (first, second), third)
+        self.assertGreater(moved, 0)
+
+    def test_true_hit_under_every_seed(self):
+        for seed in (0x0000, 0x5A3C, 0xFFFF, 0x0180):
+            for a in range(0, LINES, 7):
+                self.assertTrue(self.hits_after_reads(seed, (a,), a))
+
+
+class Scrubber(unittest.TestCase):
+
+    def test_one_bank_pair_at_a_time(self):
+        for cycle in range(2 * PASS_CYCLES):
+            held = [bank for bank in range(BANKS) if scrub_slots(bank, cycle)]
+            self.assertLessEqual(len(held), 1)
+
+    def test_every_line_once_a_pass(self):
+        grants = sorted(scrub_grant(row, bank) for row in range(ROWS) for bank in range(BANKS))
+        self.assertEqual(len(set(grants)), ROWS * BANKS)
+        self.assertLess(grants[-1], PASS_CYCLES)
+        self.assertEqual(scrub_grant(0, 0, 1) - scrub_grant(0, 0), PASS_CYCLES)
+
+    def test_passes_abut(self):
+        for number in range(3):
+            self.assertEqual(pass_end(number), pass_start(number + 1))
+            self.assertEqual(pass_end(number) - pass_start(number), PASS_CYCLES)
+
+    # A pass ends at the edge at which the next one starts. The end must act first, or a range squashed during the
+    # ending pass is freed while a line scrubbed before the squash still carries its stamp.
+    def test_squash_inside_a_pass(self):
+        line = 0x010
+        for end_first in (True, False):
+            replay = Replay()
+            replay.pass_start()
+            for a in range(0x320):
+                replay.scrub(a)
+            replay.local_write(line, 0x77, replay.runahead_stamp)
+            replay.squash()
+            for a in range(0x320, LINES):
+                replay.scrub(a)
+            if end_first:
+                replay.pass_end()
+                replay.pass_start()
+            else:
+                replay.pass_start()
+                replay.pass_end()
+            self.assertEqual(replay.read(line)[0] == 0, end_first)
+
+    def test_write_bar(self):
+        for bank in range(BANKS):
+            for cycle in range(64):
+                # A write granted at the end of cycle holds the issue slots of cycle + 1 and cycle + 2.
+                overlaps = not scrub_slots(bank, cycle + 1) and scrub_slots(bank, cycle + 2)
+                self.assertEqual(write_barred(bank, cycle), overlaps)
+            self.assertTrue(write_barred(bank, (2 * bank - 1) % 16))
 
 
 class Versions(unittest.TestCase):

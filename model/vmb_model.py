@@ -99,12 +99,23 @@ class LinkSide:
 
 
 # HASHES
+def seed_mix(a, seed):
+    mix = 0
+    if a >> 8 & 1:
+        mix ^= seed & 0xFF
+    if a >> 9 & 1:
+        mix ^= seed >> 8 & 0xFF
+    if a >> 10 & 1:
+        mix ^= (seed & 15) << 4 | seed >> 12 & 15
+    return mix
+
+
 def hash0(a, seed):
-    return (a & 0xFF) ^ (((a >> 8) & 7) << 5 | ((a >> 6) & 31)) ^ (seed & 0xFF)
+    return (a & 0xFF) ^ (((a >> 8) & 7) << 5 | ((a >> 6) & 31)) ^ seed_mix(a, seed)
 
 
-def hash1(a, seed):
-    return (((a & 31) << 3) | ((a >> 8) & 7)) ^ (((a >> 5) & 7) << 5) ^ ((seed >> 8) & 0xFF)
+def hash1(a):
+    return (((a & 31) << 3) | ((a >> 8) & 7)) ^ (((a >> 5) & 7) << 5)
 
 
 # VERSIONS AND REPLAY
@@ -203,10 +214,10 @@ class Replay:
     # SIGNATURES
     def insert(self, a):
         self.signature0.add(hash0(a, self.seed))
-        self.signature1.add(hash1(a, self.seed))
+        self.signature1.add(hash1(a))
 
     def hits(self, a):
-        return hash0(a, self.seed) in self.signature0 and hash1(a, self.seed) in self.signature1
+        return hash0(a, self.seed) in self.signature0 and hash1(a) in self.signature1
 
     def clear(self):
         self.signature0.clear()
@@ -256,11 +267,43 @@ class Replay:
             if entry.state == "draining":
                 entry.state = "free"
 
+    # Steps in the order of the schedule below: every bank pair on row 0, then on row 1, and so on.
     def scrub_pass(self):
         self.pass_start()
-        for a in range(LINES):
-            self.scrub(a)
+        for row in range(ROWS):
+            for bank in range(BANKS):
+                self.scrub(row << 3 | bank)
         self.pass_end()
+
+
+# SCRUBBER SCHEDULE
+# Cycles and edges count from the end of the initialization pass, where slot_count is 0. Cycle n begins at edge n.
+SCRUB_PERIOD = 16
+
+
+def scrub_grant(row, bank, pass_number=0):
+    """Cycle at whose end bank pair bank grants its scrubber the step on row."""
+    return pass_number * PASS_CYCLES + row * SCRUB_PERIOD + 2 * bank
+
+
+def pass_start(pass_number):
+    """Edge that begins the issue slot of bank pair 0's row 0 step."""
+    return scrub_grant(0, 0, pass_number) + 1
+
+
+def pass_end(pass_number):
+    """Edge that ends the T4 of bank pair 7's row 255 step."""
+    return scrub_grant(ROWS - 1, BANKS - 1, pass_number) + 3
+
+
+def scrub_slots(bank, cycle):
+    """Whether the scrubber holds bank pair bank in the issue slot of cycle (its step and the write after it)."""
+    return (cycle - 1 - 2 * bank) % SCRUB_PERIOD in (0, 1)
+
+
+def write_barred(bank, cycle):
+    """Whether the slot after cycle is the one before the scrubber's, where no write may be granted."""
+    return (cycle + 1) % SCRUB_PERIOD == 2 * bank
 
 
 # IDEAL MEMORY
