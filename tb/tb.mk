@@ -7,6 +7,7 @@ BENCH_FILES  := tb/models/fakeram_256x64.sv tb/vmb_flit_pkg.sv tb/vmb_scoreboard
 BENCH_OBJ    := $(BENCH_DIR)/obj
 BENCH_BINARY := $(BENCH_OBJ)/Vvmb_tb
 BENCH_PERIOD := 0.88889
+BENCH_JOBS   := 3
 BENCH_START  :=                            # +verilator+rand+reset+2 +verilator+seed+N starts from random state
 
 # One entry per run, fields joined by commas (test=squash,seed=2 runs as +test=squash +seed=2)
@@ -20,7 +21,7 @@ bench-build: $(BENCH_BINARY)
 
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES) tb/tb.mk
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	verilator --binary --timing -j $(BENCH_JOBS) --threads 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --x-initial unique --x-assign unique \
 	  --top-module vmb_tb --Mdir $(BENCH_OBJ) -o Vvmb_tb $(BENCH_RTL) $(BENCH_FILES) \
 	  > $(BENCH_OBJ).log 2>&1 || (tail -40 $(BENCH_OBJ).log; false)

@@ -123,6 +123,8 @@ module vmb_monitor
         advance_open = 0;
       end
 
+      // A pass ends at the edge at which the next one starts. The end frees only the ranges that its own start
+      // drained, so it acts first.
       if (pass_end == c)
         pass_end_edge(c);
       if (next_pass_start == c) begin

@@ -7,6 +7,8 @@ package vmb_scoreboard_pkg;
   localparam int LOCAL = CHANNELS;          // source number of the local port
   localparam int CANDIDATES = 6;
   localparam int PASS_CYCLES = 4096;
+  localparam int SCRUB_PERIOD = 16;         // slot_count
+  localparam int ROWS = 1 << ROW_W;
   localparam int SETTLE_CYCLES = 200;       // a configuration flit has reached the top after this long
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
@@ -29,11 +31,14 @@ package vmb_scoreboard_pkg;
 
   // HASHES
   function automatic logic [7:0] hash0(input logic [ADDR_W-1:0] a, input logic [SEED_W-1:0] s);
-    return a[7:0] ^ {a[10:8], a[10:6]} ^ s[7:0];
+    logic [7:0] mix;
+    mix = (a[8] ? s[7:0] : 8'h00) ^ (a[9] ? s[15:8] : 8'h00) ^ (a[10] ? {s[3:0], s[15:12]} : 8'h00);
+    return a[7:0] ^ {a[10:8], a[10:6]} ^ mix;
   endfunction
 
-  function automatic logic [7:0] hash1(input logic [ADDR_W-1:0] a, input logic [SEED_W-1:0] s);
-    return {a[4:0], a[10:8]} ^ {a[7:5], 5'b0} ^ s[15:8];
+  // H1 takes no seed.
+  function automatic logic [7:0] hash1(input logic [ADDR_W-1:0] a);
+    return {a[4:0], a[10:8]} ^ {a[7:5], 5'b0};
   endfunction
 
   // REPLAY STATE
@@ -289,7 +294,9 @@ package vmb_scoreboard_pkg;
   function automatic void initialization_done(longint edge_number);
     in_reset = 0;
     init_end = edge_number;
-    next_pass_start = edge_number;
+    // Bank pair 0 grants its scrubber in the first cycle after the pass, where slot_count is 0, so the first pass
+    // starts at the next edge.
+    next_pass_start = edge_number + 1;
     committed_cycle = 0;
     committed_stamp = 0;
     runahead_stamp = 1;
@@ -547,7 +554,9 @@ package vmb_scoreboard_pkg;
     for (int i = 0; i < ENTRIES; i++)
       if (entry_state[i] == ENTRY_ACTIVE)
         entry_state[i] = ENTRY_DRAINING;
-    pass_end = edge_number + 255 * 16 + 2;
+    // Bank pair 7's row 255 step is granted 2 * 7 cycles into its round, and its T4 ends two edges after its issue
+    // slot begins. That is the edge at which the next pass starts.
+    pass_end = edge_number + (ROWS - 1) * SCRUB_PERIOD + 2 * (BANKS - 1) + 2;
   endfunction
 
   function automatic void insert_due(longint edge_number);
@@ -560,7 +569,7 @@ package vmb_scoreboard_pkg;
       if (stamp == int'(runahead_stamp) && last_clear_edge < edge_number) begin
         logic [7:0] h0, h1;
         h0 = hash0(a[ADDR_W-1:0], active_seed);
-        h1 = hash1(a[ADDR_W-1:0], active_seed);
+        h1 = hash1(a[ADDR_W-1:0]);
         if (signature0[h0] == NEVER)
           signature0[h0] = edge_number;
         if (signature1[h1] == NEVER)
@@ -573,7 +582,7 @@ package vmb_scoreboard_pkg;
   function automatic longint hit_since(logic [ADDR_W-1:0] a, logic [SEED_W-1:0] seed);
     longint t0, t1;
     t0 = signature0[hash0(a, seed)];
-    t1 = signature1[hash1(a, seed)];
+    t1 = signature1[hash1(a)];
     if (t0 == NEVER || t1 == NEVER)
       return NEVER;
     return (t0 > t1) ? t0 : t1;

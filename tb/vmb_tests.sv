@@ -628,6 +628,29 @@ module vmb_tests
   endtask
 
   // CONFIGURATION
+  // Local reads of two lines, a new seed if asked for, then a remote write of a third line
+  task automatic reads_then_write(int lane, logic [ADDR_W-1:0] first, logic [ADDR_W-1:0] second,
+                                  logic [ADDR_W-1:0] third, logic change, logic [SEED_W-1:0] seed_value,
+                                  logic expect_squash);
+    int squashes_before;
+    logic [SEED_W-1:0] read_seed;
+    read_seed = active_seed;
+    local_send(0, first, '0);
+    local_send(0, second, '0);
+    settle_local();
+    if (change)
+      configure_all(8'hFF, seed_value);
+    cycles(5);
+    squashes_before = squashes;
+    lane_send(lane, 1, third, random_word());
+    settle();
+    cycles(20);
+    if ((squashes != squashes_before) != expect_squash)
+      fail($sformatf("reads of %03h and %03h under seed %04h, %0sthen a write of %03h: %0s", first, second, read_seed,
+                     change ? $sformatf("seed %04h configured, ", seed_value) : "", third,
+                     expect_squash ? "no squash" : "a squash"));
+  endtask
+
   task automatic run_config();
     int latency;
     logic [ADDR_W-1:0] line;
@@ -652,12 +675,15 @@ module vmb_tests
     traffic_off();
     settle();
 
-    // R13: a new seed arrives between a read and the remote write that hits it.
+    // R13: a new seed arrives between a read and the remote write that hits it. Each seed moves the line's H0 bit,
+    // so a lookup under the new seed would miss.
     phase("r13_seed_change");
     for (int i = 0; i < 6; i++) begin
       int squashes_before;
       line = shared_line(i * 5);
-      seed_value = 16'($urandom);
+      do
+        seed_value = 16'($urandom);
+      while (hash0(line, seed_value) == hash0(line, active_seed));
       local_send(0, line, '0);
       settle_local();
       configure_all(8'hFF, seed_value);
@@ -670,36 +696,47 @@ module vmb_tests
       conflict((i + 1) % CHANNELS, shared_line(i * 5 + 1), latency);
     end
 
-    // False hits: reads of two lines set the bits that a third line's write looks up.
+    // False hits: reads of two lines set the bits that a third line's write looks up under seed A and not under
+    // seed B. Each seed is configured while the reads are in the signatures, so the lookup that follows still uses
+    // the one that the reads were inserted with.
     phase("config_false_hit");
     for (int i = 0; i < 4; i++) begin
       logic [ADDR_W-1:0] first, second, third;
-      int squashes_before;
+      logic [SEED_W-1:0] seed_a, seed_b;
+      logic found_first, found_second;
       third = shared_line(100 + i);
-      first = third ^ 11'h008;
-      second = first;
-      for (int a = 0; a < LINES; a++)
-        if (hash0(11'(a), active_seed) != hash0(third, active_seed) &&
-            hash1(11'(a), active_seed) == hash1(third, active_seed) && a[10:9] == 2'b01) begin
-          second = 11'(a);
-          break;
+      seed_a = active_seed;
+      seed_b = seed_a ^ (16'h0011 << i);
+      found_first = 0;
+      found_second = 0;
+      for (int a = 0; a < LINES; a++) begin
+        logic [ADDR_W-1:0] candidate;
+        candidate = 11'(a);
+        if (candidate[10:9] != 2'b01 || candidate == third)
+          continue;
+        if (!found_second && hash1(candidate) == hash1(third) && hash0(candidate, seed_a) != hash0(third, seed_a) &&
+            hash0(candidate, seed_b) != hash0(third, seed_b)) begin
+          second = candidate;
+          found_second = 1;
         end
-      for (int a = 0; a < LINES; a++)
-        if (hash0(11'(a), active_seed) == hash0(third, active_seed) && 11'(a) != third && a[10:9] == 2'b01) begin
-          first = 11'(a);
-          break;
+        if (!found_first && hash0(candidate, seed_a) == hash0(third, seed_a) &&
+            hash0(candidate, seed_b) != hash0(third, seed_b)) begin
+          first = candidate;
+          found_first = 1;
         end
-      local_send(0, first, '0);
-      local_send(0, second, '0);
-      settle_local();
-      cycles(5);
-      squashes_before = squashes;
-      lane_send(i, 1, third, random_word());
-      settle();
-      cycles(20);
-      if (squashes == squashes_before)
-        fail($sformatf("reads of lines %03h and %03h set the bits of line %03h, and its write did not squash",
-                       first, second, third));
+      end
+      if (!found_first || !found_second) begin
+        fail($sformatf("no two reads build a false hit of line %03h under seed %04h alone", third, seed_a));
+        continue;
+      end
+      note($sformatf("false hit of %03h from %03h and %03h under seed %04h, none under %04h", third, first, second,
+                     seed_a, seed_b));
+      reads_then_write(i, first, second, third, 0, seed_a, 1);
+      advance_quiet();
+      reads_then_write(i, first, second, third, 1, seed_b, 1);
+      reads_then_write(i, first, second, third, 0, seed_b, 0);
+      advance_quiet();
+      reads_then_write(i, first, second, third, 1, seed_a, 0);
       advance_quiet();
     end
 
@@ -971,6 +1008,7 @@ module vmb_tests
   endtask
 
   task automatic run_cases();
+    longint first_scrub;
     phase("cases_crc");
     $readmemh("tests/cases/bench/flits.hex", flit_cases);
     for (int i = 0; i < FLIT_CASES; i++)
@@ -988,6 +1026,7 @@ module vmb_tests
 
     phase("cases_versions");
     $readmemh("tests/cases/bench/versions.hex", version_cases);
+    first_scrub = NEVER;
     for (int i = 0; i < VERSION_CASES; i++) begin
       logic [191:0] r;
       int op, lane, stamp, count_before, squashes_before;
@@ -1026,11 +1065,16 @@ module vmb_tests
                            squash ? "should have squashed" : "squashed where the model does not"));
         end
         5: advance_quiet();
+        6: begin
+          configure_all(8'hFF, data[SEED_W-1:0]);
+          first_scrub = init_end + longint'(word);
+        end
         default: fail($sformatf("case %0d has operation %0d", i, op));
       endcase
     end
-    if (vmb_scoreboard_pkg::cycle - init_end > 240 * 16)
-      fail("the version cases ran into the scrubber's steps on their rows");
+    // The model gives the cycle of the first scrubber grant on the sequence's lines, whose step would relabel them.
+    if (vmb_scoreboard_pkg::cycle >= first_scrub)
+      fail($sformatf("the version cases ran into the scrubber's step at cycle %0d on their rows", first_scrub));
     end_run();
   endtask
 
