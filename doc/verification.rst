@@ -29,8 +29,8 @@ tb/models/               A behavioural fakeram_256x64 with random power-up conte
 The partners work on the falling edge of their lane's phy_clk, half a quarter period from the block's edges, and
 start sending once phy_tx_valid has been seen. The local port is driven 50 ps after the rising edge and sampled at the
 falling edge. Random traffic keeps every line to one source: the local port uses rows 0 to 15 and lane k rows
-128 + 32k to 143 + 32k. Row bit 4 is 0 in all of them and row bit 7 separates the local port from the lanes, so bit 7
-of H0 differs between any local read and any remote write whatever the seed, and random traffic never hits the
+128 + 32k to 143 + 32k. Row bit 7 separates the local port from the lanes. It is address bit 10 and bit 2 of H1, which
+takes no seed, so no local read of random traffic sets the H1 bit of a remote write, and random traffic never hits the
 signatures. Every squash in a run is one that a test set up, on rows 64 to 127.
 
 What is checked
@@ -51,6 +51,10 @@ What is checked
 - lf_req_ready is low in the cycle a cyc_advance is taken, during a core reset and the initialization pass, and
   whenever the modelled stamps (fewer than two free) or squash entries (none free) close the port. The pass lasts at
   least 256 cycles and ends within 272.
+- The modelled scrub passes follow the scrubber's schedule. We take the first cycle with lf_req_ready high after the
+  initialization pass as the one with slot_count = 0, in which bank pair 0 grants its row 0 step, so the first pass
+  starts at the next edge. Every pass lasts 4,096 cycles and ends at the edge at which the next one starts, where the
+  end acts first, so a range squashed during a pass is freed only at the end of the pass after it.
 - The handshakes hold their data until taken. phy_clk is two cycles high and two low, and stays high through a link
   reset, during which phy_tx_valid is low. phy_tx_valid stays high while a link is up.
 - Every flit from the block has a good CRC, a known type, unused bits 0, a sent count that accounts for every flit the
@@ -62,16 +66,33 @@ Reference model
 
 model/vmb_model.py is the block at transaction level: flit packing and CRC-32 through zlib.crc32, the credit counts,
 the hashes, each line's two slots with the stamp classes and the line-versions table of :doc:`replay`, squash, advance,
-scrub passes with relabels and squashed ranges, and an ideal memory that holds only committed and run-ahead words.
-``make -f tb/tb.mk model-test`` runs its self-test, which compares the slot model with the ideal memory over random
-sequences with and without scrub passes. We ran the self-test once on a copy with the CRC's byte order reversed, and it
-failed as it should.
+scrub passes with relabels and squashed ranges, the scrubber's schedule (the grant cycle of each bank pair's step, the
+pass start and end edges, and the slot barred to writes), and an ideal memory that holds only committed and run-ahead
+words. ``make -f tb/tb.mk model-test`` runs its self-test. It compares the slot model with the ideal memory over random
+sequences with and without scrub passes, checks one hand-worked line of each hash, finds two reads that build a false
+hit under seed 0 and not under another seed, and checks that only one bank pair is held by its scrubber at a time, that
+passes abut, and that a range squashed during a pass survives the edge at which that pass ends and the next starts.
+
+We ran the self-test on copies with faults put in, and each failed as it should:
+
+================================================================ ==================================================
+Copy                                                             Self-test
+================================================================ ==================================================
+CRC byte order reversed                                          failed (earlier model)
+H0 with s[7:0] XORed on, as before the change to the hashes      2 of 17 failed: hand-worked line, seed that moves a
+                                                                 false hit
+All bank pairs granted at slot_count = 0, as before              2 of 17 failed: every line once a pass, passes abut
+================================================================ ==================================================
 
 model/generate_cases.py writes tests/cases/bench/ (``make -f tb/tb.mk cases``), and ``cases-check`` fails when the
 committed files differ from what it writes now. flits.hex holds 48 flits of every type and 96 single-bit payloads with
-their CRC, which the cases run checks against the bench's own CRC. versions.hex is a sequence of 100 accesses and
-advances, one at a time, with the word and stamp that the slot model gives for each and whether a remote write must
-squash. The generator stops if the slot model and the ideal memory disagree.
+their CRC, which the cases run checks against the bench's own CRC. versions.hex is a sequence of 100 records, one
+access or advance at a time, with the word and stamp that the slot model gives for each and whether a remote write must
+squash. Its first record configures seed 6C93 and gives the cycle of the first scrubber step on the sequence's lines
+(3,124 cycles after the initialization pass), which the bench must not reach. An advance makes the seed active. Then
+come two false hits, one that only seed 6C93 makes, which must squash, and one that only seed 0 would make, which must
+not. The rest is random over rows 212, 213, 240 and 241 of banks 2 and 6. The generator stops if the slot model and the
+ideal memory disagree.
 
 Runs
 ----
@@ -94,8 +115,10 @@ squash       True hits from each lane; run-ahead writes dropped and replayed; a 
 advance      Advance requested while a write of the committed cycle is in flight; remote writes queued behind busy
              banks and local accesses offered while the advance waits; twenty advances in random traffic; writes of
              the next cycle waiting at every port
-config       Banks 2 and 5 disabled under random traffic, then enabled from one lane; a new seed between a read and the
-             write that hits it; false hits built from two reads; configuration changes between traffic bursts
+config       Banks 2 and 5 disabled under random traffic, then enabled from one lane; a new seed that moves the line's
+             H0 bit between a read and the write that hits it; false hits built from two reads under one seed and not
+             under another, with each seed also configured while the reads are in the signatures; configuration
+             changes between traffic bursts
 link         CRC errors and dropped flits both ways under traffic; slow partners that fill every transmit queue; an
              access sent without credit to a full queue; repeats; a link reset while that lane's responses fill every
              queue and the local port reads the same bank
@@ -105,10 +128,10 @@ stamps       Local traffic on bank 0 over 300 advances; 32 squashes in a burst a
              quick succession, which close the port on the stamp reserve; 10 squashes in close emulated cycles that use
              up the squashed ranges
 cases        The model's CRC vectors; 64 reads of random lines after power-up from random SRAM contents; the model's
-             version sequence
+             version sequence under its seed
 ============ ========================================================================================================
 
-All nine runs take about 1 s on the RTL. The longest, stamps, is about 38,000 core cycles, and squash about 25,000.
+All nine runs take under 1 s on the RTL. The longest, stamps, is about 38,000 core cycles, and squash about 25,000.
 
 Review findings and replay decisions
 ------------------------------------
@@ -143,19 +166,48 @@ Decision 6                 stamps: squash_ranges, r7_squash_burst
 Results of the last run
 -----------------------
 
-========= ====== ==================================================================================================
-Run       Result Notes
-========= ====== ==================================================================================================
-workload  pass   FIGURE accesses_per_cycle 2.994, advance_cycles 9.2, squash_cycles 0.0
-resets    pass
-squash    pass
-advance   pass
-config    pass
-link      pass
-order     pass
-stamps    pass
-cases     pass
-========= ====== ==================================================================================================
+The replay rules changed in two ways: the seed enters H0 through the high address bits and H1 has no seed, and bank
+pair k's scrubber is granted at slot_count = 2k, so the pass ends at bank pair 7's row 255 step, at the edge at which
+the next pass starts. We ran the nine runs of the bench at 428a8f6 on the RTL at d7c1b91, which has both changes
+(``make bench-build bench-run BENCH_DIR=build/b2/bench``), and again on the RTL at 2b920fe, which has neither.
+
+========= ================ ====================================================================================
+Run       RTL d7c1b91      RTL 2b920fe (old hashes and scrubber)
+========= ================ ====================================================================================
+workload  pass             pass
+resets    pass             pass
+squash    fail             fail: cycle 8461, lf_req_ready high with no free squash entry
+advance   pass             pass
+config    fail             fail: cycle 3757, lane 0 write to line 264 hit the signatures and no squash followed
+link      pass             pass
+order     pass             pass
+stamps    fail             fail: cycle 16653, lf_req_ready high with no free squash entry
+cases     pass             fail: cycle 809, the write to line 78a should have squashed
+========= ================ ====================================================================================
+
+On d7c1b91 the three failures have one cause. Each run's first line is::
+
+  squash  BENCH FAIL cycle 4379: lf_req_ready high with 241 free stamps and no free squash entry
+  config  BENCH FAIL cycle 4682: lf_req_ready high with 234 free stamps and no free squash entry
+  stamps  BENCH FAIL cycle 12862: lf_req_ready high with 138 free stamps and no free squash entry
+
+In the squash run the initialization pass ends at 282, so the passes start at 283 and 4379. Four squashes between 514
+and 1126 take all four entries during the first pass. They become draining at 4379 and are free only at 8475, one full
+pass later. The RTL opens the port at 4379, so it frees them at the edge at which the first pass ends and the second
+starts, as if the start acted first. The config run fails in the same way at the squash that takes the last entry after
+4379, and the stamps run after the pass start at 12571. Before that cycle the config run had passed its six seed changes
+and the first of its four false-hit sequences. This is a fault of the RTL, because :doc:`replay` frees a range only once
+a pass that began after its squash has restored every line, and a line scrubbed before the squash can still carry the
+stamp. The model's self-test shows such a line read as committed when the start acts first. Each of these runs stops
+after 20 errors, so its later phases were not checked.
+
+On 2b920fe the config and cases runs fail on the false hits that only one seed makes, as they should, and the squash
+and stamps runs on the ranges that the old pass end freed 14 cycles before the new one.
+
+The workload run gives FIGURE accesses_per_cycle 3.000 against the goal of 3.0 (2.997 on 2b920fe). In its window the
+four lanes sent 8,000 accesses in 4,000 cycles with no flit held back for credit, and the local port took 3,999 of the
+4,000 that it offered. The costs are FIGURE advance_cycles 11.8 (13.5 on 2b920fe) with a longest closure of 13 cycles,
+and FIGURE squash_cycles 0.0. The nine runs took 0.7 s together.
 
 The squash run found that a squashed range could be extended over a committed stamp. A relabel at a pass start falls
 between the allocation of the run-ahead stamp and its squash, so the next squashed stamp is two past the range's last,
@@ -163,12 +215,9 @@ and the range then held the relabeled committed stamp: lines written under it re
 read older words at cycle 16821. The rule in :doc:`replay` now extends a range only with the stamp right after its
 last. The model's self-test shows the same fault under the old rule.
 
-In the workload window the four lanes sent 8,000 accesses in 4,000 cycles with no flit held back for credit, and the
-local port took 3,978 of the 4,000 it offered. The rate of 2.994 is therefore 0.2% under the goal of 3.0, which is also
-the most that the ports can offer.
-
-We ran signoff's design, bench, coverage and mutants checks on these nine runs, with the RTL as committed beside this
-plan, through a configuration that differs from signoff/vmb_top.toml only in naming the runs.
+Before the change to the replay rules, all nine runs passed with FIGURE accesses_per_cycle 2.994 and advance_cycles
+9.2, and we ran signoff's design, bench, coverage and mutants checks on them, through a configuration that differs
+from signoff/vmb_top.toml only in naming the runs. These checks have not been run since the change.
 
 =================================== ========= ====================================================================
 Check                               Result    Figure
