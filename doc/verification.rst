@@ -169,7 +169,8 @@ Results of the last run
 The replay rules changed in two ways: the seed enters H0 through the high address bits and H1 has no seed, and bank
 pair k's scrubber is granted at slot_count = 2k, so the pass ends at bank pair 7's row 255 step, at the edge at which
 the next pass starts. We ran the nine runs of the bench at 428a8f6 on the RTL at d7c1b91, which has both changes
-(``make bench-build bench-run BENCH_DIR=build/b2/bench``), and again on the RTL at 2b920fe, which has neither.
+(``make bench-build bench-run BENCH_DIR=build/b2/bench``), and again on the RTL at 2b920fe, which has neither. A second
+build, on d7c1b91 with edits to three RTL files not yet committed, gave the same results and lines.
 
 ========= ================ ====================================================================================
 Run       RTL d7c1b91      RTL 2b920fe (old hashes and scrubber)
