@@ -97,7 +97,7 @@ ideal memory disagree.
 Runs
 ----
 
-The lead's design file lists these plusargs, each run once with +period_ns=0.88889 added last.
+BENCH_RUNS in tb/tb.mk lists these plusargs, and each run gets +period_ns=0.88889 last.
 
 ============ ========================================================================================================
 Run          Phases
