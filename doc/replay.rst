@@ -276,6 +276,8 @@ cycles.
 
 - A pass starts at the edge that begins the issue slot of bank pair 0's row 0 step.
 - It ends at the edge that ends the T4 of bank pair 7's row 255 step, where that step's write is captured.
+- A pass ends at the edge at which the next one starts, since bank pair 7's last T4 ends where bank pair 0's first issue
+  slot begins. The end acts first, so a range is freed only after a whole pass that began after its squash.
 - When a squash or an advance takes effect at the edge at which a pass starts, it is taken first, and the pass start
   then acts on the new state.
 
