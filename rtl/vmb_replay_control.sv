@@ -167,9 +167,20 @@ module vmb_replay_control
       pending_d = 1'b1;
     end
 
+    // PASS END
+    // A pass ends at the edge at which the next one starts, and the end acts first.
+    if (pass_end) begin
+      floor_d = pass_floor;
+      for (int i = 0; i < RANGES; i++) begin
+        if (range_state_d[i] == RANGE_DRAINING) begin
+          range_state_d[i] = RANGE_FREE;
+        end
+      end
+    end
+
     // PASS START
     if (pass_start) begin
-      if (label_d == LABEL_SQUASHED && floor_stamp != next_d) begin
+      if (label_d == LABEL_SQUASHED && floor_d != next_d) begin
         committed_d = next_d;
         next_d = next_d + 1'b1;
         label_d = LABEL_RELABELED;
@@ -178,16 +189,6 @@ module vmb_replay_control
       for (int i = 0; i < RANGES; i++) begin
         if (range_state_d[i] == RANGE_ACTIVE) begin
           range_state_d[i] = RANGE_DRAINING;
-        end
-      end
-    end
-
-    // PASS END
-    if (pass_end) begin
-      floor_d = pass_floor;
-      for (int i = 0; i < RANGES; i++) begin
-        if (range_state_d[i] == RANGE_DRAINING) begin
-          range_state_d[i] = RANGE_FREE;
         end
       end
     end
