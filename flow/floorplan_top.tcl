@@ -43,8 +43,10 @@ set sram_area [expr {[llength [concat {*}[dict values $pairs]]] * $sram_width * 
 # DIE SIZE
 # Width is set by the channel row or the SRAM row, whichever is wider. Utilization counts the top's own cells and
 # SRAMs over the core less the channel band, which holds the channels and the routing gaps between them.
-set channel_row [expr {4 * $channel_width + 3 * $channel_gap}]
-set sram_row [expr {8 * (2 * $sram_width + $sram_pin_gap) + 7 * $sram_pair_gap}]
+set lanes [dict size $channels]
+set pair_count [dict size $pairs]
+set channel_row [expr {$lanes * $channel_width + ($lanes - 1) * $channel_gap}]
+set sram_row [expr {$pair_count * (2 * $sram_width + $sram_pin_gap) + ($pair_count - 1) * $sram_pair_gap}]
 set core_width [snap_up [expr {max($channel_row + 2 * $channel_side_margin, $sram_row)}] $macro_grid]
 set band_height [expr {$channel_height + $channel_halo}]
 set core_height [expr {(($cell_area + $sram_area) / $utilization + $channel_row * $band_height) / $core_width}]
@@ -75,7 +77,7 @@ foreach lane [lsort -integer [dict keys $channels]] {
 # Bank pair k sits over the k-th eighth of the core. Its current SRAM is mirrored so that both pin edges face one
 # narrow gap in the middle of the pair, and the row is flush with the north core edge.
 set sram_y [expr {floor(($margin_y + $core_height - $sram_height) / $macro_grid) * $macro_grid}]
-set pair_pitch [expr {$core_width / 8.0}]
+set pair_pitch [expr {$core_width / $pair_count}]
 set index 0
 foreach parent [lsort -dictionary [dict keys $pairs]] {
   set center [expr {$margin_x + ($index + 0.5) * $pair_pitch}]
@@ -105,13 +107,17 @@ foreach lane [dict keys $channels] {
 }
 
 # NORTH PINS
-# The local port takes the middle of the edge, over the band where its registers sit, and its wires cross the
-# SRAM row on the layers above the macros' obstructions.
-set north_groups {}
-foreach group $north_pin_groups {
-  lappend north_groups [port_names $group]
+# The local port takes the middle of the edge, above the band's north edge where its registers sit, with the clock,
+# resets and cycle advance between its request and response halves. Its wires cross the SRAM row on the layers above
+# the macros' obstructions. Scan pins flank it.
+foreach span $north_pin_spans {
+  lassign $span low high patterns
+  set groups {}
+  foreach group $patterns {
+    lappend groups [port_names $group]
+  }
+  place_pin_groups north $pin_layer $groups [expr {$margin_x + $low * $core_width}] [expr {$margin_x + $high * $core_width}]
 }
-place_pin_groups north $pin_layer $north_groups $margin_x [expr {$die_width - $margin_x}]
 
 # TAPS
 # Rows are cut around every macro. The x halo is half the channel gap, so no row is left between channels or in the

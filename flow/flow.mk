@@ -5,7 +5,7 @@ FLOW_KIT := $(FLOW_HOME)/platforms/asap7
 FLOW_STAMP := $(FLOW_DIR)/stamp.sh
 FLOW_RTL := $(wildcard rtl/*.sv)
 
-FLOW_ENV = FLOW_DIR=$(CURDIR)/$(FLOW_DIR) FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD) RTL_DIR=$(CURDIR)/rtl \
+FLOW_ENV = FLOW_DIR=$(abspath $(FLOW_DIR)) FLOW_BUILD=$(abspath $(FLOW_BUILD)) RTL_DIR=$(CURDIR)/rtl \
   FLOW_THREADS=$(FLOW_THREADS)
 FLOW_YOSYS = TMPDIR=/tmp $(FLOW_ENV) yosys -c
 FLOW_OPENROAD = $(FLOW_ENV) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
@@ -42,7 +42,7 @@ FLOW_SETTINGS = $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(1).t
 # when that changes. Outputs are written under a temporary name and moved into place once the stage succeeds.
 # $(call flow_stage,LEVEL,OUTPUT,INPUT,RUNNER,SCRIPT,OTHER INPUTS)
 define flow_stage
-$(FLOW_BUILD)/$(1)/$(2).stamp: $(3) FORCE
+$(FLOW_BUILD)/$(1)/$(2).stamp: $(3) $(6) FORCE
 	@$(FLOW_STAMP) $$@ $(3) $(5) $(6) $(call FLOW_SETTINGS,$(1))
 
 $(FLOW_BUILD)/$(1)/$(2): $(FLOW_BUILD)/$(1)/$(2).stamp | $(FLOW_LIBS)
@@ -63,7 +63,12 @@ FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_DIR)/cells/vmb_clock_gate.sv
 $(eval $(call flow_stage,vmb_channel,1_synth.v,$(FLOW_SYNTH_INPUTS),$(FLOW_YOSYS),$(FLOW_DIR)/synth.tcl))
 $(eval $(call flow_stage,vmb_top,1_synth.v,$(FLOW_SYNTH_INPUTS),$(FLOW_YOSYS),$(FLOW_DIR)/synth.tcl))
 
+# Cell counts by module, each including its submodules, before the scan swap.
 flow-synth: $(FLOW_BUILD)/vmb_channel/1_synth.v $(FLOW_BUILD)/vmb_top/1_synth.v
+	@for level in vmb_channel vmb_top; do \
+	  awk '/=== design hierarchy ===/{f=1} f&&/Count including submodules/{n++} n==2{exit} f' \
+	    $(FLOW_BUILD)/$$level/reports/synth_stat.txt; \
+	done
 
 # CHANNEL
 FLOW_CHANNEL := $(FLOW_BUILD)/vmb_channel
@@ -103,17 +108,17 @@ flow-top: $(FLOW_TOP)/5_place.odb
 FLOW_CI_CHECK = LEVEL=vmb_channel FLOW_INPUT=$(CURDIR)/$(FLOW_CHANNEL)/5_place.odb $(FLOW_OPENROAD) $(FLOW_DIR)/ci_checks.tcl
 
 flow-ci: $(FLOW_CHANNEL)/5_place.odb
-	FLOW_MODE=func FLOW_SDC=$(CURDIR)/$(FLOW_SDC_vmb_channel) $(FLOW_CI_CHECK) > $(FLOW_CHANNEL)/logs/ci_func.log 2>&1 \
+	@FLOW_MODE=func FLOW_SDC=$(CURDIR)/$(FLOW_SDC_vmb_channel) $(FLOW_CI_CHECK) > $(FLOW_CHANNEL)/logs/ci_func.log 2>&1 \
 	  || (grep -E "^(FAIL|ci:|Error)" $(FLOW_CHANNEL)/logs/ci_func.log; exit 1)
 	@grep "^ci:" $(FLOW_CHANNEL)/logs/ci_func.log
-	FLOW_MODE=shift FLOW_SDC=$(CURDIR)/$(FLOW_SHIFT_SDC_vmb_channel) $(FLOW_CI_CHECK) > $(FLOW_CHANNEL)/logs/ci_shift.log 2>&1 \
+	@FLOW_MODE=shift FLOW_SDC=$(CURDIR)/$(FLOW_SHIFT_SDC_vmb_channel) $(FLOW_CI_CHECK) > $(FLOW_CHANNEL)/logs/ci_shift.log 2>&1 \
 	  || (grep -E "^(FAIL|ci:|Error)" $(FLOW_CHANNEL)/logs/ci_shift.log; exit 1)
 	@grep "^ci:" $(FLOW_CHANNEL)/logs/ci_shift.log
 
 # The same check on constraints with a port that does not exist must fail, and name that port.
 flow-ci-bad-case: $(FLOW_CHANNEL)/5_place.odb
-	! FLOW_MODE=func FLOW_SDC=$(CURDIR)/tests/cases/flow_ci_unmatched_port.sdc $(FLOW_CI_CHECK) > $(FLOW_CHANNEL)/logs/ci_bad_case.log 2>&1
-	grep "^FAIL sdc: get_ports phy_tx_ready matches nothing" $(FLOW_CHANNEL)/logs/ci_bad_case.log
+	@! FLOW_MODE=func FLOW_SDC=$(CURDIR)/tests/cases/flow_ci_unmatched_port.sdc $(FLOW_CI_CHECK) > $(FLOW_CHANNEL)/logs/ci_bad_case.log 2>&1
+	@grep "^FAIL sdc: get_ports phy_tx_ready matches nothing" $(FLOW_CHANNEL)/logs/ci_bad_case.log
 
 # LAYOUT PICTURES
 # A small PNG of each placed level for runs/, from its DEF in KLayout.

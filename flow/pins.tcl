@@ -15,15 +15,15 @@ proc port_names {patterns} {
 }
 
 # Places groups of ports in order along the south or north die edge between x_low and x_high, on whole
-# multiples of the layer's track pitch, with one empty slot between groups.
+# multiples of the layer's track pitch and never on neighbouring tracks, with one empty slot between groups.
 proc place_pin_groups {edge layer groups x_low x_high} {
   set tech_layer [[ord::get_db_tech] findLayer $layer]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set track [expr {[$tech_layer getPitch] / double($dbu)}]
   set pin_count [expr {[llength [concat {*}$groups]] + [llength $groups] - 1}]
   set pitch [expr {floor(($x_high - $x_low) / $pin_count / $track) * $track}]
-  if {$pitch < $track} {
-    error "pins: [expr {$pin_count}] pins do not fit between $x_low and $x_high on $layer"
+  if {$pitch < 2 * $track} {
+    error "pins: $pin_count pins do not fit between $x_low and $x_high on $layer"
   }
   set die [[ord::get_db_block] getDieArea]
   set length 0.192

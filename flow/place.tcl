@@ -1,5 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/reports.tcl
+
+# CONSTRAINTS
 read_sdc $::env(FLOW_SDC)
 # The scan enable is left free, so that its tree is built and shift paths are repaired with the rest.
 unset_case_analysis [get_ports scan_en]
@@ -15,20 +17,27 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 
 # PORT BUFFERS
-# buffer_ports skips inputs held by case analysis, so those get their buffer by name. A port wired straight to a
-# macro pin (the top's PHY lanes) keeps its bare wire, because the channel buffers its own pins and the band under the
-# channels holds no rows.
+# buffer_ports skips inputs held by case analysis, so those get their buffer by name. A port that lies right beside
+# the macro pin it drives (the top's PHY lanes, in line with each channel's own pins) keeps its bare wire, because
+# the channel buffers its own pins and the band under the channels holds no rows.
 foreach port $case_analysis_ports {
   set net [[[[ord::get_db_block] findBTerm $port] getNet] getName]
   insert_buffer -buffer_cell $buffer_cell -net $net -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
+  set port_box [$bterm getBBox]
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set distance [expr {abs([$pin_box xCenter] - [$port_box xCenter]) + abs([$pin_box yCenter] - [$port_box yCenter])}]
+    if {$distance < $direct_port_distance * $dbu} {
       set_dont_touch [get_nets [$net getName]]
       break
     }
@@ -62,13 +71,15 @@ global_connect
 estimate_parasitics -placement
 set reports $::env(FLOW_REPORTS)
 report_clock_slack $reports/5_place_clocks.txt
-report_unit_paths $reports/5_place_units.txt
+report_unit_paths $reports/5_place_units.txt $reports/5_place_unit_paths.txt
 report_cell_utilization $reports/5_place_area.txt
 report_unit_locations $reports/5_place_locations.txt
 report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} -digits 1 > $reports/5_place_setup.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_place_electrical.txt
 foreach file {5_place_clocks.txt 5_place_area.txt 5_place_units.txt} {
-  puts [string trim [read [open $reports/$file]]]
+  set report [open $reports/$file]
+  puts [string trim [read $report]]
+  close $report
 }
 
 write_db $::env(FLOW_OUTPUT)

@@ -33,9 +33,11 @@ proc report_clock_slack {file} {
   close $out
 }
 
-# Failing endpoints grouped by the units (first instance in the name) that launch and capture them.
-proc report_unit_paths {file} {
+# Failing endpoints grouped by the units (first instance in the name) that launch and capture them, and the full
+# worst path of the worst pairs beside it.
+proc report_unit_paths {file paths_file {detailed 12}} {
   set worst [dict create]
+  set worst_endpoint [dict create]
   set count [dict create]
   foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
     set start [get_full_name [get_property $path startpoint]]
@@ -44,15 +46,30 @@ proc report_unit_paths {file} {
     set slack [get_property $path slack]
     if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
       dict set worst $key $slack
+      dict set worst_endpoint $key $end
     }
     dict incr count $key
   }
+  set keys [lsort -real -index 1 [lmap key [dict keys $worst] {list $key [dict get $worst $key]}]]
   set out [open $file w]
   puts $out [format "%-60s %10s %8s" "from -> to" wns_ps paths]
-  foreach key [lsort -command {apply {{a b} {upvar worst worst; expr {[dict get $worst $a] < [dict get $worst $b] ? -1 : 1}}}} [dict keys $worst]] {
+  foreach entry $keys {
+    set key [lindex $entry 0]
     puts $out [format "%-60s %10.1f %8d" $key [dict get $worst $key] [dict get $count $key]]
   }
   close $out
+
+  close [open $paths_file w]
+  foreach entry [lrange $keys 0 [expr {$detailed - 1}]] {
+    set endpoint [dict get $worst_endpoint [lindex $entry 0]]
+    set pin [get_pins -quiet $endpoint]
+    if {$pin eq ""} {
+      set pin [get_ports $endpoint]
+    }
+    sta::redirect_file_append_begin $paths_file
+    report_checks -path_delay max -to $pin -fields {slew capacitance fanout} -digits 1
+    sta::redirect_file_end
+  }
 }
 
 # Standard-cell area over the core, taps left out, as the floorplan defines utilization.
@@ -62,6 +79,7 @@ proc report_cell_utilization {file} {
   set cell_area 0.0
   set macro_area 0.0
   set cells 0
+  set vt_cells [dict create L 0 R 0 SL 0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -70,6 +88,9 @@ proc report_cell_utilization {file} {
     } elseif {[$master getType] ne "CORE_WELLTAP" && ![$master isEndCap]} {
       set cell_area [expr {$cell_area + $area}]
       incr cells
+      if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+        dict incr vt_cells $vt
+      }
     }
   }
   set core [$block getCoreArea]
@@ -77,6 +98,9 @@ proc report_cell_utilization {file} {
   set out [open $file w]
   puts $out [format "cells %d\ncell_area_um2 %.1f\nmacro_area_um2 %.1f\ncore_area_um2 %.1f\nutilization_pct %.1f" \
     $cells $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  dict for {vt count} $vt_cells {
+    puts $out [format "vt_%s_pct %.1f" [string tolower $vt] [expr {100.0 * $count / max($cells, 1)}]]
+  }
   close $out
 }
 

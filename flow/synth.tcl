@@ -55,12 +55,13 @@ dfflibmap -liberty $flop_liberty {*}$dont_use_args
 opt
 setundef -zero
 
+# ABC sees each output loaded by four BUFx2 inputs.
 set constraints [open $out_dir/abc.constr w]
 puts $constraints "set_driving_cell $buffer_cell"
 puts $constraints "set_load 3.898"
 close $constraints
 
-# The adder map is left out and ABC maps for delay: the kit's full adders made the slowest paths.
+# No adder map: arithmetic goes to ABC with the rest and is mapped for delay at the core period.
 abc -D $clock_period -constr $out_dir/abc.constr {*}$liberty_args {*}$dont_use_args \
   -script "+strash;dch;map,-B,0.9,-D,$clock_period;topo;stime,-c;buffer,-c;upsize,-c,-D,$clock_period;dnsize,-c,-D,$clock_period"
 

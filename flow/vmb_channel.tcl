@@ -24,7 +24,8 @@ set phy_band_density 55
 set tap_distance 25
 
 # POWER GRID
-set m5_strap_pitch 5.4
+# M5 straps at half the kit's pitch: the drop is mostly along the M1 and M2 rails between them.
+set m5_strap_pitch 2.7
 set m5_strap_offset 0.3
 set m6_strap_pitch 5.4
 set m6_strap_offset 0.513
@@ -33,3 +34,4 @@ set m6_strap_offset 0.513
 set place_density 0.70
 set max_displacement {30 50}
 set case_analysis_ports {scan_mode}
+set direct_port_distance 5.0

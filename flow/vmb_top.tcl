@@ -2,6 +2,8 @@
 set design vmb_top
 set blackboxes {vmb_channel}
 set clock_period 888.9
+
+# CHANNEL VIEWS
 set block_lefs [list $::env(FLOW_BUILD)/vmb_channel/vmb_channel.lef]
 set block_liberty [list $::env(FLOW_BUILD)/vmb_channel/vmb_channel_[string tolower $corner].lib]
 
@@ -18,17 +20,17 @@ set macro_grid 0.432
 set core_margin_sites 20
 set core_margin_rows 4
 set pin_layer M5
-set north_pin_groups {
-  {clk_core clk_scan rst_core_n link_rst_n*}
-  {lf_req_valid lf_req_ready lf_req_data*}
-  {cyc_advance lf_squash}
-  {lf_rsp_valid lf_rsp_ready lf_rsp_data*}
-  {scan_mode scan_en scan_in* scan_out*}
+set north_pin_spans {
+  {0.20 0.30 {{scan_mode scan_en scan_in*}}}
+  {0.30 0.70 {{lf_req_valid lf_req_ready lf_req_data*} {clk_core clk_scan rst_core_n link_rst_n* cyc_advance lf_squash}
+              {lf_rsp_valid lf_rsp_ready lf_rsp_data*}}}
+  {0.70 0.80 {{scan_out*}}}
 }
 set tap_distance 25
 
 # POWER GRID
-set m5_strap_pitch 5.4
+# M5 straps at half the kit's pitch: the drop is mostly along the M1 and M2 rails between them.
+set m5_strap_pitch 2.7
 set m5_strap_offset 0.3
 set m6_strap_pitch 5.4
 set m6_strap_offset 0.513
@@ -39,3 +41,4 @@ set m7_strap_offset 2.0
 set place_density 0.70
 set max_displacement {30 50}
 set case_analysis_ports {scan_mode}
+set direct_port_distance 5.0
