@@ -60,20 +60,15 @@ OWN_SPEF_vmb_channel_FF ?= $(OWN_BUILD)/export/vmb_channel.spef
 OWN_SPEF_vmb_top_SS ?= $(OWN_BUILD)/export/vmb_top.spef
 OWN_SPEF_vmb_top_FF ?= $(OWN_BUILD)/export/vmb_top.spef
 
-own-export:
-	@mkdir -p $(OWN_BUILD)/export
-	@for level in vmb_channel vmb_top; do \
-	  db=$$(eval echo \$$OWN_EXPORT_DB_$$level); \
-	  $(OWN_ENV) LEVEL=$$level FLOW_INPUT=$(CURDIR)/$$db FLOW_SDC=constraints/$$level.func.sdc \
-	    EXPORT_NETLIST=$(OWN_BUILD)/export/$$level.v EXPORT_SPEF=$(OWN_BUILD)/export/$$level.spef \
-	    $(OWN_OPENROAD) scripts/flat_timing_export.tcl > $(OWN_BUILD)/export/$$level.log 2>&1 \
-	    || { tail -5 $(OWN_BUILD)/export/$$level.log; exit 1; }; \
-	  echo "own-export: $$level from $$db"; \
-	done
+own-export: own-export-vmb_channel own-export-vmb_top
 
-reset-sim-final:
-	scripts/reset_sim/run.sh $(OWN_BUILD)/reset_sim/final scripts/reset_sim/fakeram_256x64.sv rtl/vmb_pkg.sv \
-	  $(OWN_FINAL_NETLIST_vmb_channel) $(OWN_FINAL_NETLIST_vmb_top) $(OWN_CELL_MODELS)
+own-export-%:
+	@mkdir -p $(OWN_BUILD)/export
+	@$(OWN_ENV) LEVEL=$* FLOW_INPUT=$(CURDIR)/$(OWN_EXPORT_DB_$*) FLOW_SDC=constraints/$*.func.sdc \
+	  EXPORT_NETLIST=$(OWN_BUILD)/export/$*.v EXPORT_SPEF=$(OWN_BUILD)/export/$*.spef \
+	  $(OWN_OPENROAD) scripts/flat_timing_export.tcl > $(OWN_BUILD)/export/$*.log 2>&1 \
+	  || { tail -5 $(OWN_BUILD)/export/$*.log; exit 1; }
+	@echo "own-export: $* from $(OWN_EXPORT_DB_$*)"
 
 # SCAN SHIFT SIMULATION
 OWN_SCAN_CHAINS_vmb_channel ?= build/flow/vmb_channel/scan_chains.txt
