@@ -23,6 +23,10 @@ reset-sim-netlist:
 	scripts/reset_sim/run.sh $(OWN_BUILD)/reset_sim/netlist scripts/reset_sim/fakeram_256x64.sv rtl/vmb_pkg.sv \
 	  $(OWN_CHANNEL_NETLIST) $(OWN_TOP_NETLIST) $(OWN_CELL_MODELS)
 
+reset-sim-final:
+	scripts/reset_sim/run.sh $(OWN_BUILD)/reset_sim/final scripts/reset_sim/fakeram_256x64.sv rtl/vmb_pkg.sv \
+	  $(OWN_FINAL_NETLIST_vmb_channel) $(OWN_FINAL_NETLIST_vmb_top) $(OWN_CELL_MODELS)
+
 # CLOCK REPORT
 # One session a corner. A level is read from its database after the clock tree, with parasitics from
 # OWN_CLOCK_SPEF_LEVEL_CORNER when given (signoff's extraction), else estimated from placement.
