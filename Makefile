@@ -9,9 +9,10 @@ include flow/flow.mk
 include tb/tb.mk
 include scripts/checks.mk
 include formal/formal.mk
+include scripts/own.mk
 
 # Quick local check, the same bench that sign-off runs
 test: model-test cases-check bench
 
 # CI: sign-off's function checks, the channel through global placement, early sign-off and the target checks
-ci: model-test cases-check proof proof-bad-case flow-ci checks-ci
+ci: model-test cases-check proof proof-bad-case reset-sim own-cases flow-ci checks-ci
