@@ -9,8 +9,9 @@ for file in "$@"; do
   fi
 done
 
-# The stamp is rewritten only when the inputs' content changes, so make reruns a stage on content, not on dates.
-new=$(for file in "$@"; do printf '%s\n' "$file"; cat "$file"; done | sha256sum | cut -d' ' -f1)
+# The stamp is rewritten only when the inputs' content changes, so make reruns a stage on content, not on dates
+# or paths.
+new=$(for file in "$@"; do sha256sum < "$file"; done | sha256sum | cut -d' ' -f1)
 if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$new" ]; then
   mkdir -p "$(dirname "$stamp")"
   echo "$new" > "$stamp"
