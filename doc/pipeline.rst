@@ -2,7 +2,7 @@ Top pipeline
 ============
 
 The top's own logic moves every access through seven stages, T0 to T6, on clk_core. Each source (the four channels
-and the local port) has a port register, a T1 register and a request queue. Eight per-bank arbiters grant from the
+and the local port) has a port register, a T1 stage and a request queue. Eight per-bank arbiters grant from the
 queues, the granted access crosses the request crossbar into its bank pair, and the response crosses back into a
 response queue of its source. The replay control sits beside the crossbars and feeds its state to every bank pair.
 The rules of versions, squash and advance are in :doc:`replay`, and the port signals in :doc:`interface`. This note gives
@@ -20,9 +20,9 @@ Stage Local access (taken at edge e)                       Remote access (captur
 T0    Cycle e. Local port register, with the run-ahead     Cycle r and later. Channel-port register. The cycle field
       stamp of cycle e - 1 as the access's own stamp.      is checked against committed_cycle in every T0 cycle. A
                                                            write of a later cycle stays here.
-T1    Cycle e + 1. T1 register. Bank decode, bank enable,  T1 register. Bank decode, bank enable, refusal of a late
-      hashes. A read is inserted into the signatures and   write or a disabled bank, lookup address registered.
-      the access enters the queue at the end of T1.        Enqueue at the end of T1.
+T1    Cycle e + 1. T1 register. Bank decode, bank enable,  T1 flags, fields still in T0. Bank decode, bank enable,
+      hashes. A read is inserted into the signatures and   refusal of a late write or a disabled bank, lookup
+      the access enters the queue at the end of T1.        address registered. Enqueue at the end of T1.
 T2    In the queue. Per-bank arbitration; the grant is     In the queue. A committed-cycle write looks up the
       registered at the end of T2.                         signatures in its first T2 cycle. Arbitration.
 T3    Issue slot. The access crosses the request           Same.
@@ -86,7 +86,7 @@ link_up_q           1      every edge     link_up of the last cycle
 req_ready           1      half edge      1 when the request sampled at this edge was captured
 t0_valid, fields    85     half edge      the captured request (write, address, word, cycle, tag, epoch)
 taken               4      every edge     accesses of this channel in T0, T1 or the queue
-t1_valid, fields    80     every edge     the request that left T0, with its late and committed-write flags
+t1_valid, flags     3      every edge     the request left T0, and its late and committed-write flags
 rsp_valid           1      half edge      1 when rsp_ready was high at this edge and a response was waiting
 credit              3      every edge     free entries of the channel's response queue, less those reserved
 config_valid        1      every edge     a configuration was sampled at the last half edge
@@ -96,8 +96,10 @@ sq_valid, sq_cycle  9      quarter edge   the squash notice, held for one quarte
 =================== ====== ============== ===========================================================================
 
 A request is captured at a half edge when req_valid is high, link_up_q is high, the initialization pass is over, taken
-is below the queue size, and the T0 register is not held by a waiting write. req_ready then stays high until the next
-half edge, so the channel sees it at its own edge in between.
+is below the queue size, and the T0 register is empty. req_ready then stays high until the next half edge, so the
+channel sees it at its own edge in between. No capture is made at the edge at which a request leaves T0, so the T0
+fields still hold it in T1 and serve as its T1 fields. A write that ends its wait in a half-edge cycle therefore delays
+the next capture by one half period.
 
 In every T0 cycle the distance d = t0_cycle - committed_cycle (mod 256) is formed. A write with d from 1 to 127 waits in
 T0 and no further request is captured. A write with d from 128 to 255 moves on as late. Every other request moves to T1
@@ -156,9 +158,12 @@ entry can be written again. In that cycle (T3) the tag fields (tag, error, and t
 flag of a local one) are also written into the next entry of the source's response queue, so they do not travel through
 the crossbar and the bank pair.
 
-The local queue also keeps, for each entry, the set of channel-queue entries that it must wait for (R9). When a local
-read is enqueued, every channel-queue entry that holds a committed-cycle write to the same bank, and is not granted at
-that edge, is recorded. The read is not eligible until all of them have been granted. A remote write enqueued at the
+The local queue also keeps, for each entry and each channel, the channel-queue entry that it must wait for (R9): a
+valid bit and the entry's index. When a local read is enqueued, the youngest channel-queue entry that holds a
+committed-cycle write to the same bank, and is not granted at that edge, is recorded for each channel. A channel queue
+grants its writes to one bank in order, so once that entry is granted, every older one is too. Each channel-queue entry
+keeps a flag that marks the youngest write of its bank, cleared when a later write to the bank is enqueued. The read is not
+eligible until the recorded entries of all four channels have been granted. A remote write enqueued at the
 same edge is not recorded, because the read is already in the signatures when the write looks up.
 
 Queue sizes

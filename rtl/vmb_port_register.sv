@@ -138,8 +138,9 @@ module vmb_port_register
   assign distance = t0_cycle - committed_cycle;
   assign waiting = t0_write && distance != '0 && !distance[CYCLE_W-1];
   assign move = t0_valid && !waiting;
-  assign capture = half_edge && link_up_q && take_enable && req_valid && taken < TAKEN_W'(QUEUE_ENTRIES)
-                   && !(t0_valid && waiting);
+  // T0 must be empty for a capture, so that it still holds the request in T1. A write that ends its wait in a half-edge
+  // cycle therefore delays the next capture by one half period.
+  assign capture = half_edge && link_up_q && take_enable && req_valid && taken < TAKEN_W'(QUEUE_ENTRIES) && !t0_valid;
   assign committed_write_t0 = t0_valid && t0_write && distance == '0;
   assign committed_write_t1 = move && t0_write && distance == '0;
 
@@ -152,16 +153,17 @@ module vmb_port_register
     end
   end
 
-  // T1 fields need no enable, because t1_valid qualifies them.
+  // Only the cycle check is registered, because committed_cycle can change at the move edge.
   always_ff @(posedge clk) begin
-    t1_write <= t0_write;
     t1_late <= t0_write && distance[CYCLE_W-1];
     t1_counted <= t0_write && distance == '0;
-    t1_addr <= t0_addr;
-    t1_data <= t0_data;
-    t1_tag <= t0_tag;
-    t1_epoch <= t0_epoch;
   end
+
+  assign t1_write = t0_write;
+  assign t1_addr = t0_addr;
+  assign t1_data = t0_data;
+  assign t1_tag = t0_tag;
+  assign t1_epoch = t0_epoch;
 
   // RESPONSE LAUNCH
   // The queue head drives the rsp fields, so a launched response stays in the queue until the next half edge, when

@@ -87,7 +87,7 @@ module vmb_top
   localparam int CHANNEL_RESPONSES = 8;
   localparam int LOCAL_RESPONSES = 8;
   localparam int RANGES = 4;
-  localparam int WAIT_W = CHANNELS * CHANNEL_QUEUE;
+  localparam int WAIT_W = CHANNELS * CHANNEL_QUEUE;   // one bit for each channel-queue entry
 
   // ACCESS FIELDS IN THE CROSSBAR AND THE BANK PAIRS
   localparam int P_WRITE = 0;
@@ -177,7 +177,7 @@ module vmb_top
   logic                               local_credit;
   logic                               local_credit_two;
   logic [CHANNELS-1:0][CHANNEL_QUEUE-1:0]             channel_grant_slot;
-  logic [CHANNELS-1:0][CHANNEL_QUEUE-1:0]             channel_slot_long;
+  logic [CHANNELS-1:0][CHANNEL_QUEUE-1:0]             channel_slot_last_long;
   logic [CHANNELS-1:0][CHANNEL_QUEUE-1:0][BANK_W-1:0] channel_slot_bank;
   logic [BANKS-1:0]                   bank_scrub;
   logic [BANKS-1:0][PORTS-1:0]        bank_port;
@@ -449,8 +449,7 @@ module vmb_top
 
     vmb_request_queue #(
       .DEPTH    (CHANNEL_QUEUE),
-      .ACCESS_W(CHANNEL_PAYLOAD_W),
-      .WAIT_W   (1)
+      .ACCESS_W(CHANNEL_PAYLOAD_W)
     ) u_request_queue (
       .clk            (clk_tree),
       .rst_n          (rst_core_sync_n),
@@ -458,14 +457,14 @@ module vmb_top
       .enqueue_bank   (enqueue_bank[k]),
       .enqueue_long   (enqueue_long[k]),
       .enqueue_payload(channel_payload[k]),
-      .enqueue_wait   (1'b0),
-      .wait_issued    (1'b0),
+      .enqueue_wait   ('0),
+      .wait_issued    ('0),
       .request        (request[k]),
       .request_long   (request_long[k]),
       .accept         (accept[k]),
       .issued         (issued[k]),
       .grant_slot     (channel_grant_slot[k]),
-      .slot_long      (channel_slot_long[k]),
+      .slot_last_long (channel_slot_last_long[k]),
       .slot_bank      (channel_slot_bank[k]),
       .issue_valid    (issue_valid[k]),
       .issue_payload  (channel_issue[k])
@@ -544,10 +543,11 @@ module vmb_top
   assign local_payload = {local_t1_tag, local_t1_stamp, local_t1_data, local_t1_addr[ADDR_W-1:BANK_W], local_refused,
                           local_t1_write};
 
-  // A local read waits for the committed-cycle writes to its bank that were enqueued before it.
+  // A local read waits for the committed-cycle writes to its bank that were enqueued before it, which means for the
+  // youngest of them in each channel.
   for (genvar k = 0; k < CHANNELS; k++) begin : g_wait
     for (genvar i = 0; i < CHANNEL_QUEUE; i++) begin : g_slot
-      assign local_wait[k * CHANNEL_QUEUE + i] = !local_t1_write && channel_slot_long[k][i]
+      assign local_wait[k * CHANNEL_QUEUE + i] = !local_t1_write && channel_slot_last_long[k][i]
                                                  && channel_slot_bank[k][i] == local_t1_addr[BANK_W-1:0];
       assign remote_issued[k * CHANNEL_QUEUE + i] = channel_grant_slot[k][i];
     end
@@ -556,7 +556,8 @@ module vmb_top
   vmb_request_queue #(
     .DEPTH    (LOCAL_QUEUE),
     .ACCESS_W(LOCAL_PAYLOAD_W),
-    .WAIT_W   (WAIT_W),
+    .WAIT_GROUPS(CHANNELS),
+    .WAIT_SLOTS (CHANNEL_QUEUE),
     .ISSUE    (2)
   ) u_local_queue (
     .clk            (clk_tree),
@@ -572,7 +573,7 @@ module vmb_top
     .accept         (accept[LOCAL +: 2]),
     .issued         (local_issued),
     .grant_slot     (),
-    .slot_long      (),
+    .slot_last_long (),
     .slot_bank      (),
     .issue_valid    (issue_valid[LOCAL +: 2]),
     .issue_payload  (local_issue)
