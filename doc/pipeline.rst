@@ -177,42 +177,57 @@ access waits for its bank.
   without any wait. The remaining eight entries cover the cycles that an access waits for its bank, which is held for a
   cycle after every write and for two cycles in sixteen by its scrubber. The local source recovers such a wait by taking
   two grants in one cycle.
-- Channel request queue, 8 entries. A channel access is counted from its capture edge until its grant, at least three
+- Channel request queue, 6 entries. A channel access is counted from its capture edge until its grant, at least three
   cycles, and a channel offers one access every two cycles, so two entries suffice without waits. The channel loses the
   contested banks to the local source every other time (see `Arbitration`_), and a refused access costs the link its
-  slot for good, so six more entries cover the waits.
+  slot for good, so four more entries cover the waits.
 - Local response queue, 8 entries, plus the output register. A place is reserved at the grant edge g, the tag fields
   are written at g + 1 and the word at g + 3, the response moves to the output register at g + 4 and is taken at g + 5
   at the earliest, so the place comes back for the grant at g + 6. A place is therefore held for six grant edges. The
   local source makes one grant an edge on average, and after a wait for a bank it makes pairs of grants, so six
   consecutive grant edges can carry eight grants. Nine places leave one for a response port that is not ready. The
-  queue has two lanes, so each entry is written from one of the two local issue ports. While the output register is empty, at most six entries are written
-  (four grants not yet answered and two responses of one edge), so the eight entries never overflow.
-- Channel response queue, 8 entries. Its head drives the channel's rsp fields until the next half edge, and the credit
+  queue has two lanes, so each entry is written from one of the two local issue ports. While the output register is
+  empty, at most six entries are written (four grants not yet answered and two responses of one edge), so the eight
+  entries never overflow.
+- Channel response queue, 7 entries. Its head drives the channel's rsp fields until the next half edge, and the credit
   returns at the launch (see `Channel-port registers`_). An entry is reserved at the grant edge g, written at g + 3 and
   launched at the next half edge, g + 4 or g + 5, so it is held for five or six grant edges, and at one access every two
-  cycles three entries carry the rate. The other five take a channel's bursts of one grant a cycle after a wait, and
+  cycles three entries carry the rate. The other four take a channel's bursts of one grant a cycle after a wait, and
   half periods in which rsp_ready is low. A channel without credit also delays the local reads that wait for its
   committed-cycle writes (R9), so this queue sets part of the local rate too.
 
 The testbench's workload run (seed 1, four links and the local port at full rate, uniformly random banks, 4,000 cycles)
-was repeated with single sizes changed from those above, keeping the others. These runs were made while every bank pair
-took its scrubber step in the same cycle (slot_count = 0), which closed all banks for two cycles in sixteen. With the
-steps in turn, the sizes above give 3.000 (3,999 local and 8,000 remote accesses).
+gives 2.999 accesses per cycle with these sizes (3,998 local and 7,997 remote accesses). It was repeated with single
+sizes changed, keeping the others. The rows without a note were run with the scrubber steps in turn. Those with a
+channel request queue of 5 or 6 also had the R9 waits and the channel's T1 fields as this note gives them, and the
+others a wait bit for every channel-queue entry and a T1 register. The rows marked "shared scrubber slot" were run
+earlier, when every bank pair took its scrubber step in the same cycle (slot_count = 0) and all banks were closed for
+two cycles in sixteen.
 
-=================================================== ===================== ===============================
-Sizes                                               Accesses per cycle    Local and remote accesses
-=================================================== ===================== ===============================
-as above                                            2.997                 3,988 and 8,000
-channel request queue 6                             2.987                 3,987 and 7,960
-local request queue 8                               2.944                 3,775 and 8,000
-channel response queue 6                            2.973                 3,893 and 8,000
-channel response queue 6, credit at the pop         2.919                 3,699 and 7,977
-=================================================== ===================== ===============================
+=========================================================== ========== =========================
+Sizes (local request, channel request, channel response)    Accesses   Local and remote
+                                                            per cycle  accesses
+=========================================================== ========== =========================
+12, 8, 8                                                    3.000      3,999 and 8,000
+12, 6, 8                                                    2.999      3,998 and 7,997
+12, 6, 7 (as above)                                         2.999      3,998 and 7,997
+12, 5, 8                                                    2.957      4,000 and 7,828
+12, 6, 7, local response queue 6                            2.990      3,987 and 7,971
+12, 8, 6                                                    2.994      3,977 and 8,000
+8, 8, 8                                                     2.971      3,886 and 8,000
+8, 8, 8, one local issue port                               2.920
+12, 8, 8, one local issue port                              2.977      3,908 and 8,000
+12, 8, 8, shared scrubber slot                              2.997      3,988 and 8,000
+12, 6, 8, shared scrubber slot                              2.987      3,987 and 7,960
+8, 8, 8, shared scrubber slot                               2.944      3,775 and 8,000
+12, 8, 6, shared scrubber slot                              2.973      3,893 and 8,000
+12, 8, 6, shared scrubber slot, credit at the pop           2.919      3,699 and 7,977
+=========================================================== ========== =========================
 
-With the shared scrubber slot, the local request queue was the size that the local source's rate was most sensitive
-to, because it absorbed the two closed grant edges in sixteen as well as every bank wait, and a take refills it in
-every cycle.
+The local request queue and its second issue port still set the local rate with the steps in turn. With one issue port
+the local source can never make up a cycle in which none of its banks is free, so every such cycle costs a take once
+the queue has filled, and a queue of 12 does not recover it. A channel request queue of 6 keeps the remote rate, and 5
+does not.
 
 Arbitration
 -----------
