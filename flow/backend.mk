@@ -7,10 +7,30 @@ FLOW_KLAYOUT = $(FLOW_ENV) $(PYTHON_EXE)
 .PHONY: flow-channel-backend flow-channel-final-views
 
 $(eval $(call flow_stage,vmb_channel,5_1_scan.odb,$(FLOW_CHANNEL)/5_place.odb,$(FLOW_PYTHON),$(FLOW_DIR)/scan_stitch.py))
-$(eval $(call flow_stage,vmb_channel,6_1_tree.odb,$(FLOW_CHANNEL)/5_1_scan.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/cts.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_DIR)/reports.tcl $(FLOW_CHANNEL_SDC)))
-$(eval $(call flow_stage,vmb_channel,6_cts.odb,$(FLOW_CHANNEL)/6_1_tree.odb,FLOW_CORNER=FF $(FLOW_OPENROAD),$(FLOW_DIR)/hold.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_DIR)/reports.tcl $(FLOW_CHANNEL_SDC)))
-$(eval $(call flow_stage,vmb_channel,7_1_grt.odb,$(FLOW_CHANNEL)/6_cts.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/global_route.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_DIR)/reports.tcl $(FLOW_CHANNEL_SDC)))
+$(eval $(call flow_stage,vmb_channel,6_1_tree.odb,$(FLOW_CHANNEL)/5_1_scan.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/cts.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_CHANNEL_SDC)))
+$(eval $(call flow_stage,vmb_channel,6_2_hold.odb,$(FLOW_CHANNEL)/6_1_tree.odb,FLOW_CORNER=FF FLOW_MODE=func $(FLOW_OPENROAD),$(FLOW_DIR)/hold.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_CHANNEL_SDC)))
+$(eval $(call flow_stage,vmb_channel,6_cts.odb,$(FLOW_CHANNEL)/6_2_hold.odb,FLOW_CORNER=FF FLOW_MODE=shift $(FLOW_OPENROAD),$(FLOW_DIR)/hold.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_CHANNEL_SDC)))
+$(eval $(call flow_stage,vmb_channel,7_1_grt.odb,$(FLOW_CHANNEL)/6_cts.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/global_route.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_CHANNEL_SDC)))
 
 # The router's own end, where a run that still has markers stops rather than spending hours on them.
 FLOW_ROUTE_ITERATIONS ?= 40
 $(eval $(call flow_stage,vmb_channel,7_route.odb,$(FLOW_CHANNEL)/7_1_grt.odb,FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/route.tcl))
+$(eval $(call flow_stage,vmb_channel,8_final.odb,$(FLOW_CHANNEL)/7_route.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/finish.tcl))
+$(eval $(call flow_stage,vmb_channel,vmb_channel.gds,$(FLOW_CHANNEL)/8_final.odb,$(FLOW_KLAYOUT),$(FLOW_DIR)/gds.py))
+$(eval $(call flow_stage,vmb_channel,scan_chains.txt,$(FLOW_CHANNEL)/8_final.odb,$(FLOW_PYTHON),$(FLOW_DIR)/scan_chains.py))
+
+# VIEWS FOR THE TOP
+# Abstract and Liberty from the routed channel, one corner a session, under final/ beside the placed-channel views.
+$(FLOW_CHANNEL)/logs/final:
+	@mkdir -p $@
+
+$(eval $(call flow_stage,vmb_channel,final/vmb_channel.lef,$(FLOW_CHANNEL)/8_final.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/abstract.tcl))
+$(eval $(call flow_stage,vmb_channel,final/vmb_channel_ss.lib,$(FLOW_CHANNEL)/8_final.odb,FLOW_CORNER=SS $(FLOW_OPENROAD),$(FLOW_DIR)/timing_views.tcl,$(FLOW_CHANNEL_SDC)))
+$(eval $(call flow_stage,vmb_channel,final/vmb_channel_tt.lib,$(FLOW_CHANNEL)/8_final.odb,FLOW_CORNER=TT $(FLOW_OPENROAD),$(FLOW_DIR)/timing_views.tcl,$(FLOW_CHANNEL_SDC)))
+$(eval $(call flow_stage,vmb_channel,final/vmb_channel_ff.lib,$(FLOW_CHANNEL)/8_final.odb,FLOW_CORNER=FF $(FLOW_OPENROAD),$(FLOW_DIR)/timing_views.tcl,$(FLOW_CHANNEL_SDC)))
+FLOW_CHANNEL_FINAL_VIEWS := $(addprefix $(FLOW_CHANNEL_FINAL)/,vmb_channel.lef vmb_channel_ss.lib vmb_channel_tt.lib vmb_channel_ff.lib)
+$(FLOW_CHANNEL_FINAL_VIEWS): | $(FLOW_CHANNEL)/logs/final
+
+flow-channel-final-views: $(FLOW_CHANNEL_FINAL_VIEWS)
+
+flow-channel-backend: $(FLOW_CHANNEL)/vmb_channel.gds $(FLOW_CHANNEL)/scan_chains.txt flow-channel-final-views

@@ -1,10 +1,50 @@
+# Registers that drive a clock defined on an output port (phy_clk), through buffers and inverters.
+proc clock_source_registers {} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set port [$block findBTerm [get_full_name $source]]
+      if {$port eq "NULL" || [$port getIoType] ne "OUTPUT"} {
+        continue
+      }
+      set net [$port getNet]
+      while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "NULL"} {
+          break
+        }
+        if {[[$driver getMaster] isSequential]} {
+          lappend registers [$driver getName]
+          break
+        }
+        set net NULL
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isInputSignal]} {
+            set net [$iterm getNet]
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+
 # Arrival of each register's clock at its pin, midway between the early and the late arrival, as
-# {clock {pin arrival ...} ...}. Clock gates are left out, because they are no sinks of the tree.
+# {clock {pin arrival ...} ...}. Clock gates and the registers that drive phy_clk are clock sources, not sinks of
+# the tree, and are left out.
 proc clock_arrivals {} {
   set arrivals [dict create]
+  set sources [clock_source_registers]
   foreach pin [all_registers -clock_pins] {
-    set cell [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
-    if {[string match ICG* $cell]} {
+    set inst [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property [get_lib_cells -of_objects $inst] name]]
+        || [get_full_name $inst] in $sources} {
       continue
     }
     set early [get_property $pin arrival_min_rise]

@@ -143,11 +143,10 @@ delay_clock_pins $quarter_roots $quarter_pins $half_pins 0.0 BUFx4_ASAP7_75t_$vt
 set forward_lead 75.0
 set core_pins [dict keys [dict get $arrivals clk_core]]
 set forward_pin [$forward_register getName]/CLK
-set other_core_pins [lsearch -all -inline -not -exact $core_pins $forward_pin]
-delay_clock_pins $core_pins [list $forward_pin] [concat $half_pins $quarter_pins] $forward_lead BUFx4_ASAP7_75t_$vt_first \
-  [centre_of_pins $core_pins] clk_core_forward
-delay_clock_pins $other_core_pins $other_core_pins [concat $half_pins $quarter_pins] 0.0 BUFx4_ASAP7_75t_$vt_first \
-  [centre_of_pins $other_core_pins] clk_core
+delay_clock_pins [concat $core_pins [list $forward_pin]] [list $forward_pin] [concat $half_pins $quarter_pins] \
+  $forward_lead BUFx4_ASAP7_75t_$vt_first [centre_of_pins [concat $core_pins [list $forward_pin]]] clk_core_forward
+delay_clock_pins $core_pins $core_pins [concat $half_pins $quarter_pins] 0.0 BUFx4_ASAP7_75t_$vt_first \
+  [centre_of_pins $core_pins] clk_core
 detailed_placement
 estimate_parasitics -placement
 
@@ -166,16 +165,15 @@ global_connect
 
 # REPORTS
 estimate_parasitics -placement
-source $::env(FLOW_DIR)/reports.tcl
 report_clock_arrivals $reports/6_1_tree_clocks.txt
-report_clock_slack $reports/6_1_tree_slack.txt
-report_cell_utilization $reports/6_1_tree_area.txt
+report_checks -path_delay max -group_path_count 1 -endpoint_path_count 1 -format end -digits 1 > $reports/6_1_tree_slack.txt
 report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} -digits 1 > $reports/6_1_tree_setup.txt
 report_checks -path_delay min -group_path_count 1 -digits 1 > $reports/6_1_tree_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_1_tree_electrical.txt
+report_design_area
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
-foreach file {6_1_tree_clocks.txt 6_1_tree_slack.txt 6_1_tree_area.txt} {
+foreach file {6_1_tree_clocks.txt 6_1_tree_slack.txt} {
   puts [string trim [read [open $reports/$file]]]
 }
 

@@ -1,9 +1,9 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/clock_arrivals.tcl
-source $::env(FLOW_DIR)/reports.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -32,15 +32,14 @@ global_connect
 # REPORTS
 estimate_parasitics -global_routing
 report_clock_arrivals $reports/7_1_grt_clocks.txt
-report_clock_slack $reports/7_1_grt_slack.txt
-report_unit_paths $reports/7_1_grt_units.txt
-report_cell_utilization $reports/7_1_grt_area.txt
+report_checks -path_delay max -group_path_count 1 -endpoint_path_count 1 -format end -digits 1 > $reports/7_1_grt_slack.txt
 report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} -digits 1 > $reports/7_1_grt_setup.txt
 report_checks -path_delay min -group_path_count 1 -digits 1 > $reports/7_1_grt_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_1_grt_electrical.txt
+report_design_area
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
-foreach file {7_1_grt_clocks.txt 7_1_grt_slack.txt 7_1_grt_area.txt} {
+foreach file {7_1_grt_clocks.txt 7_1_grt_slack.txt} {
   puts [string trim [read [open $reports/$file]]]
 }
 

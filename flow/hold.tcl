@@ -1,9 +1,21 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/clock_arrivals.tcl
-source $::env(FLOW_DIR)/reports.tcl
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-unset_case_analysis [get_ports scan_en]
+set stage [file rootname [file tail [file rootname $::env(FLOW_OUTPUT)]]]
+
+# MODE
+# Shift mode times scan_en and the scan ports against clk_scan, and phy_clk as data, which the functional
+# constraints leave out, so its hold is repaired in a session of its own after the functional one. OpenSTA passes no
+# edge through an ICG whose SE is held at 1, which would leave every gated register untimed, so scan_mode is freed
+# here and clk_scan reaches them through the gates.
+if {$::env(FLOW_MODE) eq "shift"} {
+  read_sdc $::env(FLOW_SHIFT_SDC)
+  unset_case_analysis [get_ports scan_mode]
+} else {
+  read_sdc $::env(FLOW_SDC)
+  unset_case_analysis [get_ports scan_en]
+}
+set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -14,7 +26,7 @@ estimate_parasitics -placement
 # to their gates at the fast corner too, and hold would be repaired against arrivals that never occur. The margin
 # covers flat timing of the top, which reads hold inside the channel 4 to 6 ps worse than the channel alone.
 set reports $::env(FLOW_REPORTS)
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 > $reports/6_cts_hold_before.txt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 > $reports/${stage}_hold_before.txt
 repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement -verbose
@@ -22,12 +34,12 @@ global_connect
 
 # REPORTS
 estimate_parasitics -placement
-report_clock_arrivals $reports/6_cts_clocks_ff.txt
-report_checks -path_delay min -group_path_count 1 -digits 1 > $reports/6_cts_hold.txt
-report_cell_utilization $reports/6_cts_area.txt
+report_clock_arrivals $reports/${stage}_clocks.txt
+report_checks -path_delay min -group_path_count 1 -digits 1 > $reports/${stage}_hold.txt
+report_design_area
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
-foreach file {6_cts_clocks_ff.txt 6_cts_area.txt} {
+foreach file [list ${stage}_clocks.txt] {
   puts [string trim [read [open $reports/$file]]]
 }
 

@@ -1,5 +1,4 @@
 source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/reports.tcl
 set reports $::env(FLOW_REPORTS)
 
 # DETAILED ROUTE

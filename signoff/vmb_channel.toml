@@ -3,8 +3,8 @@ design = "designs/vmb_channel.json"
 
 [files]
 synth = "build/flow/vmb_channel/1_synth.v"
-odb = "build/flow/vmb_channel/5_place.odb"
-gds = "build/flow/vmb_channel/6_final.gds"
+odb = "build/flow/vmb_channel/8_final.odb"
+gds = "build/flow/vmb_channel/vmb_channel.gds"
 
 # MODES
 [[mode]]
