@@ -135,7 +135,7 @@ credit                  4      every edge   free places in the response queue an
 ======================= ====== ============ ======================================================================
 
 lf_req_ready is loaded at every edge with the replay control's conditions for the next cycle (reset and initialization
-over, no pending advance, at least two free stamps and one free squash entry) and taken_next < 12, where taken_next
+over, no pending advance, at least two free stamps and one free squash entry) and taken_next < 11, where taken_next
 counts the access taken at this edge and subtracts those granted at it. The ready is registered, so the output leaves
 from a flip-flop, and the count is exact, so no entry is held back.
 
@@ -172,9 +172,9 @@ Queue sizes
 The sizes are set by the latency each queue covers at the full rate of its source, plus room for the cycles that an
 access waits for its bank.
 
-- Local request queue, 12 entries. A local access is counted from its take edge until its grant edge, at least three
+- Local request queue, 11 entries. A local access is counted from its take edge until its grant edge, at least three
   cycles (T0, T1, T2), and ready must already be high for the next take, so four entries keep one take in every cycle
-  without any wait. The remaining eight entries cover the cycles that an access waits for its bank, which is held for a
+  without any wait. The remaining seven entries cover the cycles that an access waits for its bank, which is held for a
   cycle after every write and for two cycles in sixteen by its scrubber. The local source recovers such a wait by taking
   two grants in one cycle.
 - Channel request queue, 6 entries. A channel access is counted from its capture edge until its grant, at least three
@@ -197,9 +197,9 @@ access waits for its bank.
   committed-cycle writes (R9), so this queue sets part of the local rate too.
 
 The testbench's workload run (seed 1, four links and the local port at full rate, uniformly random banks, 4,000 cycles)
-gives 2.999 accesses per cycle with these sizes (3,998 local and 7,997 remote accesses). It was repeated with single
+gives 2.999 accesses per cycle with these sizes (3,999 local and 7,996 remote accesses). It was repeated with single
 sizes changed, keeping the others. The rows without a note were run with the scrubber steps in turn. Those with a
-channel request queue of 5 or 6 also had the R9 waits and the channel's T1 fields as this note gives them, and the
+channel request queue of 5 or 6 or a local request queue of 10 or 11 also had the R9 waits and the channel's T1 fields as this note gives them, and the
 others a wait bit for every channel-queue entry and a T1 register. The rows marked "shared scrubber slot" were run
 earlier, when every bank pair took its scrubber step in the same cycle (slot_count = 0) and all banks were closed for
 two cycles in sixteen.
@@ -210,7 +210,10 @@ Sizes (local request, channel request, channel response)    Accesses   Local and
 =========================================================== ========== =========================
 12, 8, 8                                                    3.000      3,999 and 8,000
 12, 6, 8                                                    2.999      3,998 and 7,997
-12, 6, 7 (as above)                                         2.999      3,998 and 7,997
+12, 6, 7                                                    2.999      3,998 and 7,997
+11, 6, 7 (as above)                                         2.999      3,999 and 7,996
+10, 6, 7                                                    2.990      3,980 and 7,980
+11, 6, 6                                                    2.994      4,000 and 7,975
 12, 5, 8                                                    2.957      4,000 and 7,828
 12, 6, 7, local response queue 6                            2.990      3,987 and 7,971
 12, 8, 6                                                    2.994      3,977 and 8,000
