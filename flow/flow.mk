@@ -16,18 +16,18 @@ FLOW_PYTHON = $(FLOW_ENV) openroad -no_init -no_splash -threads $(FLOW_THREADS) 
 flow: flow-channel flow-top
 
 # KIT LIBRARIES
-# Uncompressed run-time copies of every corner's Liberty, for the tools that read no gzip.
+# Run-time copies of the kit's Liberty for every corner, uncompressed.
 FLOW_LIB_NAMES := $(notdir $(basename $(wildcard $(FLOW_KIT)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[SFT][SFT]_nldm_2[12]*.lib.gz))) \
   $(notdir $(wildcard $(FLOW_KIT)/lib/NLDM/asap7sc7p5t_SEQ_*VT_[SFT][SFT]_nldm_2*.lib)) fakeram_256x64.lib
 FLOW_LIBS := $(addprefix $(FLOW_BUILD)/lib/,$(FLOW_LIB_NAMES))
 
 $(FLOW_BUILD)/lib/%.lib: $(FLOW_KIT)/lib/NLDM/%.lib.gz
 	@mkdir -p $(dir $@)
-	gunzip -c $< > $@.tmp && mv $@.tmp $@
+	@gunzip -c $< > $@.tmp && mv $@.tmp $@
 
 $(FLOW_BUILD)/lib/%.lib: $(FLOW_KIT)/lib/NLDM/%.lib
 	@mkdir -p $(dir $@)
-	cp $< $@
+	@cp $< $@
 
 # CONSTRAINTS
 FLOW_SDC_vmb_channel ?= constraints/vmb_channel.func.sdc
