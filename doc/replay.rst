@@ -379,4 +379,94 @@ emulated cycles are closed within 8,192 cycles.
 Model checking
 --------------
 
-The models and their results are described here when they have run.
+Two Murphi models in protocol/ check these rules. ``protocol/run_models.sh`` (``make model``) generates C from each with
+rumur, compiles it with ``cc -O2 -mcx16``, and runs it with four checker threads and a limit of 300 s. Each model runs once
+as written, where it must find no error, and once with each of its switches turned off. A switch brings back the rule
+that the plan had before a finding, and the run must then find the error given below. The script fails on any other
+outcome, on a time-out, and on a switch that it cannot find.
+
+The message model (replay_messages.m) has the cluster, the replay control and one link partner, with every access a single
+message. Emulated cycle numbers are kept modulo 4, the link queues hold two messages each way, and the partner sends two
+writes in each of its cycles. It checks that the cluster and the block agree on the run-ahead cycle at every access taken
+and at every squash, that a remote write is performed in its own emulated cycle, and that the partner stays at most one
+cycle ahead. A message that the receiver's state does not expect is an error: a write response without a write, and a
+refused write to a partner that reports its cycles finished only once its writes are answered. From every state, a state
+without a pending advance and a state with committed cycle 0 must be reachable.
+
+The pipeline model (replay_pipeline.m) is one bank pair cycle by cycle from T0 to T5, with the local port register, T1, the
+local queue, the channel-port register, the remote queue, the signatures, the squash register, the stamps, the squashed
+ranges, the scrubber and the advance drain, and with the stalls of this document (lf_req_ready, the held channel port, the
+two-slot hold, the reserved scrub slot, the R9 rule). Ghost state follows the ideal emulation: the committed word of
+each row, the run-ahead cycle's writes, the rows that the run-ahead cycle has read, and the advance that the cluster has
+made. It checks in every state:
+
+- the committed version that the stamps select equals the ideal committed word;
+- the current slot holds a committed version;
+- every line stamp lies between floor_stamp and next_stamp - 1, and an allocated stamp is carried by no line, is not
+  squashed and is neither the committed nor the run-ahead stamp;
+- a local read of the run-ahead cycle returns the committed word, and no remote write of the committed cycle changes a
+  row that the run-ahead cycle has read unless that cycle is squashed before its advance;
+- a remote write is performed in its own emulated cycle, and an advance is applied only when the cluster made it;
+- from every state, a state is reachable in which no advance is pending, lf_req_ready is high and no remote write waits.
+
+The pipeline model is cut down to finish within the limit. It leaves out:
+
+- the other seven bank pairs, the crossbars, the response queues and their back-pressure, remote reads, bank enables and
+  error responses;
+- the hash and the seed: each row has one signature bit, and a lookup may hit falsely whenever a bit is set;
+- SRAM contents of row 1, whose local reads only feed the signatures, so only row 0 shows versions;
+- any order of arbitration but the local port first, and any phase of the channel's half-rate port but one;
+- the words: the cluster writes 1 and the channel writes 0 and 1 in turn;
+- response stamps;
+- the initialization pass itself, since the model starts after it (with the switch off, row 0's next slot starts with
+  stamp 0 or 1 and either word).
+
+Its sizes are stamps modulo 5, two rows, two squashed ranges, a reserved scrub slot in every four cycles, two local
+accesses between T0 and the grant, and one remote queue entry. At this size a pass is eight cycles, so a squashed stamp
+can be freed and allocated again while a write of the squashed cycle still waits in its queue. The model therefore
+suppresses such a write by a squashed bit, set at the squash edge in every local access from T0 to T3, and not by a
+compare of its own stamp. The two agree when every local access reaches T4 within one pass (4,096 cycles) of being
+taken, which the arbitration must guarantee.
+
+Results of ``protocol/run_models.sh`` with rumur 2025.02.02. The runs that find an error stop there, and their state
+counts vary from run to run with the order of the four threads.
+
+========================================= ============== ======== ===================================================
+Run                                       States         Time (s) Result
+========================================= ============== ======== ===================================================
+replay_messages                           45,552         0        no error
+replay_messages, R4 off                   3,198          0        deadlock: the partner's write waits for a stamp
+                                                                  that was squashed (R4)
+replay_messages, barrier off              527,392        3        no error: late writes are refused
+replay_messages, case 2 and barrier off   837            0        remote write performed in another emulated cycle
+replay_pipeline                           2,476,705      187      no error
+replay_pipeline, R2 off                   9,636          0        committed data differs from the emulation
+replay_pipeline, R3 off                   765,801        5        a read of the next cycle missed the run-ahead
+                                                                  cycle's write
+replay_pipeline, R4 off                   1,669,332      14       remote write performed in another emulated cycle
+replay_pipeline, R7 and case 5 off        2,464,645      14       line stamp outside the window
+replay_pipeline, case 1 off               207            0        committed data differs from the emulation
+replay_pipeline, case 2 off               64,826         1        remote write performed in another emulated cycle
+replay_pipeline, case 3 off               463,447        3        advance applied that the cluster did not make
+replay_pipeline, case 5 off               769,398        5        line stamp outside the window
+replay_pipeline, relabel off              1,956,090      228      the local port never opens again
+replay_pipeline, range rule off           1,173,240      8        committed data differs from the emulation
+========================================= ============== ======== ===================================================
+
+In an earlier run of the same model, R7 alone off gave no error in the safety search, because the stamp reserve of case
+5 closes the local port, so the bank idles and the scrubber catches up. Its liveness search did not finish within the
+limit, so the run turns off both. The liveness search takes most of the time of the full runs, and the relabel run is
+the one nearest the limit.
+
+What the models decided:
+
+- The relabel. Without it, squashes of one cycle use up the free stamps while the committed stamp stays the oldest one
+  carried, and the cluster cannot replay its cycle (relabel off). The model's cluster pulses cyc_advance after a squash
+  only once an access of the replay has been taken, as a real cluster must.
+- A range grows only by the stamp right after its last one (range rule off).
+- A remote write takes its stamp at T4, so that a relabel while it waits in its queue does not leave a line below the
+  floor.
+- A partner should report a cycle finished only once its writes of that cycle are answered. Otherwise a write can arrive
+  after the advance and is refused as late (barrier off), which is the outcome that decision 2 gives.
+
+Each error trace is a testbench case in tests/cases/replay_sequences.rst, written as the sequence at the ports.

@@ -1,0 +1,2 @@
+model:
+	protocol/run_models.sh
