@@ -33,32 +33,32 @@ Terms and timing
 State
 -----
 
-=================== ============== ============================================================================
-Register            Bits           Contents
-=================== ============== ============================================================================
-committed_cycle     8              Emulated cycle number of the committed cycle (low eight bits)
-committed_stamp     8              Label given to committed-cycle writes and to scrubbed lines
-runahead_stamp      8              Stamp of the cluster's run-ahead cycle
-next_stamp          8              The next stamp to be allocated
-floor_stamp         8              The oldest stamp that a line may still carry
-pass_floor          8              Value that floor_stamp takes at the end of the scrub pass now running
-label_state         2              normal, squashed or relabeled (see `Stamp allocation`_)
-squash entry 0 to 3 4 x (8 + 8 + 2) First stamp, last stamp and state (free, active or draining) of a squashed range
-newest_entry        2              The entry written by the latest squash
-signature0, 1       2 x 256        Read signatures of the run-ahead cycle, indexed by H0 and H1
-active_seed         16             Hash seed in use since the last clearing of the signatures
-advance_pending     1              A cyc_advance has been taken and is neither applied nor cancelled
-scrub_row           8              Row of the next scrubber step
-slot_count          4              Position in the sixteen-cycle scrub period
-init_row            9              Row of the initialization pass, and whether it still runs
-=================== ============== ============================================================================
+=================== ================== ========================================================================
+Register            Bits               Contents
+=================== ================== ========================================================================
+committed_cycle     8                  Emulated cycle number of the committed cycle (low eight bits)
+committed_stamp     8                  Label given to committed-cycle writes and to scrubbed lines
+runahead_stamp      8                  Stamp of the cluster's run-ahead cycle
+next_stamp          8                  The next stamp to be allocated
+floor_stamp         8                  The oldest stamp that a line may still carry
+pass_floor          8                  Value that floor_stamp takes at the end of the scrub pass now running
+label_state         2                  normal, squashed or relabeled (see `Stamp allocation`_)
+squash entry 0 to 3 4 x (8 + 8 + 2)    First stamp, last stamp and state (free, active or draining) of a squashed range
+newest_entry        2                  The entry written by the latest squash
+signature0, 1       2 x 256            Read signatures of the run-ahead cycle, indexed by H0 and H1
+active_seed         16                 Hash seed in use since the last clearing of the signatures
+advance_pending     1                  A cyc_advance has been taken and is neither applied nor cancelled
+scrub_row           8                  Row of the next scrubber step
+slot_count          4                  Position in the sixteen-cycle scrub period
+init_row            9                  Row of the initialization pass, and whether it still runs
+=================== ================== ========================================================================
 
 The free stamps are those from next_stamp up to floor_stamp - 1. Their number is
 
   free_stamps = (floor_stamp - next_stamp) mod 256.
 
 Every line slot, and every write in flight that can still be performed, carries a stamp from floor_stamp up to
-next_stamp - 1. The models check this window invariant in every state.
+next_stamp - 1. The pipeline model checks this for the line slots in every state.
 
 Every bank pair uses these registers as they stand in its own T4 cycle. The RTL may keep copies beside the bank pairs
 (the squash distribution register is one), provided that every copy changes at the edge given here.
@@ -82,28 +82,29 @@ Line versions
 The table gives what each access does at T4. "Write" means that the new entries are captured by the SRAMs at the end of
 T4. Both SRAMs are written where both columns change.
 
-============================================ ============ ====================== ==================== ===============
-Access                                       Next slot    Current becomes        Next becomes         Returns
-============================================ ============ ====================== ==================== ===============
-read (local or remote)                       committed    unchanged              unchanged            next
-read (local or remote)                       run-ahead or unchanged              unchanged            current
-                                             squashed
-local write, own stamp = runahead_stamp      run-ahead    unchanged              (run-ahead, word)
-local write, own stamp = runahead_stamp      committed    old next entry         (run-ahead, word)
-local write, own stamp = runahead_stamp      squashed     unchanged              (run-ahead, word)
-local write, own stamp other than run-ahead  any          not written            not written
-remote write of the committed cycle          run-ahead    (committed, word)      unchanged
-remote write of the committed cycle          committed    old next entry         (committed, word)
-remote write of the committed cycle          squashed     unchanged              (committed, word)
-scrubber step                                committed    (committed, next word) (committed, next word)
-scrubber step                                run-ahead    (committed, cur. word) unchanged
-scrubber step                                squashed     (committed, cur. word) (committed, cur. word)
-============================================ ============ ====================== ==================== ===============
+=========================================== ===================== ========================= ========================= =======
+Access                                      Next slot             Current becomes           Next becomes              Returns
+=========================================== ===================== ========================= ========================= =======
+read (local or remote)                      committed             unchanged                 unchanged                 next
+read (local or remote)                      run-ahead or squashed unchanged                 unchanged                 current
+local write, own stamp = runahead_stamp     run-ahead             unchanged                 (run-ahead, word)
+local write, own stamp = runahead_stamp     committed             old next entry            (run-ahead, word)
+local write, own stamp = runahead_stamp     squashed              unchanged                 (run-ahead, word)
+local write, own stamp other than run-ahead any                   not written               not written
+remote write of the committed cycle         run-ahead             (committed, word)         unchanged
+remote write of the committed cycle         committed             old next entry            (committed, word)
+remote write of the committed cycle         squashed              unchanged                 (committed, word)
+scrubber step                               committed             (committed, next word)    (committed, next word)
+scrubber step                               run-ahead             (committed, current word) unchanged
+scrubber step                               squashed              (committed, current word) (committed, current word)
+=========================================== ===================== ========================= ========================= =======
 
 In the table, "committed" in a new entry is committed_stamp and "run-ahead" is runahead_stamp, both as they stand in T4.
 A remote write takes its stamp at T4 and not at T1, because the committed stamp can be relabeled while the write waits in
 its queue (see `Stamp allocation`_). A local write whose own stamp is no longer the run-ahead stamp belongs to a squashed
-cycle, and its write enables are held low (the write-enable suppression of the plan).
+cycle, and its write enables are held low (the write-enable suppression of the plan). The compare is exact only while every local
+access reaches T4 within one scrub pass (4,096 cycles) of being taken, because a squashed stamp is freed no sooner than a
+whole pass after its squash and can then be allocated again. The arbitration must guarantee this bound.
 
 The scrubber step puts the committed stamp on every slot that it rewrites, so that after a whole pass no line carries a
 stamp older than the committed stamp at the pass start.
