@@ -10,6 +10,7 @@ include tb/tb.mk
 include scripts/checks.mk
 include formal/formal.mk
 include scripts/own.mk
+include protocol/models.mk
 
 # Quick local check, the same bench that sign-off runs
 test: model-test cases-check bench
