@@ -6,6 +6,7 @@ SHELL := /bin/bash
 all: bench flow
 
 include flow/flow.mk
+include flow/backend.mk
 include tb/tb.mk
 include scripts/checks.mk
 include formal/formal.mk
