@@ -23,8 +23,8 @@ T0    Cycle e. Local port register, with the run-ahead     Cycle r and later. Ch
 T1    Cycle e + 1. T1 register. Bank decode, bank enable,  T1 flags, fields still in T0. Bank decode, bank enable,
       hashes. A read is inserted into the signatures and   refusal of a late write or a disabled bank, lookup
       the access enters the queue at the end of T1.        address registered. Enqueue at the end of T1.
-T2    In the queue. Per-bank arbitration; the grant is     In the queue. A committed-cycle write looks up the
-      registered at the end of T2.                         signatures in its first T2 cycle. Arbitration.
+T2    In the queue. Per-bank arbitration on the offer      In the queue. A committed-cycle write looks up the
+      registers; the grant is registered at the end of T2. signatures in its first T2 cycle. Arbitration.
 T3    Issue slot. The access crosses the request           Same.
       crossbar and the SRAMs capture the read at the end.
 T4    Read data, stamp class, version select. A write is   Same.
@@ -85,10 +85,13 @@ quarter_phase_q     3      every edge     quarter_phase of the last three cycles
 link_up_q           1      every edge     link_up of the last cycle
 req_ready           1      half edge      1 when the request sampled at this edge was captured
 t0_valid, fields    85     half edge      the captured request (write, address, word, cycle, tag, epoch)
-taken               4      every edge     accesses of this channel in T0, T1 or the queue
+taken               4      every edge     accesses of this channel in T0, T1 or the queue, counted out one
+                                          edge after their grant
 t1_valid, flags     3      every edge     the request left T0, and its late and committed-write flags
 rsp_valid           1      half edge      1 when rsp_ready was high at this edge and a response was waiting
 credit              3      every edge     free entries of the channel's response queue, less those reserved
+                                          one edge after their grant
+credit_above        2      every edge     credit above 0 and above 1
 config_valid        1      every edge     a configuration was sampled at the last half edge
 config fields       24     half edge      cfg_bank_enable and cfg_hash_seed
 squash_pending      1      every edge     a squash notice waits for the next quarter edge
@@ -99,7 +102,8 @@ A request is captured at a half edge when req_valid is high, link_up_q is high, 
 is below the queue size, and the T0 register is empty. req_ready then stays high until the next half edge, so the
 channel sees it at its own edge in between. No capture is made at the edge at which a request leaves T0, so the T0
 fields still hold it in T1 and serve as its T1 fields. A write that ends its wait in a half-edge cycle therefore delays
-the next capture by one half period.
+the next capture by one half period. The crossbar sees a free response entry when credit is above the grants of the
+last edge, which credit does not count yet.
 
 In every T0 cycle the distance d = t0_cycle - committed_cycle (mod 256) is formed. A write with d from 1 to 127 waits in
 T0 and no further request is captured. A write with d from 128 to 255 moves on as late. Every other request moves to T1
@@ -127,17 +131,20 @@ Register                Bits   Loaded       Contents
 lf_req_ready            1      every edge   see below
 t0_valid, fields        85     take edge    write, address, word, tag and the access's own stamp
 t1_valid, fields        85     every edge   the access in T1
-taken                   4      every edge   local accesses in T0, T1 or the queue
+taken                   4      every edge   local accesses in T0, T1 or the queue, counted out one edge after
+                                            their grant
 lf_rsp_valid            1      every edge   the output register holds a response
 lf_rsp_data fields      74     on a pop     word, stamp, write, tag and error, placed as :doc:`interface` gives
 credit                  4      every edge   free places in the response queue and the output register, less those
-                                            reserved
+                                            reserved one edge after their grant
+credit_above            4      every edge   credit above 0, 1, 2 and 3, so the crossbar's credit is a 4:1 select
 ======================= ====== ============ ======================================================================
 
 lf_req_ready is loaded at every edge with the replay control's conditions for the next cycle (reset and initialization
-over, no pending advance, at least two free stamps and one free squash entry) and taken_next < 11, where taken_next
-counts the access taken at this edge and subtracts those granted at it. The ready is registered, so the output leaves
-from a flip-flop, and the count is exact, so no entry is held back.
+over, no pending advance, at least two free stamps and one free squash entry) and taken_next < 13, where taken_next
+counts the access taken at this edge and subtracts those granted at the last edge. The ready is registered, so the
+output leaves from a flip-flop. A queue entry is freed one edge after its grant, which is the edge at which taken
+drops, so the count matches the entries that can be written.
 
 The output register loads the head of the local response queue when it is empty or its response is taken at this edge.
 
@@ -153,17 +160,28 @@ issue slots (a performed write), and the payload. The payload holds only what th
 An entry's "after" row records the older entries of its own bank,
 set when it is written, so an entry is eligible only when no older entry of its bank remains. The queue therefore
 issues in order within a bank and out of order across banks, and offers at most one head per bank to the arbiters.
-A granted entry is freed at the grant edge, and its payload is read across the crossbar in the next cycle, before the
-entry can be written again. In that cycle (T3) the tag fields (tag, error, and the epoch of a channel access or the write
-flag of a local one) are also written into the next entry of the source's response queue, so they do not travel through
-the crossbar and the bank pair.
+
+The offer is registered. At every edge the queue loads, for each bank, request, request_long and the index of the head
+entry, all formed from its own next state (the entries left after the last edge's grants, the entry written at this
+edge, and the new R9 waits), so the arbiters start from flip-flops. An access enqueued at edge t is offered in cycle t.
+The queue does not see the grant at the grant edge g. It loads issue_select from the accepted bank and the registered
+head index, and in cycle g (T3) the entry still drives its payload across the crossbar while the crossbar masks its
+offer. The entry is freed at edge g + 1 and may be written again at that edge. In T3 the tag fields (tag, error, and
+the epoch of a channel access or the write flag of a local one) are also written into the next entry of the source's
+response queue, so they do not travel through the crossbar and the bank pair.
+
+Because the next offer of a bank is formed only after the grant is known, two accesses of one source to one bank are
+granted at least two edges apart. A read that follows a read of the same source to the same bank loses a cycle. A
+write already holds the next slot (R1), so it loses nothing.
 
 The local queue also keeps, for each entry and each channel, the channel-queue entry that it must wait for (R9): a
 valid bit and the entry's index. When a local read is enqueued, the youngest channel-queue entry that holds a
-committed-cycle write to the same bank, and is not granted at that edge, is recorded for each channel. A channel queue
+committed-cycle write to the same bank, and was not granted at the last edge, is recorded for each channel. A write
+granted at the enqueue edge itself is recorded too, because the local queue sees channel grants one edge late. A channel queue
 grants its writes to one bank in order, so once that entry is granted, every older one is too. Each channel-queue entry
 keeps a flag that marks the youngest write of its bank, cleared when a later write to the bank is enqueued. The read is not
-eligible until the recorded entries of all four channels have been granted. A remote write enqueued at the
+eligible until the recorded entries of all four channels have been granted. Each wait clears at the edge after the
+write's grant g, so the read is granted at g + 2 at the earliest. A remote write enqueued at the
 same edge is not recorded, because the read is already in the signatures when the write looks up.
 
 Queue sizes
@@ -172,16 +190,18 @@ Queue sizes
 The sizes are set by the latency each queue covers at the full rate of its source, plus room for the cycles that an
 access waits for its bank.
 
-- Local request queue, 11 entries. A local access is counted from its take edge until its grant edge, at least three
-  cycles (T0, T1, T2), and ready must already be high for the next take, so four entries keep one take in every cycle
-  without any wait. The remaining seven entries cover the cycles that an access waits for its bank, which is held for a
+- Local request queue, 13 entries. A local access is counted from its take edge until the edge after its grant, at
+  least four cycles (T0, T1, T2 and the issue slot), and ready must already be high for the next take, so five entries
+  keep one take in every cycle without any wait. The remaining eight entries cover the cycles that an access waits for its bank, which is held for a
   cycle after every write and for two cycles in sixteen by its scrubber. The local source recovers such a wait by taking
-  two grants in one cycle.
-- Channel request queue, 6 entries. A channel access is counted from its capture edge until its grant, at least three
-  cycles, and a channel offers one access every two cycles, so two entries suffice without waits. The channel loses the
+  two grants in one cycle. A read that follows a read of its own bank waits a cycle as well, and a read that waits for a
+  remote write (R9) is granted one edge later, which the extra entries cover (see the runs below).
+- Channel request queue, 6 entries. A channel access is counted from its capture edge until the edge after its grant,
+  at least four cycles, and a channel offers one access every two cycles, so two entries suffice without waits. The channel loses the
   contested banks to the local source every other time (see `Arbitration`_), and a refused access costs the link its
   slot for good, so four more entries cover the waits.
-- Local response queue, 8 entries, plus the output register. A place is reserved at the grant edge g, the tag fields
+- Local response queue, 8 entries, plus the output register. A place is reserved at the grant edge g (credit counts it
+  at g + 1, and until then the crossbar sees credit less the grants of the last edge), the tag fields
   are written at g + 1 and the word at g + 3, the response moves to the output register at g + 4 and is taken at g + 5
   at the earliest, so the place comes back for the grant at g + 6. A place is therefore held for six grant edges. The
   local source makes one grant an edge on average, and after a wait for a bank it makes pairs of grants, so six
@@ -235,11 +255,14 @@ does not.
 Arbitration
 -----------
 
-Arbitration is in T2 and is registered at its end. A bank is available unless a write or a scrubber step was granted
+Arbitration is in T2 and is registered at its end. It starts from registers only: the queues' offer registers, the
+credit compares, the scrubber slots decoded one edge ahead, long_slot_q, channel_turn and the pointers. A bank is
+available unless a write or a scrubber step was granted
 to it at the last edge (R1), or its scrubber is granted this cycle. In the cycle before a bank's scrubber grant no write
 is granted to that bank, because it would hold the scrubber's slot.
 
-1. Every source offers its eligible head in each bank, provided it has a free response entry. A channel's or the local
+1. Every source offers its eligible head in each bank, provided it has a free response entry. A bank in which the
+   source was granted at the last edge is masked, because that entry is still in the queue. A channel's or the local
    source's write to a bank is withheld in the cycle before that bank's scrubber grant.
 2. The local source takes up to two available banks from those where it wins, round robin from the bank after its last
    grant. It needs two response entries for a second grant. It wins a bank where no channel offers, and also where a

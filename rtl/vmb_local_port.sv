@@ -26,7 +26,7 @@ module vmb_local_port
   output logic [DATA_W-1:0]   t1_data,
   output logic [STAMP_W-1:0]  t1_stamp,           // the access's own stamp
   output logic [TAG_W-1:0]    t1_tag,
-  input  logic [1:0]          issued,             // grants of ours at this edge
+  input  logic [1:0]          issued,             // grants of ours at the last edge
 
   // RESPONSE QUEUE
   input  logic                response_waiting,
@@ -101,18 +101,28 @@ module vmb_local_port
   assign response_taken = lf_rsp_valid && lf_rsp_ready;
   assign response_load = !lf_rsp_valid || lf_rsp_ready;
   assign response_pop = response_load && response_waiting;
-  assign response_credit = credit != '0;
-  assign response_credit_two = credit > CREDIT_W'(1);
+  // A grant is counted one edge late, so those made at the last edge are held back here. The compares are
+  // registered, so the arbiters see the credit one gate after a flop.
+  logic [CREDIT_W-1:0] credit_next;
+  logic [3:0]          credit_above;      // credit above 0, 1, 2 and 3
+
+  assign credit_next = credit - CREDIT_W'(issued) + CREDIT_W'(response_taken);
+  assign response_credit = credit_above[issued];
+  assign response_credit_two = credit_above[issued + 2'd1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lf_rsp_valid <= 1'b0;
       credit <= CREDIT_W'(RESPONSE_ENTRIES + 1);
+      credit_above <= '1;
     end else begin
       if (response_load) begin
         lf_rsp_valid <= response_waiting;
       end
-      credit <= credit - CREDIT_W'(issued) + CREDIT_W'(response_taken);
+      credit <= credit_next;
+      for (int n = 0; n < 4; n++) begin
+        credit_above[n] <= credit_next > CREDIT_W'(n);
+      end
     end
   end
 

@@ -54,7 +54,7 @@ module vmb_port_register
   output logic [TAG_W-1:0]    t1_tag,
   output logic                t1_epoch,
   output logic                t1_counted,         // a committed-cycle write
-  input  logic                issued,             // the queue granted one of ours
+  input  logic                issued,             // the queue granted one of ours at the last edge
 
   // RESPONSE QUEUE, WHOSE HEAD DRIVES THE RSP FIELDS
   input  logic                response_waiting,
@@ -173,19 +173,27 @@ module vmb_port_register
   assign launch = half_edge && rsp_ready && (rsp_valid ? response_two_waiting : response_waiting);
   assign response_pop = link_up_q ? half_edge && rsp_valid : response_waiting;
   assign credit_return = (link_up_q && launch) || (response_pop && !rsp_valid);
-  assign response_credit = credit != '0;
+  // A grant is counted one edge late, so the one made at the last edge is held back here. The two compares are
+  // registered, so the arbiters see the credit one gate after a flop.
+  logic [CREDIT_W-1:0] credit_next;
+  logic [1:0]          credit_above;      // credit > 0 and credit > 1
+
+  assign credit_next = credit - CREDIT_W'(issued) + CREDIT_W'(credit_return);
+  assign response_credit = issued ? credit_above[1] : credit_above[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
       credit <= CREDIT_W'(RESPONSE_ENTRIES);
+      credit_above <= 2'b11;
     end else begin
       if (!link_up_q) begin
         rsp_valid <= 1'b0;
       end else if (half_edge) begin
         rsp_valid <= launch;
       end
-      credit <= credit - CREDIT_W'(issued) + CREDIT_W'(credit_return);
+      credit <= credit_next;
+      credit_above <= {credit_next > CREDIT_W'(1), credit_next != '0};
     end
   end
 

@@ -93,6 +93,7 @@ module vmb_replay_control
   logic                                any_free_d;
   logic [STAMP_W-1:0]                  free_stamps_d;
   logic                                init_running_d;
+  logic [3:0]                          slot_count_d;
   logic [REMOTE_COUNT_W-1:0]           remote_enter_count;
   logic [REMOTE_COUNT_W-1:0]           remote_leave_count;
   logic [LOCAL_COUNT_W-1:0]            local_leave_count;
@@ -103,10 +104,20 @@ module vmb_replay_control
   assign advance_take = cyc_advance && !init_running && !advance_pending && !lf_squash;
   assign apply = advance_pending && !lf_squash && local_count == '0 && remote_count == '0
                  && !(|remote_waiting) && free_stamps != '0;
-  // Bank pair k steps at slot_count 2k, so the sources lose one bank at a time.
-  for (genvar b = 0; b < BANKS; b++) begin : g_scrub
-    assign scrub_slot[b] = !init_running && slot_count == 4'(2 * b);
-    assign scrub_next[b] = !init_running && slot_count == 4'(2 * b - 1);
+  // Bank pair k steps at slot_count 2k, so the sources lose one bank at a time. The decode is registered from the
+  // next count, because the arbiters start from it.
+  assign slot_count_d = init_running ? slot_count : slot_count + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scrub_slot <= '0;
+      scrub_next <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        scrub_slot[b] <= !init_running_d && slot_count_d == 4'(2 * b);
+        scrub_next[b] <= !init_running_d && slot_count_d == 4'(2 * b - 1);
+      end
+    end
   end
 
   assign pass_start = scrub_slot[0] && scrub_row == '0;
@@ -283,9 +294,7 @@ module vmb_replay_control
       last_step_t3 <= 1'b0;
       last_step_t4 <= 1'b0;
     end else begin
-      if (!init_running) begin
-        slot_count <= slot_count + 1'b1;
-      end
+      slot_count <= slot_count_d;
       if (scrub_slot[BANKS-1]) begin
         scrub_row <= scrub_row + 1'b1;
       end

@@ -10,7 +10,7 @@ module vmb_request_crossbar
   input  logic                                clk,
   input  logic                                rst_n,
 
-  // T2 REQUESTS
+  // T2 OFFER REGISTERS
   input  logic [SOURCES-1:0][BANKS-1:0]       request,
   input  logic [SOURCES-1:0][BANKS-1:0]       request_long,
   input  logic [CHANNELS-1:0]                 channel_credit,   // a response entry is free
@@ -50,6 +50,8 @@ module vmb_request_crossbar
   logic [BANKS-1:0][CHANNELS-1:0]       channel_long;
   logic [BANKS-1:0]                     long_slot;
   logic [BANKS-1:0]                     local_channel_lost;
+  logic [SOURCES-1:0][BANKS-1:0]        notice;           // granted at the last edge
+  logic [SOURCES-1:0][BANKS-1:0]        offer;
 
   // Round robin: the first request at or after the pointer, wrapping round.
   function automatic logic [CHANNELS-1:0] pick_channel(input logic [CHANNELS-1:0] requests,
@@ -115,16 +117,28 @@ module vmb_request_crossbar
 
   assign source_enable = {local_credit, channel_credit};
 
+  // GRANT NOTICE
+  // A queue frees its granted entry one edge after the grant, so the entry's offer is masked here in its issue slot.
+  for (genvar b = 0; b < BANKS; b++) begin : g_notice
+    for (genvar k = 0; k < CHANNELS; k++) begin : g_channel
+      assign notice[k][b] = bank_port[b][k];
+    end
+
+    assign notice[LOCAL][b] = bank_port[b][LOCAL] || bank_port[b][LOCAL + 1];
+  end
+
+  assign offer = request & ~notice;
+
   // BANK AVAILABILITY
   // A write or scrub step writes its SRAMs at the end of its T4, the edge at which the next slot's read would be
   // captured, so that slot stays empty. A write may not take the slot before the scrubber's either.
   for (genvar b = 0; b < BANKS; b++) begin : g_offer
     for (genvar k = 0; k < CHANNELS; k++) begin : g_channel
-      assign channel_offer[b][k] = request[k][b] && source_enable[k] && !(scrub_next[b] && request_long[k][b])
+      assign channel_offer[b][k] = offer[k][b] && source_enable[k] && !(scrub_next[b] && request_long[k][b])
                                    && !long_slot_q[b] && !scrub_slot[b];
     end
 
-    assign local_offer[b] = request[LOCAL][b] && source_enable[LOCAL] && !(scrub_next[b] && request_long[LOCAL][b])
+    assign local_offer[b] = offer[LOCAL][b] && source_enable[LOCAL] && !(scrub_next[b] && request_long[LOCAL][b])
                             && !long_slot_q[b] && !scrub_slot[b];
     assign local_wins[b] = local_offer[b] && !(|channel_offer[b] && channel_turn[b]);
   end

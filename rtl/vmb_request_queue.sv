@@ -9,7 +9,8 @@ module vmb_request_queue
   parameter int ISSUE = 1,                   // grants a cycle, each to another bank
   localparam int WAIT_W = WAIT_GROUPS * WAIT_SLOTS,
   localparam int ISSUE_W = $clog2(ISSUE + 1),
-  localparam int WAIT_INDEX_W = $clog2(WAIT_SLOTS)
+  localparam int WAIT_INDEX_W = $clog2(WAIT_SLOTS),
+  localparam int INDEX_W = $clog2(DEPTH)
 )(
   input  logic                           clk,
   input  logic                           rst_n,
@@ -20,14 +21,14 @@ module vmb_request_queue
   input  logic                           enqueue_long,    // a performed write, which holds two issue slots
   input  logic [ACCESS_W-1:0]           enqueue_payload,
   input  logic [WAIT_W-1:0]              enqueue_wait,    // youngest older remote write to the bank, one a group
-  input  logic [WAIT_W-1:0]              wait_issued,     // remote writes granted at this edge
+  input  logic [WAIT_W-1:0]              wait_issued,     // remote writes granted at the last edge
 
-  // ARBITRATION, T2
+  // OFFER REGISTERS AND GRANT, T2
   output logic [BANKS-1:0]               request,
   output logic [BANKS-1:0]               request_long,
   input  logic [ISSUE-1:0][BANKS-1:0]    accept,          // each one-hot or zero
-  output logic [ISSUE_W-1:0]             issued,          // grants at this edge
-  output logic [DEPTH-1:0]               grant_slot,
+  output logic [ISSUE_W-1:0]             issued,          // grants made at the last edge
+  output logic [DEPTH-1:0]               grant_slot,      // entries granted at the last edge
   output logic [DEPTH-1:0]               slot_last_long,  // youngest write of its bank
   output logic [DEPTH-1:0][BANK_W-1:0]   slot_bank,
 
@@ -48,49 +49,39 @@ module vmb_request_queue
   logic [WAIT_GROUPS-1:0][WAIT_INDEX_W-1:0]            enqueue_wait_index;
   logic [DEPTH-1:0][WAIT_GROUPS-1:0]                   wait_done;
   logic [ISSUE-1:0][DEPTH-1:0]     issue_select;
-  logic [ISSUE-1:0][DEPTH-1:0]     port_slot;
+  logic [BANKS-1:0][INDEX_W-1:0]   head_index;     // entry offered in each bank
 
-  logic [DEPTH-1:0]                eligible;
-  logic [DEPTH-1:0][BANKS-1:0]     eligible_bank;
-  logic [BANKS-1:0][DEPTH-1:0]     bank_head;      // eligible_bank by bank
-  logic [DEPTH-1:0][ISSUE-1:0]     slot_port;      // port_slot by slot
-  logic [ISSUE-1:0]                port_used;
+  logic [DEPTH-1:0]                freed;          // granted at the last edge, free at the next
   logic [DEPTH-1:0]                free_slot;
   logic [DEPTH-1:0]                allocate;
   logic [DEPTH-1:0]                same_bank;
+  logic [DEPTH-1:0]                valid_next;
+  logic [DEPTH-1:0]                long_next;
+  logic [DEPTH-1:0][BANK_W-1:0]    bank_next;
+  logic [DEPTH-1:0][DEPTH-1:0]     after_next;
+  logic [DEPTH-1:0][WAIT_GROUPS-1:0] wait_valid_next;
+  logic [DEPTH-1:0]                eligible_next;
+  logic [BANKS-1:0]                request_next;
+  logic [BANKS-1:0]                request_long_next;
+  logic [BANKS-1:0][INDEX_W-1:0]   head_index_next;
+  logic [ISSUE-1:0][DEPTH-1:0]     select_next;
 
-  // HEAD OF EACH BANK
-  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
-    assign eligible[i] = valid[i] && !(|(after[i] & valid)) && !(|wait_valid[i]);
-
-    for (genvar b = 0; b < BANKS; b++) begin : g_bank
-      assign eligible_bank[i][b] = eligible[i] && bank[i] == BANK_W'(b);
-      assign bank_head[b][i] = eligible_bank[i][b];
+  // GRANTS OF THE LAST EDGE
+  // A granted entry stays valid through its issue slot, where it still drives the payload, and leaves at the next
+  // edge. The crossbar masks its offer in that slot.
+  always_comb begin
+    freed = '0;
+    for (int p = 0; p < ISSUE; p++) begin
+      freed = freed | issue_select[p];
     end
-
-    for (genvar p = 0; p < ISSUE; p++) begin : g_port
-      assign port_slot[p][i] = |(eligible_bank[i] & accept[p]);
-      assign slot_port[i][p] = port_slot[p][i];
-    end
-
-    assign grant_slot[i] = |slot_port[i];
   end
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_request
-    assign request[b] = |bank_head[b];
-    assign request_long[b] = |(bank_head[b] & long);
-  end
-
-  for (genvar p = 0; p < ISSUE; p++) begin : g_used
-    assign port_used[p] = |accept[p];
-  end
+  assign grant_slot = freed;
 
   always_comb begin
     issued = '0;
     for (int p = 0; p < ISSUE; p++) begin
-      if (port_used[p]) begin
-        issued = issued + 1'b1;
-      end
+      issued = issued + ISSUE_W'(issue_valid[p]);
     end
   end
 
@@ -98,7 +89,7 @@ module vmb_request_queue
   always_comb begin
     free_slot = '0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (!valid[i]) begin
+      if (!valid[i] || freed[i]) begin
         free_slot = '0;
         free_slot[i] = 1'b1;
       end
@@ -108,7 +99,7 @@ module vmb_request_queue
   assign allocate = {DEPTH{enqueue}} & free_slot;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_order
-    assign same_bank[i] = valid[i] && !grant_slot[i] && bank[i] == enqueue_bank;
+    assign same_bank[i] = valid[i] && !freed[i] && bank[i] == enqueue_bank;
     assign slot_bank[i] = bank[i];
   end
 
@@ -138,21 +129,60 @@ module vmb_request_queue
     end
   end
 
+  // NEXT STATE
+  // A new entry waits for every older entry of its bank, and no older entry waits for it.
+  assign valid_next = (valid & ~freed) | allocate;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_next
+    assign long_next[i] = allocate[i] ? enqueue_long : long[i];
+    assign bank_next[i] = allocate[i] ? enqueue_bank : bank[i];
+    assign after_next[i] = allocate[i] ? same_bank : after[i] & ~allocate;
+    assign wait_valid_next[i] = allocate[i] ? enqueue_wait_valid : wait_valid[i] & ~wait_done[i];
+    assign eligible_next[i] = valid_next[i] && !(|(after_next[i] & valid_next)) && !(|wait_valid_next[i]);
+  end
+
+  // OFFERS OF THE NEXT CYCLE
+  // At most one entry of a bank is eligible, because every younger one waits for it.
+  always_comb begin
+    request_next = '0;
+    request_long_next = '0;
+    head_index_next = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (eligible_next[i] && bank_next[i] == BANK_W'(b)) begin
+          request_next[b] = 1'b1;
+          request_long_next[b] = long_next[i];
+          head_index_next[b] = head_index_next[b] | INDEX_W'(i);
+        end
+      end
+    end
+  end
+
   // ENTRIES
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
+      after <= '0;
+      wait_valid <= '0;
+      request <= '0;
+      request_long <= '0;
     end else begin
-      valid <= (valid & ~grant_slot) | allocate;
+      valid <= valid_next;
+      after <= after_next;
+      wait_valid <= wait_valid_next;
+      request <= request_next;
+      request_long <= request_long_next;
     end
   end
 
   always_ff @(posedge clk) begin
+    head_index <= head_index_next;
     for (int i = 0; i < DEPTH; i++) begin
       if (allocate[i]) begin
         long[i] <= enqueue_long;
         bank[i] <= enqueue_bank;
         payload[i] <= enqueue_payload;
+        wait_index[i] <= enqueue_wait_index;
       end
     end
   end
@@ -168,43 +198,34 @@ module vmb_request_queue
     end
   end
 
-  // A new entry waits for every older entry of its bank, and no older entry waits for it.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      after <= '0;
-      wait_valid <= '0;
-    end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (allocate[i]) begin
-          after[i] <= same_bank;
-          wait_valid[i] <= enqueue_wait_valid;
-        end else begin
-          after[i] <= after[i] & ~allocate;
-          wait_valid[i] <= wait_valid[i] & ~wait_done[i];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (allocate[i]) begin
-        wait_index[i] <= enqueue_wait_index;
-      end
-    end
-  end
-
   // ISSUE
+  // The accepted bank names the entry through the head index registered with the offer.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_select
+    logic [BANKS-1:0] head_at;                   // entry i is the head offered in the bank
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign head_at[b] = head_index[b] == INDEX_W'(i);
+    end
+
+    for (genvar p = 0; p < ISSUE; p++) begin : g_port
+      assign select_next[p][i] = |(accept[p] & head_at);
+    end
+  end
+
+  // issue_valid is kept as its own register so that the grant counts reach the credits straight from a flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_select <= '0;
+      issue_valid <= '0;
     end else begin
-      issue_select <= port_slot;
+      issue_select <= select_next;
+      for (int p = 0; p < ISSUE; p++) begin
+        issue_valid[p] <= |accept[p];
+      end
     end
   end
 
   for (genvar p = 0; p < ISSUE; p++) begin : g_issue
-    assign issue_valid[p] = |issue_select[p];
 
     always_comb begin
       issue_payload[p] = '0;

@@ -83,7 +83,7 @@ module vmb_top
   localparam int PORTS = CHANNELS + 2;     // issue ports, two of them local
   localparam int LOCAL = CHANNELS;
   localparam int CHANNEL_QUEUE = 6;
-  localparam int LOCAL_QUEUE = 11;
+  localparam int LOCAL_QUEUE = 13;
   localparam int CHANNEL_RESPONSES = 7;
   localparam int LOCAL_RESPONSES = 8;
   localparam int RANGES = 4;
