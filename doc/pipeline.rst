@@ -308,14 +308,23 @@ t4_port            6      every edge      issue port of the access, one-hot (cha
 t4 fields          75     every edge      write, refused, row, word, own stamp, committed-write flag
 rsp_valid, dest    7      every edge      a response leaves T4, and its issue port
 rsp fields         65     every edge      word, stamp, committed-write flag
+replay copy        88     every edge      runahead_stamp, committed_stamp, range_live, range_first, range_last
+                                          and a wrap flag per range (first above last)
 ================== ====== =============== ===================================================================
+
+Each bank pair keeps its own copy of the replay state that T4 reads. The copy is loaded at every edge from the values
+that the replay control's registers load at that edge, and resets to the same values, so it changes at exactly the
+edges that :doc:`replay` gives. The T4 logic then takes no input from across the die, and the wrap flag leaves only the
+two bound compares of each range in T4. The local write's suppression test uses the copy of runahead_stamp, so the
+enables are still held low from edge r + 5.
 
 In T3 the SRAM pins take the read of the granted access (ce high, we low, the access's row, or scrub_row for a scrubber
 step). A refused access makes no SRAM operation. In T4 both SRAMs' read data, which exists only after a read, give the
 next slot's stamp. Its class (run-ahead, squashed in one of the four ranges, else committed) chooses the action of the
 line-versions table in :doc:`replay`, and the new entries drive the SRAM pins with ce and we high, so the write is
-captured at the end of T4. The arbiter has left that edge's read slot empty. During the initialization pass both SRAMs
-of every bank pair write (0, 0) at init_row in every cycle. No access is issued during the pass, so the new entries that
+captured at the end of T4. The new current entry for a committed class and for any other class are formed in parallel
+from the read data, so the class drives only the last select. The arbiter has left that edge's read slot empty.
+During the initialization pass both SRAMs of every bank pair write (0, 0) at init_row in every cycle. No access is issued during the pass, so the new entries that
 the T4 logic forms from the crossbar's zero payload and committed_stamp 0 are written unchanged.
 
 The response word is the selected version's for a read and 0 otherwise. Its stamp follows the response table of

@@ -23,12 +23,12 @@ module vmb_bank_pair
   input  logic                            init_write,
   input  logic [ROW_W-1:0]                init_row,
 
-  // REPLAY STATE, AS IT STANDS IN T4
-  input  logic [STAMP_W-1:0]              runahead_stamp,
-  input  logic [STAMP_W-1:0]              committed_stamp,
-  input  logic [RANGES-1:0]               range_live,         // active or draining
-  input  logic [RANGES-1:0][STAMP_W-1:0]  range_first,
-  input  logic [RANGES-1:0][STAMP_W-1:0]  range_last,
+  // REPLAY STATE, AS LOADED AT THIS EDGE
+  input  logic [STAMP_W-1:0]              runahead_next,
+  input  logic [STAMP_W-1:0]              committed_next,
+  input  logic [RANGES-1:0]               range_live_next,    // active or draining
+  input  logic [RANGES-1:0][STAMP_W-1:0]  range_first_next,
+  input  logic [RANGES-1:0][STAMP_W-1:0]  range_last_next,
 
   // RESPONSE, END OF T4
   output logic                            rsp_valid,
@@ -37,6 +37,14 @@ module vmb_bank_pair
   output logic [STAMP_W-1:0]              rsp_stamp,
   output logic                            rsp_counted
 );
+
+  // REPLAY STATE COPY
+  logic [STAMP_W-1:0]   runahead_stamp;
+  logic [STAMP_W-1:0]   committed_stamp;
+  logic [RANGES-1:0]    range_live;
+  logic [RANGES-1:0]    range_wrap;         // the range runs through 255
+  logic [RANGES-1:0][STAMP_W-1:0] range_first;
+  logic [RANGES-1:0][STAMP_W-1:0] range_last;
 
   // T4 REGISTER
   logic                 t4_valid;
@@ -84,6 +92,29 @@ module vmb_bank_pair
   logic [ENTRY_W-1:0]   new_next;
   logic [RANGES-1:0]    in_range;
 
+  // REPLAY STATE COPY
+  // The copy loads at the same edges and from the same values as the replay control's own registers, so it always
+  // equals them. It keeps the T4 logic beside its SRAMs.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      runahead_stamp <= 8'd1;
+      committed_stamp <= '0;
+      range_live <= '0;
+    end else begin
+      runahead_stamp <= runahead_next;
+      committed_stamp <= committed_next;
+      range_live <= range_live_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    range_first <= range_first_next;
+    range_last <= range_last_next;
+    for (int i = 0; i < RANGES; i++) begin
+      range_wrap[i] <= range_first_next[i] > range_last_next[i];
+    end
+  end
+
   // T3
   assign t3_valid = access_scrub || |access_port;
   assign t3_read = access_scrub || (|access_port && !access_refused);
@@ -122,7 +153,7 @@ module vmb_bank_pair
   // A range runs upward from first to last and may wrap through 255.
   always_comb begin
     for (int i = 0; i < RANGES; i++) begin
-      if (range_first[i] <= range_last[i]) begin
+      if (!range_wrap[i]) begin
         in_range[i] = range_live[i] && next_stamp >= range_first[i] && next_stamp <= range_last[i];
       end else begin
         in_range[i] = range_live[i] && (next_stamp >= range_first[i] || next_stamp <= range_last[i]);
@@ -144,19 +175,20 @@ module vmb_bank_pair
   assign write_current = (t4_read && t4_scrub) || take_current || (remote_write && next_runahead);
   assign write_next = (t4_read && t4_scrub && !next_runahead) || local_write_live || (remote_write && !next_runahead);
 
-  always_comb begin
-    if (t4_scrub) begin
-      new_current = {committed_stamp, next_committed ? next_word : current_word};
-    end else if (take_current) begin
-      new_current = next_read_data;
-    end else begin
-      new_current = {committed_stamp, t4_data};
-    end
-  end
+  // Both outcomes are formed before the class is known, and the class only picks one of them.
+  logic [ENTRY_W-1:0]   current_if_committed;
+  logic [ENTRY_W-1:0]   current_otherwise;
+  logic [ENTRY_W-1:0]   scrub_entry;
+
+  assign scrub_entry = {committed_stamp, next_committed ? next_word : current_word};
+  assign current_if_committed = t4_scrub ? {committed_stamp, next_word}
+                              : (local_write_live || remote_write) ? next_read_data : {committed_stamp, t4_data};
+  assign current_otherwise = t4_scrub ? {committed_stamp, current_word} : {committed_stamp, t4_data};
+  assign new_current = next_committed ? current_if_committed : current_otherwise;
 
   always_comb begin
     if (t4_scrub) begin
-      new_next = {committed_stamp, next_committed ? next_word : current_word};
+      new_next = scrub_entry;
     end else if (local_access) begin
       new_next = {runahead_stamp, t4_data};
     end else begin

@@ -35,6 +35,11 @@ module vmb_replay_control
   output logic [RANGES-1:0]               range_live,
   output logic [RANGES-1:0][STAMP_W-1:0]  range_first,
   output logic [RANGES-1:0][STAMP_W-1:0]  range_last,
+  output logic [STAMP_W-1:0]              committed_next,   // the values loaded at this edge, for the bank pairs' copies
+  output logic [STAMP_W-1:0]              runahead_next,
+  output logic [RANGES-1:0]               range_live_next,
+  output logic [RANGES-1:0][STAMP_W-1:0]  range_first_next,
+  output logic [RANGES-1:0][STAMP_W-1:0]  range_last_next,
 
   // SCRUBBER AND INITIALIZATION
   output logic [BANKS-1:0]                scrub_slot,       // the bank's scrubber is granted at this edge
@@ -256,8 +261,14 @@ module vmb_replay_control
   always_comb begin
     for (int i = 0; i < RANGES; i++) begin
       range_live[i] = range_state[i] != RANGE_FREE;
+      range_live_next[i] = range_state_d[i] != RANGE_FREE;
     end
   end
+
+  assign committed_next = committed_d;
+  assign runahead_next = runahead_d;
+  assign range_first_next = range_first_d;
+  assign range_last_next = range_last_d;
 
   // The notice names the run-ahead cycle, one after the committed one.
   assign squash_cycle = committed_cycle + 1'b1;

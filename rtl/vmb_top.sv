@@ -214,6 +214,11 @@ module vmb_top
   logic [RANGES-1:0]                  range_live;
   logic [RANGES-1:0][STAMP_W-1:0]     range_first;
   logic [RANGES-1:0][STAMP_W-1:0]     range_last;
+  logic [STAMP_W-1:0]                 committed_next;
+  logic [STAMP_W-1:0]                 runahead_next;
+  logic [RANGES-1:0]                  range_live_next;
+  logic [RANGES-1:0][STAMP_W-1:0]     range_first_next;
+  logic [RANGES-1:0][STAMP_W-1:0]     range_last_next;
   logic [BANKS-1:0]                   scrub_slot;
   logic [BANKS-1:0]                   scrub_next;
   logic [ROW_W-1:0]                   scrub_issue_row;
@@ -657,6 +662,11 @@ module vmb_top
     .range_live      (range_live),
     .range_first     (range_first),
     .range_last      (range_last),
+    .committed_next  (committed_next),
+    .runahead_next   (runahead_next),
+    .range_live_next (range_live_next),
+    .range_first_next(range_first_next),
+    .range_last_next (range_last_next),
     .scrub_slot      (scrub_slot),
     .scrub_next      (scrub_next),
     .scrub_issue_row (scrub_issue_row),
@@ -703,11 +713,11 @@ module vmb_top
       .scrub_row      (scrub_issue_row),
       .init_write     (init_write),
       .init_row       (init_row),
-      .runahead_stamp (runahead_stamp),
-      .committed_stamp(committed_stamp),
-      .range_live     (range_live),
-      .range_first    (range_first),
-      .range_last     (range_last),
+      .runahead_next  (runahead_next),
+      .committed_next (committed_next),
+      .range_live_next(range_live_next),
+      .range_first_next(range_first_next),
+      .range_last_next(range_last_next),
       .rsp_valid      (rsp_valid[b]),
       .rsp_destination(rsp_destination[b]),
       .rsp_data       (rsp_data[b]),
