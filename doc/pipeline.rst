@@ -95,6 +95,8 @@ credit_above        2      every edge     credit above 0 and above 1
 config_valid        1      every edge     a configuration was sampled at the last half edge
 config fields       24     half edge      cfg_bank_enable and cfg_hash_seed
 squash_pending      1      every edge     a squash notice waits for the next quarter edge
+committed_write_t0  1      every edge     the next cycle's T0 register holds a write of the next cycle's
+                                          committed_cycle
 sq_valid, sq_cycle  9      quarter edge   the squash notice, held for one quarter period
 =================== ====== ============== ===========================================================================
 
@@ -145,6 +147,14 @@ over, no pending advance, at least two free stamps and one free squash entry) an
 counts the access taken at this edge and subtracts those granted at the last edge. The ready is registered, so the
 output leaves from a flip-flop. A queue entry is freed one edge after its grant, which is the edge at which taken
 drops, so the count matches the entries that can be written.
+
+The replay control forms these conditions, and apply, from registers. The drain flags (local_count and remote_count at
+zero, and each channel's committed-cycle write in T0) are registered from the next state. The committed-cycle compare of
+a channel is made against both committed_cycle and committed_cycle + 1, and apply selects one. The registered
+distances floor_stamp - next_stamp and pass_floor - next_stamp give the reserve test for 0, 1 and 2 stamps taken at
+this edge, and the number that the edge takes (a squash or an advance, and a relabel) selects one. A free squash
+entry follows from the range states, the pass end and the squash alone. Apply is then a few gates from flip-flops, and
+so is the signature clear that it drives.
 
 The output register loads the head of the local response queue when it is empty or its response is taken at this edge.
 

@@ -44,6 +44,7 @@ module vmb_port_register
   // T0 AND T1 TOWARD THE QUEUE
   input  logic                take_enable,
   input  logic [CYCLE_W-1:0]  committed_cycle,
+  input  logic                committed_step,     // committed_cycle becomes squash_cycle at this edge
   output logic                committed_write_t0, // a committed-cycle write is in the T0 register
   output logic                committed_write_t1, // and enters T1 at this edge
   output logic                t1_valid,
@@ -76,6 +77,9 @@ module vmb_port_register
   logic [CREDIT_W-1:0] credit;
   logic               squash_pending;
   logic               t0_valid;
+  logic               t0_valid_next;
+  logic               t0_write_next;
+  logic [CYCLE_W-1:0] t0_cycle_next;
   logic               t0_write;
   logic [ADDR_W-1:0]  t0_addr;
   logic [DATA_W-1:0]  t0_data;
@@ -117,7 +121,7 @@ module vmb_port_register
       if (half_edge) begin
         req_ready <= capture;
       end
-      t0_valid <= capture || (t0_valid && !move);
+      t0_valid <= t0_valid_next;
       taken <= taken + TAKEN_W'(capture) - TAKEN_W'(issued);
     end
   end
@@ -141,7 +145,21 @@ module vmb_port_register
   // T0 must be empty for a capture, so that it still holds the request in T1. A write that ends its wait in a half-edge
   // cycle therefore delays the next capture by one half period.
   assign capture = half_edge && link_up_q && take_enable && req_valid && taken < TAKEN_W'(QUEUE_ENTRIES) && !t0_valid;
-  assign committed_write_t0 = t0_valid && t0_write && distance == '0;
+  assign t0_valid_next = capture || (t0_valid && !move);
+  assign t0_write_next = capture ? req_write : t0_write;
+  assign t0_cycle_next = capture ? req_cycle : t0_cycle;
+
+  // The drain flag for the replay control is registered from the next T0 state and the next committed cycle, so it
+  // holds in each cycle what the T0 register and committed_cycle give in that cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      committed_write_t0 <= 1'b0;
+    end else begin
+      committed_write_t0 <= t0_valid_next && t0_write_next
+                            && t0_cycle_next == (committed_step ? squash_cycle : committed_cycle);
+    end
+  end
+
   assign committed_write_t1 = move && t0_write && distance == '0;
 
   // T1

@@ -21,6 +21,7 @@ module vmb_replay_control
   input  logic [CHANNELS-1:0]             remote_enter,     // a committed-cycle write enters T1
   input  logic [BANKS-1:0]                remote_leave,     // a committed-cycle write leaves T5
   input  logic [CHANNELS-1:0]             remote_waiting,   // a committed-cycle write is in a channel-port register
+  output logic                            committed_step,   // committed_cycle moves on at this edge
 
   // SIGNATURES
   input  logic                            hit,
@@ -74,6 +75,10 @@ module vmb_replay_control
   logic                                last_step_t4;     // and in T4
   logic [LOCAL_COUNT_W-1:0]            local_count;
   logic [REMOTE_COUNT_W-1:0]           remote_count;
+  logic                                local_idle;       // local_count is zero
+  logic                                remote_idle;      // remote_count is zero
+  logic [STAMP_W-1:0]                  free_q;           // floor_stamp - next_stamp
+  logic [STAMP_W-1:0]                  pass_free_q;      // pass_floor - next_stamp
 
   // NEXT STATE
   logic                                squash_edge;
@@ -102,13 +107,26 @@ module vmb_replay_control
   logic [REMOTE_COUNT_W-1:0]           remote_enter_count;
   logic [REMOTE_COUNT_W-1:0]           remote_leave_count;
   logic [LOCAL_COUNT_W-1:0]            local_leave_count;
+  logic [LOCAL_COUNT_W-1:0]            local_count_d;
+  logic [REMOTE_COUNT_W-1:0]           remote_count_d;
+  logic                                extend;           // a squash extends the newest range
+  logic [STAMP_W-1:0]                  free_base;        // floor_d - next_stamp
+  logic                                step_one;         // next_stamp moves by the squash or the advance
+  logic                                relabel;
+  logic [1:0]                          label_step;
+  logic [2:0]                          stamps_left;      // free_base - k >= 2, for k = 0, 1, 2
+  logic                                stamps_open;
+  logic [RANGES-1:0]                   free_after_end;
+  logic [RANGES-1:0]                   allocated;
 
   // EVENTS
   assign squash_edge = lf_squash;
-  assign free_stamps = floor_stamp - next_stamp;
+  assign free_stamps = free_q;
   assign advance_take = cyc_advance && !init_running && !advance_pending && !lf_squash;
-  assign apply = advance_pending && !lf_squash && local_count == '0 && remote_count == '0
-                 && !(|remote_waiting) && free_stamps != '0;
+
+  // The drain conditions are registered from the next state, so apply is a few gates from flops.
+  assign apply = advance_pending && !lf_squash && local_idle && remote_idle && !(|remote_waiting) && free_stamps != '0;
+  assign committed_step = apply;
   // Bank pair k steps at slot_count 2k, so the sources lose one bank at a time. The decode is registered from the
   // next count, because the arbiters start from it.
   assign slot_count_d = init_running ? slot_count : slot_count + 1'b1;
@@ -220,8 +238,31 @@ module vmb_replay_control
   assign free_stamps_d = floor_d - next_d;
   assign init_running_d = init_running && init_row != '1;
 
+  // LOCAL PORT OPENING
+  // This repeats the reserve test on free_stamps_d and any_free_d of the block above, but from registers: the stamps
+  // that the edge allocates (a squash or an advance, and a relabel) select one of three compares made on the floor
+  // distance, and the range entries follow from the squash alone.
+  assign free_base = pass_end ? pass_free_q : free_q;
+  assign step_one = squash_edge || apply;
+  assign relabel = pass_start && (squash_edge || (!apply && label_state == LABEL_SQUASHED))
+                   && free_base != STAMP_W'(step_one);
+  assign label_step = 2'(step_one) + 2'(relabel);
+
+  for (genvar k = 0; k < 3; k++) begin : g_stamps_left
+    assign stamps_left[k] = free_base - STAMP_W'(k) >= STAMP_W'(2);
+  end
+
+  assign stamps_open = stamps_left[label_step];
+  assign extend = label_state == LABEL_SQUASHED && range_state[newest_entry] == RANGE_ACTIVE
+                  && runahead_stamp == range_last[newest_entry] + 1'b1;
+
+  for (genvar i = 0; i < RANGES; i++) begin : g_free_after_end
+    assign free_after_end[i] = range_state[i] == RANGE_FREE || (pass_end && range_state[i] == RANGE_DRAINING);
+    assign allocated[i] = squash_edge && !extend && free_entry == RANGE_INDEX_W'(i);
+  end
+
   // PORTS
-  assign local_open = !init_running_d && !pending_d && free_stamps_d >= STAMP_W'(2) && any_free_d;
+  assign local_open = !init_running_d && !pending_d && stamps_open && |(free_after_end & ~allocated);
   assign remote_open = !init_running;
 
   // REGISTERS
@@ -287,13 +328,24 @@ module vmb_replay_control
     end
   end
 
+  assign local_count_d = local_count + LOCAL_COUNT_W'(local_take) - local_leave_count;
+  assign remote_count_d = remote_count + remote_enter_count - remote_leave_count;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       local_count <= '0;
       remote_count <= '0;
+      local_idle <= 1'b1;
+      remote_idle <= 1'b1;
+      free_q <= 8'd254;
+      pass_free_q <= 8'd254;
     end else begin
-      local_count <= local_count + LOCAL_COUNT_W'(local_take) - local_leave_count;
-      remote_count <= remote_count + remote_enter_count - remote_leave_count;
+      local_count <= local_count_d;
+      remote_count <= remote_count_d;
+      local_idle <= local_count_d == '0;
+      remote_idle <= remote_count_d == '0;
+      free_q <= free_stamps_d;
+      pass_free_q <= pass_floor_d - next_d;
     end
   end
 

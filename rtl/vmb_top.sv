@@ -208,6 +208,7 @@ module vmb_top
   logic                               local_open;
   logic                               remote_open;
   logic [CYCLE_W-1:0]                 committed_cycle;
+  logic                               committed_step;
   logic [STAMP_W-1:0]                 committed_stamp;
   logic [STAMP_W-1:0]                 runahead_stamp;
   logic [CYCLE_W-1:0]                 squash_cycle;
@@ -425,6 +426,7 @@ module vmb_top
       .squash_cycle      (squash_cycle),
       .take_enable       (remote_open),
       .committed_cycle   (committed_cycle),
+      .committed_step    (committed_step),
       .committed_write_t0(ch_committed_write_t0[k]),
       .committed_write_t1(ch_committed_write_t1[k]),
       .t1_valid          (ch_t1_valid[k]),
@@ -652,6 +654,7 @@ module vmb_top
     .remote_enter    (ch_committed_write_t1),
     .remote_leave    (rsp_counted),
     .remote_waiting  (ch_committed_write_t0),
+    .committed_step  (committed_step),
     .hit             (hit),
     .clear_signatures(clear_signatures),
     .load_seed       (load_seed),
