@@ -289,8 +289,8 @@ time. The local source offers one access in every cycle, and the second grant a 
 for a bank.
 
 Bank pair k's scrubber is granted at the end of every cycle with slot_count = 2k (:doc:`replay`), and its issue slot is
-the following cycle. One register, scrub_issue_row, holds scrub_row from each scrubber grant through the issue slot
-that follows, and scrub_row advances at bank pair 7's grant. In every cycle exactly one bank is closed to the sources by
+the following cycle. Each bank pair loads its own scrub_issue_row with scrub_row at its scrubber grant and uses it in
+the issue slot that follows, and scrub_row advances at bank pair 7's grant. In every cycle exactly one bank is closed to the sources by
 the scrubber, either for its grant or for the slot that its step holds.
 
 Where requests meet
@@ -320,6 +320,10 @@ rsp_valid, dest    7      every edge      a response leaves T4, and its issue po
 rsp fields         65     every edge      word, stamp, committed-write flag
 replay copy        88     every edge      runahead_stamp, committed_stamp, range_live, range_first, range_last
                                           and a wrap flag per range (first above last)
+access_scrub       1      every edge      the scrubber's issue slot (the bank pair's scrubber grant delayed)
+scrub_issue_row    8      scrubber grant  scrub_row at the bank pair's own scrubber grant
+init_write         1      every edge      the initialization pass runs
+init_row           8      every edge      row of the initialization pass
 ================== ====== =============== ===================================================================
 
 Each bank pair keeps its own copy of the replay state that T4 reads. The copy is loaded at every edge from the values
@@ -334,7 +338,8 @@ next slot's stamp. Its class (run-ahead, squashed in one of the four ranges, els
 line-versions table in :doc:`replay`, and the new entries drive the SRAM pins with ce and we high, so the write is
 captured at the end of T4. The new current entry for a committed class and for any other class are formed in parallel
 from the read data, so the class drives only the last select. The arbiter has left that edge's read slot empty.
-During the initialization pass both SRAMs of every bank pair write (0, 0) at init_row in every cycle. No access is issued during the pass, so the new entries that
+During the initialization pass both SRAMs of every bank pair write (0, 0) at init_row in every cycle. Every bank pair
+counts init_row itself, from the same reset and in the same cycles as the replay control's counter. No access is issued during the pass, so the new entries that
 the T4 logic forms from the crossbar's zero payload and committed_stamp 0 are written unchanged.
 
 The response word is the selected version's for a read and 0 otherwise. Its stamp follows the response table of

@@ -10,18 +10,16 @@ module vmb_bank_pair
 
   // T3 ACCESS FROM THE CROSSBAR
   input  logic [PORTS-1:0]                access_port,        // one-hot, zero when idle
-  input  logic                            access_scrub,
   input  logic                            access_write,
   input  logic                            access_refused,     // late or disabled bank: no SRAM operation
   input  logic [ROW_W-1:0]                access_row,
   input  logic [DATA_W-1:0]               access_data,
   input  logic [STAMP_W-1:0]              access_stamp,       // a local access's own stamp
   input  logic                            access_counted,     // a remote write of the committed cycle
-  input  logic [ROW_W-1:0]                scrub_row,
 
-  // INITIALIZATION PASS
-  input  logic                            init_write,
-  input  logic [ROW_W-1:0]                init_row,
+  // SCRUBBER
+  input  logic                            scrub_grant,        // this bank pair's scrubber is granted at this edge
+  input  logic [ROW_W-1:0]                scrub_row,
 
   // REPLAY STATE, AS LOADED AT THIS EDGE
   input  logic [STAMP_W-1:0]              runahead_next,
@@ -45,6 +43,12 @@ module vmb_bank_pair
   logic [RANGES-1:0]    range_wrap;         // the range runs through 255
   logic [RANGES-1:0][STAMP_W-1:0] range_first;
   logic [RANGES-1:0][STAMP_W-1:0] range_last;
+
+  // SCRUBBER AND INITIALIZATION COPY
+  logic                 access_scrub;       // the scrubber's issue slot
+  logic [ROW_W-1:0]     scrub_issue_row;
+  logic                 init_write;
+  logic [ROW_W-1:0]     init_row;
 
   // T4 REGISTER
   logic                 t4_valid;
@@ -115,10 +119,33 @@ module vmb_bank_pair
     end
   end
 
+  // SCRUBBER AND INITIALIZATION COPY
+  // Each bank pair runs its own copy of the initialization counter and takes its own scrubber row, so the pass and
+  // the steps keep their cycles without a signal that fans out to all sixteen SRAMs.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_scrub <= 1'b0;
+      init_write <= 1'b1;
+      init_row <= '0;
+    end else begin
+      access_scrub <= scrub_grant;
+      init_write <= init_write && init_row != '1;
+      if (init_write) begin
+        init_row <= init_row + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scrub_grant) begin
+      scrub_issue_row <= scrub_row;
+    end
+  end
+
   // T3
   assign t3_valid = access_scrub || |access_port;
   assign t3_read = access_scrub || (|access_port && !access_refused);
-  assign t3_row = access_scrub ? scrub_row : access_row;
+  assign t3_row = access_scrub ? scrub_issue_row : access_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -45,9 +45,7 @@ module vmb_replay_control
   // SCRUBBER AND INITIALIZATION
   output logic [BANKS-1:0]                scrub_slot,       // the bank's scrubber is granted at this edge
   output logic [BANKS-1:0]                scrub_next,       // and at the next edge
-  output logic [ROW_W-1:0]                scrub_issue_row,  // row of the step in its issue slot
-  output logic                            init_write,
-  output logic [ROW_W-1:0]                init_row
+  output logic [ROW_W-1:0]                scrub_row
 );
 
   localparam logic [1:0] LABEL_NORMAL = 2'd0;
@@ -68,7 +66,7 @@ module vmb_replay_control
   logic [RANGES-1:0][1:0]              range_state;
   logic [RANGE_INDEX_W-1:0]            newest_entry;
   logic                                advance_pending;
-  logic [ROW_W-1:0]                    scrub_row;
+  logic [ROW_W-1:0]                    init_row;
   logic [3:0]                          slot_count;
   logic                                init_running;
   logic                                last_step_t3;     // the row 255 step is in T3
@@ -366,11 +364,6 @@ module vmb_replay_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|scrub_slot) begin
-      scrub_issue_row <= scrub_row;
-    end
-  end
 
   // INITIALIZATION PASS
   always_ff @(posedge clk) begin
@@ -384,7 +377,5 @@ module vmb_replay_control
       end
     end
   end
-
-  assign init_write = init_running;
 
 endmodule

@@ -22,7 +22,6 @@ module vmb_request_crossbar
 
   // T3 CROSSING
   input  logic [PORTS-1:0][ACCESS_W-1:0]      issue_payload,
-  output logic [BANKS-1:0]                    bank_scrub,
   output logic [BANKS-1:0][PORTS-1:0]         bank_port,        // one-hot
   output logic [BANKS-1:0][ACCESS_W-1:0]      bank_payload
 );
@@ -219,10 +218,8 @@ module vmb_request_crossbar
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_port <= '0;
-      bank_scrub <= '0;
     end else begin
       bank_port <= accepted;
-      bank_scrub <= scrub_slot;
     end
   end
 

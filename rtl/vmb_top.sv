@@ -179,7 +179,6 @@ module vmb_top
   logic [CHANNELS-1:0][CHANNEL_QUEUE-1:0]             channel_grant_slot;
   logic [CHANNELS-1:0][CHANNEL_QUEUE-1:0]             channel_slot_last_long;
   logic [CHANNELS-1:0][CHANNEL_QUEUE-1:0][BANK_W-1:0] channel_slot_bank;
-  logic [BANKS-1:0]                   bank_scrub;
   logic [BANKS-1:0][PORTS-1:0]        bank_port;
   logic [BANKS-1:0][ACCESS_W-1:0]    bank_payload;
 
@@ -222,9 +221,7 @@ module vmb_top
   logic [RANGES-1:0][STAMP_W-1:0]     range_last_next;
   logic [BANKS-1:0]                   scrub_slot;
   logic [BANKS-1:0]                   scrub_next;
-  logic [ROW_W-1:0]                   scrub_issue_row;
-  logic                               init_write;
-  logic [ROW_W-1:0]                   init_row;
+  logic [ROW_W-1:0]                   scrub_row;
 
   // CLOCK AND RESET
   vmb_clock_mux u_clock_mux (
@@ -672,9 +669,7 @@ module vmb_top
     .range_last_next (range_last_next),
     .scrub_slot      (scrub_slot),
     .scrub_next      (scrub_next),
-    .scrub_issue_row (scrub_issue_row),
-    .init_write      (init_write),
-    .init_row        (init_row)
+    .scrub_row       (scrub_row)
   );
 
   // REQUEST CROSSBAR
@@ -693,7 +688,6 @@ module vmb_top
     .scrub_next      (scrub_next),
     .accept          (accept),
     .issue_payload   (issue_payload),
-    .bank_scrub      (bank_scrub),
     .bank_port       (bank_port),
     .bank_payload    (bank_payload)
   );
@@ -706,16 +700,14 @@ module vmb_top
       .clk            (clk_tree),
       .rst_n          (rst_core_sync_n),
       .access_port    (bank_port[b]),
-      .access_scrub   (bank_scrub[b]),
       .access_write   (bank_payload[b][P_WRITE]),
       .access_refused (bank_payload[b][P_REFUSED]),
       .access_row     (bank_payload[b][P_ROW +: ROW_W]),
       .access_data    (bank_payload[b][P_DATA +: DATA_W]),
       .access_stamp   (bank_payload[b][P_STAMP +: STAMP_W]),
       .access_counted (bank_payload[b][P_COUNTED]),
-      .scrub_row      (scrub_issue_row),
-      .init_write     (init_write),
-      .init_row       (init_row),
+      .scrub_grant    (scrub_slot[b]),
+      .scrub_row      (scrub_row),
       .runahead_next  (runahead_next),
       .committed_next (committed_next),
       .range_live_next(range_live_next),
