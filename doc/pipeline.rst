@@ -131,10 +131,11 @@ Local port
 Register                Bits   Loaded       Contents
 ======================= ====== ============ ======================================================================
 lf_req_ready            1      every edge   see below
-t0_valid, fields        85     take edge    write, address, word, tag and the access's own stamp
+t0_valid                1      every edge   a request was taken at this edge
+t0 fields               84     ready high   write, address, word, tag and the access's own stamp
 t1_valid, fields        85     every edge   the access in T1
-taken                   4      every edge   local accesses in T0, T1 or the queue, counted out one edge after
-                                            their grant
+taken                   4      every edge   local accesses in T1 or the queue, counted in from t0_valid and out
+                                            one edge after their grant
 lf_rsp_valid            1      every edge   the output register holds a response
 lf_rsp_data fields      74     on a pop     word, stamp, write, tag and error, placed as :doc:`interface` gives
 credit                  4      every edge   free places in the response queue and the output register, less those
@@ -143,8 +144,12 @@ credit_above            4      every edge   credit above 0, 1, 2 and 3, so the c
 ======================= ====== ============ ======================================================================
 
 lf_req_ready is loaded at every edge with the replay control's conditions for the next cycle (reset and initialization
-over, no pending advance, at least two free stamps and one free squash entry) and taken_next < 13, where taken_next
-counts the access taken at this edge and subtracts those granted at the last edge. The ready is registered, so the
+over, no pending advance, at least two free stamps and one free squash entry) and taken_next + lf_req_ready < 13,
+where taken_next adds the access in T0 and subtracts those granted at the last edge, and lf_req_ready stands for the
+access that may be taken at this edge. lf_req_valid therefore drives only t0_valid, and the T0 fields load whenever
+ready is high. When no request comes, ready may stay low for one more cycle near a full queue. In steady traffic
+nothing changes. The replay control likewise counts a local access from t0_valid, and its drain condition adds that
+no access is in T0. The ready is registered, so the
 output leaves from a flip-flop. A queue entry is freed one edge after its grant, which is the edge at which taken
 drops, so the count matches the entries that can be written.
 

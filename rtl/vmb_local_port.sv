@@ -19,7 +19,7 @@ module vmb_local_port
   // T0 AND T1 TOWARD THE QUEUE
   input  logic                take_enable,        // ready may be raised for the next cycle
   input  logic [STAMP_W-1:0]  runahead_stamp,
-  output logic                take,               // a request is taken at this edge
+  output logic                t0_valid,           // a request was taken at the last edge
   output logic                t1_valid,
   output logic                t1_write,
   output logic [ADDR_W-1:0]   t1_addr,
@@ -43,8 +43,8 @@ module vmb_local_port
   localparam int TAKEN_W = $clog2(QUEUE_ENTRIES + 1);
   localparam int CREDIT_W = $clog2(RESPONSE_ENTRIES + 2);
 
-  logic [TAKEN_W-1:0]  taken;             // in T0, T1 or the queue
-  logic                t0_valid;
+  logic                take;
+  logic [TAKEN_W-1:0]  taken;             // in T1 or the queue
   logic                t0_write;
   logic [ADDR_W-1:0]   t0_addr;
   logic [DATA_W-1:0]   t0_data;
@@ -61,8 +61,10 @@ module vmb_local_port
   logic                out_error;
 
   // REQUEST
+  // lf_req_valid reaches only t0_valid. taken counts a take one edge late, from t0_valid, and ready counts a
+  // possible take at this edge, so ready may stay low one cycle longer near a full queue when no request came.
   assign take = lf_req_valid && lf_req_ready;
-  assign taken_next = taken + TAKEN_W'(take) - TAKEN_W'(issued);
+  assign taken_next = taken + TAKEN_W'(t0_valid) - TAKEN_W'(issued);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -71,16 +73,17 @@ module vmb_local_port
       t1_valid <= 1'b0;
       taken <= '0;
     end else begin
-      lf_req_ready <= take_enable && taken_next < TAKEN_W'(QUEUE_ENTRIES);
+      lf_req_ready <= take_enable && taken_next + TAKEN_W'(lf_req_ready) < TAKEN_W'(QUEUE_ENTRIES);
       t0_valid <= take;
       t1_valid <= t0_valid;
       taken <= taken_next;
     end
   end
 
-  // An access carries the run-ahead stamp of the cycle in which it was taken.
+  // An access carries the run-ahead stamp of the cycle in which it was taken. The fields load whenever ready is
+  // high, since t0_valid qualifies them.
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (lf_req_ready) begin
       t0_addr <= lf_req_data[LF_ADDR_LO +: ADDR_W];
       t0_write <= lf_req_data[LF_WRITE];
       t0_data <= lf_req_data[LF_DATA_LO +: DATA_W];

@@ -16,7 +16,7 @@ module vmb_replay_control
   output logic                            remote_open,      // req_ready may be raised
 
   // ACCESSES IN FLIGHT
-  input  logic                            local_take,
+  input  logic                            local_enter,      // a local access is in T0
   input  logic [BANKS-1:0]                local_leave,      // a local access leaves T5
   input  logic [CHANNELS-1:0]             remote_enter,     // a committed-cycle write enters T1
   input  logic [BANKS-1:0]                remote_leave,     // a committed-cycle write leaves T5
@@ -123,7 +123,8 @@ module vmb_replay_control
   assign advance_take = cyc_advance && !init_running && !advance_pending && !lf_squash;
 
   // The drain conditions are registered from the next state, so apply is a few gates from flops.
-  assign apply = advance_pending && !lf_squash && local_idle && remote_idle && !(|remote_waiting) && free_stamps != '0;
+  assign apply = advance_pending && !lf_squash && local_idle && !local_enter && remote_idle && !(|remote_waiting)
+                 && free_stamps != '0;
   assign committed_step = apply;
   // Bank pair k steps at slot_count 2k, so the sources lose one bank at a time. The decode is registered from the
   // next count, because the arbiters start from it.
@@ -326,7 +327,7 @@ module vmb_replay_control
     end
   end
 
-  assign local_count_d = local_count + LOCAL_COUNT_W'(local_take) - local_leave_count;
+  assign local_count_d = local_count + LOCAL_COUNT_W'(local_enter) - local_leave_count;
   assign remote_count_d = remote_count + remote_enter_count - remote_leave_count;
 
   always_ff @(posedge clk) begin

@@ -145,7 +145,7 @@ module vmb_top
   logic [CHANNELS-1:0]                ch_t1_counted;
   logic [CHANNELS-1:0]                ch_refused;
   logic [CHANNELS-1:0]                ch_lookup;
-  logic                               local_take;
+  logic                               local_t0_valid;
   logic                               local_t1_valid;
   logic                               local_t1_write;
   logic [ADDR_W-1:0]                  local_t1_addr;
@@ -518,7 +518,7 @@ module vmb_top
     .lf_rsp_data        (lf_rsp_data),
     .take_enable        (local_open),
     .runahead_stamp     (runahead_stamp),
-    .take               (local_take),
+    .t0_valid           (local_t0_valid),
     .t1_valid           (local_t1_valid),
     .t1_write           (local_t1_write),
     .t1_addr            (local_t1_addr),
@@ -646,7 +646,7 @@ module vmb_top
     .lf_squash       (lf_squash),
     .local_open      (local_open),
     .remote_open     (remote_open),
-    .local_take      (local_take),
+    .local_enter     (local_t0_valid),
     .local_leave     (local_response),
     .remote_enter    (ch_committed_write_t1),
     .remote_leave    (rsp_counted),
