@@ -137,7 +137,9 @@ t1_valid, fields        85     every edge   the access in T1
 taken                   4      every edge   local accesses in T1 or the queue, counted in from t0_valid and out
                                             one edge after their grant
 lf_rsp_valid            1      every edge   the output register holds a response
-lf_rsp_data fields      74     on a pop     word, stamp, write, tag and error, placed as :doc:`interface` gives
+lf_rsp_data fields      74     output free  word, stamp, write, tag and error, placed as :doc:`interface` gives
+skid_valid              1      every edge   the skid register holds a response
+skid fields             74     skid empty   the response popped while the output register was held
 credit                  4      every edge   free places in the response queue and the output register, less those
                                             reserved one edge after their grant
 credit_above            4      every edge   credit above 0, 1, 2 and 3, so the crossbar's credit is a 4:1 select
@@ -161,7 +163,12 @@ this edge, and the number that the edge takes (a squash or an advance, and a rel
 entry follows from the range states, the pass end and the squash alone. Apply is then a few gates from flip-flops, and
 so is the signature clear that it drives.
 
-The output register loads the head of the local response queue when it is empty or its response is taken at this edge.
+The output register loads when it is empty or its response is taken at this edge, from the skid register if that holds
+a response and else from the head of the local response queue. The queue is popped whenever the skid register is empty,
+so the pop depends on registers only and lf_rsp_ready selects the source of the output register and its valid. A
+response popped while the output register is held waits in the skid register. The port still holds valid and data until
+they are taken and gives one response a cycle while ready is high. The latency is unchanged, since a response that
+finds the output register free goes straight into it.
 
 Request queues
 --------------
@@ -221,9 +228,10 @@ access waits for its bank.
   at the earliest, so the place comes back for the grant at g + 6. A place is therefore held for six grant edges. The
   local source makes one grant an edge on average, and after a wait for a bank it makes pairs of grants, so six
   consecutive grant edges can carry eight grants. Nine places leave one for a response port that is not ready. The
-  queue has two lanes, so each entry is written from one of the two local issue ports. While the output register is
-  empty, at most six entries are written (four grants not yet answered and two responses of one edge), so the eight
-  entries never overflow.
+  queue has two lanes, so each entry is written from one of the two local issue ports. While the skid register is
+  empty the queue is popped in every cycle that it holds a word, so at most six entries are written (four grants not
+  yet answered and two responses of one edge). While it is full, the output stage holds two of the nine places, so
+  the eight entries never overflow. The credit therefore counts the skid register as no place of its own.
 - Channel response queue, 7 entries. Its head drives the channel's rsp fields until the next half edge, and the credit
   returns at the launch (see `Channel-port registers`_). An entry is reserved at the grant edge g, written at g + 3 and
   launched at the next half edge, g + 4 or g + 5, so it is held for five or six grant edges, and at one access every two

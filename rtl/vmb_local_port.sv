@@ -42,6 +42,7 @@ module vmb_local_port
 
   localparam int TAKEN_W = $clog2(QUEUE_ENTRIES + 1);
   localparam int CREDIT_W = $clog2(RESPONSE_ENTRIES + 2);
+  localparam int WORD_W = DATA_W + STAMP_W + TAG_W + 2;
 
   logic                take;
   logic [TAKEN_W-1:0]  taken;             // in T1 or the queue
@@ -53,12 +54,13 @@ module vmb_local_port
   logic [TAKEN_W-1:0]  taken_next;
   logic [CREDIT_W-1:0] credit;            // free places in the queue and the output register
   logic                response_taken;
-  logic                response_load;
-  logic [DATA_W-1:0]   out_data;
-  logic [STAMP_W-1:0]  out_stamp;
-  logic                out_write;
-  logic [TAG_W-1:0]    out_tag;
-  logic                out_error;
+  logic                output_free;       // the output register may load at this edge
+  logic                skid_valid;
+  logic [WORD_W-1:0]   head_word;
+  logic [WORD_W-1:0]   out_word;
+  logic [WORD_W-1:0]   skid_word;
+  logic [CREDIT_W-1:0] credit_next;
+  logic [3:0]          credit_above;      // credit above 0, 1, 2 and 3
 
   // REQUEST
   // lf_req_valid reaches only t0_valid. taken counts a take one edge late, from t0_valid, and ready counts a
@@ -101,14 +103,16 @@ module vmb_local_port
   end
 
   // RESPONSE
+  // The output stage has two places, the output register and a skid register. The queue is popped from the stage's
+  // registered occupancy alone, so lf_rsp_ready only picks the skid or the queue head for the output register and
+  // clears its valid. The credit keeps its nine places: the skid is filled only while the port holds a response back.
+  assign head_word = {response_error, response_tag, response_write, response_stamp, response_data};
   assign response_taken = lf_rsp_valid && lf_rsp_ready;
-  assign response_load = !lf_rsp_valid || lf_rsp_ready;
-  assign response_pop = response_load && response_waiting;
+  assign output_free = !lf_rsp_valid || lf_rsp_ready;
+  assign response_pop = response_waiting && !skid_valid;
+
   // A grant is counted one edge late, so those made at the last edge are held back here. The compares are
   // registered, so the arbiters see the credit one gate after a flop.
-  logic [CREDIT_W-1:0] credit_next;
-  logic [3:0]          credit_above;      // credit above 0, 1, 2 and 3
-
   assign credit_next = credit - CREDIT_W'(issued) + CREDIT_W'(response_taken);
   assign response_credit = credit_above[issued];
   assign response_credit_two = credit_above[issued + 2'd1];
@@ -116,11 +120,15 @@ module vmb_local_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lf_rsp_valid <= 1'b0;
+      skid_valid <= 1'b0;
       credit <= CREDIT_W'(RESPONSE_ENTRIES + 1);
       credit_above <= '1;
     end else begin
-      if (response_load) begin
-        lf_rsp_valid <= response_waiting;
+      if (output_free) begin
+        lf_rsp_valid <= skid_valid || response_pop;
+        skid_valid <= 1'b0;
+      end else if (response_pop) begin
+        skid_valid <= 1'b1;
       end
       credit <= credit_next;
       for (int n = 0; n < 4; n++) begin
@@ -130,22 +138,18 @@ module vmb_local_port
   end
 
   always_ff @(posedge clk) begin
-    if (response_pop) begin
-      out_data <= response_data;
-      out_stamp <= response_stamp;
-      out_write <= response_write;
-      out_tag <= response_tag;
-      out_error <= response_error;
+    if (output_free) begin
+      out_word <= skid_valid ? skid_word : head_word;
+    end
+    if (!skid_valid) begin
+      skid_word <= head_word;
     end
   end
 
   always_comb begin
     lf_rsp_data = '0;
-    lf_rsp_data[LF_DATA_LO +: DATA_W] = out_data;
-    lf_rsp_data[LF_STAMP_LO +: STAMP_W] = out_stamp;
-    lf_rsp_data[LF_WRITE] = out_write;
-    lf_rsp_data[LF_TAG_LO +: TAG_W] = out_tag;
-    lf_rsp_data[LF_ERROR] = out_error;
+    {lf_rsp_data[LF_ERROR], lf_rsp_data[LF_TAG_LO +: TAG_W], lf_rsp_data[LF_WRITE], lf_rsp_data[LF_STAMP_LO +: STAMP_W],
+     lf_rsp_data[LF_DATA_LO +: DATA_W]} = out_word;
   end
 
 endmodule
