@@ -22,7 +22,7 @@ T0    Cycle e. Local port register, with the run-ahead     Cycle r and later. Ch
                                                            write of a later cycle stays here.
 T1    Cycle e + 1. T1 register. Bank decode, bank enable,  T1 flags, fields still in T0. Bank decode, bank enable,
       hashes. A read is inserted into the signatures and   refusal of a late write or a disabled bank, lookup
-      the access enters the queue at the end of T1.        address registered. Enqueue at the end of T1.
+      the access enters the queue at the end of T1.        hashes registered. Enqueue at the end of T1.
 T2    In the queue. Per-bank arbitration on the offer      In the queue. A committed-cycle write looks up the
       registers; the grant is registered at the end of T2. signatures in its first T2 cycle. Arbitration.
 T3    Issue slot. The access crosses the request           Same.

@@ -26,9 +26,10 @@ module vmb_signature
   logic [7:0]                          insert_hash0;
   logic [7:0]                          insert_hash1;
   logic [CHANNELS-1:0]                 t2_lookup;
-  logic [CHANNELS-1:0][ADDR_W-1:0]     t2_address;
   logic [CHANNELS-1:0][7:0]            lookup_hash0;
   logic [CHANNELS-1:0][7:0]            lookup_hash1;
+  logic [CHANNELS-1:0][7:0]            t2_hash0;
+  logic [CHANNELS-1:0][7:0]            t2_hash1;
   logic [CHANNELS-1:0]                 lookup_hit;
 
   // INSERTION
@@ -67,19 +68,23 @@ module vmb_signature
     end
   end
 
-  always_ff @(posedge clk) begin
-    t2_address <= lookup_address;
-  end
-
+  // The hashes are formed in T1 with the seed of T1. The seed changes only at a clearing edge or at the end of the
+  // initialization pass, and in the cycle after either the signatures are empty, so the T2 seed would give the same
+  // hit.
   for (genvar k = 0; k < CHANNELS; k++) begin : g_lookup
     vmb_hash u_lookup_hash (
-      .address(t2_address[k]),
+      .address(lookup_address[k]),
       .seed   (active_seed),
       .hash0  (lookup_hash0[k]),
       .hash1  (lookup_hash1[k])
     );
 
-    assign lookup_hit[k] = t2_lookup[k] && signature0[lookup_hash0[k]] && signature1[lookup_hash1[k]];
+    always_ff @(posedge clk) begin
+      t2_hash0[k] <= lookup_hash0[k];
+      t2_hash1[k] <= lookup_hash1[k];
+    end
+
+    assign lookup_hit[k] = t2_lookup[k] && signature0[t2_hash0[k]] && signature1[t2_hash1[k]];
   end
 
   assign hit = |lookup_hit;
