@@ -146,7 +146,7 @@ credit_above            4      every edge   credit above 0, 1, 2 and 3, so the c
 ======================= ====== ============ ======================================================================
 
 lf_req_ready is loaded at every edge with the replay control's conditions for the next cycle (reset and initialization
-over, no pending advance, at least two free stamps and one free squash entry) and taken_next + lf_req_ready < 13,
+over, no pending advance, at least two free stamps and one free squash entry) and taken_next + lf_req_ready < 14,
 where taken_next adds the access in T0 and subtracts those granted at the last edge, and lf_req_ready stands for the
 access that may be taken at this edge. lf_req_valid therefore drives only t0_valid, and the T0 fields load whenever
 ready is high. When no request comes, ready may stay low for one more cycle near a full queue. In steady traffic
@@ -196,15 +196,15 @@ Because the next offer of a bank is formed only after the grant is known, two ac
 granted at least two edges apart. A read that follows a read of the same source to the same bank loses a cycle. A
 write already holds the next slot (R1), so it loses nothing.
 
-The local queue also keeps, for each entry and each channel, the channel-queue entry that it must wait for (R9): a
-valid bit and the entry's index. When a local read is enqueued, the youngest channel-queue entry that holds a
-committed-cycle write to the same bank, and was not granted at the last edge, is recorded for each channel. A write
-granted at the enqueue edge itself is recorded too, because the local queue sees channel grants one edge late. A channel queue
-grants its writes to one bank in order, so once that entry is granted, every older one is too. Each channel-queue entry
-keeps a flag that marks the youngest write of its bank, cleared when a later write to the bank is enqueued. The read is not
+The local queue also keeps, for each entry and each channel, the channel-queue entry that it must wait for (R9): a valid
+bit and the entry's index. When a local read is enqueued, the youngest channel-queue entry that holds a committed-cycle
+write to the same bank, and was not granted at the last edge, is recorded for each channel. A write granted at the
+enqueue edge itself is recorded too, because the local queue sees channel grants one edge late. A channel queue grants
+its writes to one bank in order, so once that entry is granted, every older one is too. Each channel-queue entry keeps a
+flag that marks the youngest write of its bank, cleared when a later write to the bank is enqueued. The read is not
 eligible until the recorded entries of all four channels have been granted. Each wait clears at the edge after the
-write's grant g, so the read is granted at g + 2 at the earliest. A remote write enqueued at the
-same edge is not recorded, because the read is already in the signatures when the write looks up.
+write's grant g, so the read is granted at g + 2 at the earliest. A remote write enqueued at the same edge is not
+recorded, because the read is already in the signatures when the write looks up.
 
 Queue sizes
 -----------
@@ -212,19 +212,20 @@ Queue sizes
 The sizes are set by the latency each queue covers at the full rate of its source, plus room for the cycles that an
 access waits for its bank.
 
-- Local request queue, 13 entries. A local access is counted from its take edge until the edge after its grant, at
-  least four cycles (T0, T1, T2 and the issue slot), and ready must already be high for the next take, so five entries
-  keep one take in every cycle without any wait. The remaining eight entries cover the cycles that an access waits for its bank, which is held for a
-  cycle after every write and for two cycles in sixteen by its scrubber. The local source recovers such a wait by taking
-  two grants in one cycle. A read that follows a read of its own bank waits a cycle as well, and a read that waits for a
-  remote write (R9) is granted one edge later, which the extra entries cover (see the runs below).
-- Channel request queue, 6 entries. A channel access is counted from its capture edge until the edge after its grant,
-  at least four cycles, and a channel offers one access every two cycles, so two entries suffice without waits. The channel loses the
-  contested banks to the local source every other time (see `Arbitration`_), and a refused access costs the link its
-  slot for good, so four more entries cover the waits.
+- Local request queue, 14 entries. A local access is counted from its take edge until the edge after its grant, at least
+  four cycles (T0, T1, T2 and the issue slot), and ready must already be high for the next take, so five entries keep
+  one take in every cycle without any wait. The remaining nine entries cover the cycles that an access waits for its
+  bank, which is held for a cycle after every write and for two cycles in sixteen by its scrubber. The local source
+  recovers such a wait by taking two grants in one cycle. A read that follows a read of its own bank waits a cycle as
+  well, and a read that waits for a remote write (R9) is granted one edge later, which the extra entries cover (see the
+  runs below).
+- Channel request queue, 7 entries. A channel access is counted from its capture edge until the edge after its grant, at
+  least four cycles, and a channel offers one access every two cycles, so two entries suffice without waits. The channel
+  loses the contested banks to the local source every other time (see `Arbitration`_), and a refused access costs the
+  link its slot for good, so five more entries cover the waits.
 - Local response queue, 8 entries, plus the output register. A place is reserved at the grant edge g (credit counts it
-  at g + 1, and until then the crossbar sees credit less the grants of the last edge), the tag fields
-  are written at g + 1 and the word at g + 3, the response moves to the output register at g + 4 and is taken at g + 5
+  at g + 1, and until then the crossbar sees credit less the grants of the last edge), the tag fields are written at
+  g + 1 and the word at g + 3, the response moves to the output register at g + 4 and is taken at g + 5
   at the earliest, so the place comes back for the grant at g + 6. A place is therefore held for six grant edges. The
   local source makes one grant an edge on average, and after a wait for a bank it makes pairs of grants, so six
   consecutive grant edges can carry eight grants. Nine places leave one for a response port that is not ready. The
@@ -240,10 +241,12 @@ access waits for its bank.
   committed-cycle writes (R9), so this queue sets part of the local rate too.
 
 The testbench's workload run (seed 1, four links and the local port at full rate, uniformly random banks, 4,000 cycles)
-gives 2.999 accesses per cycle with these sizes (3,999 local and 7,996 remote accesses). It was repeated with single
-sizes changed, keeping the others. The rows without a note were run with the scrubber steps in turn. Those with a
-channel request queue of 5 or 6 or a local request queue of 10 or 11 also had the R9 waits and the channel's T1 fields as this note gives them, and the
-others a wait bit for every channel-queue entry and a T1 register. The rows marked "shared scrubber slot" were run
+was made with single sizes changed, keeping the others. The runs of the table below were made before the offer
+registers, while a queue freed its granted entry at the grant edge. With that RTL, sizes of 11, 6 and 7 gave 2.999
+accesses per cycle (3,999 local and 7,996 remote accesses). The rows without a note were run with the scrubber steps in
+turn. Those with a channel request queue of 5 or 6 or a local request queue of 10 or 11 also had the R9 waits and the
+channel's T1 fields as this note gives them, and the others a wait bit for every channel-queue entry and a T1
+register. The rows marked "shared scrubber slot" were run
 earlier, when every bank pair took its scrubber step in the same cycle (slot_count = 0) and all banks were closed for
 two cycles in sixteen.
 
@@ -275,6 +278,28 @@ the local source can never make up a cycle in which none of its banks is free, s
 the queue has filled, and a queue of 12 does not recover it. A channel request queue of 6 keeps the remote rate, and 5
 does not.
 
+With the offer registers an entry leaves one edge after its grant, and reads of one source to one bank and R9 reads
+each lose a cycle, so the local request queue was sized again with the present RTL:
+
+=========================================================== ========== =========================
+Sizes (local request, channel request, channel response)    Accesses   Local and remote
+                                                            per cycle  accesses
+=========================================================== ========== =========================
+12, 6, 7                                                    2.979      3,996 and 7,922
+13, 6, 7                                                    2.982      3,994 and 7,932
+14, 6, 7                                                    2.984      4,000 and 7,936
+12, 7, 7                                                    2.997      3,992 and 7,996
+12, 7, 8                                                    2.997      3,992 and 7,996
+13, 7, 7                                                    2.996      3,994 and 7,989
+12, 8, 7                                                    2.995      3,980 and 8,000
+14, 7, 7 (as above)                                         2.999      4,000 and 7,998
+14, 8, 8                                                    3.000      3,999 and 8,000
+=========================================================== ========== =========================
+
+A channel access is now counted until the edge after its grant, so a channel request queue of 6 loses remote accesses
+and 7 is needed. A local request queue of 14 with a channel request queue of 7 gives the rate of the sizes before the
+offer registers. Sizes of 14, 8 and 8 reach 3.000.
+
 Arbitration
 -----------
 
@@ -303,8 +328,8 @@ for a bank.
 
 Bank pair k's scrubber is granted at the end of every cycle with slot_count = 2k (:doc:`replay`), and its issue slot is
 the following cycle. Each bank pair loads its own scrub_issue_row with scrub_row at its scrubber grant and uses it in
-the issue slot that follows, and scrub_row advances at bank pair 7's grant. In every cycle exactly one bank is closed to the sources by
-the scrubber, either for its grant or for the slot that its step holds.
+the issue slot that follows, and scrub_row advances at bank pair 7's grant. In every cycle exactly one bank is closed to
+the sources by the scrubber, either for its grant or for the slot that its step holds.
 
 Where requests meet
 -------------------
@@ -350,10 +375,11 @@ step). A refused access makes no SRAM operation. In T4 both SRAMs' read data, wh
 next slot's stamp. Its class (run-ahead, squashed in one of the four ranges, else committed) chooses the action of the
 line-versions table in :doc:`replay`, and the new entries drive the SRAM pins with ce and we high, so the write is
 captured at the end of T4. The new current entry for a committed class and for any other class are formed in parallel
-from the read data, so the class drives only the last select. The arbiter has left that edge's read slot empty.
-During the initialization pass both SRAMs of every bank pair write (0, 0) at init_row in every cycle. Every bank pair
-counts init_row itself, from the same reset and in the same cycles as the replay control's counter. No access is issued during the pass, so the new entries that
-the T4 logic forms from the crossbar's zero payload and committed_stamp 0 are written unchanged.
+from the read data, so the class drives only the last select. The arbiter has left that edge's read slot empty. During
+the initialization pass both SRAMs of every bank pair write (0, 0) at init_row in every cycle. Every bank pair counts
+init_row itself, from the same reset and in the same cycles as the replay control's counter. No access is issued during
+the pass, so the new entries that the T4 logic forms from the crossbar's zero payload and committed_stamp 0 are written
+unchanged.
 
 The response word is the selected version's for a read and 0 otherwise. Its stamp follows the response table of
 :doc:`replay`, and the error bit is set for a refused access.
