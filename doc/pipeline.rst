@@ -219,10 +219,10 @@ access waits for its bank.
   recovers such a wait by taking two grants in one cycle. A read that follows a read of its own bank waits a cycle as
   well, and a read that waits for a remote write (R9) is granted one edge later, which the extra entries cover (see the
   runs below).
-- Channel request queue, 7 entries. A channel access is counted from its capture edge until the edge after its grant, at
+- Channel request queue, 8 entries. A channel access is counted from its capture edge until the edge after its grant, at
   least four cycles, and a channel offers one access every two cycles, so two entries suffice without waits. The channel
   loses the contested banks to the local source every other time (see `Arbitration`_), and a refused access costs the
-  link its slot for good, so five more entries cover the waits.
+  link its slot for good, so six more entries cover the waits.
 - Local response queue, 8 entries, plus the output register. A place is reserved at the grant edge g (credit counts it
   at g + 1, and until then the crossbar sees credit less the grants of the last edge), the tag fields are written at
   g + 1 and the word at g + 3, the response moves to the output register at g + 4 and is taken at g + 5
@@ -233,10 +233,10 @@ access waits for its bank.
   empty the queue is popped in every cycle that it holds a word, so at most six entries are written (four grants not
   yet answered and two responses of one edge). While it is full, the output stage holds two of the nine places, so
   the eight entries never overflow. The credit therefore counts the skid register as no place of its own.
-- Channel response queue, 7 entries. Its head drives the channel's rsp fields until the next half edge, and the credit
+- Channel response queue, 8 entries. Its head drives the channel's rsp fields until the next half edge, and the credit
   returns at the launch (see `Channel-port registers`_). An entry is reserved at the grant edge g, written at g + 3 and
   launched at the next half edge, g + 4 or g + 5, so it is held for five or six grant edges, and at one access every two
-  cycles three entries carry the rate. The other four take a channel's bursts of one grant a cycle after a wait, and
+  cycles three entries carry the rate. The other five take a channel's bursts of one grant a cycle after a wait, and
   half periods in which rsp_ready is low. A channel without credit also delays the local reads that wait for its
   committed-cycle writes (R9), so this queue sets part of the local rate too.
 
@@ -292,13 +292,14 @@ Sizes (local request, channel request, channel response)    Accesses   Local and
 12, 7, 8                                                    2.997      3,992 and 7,996
 13, 7, 7                                                    2.996      3,994 and 7,989
 12, 8, 7                                                    2.995      3,980 and 8,000
-14, 7, 7 (as above)                                         2.999      4,000 and 7,998
-14, 8, 8                                                    3.000      3,999 and 8,000
+14, 7, 7                                                    2.999      4,000 and 7,998
+14, 8, 8 (as above)                                         3.000      3,999 and 8,000
 =========================================================== ========== =========================
 
 A channel access is now counted until the edge after its grant, so a channel request queue of 6 loses remote accesses
 and 7 is needed. A local request queue of 14 with a channel request queue of 7 gives the rate of the sizes before the
-offer registers. Sizes of 14, 8 and 8 reach 3.000.
+offer registers. We keep 14, 8 and 8, the smallest sizes tried that print 3.000. Note that the figure is rounded to
+three places: the window took 11,999 of the 12,000 accesses offered, one local take short.
 
 Arbitration
 -----------

@@ -82,9 +82,9 @@ module vmb_top
   localparam int SOURCES = CHANNELS + 1;
   localparam int PORTS = CHANNELS + 2;     // issue ports, two of them local
   localparam int LOCAL = CHANNELS;
-  localparam int CHANNEL_QUEUE = 7;
+  localparam int CHANNEL_QUEUE = 8;
   localparam int LOCAL_QUEUE = 14;
-  localparam int CHANNEL_RESPONSES = 7;
+  localparam int CHANNEL_RESPONSES = 8;
   localparam int LOCAL_RESPONSES = 8;
   localparam int RANGES = 4;
   localparam int WAIT_W = CHANNELS * CHANNEL_QUEUE;   // one bit for each channel-queue entry
