@@ -41,16 +41,18 @@ set sram_height [microns [[$db findMaster $sram_master] getHeight]]
 set sram_area [expr {[llength [concat {*}[dict values $pairs]]] * $sram_width * $sram_height}]
 
 # DIE SIZE
-# Width is set by the channel row or the SRAM row, whichever is wider. Utilization counts the top's own cells and
-# SRAMs over the core less the channel band, which holds the channels and the routing gaps between them.
+# Utilization counts the top's own cells and SRAMs over the core less the channel band, which holds the channels and
+# the routing gaps between them. The width is that of a rectangle of the outline's aspect ratio, unless the channel
+# row or the SRAM row needs more.
 set lanes [dict size $channels]
 set pair_count [dict size $pairs]
 set channel_row [expr {$lanes * $channel_width + ($lanes - 1) * $channel_gap}]
 set sram_row [expr {$pair_count * (2 * $sram_width + $sram_pin_gap) + ($pair_count - 1) * $sram_pair_gap}]
-set core_width [snap_up [expr {max($channel_row + 2 * $channel_side_margin, $sram_row)}] $macro_grid]
 set band_height [expr {$channel_height + $channel_halo}]
-set core_height [expr {(($cell_area + $sram_area) / $utilization + $channel_row * $band_height) / $core_width}]
-set core_height [snap_up $core_height [expr {2 * $row_height}]]
+set core_area [expr {($cell_area + $sram_area) / $utilization + $channel_row * $band_height}]
+set core_width [expr {max($channel_row + 2 * $channel_side_margin, $sram_row, sqrt($aspect_ratio * $core_area))}]
+set core_width [snap_up $core_width $macro_grid]
+set core_height [snap_up [expr {$core_area / $core_width}] [expr {2 * $row_height}]]
 set margin_x [expr {$core_margin_sites * $site_width}]
 set margin_y [expr {$core_margin_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -9,6 +9,7 @@ set block_liberty [list $::env(FLOW_BUILD)/vmb_channel/vmb_channel_[string tolow
 
 # FLOORPLAN
 set utilization 0.56
+set aspect_ratio 2.0
 set channel_master vmb_channel
 set sram_master fakeram_256x64
 set channel_gap 8.0
