@@ -63,6 +63,16 @@ proc partition_of {name} {
   return [expr {[string match u_channel* $first] ? $first : "vmb_top"}]
 }
 
+# FORWARDED CLOCK SOURCES
+# The register that drives a forwarded clock port is that clock's source, not a sink of the core tree, and is tapped
+# early on purpose for the PHY's hold, so it is left out of the core domain's figures.
+array set forward_source {}
+foreach port [get_ports -quiet *phy_clk] {
+  foreach start [get_fanin -to $port -startpoints_only -flat] {
+    set forward_source([get_full_name [get_cells -of_objects $start]]) 1
+  }
+}
+
 set register_pins {}
 array set pin_clock {}
 array set pin_arrival {}
@@ -71,6 +81,9 @@ set unclocked 0
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {![string match *_ASAP7_75t_* [get_property $cell ref_name]]} {
+    continue
+  }
+  if {[info exists forward_source([get_full_name $cell])]} {
     continue
   }
   set name [get_full_name $pin]
