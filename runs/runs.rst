@@ -1,17 +1,20 @@
 Runs
 ====
 
-Every run that decided something, newest last. Slacks in ps at SS with 5% derates (ideal clocks before the clock tree),
-hold at FF, overflow from global routing, DRC from the router's checker, area as standard-cell area. A dash is a figure
-that the stage does not give.
+Every run that decided something, oldest first. Slacks in ps at SS with 5% derates (ideal clocks before the clock
+tree), hold at SS after routing, overflow from global routing, DRC from the router's checker, area as standard-cell
+area. RTL is the commit whose RTL the run used. A dash is a figure that the stage does not give.
 
-============================== ========== ============ ========= ============ ====== ======== ======== ============ =========
-Run                            Commit     Stage        WNS       TNS          Hold   Overflow DRC      Cell area    Record
-============================== ========== ============ ========= ============ ====== ======== ======== ============ =========
-channel synthesis, depth 8     8303d79+   synthesis    -         -            -      -        -        1,654 um2    01
-channel synthesis, depth 12    8b3beb4    synthesis    -         -            -      -        -        1,870 um2    01
-channel place, first           8b3beb4    placement    -39.9     -8,244.9     -      0        -        2,087 um2    02
-channel place, PHY band limit  0afd0f5    placement    0.0       0.0          -      0        -        2,090 um2    02
-top place, three attempts      f7ad44d    legalization failed                                                      03
-top place                      0afd0f5    placement    -429.8    -801,806.6   -      -        -        10,651 um2   04
-============================== ========== ============ ========= ============ ====== ======== ======== ============ =========
+============================= ======== ============ ====== ========== ==== ======== === ========== ======
+Run                           RTL      Stage        WNS    TNS        Hold Overflow DRC Cell area  Record
+============================= ======== ============ ====== ========== ==== ======== === ========== ======
+channel synthesis, depth 8    8303d79+ synthesis    -      -          -    -        -   1,654 um2  01
+channel synthesis, depth 12   8b3beb4  synthesis    -      -          -    -        -   1,870 um2  01
+channel place, first          8b3beb4  placement    -39.9  -8,244.9   -    0        -   2,087 um2  02
+channel place, PHY band limit 0afd0f5  placement    0.0    0.0        -    0        -   2,090 um2  02
+top place, three attempts     f7ad44d  legalization failed                                         03
+top place                     6e42589  placement    -429.8 -801,806.6 -    -        -   10,651 um2 04
+top place, uncommitted RTL    (21:55)  placement    -340.2 -425,970.1 -    -        -   9,198 um2  04
+top place, size reductions    673417c  placement    -422.5 -647,224.8 -    -        -   8,699 um2  04
+channel routed, sign-off      9423cbc  GDS          +16.4  0.0        +2.6 0        0   2,241 um2  05
+============================= ======== ============ ====== ========== ==== ======== === ========== ======
