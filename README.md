@@ -8,31 +8,40 @@ replays a run-ahead emulated cycle when a remote write hits its read signatures.
 [doc/specification.rst](doc/specification.rst), the ports in [doc/interface.rst](doc/interface.rst) and the replay
 rules in [doc/replay.rst](doc/replay.rst).
 
-![Placed channel](runs/vmb_channel.png)
+![Placed top](runs/vmb_top.png)
 
-The design is **not signed off**. The RTL is complete at full size, the testbench passes, and the channel is placed
-with every clock met. The top is placed but misses its clock by 48% of the period, and its own logic is over its
-planned size. Both are open below.
+The placed top (drawn by flow/image.py from the placed database of RTL 673417c): four channels along the south edge,
+sixteen SRAMs in facing pairs along the north edge, and the top's cells between them, coloured by unit.
+
+The design is **not signed off**. The RTL is complete at full size and the testbench passes. The channel is routed
+to GDS, and its whole sign-off run passes every check but coverage, where one testbench run fails from a random start.
+The top is placed but misses its clock by about 45% of the period, and its own logic is over its planned size. These
+and the rest are listed below and in signoff/pending.
 
 ## Targets and results
 
-Figures are from the runs named, at the commit given. SS is 0.63 V, 100 C; timing at placement uses ideal clocks and
-5% derates.
+Figures are from the runs named, at the commit whose RTL they used. SS is the kit's slow corner; timing at placement
+uses ideal clocks and 5% derates. Records of the runs are in runs/.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run, RTL commit |
 |---|---|---|---|
-| Clock | 1.125 GHz (888.9 ps) | channel placed: all clocks met (clk_half 0.0 ps, clk_core +196.7 ps) | channel place, 0afd0f5 |
-| Clock, top | 888.9 ps | top placed: WNS -429.8 ps, 3,343 endpoints | top place, RTL 6e42589, flow 0afd0f5 |
-| Sustained rate | 3.0 accesses per core cycle | 3.000 | bench workload, d7c1b91 |
-| Cells, channel | about 22,000 planned | 14,042 placed (QUEUE_DEPTH 12) | channel place, 0afd0f5 |
-| Cells, top's own logic | about 17,000 planned; sign-off allows 51,000 | 62,238 synthesized without buffers and ties | top synthesis, d7c1b91 |
-| Utilization | 62% channel, 56% top | 62.6% channel; top not yet measured by the specification's definition | channel place, 0afd0f5 |
-| SLVT share | at most 25% of cells | 0% (no SLVT mapped) | channel place, 0afd0f5 |
-| Remote write to suppression | 5 core cycles | 4 cycles by the replay rules; bench r9_squash_latency passes | bench squash, d7c1b91 |
-| Testbench | pass, 90% coverage, mutants 85% / 70% | 9 of 9 runs; 99.7% lines, 98.8% branches; 28/30, 18/20 | bench, a8625a3 |
+| Channel setup and hold, every mode and corner | 888.9 / 1,777.8 / 3,555.6 ps | +16.4 ps setup, +2.6 ps hold (SS) after extraction | channel sign-off, 9423cbc |
+| Top setup at placement | 888.9 ps, within 5% at this stage | -422.5 ps, 3,083 endpoints | top place, 673417c |
+| Sustained rate | 3.0 accesses per core cycle | prints 3.000: 11,999 of the 12,000 offered accesses in a 4,000-cycle window | bench workload, 7085807 |
+| Cells, channel | about 22,000 planned | 14,008 synthesized at QUEUE_DEPTH 12 | channel sign-off, 9423cbc |
+| Cells, top's own logic | about 17,000 planned, at most 51,000 synthesized | about 70,450 synthesized without buffers and ties | top synthesis, 7085807 |
+| Utilization | 62% channel, 56% top | 62.6% channel placed (67.1% routed); top 55.8% as floorplanned | channel and top place, 0141fd8 |
+| SLVT share | at most 25% of cells | 0% (LVT 22.5%, RVT 77.5% in the top) | top place, 673417c |
+| Core insertion at channel flops | 595 ps | 140.6 ps from the channel's clock pin (SS); the top's share not yet built | clock report, 9423cbc |
+| Divided insertion | 714 ps | 131.4 to 136.7 ps from the channel's clock pin (SS) | clock report, 9423cbc |
+| Skew per domain in the channel | 80 ps | 5.3 ps half, 0.1 ps quarter (SS) | clock report, 9423cbc |
+| Core to divided at crossing registers | 100 ps | worst pair 6.6 ps (SS), 2.5 ps (FF) in the channel | clock report, 9423cbc |
+| Static IR drop | 1% channel, 2% top | 0.198% channel; top estimated 1.92% with 3.5 mW per SRAM | channel sign-off, 9423cbc; top grid run |
+| Remote write to suppression | 5 core cycles | 4 cycles by the replay rules; r9_squash_latency passes | bench squash, 7085807 |
+| Testbench | passes; 90% coverage; mutants 85% and 70% | 9 of 9 runs; mutants pass at both levels (3 of 50 survive at the top, 9 of 50 at the channel) | bench and CI sign-off |
 
-Not yet measured: insertion delay, skew and the crossing-register report (our own scripts are in place and run at the
-clock-tree stage), IR drop, hold at FF, routing, DRC and LVS.
+Not yet measured: the top's clock tree, insertion and skew across the hierarchy, flat timing, hold at the top, the
+top's routing, DRC and LVS.
 
 ## What is closed and what is open
 
@@ -41,12 +50,17 @@ Closed:
 - Replay protocol model-checked in Murphi (`make model`, outside CI).
 - RTL of both levels at full size; reference model; self-checking testbench with nine runs.
 - Constraints for func and shift at both levels; proof of the forwarded clock's phase (`make proof`).
-- Flow stages through placement for both levels, channel views for the top, CI.
+- Flow stages through placement for both levels; the channel's back end to GDS with routed views for the top.
+- CI: the bench with mutants, the channel through global placement, early sign-off of both levels, target checks.
 
-Open (each stands in signoff/pending with its figure):
-- Top timing: the arbitration, bank-pair read cycle and replay control are being pipelined (runs/04_top_placement_timing.rst).
-- Top size: 62,238 logic cells against 51,000.
-- Clock trees, routing, GDS and whole sign-off runs at both levels; RTL freeze has not been declared.
+Open:
+- Top timing at placement (-422.5 ps). The arbitration, bank-pair read cycle and replay control have been pipelined
+  since that run; the placement of the pipelined RTL is the next record.
+- Top size: about 70,450 logic cells against 51,000. Three attempts (queue sizing, field trimming, smaller queues)
+  reached 55,600 before the pipelining added registers, and every smaller queue lowered the rate below 3.0.
+- The resets run fails in sign-off's coverage build, which starts from random values.
+- The top's clock tree, routing, GDS and whole sign-off run; flat timing; the top's scan chains. RTL freeze has not
+  been declared.
 
 ## Using the repository
 
