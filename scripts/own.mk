@@ -135,7 +135,7 @@ OWN_CASE_FLAT = $(OWN_ENV) FLOW_CORNER=SS FLAT_MODE=func FLAT_SDC=tests/cases/fl
   FLAT_TOP_SPEF=tests/cases/flat_timing_clock_only.spef FLAT_CHANNEL_SPEF=tests/cases/flat_timing_clock_only.spef \
   FLAT_OUT=$(OWN_BUILD)/cases/flat_timing_long_path.rpt $(OWN_STA) scripts/flat_timing.tcl
 
-own-cases:
+own-cases: | $(FLOW_LIBS)
 	$(call own_expect_failure,scripts/reset_sim/run.sh $(OWN_BUILD)/cases/reset_sim_unreset_ready rtl/vmb_pkg.sv \
 	  tests/cases/reset_sim_unreset_ready.sv,reset_sim_unreset_ready,RESET SIM FAIL: lf_req_ready is x after reset)
 	$(call own_expect_failure,scripts/reset_sim/run.sh $(OWN_BUILD)/cases/reset_sim_missing_file \
