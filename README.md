@@ -10,7 +10,7 @@ rules in [doc/replay.rst](doc/replay.rst).
 
 ![Placed top](runs/vmb_top.png)
 
-The placed top (drawn by flow/image.py from a placement of run record 04): four channels along the south edge,
+The placed top (drawn by flow/image.py from the placement of run record 06): four channels along the south edge,
 sixteen SRAMs in facing pairs along the north edge, and the top's cells between them, coloured by unit.
 
 The design is **not signed off**. The RTL is complete at full size and the testbench passes. The channel is routed
