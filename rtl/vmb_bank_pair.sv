@@ -114,9 +114,12 @@ module vmb_bank_pair
   always_ff @(posedge clk) begin
     range_first <= range_first_next;
     range_last <= range_last_next;
-    for (int i = 0; i < RANGES; i++) begin
-      range_wrap[i] <= range_first_next[i] > range_last_next[i];
-    end
+  end
+
+  // The wrap compare is made here from the copy rather than before it, because the copy's inputs arrive late and
+  // this compare has the SRAM access time to settle.
+  for (genvar i = 0; i < RANGES; i++) begin : g_wrap
+    assign range_wrap[i] = range_first[i] > range_last[i];
   end
 
   // SCRUBBER AND INITIALIZATION COPY

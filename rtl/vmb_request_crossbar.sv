@@ -52,21 +52,25 @@ module vmb_request_crossbar
   logic [SOURCES-1:0][BANKS-1:0]        notice;           // granted at the last edge
   logic [SOURCES-1:0][BANKS-1:0]        offer;
 
-  // Round robin: the first request at or after the pointer, wrapping round.
+  // Round robin: the first request at or after the pointer, wrapping round. Each request is masked by the requests
+  // ahead of it in the pointer's order, so the pick is a flat AND-OR rather than a priority chain.
+  function automatic logic ahead(input int j, input int b, input int pointer);
+    if (j < b) begin
+      return pointer <= j || pointer > b;
+    end else begin
+      return pointer <= j && pointer > b;
+    end
+  endfunction
+
   function automatic logic [CHANNELS-1:0] pick_channel(input logic [CHANNELS-1:0] requests,
                                                        input logic [CHANNEL_W-1:0] pointer);
     logic [CHANNELS-1:0] result;
-    result = '0;
-    for (int n = CHANNELS - 1; n >= 0; n--) begin
-      if (requests[n]) begin
-        result = '0;
-        result[n] = 1'b1;
-      end
-    end
-    for (int n = CHANNELS - 1; n >= 0; n--) begin
-      if (requests[n] && CHANNEL_W'(n) >= pointer) begin
-        result = '0;
-        result[n] = 1'b1;
+    for (int b = 0; b < CHANNELS; b++) begin
+      result[b] = requests[b];
+      for (int j = 0; j < CHANNELS; j++) begin
+        if (j != b && requests[j] && ahead(j, b, int'(pointer))) begin
+          result[b] = 1'b0;
+        end
       end
     end
     return result;
@@ -75,18 +79,34 @@ module vmb_request_crossbar
   function automatic logic [BANKS-1:0] pick_bank(input logic [BANKS-1:0] requests,
                                                  input logic [BANK_INDEX_W-1:0] pointer);
     logic [BANKS-1:0] result;
-    result = '0;
-    for (int n = BANKS - 1; n >= 0; n--) begin
-      if (requests[n]) begin
-        result = '0;
-        result[n] = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      result[b] = requests[b];
+      for (int j = 0; j < BANKS; j++) begin
+        if (j != b && requests[j] && ahead(j, b, int'(pointer))) begin
+          result[b] = 1'b0;
+        end
       end
     end
-    for (int n = BANKS - 1; n >= 0; n--) begin
-      if (requests[n] && BANK_INDEX_W'(n) >= pointer) begin
-        result = '0;
-        result[n] = 1'b1;
+    return result;
+  endfunction
+
+  // The second request in the pointer's order: exactly one request is ahead of it.
+  function automatic logic [BANKS-1:0] pick_second(input logic [BANKS-1:0] requests,
+                                                   input logic [BANK_INDEX_W-1:0] pointer);
+    logic [BANKS-1:0] result;
+    logic [BANKS-1:0] earlier;
+    logic             two;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int j = 0; j < BANKS; j++) begin
+        earlier[j] = j != b && requests[j] && ahead(j, b, int'(pointer));
       end
+      two = 1'b0;
+      for (int j = 0; j < BANKS; j++) begin
+        for (int m = j + 1; m < BANKS; m++) begin
+          two = two | (earlier[j] & earlier[m]);
+        end
+      end
+      result[b] = requests[b] && |earlier && !two;
     end
     return result;
   endfunction
@@ -146,7 +166,7 @@ module vmb_request_crossbar
   // The local source must issue in every cycle, and the scrubber's slots leave it none in two cycles of sixteen,
   // so it takes up to two banks a cycle. It yields a contested bank once after a channel has lost there.
   assign local_first = pick_bank(local_wins, source_pointer[LOCAL]);
-  assign local_second = local_credit_two ? pick_bank(local_wins & ~local_first, source_pointer[LOCAL]) : '0;
+  assign local_second = local_credit_two ? pick_second(local_wins, source_pointer[LOCAL]) : '0;
   assign local_taken = local_first | local_second;
   assign local_last = |local_second ? local_second : local_first;
 

@@ -181,8 +181,17 @@ module vmb_request_queue
       if (allocate[i]) begin
         long[i] <= enqueue_long;
         bank[i] <= enqueue_bank;
-        payload[i] <= enqueue_payload;
         wait_index[i] <= enqueue_wait_index;
+      end
+    end
+  end
+
+  // The payload loads into the free entry whether or not an access enqueues, so that its wide enable does not wait
+  // for the port's enqueue decision. An entry that stays free ignores its payload.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (free_slot[i]) begin
+        payload[i] <= enqueue_payload;
       end
     end
   end
