@@ -36,8 +36,7 @@ module vmb_local_port
   input  logic [TAG_W-1:0]    response_tag,
   input  logic                response_error,
   output logic                response_pop,
-  output logic                response_credit,
-  output logic                response_credit_two
+  output logic [3:0]          response_above      // credit above 0, 1, 2 and 3
 );
 
   localparam int TAKEN_W = $clog2(QUEUE_ENTRIES + 1);
@@ -114,8 +113,7 @@ module vmb_local_port
   // A grant is counted one edge late, so those made at the last edge are held back here. The compares are
   // registered, so the arbiters see the credit one gate after a flop.
   assign credit_next = credit - CREDIT_W'(issued) + CREDIT_W'(response_taken);
-  assign response_credit = credit_above[issued];
-  assign response_credit_two = credit_above[issued + 2'd1];
+  assign response_above = credit_above;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

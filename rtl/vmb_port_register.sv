@@ -61,7 +61,7 @@ module vmb_port_register
   input  logic                response_waiting,
   input  logic                response_two_waiting,
   output logic                response_pop,
-  output logic                response_credit     // an entry is free for one more grant
+  output logic [1:0]          response_above      // credit above 0 and above 1
 );
 
   localparam int TAKEN_W = $clog2(QUEUE_ENTRIES + 1);
@@ -191,13 +191,13 @@ module vmb_port_register
   assign launch = half_edge && rsp_ready && (rsp_valid ? response_two_waiting : response_waiting);
   assign response_pop = link_up_q ? half_edge && rsp_valid : response_waiting;
   assign credit_return = (link_up_q && launch) || (response_pop && !rsp_valid);
-  // A grant is counted one edge late, so the one made at the last edge is held back here. The two compares are
-  // registered, so the arbiters see the credit one gate after a flop.
+  // A grant is counted one edge late. The two compares are registered, and the crossbar holds back the grant of the
+  // last edge from its own grant register.
   logic [CREDIT_W-1:0] credit_next;
   logic [1:0]          credit_above;      // credit > 0 and credit > 1
 
   assign credit_next = credit - CREDIT_W'(issued) + CREDIT_W'(credit_return);
-  assign response_credit = issued ? credit_above[1] : credit_above[0];
+  assign response_above = credit_above;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -13,9 +13,8 @@ module vmb_request_crossbar
   // T2 OFFER REGISTERS
   input  logic [SOURCES-1:0][BANKS-1:0]       request,
   input  logic [SOURCES-1:0][BANKS-1:0]       request_long,
-  input  logic [CHANNELS-1:0]                 channel_credit,   // a response entry is free
-  input  logic                                local_credit,     // one local response entry is free
-  input  logic                                local_credit_two, // and a second one
+  input  logic [CHANNELS-1:0][1:0]           channel_above,    // response credit above 0 and 1
+  input  logic [3:0]                          local_above,      // local response credit above 0 to 3
   input  logic [BANKS-1:0]                    scrub_slot,       // the bank grants its scrubber
   input  logic [BANKS-1:0]                    scrub_next,       // the bank's scrubber is granted at the next edge
   output logic [PORTS-1:0][BANKS-1:0]         accept,
@@ -134,6 +133,38 @@ module vmb_request_crossbar
     return result;
   endfunction
 
+  // RESPONSE CREDIT
+  // The credits count a grant one edge late. The grants of the last edge are taken from bank_port here rather than
+  // from the queues, so the credit is one mux after a local flop.
+  logic [CHANNELS-1:0] channel_credit;
+  logic [1:0]          local_issued;
+  logic                local_credit;
+  logic                local_credit_two;
+
+  for (genvar k = 0; k < CHANNELS; k++) begin : g_credit
+    logic issued;
+
+    always_comb begin
+      issued = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        issued = issued | bank_port[b][k];
+      end
+    end
+
+    assign channel_credit[k] = channel_above[k][issued];
+  end
+
+  always_comb begin
+    logic [1:0] port_issued;
+    port_issued = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      port_issued = port_issued | bank_port[b][LOCAL +: 2];
+    end
+    local_issued = 2'(port_issued[0]) + 2'(port_issued[1]);
+  end
+
+  assign local_credit = local_above[local_issued];
+  assign local_credit_two = local_above[local_issued + 2'd1];
   assign source_enable = {local_credit, channel_credit};
 
   // GRANT NOTICE

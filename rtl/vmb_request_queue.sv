@@ -107,6 +107,7 @@ module vmb_request_queue
 
   // R9 WAITS
   // Each group's writes to one bank are granted in order, so an entry keeps only the youngest one of each group.
+  // At most one slot of a group is the youngest write of a bank, so the index is an OR of the hits.
   always_comb begin
     for (int g = 0; g < WAIT_GROUPS; g++) begin
       enqueue_wait_valid[g] = 1'b0;
@@ -114,7 +115,7 @@ module vmb_request_queue
       for (int s = 0; s < WAIT_SLOTS; s++) begin
         if (enqueue_wait[g * WAIT_SLOTS + s] && !wait_issued[g * WAIT_SLOTS + s]) begin
           enqueue_wait_valid[g] = 1'b1;
-          enqueue_wait_index[g] = WAIT_INDEX_W'(s);
+          enqueue_wait_index[g] = enqueue_wait_index[g] | WAIT_INDEX_W'(s);
         end
       end
     end

@@ -173,9 +173,8 @@ module vmb_top
   logic [CHANNELS-1:0]                issued;
   logic [1:0]                         local_issued;
   logic [PORTS-1:0][ACCESS_W-1:0]    issue_payload;
-  logic [CHANNELS-1:0]                response_credit;
-  logic                               local_credit;
-  logic                               local_credit_two;
+  logic [CHANNELS-1:0][1:0]           response_above;
+  logic [3:0]                         local_above;
   logic [CHANNELS-1:0][CHANNEL_QUEUE-1:0]             channel_grant_slot;
   logic [CHANNELS-1:0][CHANNEL_QUEUE-1:0]             channel_slot_last_long;
   logic [CHANNELS-1:0][CHANNEL_QUEUE-1:0][BANK_W-1:0] channel_slot_bank;
@@ -438,7 +437,7 @@ module vmb_top
       .response_waiting  (response_waiting[k]),
       .response_two_waiting(response_two_waiting[k]),
       .response_pop      (response_pop[k]),
-      .response_credit   (response_credit[k])
+      .response_above    (response_above[k])
     );
 
     // T1: bank decode and bank enable
@@ -533,8 +532,7 @@ module vmb_top
     .response_tag       (response_note[LOCAL][N_TAG +: TAG_W]),
     .response_error     (response_note[LOCAL][N_ERROR]),
     .response_pop       (response_pop[LOCAL]),
-    .response_credit    (local_credit),
-    .response_credit_two(local_credit_two)
+    .response_above     (local_above)
   );
 
   // T1: bank decode, bank enable and the signature insertion of a read of the run-ahead cycle
@@ -681,9 +679,8 @@ module vmb_top
     .rst_n           (rst_core_sync_n),
     .request         (request),
     .request_long    (request_long),
-    .channel_credit  (response_credit),
-    .local_credit    (local_credit),
-    .local_credit_two(local_credit_two),
+    .channel_above   (response_above),
+    .local_above     (local_above),
     .scrub_slot      (scrub_slot),
     .scrub_next      (scrub_next),
     .accept          (accept),
