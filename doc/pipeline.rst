@@ -188,7 +188,9 @@ entry, all formed from its own next state (the entries left after the last edge'
 edge, and the new R9 waits), so the arbiters start from flip-flops. An access enqueued at edge t is offered in cycle t.
 The queue does not see the grant at the grant edge g. It loads issue_select from the accepted bank and the registered
 head index, and in cycle g (T3) the entry still drives its payload across the crossbar while the crossbar masks its
-offer. The entry is freed at edge g + 1 and may be written again at that edge. In T3 the tag fields (tag, error, and
+offer. The entry is freed at edge g + 1 and may be written again at that edge. The payload is loaded into the free
+entry at every edge, whether or not an access is enqueued, so that its wide load enable does not wait for the port's
+enqueue decision. An entry that stays free ignores it. In T3 the tag fields (tag, error, and
 the epoch of a channel access or the write flag of a local one) are also written into the next entry of the source's
 response queue, so they do not travel through the crossbar and the bank pair.
 
@@ -201,7 +203,8 @@ bit and the entry's index. When a local read is enqueued, the youngest channel-q
 write to the same bank, and was not granted at the last edge, is recorded for each channel. A write granted at the
 enqueue edge itself is recorded too, because the local queue sees channel grants one edge late. A channel queue grants
 its writes to one bank in order, so once that entry is granted, every older one is too. Each channel-queue entry keeps a
-flag that marks the youngest write of its bank, cleared when a later write to the bank is enqueued. The read is not
+flag that marks the youngest write of its bank, cleared when a later write to the bank is enqueued. At most one entry of
+a channel queue is flagged for a bank, so the recorded index is an OR of the matching slots. The read is not
 eligible until the recorded entries of all four channels have been granted. Each wait clears at the edge after the
 write's grant g, so the read is granted at g + 2 at the earliest. A remote write enqueued at the same edge is not
 recorded, because the read is already in the signatures when the write looks up.
@@ -332,6 +335,11 @@ the following cycle. Each bank pair loads its own scrub_issue_row with scrub_row
 the issue slot that follows, and scrub_row advances at bank pair 7's grant. In every cycle exactly one bank is closed to
 the sources by the scrubber, either for its grant or for the slot that its step holds.
 
+Every round-robin pick, including the local source's second bank, masks each request with the requests ahead of it in
+the pointer's order, so a pick is a flat AND-OR and not a priority chain. The credit compares reach the crossbar from
+registers, and the crossbar selects among them with its own register of each source's grants at the last edge, which
+holds the same values as the queues' issue_valid.
+
 Where requests meet
 -------------------
 
@@ -357,8 +365,7 @@ t4_port            6      every edge      issue port of the access, one-hot (cha
 t4 fields          75     every edge      write, refused, row, word, own stamp, committed-write flag
 rsp_valid, dest    7      every edge      a response leaves T4, and its issue port
 rsp fields         65     every edge      word, stamp, committed-write flag
-replay copy        88     every edge      runahead_stamp, committed_stamp, range_live, range_first, range_last
-                                          and a wrap flag per range (first above last)
+replay copy        84     every edge      runahead_stamp, committed_stamp, range_live, range_first, range_last
 access_scrub       1      every edge      the scrubber's issue slot (the bank pair's scrubber grant delayed)
 scrub_issue_row    8      scrubber grant  scrub_row at the bank pair's own scrubber grant
 init_write         1      every edge      the initialization pass runs
@@ -367,12 +374,14 @@ init_row           8      every edge      row of the initialization pass
 
 Each bank pair keeps its own copy of the replay state that T4 reads. The copy is loaded at every edge from the values
 that the replay control's registers load at that edge, and resets to the same values, so it changes at exactly the
-edges that :doc:`replay` gives. The T4 logic then takes no input from across the die, and the wrap flag leaves only the
-two bound compares of each range in T4. The local write's suppression test uses the copy of runahead_stamp, so the
+edges that :doc:`replay` gives. The T4 logic then takes no input from across the die. Each range's wrap flag (first
+above last) is compared from the copy in T4, where it settles during the SRAM access time, rather than ahead of the
+copy, where it would lengthen the replay control's next-state paths. The local write's suppression test uses the copy of runahead_stamp, so the
 enables are still held low from edge r + 5.
 
-In T3 the SRAM pins take the read of the granted access (ce high, we low, the access's row, or scrub_row for a scrubber
-step). A refused access makes no SRAM operation. In T4 both SRAMs' read data, which exists only after a read, give the
+In T3 the SRAM pins take the read of the granted access (ce high, we low, the access's row, or scrub_issue_row for a
+scrubber step). No port is granted in a scrubber slot, so the access row is zero there and is ORed with the masked
+scrub_issue_row instead of passing a select. A refused access makes no SRAM operation. In T4 both SRAMs' read data, which exists only after a read, give the
 next slot's stamp. Its class (run-ahead, squashed in one of the four ranges, else committed) chooses the action of the
 line-versions table in :doc:`replay`, and the new entries drive the SRAM pins with ce and we high, so the write is
 captured at the end of T4. The new current entry for a committed class and for any other class are formed in parallel

@@ -148,7 +148,8 @@ module vmb_bank_pair
   // T3
   assign t3_valid = access_scrub || |access_port;
   assign t3_read = access_scrub || (|access_port && !access_refused);
-  assign t3_row = access_scrub ? scrub_issue_row : access_row;
+  // No port is granted in the scrubber's slot, so access_row is zero there and an OR replaces the row mux.
+  assign t3_row = access_row | ({ROW_W{access_scrub}} & scrub_issue_row);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -134,35 +134,32 @@ module vmb_request_crossbar
   endfunction
 
   // RESPONSE CREDIT
-  // The credits count a grant one edge late. The grants of the last edge are taken from bank_port here rather than
-  // from the queues, so the credit is one mux after a local flop.
+  // The credits count a grant one edge late. The grants of the last edge are kept in registers here rather than
+  // taken from the queues, so the credit is one mux after a local flop.
   logic [CHANNELS-1:0] channel_credit;
+  logic [CHANNELS-1:0] channel_issued;
+  logic [1:0]          port_issued;
   logic [1:0]          local_issued;
   logic                local_credit;
   logic                local_credit_two;
 
-  for (genvar k = 0; k < CHANNELS; k++) begin : g_credit
-    logic issued;
-
-    always_comb begin
-      issued = 1'b0;
-      for (int b = 0; b < BANKS; b++) begin
-        issued = issued | bank_port[b][k];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      channel_issued <= '0;
+      port_issued <= '0;
+    end else begin
+      for (int k = 0; k < CHANNELS; k++) begin
+        channel_issued[k] <= |accept[k];
       end
+      port_issued <= {|local_second, |local_first};
     end
-
-    assign channel_credit[k] = channel_above[k][issued];
   end
 
-  always_comb begin
-    logic [1:0] port_issued;
-    port_issued = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      port_issued = port_issued | bank_port[b][LOCAL +: 2];
-    end
-    local_issued = 2'(port_issued[0]) + 2'(port_issued[1]);
+  for (genvar k = 0; k < CHANNELS; k++) begin : g_credit
+    assign channel_credit[k] = channel_above[k][channel_issued[k]];
   end
 
+  assign local_issued = 2'(port_issued[0]) + 2'(port_issued[1]);
   assign local_credit = local_above[local_issued];
   assign local_credit_two = local_above[local_issued + 2'd1];
   assign source_enable = {local_credit, channel_credit};

@@ -152,7 +152,7 @@ module vmb_request_queue
       for (int i = 0; i < DEPTH; i++) begin
         if (eligible_next[i] && bank_next[i] == BANK_W'(b)) begin
           request_next[b] = 1'b1;
-          request_long_next[b] = long_next[i];
+          request_long_next[b] = request_long_next[b] | long_next[i];
           head_index_next[b] = head_index_next[b] | INDEX_W'(i);
         end
       end
