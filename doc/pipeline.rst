@@ -183,16 +183,17 @@ An entry's "after" row records the older entries of its own bank,
 set when it is written, so an entry is eligible only when no older entry of its bank remains. The queue therefore
 issues in order within a bank and out of order across banks, and offers at most one head per bank to the arbiters.
 
-The offer is registered. At every edge the queue loads, for each bank, request, request_long and the index of the head
-entry, all formed from its own next state (the entries left after the last edge's grants, the entry written at this
+The offer is registered. At every edge the queue loads, for each bank, request and request_long, and for each entry a
+head flag, all formed from its own next state (the entries left after the last edge's grants, the entry written at this
 edge, and the new R9 waits), so the arbiters start from flip-flops. An access enqueued at edge t is offered in cycle t.
-The queue does not see the grant at the grant edge g. It loads issue_select from the accepted bank and the registered
-head index, and in cycle g (T3) the entry still drives its payload across the crossbar while the crossbar masks its
-offer. The entry is freed at edge g + 1 and may be written again at that edge. The payload is loaded into the free
-entry at every edge, whether or not an access is enqueued, so that its wide load enable does not wait for the port's
-enqueue decision. An entry that stays free ignores it. In T3 the tag fields (tag, error, and
-the epoch of a channel access or the write flag of a local one) are also written into the next entry of the source's
-response queue, so they do not travel through the crossbar and the bank pair.
+The queue does not see the grant at the grant edge g. The head flag marks an eligible entry, which is the only one
+offered in its bank, so at g it loads issue_select[i] from the head flag and the accept bit of the entry's own bank,
+and in cycle g (T3) the entry still drives its payload across the crossbar while the crossbar masks its offer. The
+entry is freed at edge g + 1 and may be written again at that edge. The payload is loaded into the free entry at every
+edge, whether or not an access is enqueued, so that its wide load enable does not wait for the port's enqueue decision.
+An entry that stays free ignores it. In T3 the tag fields (tag, error, and the epoch of a channel access or the write
+flag of a local one) are also written into the next entry of the source's response queue, so they do not travel through
+the crossbar and the bank pair.
 
 Because the next offer of a bank is formed only after the grant is known, two accesses of one source to one bank are
 granted at least two edges apart. A read that follows a read of the same source to the same bank loses a cycle. A
@@ -376,20 +377,20 @@ Each bank pair keeps its own copy of the replay state that T4 reads. The copy is
 that the replay control's registers load at that edge, and resets to the same values, so it changes at exactly the
 edges that :doc:`replay` gives. The T4 logic then takes no input from across the die. Each range's wrap flag (first
 above last) is compared from the copy in T4, where it settles during the SRAM access time, rather than ahead of the
-copy, where it would lengthen the replay control's next-state paths. The local write's suppression test uses the copy of runahead_stamp, so the
-enables are still held low from edge r + 5.
+copy, where it would lengthen the replay control's next-state paths. The local write's suppression test uses the copy
+of runahead_stamp, so the enables are still held low from edge r + 5.
 
 In T3 the SRAM pins take the read of the granted access (ce high, we low, the access's row, or scrub_issue_row for a
 scrubber step). No port is granted in a scrubber slot, so the access row is zero there and is ORed with the masked
-scrub_issue_row instead of passing a select. A refused access makes no SRAM operation. In T4 both SRAMs' read data, which exists only after a read, give the
-next slot's stamp. Its class (run-ahead, squashed in one of the four ranges, else committed) chooses the action of the
-line-versions table in :doc:`replay`, and the new entries drive the SRAM pins with ce and we high, so the write is
-captured at the end of T4. The new current entry for a committed class and for any other class are formed in parallel
-from the read data, so the class drives only the last select. The arbiter has left that edge's read slot empty. During
-the initialization pass both SRAMs of every bank pair write (0, 0) at init_row in every cycle. Every bank pair counts
-init_row itself, from the same reset and in the same cycles as the replay control's counter. No access is issued during
-the pass, so the new entries that the T4 logic forms from the crossbar's zero payload and committed_stamp 0 are written
-unchanged.
+scrub_issue_row instead of passing a select. A refused access makes no SRAM operation. In T4 both SRAMs' read data,
+which exists only after a read, give the next slot's stamp. Its class (run-ahead, squashed in one of the four ranges,
+else committed) chooses the action of the line-versions table in :doc:`replay`, and the new entries drive the SRAM pins
+with ce and we high, so the write is captured at the end of T4. The new current entry for a committed class and for any
+other class are formed in parallel from the read data, so the class drives only the last select. The arbiter has left
+that edge's read slot empty. During the initialization pass both SRAMs of every bank pair write (0, 0) at init_row in
+every cycle. Every bank pair counts init_row itself, from the same reset and in the same cycles as the replay control's
+counter. No access is issued during the pass, so the new entries that the T4 logic forms from the crossbar's zero
+payload and committed_stamp 0 are written unchanged.
 
 The response word is the selected version's for a read and 0 otherwise. Its stamp follows the response table of
 :doc:`replay`, and the error bit is set for a refused access.

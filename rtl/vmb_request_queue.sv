@@ -49,7 +49,7 @@ module vmb_request_queue
   logic [WAIT_GROUPS-1:0][WAIT_INDEX_W-1:0]            enqueue_wait_index;
   logic [DEPTH-1:0][WAIT_GROUPS-1:0]                   wait_done;
   logic [ISSUE-1:0][DEPTH-1:0]     issue_select;
-  logic [BANKS-1:0][INDEX_W-1:0]   head_index;     // entry offered in each bank
+  logic [DEPTH-1:0]                head;           // entry offered in its bank
 
   logic [DEPTH-1:0]                freed;          // granted at the last edge, free at the next
   logic [DEPTH-1:0]                free_slot;
@@ -63,7 +63,6 @@ module vmb_request_queue
   logic [DEPTH-1:0]                eligible_next;
   logic [BANKS-1:0]                request_next;
   logic [BANKS-1:0]                request_long_next;
-  logic [BANKS-1:0][INDEX_W-1:0]   head_index_next;
   logic [ISSUE-1:0][DEPTH-1:0]     select_next;
 
   // GRANTS OF THE LAST EDGE
@@ -147,13 +146,11 @@ module vmb_request_queue
   always_comb begin
     request_next = '0;
     request_long_next = '0;
-    head_index_next = '0;
     for (int b = 0; b < BANKS; b++) begin
       for (int i = 0; i < DEPTH; i++) begin
         if (eligible_next[i] && bank_next[i] == BANK_W'(b)) begin
           request_next[b] = 1'b1;
           request_long_next[b] = request_long_next[b] | long_next[i];
-          head_index_next[b] = head_index_next[b] | INDEX_W'(i);
         end
       end
     end
@@ -167,17 +164,18 @@ module vmb_request_queue
       wait_valid <= '0;
       request <= '0;
       request_long <= '0;
+      head <= '0;
     end else begin
       valid <= valid_next;
       after <= after_next;
       wait_valid <= wait_valid_next;
       request <= request_next;
       request_long <= request_long_next;
+      head <= eligible_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    head_index <= head_index_next;
     for (int i = 0; i < DEPTH; i++) begin
       if (allocate[i]) begin
         long[i] <= enqueue_long;
@@ -209,16 +207,11 @@ module vmb_request_queue
   end
 
   // ISSUE
-  // The accepted bank names the entry through the head index registered with the offer.
+  // An entry offered in its bank is the only one of that bank, so the accepted bank names it through the entry's own
+  // bank field, which is stable from a flop.
   for (genvar i = 0; i < DEPTH; i++) begin : g_select
-    logic [BANKS-1:0] head_at;                   // entry i is the head offered in the bank
-
-    for (genvar b = 0; b < BANKS; b++) begin : g_bank
-      assign head_at[b] = head_index[b] == INDEX_W'(i);
-    end
-
     for (genvar p = 0; p < ISSUE; p++) begin : g_port
-      assign select_next[p][i] = |(accept[p] & head_at);
+      assign select_next[p][i] = head[i] && accept[p][bank[i]];
     end
   end
 
