@@ -112,6 +112,7 @@ package vmb_scoreboard_pkg;
   version_t line_version[LINES][CANDIDATES];
   int       prior_count[LINES];
   version_t prior_version[LINES][CANDIDATES];
+  longint   prior_answered[LINES][CANDIDATES]; // edge of the write's response, -1 for a word from before the writes
   int       inflight_count[LINES];
   int       inflight_sources[LINES];
   logic     runahead_valid[LINES];
@@ -401,8 +402,10 @@ package vmb_scoreboard_pkg;
 
     if (inflight_count[a] == 0) begin
       prior_count[a] = line_count[a];
-      for (int i = 0; i < line_count[a]; i++)
+      for (int i = 0; i < line_count[a]; i++) begin
         prior_version[a][i] = line_version[a][i];
+        prior_answered[a][i] = -1;
+      end
     end
     if (!certain || (inflight_sources[a] & ~(1 << v.source)) != 0)
       add_committed(a, v);
@@ -410,6 +413,30 @@ package vmb_scoreboard_pkg;
       set_committed(a, v);
     inflight_count[a]++;
     inflight_sources[a] |= 1 << v.source;
+  endfunction
+
+  // An answered write has been performed, so the words before it are gone. The words that the line falls back to if
+  // no write still in flight is performed become this write and those of other sources answered since it was sent,
+  // which may have been performed after it. A later write of the same source can replace it in the candidates, and
+  // a link reset can then drop that one, so the answered write must be kept here.
+  function automatic void write_performed(int a, version_t v, longint sent);
+    int kept;
+    if (inflight_count[a] <= 1)
+      return;
+    kept = 0;
+    for (int i = 0; i < prior_count[a]; i++)
+      if (prior_version[a][i].source != v.source && prior_answered[a][i] >= sent) begin
+        prior_version[a][kept] = prior_version[a][i];
+        prior_answered[a][kept] = prior_answered[a][i];
+        kept++;
+      end
+    if (kept == CANDIDATES) begin
+      prior_count[a] = 0;
+      return;
+    end
+    prior_version[a][kept] = v;
+    prior_answered[a][kept] = cycle;
+    prior_count[a] = kept + 1;
   endfunction
 
   function automatic void remote_write_done(int a);
@@ -778,6 +805,9 @@ package vmb_scoreboard_pkg;
         if (remote_pending[lane][b][i].tag == tag) begin
           expect_t e;
           e = remote_pending[lane][b][i];
+          if (e.inflight && e.kind == EXPECT_DONE && !e.maybe_late)
+            write_performed(int'(e.addr), '{word: e.data, stamp: -2, write_id: e.write_id, source: lane,
+                                             written: e.taken}, e.taken);
           if (e.inflight)
             remote_write_done(int'(e.addr));
           if (e.write && e.maybe_late)
@@ -792,19 +822,23 @@ package vmb_scoreboard_pkg;
 
   // After a link reset no response of the old epoch may arrive, but those of its accesses that the top had taken
   // are performed.
+  // Every write of the lane is dropped before any is added back, because the line falls back to the words before
+  // them only once none is left. Writes sent with write_id 0 are already candidates.
   function automatic void link_reset(int lane);
+    for (int b = 0; b < BANKS; b++)
+      foreach (remote_pending[lane][b][i])
+        if (remote_pending[lane][b][i].write && remote_pending[lane][b][i].kind != EXPECT_ERROR &&
+            remote_pending[lane][b][i].write_id != 0)
+          drop_candidate(int'(remote_pending[lane][b][i].addr), remote_pending[lane][b][i].write_id);
+
     for (int b = 0; b < BANKS; b++) begin
       foreach (remote_pending[lane][b][i]) begin
         expect_t e;
         e = remote_pending[lane][b][i];
-        if (e.write && e.kind != EXPECT_ERROR) begin
-          int a;
-          a = int'(e.addr);
-          drop_candidate(a, e.write_id);
-          add_committed(a, '{word: e.data, stamp: -2, write_id: 0, source: lane, written: e.taken});
-          if (e.inflight)
-            remote_write_done(a);
-        end
+        if (e.write && e.kind != EXPECT_ERROR && e.write_id != 0)
+          add_committed(int'(e.addr), '{word: e.data, stamp: -2, write_id: 0, source: lane, written: e.taken});
+        if (e.inflight)
+          remote_write_done(int'(e.addr));
         retire_lookup(lane, e.tag);
       end
       remote_pending[lane][b].delete();
@@ -860,6 +894,9 @@ package vmb_scoreboard_pkg;
     if (error)
       errors_answered++;
     a = int'(e.addr);
+    if (e.inflight && e.write && !error)
+      write_performed(a, '{word: e.data, stamp: int'(stamp), write_id: e.write_id, source: lane, written: e.taken},
+                      e.taken);
     if (e.inflight)
       remote_write_done(a);
 

@@ -364,7 +364,69 @@ module vmb_tests
     link_rst_n = '1;
   endtask
 
+  // Write of the lane still unanswered
+  function automatic logic lane_holds(int lane, int bank, logic [DATA_W-1:0] word);
+    foreach (remote_pending[lane][bank][i])
+      if (remote_pending[lane][bank][i].write && remote_pending[lane][bank][i].data == word)
+        return 1;
+    return 0;
+  endfunction
+
+  // Two writes of one lane to one line, the first answered while the second may still be in the channel when the
+  // lane's link reset empties it. The local port keeps another bank busy with writes, and the lane's reads of that
+  // bank back up in its request queue. The first write passes them, because the queue issues out of order across
+  // banks, and the second waits behind more of them. The line must then read as the first write or the second.
+  task automatic answered_then_lost(int lane, output int lost, output int tries);
+    int bank, busy_bank, count_before;
+    logic [ADDR_W-1:0] line;
+    logic [DATA_W-1:0] first, second;
+
+    lost = 0;
+    tries = 0;
+    for (int between = 2; between <= 8; between += 2) begin
+      bank = (lane + between) % BANKS;
+      busy_bank = (bank + 4) % BANKS;
+      line = {8'(64 + 4 * lane + between / 2), 3'(bank)};
+      first = random_word();
+      second = random_word();
+      local_bank_mask = 1 << busy_bank;
+      local_write_percent = 100;
+      local_traffic = 1;
+      for (int i = 0; i < 24; i++)
+        lane_send(lane, 0, {8'(128 + 32 * lane + i % 16), 3'(busy_bank)}, '0);
+      lane_send(lane, 1, line, first);
+      for (int i = 0; i < between; i++)
+        lane_send(lane, 0, {8'(128 + 32 * lane + i), 3'(busy_bank)}, '0);
+      lane_send(lane, 1, line, second);
+
+      while (!lane_holds(lane, bank, first))
+        cycles(1);
+      while (lane_holds(lane, bank, first))
+        cycles(1);
+      if (lane_holds(lane, bank, second)) begin
+        tries++;
+        #0.05;
+        link_reset_pulse(lane, LINK_RESET_CYCLES);
+        wait_running();
+      end
+      local_traffic = 0;
+      settle();
+
+      count_before = remote_responses[lane];
+      lane_send(lane, 0, line, '0);
+      wait_response(lane, count_before);
+      if (last_remote_word[lane] == first)
+        lost++;
+      note($sformatf("lane %0d line %03h: %0d reads between the writes, read %014h", lane, line, between,
+                     last_remote_word[lane]));
+    end
+    local_bank_mask = 8'hFF;
+    local_write_percent = 50;
+  endtask
+
   task automatic run_resets();
+    int lost, tries, lost_total, tries_total;
+
     phase("reset_power_up");
     power_up(16'h0F0F);
     for (int k = 0; k < CHANNELS; k++)
@@ -406,6 +468,28 @@ module vmb_tests
     link_reset_pulse(2, 200);
     wait_running();
     cycles(150);
+
+    phase("reset_link_answered_then_lost");
+    traffic_off();
+    settle();
+    lost_total = 0;
+    tries_total = 0;
+    for (int k = 0; k < CHANNELS; k++) begin
+      answered_then_lost(k, lost, tries);
+      $display("lane %0d: %0d of %0d link resets after the first write's response lost the second write", k, lost,
+               tries);
+      lost_total += lost;
+      tries_total += tries;
+    end
+    if (lost_total == 0)
+      fail($sformatf("no link reset of %0d lost a write sent before the response to the one ahead of it",
+                     tries_total));
+
+    // Local reads come last, so that their signature bits meet no later write.
+    for (int k = 0; k < CHANNELS; k++)
+      for (int between = 2; between <= 8; between += 2)
+        local_send(0, {8'(64 + 4 * k + between / 2), 3'((k + between) % BANKS)}, '0);
+    settle_local();
     end_run();
   endtask
 
