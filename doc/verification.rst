@@ -43,6 +43,10 @@ What is checked
 - Where the order is free, every allowed outcome is accepted and nothing else: a read that a remote write of another
   source may overtake takes either word, and writes that may be late, lost in a reset or refused by a link in reset add
   candidates rather than replace them.
+- A remote write whose response has arrived was performed. While later writes to its line are in flight, the model
+  keeps it as the word that the line falls back to, together with writes of other sources answered since it was sent.
+  When a link reset loses a lane's unanswered writes, the line reads as the last answered word or one of the lost
+  writes, never as a word from before the answered one.
 - Local responses of one bank come in the order taken, and so do each lane's. Reserved and unused bits are 0, and
   errors carry word 0 and stamp 0.
 - lf_squash lasts one cycle, squash edges are at least five cycles apart, every squash has a remote write of the
@@ -108,7 +112,9 @@ resets       Both resets from power-up; rst_core_n alone for 8 cycles, starting 
              quarter period; each link_rst_n alone for 16 cycles in each phase of its lane; both together for 16
              cycles in each phase; a 200-cycle link reset. The local port and the lanes offer accesses throughout,
              so an access waits in the first cycle after every reset, and lanes send in the first word after some
-             link resets
+             link resets. Then, on each lane, two writes to one line with 2, 4, 6 or 8 reads of a busy bank between
+             them, and the lane's link reset as soon as the first write is answered, followed by reads of the line
+             from the lane and the local port
 squash       True hits from each lane; run-ahead writes dropped and replayed; a partner one cycle ahead; squash
              latency with the bank held by other traffic; a local write and cyc_advance swept across the lf_squash
              cycle; squashes with advances in random traffic
@@ -131,7 +137,8 @@ cases        The model's CRC vectors; 64 reads of random lines after power-up fr
              version sequence under its seed
 ============ ========================================================================================================
 
-All nine runs take under 1 s on the RTL. The longest, stamps, is about 38,000 core cycles, and squash about 25,000.
+All nine runs take under 2 s on the RTL. The longest, stamps, is about 38,000 core cycles, squash about 25,000 and
+resets about 11,000.
 
 Review findings and replay decisions
 ------------------------------------
@@ -149,7 +156,7 @@ R5 workload at the depth   workload: workload_window
 R6 reset phases            resets: reset_core_phase0 to 3, reset_link0_phase0 to reset_link3_phase3,
                            reset_both_phase0 to 3
 R7 scrubber starvation     stamps: r7_single_bank_advances, r7_squash_burst
-R8 link reset with full    link: r8_link_reset_full_queue
+R8 link reset with full    link: r8_link_reset_full_queue; resets: reset_link_answered_then_lost
 queues
 R9 lookup behind the queue squash: r9_squash_latency (lf_squash at most 8 cycles after the partner drives the
                            flit with the bank idle, and at most 2 cycles later with bank 3 held)
@@ -165,6 +172,67 @@ Decision 6                 stamps: squash_ranges, r7_squash_burst
 
 Results of the last run
 -----------------------
+
+We ran the nine runs of the bench at a8c20b4 on the RTL as last changed at f807f8c, in two builds. The plain build is
+``make bench-build bench-run BENCH_DIR=build/b3/bench``. The coverage build is the one that signoff makes of the bench,
+Verilator with line coverage, ``--x-initial unique`` and ``--x-assign unique``, run with ``+verilator+seed+1``, 2 and
+3. We built it from signoff's own commands with an output folder of our own.
+
+========= ============ ======================== ===========================================================
+Run       Plain build  Coverage build, seeds    Figures
+                       1, 2 and 3
+========= ============ ======================== ===========================================================
+workload  pass         pass                     accesses_per_cycle 3.000, advance_cycles 13.5 (12.2 in the
+                                                coverage build), squash_cycles 0.0
+resets    pass         pass                     10 of 16 link resets lost the second write
+squash    pass         pass
+advance   pass         pass
+config    pass         pass
+link      pass         pass
+order     pass         pass
+stamps    pass         pass
+cases     pass         pass
+========= ============ ======================== ===========================================================
+
+The nine runs took 2.6 s together in the plain build, and 6.2 s for all three seeds in the coverage build, at most
+2.1 s a seed.
+
+Before this change the coverage build, on the RTL at 7085807, failed the resets run at all three seeds with the same
+first line::
+
+  BENCH FAIL cycle 4475: lane 2 read of line 671: word 218f049af8c9ad, expected 00000000000000 or another candidate
+
+Lane 2 sent a write to line 671 (tag 33) at cycle 3529 and a second one (tag 44) at 3565. Tag 33 was answered at
+3569, and tag 44 was still in channel 2 when the reset_link2_phase0 reset emptied it, so the line held tag 33's word,
+as :doc:`interface` allows. The scoreboard had replaced the line's candidates with tag 44 when it was sent and kept the
+word from before tag 33 (0) to fall back to. Tag 33's response did not move that fallback, so when the link reset
+dropped tag 44 the line went back to 0 and tag 44, and tag 33 was lost from the model.
+
+The scoreboard now moves the fallback at every answered write while later writes to the line are in flight. The new
+fallback is the answered write and any write of another source answered since it was sent, because those may have been
+performed after it. Reading the model turned up two more ways in which a link reset lost a word, neither seen in a run:
+
+- The reset dropped and re-added a lane's writes one at a time, so with two unanswered writes of one lane to a line the
+  candidates never emptied and the word from before both was lost. It now drops all of the lane's writes first.
+- It dropped writes sent before the link was seen up by their write_id of 0, which the line's own word also carries.
+  These writes are already candidates, and the reset now leaves them.
+
+The resets run gained the case reset_link_answered_then_lost, so that it no longer depends on random traffic. On each
+lane, the local port writes to one bank while the lane reads that bank, and the lane's two writes go to another bank.
+The reads are meant to back up in the top's request queue, which the first write can pass because the queue issues out
+of order across banks, while the second waits behind more of them. The lane is reset as soon as the first write is
+answered. We ran the case on the scoreboard before the change, in the plain build at f807f8c with ``+verbose``:
+
+============================ ============================================================================
+Scoreboard                   resets run
+============================ ============================================================================
+before the change            fail: 10 of 16 link resets lost the second write, and all ten lines read as the
+                             first write failed from the lane and from the local port, the first at cycle 8137
+after the change             pass, with the same 10 of 16
+============================ ============================================================================
+
+Earlier runs
+~~~~~~~~~~~~
 
 The replay rules changed in two ways: the seed enters H0 through the high address bits and H1 has no seed, and bank
 pair k's scrubber is granted at slot_count = 2k, so the pass ends at bank pair 7's row 255 step, at the edge at which
@@ -238,6 +306,8 @@ Not checked
 - The exact cycle of a remote access's T0, which the ports do not show. The R9 check compares the squash latency
   from the flit with and without a busy bank instead.
 - lf_req_ready high: the bench checks when it must be low, not that it rises as soon as it may.
+- Which of the answered-then-lost link resets catch the second write in the channel depends on the RTL's queue timing.
+  The resets run fails only when none of the 16 does.
 - The edge at which an advance is applied is not seen at the ports. With no local access and no committed-cycle write
   in flight, the bench applies it at the edge after it was taken, as the drain rule gives. Otherwise it takes the
   first cycle in which lf_req_ready is high again, so the tests pulse cyc_advance in traffic only while a squash
