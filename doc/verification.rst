@@ -137,8 +137,8 @@ cases        The model's CRC vectors; 64 reads of random lines after power-up fr
              version sequence under its seed
 ============ ========================================================================================================
 
-All nine runs take under 2 s on the RTL. The longest, stamps, is about 38,000 core cycles, squash about 25,000 and
-resets about 11,000.
+All nine runs take 2 to 3 s together on the RTL. The longest, stamps, is about 38,000 core cycles, squash about
+25,000 and resets about 11,000.
 
 Review findings and replay decisions
 ------------------------------------
