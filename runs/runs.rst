@@ -18,4 +18,5 @@ top place, uncommitted RTL    (21:55)  placement    -340.2 -425,970.1 -    -    
 top place, size reductions    673417c  placement    -422.5 -647,224.8 -    -        -   8,699 um2  04
 channel routed, sign-off      9423cbc  GDS          +16.4  0.0        +2.6 0        0   2,241 um2  05
 top place, pipelined          7085807  placement    -128.1 -82,325.9  -    -        -   10,744 um2 06
+top place, second round       f807f8c  placement    -33.1  -9,640.5   -    -        -   10,580 um2 07
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======

@@ -10,13 +10,12 @@ rules in [doc/replay.rst](doc/replay.rst).
 
 ![Placed top](runs/vmb_top.png)
 
-The placed top (drawn by flow/image.py from the placement of run record 06): four channels along the south edge,
+The placed top (drawn by flow/image.py from the placement of run record 07): four channels along the south edge,
 sixteen SRAMs in facing pairs along the north edge, and the top's cells between them, coloured by unit.
 
-The design is **not signed off**. The RTL is complete at full size and the testbench passes. The channel is routed
-to GDS, and its whole sign-off run passes every check but coverage, where one testbench run fails from a random start.
-The top is placed but misses its clock by 14% of the period, and its own logic is over its planned size. These
-and the rest are listed below and in signoff/pending.
+The design is **not signed off**. The channel is: a whole run of `signoff run signoff/vmb_channel.toml` at RTL
+a8c20b4 gave SIGNOFF PASS (27 checks). The top is placed within 3.7% of its clock period, and has no clock tree,
+routing or GDS yet. Its own logic is over its planned size. The open items are listed below and in signoff/pending.
 
 ## Targets and results
 
@@ -26,12 +25,12 @@ uses ideal clocks and 5% derates. Records of the runs are in runs/.
 | Target | Limit | Measured | Run, RTL commit |
 |---|---|---|---|
 | Channel setup and hold, every mode and corner | 888.9 / 1,777.8 / 3,555.6 ps | +16.4 ps setup, +2.6 ps hold (SS) after extraction | channel sign-off, 9423cbc |
-| Top setup at placement | 888.9 ps, within 5% at this stage | -128.1 ps (14.4%), 2,017 endpoints | top place, 7085807 |
-| Sustained rate | 3.0 accesses per core cycle | prints 3.000: 11,999 of the 12,000 offered accesses in a 4,000-cycle window | bench workload, 7085807 |
+| Top setup at placement | 888.9 ps, within 5% at this stage | -33.1 ps (3.7%), 880 endpoints | top place, f807f8c |
+| Sustained rate | 3.0 accesses per core cycle | prints 3.000: 11,999 of the 12,000 offered accesses in a 4,000-cycle window | bench workload, 7085807 and f807f8c |
 | Cells, channel | about 22,000 planned | 14,008 synthesized at QUEUE_DEPTH 12 | channel sign-off, 9423cbc |
-| Cells, top's own logic | about 17,000 planned, at most 51,000 synthesized | about 70,450 synthesized without buffers and ties | top synthesis, 7085807 |
-| Utilization | 62% channel, 56% top | 62.6% channel placed (67.1% routed); top 55.9% as floorplanned | channel and top place, 7085807 |
-| SLVT share | at most 25% of cells | 0% (LVT 24.3%, RVT 75.7% in the top) | top place, 7085807 |
+| Cells, top's own logic | about 17,000 planned, at most 51,000 synthesized | 69,568 synthesized without buffers and ties | top synthesis, f807f8c |
+| Utilization | 62% channel, 56% top | 62.6% channel placed (67.1% routed); top 55.9% as floorplanned | channel and top place, f807f8c |
+| SLVT share | at most 25% of cells | 0% (LVT 23.6%, RVT 76.4% in the top) | top place, f807f8c |
 | Core insertion at channel flops | 595 ps | 140.6 ps from the channel's clock pin (SS); the top's share not yet built | clock report, 9423cbc |
 | Divided insertion | 714 ps | 131.4 to 136.7 ps from the channel's clock pin (SS) | clock report, 9423cbc |
 | Skew per domain in the channel | 80 ps | 5.3 ps half, 0.1 ps quarter (SS) | clock report, 9423cbc |
@@ -46,19 +45,20 @@ top's routing, DRC and LVS.
 ## What is closed and what is open
 
 Closed:
+- vmb_channel: routed, GDS, and SIGNOFF PASS in a whole run.
 - Specification, interface, replay rules, top pipeline and channel notes, design review table (doc/).
 - Replay protocol model-checked in Murphi (`make model`, outside CI).
 - RTL of both levels at full size; reference model; self-checking testbench with nine runs.
 - Constraints for func and shift at both levels; proof of the forwarded clock's phase (`make proof`).
 - Flow stages through placement for both levels; the channel's back end to GDS with routed views for the top.
+- The top's placed timing within 5% of the period.
 - CI: the bench with mutants, the channel through global placement, early sign-off of both levels, target checks.
 
 Open:
-- Top timing at placement: -128.1 ps after one round of pipelining (-422.5 ps before). The grant's return into the
-  request queues and the loading of the bank pairs' replay-state copies are the next paths to pipeline (runs/06).
-- Top size: about 70,450 logic cells against 51,000. Three attempts (queue sizing, field trimming, smaller queues)
+- Top timing: -33.1 ps at placement after two rounds of pipelining (-422.5 ps before, runs/04, 06 and 07). The clock
+  tree, timing repair after it, hold, routing and GDS of the top are next.
+- Top size: 69,568 logic cells against 51,000. Three attempts (queue sizing, field trimming, smaller queues)
   reached 55,600 before the pipelining added registers, and every smaller queue lowered the rate below 3.0.
-- The resets run fails in sign-off's coverage build, which starts from random values.
 - The top's clock tree, routing, GDS and whole sign-off run; flat timing; the top's scan chains. RTL freeze has not
   been declared.
 
