@@ -61,6 +61,11 @@ Open:
   reached 55,600 before the pipelining added registers, and every smaller queue lowered the rate below 3.0.
 - The top's clock tree, routing, GDS and whole sign-off run; flat timing; the top's scan chains. RTL freeze has not
   been declared.
+- The model checker's counterexamples are listed as testbench cases in tests/cases/replay_sequences.rst, and the
+  testbench has a named test for each finding they show, but no trace has been replayed on the testbench cycle for
+  cycle, so the two have not been compared.
+- The target check reads the channel before scan stitching in CI, so its chain items stay open there; the stitched
+  chains pass the scan shift simulation.
 
 ## Using the repository
 
