@@ -1,7 +1,6 @@
 # CHANNEL BACK END
 # From the placed channel to the routed database, its GDS and the views that the top reads.
 FLOW_CHANNEL_SDC := $(wildcard constraints/vmb_channel.*.sdc)
-FLOW_CHANNEL_FINAL := $(FLOW_CHANNEL)/final
 FLOW_KLAYOUT = $(FLOW_ENV) $(PYTHON_EXE)
 
 .PHONY: flow-channel-backend flow-channel-final-views
@@ -10,11 +9,11 @@ $(eval $(call flow_stage,vmb_channel,5_1_scan.odb,$(FLOW_CHANNEL)/5_place.odb,$(
 $(eval $(call flow_stage,vmb_channel,6_1_tree.odb,$(FLOW_CHANNEL)/5_1_scan.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/cts.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_CHANNEL_SDC)))
 $(eval $(call flow_stage,vmb_channel,6_2_hold.odb,$(FLOW_CHANNEL)/6_1_tree.odb,FLOW_CORNER=FF FLOW_MODE=func $(FLOW_OPENROAD),$(FLOW_DIR)/hold.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_CHANNEL_SDC)))
 $(eval $(call flow_stage,vmb_channel,6_cts.odb,$(FLOW_CHANNEL)/6_2_hold.odb,FLOW_CORNER=FF FLOW_MODE=shift $(FLOW_OPENROAD),$(FLOW_DIR)/hold.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_CHANNEL_SDC)))
-$(eval $(call flow_stage,vmb_channel,7_1_grt.odb,$(FLOW_CHANNEL)/6_cts.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/global_route.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_CHANNEL_SDC)))
+$(eval $(call flow_stage,vmb_channel,7_1_grt.odb,$(FLOW_CHANNEL)/6_cts.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/global_route.tcl,$(FLOW_DIR)/layers.tcl $(FLOW_DIR)/clock_arrivals.tcl $(FLOW_CHANNEL_SDC)))
 
 # The router's own end, where a run that still has markers stops rather than spending hours on them.
 FLOW_ROUTE_ITERATIONS ?= 40
-$(eval $(call flow_stage,vmb_channel,7_route.odb,$(FLOW_CHANNEL)/7_1_grt.odb,FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/route.tcl))
+$(eval $(call flow_stage,vmb_channel,7_route.odb,$(FLOW_CHANNEL)/7_1_grt.odb,FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/route.tcl,$(FLOW_DIR)/layers.tcl))
 $(eval $(call flow_stage,vmb_channel,8_final.odb,$(FLOW_CHANNEL)/7_route.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/finish.tcl))
 $(eval $(call flow_stage,vmb_channel,vmb_channel.gds,$(FLOW_CHANNEL)/8_final.odb,$(FLOW_KLAYOUT),$(FLOW_DIR)/gds.py))
 $(eval $(call flow_stage,vmb_channel,scan_chains.txt,$(FLOW_CHANNEL)/8_final.odb,$(FLOW_PYTHON),$(FLOW_DIR)/scan_chains.py))
@@ -28,9 +27,30 @@ $(eval $(call flow_stage,vmb_channel,final/vmb_channel.lef,$(FLOW_CHANNEL)/8_fin
 $(eval $(call flow_stage,vmb_channel,final/vmb_channel_ss.lib,$(FLOW_CHANNEL)/8_final.odb,FLOW_CORNER=SS $(FLOW_OPENROAD),$(FLOW_DIR)/timing_views.tcl,$(FLOW_CHANNEL_SDC)))
 $(eval $(call flow_stage,vmb_channel,final/vmb_channel_tt.lib,$(FLOW_CHANNEL)/8_final.odb,FLOW_CORNER=TT $(FLOW_OPENROAD),$(FLOW_DIR)/timing_views.tcl,$(FLOW_CHANNEL_SDC)))
 $(eval $(call flow_stage,vmb_channel,final/vmb_channel_ff.lib,$(FLOW_CHANNEL)/8_final.odb,FLOW_CORNER=FF $(FLOW_OPENROAD),$(FLOW_DIR)/timing_views.tcl,$(FLOW_CHANNEL_SDC)))
-FLOW_CHANNEL_FINAL_VIEWS := $(addprefix $(FLOW_CHANNEL_FINAL)/,vmb_channel.lef vmb_channel_ss.lib vmb_channel_tt.lib vmb_channel_ff.lib)
 $(FLOW_CHANNEL_FINAL_VIEWS): | $(FLOW_CHANNEL)/logs/final
 
 flow-channel-final-views: $(FLOW_CHANNEL_FINAL_VIEWS)
 
 flow-channel-backend: $(FLOW_CHANNEL)/vmb_channel.gds $(FLOW_CHANNEL)/scan_chains.txt flow-channel-final-views
+
+# TOP BACK END
+# The top's chains are stitched like the channel's, its tree is built by cts_top.tcl, and the stages after it are
+# the channel's.
+FLOW_TOP_SDC := $(wildcard constraints/vmb_top.*.sdc)
+
+.PHONY: flow-top-backend
+
+$(eval $(call flow_stage,vmb_top,5_1_scan.odb,$(FLOW_TOP)/5_place.odb,$(FLOW_PYTHON),$(FLOW_DIR)/scan_stitch.py))
+$(eval $(call flow_stage,vmb_top,6_1_tree.odb,$(FLOW_TOP)/5_1_scan.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/cts_top.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_TOP_SDC)))
+$(eval $(call flow_stage,vmb_top,6_2_hold.odb,$(FLOW_TOP)/6_1_tree.odb,FLOW_CORNER=FF FLOW_MODE=func $(FLOW_OPENROAD),$(FLOW_DIR)/hold.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_TOP_SDC)))
+$(eval $(call flow_stage,vmb_top,6_cts.odb,$(FLOW_TOP)/6_2_hold.odb,FLOW_CORNER=FF FLOW_MODE=shift $(FLOW_OPENROAD),$(FLOW_DIR)/hold.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_TOP_SDC)))
+$(eval $(call flow_stage,vmb_top,7_1_grt.odb,$(FLOW_TOP)/6_cts.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/global_route.tcl,$(FLOW_DIR)/layers.tcl $(FLOW_DIR)/clock_arrivals.tcl $(FLOW_TOP_SDC)))
+$(eval $(call flow_stage,vmb_top,7_route.odb,$(FLOW_TOP)/7_1_grt.odb,FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/route.tcl,$(FLOW_DIR)/layers.tcl))
+$(eval $(call flow_stage,vmb_top,8_final.odb,$(FLOW_TOP)/7_route.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/finish.tcl))
+# The SRAMs have an abstract and no layout in the kit, so they stay empty cells in the GDS.
+FLOW_TOP_MACROS = FLOW_MACRO_LEFS="$(FLOW_KIT)/lef/fakeram_256x64.lef $(CURDIR)/$(FLOW_CHANNEL_FINAL)/vmb_channel.lef" \
+  FLOW_MACRO_GDS="$(CURDIR)/$(FLOW_CHANNEL)/vmb_channel.gds" FLOW_EMPTY_CELLS=fakeram_256x64
+$(eval $(call flow_stage,vmb_top,vmb_top.gds,$(FLOW_TOP)/8_final.odb,$(FLOW_TOP_MACROS) $(FLOW_KLAYOUT),$(FLOW_DIR)/gds.py,$(FLOW_CHANNEL)/vmb_channel.gds))
+$(eval $(call flow_stage,vmb_top,scan_chains.txt,$(FLOW_TOP)/8_final.odb,$(FLOW_PYTHON),$(FLOW_DIR)/scan_chains.py,$(FLOW_CHANNEL)/scan_chains.txt))
+
+flow-top-backend: $(FLOW_TOP)/vmb_top.gds $(FLOW_TOP)/scan_chains.txt

@@ -84,3 +84,50 @@ proc report_clock_arrivals {file} {
   }
   close $out
 }
+
+# BALANCE
+# Buffers are put in front of a group of clock pins, one at a time, until the mean arrival of the registers behind
+# them comes within half a buffer of the target registers' mean less a lead. The target is measured again after each
+# buffer, because the first one takes load off the net that also feeds the gates. Plain buffers scale with the
+# corner as the trees do, so a balance made at SS holds at FF.
+proc delay_clock_pins {load_pins registers target_registers lead cell location name} {
+  set stage 0
+  set step 0.0
+  while {1} {
+    set mean [mean_of_pins $registers]
+    set target [expr {[mean_of_pins $target_registers] - $lead}]
+    if {$mean + $step / 2.0 >= $target} {
+      break
+    }
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pins] -location $location \
+      -buffer_name ${name}_delay$stage -net_name ${name}_delayed$stage
+    estimate_parasitics -placement
+    set step [expr {[mean_of_pins $registers] - $mean}]
+    incr stage
+  }
+  puts [format "cts: %d buffers put %s at %.1f ps against %.1f ps" $stage $name [mean_of_pins $registers] \
+    [expr {[mean_of_pins $target_registers] - $lead}]]
+}
+
+proc mean_of_pins {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set early [get_property [get_pins $pin] arrival_min_rise]
+    set late [get_property [get_pins $pin] arrival_max_rise]
+    set total [expr {$total + ($early + $late) / 2.0}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc centre_of_pins {pins} {
+  set block [ord::get_db_block]
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    set box [[$block findInst [file dirname $pin]] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr {$sum_x / [llength $pins] / double($dbu)}] [expr {$sum_y / [llength $pins] / double($dbu)}]]
+}

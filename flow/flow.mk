@@ -1,6 +1,11 @@
 FLOW_DIR := flow
 FLOW_BUILD := build/flow
 FLOW_THREADS := 4
+FLOW_THREADS_vmb_channel := 4
+FLOW_THREADS_vmb_top := 8
+
+# Each level runs at its own fixed thread count, so that its results repeat exactly.
+flow_threads = $(subst FLOW_THREADS=$(FLOW_THREADS) ,FLOW_THREADS=$(FLOW_THREADS_$(1)) ,$(subst -threads $(FLOW_THREADS) ,-threads $(FLOW_THREADS_$(1)) ,$(2)))
 FLOW_KIT := $(FLOW_HOME)/platforms/asap7
 FLOW_STAMP := $(FLOW_DIR)/stamp.sh
 FLOW_RTL := $(wildcard rtl/*.sv)
@@ -50,7 +55,7 @@ $(FLOW_BUILD)/$(1)/$(2): $(FLOW_BUILD)/$(1)/$(2).stamp | $(FLOW_LIBS)
 	@echo "flow: $(1) $(2)"
 	@LEVEL=$(1) FLOW_INPUT=$(CURDIR)/$(firstword $(3)) FLOW_OUTPUT=$(CURDIR)/$$@.tmp FLOW_SDC=$(CURDIR)/$(FLOW_SDC_$(1)) \
 	  FLOW_SHIFT_SDC=$(CURDIR)/$(FLOW_SHIFT_SDC_$(1)) FLOW_VIEWS_SDC=$(CURDIR)/$(FLOW_VIEWS_SDC_$(1)) FLOW_REPORTS=$(CURDIR)/$(FLOW_BUILD)/$(1)/reports \
-	  $(4) $(5) > $(FLOW_BUILD)/$(1)/logs/$(basename $(2)).log 2>&1 \
+	  $(call flow_threads,$(1),$(4)) $(5) > $(FLOW_BUILD)/$(1)/logs/$(basename $(2)).log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/$(1)/logs/$(basename $(2)).log; exit 1)
 	@mv $$@.tmp $$@
 
@@ -58,10 +63,17 @@ $(FLOW_BUILD)/$(1)/$(2): $(FLOW_BUILD)/$(1)/$(2).stamp | $(FLOW_LIBS)
 endef
 
 # SYNTHESIS
-FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_DIR)/cells/vmb_clock_gate.sv
+# The channel reads only the files of its own hierarchy, so that a change in the top's units leaves the hardened
+# channel as it is. The top reads them all, since the parser elaborates the black box's submodules too. The kit's
+# ICG takes the place of the behavioural clock gate at both levels.
+FLOW_CHANNEL_RTL := $(addprefix rtl/,vmb_pkg.sv vmb_channel.sv vmb_clock_gen.sv vmb_config_extract.sv vmb_crc32.sv \
+  vmb_deframer.sv vmb_framer.sv vmb_link_control.sv vmb_request_port.sv vmb_rx_gearbox.sv vmb_rx_queue.sv vmb_sync.sv \
+  vmb_tx_gearbox.sv vmb_tx_queue.sv)
+FLOW_TOP_RTL := $(filter-out rtl/vmb_clock_gate.sv,$(FLOW_RTL))
+FLOW_GATE_RTL := $(FLOW_DIR)/cells/vmb_clock_gate.sv
 
-$(eval $(call flow_stage,vmb_channel,1_synth.v,$(FLOW_SYNTH_INPUTS),$(FLOW_YOSYS),$(FLOW_DIR)/synth.tcl))
-$(eval $(call flow_stage,vmb_top,1_synth.v,$(FLOW_SYNTH_INPUTS),$(FLOW_YOSYS),$(FLOW_DIR)/synth.tcl))
+$(eval $(call flow_stage,vmb_channel,1_synth.v,$(FLOW_CHANNEL_RTL) $(FLOW_GATE_RTL),FLOW_SOURCES="$(FLOW_CHANNEL_RTL) $(FLOW_GATE_RTL)" $(FLOW_YOSYS),$(FLOW_DIR)/synth.tcl))
+$(eval $(call flow_stage,vmb_top,1_synth.v,$(FLOW_TOP_RTL) $(FLOW_GATE_RTL),FLOW_SOURCES="$(FLOW_TOP_RTL) $(FLOW_GATE_RTL)" $(FLOW_YOSYS),$(FLOW_DIR)/synth.tcl))
 
 # Cell counts by module, each including its submodules, before the scan swap.
 flow-synth: $(FLOW_BUILD)/vmb_channel/1_synth.v $(FLOW_BUILD)/vmb_top/1_synth.v
@@ -91,10 +103,12 @@ flow-channel: $(FLOW_CHANNEL)/5_place.odb
 flow-views: $(FLOW_CHANNEL_VIEWS)
 
 # TOP
-# The top reads the channel as its abstract and its SS timing view, so a new channel view reruns every top stage.
+# The top reads the routed channel's abstract and timing views, so a new channel view reruns every top stage.
 FLOW_TOP := $(FLOW_BUILD)/vmb_top
+FLOW_CHANNEL_FINAL := $(FLOW_CHANNEL)/final
+FLOW_CHANNEL_FINAL_VIEWS := $(addprefix $(FLOW_CHANNEL_FINAL)/,vmb_channel.lef vmb_channel_ss.lib vmb_channel_tt.lib vmb_channel_ff.lib)
 
-$(eval $(call flow_stage,vmb_top,2_scan.odb,$(FLOW_TOP)/1_synth.v,$(FLOW_PYTHON),$(FLOW_DIR)/scan_replace.py,$(FLOW_CHANNEL_VIEWS)))
+$(eval $(call flow_stage,vmb_top,2_scan.odb,$(FLOW_TOP)/1_synth.v,$(FLOW_PYTHON),$(FLOW_DIR)/scan_replace.py,$(FLOW_CHANNEL_FINAL_VIEWS)))
 $(eval $(call flow_stage,vmb_top,3_floorplan.odb,$(FLOW_TOP)/2_scan.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/floorplan_top.tcl,$(FLOW_DIR)/pins.tcl))
 $(eval $(call flow_stage,vmb_top,4_pdn.odb,$(FLOW_TOP)/3_floorplan.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/pdn_top.tcl))
 $(eval $(call flow_stage,vmb_top,5_place.odb,$(FLOW_TOP)/4_pdn.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/place.tcl,$(FLOW_DIR)/reports.tcl $(wildcard constraints/vmb_top.*.sdc)))

@@ -13,7 +13,8 @@ technology = kdb.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 options.lefdef_config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + [
-    os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in vts]
+    os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in vts] + \
+    os.environ.get("FLOW_MACRO_LEFS", "").split()
 layout = kdb.Layout()
 layout.read(os.path.splitext(os.environ["FLOW_INPUT"])[0] + ".def", options)
 top = layout.cell(design)
@@ -27,11 +28,16 @@ for cell in layout.each_cell():
         cell.clear()
 for vt in vts:
     layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
+for path in os.environ.get("FLOW_MACRO_GDS", "").split():
+    layout.read(path)
 
 # CHECKS
-# Every cell under the top must have a layout, and nothing may be left outside the top.
+# Every cell under the top must have a layout, but for the macros named as having none, and nothing may be left
+# outside the top.
+allowed_empty = os.environ.get("FLOW_EMPTY_CELLS", "").split()
 empty = sorted(cell.name for cell in layout.each_cell()
-               if cell.is_empty() and cell.cell_index() != top.cell_index() and cell.parent_cells() > 0)
+               if cell.is_empty() and cell.cell_index() != top.cell_index() and cell.parent_cells() > 0
+               and cell.name not in allowed_empty)
 if empty:
     sys.exit(f"gds: {len(empty)} cells without layout: {', '.join(empty[:10])}")
 

@@ -9,10 +9,8 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set reports $::env(FLOW_REPORTS)
 
-# LAYERS
-# Signals route on M2 to M6 and clocks on M4 to M6, as their estimate assumed. M1 holds the cells' pins and rails.
-set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
+source $::env(FLOW_DIR)/layers.tcl
+set_global_routing_layer_adjustment $signal_layers 0.25
 
 # GLOBAL ROUTE
 pin_access

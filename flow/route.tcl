@@ -3,7 +3,7 @@ set reports $::env(FLOW_REPORTS)
 
 # DETAILED ROUTE
 # Global routes come with the database, and the layers are those that global routing used.
-set_routing_layers -signal M2-M6 -clock M4-M6
+source $::env(FLOW_DIR)/layers.tcl
 detailed_route -output_drc $reports/7_route_drc.rpt \
   -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
 

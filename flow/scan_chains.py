@@ -22,12 +22,27 @@ def chain_loads(net, inverted, seen):
         master = iterm.getInst().getMaster().getName()
         if not iterm.isInputSignal():
             continue
-        if master.startswith("SDFH") and iterm.getMTerm().getName() == "SI":
+        if iterm.getInst().getMaster().isBlock() and iterm.getMTerm().getName().startswith("scan_in"):
+            found.append(((iterm.getInst(), iterm.getMTerm().getName()), inverted))
+        elif master.startswith("SDFH") and iterm.getMTerm().getName() == "SI":
             found.append((iterm.getInst(), inverted))
         elif re.match(r"^(BUF|HB|INV)", master):
             output = [other for other in iterm.getInst().getITerms() if other.isOutputSignal()][0]
             found += chain_loads(output.getNet(), inverted ^ master.startswith("INV"), seen)
     return found
+
+
+def block_chains(master):
+    """A hardened block's own chain list, by its scan_in pin: (scan_out pin, [(flop, inverted)], inverted at the end)."""
+    chains = {}
+    with open(os.path.join(os.environ["FLOW_BUILD"], master, "scan_chains.txt")) as stream:
+        for line in stream:
+            fields = line.split()
+            if fields[0] == "chain":
+                current = chains[fields[1]] = (fields[2], [], fields[4] == "1")
+            else:
+                current[1].append((fields[1], fields[2] == "1"))
+    return chains
 
 
 # TRACE
@@ -37,6 +52,7 @@ lines = []
 ports = sorted((bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in")),
                key=lambda bterm: int(re.sub(r"\D", "", bterm.getName())))
 failures = []
+blocks = {}
 for port in ports:
     stages = []
     net = port.getNet()
@@ -52,6 +68,17 @@ for port in ports:
         if isinstance(target, str):
             end = (target, inverted)
             break
+        if isinstance(target, tuple):
+            # A hardened block's chain is taken from its own list, under the instance's name.
+            inst, pin = target
+            master = inst.getMaster().getName()
+            if master not in blocks:
+                blocks[master] = block_chains(master)
+            out_pin, flops, block_inverted = blocks[master][pin]
+            stages += [(f"{inst.getName()}/{name}", inverted ^ sense) for name, sense in flops]
+            net = inst.findITerm(out_pin).getNet()
+            inverted ^= block_inverted
+            continue
         stages.append((target.getName(), inverted))
         net = target.findITerm("QN").getNet()
         inverted = not inverted

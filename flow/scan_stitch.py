@@ -9,7 +9,6 @@ design.evalTclString(f"source {os.environ['FLOW_DIR']}/load.tcl")
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 
-CHAINS = 4
 BAND_ROWS = 4  # serpentine band height in rows
 DOMAIN_ORDER = ["clk_core", "clk_half", "clk_quarter"]
 
@@ -34,6 +33,8 @@ def clock_domain(inst):
             raise SystemExit(f"scan_stitch: clock gate {gate} feeds no known domain")
     if any(bterm.getName() == "clk_core" for bterm in net.getBTerms()):
         return "clk_core"
+    if any(iterm.isOutputSignal() and iterm.getInst().getName().startswith("u_clock_mux/") for iterm in net.getITerms()):
+        return "clk_core"
     raise SystemExit(f"scan_stitch: {inst.getName()} has no known clock on {net.getName()}")
 
 
@@ -41,6 +42,12 @@ def center(inst):
     box = inst.getBBox()
     return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
 
+
+# CHAINS
+# Every scan_in port that reaches no cell yet starts one of this level's own chains. The top's other scan ports
+# pass straight to the channels' chains.
+CHAINS = sum(1 for bterm in block.getBTerms() if bterm.getName().startswith("scan_in")
+             and (bterm.getNet() is None or not bterm.getNet().getITerms()))
 
 # SCAN FLOPS
 flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]

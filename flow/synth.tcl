@@ -12,13 +12,7 @@ foreach lib [concat $liberty_files [list $sram_liberty]] {
 
 # SOURCES
 # The behavioural clock gate is replaced by the kit's ICG cell, so the gate is one cell that the clock tree sees.
-set sources {}
-foreach file [lsort [glob $::env(RTL_DIR)/*.sv]] {
-  if {[file tail $file] ne "vmb_clock_gate.sv"} {
-    lappend sources $file
-  }
-}
-lappend sources $::env(FLOW_DIR)/cells/vmb_clock_gate.sv
+set sources $::env(FLOW_SOURCES)
 
 set blackbox_args {}
 foreach module $blackboxes {

@@ -3,9 +3,9 @@ set design vmb_top
 set blackboxes {vmb_channel}
 set clock_period 888.9
 
-# CHANNEL VIEWS
-set block_lefs [list $::env(FLOW_BUILD)/vmb_channel/vmb_channel.lef]
-set block_liberty [list $::env(FLOW_BUILD)/vmb_channel/vmb_channel_[string tolower $corner].lib]
+# ROUTED CHANNEL VIEWS
+set block_lefs [list $::env(FLOW_BUILD)/vmb_channel/final/vmb_channel.lef]
+set block_liberty [list $::env(FLOW_BUILD)/vmb_channel/final/vmb_channel_[string tolower $corner].lib]
 
 # FLOORPLAN
 set utilization 0.56

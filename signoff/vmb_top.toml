@@ -6,8 +6,8 @@ channel = "build/flow/vmb_channel"
 
 [files]
 synth = "build/flow/vmb_top/1_synth.v"
-odb = "build/flow/vmb_top/5_place.odb"
-gds = "build/flow/vmb_top/6_final.gds"
+odb = "build/flow/vmb_top/8_final.odb"
+gds = "build/flow/vmb_top/vmb_top.gds"
 
 # MODES
 [[mode]]
@@ -79,9 +79,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "vmb_channel"
-lef = "$channel/vmb_channel.lef"
-gds = "$channel/6_final.gds"
-lib = { slow = "$channel/vmb_channel_ss.lib", typical = "$channel/vmb_channel_tt.lib", fast = "$channel/vmb_channel_ff.lib" }
+lef = "$channel/final/vmb_channel.lef"
+gds = "$channel/vmb_channel.gds"
+lib = { slow = "$channel/final/vmb_channel_ss.lib", typical = "$channel/final/vmb_channel_tt.lib", fast = "$channel/final/vmb_channel_ff.lib" }
 
 # POWER
 [power]
