@@ -36,20 +36,25 @@ flow-channel-backend: $(FLOW_CHANNEL)/vmb_channel.gds $(FLOW_CHANNEL)/scan_chain
 # TOP BACK END
 # The top's chains are stitched like the channel's, its tree is built by cts_top.tcl, and the stages after it are
 # the channel's.
-FLOW_TOP_SDC := $(wildcard constraints/vmb_top.*.sdc)
+FLOW_TOP_FUNC_SDC := constraints/vmb_top.func.sdc constraints/vmb_top.electrical.sdc
+FLOW_TOP_SHIFT_SDC := constraints/vmb_top.shift.sdc constraints/vmb_top.electrical.sdc
 
 .PHONY: flow-top-backend
 
 $(eval $(call flow_stage,vmb_top,5_1_scan.odb,$(FLOW_TOP)/5_place.odb,$(FLOW_PYTHON),$(FLOW_DIR)/scan_stitch.py))
-$(eval $(call flow_stage,vmb_top,6_1_tree.odb,$(FLOW_TOP)/5_1_scan.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/cts_top.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_TOP_SDC)))
-$(eval $(call flow_stage,vmb_top,6_2_hold.odb,$(FLOW_TOP)/6_1_tree.odb,FLOW_CORNER=FF FLOW_MODE=func $(FLOW_OPENROAD),$(FLOW_DIR)/hold.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_TOP_SDC)))
-$(eval $(call flow_stage,vmb_top,6_cts.odb,$(FLOW_TOP)/6_2_hold.odb,FLOW_CORNER=FF FLOW_MODE=shift $(FLOW_OPENROAD),$(FLOW_DIR)/hold.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_TOP_SDC)))
-$(eval $(call flow_stage,vmb_top,7_1_grt.odb,$(FLOW_TOP)/6_cts.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/global_route.tcl,$(FLOW_DIR)/layers.tcl $(FLOW_DIR)/clock_arrivals.tcl $(FLOW_TOP_SDC)))
+$(eval $(call flow_stage,vmb_top,6_1_tree.odb,$(FLOW_TOP)/5_1_scan.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/cts_top.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_DIR)/reports.tcl $(FLOW_TOP_FUNC_SDC)))
+$(eval $(call flow_stage,vmb_top,6_2_hold.odb,$(FLOW_TOP)/6_1_tree.odb,FLOW_CORNER=FF FLOW_MODE=func $(FLOW_OPENROAD),$(FLOW_DIR)/hold.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_TOP_FUNC_SDC)))
+$(eval $(call flow_stage,vmb_top,6_cts.odb,$(FLOW_TOP)/6_2_hold.odb,FLOW_CORNER=FF FLOW_MODE=shift $(FLOW_OPENROAD),$(FLOW_DIR)/hold.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_TOP_SHIFT_SDC)))
+$(eval $(call flow_stage,vmb_top,7_1_grt.odb,$(FLOW_TOP)/6_cts.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/global_route.tcl,$(FLOW_DIR)/layers.tcl $(FLOW_DIR)/clock_arrivals.tcl $(FLOW_TOP_FUNC_SDC)))
 $(eval $(call flow_stage,vmb_top,7_route.odb,$(FLOW_TOP)/7_1_grt.odb,FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/route.tcl,$(FLOW_DIR)/layers.tcl))
-$(eval $(call flow_stage,vmb_top,8_final.odb,$(FLOW_TOP)/7_route.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/finish.tcl))
-# The SRAMs have an abstract and no layout in the kit, so they stay empty cells in the GDS.
-FLOW_TOP_MACROS = FLOW_MACRO_LEFS="$(FLOW_KIT)/lef/fakeram_256x64.lef $(CURDIR)/$(FLOW_CHANNEL_FINAL)/vmb_channel.lef" \
-  FLOW_MACRO_GDS="$(CURDIR)/$(FLOW_CHANNEL)/vmb_channel.gds" FLOW_EMPTY_CELLS=fakeram_256x64
+# The last setup misses are closed on the routed database by threshold swaps alone, with extracted parasitics.
+$(eval $(call flow_stage,vmb_top,7_2_eco.odb,$(FLOW_TOP)/7_route.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/eco.tcl,$(FLOW_DIR)/reports.tcl $(FLOW_DIR)/clock_arrivals.tcl $(FLOW_TOP_FUNC_SDC)))
+$(eval $(call flow_stage,vmb_top,8_final.odb,$(FLOW_TOP)/7_2_eco.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/finish.tcl))
+# The SRAMs have an abstract and no layout in the kit, so they stay empty cells in the GDS. The top's SLVT cells come
+# with the macros' files.
+FLOW_TOP_MACROS = FLOW_MACRO_LEFS="$(FLOW_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_KIT)/lef/fakeram_256x64.lef \
+  $(CURDIR)/$(FLOW_CHANNEL_FINAL)/vmb_channel.lef" FLOW_EMPTY_CELLS=fakeram_256x64 \
+  FLOW_MACRO_GDS="$(FLOW_KIT)/gds/asap7sc7p5t_28_SL_220121a.gds $(CURDIR)/$(FLOW_CHANNEL)/vmb_channel.gds"
 $(eval $(call flow_stage,vmb_top,vmb_top.gds,$(FLOW_TOP)/8_final.odb,$(FLOW_TOP_MACROS) $(FLOW_KLAYOUT),$(FLOW_DIR)/gds.py,$(FLOW_CHANNEL)/vmb_channel.gds))
 $(eval $(call flow_stage,vmb_top,scan_chains.txt,$(FLOW_TOP)/8_final.odb,$(FLOW_PYTHON),$(FLOW_DIR)/scan_chains.py,$(FLOW_CHANNEL)/scan_chains.txt))
 

@@ -52,5 +52,7 @@ if orphans:
 instances = sum(1 for _ in output_top.each_inst())
 save_options = kdb.SaveLayoutOptions()
 save_options.format = "GDS2"
+# Without timestamps the same layout always gives the same file.
+save_options.gds2_write_timestamps = False
 output.write(os.environ["FLOW_OUTPUT"], save_options)
 print(f"gds: {design} with {instances} instances of {output.cells() - 1} cells")

@@ -3,9 +3,14 @@ set design vmb_top
 set blackboxes {vmb_channel}
 set clock_period 888.9
 
-# ROUTED CHANNEL VIEWS
-set block_lefs [list $::env(FLOW_BUILD)/vmb_channel/final/vmb_channel.lef]
+# ROUTED CHANNEL VIEWS AND SLVT CELLS
+# Synthesis maps to LVT and RVT alone. From placement on, timing repair may also swap cells on failing paths to their
+# SLVT twins, which have the same footprint, within the specification's share of 25%.
+set block_lefs [list $::env(FLOW_BUILD)/vmb_channel/final/vmb_channel.lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set block_liberty [list $::env(FLOW_BUILD)/vmb_channel/final/vmb_channel_[string tolower $corner].lib]
+foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+  lappend block_liberty $lib_dir/asap7sc7p5t_${group}_SLVT_${corner}_nldm_${date}.lib
+}
 
 # FLOORPLAN
 set utilization 0.56
