@@ -13,7 +13,7 @@ checks-ci: signoff-ci signoff-early check-targets check-vt check-cases
 # SIGN-OFF IN CI
 signoff-ci:
 	@mkdir -p $(CHECKS_SIGNOFF)
-	signoff run signoff/vmb_top.toml --only lock,design,bench,mutants --out $(CHECKS_SIGNOFF)/vmb_top
+	signoff run signoff/vmb_top.toml --only lock,design,bench,coverage,mutants --out $(CHECKS_SIGNOFF)/vmb_top
 
 signoff-early: signoff-early-channel signoff-early-top
 
