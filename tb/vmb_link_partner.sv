@@ -59,7 +59,19 @@ module vmb_link_partner
     tag = free_tag();
     repeat_flit = lane_repeat_next[LANE] > 0 && have_request;
     uncredited = lane_uncredited_next[LANE] > 0 && have_request;
-    if (have_request && (((sent - partner_freed) & 4'hF) < QUEUE_DEPTH || uncredited) && tag >= 0) begin
+    if (lane_response_next[LANE] > 0 && ((sent - partner_freed) & 4'hF) < QUEUE_DEPTH) begin
+      // The block never takes a response, so it must free it at once with its counts.
+      payload = header(FLIT_RESPONSE, 4'd0, 4'd0);
+      payload[F_CYCLE_LO +: STAMP_W] = 8'($urandom);
+      payload[F_TAG_LO +: TAG_W] = 8'($urandom);
+      payload[F_DATA_LO +: DATA_W] = {$urandom, $urandom};
+      if (corrupt) begin
+        lane_corrupted[LANE]++;
+      end else begin
+        sent = sent + 1;
+        lane_response_next[LANE]--;
+      end
+    end else if (have_request && (((sent - partner_freed) & 4'hF) < QUEUE_DEPTH || uncredited) && tag >= 0) begin
       request_t r;
       logic [CYCLE_W-1:0] emulated;
       int board_mode;
@@ -132,6 +144,21 @@ module vmb_link_partner
     return flit;
   endfunction
 
+  // A word that the block must not take: two reads under the next sent counts, with a good CRC. Nothing of it is
+  // kept, so a block that takes it answers a tag that is not busy and then drops the next real access as a repeat.
+  function automatic logic [PHY_W-1:0] invalid_word();
+    logic [PHY_W-1:0] word;
+    for (int f = 0; f < 2; f++) begin
+      payload_t payload;
+      payload = access_payload(0, random_addr(lane_row_base[LANE], lane_row_step[LANE], lane_row_count[LANE],
+                                              lane_bank_mask[LANE]), 8'($urandom), 8'($urandom), '0);
+      payload[F_SEQ_LO +: 4] = sent + 4'(f + 1);
+      payload[F_CREDIT_LO +: 4] = freed;
+      word[FLIT_W * f +: FLIT_W] = seal(payload);
+    end
+    return word;
+  endfunction
+
   // RECEIVE ONE FLIT
   function automatic void take_flit(flit_t flit);
     logic [3:0] kind;
@@ -187,6 +214,7 @@ module vmb_link_partner
         logic [TAG_W-1:0] tag;
         tag = flit[F_TAG_LO +: TAG_W];
         occupancy++;
+        lane_occupancy[LANE] = occupancy;
         if (occupancy > QUEUE_DEPTH)
           vmb_scoreboard_pkg::fail($sformatf("lane %0d receive queue overrun: %0d responses", LANE, occupancy));
         lane_responses[LANE]++;
@@ -215,6 +243,7 @@ module vmb_link_partner
     for (int t = 0; t < 256; t++)
       tag_busy[t] = 0;
     lane_up[LANE] = 0;
+    lane_occupancy[LANE] = 0;
     vmb_scoreboard_pkg::lane_up[LANE] = 0;
   endfunction
 
@@ -249,8 +278,13 @@ module vmb_link_partner
           occupancy--;
           freed = freed + 1;
         end
+      lane_occupancy[LANE] = occupancy;
 
-      if (up || lane_eager[LANE] != 0) begin
+      if (up && lane_invalid_next[LANE] > 0) begin
+        lane_invalid_next[LANE]--;
+        phy_rx_valid <= 0;
+        phy_rx_data <= invalid_word();
+      end else if (up || lane_eager[LANE] != 0) begin
         word[FLIT_W-1:0] = next_flit();
         word[PHY_W-1:FLIT_W] = next_flit();
         phy_rx_valid <= 1;

@@ -31,6 +31,8 @@ package vmb_stimulus_pkg;
   int  lane_eager[CHANNELS];                // send before the link is seen up
   int  lane_repeat_next[CHANNELS];          // accesses sent again under the last sent count
   int  lane_uncredited_next[CHANNELS];      // accesses sent without credit, to a full queue
+  int  lane_invalid_next[CHANNELS];         // words of two good access flits driven with phy_rx_valid low
+  int  lane_response_next[CHANNELS];        // response flits sent to the block as queued flits
   request_t lane_requests[CHANNELS][$];
   logic lane_config_pending[CHANNELS];
   logic [BANKS-1:0]  lane_config_enables[CHANNELS];
@@ -48,6 +50,7 @@ package vmb_stimulus_pkg;
   int  lane_corrupted[CHANNELS];
   int  lane_dropped[CHANNELS];
   int  lane_credit_stalls[CHANNELS];        // flits that had an access to send but no credit
+  int  lane_occupancy[CHANNELS];            // responses held in the partner's receive queue
   logic lane_up[CHANNELS];
 
   // LOCAL KNOBS
@@ -94,6 +97,8 @@ package vmb_stimulus_pkg;
       lane_eager[k] = 0;
       lane_repeat_next[k] = 0;
       lane_uncredited_next[k] = 0;
+      lane_invalid_next[k] = 0;
+      lane_response_next[k] = 0;
       lane_config_pending[k] = 0;
       lane_requests[k].delete();
     end

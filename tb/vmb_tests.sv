@@ -905,6 +905,37 @@ module vmb_tests
       lane_send(i % CHANNELS, 0, {8'(128 + 32 * (i % CHANNELS) + 10), 3'(i)}, '0);
     settle();
 
+    // The partner frees nothing, so each channel must send responses until all QUEUE_DEPTH of its entries are held.
+    phase("link_credit_use");
+    for (int k = 0; k < CHANNELS; k++) begin
+      lane_free_percent[k] = 0;
+      for (int i = 0; i < QUEUE_DEPTH + 4; i++)
+        lane_send(k, 0, {8'(128 + 32 * k + i % 16), 3'(i)}, '0);
+    end
+    cycles(400);
+    for (int k = 0; k < CHANNELS; k++) begin
+      if (lane_occupancy[k] != QUEUE_DEPTH)
+        fail($sformatf("lane %0d: %0d responses held with no entry freed, where the credit allows %0d", k,
+                       lane_occupancy[k], QUEUE_DEPTH));
+      lane_free_percent[k] = 100;
+    end
+    settle();
+
+    // Words driven with phy_rx_valid low, and responses sent to the block, in traffic
+    phase("link_valid_low");
+    traffic_on();
+    for (int k = 0; k < CHANNELS; k++) begin
+      lane_invalid_next[k] = 4;
+      lane_response_next[k] = 3;
+    end
+    cycles(400);
+    for (int k = 0; k < CHANNELS; k++)
+      if (lane_invalid_next[k] != 0 || lane_response_next[k] != 0)
+        fail($sformatf("lane %0d: %0d words with phy_rx_valid low and %0d responses still to send", k,
+                       lane_invalid_next[k], lane_response_next[k]));
+    traffic_off();
+    settle();
+
     // R8: a link reset while that channel's responses fill every queue, with local reads to the same bank.
     phase("r8_link_reset_full_queue");
     lane_free_percent[2] = 0;
