@@ -80,6 +80,13 @@ module vmb_tests
     return local_requests.size() == 0 && !lf_req_valid;
   endfunction
 
+  task automatic checked_traffic(int length);
+    traffic_on();
+    cycles(length);
+    traffic_off();
+    settle();
+  endtask
+
   // Waits until every access has been answered and nothing is left to send.
   task automatic settle(int limit = 10000);
     int waited;
@@ -105,6 +112,13 @@ module vmb_tests
     if (waited >= limit)
       fail($sformatf("local accesses not answered within %0d cycles (lf_req_valid %0d, lf_req_ready %0d, advance pending %0d)",
                      limit, lf_req_valid, lf_req_ready, advance_pending));
+  endtask
+
+  task automatic configure_lane(int lane, logic [BANKS-1:0] enables, logic [SEED_W-1:0] seed_value);
+    lane_configure(lane, enables, seed_value);
+    while (lane_config_pending[lane])
+      cycles(1);
+    cycles(SETTLE_CYCLES + 10);
   endtask
 
   task automatic configure_all(logic [BANKS-1:0] enables, logic [SEED_W-1:0] seed_value);
@@ -344,12 +358,17 @@ module vmb_tests
     rst_core_n = 1;
   endtask
 
-  task automatic link_reset_pulse(int lane, int length);
+  // A link reset with no configuration flit after it, so the channel holds none
+  task automatic bare_link_reset(int lane, int length);
     link_reset(lane);
     link_rst_n[lane] = 0;
     cycles(length);
     #0.05;
     link_rst_n[lane] = 1;
+  endtask
+
+  task automatic link_reset_pulse(int lane, int length);
+    bare_link_reset(lane, length);
     lane_configure(lane, bank_enable, configured_seed);
   endtask
 
@@ -836,6 +855,37 @@ module vmb_tests
     cycles(200);
     traffic_off();
     settle();
+    configure_all(8'hFF, 16'h0000);
+
+    // A configuration flit on one lane only, after another lane's, must be the one in force.
+    phase("config_one_lane");
+    configure_lane(3, 8'b1101_1011, 16'h0000);
+    configure_lane(1, 8'hFF, 16'h0000);
+    checked_traffic(300);
+
+    // Channel 3 still has the old setting in its registers, but none since the reset, so it presents nothing.
+    phase("config_link_reset");
+    align(3, 0);
+    bare_link_reset(3, LINK_RESET_CYCLES);
+    wait_running();
+    checked_traffic(300);
+
+    // No channel holds a configuration after its link reset, so the top keeps its reset setting after a core reset.
+    phase("config_core_reset_none");
+    configure_all(8'b1101_1011, 16'h5A5A);
+    checked_traffic(200);
+    for (int k = 0; k < CHANNELS; k++)
+      bare_link_reset(k, LINK_RESET_CYCLES);
+    wait_running();
+    cycles(20);
+    #0.05;
+    rst_core_n = 0;
+    configure(8'hFF, 16'h0000);
+    cycles(CORE_RESET_CYCLES);
+    #0.05;
+    rst_core_n = 1;
+    wait_running();
+    checked_traffic(400);
     configure_all(8'hFF, 16'h0000);
     end_run();
   endtask
