@@ -754,6 +754,54 @@ module vmb_tests
                      expect_squash ? "no squash" : "a squash"));
   endtask
 
+  // Local reads set the bits of lines whose index in the swept signature has bit 0 unlike half. Then every index with
+  // bit 0 equal to half is looked up by a remote write whose bit there is clear and whose bit in the other signature
+  // is set, so a swept bit that reads as set gives a squash that no read explains. The halves are split by bit 0
+  // because the hashes are linear in the address, and a split by bit 7 of H1 leaves no such write.
+  task automatic signature_sweep(int swept, int half);
+    logic [ADDR_W-1:0] line;
+    logic [255:0] set0, set1;
+    int reads, missing;
+
+    set0 = '0;
+    set1 = '0;
+    reads = 0;
+    for (int a = 0; a < LINES && reads < 200; a += 5) begin
+      line = 11'(a);
+      if (((swept == 0) ? hash0(line, active_seed) : hash1(line)) % 2 == half)
+        continue;
+      local_send(0, line, '0);
+      set0[hash0(line, active_seed)] = 1;
+      set1[hash1(line)] = 1;
+      reads++;
+    end
+    settle_local();
+    cycles(5);
+
+    // Each lane has its own lookup, so every lane looks every index up.
+    missing = 0;
+    for (int v = half; v < 256; v += 2) begin
+      logic [ADDR_W-1:0] candidates[$];
+      for (int a = 0; a < LINES; a++) begin
+        line = 11'(a);
+        if ((swept == 0) ? (hash0(line, active_seed) == v && set1[hash1(line)]) :
+                           (hash1(line) == v && set0[hash0(line, active_seed)]))
+          candidates.push_back(line);
+      end
+      if (candidates.size() == 0)
+        missing++;
+      else
+        for (int k = 0; k < CHANNELS; k++)
+          lane_send(k, 1, candidates[k % candidates.size()], random_word());
+    end
+    settle();
+    cycles(20);
+    if (missing > 0)
+      fail($sformatf("signature %0d sweep over the indexes with bit 0 = %0d: no line for %0d of them", swept, half,
+                     missing));
+    advance_quiet();
+  endtask
+
   task automatic run_config();
     int latency;
     logic [ADDR_W-1:0] line;
@@ -856,6 +904,12 @@ module vmb_tests
     traffic_off();
     settle();
     configure_all(8'hFF, 16'h0000);
+
+    phase("signature_sweep");
+    advance_quiet();
+    for (int swept = 0; swept < 2; swept++)
+      for (int half = 0; half < 2; half++)
+        signature_sweep(swept, half);
 
     // A configuration flit on one lane only, after another lane's, must be the one in force.
     phase("config_one_lane");
