@@ -1137,6 +1137,83 @@ module vmb_tests
     local_ready_percent = 100;
     traffic_off();
     settle();
+    local_bank_mask = 8'hFF;
+    local_row_count = 16;
+    for (int k = 0; k < CHANNELS; k++) begin
+      lane_bank_mask[k] = 8'hFF;
+      lane_row_count[k] = 16;
+    end
+
+    // Four lanes read one bank, which takes at most one read a cycle. The bank's pointer moves past the channel
+    // that it served, so each lane gets a quarter of the window.
+    phase("fairness_channels");
+    for (int k = 0; k < CHANNELS; k++) begin
+      lane_bank_mask[k] = 8'h20;
+      lane_write_percent[k] = 0;
+    end
+    traffic_on(4'hF, 0);
+    cycles(300);
+    begin
+      int start[CHANNELS];
+      int total, share;
+      total = 0;
+      for (int k = 0; k < CHANNELS; k++)
+        start[k] = lane_accesses_sent[k];
+      cycles(2000);
+      for (int k = 0; k < CHANNELS; k++)
+        total += lane_accesses_sent[k] - start[k];
+      for (int k = 0; k < CHANNELS; k++) begin
+        share = 100 * (lane_accesses_sent[k] - start[k]) / total;
+        $display("lane %0d: %0d of %0d reads of bank 5 in the window", k, lane_accesses_sent[k] - start[k], total);
+        if (share < 20 || share > 30)
+          fail($sformatf("lane %0d took %0d%% of bank 5 where round robin gives 25%%", k, share));
+      end
+    end
+    traffic_off();
+    settle();
+    for (int k = 0; k < CHANNELS; k++) begin
+      lane_bank_mask[k] = 8'hFF;
+      lane_write_percent[k] = 50;
+    end
+
+    // Each lane in turn floods bank 0 while its partner frees one entry a word, so its grants are spaced out by
+    // response credit. The channel's pointer moves past the bank that it accepted, so a read of bank 7 goes at the
+    // next grant and no read sent after it is answered first.
+    phase("fairness_banks");
+    for (int k = 0; k < CHANNELS; k++) begin
+      lane_free_per_word[k] = 1;
+      lane_bank_mask[k] = 8'h01;
+      lane_write_percent[k] = 0;
+      traffic_on(1 << k, 0);
+      cycles(200);
+      for (int i = 0; i < 2; i++) begin
+        int ahead, answered, overtaken, waited;
+        ahead = 0;
+        for (int b = 0; b < BANKS; b++)
+          ahead += remote_pending[k][b].size();
+        lane_send(k, 0, {8'(128 + 32 * k + i), 3'd7}, '0);
+        while (lane_requests[k].size() > 0)
+          cycles(1);
+        answered = remote_responses[k];
+        waited = 0;
+        while (remote_pending[k][7].size() > 0 && waited < 2000) begin
+          cycles(1);
+          waited++;
+        end
+        overtaken = remote_responses[k] - answered - ahead;
+        $display("lane %0d bank 7 read %0d: %0d reads of bank 0 ahead, answered after %0d cycles, %0d later reads first",
+                 k, i, ahead, waited, (overtaken > 0) ? overtaken : 0);
+        if (remote_pending[k][7].size() > 0)
+          fail($sformatf("lane %0d read of bank 7 not answered in %0d cycles while the lane read bank 0", k, waited));
+        else if (overtaken > 2)
+          fail($sformatf("lane %0d read of bank 7 answered after %0d reads of bank 0 sent after it", k, overtaken));
+      end
+      traffic_off();
+      lane_free_per_word[k] = 2;
+      settle();
+      lane_bank_mask[k] = 8'hFF;
+      lane_write_percent[k] = 50;
+    end
     end_run();
   endtask
 
