@@ -38,6 +38,8 @@ package vmb_stimulus_pkg;
   logic [BANKS-1:0]  lane_config_enables[CHANNELS];
   logic [SEED_W-1:0] lane_config_seed[CHANNELS];
 
+  logic core_clock_stopped = 0;
+
   // Cycle carried by writes of the next cycle, set when cyc_advance is pulsed
   logic [CYCLE_W-1:0] next_cycle_target;
 

@@ -9,11 +9,11 @@ module vmb_tb;
   // CLOCKS AND RESETS
   real    period_ns = 0.88889;
   logic   clk_core = 0;
-  logic   clk_scan = 0;
+  wire    clk_scan;
   wire    rst_core_n;
   wire  [CHANNELS-1:0] link_rst_n;
-  logic   scan_mode = 0;
-  logic   scan_en = 0;
+  wire    scan_mode;
+  wire    scan_en;
   logic [SCAN_PORTS-1:0] scan_in = '0;
   wire  [SCAN_PORTS-1:0] scan_out;
 
@@ -36,9 +36,10 @@ module vmb_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    // The tests stop the core clock low for shift mode.
     forever begin
       #(period_ns / 2.0);
-      clk_core = ~clk_core;
+      clk_core = vmb_stimulus_pkg::core_clock_stopped ? 1'b0 : ~clk_core;
     end
   end
 
@@ -150,7 +151,11 @@ module vmb_tb;
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
     .link_rst_n  (link_rst_n),
+    .clk_scan    (clk_scan),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
     .phy_clk     (phy_clk),
+    .phy_tx_valid(phy_tx_valid),
     .lf_req_valid(lf_req_valid),
     .lf_req_ready(lf_req_ready),
     .lf_squash   (lf_squash)

@@ -6,7 +6,11 @@ module vmb_tests
   input  logic                clk_core,
   output logic                rst_core_n,
   output logic [CHANNELS-1:0] link_rst_n,
+  output logic                clk_scan,
+  output logic                scan_mode,
+  output logic                scan_en,
   input  logic [CHANNELS-1:0] phy_clk,
+  input  logic [CHANNELS-1:0] phy_tx_valid,
   input  logic                lf_req_valid,
   input  logic                lf_req_ready,
   input  logic                lf_squash
@@ -443,6 +447,108 @@ module vmb_tests
     local_write_percent = 50;
   endtask
 
+  // SHIFT MODE
+  // The core clock is stopped low and clk_scan drives the core tree. Every flop then takes every clk_scan edge, so the
+  // divider count no longer gates anything: a link reset reaches phy_tx_valid after the same number of edges in every
+  // phase of the count, and in every channel, since the channels have the same registers.
+  localparam real SCAN_PERIOD_NS = 5.0;
+
+  // One clk_scan period; the outputs are read after the rising edge.
+  task automatic scan_step();
+    #(SCAN_PERIOD_NS / 2.0);
+    clk_scan = 1;
+    #(SCAN_PERIOD_NS / 2.0);
+    clk_scan = 0;
+  endtask
+
+  // Edges until every lane's phy_tx_valid reads as wanted, per lane
+  task automatic scan_until(logic wanted, output int edges[CHANNELS]);
+    logic done[CHANNELS];
+    for (int k = 0; k < CHANNELS; k++) begin
+      done[k] = 0;
+      edges[k] = -1;
+    end
+    for (int e = 1; e <= 40; e++) begin
+      scan_step();
+      for (int k = 0; k < CHANNELS; k++)
+        if (!done[k] && phy_tx_valid[k] == wanted) begin
+          done[k] = 1;
+          edges[k] = e;
+        end
+    end
+  endtask
+
+  task automatic shift_mode_resets();
+    int fall[CHANNELS], rise[CHANNELS];
+    int fall_first, rise_first;
+    logic [3:0] history[CHANNELS];
+
+    traffic_off();
+    settle();
+    @(negedge clk_core);
+    core_clock_stopped = 1;
+    #(SCAN_PERIOD_NS);
+    scan_mode = 1;
+    scan_en = 1;
+
+    // phy_clk follows clk_scan, two periods high and two low
+    for (int k = 0; k < CHANNELS; k++)
+      history[k] = '0;
+    for (int e = 0; e < 12; e++) begin
+      scan_step();
+      for (int k = 0; k < CHANNELS; k++) begin
+        history[k] = {history[k][2:0], phy_clk[k]};
+        if (e >= 3 && history[k] != 4'b0011 && history[k] != 4'b0110 && history[k] != 4'b1100 &&
+            history[k] != 4'b1001)
+          fail($sformatf("shift mode: lane %0d phy_clk pattern %04b over four clk_scan periods", k, history[k]));
+      end
+    end
+
+    fall_first = -1;
+    rise_first = -1;
+    for (int offset = 0; offset < 4; offset++) begin
+      for (int i = 0; i < offset; i++)
+        scan_step();
+      for (int k = 0; k < CHANNELS; k++)
+        link_reset(k);
+      #(SCAN_PERIOD_NS / 4.0);
+      link_rst_n = '0;
+      scan_until(0, fall);
+      #(SCAN_PERIOD_NS / 4.0);
+      link_rst_n = '1;
+      scan_until(1, rise);
+      $display("shift mode, offset %0d: phy_tx_valid low after %0d %0d %0d %0d and high again after %0d %0d %0d %0d clk_scan edges",
+               offset, fall[0], fall[1], fall[2], fall[3], rise[0], rise[1], rise[2], rise[3]);
+      if (fall_first < 0) begin
+        fall_first = fall[0];
+        rise_first = rise[0];
+      end
+      for (int k = 0; k < CHANNELS; k++) begin
+        if (fall[k] < 0 || rise[k] < 0)
+          fail($sformatf("shift mode, offset %0d: lane %0d phy_tx_valid did not follow its link reset", offset, k));
+        else if (fall[k] != fall_first || rise[k] != rise_first)
+          fail($sformatf("shift mode, offset %0d: lane %0d phy_tx_valid low after %0d and high after %0d clk_scan edges, where lane 0 took %0d and %0d at offset 0",
+                         offset, k, fall[k], rise[k], fall_first, rise_first));
+      end
+    end
+
+    // Back to functional mode. Shift mode clocked the core logic at the scan rate, so both resets start it again.
+    scan_mode = 0;
+    scan_en = 0;
+    for (int k = 0; k < CHANNELS; k++)
+      link_reset(k);
+    rst_core_n = 0;
+    link_rst_n = '0;
+    #(SCAN_PERIOD_NS);
+    core_clock_stopped = 0;
+    cycles(LINK_RESET_CYCLES);
+    #0.05;
+    rst_core_n = 1;
+    link_rst_n = '1;
+    wait_running();
+    configure_all(8'hFF, 16'h0F0F);
+  endtask
+
   task automatic run_resets();
     int lost, tries, lost_total, tries_total;
 
@@ -487,6 +593,9 @@ module vmb_tests
     link_reset_pulse(2, 200);
     wait_running();
     cycles(150);
+
+    phase("reset_shift_mode");
+    shift_mode_resets();
 
     phase("reset_link_answered_then_lost");
     traffic_off();
@@ -1378,6 +1487,9 @@ module vmb_tests
   initial begin
     rst_core_n = 0;
     link_rst_n = '0;
+    clk_scan = 0;
+    scan_mode = 0;
+    scan_en = 0;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
