@@ -1391,6 +1391,18 @@ module vmb_tests
     end
     traffic_off();
     settle();
+
+    // Squashes of stamps 255 and 0 in a row make one range that wraps.
+    phase("squash_range_wrap");
+    for (int i = 0; i < 300 && runahead_stamp != 8'd255; i++)
+      advance_quiet();
+    note($sformatf("run-ahead stamp %0d before the two squashes", runahead_stamp));
+    for (int i = 0; i < 2; i++)
+      conflict(i, shared_line(80 + i), latency);
+    for (int i = 0; i < 2; i++)
+      local_send(0, shared_line(80 + i), '0);
+    settle();
+    advance_quiet();
     end_run();
   endtask
 
