@@ -2,9 +2,10 @@ Verification
 ============
 
 The top-level testbench vmb_tb drives vmb_top only through its ports: four PHY lanes, the local fabric port,
-cyc_advance and the resets. It was written from :doc:`interface`, :doc:`replay`, :doc:`channel` and :doc:`pipeline`,
-without reference to the RTL's internals. Verilator builds it once (``make -f tb/tb.mk bench-build``), and every run
-is the same binary with its own plusargs. A run passes when its last line is BENCH PASS and no BENCH FAIL came before.
+cyc_advance, the resets and, in shift mode, clk_scan, scan_mode and scan_en. It was written from :doc:`interface`,
+:doc:`replay`, :doc:`channel` and :doc:`pipeline`, without reference to the RTL's internals. Verilator builds it once
+(``make -f tb/tb.mk bench-build``), and every run is the same binary with its own plusargs. A run passes when its last
+line is BENCH PASS and no BENCH FAIL came before.
 
 Testbench
 ---------
@@ -14,7 +15,8 @@ File                     Contents
 ======================== ==========================================================================================
 tb/vmb_tb.sv             Clocks, the design as dut, four link partners, the local port driver, monitor and tests
 tb/vmb_link_partner.sv   One lane's far end: flit framing, CRC-32, running-total credits, its own receive queue of
-                         QUEUE_DEPTH entries, error injection on both directions, repeats and uncredited flits
+                         QUEUE_DEPTH entries, error injection on both directions, repeats and uncredited flits,
+                         good words driven with phy_rx_valid low, and response flits sent to the block
 tb/vmb_local_driver.sv   Local requests and cyc_advance, driven just after the rising edge; random lf_rsp_ready
 tb/vmb_monitor.sv        Samples every output in mid-cycle and applies each event at the edge where it acts
 tb/vmb_scoreboard_pkg.sv The replay rules: committed and run-ahead versions, stamps, signatures, squashed ranges,
@@ -63,7 +65,16 @@ What is checked
   reset, during which phy_tx_valid is low. phy_tx_valid stays high while a link is up.
 - Every flit from the block has a good CRC, a known type, unused bits 0, a sent count that accounts for every flit the
   partner dropped, and a freed count that never passes the partner's accesses. The partner's receive queue never
-  overflows.
+  overflows, and a channel whose partner frees nothing fills all QUEUE_DEPTH entries of it.
+- A word with phy_rx_valid low is not taken, and a response flit sent to the block is freed at once.
+- The configuration in force is the last one presented. A channel presents its configuration again after a core
+  reset only if it received one since its own link reset, and never at the end of a link reset.
+- Arbitration is fair. Four lanes reading one bank each get 20% to 30% of it, and a lane's read of a quiet bank is
+  answered before more than two of its reads of a busy bank that were sent after it.
+- Every bit of both signatures is looked up by every lane while it is clear, and no such lookup squashes.
+- In shift mode phy_clk is two clk_scan periods high and two low, and a link reset takes phy_tx_valid low and back
+  after the same number of clk_scan edges in every channel and in every phase of the divider count, because every
+  flop takes every clk_scan edge.
 
 Reference model
 ---------------
@@ -112,9 +123,11 @@ resets       Both resets from power-up; rst_core_n alone for 8 cycles, starting 
              quarter period; each link_rst_n alone for 16 cycles in each phase of its lane; both together for 16
              cycles in each phase; a 200-cycle link reset. The local port and the lanes offer accesses throughout,
              so an access waits in the first cycle after every reset, and lanes send in the first word after some
-             link resets. Then, on each lane, two writes to one line with 2, 4, 6 or 8 reads of a busy bank between
-             them, and the lane's link reset as soon as the first write is answered, followed by reads of the line
-             from the lane and the local port
+             link resets. Then shift mode with clk_core stopped and clk_scan at 5 ns: phy_clk over 12 clk_scan
+             periods, and all four link resets together at four offsets of the count, after which both resets
+             start functional mode again (reset_shift_mode). Then, on each lane, two writes to one line with 2, 4, 6
+             or 8 reads of a busy bank between them, and the lane's link reset as soon as the first write is
+             answered, followed by reads of the line from the lane and the local port
 squash       True hits from each lane; run-ahead writes dropped and replayed; a partner one cycle ahead; squash
              latency with the bank held by other traffic; a local write and cyc_advance swept across the lf_squash
              cycle; squashes with advances in random traffic
@@ -124,21 +137,30 @@ advance      Advance requested while a write of the committed cycle is in flight
 config       Banks 2 and 5 disabled under random traffic, then enabled from one lane; a new seed that moves the line's
              H0 bit between a read and the write that hits it; false hits built from two reads under one seed and not
              under another, with each seed also configured while the reads are in the signatures; configuration
-             changes between traffic bursts
+             changes between traffic bursts; the signature sweep, four rounds of about 200 local reads and 512
+             remote writes (signature_sweep); banks 2 and 5 disabled from lane 3 and enabled from lane 1 alone
+             (config_one_lane); lane 3's link reset with no configuration after it (config_link_reset); a core reset
+             after every lane's link reset, so no channel holds a configuration and the top keeps its reset setting
+             (config_core_reset_none)
 link         CRC errors and dropped flits both ways under traffic; slow partners that fill every transmit queue; an
-             access sent without credit to a full queue; repeats; a link reset while that lane's responses fill every
-             queue and the local port reads the same bank
+             access sent without credit to a full queue; repeats; 16 reads on each lane whose partner frees nothing
+             (link_credit_use); four good words with phy_rx_valid low and three response flits on each lane in
+             traffic (link_valid_low); a link reset while that lane's responses fill every queue and the local port
+             reads the same bank
 order        A remote and a local write to one line, and to two lines of one bank, at twenty offsets; a remote write and
-             local reads at twenty offsets; per-bank order with two banks and random lf_rsp_ready
+             local reads at twenty offsets; per-bank order with two banks and random lf_rsp_ready; four lanes reading
+             bank 5 for a 2,000-cycle window (fairness_channels); each lane in turn reading bank 0 while its partner
+             frees one entry a word, with two reads of bank 7 sent in that stream (fairness_banks)
 stamps       Local traffic on bank 0 over 300 advances; 32 squashes in a burst and across pass starts; 300 advances in
              quick succession, which close the port on the stamp reserve; 10 squashes in close emulated cycles that use
-             up the squashed ranges
+             up the squashed ranges; advances up to run-ahead stamp 255 and two squashes, so one range runs from 255
+             through 0 (squash_range_wrap)
 cases        The model's CRC vectors; 64 reads of random lines after power-up from random SRAM contents; the model's
              version sequence under its seed
 ============ ========================================================================================================
 
-All nine runs take 2 to 3 s together on the RTL. The longest, stamps, is about 38,000 core cycles, squash about
-25,000 and resets about 11,000.
+All nine runs take 2 to 3 s together on the RTL. The longest, stamps, is about 34,000 core cycles, squash about
+25,000 and config about 24,000.
 
 Review findings and replay decisions
 ------------------------------------
@@ -170,8 +192,116 @@ Decision 5                 stamps: stamp_reserve
 Decision 6                 stamps: squash_ranges, r7_squash_burst
 ========================== ======================================================================================
 
-Results of the last run
------------------------
+Coverage and mutants
+--------------------
+
+CI runs signoff's coverage and mutants checks on vmb_top (``make signoff-ci``), and we also ran the mutants check of
+vmb_channel. All figures below are on the RTL as last changed at f807f8c, run with ``-j 4`` into output folders of our
+own. The first column is the bench at f17eae3, the second the bench with the phases named in `Runs`_.
+
+=================================== ========================= =========================
+Figure                              Bench at f17eae3          New phases
+=================================== ========================= =========================
+vmb_top lines                       99.7% (793 of 795)        100% (795 of 795)
+vmb_top branches                    99.0% (304 of 307)        99.7% (306 of 307)
+vmb_top mutants, all                27 of 30                  29 of 30
+vmb_top mutants, control            17 of 20                  19 of 20
+vmb_channel mutants, all            28 of 30                  30 of 30
+vmb_channel mutants, control        15 of 20                  19 of 20
+signoff-ci run time                 5 min 49 s (no coverage)  5 min 9 s with coverage
+=================================== ========================= =========================
+
+signoff runs the checks side by side, and most of their time goes to compiling the bench, so the run time follows the
+machine's load more than the bench (load average 4 in the first run and 7 in the second).
+
+The resets run now toggles clk_scan, and signoff's bench check then needs its period in the design description. With
+``"period_ns": null`` for clk_scan it fails with ``fail clock/clk_scan: period_ns is null; the runs applied 5.0 ns``.
+The second column was run with 5.0 ns there, the scan clock's period in :doc:`specification`.
+
+Coverage
+~~~~~~~~
+
+The bench at f17eae3 left three places, and we answered each:
+
+- The clk_test arm of the clock mux, because no run used shift mode. reset_shift_mode now covers it.
+- The wrapping arm of the squashed-range compare in the bank pair, because no range ran through stamp 255.
+  squash_range_wrap now covers it.
+- The hold arm of notice_pending in the framer (``else if (emit)`` not taken). It cannot be reached, as shown below.
+
+The arm needs a half edge with link_reset_half low, started low and quarter_edge high. started is low only from a link
+reset to the first half edge after link_reset_half falls. link_reset_half falls at a half edge E whose cycle has
+link_reset low, and it was loaded high at the half edge before E, whose cycle had link_reset high. At that edge the
+divider opened both gates and loaded quarter_enable high, so E is the next core edge and quarter_phase is high in the
+cycle that ends at E. quarter_edge is therefore loaded low at E, and at the next half edge emit is high and started
+rises. In shift mode every edge is a half edge and the same holds.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Mutants are numbered as in signoff's draw. Each new check was seen to fail on the mutant it targets, in a bench built
+from signoff's mutated netlist with ``+signoff_mutant=N``, at ``+verilator+seed+1``.
+
+=============== ====================================================== =================================================
+Mutant          Change                                                 Outcome
+=============== ====================================================== =================================================
+top 11          two_waiting of a channel response queue with count     survives, see below
+                bit 1 stuck at 0
+top 12          signature1 bit 150 stuck at 1 in one lane's lookup     caught by config (signature_sweep): lf_squash
+                                                                       with no remote write that hits
+top 24          channel 2's half-rate gate test enable stuck at 0      caught by resets (reset_shift_mode): lane 2
+                                                                       phy_tx_valid high after 6 clk_scan edges,
+                                                                       the others after 5
+top 91          scrub_issue_row loaded at every edge except bank pair  equivalent, see below
+                3's scrubber grant
+top 99          clk_test of the clock mux stuck at 0                   caught by resets (reset_shift_mode): phy_clk
+                                                                       pattern 0000
+top 104         one channel's source_pointer never moves, so it takes  caught by order (fairness_banks): lane 3's
+                the lowest of its granted banks                        read of bank 7 not answered in 2,000 cycles
+channel 0       bit 2 of the framer's outstanding count inverted       caught by link (link_credit_use): 8 responses
+                                                                       held where the credit allows 12
+channel 2       rx_gearbox word_valid stuck at 1                       caught by link (link_valid_low): freed count
+                                                                       passes the accesses sent
+channel 95      config_extract held stuck at 1                         caught by config (config_core_reset_none):
+                                                                       access answered with an error
+channel 97      config_extract core_reset_seen inverted                caught by config (config_one_lane)
+channel 98      a response flit not counted as queued by the deframer  caught by link (link_valid_low): freed count
+                                                                       passes the accesses sent
+channel 100     cfg_valid loaded high instead of low in link reset     equivalent at vmb_top's ports, see below
+channel 109     cfg_valid inverted                                     caught by config (config_one_lane)
+=============== ====================================================== =================================================
+
+The checks that no survivor targets were seen to fail on other faults. In a copy of the RTL whose bank pointers never
+move, fairness_channels failed with ``lane 2 took 0% of bank 5 where round robin gives 25%``. With 400 words of
+phy_rx_valid low asked of each lane, link_valid_low failed with ``lane 0: 300 words with phy_rx_valid low and 300
+responses still to send``. With the halves split by bit 7 of H1, the sweep failed with ``signature 1 sweep over
+indexes 0 to 127: no line for 128 of them``.
+
+Top 91 is equivalent. scrub_issue_row is read only in the issue slot after its bank pair's scrubber grant, where
+access_scrub masks it into t3_row, so only its value in the cycle C + 1 after a grant in cycle C matters. The RTL loads
+scrub_row(C) at the end of C, and the mutant keeps what it loaded at the end of C - 1, scrub_row(C - 1). After every
+edge with the core reset released, scrub_slot[b] is high only where slot_count = 2b and the initialization pass is
+over, and after an edge in reset it is low. A grant in C therefore means slot_count(C) = 6, so slot_count(C - 1) is 5,
+or 6 with the pass still running, and the reset was released at the end of C - 1. Then scrub_slot[3] was low in
+C - 1, so the mutant did load at the end of C - 1, and scrub_slot[7], which needs slot_count 14, was low too, so
+scrub_row did not move: scrub_row(C - 1) = scrub_row(C). Both give the same row in every reachable state. signoff's
+proof starts from zeros without these invariants, which is why it stays undecided.
+
+Channel 100 is seen on the channel's own cfg_valid during a link reset, but never at vmb_top's ports. It changes
+cfg_valid only in a half period that starts at a half edge E with link_reset_half high before E. link_reset_half was
+loaded high at the half edge before E from a cycle with link_reset high, and that edge opened both gates, so it is
+edge E - 1. link_up is loaded with the inverse of link_reset at every core edge, so it is low after E - 1, link_up_q
+is low after E, and the port register, which samples that half period at E + 1, takes cfg_valid only with link_up_q
+high. The register that holds the configuration fields is loaded without
+link_up_q, but vmb_config reads it only together with config_valid, which loads it again. The bench drives vmb_top
+and does not reach inside it, so no run can see this mutant.
+
+Top 11 is not answered. With two or three responses in a channel's response queue while one is on the port, the
+mutant launches the next one a half period late. Its only effect is the time at which a response reaches the
+channel, which the interface does not bound, and the channel's transmit queue hides it whenever it holds a response.
+Every run passes on it, workload included (3.000). It stays as a survivor, within the bar of 26 of 30.
+
+Runs at a8c20b4
+---------------
 
 We ran the nine runs of the bench at a8c20b4 on the RTL as last changed at f807f8c, in two builds. The plain build is
 ``make bench-build bench-run BENCH_DIR=build/b3/bench``. The coverage build is the one that signoff makes of the bench,
@@ -302,7 +432,9 @@ mode uses, and two round-robin pointers of the request crossbar, whose arbitrati
 Not checked
 -----------
 
-- The scan ports and clk_scan. No run uses shift mode, and the RTL ties scan_out low.
+- The scan chains. The RTL ties scan_out low, so shift mode is run only for its clocks: phy_clk and the link reset
+  timing with clk_core stopped.
+- The launch time of a channel's responses (top 11 above), which the interface does not bound.
 - The exact cycle of a remote access's T0, which the ports do not show. The R9 check compares the squash latency
   from the flit with and without a busy bank instead.
 - lf_req_ready high: the bench checks when it must be low, not that it rises as soon as it may.
