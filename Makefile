@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
-.PHONY: all test ci model
+.PHONY: all test ci model signoff
 
 all: bench flow
 
@@ -18,3 +18,10 @@ test: model-test cases-check bench
 
 # CI: sign-off's function checks, the channel through global placement, early sign-off and the target checks
 ci: model-test cases-check proof proof-bad-case reset-sim own-cases flow-ci checks-ci
+
+# Every level from the committed files to GDS, the sign-off command on each, the channel first because the top's run
+# judges it, then the project's own scripts
+signoff: flow-channel-backend flow-top-backend
+	signoff run signoff/vmb_channel.toml
+	signoff run signoff/vmb_top.toml
+	$(MAKE) own-signoff

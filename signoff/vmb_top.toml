@@ -1,5 +1,7 @@
 include = "signoff/vmb_top.limits.toml"
 design = "designs/vmb_top.json"
+# About 80,000 cells beside four channels and sixteen SRAMs: every tool gets four times its usual time.
+patience = 4
 
 [vars]
 channel = "build/flow/vmb_channel"
