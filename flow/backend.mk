@@ -58,4 +58,20 @@ FLOW_TOP_MACROS = FLOW_MACRO_LEFS="$(FLOW_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.
 $(eval $(call flow_stage,vmb_top,vmb_top.gds,$(FLOW_TOP)/8_final.odb,$(FLOW_TOP_MACROS) $(FLOW_KLAYOUT),$(FLOW_DIR)/gds.py,$(FLOW_CHANNEL)/vmb_channel.gds))
 $(eval $(call flow_stage,vmb_top,scan_chains.txt,$(FLOW_TOP)/8_final.odb,$(FLOW_PYTHON),$(FLOW_DIR)/scan_chains.py,$(FLOW_CHANNEL)/scan_chains.txt))
 
-flow-top-backend: $(FLOW_TOP)/vmb_top.gds $(FLOW_TOP)/scan_chains.txt
+# HAND-OFF VIEWS
+# Abstract, Liberty one corner a session and the netlist of each routed level, beside its GDS and SPEF.
+$(FLOW_TOP)/logs/final:
+	@mkdir -p $@
+
+$(eval $(call flow_stage,vmb_channel,final/vmb_channel.v,$(FLOW_CHANNEL)/8_final.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/netlist.tcl))
+$(eval $(call flow_stage,vmb_top,final/vmb_top.v,$(FLOW_TOP)/8_final.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/netlist.tcl))
+$(eval $(call flow_stage,vmb_top,final/vmb_top.lef,$(FLOW_TOP)/8_final.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/abstract.tcl))
+$(eval $(call flow_stage,vmb_top,final/vmb_top_ss.lib,$(FLOW_TOP)/8_final.odb,FLOW_CORNER=SS $(FLOW_OPENROAD),$(FLOW_DIR)/timing_views.tcl,constraints/vmb_top.views.sdc))
+$(eval $(call flow_stage,vmb_top,final/vmb_top_tt.lib,$(FLOW_TOP)/8_final.odb,FLOW_CORNER=TT $(FLOW_OPENROAD),$(FLOW_DIR)/timing_views.tcl,constraints/vmb_top.views.sdc))
+$(eval $(call flow_stage,vmb_top,final/vmb_top_ff.lib,$(FLOW_TOP)/8_final.odb,FLOW_CORNER=FF $(FLOW_OPENROAD),$(FLOW_DIR)/timing_views.tcl,constraints/vmb_top.views.sdc))
+FLOW_TOP_FINAL_VIEWS := $(addprefix $(FLOW_TOP)/final/,vmb_top.v vmb_top.lef vmb_top_ss.lib vmb_top_tt.lib vmb_top_ff.lib)
+$(FLOW_TOP_FINAL_VIEWS): | $(FLOW_TOP)/logs/final
+$(FLOW_CHANNEL_FINAL)/vmb_channel.v: | $(FLOW_CHANNEL)/logs/final
+
+flow-channel-backend: $(FLOW_CHANNEL_FINAL)/vmb_channel.v
+flow-top-backend: $(FLOW_TOP)/vmb_top.gds $(FLOW_TOP)/scan_chains.txt $(FLOW_TOP_FINAL_VIEWS)

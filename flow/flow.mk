@@ -40,6 +40,7 @@ FLOW_SDC_vmb_top ?= constraints/vmb_top.func.sdc
 FLOW_SHIFT_SDC_vmb_channel ?= constraints/vmb_channel.shift.sdc
 FLOW_SHIFT_SDC_vmb_top ?= constraints/vmb_top.shift.sdc
 FLOW_VIEWS_SDC_vmb_channel ?= constraints/vmb_channel.views.sdc
+FLOW_VIEWS_SDC_vmb_top ?= constraints/vmb_top.views.sdc
 FLOW_SETTINGS = $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(1).tcl
 
 # STAGES
