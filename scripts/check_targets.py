@@ -122,22 +122,27 @@ def check_keepouts(block, level, settings, results):
     if not macros:
         results.add("keepouts", True, "no macros at this level")
         return
-    if "macro_halo" not in settings:
-        results.add("keepouts", False, "the flow settings give no macro_halo")
+    # The top cuts its rows around each macro by half the channel gap across and the channel halo up and down.
+    if "macro_halo" in settings:
+        halo_x = halo_y = float(settings["macro_halo"])
+    elif "channel_gap" in settings and "channel_halo" in settings:
+        halo_x, halo_y = float(settings["channel_gap"]) / 2.0, float(settings["channel_halo"])
+    else:
+        results.add("keepouts", False, "the flow settings give no macro_halo, nor channel_gap and channel_halo")
         return
-    halo = int(round(float(settings["macro_halo"]) * dbu))
+    reach_x, reach_y = int(round(halo_x * dbu)), int(round(halo_y * dbu))
     intruders = []
     cells = [inst for inst in block.getInsts()
              if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_WELLTAP"]
     for macro in macros:
-        box = macro.getBBox().getBox()
+        box = macro.getBBox()
         for cell in cells:
-            other = cell.getBBox().getBox()
-            if other.xMax() > box.xMin() - halo and other.xMin() < box.xMax() + halo \
-                    and other.yMax() > box.yMin() - halo and other.yMin() < box.yMax() + halo:
+            other = cell.getBBox()
+            if other.xMax() > box.xMin() - reach_x and other.xMin() < box.xMax() + reach_x \
+                    and other.yMax() > box.yMin() - reach_y and other.yMin() < box.yMax() + reach_y:
                 intruders.append(f"{cell.getName()} by {macro.getName()}")
     results.add("keepouts", not intruders,
-                f"{len(intruders)} cells inside a macro's {microns(halo, dbu):.2f} um halo"
+                f"{len(intruders)} cells inside a macro's halo of {halo_x:.2f} by {halo_y:.2f} um"
                 + (f": {', '.join(intruders[:5])}" if intruders else ""))
 
     channels = sorted((inst for inst in macros if inst.getMaster().getName() == "vmb_channel"),
@@ -251,66 +256,137 @@ def check_macros(block, level, results):
                 + (f": {'; '.join(faults[:6])}" if faults else ""))
 
 
-def trace_chain(block, start_net, level):
-    """Scan flops met from a scan_in net until a scan_out port, through buffers and inverters."""
+def scan_loads(net, seen):
+    """Scan inputs, channel scan inputs and scan_out ports that a net reaches through buffers and inverters."""
+    loads = []
+    if net is None or net.getName() in seen:
+        return loads
+    seen.add(net.getName())
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
+            loads.append(("port", bterm.getName()))
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster()
+        pin = iterm.getMTerm().getName()
+        if master.getName().startswith("SDF") and pin == "SI":
+            loads.append(("flop", inst))
+        elif master.isBlock() and pin.startswith("scan_in"):
+            loads.append(("block", f"{inst.getName()}/{pin}"))
+        elif re.match(r"^(BUF|INV|HB)", master.getName()):
+            for output in inst.getITerms():
+                if output.isOutputSignal():
+                    loads += scan_loads(output.getNet(), seen)
+    return loads
+
+
+def trace_chain(start_net):
+    """Scan flops from a scan_in net to the chain's end, and the end: a scan_out port, a channel's scan input, or
+    None with the reason. Repair buffers and inverters may stand anywhere on the chain, and a flop's output may
+    also drive functional logic, so every branch is followed and exactly one scan input must be found."""
     flops = []
     net = start_net
-    seen = set()
-    while net is not None and net.getName() not in seen:
-        seen.add(net.getName())
-        for bterm in net.getBTerms():
-            if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
-                return flops, bterm.getName()
-        following = None
-        for iterm in net.getITerms():
-            master = iterm.getInst().getMaster()
-            pin = iterm.getMTerm().getName()
-            if master.getName().startswith("SDF") and pin == "SI":
-                flops.append(iterm.getInst().getName())
-                following = [other.getNet() for other in iterm.getInst().getITerms()
-                             if other.getMTerm().getName() in ("QN", "Q")][0]
-                break
-            if master.isBlock() and pin.startswith("scan_in"):
-                return flops, f"{iterm.getInst().getName()}/{pin}"
-            if re.match(r"^(BUF|INV|HB)", master.getName()) and iterm.isInputSignal():
-                outputs = [other.getNet() for other in iterm.getInst().getITerms() if other.isOutputSignal()]
-                following = outputs[0] if outputs else None
-                break
-        net = following
-    return flops, None
+    while True:
+        loads = scan_loads(net, set())
+        if not loads:
+            return flops, None, "no scan input"
+        if len(loads) > 1:
+            names = [load.getName() if kind == "flop" else load for kind, load in loads]
+            return flops, None, f"{len(loads)} scan inputs ({', '.join(names[:3])})"
+        kind, load = loads[0]
+        if kind != "flop":
+            return flops, load, None
+        if load in flops:
+            return flops, None, f"a loop at {load.getName()}"
+        flops.append(load)
+        outputs = [iterm for iterm in load.getITerms() if iterm.getMTerm().getName() in ("QN", "Q")]
+        if len(outputs) != 1 or outputs[0].getNet() is None:
+            return flops, None, f"{load.getName()} has no single connected output"
+        net = outputs[0].getNet()
+
+
+def port_index(name):
+    return int(re.sub(r"\D", "", name) or 0)
 
 
 def check_scan(block, level, results):
-    sequential = [inst for inst in block.getInsts() if inst.getMaster().isSequential()]
+    sequential = [inst for inst in block.getInsts()
+                  if inst.getMaster().isSequential() and not inst.getMaster().isBlock()]
     plain = [inst for inst in sequential
              if not inst.getMaster().getName().startswith(("SDF", "ICG"))]
     results.add("scan", not plain and sequential != [],
                 f"{len(sequential) - len(plain)} of {len(sequential)} sequential cells are scan flops or clock gates"
                 + (f"; plain: {', '.join(inst.getName() for inst in plain[:5])}" if plain else ""))
 
-    ports_in = [bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in")]
+    ports_in = sorted((bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in")),
+                      key=lambda term: port_index(term.getName()))
     ports_out = [bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_out")]
     expected = SCAN_PORTS[level]
     results.add("scan", len(ports_in) == expected and len(ports_out) == expected,
                 f"{len(ports_in)} scan_in and {len(ports_out)} scan_out ports, expected {expected} each")
 
+    # OWN CHAINS AND THE WAY INTO EACH CHANNEL
     scan_flops = {inst.getName() for inst in sequential if inst.getMaster().getName().startswith("SDF")}
-    chained = set()
+    chain_of = {}
     broken = []
-    for bterm in sorted(ports_in, key=lambda term: int(re.sub(r"\D", "", term.getName()) or 0)):
-        index = int(re.sub(r"\D", "", bterm.getName()) or 0)
-        flops, end = trace_chain(block, bterm.getNet(), level) if bterm.getNet() else ([], None)
-        chained.update(flops)
+    lengths = []
+    for bterm in ports_in:
+        index = port_index(bterm.getName())
         own = level == "vmb_channel" or index < TOP_CHAINS
-        if own and (not flops or end is None or not end.startswith("scan_out")):
-            broken.append(f"{bterm.getName()} reaches {len(flops)} flops and ends at {end or 'nothing'}")
+        wanted = f"scan_out[{index}]"
         if not own:
             lane, chain = divmod(index - TOP_CHAINS, CHANNEL_CHAINS)
-            if end != f"u_channel{lane}/scan_in[{chain}]":
-                broken.append(f"{bterm.getName()} ends at {end or 'nothing'}, expected u_channel{lane}/scan_in[{chain}]")
-    results.add("scan", not broken, "every chain runs from its scan_in to a scan_out"
-                + (f": {'; '.join(broken[:4])}" if broken else ""))
+            wanted = f"u_channel{lane}/scan_in[{chain}]"
+        flops, end, reason = trace_chain(bterm.getNet()) if bterm.getNet() else ([], None, "no net")
+        for inst in flops:
+            if inst.getName() in chain_of:
+                broken.append(f"{inst.getName()} is on {chain_of[inst.getName()]} and {bterm.getName()}")
+            chain_of[inst.getName()] = bterm.getName()
+        if end != wanted or bool(flops) != own:
+            broken.append(f"{bterm.getName()}: {len(flops)} flops, then {end or reason}; expected {wanted}")
+        elif own:
+            lengths.append(len(flops))
+
+    # WAY OUT OF EACH CHANNEL
+    if level == "vmb_top":
+        for index in range(TOP_CHAINS, expected):
+            lane, chain = divmod(index - TOP_CHAINS, CHANNEL_CHAINS)
+            inst = block.findInst(f"u_channel{lane}")
+            iterm = inst.findITerm(f"scan_out[{chain}]") if inst is not None else None
+            if iterm is None or iterm.getNet() is None:
+                broken.append(f"u_channel{lane}/scan_out[{chain}] is not connected")
+                continue
+            flops, end, reason = trace_chain(iterm.getNet())
+            if flops or end != f"scan_out[{index}]":
+                broken.append(f"u_channel{lane}/scan_out[{chain}]: {len(flops)} flops, then {end or reason}; "
+                              f"expected scan_out[{index}]")
+    results.add("scan", not broken, f"every chain runs from its scan_in to its scan_out, own chains of "
+                + (f"{min(lengths)} to {max(lengths)} flops" if lengths else "no flops")
+                + (f": {len(broken)} faults, {'; '.join(broken[:4])}" if broken else ""))
+    chained = set(chain_of)
     results.add("scan", scan_flops <= chained, f"{len(chained & scan_flops)} of {len(scan_flops)} scan flops on a chain")
+
+
+def wire_layers(wire):
+    """Routing layers of a net's wire: those of its segments and the upper layer of each via."""
+    layers = set()
+    if wire is None:
+        return layers
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode == odb.dbWireDecoder.TECH_VIA:
+            layers.add(decoder.getTechVia().getTopLayer())
+        elif opcode == odb.dbWireDecoder.VIA:
+            layers.add(decoder.getVia().getTopLayer())
+        elif opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                        odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT, odb.dbWireDecoder.RECT):
+            layers.add(decoder.getLayer())
+        opcode = decoder.next()
+    return {layer for layer in layers if layer is not None and layer.getRoutingLevel() > 0}
 
 
 def check_layers(block, level, settings, results):
@@ -321,27 +397,24 @@ def check_layers(block, level, settings, results):
             layer = box.getTechLayer()
             if layer is not None and layer.getRoutingLevel() > top:
                 above.add(f"pin {bterm.getName()} on {layer.getName()}")
+    routed = 0
     for net in block.getNets():
         for swire in net.getSWires():
             for wire in swire.getWires():
                 if not wire.isVia() and wire.getTechLayer().getRoutingLevel() > top:
                     above.add(f"{net.getName()} strap on {wire.getTechLayer().getName()}")
-        wire = net.getWire()
-        if wire is not None:
-            shapes = odb.dbWireShapeItr()
-            shape = odb.dbShape()
-            shapes.begin(wire)
-            while shapes.next(shape):
-                layer = shape.getTechLayer()
-                if layer is not None and layer.getRoutingLevel() > top:
-                    above.add(f"{net.getName()} on {layer.getName()}")
+        layers = wire_layers(net.getWire())
+        routed += 1 if layers else 0
+        for layer in layers:
+            if layer.getRoutingLevel() > top:
+                above.add(f"{net.getName()} on {layer.getName()}")
     for key in ("pin_layer", "max_routing_layer", "top_layer"):
         value = settings.get(key)
         if value is not None:
             layer = block.getTech().findLayer(value)
             if layer is None or layer.getRoutingLevel() > top:
                 above.add(f"setting {key} = {value}")
-    results.add("layers", not above, f"nothing above {TOP_LAYER[level]}" + (f": {'; '.join(sorted(above)[:6])}" if above else ""))
+    results.add("layers", not above, f"nothing above {TOP_LAYER[level]} ({routed} routed nets)" + (f": {'; '.join(sorted(above)[:6])}" if above else ""))
 
 
 def main():

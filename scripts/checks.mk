@@ -5,7 +5,7 @@ CHECKS_CHANNEL := build/flow/vmb_channel
 CHECKS_TOP := build/flow/vmb_top
 CHECKS_SIGNOFF := build/signoff_ci
 
-.PHONY: checks-ci check-targets check-targets-top check-utilization check-vt check-cases \
+.PHONY: checks-ci check-targets check-targets-top check-targets-final check-targets-final-top check-utilization check-vt check-cases \
   signoff-ci signoff-early signoff-early-channel signoff-early-top
 
 checks-ci: signoff-ci signoff-early check-targets check-vt check-cases
@@ -30,6 +30,16 @@ check-targets: $(CHECKS_CHANNEL)/5_place.odb
 check-targets-top: $(CHECKS_TOP)/5_place.odb
 	$(CHECKS_OPENROAD) scripts/check_targets.py vmb_top $<
 
+# The routed databases are read where the flow left them, never rebuilt from here, and every item must pass on them.
+CHECKS_FINAL_CHANNEL ?= $(CHECKS_CHANNEL)/8_final.odb
+CHECKS_FINAL_TOP ?= $(CHECKS_TOP)/8_final.odb
+
+check-targets-final:
+	$(CHECKS_OPENROAD) scripts/check_targets.py vmb_channel $(CHECKS_FINAL_CHANNEL) --pending /dev/null
+
+check-targets-final-top:
+	$(CHECKS_OPENROAD) scripts/check_targets.py vmb_top $(CHECKS_FINAL_TOP) --pending /dev/null
+
 check-utilization: $(CHECKS_CHANNEL)/3_floorplan.odb
 	$(CHECKS_OPENROAD) scripts/utilization.py vmb_channel $<
 
@@ -49,6 +59,8 @@ endef
 
 check-cases:
 	$(call expect_failure,$(CHECKS_OPENROAD) scripts/check_targets.py vmb_channel tests/cases/targets_pin_wrong_side.def --checks pins --pending /dev/null,targets_pin_wrong_side,phy_rx_data[0] on north$(comma) expected south)
+	$(call expect_failure,$(CHECKS_OPENROAD) scripts/check_targets.py vmb_channel tests/cases/targets_chain_broken.def --checks scan --pending /dev/null,targets_chain_broken,scan_in[2]: 1 flops$(comma) then no scan input; expected scan_out[2])
+	$(call expect_failure,$(CHECKS_OPENROAD) scripts/check_targets.py vmb_channel tests/cases/targets_wire_above_top.def --checks layers --pending /dev/null,targets_wire_above_top,nothing above M6 (2 routed nets): high_net on M7)
 	$(call expect_failure,$(CHECKS_OPENROAD) scripts/utilization.py vmb_channel tests/cases/utilization_over.def,utilization_over,utilization vmb_channel: 90.0% against at most 63.0%: FAIL)
 	$(call expect_failure,python3 scripts/vt_share.py tests/cases/vt_share_over.v,vt_share_over,SLVT share of 5 cells: 60.0% against at most 25%: FAIL)
 

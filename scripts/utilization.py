@@ -59,7 +59,7 @@ def measure(block, level):
         master = inst.getMaster()
         if master.isBlock():
             if master.getName() == "vmb_channel":
-                channels.append(inst.getBBox().getBox())
+                channels.append(inst.getBBox())
             else:
                 sram_area += master.getWidth() * master.getHeight() / float(dbu * dbu)
         elif master.getType() not in ("CORE_WELLTAP", "CORE_SPACER") and not master.isEndCap() \
