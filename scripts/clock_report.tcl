@@ -26,6 +26,12 @@ if {$level eq "flat"} {
   load_flat_design $::env(REPORT_SDC)
   set expected_partitions {vmb_top u_channel0 u_channel1 u_channel2 u_channel3}
 } else {
+  foreach name {REPORT_INPUT REPORT_SPEF} {
+    if {[info exists ::env($name)] && $::env($name) ne "" && ![file exists $::env($name)]} {
+      puts "clock_report $level $corner: missing file $::env($name): FAIL"
+      exit 1
+    }
+  }
   set ::env(LEVEL) $level
   set ::env(FLOW_INPUT) $::env(REPORT_INPUT)
   source $::env(FLOW_DIR)/load.tcl

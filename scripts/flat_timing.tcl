@@ -26,8 +26,11 @@ proc gate_output {channel gate} {
 proc load_flat_design {sdc} {
   global channels liberty_files sram_liberty
   foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_CHANNEL_NETLIST FLAT_CHANNEL_SPEF} {
-    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
-      flat_fail "$name names no file"
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      flat_fail "$name is not set"
+    }
+    if {![file exists $::env($name)]} {
+      flat_fail "missing file $::env($name)"
     }
   }
   source $::env(FLOW_DIR)/platform.tcl

@@ -4,7 +4,7 @@ OWN_CELL_MODELS = $(wildcard $(OWN_CELLS)/asap7sc7p5t_*_RVT_*.v) $(OWN_CELLS)/em
 OWN_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/vmb_top.json'))['files']))")
 
 # Inputs are not prerequisites, so that a measurement never starts the flow; a missing input fails the script.
-# Netlists for the gate-level runs; the final ones replace these once routing lands.
+# Synthesized netlists for the early gate-level run; reset-sim-final reads the final ones.
 OWN_CHANNEL_NETLIST ?= build/flow/vmb_channel/1_synth.v
 OWN_TOP_NETLIST ?= build/flow/vmb_top/1_synth.v
 
@@ -28,13 +28,16 @@ reset-sim-final:
 	  $(OWN_FINAL_NETLIST_vmb_channel) $(OWN_FINAL_NETLIST_vmb_top) $(OWN_CELL_MODELS)
 
 # CLOCK REPORT
-# One session a corner. A level is read from its database after the clock tree, with parasitics from
-# OWN_CLOCK_SPEF_LEVEL_CORNER when given (signoff's extraction), else estimated from placement.
+# One session a corner. A level is read from the routed database that signoff extracted, with the parasitics of
+# that corner. With OWN_CLOCK_SPEF_LEVEL_CORNER empty, parasitics are estimated from placement instead.
 OWN_ENV = FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(CURDIR)/build/flow FLOW_THREADS=2
 OWN_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
-OWN_CLOCK_DB_vmb_channel ?= build/flow/vmb_channel/6_cts.odb
-OWN_CLOCK_DB_vmb_top ?= build/flow/vmb_top/6_cts.odb
+OWN_SIGNOFF := build/signoff
 OWN_CORNERS := SS FF
+OWN_CLOCK_DB_vmb_channel ?= $(OWN_SIGNOFF)/vmb_channel/layout/final.odb
+OWN_CLOCK_DB_vmb_top ?= $(OWN_SIGNOFF)/vmb_top/layout/final.odb
+$(foreach level,vmb_channel vmb_top,$(foreach corner,$(OWN_CORNERS),\
+  $(eval OWN_CLOCK_SPEF_$(level)_$(corner) ?= $$(OWN_SPEF_$(level)_$(corner)))))
 
 # $(call own_clock_report,LEVEL,CORNER)
 define own_clock_report
@@ -53,20 +56,22 @@ endef
 $(foreach level,vmb_channel vmb_top,$(foreach corner,$(OWN_CORNERS),$(eval $(call own_clock_report,$(level),$(corner)))))
 
 # FINAL NETLISTS AND PARASITICS
-# Until a level is routed, its netlist and estimated parasitics are written from the newest placed database by
-# own-export. Once signoff has run, point these at its OUT/layout/final.v and OUT/parasitics/CORNER.spef.
-OWN_EXPORT_DB_vmb_channel ?= build/flow/vmb_channel/6_cts.odb
-OWN_EXPORT_DB_vmb_top ?= build/flow/vmb_top/5_place.odb
-OWN_FINAL_NETLIST_vmb_channel ?= $(OWN_BUILD)/export/vmb_channel.v
-OWN_FINAL_NETLIST_vmb_top ?= $(OWN_BUILD)/export/vmb_top.v
-OWN_SPEF_vmb_channel_SS ?= $(OWN_BUILD)/export/vmb_channel.spef
-OWN_SPEF_vmb_channel_FF ?= $(OWN_BUILD)/export/vmb_channel.spef
-OWN_SPEF_vmb_top_SS ?= $(OWN_BUILD)/export/vmb_top.spef
-OWN_SPEF_vmb_top_FF ?= $(OWN_BUILD)/export/vmb_top.spef
+# Each level's netlist and parasitics as signoff wrote them in its last whole run. The top's exist only once the
+# top has been signed off as a whole; until then its targets stop on the missing file.
+$(foreach level,vmb_channel vmb_top,\
+  $(eval OWN_FINAL_NETLIST_$(level) ?= $(OWN_SIGNOFF)/$(level)/layout/final.v)\
+  $(foreach corner,$(OWN_CORNERS),$(eval OWN_SPEF_$(level)_$(corner) ?= $(OWN_SIGNOFF)/$(level)/parasitics/$(corner).spef)))
+
+# Stand-ins written by own-export from the newest database of the flow, with parasitics estimated from placement
+# and the clock wires on M5. Point OWN_FINAL_NETLIST_LEVEL and OWN_SPEF_LEVEL_CORNER at them to run ahead of signoff.
+OWN_EXPORT_DB_vmb_channel ?= build/flow/vmb_channel/8_final.odb
+OWN_EXPORT_DB_vmb_top ?= $(lastword build/flow/vmb_top/5_place.odb \
+  $(wildcard $(addprefix build/flow/vmb_top/,6_cts.odb 7_route.odb 8_final.odb)))
 
 own-export: own-export-vmb_channel own-export-vmb_top
 
 own-export-%:
+	@test -f $(OWN_EXPORT_DB_$*) || { echo "own-export: missing database $(OWN_EXPORT_DB_$*): FAIL"; exit 1; }
 	@mkdir -p $(OWN_BUILD)/export
 	@$(OWN_ENV) LEVEL=$* FLOW_INPUT=$(CURDIR)/$(OWN_EXPORT_DB_$*) FLOW_SDC=constraints/$*.func.sdc \
 	  EXPORT_NETLIST=$(OWN_BUILD)/export/$*.v EXPORT_SPEF=$(OWN_BUILD)/export/$*.spef \
@@ -84,9 +89,11 @@ scan-sim-vmb_channel:
 	python3 scripts/scan_sim.py vmb_channel $(OWN_SCAN_CHAINS_vmb_channel) $(OWN_BUILD)/scan_sim/vmb_channel \
 	  $(OWN_FINAL_NETLIST_vmb_channel)
 
+# The top's list gives its own chains 0 to 7; chains 8 to 23 run through the channels and are built from the
+# channel's list where the top's list does not give them.
 scan-sim-vmb_top:
 	python3 scripts/scan_sim.py vmb_top $(OWN_SCAN_CHAINS_vmb_top) $(OWN_BUILD)/scan_sim/vmb_top \
-	  $(OWN_FINAL_NETLIST_vmb_top) $(OWN_FINAL_NETLIST_vmb_channel)
+	  $(OWN_FINAL_NETLIST_vmb_top) $(OWN_FINAL_NETLIST_vmb_channel) --channel-chains $(OWN_SCAN_CHAINS_vmb_channel)
 
 # FLAT TIMING AND THE FLAT CLOCK REPORT
 # The top's netlist with the four channel instances linked in, in one sta session a mode and corner.
@@ -130,6 +137,11 @@ OWN_CASE_SCAN = python3 scripts/scan_sim.py vmb_channel tests/cases/scan_sim_bro
   $(OWN_BUILD)/cases/scan_sim_broken_chain tests/cases/scan_sim_broken_chain.v
 OWN_CASE_SCAN_LINE = scan_in[2] -> scan_out[2]: listed length 3$(own_comma) inverted 1$(own_comma) the output fits length 2
 
+OWN_CASE_SCAN_TOP = python3 scripts/scan_sim.py vmb_top tests/cases/scan_sim_top_crossed.txt \
+  $(OWN_BUILD)/cases/scan_sim_top_crossed tests/cases/scan_sim_top_crossed.v \
+  --channel-chains tests/cases/scan_sim_top_channel.txt
+OWN_CASE_SCAN_TOP_LINE = scan_in[13] reaches u_channel1/scan_in[2]$(own_comma) expected u_channel1/scan_in[1]
+
 OWN_CASE_FLAT = $(OWN_ENV) FLOW_CORNER=SS FLAT_MODE=func FLAT_SDC=tests/cases/flat_timing_long_path.sdc \
   FLAT_TOP_NETLIST=tests/cases/flat_timing_long_path_top.v FLAT_CHANNEL_NETLIST=tests/cases/flat_timing_long_path_channel.v \
   FLAT_TOP_SPEF=tests/cases/flat_timing_clock_only.spef FLAT_CHANNEL_SPEF=tests/cases/flat_timing_clock_only.spef \
@@ -145,4 +157,5 @@ own-cases: | $(FLOW_LIBS)
 	  REPORT_OUT=$(OWN_BUILD)/cases/clock_report_late_half.rpt $(OWN_OPENROAD) \
 	  scripts/clock_report.tcl,clock_report_late_half,1 of 1 crossing register pairs differ by more than 100 ps)
 	$(call own_expect_failure,$(OWN_CASE_SCAN),scan_sim_broken_chain,$(OWN_CASE_SCAN_LINE))
+	$(call own_expect_failure,$(OWN_CASE_SCAN_TOP),scan_sim_top_crossed,$(OWN_CASE_SCAN_TOP_LINE))
 	$(call own_expect_failure,$(OWN_CASE_FLAT),flat_timing_long_path,over 1 endpoints of clk_half0: FAIL)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Usage: scan_sim.py LEVEL CHAIN_LIST OUT_DIR NETLIST... (LEVEL is vmb_channel or vmb_top)"""
+import argparse
 import os
 import re
 import shutil
@@ -8,6 +8,8 @@ import sys
 from pathlib import Path
 
 CHAIN_COUNT = {"vmb_channel": 4, "vmb_top": 24}
+TOP_CHAINS = 8
+CHANNEL_CHAINS = 4
 EXTRA_SHIFTS = 100
 HERE = Path(__file__).resolve().parent
 
@@ -38,6 +40,140 @@ def read_chains(path):
     for chain in chains:
         if len(chain["flops"]) != chain["length"]:
             fail(f"chain scan_in[{chain['in']}] lists {len(chain['flops'])} flops for length {chain['length']}")
+    return chains
+
+
+# CHANNEL CHAINS AT THE TOP
+# The top's own list may stop at the channels, whose chains its layout cannot see. Chain 8 + 4k + j then runs from
+# the top's scan_in port through buffers and inverters to u_channel<k>'s scan_in[j], along the channel's own chain j,
+# and from its scan_out[j] to a top scan_out port. The two stretches at the top are read from the top's netlist.
+def plain_net(name):
+    name = name.strip()
+    return name[1:].strip() if name.startswith("\\") else name
+
+
+def expand_bits(value, widths):
+    """Nets of an expression, most significant bit first: a name, a bit or part select, or a concatenation."""
+    value = value.strip()
+    if value.startswith("{"):
+        return [bit for item in value.strip("{} ").split(",") for bit in expand_bits(item, widths)]
+    if value.startswith("\\"):
+        return [plain_net(value)]
+    part = re.fullmatch(r"([^\s\[]+)\s*\[(\d+):(\d+)\]", value)
+    if part:
+        high, low = int(part.group(2)), int(part.group(3))
+        step = -1 if high >= low else 1
+        return [f"{part.group(1)}[{bit}]" for bit in range(high, low + step, step)]
+    if value in widths:
+        high, low = widths[value]
+        return [f"{value}[{bit}]" for bit in range(high, low - 1, -1)]
+    return [value]
+
+
+def read_top_netlist(path):
+    text = Path(path).read_text()
+    start = re.search(r"^\s*module\s+vmb_top\b", text, re.M)
+    if not start:
+        fail(f"{path} defines no module vmb_top")
+    body = text[start.end():text.find("endmodule", start.end())]
+    body = re.sub(r"//[^\n]*|/\*.*?\*/", " ", body, flags=re.S)
+    statements = [statement.strip() for statement in body.split(";")[1:]]
+
+    # Vector widths, so that a whole bus in an expression is split into its bits
+    widths = {}
+    for statement in statements:
+        declaration = re.fullmatch(r"(?:wire|input|output|inout)\s*\[(\d+):(\d+)\]\s*(.+)", statement, re.S)
+        if declaration:
+            for name in declaration.group(3).split(","):
+                widths[name.strip()] = (int(declaration.group(1)), int(declaration.group(2)))
+
+    # Loads of every net: a cell pin, or the nets that an assignment drives from it
+    loads = {}
+    cells = {}
+    for statement in statements:
+        assign = re.fullmatch(r"assign\s+(.+?)\s*=\s*(.+)", statement, re.S)
+        if assign:
+            targets, sources = expand_bits(assign.group(1), widths), expand_bits(assign.group(2), widths)
+            if len(targets) != len(sources):
+                fail(f"{path}: assignment of {len(sources)} bits to {len(targets)}: {statement[:80]}")
+            for target, source in zip(targets, sources):
+                loads.setdefault(source, []).append(("assign", target))
+            continue
+        instance = re.fullmatch(r"(\w+)\s+(\\\S+|\w+)\s*\((.*)\)", statement, re.S)
+        if not instance or instance.group(1) in ("wire", "input", "output", "inout", "reg", "supply0", "supply1"):
+            continue
+        master, name = instance.group(1), plain_net(instance.group(2))
+        pins = {}
+        for pin, value in re.findall(r"\.(\w+)\s*\(([^()]*)\)", instance.group(3)):
+            nets = expand_bits(value, widths)
+            for index, net in enumerate(nets):
+                pins[f"{pin}[{len(nets) - 1 - index}]" if len(nets) > 1 or value.strip().startswith("{") else pin] = net
+        cells[name] = (master, pins)
+        for pin, net in pins.items():
+            loads.setdefault(net, []).append((name, pin))
+    return loads, cells
+
+
+def top_path(loads, cells, net, is_end):
+    """Ends reached from a net through buffers, inverters and assignments, each with its inversion."""
+    found = []
+    stack = [(net, 0)]
+    seen = set()
+    while stack:
+        net, inverted = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if is_end(None, net):
+            found.append((net, inverted))
+        for name, pin in loads.get(net, []):
+            if name == "assign":
+                stack.append((pin, inverted))
+                continue
+            master, pins = cells[name]
+            if is_end(name, pin):
+                found.append((f"{name}/{pin}", inverted))
+            elif re.match(r"^(BUF|HB|INV)", master) and pin == "A" and "Y" in pins:
+                stack.append((pins["Y"], inverted ^ master.startswith("INV")))
+    return found
+
+
+def channel_chains(top_netlist, channel_list, listed, problems):
+    """Chains 8 to 23 of the top built from the channel's list, for those that the top's list does not give."""
+    loads, cells = read_top_netlist(top_netlist)
+    by_port = {chain["in"]: chain for chain in read_chains(channel_list)}
+    chains = []
+    for index in range(TOP_CHAINS, CHAIN_COUNT["vmb_top"]):
+        lane, port = divmod(index - TOP_CHAINS, CHANNEL_CHAINS)
+        instance = f"u_channel{lane}"
+        inner = by_port.get(port)
+        if inner is None:
+            problems.append(f"the channel's list has no chain scan_in[{port}]")
+            continue
+        prefixed = [(f"{instance}/{name}", sense) for name, sense in inner["flops"]]
+        if index in listed:
+            given = listed[index]["flops"]
+            offsets = {sense ^ other for (name, sense), (other_name, other) in zip(given, prefixed)}
+            if [name for name, _ in given] != [name for name, _ in prefixed] or len(offsets) > 1:
+                problems.append(f"chain scan_in[{index}] of the top's list differs from {instance}'s chain "
+                                f"scan_in[{port}]")
+            continue
+        into = top_path(loads, cells, f"scan_in[{index}]",
+                        lambda name, pin: name == instance and pin.startswith("scan_in"))
+        if len(into) != 1 or into[0][0] != f"{instance}/scan_in[{port}]":
+            problems.append(f"scan_in[{index}] reaches {', '.join(end for end, _ in into) or 'no channel input'}, "
+                            f"expected {instance}/scan_in[{port}]")
+            continue
+        start = cells[instance][1].get(f"scan_out[{port}]")
+        out = top_path(loads, cells, start, lambda name, net: name is None and re.fullmatch(r"scan_out\[\d+\]", net)) \
+            if start else []
+        if len(out) != 1:
+            problems.append(f"{instance}/scan_out[{port}] reaches {', '.join(end for end, _ in out) or 'no scan_out port'}")
+            continue
+        inverted_in, inverted_out = into[0][1], out[0][1]
+        chains.append({"in": index, "out": int(re.sub(r"\D", "", out[0][0])), "length": inner["length"],
+                       "inverted": inner["inverted"] ^ inverted_in ^ inverted_out,
+                       "flops": [(name, sense ^ inverted_in) for name, sense in prefixed]})
     return chains
 
 
@@ -90,22 +226,47 @@ def read_state(path, top):
 
 
 def main():
-    if len(sys.argv) < 5 or sys.argv[1] not in CHAIN_COUNT:
-        fail("usage: scan_sim.py vmb_channel|vmb_top CHAIN_LIST OUT_DIR NETLIST...")
-    level, chain_list, out = sys.argv[1], sys.argv[2], Path(sys.argv[3])
-    netlists = sys.argv[4:]
+    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a final netlist.")
+    parser.add_argument("level", choices=sorted(CHAIN_COUNT))
+    parser.add_argument("chain_list", help="the level's scan_chains.txt")
+    parser.add_argument("out", type=Path)
+    parser.add_argument("netlists", nargs="+", help="the level's netlist first, then the channel's for the top")
+    parser.add_argument("--channel-chains", help="the channel's scan_chains.txt, for the top's chains 8 to 23")
+    args = parser.parse_args()
+    level, chain_list, out, netlists = args.level, args.chain_list, args.out, args.netlists
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
             fail(f"{tool} is not on PATH")
-    if not Path(chain_list).is_file():
-        fail(f"missing chain list {chain_list}")
+    for path in [chain_list] + ([args.channel_chains] if args.channel_chains else []):
+        if not Path(path).is_file():
+            fail(f"missing chain list {path}")
+    for netlist in netlists:
+        if not Path(netlist).is_file():
+            fail(f"missing netlist {netlist}")
     out.mkdir(parents=True, exist_ok=True)
 
+    # CHAINS
+    # A chain that is missing or malformed is counted as a failure, and the others are still shifted.
     chains = read_chains(chain_list)
-    if sorted(chain["in"] for chain in chains) != list(range(CHAIN_COUNT[level])):
-        fail(f"{chain_list} lists {len(chains)} chains, not scan_in[0] to scan_in[{CHAIN_COUNT[level] - 1}] once each")
-    if sorted(chain["out"] for chain in chains) != list(range(CHAIN_COUNT[level])):
-        fail(f"{chain_list} does not end its chains on scan_out[0] to scan_out[{CHAIN_COUNT[level] - 1}] once each")
+    problems = []
+    if level == "vmb_top":
+        listed = {chain["in"]: chain for chain in chains}
+        if args.channel_chains:
+            chains = [chain for chain in chains if chain["in"] < TOP_CHAINS] \
+                + [listed[index] for index in range(TOP_CHAINS, CHAIN_COUNT[level]) if index in listed] \
+                + channel_chains(netlists[0], args.channel_chains, listed, problems)
+        elif any(index >= TOP_CHAINS for index in listed):
+            problems.append("the channel's chain list is needed to check chains 8 to 23")
+    for port in range(CHAIN_COUNT[level]):
+        if [chain["in"] for chain in chains].count(port) != 1:
+            problems.append(f"scan_in[{port}] opens {[chain['in'] for chain in chains].count(port)} chains")
+        if [chain["out"] for chain in chains].count(port) != 1:
+            problems.append(f"scan_out[{port}] ends {[chain['out'] for chain in chains].count(port)} chains")
+    chains = [chain for chain in chains if chain["in"] < CHAIN_COUNT[level] and chain["out"] < CHAIN_COUNT[level]]
+    for problem in problems:
+        print(f"scan_sim {level}: {problem}: FAIL")
+    if not chains:
+        fail(f"{level}: no chain to shift")
 
     # BUILD AND RUN
     sources = prepare_sources(netlists, out)
@@ -139,7 +300,7 @@ def main():
     if len(applied) != shifts:
         fail(f"trace holds {len(applied)} shifts, not {shifts}")
 
-    failures = 0
+    failures = len(problems)
     for chain in sorted(chains, key=lambda chain: chain["in"]):
         length, inverted = chain["length"], chain["inverted"]
         bits_in = [applied[shift][chain["in"]] for shift in range(shifts)]
