@@ -122,8 +122,10 @@ load_flat_design $sdc
 set failures {}
 
 # CONSTRAINT CHECKS
-# Every item that check_setup lists fails the run, except output ports that carry a forwarded clock, which are
-# clock sources and no data endpoints.
+# Every item that check_setup lists fails the run, with two exceptions. Output ports that carry a forwarded clock are
+# clock sources and no data endpoints. The reset synchronizers' first stages are listed because their only
+# constraint is the set_max_delay from the reset ports, which have no input delay and so launch no clocked path; each
+# of these is kept when a constrained path reaches it, and its slack is judged below.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set setup_check [sta::redirect_string_end]
@@ -139,6 +141,7 @@ foreach clock [all_clocks] {
 }
 set heading ""
 set listed 0
+set delay_only {}
 foreach line [split $setup_check "\n"] {
   if {[string trim $line] eq ""} {
     continue
@@ -151,13 +154,34 @@ foreach line [split $setup_check "\n"] {
     lappend failures "check_setup line not understood: $line"
     continue
   }
-  if {[string match "*unconstrained endpoints*" $heading] && [info exists clock_source($item)]} {
-    continue
+  if {[string match "*unconstrained endpoint*" $heading]} {
+    if {[info exists clock_source($item)]} {
+      continue
+    }
+    set endpoint [get_pins -quiet $item]
+    if {[llength $endpoint] == 1 && [llength [find_timing_paths -to $endpoint -path_delay max]] == 1} {
+      lappend delay_only $endpoint
+      continue
+    }
   }
   incr listed
 }
 if {$listed > 0} {
   lappend failures "check_setup lists $listed unclocked, unconstrained or looped items"
+}
+
+# ENDPOINTS TIMED ONLY BY A PATH DELAY
+puts $out ""
+puts $out "# ENDPOINTS TIMED ONLY BY A PATH DELAY"
+puts $out [format "%9s  %s -> %s" slack startpoint endpoint]
+foreach endpoint $delay_only {
+  set path [find_timing_paths -to $endpoint -path_delay max]
+  set slack [get_property $path slack]
+  puts $out [format "%9.1f  %s -> %s" $slack [get_full_name [get_property $path startpoint]] \
+    [get_full_name $endpoint]]
+  if {$slack < 0} {
+    lappend failures [format "max delay to %s missed by %.1f ps" [get_full_name $endpoint] [expr {-$slack}]]
+  }
 }
 
 # SLACK BY CLOCK

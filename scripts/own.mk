@@ -147,6 +147,11 @@ OWN_CASE_FLAT = $(OWN_ENV) FLOW_CORNER=SS FLAT_MODE=func FLAT_SDC=tests/cases/fl
   FLAT_TOP_SPEF=tests/cases/flat_timing_clock_only.spef FLAT_CHANNEL_SPEF=tests/cases/flat_timing_clock_only.spef \
   FLAT_OUT=$(OWN_BUILD)/cases/flat_timing_long_path.rpt $(OWN_STA) scripts/flat_timing.tcl
 
+OWN_CASE_FLAT_RESET = $(OWN_ENV) FLOW_CORNER=SS FLAT_MODE=func FLAT_SDC=tests/cases/flat_timing_reset_late.sdc \
+  FLAT_TOP_NETLIST=tests/cases/flat_timing_long_path_top.v FLAT_CHANNEL_NETLIST=tests/cases/flat_timing_long_path_channel.v \
+  FLAT_TOP_SPEF=tests/cases/flat_timing_clock_only.spef FLAT_CHANNEL_SPEF=tests/cases/flat_timing_clock_only.spef \
+  FLAT_OUT=$(OWN_BUILD)/cases/flat_timing_reset_late.rpt $(OWN_STA) scripts/flat_timing.tcl
+
 own-cases: | $(FLOW_LIBS)
 	$(call own_expect_failure,scripts/reset_sim/run.sh $(OWN_BUILD)/cases/reset_sim_unreset_ready rtl/vmb_pkg.sv \
 	  tests/cases/reset_sim_unreset_ready.sv,reset_sim_unreset_ready,RESET SIM FAIL: lf_req_ready is x after reset)
@@ -159,3 +164,4 @@ own-cases: | $(FLOW_LIBS)
 	$(call own_expect_failure,$(OWN_CASE_SCAN),scan_sim_broken_chain,$(OWN_CASE_SCAN_LINE))
 	$(call own_expect_failure,$(OWN_CASE_SCAN_TOP),scan_sim_top_crossed,$(OWN_CASE_SCAN_TOP_LINE))
 	$(call own_expect_failure,$(OWN_CASE_FLAT),flat_timing_long_path,over 1 endpoints of clk_half0: FAIL)
+	$(call own_expect_failure,$(OWN_CASE_FLAT_RESET),flat_timing_reset_late,max delay to u_port_reg/D missed by)
