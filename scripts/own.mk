@@ -57,7 +57,14 @@ $(foreach level,vmb_channel vmb_top,$(foreach corner,$(OWN_CORNERS),$(eval $(cal
 
 # FINAL NETLISTS AND PARASITICS
 # Each level's netlist and parasitics as signoff wrote them in its last whole run. The top's exist only once the
-# top has been signed off as a whole; until then its targets stop on the missing file.
+# top has been signed off as a whole; until then its targets stop on the missing file, or OWN_TOP_SOURCE=export
+# takes the top from own-export's stand-ins and its clock report from the flow's database.
+ifeq ($(OWN_TOP_SOURCE),export)
+OWN_FINAL_NETLIST_vmb_top ?= $(OWN_BUILD)/export/vmb_top.v
+$(foreach corner,$(OWN_CORNERS),$(eval OWN_SPEF_vmb_top_$(corner) ?= $(OWN_BUILD)/export/vmb_top.spef))
+$(foreach corner,$(OWN_CORNERS),$(eval OWN_CLOCK_SPEF_vmb_top_$(corner) =))
+OWN_CLOCK_DB_vmb_top = $(OWN_EXPORT_DB_vmb_top)
+endif
 $(foreach level,vmb_channel vmb_top,\
   $(eval OWN_FINAL_NETLIST_$(level) ?= $(OWN_SIGNOFF)/$(level)/layout/final.v)\
   $(foreach corner,$(OWN_CORNERS),$(eval OWN_SPEF_$(level)_$(corner) ?= $(OWN_SIGNOFF)/$(level)/parasitics/$(corner).spef)))
