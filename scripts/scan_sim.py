@@ -153,7 +153,7 @@ def channel_chains(top_netlist, channel_list, listed, problems):
         prefixed = [(f"{instance}/{name}", sense) for name, sense in inner["flops"]]
         if index in listed:
             given = listed[index]["flops"]
-            offsets = {sense ^ other for (name, sense), (other_name, other) in zip(given, prefixed)}
+            offsets = {sense ^ other for (_, sense), (_, other) in zip(given, prefixed)}
             if [name for name, _ in given] != [name for name, _ in prefixed] or len(offsets) > 1:
                 problems.append(f"chain scan_in[{index}] of the top's list differs from {instance}'s chain "
                                 f"scan_in[{port}]")
@@ -165,10 +165,12 @@ def channel_chains(top_netlist, channel_list, listed, problems):
                             f"expected {instance}/scan_in[{port}]")
             continue
         start = cells[instance][1].get(f"scan_out[{port}]")
-        out = top_path(loads, cells, start, lambda name, net: name is None and re.fullmatch(r"scan_out\[\d+\]", net)) \
-            if start else []
+        out = []
+        if start:
+            out = top_path(loads, cells, start, lambda name, net: name is None and re.fullmatch(r"scan_out\[\d+\]", net))
         if len(out) != 1:
-            problems.append(f"{instance}/scan_out[{port}] reaches {', '.join(end for end, _ in out) or 'no scan_out port'}")
+            problems.append(f"{instance}/scan_out[{port}] reaches "
+                            f"{', '.join(end for end, _ in out) or 'no scan_out port'}")
             continue
         inverted_in, inverted_out = into[0][1], out[0][1]
         chains.append({"in": index, "out": int(re.sub(r"\D", "", out[0][0])), "length": inner["length"],
