@@ -21,7 +21,7 @@ def fail(message):
 
 # CHAIN LIST
 # 'chain IN OUT LENGTH INVERTED' opens a chain, and 'POSITION FLOP INVERTED' lines follow it in order. Any other
-# line fails the run.
+# line fails the run. The database escapes brackets in flop names (g_bank\[0\]), which the simulator's names lack.
 def read_chains(path):
     chains = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
@@ -34,7 +34,7 @@ def read_chains(path):
             chains.append({"in": int(head.group(2)), "out": int(head.group(4)), "length": int(head.group(5)),
                            "inverted": int(head.group(6)), "flops": []})
         elif stage and chains and int(stage.group(1)) == len(chains[-1]["flops"]):
-            chains[-1]["flops"].append((stage.group(2), int(stage.group(3))))
+            chains[-1]["flops"].append((stage.group(2).replace("\\", ""), int(stage.group(3))))
         else:
             fail(f"{path} line {number} not understood: {line}")
     for chain in chains:
