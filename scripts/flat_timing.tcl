@@ -80,6 +80,13 @@ proc load_flat_design {sdc} {
       set_propagated_clock [get_clocks [list clk_half$index clk_quarter$index]]
     }
 
+    # The top's port budgets count from the clock pin of the register nearest the mean clk_core arrival, chosen as
+    # the constraints are read. Before the divided clocks exist that can be a register behind a channel's gate, which
+    # clk_core then no longer reaches, and every budget against it goes untimed (the local port, cyc_advance and the
+    # scan ports). The constraints are therefore read again, now that each register has its own clock.
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+
     # The top's PHY multicycle paths count core cycles, because the channel's timing view relates its PHY pins to
     # clk_core. Flat, those pins meet clk_quarter registers, which take a word one forwarded period after it is
     # launched, as in the channel's own constraints, so single-cycle paths are restored here.
