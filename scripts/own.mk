@@ -96,8 +96,8 @@ scan-sim-vmb_channel:
 	python3 scripts/scan_sim.py vmb_channel $(OWN_SCAN_CHAINS_vmb_channel) $(OWN_BUILD)/scan_sim/vmb_channel \
 	  $(OWN_FINAL_NETLIST_vmb_channel)
 
-# The top's list gives its own chains 0 to 7; chains 8 to 23 run through the channels and are built from the
-# channel's list where the top's list does not give them.
+# Chains 8 to 23 run through the channels. Each must agree with the channel's own list, and is built from it where
+# the top's list leaves it out.
 scan-sim-vmb_top:
 	python3 scripts/scan_sim.py vmb_top $(OWN_SCAN_CHAINS_vmb_top) $(OWN_BUILD)/scan_sim/vmb_top \
 	  $(OWN_FINAL_NETLIST_vmb_top) $(OWN_FINAL_NETLIST_vmb_channel) --channel-chains $(OWN_SCAN_CHAINS_vmb_channel)

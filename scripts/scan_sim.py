@@ -44,9 +44,10 @@ def read_chains(path):
 
 
 # CHANNEL CHAINS AT THE TOP
-# The top's own list may stop at the channels, whose chains its layout cannot see. Chain 8 + 4k + j then runs from
-# the top's scan_in port through buffers and inverters to u_channel<k>'s scan_in[j], along the channel's own chain j,
-# and from its scan_out[j] to a top scan_out port. The two stretches at the top are read from the top's netlist.
+# Chain 8 + 4k + j runs from the top's scan_in port through buffers and inverters to u_channel<k>'s scan_in[j], along
+# the channel's own chain j, and from its scan_out[j] to a top scan_out port. Where the top's list gives the chain, its
+# flops must be the channel's in order; where it leaves the chain out, the two stretches at the top are read from the
+# top's netlist.
 def plain_net(name):
     name = name.strip()
     return name[1:].strip() if name.startswith("\\") else name
