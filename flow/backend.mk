@@ -48,7 +48,8 @@ $(eval $(call flow_stage,vmb_top,6_cts.odb,$(FLOW_TOP)/6_2_hold.odb,FLOW_CORNER=
 $(eval $(call flow_stage,vmb_top,7_1_grt.odb,$(FLOW_TOP)/6_cts.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/global_route.tcl,$(FLOW_DIR)/layers.tcl $(FLOW_DIR)/clock_arrivals.tcl $(FLOW_TOP_FUNC_SDC)))
 $(eval $(call flow_stage,vmb_top,7_route.odb,$(FLOW_TOP)/7_1_grt.odb,FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/route.tcl,$(FLOW_DIR)/layers.tcl))
 # The last setup misses are closed on the routed database by threshold swaps alone, with extracted parasitics.
-$(eval $(call flow_stage,vmb_top,7_2_eco.odb,$(FLOW_TOP)/7_route.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/eco.tcl,$(FLOW_DIR)/reports.tcl $(FLOW_DIR)/clock_arrivals.tcl $(FLOW_TOP_FUNC_SDC)))
+$(eval $(call flow_stage,vmb_top,7_route.spef,$(FLOW_TOP)/7_route.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/extract.tcl))
+$(eval $(call flow_stage,vmb_top,7_2_eco.odb,$(FLOW_TOP)/7_route.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/eco.tcl,$(FLOW_TOP)/7_route.spef $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/clock_arrivals.tcl $(FLOW_TOP_FUNC_SDC)))
 $(eval $(call flow_stage,vmb_top,8_final.odb,$(FLOW_TOP)/7_2_eco.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/finish.tcl))
 # The SRAMs have an abstract and no layout in the kit, so they stay empty cells in the GDS. The top's SLVT cells come
 # with the macros' files.

@@ -4,12 +4,8 @@ source $::env(FLOW_DIR)/reports.tcl
 set reports $::env(FLOW_REPORTS)
 set stage [file rootname [file tail [file rootname $::env(FLOW_OUTPUT)]]]
 
-# THRESHOLD SWAPS
-# The last setup misses are closed by swapping cells on the failing paths to their SLVT twins. A twin has the same
-# footprint and pins, so the routed wires stay as they are.
-
 # CONSTRAINTS AND PARASITICS
-# The routed wires are extracted with the platform's rules, and the derates are sign-off's.
+# The routed wires come extracted with the platform's rules, and the derates are sign-off's.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -17,16 +13,38 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-file delete -force $::env(LEVEL).totCap
-set_dont_use $dont_use
+read_spef [file rootname $::env(FLOW_INPUT)].spef
 
 # SETUP BY THRESHOLD SWAP
+# The last setup misses are closed by swapping cells to their SLVT twins, which have the same footprint and pins, so
+# the routed wires stay as they are. Every cell on a path that misses setup by less than the margin is swapped, a round at a time, until
+# no such path is left. The swaps are made here rather than by the resizer, which crashes on a routed database
+# whose global routes are not loaded.
 report_clock_slack $reports/${stage}_before.txt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 > $reports/${stage}_setup_before.txt
 set eco_setup_margin 10
-repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -repair_tns 100
+set db [ord::get_db]
+for {set round 1} {$round <= 10} {incr round} {
+  set swaps 0
+  foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 5000 \
+                  -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} twin] && [$db findMaster $twin] ne "NULL"} {
+        $inst swapMaster [$db findMaster $twin]
+        incr swaps
+      }
+    }
+  }
+  puts "eco: round $round swapped $swaps cells"
+  if {$swaps == 0} {
+    break
+  }
+}
 
 # REPORTS
 report_clock_slack $reports/${stage}_clocks.txt

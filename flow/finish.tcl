@@ -7,6 +7,15 @@ set fillers {}
 foreach vt $vt_list {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+# Cells that repair swapped to SLVT need fillers of their own implant beside them.
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[string match FILLER*_ASAP7_75t_SL $name] && $name ni $fillers} {
+      lappend fillers $name
+    }
+  }
+}
 filler_placement $fillers
 global_connect
 

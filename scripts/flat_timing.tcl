@@ -36,9 +36,11 @@ proc load_flat_design {sdc} {
   source $::env(FLOW_DIR)/platform.tcl
 
   # LIBERTY AND NETLISTS
-  # The kit's SIMPLE libraries put timing groups on output pins, which the timer ignores.
+  # The kit's SIMPLE libraries put timing groups on output pins, which the timer ignores. The top's timing repair
+  # also uses SLVT cells.
   suppress_msg 1212
-  foreach lib [concat $liberty_files [list $sram_liberty]] {
+  set slvt_liberty [lsort [glob $lib_dir/asap7sc7p5t_*_SLVT_${corner}_nldm_*.lib]]
+  foreach lib [concat $liberty_files $slvt_liberty [list $sram_liberty]] {
     read_liberty $lib
   }
   read_verilog $::env(FLAT_CHANNEL_NETLIST)
