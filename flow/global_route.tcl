@@ -19,7 +19,11 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/7_1_grt_
 # REPAIR WITH ROUTED PARASITICS
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 > $reports/7_1_grt_setup_before.txt
-repair_design -slew_margin 10 -cap_margin 10
+# A level may set larger margins (grt_electrical_margin, in percent) where routed wires come out longer than these.
+if {![info exists grt_electrical_margin]} {
+  set grt_electrical_margin 10
+}
+repair_design -slew_margin $grt_electrical_margin -cap_margin $grt_electrical_margin
 repair_timing -setup -setup_margin 5 -repair_tns 100
 global_route -start_incremental
 detailed_placement

@@ -24,10 +24,14 @@ estimate_parasitics -placement
 # HOLD AT FF
 # This session loads FF alone, because with two corners loaded the divided clocks take the slow corner's latency up
 # to their gates at the fast corner too, and hold would be repaired against arrivals that never occur. The margin
-# covers flat timing of the top, which reads hold inside the channel 4 to 6 ps worse than the channel alone.
+# covers flat timing of the top, which reads hold inside the channel 4 to 6 ps worse than the channel alone. A level
+# may set a larger one (hold_margin) where routed parasitics read hold worse than these estimates.
 set reports $::env(FLOW_REPORTS)
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 > $reports/${stage}_hold_before.txt
-repair_timing -hold -hold_margin 8
+if {![info exists hold_margin]} {
+  set hold_margin 8
+}
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/fanout_tree.tcl
 
 # CONSTRAINTS
 read_sdc $::env(FLOW_SDC)
@@ -54,6 +55,12 @@ global_placement -timing_driven -routability_driven -density $place_density
 foreach blockage [[ord::get_db_block] getBlockages] {
   if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
     odb::dbBlockage_destroy $blockage
+  }
+}
+# Static controls that reach many flops get a tree of their own before repair_design buffers them as a chain.
+if {[info exists fanout_tree_ports]} {
+  foreach port $fanout_tree_ports {
+    fanout_tree $port $fanout_tree_cell $fanout_tree_group
   }
 }
 estimate_parasitics -placement

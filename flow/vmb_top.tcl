@@ -48,3 +48,13 @@ set place_density 0.70
 set max_displacement {30 50}
 set case_analysis_ports {scan_mode}
 set direct_port_distance 5.0
+# scan_en reaches 11,727 scan flops and the four channels: a tree of BUFx4 with 16 loads a buffer.
+set fanout_tree_ports {scan_en}
+set fanout_tree_cell BUFx4_ASAP7_75t_$vt_first
+set fanout_tree_group 16
+
+# CLOCK TREE, HOLD AND GLOBAL ROUTE
+# With the extracted wires of the first routed top, hold at FF missed by 9.2 ps at an SRAM's address pins and slew by
+# up to 0.28 ns on 18 pins, against these stages' estimates at the kit's margins; the top repairs with more room.
+set hold_margin 20
+set grt_electrical_margin 25

@@ -1,0 +1,100 @@
+# FANOUT TREES FOR STATIC CONTROLS
+# A net such as scan_en reaches every scan flop. The functional constraints hold it at a constant, so repair_design
+# sees only its load and buffers it as a chain, which shift mode then times as one long path (on the top, 28 buffers
+# deep and 1.02 ns late at SS). Such a net is built here as a tree instead: its loads are split by recursive
+# bisection along the longer side of their bounding box into groups of at most group_size, each group gets a buffer
+# at its loads' centre, and the buffers' inputs are grouped again, level by level, until the net itself drives no
+# more than group_size loads. The placer then legalizes the buffers with the other cells.
+
+# The net's input pins, each with its location in database units.
+proc fanout_tree_loads {net} {
+  set loads {}
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [$box xCenter]
+      set y [$box yCenter]
+    }
+    lappend loads [list $pin $x $y]
+  }
+  return $loads
+}
+
+# Splits a list of {pin x y} into groups of at most size entries, in a fixed order.
+proc fanout_tree_split {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set other [expr {3 - $axis}]
+  # lsort is stable: ties on the axis keep the order of the other coordinate, then of the name.
+  set sorted [lsort -real -index $other [lsort -dictionary -index 0 $loads]]
+  set sorted [lsort -real -index $axis $sorted]
+  # Halves of whole groups, so that the groups come out nearly full.
+  set groups [expr {([llength $loads] + $size - 1) / $size}]
+  set half [expr {(($groups + 1) / 2) * [llength $loads] / $groups}]
+  return [concat [fanout_tree_split [lrange $sorted 0 [expr {$half - 1}]] $size] \
+            [fanout_tree_split [lrange $sorted $half end] $size]]
+}
+
+# The net that a port drives, past the port's own buffer.
+proc fanout_tree_port_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {[llength [$net getITerms]] == 1} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return [$net getName]
+}
+
+proc fanout_tree {port cell group_size} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set net_name [fanout_tree_port_net $port]
+  set level 1
+  set built 0
+  while {1} {
+    set net [get_nets $net_name]
+    set loads [fanout_tree_loads $net]
+    if {[llength $loads] <= $group_size} {
+      break
+    }
+    set index 0
+    foreach group [fanout_tree_split $loads $group_size] {
+      set x 0.0
+      set y 0.0
+      foreach load $group {
+        set x [expr {$x + [lindex $load 1]}]
+        set y [expr {$y + [lindex $load 2]}]
+      }
+      set x [expr {$x / [llength $group] / $dbu}]
+      set y [expr {$y / [llength $group] / $dbu}]
+      set name ${port}_tree_${level}_${index}_
+      insert_buffer -buffer_cell $cell -load_pins [lmap load $group {lindex $load 0}] -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net
+      incr index
+      incr built
+    }
+    puts "fanout tree: $port level $level, [llength $loads] loads in $index groups"
+    incr level
+  }
+  puts "fanout tree: $port ($net_name) drives [llength $loads] loads through $built buffers"
+}
