@@ -1,10 +1,6 @@
-# FANOUT TREES FOR STATIC CONTROLS
-# A net such as scan_en reaches every scan flop. The functional constraints hold it at a constant, so repair_design
-# sees only its load and buffers it as a chain, which shift mode then times as one long path (on the top, 28 buffers
-# deep and 1.02 ns late at SS). Such a net is built here as a tree instead: its loads are split by recursive
-# bisection along the longer side of their bounding box into groups of at most group_size, each group gets a buffer
-# at its loads' centre, and the buffers' inputs are grouped again, level by level, until the net itself drives no
-# more than group_size loads. The placer then legalizes the buffers with the other cells.
+# FANOUT TREES
+# The functional constraints hold scan_en constant, so repair_design buffers it for load alone, as a chain that shift
+# mode then times as one long path. Such a net is built here as a tree of groups split by location, level by level.
 
 # The net's input pins, each with its location in database units.
 proc fanout_tree_loads {net} {

@@ -5,7 +5,8 @@ CHECKS_CHANNEL := build/flow/vmb_channel
 CHECKS_TOP := build/flow/vmb_top
 CHECKS_SIGNOFF := build/signoff_ci
 
-.PHONY: checks-ci check-targets check-targets-top check-targets-final check-targets-final-top check-utilization check-vt check-cases \
+.PHONY: checks-ci check-targets check-targets-top check-targets-final check-targets-final-top check-utilization check-utilization-top \
+  check-vt check-vt-final check-cases \
   signoff-ci signoff-early signoff-early-channel signoff-early-top
 
 checks-ci: signoff-ci signoff-early check-targets check-vt check-cases
@@ -42,6 +43,14 @@ check-targets-final-top:
 
 check-utilization: $(CHECKS_CHANNEL)/3_floorplan.odb
 	$(CHECKS_OPENROAD) scripts/utilization.py vmb_channel $<
+
+# The starting utilization is the specification's figure, so it is held on each level's floorplan.
+check-utilization-top: $(CHECKS_TOP)/3_floorplan.odb
+	$(CHECKS_OPENROAD) scripts/utilization.py vmb_top $<
+
+check-vt-final:
+	$(CHECKS_OPENROAD) scripts/vt_share.py $(CHECKS_FINAL_CHANNEL)
+	$(CHECKS_OPENROAD) scripts/vt_share.py $(CHECKS_FINAL_TOP)
 
 check-vt: $(CHECKS_CHANNEL)/1_synth.v $(CHECKS_CHANNEL)/5_place.odb
 	python3 scripts/vt_share.py $(CHECKS_CHANNEL)/1_synth.v

@@ -13,7 +13,8 @@ OWN_TOP_NETLIST ?= build/flow/vmb_top/1_synth.v
 
 # own-checks runs in minutes on what exists now; own-signoff needs the final netlists, chain lists and parasitics.
 own-checks: reset-sim reset-sim-netlist own-cases
-own-signoff: reset-sim reset-sim-final scan-sim clock-report flat-timing own-cases
+own-signoff: reset-sim reset-sim-final scan-sim clock-report flat-timing own-cases check-utilization check-utilization-top \
+  check-vt-final
 
 # FOUR-STATE RESET SIMULATION
 reset-sim:
