@@ -77,6 +77,42 @@ from = ["rst_core_n", "link_rst_n"]
 modes = ["shift"]
 reason = "in shift mode the synchronizer flops are ordinary chain stages on clk_scan, and the reset pins are held by the tester"
 
+# STRUCTURE
+# The local port's words are 128 bits wide, and the interface leaves fields unused.
+[[allow]]
+what = "constant_output"
+names = [
+  "lf_rsp_data[64]", "lf_rsp_data[65]", "lf_rsp_data[66]", "lf_rsp_data[77]", "lf_rsp_data[78]",
+  "lf_rsp_data[79]", "lf_rsp_data[80]", "lf_rsp_data[81]", "lf_rsp_data[82]", "lf_rsp_data[83]",
+  "lf_rsp_data[84]", "lf_rsp_data[85]", "lf_rsp_data[86]", "lf_rsp_data[87]", "lf_rsp_data[88]",
+  "lf_rsp_data[89]", "lf_rsp_data[90]", "lf_rsp_data[91]", "lf_rsp_data[92]", "lf_rsp_data[93]",
+  "lf_rsp_data[94]", "lf_rsp_data[95]", "lf_rsp_data[96]", "lf_rsp_data[97]", "lf_rsp_data[98]",
+  "lf_rsp_data[99]", "lf_rsp_data[100]", "lf_rsp_data[101]", "lf_rsp_data[102]", "lf_rsp_data[103]",
+  "lf_rsp_data[104]", "lf_rsp_data[105]", "lf_rsp_data[106]", "lf_rsp_data[107]", "lf_rsp_data[108]",
+  "lf_rsp_data[109]", "lf_rsp_data[110]", "lf_rsp_data[111]", "lf_rsp_data[112]", "lf_rsp_data[113]",
+  "lf_rsp_data[114]", "lf_rsp_data[115]", "lf_rsp_data[116]", "lf_rsp_data[117]", "lf_rsp_data[118]",
+  "lf_rsp_data[119]", "lf_rsp_data[120]", "lf_rsp_data[121]", "lf_rsp_data[122]", "lf_rsp_data[123]",
+  "lf_rsp_data[124]", "lf_rsp_data[125]", "lf_rsp_data[126]", "lf_rsp_data[127]"
+]
+reason = "the response word's bits 66:64 and 127:77 are defined as 0"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "lf_req_data[76]", "lf_req_data[77]", "lf_req_data[78]", "lf_req_data[79]", "lf_req_data[80]",
+  "lf_req_data[81]", "lf_req_data[82]", "lf_req_data[83]", "lf_req_data[84]", "lf_req_data[85]",
+  "lf_req_data[86]", "lf_req_data[87]", "lf_req_data[88]", "lf_req_data[89]", "lf_req_data[90]",
+  "lf_req_data[91]", "lf_req_data[92]", "lf_req_data[93]", "lf_req_data[94]", "lf_req_data[95]",
+  "lf_req_data[96]", "lf_req_data[97]", "lf_req_data[98]", "lf_req_data[99]", "lf_req_data[100]",
+  "lf_req_data[101]", "lf_req_data[102]", "lf_req_data[103]", "lf_req_data[104]", "lf_req_data[105]",
+  "lf_req_data[106]", "lf_req_data[107]", "lf_req_data[108]", "lf_req_data[109]", "lf_req_data[110]",
+  "lf_req_data[111]", "lf_req_data[112]", "lf_req_data[113]", "lf_req_data[114]", "lf_req_data[115]",
+  "lf_req_data[116]", "lf_req_data[117]", "lf_req_data[118]", "lf_req_data[119]", "lf_req_data[120]",
+  "lf_req_data[121]", "lf_req_data[122]", "lf_req_data[123]", "lf_req_data[124]", "lf_req_data[125]",
+  "lf_req_data[126]", "lf_req_data[127]"
+]
+reason = "the request word's bits 127:76 are reserved and ignored"
+
 # MACROS
 # The project's model returns a marker word while ce_in is low, so that read data used outside the cycle after
 # a read shows as a data error in every simulation.
