@@ -48,23 +48,38 @@ proc fanout_tree_split {loads size} {
 # The net that a port drives, past the port's own buffer.
 proc fanout_tree_port_net {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
-  while {[llength [$net getITerms]] == 1} {
+  if {[llength [$net getITerms]] == 1} {
     set inst [[lindex [$net getITerms] 0] getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      break
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set net [$iterm getNet]
-      }
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm Y] getNet]
     }
   }
   return [$net getName]
 }
 
+# The buffers below a net, which the placer's own repair may already have put there.
+proc fanout_tree_buffers {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers [$inst getName]
+      lappend buffers {*}[fanout_tree_buffers [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $buffers
+}
+
 proc fanout_tree {port cell group_size} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set net_name [fanout_tree_port_net $port]
+  set buffers [fanout_tree_buffers [[ord::get_db_block] findNet $net_name]]
+  if {[llength $buffers] > 0} {
+    # Named one by one: remove_buffers with an empty or unmatched list strips every buffer in the design.
+    puts "fanout tree: $port had [llength $buffers] buffers from earlier repair, removed"
+    remove_buffers {*}$buffers
+    set net_name [fanout_tree_port_net $port]
+  }
   set level 1
   set built 0
   while {1} {
