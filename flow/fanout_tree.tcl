@@ -57,29 +57,37 @@ proc fanout_tree_port_net {port} {
   return [$net getName]
 }
 
-# The buffers below a net, which the placer's own repair may already have put there.
-proc fanout_tree_buffers {net} {
-  set buffers {}
+# Takes out the buffers below a net, deepest first, and hangs their loads on the net itself. The placer's own repair
+# may already have put them there. This works on the database, because remove_buffers strips every buffer in the
+# design when one of its names fails to match, as escaped hierarchical names do.
+proc fanout_tree_unbuffer {net} {
+  set removed 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      lappend buffers [$inst getName]
-      lappend buffers {*}[fanout_tree_buffers [[$inst findITerm Y] getNet]]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
     }
+    set output [[$inst findITerm Y] getNet]
+    incr removed [fanout_tree_unbuffer $output]
+    foreach load [$output getITerms] {
+      if {[$load getInst] ne $inst} {
+        $load disconnect
+        $load connect $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
   }
-  return $buffers
+  return $removed
 }
 
 proc fanout_tree {port cell group_size} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set net_name [fanout_tree_port_net $port]
-  set buffers [fanout_tree_buffers [[ord::get_db_block] findNet $net_name]]
-  if {[llength $buffers] > 0} {
-    # Named one by one: remove_buffers with an empty or unmatched list strips every buffer in the design.
-    puts "fanout tree: $port had [llength $buffers] buffers from earlier repair, removed"
-    remove_buffers {*}$buffers
-    set net_name [fanout_tree_port_net $port]
-  }
+  set removed [fanout_tree_unbuffer [[ord::get_db_block] findNet $net_name]]
+  puts "fanout tree: $port had $removed buffers from earlier repair, removed"
+  estimate_parasitics -placement
   set level 1
   set built 0
   while {1} {
