@@ -191,10 +191,11 @@ foreach group $groups {
 detailed_placement
 estimate_parasitics -placement
 
-# Each feed is then delayed to its target by buffers in front of its last stage.
+# Each feed is then delayed to its target by buffers in front of its last stage, one at a time while a stage brings
+# it nearer. A stage of BUFx4 took 32 ps at SS in the first tree, which is the guess until one has been measured.
 proc delay_to_target {load_pins location pins target cell name} {
   set stage 0
-  set step 0.0
+  set step 32.0
   while {1} {
     set mean [mean_of_pins $pins]
     if {$mean + $step / 2.0 >= $target} {
