@@ -27,16 +27,53 @@ $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES) tb/tb.mk
 	  > $(BENCH_OBJ).log 2>&1 || (tail -40 $(BENCH_OBJ).log; false)
 
 # Every run must end on BENCH PASS with no BENCH FAIL before it. Lines from Verilator's own report start with '- '.
-bench-run: $(BENCH_BINARY)
-	@status=0; for run in $(BENCH_RUNS); do \
+# $(call bench_runs,BINARY,LOG_DIR,RUNS)
+define bench_runs
+	@status=0; for run in $(3); do \
 	  args="$(BENCH_START) +$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD)"; \
-	  log=$(BENCH_DIR)/$$run.log; \
+	  log=$(2)/$$run.log; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_BINARY) $$args > $$log 2>&1; \
+	  $(1) $$args > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then result=pass; else result=FAIL; status=1; fi; \
 	  printf '%-32s %s %6.2f s  %s\n' "$$run" $$result $$(echo "$$end - $$start" | bc) "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; exit $$status
+endef
+
+bench-run: $(BENCH_BINARY)
+	$(call bench_runs,$(BENCH_BINARY),$(BENCH_DIR),$(BENCH_RUNS))
+
+# GATE-LEVEL CHANNELS
+# The same bench on the top's RTL with every vmb_channel replaced by the channel's netlist, so that the lanes run on
+# real scan flops and clock gates. The netlist is not a prerequisite, so that this target never starts the flow; a
+# missing netlist stops gate_models.py.
+GATES_DIR     := build/bench_gates
+GATES_NETLIST ?= build/flow/vmb_channel/final/vmb_channel.v
+GATES_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+GATES_MODELS  := $(GATES_DIR)/models
+GATES_RTL     := $(filter-out $(RTL_DIR)/vmb_channel.sv,$(BENCH_RTL))
+GATES_OBJ     := $(GATES_DIR)/obj
+GATES_BINARY  := $(GATES_OBJ)/Vvmb_tb
+GATES_RUNS    := $(BENCH_RUNS)
+
+.PHONY: bench-gates bench-gates-build bench-gates-run
+
+bench-gates: bench-gates-build bench-gates-run
+
+bench-gates-build: $(GATES_BINARY)
+
+$(GATES_MODELS)/netlist.v: $(wildcard $(GATES_NETLIST)) tb/gate_models.py tb/models/asap7_sequential.sv
+	python3 tb/gate_models.py $(GATES_NETLIST) $(GATES_CELLS) tb/models/asap7_sequential.sv $(GATES_MODELS)
+
+$(GATES_BINARY): $(GATES_MODELS)/netlist.v $(GATES_RTL) $(BENCH_FILES) tb/tb.mk
+	verilator --binary --timing -j $(BENCH_JOBS) --threads 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --x-initial unique --x-assign unique \
+	  --top-module vmb_tb --Mdir $(GATES_OBJ) -o Vvmb_tb $(GATES_RTL) $(GATES_MODELS)/netlist.v \
+	  $(GATES_MODELS)/cells.v tb/models/asap7_sequential.sv $(BENCH_FILES) \
+	  > $(GATES_OBJ).log 2>&1 || (tail -40 $(GATES_OBJ).log; false)
+
+bench-gates-run: $(GATES_BINARY)
+	$(call bench_runs,$(GATES_BINARY),$(GATES_DIR),$(GATES_RUNS))
 
 # REFERENCE MODEL
 MODEL_CASES := tests/cases/bench

@@ -77,8 +77,9 @@ It runs the reference model's self-test, the generated cases check, the clock-ph
 placement with the flow's constraint checks, `signoff run --only lock,design,bench,mutants` on vmb_top, `signoff run
 --early` on both levels, and the floorplan and scan target checks with their failing cases.
 
-Other targets: `make bench` (the nine testbench runs), `make model` (the Murphi models, needs rumur), `make flow` (both
-levels through placement), `make flow-image`.
+Other targets: `make bench` (the nine testbench runs), `make bench-gates` (the same runs with each channel's final
+netlist in place of its RTL), `make model` (the Murphi models, needs rumur), `make flow` (both levels through
+placement), `make flow-image`.
 
 Required tools: the machine's `signoff` command (the project's sign-off), OpenROAD, Yosys with read_slang, Verilator,
 Icarus Verilog, SymbiYosys with Yosys-SMTBMC and Yices, KLayout's Python module, Python 3.11, and the ASAP7 platform of
