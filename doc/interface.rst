@@ -30,6 +30,11 @@ four channels' phases differ after link resets.
 In shift mode (scan_mode = 1, scan_en = 1) the top's clock mux drives the core tree from clk_scan and scan_mode holds
 every channel's gates open, so every flop shifts on clk_scan.
 
+With scan_mode = 1 and scan_en = 0 (capture) the clocking is the same, but every flop takes its D input at each clk_scan
+edge. The count, phy_clk and the link reset synchronizers then run at one step per clk_scan edge, and the link domains are
+clocked at every edge, because their gates are open. After a shift the flops hold chain data, so both resets must be
+applied before the block is used in func mode.
+
 Transfers between the top and a channel
 ---------------------------------------
 

@@ -14,7 +14,7 @@ module vmb_tb;
   wire  [CHANNELS-1:0] link_rst_n;
   wire    scan_mode;
   wire    scan_en;
-  logic [SCAN_PORTS-1:0] scan_in = '0;
+  wire  [SCAN_PORTS-1:0] scan_in;
   wire  [SCAN_PORTS-1:0] scan_out;
 
   // LOCAL PORT
@@ -154,6 +154,7 @@ module vmb_tb;
     .clk_scan    (clk_scan),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
+    .scan_in     (scan_in),
     .phy_clk     (phy_clk),
     .phy_tx_valid(phy_tx_valid),
     .lf_req_valid(lf_req_valid),

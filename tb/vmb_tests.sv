@@ -9,6 +9,7 @@ module vmb_tests
   output logic                clk_scan,
   output logic                scan_mode,
   output logic                scan_en,
+  output logic [SCAN_PORTS-1:0] scan_in,
   input  logic [CHANNELS-1:0] phy_clk,
   input  logic [CHANNELS-1:0] phy_tx_valid,
   input  logic                lf_req_valid,
@@ -448,10 +449,13 @@ module vmb_tests
   endtask
 
   // SHIFT MODE
-  // The core clock is stopped low and clk_scan drives the core tree. Every flop then takes every clk_scan edge, so the
-  // divider count no longer gates anything: a link reset reaches phy_tx_valid after the same number of edges in every
-  // phase of the count, and in every channel, since the channels have the same registers.
+  // The core clock is stopped low and clk_scan drives the core tree. In capture (scan_mode high, scan_en low) every
+  // flop takes its D input at every clk_scan edge, so the divider count no longer gates anything: a link reset reaches
+  // phy_tx_valid after the same number of edges in every phase of the count, and in every channel, since the channels
+  // have the same registers. In shift (scan_en high as well) a netlist moves its chains and no output has a function,
+  // so both resets are held while it shifts and start functional mode again afterwards.
   localparam real SCAN_PERIOD_NS = 5.0;
+  localparam int  SHIFT_EDGES = 2000;       // more than the longest chain, so that every scan flop is loaded
 
   // One clk_scan period; the outputs are read after the rising edge.
   task automatic scan_step();
@@ -481,7 +485,9 @@ module vmb_tests
   task automatic shift_mode_resets();
     int fall[CHANNELS], rise[CHANNELS];
     int fall_first, rise_first;
+    int shift_changes;
     logic [3:0] history[CHANNELS];
+    logic [CHANNELS-1:0] last_valid;
 
     traffic_off();
     settle();
@@ -489,7 +495,7 @@ module vmb_tests
     core_clock_stopped = 1;
     #(SCAN_PERIOD_NS);
     scan_mode = 1;
-    scan_en = 1;
+    scan_en = 0;
 
     // phy_clk follows clk_scan, two periods high and two low
     for (int k = 0; k < CHANNELS; k++)
@@ -532,13 +538,29 @@ module vmb_tests
       end
     end
 
-    // Back to functional mode. Shift mode clocked the core logic at the scan rate, so both resets start it again.
-    scan_mode = 0;
-    scan_en = 0;
+    // Shift with random chain inputs. The link resets hold the partners and the scoreboard's lanes, so that no flit
+    // count runs while phy_clk and phy_tx_valid carry chain bits.
     for (int k = 0; k < CHANNELS; k++)
       link_reset(k);
     rst_core_n = 0;
     link_rst_n = '0;
+    #(SCAN_PERIOD_NS / 4.0);
+    scan_en = 1;
+    shift_changes = 0;
+    for (int e = 0; e < SHIFT_EDGES; e++) begin
+      last_valid = phy_tx_valid;
+      scan_in = SCAN_PORTS'({$urandom, $urandom});
+      scan_step();
+      if (phy_tx_valid != last_valid)
+        shift_changes++;
+    end
+    scan_en = 0;
+    scan_in = '0;
+    $display("shift mode: phy_tx_valid changed at %0d of %0d clk_scan edges with scan_en high", shift_changes,
+             SHIFT_EDGES);
+
+    // Back to functional mode. Both resets start it again from whatever the chains hold.
+    scan_mode = 0;
     #(SCAN_PERIOD_NS);
     core_clock_stopped = 0;
     cycles(LINK_RESET_CYCLES);
@@ -1502,6 +1524,7 @@ module vmb_tests
     clk_scan = 0;
     scan_mode = 0;
     scan_en = 0;
+    scan_in = '0;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
