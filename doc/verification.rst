@@ -72,9 +72,12 @@ What is checked
 - Arbitration is fair. Four lanes reading one bank each get 20% to 30% of it, and a lane's read of a quiet bank is
   answered before more than two of its reads of a busy bank that were sent after it.
 - Every bit of both signatures is looked up by every lane while it is clear, and no such lookup squashes.
-- In shift mode phy_clk is two clk_scan periods high and two low, and a link reset takes phy_tx_valid low and back
-  after the same number of clk_scan edges in every channel and in every phase of the divider count, because every
-  flop takes every clk_scan edge.
+- With clk_core stopped and scan_mode high, in capture (scan_en low), phy_clk is two clk_scan periods high and two
+  low, and a link reset takes phy_tx_valid low and back after the same number of clk_scan edges in every channel and in
+  every phase of the divider count, because every flop takes every clk_scan edge. The following shift with both resets
+  held is checked only by what comes after it: both resets must start func mode again from the chain data. While
+  scan_en is high nothing is read, because a netlist's outputs then carry chain bits, and the link partners are held in
+  reset, so that their flit counts restart.
 
 Reference model
 ---------------
@@ -123,9 +126,10 @@ resets       Both resets from power-up; rst_core_n alone for 8 cycles, starting 
              quarter period; each link_rst_n alone for 16 cycles in each phase of its lane; both together for 16
              cycles in each phase; a 200-cycle link reset. The local port and the lanes offer accesses throughout,
              so an access waits in the first cycle after every reset, and lanes send in the first word after some
-             link resets. Then shift mode with clk_core stopped and clk_scan at 5 ns: phy_clk over 12 clk_scan
-             periods, and all four link resets together at four offsets of the count, after which both resets
-             start functional mode again (reset_shift_mode). Then, on each lane, two writes to one line with 2, 4, 6
+             link resets. Then clk_core is stopped and clk_scan runs at 5 ns with scan_mode high
+             (reset_shift_mode): in capture, phy_clk over 12 clk_scan periods and all four link resets together at
+             four offsets of the count, then 2,000 edges of shift with random chain inputs under both resets, after
+             which both resets start func mode again. Then, on each lane, two writes to one line with 2, 4, 6
              or 8 reads of a busy bank between them, and the lane's link reset as soon as the first write is
              answered, followed by reads of the line from the lane and the local port
 squash       True hits from each lane; run-ahead writes dropped and replayed; a partner one cycle ahead; squash
@@ -300,6 +304,58 @@ mutant launches the next one a half period late. Its only effect is the time at 
 channel, which the interface does not bound, and the channel's transmit queue hides it whenever it holds a response.
 Every run passes on it, workload included (3.000). It stays as a survivor, within the bar of 26 of 30.
 
+Gate-level channels
+-------------------
+
+``make bench-gates`` builds the bench on the top's RTL with every vmb_channel replaced by the channel's netlist
+(GATES_NETLIST, by default the flow's final/vmb_channel.v), so that the lanes run on the kit's scan flops and clock
+gates. This is also where signoff tests the channel's netlist, with the top's bench. tb/gate_models.py copies the
+netlist with LVT and SLVT cells renamed to their RVT twins, and takes the combinational cells' models from the kit
+without their specify blocks. The scan flop, the plain flop and the clock gate take the models in
+tb/models/asap7_sequential.sv, because the kit describes them with UDP tables, which Verilator does not read. The build
+takes about 14 minutes, most of it in the compiler on the tests' own code, and the nine runs 70 to 80 s.
+
+Shift mode in the resets run used to hold scan_en high from start to end. The RTL has no scan flops and ignores
+scan_en, so there the phase ran the design's functions on clk_scan. In a netlist every flop then takes the output of the
+one before it on its chain, and phy_clk, phy_tx_valid and phy_tx_data carry chain bits. On the channel's final netlist
+the resets run failed in reset_shift_mode with 59 errors, among them::
+
+  BENCH FAIL cycle 7730: lane 0 flit edfdb5f7fffefdffffffffffffdff7ff has a bad CRC
+  BENCH FAIL cycle 7730: shift mode: lane 0 phy_clk pattern 0100 over four clk_scan periods
+  BENCH FAIL cycle 7730: shift mode, offset 0: lane 1 phy_tx_valid low after 2 and high after 1 clk_scan edges,
+  where lane 0 took 4 and 2 at offset 0
+
+The partners were still up when the chains began to move, and took the chain bits as flits. On the first routed top,
+where the channels stay RTL, signoff's gatesim check failed the same phase with ``lane 0 flit sent count 5 after 3
+received: 1 lost``. We have not run that netlist. From the RTL, the top's port registers shift there, so a channel can
+take chain bits as responses. With its gates held open the framer then sends a flit at every clk_scan edge, while the
+partner reads one PHY word in four, so counted flits pass unseen.
+
+The phase now checks the clocks in capture (scan_mode high, scan_en low), in which every flop takes its D input on
+clk_scan in the RTL and in a netlist alike. The RTL ignores scan_en, so what the phase proves there is unchanged. It
+then asserts both resets, shifts for 2,000 clk_scan edges with random scan_in, and returns to func mode, where the
+resets must start the block from the chain data. Nothing is read while scan_en is high, and the partners stay in reset,
+so no flit count runs.
+
+==================================== ========================== ==================================================
+Resets run                           RTL                        Channel netlist
+==================================== ========================== ==================================================
+Shift with scan_en high throughout   pass                       fail, 59 errors in reset_shift_mode
+Capture, then shift under both       pass, phy_tx_valid low     pass, phy_tx_valid low after 4 and high after 5
+resets                               after 4 and high after 5   edges, and changed at 1,904 of the 2,000 shift
+                                     edges, and changed at 1    edges
+                                     shift edge (its reset)
+==================================== ========================== ==================================================
+
+Both benches ran on the RTL at 1af3df4 and the channel's final netlist as the flow wrote it from that RTL. With the new
+phase both checked 15,458 responses in the resets run, and 10 of 16 link resets lost the second write. All nine runs
+pass on the RTL (5.5 s) and on the netlist (80 s), with accesses_per_cycle 3.000 in both, and the resets run passes on
+both from three random starts (``+verilator+rand+reset+2`` with seeds 1 to 3) and from all ones. We also ran the phase
+on two faults put into copies of the RTL. With the clock mux's clk_test stuck at 0 the resets run failed in
+reset_shift_mode with 52 errors (phy_clk pattern 0000, phy_tx_valid did not follow its link reset). With the test enable
+of every channel's half-rate gate stuck at 0 it passed: phy_tx_valid rose after 6 edges in every channel and offset
+alike, and the phase compares channels and offsets only with each other.
+
 Runs at a8c20b4
 ---------------
 
@@ -432,8 +488,11 @@ mode uses, and two round-robin pointers of the request crossbar, whose arbitrati
 Not checked
 -----------
 
-- The scan chains. The RTL ties scan_out low, so shift mode is run only for its clocks: phy_clk and the link reset
-  timing with clk_core stopped.
+- The scan chains, which the scan shift simulation checks. The RTL ties scan_out low and ignores scan_en, so the bench
+  reads no output while scan_en is high.
+- The number of clk_scan edges from a link reset to phy_tx_valid in capture. A fault common to all four channels, such
+  as every half-rate gate's test enable stuck at 0, changes it alike everywhere and passes.
+- The top's netlist, where the channels stay RTL, has not been run with the new phase.
 - The launch time of a channel's responses (top 11 above), which the interface does not bound.
 - The exact cycle of a remote access's T0, which the ports do not show. The R9 check compares the squash latency
   from the flit with and without a busy bank instead.
