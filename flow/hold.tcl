@@ -24,14 +24,34 @@ estimate_parasitics -placement
 # HOLD AT FF
 # This session loads FF alone, because with two corners loaded the divided clocks take the slow corner's latency up
 # to their gates at the fast corner too, and hold would be repaired against arrivals that never occur. The margin
-# covers flat timing of the top, which reads hold inside the channel 4 to 6 ps worse than the channel alone. A level
-# may set a larger one (hold_margin) where routed parasitics read hold worse than these estimates.
+# covers flat timing of the top, which reads hold inside the channel 4 to 6 ps worse than the channel alone.
 set reports $::env(FLOW_REPORTS)
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 > $reports/${stage}_hold_before.txt
-if {![info exists hold_margin]} {
-  set hold_margin 8
+
+# MACRO INPUTS
+# A level's hold_margin is spent at the inputs of its SRAMs and channels, where the first routed top's extracted wires
+# read hold up to 9.2 ps worse than these estimates. It becomes the hold uncertainty on their clock pins, found
+# through their nets because the macros' own names are escaped. The same margin on every endpoint took 10,746 hold
+# buffers in the top, where 8 ps took 976.
+if {[info exists hold_margin]} {
+  set macro_clock_pins [dict create fakeram_256x64 clk vmb_channel clk_core]
+  set macro_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $macro_clock_pins $master]} {
+      continue
+    }
+    set iterm [$inst findITerm [dict get $macro_clock_pins $master]]
+    foreach pin [get_pins -of_objects [get_nets [[$iterm getNet] getName]]] {
+      if {[sta::sta_to_db_pin $pin] eq $iterm} {
+        lappend macro_pins $pin
+      }
+    }
+  }
+  puts "hold: [llength $macro_pins] macro clock pins at $hold_margin ps of hold uncertainty"
+  set_clock_uncertainty -hold $hold_margin $macro_pins
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement -verbose
 global_connect
