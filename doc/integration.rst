@@ -55,7 +55,20 @@ budget.
 Hand-off views
 --------------
 
-Each level's views are built by make from the committed files: GDS, abstract LEF, Liberty at SS, TT and FF (each
-written in a session with one corner loaded), the final netlist, SPEF per corner, and the SDC by mode
-(constraints/<level>.func.sdc and .shift.sdc). The channel's views are in build/flow/vmb_channel/final/ after
-``make flow-channel-backend``. The top's views follow its routing, which is not done yet.
+Each level's views are built by make from the committed files (``make flow-channel-backend``, then
+``make flow-top-backend``), and none is committed:
+
+================================== ==================================================================================
+View                               Where
+================================== ==================================================================================
+GDS                                build/flow/<level>/<level>.gds (the SRAMs stay empty cells, since the kit has only
+                                   their abstract)
+Abstract LEF                       build/flow/<level>/final/<level>.lef
+Liberty at SS, TT and FF           build/flow/<level>/final/<level>_ss.lib, _tt.lib, _ff.lib, each written in a
+                                   session with one corner loaded and from constraints with no input driver
+Netlist                            build/flow/<level>/final/<level>.v
+Routed database                    build/flow/<level>/8_final.odb
+Scan chains                        build/flow/<level>/scan_chains.txt
+SPEF per corner                    build/signoff/<level>/parasitics/ after ``signoff run signoff/<level>.toml``
+SDC by mode                        constraints/<level>.func.sdc and .shift.sdc
+================================== ==================================================================================

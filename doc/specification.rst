@@ -135,6 +135,14 @@ The top's tree feeds each channel's clk_core pin early enough that the channel's
 top's flops. SRAM clock pins are taken off the macro tree and clocked 40 to 60 ps ahead of their bank's registers, which
 helps the read cycle and the SRAMs' 50 ps input hold at the fast corner (R10).
 
+As built, the top's clock pins on the north edge leave the channels' feeds too little time. A channel's pin would have
+to be clocked 137 ps (the channel's own insertion) before the top's register mean, about 153 ps after the clock pin,
+while the feeds over 150 to 250 um reach the pins at 193 to 228 ps. The channels' registers therefore run 40 to 75 ps
+after the top's, inside the 100 ps across the hierarchy. The SRAM feeds meet their targets for the two middle pairs
+(3 and 4), and the others arrive 27 to 66 ps late, the outer pairs most, so pairs 0 and 7 are clocked about 15 ps after
+their registers rather than 50 ps before. Both figures are from the tree stage of run record 09, and the flow repairs
+hold at the macros' inputs against 20 ps of uncertainty in place of 8 to cover them.
+
 Power
 -----
 
