@@ -10,62 +10,64 @@ rules in [doc/replay.rst](doc/replay.rst).
 
 ![Placed top](runs/vmb_top.png)
 
-The placed top (drawn by flow/image.py from the placement of run record 07): four channels along the south edge,
+The placed top (drawn by flow/image.py from the placement of run record 09): four channels along the south edge,
 sixteen SRAMs in facing pairs along the north edge, and the top's cells between them, coloured by unit.
 
-The design is **not signed off**. The channel is: a whole run of `signoff run signoff/vmb_channel.toml` at RTL
-a8c20b4 gave SIGNOFF PASS (27 checks). The top is placed within 3.7% of its clock period, and has no clock tree,
-routing or GDS yet. Its own logic is over its planned size. The open items are listed below and in signoff/pending.
+## Status
+
+The design is **not signed off**. Both levels are routed to GDS and `signoff run` has run whole at both (run record
+09, flow of 75010b9, RTL f807f8c). vmb_channel gives SIGNOFF PASS (27 checks). vmb_top fails three items, each listed
+in signoff/pending with its figure: size, hold at FF at 20 SRAM inputs (-15.8 ps), and electrical (PHY ports with no
+buffer, slew on scan_mode's net). Its other checks pass, gatesim, LVS, DRC and equivalence among them.
+
+The RTL is frozen at f807f8c. From here an RTL change needs a reason from a report, a review or a failing test. The
+outline that it gives:
+
+| Level | Outline | Area | Utilization, as the specification defines it | Cells and macros over the core (signoff) |
+|---|---|---|---|---|
+| vmb_top | 331.776 x 166.860 um | 55,360 um2 | 55.2% floorplanned, 56.6% placed | cell area 10,945 um2 beside 16 SRAMs and 4 channels in a core of 54,288 um2 |
+| vmb_channel | 59.94 x 59.94 um | 3,593 um2 | 62.0% floorplanned, 62.6% placed, 67.1% routed | cell area 2,241 um2 in a core of 3,339 um2 |
 
 ## Targets and results
 
-Figures are from the runs named, at the commit whose RTL they used. SS is the kit's slow corner; timing at placement
-uses ideal clocks and 5% derates. Records of the runs are in runs/.
+Figures from the whole sign-off runs of run record 09 (flow of 75010b9, RTL f807f8c) unless named otherwise. SS is the
+kit's slow corner.
 
-| Target | Limit | Measured | Run, RTL commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Channel setup and hold, every mode and corner | 888.9 / 1,777.8 / 3,555.6 ps | +16.4 ps setup, +2.6 ps hold (SS) after extraction | channel sign-off, 9423cbc |
-| Top setup at placement | 888.9 ps, within 5% at this stage | -33.1 ps (3.7%), 880 endpoints | top place, f807f8c |
-| Sustained rate | 3.0 accesses per core cycle | prints 3.000: 11,999 of the 12,000 offered accesses in a 4,000-cycle window | bench workload, 7085807 and f807f8c |
-| Cells, channel | about 22,000 planned | 14,008 synthesized at QUEUE_DEPTH 12 | channel sign-off, 9423cbc |
-| Cells, top's own logic | about 17,000 planned, at most 51,000 synthesized | 69,568 synthesized without buffers and ties | top synthesis, f807f8c |
-| Utilization | 62% channel, 56% top | 62.6% channel placed (67.1% routed); top 55.9% as floorplanned | channel and top place, f807f8c |
-| SLVT share | at most 25% of cells | 0% (LVT 23.6%, RVT 76.4% in the top) | top place, f807f8c |
-| Core insertion at channel flops | 595 ps | 140.6 ps from the channel's clock pin (SS); the top's share not yet built | clock report, 9423cbc |
-| Divided insertion | 714 ps | 131.4 to 136.7 ps from the channel's clock pin (SS) | clock report, 9423cbc |
-| Skew per domain in the channel | 80 ps | 5.3 ps half, 0.1 ps quarter (SS) | clock report, 9423cbc |
-| Core to divided at crossing registers | 100 ps | worst pair 6.6 ps (SS), 2.5 ps (FF) in the channel | clock report, 9423cbc |
-| Static IR drop | 1% channel, 2% top | 0.198% channel; top estimated 1.92% with 3.5 mW per SRAM | channel sign-off, 9423cbc; top grid run |
-| Remote write to suppression | 5 core cycles | 4 cycles by the replay rules; r9_squash_latency passes | bench squash, 7085807 |
-| Testbench | passes; 90% coverage; mutants 85% and 70% | 9 of 9 runs; mutants pass at both levels (3 of 50 survive at the top, 9 of 50 at the channel) | bench and CI sign-off |
+| Channel, every mode and corner | 888.9 / 1,777.8 / 3,555.6 ps | +16.4 ps setup, +2.6 ps hold; SIGNOFF PASS | channel sign-off, 09 |
+| Top setup, every mode | 888.9 ps (func), 5 ns (shift) | +9.8 ps worst | top sign-off, 09 |
+| Top hold, every mode and corner | 0 | -15.8 ps at FF, 20 SRAM data inputs (open) | top sign-off, 09 |
+| Sustained rate | 3.0 accesses per core cycle | 3.000 | bench workload |
+| Cells, top's own logic | at most 51,000 synthesized | 69,564 (open) | top sign-off, 09 |
+| SLVT share | at most 25% of cells | top: 1.7% at placement, raised by 1,165 ECO swaps | flow, 09 |
+| Core insertion at top flops | 350 ps | 240.7 to 337.7 ps with the SRAM pins (SS, estimated at global route) | flow, 09 |
+| Channel feeds, SRAM lead | channels with the top's flops; SRAMs 40 to 60 ps ahead | channel pins 193 to 228 ps against 153; outer SRAM pairs up to 66 ps late | flow tree stage, 09 |
+| Static IR drop | 1% channel, 2% top | passes at both levels | sign-off ir, 09 |
+| Testbench, gate level | passes | bench, coverage, mutants and gatesim pass at both levels | sign-off, 09 |
 
-Not yet measured: the top's clock tree, insertion and skew across the hierarchy, flat timing, hold at the top, the
-top's routing, DRC and LVS.
+The own clock reports, flat timing and the top's scan shift simulation have not been run on run 09's routed top; on
+the first routed top and on the top's stitched placement they passed (records 08 and 09, commit messages of b5ad9a9
+and 0c60cd3).
 
 ## What is closed and what is open
 
 Closed:
-- vmb_channel: routed, GDS, and SIGNOFF PASS in a whole run.
-- Specification, interface, replay rules, top pipeline and channel notes, design review table (doc/).
-- Replay protocol model-checked in Murphi (`make model`, outside CI).
-- RTL of both levels at full size; reference model; self-checking testbench with nine runs.
-- Constraints for func and shift at both levels; proof of the forwarded clock's phase (`make proof`).
-- Flow stages through placement for both levels; the channel's back end to GDS with routed views for the top.
-- The top's placed timing within 5% of the period.
-- CI: the bench with mutants, the channel through global placement, early sign-off of both levels, target checks.
+- vmb_channel: routed, GDS, SIGNOFF PASS in a whole run with the current testbench.
+- vmb_top: routed with no DRC violations, GDS, ECO stage on extracted parasitics, hand-off views, whole sign-off run
+  with every miss listed; setup met in every mode and corner.
+- Scan chains stitched at both levels (24 chains at the top); scan_en built as a tree.
+- Coverage and mutants in CI; RTL frozen at f807f8c.
 
 Open:
-- Top timing: -33.1 ps at placement after two rounds of pipelining (-422.5 ps before, runs/04, 06 and 07). The clock
-  tree, timing repair after it, hold, routing and GDS of the top are next.
-- Top size: 69,568 logic cells against 51,000. Three attempts (queue sizing, field trimming, smaller queues)
-  reached 55,600 before the pipelining added registers, and every smaller queue lowered the rate below 3.0.
-- The top's clock tree, routing, GDS and whole sign-off run; flat timing; the top's scan chains. RTL freeze has not
-  been declared.
-- The model checker's counterexamples are listed as testbench cases in tests/cases/replay_sequences.rst, and the
-  testbench has a named test for each finding they show, but no trace has been replayed on the testbench cycle for
-  cycle, so the two have not been compared.
-- The target check reads the channel before scan stitching in CI, so its chain items stay open there; the stitched
-  chains pass the scan shift simulation.
+- Size: 69,564 logic cells against 51,000.
+- Hold at FF at the outer bank pairs' SRAM inputs (-15.8 ps), which follows from their late clock feeds; the feeds
+  of the channels are late too (see the specification's clock-tree section).
+- Electrical: the PHY ports have no buffer, since the channels' pins abut the die edge; scan_mode's net misses slew
+  because placement repair skips it while case analysis holds it (fix: repair it free, as scan_en is).
+- The own clock reports, flat timing and the top's scan shift simulation on run 09's routed top.
+- The testbench does not check the absolute number of clk_scan edges from a link reset in capture (see the test plan).
+- The model checker's traces have not been replayed on the testbench cycle for cycle.
 
 ## Using the repository
 
@@ -73,17 +75,28 @@ The test command, which .ci/run calls:
 
     make ci
 
-It runs the reference model's self-test, the generated cases check, the clock-phase proof, the channel through global
-placement with the flow's constraint checks, `signoff run --only lock,design,bench,mutants` on vmb_top, `signoff run
---early` on both levels, and the floorplan and scan target checks with their failing cases.
+It runs the reference model's self-test, the generated cases check, the clock-phase proof, the four-state reset
+simulation of the RTL, the own scripts' failing cases, the channel through global placement with the flow's constraint
+checks, `signoff run --only lock,design,bench,coverage,mutants` on vmb_top, `signoff run --early` on both levels, and
+the floorplan and scan target checks with their failing cases. On a clean checkout of 5b6130e it took 14.5 minutes.
 
-Other targets: `make bench` (the nine testbench runs), `make bench-gates` (the same runs with each channel's final
-netlist in place of its RTL), `make model` (the Murphi models, needs rumur), `make flow` (both levels through
-placement), `make flow-image`.
+| Target | What it does |
+|---|---|
+| `make signoff` | both levels from the committed files to GDS, `signoff run` on the channel then the top, then `make own-signoff` |
+| `make flow-channel-backend`, `make flow-top-backend` | one level to GDS with its hand-off views |
+| `make own-signoff` | the own scripts on the sign-off outputs: reset and scan simulations, clock reports at SS and FF, flat timing, utilization, Vt share |
+| `make check-targets-final`, `make check-targets-final-top` | the floorplan and scan targets on the routed databases |
+| `make bench`, `make bench-gates` | the nine testbench runs on the RTL, or with the channel's final netlist in place of each channel |
+| `make model` | the Murphi models (needs rumur, outside CI) |
+| `make flow`, `make flow-image` | both levels through placement, the layout pictures |
+
+`OWN_TOP_SOURCE=export` runs the top's own scripts on a netlist and estimated SPEF exported from the flow's newest top
+database, before the top has a sign-off run.
 
 Required tools: the machine's `signoff` command (the project's sign-off), OpenROAD, Yosys with read_slang, Verilator,
 Icarus Verilog, SymbiYosys with Yosys-SMTBMC and Yices, KLayout's Python module, Python 3.11, and the ASAP7 platform of
-OpenROAD-flow-scripts at $FLOW_HOME. build/ is a link to a cache folder and is never committed.
+OpenROAD-flow-scripts at $FLOW_HOME. build/ is a link to a cache folder and is never committed. A clean `make signoff`
+takes about six hours on 15 cores, most of it in the top's placement and detailed routing.
 
 | Folder | Contents |
 |---|---|
@@ -95,4 +108,4 @@ OpenROAD-flow-scripts at $FLOW_HOME. build/ is a link to a cache folder and is n
 | scripts/ | own checks: targets, utilization, Vt share, reset and scan simulations, clock report, flat timing |
 | signoff/, designs/ | sign-off configuration, locked limits, pending misses, design descriptions |
 | doc/ | specification and notes (reStructuredText) |
-| runs/ | run table, run records, layout pictures |
+| runs/ | run table, run records, layout pictures, sign-off figures |
