@@ -79,5 +79,33 @@ to pass, which are now removed. The misses left:
 - electrical: 2,060 PHY ports with no buffer, and slew at 65 pins (SS, worst 0.75 ns) on scan_mode's net, which the
   placement's repair leaves alone while case analysis holds it constant.
 
-Not run on this database before the closing commit: the own clock reports, flat timing and the top's scan shift
-simulation.
+Own scripts
+-----------
+
+``make own-signoff -k -j 6`` on the outputs of that sign-off run (its final netlists, its parasitics and its routed
+databases; 24 minutes, 2 threads a job), with the flow of 482550a:
+
+=============================== ======= =====================================================================
+Script                          Result  Lines
+=============================== ======= =====================================================================
+reset-sim, RTL                  pass    632 cycles, 9,232 output checks, 0 failures
+reset-sim-final, both netlists  pass    632 cycles, 9,232 output checks, 0 failures
+scan-sim vmb_channel            pass    4 chains, 2,710 scan flops, 0 unknown after the flush
+scan-sim vmb_top                pass    24 chains (8 to 23 through the channels), 22,567 scan flops
+clock-report vmb_channel SS, FF pass    266,419 crossing pairs, worst difference -11.5 ps (SS), -10.5 ps (FF)
+clock-report vmb_top SS, FF     pass    11,727 registers at 300.4 to 328.6 ps (SS), skew 28.1 ps; no crossings
+clock-report flat SS, FF        pass    1,074,060 crossing pairs, worst 81.3 ps (SS), 58.1 ps (FF), limit 100;
+                                        core skew across the hierarchy 83.4 ps (SS) against 100
+flat-timing func SS             FAIL    setup -6.2 ps, -9.8 ps in all, 2 endpoints of clk_half1
+flat-timing shift SS            pass    every path met
+flat-timing func FF, shift FF   FAIL    hold -15.8 ps, -139.3 ps in all, 20 endpoints (the SRAM inputs above)
+utilization                     pass    channel 62.0% (at most 63.0), top 55.2% (at most 57.0)
+Vt share                        pass    SLVT 0.0% of 15,379 channel cells, 4.5% of 81,723 top cells
+bad-input cases                 pass    each of the 7 cases fails as it should
+=============================== ======= =====================================================================
+
+The flat setup miss runs from g_port[1].u_response_queue/_5628_ into channel 1's transmit queue, a register on
+clk_half1. The top's own timing reads the same path at +66.1 ps: the channel's timing view gives the pin a fixed setup
+time taken from a sharp edge, while flat timing sees the top's slew at the pin (0.17 ns from an AOI22x1), which slows
+the channel's three hold buffers behind it from 27.5 to 81 ps, and the divided clock's uncertainty of 53 ps against
+clk_core's 27. Run 10 answers it in the top's ECO.
