@@ -46,9 +46,12 @@ kit's slow corner.
 | Static IR drop | 1% channel, 2% top | passes at both levels | sign-off ir, 09 |
 | Testbench, gate level | passes | bench, coverage, mutants and gatesim pass at both levels | sign-off, 09 |
 
-The own clock reports, flat timing and the top's scan shift simulation have not been run on run 09's routed top; on
-the first routed top and on the top's stitched placement they passed (records 08 and 09, commit messages of b5ad9a9
-and 0c60cd3).
+The project's own scripts ran on run 09's sign-off outputs (`make own-signoff`, flow of 482550a; run record 09):
+reset simulation of the RTL and of both final netlists, scan shift simulation of both levels (24 chains at the top,
+22,567 scan flops), the clock reports at SS and FF (channel, top and flat: worst crossing difference 81.3 ps against
+100, core skew across the hierarchy 83.4 ps against 100), utilization and Vt share pass. Flat timing misses setup at SS
+by 6.2 ps at two of channel 1's registers, a path that the channel's timing view reads at +66.1 ps, and hold at FF by
+15.8 ps at the SRAM inputs that sign-off also names.
 
 ## What is closed and what is open
 
@@ -63,9 +66,11 @@ Open:
 - Size: 69,564 logic cells against 51,000.
 - Hold at FF at the outer bank pairs' SRAM inputs (-15.8 ps), which follows from their late clock feeds; the feeds
   of the channels are late too (see the specification's clock-tree section).
-- Electrical: the PHY ports have no buffer, since the channels' pins abut the die edge; scan_mode's net misses slew
-  because placement repair skips it while case analysis holds it (fix: repair it free, as scan_en is).
-- The own clock reports, flat timing and the top's scan shift simulation on run 09's routed top.
+- Electrical: the PHY ports have no buffer, since the channels' pins abut the die edge; slew misses on a tie cell's
+  net that serves 20 loads across 256 um, on scan_mode's net, which placement repair skips while case analysis holds
+  it, and on high-fanout nets in bank pair 1 and the signature unit.
+- Flat timing: setup at SS -6.2 ps into channel 1 (the channel's timing view is 72 ps optimistic on that path), and
+  the hold miss above.
 - The testbench does not check the absolute number of clk_scan edges from a link reset in capture (see the test plan).
 - The model checker's traces have not been replayed on the testbench cycle for cycle.
 
