@@ -47,10 +47,13 @@ $(eval $(call flow_stage,vmb_top,6_2_hold.odb,$(FLOW_TOP)/6_1_tree.odb,FLOW_CORN
 $(eval $(call flow_stage,vmb_top,6_cts.odb,$(FLOW_TOP)/6_2_hold.odb,FLOW_CORNER=FF FLOW_MODE=shift $(FLOW_OPENROAD),$(FLOW_DIR)/hold.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_TOP_SHIFT_SDC)))
 $(eval $(call flow_stage,vmb_top,7_1_grt.odb,$(FLOW_TOP)/6_cts.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/global_route.tcl,$(FLOW_DIR)/layers.tcl $(FLOW_DIR)/clock_arrivals.tcl $(FLOW_TOP_FUNC_SDC)))
 $(eval $(call flow_stage,vmb_top,7_route.odb,$(FLOW_TOP)/7_1_grt.odb,FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/route.tcl,$(FLOW_DIR)/layers.tcl))
-# The last setup misses are closed on the routed database by threshold swaps alone, with extracted parasitics.
+# On the routed database, with extracted parasitics: tie splits, hold and slew repair at FF with incremental routing,
+# then the last setup misses by threshold swaps alone at SS, on the repaired layout extracted again.
 $(eval $(call flow_stage,vmb_top,7_route.spef,$(FLOW_TOP)/7_route.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/extract.tcl))
-$(eval $(call flow_stage,vmb_top,7_2_eco.odb,$(FLOW_TOP)/7_route.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/eco.tcl,$(FLOW_TOP)/7_route.spef $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/clock_arrivals.tcl $(FLOW_TOP_FUNC_SDC)))
-$(eval $(call flow_stage,vmb_top,8_final.odb,$(FLOW_TOP)/7_2_eco.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/finish.tcl))
+$(eval $(call flow_stage,vmb_top,7_2_repair.odb,$(FLOW_TOP)/7_route.odb,FLOW_CORNER=FF FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/eco_repair.tcl,$(FLOW_TOP)/7_route.spef $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/fanout_tree.tcl $(FLOW_DIR)/layers.tcl $(FLOW_TOP_FUNC_SDC)))
+$(eval $(call flow_stage,vmb_top,7_2_repair.spef,$(FLOW_TOP)/7_2_repair.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/extract.tcl))
+$(eval $(call flow_stage,vmb_top,7_3_eco.odb,$(FLOW_TOP)/7_2_repair.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/eco.tcl,$(FLOW_TOP)/7_2_repair.spef $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/clock_arrivals.tcl $(FLOW_TOP_FUNC_SDC)))
+$(eval $(call flow_stage,vmb_top,8_final.odb,$(FLOW_TOP)/7_3_eco.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/finish.tcl))
 # The SRAMs have an abstract and no layout in the kit, so they stay empty cells in the GDS. The top's SLVT cells come
 # with the macros' files.
 FLOW_TOP_MACROS = FLOW_MACRO_LEFS="$(FLOW_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_KIT)/lef/fakeram_256x64.lef \

@@ -22,12 +22,32 @@ read_spef [file rootname $::env(FLOW_INPUT)].spef
 # whose global routes are not loaded.
 report_clock_slack $reports/${stage}_before.txt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 > $reports/${stage}_setup_before.txt
+#
+# Paths into a channel are swapped up to a larger margin. The channel's timing view gives each input a fixed setup
+# time, taken from a sharp edge at the pin and against clk_core's uncertainty, whereas flat timing sees the top's own
+# slew at the pin (up to 0.17 ns) through the channel's input buffers and the divided clock's larger uncertainty.
+# Flat timing of run 09 read -6.2 ps at a channel register where the top's own timing read +66.1 ps on the same path.
 set eco_setup_margin 10
+set eco_channel_setup_margin 80
+set channel_inputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "vmb_channel"} {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+      lappend channel_inputs $pin
+    }
+  }
+}
+puts "eco: [llength $channel_inputs] channel inputs at $eco_channel_setup_margin ps of setup margin"
 set db [ord::get_db]
 for {set round 1} {$round <= 10} {incr round} {
   set swaps 0
-  foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 5000 \
-                  -endpoint_path_count 1] {
+  set paths [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 5000 \
+               -endpoint_path_count 1]
+  if {[llength $channel_inputs] > 0} {
+    lappend paths {*}[find_timing_paths -to $channel_inputs -path_delay max -slack_max $eco_channel_setup_margin \
+                        -group_path_count 5000 -endpoint_path_count 1]
+  }
+  foreach path $paths {
     foreach point [get_property $path points] {
       set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
       if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {

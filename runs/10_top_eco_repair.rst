@@ -1,0 +1,55 @@
+Top ECO repair on the routed database (not finished)
+====================================================
+
+Run 09's top missed hold at FF at 20 SRAM inputs and slew at 65 pins, and flat timing found a setup miss into channel
+1 that the top's own timing does not see. This run starts from run 09's routed top (7_route.odb and its extracted
+7_route.spef, RTL f807f8c) with two ECO stages in place of the one swap stage, flow of the commit that adds this
+record, 8 threads:
+
+- 7_2_repair (flow/eco_repair.tcl, FF, extracted parasitics): every load beyond the first of a tie cell gets a tie cell
+  of its own; hold is repaired to 5 ps at every endpoint; each net within 20% of the slew or capacitance limit gets a
+  buffer tree by location (groups of at most 16 loads and 50 um across), with scan_mode freed from case analysis so
+  that its net is judged; new cells are legalized with every other cell locked and a site free on each side; the
+  wires of every net that changed are taken out, and global and detailed routing run again incrementally.
+- 7_2_repair.spef, then 7_3_eco (flow/eco.tcl, SS): the SLVT swaps of run 09 on the repaired layout, extracted again,
+  and paths into a channel swapped up to 80 ps of margin, since flat timing of run 09 read -6.2 ps on a path into
+  channel 1 that the top's timing read at +66.1 ps.
+
+Why the slew misses were where they were
+----------------------------------------
+
+Reading the violators of run 09's routed top at SS in an OpenROAD session on 7_2_eco.odb and its SPEF: the worst 15
+pins (0.46 to 0.75 ns against 0.32) are loads of one TIELO cell, _530_, whose net runs 256 um across three port
+request queues; scan_mode's net reads 0.40 ns at the clock mux; the rest (up to 0.34 ns) are loads of a BUFx10 with
+102 loads in bank pair 1 and of nets in the signature unit. The pending row had put the whole miss on scan_mode's net.
+
+What the repair stage did
+-------------------------
+
+From its log (build/, not committed)::
+
+    worst slack min -15.9           (hold at FF on 7_route.spef, before the swaps of run 09)
+    tns min -128.8
+    eco_repair: 72 loads moved to tie cells of their own
+    [INFO RSZ-0046] Found 108 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 122 hold buffers.            (final: +5.013 ps on these estimates)
+    eco_repair: 19 nets buffered for slew or capacitance  (scan_mode's net: 12 buffers)
+    eco_repair: 327 new cells, 0 removed
+    eco_repair: 143 routed nets changed and lose their wires
+
+The new cells' own wires are not yet extracted in these figures.
+
+Detailed routing did not finish
+-------------------------------
+
+- First try: the router stopped 18 minutes in with ``[ERROR DRT-1231] Pin g_port\[1\].u_response_queue/_5593_/SI
+  does not have access point``. The pin's net, _0567_, was not among the changed nets, and no new cell stood within
+  1.5 um of the flop in its row or the rows beside it (read on the legalized database of a trial session).
+- Second try, with a site of padding on each new cell: the same error on the same pin.
+- Third try: the stage now takes the named pin's net's wires out and routes again (at most three times), as the
+  router's log names the pins. It did so, and the second pass went on: 3,557 violations after its first iteration and
+  1,824 after the next, about 25 minutes an iteration. It was still routing when this record was written and was
+  stopped at the end of the session, so 7_3_eco, the GDS and a sign-off run of this flow have not run.
+
+The whole die is searched again in the first iteration of an incremental detailed route here, so each try costs
+about 20 minutes before it can fail. The stage's result therefore stands unknown: run 09's figures remain the top's.

@@ -18,7 +18,12 @@ sixteen SRAMs in facing pairs along the north edge, and the top's cells between 
 The design is **not signed off**. Both levels are routed to GDS and `signoff run` has run whole at both (run record
 09, flow of 75010b9, RTL f807f8c). vmb_channel gives SIGNOFF PASS (27 checks). vmb_top fails three items, each listed
 in signoff/pending with its figure: size, hold at FF at 20 SRAM inputs (-15.8 ps), and electrical (PHY ports with no
-buffer, slew on scan_mode's net). Its other checks pass, gatesim, LVS, DRC and equivalence among them.
+buffer, slew on a tie cell's net, scan_mode's net and high-fanout nets). Its other checks pass, gatesim, LVS, DRC
+and equivalence among them.
+
+The flow now repairs the routed top in two ECO stages (tie splits, hold and slew at FF with incremental routing, then
+SLVT swaps at SS with a larger margin into the channels). Its first run, record 10, was stopped in detailed routing
+with 1,824 violations left, so no figure here comes from it; `make` rebuilds the top through these stages.
 
 The RTL is frozen at f807f8c. From here an RTL change needs a reason from a report, a review or a failing test. The
 outline that it gives:
@@ -63,6 +68,9 @@ Closed:
 - Coverage and mutants in CI; RTL frozen at f807f8c.
 
 Open:
+- The top's ECO repair stages (run record 10) have not finished a run: detailed routing of the repaired top was
+  stopped at 1,824 violations, and the router had twice stopped on a pin with no access point (DRT-1231) that the
+  stage now handles by routing that net again.
 - Size: 69,564 logic cells against 51,000.
 - Hold at FF at the outer bank pairs' SRAM inputs (-15.8 ps), which follows from their late clock feeds; the feeds
   of the channels are late too (see the specification's clock-tree section).
