@@ -41,23 +41,25 @@ puts "eco: [llength $channel_inputs] channel inputs at $eco_channel_setup_margin
 set db [ord::get_db]
 for {set round 1} {$round <= 10} {incr round} {
   set swaps 0
-  set paths [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 5000 \
-               -endpoint_path_count 1]
-  if {[llength $channel_inputs] > 0} {
-    lappend paths {*}[find_timing_paths -to $channel_inputs -path_delay max -slack_max $eco_channel_setup_margin \
-                        -group_path_count 5000 -endpoint_path_count 1]
+  # Each search frees the paths of the one before, so the cells of a search are read before the next begins, and
+  # swapped only once both are read.
+  set insts {}
+  foreach search [list [list -slack_max $eco_setup_margin] \
+                    [list -to $channel_inputs -slack_max $eco_channel_setup_margin]] {
+    foreach path [find_timing_paths -path_delay max {*}$search -group_path_count 5000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        lappend insts [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+      }
+    }
   }
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      if {[regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} twin] && [$db findMaster $twin] ne "NULL"} {
-        $inst swapMaster [$db findMaster $twin]
-        incr swaps
-      }
+  foreach inst [lsort -unique $insts] {
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} twin] && [$db findMaster $twin] ne "NULL"} {
+      $inst swapMaster [$db findMaster $twin]
+      incr swaps
     }
   }
   puts "eco: round $round swapped $swaps cells"

@@ -1,5 +1,5 @@
-Top ECO repair on the routed database (not finished)
-====================================================
+Top ECO repair on the routed database (routing violations left)
+===============================================================
 
 Run 09's top missed hold at FF at 20 SRAM inputs and slew at 65 pins, and flat timing found a setup miss into channel
 1 that the top's own timing does not see. This run starts from run 09's routed top (7_route.odb and its extracted
@@ -39,17 +39,31 @@ From its log (build/, not committed)::
 
 The new cells' own wires are not yet extracted in these figures.
 
-Detailed routing did not finish
--------------------------------
+Detailed routing ended with violations
+--------------------------------------
 
 - First try: the router stopped 18 minutes in with ``[ERROR DRT-1231] Pin g_port\[1\].u_response_queue/_5593_/SI
   does not have access point``. The pin's net, _0567_, was not among the changed nets, and no new cell stood within
   1.5 um of the flop in its row or the rows beside it (read on the legalized database of a trial session).
 - Second try, with a site of padding on each new cell: the same error on the same pin.
 - Third try: the stage now takes the named pin's net's wires out and routes again (at most three times), as the
-  router's log names the pins. It did so, and the second pass went on: 3,557 violations after its first iteration and
-  1,824 after the next, about 25 minutes an iteration. It was still routing when this record was written and was
-  stopped at the end of the session, so 7_3_eco, the GDS and a sign-off run of this flow have not run.
+  router's log names the pins. The second pass ran to the limit of 40 iterations and ended at 19:54, 55 minutes
+  after it began, with 1,510 violations in its report (reports/7_2_repair_drc.rpt, the same at every fifth
+  iteration from the fifth on)::
 
-The whole die is searched again in the first iteration of an incremental detailed route here, so each try costs
-about 20 minutes before it can fail. The stage's result therefore stands unknown: run 09's figures remain the top's.
+      649 Short   544 Lef58EolKeepOut   155 Metal Spacing   83 Lef58SpacingEndOfLine   54 Lef58CutSpacingTable
+      25 Cut Short
+
+  The nets named most are the new buffer trees' (u_response_crossbar/eco_electrical_8_eco_1_2_net22738 in 42,
+  eco_electrical_16 in 39, eco_electrical_0, the root of scan_mode's tree, in 38) and the supplies (VDD 54, VSS 47).
+  The stage does not yet fail on a report with violations, so the stages after it ran.
+- The log of 7_2_repair.odb was overwritten by that of 7_2_repair.spef, since a stage's log is named after its
+  output without the extension; the route's own lines are lost, and the figures here come from its reports.
+
+On the repaired layout, extracted again (7_2_repair.spef), 7_3_eco read setup at SS -21.3 ps over 57 endpoints before
+its swaps and +10.1 ps after 934 and then 8 swaps (3,491 cells on SLVT), with 1,404 channel inputs held to 80 ps of
+margin. The first version of that stage crashed (signal 11 in PathExpanded) because it read the paths of one
+find_timing_paths search after starting the next, which frees them; it now reads each search's cells first.
+
+The finished stages (final database, GDS, views) exist in build/ but carry the routing violations above, so they
+are not signed off and no figure in the README comes from them. Run 09's layout stays the top's result.

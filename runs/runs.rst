@@ -21,5 +21,5 @@ top place, pipelined          7085807  placement    -128.1 -82,325.9  -    -    
 top place, second round       f807f8c  placement    -33.1  -9,640.5   -    -        -   10,580 um2 07
 top clock tree, first         f807f8c  global route -63.6  -          +21  0        -   -          08
 top routed, ECO, sign-off     f807f8c  GDS          +9.8   0.0        -16  0        0   10,945 um2 09
-top ECO repair, stopped       f807f8c  detail route -      -          -    -        -   -          10
+top ECO repair, DRC left      f807f8c  ECO swaps    +10.1  0.0        -    -        -   -          10
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======

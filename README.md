@@ -22,8 +22,9 @@ buffer, slew on a tie cell's net, scan_mode's net and high-fanout nets). Its oth
 and equivalence among them.
 
 The flow now repairs the routed top in two ECO stages (tie splits, hold and slew at FF with incremental routing, then
-SLVT swaps at SS with a larger margin into the channels). Its first run, record 10, was stopped in detailed routing
-with 1,824 violations left, so no figure here comes from it; `make` rebuilds the top through these stages.
+SLVT swaps at SS with a larger margin into the channels). Its first run, record 10, ended detailed routing at the
+iteration limit with 1,510 violations, most on the new buffer trees' nets, so no figure here comes from it; `make`
+rebuilds the top through these stages.
 
 The RTL is frozen at f807f8c. From here an RTL change needs a reason from a report, a review or a failing test. The
 outline that it gives:
@@ -68,9 +69,11 @@ Closed:
 - Coverage and mutants in CI; RTL frozen at f807f8c.
 
 Open:
-- The top's ECO repair stages (run record 10) have not finished a run: detailed routing of the repaired top was
-  stopped at 1,824 violations, and the router had twice stopped on a pin with no access point (DRT-1231) that the
-  stage now handles by routing that net again.
+- The top's ECO repair stage (run record 10) leaves 1,510 routing violations (649 shorts), mostly on the nets of the
+  buffer trees that it builds for slew, and does not yet fail on them; the router had also twice stopped on a pin
+  with no access point (DRT-1231), which the stage now handles by routing that net again. A stage's log is named
+  after its output without the extension, so the log of 7_2_repair.odb (and of 7_route.odb) is overwritten by that
+  of the SPEF extracted from it.
 - Size: 69,564 logic cells against 51,000.
 - Hold at FF at the outer bank pairs' SRAM inputs (-15.8 ps), which follows from their late clock feeds; the feeds
   of the channels are late too (see the specification's clock-tree section).
