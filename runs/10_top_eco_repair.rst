@@ -65,5 +65,19 @@ its swaps and +10.1 ps after 934 and then 8 swaps (3,491 cells on SLVT), with 1,
 margin. The first version of that stage crashed (signal 11 in PathExpanded) because it read the paths of one
 find_timing_paths search after starting the next, which frees them; it now reads each search's cells first.
 
+``signoff run signoff/vmb_top.toml --only slack,electrical -j 6 --out build/signoff/top10_timing`` on the final
+database of this run (11 minutes; a partial run, so no sign-off, and its parasitics come from a layout with the
+shorts above)::
+
+    OPEN  electrical   12 of 13 items passed
+            fail port_buffers: 2060 ports meet logic with no buffer or pad between
+    FAIL  slack        36 of 37 items passed
+            fail pending/*: nothing fails under the pending row vmb_top:slack: remove the row
+    figures: period_ns=0.88889 setup_slack_ns=0.009943 hold_slack_ns=0.002336
+
+Every slew item and every slack item passed: the tie splits, the trees and the hold buffers answer what run 09
+missed, if the layout can be routed clean. The pending rows stay as run 09 left them until a whole run on a clean
+layout.
+
 The finished stages (final database, GDS, views) exist in build/ but carry the routing violations above, so they
 are not signed off and no figure in the README comes from them. Run 09's layout stays the top's result.
