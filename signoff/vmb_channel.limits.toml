@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 44000
+cells = 14000
 
 [limits]
 ir_drop_pct = 1.0
@@ -44,3 +44,7 @@ name = ["phy_tx_*"]
 modes = ["func"]
 output_ns = [0.0, 1.42]
 against = "pin"
+
+[[goal]]
+figure = "die_area_um2"
+max = 3593

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 34000
+cells = 70000
 
 [limits]
 ir_drop_pct = 2.0
@@ -64,3 +64,7 @@ against = "pin"
 [[goal]]
 figure = "bench_accesses_per_cycle"
 min = 3.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 55361
