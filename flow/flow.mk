@@ -46,6 +46,8 @@ FLOW_SETTINGS = $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(1).t
 # STAGES
 # Each stage is rerun when the content of its inputs changes: its stamp holds their hash and is rewritten only
 # when that changes. Outputs are written under a temporary name and moved into place once the stage succeeds.
+# A stage's log is named after its whole output (7_route.odb.log), because some outputs share a base name
+# (final/vmb_channel.lef and final/vmb_channel.v).
 # $(call flow_stage,LEVEL,OUTPUT,INPUT,RUNNER,SCRIPT,OTHER INPUTS)
 define flow_stage
 $(FLOW_BUILD)/$(1)/$(2).stamp: $(3) $(6) FORCE
@@ -56,8 +58,8 @@ $(FLOW_BUILD)/$(1)/$(2): $(FLOW_BUILD)/$(1)/$(2).stamp | $(FLOW_LIBS)
 	@echo "flow: $(1) $(2)"
 	@LEVEL=$(1) FLOW_INPUT=$(CURDIR)/$(firstword $(3)) FLOW_OUTPUT=$(CURDIR)/$$@.tmp FLOW_SDC=$(CURDIR)/$(FLOW_SDC_$(1)) \
 	  FLOW_SHIFT_SDC=$(CURDIR)/$(FLOW_SHIFT_SDC_$(1)) FLOW_VIEWS_SDC=$(CURDIR)/$(FLOW_VIEWS_SDC_$(1)) FLOW_REPORTS=$(CURDIR)/$(FLOW_BUILD)/$(1)/reports \
-	  $(call flow_threads,$(1),$(4)) $(5) > $(FLOW_BUILD)/$(1)/logs/$(basename $(2)).log 2>&1 \
-	  || (tail -20 $(FLOW_BUILD)/$(1)/logs/$(basename $(2)).log; exit 1)
+	  $(call flow_threads,$(1),$(4)) $(5) > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1)
 	@mv $$@.tmp $$@
 
 .PRECIOUS: $(FLOW_BUILD)/$(1)/$(2).stamp

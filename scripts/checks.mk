@@ -25,7 +25,9 @@ signoff-early-top: $(CHECKS_TOP)/1_synth.v
 	signoff run signoff/vmb_top.toml --early $<
 
 # FLOORPLAN AND SCAN TARGETS
-check-targets: $(CHECKS_CHANNEL)/5_place.odb
+# The channel is held on its database with chains, which the flow stitches right after global placement, so CI runs
+# that stage too (seconds at this size).
+check-targets: $(CHECKS_CHANNEL)/5_1_scan.odb
 	$(CHECKS_OPENROAD) scripts/check_targets.py vmb_channel $<
 
 check-targets-top: $(CHECKS_TOP)/5_place.odb
