@@ -156,3 +156,29 @@ Found later
      - Squash of 12, relabel to committed stamp 14, squash of 13, squash of 15: the range 13 to 15 holds the committed stamp, and reads return older words
      - A range grows only by the stamp right after its last
      - squash run's range check; the model's self-test
+
+PHY buffer band
+---------------
+
+The first routed top left every PHY port without a buffer, because each channel abutted the south edge and its pin and
+the top's port were one point. The floorplan change that followed was reviewed the same way, and two cases were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - A1
+     - serious
+     - A channel that abuts the die edge leaves no place for a port buffer, so sign-off's electrical check fails at all 2,060 PHY ports
+     - Eight rows between the south core edge and the channels hold one BUFx4 for each PHY port, placed under the channel pin that it serves
+     - floorplan target check (channels at the band's height, one buffer at each PHY port); sign-off electrical, run record 11
+   * - A2
+     - serious
+     - With clk_quarter_fwd defined at the channel's phy_clk pin, the new phy_clk buffer falls outside the receive and transmit checks, and a slower clock buffer breaks transmit hold at the PHY unseen
+     - clk_quarter_fwd stays on each chN_phy_clk port, past its buffer, and phy_clk and its data use the same buffer cell
+     - sign-off slack, receive and transmit setup at SS and hold at FF in both modes, transmit hold per lane, run record 11

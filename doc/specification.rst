@@ -91,6 +91,47 @@ crossing of the SRAM row, and an input keeps the same for its path to the first 
 The PHY ports are timed against the forwarded clock at the phy_clk pin. An input leaves 3,555.6 - 1,420 - 107 = 2,029 ps
 from the pin to the first flop, less the setup time and the difference between phy_clk's pin and the capture clock.
 
+Channel timing views
+~~~~~~~~~~~~~~~~~~~~
+
+The top times each channel through the channel's Liberty view. Every input of the view has a setup and a hold value
+against the channel's clk_core pin, and the top adds clk_core's uncertainty to both. write_timing_model takes these
+values from clk_core alone, from a sharp edge at the pin and without derates, so on its own it lets the top's data
+arrive later than the channel can take it, in three ways:
+
+- An input captured by a clk_half or clk_quarter register meets 53 or 107 ps of setup uncertainty, not 27.
+- The top's slew at the pin slows the channel's input buffers. In flat timing of run record 09, 0.17 ns from an AOI22x1
+  took three of them from 27.5 to 81 ps.
+- The 5% derates act on the channel's input path and on its own clock path.
+
+The views stage therefore characterizes setup with a transition of 100 ps at every data input and hold with a sharp
+edge, the worse case for each. It then times the channel again with clk_half and clk_quarter defined and the derates
+on, and raises each setup and hold value by the slack that this timing loses against the model. No value is lowered.
+Every input with an arc carries 100 ps as its max_transition, so the top's repair holds its drivers to that figure and
+sign-off judges it as a Liberty limit.
+
+We take 100 ps because a BUFx2 at SS reaches it at about 13 fF (the kit's Liberty), which is the pin and about 70 um of
+wire at 0.17 fF/um. A driver within that reach of the pin meets it, and a longer or weaker drive gets a buffer from the
+top's repair. At 100 ps the channel's input paths take about 30 ps more at SS than from a sharp edge (17 to 22 ps at
+FF), and 0.17 ns would cost another 13 ps.
+
+The raises on the routed channel of run record 11 are:
+
+============================= ============================ ========================== ========================
+Inputs                        Capture clock                Setup raise, SS / FF (ps)  Hold raise, SS / FF (ps)
+============================= ============================ ========================== ========================
+rsp_*, req_ready              clk_half                     38.5-52.3 / 33.3-41.4      11.5-13.3 / 6.8-7.7
+sq_*, phy_rx_*                clk_quarter                  91.4-94.7 / 86.7-88.3      10.4-13.3 / 6.2-7.4
+core_rst_n, scan_in*          clk_core or clk_half         11.6-39.7 / 6.4-33.8       10.3-13.2 / 5.7-7.1
+link_rst_n                    none (maximum delay)         1.6-1.9 / 0.9-1.2          no hold arc
+============================= ============================ ========================== ========================
+
+Of a setup raise, 26 ps (clk_half) or 80 ps (clk_quarter) is uncertainty and the rest is derate. Hold uncertainty is
+8 ps for every clock, so a hold raise is derate alone. With these views the setup and hold values of the north inputs
+that we compared (rsp_valid, rsp_data, rsp_tag, req_ready, sq_valid, sq_cycle, core_rst_n, scan_in) equal the
+channel's own functional timing from the pin at 100 ps to within 0.1 ps, at SS and at FF. The earlier view gave
+rsp_valid a setup value 67.5 ps below that at SS.
+
 Floorplan
 ---------
 
@@ -103,10 +144,21 @@ core, and the top's as its own cells and SRAMs over the top's core less the chan
 - Top height: (2,500 + 11,235) / 0.56 = 24,530 um2 for the top's own core, and the channel row takes 302 x 72 = 21,740,
   so (24,530 + 21,740) / 310 = 149 um, about 155 um with the edge margins.
 
-The first synthesis sets these figures again, and the outline is fixed at RTL freeze.
+The first synthesis set these figures again (run record 01): with QUEUE_DEPTH at 12, a channel is about 14,000 cells
+and the top's own logic about 70,000, almost all of it in the per-source request and response queues. These are the
+sizes that sign-off holds the levels to. The outline was fixed at RTL freeze at 331.776 x 166.860 um.
 
-- The four channels abut the south edge in lane order 0 to 3, west to east, 7 to 10 um apart, with their PHY pins on the
-  top's south edge. The gaps carry routing only.
+- The four channels stand in lane order 0 to 3, west to east, 7 to 10 um apart, on a band of eight standard-cell rows
+  (2.16 um) along the top's south core edge. The gaps carry routing only.
+- The band holds one buffer for every PHY port (2,060 BUFx4 cells), each under the channel pin that it serves, with
+  the port on the die edge straight below. This departs from the requirements, which have the channels abut the south
+  edge. A channel on the edge makes its pin and the top's port one point, so no buffer fits, and every port that
+  switches needs one. Each channel has about 515 buffers of 0.378 um under its 59.94 um, which fill 3.3 rows. Eight
+  rows leave them at about 40% of the band's sites, so each buffer sits within a few microns of its pin and the
+  buffers' pins do not crowd the lower metal. Rows are cut 2 um clear of the channels' north edges and of the SRAM
+  row, as before, and the band's rows are then laid again whole below the channels.
+- clk_quarter_fwd stays defined on each chN_phy_clk port, so its buffer is inside both the receive and the transmit
+  checks, and phy_clk and its data use the same buffer cell so that both see the same delay at the edge.
 - Inside a channel the receive path runs north up the west half and the transmit path south down the east half. The PHY
   registers sit at the pins, and the gearboxes and CRC logic are placed a row of registers in from them, under a
   placement density limit, because at 62% they congest beside the pins.

@@ -13,8 +13,8 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # CLOCK SOURCE
-# The clock mux drives the whole core tree, in both modes. Its output cell is sized up to drive the tree's root
-# buffer over the long wire from the clock pin.
+# The clock mux drives the register tree's root and the macro feeds, in both modes. Its output cell is sized up to
+# drive them over the wires from where placement put it.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $channel_master} {
     set source_net [[$inst findITerm clk_core] getNet]
@@ -29,6 +29,24 @@ set source_master [[$source_inst getMaster] getName]
 if {[regsub {x1_} $source_master {x2_} stronger]} {
   $source_inst swapMaster [$db findMaster $stronger]
 }
+
+# The mux cell drives one buffer beside it and nothing else. Loaded with the tree's root and two BUFx24 over 30 to
+# 55 um of wire, it took 100 ps with a 139 ps edge.
+set mux_box [$source_inst getBBox]
+set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_$vt_first] clk_source]
+$buffer setLocation [$mux_box xMin] [$mux_box yMin]
+$buffer setPlacementStatus PLACED
+set buffered [odb::dbNet_create $block clk_source_out]
+$buffered setSigType CLOCK
+foreach iterm [$source_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+}
+[$buffer findITerm A] connect $source_net
+[$buffer findITerm Y] connect $buffered
+set source_net $buffered
 
 # MACRO CLOCK PINS
 # Channels and SRAMs come off the register tree before it is built, and get feeds of their own below, so that each
@@ -68,14 +86,6 @@ estimate_parasitics -placement
 set channel_clock_latency 137.0
 set sram_clock_lead 50.0
 
-proc pin_names {iterms} {
-  set names {}
-  foreach iterm $iterms {
-    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return $names
-}
-
 set register_pins {}
 set bank_pins [dict create]
 foreach inst [$block getInsts] {
@@ -87,27 +97,40 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set register_arrival [mean_of_pins $register_pins]
-set groups {}
+
+# Ends of the feeds: one above each channel's pin, clear of the channel's halo, and one at the foot of each SRAM
+# pair's gap, whose wire runs up the gap to both clock pins at the pair's north end. The SRAM row's foot is a row
+# below the rows' cut under the macros.
+set sram_bottom 1e9
+foreach iterm $sram_pins {
+  set sram_bottom [expr {min($sram_bottom, [[[$iterm getInst] getBBox] yMin] / double($dbu))}]
+}
+set channel_ends {}
 foreach iterm $channel_pins {
-  lappend groups [list [list $iterm] [expr {$register_arrival - $channel_clock_latency}] [[$iterm getInst] getName]_clock]
+  set x [expr {[[$iterm getBBox] xCenter] / double($dbu)}]
+  set y [expr {[[[$iterm getInst] getBBox] yMax] / double($dbu) + $channel_halo + 0.5}]
+  lappend channel_ends [list $x $y [list $iterm] [[$iterm getInst] getName]_clock]
 }
 set pairs [dict create]
 foreach iterm $sram_pins {
   dict lappend pairs [lindex [split [[$iterm getInst] getName] /] 0] $iterm
 }
+set sram_ends {}
 dict for {pair iterms} $pairs {
   regexp {(\d+)} $pair -> bank
-  lappend groups [list $iterms [expr {[mean_of_pins [dict get $bank_pins $bank]] - $sram_clock_lead}] \
-    bank${bank}_sram_clock]
+  set x 0.0
+  foreach iterm $iterms {
+    set x [expr {$x + [[$iterm getBBox] xCenter] / double($dbu) / [llength $iterms]}]
+  }
+  lappend sram_ends [list $x [expr {$sram_bottom - $channel_halo - 1.0}] $iterms bank${bank}_sram_clock]
 }
 
-# Two buffers beside the mux start the feeds, one for the channels and one for the SRAMs, so that the register
-# tree's root carries none of their load. Each feed is a line of buffers from there to just outside its macros, on
-# the side that faces the mux, spaced for the clock slew limit. An SRAM's clock pin lies at its far edge, so each
-# SRAM of a pair gets a last buffer of its own.
-set feed_cell BUFx16f_ASAP7_75t_$vt_first
-set feed_spacing 60.0
+# Each feed has one BUFx24 at the middle of its ends, which drives a trunk along them. The channels' pins hang on
+# the trunk, and each SRAM pair has a BUFx24 at its end for the wire up the gap and the two 25 fF clock pins. A first
+# try with a balanced tree of BUFx16f, a level for each halving, put every end 30 to 45 ps after its target, because
+# each level took 30 to 50 ps where the register tree leaves a channel feed about 70 ps from the source.
+set trunk_cell BUFx24_ASAP7_75t_$vt_first
+set end_cell BUFx24_ASAP7_75t_$vt_first
 
 proc place_buffer {master name x y} {
   set block [ord::get_db_block]
@@ -124,72 +147,89 @@ proc clock_net {name} {
   return $net
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+proc pin_names {iterms} {
+  set names {}
+  foreach iterm $iterms {
+    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return $names
 }
 
-proc feed_buffer {cell name x y net} {
-  set inst [place_buffer $cell $name $x $y]
-  [$inst findITerm A] connect $net
-  set output [clock_net ${name}_out]
-  [$inst findITerm Y] connect $output
-  return $output
-}
-
-proc feed_clock_pins {source pins cell spacing name} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [centre $source] x0 y0
-  set ends {}
-  foreach iterm $pins {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {[[$iterm getBBox] xCenter] / double($dbu)}]
-    if {[$box yMin] > $y0 * $dbu} {
-      lappend ends [list $x [expr {[$box yMin] / double($dbu) - 1.0}]]
-    } else {
-      lappend ends [list $x [expr {[$box yMax] / double($dbu) + 1.0}]]
+# Returns, for each end, the end, the pins that a delay stage goes in front of, and where it goes.
+proc feed_trunk {net ends trunk_cell end_cell name} {
+  set xs [lsort -real [lmap end $ends {lindex $end 0}]]
+  set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+  set trunk [place_buffer $trunk_cell ${name}_trunk $x [lindex $ends 0 1]]
+  [$trunk findITerm A] connect $net
+  set trunk_net [clock_net ${name}_trunk_out]
+  [$trunk findITerm Y] connect $trunk_net
+  set feeds {}
+  foreach end $ends {
+    lassign $end x y iterms label
+    if {$end_cell eq ""} {
+      foreach iterm $iterms {
+        $iterm connect $trunk_net
+      }
+      lappend feeds [list $end [pin_names $iterms] [list $x $y]]
+      continue
     }
+    set buffer [place_buffer $end_cell ${label}_end $x $y]
+    [$buffer findITerm A] connect $trunk_net
+    set output [clock_net ${label}_end_out]
+    [$buffer findITerm Y] connect $output
+    foreach iterm $iterms {
+      $iterm connect $output
+    }
+    lappend feeds [list $end [list ${label}_end/A] [list $x $y]]
   }
-  set x1 [expr {([lindex $ends 0 0] + [lindex $ends end 0]) / 2.0}]
-  set y1 [expr {([lindex $ends 0 1] + [lindex $ends end 1]) / 2.0}]
-
-  set count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $spacing)))}]
-  set net [[$source findITerm Y] getNet]
-  for {set index 1} {$index <= $count} {incr index} {
-    set fraction [expr {double($index) / $count}]
-    set net [feed_buffer $cell ${name}_feed$index [expr {$x0 + $fraction * ($x1 - $x0)}] \
-      [expr {$y0 + $fraction * ($y1 - $y0)}] $net]
-  }
-  if {[llength $pins] == 1} {
-    [lindex $pins 0] connect $net
-    return [list [pin_names $pins] [list $x1 $y1]]
-  }
-  set load_pins {}
-  set index 0
-  foreach iterm $pins end $ends {
-    set output [feed_buffer $cell ${name}_pin[incr index] {*}$end $net]
-    $iterm connect $output
-    lappend load_pins ${name}_pin$index/A
-  }
-  return [list $load_pins [list $x1 $y1]]
+  return $feeds
 }
 
-set feed_roots {}
-foreach root {clk_channel_root clk_sram_root} {
-  set inst [place_buffer $feed_cell $root {*}[centre $source_inst]]
-  [$inst findITerm A] connect $source_net
-  [$inst findITerm Y] connect [clock_net ${root}_out]
-  lappend feed_roots $inst
-}
-set feeds {}
-foreach group $groups {
-  lassign $group pins target name
-  set root [lindex $feed_roots [string match bank* $name]]
-  lappend feeds [list {*}[feed_clock_pins $root $pins $feed_cell $feed_spacing $name] [pin_names $pins] $target $name]
-}
+set feeds [concat [feed_trunk $source_net $channel_ends $trunk_cell "" clk_channel_feed] \
+  [feed_trunk $source_net $sram_ends $trunk_cell $end_cell clk_sram_feed]]
 detailed_placement
 estimate_parasitics -placement
+
+proc feed_target {end} {
+  global register_pins bank_pins channel_clock_latency sram_clock_lead
+  if {[regexp {^bank(\d+)_} [lindex $end 3] -> bank]} {
+    return [expr {[mean_of_pins [dict get $bank_pins $bank]] - $sram_clock_lead}]
+  }
+  return [expr {[mean_of_pins $register_pins] - $channel_clock_latency}]
+}
+
+# The register tree is held back by whole buffers at its root while a feed would still arrive after its target, and
+# while the latest register stays within the insertion limit less one stage.
+set register_root_pins {}
+foreach iterm [$source_net getITerms] {
+  if {[$iterm isInputSignal] && ![string match clk_*_feed* [[$iterm getInst] getName]]} {
+    lappend register_root_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+}
+
+set register_limit 350.0
+set hold_stage 0
+set step 30.0
+while {1} {
+  set late 0.0
+  foreach feed $feeds {
+    lassign $feed end
+    set late [expr {max($late, [mean_of_pins [pin_names [lindex $end 2]]] - [feed_target $end])}]
+  }
+  set latest [tcl::mathfunc::max {*}[lmap pin $register_pins {get_property [get_pins $pin] arrival_max_rise}]]
+  if {$late < $step / 2.0 || $latest + $step > $register_limit - 10.0} {
+    break
+  }
+  set before [mean_of_pins $register_pins]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt_first -load_pins [get_pins $register_root_pins] \
+    -location [centre_of_pins $register_root_pins] -buffer_name clk_register_hold$hold_stage \
+    -net_name clk_register_held$hold_stage
+  set register_root_pins [list clk_register_hold$hold_stage/A]
+  estimate_parasitics -placement
+  set step [expr {[mean_of_pins $register_pins] - $before}]
+  incr hold_stage
+}
+puts [format "cts: register tree held back by %d buffers, registers at %.1f ps mean" $hold_stage [mean_of_pins $register_pins]]
 
 # Each feed is then delayed to its target by buffers in front of its last stage, one at a time while a stage brings
 # it nearer. A stage of BUFx4 took 32 ps at SS in the first tree, which is the guess until one has been measured.
@@ -214,10 +254,12 @@ set reports $::env(FLOW_REPORTS)
 set out [open $reports/6_1_tree_macros.txt w]
 puts $out [format "%-24s %8s %10s %10s %10s" feed delays fed_ps pins_ps target_ps]
 foreach feed $feeds {
-  lassign $feed load_pins location pins target name
+  lassign $feed end load_pins location
+  set pins [pin_names [lindex $end 2]]
   set fed [mean_of_pins $pins]
-  set stages [delay_to_target $load_pins $location $pins $target BUFx4_ASAP7_75t_$vt_first $name]
-  puts $out [format "%-24s %8d %10.1f %10.1f %10.1f" $name $stages $fed [mean_of_pins $pins] $target]
+  set target [feed_target $end]
+  set stages [delay_to_target $load_pins $location $pins $target BUFx4_ASAP7_75t_$vt_first [lindex $end 3]]
+  puts $out [format "%-24s %8d %10.1f %10.1f %10.1f" [lindex $end 3] $stages $fed [mean_of_pins $pins] $target]
 }
 close $out
 detailed_placement

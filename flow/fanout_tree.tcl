@@ -5,12 +5,8 @@
 # The net's input pins, each with its location in database units.
 proc fanout_tree_loads {net} {
   set loads {}
-  foreach pin [get_pins -of_objects $net] {
-    if {[get_property $pin direction] ne "input"} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
@@ -19,7 +15,7 @@ proc fanout_tree_loads {net} {
       set x [$box xCenter]
       set y [$box yCenter]
     }
-    lappend loads [list $pin $x $y]
+    lappend loads [list $iterm $x $y]
   }
   return $loads
 }
@@ -36,7 +32,8 @@ proc fanout_tree_split {loads size} {
   set axis [expr {$width >= $height ? 1 : 2}]
   set other [expr {3 - $axis}]
   # lsort is stable: ties on the axis keep the order of the other coordinate, then of the name.
-  set sorted [lsort -real -index $other [lsort -dictionary -index 0 $loads]]
+  set named [lmap load $loads {list [[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName] {*}$load}]
+  set sorted [lmap load [lsort -real -index [expr {$other + 1}] [lsort -dictionary -index 0 $named]] {lrange $load 1 end}]
   set sorted [lsort -real -index $axis $sorted]
   # Halves of whole groups, so that the groups come out nearly full.
   set groups [expr {([llength $loads] + $size - 1) / $size}]
@@ -82,16 +79,17 @@ proc fanout_tree_unbuffer {net} {
   return $removed
 }
 
+# The buffers are made on the database and placed at their group's centre, since insert_buffer estimates the root
+# net's parasitics again for every buffer (34 minutes for scan_en's 11,731 pins). detailed_placement legalizes them.
 proc fanout_tree {port cell group_size} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set net_name [fanout_tree_port_net $port]
-  set removed [fanout_tree_unbuffer [[ord::get_db_block] findNet $net_name]]
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set net [$block findNet [fanout_tree_port_net $port]]
+  set removed [fanout_tree_unbuffer $net]
   puts "fanout tree: $port had $removed buffers from earlier repair, removed"
-  estimate_parasitics -placement
   set level 1
   set built 0
   while {1} {
-    set net [get_nets $net_name]
     set loads [fanout_tree_loads $net]
     if {[llength $loads] <= $group_size} {
       break
@@ -104,16 +102,24 @@ proc fanout_tree {port cell group_size} {
         set x [expr {$x + [lindex $load 1]}]
         set y [expr {$y + [lindex $load 2]}]
       }
-      set x [expr {$x / [llength $group] / $dbu}]
-      set y [expr {$y / [llength $group] / $dbu}]
       set name ${port}_tree_${level}_${index}_
-      insert_buffer -buffer_cell $cell -load_pins [lmap load $group {lindex $load 0}] -location [list $x $y] \
-        -buffer_name $name -net_name ${name}_net
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation [expr {int($x / [llength $group] - [$master getWidth] / 2)}] \
+        [expr {int($y / [llength $group] - [$master getHeight] / 2)}]
+      $buffer setPlacementStatus PLACED
       incr index
       incr built
     }
     puts "fanout tree: $port level $level, [llength $loads] loads in $index groups"
     incr level
   }
-  puts "fanout tree: $port ($net_name) drives [llength $loads] loads through $built buffers"
+  puts "fanout tree: $port ([$net getName]) drives [llength $loads] loads through $built buffers"
 }

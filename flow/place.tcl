@@ -18,31 +18,11 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 
 # PORT BUFFERS
-# buffer_ports skips inputs held by case analysis, so those get their buffer by name. A port that lies right beside
-# the macro pin it drives (the top's PHY lanes, in line with each channel's own pins) keeps its bare wire, because
-# the channel buffers its own pins and the band under the channels holds no rows.
+# buffer_ports skips inputs held by case analysis, so those get their buffer by name. Ports whose buffer the floorplan
+# has placed (the top's PHY lanes) have a net that is not to be touched, and buffer_ports leaves them.
 foreach port $case_analysis_ports {
   set net [[[[ord::get_db_block] findBTerm $port] getNet] getName]
   insert_buffer -buffer_cell $buffer_cell -net $net -buffer_name ${port}_buffer -net_name ${port}_buffered
-}
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set port_box [$bterm getBBox]
-  foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
-    set pin_box [$iterm getBBox]
-    set distance [expr {abs([$pin_box xCenter] - [$port_box xCenter]) + abs([$pin_box yCenter] - [$port_box yCenter])}]
-    if {$distance < $direct_port_distance * $dbu} {
-      set_dont_touch [get_nets [$net getName]]
-      break
-    }
-  }
 }
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 
@@ -63,8 +43,20 @@ if {[info exists fanout_tree_ports]} {
     fanout_tree $port $fanout_tree_cell $fanout_tree_group
   }
 }
+# Nets held constant by case analysis are skipped by repair_design, so it runs with their case lifted. Such a net
+# then gets repeaters by location like any other (scan_mode runs from the north edge to the four channels).
+# A level may leave room (place_electrical_margin, in percent) for routed wires that come out longer than these.
+if {![info exists place_electrical_margin]} {
+  set place_electrical_margin 0
+}
 estimate_parasitics -placement
-repair_design
+foreach port $case_analysis_ports {
+  unset_case_analysis [get_ports $port]
+}
+repair_design -slew_margin $place_electrical_margin -cap_margin $place_electrical_margin
+foreach port $case_analysis_ports {
+  set_case_analysis 0 [get_ports $port]
+}
 detailed_placement -max_displacement $max_displacement
 
 # TIMING REPAIR

@@ -34,4 +34,3 @@ set m6_strap_offset 0.513
 set place_density 0.70
 set max_displacement {30 50}
 set case_analysis_ports {scan_mode}
-set direct_port_distance 5.0

@@ -13,8 +13,10 @@ foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120
 }
 
 # FLOORPLAN
+# The outline was fixed at RTL freeze, from the starting utilization.
 set utilization 0.56
-set aspect_ratio 2.0
+set die_width 331.776
+set die_height 166.860
 set channel_master vmb_channel
 set sram_master fakeram_256x64
 set channel_gap 8.0
@@ -25,6 +27,9 @@ set sram_pair_gap 1.0
 set macro_grid 0.432
 set core_margin_sites 20
 set core_margin_rows 4
+# A band of rows between the south core edge and the channels holds one buffer for each PHY port.
+set phy_band_rows 8
+set phy_buffer_cell BUFx4_ASAP7_75t_$vt_first
 set pin_layer M5
 set north_pin_spans {
   {0.20 0.30 {{scan_mode scan_en scan_in*}}}
@@ -47,11 +52,13 @@ set m7_strap_offset 2.0
 set place_density 0.70
 set max_displacement {30 50}
 set case_analysis_ports {scan_mode}
-set direct_port_distance 5.0
 # scan_en reaches 11,727 scan flops and the four channels: a tree of BUFx4 with 16 loads a buffer.
 set fanout_tree_ports {scan_en}
 set fanout_tree_cell BUFx4_ASAP7_75t_$vt_first
 set fanout_tree_group 16
+# The queues' write enables and the crossbars' selects reach 60 to 500 loads through repair's buffers. Routed, such
+# nets in bank pair 1 and the signature unit missed slew at sign-off by up to 20 ps, so they are built with room.
+set place_electrical_margin 20
 
 # CLOCK TREE, HOLD AND GLOBAL ROUTE
 # With the extracted wires of the first routed top, hold at FF missed by 9.2 ps at an SRAM's address pins and slew by

@@ -131,19 +131,25 @@ def check_keepouts(block, level, settings, results):
         results.add("keepouts", False, "the flow settings give no macro_halo, nor channel_gap and channel_halo")
         return
     reach_x, reach_y = int(round(halo_x * dbu)), int(round(halo_y * dbu))
+    # South of the channels lies the PHY band, which holds their port buffers instead of a halo.
+    band_rows = int(settings.get("phy_band_rows", "0"))
     intruders = []
     cells = [inst for inst in block.getInsts()
              if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_WELLTAP"]
     for macro in macros:
         box = macro.getBBox()
+        south = 0 if band_rows and macro.getMaster().getName() == "vmb_channel" else reach_y
         for cell in cells:
             other = cell.getBBox()
             if other.xMax() > box.xMin() - reach_x and other.xMin() < box.xMax() + reach_x \
-                    and other.yMax() > box.yMin() - reach_y and other.yMin() < box.yMax() + reach_y:
+                    and other.yMax() > box.yMin() - south and other.yMin() < box.yMax() + reach_y:
                 intruders.append(f"{cell.getName()} by {macro.getName()}")
     results.add("keepouts", not intruders,
                 f"{len(intruders)} cells inside a macro's halo of {halo_x:.2f} by {halo_y:.2f} um"
                 + (f": {', '.join(intruders[:5])}" if intruders else ""))
+
+    if band_rows:
+        check_phy_band(block, macros, band_rows, results)
 
     channels = sorted((inst for inst in macros if inst.getMaster().getName() == "vmb_channel"),
                       key=lambda inst: inst.getBBox().xMin())
@@ -152,6 +158,31 @@ def check_keepouts(block, level, settings, results):
         results.add("keepouts", all(0.0 < gap <= CHANNEL_GAP_UM for gap in gaps),
                     "gaps between channels " + ", ".join(f"{gap:.2f}" for gap in gaps)
                     + f" um, at most {CHANNEL_GAP_UM:.0f} um")
+
+
+def check_phy_band(block, macros, band_rows, results):
+    """Channels stand exactly the band's rows above the core's south edge, and every PHY port has one buffer."""
+    dbu = block.getDbUnitsPerMicron()
+    row_height = block.getRows()[0].getSite().getHeight()
+    core_south = block.getCoreArea().yMin()
+    wanted = core_south + band_rows * row_height
+    heights = {inst.getName(): inst.getBBox().yMin() for inst in macros if inst.getMaster().getName() == "vmb_channel"}
+    results.add("keepouts", all(y == wanted for y in heights.values()),
+                "channels at " + ", ".join(f"{microns(y - core_south, dbu):.3f}" for y in sorted(set(heights.values())))
+                + f" um above the core's south edge, the band of {band_rows} rows being {microns(wanted - core_south, dbu):.3f} um")
+    bare = []
+    ports = 0
+    for bterm in block.getBTerms():
+        if not re.match(r"^ch\d_phy_", bterm.getName()):
+            continue
+        ports += 1
+        iterms = [iterm for iterm in bterm.getNet().getITerms()]
+        masters = [iterm.getInst().getMaster() for iterm in iterms]
+        if len(iterms) != 1 or masters[0].isBlock() or not masters[0].getName().startswith("BUF"):
+            bare.append(bterm.getName())
+    results.add("keepouts", ports > 0 and not bare,
+                f"{ports - len(bare)} of {ports} PHY ports drive or are driven by one buffer alone"
+                + (f": {', '.join(bare[:5])}" if bare else ""))
 
 
 def expected_pin_place(name, level, channels):
