@@ -11,6 +11,7 @@ include tb/tb.mk
 include scripts/checks.mk
 include formal/formal.mk
 include scripts/own.mk
+include scripts/handoff.mk
 include protocol/models.mk
 
 # Quick local check, the same bench that sign-off runs

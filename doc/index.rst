@@ -10,5 +10,6 @@ Brookite-VMB
    pipeline
    channel
    integration
+   exceptions
    verification
    design_review

@@ -1,27 +1,88 @@
 Integration notes
 =================
 
-The chip carries six copies of vmb_top, one per emulation-processor cluster. Each copy is a hard block with its four
-channels placed inside it, and is integrated as a rectangle of about 2:1 with its PHY lanes on the south edge and the
-local fabric port on the north edge. The ports are specified in :doc:`interface`.
+The chip carries six copies of vmb_top, one per emulation-processor cluster. Each copy is a hard block of 331.776 x
+166.860 um with its four channels placed inside it. Its PHY lanes leave on the south edge and the local fabric port,
+cyc_advance, clocks, resets and scan pins on the north edge. The ports are specified in :doc:`interface`, and the
+timing exceptions in :doc:`exceptions`.
 
-Clocks
-------
+Hand-off views
+--------------
 
-- clk_core comes from the chip PLL at 1,125 MHz. Port budgets count from the mean clock arrival at our registers, so
-  the fabric's registers on the local port must be balanced to ours. The block's own tree adds its insertion delay,
-  which is at most 350 ps at the top's flops and 595 ps at the channels' flops.
-- clk_scan is used only in shift mode (scan_mode = 1). It is muxed onto the core tree inside the block.
-- The divided clocks are made inside each channel and are not pins. Each channel's phy_clk is its forwarded
-  quarter-rate clock (clk_quarter_fwd). The PHY's fabric side times phy_rx_data and phy_tx_data against it with
-  1,420 ps each way. phy_clk stays high while that channel's link is in reset.
+``make handoff`` gathers each level's views under build/handoff/vmb_top/ and build/handoff/vmb_channel/. The views
+come from the level's routed database through the flow's own stages, and manifest.tsv lists every file with its
+checksum, the stage that made it, the newest commit that changed an input of that stage, and the verdict of any report.
 
-Resets
-------
+=============== =======================================================================================================
+View            Files and how the cluster uses them
+=============== =======================================================================================================
+GDS             vmb_top.gds, merged into the cluster's layout. It contains the four channels. The SRAMs are empty cells
+                (fakeram_256x64), because the kit has only their abstract, and must be filled from the SRAM's own
+                layout at the merge.
+Abstract        vmb_top.lef, for placement and routing over the block. Every layer that the block uses, M1 to M7, is
+                obstructed whole, so the cluster routes over it on M8 and M9 only.
+Liberty         vmb_top_ss.lib, _tt.lib and _ff.lib, for the cluster's timing, one corner a session. Each was written
+                with that corner alone loaded and with no input driver, so the cluster's own drivers are timed into
+                it. Every arc, the PHY ports' included, counts from the clk_core pin.
+Netlists        vmb_top.v and vmb_channel.v, for flat timing and simulation. The top instantiates vmb_channel four
+                times.
+SPEF            vmb_top_ss.spef and vmb_channel_ss.spef, with _tt and _ff, for flat timing. The channel's is read once
+                for each instance (read_spef -path u_channelN). The kit has one set of extraction rules, so the three
+                corners carry the same wires.
+SDC             vmb_top.func.sdc and .shift.sdc as committed, with the .electrical.sdc that they source. They also
+                source /opt/signoff/sdc.tcl for the port budgets against the mean clock arrival.
+Resolved SDC    vmb_top.func.resolved.sdc and .shift.resolved.sdc, the same constraints as the timer reads them on the
+                routed layout, with every reference pin resolved, for tools without that file.
+Scan chains     vmb_top_scan_chains.txt, the 24 chains in order, with their parity.
+Crossing report crossing_registers.rpt, the arrivals at every register of the paths between ratios, flat, per channel,
+                at SS and FF. The channel's folder has its own clock reports (vmb_channel_SS.rpt and _FF.rpt).
+=============== =======================================================================================================
 
-rst_core_n and link_rst_n[3:0] are asynchronous at the pins and are synchronized inside. Hold rst_core_n low for at
-least 8 core cycles and each link_rst_n for at least 16. After rst_core_n the block writes every line for 256 cycles
-before lf_req_ready rises, and the emulated memory then reads all zero at committed cycle 0.
+The PHY band
+------------
+
+A band of eight standard-cell rows (2.16 um) lies between the south die edge and the channels. It holds one BUFx4 for
+each of the 2,060 PHY ports, placed under the channel pin that it serves. Each port pin is on M5 at the die edge,
+straight below that channel pin and as wide. phy_clk and its data pass through the same buffer cell, so both see the
+same delay at the edge, and clk_quarter_fwd is defined on the chN_phy_clk port past its buffer.
+
+The PHY abuts the south edge with its fabric-side pins on the block's port pins, in lane order 0 to 3 from west to
+east. No wire or buffer of the cluster is placed between them.
+
+What the cluster must meet
+--------------------------
+
+The port budgets count from the mean clock arrival at our registers, so the cluster's registers on the local port
+and cyc_advance must be clocked at that mean. Our tree adds at most 350 ps to the top's registers and 595 ps to the
+channels' (run record 09 measured 300.4 to 328.6 ps at the top's registers at SS).
+
+================================== =====================================================================================
+Port                               Requirement
+================================== =====================================================================================
+clk_core                           1,125 MHz from the chip PLL, balanced to the cluster's registers as above
+clk_scan                           Up to 200 MHz, shift mode only (scan_mode = 1)
+lf_req_*, lf_rsp_ready             Valid at most 490 ps after the clock edge, changing no sooner than the edge
+lf_req_ready, lf_rsp_*, lf_squash  The cluster keeps 490 ps from their arrival to the edge that takes them, and needs
+                                   no hold
+cyc_advance                        A one-cycle pulse, valid at most 445 ps after the edge
+chN_phy_rx_*                       Launched by the PHY from a rising edge of chN_phy_clk at our pin, changing no sooner
+                                   than that edge and valid at most 1,420 ps after it
+chN_phy_tx_*                       Taken by the PHY at the next rising edge of chN_phy_clk, with 1,420 ps of setup and
+                                   no hold
+rst_core_n                         Low for at least 8 core cycles, asynchronous at the pin
+link_rst_n[k]                      Low for at least 16 core cycles, asynchronous at the pin
+scan_mode, scan_en                 Static, both 0 in functional mode and both 1 to shift
+scan_in, scan_out                  In shift mode, 2,000 ps each way against clk_scan. The PHY inputs must not change
+                                   sooner than 150 ps after a clk_scan edge, because the channel registers that take
+                                   them are clocked up to 80 ps after the top's mean
+================================== =====================================================================================
+
+The reset lengths count core cycles from the first rising edge of clk_core at which the reset is low at the pin. Both
+resets are synchronized inside, so the cluster need not time them. After a shift the flops hold chain data, and both
+resets must be applied before the block is used in functional mode.
+
+The divided clocks are made inside each channel and are not pins. phy_clk is a 50% clock at the quarter rate, rising
+with clk_quarter, and stays high while its link is in reset.
 
 The cluster and its partners
 ----------------------------
@@ -37,38 +98,28 @@ The cluster and its partners
 - A configuration flit from any channel sets the block's bank enables and hash seed. The seed takes effect at the
   next clearing of the signatures.
 
-Test
+Scan
 ----
 
 There are 24 scan chains: chains 0 to 7 are the top's own and chains 8 + 4k to 11 + 4k are channel k's. Shift with
-scan_mode = 1 and scan_en = 1 at up to 200 MHz. The chains invert at every stage, because the kit's scan flop has only
-an inverted output; the chain list with its parity is written by the flow (build/flow/<level>/scan_chains.txt).
+scan_mode = 1 and scan_en = 1. The chains invert at every stage, because the kit's scan flop has only an inverted
+output. The chain list with its parity is among the hand-off views.
 
-Power and layers
-----------------
+Power
+-----
 
-The top routes on M1 to M7 and brings its supplies out on M7 straps. The channels route on M1 to M6 with their supply
-pins on M6, joined by the top's M7 straps. The static IR-drop budget of 3% is shared 1% to the channels and 2% to the
-top, with 3.5 mW for each SRAM, so the chip's grid must deliver the supply at the block's M7 pins within its own
-budget.
+The supplies are VDD and VSS. The top routes on M1 to M7 and brings its supplies out on M7 straps, which also join the
+channels' M6 supply pins. The static IR-drop limit of 3% per rail is shared between the levels, since their drops add:
+1% inside each channel, from its M6 pins, and 2% across the top, from its M7 straps, at 3.5 mW for each SRAM. The
+chip's grid above M7, from the bumps to those straps, is not part of this share and needs its own budget.
 
-Hand-off views
---------------
+Estimates
+---------
 
-Each level's views are built by make from the committed files (``make flow-channel-backend``, then
-``make flow-top-backend``), and none is committed:
+The SRAM has a typical view only, which the constraints derate by 10% each way at SS and FF. These figures rest on it
+and are estimates:
 
-================================== ==================================================================================
-View                               Where
-================================== ==================================================================================
-GDS                                build/flow/<level>/<level>.gds (the SRAMs stay empty cells, since the kit has only
-                                   their abstract)
-Abstract LEF                       build/flow/<level>/final/<level>.lef
-Liberty at SS, TT and FF           build/flow/<level>/final/<level>_ss.lib, _tt.lib, _ff.lib, each written in a
-                                   session with one corner loaded and from constraints with no input driver
-Netlist                            build/flow/<level>/final/<level>.v
-Routed database                    build/flow/<level>/8_final.odb
-Scan chains                        build/flow/<level>/scan_chains.txt
-SPEF per corner                    build/signoff/<level>/parasitics/ after ``signoff run signoff/<level>.toml``
-SDC by mode                        constraints/<level>.func.sdc and .shift.sdc
-================================== ==================================================================================
+- Every slack at an SRAM pin or through an SRAM, at both corners. This covers the paired read with its stamp compare
+  and select, and hold at the SRAM inputs.
+- The lead of the SRAM clock pins over their bank's registers.
+- Power and static IR drop, which take 3.5 mW for each SRAM from the specification rather than from a model.

@@ -207,6 +207,9 @@ foreach key [lsort [array names group_pins]] {
 # Every pair of registers joined by logic whose clocks are of different ratios is judged. Pairs are found from each
 # divided-clock register, backwards from its D pin and forwards from its outputs, because every crossing has a
 # divided-clock register at one end. The report gives each crossing register once, with its worst partner.
+# Each pair is also filed under its channel and path: port (the top's core registers and the channel's half-rate
+# ones), gearbox (half and quarter rate in the channel), squash (the top's core registers to the channel's quarter-rate
+# ones) and retime (the channel's own core registers to its divided ones).
 proc register_of_pin {pin} {
   if {[get_property $pin is_port]} {
     return ""
@@ -220,17 +223,53 @@ proc register_of_pin {pin} {
   return ""
 }
 
+set rate_order {core half quarter}
+
+# {instance path faster_register slower_register}
+proc crossing_path {launch capture} {
+  global pin_clock pin_partition rate_order
+  if {[lsearch $rate_order [domain_of $pin_clock($launch)]] < [lsearch $rate_order [domain_of $pin_clock($capture)]]} {
+    lassign [list $launch $capture] fast slow
+  } else {
+    lassign [list $capture $launch] fast slow
+  }
+  set fast_partition $pin_partition($fast)
+  set slow_partition $pin_partition($slow)
+  set path other
+  switch -- [domain_of $pin_clock($fast)],[domain_of $pin_clock($slow)] {
+    core,half -
+    core,quarter {
+      if {$fast_partition eq $slow_partition} {
+        set path retime
+      } elseif {$fast_partition eq "vmb_top"} {
+        set path [expr {[domain_of $pin_clock($slow)] eq "half" ? "port" : "squash"}]
+      }
+    }
+    half,quarter {
+      if {$fast_partition eq $slow_partition} {
+        set path gearbox
+      }
+    }
+  }
+  return [list $slow_partition $path $fast $slow]
+}
+
 array set pair_seen {}
 array set partners {}
 array set worst_partner {}
 array set clock_pair_count {}
+array set path_pairs {}
+array set path_failures {}
+array set path_worst {}
+array set path_fast {}
+array set path_slow {}
 set crossing_count 0
 set crossing_failures 0
 set crossing_worst 0.0
 
 proc add_pair {launch capture} {
   global pair_seen partners worst_partner clock_pair_count crossing_count crossing_failures crossing_worst
-  global pin_arrival pin_clock crossing_limit
+  global pin_arrival pin_clock crossing_limit path_pairs path_failures path_worst path_fast path_slow
   if {[info exists pair_seen($launch,$capture)]} {
     return
   }
@@ -244,10 +283,25 @@ proc add_pair {launch capture} {
   if {abs($difference) > abs($crossing_worst)} {
     set crossing_worst $difference
   }
+
+  # By path, the difference is the slower clock's register less the faster clock's.
+  lassign [crossing_path $launch $capture] instance path fast slow
+  set key [list $instance $path [domain_of $pin_clock($fast)] [domain_of $pin_clock($slow)]]
+  set lag [expr {$pin_arrival($slow) - $pin_arrival($fast)}]
+  incr path_pairs($key)
+  if {abs($lag) > $crossing_limit} {
+    incr path_failures($key)
+  }
+  if {![info exists path_worst($key)] || abs($lag) > abs($path_worst($key))} {
+    set path_worst($key) $lag
+  }
+  dict set path_fast($key) $fast 1
+  dict set path_slow($key) $slow 1
+
   foreach {register partner} [list $launch $capture $capture $launch] {
     incr partners($register)
     if {![info exists worst_partner($register)] || abs($difference) > abs([lindex $worst_partner($register) 1])} {
-      set worst_partner($register) [list $partner $difference]
+      set worst_partner($register) [list $partner $difference $path]
     }
   }
 }
@@ -286,17 +340,55 @@ foreach key [lsort [array names clock_pair_count]] {
   puts $out [format "%-16s %-16s %9d" $launch_clock $capture_clock $clock_pair_count($key)]
 }
 
+# {count minimum maximum} of one side's registers
+proc side_arrivals {registers} {
+  set names [dict keys $registers]
+  lassign [arrival_stats $names] minimum maximum
+  return [list [llength $names] $minimum $maximum]
+}
+
+puts $out ""
+puts $out "# CROSSING PATHS BY INSTANCE"
+puts $out "# Difference is the slower clock's register less the faster clock's, worst over the path's pairs."
+puts $out [format "%-12s %-8s %-8s %-8s %8s %6s %9s %9s %6s %9s %9s %10s %6s %s" instance path fast slow pairs \
+  fast_n fast_min fast_max slow_n slow_min slow_max difference limit result]
+foreach key [lsort [array names path_pairs]] {
+  lassign $key instance path fast_domain slow_domain
+  lassign [side_arrivals $path_fast($key)] fast_count fast_min fast_max
+  lassign [side_arrivals $path_slow($key)] slow_count slow_min slow_max
+  set result PASS
+  if {[info exists path_failures($key)]} {
+    set result FAIL
+    fail [format "%s %s %s to %s: %d of %d pairs differ by more than %d ps (worst %.1f ps)" $instance $path \
+      $fast_domain $slow_domain $path_failures($key) $path_pairs($key) $crossing_limit $path_worst($key)]
+  }
+  puts $out [format "%-12s %-8s %-8s %-8s %8d %6d %9.1f %9.1f %6d %9.1f %9.1f %10.1f %6d %s" $instance $path \
+    $fast_domain $slow_domain $path_pairs($key) $fast_count $fast_min $fast_max $slow_count $slow_min $slow_max \
+    $path_worst($key) $crossing_limit $result]
+}
+
+# Flat, each channel must show the three paths between ratios that the specification names.
+if {$level eq "flat"} {
+  foreach instance [lrange $expected_partitions 1 end] {
+    foreach {path fast_domain slow_domain} {port core half gearbox half quarter squash core quarter} {
+      if {![info exists path_pairs([list $instance $path $fast_domain $slow_domain])]} {
+        fail "no $path crossing from $fast_domain to $slow_domain in $instance"
+      }
+    }
+  }
+}
+
 puts $out ""
 puts $out "# CROSSING REGISTERS"
 puts $out "# Difference is the capture register's arrival less the launch register's, for the worst partner."
-puts $out [format "%-48s %-14s %9s %8s  %-48s %-14s %9s %10s %s" register clock arrival partners worst_partner \
-  partner_clock arrival difference result]
+puts $out [format "%-48s %-14s %9s %8s  %-48s %-14s %9s %10s %-8s %s" register clock arrival partners worst_partner \
+  partner_clock arrival difference path result]
 foreach name [lsort [array names partners]] {
-  lassign $worst_partner($name) partner difference
+  lassign $worst_partner($name) partner difference path
   set result [expr {abs($difference) > $crossing_limit ? "FAIL" : "PASS"}]
-  puts $out [format "%-48s %-14s %9.1f %8d  %-48s %-14s %9.1f %10.1f %s" [file dirname $name] $pin_clock($name) \
-    $pin_arrival($name) $partners($name) [file dirname $partner] $pin_clock($partner) $pin_arrival($partner) \
-    $difference $result]
+  puts $out [format "%-48s %-14s %9.1f %8d  %-48s %-14s %9.1f %10.1f %-8s %s" [file dirname $name] \
+    $pin_clock($name) $pin_arrival($name) $partners($name) [file dirname $partner] $pin_clock($partner) \
+    $pin_arrival($partner) $difference $path $result]
 }
 if {$level ne "vmb_top" && $crossing_count == 0} {
   fail "no crossing register pair found"
@@ -308,8 +400,12 @@ if {$crossing_failures > 0} {
 
 # RESULT
 puts $out ""
+puts $out "# RESULT"
 foreach message $failures {
   puts $out "FAIL: $message"
+}
+if {[llength $failures] == 0} {
+  puts $out "PASS"
 }
 close $out
 puts [format "clock_report %s %s: %d registers, %d crossing pairs, worst crossing difference %.1f ps" $level \

@@ -130,6 +130,61 @@ $(foreach corner,$(OWN_CORNERS),$(eval $(call own_flat_run,clock-report-flat-$(c
 $(foreach corner,$(OWN_CORNERS),$(eval clock-report-flat: clock-report-flat-$(corner)))
 clock-report: clock-report-flat
 
+# CROSSING REGISTERS
+# The flat clock report at each corner, gathered by channel, path and corner into a hand-off report and the summary
+# kept in runs/. The summary judges each corner's report itself, so a corner whose run fails still shows there.
+OWN_CROSSING := build/own/crossing
+OWN_CROSSING_CORNERS := $(addprefix crossing-report-,$(OWN_CORNERS))
+OWN_CROSSING_SUMMARY ?= runs/crossing_registers.rst
+OWN_CROSSING_SOURCE = $(OWN_FINAL_NETLIST_vmb_top) and $(OWN_FINAL_NETLIST_vmb_channel) with their SPEF
+
+.PHONY: crossing-report crossing-cases $(OWN_CROSSING_CORNERS)
+
+$(OWN_CROSSING_CORNERS): crossing-report-%:
+	@mkdir -p $(OWN_CROSSING)
+	@rm -f $(OWN_CROSSING)/flat_$*.rpt
+	@$(OWN_FLAT_ENV) FLOW_CORNER=$* FLAT_TOP_SPEF=$(OWN_SPEF_vmb_top_$*) FLAT_CHANNEL_SPEF=$(OWN_SPEF_vmb_channel_$*) \
+	  REPORT_LEVEL=flat REPORT_SDC=constraints/vmb_top.func.sdc REPORT_OUT=$(OWN_CROSSING)/flat_$*.rpt \
+	  $(OWN_STA) scripts/clock_report.tcl > $(OWN_CROSSING)/flat_$*.log 2>&1; status=$$?; \
+	  grep '^clock_report' $(OWN_CROSSING)/flat_$*.log || tail -20 $(OWN_CROSSING)/flat_$*.log; exit $$status
+
+crossing-report:
+	@rm -f $(OWN_CROSSING)/crossing_registers.rpt
+	-@$(MAKE) --no-print-directory -k $(OWN_CROSSING_CORNERS)
+	@python3 scripts/crossing_summary.py $(foreach corner,$(OWN_CORNERS),--report $(corner) $(OWN_CROSSING)/flat_$(corner).rpt) \
+	  --out $(OWN_CROSSING)/crossing_registers.rpt --summary $(OWN_CROSSING_SUMMARY) --source "$(OWN_CROSSING_SOURCE)"
+
+# The channel's own report for its hand-off, from the routed database that signoff extracted.
+OWN_CROSSING_CHANNEL := $(addprefix crossing-report-vmb_channel-,$(OWN_CORNERS))
+.PHONY: $(OWN_CROSSING_CHANNEL)
+
+$(OWN_CROSSING_CHANNEL): crossing-report-vmb_channel-%:
+	@mkdir -p $(OWN_CROSSING)
+	@rm -f $(OWN_CROSSING)/vmb_channel_$*.rpt
+	@$(OWN_ENV) FLOW_CORNER=$* REPORT_LEVEL=vmb_channel REPORT_INPUT=$(CURDIR)/$(OWN_CLOCK_DB_vmb_channel) \
+	  REPORT_SPEF=$(OWN_CLOCK_SPEF_vmb_channel_$*) REPORT_SDC=constraints/vmb_channel.func.sdc \
+	  REPORT_OUT=$(OWN_CROSSING)/vmb_channel_$*.rpt $(OWN_OPENROAD) scripts/clock_report.tcl \
+	  > $(OWN_CROSSING)/vmb_channel_$*.log 2>&1; status=$$?; \
+	  grep '^clock_report' $(OWN_CROSSING)/vmb_channel_$*.log || tail -20 $(OWN_CROSSING)/vmb_channel_$*.log; exit $$status
+
+# Channel 2's port register in the top is clocked 208 ps late at SS and 116 ps at FF, so the port crossing of that
+# channel alone must fail, in the clock report and in the summary.
+own_crossing_case = $(OWN_ENV) FLOW_CORNER=$(1) REPORT_LEVEL=flat REPORT_SDC=tests/cases/crossing_late_port.sdc \
+  FLAT_TOP_NETLIST=tests/cases/crossing_late_port_top.v FLAT_CHANNEL_NETLIST=tests/cases/crossing_late_port_channel.v \
+  FLAT_TOP_SPEF=tests/cases/flat_timing_clock_only.spef FLAT_CHANNEL_SPEF=tests/cases/flat_timing_clock_only.spef \
+  REPORT_OUT=$(OWN_BUILD)/cases/crossing_late_port_$(1).rpt $(OWN_STA) scripts/clock_report.tcl
+OWN_CASE_CROSSING_SUMMARY = python3 scripts/crossing_summary.py \
+  --report SS $(OWN_BUILD)/cases/crossing_late_port_SS.rpt --report FF $(OWN_BUILD)/cases/crossing_late_port_FF.rpt \
+  --out $(OWN_BUILD)/cases/crossing_late_port.rpt --summary $(OWN_BUILD)/cases/crossing_late_port.rst \
+  --source tests/cases/crossing_late_port_top.v
+
+crossing-cases: | $(FLOW_LIBS)
+	$(call own_expect_failure,$(call own_crossing_case,SS),crossing_late_port_SS,u_channel2 port core to half: 1 of 1 pairs differ by more than 100 ps)
+	$(call own_expect_failure,$(call own_crossing_case,FF),crossing_late_port_FF,u_channel2 port core to half: 1 of 1 pairs differ by more than 100 ps)
+	$(call own_expect_failure,$(OWN_CASE_CROSSING_SUMMARY),crossing_summary_late_port,FF: u_channel2 port core to half: worst difference -107.3 ps)
+
+own-cases: crossing-cases
+
 # BAD INPUTS
 # Each case must make its script exit with 1 and print the stated line; a pass or any other failure stops the target.
 define own_expect_failure
