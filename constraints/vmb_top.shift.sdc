@@ -19,9 +19,9 @@ set clocked_inputs [get_ports {scan_en scan_in* lf_req_valid lf_req_data* lf_rsp
 set_input_delay {*}$scan_arrival -max 2000 $clocked_inputs
 set_input_delay {*}$scan_arrival -min 0 $clocked_inputs
 
-# The PHY inputs go straight to the channels' pins, with no room for a buffer under the channels, and the channels'
-# registers are clocked up to 80 ps after the top's mean. The tester therefore changes them no sooner than 150 ps
-# after the scan clock's edge.
+# The PHY inputs reach the channels' registers through one port buffer, and those registers are clocked up to 80 ps
+# after the top's mean (run record 09). The tester therefore changes them no sooner than 150 ps after the scan
+# clock's edge.
 set_input_delay {*}$scan_arrival -max 2000 [get_ports ch*_phy_rx_*]
 set_input_delay {*}$scan_arrival -min 150 [get_ports ch*_phy_rx_*]
 
