@@ -30,7 +30,7 @@ if {[regsub {x1_} $source_master {x2_} stronger]} {
   $source_inst swapMaster [$db findMaster $stronger]
 }
 
-# The mux cell drives one buffer beside it and nothing else. Loaded with the tree's root and two BUFx24 over 30 to
+# The mux cell drives one BUFx16f beside it and nothing else. Loaded with the tree's root and two BUFx24 over 30 to
 # 55 um of wire, it took 100 ps with a 139 ps edge.
 set mux_box [$source_inst getBBox]
 set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_$vt_first] clk_source]
@@ -69,6 +69,10 @@ foreach iterm [concat $channel_pins $sram_pins] {
 set clock_buffers [list BUFx8_ASAP7_75t_$vt_first BUFx12_ASAP7_75t_$vt_first BUFx16f_ASAP7_75t_$vt_first]
 clock_tree_synthesis -clk_nets [$source_net getName] -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 16 -buf_list $clock_buffers -root_buf [lindex $clock_buffers end]
+
+# The tree builder moves the source buffer to its root, 29 um from the mux in the first run, which left the mux cell
+# driving that wire (61 ps). The buffer goes back beside the mux.
+$buffer setLocation [$mux_box xMin] [$mux_box yMin]
 detailed_placement
 
 # PORT BUDGETS AFTER THE TREE
@@ -126,11 +130,11 @@ dict for {pair iterms} $pairs {
 }
 
 # Each feed has one BUFx24 at the middle of its ends, which drives a trunk along them. The channels' pins hang on
-# the trunk, and each SRAM pair has a BUFx24 at its end for the wire up the gap and the two 25 fF clock pins. A first
-# try with a balanced tree of BUFx16f, a level for each halving, put every end 30 to 45 ps after its target, because
-# each level took 30 to 50 ps where the register tree leaves a channel feed about 70 ps from the source.
+# the trunk, and each SRAM pair has a BUFx16f at its end for the wire up the gap and the two 25 fF clock pins. Trials
+# are in run record 11: a balanced tree of BUFx16f, a level for each halving, put every end 30 to 45 ps after its
+# target, and a trunk for each two channels or a source of their own slowed the register tree or the channels.
 set trunk_cell BUFx24_ASAP7_75t_$vt_first
-set end_cell BUFx24_ASAP7_75t_$vt_first
+set end_cell BUFx16f_ASAP7_75t_$vt_first
 
 proc place_buffer {master name x y} {
   set block [ord::get_db_block]
@@ -198,8 +202,8 @@ proc feed_target {end} {
   return [expr {[mean_of_pins $register_pins] - $channel_clock_latency}]
 }
 
-# The register tree is held back by whole buffers at its root while a feed would still arrive after its target, and
-# while the latest register stays within the insertion limit less one stage.
+# The register tree is held back by small buffers at its root while a feed would still arrive after its target, and
+# while the latest register stays 10 ps inside the insertion limit, which routing took up to 7 ps of in run 09.
 set register_root_pins {}
 foreach iterm [$source_net getITerms] {
   if {[$iterm isInputSignal] && ![string match clk_*_feed* [[$iterm getInst] getName]]} {
@@ -209,7 +213,7 @@ foreach iterm [$source_net getITerms] {
 
 set register_limit 350.0
 set hold_stage 0
-set step 30.0
+set step 15.0
 while {1} {
   set late 0.0
   foreach feed $feeds {
@@ -221,7 +225,7 @@ while {1} {
     break
   }
   set before [mean_of_pins $register_pins]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt_first -load_pins [get_pins $register_root_pins] \
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_$vt_first -load_pins [get_pins $register_root_pins] \
     -location [centre_of_pins $register_root_pins] -buffer_name clk_register_hold$hold_stage \
     -net_name clk_register_held$hold_stage
   set register_root_pins [list clk_register_hold$hold_stage/A]
