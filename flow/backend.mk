@@ -47,12 +47,13 @@ $(eval $(call flow_stage,vmb_top,6_2_hold.odb,$(FLOW_TOP)/6_1_tree.odb,FLOW_CORN
 $(eval $(call flow_stage,vmb_top,6_cts.odb,$(FLOW_TOP)/6_2_hold.odb,FLOW_CORNER=FF FLOW_MODE=shift $(FLOW_OPENROAD),$(FLOW_DIR)/hold.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_TOP_SHIFT_SDC)))
 $(eval $(call flow_stage,vmb_top,7_1_grt.odb,$(FLOW_TOP)/6_cts.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/global_route.tcl,$(FLOW_DIR)/layers.tcl $(FLOW_DIR)/clock_arrivals.tcl $(FLOW_TOP_FUNC_SDC)))
 $(eval $(call flow_stage,vmb_top,7_route.odb,$(FLOW_TOP)/7_1_grt.odb,FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/route.tcl,$(FLOW_DIR)/layers.tcl))
-# On the routed database, with extracted parasitics: tie splits, hold and slew repair at FF with incremental routing,
-# then the last setup misses by threshold swaps alone at SS, on the repaired layout extracted again.
-$(eval $(call flow_stage,vmb_top,7_route.spef,$(FLOW_TOP)/7_route.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/extract.tcl))
-$(eval $(call flow_stage,vmb_top,7_2_repair.odb,$(FLOW_TOP)/7_route.odb,FLOW_CORNER=FF FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/eco_repair.tcl,$(FLOW_TOP)/7_route.spef $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/fanout_tree.tcl $(FLOW_DIR)/layers.tcl $(FLOW_TOP_FUNC_SDC)))
-$(eval $(call flow_stage,vmb_top,7_2_repair.spef,$(FLOW_TOP)/7_2_repair.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/extract.tcl))
-$(eval $(call flow_stage,vmb_top,7_3_eco.odb,$(FLOW_TOP)/7_2_repair.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/eco.tcl,$(FLOW_TOP)/7_2_repair.spef $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/clock_arrivals.tcl $(FLOW_TOP_FUNC_SDC)))
+# On the routed database with its wires extracted: the last hold buffers at FF, legalized and routed again
+# incrementally, then threshold swaps at SS for slew and the last setup misses, on that layout extracted again. The
+# router takes every net again from its guides, so the hold stage costs a whole detailed route.
+$(eval $(call flow_stage,vmb_top,7_route_rc.spef,$(FLOW_TOP)/7_route.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/extract.tcl))
+$(eval $(call flow_stage,vmb_top,7_2_repair.odb,$(FLOW_TOP)/7_route.odb,FLOW_CORNER=FF FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_route_rc.spef FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/eco_repair.tcl,$(FLOW_TOP)/7_route_rc.spef $(FLOW_DIR)/layers.tcl $(FLOW_TOP_FUNC_SDC)))
+$(eval $(call flow_stage,vmb_top,7_2_repair_rc.spef,$(FLOW_TOP)/7_2_repair.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/extract.tcl))
+$(eval $(call flow_stage,vmb_top,7_3_eco.odb,$(FLOW_TOP)/7_2_repair.odb,FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_2_repair_rc.spef $(FLOW_OPENROAD),$(FLOW_DIR)/eco.tcl,$(FLOW_TOP)/7_2_repair_rc.spef $(FLOW_DIR)/reports.tcl $(FLOW_TOP_FUNC_SDC)))
 $(eval $(call flow_stage,vmb_top,8_final.odb,$(FLOW_TOP)/7_3_eco.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/finish.tcl))
 # The SRAMs have an abstract and no layout in the kit, so they stay empty cells in the GDS. The top's SLVT cells come
 # with the macros' files.
@@ -79,3 +80,29 @@ $(FLOW_CHANNEL_FINAL)/vmb_channel.v: | $(FLOW_CHANNEL)/logs/final
 
 flow-channel-backend: $(FLOW_CHANNEL_FINAL)/vmb_channel.v
 flow-top-backend: $(FLOW_TOP)/vmb_top.gds $(FLOW_TOP)/scan_chains.txt $(FLOW_TOP_FINAL_VIEWS)
+
+# ECO STAGE CASES
+# The hold ECO must fail, writing no database, on a routed channel with a supply plate shorting its wires and on one
+# with a net whose wires and guides are gone. Each case takes a whole detailed route, 30 to 50 minutes, so it runs
+# outside CI.
+FLOW_ECO_CASES := $(FLOW_BUILD)/eco_cases
+FLOW_ECO_ENV = LEVEL=vmb_channel FLOW_SDC=$(CURDIR)/constraints/vmb_channel.func.sdc FLOW_REPORTS=$(CURDIR)/$(FLOW_ECO_CASES)
+
+.PHONY: flow-eco-cases
+flow-eco-cases: $(FLOW_CHANNEL)/7_route.odb
+	@mkdir -p $(FLOW_ECO_CASES)
+	@set -e; for case in eco_route_short:"routing violations" eco_route_open:"signal nets without wires"; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  $(FLOW_ECO_ENV) FLOW_INPUT=$(CURDIR)/$< FLOW_OUTPUT=$(CURDIR)/$(FLOW_ECO_CASES)/$$name.odb \
+	    $(call flow_threads,vmb_channel,$(FLOW_OPENROAD)) tests/cases/$$name.tcl > $(FLOW_ECO_CASES)/$$name.log 2>&1; \
+	  $(FLOW_ECO_ENV) FLOW_INPUT=$(CURDIR)/$(FLOW_ECO_CASES)/$$name.odb FLOW_OUTPUT=$(CURDIR)/$(FLOW_ECO_CASES)/$$name.spef \
+	    $(call flow_threads,vmb_channel,$(FLOW_OPENROAD)) $(FLOW_DIR)/extract.tcl >> $(FLOW_ECO_CASES)/$$name.log 2>&1; \
+	  if $(FLOW_ECO_ENV) FLOW_CORNER=FF FLOW_ROUTE_ITERATIONS=6 FLOW_SPEF=$(CURDIR)/$(FLOW_ECO_CASES)/$$name.spef \
+	    FLOW_INPUT=$(CURDIR)/$(FLOW_ECO_CASES)/$$name.odb FLOW_OUTPUT=$(CURDIR)/$(FLOW_ECO_CASES)/$${name}_repair.odb \
+	    $(call flow_threads,vmb_channel,$(FLOW_OPENROAD)) $(FLOW_DIR)/eco_repair.tcl > $(FLOW_ECO_CASES)/$${name}_repair.log 2>&1; \
+	  then echo "case $$name: the ECO stage passed"; exit 1; fi; \
+	  grep -q "$$expected" $(FLOW_ECO_CASES)/$${name}_repair.log \
+	    || { tail -5 $(FLOW_ECO_CASES)/$${name}_repair.log; echo "case $$name: failed without '$$expected'"; exit 1; }; \
+	  test ! -f $(FLOW_ECO_CASES)/$${name}_repair.odb; \
+	  echo "case $$name: fails as expected: $$expected"; \
+	done

@@ -1,63 +1,131 @@
 source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/clock_arrivals.tcl
 source $::env(FLOW_DIR)/reports.tcl
 set reports $::env(FLOW_REPORTS)
 set stage [file rootname [file tail [file rootname $::env(FLOW_OUTPUT)]]]
+set block [ord::get_db_block]
+set db [ord::get_db]
 
 # CONSTRAINTS AND PARASITICS
-# The routed wires come extracted with the platform's rules, and the derates are sign-off's.
+# The routed wires come extracted with the platform's rules, and the derates come with the constraints.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
-read_spef [file rootname $::env(FLOW_INPUT)].spef
+read_spef $::env(FLOW_SPEF)
+
+# Every change in this stage is a threshold swap. The twins share footprint and pins, so the routed wires stay as they
+# are. The resizer is not used, because it crashes on a routed database whose global routes are not loaded.
+set vt_rank {R 0 L 1 SL 2}
+
+# SLEW AND CAPACITANCE
+# Misses that remain on the routed database are repaired only by swapping the driver to its fastest twin. Ports held
+# by case analysis are freed for this check, because sign-off judges their nets as well.
+set held_ports [concat $case_analysis_ports scan_en]
+foreach port $held_ports {
+  unset_case_analysis [get_ports $port]
+}
+report_check_types -max_slew -max_capacitance -violators -max_count 100000 -digits 3 > $reports/${stage}_electrical_before.txt
+
+set reasons [dict create]
+set driver_reasons [dict create]
+set sized 0
+set file [open $reports/${stage}_electrical_before.txt]
+foreach line [split [read $file] \n] {
+  if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name] || [dict exists $reasons $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    dict set reasons $name "a port"
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    dict set reasons $name "driven by a port"
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set driver_name [$inst getName]
+  if {![dict exists $driver_reasons $driver_name]} {
+    if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [[$inst getMaster] getName] -> base vt]} {
+      dict set driver_reasons $driver_name "driven by [[$inst getMaster] getName]"
+    } else {
+      set best $vt
+      foreach {twin rank} $vt_rank {
+        if {$rank > [dict get $vt_rank $best] && [$db findMaster $base$twin] ne "NULL"} {
+          set best $twin
+        }
+      }
+      if {$best eq $vt} {
+        dict set driver_reasons $driver_name "driver $driver_name has no faster twin"
+      } else {
+        $inst swapMaster [$db findMaster $base$best]
+        dict set driver_reasons $driver_name "driver $driver_name swapped from $vt to $best"
+        incr sized
+      }
+    }
+  }
+  dict set reasons $name [dict get $driver_reasons $driver_name]
+}
+close $file
+
+report_check_types -max_slew -max_capacitance -violators -max_count 100000 -digits 3 > $reports/${stage}_electrical.txt
+set remaining 0
+set file [open $reports/${stage}_electrical.txt]
+foreach line [split [read $file] \n] {
+  if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name] && [incr remaining] <= 20} {
+    set reason [expr {[dict exists $reasons $name] ? [dict get $reasons $name] : "new after the swaps"}]
+    puts "eco: not repaired: [string trim $line], $reason"
+  }
+}
+close $file
+puts "eco: $sized drivers swapped to a faster twin for slew or capacitance, $remaining pins still over a limit\
+  ([file tail $reports/${stage}_electrical.txt])"
+foreach port $held_ports {
+  set_case_analysis 0 [get_ports $port]
+}
 
 # SETUP BY THRESHOLD SWAP
-# The last setup misses are closed by swapping cells to their SLVT twins, which have the same footprint and pins, so
-# the routed wires stay as they are. Every cell on a path that misses setup by less than the margin is swapped, a round at a time, until
-# no such path is left. The swaps are made here rather than by the resizer, which crashes on a routed database
-# whose global routes are not loaded.
+# Every cell on a path that misses setup by less than the margin goes to its SLVT twin, a round at a time, until no
+# such path is left.
 report_clock_slack $reports/${stage}_before.txt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 > $reports/${stage}_setup_before.txt
-#
-# Paths into a channel are swapped up to a larger margin. The channel's timing view gives each input a fixed setup
-# time, taken from a sharp edge at the pin and against clk_core's uncertainty, whereas flat timing sees the top's own
-# slew at the pin (up to 0.17 ns) through the channel's input buffers and the divided clock's larger uncertainty.
-# Flat timing of run 09 read -6.2 ps at a channel register where the top's own timing read +66.1 ps on the same path.
-set eco_setup_margin 10
-set eco_channel_setup_margin 80
+
 set channel_inputs {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "vmb_channel"} {
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
-      lappend channel_inputs $pin
+if {[info exists channel_master]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $channel_master} {
+      lappend channel_inputs {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"]
     }
   }
 }
-puts "eco: [llength $channel_inputs] channel inputs at $eco_channel_setup_margin ps of setup margin"
-set db [ord::get_db]
+set eco_setup_margin 10
+set searches [list [list -slack_max $eco_setup_margin]]
+if {[llength $channel_inputs] > 0} {
+  # Paths into a channel get a larger margin, because the channel's timing view reads them up to 72 ps optimistic.
+  # It gives each input a fixed setup time taken from a sharp edge and against clk_core's uncertainty, while flat
+  # timing sees the top's slew at the pin through the channel's input buffers and the divided clock's larger
+  # uncertainty (run 09: -6.2 ps flat at a channel 1 register, +66.1 ps in the top's own timing).
+  set eco_channel_setup_margin 80
+  lappend searches [list -to $channel_inputs -slack_max $eco_channel_setup_margin]
+  puts "eco: [llength $channel_inputs] channel inputs at $eco_channel_setup_margin ps of setup margin"
+}
+
 for {set round 1} {$round <= 10} {incr round} {
-  set swaps 0
-  # Each search frees the paths of the one before, so the cells of a search are read before the next begins, and
-  # swapped only once both are read.
+  # A search frees the paths of the one before, so each search's cells are read before the next begins.
   set insts {}
-  foreach search [list [list -slack_max $eco_setup_margin] \
-                    [list -to $channel_inputs -slack_max $eco_channel_setup_margin]] {
+  foreach search $searches {
     foreach path [find_timing_paths -path_delay max {*}$search -group_path_count 5000 -endpoint_path_count 1] {
       foreach point [get_property $path points] {
         lappend insts [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
       }
     }
   }
+  set swaps 0
   foreach inst [lsort -unique $insts] {
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
       continue
     }
-    set master [[$inst getMaster] getName]
-    if {[regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} twin] && [$db findMaster $twin] ne "NULL"} {
+    if {[regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] {_ASAP7_75t_SL} twin] && [$db findMaster $twin] ne "NULL"} {
       $inst swapMaster [$db findMaster $twin]
       incr swaps
     }
@@ -72,13 +140,13 @@ for {set round 1} {$round <= 10} {incr round} {
 report_clock_slack $reports/${stage}_clocks.txt
 report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} -digits 1 > $reports/${stage}_setup.txt
 report_checks -path_delay min -group_path_count 1 -digits 1 > $reports/${stage}_hold.txt
-set swapped 0
-foreach inst [[ord::get_db_block] getInsts] {
+set slvt 0
+foreach inst [$block getInsts] {
   if {[string match *_SL [[$inst getMaster] getName]]} {
-    incr swapped
+    incr slvt
   }
 }
-puts "eco: $swapped cells on SLVT"
+puts "eco: $slvt cells on SLVT"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 foreach file [list ${stage}_before.txt ${stage}_clocks.txt] {

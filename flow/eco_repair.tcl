@@ -1,41 +1,34 @@
 source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/reports.tcl
 set reports $::env(FLOW_REPORTS)
 set stage [file rootname [file tail [file rootname $::env(FLOW_OUTPUT)]]]
 set block [ord::get_db_block]
 
-# ELECTRICAL AND HOLD REPAIR ON THE ROUTED DATABASE
-# Run at FF, where sign-off reads the most slew misses and every hold miss. The routed wires come extracted, so each
-# repair starts from sign-off's own figures: the first whole sign-off of the routed top read hold at FF -15.8 ps at
-# 20 SRAM inputs and slew over the limit at 78 pins, and this session reads the same. New and moved cells are
-# legalized with every other cell locked, the wires of each net that changed are taken out, and global and detailed
-# routing run again incrementally.
-
 # CONSTRAINTS AND PARASITICS
+# FF, where sign-off reads every hold miss, on the routed wires extracted. scan_en is freed as in the hold stages, so
+# that shift paths are repaired too.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
 set_dont_use $dont_use
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-read_spef [file rootname $::env(FLOW_INPUT)].spef
+read_spef $::env(FLOW_SPEF)
 source $::env(FLOW_DIR)/layers.tcl
 
-report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_electrical_before.txt
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 > $reports/${stage}_hold_before.txt
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
-# What each net connects and where each cell stands, so that the nets that change can be found afterwards.
-proc eco_net_signature {net} {
+# STATE BEFORE THE REPAIR
+# What each net connects and where, so that the nets that change can be found afterwards. Masters are compared by
+# footprint, because a threshold twin keeps the pins and the wires.
+proc net_signature {net} {
   set terms {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[[$inst getMaster] getName]"
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+    lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:$footprint"
   }
   foreach bterm [$net getBTerms] {
     lappend terms "port:[$bterm getName]"
@@ -44,10 +37,9 @@ proc eco_net_signature {net} {
 }
 set signatures [dict create]
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    dict set signatures [$net getName] [net_signature $net]
   }
-  dict set signatures [$net getName] [eco_net_signature $net]
 }
 set cells_before [dict create]
 foreach inst [$block getInsts] {
@@ -56,159 +48,27 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# TIE CELLS
-# A tie cell that serves loads far apart drives one long constant net, which sign-off judges for slew like any other
-# (a TIELO drove 20 loads across 256 um in the first routed top). Each load beyond the first gets a tie cell of its
-# own, beside it.
-set ties 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![string match TIE* [$master getName]]} {
-    continue
-  }
-  set output NULL
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set output $iterm
-    }
-  }
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    continue
-  }
-  set net [$output getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  foreach load [lrange $loads 1 end] {
-    set name [$inst getName]_split$ties
-    set tie [odb::dbInst_create $block $master $name]
-    lassign [[$load getInst] getLocation] x y
-    $tie setLocation $x $y
-    $tie setPlacementStatus PLACED
-    set tie_net [odb::dbNet_create $block ${name}_net]
-    $load disconnect
-    $load connect $tie_net
-    [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
-    incr ties
-  }
-}
-puts "eco_repair: $ties loads moved to tie cells of their own"
-
 # HOLD
-# Every endpoint is repaired to 5 ps, for the few picoseconds that the new wires may move. The new buffers' nets have
-# no extracted wires yet and count as short.
-repair_timing -hold -hold_margin 5
-
-# SLEW AND CAPACITANCE
-# Each net that comes within 20% of a slew or capacitance limit on its extracted wires gets a tree of buffers by
-# location: its loads are split into groups of at most 16 and at most 50 um across, each group gets a buffer at its
-# centre, and the new buffers are grouped again with twice the span, until the driver's own loads form one group.
-# A net whose loads already form one group gets a single buffer beside them. The
-# margin covers the corners that this session does not load: scan_mode's net read 0.40 ns at SS and less than the
-# limit at FF. scan_mode is freed first, so that its net is judged, which case analysis would hold constant.
-source $::env(FLOW_DIR)/fanout_tree.tcl
-set eco_group_size 16
-set eco_group_span 50.0
-set eco_buffer_cell BUFx4_ASAP7_75t_$vt_first
-set eco_electrical_margin 0.8
-
-# Splits a list of {pin x y} until each group has at most size entries and spans at most span database units.
-proc eco_split {loads size span} {
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $loads] == 1 || ([llength $loads] <= $size && $width + $height <= $span)} {
-    return [list $loads]
+# The last misses are repaired to 5 ps, for what the new buffers' own wires add once routed: their nets have no
+# extracted wires in this session and count as short. More than 1% of the cells in hold buffers would mean that the
+# tree or the placement's hold repair is off, so the resizer's cap (RSZ-0060) stops the stage there.
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1} message]} {
+  if {$message eq "RSZ-0060"} {
+    set message "hold repair needs more than [expr {[dict size $cells_before] / 100}] buffers, 1% of the cells"
   }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -real -index $axis [lsort -dictionary -index 0 $loads]]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [eco_split [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
-            [eco_split [lrange $sorted $half end] $size $span]]
+  error "eco_repair: $message"
 }
 
-proc eco_tree {net_name prefix} {
-  global eco_group_size eco_group_span eco_buffer_cell
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set span [expr {$eco_group_span * $dbu}]
-  set level 1
-  set built 0
-  while {1} {
-    set loads [fanout_tree_loads [get_nets $net_name]]
-    set groups [eco_split $loads $eco_group_size $span]
-    if {[llength $groups] == 1 && $level > 1} {
-      break
-    }
-    set index 0
-    foreach group $groups {
-      set x 0.0
-      set y 0.0
-      foreach load $group {
-        set x [expr {$x + [lindex $load 1]}]
-        set y [expr {$y + [lindex $load 2]}]
-      }
-      set x [expr {$x / [llength $group] / $dbu}]
-      set y [expr {$y / [llength $group] / $dbu}]
-      set name ${prefix}_eco_${level}_${index}
-      insert_buffer -buffer_cell $eco_buffer_cell -load_pins [lmap load $group {lindex $load 0}] \
-        -location [list $x $y] -buffer_name $name -net_name ${name}_net
-      incr index
-      incr built
-    }
-    set span [expr {2 * $span}]
-    incr level
-  }
-  puts "eco_repair: $net_name drives [llength $loads] loads through $built new buffers"
-}
-
-unset_case_analysis [get_ports scan_mode]
-set slew_limit [sta::time_sta_ui [rsz::default_max_slew]]
-set_max_transition [expr {$eco_electrical_margin * $slew_limit}] [current_design]
-set electrical_file $reports/${stage}_electrical_repair.txt
-report_check_types -max_slew -max_capacitance -violators > $electrical_file
-set repair_nets {}
-set file [open $electrical_file]
-foreach line [split [read $file] \n] {
-  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
-    # Ports and the nets that the placement left bare at the PHY edge are not buffered here.
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
-      continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] != 1 || $net eq "NULL"} {
-      puts "eco_repair: no single net at $pin_name, not buffered"
-      continue
-    }
-    set net_name [get_full_name $net]
-    if {[lsearch -exact $repair_nets $net_name] >= 0} {
-      continue
-    }
-    set db_net [sta::sta_to_db_net $net]
-    if {$db_net eq "NULL" || [$db_net isDoNotTouch] || [llength [$db_net getBTerms]] > 0} {
-      continue
-    }
-    lappend repair_nets $net_name
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    lappend new_cells $inst
   }
 }
-close $file
-set index 0
-foreach name $repair_nets {
-  eco_tree $name eco_electrical_$index
-  incr index
-}
-puts "eco_repair: [llength $repair_nets] nets buffered for slew or capacitance"
-set_max_transition $slew_limit [current_design]
-set_case_analysis 0 [get_ports scan_mode]
+puts "eco_repair: [llength $new_cells] new cells, [expr {[dict size $cells_before] + [llength $new_cells] - [llength [$block getInsts]]}] removed"
 
 # LEGALIZATION
-# Cells that neither moved nor changed master are locked, so that only new and resized cells find sites. The new
-# cells keep a site free on each side. Without it, the router stopped after 18 minutes on a scan input with no access
-# point (DRT-1231) at a flop among the new cells; a new cell against a routed one is the cause suspected, not shown.
+# Only new and resized cells move. Every other cell is locked for the detailed placer and given back its status after.
 set statuses [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -216,11 +76,52 @@ foreach inst [$block getInsts] {
       [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     dict set statuses $name [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
-  } else {
-    dpl::set_padding_inst $inst 1 1
   }
 }
+
+# New cells keep a site free on each side. Placement blockages, removed after legalization, keep them two sites clear
+# of the lowest straps, which run upright and whose via stacks down to the M2 rails fill the M2 to M4 tracks that pin
+# access needs. They also keep new cells 5 um from every macro edge, a little beyond where the rows are cut, since the
+# macros' pins bring their wires down to the rows there.
+foreach inst $new_cells {
+  dpl::set_padding_inst $inst 1 1
+}
+set stripes [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getWireShapeType] eq "STRIPE" && [[$box getTechLayer] getRoutingLevel] > 2} {
+        dict lappend stripes [[$box getTechLayer] getRoutingLevel] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set strap_level [tcl::mathfunc::min {*}[dict keys $stripes]]
+set strap_clearance [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+set keepouts {}
+foreach box [dict get $stripes $strap_level] {
+  lassign $box x0 y0 x1 y1
+  lappend keepouts [odb::dbBlockage_create $block [expr {$x0 - $strap_clearance}] $y0 [expr {$x1 + $strap_clearance}] $y1]
+}
+set macro_clearance [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [odb::dbBlockage_create $block [expr {[$box xMin] - $macro_clearance}] \
+                        [expr {[$box yMin] - $macro_clearance}] [expr {[$box xMax] + $macro_clearance}] \
+                        [expr {[$box yMax] + $macro_clearance}]]
+  }
+}
+set strap_layer [[[ord::get_db] getTech] findRoutingLayer $strap_level]
+puts "eco_repair: [llength $keepouts] keep-outs for new cells, straps on [$strap_layer getName]"
+
 detailed_placement
+foreach blockage $keepouts {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $statuses $name]} {
@@ -230,71 +131,128 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 global_connect
 
-set new_cells 0
+# PIN ACCESS
+# The router's own pin access runs before any wire is taken out. A new cell with a pin that it cannot reach stops the
+# stage. An unchanged cell's pin without an access point gets its net routed again, since the router otherwise stops
+# on it (DRT-1231) well into detailed routing.
+pin_access
+set new_names [lmap inst $new_cells {$inst getName}]
+set blocked_new {}
+set blocked_nets {}
 foreach inst [$block getInsts] {
-  if {![dict exists $cells_before [$inst getName]]} {
-    incr new_cells
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL" || [llength [$iterm getPrefAccessPoints]] > 0} {
+      continue
+    }
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    if {[$inst getName] in $new_names} {
+      lappend blocked_new $pin
+    } else {
+      puts "eco_repair: $pin has no access point, its net [[$iterm getNet] getName] is routed again"
+      lappend blocked_nets [[$iterm getNet] getName]
+    }
   }
 }
-puts "eco_repair: $new_cells new cells, [expr {[dict size $cells_before] + $new_cells - [llength [$block getInsts]]}] removed"
+if {[llength $blocked_new] > 0} {
+  error "eco_repair: [llength $blocked_new] pins of new cells have no access point: [join $blocked_new {, }]"
+}
 
 # ROUTING
-# Each net whose pins, cells or places changed loses its wires and is routed again.
+# Each net whose pins, cells or places changed loses its wires and is routed again. The nets that the resizer
+# reconnected have lost theirs already.
 set rerouted 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {![dict exists $signatures $name] || [$net getWire] eq "NULL"} {
+  if {![dict exists $signatures $name]} {
     continue
   }
-  if {[eco_net_signature $net] ne [dict get $signatures $name]} {
+  if {[$net getWire] eq "NULL"} {
+    incr rerouted
+  } elseif {$name in $blocked_nets || [net_signature $net] ne [dict get $signatures $name]} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
-puts "eco_repair: $rerouted routed nets changed and lose their wires"
+puts "eco_repair: $rerouted nets that were routed are routed again"
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
-# The router can stop on a pin of a net that this stage did not touch, saying that the pin has no access point
-# (DRT-1231): g_port[1].u_response_queue/_5593_/SI did so twice, 18 minutes in, with no new cell near it. That net
-# then loses its wires too, and the router runs again, at most three times. The pins are read from this stage's log,
-# where the router names them.
-set log_file [file dirname $reports]/logs/${stage}.log
-set done_pins {}
+
+# The router routes every net again from the guides kept in the database, not only the changed ones, so this costs
+# a whole detailed route. It can still stop on a pin of a net that this stage did not touch (DRT-1231, no access
+# point). That net then loses its wires too and the router runs again, at most three times and never twice for one
+# pin. Its log names the pin.
+set drc_file $reports/${stage}_drc.rpt
+set retried_pins {}
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) \
-                 -drc_report_iter_step 5 -verbose 1} message]} {
+  file delete $drc_file
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_file -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) \
+                       -drc_report_iter_step 5 -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
-  set pins {}
-  if {[file exists $log_file]} {
-    set file [open $log_file]
-    foreach line [split [read $file] \n] {
-      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] && [lsearch -exact $done_pins $pin] < 0} {
-        lappend pins $pin
-      }
-    }
-    close $file
+  if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin] || $pin in $retried_pins} {
+    error "eco_repair: detailed routing failed on attempt $attempt: $message"
   }
-  if {$attempt >= 3 || [llength $pins] == 0} {
-    error "eco_repair: detailed routing failed: $message"
+  lappend retried_pins $pin
+  # The router prints the name with its brackets escaped.
+  set split [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
   }
-  foreach pin $pins {
-    lappend done_pins $pin
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco_repair: no cell for the pin $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco_repair: $pin had no access point; [$net getName] loses its wires, routing again"
+  if {$inst eq "NULL"} {
+    error "eco_repair: the router names $pin, which is not in the database"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco_repair: $pin has no access point, [$net getName] loses its wires and the router runs again"
+}
+
+# ROUTE CHECKS
+# A database with routing violations or unrouted nets is not written.
+if {![file exists $drc_file]} {
+  error "eco_repair: the router wrote no DRC report ($drc_file)"
+}
+set violations [dict create]
+set file [open $drc_file]
+foreach line [split [read $file] \n] {
+  if {[regexp {^\s*violation type:\s*(.*\S)} $line -> type]} {
+    dict incr violations $type
   }
 }
-check_antennas -report_file $reports/${stage}_antennas.txt
+close $file
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+set antennas [check_antennas -report_file $reports/${stage}_antennas.txt]
+set count [tcl::mathop::+ 0 {*}[dict values $violations]]
+puts "eco_repair: $count routing violations, [llength $unrouted] signal nets without wires, $antennas antenna violations"
+set faults {}
+if {$count > 0} {
+  lappend faults "$count routing violations ([join [lmap {type number} $violations {format "%s %d" $type $number}] {, }]) in $drc_file"
+}
+if {[llength $unrouted] > 0} {
+  lappend faults "[llength $unrouted] signal nets without wires ([join [lrange $unrouted 0 9] {, }])"
+}
+if {$antennas ne "0"} {
+  lappend faults "$antennas antenna violations, where ASAP7 has no antenna rules"
+}
+if {[llength $faults] > 0} {
+  error "eco_repair: [join $faults {; }]"
+}
 
 # REPORTS
-# Parasitics of the nets that changed are estimated here; sign-off extracts the whole layout again.
+# These figures use the parasitics extracted before the repair, with the new nets counted as short. The next stage
+# extracts the routed layout again.
 report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_electrical.txt
 report_checks -path_delay min -group_path_count 1 -digits 1 > $reports/${stage}_hold.txt
 report_worst_slack -min -digits 1
