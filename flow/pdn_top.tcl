@@ -3,7 +3,20 @@ source $::env(FLOW_DIR)/load.tcl
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
+# global_connect passes over cells that are not to be touched, which the PHY port buffers are, so they are freed for
+# it. Their supply pins then stay connected through every later stage.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
