@@ -110,8 +110,67 @@ own timing with its divided clocks and derates loses against the model, and give
     timing_views: hold raised at 347 of 348 inputs, by up to 13.3 ps (rsp_data[50])
     timing_views: max_transition 100 ps on 348 inputs
 
-Not yet run
+Routing, ECO and sign-off
+-------------------------
+
+Global routing had no overflow (24.5% of the resources, 830,951 um) and left setup at +0.8 ps with no slew,
+capacitance or fanout violation. Detailed routing ended with no violation (43,196 after its first pass, 75 minutes on
+8 threads). On its extracted wires the top read setup -22.5 ps at SS (145 endpoints, the local response queue) and
+hold -29.9 ps at FF at the SRAM inputs of bank pairs 6 and 7, with 10 pins of the local queue up to 6.5 ps over the
+slew limit. For time, this run went from the router straight to the swap stage, by hand rather than through make, so
+the hold stage of the routed-database ECO did not run: it routes every net again from the guides, a whole detailed
+route, and that and a sign-off run would not both have fitted. The swap stage took one driver to a faster twin, which
+cleared every slew miss, and 2,095 cells to SLVT for setup (+10.6 ps; SLVT 6.3% of 83,990 cells). Its 80 ps setup
+margin into the channels, set for run 09's views, still applied.
+
+Whole sign-off runs with --record, from a clean worktree of 91885f9 (flow of that commit, the ECO as above):
+
+- vmb_channel: SIGNOFF PASS, 27 checks (setup +16.4 ps, hold +2.6 ps, as in run 09, since its layout came out the
+  same).
+- vmb_top: not signed off. Electrical passes: every PHY port has its buffer and no pin misses slew or capacitance, so
+  that row is gone from signoff/pending. Setup passes in every mode and corner. The misses:
+
+  - slack: hold at FF -29.9 ps at 233 SRAM inputs, in func and shift, the stage that repairs them not having run.
+  - grid and ir: the PHY buffers' 4,120 supply pins were on no net. global_connect passes over cells that are not to
+    be touched. The power-grid stage now frees them for it (flow/pdn_top.tcl, tried on this floorplan: no pin left
+    open); the run with it is still to come.
+  - routing: 4 shorts, the VSS rail on M2 of the band's top row against each channel's obstruction at the channel's
+    south edge. The band's rows abut the channels, and the rail's edge meets the obstruction there.
+
+Own scripts
 -----------
 
-This record is written at the tree stage. Global and detailed routing, the ECO stages and sign-off of this run
-follow, and their figures are added here when they have run.
+``make own-signoff crossing-report -k -j 4`` on those sign-off outputs (flow of beed3ce):
+
+=============================== ======= =====================================================================
+Script                          Result  Lines
+=============================== ======= =====================================================================
+reset-sim, RTL and final        pass    every control output known after reset
+scan-sim vmb_channel, vmb_top   pass    4 chains, 2,710 flops; 24 chains, every scan flop on one
+clock-report vmb_top SS         pass    11,727 registers at 285.6 to 317.2 ps (mean 300.7), skew 31.6 ps
+clock-report vmb_channel SS, FF pass    266,419 crossing pairs, worst -11.5 ps (SS), -10.5 ps (FF)
+flat-timing func SS             FAIL    setup met; hold -18.4 ps at 492 PHY transmit outputs (clk_quarter_fwd0 to 3)
+flat-timing shift SS            pass    every path met
+flat-timing func FF             FAIL    hold -29.9 ps at 233 SRAM inputs, -9.4 ps at PHY transmit outputs,
+                                        -3.7 ps at 18 clk_quarter registers
+flat-timing shift FF            FAIL    hold -29.9 ps at 251 endpoints of clk_scan (the SRAM inputs)
+Vt share                        pass    SLVT 0.0% of 15,379 channel cells, 6.3% of 83,990 top cells
+=============================== ======= =====================================================================
+
+The flat setup miss of run 09 into channel 1 is gone: with the corrected input arcs the top's repair and swaps
+closed those paths as flat timing sees them. Flat timing now shows what the views still hide on the outputs. The
+transmit data leave the channel's clk_quarter registers and meet clk_quarter_fwd, the forwarded clock, at the port.
+The view gives each output a clock-to-output arc from clk_core alone, and the top's own timing read the same transmit
+hold at +19.7 ps. The output arcs need the same correction as the inputs, after which the top's hold repair sees them.
+
+The registers' insertion on extracted wires (317.2 ps latest, late arrival) is 16 ps below what the tree stage
+estimated for it, so the register tree could have been held back by about 20 ps to bring the far channels and SRAM
+pairs to their targets. The tree stage judges the hold-back on its own estimate.
+
+Not run
+-------
+
+- The hold stage of the routed-database ECO, on this top (its runs on the channel are in the ECO's history).
+- The flat clock report and the crossing-register report of this run were still running when this record was
+  written; their figures are not here.
+- `make signoff` from a clean checkout: this run's top did not come out of make end to end, as said above.

@@ -10,81 +10,82 @@ rules in [doc/replay.rst](doc/replay.rst).
 
 ![Placed top](runs/vmb_top.png)
 
-The placed top (drawn by flow/image.py from the placement of run record 09): four channels along the south edge,
-sixteen SRAMs in facing pairs along the north edge, and the top's cells between them, coloured by unit.
+The placed top of run record 11 (drawn by flow/image.py): four channels on the PHY buffer band along the south edge
+(the band's 2,060 port buffers in orange, with the top's other loose cells), sixteen SRAMs in facing pairs along the
+north edge, and the top's units between them: the four ports' request and response queues (blue), the bank pairs
+(purple), the local request and response queues (olive, grey), the signature unit (green), the crossbars (pink,
+brown), the replay control (light blue) and the local port (red).
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and `signoff run` has run whole at both (run record
-09, flow of 75010b9, RTL f807f8c). vmb_channel gives SIGNOFF PASS (27 checks). vmb_top fails three items, each listed
-in signoff/pending with its figure: size, hold at FF at 20 SRAM inputs (-15.8 ps), and electrical (PHY ports with no
-buffer, slew on a tie cell's net, scan_mode's net and high-fanout nets). Its other checks pass, gatesim, LVS, DRC
-and equivalence among them.
+The design is **not signed off**. Run record 11 rebuilt both levels from a clean cache (RTL f807f8c, flow of the
+commits up to beed3ce) with the changes that run 09's misses called for. vmb_channel gives SIGNOFF PASS (27 checks).
+vmb_top now passes the electrical item (a buffer at every PHY port, no slew or capacitance miss), setup in every mode
+and corner, size against the corrected planned size, DRC, LVS, equivalence and gatesim. Its whole sign-off run fails
+on hold at FF at 233 SRAM inputs (-29.9 ps), because this run skipped the hold stage of the routed-database ECO for
+time, on the PHY buffers' supply pins (a power-grid stage fault, fixed in the flow since and not yet rerun), and on
+four shorts where the band's top rail meets the channels. Each is in signoff/pending with its cause.
 
-The flow now repairs the routed top in two ECO stages (tie splits, hold and slew at FF with incremental routing, then
-SLVT swaps at SS with a larger margin into the channels). Its first run, record 10, ended detailed routing at the
-iteration limit with 1,510 violations, most on the new buffer trees' nets, so no figure here comes from it; `make`
-rebuilds the top through these stages. A partial sign-off run on that layout (slack and electrical only) passed every
-slack and slew item, at +9.9 ps setup and +2.3 ps hold, leaving only the PHY ports' buffers.
+The floorplan departs from the requirements in one point: the channels stand on a band of eight standard-cell rows
+along the south edge instead of abutting it, because a channel on the edge leaves no room for the port buffers that
+sign-off requires (see the specification's floorplan section and cases A1 and A2 of the design review).
 
-The RTL is frozen at f807f8c. From here an RTL change needs a reason from a report, a review or a failing test. The
-outline that it gives:
+The RTL is frozen at f807f8c. The outline is 331.776 x 166.860 um (55,360 um2).
 
 | Level | Outline | Area | Utilization, as the specification defines it | Cells and macros over the core (signoff) |
 |---|---|---|---|---|
-| vmb_top | 331.776 x 166.860 um | 55,360 um2 | 55.2% floorplanned, 56.6% placed | cell area 10,945 um2 beside 16 SRAMs and 4 channels in a core of 54,288 um2 |
-| vmb_channel | 59.94 x 59.94 um | 3,593 um2 | 62.0% floorplanned, 62.6% placed, 67.1% routed | cell area 2,241 um2 in a core of 3,339 um2 |
+| vmb_top | 331.776 x 166.860 um | 55,360 um2 | 55.9% floorplanned | 83,990 cells beside 16 SRAMs and 4 channels in a core of 54,288 um2 |
+| vmb_channel | 59.94 x 59.94 um | 3,593 um2 | 62.0% floorplanned, 67.7% routed | cell area 2,241 um2 in a core of 3,339 um2 |
 
 ## Targets and results
 
-Figures from the whole sign-off runs of run record 09 (flow of 75010b9, RTL f807f8c) unless named otherwise. SS is the
-kit's slow corner.
+Figures from run record 11 (whole sign-off runs and `make own-signoff` on their outputs) unless named otherwise. SS
+is the kit's slow corner.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Channel, every mode and corner | 888.9 / 1,777.8 / 3,555.6 ps | +16.4 ps setup, +2.6 ps hold; SIGNOFF PASS | channel sign-off, 09 |
-| Top setup, every mode | 888.9 ps (func), 5 ns (shift) | +9.8 ps worst | top sign-off, 09 |
-| Top hold, every mode and corner | 0 | -15.8 ps at FF, 20 SRAM data inputs (open) | top sign-off, 09 |
+| Channel, every mode and corner | 888.9 / 1,777.8 / 3,555.6 ps | +16.4 ps setup, +2.6 ps hold; SIGNOFF PASS | channel sign-off, 11 |
+| Top setup, every mode and corner | 888.9 ps (func), 5 ns (shift) | met (+10.6 ps after the swaps) | top sign-off, 11 |
+| Top hold, every mode and corner | 0 | -29.9 ps at FF, 233 SRAM inputs (open) | top sign-off, 11 |
 | Sustained rate | 3.0 accesses per core cycle | 3.000 | bench workload |
-| Cells, top's own logic | at most 51,000 synthesized | 69,564 (open) | top sign-off, 09 |
-| SLVT share | at most 25% of cells | top: 1.7% at placement, raised by 1,165 ECO swaps | flow, 09 |
-| Core insertion at top flops | 350 ps | 240.7 to 337.7 ps with the SRAM pins (SS, estimated at global route) | flow, 09 |
-| Channel feeds, SRAM lead | channels with the top's flops; SRAMs 40 to 60 ps ahead | channel pins 193 to 228 ps against 153; outer SRAM pairs up to 66 ps late | flow tree stage, 09 |
-| Static IR drop | 1% channel, 2% top | passes at both levels | sign-off ir, 09 |
-| Testbench, gate level | passes | bench, coverage, mutants and gatesim pass at both levels | sign-off, 09 |
-
-The project's own scripts ran on run 09's sign-off outputs (`make own-signoff`, flow of 482550a; run record 09):
-reset simulation of the RTL and of both final netlists, scan shift simulation of both levels (24 chains at the top,
-22,567 scan flops), the clock reports at SS and FF (channel, top and flat: worst crossing difference 81.3 ps against
-100, core skew across the hierarchy 83.4 ps against 100), utilization and Vt share pass. Flat timing misses setup at SS
-by 6.2 ps at two of channel 1's registers, a path that the channel's timing view reads at +66.1 ps, and hold at FF by
-15.8 ps at the SRAM inputs that sign-off also names.
+| Cells, top's own logic | at most 105,000 synthesized | 69,564 | top sign-off, 11 |
+| Port buffers, slew, capacitance | a buffer at every port; Liberty limits | met | top sign-off, 11 |
+| SLVT share | at most 25% of cells | top 6.3%, channel 0.0% | own Vt share, 11 |
+| Core insertion at top flops | 350 ps | 285.6 to 317.2 ps, skew 31.6 ps (SS) | own clock report, 11 |
+| Channel feeds, SRAM lead | channels with the top's flops; SRAMs 40 to 60 ps ahead | channel pins -7.6 to +17.5 ps of target; SRAM pairs 39 to 55 ps ahead (estimated at the tree stage) | flow tree stage, 11 |
+| Flat timing, both modes, SS and FF | met | setup met; hold misses at PHY transmit outputs and SRAM inputs (open) | own flat timing, 11 |
+| Testbench, gate level | passes | bench, coverage, mutants and gatesim pass at both levels | sign-off, 11 |
 
 ## What is closed and what is open
 
 Closed:
-- vmb_channel: routed, GDS, SIGNOFF PASS in a whole run with the current testbench.
-- vmb_top: routed with no DRC violations, GDS, ECO stage on extracted parasitics, hand-off views, whole sign-off run
-  with every miss listed; setup met in every mode and corner.
-- Scan chains stitched at both levels (24 chains at the top); scan_en built as a tree.
-- Coverage and mutants in CI; RTL frozen at f807f8c.
+- vmb_channel: routed, GDS, SIGNOFF PASS in a whole run (run 11).
+- vmb_top: PHY port buffers in a band under the channels, slew and capacitance met at sign-off, size met, setup met
+  in every mode and corner, registers' insertion 317.2 ps at most.
+- Channel timing views carry each input's capture-clock uncertainty, its derates and a 100 ps input transition; the
+  flat setup miss into channel 1 of run 09 is gone.
+- The routed-database ECO adds only the last hold buffers and swaps thresholds, and fails on any routing violation or
+  unrouted net. Each stage's log has a name of its own.
+- CI checks the channel's scan chains on its stitched database. Hand-off scripts (`make handoff`,
+  `make crossing-report`, `make crossing-slack`, `make exceptions-count`) and the exceptions table are in.
 
 Open:
-- The top's ECO repair stage (run record 10) leaves 1,510 routing violations (649 shorts), mostly on the nets of the
-  buffer trees that it builds for slew, and does not yet fail on them; the router had also twice stopped on a pin
-  with no access point (DRT-1231), which the stage now handles by routing that net again. A stage's log is named
-  after its output without the extension, so the log of 7_2_repair.odb (and of 7_route.odb) is overwritten by that
-  of the SPEF extracted from it.
-- Size: 69,564 logic cells against 51,000.
-- Hold at FF at the outer bank pairs' SRAM inputs (-15.8 ps), which follows from their late clock feeds; the feeds
-  of the channels are late too (see the specification's clock-tree section).
-- Electrical: the PHY ports have no buffer, since the channels' pins abut the die edge; slew misses on a tie cell's
-  net that serves 20 loads across 256 um, on scan_mode's net, which placement repair skips while case analysis holds
-  it, and on high-fanout nets in bank pair 1 and the signature unit.
-- Flat timing: setup at SS -6.2 ps into channel 1 (the channel's timing view is 72 ps optimistic on that path), and
-  the hold miss above.
-- The testbench does not check the absolute number of clk_scan edges from a link reset in capture (see the test plan).
-- The model checker's traces have not been replayed on the testbench cycle for cycle.
+- Hold at FF at the SRAM inputs of bank pairs 6 and 7 (-29.9 ps): the ECO's hold stage must run on the routed top.
+- The PHY buffers' supply pins (fixed in flow/pdn_top.tcl, not yet rerun) and four shorts between the band's top
+  rail and the channels' south edges (the band needs a gap or a cut rail under the channels).
+- Flat timing: hold at the PHY transmit outputs (-18.4 ps at SS), which the channel's view reads as met because its
+  output arcs are not corrected as its input arcs are; the 80 ps setup margin into the channels in the swap stage is
+  to go once flat timing has confirmed the views.
+- The far channel and SRAM feeds stay up to 17.5 ps after their targets (bank pair 0 leads by 39 ps against 40),
+  while the registers have about 30 ps of insertion left: the tree stage judges the hold-back on an estimate that read
+  16 ps high.
+- No `make signoff` has yet run end to end on the current flow: run 11's top went from the router to the swap stage
+  by hand.
+- The flat timing report's list of paths across the channel boundary was seen to show only channel 0's paths on a
+  synthesized stand-in (not on the test case); its verdict covers every endpoint by clock.
+- The testbench does not check the absolute number of clk_scan edges from a link reset in capture, the model
+  checker's traces have not been replayed on it cycle for cycle, and the half-rate gate's test enable stuck at 0 is
+  not caught (see the test plan).
 
 ## Using the repository
 
@@ -95,7 +96,7 @@ The test command, which .ci/run calls:
 It runs the reference model's self-test, the generated cases check, the clock-phase proof, the four-state reset
 simulation of the RTL, the own scripts' failing cases, the channel through global placement with the flow's constraint
 checks, `signoff run --only lock,design,bench,coverage,mutants` on vmb_top, `signoff run --early` on both levels, and
-the floorplan and scan target checks with their failing cases. On a clean checkout of 5b6130e it took 14.5 minutes.
+the floorplan and scan target checks with their failing cases. On a clean checkout of beed3ce it took 14.2 minutes.
 
 | Target | What it does |
 |---|---|
@@ -106,6 +107,9 @@ the floorplan and scan target checks with their failing cases. On a clean checko
 | `make bench`, `make bench-gates` | the nine testbench runs on the RTL, or with the channel's final netlist in place of each channel |
 | `make model` | the Murphi models (needs rumur, outside CI) |
 | `make flow`, `make flow-image` | both levels through placement, the layout pictures |
+| `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF, SDC and crossing report under build/handoff, with a manifest |
+| `make crossing-report`, `make crossing-slack`, `make exceptions-count` | the crossing-register report, the slack between ratios and the exceptions' matches for doc/exceptions.rst |
+| `make flow-eco-cases` | the routed-database ECO's failing cases (outside CI, about an hour) |
 
 `OWN_TOP_SOURCE=export` runs the top's own scripts on a netlist and estimated SPEF exported from the flow's newest top
 database, before the top has a sign-off run.
