@@ -148,8 +148,9 @@ The first synthesis set these figures again (run record 01): with QUEUE_DEPTH at
 and the top's own logic about 70,000, almost all of it in the per-source request and response queues. These are the
 sizes that sign-off holds the levels to. The outline was fixed at RTL freeze at 331.776 x 166.860 um.
 
-- The four channels stand in lane order 0 to 3, west to east, 7 to 10 um apart, on a band of eight standard-cell rows
-  (2.16 um) along the top's south core edge. The gaps carry routing only.
+- The four channels stand in lane order 0 to 3, west to east, 7 to 10 um apart, one empty row above a band of eight
+  standard-cell rows (2.16 um) along the top's south core edge. The gaps carry routing only. Without the empty row the
+  band's top rail touched each channel's obstruction (run record 11).
 - The band holds one buffer for every PHY port (2,060 BUFx4 cells), each under the channel pin that it serves, with
   the port on the die edge straight below. This departs from the requirements, which have the channels abut the south
   edge. A channel on the edge makes its pin and the top's port one point, so no buffer fits, and every port that

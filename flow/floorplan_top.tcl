@@ -70,7 +70,9 @@ puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, ut
 # Lanes 0 to 3 from west to east, on top of the PHY buffer band, so that each channel's PHY pins face the die edge.
 set row_x [snap_up [expr {$margin_x + ($core_width - $channel_row) / 2}] $macro_grid]
 set pitch [snap_up [expr {$channel_width + $channel_gap}] $macro_grid]
-set channel_y [expr {$margin_y + $phy_band_height}]
+# One empty row separates the band from the channels. Where the band's top rail ran along a channel's edge, sign-off
+# found it shorted to the channel's obstruction (run 11).
+set channel_y [expr {$margin_y + $phy_band_height + $row_height}]
 foreach lane [lsort -integer [dict keys $channels]] {
   set inst [dict get $channels $lane]
   place_macro -macro_name [$inst getName] -location [list [expr {$row_x + $lane * $pitch}] $channel_y] -orientation R0

@@ -161,15 +161,17 @@ def check_keepouts(block, level, settings, results):
 
 
 def check_phy_band(block, macros, band_rows, results):
-    """Channels stand exactly the band's rows above the core's south edge, and every PHY port has one buffer."""
+    """Channels stand the band's rows and one empty row above the core's south edge, and every PHY port has one
+    buffer."""
     dbu = block.getDbUnitsPerMicron()
     row_height = block.getRows()[0].getSite().getHeight()
     core_south = block.getCoreArea().yMin()
-    wanted = core_south + band_rows * row_height
+    wanted = core_south + (band_rows + 1) * row_height
     heights = {inst.getName(): inst.getBBox().yMin() for inst in macros if inst.getMaster().getName() == "vmb_channel"}
     results.add("keepouts", all(y == wanted for y in heights.values()),
                 "channels at " + ", ".join(f"{microns(y - core_south, dbu):.3f}" for y in sorted(set(heights.values())))
-                + f" um above the core's south edge, the band of {band_rows} rows being {microns(wanted - core_south, dbu):.3f} um")
+                + f" um above the core's south edge, the band of {band_rows} rows and one empty row being "
+                f"{microns(wanted - core_south, dbu):.3f} um")
     bare = []
     ports = 0
     for bterm in block.getBTerms():

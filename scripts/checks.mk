@@ -42,7 +42,7 @@ check-targets-final:
 
 check-targets-final-top:
 	$(CHECKS_OPENROAD) scripts/check_targets.py vmb_top $(CHECKS_FINAL_TOP) --pending /dev/null
-	$(call expect_failure,$(CHECKS_OPENROAD) scripts/check_targets.py vmb_top $(CHECKS_FINAL_TOP) --settings tests/cases/targets_band_rows.tcl --checks keepouts --pending /dev/null,targets_band_rows,the band of 6 rows being 1.620 um)
+	$(call expect_failure,$(CHECKS_OPENROAD) scripts/check_targets.py vmb_top $(CHECKS_FINAL_TOP) --settings tests/cases/targets_band_rows.tcl --checks keepouts --pending /dev/null,targets_band_rows,the band of 6 rows and one empty row being 1.890 um)
 
 check-utilization: $(CHECKS_CHANNEL)/3_floorplan.odb
 	$(CHECKS_OPENROAD) scripts/utilization.py vmb_channel $<
