@@ -71,8 +71,9 @@ Closed:
 
 Open:
 - Hold at FF at the SRAM inputs of bank pairs 6 and 7 (-29.9 ps): the ECO's hold stage must run on the routed top.
-- The PHY buffers' supply pins (fixed in flow/pdn_top.tcl, not yet rerun) and four shorts between the band's top
-  rail and the channels' south edges (the band needs a gap or a cut rail under the channels).
+- The PHY buffers' supply pins and four shorts between the band's top rail and the channels' south edges. Both are
+  fixed in the flow (the power-grid stage connects the buffers, and an empty row now separates the band from the
+  channels), and neither fix has been through a routed run.
 - Flat timing: hold at the PHY transmit outputs (-18.4 ps at SS), which the channel's view reads as met because its
   output arcs are not corrected as its input arcs are; the 80 ps setup margin into the channels in the swap stage is
   to go once flat timing has confirmed the views.
