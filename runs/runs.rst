@@ -22,5 +22,5 @@ top place, second round       f807f8c  placement    -33.1  -9,640.5   -    -    
 top clock tree, first         f807f8c  global route -63.6  -          +21  0        -   -          08
 top routed, ECO, sign-off     f807f8c  GDS          +9.8   0.0        -16  0        0   10,945 um2 09
 top ECO repair, DRC left      f807f8c  ECO swaps    +10.1  0.0        -    -        -   -          10
-top band, feeds, swaps only   f807f8c  GDS          +10.6  0.0        -30  0        0   -          11
+top band, feeds, swaps only   f807f8c  GDS          +7.7   0.0        -30  0        0   11,164 um2 11
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======

@@ -45,7 +45,7 @@ is the kit's slow corner.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Channel, every mode and corner | 888.9 / 1,777.8 / 3,555.6 ps | +16.4 ps setup, +2.6 ps hold; SIGNOFF PASS | channel sign-off, 11 |
-| Top setup, every mode and corner | 888.9 ps (func), 5 ns (shift) | met (+10.6 ps after the swaps) | top sign-off, 11 |
+| Top setup, every mode and corner | 888.9 ps (func), 5 ns (shift) | met, +7.7 ps worst (SS) | top sign-off, 11 |
 | Top hold, every mode and corner | 0 | -29.9 ps at FF, 233 SRAM inputs (open) | top sign-off, 11 |
 | Sustained rate | 3.0 accesses per core cycle | 3.000 | bench workload |
 | Cells, top's own logic | at most 105,000 synthesized | 69,564 | top sign-off, 11 |
