@@ -128,7 +128,8 @@ Whole sign-off runs with --record, from a clean worktree of 91885f9 (flow of tha
 - vmb_channel: SIGNOFF PASS, 27 checks (setup +16.4 ps, hold +2.6 ps, as in run 09, since its layout came out the
   same).
 - vmb_top: not signed off. Electrical passes: every PHY port has its buffer and no pin misses slew or capacitance, so
-  that row is gone from signoff/pending. Setup passes in every mode and corner. The misses:
+  that row is gone from signoff/pending. Setup passes in every mode and corner
+  (+7.7 ps worst; cell area 11,164 um2, 171.4 mW). The misses:
 
   - slack: hold at FF -29.9 ps at 233 SRAM inputs, in func and shift, the stage that repairs them not having run.
   - grid and ir: the PHY buffers' 4,120 supply pins were on no net. global_connect passes over cells that are not to
