@@ -150,6 +150,8 @@ reset-sim, RTL and final        pass    every control output known after reset
 scan-sim vmb_channel, vmb_top   pass    4 chains, 2,710 flops; 24 chains, every scan flop on one
 clock-report vmb_top SS         pass    11,727 registers at 285.6 to 317.2 ps (mean 300.7), skew 31.6 ps
 clock-report vmb_channel SS, FF pass    266,419 crossing pairs, worst -11.5 ps (SS), -10.5 ps (FF)
+clock-report flat SS, FF        pass    1,074,060 crossing pairs, worst 35.0 ps (SS), -36.2 ps (FF), limit 100;
+                                        core skew across the hierarchy 51.8 ps (SS) against 100
 flat-timing func SS             FAIL    setup met; hold -18.4 ps at 492 PHY transmit outputs (clk_quarter_fwd0 to 3)
 flat-timing shift SS            pass    every path met
 flat-timing func FF             FAIL    hold -29.9 ps at 233 SRAM inputs, -9.4 ps at PHY transmit outputs,
@@ -158,7 +160,9 @@ flat-timing shift FF            FAIL    hold -29.9 ps at 251 endpoints of clk_sc
 Vt share                        pass    SLVT 0.0% of 15,379 channel cells, 6.3% of 83,990 top cells
 =============================== ======= =====================================================================
 
-The flat setup miss of run 09 into channel 1 is gone: with the corrected input arcs the top's repair and swaps
+Against run 09 the worst crossing difference fell from 81.3 to 35.0 ps and the core skew across the hierarchy
+from 83.4 to 51.8 ps, with the channels' feeds nearer their targets. The flat setup miss of run 09 into channel 1 is
+gone: with the corrected input arcs the top's repair and swaps
 closed those paths as flat timing sees them. Flat timing now shows what the views still hide on the outputs. The
 transmit data leave the channel's clk_quarter registers and meet clk_quarter_fwd, the forwarded clock, at the port.
 The view gives each output a clock-to-output arc from clk_core alone, and the top's own timing read the same transmit
@@ -172,6 +176,6 @@ Not run
 -------
 
 - The hold stage of the routed-database ECO, on this top (its runs on the channel are in the ECO's history).
-- The flat clock report and the crossing-register report of this run were still running when this record was
-  written; their figures are not here.
+- The crossing-register report of this run (``make crossing-report``) was still running when this record was
+  written. The flat clock report, which reads the same pairs, is above.
 - `make signoff` from a clean checkout: this run's top did not come out of make end to end, as said above.
