@@ -152,6 +152,7 @@ clock-report vmb_top SS         pass    11,727 registers at 285.6 to 317.2 ps (m
 clock-report vmb_channel SS, FF pass    266,419 crossing pairs, worst -11.5 ps (SS), -10.5 ps (FF)
 clock-report flat SS, FF        pass    1,074,060 crossing pairs, worst 35.0 ps (SS), -36.2 ps (FF), limit 100;
                                         core skew across the hierarchy 51.8 ps (SS) against 100
+crossing-report                 pass    2,148,120 pairs at SS and FF, per instance in runs/crossing_registers.rst
 flat-timing func SS             FAIL    setup met; hold -18.4 ps at 492 PHY transmit outputs (clk_quarter_fwd0 to 3)
 flat-timing shift SS            pass    every path met
 flat-timing func FF             FAIL    hold -29.9 ps at 233 SRAM inputs, -9.4 ps at PHY transmit outputs,
@@ -176,6 +177,5 @@ Not run
 -------
 
 - The hold stage of the routed-database ECO, on this top (its runs on the channel are in the ECO's history).
-- The crossing-register report of this run (``make crossing-report``) was still running when this record was
-  written. The flat clock report, which reads the same pairs, is above.
+
 - `make signoff` from a clean checkout: this run's top did not come out of make end to end, as said above.

@@ -52,7 +52,7 @@ is the kit's slow corner.
 | Port buffers, slew, capacitance | a buffer at every port; Liberty limits | met | top sign-off, 11 |
 | SLVT share | at most 25% of cells | top 6.3%, channel 0.0% | own Vt share, 11 |
 | Core insertion at top flops | 350 ps | 285.6 to 317.2 ps, skew 31.6 ps (SS) | own clock report, 11 |
-| Core skew across the hierarchy, crossing registers | 100 ps | 51.8 ps; worst crossing pair 35.0 ps (SS), -36.2 ps (FF) | own flat clock report, 11 |
+| Core skew across the hierarchy, crossing registers | 100 ps | 51.8 ps; worst crossing pair 35.0 ps (SS), 36.2 ps (FF) over 2,148,120 pairs (runs/crossing_registers.rst) | own flat clock report and crossing report, 11 |
 | Channel feeds, SRAM lead | channels with the top's flops; SRAMs 40 to 60 ps ahead | channel pins -7.6 to +17.5 ps of target; SRAM pairs 39 to 55 ps ahead (estimated at the tree stage) | flow tree stage, 11 |
 | Flat timing, both modes, SS and FF | met | setup met; hold misses at PHY transmit outputs and SRAM inputs (open) | own flat timing, 11 |
 | Testbench, gate level | passes | bench, coverage, mutants and gatesim pass at both levels | sign-off, 11 |
@@ -98,7 +98,7 @@ The test command, which .ci/run calls:
 It runs the reference model's self-test, the generated cases check, the clock-phase proof, the four-state reset
 simulation of the RTL, the own scripts' failing cases, the channel through global placement with the flow's constraint
 checks, `signoff run --only lock,design,bench,coverage,mutants` on vmb_top, `signoff run --early` on both levels, and
-the floorplan and scan target checks with their failing cases. On a clean checkout of beed3ce it took 14.2 minutes.
+the floorplan and scan target checks with their failing cases. On a clean checkout of ad5c302 it took 7.7 minutes.
 
 | Target | What it does |
 |---|---|
