@@ -50,20 +50,22 @@ marked so.
 
 .. Slack table, written by scripts/crossing_slack_table.py from scripts/crossing_slack.tcl
 
-=================================== ======================= =========== =========== =========== ===========
-Path                                Launch to capture       Setup SS    Hold SS     Setup FF    Hold FF
-=================================== ======================= =========== =========== =========== ===========
-Top to half rate, channel port      clk_core to clk_half    not yet run not yet run not yet run not yet run
-Half rate to top, channel port      clk_half to clk_core    not yet run not yet run not yet run not yet run
-Half to quarter rate, gearboxes     clk_half to clk_quarter not yet run not yet run not yet run not yet run
-Quarter to half rate, gearboxes     clk_quarter to clk_half not yet run not yet run not yet run not yet run
-Core to quarter rate, squash notice clk_core to clk_quarter not yet run not yet run not yet run not yet run
-Channel core to divided, retiming   clk_core to divided     not yet run not yet run not yet run not yet run
-=================================== ======================= =========== =========== =========== ===========
+=================================== ======================= ========== ========== =========== =========
+Path                                Launch to capture       Setup SS   Hold SS    Setup FF    Hold FF
+=================================== ======================= ========== ========== =========== =========
+Top to half rate, channel port      clk_core to clk_half    +119.8 (3) +123.2 (3) +416.2 (2)  +36.4 (0)
+Half rate to top, channel port      clk_half to clk_core    +114.2 (1) +86.7 (1)  +436.5 (0)  +36.0 (2)
+Half to quarter rate, gearboxes     clk_half to clk_quarter +331.9 (3) +20.6 (3)  +978.0 (3)  -3.7 (3)
+Quarter to half rate, gearboxes     clk_quarter to clk_half +319.0 (3) +69.2 (3)  +1009.1 (3) +21.5 (3)
+Core to quarter rate, squash notice clk_core to clk_quarter +415.1 (3) +107.7 (3) +619.1 (3)  +22.4 (3)
+Channel core to divided, retiming   clk_core to divided     +585.5 (3) +58.8 (3)  +685.5 (3)  +10.1 (3)
+=================================== ======================= ========== ========== =========== =========
 
-SS figures: not yet run.
+SS figures from flat timing of build/signoff/vmb_top/layout/final.v, build/signoff/vmb_channel/layout/final.v,
+build/signoff/vmb_top/parasitics/SS.spef, build/signoff/vmb_channel/parasitics/SS.spef, checkout c7f3b54-dirty.
 
-FF figures: not yet run.
+FF figures from flat timing of build/signoff/vmb_top/layout/final.v, build/signoff/vmb_channel/layout/final.v,
+build/signoff/vmb_top/parasitics/FF.spef, build/signoff/vmb_channel/parasitics/FF.spef, checkout c7f3b54-dirty.
 
 .. End of the slack table
 
