@@ -23,7 +23,7 @@ tb/vmb_scoreboard_pkg.sv The replay rules: committed and run-ahead versions, sta
                          stamp floor, relabels, and the expected response of every access
 tb/vmb_stimulus_pkg.sv   Traffic knobs and request queues shared by the partners, the driver and the tests
 tb/vmb_flit_pkg.sv       Flit fields, packing and CRC-32
-tb/vmb_tests.sv          The runs, the watchdog and the verdict
+tb/vmb_tests.sv          The runs, the model checker's traces, the watchdog and the verdict
 tb/models/               A behavioural fakeram_256x64 with random power-up contents and a marker word on reads
                          without ce_in
 ======================== ==========================================================================================
@@ -73,11 +73,11 @@ What is checked
   answered before more than two of its reads of a busy bank that were sent after it.
 - Every bit of both signatures is looked up by every lane while it is clear, and no such lookup squashes.
 - With clk_core stopped and scan_mode high, in capture (scan_en low), phy_clk is two clk_scan periods high and two
-  low, and a link reset takes phy_tx_valid low and back after the same number of clk_scan edges in every channel and in
-  every phase of the divider count, because every flop takes every clk_scan edge. The following shift with both resets
-  held is checked only by what comes after it: both resets must start func mode again from the chain data. While
-  scan_en is high nothing is read, because a netlist's outputs then carry chain bits, and the link partners are held in
-  reset, so that their flit counts restart.
+  low. A link reset of the minimum length on all four lanes, started in each phase of the divider count, moves phy_clk
+  and phy_tx_valid at exactly the edges of `Capture edges`_, checked after every edge in every channel. The following
+  shift with both resets held is checked only by what comes after it: both resets must start func mode again from the
+  chain data. While scan_en is high nothing is read, because a netlist's outputs then carry chain bits, and the link
+  partners are held in reset, so that their flit counts restart.
 
 Reference model
 ---------------
@@ -160,11 +160,49 @@ stamps       Local traffic on bank 0 over 300 advances; 32 squashes in a burst a
              up the squashed ranges; advances up to run-ahead stamp 255 and two squashes, so one range runs from 255
              through 0 (squash_range_wrap)
 cases        The model's CRC vectors; 64 reads of random lines after power-up from random SRAM contents; the model's
-             version sequence under its seed
+             version sequence under its seed; then the twelve traces of `Model-checker traces`_, each from a core reset
 ============ ========================================================================================================
 
-All nine runs take 2 to 3 s together on the RTL. The longest, stamps, is about 34,000 core cycles, squash about
-25,000 and config about 24,000.
+All nine runs take 3 to 4 s together on the RTL. The longest, cases, is about 50,000 core cycles, stamps about 34,000,
+squash about 25,000 and config about 24,000. ``+test=traces`` runs the traces alone from power-up, and
+``+test=traces +trace=NAME`` one of them, which is how the faulted copies below run them.
+
+Capture edges
+~~~~~~~~~~~~~
+
+In capture every flop takes its D input at each clk_scan edge and the channels' gates are open (:doc:`interface`,
+Clocks and phases), so each register stage between link_rst_n and a PHY output takes one edge. We number the clk_scan
+edges from the first at which link_rst_n is low at the pin, and hold the reset for its minimum length of 16 core
+cycles, so it is low at edges 1 to 16 and high from edge 17. As in :doc:`channel` (Resets and epoch), k is the edge at
+which the synchronizer's output changes.
+
+=============================================================== ============================= ========================
+Event                                                           Stage                         Edge
+=============================================================== ============================= ========================
+Synchronizer output goes low                                    two flops                     k = 2
+Divider count held at 3, so phy_clk is high                     divider register              k + 1 = 3
+clk_quarter copy of the reset high                              retiming flop                 k + 1 = 3
+phy_tx_valid low                                                PHY transmit register         k + 2 = 4
+Synchronizer output goes high                                   two flops from edge 17        k = 18
+Last reset of the link domains, count leaves 3                  retiming flops, divider       k + 1 = 19
+First half edge with the half-rate logic running, framer starts framer's started register     k + 2 = 20
+phy_tx_valid high and phy_clk low                               PHY transmit register, count  k + 3 = 21
+phy_clk high again                                              divider register              23, then every 4 edges
+=============================================================== ============================= ========================
+
+So phy_tx_valid is low from edge 4 to edge 20 and high from edge 21, and phy_clk is high from edge 3 to edge 20, low at
+21 and 22, and high at 23 and 24. phy_clk at edges 1 and 2 follows the count and is not checked. The channel note's
+func-mode figure follows from the same stages: there the first half edge after k + 1 is k + 3 and the quarter edge
+after it k + 5, while in capture every edge is both. The RTL gives these edges at all four phases in all four
+channels. The channel's final netlist at 1af3df4 gave the same stage counts in the earlier form of the check (4 edges
+from the reset's start, 5 from its end, see `Gate-level channels`_), and the check in its present form has not been run
+on a netlist.
+
+A half-rate gate whose test enable is stuck at 0 opens in capture only where the count opens it, which after the reset
+is every second edge. The framer's started register then misses edge 20 and rises at edge 21, so phy_tx_valid rises at
+edge 22 in every channel and phase alike. The earlier check compared channels and phases only with each other and
+passed on that fault. The check of exact edges fails on it (`Faulted copies`_).
+
 
 Review findings and replay decisions
 ------------------------------------
@@ -174,27 +212,204 @@ Finding                    Test
 ========================== ======================================================================================
 R1 write then read or      order: r1_write_write, r1_write_read
 write on one bank
-R2 advance at T2           advance: r2_advance_drain
-R3 local access during     advance: r3_advance_wait
+R2 advance at T2           advance: r2_advance_drain; cases: trace_pipeline_r2
+R3 local access during     advance: r3_advance_wait; cases: trace_pipeline_r3
 the advance
-R4 partner a cycle ahead   squash: r4_partner_ahead; advance: advance_partner_ahead
+R4 partner a cycle ahead   squash: r4_partner_ahead; advance: advance_partner_ahead; cases: trace_messages_r4,
+                           trace_pipeline_r4
 R5 workload at the depth   workload: workload_window
 R6 reset phases            resets: reset_core_phase0 to 3, reset_link0_phase0 to reset_link3_phase3,
                            reset_both_phase0 to 3
-R7 scrubber starvation     stamps: r7_single_bank_advances, r7_squash_burst
+R7 scrubber starvation     stamps: r7_single_bank_advances, r7_squash_burst; cases: trace_pipeline_r7_c5
 R8 link reset with full    link: r8_link_reset_full_queue; resets: reset_link_answered_then_lost
 queues
 R9 lookup behind the queue squash: r9_squash_latency (lf_squash at most 8 cycles after the partner drives the
                            flit with the bank idle, and at most 2 cycles later with bank 3 held)
 R10, R11                   placed timing runs, not the testbench
 R13 seed change            config: r13_seed_change, config_false_hit
-Decision 1                 cases: init_power_up; resets: every core reset
-Decision 2                 advance: r2_advance_drain, r3_advance_wait
-Decision 3                 squash: squash_crossing
+Decision 1                 cases: init_power_up, trace_pipeline_c1; resets: every core reset
+Decision 2                 advance: r2_advance_drain, r3_advance_wait; cases: trace_messages_c2,
+                           trace_pipeline_c2
+Decision 3                 squash: squash_crossing; cases: trace_pipeline_c3
 Decision 4 (credits)       link: link_crc_errors, link_full_queues, link_credit_exhaustion
-Decision 5                 stamps: stamp_reserve
-Decision 6                 stamps: squash_ranges, r7_squash_burst
+Decision 5                 stamps: stamp_reserve; cases: trace_pipeline_c5, trace_pipeline_relabel
+Decision 6                 stamps: squash_ranges, r7_squash_burst; cases: trace_pipeline_range
 ========================== ======================================================================================
+
+Model-checker traces
+--------------------
+
+We ran every switched-off model of ``protocol/run_models.sh`` with one checker thread (``MODEL_THREADS=1
+MODEL_LIMIT=2400``, output in a folder of our own), so that rumur searches breadth first and each error trace is a
+shortest one. Eleven runs give a trace, and all twelve end as the script expects. The relabel run fails a liveness
+property, for which rumur prints no trace.
+
+Each trace is a case of the cases run (trace_NAME), and starts from a core reset, because the models start just after
+the initialization pass. A step of the pipeline model is one clk_core cycle, and its lop, adv and rop are a local
+request, cyc_advance and a remote access captured at the end of that cycle. The bench puts them in the same cycles
+relative to each other. The partner's word reaches the channel-port register 9 cycles after the falling edge of
+phy_clk before the one at which the partner drives it, so the bench places the local port and cyc_advance from that
+edge. In the table, e is the edge that takes the trace's first local access, r the edge at which the channel-port
+register captures its remote write, and a and p the take and apply edges of the advance.
+
+====================== ================= ================================================ ==============================
+Case                   Model run, steps  At the ports                                     Expected
+====================== ================= ================================================ ==============================
+trace_pipeline_c1      pipeline, case 1  Power-up (or a core reset), cyc_advance a few    Every read returns word 0
+                       off, 2            cycles after lf_req_ready rises, reads of 64
+                                         lines
+trace_pipeline_r2      pipeline, R2 off, Local write taken at e, cyc_advance high in e +  lf_req_ready low in e + 3 to e
+                       7                 2 (its T2)                                       + 6; a read returns the
+                                                                                          write's word and own stamp
+trace_pipeline_r3      pipeline, R3 off, Local write at e, cyc_advance in e + 2, local    lf_req_ready low in e + 3 to e
+                       12                read offered from e + 3, remote write of the     + 11; the read returns the
+                                         line captured at e + 5                           local write's word
+trace_messages_c2      messages, case 2  Remote write of the committed cycle captured at  lf_req_ready low in a to r +
+                       and barrier off,  r = a                                            6; the write answered with
+                       6                                                                  stamp 0; a read returns its
+                                                                                          word
+trace_pipeline_c2      pipeline, case 2  The same with a = r + 1, the write in T1         As above
+                       off, 8
+trace_pipeline_r4      pipeline, R4 off, cyc_advance in r - 2, so that p = r, then 255    The write answered with
+                       36                more advances                                    rsp_error and stamp 0 within
+                                                                                          300 cycles
+trace_messages_r4      messages, R4 off, A read and a remote write that hits it; a write  Both writes of cycle 1
+                       12                of cycle 1 sent; the advance; a read and another answered within 400 cycles; a
+                                         write of cycle 1                                 read two advances on returns
+                                                                                          the first
+trace_pipeline_c3      pipeline, case 3  A read, a remote write that hits at r + 2, and   lf_req_ready high in r + 4 to
+                       off, 14           cyc_advance and a local write in the lf_squash   r + 24; the local write
+                                         cycle r + 3                                      carries the squashed stamp;
+                                                                                          after the next advance the
+                                                                                          line holds the remote word
+trace_pipeline_c5      pipeline, case 5  Advances until fewer than two stamps are free,   lf_req_ready low while fewer
+                       off, 16           then a read offered in r - 1 and a remote write  than two stamps are free
+                                         captured at r
+trace_pipeline_r7_c5   pipeline, R7 and  Local reads of bank 0 in every cycle and 260     As above, and no advance
+                       case 5 off, 14    advances, each pulsed once lf_req_ready has been without a free stamp
+                                         high
+trace_pipeline_relabel pipeline, relabel 256 squashes of one cycle with no advance, then  The port opens again within
+                       off, no trace     a read and an advance                            two passes
+trace_pipeline_range   pipeline, range   A squash, a pass start that relabels, a squash,  The read returns the remote
+                       rule off, 28      a remote write of the committed cycle to another write's word
+                                         line, a squash, and a read of that line
+====================== ================= ================================================ ==============================
+
+The scoreboard checks every response of these cases as in the other runs, so the expected column lists only what the
+cases check on their own.
+
+Some traces cannot be driven at the ports exactly as the model has them:
+
+- pipeline, case 1 off. The model pulses cyc_advance in its first cycle and the bench a few cycles after lf_req_ready
+  rises, which the outcome does not depend on. The model starts with stamp 1 and word 1 in row 0's next slot. The SRAM
+  model's power-up contents are random and not seen at the ports, so the case reads 64 lines where the trace names
+  one. In the cases run the trace follows the other cases and starts from a core reset, so the SRAMs hold their words,
+  which is the core reset in mid-traffic of Replay sequences (case 1).
+- pipeline, R4 off. The model's stamps come round after three advances, the design's after 256, so the case makes 256
+  advances in all (about 8,500 cycles) to reach the trace's end.
+- pipeline, case 5 off, and R7 and case 5 off. The model has five stamps and a pass of eight cycles, the design 256 and
+  4,096. The cases make the trace's events in its order with the counts of the design: about 253 advances in the first
+  pass, after which the port stays closed to the end of the second pass. R7's other half, a scrubber that takes only
+  idle slots, cannot occur in the RTL, whose scrub slots are fixed by slot_count, so the case keeps the trace's reads
+  in every cycle and only the reserve is seen.
+- pipeline, relabel off. There is no trace, and the case follows Replay sequences (Relabel).
+- pipeline, range rule off. The trace has three squashes: one before a pass start that relabels, and two after it, the
+  second of which grows the range of the first of them over the relabeled committed stamp. Replay sequences (Range
+  rule) gives two squashes, which cannot show the fault, because the pass start drains the first range before the
+  second squash. The case waits up to 4,096 cycles for the pass start.
+- The messages model has no cycles. Its case 2 trace takes the write before the pulse and performs it after the
+  advance, which the pipeline's drain misses only while the write is in the channel-port register or T1.
+  trace_messages_c2 takes the pulse at the edge that captures the write, and trace_pipeline_c2 one edge later, as the
+  pipeline trace does. Its R4 trace is driven in its own order, with each partner step as a flit.
+
+Faulted copies
+--------------
+
+The RTL is frozen, so each rule is turned back in a copy. ``make -f tb/tb.mk bench-faults`` copies rtl/ into
+FAULTS_DIR (build/bench_faults), applies one patch of tests/cases/ to each copy, builds the bench on it and runs the
+runs named with the patch in tb/tb.mk. The target fails unless every run ends on BENCH FAIL after at least one
+BENCH FAIL line. A crash, a pass or a time-out of 300 s fails it.
+
+We ran it as ``nice make -j4 -f tb/tb.mk bench-faults FAULTS_DIR=<folder> BENCH_JOBS=2`` on the bench of this change,
+and every run failed as it should. Each copy takes a full build of the bench (about 20 minutes on the loaded machine),
+and each run less than a second.
+
+========================== ============================== ====================== ======== ==============================
+Patch                      Turned back                    Run                    BENCH    First line
+                                                                                 FAIL
+                                                                                 lines
+========================== ============================== ====================== ======== ==============================
+clock_gen_half_test_enable Every channel's half-rate gate resets                 16       cycle 7730: capture, offset 0:
+                           with its test enable stuck at                                  lane 0 phy_tx_valid 0 after
+                           0 (the surviving fault)                                        clk_scan edge 21 of its link
+                                                                                          reset, expected 1 (low from
+                                                                                          edge 4, high from edge 21)
+replay_c1_init             Decision 1: no initialization  trace pipeline_c1      20 (run  cycle 27: lf_req_ready high 3
+                           pass                                                  stopped) cycles after the core reset,
+                                                                                          before the initialization pass
+                                                                                          ends; then reads of random
+                                                                                          words, line 000 first
+replay_r2_drain            R2: local accesses leave the   trace pipeline_r2      3        cycle 566: lf_req_ready high
+                           drain at their grant                                           in cycle 566, before the local
+                                                                                          write taken at the pulse's T2
+                                                                                          has left T5; the read then
+                                                                                          returns word 0
+replay_r3_ready            R3: lf_req_ready ignores a     trace pipeline_r3      8        cycle 568: lf_req_ready high
+                           pending advance                                                in cycle 568, while the
+                                                                                          advance waits for the local
+                                                                                          write and the remote write of
+                                                                                          the ending cycle
+replay_c2_drain            Decision 2: the drain leaves   trace messages_c2      3        cycle 571: lf_req_ready high
+                           out remote writes in the                                       in cycle 571, before the
+                           channel-port register and T1                                   remote write of the ending
+                                                                                          cycle captured at the pulse
+                                                                                          has left T5; the write is
+                                                                                          answered with stamp 1
+                                                          trace pipeline_c2      3        cycle 572: the same line, one
+                                                                                          cycle later
+replay_r4_stamps           R4: the cycle field compared   trace pipeline_r4      2        cycle 867: the write of cycle
+                           with committed_stamp, any                                      0 captured at the apply edge
+                           other value waits                                              570 is not answered 300 cycles
+                                                                                          later; at cycle 8773, 256
+                                                                                          advances on, it is performed
+                                                                                          under stamp 0
+                                                          trace messages_r4      9        cycle 1006: writes of cycle 1
+                                                                                          after the advance: lane 0 has
+                                                                                          2 accesses unanswered 400
+                                                                                          cycles later
+replay_c3_squash_cycle     Decision 3: a pulse in the     trace pipeline_c3      6        cycle 582: lf_req_ready low in
+                           lf_squash cycle taken, a local                                 cycle 582, after a pulse in
+                           access's stamp taken at T1                                     the lf_squash cycle, which
+                                                                                          belongs to the squashed cycle;
+                                                                                          the local write then carries
+                                                                                          stamp 2 where its own is 1
+replay_c5_reserve          Decision 5: no stamp reserve   trace pipeline_c5      20 (run  cycle 1572: lf_req_ready high
+                           at the local port or for the                          stopped) with 1 free stamps and a free
+                           relabel                                                        squash entry
+replay_r7_c5_reserve       R7 and decision 5: as above,   trace pipeline_r7_c5   9        cycle 4596: lf_req_ready high
+                           and an advance not held                                        with 1 free stamps and a free
+                           without a free stamp                                           squash entry
+replay_relabel             The relabel taken out          trace pipeline_relabel 4        cycle 4666: local read of line
+                                                                                          20a: stamp 0, expected -1 or a
+                                                                                          committed stamp held since
+                                                                                          edge 4649
+replay_range               Decision 6: a range grows by   trace pipeline_range   2        cycle 4722: local read of line
+                           any squashed stamp while                                       20d: word 00000000000000,
+                           label_state is squashed                                        expected b52463f077f65f
+========================== ============================== ====================== ======== ==============================
+
+The relabel copy fails first on the stamps in its responses: at the first pass start after the squashes began, the
+scoreboard relabels and the copy does not, so reads and writes carry the old committed stamp. The run stops its
+squashes at that first error, so the copy's lasting closure of the port, which is the model's liveness failure, is
+not reached in the run. The R4 copy performs its waiting write in cycle 256, whose low eight bits are those of cycle
+0, so only the count of advances in the case tells the two apart.
+
+Three of the patches turn back less than the whole rule. replay_r2_drain lets local accesses leave the drain at their
+grant, while remote writes still wait until they leave T5. replay_r7_c5_reserve takes out the stamp reserve and the
+hold of an advance with no free stamp, but not the reserved scrub slot (see above). replay_r4_stamps makes the
+channel-port register compare the cycle field with committed_stamp and hold any write that differs. The old partner
+sent its guess of the stamp, which equals the cycle number until the first squash, so the bench's cycle numbers stand
+for it in both R4 cases.
 
 Coverage and mutants
 --------------------
@@ -354,7 +569,40 @@ both from three random starts (``+verilator+rand+reset+2`` with seeds 1 to 3) an
 on two faults put into copies of the RTL. With the clock mux's clk_test stuck at 0 the resets run failed in
 reset_shift_mode with 52 errors (phy_clk pattern 0000, phy_tx_valid did not follow its link reset). With the test enable
 of every channel's half-rate gate stuck at 0 it passed: phy_tx_valid rose after 6 edges in every channel and offset
-alike, and the phase compares channels and offsets only with each other.
+alike, and the phase compares channels and offsets only with each other. The phase now checks the exact edges of
+`Capture edges`_ and fails on that fault (`Faulted copies`_).
+
+Runs with the traces and the capture edges
+------------------------------------------
+
+We ran the bench of this change on the RTL as last changed at f807f8c, with output folders of our own:
+``make test BENCH_DIR=<folder> BENCH_JOBS=2`` (the model's self-test, the cases check and the nine runs), the traces
+run alone, and the resets, cases and traces runs from three random starts (``+verilator+rand+reset+2`` with seeds 1
+to 3) and from all ones. Then ``nice signoff run signoff/vmb_top.toml --only bench,coverage,mutants --out <folder>``.
+
+================================= ========== ==========================================================================
+Run                               Result     Figures
+================================= ========== ==========================================================================
+model self-test, cases check      pass       18 tests
+nine runs, plain build            pass       3.6 s together; accesses_per_cycle 3.000, advance_cycles 13.5,
+                                             squash_cycles 0.0
+resets                            pass       0.24 s; phy_tx_valid low at edge 4 and high at edge 21 in every lane and
+                                             phase; 15,458 responses
+cases                             pass       0.79 s, about 51,700 cycles; 1,804 responses, 264 squashes, 787 advances,
+                                             5 relabels
+``+test=traces``                  pass       0.68 s, 1,649 responses, 261 squashes, 779 advances
+resets, cases, traces from random pass       every start
+starts and all ones
+signoff bench                     pass       nine runs, 2.9 s of simulation, 135 s with its build
+signoff coverage                  pass       100% of lines (795), 99.7% of branches (306 of 307, the framer arm shown
+                                             unreachable under `Coverage`_)
+signoff mutants                   pass       29 of 30 over all modules, 19 of 20 in control logic; survivors top 11
+                                             and top 91, as before
+signoff verdict                   PARTIAL    bench, coverage and mutants pass, in 5 min 54 s at a load average of 14 to 17
+================================= ========== ==========================================================================
+
+The plain build took 19 minutes on the loaded machine, nearly all of it in the compiler. The faulted copies of
+`Faulted copies`_ each take one such build.
 
 Runs at a8c20b4
 ---------------
@@ -490,12 +738,16 @@ Not checked
 
 - The scan chains, which the scan shift simulation checks. The RTL ties scan_out low and ignores scan_en, so the bench
   reads no output while scan_en is high.
-- The number of clk_scan edges from a link reset to phy_tx_valid in capture. A fault common to all four channels, such
-  as every half-rate gate's test enable stuck at 0, changes it alike everywhere and passes.
+- The capture edges of `Capture edges`_ and the traces on a netlist. ``make bench-gates`` has not been run since they
+  were added.
 - The top's netlist, where the channels stay RTL, has not been run with the new phase.
 - The launch time of a channel's responses (top 11 above), which the interface does not bound.
-- The exact cycle of a remote access's T0, which the ports do not show. The R9 check compares the squash latency
-  from the flit with and without a busy bank instead.
+- The exact cycle of a remote access's T0, which the ports do not show. The R9 check compares the squash latency from
+  the flit with and without a busy bank instead. The traces place T0 from the channel's latencies, 9 cycles after the
+  phy_clk falling edge before the partner's word, and trace_pipeline_r4 holds it from one side, since its write is
+  late only if captured at or after the apply edge. We saw the capture, take and apply edges of the traces that set
+  them (R2, R3, case 2 twice, R4 and case 3) agree with the table of `Model-checker traces`_ once, in a build of our
+  own that printed them from inside the design, which is not part of the bench.
 - lf_req_ready high: the bench checks when it must be low, not that it rises as soon as it may.
 - Which of the answered-then-lost link resets catch the second write in the channel depends on the RTL's queue timing.
   The resets run fails only when none of the 16 does.

@@ -75,6 +75,57 @@ $(GATES_BINARY): $(GATES_MODELS)/netlist.v $(GATES_RTL) $(BENCH_FILES) tb/tb.mk
 bench-gates-run: $(GATES_BINARY)
 	$(call bench_runs,$(GATES_BINARY),$(GATES_DIR),$(GATES_RUNS))
 
+# FAULTED COPIES
+# Each patch in tests/cases/ puts a fault into a copy of the RTL, most of them a rule of the replay specification
+# turned back to its earlier form, and the runs named with it must fail there with BENCH FAIL lines. A run that
+# passes, crashes before its first BENCH FAIL line or times out fails the target.
+FAULTS_DIR := build/bench_faults
+FAULTS     := clock_gen_half_test_enable replay_c1_init replay_r2_drain replay_r3_ready replay_c2_drain \
+              replay_r4_stamps replay_c3_squash_cycle replay_c5_reserve replay_r7_c5_reserve replay_relabel replay_range
+
+FAULT_RUNS_clock_gen_half_test_enable := test=resets
+FAULT_RUNS_replay_c1_init             := test=traces,trace=pipeline_c1
+FAULT_RUNS_replay_r2_drain            := test=traces,trace=pipeline_r2
+FAULT_RUNS_replay_r3_ready            := test=traces,trace=pipeline_r3
+FAULT_RUNS_replay_c2_drain            := test=traces,trace=messages_c2 test=traces,trace=pipeline_c2
+FAULT_RUNS_replay_r4_stamps           := test=traces,trace=pipeline_r4 test=traces,trace=messages_r4
+FAULT_RUNS_replay_c3_squash_cycle     := test=traces,trace=pipeline_c3
+FAULT_RUNS_replay_c5_reserve          := test=traces,trace=pipeline_c5
+FAULT_RUNS_replay_r7_c5_reserve       := test=traces,trace=pipeline_r7_c5
+FAULT_RUNS_replay_relabel             := test=traces,trace=pipeline_relabel
+FAULT_RUNS_replay_range               := test=traces,trace=pipeline_range
+
+.PHONY: bench-faults
+
+# $(call fault_run,FAULT,RUN), one shell step of the loop below
+define fault_run
+	log=$(FAULTS_DIR)/$(1)/$(2).log; \
+	timeout 300 $(FAULTS_DIR)/$(1)/obj/Vvmb_tb $(BENCH_START) +$(subst $(comma), +,$(2)) +period_ns=$(BENCH_PERIOD) \
+	  > $$log 2>&1; \
+	count=$$(grep -c '^BENCH FAIL cycle' $$log); \
+	if [ $$count -gt 0 ] && grep -v '^- ' $$log | tail -n 1 | grep -q '^BENCH FAIL'; then \
+	  printf '%-28s %-34s fails, %3d lines, first: %s\n' $(1) $(2) $$count "$$(grep -m1 '^BENCH FAIL cycle' $$log)"; \
+	else \
+	  printf '%-28s %-34s FAIL: no BENCH FAIL line ends the run (%s)\n' $(1) $(2) "$$(tail -n 1 $$log)"; status=1; \
+	fi;
+endef
+
+comma := ,
+
+bench-faults: $(foreach fault,$(FAULTS),$(FAULTS_DIR)/$(fault)/obj/Vvmb_tb)
+	@status=0; \
+	$(foreach fault,$(FAULTS),$(foreach run,$(FAULT_RUNS_$(fault)),$(call fault_run,$(fault),$(run)))) \
+	exit $$status
+
+$(FAULTS_DIR)/%/obj/Vvmb_tb: tests/cases/%.patch $(BENCH_RTL) $(BENCH_FILES) tb/tb.mk
+	rm -rf $(FAULTS_DIR)/$* && mkdir -p $(FAULTS_DIR)/$*
+	cp -r $(RTL_DIR) $(FAULTS_DIR)/$*/
+	cd $(FAULTS_DIR)/$* && patch -s -p1 < $(CURDIR)/tests/cases/$*.patch
+	verilator --binary --timing -j $(BENCH_JOBS) --threads 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --x-initial unique --x-assign unique \
+	  --top-module vmb_tb --Mdir $(FAULTS_DIR)/$*/obj -o Vvmb_tb $(addprefix $(FAULTS_DIR)/$*/,$(BENCH_RTL)) \
+	  $(BENCH_FILES) > $(FAULTS_DIR)/$*/obj.log 2>&1 || (tail -40 $(FAULTS_DIR)/$*/obj.log; false)
+
 # REFERENCE MODEL
 MODEL_CASES := tests/cases/bench
 

@@ -450,12 +450,18 @@ module vmb_tests
 
   // SHIFT MODE
   // The core clock is stopped low and clk_scan drives the core tree. In capture (scan_mode high, scan_en low) every
-  // flop takes its D input at every clk_scan edge, so the divider count no longer gates anything: a link reset reaches
-  // phy_tx_valid after the same number of edges in every phase of the count, and in every channel, since the channels
-  // have the same registers. In shift (scan_en high as well) a netlist moves its chains and no output has a function,
-  // so both resets are held while it shifts and start functional mode again afterwards.
+  // flop takes its D input at every clk_scan edge, so the divider count no longer gates anything, and a link reset
+  // moves phy_clk and phy_tx_valid at fixed edges in every phase of the count and in every channel. In shift (scan_en
+  // high as well) a netlist moves its chains and no output has a function, so both resets are held while it shifts
+  // and start functional mode again afterwards.
   localparam real SCAN_PERIOD_NS = 5.0;
   localparam int  SHIFT_EDGES = 2000;       // more than the longest chain, so that every scan flop is loaded
+
+  // Capture edges, counted from the first clk_scan edge that sees link_rst_n low, for a reset of the minimum length
+  localparam int CAPTURE_CLOCK_HIGH = 3;                        // phy_clk held high from here
+  localparam int CAPTURE_VALID_LOW = 4;                         // phy_tx_valid low from here
+  localparam int CAPTURE_VALID_HIGH = LINK_RESET_CYCLES + 5;    // phy_tx_valid high again, phy_clk low
+  localparam int CAPTURE_EDGES = CAPTURE_VALID_HIGH + 12;
 
   // One clk_scan period; the outputs are read after the rising edge.
   task automatic scan_step();
@@ -465,26 +471,57 @@ module vmb_tests
     clk_scan = 0;
   endtask
 
-  // Edges until every lane's phy_tx_valid reads as wanted, per lane
-  task automatic scan_until(logic wanted, output int edges[CHANNELS]);
-    logic done[CHANNELS];
+  function automatic logic capture_valid(int e);
+    return e < CAPTURE_VALID_LOW || e >= CAPTURE_VALID_HIGH;
+  endfunction
+
+  // phy_clk before the reset reaches the divider depends on the count, so it is not checked there.
+  function automatic logic capture_clock(int e);
+    if (e < CAPTURE_VALID_HIGH)
+      return 1;
+    return (e - CAPTURE_VALID_HIGH) % 4 >= 2;
+  endfunction
+
+  // A link reset on all four lanes, held for LINK_RESET_CYCLES clk_scan edges, with phy_tx_valid and phy_clk checked
+  // after every edge. The first mismatch of each lane is reported.
+  task automatic capture_link_reset(int offset, output int fall[CHANNELS], output int rise[CHANNELS]);
+    logic reported[CHANNELS];
     for (int k = 0; k < CHANNELS; k++) begin
-      done[k] = 0;
-      edges[k] = -1;
+      link_reset(k);
+      reported[k] = 0;
+      fall[k] = -1;
+      rise[k] = -1;
     end
-    for (int e = 1; e <= 40; e++) begin
+    #(SCAN_PERIOD_NS / 4.0);
+    link_rst_n = '0;
+    for (int e = 1; e <= CAPTURE_EDGES; e++) begin
       scan_step();
-      for (int k = 0; k < CHANNELS; k++)
-        if (!done[k] && phy_tx_valid[k] == wanted) begin
-          done[k] = 1;
-          edges[k] = e;
+      if (e == LINK_RESET_CYCLES) begin
+        #(SCAN_PERIOD_NS / 4.0);
+        link_rst_n = '1;
+      end
+      for (int k = 0; k < CHANNELS; k++) begin
+        if (fall[k] < 0 && !phy_tx_valid[k])
+          fall[k] = e;
+        if (fall[k] >= 0 && rise[k] < 0 && phy_tx_valid[k])
+          rise[k] = e;
+        if (reported[k])
+          continue;
+        if (phy_tx_valid[k] !== capture_valid(e)) begin
+          fail($sformatf("capture, offset %0d: lane %0d phy_tx_valid %0d after clk_scan edge %0d of its link reset, expected %0d (low from edge %0d, high from edge %0d)",
+                         offset, k, phy_tx_valid[k], e, capture_valid(e), CAPTURE_VALID_LOW, CAPTURE_VALID_HIGH));
+          reported[k] = 1;
+        end else if (e >= CAPTURE_CLOCK_HIGH && phy_clk[k] !== capture_clock(e)) begin
+          fail($sformatf("capture, offset %0d: lane %0d phy_clk %0d after clk_scan edge %0d of its link reset, expected %0d (high from edge %0d, low again at edge %0d)",
+                         offset, k, phy_clk[k], e, capture_clock(e), CAPTURE_CLOCK_HIGH, CAPTURE_VALID_HIGH));
+          reported[k] = 1;
         end
+      end
     end
   endtask
 
   task automatic shift_mode_resets();
     int fall[CHANNELS], rise[CHANNELS];
-    int fall_first, rise_first;
     int shift_changes;
     logic [3:0] history[CHANNELS];
     logic [CHANNELS-1:0] last_valid;
@@ -510,32 +547,13 @@ module vmb_tests
       end
     end
 
-    fall_first = -1;
-    rise_first = -1;
+    // The link resets start at each offset from the count's phase after the checks above.
     for (int offset = 0; offset < 4; offset++) begin
       for (int i = 0; i < offset; i++)
         scan_step();
-      for (int k = 0; k < CHANNELS; k++)
-        link_reset(k);
-      #(SCAN_PERIOD_NS / 4.0);
-      link_rst_n = '0;
-      scan_until(0, fall);
-      #(SCAN_PERIOD_NS / 4.0);
-      link_rst_n = '1;
-      scan_until(1, rise);
-      $display("shift mode, offset %0d: phy_tx_valid low after %0d %0d %0d %0d and high again after %0d %0d %0d %0d clk_scan edges",
+      capture_link_reset(offset, fall, rise);
+      $display("capture, offset %0d: phy_tx_valid low at clk_scan edge %0d %0d %0d %0d and high again at edge %0d %0d %0d %0d of the link reset",
                offset, fall[0], fall[1], fall[2], fall[3], rise[0], rise[1], rise[2], rise[3]);
-      if (fall_first < 0) begin
-        fall_first = fall[0];
-        rise_first = rise[0];
-      end
-      for (int k = 0; k < CHANNELS; k++) begin
-        if (fall[k] < 0 || rise[k] < 0)
-          fail($sformatf("shift mode, offset %0d: lane %0d phy_tx_valid did not follow its link reset", offset, k));
-        else if (fall[k] != fall_first || rise[k] != rise_first)
-          fail($sformatf("shift mode, offset %0d: lane %0d phy_tx_valid low after %0d and high after %0d clk_scan edges, where lane 0 took %0d and %0d at offset 0",
-                         offset, k, fall[k], rise[k], fall_first, rise_first));
-      end
     end
 
     // Shift with random chain inputs. The link resets hold the partners and the scoreboard's lanes, so that no flit
@@ -1514,6 +1532,450 @@ module vmb_tests
     // The model gives the cycle of the first scrubber grant on the sequence's lines, whose step would relabel them.
     if (vmb_scoreboard_pkg::cycle >= first_scrub)
       fail($sformatf("the version cases ran into the scrubber's step at cycle %0d on their rows", first_scrub));
+    replay_traces(0);
+    end_run();
+  endtask
+
+  // REPLAY TRACES
+  // Each error trace of the replay models, driven at the ports in the cycles in which the trace has it. Cycle c is
+  // the one that begins at edge c, as in the replay rules: cyc_advance high in cycle c is taken at edge c + 1, and a
+  // local request valid in cycle c is taken at edge c + 1.
+  string trace = "all";
+
+  function automatic logic trace_selected(string name);
+    return trace == "all" || trace == name;
+  endfunction
+
+  // Returns just after edge c, before the drivers set their inputs for cycle c. A caller already there stays.
+  task automatic to_cycle(longint c);
+    if (vmb_scoreboard_pkg::cycle > c)
+      fail($sformatf("trace step for cycle %0d came late", c));
+    while (vmb_scoreboard_pkg::cycle < c) begin
+      @(posedge clk_core);
+      #0.01;
+    end
+  endtask
+
+  task automatic advance_in(longint c);
+    to_cycle(c);
+    local_advance = 1;
+  endtask
+
+  // The cluster's pulse, two cycles on, and the wait for its advance. The monitor takes the pulse in its cycle, so the
+  // wait starts after the edge that takes it.
+  task automatic pulse_advance(int limit);
+    longint c;
+    c = vmb_scoreboard_pkg::cycle + 2;
+    advance_in(c);
+    to_cycle(c + 1);
+    wait_advance_done(limit);
+  endtask
+
+  task automatic local_in(longint c, logic write, logic [ADDR_W-1:0] addr, logic [DATA_W-1:0] data);
+    to_cycle(c);
+    local_send(write, addr, data);
+  endtask
+
+  // A remote access in flit 0 of the lane's next word but one. The partner drives a word at the falling edge of
+  // phy_clk, a core edge two cycles before the quarter edge that takes it. The channel offers flit 0 at the next half
+  // edge and the top captures it one edge later, so the channel-port register loads it 9 cycles after the falling edge
+  // that this task starts from.
+  task automatic remote_at(int lane, logic write, logic [ADDR_W-1:0] addr, logic [DATA_W-1:0] data, int mode,
+                           output longint captured);
+    longint falling;
+    @(negedge phy_clk[lane]);
+    #0.1;
+    falling = vmb_scoreboard_pkg::cycle;
+    lane_send(lane, write, addr, data, mode);
+    captured = falling + 9;
+  endtask
+
+  task automatic check_sent(int lane, longint captured);
+    if (lane_last_sent_cycle[lane] != captured - 5)
+      fail($sformatf("lane %0d sent its access at cycle %0d, where the trace needs %0d", lane,
+                     lane_last_sent_cycle[lane], captured - 5));
+  endtask
+
+  // lf_req_ready must be low in cycles first to last, read in mid-cycle.
+  task automatic expect_closed(longint first, longint last, string why);
+    for (longint c = first; c <= last; c++) begin
+      to_cycle(c);
+      #0.3;
+      if (lf_req_ready) begin
+        fail($sformatf("lf_req_ready high in cycle %0d, %s", c, why));
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_open(longint first, longint last, string why);
+    for (longint c = first; c <= last; c++) begin
+      to_cycle(c);
+      #0.3;
+      if (!lf_req_ready) begin
+        fail($sformatf("lf_req_ready low in cycle %0d, %s", c, why));
+        return;
+      end
+    end
+  endtask
+
+  // The cluster pulses cyc_advance again only after lf_req_ready has been high.
+  task automatic wait_ready(int limit);
+    int waited;
+    waited = 0;
+    #0.3;
+    while (!lf_req_ready && waited < limit) begin
+      @(posedge clk_core);
+      #0.3;
+      waited++;
+    end
+    if (!lf_req_ready)
+      fail($sformatf("lf_req_ready still low %0d cycles later", limit));
+  endtask
+
+  task automatic wait_lane_answered(int lane, int limit, string what);
+    int waited;
+    waited = 0;
+    while (outstanding_of(lane) > 0 && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%s: lane %0d has %0d accesses unanswered %0d cycles later", what, lane, outstanding_of(lane),
+                     limit));
+  endtask
+
+  function automatic int outstanding_of(int lane);
+    int count;
+    count = 0;
+    for (int b = 0; b < BANKS; b++)
+      count += remote_pending[lane][b].size();
+    return count;
+  endfunction
+
+  // The models start just after the initialization pass, so each trace starts from a core reset.
+  task automatic trace_start(string name);
+    phase($sformatf("trace_%s", name));
+    traffic_off();
+    settle();
+    cycles(2);
+    #0.05;
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_running();
+    cycles(8);
+  endtask
+
+  // replay_pipeline, case 1 off: the SRAMs keep what they held before the reset, and an advance makes a stale next
+  // slot committed. Right after power-up the SRAMs hold their random power-up contents, later the words of earlier
+  // traces.
+  task automatic trace_pipeline_c1(logic at_power_up);
+    if (at_power_up)
+      phase("trace_pipeline_c1");
+    else
+      trace_start("pipeline_c1");
+    pulse_advance(100);
+    local_send(0, {8'd0, 3'd0}, '0);
+    for (int i = 1; i < 64; i++)
+      local_send(0, {8'(37 * i), 3'(i)}, '0);
+    settle_local();
+  endtask
+
+  // replay_pipeline, R2 off: the advance is applied while a local write of the ending cycle is in T3, and the write
+  // is lost. The write is taken at edge e and the pulse comes in its T2, cycle e + 2.
+  task automatic trace_pipeline_r2();
+    longint e;
+    logic [ADDR_W-1:0] line;
+    logic [DATA_W-1:0] word;
+    int own;
+    trace_start("pipeline_r2");
+    line = shared_line(0);
+    word = random_word();
+    e = vmb_scoreboard_pkg::cycle + 3;
+    own = runahead_stamp;
+    local_in(e - 1, 1, line, word);
+    advance_in(e + 2);
+    expect_closed(e + 3, e + 6, "before the local write taken at the pulse's T2 has left T5");
+    wait_advance_done(100);
+    local_send(0, line, '0);
+    settle_local();
+    if (last_local_word != word || last_local_stamp != own)
+      fail($sformatf("trace pipeline_r2: read of line %03h after the advance gave word %014h stamp %0d, where the write left %014h under its own stamp %0d",
+                     line, last_local_word, last_local_stamp, word, own));
+  endtask
+
+  // replay_pipeline, R3 off: a local read offered while the advance waits is taken at once, as a read of the cycle
+  // that ends. The trace has a remote write of the same line captured five edges after the local write.
+  task automatic trace_pipeline_r3();
+    longint r, e;
+    logic [ADDR_W-1:0] line;
+    logic [DATA_W-1:0] word;
+    trace_start("pipeline_r3");
+    line = shared_line(1);
+    word = random_word();
+    remote_at(0, 1, line, random_word(), WRITE_COMMITTED, r);
+    e = r - 5;
+    local_in(e - 1, 1, line, word);
+    advance_in(e + 2);
+    local_in(e + 3, 0, line, '0);
+    expect_closed(e + 3, e + 11, "while the advance waits for the local write and the remote write of the ending cycle");
+    check_sent(0, r);
+    wait_advance_done(200);
+    settle_local();
+    if (last_local_word != word)
+      fail($sformatf("trace pipeline_r3: read of line %03h offered during the advance gave %014h, where the run-ahead write left %014h",
+                     line, last_local_word, word));
+    settle();
+  endtask
+
+  // Case 2 with and without the barrier: the pulse is taken while a remote write of the ending cycle is in the
+  // channel-port register (edge r, messages model) or in T1 (edge r + 1, pipeline model).
+  task automatic trace_case2(string name, int pulse);
+    longint r;
+    logic [ADDR_W-1:0] line;
+    logic [DATA_W-1:0] word;
+    trace_start(name);
+    line = shared_line(2);
+    word = random_word();
+    remote_at(0, 1, line, word, WRITE_COMMITTED, r);
+    advance_in(r + pulse - 1);
+    expect_closed(r + pulse, r + 6, "before the remote write of the ending cycle captured at the pulse has left T5");
+    check_sent(0, r);
+    wait_advance_done(100);
+    settle();
+    if (last_remote_error[0] || last_remote_stamp[0] != 0)
+      fail($sformatf("trace %s: remote write of cycle 0 answered with error %0d stamp %0d, where cycle 0's stamp is 0",
+                     name, last_remote_error[0], last_remote_stamp[0]));
+    local_send(0, line, '0);
+    settle_local();
+    if (last_local_word != word)
+      fail($sformatf("trace %s: read of line %03h after the advance gave %014h, where the remote write left %014h",
+                     name, line, last_local_word, word));
+  endtask
+
+  // replay_pipeline, R4 off: a remote write of the committed cycle captured at the apply edge. With stamps on the
+  // link it waits at the channel-port register until the stamps come round again, and is then performed in another
+  // cycle. With cycle numbers it is late at once.
+  task automatic trace_pipeline_r4();
+    longint r;
+    int count_before, waited;
+    logic [ADDR_W-1:0] line;
+    trace_start("pipeline_r4");
+    line = shared_line(3);
+    count_before = remote_responses[0];
+    remote_at(0, 1, line, random_word(), WRITE_MAYBE_LATE, r);
+    advance_in(r - 2);
+    check_sent(0, r);
+    waited = 0;
+    while (remote_responses[0] == count_before && waited < 300) begin
+      cycles(1);
+      waited++;
+    end
+    if (remote_responses[0] == count_before)
+      fail($sformatf("trace pipeline_r4: the write of cycle 0 captured at the apply edge %0d is not answered %0d cycles later",
+                     r, waited));
+    else if (!last_remote_error[0] || last_remote_stamp[0] != 0)
+      fail($sformatf("trace pipeline_r4: the write of cycle 0 captured at the apply edge %0d was performed (stamp %0d), where it is late",
+                     r, last_remote_stamp[0]));
+
+    // 255 more advances bring the committed stamp round to the write's cycle field
+    for (int i = 0; i < 255; i++) begin
+      wait_ready(9000);
+      pulse_advance(9000);
+    end
+    waited = 0;
+    while (remote_responses[0] == count_before && waited < 300) begin
+      cycles(1);
+      waited++;
+    end
+    if (remote_responses[0] == count_before)
+      fail("trace pipeline_r4: the write captured at the apply edge is still not answered 256 advances on");
+    else if (!last_remote_error[0])
+      fail($sformatf("trace pipeline_r4: the write of cycle 0 captured at the apply edge was performed under stamp %0d in cycle %0d",
+                     last_remote_stamp[0], committed_cycle));
+    local_send(0, line, '0);
+    settle();
+  endtask
+
+  // replay_messages, R4 off: after a squash the partner's write of the next cycle carries the squashed stamp and
+  // waits for good, and the partner's later writes wait behind it.
+  task automatic trace_messages_r4();
+    int latency;
+    logic [ADDR_W-1:0] line;
+    logic [DATA_W-1:0] word;
+    trace_start("messages_r4");
+    conflict(0, shared_line(4), latency);
+    settle();
+    line = shared_line(5);
+    word = random_word();
+    next_cycle_target = committed_cycle + 8'd1;
+    lane_send(0, 1, line, word, WRITE_NEXT);
+    while (lane_requests[0].size() > 0)
+      cycles(1);
+    cycles(10);
+    advance_quiet();
+    local_send(0, shared_line(6), '0);
+    lane_send(0, 1, shared_line(7), random_word());
+    wait_lane_answered(0, 400, "trace messages_r4, writes of cycle 1 after the advance");
+    settle();
+    advance_quiet();
+    local_send(0, line, '0);
+    settle_local();
+    if (last_local_word != word)
+      fail($sformatf("trace messages_r4: read of line %03h two advances on gave %014h, where lane 0's write of cycle 1 left %014h",
+                     line, last_local_word, word));
+  endtask
+
+  // replay_pipeline, case 3 off: a pulse held high in the lf_squash cycle, and a local write taken at the squash
+  // edge. The read is taken at e, the remote write captured at r hits in r + 2, and lf_squash is high in r + 3.
+  task automatic trace_pipeline_c3();
+    longint r;
+    int squashes_before, own;
+    logic [ADDR_W-1:0] line;
+    logic [DATA_W-1:0] word;
+    trace_start("pipeline_c3");
+    line = shared_line(8);
+    local_send(0, line, '0);
+    settle_local();
+    squashes_before = squashes;
+    own = runahead_stamp;
+    word = random_word();
+    remote_at(0, 1, line, word, WRITE_COMMITTED, r);
+    advance_in(r + 3);
+    local_send(1, line, random_word());
+    #0.3;
+    if (!lf_squash)
+      fail($sformatf("trace pipeline_c3: lf_squash low in cycle %0d, three cycles after the write's capture", r + 3));
+    expect_open(r + 4, r + 24, "after a pulse in the lf_squash cycle, which belongs to the squashed cycle");
+    check_sent(0, r);
+    if (squashes != squashes_before + 1)
+      fail("trace pipeline_c3: the remote write did not squash");
+    settle_local();
+    if (last_local_stamp != own)
+      fail($sformatf("trace pipeline_c3: the local write taken at the squash edge carries stamp %0d, where the squashed cycle's is %0d",
+                     last_local_stamp, own));
+    local_send(0, line, '0);
+    settle_local();
+    advance_quiet();
+    local_send(0, line, '0);
+    settle_local();
+    if (last_local_word != word)
+      fail($sformatf("trace pipeline_c3: read of line %03h after the advance gave %014h, where the remote write left %014h",
+                     line, last_local_word, word));
+  endtask
+
+  // Case 5: advances in quick succession until fewer than two stamps are free, then a local read and a remote write
+  // of one line offered in the same cycle, as in the trace.
+  task automatic trace_pipeline_c5();
+    longint r;
+    logic [ADDR_W-1:0] line;
+    trace_start("pipeline_c5");
+    line = shared_line(9);
+    while (free_stamps() >= 2) begin
+      wait_ready(9000);
+      pulse_advance(9000);
+    end
+    note($sformatf("%0d free stamps after %0d advances", free_stamps(), advances));
+    remote_at(1, 1, line, random_word(), WRITE_COMMITTED, r);
+    local_in(r - 1, 0, line, '0);
+    check_sent(1, r);
+    settle();
+    advance_quiet();
+  endtask
+
+  // R7 and case 5: local reads of one bank in every cycle, and the cluster pulses cyc_advance each time that
+  // lf_req_ready has been high, until more than 250 stamps are allocated in one pass.
+  task automatic trace_pipeline_r7_c5();
+    int start;
+    trace_start("pipeline_r7_c5");
+    local_bank_mask = 8'h01;
+    local_write_percent = 0;
+    local_traffic = 1;
+    start = advances;
+    while (advances - start < 260) begin
+      pulse_advance(9000);
+      wait_ready(9000);
+    end
+    local_traffic = 0;
+    local_bank_mask = 8'hFF;
+    local_write_percent = 50;
+    settle();
+  endtask
+
+  // The relabel: squashes of one cycle with no advance, about 256 of them, and the cycle then finished.
+  task automatic trace_pipeline_relabel();
+    int latency, start;
+    trace_start("pipeline_relabel");
+    start = squashes;
+    for (int i = 0; squashes - start < 256 && errors == 0; i++)
+      conflict(i % CHANNELS, shared_line(10), latency);
+    local_send(0, shared_line(10), '0);
+    settle_local();
+    advance_quiet();
+    local_send(0, shared_line(10), '0);
+    settle_local();
+  endtask
+
+  // The range rule: a squash, a pass start with its relabel, then two squashes around a remote write of the
+  // committed cycle, which carries the relabeled committed stamp.
+  task automatic trace_pipeline_range();
+    int latency, relabels_before;
+    logic [ADDR_W-1:0] line;
+    logic [DATA_W-1:0] word;
+    trace_start("pipeline_range");
+    conflict(0, shared_line(11), latency);
+    relabels_before = relabels;
+    while (relabels == relabels_before)
+      cycles(1);
+    conflict(1, shared_line(12), latency);
+    line = shared_line(13);
+    word = random_word();
+    lane_send(2, 1, line, word);
+    settle();
+    conflict(3, shared_line(14), latency);
+    local_send(0, line, '0);
+    settle_local();
+    if (last_local_word != word)
+      fail($sformatf("trace pipeline_range: read of line %03h gave %014h, where the remote write after the relabel left %014h",
+                     line, last_local_word, word));
+  endtask
+
+  task automatic replay_traces(logic at_power_up);
+    if (trace_selected("pipeline_c1"))
+      trace_pipeline_c1(at_power_up);
+    if (trace_selected("pipeline_r2"))
+      trace_pipeline_r2();
+    if (trace_selected("pipeline_r3"))
+      trace_pipeline_r3();
+    if (trace_selected("messages_c2"))
+      trace_case2("messages_c2", 0);
+    if (trace_selected("pipeline_c2"))
+      trace_case2("pipeline_c2", 1);
+    if (trace_selected("pipeline_r4"))
+      trace_pipeline_r4();
+    if (trace_selected("messages_r4"))
+      trace_messages_r4();
+    if (trace_selected("pipeline_c3"))
+      trace_pipeline_c3();
+    if (trace_selected("pipeline_c5"))
+      trace_pipeline_c5();
+    if (trace_selected("pipeline_r7_c5"))
+      trace_pipeline_r7_c5();
+    if (trace_selected("pipeline_relabel"))
+      trace_pipeline_relabel();
+    if (trace_selected("pipeline_range"))
+      trace_pipeline_range();
+  endtask
+
+  // The traces alone, from power-up with no configuration flit, or one of them with +trace=NAME
+  task automatic run_traces();
+    rst_core_n = 0;
+    link_rst_n = '0;
+    cycles(24);
+    #0.05;
+    rst_core_n = 1;
+    link_rst_n = '1;
+    wait_running();
+    replay_traces(1);
     end_run();
   endtask
 
@@ -1527,6 +1989,7 @@ module vmb_tests
     scan_in = '0;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace=%s", trace));
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     test_name = test;
@@ -1541,7 +2004,14 @@ module vmb_tests
       "config": run_config();
       "link": run_link();
       "order": run_order();
-      "cases": run_cases();
+      "cases": begin
+        cycle_limit = 200000;
+        run_cases();
+      end
+      "traces": begin
+        cycle_limit = 200000;
+        run_traces();
+      end
       "stamps": begin
         cycle_limit = 120000;
         run_stamps();
