@@ -67,6 +67,9 @@ Closed:
   flat setup miss into channel 1 of run 09 is gone.
 - The routed-database ECO adds only the last hold buffers and swaps thresholds, and fails on any routing violation or
   unrouted net. Each stage's log has a name of its own.
+- The testbench checks the clk_scan edges from a link reset in capture, catching the half-rate gate's test enable
+  stuck at 0, and replays the model checker's counterexamples as directed traces, each failing on its rule turned
+  back (`make -f tb/tb.mk bench-faults`).
 - CI checks the channel's scan chains on its stitched database. Hand-off scripts (`make handoff`,
   `make crossing-report`, `make crossing-slack`, `make exceptions-count`) and the exceptions table are in.
 
@@ -85,9 +88,10 @@ Open:
   by hand.
 - The flat timing report's list of paths across the channel boundary was seen to show only channel 0's paths on a
   synthesized stand-in (not on the test case); its verdict covers every endpoint by clock.
-- The testbench does not check the absolute number of clk_scan edges from a link reset in capture, the model
-  checker's traces have not been replayed on it cycle for cycle, and the half-rate gate's test enable stuck at 0 is
-  not caught (see the test plan).
+- The new testbench checks (clk_scan edges in capture, the model checker's traces) have run on the RTL, with bench,
+  coverage and mutants passing, but not yet at gate level (bench-gates, sign-off's gatesim). Run 11's sign-off ran
+  the testbench of 91885f9, before them. Five traces run at the design's counts rather than the model's, and one
+  reads 64 lines for the one that it names, as the test plan says.
 
 ## Using the repository
 
