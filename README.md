@@ -24,10 +24,12 @@ vmb_top now passes the electrical item (a buffer at every PHY port, no slew or c
 and corner, size against the corrected planned size, DRC, LVS, equivalence and gatesim. Its whole sign-off run fails
 on hold at FF at 233 SRAM inputs (-29.9 ps), because this run skipped the hold stage of the routed-database ECO for
 time, on the PHY buffers' supply pins (a power-grid stage fault, fixed in the flow since and not yet rerun), and on
-four shorts where the band's top rail meets the channels. Each is in signoff/pending with its cause.
+four shorts where the band's top rail meets the channels (the floorplan now leaves an empty row there, not yet
+rerun). The project's own flat timing passes setup in both modes and adds hold misses at the PHY transmit outputs,
+which the channel's timing view does not show. Each miss is in signoff/pending with its cause.
 
-The floorplan departs from the requirements in one point: the channels stand on a band of eight standard-cell rows
-along the south edge instead of abutting it, because a channel on the edge leaves no room for the port buffers that
+The floorplan departs from the requirements in one point: the channels stand one row above a band of eight standard-cell
+rows along the south edge instead of abutting it, because a channel on the edge leaves no room for the port buffers that
 sign-off requires (see the specification's floorplan section and cases A1 and A2 of the design review).
 
 The RTL is frozen at f807f8c. The outline is 331.776 x 166.860 um (55,360 um2).
