@@ -104,7 +104,7 @@ The test command, which .ci/run calls:
 It runs the reference model's self-test, the generated cases check, the clock-phase proof, the four-state reset
 simulation of the RTL, the own scripts' failing cases, the channel through global placement with the flow's constraint
 checks, `signoff run --only lock,design,bench,coverage,mutants` on vmb_top, `signoff run --early` on both levels, and
-the floorplan and scan target checks with their failing cases. On a clean checkout of ad5c302 it took 7.7 minutes.
+the floorplan and scan target checks with their failing cases. On a clean checkout of 511936d it took 8.8 minutes.
 
 | Target | What it does |
 |---|---|
