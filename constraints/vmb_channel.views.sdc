@@ -47,3 +47,11 @@ set_false_path -hold -from [get_ports link_rst_n]
 # worse case for each. The view gives every such pin this figure as its max_transition, so the top is repaired to it.
 set ::views_input_transition 100
 set_input_transition -max $::views_input_transition [concat $clocked_inputs [get_ports link_rst_n]]
+
+# CLOCK TRANSITION
+# The arcs from clk_core are taken at the edge that the channel's own constraints give the pin (a BUFx4 driver, 34 to
+# 40 ps), and the view gives clk_core this figure as its max_transition, so the top is held to it. In run 11 the top
+# drove the pins at up to 145 ps from a shared trunk, and the forwarded clock's arc, taken at a sharp edge, read 30 ps
+# early against flat timing.
+set ::views_clock_transition 40
+set_input_transition $::views_clock_transition [get_ports clk_core]

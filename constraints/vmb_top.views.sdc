@@ -27,3 +27,9 @@ set_output_delay -clock clk_core 0 [all_outputs]
 # rst_core_n and link_rst_n are asynchronous at the pins and enter two-flop synchronizers, as in functional mode.
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports {rst_core_n link_rst_n*}]
 set_false_path -hold -from [get_ports {rst_core_n link_rst_n*}]
+
+# CLOCK TRANSITION
+# The arcs from clk_core are taken at the edge that the top's own constraints give the pin (a BUFx4 driver, about
+# 28 ps), rounded up, and the view gives clk_core this figure as its max_transition, which the cluster must meet.
+set ::views_clock_transition 40
+set_input_transition $::views_clock_transition [get_ports clk_core]

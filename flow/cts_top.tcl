@@ -83,11 +83,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # MACRO FEEDS
-# Each channel's clk_core pin leads the top's registers by the channel's own insertion from that pin (137 ps at SS,
-# the mean of its core and divided registers in its clock report), so that its registers arrive with the top's. Each
-# SRAM pair leads its bank's registers by 50 ps, the middle of the 40 to 60 ps that the read cycle and the SRAMs'
-# input hold at FF call for.
-set channel_clock_latency 137.0
+# Each channel's clk_core pin leads the top's registers by the channel's own mean insertion from that pin, so that its
+# registers arrive with the top's. On the routed channel at SS that is 141.0 ps from a sharp edge and 149.6 ps from
+# the 40 ps of its view, and the end buffer drives the pin at about 15 ps. Run 11 took 137 ps from the channel's clock
+# report, whose figures count the BUFx4 that its constraints put on the pin, and in flat timing its channels' registers
+# came 1 to 23 ps after the top's. Each SRAM pair leads its bank's registers by 50 ps, the middle of the 40 to 60 ps
+# that the read cycle and the SRAMs' input hold at FF call for.
+set channel_clock_latency 145.0
 set sram_clock_lead 50.0
 
 set register_pins {}
@@ -103,8 +105,8 @@ foreach inst [$block getInsts] {
 }
 
 # Ends of the feeds: one above each channel's pin, clear of the channel's halo, and one at the foot of each SRAM
-# pair's gap, whose wire runs up the gap to both clock pins at the pair's north end. The SRAM row's foot is a row
-# below the rows' cut under the macros.
+# pair's gap, a few um from both clock pins, which the floorplan turns to the pair's south end. The SRAM row's foot is
+# a row below the rows' cut under the macros.
 set sram_bottom 1e9
 foreach iterm $sram_pins {
   set sram_bottom [expr {min($sram_bottom, [[[$iterm getInst] getBBox] yMin] / double($dbu))}]
@@ -129,10 +131,12 @@ dict for {pair iterms} $pairs {
   lappend sram_ends [list $x [expr {$sram_bottom - $channel_halo - 1.0}] $iterms bank${bank}_sram_clock]
 }
 
-# Each feed has one BUFx24 at the middle of its ends, which drives a trunk along them. The channels' pins hang on
-# the trunk, and each SRAM pair has a BUFx16f at its end for the wire up the gap and the two 25 fF clock pins. Trials
-# are in run record 11: a balanced tree of BUFx16f, a level for each halving, put every end 30 to 45 ps after its
-# target, and a trunk for each two channels or a source of their own slowed the register tree or the channels.
+# Each feed has one BUFx24 at the middle of its ends, which drives a trunk along them, and each end has a BUFx16f
+# that drives its pins over a few um. Global routing keeps clocks on M4 to M6 only where a net drives a buffer: a net
+# to clock pins alone is routed as a signal, and in run 11 the channels' pins, hung on their trunk, got 136 um of M2
+# and edges of up to 145 ps, against the 40 ps at which the channel's view is taken. Trials are in run record 11: a
+# balanced tree of BUFx16f, a level for each halving, put every end 30 to 45 ps after its target, and a trunk for each
+# two channels or a source of their own slowed the register tree or the channels.
 set trunk_cell BUFx24_ASAP7_75t_$vt_first
 set end_cell BUFx16f_ASAP7_75t_$vt_first
 
@@ -189,7 +193,7 @@ proc feed_trunk {net ends trunk_cell end_cell name} {
   return $feeds
 }
 
-set feeds [concat [feed_trunk $source_net $channel_ends $trunk_cell "" clk_channel_feed] \
+set feeds [concat [feed_trunk $source_net $channel_ends $trunk_cell $end_cell clk_channel_feed] \
   [feed_trunk $source_net $sram_ends $trunk_cell $end_cell clk_sram_feed]]
 detailed_placement
 estimate_parasitics -placement

@@ -90,34 +90,12 @@ foreach port $held_ports {
 report_clock_slack $reports/${stage}_before.txt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 > $reports/${stage}_setup_before.txt
 
-set channel_inputs {}
-if {[info exists channel_master]} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $channel_master} {
-      lappend channel_inputs {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"]
-    }
-  }
-}
 set eco_setup_margin 10
-set searches [list [list -slack_max $eco_setup_margin]]
-if {[llength $channel_inputs] > 0} {
-  # Paths into a channel get a larger margin, because the channel's timing view reads them up to 72 ps optimistic.
-  # It gives each input a fixed setup time taken from a sharp edge and against clk_core's uncertainty, while flat
-  # timing sees the top's slew at the pin through the channel's input buffers and the divided clock's larger
-  # uncertainty (run 09: -6.2 ps flat at a channel 1 register, +66.1 ps in the top's own timing).
-  set eco_channel_setup_margin 80
-  lappend searches [list -to $channel_inputs -slack_max $eco_channel_setup_margin]
-  puts "eco: [llength $channel_inputs] channel inputs at $eco_channel_setup_margin ps of setup margin"
-}
-
 for {set round 1} {$round <= 10} {incr round} {
-  # A search frees the paths of the one before, so each search's cells are read before the next begins.
   set insts {}
-  foreach search $searches {
-    foreach path [find_timing_paths -path_delay max {*}$search -group_path_count 5000 -endpoint_path_count 1] {
-      foreach point [get_property $path points] {
-        lappend insts [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
-      }
+  foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 5000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      lappend insts [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
     }
   }
   set swaps 0

@@ -20,6 +20,17 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
+# NOTHING TO REPAIR
+# With no hold miss at FF on the extracted wires, the routed database goes on as it is, since any change here costs a
+# whole detailed route.
+set worst_hold [sta::worst_slack -min]
+if {$worst_hold >= 0.0} {
+  puts [format "eco_repair: no hold miss at FF (worst %.1f ps), the routed database is kept" $worst_hold]
+  report_checks -path_delay min -group_path_count 1 -digits 1 > $reports/${stage}_hold.txt
+  write_db $::env(FLOW_OUTPUT)
+  exit
+}
+
 # STATE BEFORE THE REPAIR
 # What each net connects and where, so that the nets that change can be found afterwards. Masters are compared by
 # footprint, because a threshold twin keeps the pins and the wires.

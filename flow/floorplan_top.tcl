@@ -81,7 +81,10 @@ set row_end [expr {$row_x + ($lanes - 1) * $pitch + $channel_width}]
 
 # SRAM ROW
 # Bank pair k sits over the k-th eighth of the core. Its current SRAM is mirrored so that both pin edges face one
-# narrow gap in the middle of the pair, and the row is flush with the north core edge.
+# narrow gap in the middle of the pair, and the row is flush with the north core edge. Both are flipped upside down,
+# so that the clock pins, at the top of the macro in its own orientation, come to the pair's south end beside the
+# rows: in run 11 a 45 um wire up the gap to the two 25 fF clock pins took 134 to 138 ps with its buffer at SS, and
+# put banks 6 and 7 (routed on M3) 30 ps past hold at FF.
 set sram_y [expr {floor(($margin_y + $core_height - $sram_height) / $macro_grid) * $macro_grid}]
 set pair_pitch [expr {$core_width / $pair_count}]
 set index 0
@@ -90,8 +93,8 @@ foreach parent [lsort -dictionary [dict keys $pairs]] {
   set west [snap_up [expr {$center - $sram_pin_gap / 2 - $sram_width}] $macro_grid]
   set east [expr {$west + $sram_width + $sram_pin_gap}]
   set members [lsort -dictionary [dict get $pairs $parent]]
-  place_macro -macro_name [[lindex $members 0] getName] -location [list $west $sram_y] -orientation MY
-  place_macro -macro_name [[lindex $members 1] getName] -location [list $east $sram_y] -orientation R0
+  place_macro -macro_name [[lindex $members 0] getName] -location [list $west $sram_y] -orientation R180
+  place_macro -macro_name [[lindex $members 1] getName] -location [list $east $sram_y] -orientation MX
   incr index
 }
 

@@ -41,7 +41,9 @@ FLOW_SHIFT_SDC_vmb_channel ?= constraints/vmb_channel.shift.sdc
 FLOW_SHIFT_SDC_vmb_top ?= constraints/vmb_top.shift.sdc
 FLOW_VIEWS_SDC_vmb_channel ?= constraints/vmb_channel.views.sdc
 FLOW_VIEWS_SDC_vmb_top ?= constraints/vmb_top.views.sdc
-FLOW_SETTINGS = $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(1).tcl
+# Every stage of a level also counts the views of the levels below it that load.tcl reads, so that a new view reruns
+# the stages that it could change.
+FLOW_SETTINGS = $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(1).tcl $(FLOW_VIEWS_READ_$(1))
 
 # STAGES
 # Each stage is rerun when the content of its inputs changes: its stamp holds their hash and is rewritten only
@@ -110,6 +112,7 @@ flow-views: $(FLOW_CHANNEL_VIEWS)
 FLOW_TOP := $(FLOW_BUILD)/vmb_top
 FLOW_CHANNEL_FINAL := $(FLOW_CHANNEL)/final
 FLOW_CHANNEL_FINAL_VIEWS := $(addprefix $(FLOW_CHANNEL_FINAL)/,vmb_channel.lef vmb_channel_ss.lib vmb_channel_tt.lib vmb_channel_ff.lib)
+FLOW_VIEWS_READ_vmb_top = $(FLOW_CHANNEL_FINAL_VIEWS)
 
 $(eval $(call flow_stage,vmb_top,2_scan.odb,$(FLOW_TOP)/1_synth.v,$(FLOW_PYTHON),$(FLOW_DIR)/scan_replace.py,$(FLOW_CHANNEL_FINAL_VIEWS)))
 $(eval $(call flow_stage,vmb_top,3_floorplan.odb,$(FLOW_TOP)/2_scan.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/floorplan_top.tcl,$(FLOW_DIR)/pins.tcl))

@@ -64,18 +64,28 @@ set lines [split [read -nonewline $file] \n]
 close $file
 
 set checked {}
+set clock_pins {}
 set groups 0
 foreach line $lines {
   if {[regexp {^\s*(pin|bus)\("([^"]+)"\)} $line -> group pin]} {
   } elseif {[regexp {timing_type : (setup|hold)_(rising|falling);} $line]} {
     dict set checked $pin 1
     incr groups
+  } elseif {[regexp {^\s*clock : true;} $line]} {
+    dict set clock_pins $pin 1
   }
+}
+
+# Clock pins get the views' clock transition as their max_transition, the edge at which their arcs were taken.
+set clock_limit [expr {[info exists ::views_clock_transition] ? $::views_clock_transition : ""}]
+if {$clock_limit ne "" && [dict size $clock_pins] == 0} {
+  error "timing_views: the constraints give a clock transition, and the view has no clock pin"
 }
 
 set limit [expr {[info exists ::views_input_transition] ? $::views_input_transition : ""}]
 set patched 0
 set limited 0
+set clock_limited 0
 set check ""
 set edge ""
 set result {}
@@ -99,6 +109,10 @@ foreach line $lines {
     lappend result $line
     set line [format {%smax_transition : %.4f;} $indent $limit]
     incr limited
+  } elseif {$clock_limit ne "" && [dict exists $clock_pins $pin] && [regexp {^(\s*)capacitance : } $line -> indent]} {
+    lappend result $line
+    set line [format {%smax_transition : %.4f;} $indent $clock_limit]
+    incr clock_limited
   }
   lappend result $line
 }
@@ -152,4 +166,10 @@ foreach check {setup hold} {
 }
 if {$limit ne ""} {
   puts "timing_views: max_transition $limit ps on $limited inputs"
+}
+if {$clock_limit ne ""} {
+  if {$clock_limited != [dict size $clock_pins]} {
+    error "timing_views: max_transition on $clock_limited of [dict size $clock_pins] clock pins"
+  }
+  puts "timing_views: max_transition $clock_limit ps on the clock pins [join [dict keys $clock_pins] {, }]"
 }

@@ -34,3 +34,8 @@ set m6_strap_offset 0.513
 set place_density 0.70
 set max_displacement {30 50}
 set case_analysis_ports {scan_mode}
+
+# HOLD
+# The PHY transmit outputs take 25 ps of hold uncertainty in the repair at FF, where the constraints give 8, so that
+# they still hold at SS and in the top, behind its port buffers (see hold.tcl).
+set phy_output_hold_margin 25
