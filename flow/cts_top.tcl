@@ -92,6 +92,10 @@ estimate_parasitics -placement
 set channel_clock_latency 145.0
 set sram_clock_lead 50.0
 
+# Arrivals here are the tree's own delays, as the clock report and the insertion limit take them, so the derates
+# are off until the repair below. With them, the latest register read 5% late and held the register tree back less.
+unset_timing_derate
+
 set register_pins {}
 set bank_pins [dict create]
 foreach inst [$block getInsts] {
@@ -278,6 +282,10 @@ foreach file {6_1_tree_macros.txt 6_1_tree_balance.txt} {
 }
 
 # REPAIR
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 detailed_placement
