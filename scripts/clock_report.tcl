@@ -398,6 +398,128 @@ if {$crossing_failures > 0} {
     $crossing_count $crossing_limit $crossing_worst]
 }
 
+# MACRO CLOCK PINS
+if {$level eq "vmb_top"} {
+  # The channel's mean register insertion from its clk_core pin at a 15 ps edge, between its figures at a sharp edge
+  # (141.0 ps at SS, 89.0 at FF) and at the 40 ps of its view (149.6, 93.7), on the routed channel extracted
+  set channel_clock_latency [dict get {SS 145.0 FF 91.0} $corner]
+  set sram_lead_window {40.0 60.0}
+
+  # Macro pins in timing
+  # The macros' instance names are escaped, so each odb pin is found in timing through its net.
+  set macro_clock_pins [dict create $sram_master clk $channel_master clk_core]
+  array set sram_arrival {}
+  array set channel_arrival {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $macro_clock_pins $master]} {
+      continue
+    }
+    set iterm [$inst findITerm [dict get $macro_clock_pins $master]]
+    set pin ""
+    if {[$iterm getNet] ne "NULL"} {
+      foreach candidate [get_pins -of_objects [get_nets [[$iterm getNet] getName]]] {
+        if {[sta::sta_to_db_pin $candidate] eq $iterm} {
+          set pin $candidate
+        }
+      }
+    }
+    if {$pin eq ""} {
+      fail "clock pin [dict get $macro_clock_pins $master] of [$inst getName] has no net in timing"
+      continue
+    }
+    set name [get_full_name $pin]
+    set core_clocks {}
+    foreach clock [get_property $pin clocks] {
+      if {[domain_of [get_name $clock]] eq "core"} {
+        lappend core_clocks [get_name $clock]
+      }
+    }
+    if {[llength $core_clocks] != 1} {
+      fail "macro clock pin $name has [llength $core_clocks] core clocks"
+      continue
+    }
+    set edge [lindex [[get_clocks [lindex $core_clocks 0]] waveform] 0]
+    set arrival [expr {[get_property $pin arrival_max_rise] - $edge}]
+    if {$master eq $channel_master} {
+      set channel_arrival([file dirname $name]) $arrival
+    } elseif {[regexp {^g_bank\\?\[(\d+)\\?\]\.u_bank_pair/(u_current|u_next)/} $name -> bank half]} {
+      set sram_arrival($bank,$half) $arrival
+    } else {
+      fail "SRAM clock pin $name is outside the bank pairs"
+    }
+  }
+
+  # Bank pair registers
+  array set bank_registers {}
+  foreach name $register_pins {
+    if {[regexp {^g_bank\\?\[(\d+)\\?\]\.u_bank_pair/} $name -> bank]} {
+      lappend bank_registers($bank) $name
+    }
+  }
+
+  # SRAM lead
+  # The window is the clock plan's target, not a required limit, so a lead outside it is not failed.
+  lassign $sram_lead_window lead_minimum lead_maximum
+  puts $out ""
+  puts $out "# MACRO CLOCK PINS"
+  puts $out [format "# Lead is the bank pair's register mean less its later SRAM clock pin, target %.0f to %.0f ps." \
+    $lead_minimum $lead_maximum]
+  puts $out [format "%-10s %9s %9s %9s %9s %9s %s" bank_pair current next registers mean lead result]
+  for {set bank 0} {$bank < 8} {incr bank} {
+    set row [list $bank - - 0 - - missing]
+    set complete 1
+    foreach half {u_current u_next} column {1 2} {
+      if {[info exists sram_arrival($bank,$half)]} {
+        lset row $column [format %.1f $sram_arrival($bank,$half)]
+      } else {
+        fail "no clock pin found for SRAM $half of bank pair $bank"
+        set complete 0
+      }
+    }
+    if {[info exists bank_registers($bank)]} {
+      lassign [arrival_stats $bank_registers($bank)] minimum maximum mean
+      lset row 3 [llength $bank_registers($bank)]
+      lset row 4 [format %.1f $mean]
+    } else {
+      fail "no registers found in bank pair $bank"
+      set complete 0
+    }
+    if {$complete} {
+      set lead [expr {$mean - max($sram_arrival($bank,u_current), $sram_arrival($bank,u_next))}]
+      lset row 5 [format %.1f $lead]
+      lset row 6 [expr {$lead >= $lead_minimum && $lead <= $lead_maximum ? "in" : "outside"}]
+    }
+    puts $out [format "%-10s %9s %9s %9s %9s %9s %s" {*}$row]
+  }
+
+  # Channel clock pins against their target
+  if {[array size channel_arrival] == 0} {
+    fail "no channel clk_core pin found"
+  }
+  set top_core_mean ""
+  if {[info exists group_pins(vmb_top,core)]} {
+    lassign [arrival_stats $group_pins(vmb_top,core)] minimum maximum top_core_mean
+  }
+  puts $out ""
+  if {$top_core_mean ne ""} {
+    puts $out [format \
+      "# Target is the top's core register mean (%.1f) less the channel insertion from clk_core (%.1f)." \
+      $top_core_mean $channel_clock_latency]
+  }
+  puts $out [format "%-12s %9s %9s %10s" instance arrival target difference]
+  foreach instance [lsort [array names channel_arrival]] {
+    set target -
+    set difference -
+    if {$top_core_mean ne ""} {
+      set target [expr {$top_core_mean - $channel_clock_latency}]
+      set difference [format %.1f [expr {$channel_arrival($instance) - $target}]]
+      set target [format %.1f $target]
+    }
+    puts $out [format "%-12s %9.1f %9s %10s" $instance $channel_arrival($instance) $target $difference]
+  }
+}
+
 # RESULT
 puts $out ""
 puts $out "# RESULT"
