@@ -59,7 +59,8 @@ channels' (run record 09 measured 300.4 to 328.6 ps at the top's registers at SS
 ================================== =====================================================================================
 Port                               Requirement
 ================================== =====================================================================================
-clk_core                           1,125 MHz from the chip PLL, balanced to the cluster's registers as above
+clk_core                           1,125 MHz from the chip PLL, balanced to the cluster's registers as above, with a
+                                   transition of at most 40 ps at the pin, the edge at which the Liberty views are taken
 clk_scan                           Up to 200 MHz, shift mode only (scan_mode = 1)
 lf_req_*, lf_rsp_ready             Valid at most 490 ps after the clock edge, changing no sooner than the edge
 lf_req_ready, lf_rsp_*, lf_squash  The cluster keeps 490 ps from their arrival to the edge that takes them, and needs

@@ -132,6 +132,18 @@ that we compared (rsp_valid, rsp_data, rsp_tag, req_ready, sq_valid, sq_cycle, c
 channel's own functional timing from the pin at 100 ps to within 0.1 ps, at SS and at FF. The earlier view gave
 rsp_valid a setup value 67.5 ps below that at SS.
 
+Every arc that starts at clk_core, the clock-to-output arcs and each input's setup and hold, is taken at a 40 ps edge
+on that pin, and clk_core carries 40 ps as its max_transition. The channel's own constraints put a BUFx4 on the pin,
+which gives 34 to 40 ps. In run record 11 the views took the pin at a sharp edge, while the top drove it at up to
+145 ps from a trunk shared by the four channels. The forwarded clock's path starts with a BUFx4 and a register, which
+a slow edge delays more than the gated tree that launches the transmit data, so the view gave phy_clk 30 ps early
+against flat timing and the top read the transmit hold as met where flat timing missed it by 18.4 ps at SS. The top's
+tree now ends each channel feed at a buffer just above the pin.
+
+The channel repairs its transmit outputs to 25 ps of hold at FF, where its constraints ask 8 ps, because behind the
+top's port buffers the same outputs read about 20 ps worse. The forwarded clock's port buffer drives the PHY's 10 fF
+and the data buffers drive 4 fF, and flat timing reads hold inside a block 4 to 6 ps worse than the block alone.
+
 Floorplan
 ---------
 
@@ -165,7 +177,9 @@ sizes that sign-off holds the levels to. The outline was fixed at RTL freeze at 
   placement density limit, because at 62% they congest beside the pins.
 - The sixteen SRAMs form one row flush with the top's north core edge, in facing pairs (one mirrored) so that each pair's
   left-edge pins share one narrow gap. fakeram blocks M1 to M4, so signals cross it on M5 and M7. Bank pair k sits above
-  the band of logic that serves it.
+  the band of logic that serves it. Both SRAMs of a pair are turned upside down, which brings their clock pins to the
+  south end of the gap beside the rows. With the clock pins at the north end, the 45 um wire up the gap to two 25 fF pins
+  took 134 to 138 ps with its buffer at SS in run record 11, and banks 6 and 7, routed on M3, missed hold by 30 ps.
 - The band between the channels and the SRAM row holds the channel-port registers above each channel, the crossbars,
   and the replay control and signatures at the centre. The local port's registers sit at the band's north edge under the
   middle of the SRAM row.

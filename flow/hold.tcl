@@ -53,13 +53,13 @@ if {[info exists hold_margin]} {
 }
 
 # PHY TRANSMIT OUTPUTS
-# A level may set phy_output_hold_margin, the hold uncertainty of the forwarded clock, whose only hold checks are the
+# A level may set phy_output_hold_margin, the hold uncertainty of the forwarded clocks, whose only hold checks are the
 # PHY transmit outputs. The channel alone read them at +2.6 ps at SS in run 11, and flat timing at -18.4 ps, because
 # the top's port buffer on phy_clk drives the PHY's 10 fF where the data buffers drive 4 fF, and the top's wide edge
 # at the clock pin slowed the forwarded clock's path more than the data's.
-if {[info exists phy_output_hold_margin] && [llength [get_clocks -quiet clk_quarter_fwd]] > 0} {
+if {[info exists phy_output_hold_margin] && [llength [get_clocks -quiet clk_quarter_fwd*]] > 0} {
   puts "hold: PHY transmit outputs at $phy_output_hold_margin ps of hold uncertainty"
-  set_clock_uncertainty -hold $phy_output_hold_margin [get_clocks clk_quarter_fwd]
+  set_clock_uncertainty -hold $phy_output_hold_margin [get_clocks clk_quarter_fwd*]
 }
 repair_timing -hold -hold_margin 8
 detailed_placement

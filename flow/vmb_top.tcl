@@ -65,3 +65,7 @@ set place_electrical_margin 20
 # up to 0.28 ns on 18 pins, against these stages' estimates at the kit's margins; the top repairs with more room.
 set hold_margin 20
 set grt_electrical_margin 25
+
+# The PHY transmit outputs take 25 ps of hold uncertainty in the repair at FF. Behind the port buffers they read
+# about 15 ps worse at FF than in the channel alone, whose routed figures are +7.9 ps at SS and +11.8 ps at FF.
+set phy_output_hold_margin 25
