@@ -141,8 +141,8 @@ flow-ci-bad-case: $(FLOW_CHANNEL)/5_place.odb
 	@grep "^FAIL sdc: get_ports phy_tx_ready matches nothing" $(FLOW_CHANNEL)/logs/ci_bad_case.log
 
 # LAYOUT PICTURES
-# A small PNG of each placed level for runs/, its cells coloured by unit, drawn in KLayout.
-runs/%.png: $(FLOW_BUILD)/%/5_place.odb $(FLOW_DIR)/image_boxes.tcl $(FLOW_DIR)/image.py
+# A small PNG of each routed level for runs/, its cells coloured by unit with a legend, drawn in KLayout.
+runs/%.png: $(FLOW_BUILD)/%/8_final.odb $(FLOW_DIR)/image_boxes.tcl $(FLOW_DIR)/image.py
 	@LEVEL=$* FLOW_INPUT=$(CURDIR)/$< FLOW_OUTPUT=$(CURDIR)/$(FLOW_BUILD)/$*/image_boxes.tsv $(FLOW_OPENROAD) \
 	  $(FLOW_DIR)/image_boxes.tcl > $(FLOW_BUILD)/$*/logs/image.log 2>&1
 	@$(PYTHON_EXE) $(FLOW_DIR)/image.py $(FLOW_BUILD)/$*/image_boxes.tsv $@

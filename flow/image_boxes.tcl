@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
 
-# One line for each placed instance: its unit (first instance in its name, or the macro's own name), its kind and
-# its box in microns. The die box comes first.
+# One line for each placed instance: its unit (first instance in its name, or the macro's master), its kind and
+# its box in microns. The die box comes first. Taps, end caps and fillers are left out.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set out [open $::env(FLOW_OUTPUT) w]
@@ -12,8 +12,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set kind macro
-    set unit [$inst getName]
-  } elseif {[$master getType] eq "CORE_WELLTAP" || [$master isEndCap]} {
+    set unit [$master getName]
+  } elseif {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [$master isEndCap]} {
     continue
   } else {
     set kind cell
