@@ -21,8 +21,8 @@ test: model-test cases-check bench
 ci: model-test cases-check proof proof-bad-case reset-sim own-cases flow-ci checks-ci
 
 # Every level from the committed files to GDS, the sign-off command on each, the channel first because the top's run
-# judges it, then the project's own scripts
+# judges it, then the project's own scripts. Each sign-off run writes its figures to runs/signoff.csv.
 signoff: flow-channel-backend flow-top-backend
-	signoff run signoff/vmb_channel.toml
-	signoff run signoff/vmb_top.toml
+	signoff run signoff/vmb_channel.toml --record
+	signoff run signoff/vmb_top.toml --record
 	$(MAKE) own-signoff
