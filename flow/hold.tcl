@@ -61,7 +61,25 @@ if {[info exists phy_output_hold_margin] && [llength [get_clocks -quiet clk_quar
   puts "hold: PHY transmit outputs at $phy_output_hold_margin ps of hold uncertainty"
   set_clock_uncertainty -hold $phy_output_hold_margin [get_clocks clk_quarter_fwd*]
 }
+
+# The resizer gives up the whole repair (RSZ-3009) on a net whose only load is a cell not to be touched, such as a PHY
+# port buffer at the top, so those cells are freed for the repair alone and must come out of it unchanged. Being
+# FIRM, they stay where they are in the legalization.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held [list $inst [[$inst getMaster] getName]]
+  }
+}
 repair_timing -hold -hold_margin 8
+foreach entry $held {
+  lassign $entry inst master
+  if {[[$inst getMaster] getName] ne $master} {
+    error "hold: [$inst getName] was resized from $master to [[$inst getMaster] getName]"
+  }
+  $inst setDoNotTouch 1
+}
 detailed_placement
 check_placement -verbose
 global_connect
