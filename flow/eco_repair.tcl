@@ -20,13 +20,78 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
-# NOTHING TO REPAIR
-# With no hold miss at FF on the extracted wires, the routed database goes on as it is, since any change here costs a
-# whole detailed route.
+# HOLD BY THRESHOLD SWAP
+# A few small misses are first mended by taking one cell of each failing path to its slower twin, which has the same
+# footprint and keeps every wire. Paths are taken to 2 ps, for what a new extraction may move. The cell is the one past
+# the startpoint with the most setup slack, which must stay at 50 ps or more.
+set slower_twin {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+set hold_swap_margin 2.0
+set db [ord::get_db]
+set hold_swaps 0
+for {set round 1} {$round <= 5 && [sta::worst_slack -min] < $hold_swap_margin} {incr round} {
+  set chosen {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_swap_margin -group_path_count 1000 \
+                  -endpoint_path_count 1] {
+    set best ""
+    set best_slack 50.0
+    set start [get_full_name [get_property $path startpoint]]
+    set launched 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {!$launched} {
+        set launched [expr {[get_full_name $pin] eq $start}]
+        continue
+      }
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set twin ""
+      foreach {from to} $slower_twin {
+        if {[string match *$from $master]} {
+          set twin [string range $master 0 end-[string length $from]]$to
+          break
+        }
+      }
+      set setup [get_property $pin slack_max]
+      if {$twin ne "" && [$db findMaster $twin] ne "NULL" && $setup ne "INF" && $setup > $best_slack} {
+        set best [list $inst $twin]
+        set best_slack $setup
+      }
+    }
+    if {$best ne ""} {
+      dict set chosen [[lindex $best 0] getName] $best
+    }
+  }
+  if {[dict size $chosen] == 0} {
+    break
+  }
+  dict for {name entry} $chosen {
+    lassign $entry inst twin
+    $inst swapMaster [$db findMaster $twin]
+    incr hold_swaps
+  }
+  puts [format "eco_repair: round %d took %d cells to a slower twin, worst hold %.1f ps" $round [dict size $chosen] \
+    [sta::worst_slack -min]]
+}
+
+# NOTHING MORE TO REPAIR
+# With no hold miss left at FF on the extracted wires, the routed database goes on with its wires as they are, since
+# a new cell here costs a whole detailed route.
 set worst_hold [sta::worst_slack -min]
 if {$worst_hold >= 0.0} {
-  puts [format "eco_repair: no hold miss at FF (worst %.1f ps), the routed database is kept" $worst_hold]
+  puts [format "eco_repair: no hold miss at FF (worst %.1f ps) after %d threshold swaps, the wires are kept" \
+    $worst_hold $hold_swaps]
   report_checks -path_delay min -group_path_count 1 -digits 1 > $reports/${stage}_hold.txt
+  report_worst_slack -max -digits 1
   write_db $::env(FLOW_OUTPUT)
   exit
 }
