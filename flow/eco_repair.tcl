@@ -29,22 +29,29 @@ set hold_swap_margin 2.0
 set db [ord::get_db]
 set hold_swaps 0
 for {set round 1} {$round <= 5 && [sta::worst_slack -min] < $hold_swap_margin} {incr round} {
-  set chosen {}
+  # Every path's pins are read before any slack, since a query of setup slack frees the paths found for hold.
+  set path_pins {}
   foreach path [find_timing_paths -path_delay min -slack_max $hold_swap_margin -group_path_count 1000 \
                   -endpoint_path_count 1] {
-    set best ""
-    set best_slack 50.0
     set start [get_full_name [get_property $path startpoint]]
     set launched 0
+    set pins {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {!$launched} {
         set launched [expr {[get_full_name $pin] eq $start}]
-        continue
+      } elseif {[get_property $pin direction] eq "output"} {
+        lappend pins [get_full_name $pin]
       }
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
+    }
+    lappend path_pins $pins
+  }
+  set chosen {}
+  foreach pins $path_pins {
+    set best ""
+    set best_slack 50.0
+    foreach name $pins {
+      set pin [get_pins $name]
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
         continue
