@@ -23,6 +23,9 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format
 if {![info exists grt_electrical_margin]} {
   set grt_electrical_margin 10
 }
+if {[info exists repair_max_fanout]} {
+  set_max_fanout $repair_max_fanout [current_design]
+}
 repair_design -slew_margin $grt_electrical_margin -cap_margin $grt_electrical_margin
 repair_timing -setup -setup_margin 5 -repair_tns 100
 global_route -start_incremental

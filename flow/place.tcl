@@ -49,6 +49,11 @@ if {[info exists fanout_tree_ports]} {
 if {![info exists place_electrical_margin]} {
   set place_electrical_margin 0
 }
+# A level may also cap the fanout (repair_max_fanout) that repair_design leaves on a net, which the kit does not, here
+# and at global routing.
+if {[info exists repair_max_fanout]} {
+  set_max_fanout $repair_max_fanout [current_design]
+}
 estimate_parasitics -placement
 foreach port $case_analysis_ports {
   unset_case_analysis [get_ports $port]

@@ -60,6 +60,10 @@ set fanout_tree_group 16
 # nets in bank pair 1 and the signature unit missed slew at sign-off by up to 20 ps, so they are built with room.
 set place_electrical_margin 20
 
+# Run record 12's routed top missed slew at the far loads of four repair buffers with 64 to 133 loads over 107 to
+# 181 um of wire (up to 445 ps at FF against 320), nets that placement's estimate had within the limit.
+set repair_max_fanout 32
+
 # CLOCK TREE, HOLD AND GLOBAL ROUTE
 # With the extracted wires of the first routed top, hold at FF missed by 9.2 ps at an SRAM's address pins and slew by
 # up to 0.28 ns on 18 pins, against these stages' estimates at the kit's margins; the top repairs with more room.
