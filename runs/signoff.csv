@@ -2,33 +2,33 @@ name,figure,value
 vmb_channel,bench_accesses_per_cycle,3
 vmb_channel,bench_advance_cycles,13.5
 vmb_channel,bench_squash_cycles,0
-vmb_channel,cell_area_um2,2241.38
+vmb_channel,cell_area_um2,2244.23
 vmb_channel,core_area_um2,3338.53
 vmb_channel,die_area_um2,3592.8
 vmb_channel,excepted_endpoints,4
 vmb_channel,exceptions,7
-vmb_channel,hold_slack_ns,0.00262
+vmb_channel,hold_slack_ns,0.004834
 vmb_channel,max_delays_ns,0.444444
 vmb_channel,period_ns,0.888889
-vmb_channel,power_mw,4.81598
-vmb_channel,setup_slack_ns,0.016355
+vmb_channel,power_mw,4.81718
+vmb_channel,setup_slack_ns,0.018136
 vmb_channel,synth_cells,14008
 vmb_channel,timed_endpoints,14283
-vmb_channel,wire_length_um,62175.2
+vmb_channel,wire_length_um,62222.4
 vmb_top,bench_accesses_per_cycle,3
 vmb_top,bench_advance_cycles,13.5
 vmb_top,bench_squash_cycles,0
-vmb_top,cell_area_um2,11163.8
+vmb_top,cell_area_um2,11165.4
 vmb_top,core_area_um2,54287.8
 vmb_top,die_area_um2,55360.1
 vmb_top,excepted_endpoints,4132
 vmb_top,exceptions,11
-vmb_top,hold_slack_ns,-0.02986
+vmb_top,hold_slack_ns,-0.001107
 vmb_top,max_delays_ns,0.888889
 vmb_top,multicycles,7
 vmb_top,period_ns,0.888889
-vmb_top,power_mw,171.36
-vmb_top,setup_slack_ns,0.007661
+vmb_top,power_mw,171.263
+vmb_top,setup_slack_ns,0.010741
 vmb_top,synth_cells,75660
 vmb_top,timed_endpoints,66049
-vmb_top,wire_length_um,681560
+vmb_top,wire_length_um,679583

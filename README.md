@@ -8,25 +8,21 @@ replays a run-ahead emulated cycle when a remote write hits its read signatures.
 [doc/specification.rst](doc/specification.rst), the ports in [doc/interface.rst](doc/interface.rst) and the replay
 rules in [doc/replay.rst](doc/replay.rst).
 
-![Placed top](runs/vmb_top.png)
+![Routed top](runs/vmb_top.png)
 
-The placed top of run record 11 (drawn by flow/image.py): four channels on the PHY buffer band along the south edge
-(the band's 2,060 port buffers in orange, with the top's other loose cells), sixteen SRAMs in facing pairs along the
-north edge, and the top's units between them: the four ports' request and response queues (blue), the bank pairs
-(purple), the local request and response queues (olive, grey), the signature unit (green), the crossbars (pink,
-brown), the replay control (light blue) and the local port (red).
+The routed top of run record 12 (drawn by flow/image.py from the routed database, legend in the picture): four
+channels on the PHY buffer band along the south edge, sixteen SRAMs in facing pairs along the north edge, and the
+top's units between them.
 
 ## Status
 
-The design is **not signed off**. Run record 11 rebuilt both levels from a clean cache (RTL f807f8c, flow of the
-commits up to beed3ce) with the changes that run 09's misses called for. vmb_channel gives SIGNOFF PASS (27 checks).
-vmb_top now passes the electrical item (a buffer at every PHY port, no slew or capacitance miss), setup in every mode
-and corner, size against the corrected planned size, DRC, LVS, equivalence and gatesim. Its whole sign-off run fails
-on hold at FF at 233 SRAM inputs (-29.9 ps), because this run skipped the hold stage of the routed-database ECO for
-time, on the PHY buffers' supply pins (a power-grid stage fault, fixed in the flow since and not yet rerun), and on
-four shorts where the band's top rail meets the channels (the floorplan now leaves an empty row there, not yet
-rerun). The project's own flat timing passes setup in both modes and adds hold misses at the PHY transmit outputs,
-which the channel's timing view does not show. Each miss is in signoff/pending with its cause.
+The design is **not signed off**. Run record 12 rebuilt both levels (RTL f807f8c, flow of 377a564). vmb_channel gives
+SIGNOFF PASS (28 checks). vmb_top passes every check but two: electrical, where 143 pins on four nets miss the slew
+limit at SS (up to 415 ps against 320), and hold at FF, missed by 1.1 ps at one SRAM data input. The project's own
+scripts pass on the same outputs except flat timing, which shows that same hold miss and nothing else. Each miss is
+in signoff/pending with its cause. The flow has since been changed for both (fanout capped at 32 in placement's and
+global routing's repair, and the routed-database ECO repairing hold after its setup swaps), and that flow has not yet
+run.
 
 The floorplan departs from the requirements in one point: the channels stand one row above a band of eight standard-cell
 rows along the south edge instead of abutting it, because a channel on the edge leaves no room for the port buffers that
@@ -36,64 +32,55 @@ The RTL is frozen at f807f8c. The outline is 331.776 x 166.860 um (55,360 um2).
 
 | Level | Outline | Area | Utilization, as the specification defines it | Cells and macros over the core (signoff) |
 |---|---|---|---|---|
-| vmb_top | 331.776 x 166.860 um | 55,360 um2 | 55.9% floorplanned | 83,990 cells beside 16 SRAMs and 4 channels in a core of 54,288 um2 |
-| vmb_channel | 59.94 x 59.94 um | 3,593 um2 | 62.0% floorplanned, 67.7% routed | cell area 2,241 um2 in a core of 3,339 um2 |
+| vmb_top | 331.776 x 166.860 um | 55,360 um2 | 55.8% floorplanned | 83,975 cells beside 16 SRAMs and 4 channels in a core of 54,288 um2 |
+| vmb_channel | 59.94 x 59.94 um | 3,593 um2 | 62.0% floorplanned, 67.2% routed | cell area 2,244 um2 in a core of 3,339 um2 |
 
 ## Targets and results
 
-Figures from run record 11 (whole sign-off runs and `make own-signoff` on their outputs) unless named otherwise. SS
-is the kit's slow corner.
+Figures from run record 12 (whole sign-off runs with --record, and the own scripts on their outputs) unless named
+otherwise. SS is the kit's slow corner.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Channel, every mode and corner | 888.9 / 1,777.8 / 3,555.6 ps | +16.4 ps setup, +2.6 ps hold; SIGNOFF PASS | channel sign-off, 11 |
-| Top setup, every mode and corner | 888.9 ps (func), 5 ns (shift) | met, +7.7 ps worst (SS) | top sign-off, 11 |
-| Top hold, every mode and corner | 0 | -29.9 ps at FF, 233 SRAM inputs (open) | top sign-off, 11 |
+| Channel, every mode and corner | 888.9 / 1,777.8 / 3,555.6 ps | +18.1 ps setup, +4.8 ps hold; SIGNOFF PASS | channel sign-off, 12 |
+| Top setup, every mode and corner | 888.9 ps (func), 5 ns (shift) | met, +10.7 ps worst (SS) | top sign-off, 12 |
+| Top hold, every mode and corner | 0 | -1.1 ps at FF at one SRAM input (open) | top sign-off, 12 |
+| Slew and capacitance | Liberty limits | 143 pins over the slew limit at SS, 175 at FF, on four nets (open) | top sign-off, 12 |
 | Sustained rate | 3.0 accesses per core cycle | 3.000 | bench workload |
-| Cells, top's own logic | at most 105,000 synthesized | 69,564 | top sign-off, 11 |
-| Port buffers, slew, capacitance | a buffer at every port; Liberty limits | met | top sign-off, 11 |
-| SLVT share | at most 25% of cells | top 6.3%, channel 0.0% | own Vt share, 11 |
-| Core insertion at top flops | 350 ps | 285.6 to 317.2 ps, skew 31.6 ps (SS) | own clock report, 11 |
-| Core skew across the hierarchy, crossing registers | 100 ps | 51.8 ps; worst crossing pair 35.0 ps (SS), 36.2 ps (FF) over 2,148,120 pairs (runs/crossing_registers.rst) | own flat clock report and crossing report, 11 |
-| Channel feeds, SRAM lead | channels with the top's flops; SRAMs 40 to 60 ps ahead | channel pins -7.6 to +17.5 ps of target; SRAM pairs 39 to 55 ps ahead (estimated at the tree stage) | flow tree stage, 11 |
-| Flat timing, both modes, SS and FF | met | setup met; hold misses at PHY transmit outputs and SRAM inputs (open) | own flat timing, 11 |
-| Testbench, gate level | passes | bench, coverage, mutants and gatesim pass at both levels | sign-off, 11 |
+| Cells, top's own logic | at most 105,000 synthesized | 69,564 | top sign-off, 12 |
+| SLVT share | at most 25% of cells | top 5.0%, channel 0.0% | own Vt share, 12 |
+| Core insertion at top flops | 350 ps | 287.5 to 318.5 ps, skew 31.0 ps (SS) | own clock report, 12 |
+| Core skew across the hierarchy, crossing registers | 100 ps | 46.2 ps (SS), 28.7 ps (FF); worst crossing pair 39.4 ps (SS), 32.7 ps (FF) over 1,074,060 pairs a corner (runs/crossing_registers.rst) | own flat clock report and crossing report, 12 |
+| SRAM clock lead on the bank's registers | the plan's 40 to 60 ps | 26.3 to 58.4 ps (SS), 15.0 to 36.9 ps (FF), every pair ahead | own clock report, 12 |
+| Flat timing, both modes, SS and FF | met | met except hold at FF at that SRAM input (-1.1 ps); PHY transmit hold +19.0 ps (FF), +23.7 ps (SS) | own flat timing, 12 |
+| Testbench, gate level | passes | bench, coverage, mutants and gatesim pass at both levels; `make bench-gates` passes with the channel's final netlist | sign-off, 12 |
 
 ## What is closed and what is open
 
 Closed:
-- vmb_channel: routed, GDS, SIGNOFF PASS in a whole run (run 11).
-- vmb_top: PHY port buffers in a band under the channels, slew and capacitance met at sign-off, size met, setup met
-  in every mode and corner, registers' insertion 317.2 ps at most.
-- Channel timing views carry each input's capture-clock uncertainty, its derates and a 100 ps input transition; the
-  flat setup miss into channel 1 of run 09 is gone.
-- The routed-database ECO adds only the last hold buffers and swaps thresholds, and fails on any routing violation or
-  unrouted net. Each stage's log has a name of its own.
-- The testbench checks the clk_scan edges from a link reset in capture, catching the half-rate gate's test enable
-  stuck at 0, and replays the model checker's counterexamples as directed traces, each failing on its rule turned
-  back (`make -f tb/tb.mk bench-faults`).
-- CI checks the channel's scan chains on its stitched database. Hand-off scripts (`make handoff`,
-  `make crossing-report`, `make crossing-slack`, `make exceptions-count`) and the exceptions table are in.
+- vmb_channel: routed, GDS, SIGNOFF PASS in a whole run with --record (run 12).
+- vmb_top: PHY port buffers in a band under the channels, with their supply pins on the grid; size, grid, IR drop,
+  routing, DRC, LVS, equivalence and gatesim pass; setup met in every mode and corner.
+- The channel's views take every arc from clk_core at the 40 ps edge that the top is held to, so the top's timing of
+  the PHY transmit outputs agrees with flat timing, which now passes them at both corners.
+- The SRAMs' clock pins face their feed's end buffer, and every pair is clocked ahead of its registers at both
+  corners (run 11: up to 34 ps behind at FF).
+- The routed-database ECO mends small hold misses by slower threshold twins and keeps the wires; its 80 ps setup
+  margin into the channels is gone.
+- The testbench's clk_scan edge checks and the model checker's traces pass at gate level (`make bench-gates` and the
+  sign-off gatesim runs of run 12).
 
 Open:
-- Hold at FF at the SRAM inputs of bank pairs 6 and 7 (-29.9 ps): the ECO's hold stage must run on the routed top.
-- The PHY buffers' supply pins and four shorts between the band's top rail and the channels' south edges. Both are
-  fixed in the flow (the power-grid stage connects the buffers, and an empty row now separates the band from the
-  channels), and neither fix has been through a routed run.
-- Flat timing: hold at the PHY transmit outputs (-18.4 ps at SS), which the channel's view reads as met because its
-  output arcs are not corrected as its input arcs are; the 80 ps setup margin into the channels in the swap stage is
-  to go once flat timing has confirmed the views.
-- The far channel and SRAM feeds stay up to 17.5 ps after their targets (bank pair 0 leads by 39 ps against 40),
-  while the registers have about 30 ps of insertion left: the tree stage judges the hold-back on an estimate that read
-  16 ps high.
-- No `make signoff` has yet run end to end on the current flow: run 11's top went from the router to the swap stage
-  by hand.
-- The flat timing report's list of paths across the channel boundary was seen to show only channel 0's paths on a
-  synthesized stand-in (not on the test case); its verdict covers every endpoint by clock.
-- The new testbench checks (clk_scan edges in capture, the model checker's traces) have run on the RTL, with bench,
-  coverage and mutants passing, but not yet at gate level (bench-gates, sign-off's gatesim). Run 11's sign-off ran
-  the testbench of 91885f9, before them. Five traces run at the design's counts rather than the model's, and one
-  reads 64 lines for the one that it names, as the test plan says.
+- Slew at 143 pins on four nets of the routed top (see above). The cap on fanout is in the flow and has not run.
+- Hold at FF at one SRAM data input (-1.1 ps), after the setup swaps. The reordered ECO is in the flow and has not run.
+- The channels' feeds arrive 8.5 to 27.9 ps after their target at SS, because the tree stage's hold-back of the
+  register tree did not trigger; the core skew across the hierarchy is 46.2 ps against 100.
+- SRAM pairs 3, 5, 6 and 7 lead their registers by 26.3 to 38.9 ps at SS, under the plan's 40 ps, and every pair
+  leads by 15.0 to 36.9 ps at FF. Hold at their inputs is met except at the one input above.
+- No `make signoff` has yet run end to end from a clean checkout. Run 12's top stages up to placement came from make at
+  the flow of 720a40a, with their stamps recomputed by hand afterwards for a setting that only the hold stage reads.
+- `make handoff` and the crossing-register hand-off file have not been built from run 12's layouts, and release 1.0 is
+  not made.
 
 ## Using the repository
 
