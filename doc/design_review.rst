@@ -181,4 +181,4 @@ the top's port were one point. The floorplan change that followed was reviewed t
      - serious
      - With clk_quarter_fwd defined at the channel's phy_clk pin, the new phy_clk buffer falls outside the receive and transmit checks, and a slower clock buffer breaks transmit hold at the PHY unseen
      - clk_quarter_fwd stays on each chN_phy_clk port, past its buffer, and phy_clk and its data use the same buffer cell
-     - sign-off slack, receive and transmit setup at SS and hold at FF in both modes, transmit hold per lane, run record 11 (met in the top's timing; flat timing misses transmit hold by up to 18.4 ps, open)
+     - sign-off slack, receive and transmit setup at SS and hold at FF in both modes, transmit hold per lane, run record 11 (met in the top's timing; flat timing misses transmit hold by up to 18.4 ps) and run record 12 (with the views taken at the pin's 40 ps edge and 25 ps of hold repaired at FF, flat timing holds at +23.7 ps at SS and +19.0 ps at FF)

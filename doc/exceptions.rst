@@ -53,19 +53,19 @@ marked so.
 =================================== ======================= ========== ========== =========== =========
 Path                                Launch to capture       Setup SS   Hold SS    Setup FF    Hold FF
 =================================== ======================= ========== ========== =========== =========
-Top to half rate, channel port      clk_core to clk_half    +119.8 (3) +123.2 (3) +416.2 (2)  +36.4 (0)
-Half rate to top, channel port      clk_half to clk_core    +114.2 (1) +86.7 (1)  +436.5 (0)  +36.0 (2)
-Half to quarter rate, gearboxes     clk_half to clk_quarter +331.9 (3) +20.6 (3)  +978.0 (3)  -3.7 (3)
-Quarter to half rate, gearboxes     clk_quarter to clk_half +319.0 (3) +69.2 (3)  +1009.1 (3) +21.5 (3)
-Core to quarter rate, squash notice clk_core to clk_quarter +415.1 (3) +107.7 (3) +619.1 (3)  +22.4 (3)
-Channel core to divided, retiming   clk_core to divided     +585.5 (3) +58.8 (3)  +685.5 (3)  +10.1 (3)
+Top to half rate, channel port      clk_core to clk_half    +71.2 (1)  +112.1 (3) +396.7 (1)  +37.6 (3)
+Half rate to top, channel port      clk_half to clk_core    +75.6 (0)  +93.1 (1)  +432.1 (0)  +34.2 (2)
+Half to quarter rate, gearboxes     clk_half to clk_quarter +339.7 (0) +31.3 (2)  +985.0 (0)  +6.1 (0)
+Quarter to half rate, gearboxes     clk_quarter to clk_half +331.1 (2) +81.6 (2)  +1016.6 (0) +32.4 (0)
+Core to quarter rate, squash notice clk_core to clk_quarter +427.7 (3) +102.6 (3) +623.3 (3)  +29.5 (3)
+Channel core to divided, retiming   clk_core to divided     +608.1 (0) +61.3 (0)  +703.0 (0)  +14.5 (0)
 =================================== ======================= ========== ========== =========== =========
 
 SS figures from flat timing of build/signoff/vmb_top/layout/final.v, build/signoff/vmb_channel/layout/final.v,
-build/signoff/vmb_top/parasitics/SS.spef, build/signoff/vmb_channel/parasitics/SS.spef, checkout c7f3b54-dirty.
+build/signoff/vmb_top/parasitics/SS.spef, build/signoff/vmb_channel/parasitics/SS.spef, checkout 15cf25f-dirty.
 
 FF figures from flat timing of build/signoff/vmb_top/layout/final.v, build/signoff/vmb_channel/layout/final.v,
-build/signoff/vmb_top/parasitics/FF.spef, build/signoff/vmb_channel/parasitics/FF.spef, checkout c7f3b54-dirty.
+build/signoff/vmb_top/parasitics/FF.spef, build/signoff/vmb_channel/parasitics/FF.spef, checkout 15cf25f-dirty.
 
 .. End of the slack table
 

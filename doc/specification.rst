@@ -202,13 +202,17 @@ The top's tree feeds each channel's clk_core pin early enough that the channel's
 top's flops. SRAM clock pins are taken off the macro tree and clocked 40 to 60 ps ahead of their bank's registers, which
 helps the read cycle and the SRAMs' 50 ps input hold at the fast corner (R10).
 
-As built, the top's clock pins on the north edge leave the channels' feeds too little time. A channel's pin would have
-to be clocked 137 ps (the channel's own insertion) before the top's register mean, about 153 ps after the clock pin,
-while the feeds over 150 to 250 um reach the pins at 193 to 228 ps. The channels' registers therefore run 40 to 75 ps
-after the top's, inside the 100 ps across the hierarchy. The SRAM feeds meet their targets for the two middle pairs
-(3 and 4), and the others arrive 27 to 66 ps late, the outer pairs most, so pairs 0 and 7 are clocked about 15 ps after
-their registers rather than 50 ps before. Both figures are from the tree stage of run record 09, and the flow repairs
-hold at the macros' inputs against 20 ps of uncertainty in place of 8 to cover them.
+The tree's feeds leave a BUFx16f beside the clock mux. One BUFx24 trunk along the channels' north edges drives a
+BUFx16f just above each channel's clk_core pin, and one along the SRAM row drives a BUFx16f at the foot of each pair's
+gap, a few microns from both clock pins. Global routing keeps clocks on M4 to M6 only on nets that drive buffers, so
+each end's buffer also keeps its trunk on the clock layers. A channel's pin is held to the top's register mean less
+the channel's own mean insertion from the pin, 145 ps at SS for the edge that the end buffer gives, and each SRAM pair
+to 50 ps before its bank's registers. Each end that arrives early is delayed to its target by BUFx4 stages in front
+of its buffer. The flow repairs hold at the macros' inputs against 20 ps of uncertainty in place of 8.
+
+On run record 12's routed top every SRAM pair leads its registers, by 26 to 58 ps at SS and 15 to 37 ps at FF. The
+channels' pins arrive 8 to 28 ps after their target at SS, because the register tree was not held back, and the core
+skew across the hierarchy is 46 ps (SS) against 100.
 
 Power
 -----

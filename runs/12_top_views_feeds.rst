@@ -145,24 +145,46 @@ The clock report's new section gives the macro clock pins on the extracted wires
 its bank's registers, by 26.3 to 58.4 ps (run 11: 3.7 to 45.2), and at FF by 15.0 to 36.9 ps (run 11: -34.0 to
 +7.8). The channel pins arrive 8.5 to 27.9 ps after their target at SS, the outer two the latest.
 
-Remaining misses and their causes
----------------------------------
+ECO in the new stage order
+--------------------------
+
+The hold miss came from the order of the ECO stages, so the stages after routing were run again by hand on the same
+routed database and extraction, in the order that the flow now has (bae4978): the swap stage first (3 drivers to a
+faster twin for slew, 1,408 cells to SLVT, +10.7 ps), then the hold stage::
+
+    eco_repair: round 1 took 11 cells to a slower twin, worst hold 0.7 ps
+    eco_repair: no hold miss at FF (worst 0.7 ps) after 11 threshold swaps, the wires are kept
+
+then the final stage and the GDS, copied over the cache's 8_final.odb and vmb_top.gds for sign-off. A whole sign-off
+run with --record on them, with the rows for grid, IR, routing and slack removed from signoff/pending::
+
+    SIGNOFF OPEN vmb_top (not signed off): 28 passed; open: electrical
+
+Hold passes in every mode and corner (+0.7 ps at FF), setup at +10.7 ps, and the slew miss of the electrical item
+is unchanged (143 pins at SS), the one row left in signoff/pending.
+
+Flat timing on those outputs passes in both modes at SS and FF (setup +10.7 ps at SS, hold +0.7 ps at FF, the
+transmit outputs +19.0 ps at FF and +23.7 ps at SS), so its row is gone too. The top's clock reports, read again on
+these outputs, give the same figures as above. The flat clock reports and the crossing report were read on the first
+sign-off outputs only, which differ from these in the data cells that the two ECO orders swapped and not in the clock
+network.
+
+Remaining miss and its cause
+----------------------------
 
 - Slew: four nets, each the output of a buffer that placement's repair put in front of 64 to 133 loads, carry 107 to
-  181 um of wire. Their far loads see 415 ps at SS and 445 ps at FF from drivers whose own edge
-  is 44 to 71 ps. Placement's estimate, with 20% margin, had them within the limit, and global routing's repair found
-  them at 368 ps and did not split them. On the routed database repair_design found 4 of them and inserted nothing,
-  since it reads its own estimate there (EST-0027), not the extraction. The flow now caps fanout at 32 in placement's
-  and global routing's repair on the top, which splits all four; it has not yet run.
-- Hold: one SRAM data input of bank pair 6 at -1.1 ps at FF, after the swap stage had taken 1,408 cells to SLVT. The
-  swap stage now runs before the hold stage, on the same extraction, so that hold is repaired last; this has not yet
-  run.
-- The channels arrive 14 to 25 ps after their target because the register tree's hold-back did not trigger.
+  181 um of wire. Their far loads see 415 ps at SS and 445 ps at FF from drivers whose own edge is 44 to 71 ps.
+  Placement's estimate, with 20% margin, had them within the limit, and global routing's repair found them at 368 ps
+  and did not split them. On the routed database repair_design found 4 of them and inserted nothing, since it reads
+  its own estimate there (EST-0027), not the extraction. The flow now caps fanout at 32 in placement's and global
+  routing's repair on the top, which splits all four; it has not yet run.
+- The channels arrive 8.5 to 27.9 ps after their target at SS because the register tree's hold-back did not trigger.
 
 Not run
 -------
 
 - `make signoff` from a clean checkout. The top's stages up to placement were built by make at the flow of 720a40a
   and, once a setting that only the hold stage reads had been added, their stamps were recomputed by hand, the outputs
-  being the same.
-- The routed-database ECO's buffer path (no buffer was needed) and the flow changes after 377a564.
+  being the same. The ECO stages in their new order ran by hand, as above.
+- The routed-database ECO's buffer path (no buffer was needed), and the fanout cap of bae4978.
+- `make handoff` on these layouts.

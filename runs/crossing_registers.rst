@@ -3,7 +3,7 @@ Crossing registers
 
 Written by scripts/crossing_summary.py (``make crossing-report``) from the flat clock reports of
 scripts/clock_report.tcl at SS and FF, on build/signoff/vmb_top/layout/final.v and
-build/signoff/vmb_channel/layout/final.v with their SPEF, checkout fbbb9fe-dirty. The full list of registers is in
+build/signoff/vmb_channel/layout/final.v with their SPEF, checkout 15cf25f-dirty. The full list of registers is in
 build/own/crossing/crossing_registers.rpt, which is not committed.
 
 Arrivals are in ps at the register clock pins, with propagated clocks and no derates. The difference is the slower
@@ -12,46 +12,46 @@ clock's register less the faster clock's, worst over the pairs of the path, agai
 ========== =================================== =============== ====== ======= ========= ============== ========= ============== =========== ======
 Instance   Path                                Clocks          Corner Pairs   Fast regs Fast arrival   Slow regs Slow arrival   Worst diff. Result
 ========== =================================== =============== ====== ======= ========= ============== ========= ============== =========== ======
-u_channel0 Top and half rate, channel port     core to half    SS     2,087   720       292.5 to 313.3 1,132     310.7 to 323.0 +28.6       pass
-u_channel0 Top and half rate, channel port     core to half    FF     2,087   720       177.7 to 195.0 1,132     201.0 to 210.0 +32.0       pass
-u_channel0 Half and quarter rate, gearboxes    half to quarter SS     266,415 2,081     310.7 to 322.8 511       312.9 to 322.0 +11.4       pass
-u_channel0 Half and quarter rate, gearboxes    half to quarter FF     266,415 2,081     200.9 to 209.8 511       202.8 to 211.5 +10.6       pass
-u_channel0 Core to quarter rate, squash notice core to quarter SS     9       9         297.4 to 300.8 9         318.2 to 318.8 +21.4       pass
-u_channel0 Core to quarter rate, squash notice core to quarter FF     9       9         182.6 to 185.6 9         206.8 to 207.5 +24.9       pass
-u_channel0 Channel core to divided, retiming   core to half    SS     3       3         329.4 to 329.6 3         320.3 to 320.7 -9.0        pass
-u_channel0 Channel core to divided, retiming   core to half    FF     3       3         204.7 to 205.0 3         207.8 to 208.2 +3.5        pass
-u_channel0 Channel core to divided, retiming   core to quarter SS     1       1         329.4 to 329.4 1         318.4 to 318.4 -11.0       pass
-u_channel0 Channel core to divided, retiming   core to quarter FF     1       1         204.7 to 204.7 1         207.0 to 207.0 +2.3        pass
-u_channel1 Top and half rate, channel port     core to half    SS     2,087   720       292.3 to 317.2 1,132     300.4 to 312.7 +16.0       pass
-u_channel1 Top and half rate, channel port     core to half    FF     2,087   720       177.2 to 200.8 1,132     191.4 to 200.5 +19.9       pass
-u_channel1 Half and quarter rate, gearboxes    half to quarter SS     266,415 2,081     300.3 to 312.4 511       302.6 to 311.7 +11.4       pass
-u_channel1 Half and quarter rate, gearboxes    half to quarter FF     266,415 2,081     191.4 to 200.2 511       193.3 to 201.9 +10.6       pass
-u_channel1 Core to quarter rate, squash notice core to quarter SS     9       9         294.8 to 310.6 9         307.9 to 308.5 +13.7       pass
-u_channel1 Core to quarter rate, squash notice core to quarter FF     9       9         180.8 to 192.6 9         197.3 to 197.9 +17.2       pass
-u_channel1 Channel core to divided, retiming   core to half    SS     3       3         317.7 to 317.9 3         310.0 to 310.4 -7.7        pass
-u_channel1 Channel core to divided, retiming   core to half    FF     3       3         194.3 to 194.5 3         198.2 to 198.6 +4.4        pass
-u_channel1 Channel core to divided, retiming   core to quarter SS     1       1         317.7 to 317.7 1         308.1 to 308.1 -9.6        pass
-u_channel1 Channel core to divided, retiming   core to quarter FF     1       1         194.3 to 194.3 1         197.4 to 197.4 +3.2        pass
-u_channel2 Top and half rate, channel port     core to half    SS     2,087   720       293.3 to 312.6 1,132     296.0 to 308.3 +13.9       pass
-u_channel2 Top and half rate, channel port     core to half    FF     2,087   720       177.4 to 195.7 1,132     187.6 to 196.6 +18.7       pass
-u_channel2 Half and quarter rate, gearboxes    half to quarter SS     266,415 2,081     296.0 to 308.1 511       298.3 to 307.4 +11.4       pass
-u_channel2 Half and quarter rate, gearboxes    half to quarter FF     266,415 2,081     187.5 to 196.3 511       189.4 to 198.1 +10.6       pass
-u_channel2 Core to quarter rate, squash notice core to quarter SS     9       9         305.2 to 306.1 9         303.6 to 304.2 -2.5        pass
-u_channel2 Core to quarter rate, squash notice core to quarter FF     9       9         189.4 to 190.2 9         193.4 to 194.1 +4.7        pass
-u_channel2 Channel core to divided, retiming   core to half    SS     3       3         312.7 to 313.0 3         305.6 to 306.0 -7.1        pass
-u_channel2 Channel core to divided, retiming   core to half    FF     3       3         190.0 to 190.3 3         194.3 to 194.8 +4.7        pass
-u_channel2 Channel core to divided, retiming   core to quarter SS     1       1         312.7 to 312.7 1         303.7 to 303.7 -9.0        pass
-u_channel2 Channel core to divided, retiming   core to quarter FF     1       1         190.0 to 190.0 1         193.6 to 193.6 +3.5        pass
-u_channel3 Top and half rate, channel port     core to half    SS     2,087   720       293.0 to 312.1 1,132     317.7 to 329.9 +35.0       pass
-u_channel3 Top and half rate, channel port     core to half    FF     2,087   720       177.2 to 195.2 1,132     207.7 to 216.7 +36.2       pass
-u_channel3 Half and quarter rate, gearboxes    half to quarter SS     266,415 2,081     317.6 to 329.7 511       319.8 to 328.9 +11.3       pass
-u_channel3 Half and quarter rate, gearboxes    half to quarter FF     266,415 2,081     207.6 to 216.5 511       209.5 to 218.2 +10.6       pass
-u_channel3 Core to quarter rate, squash notice core to quarter SS     9       9         299.4 to 309.2 9         325.1 to 325.7 +26.3       pass
-u_channel3 Core to quarter rate, squash notice core to quarter FF     9       9         183.2 to 192.4 9         213.6 to 214.2 +31.0       pass
-u_channel3 Channel core to divided, retiming   core to half    SS     3       3         337.2 to 337.4 3         327.2 to 327.7 -9.9        pass
-u_channel3 Channel core to divided, retiming   core to half    FF     3       3         212.0 to 212.3 3         214.5 to 214.9 +2.9        pass
-u_channel3 Channel core to divided, retiming   core to quarter SS     1       1         337.2 to 337.2 1         325.2 to 325.2 -11.9       pass
-u_channel3 Channel core to divided, retiming   core to quarter FF     1       1         212.0 to 212.0 1         213.7 to 213.7 +1.7        pass
+u_channel0 Top and half rate, channel port     core to half    SS     2,087   720       297.2 to 317.8 1,132     324.1 to 336.3 +38.4       pass
+u_channel0 Top and half rate, channel port     core to half    FF     2,087   720       180.8 to 200.6 1,132     204.8 to 214.1 +32.7       pass
+u_channel0 Half and quarter rate, gearboxes    half to quarter SS     266,415 2,081     324.1 to 335.9 511       326.8 to 336.1 +12.0       pass
+u_channel0 Half and quarter rate, gearboxes    half to quarter FF     266,415 2,081     204.8 to 213.7 511       207.2 to 216.2 +11.4       pass
+u_channel0 Core to quarter rate, squash notice core to quarter SS     9       9         298.9 to 301.7 9         332.2 to 332.8 +33.8       pass
+u_channel0 Core to quarter rate, squash notice core to quarter FF     9       9         184.1 to 186.9 9         211.4 to 212.1 +28.0       pass
+u_channel0 Channel core to divided, retiming   core to half    SS     3       3         333.5 to 333.7 3         333.9 to 334.6 +0.9        pass
+u_channel0 Channel core to divided, retiming   core to half    FF     3       3         202.8 to 203.1 3         212.0 to 212.9 +9.7        pass
+u_channel0 Channel core to divided, retiming   core to quarter SS     1       1         333.5 to 333.5 1         332.3 to 332.3 -1.2        pass
+u_channel0 Channel core to divided, retiming   core to quarter FF     1       1         202.9 to 202.9 1         211.5 to 211.5 +8.7        pass
+u_channel1 Top and half rate, channel port     core to half    SS     2,087   720       289.5 to 316.0 1,132     307.8 to 319.9 +24.8       pass
+u_channel1 Top and half rate, channel port     core to half    FF     2,087   720       177.1 to 200.8 1,132     189.8 to 199.1 +18.9       pass
+u_channel1 Half and quarter rate, gearboxes    half to quarter SS     266,415 2,081     307.8 to 319.6 511       310.4 to 319.8 +12.0       pass
+u_channel1 Half and quarter rate, gearboxes    half to quarter FF     266,415 2,081     189.8 to 198.7 511       192.2 to 201.2 +11.4       pass
+u_channel1 Core to quarter rate, squash notice core to quarter SS     9       9         309.2 to 313.9 9         315.8 to 316.5 +7.1        pass
+u_channel1 Core to quarter rate, squash notice core to quarter FF     9       9         192.4 to 197.8 9         196.3 to 197.1 +4.5        pass
+u_channel1 Channel core to divided, retiming   core to half    SS     3       3         317.0 to 317.3 3         317.5 to 318.3 +1.0        pass
+u_channel1 Channel core to divided, retiming   core to half    FF     3       3         187.8 to 188.1 3         197.0 to 197.8 +9.8        pass
+u_channel1 Channel core to divided, retiming   core to quarter SS     1       1         317.1 to 317.1 1         316.0 to 316.0 -1.1        pass
+u_channel1 Channel core to divided, retiming   core to quarter FF     1       1         187.8 to 187.8 1         196.5 to 196.5 +8.7        pass
+u_channel2 Top and half rate, channel port     core to half    SS     2,087   720       288.1 to 313.1 1,132     304.3 to 316.4 +27.9       pass
+u_channel2 Top and half rate, channel port     core to half    FF     2,087   720       174.9 to 200.0 1,132     186.6 to 196.0 +20.7       pass
+u_channel2 Half and quarter rate, gearboxes    half to quarter SS     266,415 2,081     304.3 to 316.1 511       307.0 to 316.3 +12.0       pass
+u_channel2 Half and quarter rate, gearboxes    half to quarter FF     266,415 2,081     186.6 to 195.6 511       189.1 to 198.1 +11.4       pass
+u_channel2 Core to quarter rate, squash notice core to quarter SS     9       9         289.3 to 306.7 9         312.3 to 313.0 +23.7       pass
+u_channel2 Core to quarter rate, squash notice core to quarter FF     9       9         177.3 to 191.8 9         193.2 to 193.9 +16.6       pass
+u_channel2 Channel core to divided, retiming   core to half    SS     3       3         313.5 to 313.8 3         314.1 to 314.8 +1.0        pass
+u_channel2 Channel core to divided, retiming   core to half    FF     3       3         184.7 to 185.0 3         193.9 to 194.7 +9.7        pass
+u_channel2 Channel core to divided, retiming   core to quarter SS     1       1         313.6 to 313.6 1         312.5 to 312.5 -1.1        pass
+u_channel2 Channel core to divided, retiming   core to quarter FF     1       1         184.7 to 184.7 1         193.4 to 193.4 +8.7        pass
+u_channel3 Top and half rate, channel port     core to half    SS     2,087   720       287.5 to 308.7 1,132     316.6 to 328.8 +39.4       pass
+u_channel3 Top and half rate, channel port     core to half    FF     2,087   720       174.4 to 193.7 1,132     197.9 to 207.3 +31.3       pass
+u_channel3 Half and quarter rate, gearboxes    half to quarter SS     266,415 2,081     316.6 to 328.4 511       319.3 to 328.7 +12.0       pass
+u_channel3 Half and quarter rate, gearboxes    half to quarter FF     266,415 2,081     197.9 to 206.9 511       200.4 to 209.4 +11.4       pass
+u_channel3 Core to quarter rate, squash notice core to quarter SS     9       9         293.0 to 294.1 9         324.7 to 325.3 +31.7       pass
+u_channel3 Core to quarter rate, squash notice core to quarter FF     9       9         180.1 to 181.4 9         204.5 to 205.2 +24.5       pass
+u_channel3 Channel core to divided, retiming   core to half    SS     3       3         326.0 to 326.2 3         326.4 to 327.2 +1.0        pass
+u_channel3 Channel core to divided, retiming   core to half    FF     3       3         196.0 to 196.3 3         205.2 to 206.0 +9.8        pass
+u_channel3 Channel core to divided, retiming   core to quarter SS     1       1         326.0 to 326.0 1         324.8 to 324.8 -1.1        pass
+u_channel3 Channel core to divided, retiming   core to quarter FF     1       1         196.0 to 196.0 1         204.7 to 204.7 +8.7        pass
 ========== =================================== =============== ====== ======= ========= ============== ========= ============== =========== ======
 
 Every pair is within 100 ps.

@@ -23,4 +23,7 @@ top clock tree, first         f807f8c  global route -63.6  -          +21  0    
 top routed, ECO, sign-off     f807f8c  GDS          +9.8   0.0        -16  0        0   10,945 um2 09
 top ECO repair, DRC left      f807f8c  ECO swaps    +10.1  0.0        -    -        -   -          10
 top band, feeds, swaps only   f807f8c  GDS          +7.7   0.0        -30  0        0   11,164 um2 11
+channel, transmit hold 25 ps  f807f8c  GDS          +18.1  0.0        +4.8 0        0   2,244 um2  12
+top views, SRAMs turned       f807f8c  GDS          +10.7  0.0        -1.1 0        0   11,165 um2 12
+top ECO, swaps before hold    f807f8c  GDS          +10.7  0.0        +0.7 0        0   11,165 um2 12
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======

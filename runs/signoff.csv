@@ -23,7 +23,7 @@ vmb_top,core_area_um2,54287.8
 vmb_top,die_area_um2,55360.1
 vmb_top,excepted_endpoints,4132
 vmb_top,exceptions,11
-vmb_top,hold_slack_ns,-0.001107
+vmb_top,hold_slack_ns,0.000653
 vmb_top,max_delays_ns,0.888889
 vmb_top,multicycles,7
 vmb_top,period_ns,0.888889

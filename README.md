@@ -16,13 +16,12 @@ top's units between them.
 
 ## Status
 
-The design is **not signed off**. Run record 12 rebuilt both levels (RTL f807f8c, flow of 377a564). vmb_channel gives
-SIGNOFF PASS (28 checks). vmb_top passes every check but two: electrical, where 143 pins on four nets miss the slew
-limit at SS (up to 415 ps against 320), and hold at FF, missed by 1.1 ps at one SRAM data input. The project's own
-scripts pass on the same outputs except flat timing, which shows that same hold miss and nothing else. Each miss is
-in signoff/pending with its cause. The flow has since been changed for both (fanout capped at 32 in placement's and
-global routing's repair, and the routed-database ECO repairing hold after its setup swaps), and that flow has not yet
-run.
+The design is **not signed off**. Run record 12 rebuilt both levels (RTL f807f8c, flow of 377a564, with the
+routed-database ECO redone by hand in the stage order of bae4978). vmb_channel gives SIGNOFF PASS. vmb_top gives
+SIGNOFF OPEN: every check passes but electrical, where 143 pins on four nets miss the slew limit at SS (up to 415 ps
+against 320), and that miss is the one row in signoff/pending. The project's own scripts pass on the same outputs,
+flat timing in both modes at SS and FF among them. The flow has since been changed to cap fanout at 32 in
+placement's and global routing's repair, which splits those four nets, and has not yet run.
 
 The floorplan departs from the requirements in one point: the channels stand one row above a band of eight standard-cell
 rows along the south edge instead of abutting it, because a channel on the edge leaves no room for the port buffers that
@@ -44,7 +43,7 @@ otherwise. SS is the kit's slow corner.
 |---|---|---|---|
 | Channel, every mode and corner | 888.9 / 1,777.8 / 3,555.6 ps | +18.1 ps setup, +4.8 ps hold; SIGNOFF PASS | channel sign-off, 12 |
 | Top setup, every mode and corner | 888.9 ps (func), 5 ns (shift) | met, +10.7 ps worst (SS) | top sign-off, 12 |
-| Top hold, every mode and corner | 0 | -1.1 ps at FF at one SRAM input (open) | top sign-off, 12 |
+| Top hold, every mode and corner | 0 | met, +0.7 ps worst (FF) | top sign-off, 12 |
 | Slew and capacitance | Liberty limits | 143 pins over the slew limit at SS, 175 at FF, on four nets (open) | top sign-off, 12 |
 | Sustained rate | 3.0 accesses per core cycle | 3.000 | bench workload |
 | Cells, top's own logic | at most 105,000 synthesized | 69,564 | top sign-off, 12 |
@@ -52,7 +51,7 @@ otherwise. SS is the kit's slow corner.
 | Core insertion at top flops | 350 ps | 287.5 to 318.5 ps, skew 31.0 ps (SS) | own clock report, 12 |
 | Core skew across the hierarchy, crossing registers | 100 ps | 46.2 ps (SS), 28.7 ps (FF); worst crossing pair 39.4 ps (SS), 32.7 ps (FF) over 1,074,060 pairs a corner (runs/crossing_registers.rst) | own flat clock report and crossing report, 12 |
 | SRAM clock lead on the bank's registers | the plan's 40 to 60 ps | 26.3 to 58.4 ps (SS), 15.0 to 36.9 ps (FF), every pair ahead | own clock report, 12 |
-| Flat timing, both modes, SS and FF | met | met except hold at FF at that SRAM input (-1.1 ps); PHY transmit hold +19.0 ps (FF), +23.7 ps (SS) | own flat timing, 12 |
+| Flat timing, both modes, SS and FF | met | met: setup +10.7 ps (SS), hold +0.7 ps (FF); PHY transmit hold +19.0 ps (FF), +23.7 ps (SS) | own flat timing, 12 |
 | Testbench, gate level | passes | bench, coverage, mutants and gatesim pass at both levels; `make bench-gates` passes with the channel's final netlist | sign-off, 12 |
 
 ## What is closed and what is open
@@ -60,27 +59,27 @@ otherwise. SS is the kit's slow corner.
 Closed:
 - vmb_channel: routed, GDS, SIGNOFF PASS in a whole run with --record (run 12).
 - vmb_top: PHY port buffers in a band under the channels, with their supply pins on the grid; size, grid, IR drop,
-  routing, DRC, LVS, equivalence and gatesim pass; setup met in every mode and corner.
-- The channel's views take every arc from clk_core at the 40 ps edge that the top is held to, so the top's timing of
-  the PHY transmit outputs agrees with flat timing, which now passes them at both corners.
+  routing, DRC, LVS, equivalence, gatesim, setup and hold pass in every mode and corner.
+- Flat timing passes in both modes at SS and FF. The channel's views take every arc from clk_core at the 40 ps edge
+  that the top is held to, so the top's timing of the PHY transmit outputs agrees with flat timing.
 - The SRAMs' clock pins face their feed's end buffer, and every pair is clocked ahead of its registers at both
   corners (run 11: up to 34 ps behind at FF).
-- The routed-database ECO mends small hold misses by slower threshold twins and keeps the wires; its 80 ps setup
-  margin into the channels is gone.
+- The routed-database ECO swaps for setup first and then mends small hold misses by slower threshold twins, keeping
+  the wires; its 80 ps setup margin into the channels is gone.
 - The testbench's clk_scan edge checks and the model checker's traces pass at gate level (`make bench-gates` and the
   sign-off gatesim runs of run 12).
 
 Open:
-- Slew at 143 pins on four nets of the routed top (see above). The cap on fanout is in the flow and has not run.
-- Hold at FF at one SRAM data input (-1.1 ps), after the setup swaps. The reordered ECO is in the flow and has not run.
+- Slew at 143 pins on four nets of the routed top, each a repair buffer's output with 64 to 133 loads over 107 to
+  181 um of wire. The fanout cap that splits them is in the flow and has not run.
 - The channels' feeds arrive 8.5 to 27.9 ps after their target at SS, because the tree stage's hold-back of the
   register tree did not trigger; the core skew across the hierarchy is 46.2 ps against 100.
 - SRAM pairs 3, 5, 6 and 7 lead their registers by 26.3 to 38.9 ps at SS, under the plan's 40 ps, and every pair
-  leads by 15.0 to 36.9 ps at FF. Hold at their inputs is met except at the one input above.
+  leads by 15.0 to 36.9 ps at FF. Hold at their inputs is met.
 - No `make signoff` has yet run end to end from a clean checkout. Run 12's top stages up to placement came from make at
-  the flow of 720a40a, with their stamps recomputed by hand afterwards for a setting that only the hold stage reads.
-- `make handoff` and the crossing-register hand-off file have not been built from run 12's layouts, and release 1.0 is
-  not made.
+  the flow of 720a40a, with their stamps recomputed by hand afterwards for a setting that only the hold stage reads,
+  and its last ECO stages were run by hand (see run record 12).
+- `make handoff` has not been built from run 12's layouts, and release 1.0 is not made.
 
 ## Using the repository
 
