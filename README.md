@@ -90,7 +90,7 @@ The test command, which .ci/run calls:
 It runs the reference model's self-test, the generated cases check, the clock-phase proof, the four-state reset
 simulation of the RTL, the own scripts' failing cases, the channel through global placement with the flow's constraint
 checks, `signoff run --only lock,design,bench,coverage,mutants` on vmb_top, `signoff run --early` on both levels, and
-the floorplan and scan target checks with their failing cases. On a clean checkout of 511936d it took 8.8 minutes.
+the floorplan and scan target checks with their failing cases. On a clean checkout of c0d7c92 it took 6.9 minutes.
 
 | Target | What it does |
 |---|---|
@@ -100,7 +100,7 @@ the floorplan and scan target checks with their failing cases. On a clean checko
 | `make check-targets-final`, `make check-targets-final-top` | the floorplan and scan targets on the routed databases |
 | `make bench`, `make bench-gates` | the nine testbench runs on the RTL, or with the channel's final netlist in place of each channel |
 | `make model` | the Murphi models (needs rumur, outside CI) |
-| `make flow`, `make flow-image` | both levels through placement, the layout pictures |
+| `make flow`, `make flow-image` | both levels through placement; the layout pictures, from the routed databases |
 | `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF, SDC and crossing report under build/handoff, with a manifest |
 | `make crossing-report`, `make crossing-slack`, `make exceptions-count` | the crossing-register report, the slack between ratios and the exceptions' matches for doc/exceptions.rst |
 | `make flow-eco-cases` | the routed-database ECO's failing cases (outside CI, about an hour) |
