@@ -92,7 +92,10 @@ foreach parent [lsort -dictionary [dict keys $pairs]] {
   set center [expr {$margin_x + ($index + 0.5) * $pair_pitch}]
   set west [snap_up [expr {$center - $sram_pin_gap / 2 - $sram_width}] $macro_grid]
   set east [expr {$west + $sram_width + $sram_pin_gap}]
-  set members [lsort -dictionary [dict get $pairs $parent]]
+  # By instance name (u_current, then u_next): a sort of the handles themselves follows their addresses, which put the
+  # two SRAMs of a pair either way round from one run to the next.
+  set members [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+                 [dict get $pairs $parent]]
   place_macro -macro_name [[lindex $members 0] getName] -location [list $west $sram_y] -orientation R180
   place_macro -macro_name [[lindex $members 1] getName] -location [list $east $sram_y] -orientation MX
   incr index
