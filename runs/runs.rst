@@ -26,4 +26,7 @@ top band, feeds, swaps only   f807f8c  GDS          +7.7   0.0        -30  0    
 channel, transmit hold 25 ps  f807f8c  GDS          +18.1  0.0        +4.8 0        0   2,244 um2  12
 top views, SRAMs turned       f807f8c  GDS          +10.7  0.0        -1.1 0        0   11,165 um2 12
 top ECO, swaps before hold    f807f8c  GDS          +10.7  0.0        +0.7 0        0   11,165 um2 12
+channel, clean rebuild        f807f8c  GDS          +18.1  0.0        +4.8 0        0   2,244 um2  13
+top clean, handle-sorted SRAM f807f8c  placement    -21.6  -1,128.7   -    -        -   10,823 um2 13
+top clean, fanout cap 32      f807f8c  GDS          +4.8   0.0        -2.8 0        0   11,294 um2 13
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======

@@ -10,18 +10,19 @@ rules in [doc/replay.rst](doc/replay.rst).
 
 ![Routed top](runs/vmb_top.png)
 
-The routed top of run record 12 (drawn by flow/image.py from the routed database, legend in the picture): four
+The routed top of run record 12, not yet redrawn from run 13 (drawn by flow/image.py from the routed database, legend in the picture): four
 channels on the PHY buffer band along the south edge, sixteen SRAMs in facing pairs along the north edge, and the
 top's units between them.
 
 ## Status
 
-The design is **not signed off**. Run record 12 rebuilt both levels (RTL f807f8c, flow of 377a564, with the
-routed-database ECO redone by hand in the stage order of bae4978). vmb_channel gives SIGNOFF PASS. vmb_top gives
-SIGNOFF OPEN: every check passes but electrical, where 143 pins on four nets miss the slew limit at SS (up to 415 ps
-against 320), and that miss is the one row in signoff/pending. The project's own scripts pass on the same outputs,
-flat timing in both modes at SS and FF among them. The flow has since been changed to cap fanout at 32 in
-placement's and global routing's repair, which splits those four nets, and has not yet run.
+The design is **not signed off**. Run record 13 is the first `make signoff` from a clean checkout with an empty cache
+(RTL f807f8c, flow of d32edec, 239.5 minutes). vmb_channel gives SIGNOFF PASS, and SIGNOFF PASS again under
+`signoff run --release`. vmb_top gives SIGNOFF FAIL on two items: hold in shift mode at FF misses by 2.8 ps at three
+lf_req_data inputs into u_local_port's scan flops, which the routed-database ECO does not see since it repairs hold in
+func mode only; and the pending row for slew, which the run found with nothing under it (every slew, capacitance and
+fanout item passes, since the fanout cap split run 12's four nets). The slew row has been removed and the hold miss is
+now the one row in signoff/pending (vmb_top:slack). The top's sign-off has not run again with that list.
 
 The floorplan departs from the requirements in one point: the channels stand one row above a band of eight standard-cell
 rows along the south edge instead of abutting it, because a channel on the edge leaves no room for the port buffers that
@@ -36,50 +37,53 @@ The RTL is frozen at f807f8c. The outline is 331.776 x 166.860 um (55,360 um2).
 
 ## Targets and results
 
-Figures from run record 12 (whole sign-off runs with --record, and the own scripts on their outputs) unless named
-otherwise. SS is the kit's slow corner.
+Sign-off figures from run record 13 (whole runs with --record, runs/signoff.csv, commit d32edec); the own scripts'
+figures from run record 12 (flow of 377a564 with its ECO run by hand, sign-off outputs of that run) where the run
+column says 12. SS is the kit's slow corner.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Channel, every mode and corner | 888.9 / 1,777.8 / 3,555.6 ps | +18.1 ps setup, +4.8 ps hold; SIGNOFF PASS | channel sign-off, 12 |
-| Top setup, every mode and corner | 888.9 ps (func), 5 ns (shift) | met, +10.7 ps worst (SS) | top sign-off, 12 |
-| Top hold, every mode and corner | 0 | met, +0.7 ps worst (FF) | top sign-off, 12 |
-| Slew and capacitance | Liberty limits | 143 pins over the slew limit at SS, 175 at FF, on four nets (open) | top sign-off, 12 |
+| Channel, every mode and corner | 888.9 / 1,777.8 / 3,555.6 ps | +18.1 ps setup, +4.8 ps hold; SIGNOFF PASS, and PASS with --release | channel sign-off, 13 |
+| Top setup, every mode and corner | 888.9 ps (func), 5 ns (shift) | met, +4.8 ps worst (SS) | top sign-off, 13 |
+| Top hold, every mode and corner | 0 | missed: -2.8 ps in shift mode at FF at 3 of 37,752 endpoints (open); func at FF +0.8 ps | top sign-off, 13 |
+| Slew, capacitance and fanout | Liberty limits | met, no pin over a limit | top sign-off, 13 |
 | Sustained rate | 3.0 accesses per core cycle | 3.000 | bench workload |
-| Cells, top's own logic | at most 105,000 synthesized | 69,564 | top sign-off, 12 |
+| Cells, top's own logic | at most 105,000 synthesized | 69,564, buffers and ties aside (75,660 in all) | top sign-off, 13 |
 | SLVT share | at most 25% of cells | top 5.0%, channel 0.0% | own Vt share, 12 |
 | Core insertion at top flops | 350 ps | 287.5 to 318.5 ps, skew 31.0 ps (SS) | own clock report, 12 |
 | Core skew across the hierarchy, crossing registers | 100 ps | 46.2 ps (SS), 28.7 ps (FF); worst crossing pair 39.4 ps (SS), 32.7 ps (FF) over 1,074,060 pairs a corner (runs/crossing_registers.rst) | own flat clock report and crossing report, 12 |
 | SRAM clock lead on the bank's registers | the plan's 40 to 60 ps | 26.3 to 58.4 ps (SS), 15.0 to 36.9 ps (FF), every pair ahead | own clock report, 12 |
 | Flat timing, both modes, SS and FF | met | met: setup +10.7 ps (SS), hold +0.7 ps (FF); PHY transmit hold +19.0 ps (FF), +23.7 ps (SS) | own flat timing, 12 |
-| Testbench, gate level | passes | bench, coverage, mutants and gatesim pass at both levels; `make bench-gates` passes with the channel's final netlist | sign-off, 12 |
+| Testbench, gate level | passes | bench, coverage, mutants and gatesim pass at both levels | sign-off, 13 |
 
 ## What is closed and what is open
 
 Closed:
-- vmb_channel: routed, GDS, SIGNOFF PASS in a whole run with --record (run 12).
+- vmb_channel: routed, GDS, SIGNOFF PASS in a whole run with --record and again with --release, from a clean
+  checkout with an empty cache (run 13); its files are byte for byte those of run 12.
 - vmb_top: PHY port buffers in a band under the channels, with their supply pins on the grid; size, grid, IR drop,
-  routing, DRC, LVS, equivalence, gatesim, setup and hold pass in every mode and corner.
-- Flat timing passes in both modes at SS and FF. The channel's views take every arc from clk_core at the 40 ps edge
-  that the top is held to, so the top's timing of the PHY transmit outputs agrees with flat timing.
-- The SRAMs' clock pins face their feed's end buffer, and every pair is clocked ahead of its registers at both
-  corners (run 11: up to 34 ps behind at FF).
-- The routed-database ECO swaps for setup first and then mends small hold misses by slower threshold twins, keeping
-  the wires; its 80 ps setup margin into the channels is gone.
-- The testbench's clk_scan edge checks and the model checker's traces pass at gate level (`make bench-gates` and the
-  sign-off gatesim runs of run 12).
+  routing, DRC, LVS, equivalence, gatesim, electrical, setup in every mode and corner, and hold in func mode pass
+  (run 13).
+- Slew: the fanout cap of 32 in placement's and global routing's repair split the four nets that missed in run 12;
+  the routed top of run 13 has no pin over a limit.
+- The floorplan repeats: each bank pair's SRAMs are placed in instance-name order, where a sort of database handles
+  had put them either way round from one run to the next.
+- The routed-database ECO's buffer path ran for the first time: 62 hold buffers legalized and routed with 0
+  violations and no unrouted net.
+- Flat timing passed in both modes at SS and FF on run 12's layouts; the channel's views take every arc from clk_core
+  at the 40 ps edge that the top is held to.
 
 Open:
-- Slew at 143 pins on four nets of the routed top, each a repair buffer's output with 64 to 133 loads over 107 to
-  181 um of wire. The fanout cap that splits them is in the flow and has not run.
-- The channels' feeds arrive 8.5 to 27.9 ps after their target at SS, because the tree stage's hold-back of the
-  register tree did not trigger; the core skew across the hierarchy is 46.2 ps against 100.
-- SRAM pairs 3, 5, 6 and 7 lead their registers by 26.3 to 38.9 ps at SS, under the plan's 40 ps, and every pair
-  leads by 15.0 to 36.9 ps at FF. Hold at their inputs is met.
-- No `make signoff` has yet run end to end from a clean checkout. Run 12's top stages up to placement came from make at
-  the flow of 720a40a, with their stamps recomputed by hand afterwards for a setting that only the hold stage reads,
-  and its last ECO stages were run by hand (see run record 12).
-- `make handoff` has not been built from run 12's layouts, and release 1.0 is not made.
+- Hold in shift mode at FF, -2.8 ps at three lf_req_data inputs of u_local_port (run 13). The routed-database ECO
+  repairs hold in func mode only; it needs a shift-mode pass.
+- The own scripts, the crossing report, `make handoff` and the top's --release run have not run on run 13's layouts;
+  their figures above are run 12's.
+- The channels' feeds arrived 8.5 to 27.9 ps after their target at SS in run 12, because the tree stage's hold-back
+  of the register tree did not trigger; the core skew across the hierarchy is 46.2 ps against 100.
+- SRAM pairs 3, 5, 6 and 7 led their registers by 26.3 to 38.9 ps at SS in run 12, under the plan's 40 ps, and every
+  pair by 15.0 to 36.9 ps at FF. Hold at their inputs is met.
+- The top's detailed routing needs about 27 GB, so two top runs cannot route side by side on a 47 GB machine.
+- Release 1.0 is not made.
 
 ## Using the repository
 
@@ -111,7 +115,7 @@ database, before the top has a sign-off run.
 Required tools: the machine's `signoff` command (the project's sign-off), OpenROAD, Yosys with read_slang, Verilator,
 Icarus Verilog, SymbiYosys with Yosys-SMTBMC and Yices, KLayout's Python module, Python 3.11, and the ASAP7 platform of
 OpenROAD-flow-scripts at $FLOW_HOME. build/ is a link to a cache folder and is never committed. A clean `make signoff`
-takes about six hours on 15 cores, most of it in the top's placement and detailed routing.
+took 239.5 minutes on 15 cores in run 13, most of it in the top's two detailed routes.
 
 | Folder | Contents |
 |---|---|
