@@ -38,8 +38,8 @@ The RTL is frozen at f807f8c. The outline is 331.776 x 166.860 um (55,360 um2).
 ## Targets and results
 
 Sign-off figures from run record 13 (whole runs with --record, runs/signoff.csv, commit d32edec); the own scripts'
-figures from run record 12 (flow of 377a564 with its ECO run by hand, sign-off outputs of that run) where the run
-column says 12. SS is the kit's slow corner.
+figures from run record 13 where the run column says 13, and from run record 12 (flow of 377a564 with its ECO run
+by hand, sign-off outputs of that run) where it says 12. SS is the kit's slow corner.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -50,9 +50,9 @@ column says 12. SS is the kit's slow corner.
 | Sustained rate | 3.0 accesses per core cycle | 3.000 | bench workload |
 | Cells, top's own logic | at most 105,000 synthesized | 69,564, buffers and ties aside (75,660 in all) | top sign-off, 13 |
 | SLVT share | at most 25% of cells | top 5.0%, channel 0.0% | own Vt share, 12 |
-| Core insertion at top flops | 350 ps | 287.5 to 318.5 ps, skew 31.0 ps (SS) | own clock report, 12 |
+| Core insertion at top flops | 350 ps | 287.2 to 323.9 ps, skew 36.7 ps (SS); 173.8 to 204.0 ps, skew 30.2 ps (FF) | own clock report, 13 |
 | Core skew across the hierarchy, crossing registers | 100 ps | 46.2 ps (SS), 28.7 ps (FF); worst crossing pair 39.4 ps (SS), 32.7 ps (FF) over 1,074,060 pairs a corner (runs/crossing_registers.rst) | own flat clock report and crossing report, 12 |
-| SRAM clock lead on the bank's registers | the plan's 40 to 60 ps | 26.3 to 58.4 ps (SS), 15.0 to 36.9 ps (FF), every pair ahead | own clock report, 12 |
+| SRAM clock lead on the bank's registers | the plan's 40 to 60 ps | 30.5 to 54.6 ps (SS), 17.3 to 43.5 ps (FF), every pair ahead; pairs 6 and 7 at SS and six pairs at FF under 40 ps | own clock report, 13 |
 | Flat timing, both modes, SS and FF | met | met: setup +10.7 ps (SS), hold +0.7 ps (FF); PHY transmit hold +19.0 ps (FF), +23.7 ps (SS) | own flat timing, 12 |
 | Testbench, gate level | passes | bench, coverage, mutants and gatesim pass at both levels | sign-off, 13 |
 
@@ -76,12 +76,14 @@ Closed:
 Open:
 - Hold in shift mode at FF, -2.8 ps at three lf_req_data inputs of u_local_port (run 13). The routed-database ECO
   repairs hold in func mode only; it needs a shift-mode pass.
-- The own scripts, the crossing report, `make handoff` and the top's --release run have not run on run 13's layouts;
-  their figures above are run 12's.
-- The channels' feeds arrived 8.5 to 27.9 ps after their target at SS in run 12, because the tree stage's hold-back
-  of the register tree did not trigger; the core skew across the hierarchy is 46.2 ps against 100.
-- SRAM pairs 3, 5, 6 and 7 led their registers by 26.3 to 38.9 ps at SS in run 12, under the plan's 40 ps, and every
-  pair by 15.0 to 36.9 ps at FF. Hold at their inputs is met.
+- `make own-signoff` stopped with `make signoff` at the top's FAIL and was started by hand on run 13's outputs; its
+  reset and scan simulations and clock reports pass. The crossing report, `make handoff` and the top's --release run
+  have not run on run 13's layouts; where the table says 12, the figure is run 12's.
+- The channels' feeds arrive 13.3 to 29.7 ps after their target at SS and 8.4 to 23.6 ps at FF (run 13), because the
+  tree stage's hold-back of the register tree does not trigger; the core skew across the hierarchy was 46.2 ps
+  against 100 in run 12.
+- SRAM pairs 6 and 7 lead their registers by 30.5 and 32.3 ps at SS, and six pairs by 17.3 to 33.1 ps at FF, under
+  the plan's 40 ps (run 13). Every pair leads, and hold at their inputs is met in func mode.
 - The top's detailed routing needs about 27 GB, so two top runs cannot route side by side on a 47 GB machine.
 - Release 1.0 is not made.
 
@@ -94,7 +96,7 @@ The test command, which .ci/run calls:
 It runs the reference model's self-test, the generated cases check, the clock-phase proof, the four-state reset
 simulation of the RTL, the own scripts' failing cases, the channel through global placement with the flow's constraint
 checks, `signoff run --only lock,design,bench,coverage,mutants` on vmb_top, `signoff run --early` on both levels, and
-the floorplan and scan target checks with their failing cases. On a clean checkout of c0d7c92 it took 6.9 minutes.
+the floorplan and scan target checks with their failing cases. On a clean checkout of 3ffb5b2 it took 6.7 minutes.
 
 | Target | What it does |
 |---|---|
