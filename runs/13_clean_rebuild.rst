@@ -65,14 +65,24 @@ Whole runs with --record (runs/signoff.csv)::
 - `signoff run --release` on the channel's outputs (byte for byte the same in both rebuilds): SIGNOFF PASS, 28
   passed.
 
-Own scripts
------------
-
-`make own-signoff` did not run inside `make signoff`, which stopped at the top's FAIL. It was started afterwards on
-the same outputs; its figures are in the README where it finished.
-
 Not run
 -------
 
 - The top's sign-off with the stale row removed and the slack row added (expected SIGNOFF OPEN on slack alone).
 - `make handoff`, `signoff run --release` at the top, and the crossing report on these layouts.
+
+Own scripts on run 13's outputs
+-------------------------------
+
+`make -k own-signoff`, started by hand once `make signoff` had stopped::
+
+    RESET SIM PASS (RTL and final netlists); scan_sim vmb_channel and vmb_top: every chain shifts its pattern: PASS
+    clock_report vmb_top SS: insertion 287.2 to 323.9 ps, skew 36.7 ps: PASS (FF: 173.8 to 204.0 ps, 30.2 ps)
+    clock_report flat SS: 1074060 crossing pairs, worst crossing difference 46.2 ps: PASS (FF: 35.8 ps)
+    flat_timing func SS, shift SS, func FF: every path met: PASS
+    flat_timing shift FF: hold WNS -2.4 ps, TNS -2.5 ps over 2 endpoints of clk_scan: FAIL
+    utilization vmb_top: 55.8% against at most 57.0%: PASS; vmb_channel: 62.0% against at most 63.0%: PASS
+    SLVT share of 85206 cells: 6.5% against at most 25%: PASS (channel 0.0%)
+
+SRAM leads at SS are 30.5 to 54.6 ps (pairs 6 and 7 under 40), at FF 17.3 to 43.5 ps; the channel pins arrive 13.3
+to 29.7 ps after their target at SS and 8.4 to 23.6 ps at FF.

@@ -49,11 +49,11 @@ by hand, sign-off outputs of that run) where it says 12. SS is the kit's slow co
 | Slew, capacitance and fanout | Liberty limits | met, no pin over a limit | top sign-off, 13 |
 | Sustained rate | 3.0 accesses per core cycle | 3.000 | bench workload |
 | Cells, top's own logic | at most 105,000 synthesized | 69,564, buffers and ties aside (75,660 in all) | top sign-off, 13 |
-| SLVT share | at most 25% of cells | top 5.0%, channel 0.0% | own Vt share, 12 |
+| SLVT share | at most 25% of cells | top 6.5% (5,509 of 85,206), channel 0.0% | own Vt share, 13 |
 | Core insertion at top flops | 350 ps | 287.2 to 323.9 ps, skew 36.7 ps (SS); 173.8 to 204.0 ps, skew 30.2 ps (FF) | own clock report, 13 |
 | Core skew across the hierarchy, crossing registers | 100 ps | 46.2 ps (SS), 28.7 ps (FF); worst crossing pair 39.4 ps (SS), 32.7 ps (FF) over 1,074,060 pairs a corner (runs/crossing_registers.rst) | own flat clock report and crossing report, 12 |
 | SRAM clock lead on the bank's registers | the plan's 40 to 60 ps | 30.5 to 54.6 ps (SS), 17.3 to 43.5 ps (FF), every pair ahead; pairs 6 and 7 at SS and six pairs at FF under 40 ps | own clock report, 13 |
-| Flat timing, both modes, SS and FF | met | met: setup +10.7 ps (SS), hold +0.7 ps (FF); PHY transmit hold +19.0 ps (FF), +23.7 ps (SS) | own flat timing, 12 |
+| Flat timing, both modes, SS and FF | met | func at SS and FF and shift at SS met; shift at FF misses hold by 2.4 ps at 2 clk_scan endpoints (open) | own flat timing, 13 |
 | Testbench, gate level | passes | bench, coverage, mutants and gatesim pass at both levels | sign-off, 13 |
 
 ## What is closed and what is open
@@ -70,14 +70,16 @@ Closed:
   had put them either way round from one run to the next.
 - The routed-database ECO's buffer path ran for the first time: 62 hold buffers legalized and routed with 0
   violations and no unrouted net.
-- Flat timing passed in both modes at SS and FF on run 12's layouts; the channel's views take every arc from clk_core
-  at the 40 ps edge that the top is held to.
+- Flat timing passes func mode at SS and FF and shift mode at SS on run 13's layouts; the channel's views take every
+  arc from clk_core at the 40 ps edge that the top is held to.
 
 Open:
 - Hold in shift mode at FF, -2.8 ps at three lf_req_data inputs of u_local_port (run 13). The routed-database ECO
   repairs hold in func mode only; it needs a shift-mode pass.
 - `make own-signoff` stopped with `make signoff` at the top's FAIL and was started by hand on run 13's outputs; its
-  reset and scan simulations and clock reports pass. The crossing report, `make handoff` and the top's --release run
+  reset and scan simulations, clock reports (flat: worst crossing difference 46.2 ps at SS, 35.8 ps at FF),
+  utilization (top 55.8%, channel 62.0%) and Vt share pass, and flat timing misses hold in shift mode at FF by
+  2.4 ps at two clk_scan endpoints, the same miss as sign-off's. The crossing report, `make handoff` and the top's --release run
   have not run on run 13's layouts; where the table says 12, the figure is run 12's.
 - The channels' feeds arrive 13.3 to 29.7 ps after their target at SS and 8.4 to 23.6 ps at FF (run 13), because the
   tree stage's hold-back of the register tree does not trigger; the core skew across the hierarchy was 46.2 ps
