@@ -48,14 +48,20 @@ $(eval $(call flow_stage,vmb_top,6_cts.odb,$(FLOW_TOP)/6_2_hold.odb,FLOW_CORNER=
 $(eval $(call flow_stage,vmb_top,7_1_grt.odb,$(FLOW_TOP)/6_cts.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/global_route.tcl,$(FLOW_DIR)/layers.tcl $(FLOW_DIR)/clock_arrivals.tcl $(FLOW_TOP_FUNC_SDC)))
 $(eval $(call flow_stage,vmb_top,7_route.odb,$(FLOW_TOP)/7_1_grt.odb,FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/route.tcl,$(FLOW_DIR)/layers.tcl))
 # On the routed database with its wires extracted: threshold swaps at SS for slew and the last setup misses, then the
-# last hold misses at FF, by slower twins where they suffice and otherwise by buffers, legalized and routed again. The
-# swaps keep every wire, so both read the same extraction, and the hold stage comes last because run record 12's
-# setup swaps, made after it, left one SRAM input 1.1 ps short of hold at FF. A new buffer costs a whole detailed
-# route, since the router takes every net again from its guides.
+# last hold misses at FF in functional mode and then in shift mode, each by slower twins where they suffice and
+# otherwise by buffers, legalized and routed again. The setup swaps keep every wire, so the functional hold stage reads
+# the same extraction, and the hold stages come last because run record 12's setup swaps, made after it, left one SRAM
+# input 1.1 ps short of hold at FF. The shift stage reads the functional stage's layout extracted again, and takes
+# each cell's functional setup slack from the setup stage. A new buffer costs a whole detailed route, since the router
+# takes every net again from its guides.
 $(eval $(call flow_stage,vmb_top,7_route_rc.spef,$(FLOW_TOP)/7_route.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/extract.tcl))
 $(eval $(call flow_stage,vmb_top,7_2_eco.odb,$(FLOW_TOP)/7_route.odb,FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_route_rc.spef $(FLOW_OPENROAD),$(FLOW_DIR)/eco.tcl,$(FLOW_TOP)/7_route_rc.spef $(FLOW_DIR)/reports.tcl $(FLOW_TOP_FUNC_SDC)))
 $(eval $(call flow_stage,vmb_top,7_3_repair.odb,$(FLOW_TOP)/7_2_eco.odb,FLOW_CORNER=FF FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_route_rc.spef FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/eco_repair.tcl,$(FLOW_TOP)/7_route_rc.spef $(FLOW_DIR)/layers.tcl $(FLOW_TOP_FUNC_SDC)))
-$(eval $(call flow_stage,vmb_top,8_final.odb,$(FLOW_TOP)/7_3_repair.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/finish.tcl))
+$(FLOW_TOP)/7_2_eco_setup.tsv: $(FLOW_TOP)/7_2_eco.odb
+	@test -f $@
+$(eval $(call flow_stage,vmb_top,7_3_repair_rc.spef,$(FLOW_TOP)/7_3_repair.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/extract.tcl))
+$(eval $(call flow_stage,vmb_top,7_4_shift.odb,$(FLOW_TOP)/7_3_repair.odb,FLOW_MODE=shift FLOW_CORNER=FF FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_3_repair_rc.spef FLOW_SETUP_SLACKS=$(CURDIR)/$(FLOW_TOP)/7_2_eco_setup.tsv FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/eco_repair.tcl,$(FLOW_TOP)/7_3_repair_rc.spef $(FLOW_TOP)/7_2_eco_setup.tsv $(FLOW_DIR)/layers.tcl $(FLOW_TOP_SHIFT_SDC)))
+$(eval $(call flow_stage,vmb_top,8_final.odb,$(FLOW_TOP)/7_4_shift.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/finish.tcl))
 # The SRAMs have an abstract and no layout in the kit, so they stay empty cells in the GDS. The top's SLVT cells come
 # with the macros' files.
 FLOW_TOP_MACROS = FLOW_MACRO_LEFS="$(FLOW_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_KIT)/lef/fakeram_256x64.lef \

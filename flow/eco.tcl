@@ -6,11 +6,15 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # CONSTRAINTS AND PARASITICS
-# The routed wires come extracted with the platform's rules, and the derates come with the constraints.
+# The routed wires come extracted with the platform's rules, and the derates come with the constraints. The wires are
+# read first, because the constraints put the ports' delays at a register whose clock arrives at the mean, which is
+# measured as they are read (at_mean_arrival): with the wires in, that is the register that sign-off takes. Read the
+# other way round, before any wire delay, the top's shift constraints took one 3.5 ps later than sign-off's, and run
+# record 13's hold ECO left a miss of 2.8 ps that it read as a pass.
 set ::clock_tree_built 1
+read_spef $::env(FLOW_SPEF)
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(FLOW_SPEF)
 
 # Every change in this stage is a threshold swap. The twins share footprint and pins, so the routed wires stay as they
 # are. The resizer is not used, because it crashes on a routed database whose global routes are not loaded.
@@ -113,6 +117,28 @@ for {set round 1} {$round <= 10} {incr round} {
     break
   }
 }
+
+# FUNCTIONAL SETUP SLACK
+# Each cell's worst setup slack at SS over its pins, for the shift-mode hold repair, whose own timing judges setup at
+# the scan clock's period and says nothing of the functional paths. Cells on no timed path are left out.
+set file [open [file rootname [file rootname $::env(FLOW_OUTPUT)]]_setup.tsv w]
+puts $file "# cell\tworst setup slack at SS in func mode, ps (written by flow/eco.tcl)"
+set listed 0
+foreach cell [get_cells *] {
+  set worst INF
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  if {$worst ne "INF"} {
+    puts $file [format "%s\t%.1f" [get_full_name $cell] $worst]
+    incr listed
+  }
+}
+close $file
+puts "eco: setup slack of $listed cells written for the shift-mode hold repair"
 
 # REPORTS
 report_clock_slack $reports/${stage}_clocks.txt

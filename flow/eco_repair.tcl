@@ -3,18 +3,67 @@ set reports $::env(FLOW_REPORTS)
 set stage [file rootname [file tail [file rootname $::env(FLOW_OUTPUT)]]]
 set block [ord::get_db_block]
 
+# MODE
+# Functional mode unless FLOW_MODE names shift. The functional stage frees scan_en, as the hold stages do, so that
+# the capture paths into the scan inputs are repaired too. The shift stage reads the shift constraints and frees
+# scan_mode, as the shift hold stage does, because OpenSTA passes no edge through an ICG whose SE is held at 1 and would
+# leave every gated register untimed.
+set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  error "eco_repair: FLOW_MODE is $mode, not func or shift"
+}
+
 # CONSTRAINTS AND PARASITICS
-# FF, where sign-off reads every hold miss, on the routed wires extracted. scan_en is freed as in the hold stages, so
-# that shift paths are repaired too.
+# FF, where sign-off reads every hold miss, on the routed wires extracted. The wires are read before the constraints,
+# which put the ports' delays at a register whose clock arrives at the mean, measured as they are read
+# (at_mean_arrival): with the wires in, that is the register that sign-off takes. Read the other way round, the shift
+# constraints took one 3.5 ps later than sign-off's, and run record 13 read +0.7 ps where sign-off read -2.8 ps.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-set_dont_use $dont_use
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 read_spef $::env(FLOW_SPEF)
+if {$mode eq "shift"} {
+  read_sdc $::env(FLOW_SHIFT_SDC)
+  unset_case_analysis [get_ports scan_mode]
+} else {
+  read_sdc $::env(FLOW_SDC)
+  unset_case_analysis [get_ports scan_en]
+}
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
 source $::env(FLOW_DIR)/layers.tcl
+
+# FUNCTIONAL SETUP
+# In shift mode the session's setup slack is taken at the scan clock's 5 ns and says nothing of the functional paths,
+# so a cell's setup slack comes from the functional one at SS that the threshold-swap stage wrote for each cell
+# (FLOW_SETUP_SLACKS). A cell that is not listed is on no functional path that is timed. In functional mode the
+# session's own slack at FF is read.
+set setup_slacks [dict create]
+if {$mode eq "shift"} {
+  set file [open $::env(FLOW_SETUP_SLACKS)]
+  foreach line [split [read -nonewline $file] \n] {
+    if {[string match #* $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\t(-?[0-9.]+)$} $line -> cell slack]} {
+      error "eco_repair: unread line in $::env(FLOW_SETUP_SLACKS): '$line'"
+    }
+    dict set setup_slacks $cell $slack
+  }
+  close $file
+  if {[dict size $setup_slacks] == 0} {
+    error "eco_repair: $::env(FLOW_SETUP_SLACKS) lists no cell"
+  }
+  puts "eco_repair: functional setup slack of [dict size $setup_slacks] cells read"
+}
+proc setup_slack {pin} {
+  global mode setup_slacks
+  if {$mode eq "func"} {
+    return [get_property $pin slack_max]
+  }
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  return [expr {[dict exists $setup_slacks $cell] ? [dict get $setup_slacks $cell] : "INF"}]
+}
 
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 > $reports/${stage}_hold_before.txt
 report_worst_slack -min -digits 1
@@ -68,7 +117,7 @@ for {set round 1} {$round <= 5 && [sta::worst_slack -min] < $hold_swap_margin} {
           break
         }
       }
-      set setup [get_property $pin slack_max]
+      set setup [setup_slack $pin]
       if {$twin ne "" && [$db findMaster $twin] ne "NULL" && $setup ne "INF" && $setup > $best_slack} {
         set best [list $inst $twin]
         set best_slack $setup
@@ -149,6 +198,23 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco_repair: [llength $new_cells] new cells, [expr {[dict size $cells_before] + [llength $new_cells] - [llength [$block getInsts]]}] removed"
+
+# The resizer judges setup in the session's own mode. In shift mode each new cell's loads are therefore named here
+# where their functional setup slack at SS was under 50 ps, for sign-off's functional timing to judge.
+if {$mode eq "shift"} {
+  foreach inst $new_cells {
+    set name [$inst getName]
+    foreach output [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+        set cell [get_full_name [get_cells -of_objects $load]]
+        if {[dict exists $setup_slacks $cell] && [dict get $setup_slacks $cell] < 50.0} {
+          puts "eco_repair: new $name feeds $cell, whose functional setup slack at SS was\
+            [dict get $setup_slacks $cell] ps"
+        }
+      }
+    }
+  }
+}
 
 # LEGALIZATION
 # Only new and resized cells move. Every other cell is locked for the detailed placer and given back its status after.
