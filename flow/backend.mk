@@ -102,6 +102,7 @@ flow-eco-cases: $(FLOW_CHANNEL)/7_route.odb
 	@mkdir -p $(FLOW_ECO_CASES)
 	@set -e; for case in eco_route_short:"routing violations" eco_route_open:"signal nets without wires"; do \
 	  name=$${case%%:*}; expected=$${case#*:}; \
+	  rm -f $(FLOW_ECO_CASES)/$${name}_repair.odb; \
 	  $(FLOW_ECO_ENV) FLOW_INPUT=$(CURDIR)/$< FLOW_OUTPUT=$(CURDIR)/$(FLOW_ECO_CASES)/$$name.odb \
 	    $(call flow_threads,vmb_channel,$(FLOW_OPENROAD)) tests/cases/$$name.tcl > $(FLOW_ECO_CASES)/$$name.log 2>&1; \
 	  $(FLOW_ECO_ENV) FLOW_INPUT=$(CURDIR)/$(FLOW_ECO_CASES)/$$name.odb FLOW_OUTPUT=$(CURDIR)/$(FLOW_ECO_CASES)/$$name.spef \
