@@ -18,11 +18,11 @@ top's units between them.
 
 The design is **not signed off**. Run record 13 is the first `make signoff` from a clean checkout with an empty cache
 (RTL f807f8c, flow of d32edec, 239.5 minutes). vmb_channel gives SIGNOFF PASS, and SIGNOFF PASS again under
-`signoff run --release`. vmb_top gives SIGNOFF FAIL on two items: hold in shift mode at FF misses by 2.8 ps at three
-lf_req_data inputs into u_local_port's scan flops, which the routed-database ECO does not see since it repairs hold in
-func mode only; and the pending row for slew, which the run found with nothing under it (every slew, capacitance and
-fanout item passes, since the fanout cap split run 12's four nets). The slew row has been removed and the hold miss is
-now the one row in signoff/pending (vmb_top:slack). The top's sign-off has not run again with that list.
+`signoff run --release`. vmb_top gave SIGNOFF FAIL on hold in shift mode at FF, -2.8 ps at three lf_req_data inputs
+into u_local_port's scan flops, and on a stale pending row. The routed-database hold ECO now has a shift-mode stage
+(7_4_shift) and reads the extracted wires before the constraints, so that it takes the port budgets' reference
+register that sign-off takes (run record 14). signoff/pending is empty. Run 14, a clean `make signoff` of 544c9d0,
+has not finished; until it does, the figures below are run 13's.
 
 The floorplan departs from the requirements in one point: the channels stand one row above a band of eight standard-cell
 rows along the south edge instead of abutting it, because a channel on the edge leaves no room for the port buffers that
@@ -74,8 +74,8 @@ Closed:
   arc from clk_core at the 40 ps edge that the top is held to.
 
 Open:
-- Hold in shift mode at FF, -2.8 ps at three lf_req_data inputs of u_local_port (run 13). The routed-database ECO
-  repairs hold in func mode only; it needs a shift-mode pass.
+- Hold in shift mode at FF, -2.8 ps at three lf_req_data inputs of u_local_port (run 13). The shift-mode hold ECO of
+  run record 14 is written; its sign-off run has not finished.
 - `make own-signoff` stopped with `make signoff` at the top's FAIL and was started by hand on run 13's outputs; its
   reset and scan simulations, clock reports (flat: worst crossing difference 46.2 ps at SS, 35.8 ps at FF),
   utilization (top 55.8%, channel 62.0%) and Vt share pass, and flat timing misses hold in shift mode at FF by
