@@ -77,10 +77,8 @@ Exceptions
 
 Each statement as written, with the paths that it matches as OpenSTA counts them (``make exceptions-count``, which
 runs scripts/exceptions.tcl). A path exception counts pairs of startpoint and endpoint, a clock the endpoints that it
-captures, and a case the timing arcs that its constant cuts. The channel was counted on its routed database
-(8_final.odb, sha256 31f44252), and the top on its placed database (5_place.odb, sha256 945ef236, with the PHY
-buffer band), because the top had not been routed again. Routing adds hold buffers, which change the arcs that the
-cases cut but none of the path counts. Statements in a loop over the lanes count all four lanes.
+captures, and a case the timing arcs that its constant cuts. Both levels were counted on the routed databases of run record 14 (8_final.odb; channel sha256 3646cc59, the same
+as run 13's, top sha256 9cceb666). Statements in a loop over the lanes count all four lanes.
 
 vmb_channel
 ~~~~~~~~~~~
@@ -138,11 +136,11 @@ vmb_top
      - Reason
      - Proof or check
    * - ``set_case_analysis 0 [get_ports scan_mode]`` (func)
-     - 980 arcs
+     - 956 arcs
      - Functional mode selects clk_core at the clock mux and lets each channel's divider enables drive its gates
      - Mode definition. The testbench runs every functional phase with scan_mode low
    * - ``set_case_analysis 0 [get_ports scan_en]`` (func)
-     - 131,529 arcs
+     - 131,505 arcs
      - Functional mode selects every flop's D input
      - Mode definition. Sign-off holds scan_en at 0 in gate-level simulation ([[inserted]])
    * - ``create_generated_clock -name clk_quarter_fwd$lane -source [get_ports clk_core] -edges {1 5 9} [get_ports ch${lane}_phy_clk]`` (func)
@@ -174,7 +172,7 @@ vmb_top
      - A synchronizer takes an edge at any time, so no hold check applies
      - As above
    * - ``set_case_analysis 1 [get_ports scan_mode]`` (shift)
-     - 976 arcs
+     - 952 arcs
      - Shift mode selects clk_scan at the clock mux and holds every channel's gates open
      - Mode definition. Scan shift simulation through all 24 chains
 
@@ -185,7 +183,7 @@ Disabled arcs
 ~~~~~~~~~~~~~
 
 On both counted databases every disabled timing arc is cut by a constant of the case analysis (30,554 in the channel
-and 131,551 at the top in func mode, 648 and 976 in shift mode). The timer broke no loop, and no constraint disables an
+and 131,527 at the top in func mode, 648 and 952 in shift mode). The timer broke no loop, and no constraint disables an
 arc.
 
 Other constraint files and scripts

@@ -10,7 +10,7 @@ rules in [doc/replay.rst](doc/replay.rst).
 
 ![Routed top](runs/vmb_top.png)
 
-The routed top of run record 12, not yet redrawn from run 13 (drawn by flow/image.py from the routed database, legend in the picture): four
+The routed top of run record 14 (drawn by flow/image.py from the routed database, legend in the picture): four
 channels on the PHY buffer band along the south edge, sixteen SRAMs in facing pairs along the north edge, and the
 top's units between them.
 
