@@ -69,10 +69,36 @@ ECO, setup swaps (SS)    17:20      2,166 cells to SLVT, setup +9.4 ps, as in ru
                                     84,021 cells written
 ECO, hold, func (FF)     18:41      -5.6 ps on the extraction; swaps took it to -1.9 ps, then 62 new cells, 5,190 nets
                                     routed again, 0 routing violations, 0 unrouted nets
-ECO, hold, shift (FF)               -2.8 ps on the new extraction (as sign-off read run 13); six swaps took it to
-                                    -0.6 ps, then 10 hold buffers (hold +5.0 ps in the stage's estimate)
+ECO, hold, shift (FF)    20:00      -2.8 ps on the new extraction (as sign-off read run 13); six swaps took it to
+                                    -0.6 ps, then 10 hold buffers (hold +5.0 ps in the stage's estimate), 5,149 nets
+                                    routed again, 0 routing violations, 0 unrouted nets
+final, GDS, views        20:10
+channel sign-off         20:25      SIGNOFF PASS
+top sign-off             20:48      SIGNOFF PASS
 ======================== ========== =================================================================================
 
 Two of the shift stage's buffers feed flops whose worst functional setup slack at SS was 33.7 and 38.1 ps (the log
 names them). Both buffers drive the flops' scan inputs, which the functional constraints do not time, so the worst
 slack is that of another pin.
+
+Sign-off
+--------
+
+Whole runs with --record (runs/signoff.csv)::
+
+    SIGNOFF PASS vmb_channel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vmb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+============================ ============ ============
+Top slack (ps)               Run 13       Run 14
+============================ ============ ============
+setup, func, SS              +4.8         +8.6
+hold, func, FF               +0.8         +4.3
+hold, shift, FF              -2.8         +3.0
+hold, shift, SS              -            +15.9
+============================ ============ ============
+
+The worst shift hold at FF is now lf_req_data[74] to u_local_port/_1823_/D. Setup at SS ends at
+g_bank[7].u_bank_pair/_3210_/D, from u_replay_control. Static IR drop is 0.50% on VSS and 0.49% on VDD (at most 2% at
+the top), 0 DRC violations, LVS and equivalence pass. The channel is byte for byte run 13's, with setup +18.1 ps and
+hold +4.8 ps; `signoff run --release` on it gave SIGNOFF PASS, 28 passed.

@@ -18,17 +18,17 @@ vmb_channel,wire_length_um,62222.4
 vmb_top,bench_accesses_per_cycle,3
 vmb_top,bench_advance_cycles,13.5
 vmb_top,bench_squash_cycles,0
-vmb_top,cell_area_um2,11294
+vmb_top,cell_area_um2,11294.7
 vmb_top,core_area_um2,54287.8
 vmb_top,die_area_um2,55360.1
 vmb_top,excepted_endpoints,4132
 vmb_top,exceptions,11
-vmb_top,hold_slack_ns,-0.002784
+vmb_top,hold_slack_ns,0.003001
 vmb_top,max_delays_ns,0.888889
 vmb_top,multicycles,7
 vmb_top,period_ns,0.888889
-vmb_top,power_mw,171.863
-vmb_top,setup_slack_ns,0.004757
+vmb_top,power_mw,171.861
+vmb_top,setup_slack_ns,0.008571
 vmb_top,synth_cells,75660
 vmb_top,timed_endpoints,66049
-vmb_top,wire_length_um,692614
+vmb_top,wire_length_um,692545
