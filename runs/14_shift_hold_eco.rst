@@ -102,3 +102,8 @@ The worst shift hold at FF is now lf_req_data[74] to u_local_port/_1823_/D. Setu
 g_bank[7].u_bank_pair/_3210_/D, from u_replay_control. Static IR drop is 0.50% on VSS and 0.49% on VDD (at most 2% at
 the top), 0 DRC violations, LVS and equivalence pass. The channel is byte for byte run 13's, with setup +18.1 ps and
 hold +4.8 ps; `signoff run --release` on it gave SIGNOFF PASS, 28 passed.
+
+`signoff run --release` on run 14's outputs, with its own output folders::
+
+    SIGNOFF PASS vmb_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vmb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
