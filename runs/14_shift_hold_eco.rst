@@ -107,3 +107,20 @@ hold +4.8 ps; `signoff run --release` on it gave SIGNOFF PASS, 28 passed.
 
     SIGNOFF PASS vmb_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS vmb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Own scripts
+-----------
+
+`make own-signoff`, run by `make signoff` after both sign-off runs, which ended at 21:36 (389.6 minutes in all)::
+
+    RESET SIM PASS (RTL and final netlists); scan_sim vmb_channel and vmb_top: every chain shifts its pattern: PASS
+    clock_report vmb_top SS: insertion 286.9 to 323.4 ps, skew 36.5 ps: PASS (FF: 173.4 to 203.6 ps, 30.2 ps)
+    clock_report flat SS: 1074060 crossing pairs, worst crossing difference 46.8 ps: PASS (FF: 36.2 ps)
+    flat_timing func SS, shift SS, func FF, shift FF: every path met: PASS
+    utilization vmb_top: 55.8% against at most 57.0%: PASS; vmb_channel: 62.0% against at most 63.0%: PASS
+    SLVT share of 85216 cells: 6.5% against at most 25%: PASS (channel 0.0%)
+
+Flat timing reads func setup +8.6 ps at SS, func hold +4.3 ps and shift hold +3.5 ps at FF. The core skew across the
+hierarchy is 48.1 ps at SS and 30.2 ps at FF. SRAM leads at SS are 30.9 to 54.1 ps (pairs 6 and 7 under 40 ps), at FF
+17.5 to 42.9 ps (six pairs under 40 ps); the channel pins arrive 13.2 to 30.4 ps after their target at SS and 8.5 to
+24.3 ps at FF. These stay open, as in run 13, and no sign-off check covers them.

@@ -29,4 +29,6 @@ top ECO, swaps before hold    f807f8c  GDS          +10.7  0.0        +0.7 0    
 channel, clean rebuild        f807f8c  GDS          +18.1  0.0        +4.8 0        0   2,244 um2  13
 top clean, handle-sorted SRAM f807f8c  placement    -21.6  -1,128.7   -    -        -   10,823 um2 13
 top clean, fanout cap 32      f807f8c  GDS          +4.8   0.0        -2.8 0        0   11,294 um2 13
+channel, clean, shift ECO     f807f8c  GDS          +18.1  0.0        +4.8 0        0   2,244 um2  14
+top clean, shift-mode ECO     f807f8c  GDS          +8.6   0.0        +3.0 0        0   11,295 um2 14
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======

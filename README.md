@@ -16,13 +16,11 @@ top's units between them.
 
 ## Status
 
-The design is **not signed off**. Run record 13 is the first `make signoff` from a clean checkout with an empty cache
-(RTL f807f8c, flow of d32edec, 239.5 minutes). vmb_channel gives SIGNOFF PASS, and SIGNOFF PASS again under
-`signoff run --release`. vmb_top gave SIGNOFF FAIL on hold in shift mode at FF, -2.8 ps at three lf_req_data inputs
-into u_local_port's scan flops, and on a stale pending row. The routed-database hold ECO now has a shift-mode stage
-(7_4_shift) and reads the extracted wires before the constraints, so that it takes the port budgets' reference
-register that sign-off takes (run record 14). signoff/pending is empty. Run 14, a clean `make signoff` of 544c9d0,
-has not finished; until it does, the figures below are run 13's.
+**Release 1.0.** Both levels are signed off: one `make signoff` on a clean checkout of 544c9d0 with an empty cache
+(run record 14, RTL f807f8c, 389.6 minutes on 15 cores) gave SIGNOFF PASS at vmb_channel and at vmb_top in whole runs
+with --record, `make own-signoff` passed on its outputs, and `signoff run --release` on the same outputs gave SIGNOFF
+PASS at both levels (28 and 30 checks passed). signoff/pending is empty and there is no tb/pending. The figures below
+are run 14's unless a row says otherwise; the later commits change documents and the ECO's failing cases only.
 
 The floorplan departs from the requirements in one point: the channels stand one row above a band of eight standard-cell
 rows along the south edge instead of abutting it, because a channel on the edge leaves no room for the port buffers that
@@ -32,62 +30,59 @@ The RTL is frozen at f807f8c. The outline is 331.776 x 166.860 um (55,360 um2).
 
 | Level | Outline | Area | Utilization, as the specification defines it | Cells and macros over the core (signoff) |
 |---|---|---|---|---|
-| vmb_top | 331.776 x 166.860 um | 55,360 um2 | 55.8% floorplanned | 83,975 cells beside 16 SRAMs and 4 channels in a core of 54,288 um2 |
+| vmb_top | 331.776 x 166.860 um | 55,360 um2 | 55.8% floorplanned | 85,216 placed cells beside 16 SRAMs and 4 channels in a core of 54,288 um2 |
 | vmb_channel | 59.94 x 59.94 um | 3,593 um2 | 62.0% floorplanned, 67.2% routed | cell area 2,244 um2 in a core of 3,339 um2 |
 
 ## Targets and results
 
-Sign-off figures from run record 13 (whole runs with --record, runs/signoff.csv, commit d32edec); the own scripts'
-figures from run record 13 where the run column says 13, and from run record 12 (flow of 377a564 with its ECO run
-by hand, sign-off outputs of that run) where it says 12. SS is the kit's slow corner.
+Sign-off figures from run record 14's whole runs with --record (runs/signoff.csv), own scripts' figures from
+`make own-signoff` in the same run, crossing figures from `make handoff` and `make crossing-slack` on its outputs.
+SS is the kit's slow corner.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Channel, every mode and corner | 888.9 / 1,777.8 / 3,555.6 ps | +18.1 ps setup, +4.8 ps hold; SIGNOFF PASS, and PASS with --release | channel sign-off, 13 |
-| Top setup, every mode and corner | 888.9 ps (func), 5 ns (shift) | met, +4.8 ps worst (SS) | top sign-off, 13 |
-| Top hold, every mode and corner | 0 | missed: -2.8 ps in shift mode at FF at 3 of 37,752 endpoints (open); func at FF +0.8 ps | top sign-off, 13 |
-| Slew, capacitance and fanout | Liberty limits | met, no pin over a limit | top sign-off, 13 |
-| Sustained rate | 3.0 accesses per core cycle | 3.000 | bench workload |
-| Cells, top's own logic | at most 105,000 synthesized | 69,564, buffers and ties aside (75,660 in all) | top sign-off, 13 |
-| SLVT share | at most 25% of cells | top 6.5% (5,509 of 85,206), channel 0.0% | own Vt share, 13 |
-| Core insertion at top flops | 350 ps | 287.2 to 323.9 ps, skew 36.7 ps (SS); 173.8 to 204.0 ps, skew 30.2 ps (FF) | own clock report, 13 |
-| Core skew across the hierarchy, crossing registers | 100 ps | 46.2 ps (SS), 28.7 ps (FF); worst crossing pair 39.4 ps (SS), 32.7 ps (FF) over 1,074,060 pairs a corner (runs/crossing_registers.rst) | own flat clock report and crossing report, 12 |
-| SRAM clock lead on the bank's registers | the plan's 40 to 60 ps | 30.5 to 54.6 ps (SS), 17.3 to 43.5 ps (FF), every pair ahead; pairs 6 and 7 at SS and six pairs at FF under 40 ps | own clock report, 13 |
-| Flat timing, both modes, SS and FF | met | func at SS and FF and shift at SS met; shift at FF misses hold by 2.4 ps at 2 clk_scan endpoints (open) | own flat timing, 13 |
-| Testbench, gate level | passes | bench, coverage, mutants and gatesim pass at both levels | sign-off, 13 |
+| Target | Limit | Measured |
+|---|---|---|
+| Channel, every mode and corner | 888.9 / 1,777.8 / 3,555.6 ps | setup +18.1 ps, hold +4.8 ps (SIGNOFF PASS) |
+| Top setup, every mode and corner | 888.9 ps (func), 5 ns (shift) | +8.6 ps at SS (func) |
+| Top hold, every mode and corner | 0 | +3.0 ps (shift, FF), +4.3 ps (func, FF) |
+| PHY, local port and cycle-advance budgets | 1,420 / 490 / 445 ps | met in sign-off's timing at SS and FF |
+| Slew, capacitance and fanout | Liberty limits | no pin over a limit |
+| Static IR drop | 3% per rail, 2% at the top | 0.50% (VSS), 0.49% (VDD) at the top, SRAMs at 3.5 mW (estimate) |
+| Sustained rate | 3.0 accesses per core cycle | 3.000 (bench workload) |
+| Cells | top's own logic planned at 70,000, at most 105,000 | 69,564, buffers and ties aside (75,660 synthesized); 85,216 placed at the top and 15,418 in each channel |
+| SLVT share | at most 25% of cells | top 6.5% (5,509 of 85,216), channel 0.0% |
+| Core insertion at top flops | 350 ps | 286.9 to 323.4 ps, skew 36.5 ps (SS); 173.4 to 203.6 ps, skew 30.2 ps (FF) |
+| Core insertion at channel flops | 595 ps | at most 335.0 ps (SS, flat) |
+| Divided-clock insertion | 714 ps | at most 337.5 ps (SS, flat) |
+| Skew per domain within a partition | 80 ps | 36.5 ps at the top, 12.1 ps in a channel (SS) |
+| Core skew across the hierarchy | 100 ps | 48.1 ps (SS), 30.2 ps (FF), flat |
+| Crossing registers, every pair | 100 ps | worst pair 46.8 ps (SS), 36.2 ps (FF) over 1,074,060 pairs a corner (runs/crossing_registers.rst) |
+| Paths between ratios | met | worst setup +31.0 ps, worst hold +6.1 ps, flat at SS and FF (doc/exceptions.rst) |
+| Flat timing, both modes, SS and FF | met | met: func setup +8.6 ps (SS), func hold +4.3 ps and shift hold +3.5 ps (FF) |
+| Utilization | 56% top, 62% channel | 55.8%, 62.0% |
+| Layers | channel M1 to M6, top M1 to M7 | sign-off's routing check passes at both levels; the top has no wire on M8 or M9 |
+| Testbench, gate level | passes | bench, coverage, mutants and gatesim pass at both levels |
 
 ## What is closed and what is open
 
 Closed:
-- vmb_channel: routed, GDS, SIGNOFF PASS in a whole run with --record and again with --release, from a clean
-  checkout with an empty cache (run 13); its files are byte for byte those of run 12.
-- vmb_top: PHY port buffers in a band under the channels, with their supply pins on the grid; size, grid, IR drop,
-  routing, DRC, LVS, equivalence, gatesim, electrical, setup in every mode and corner, and hold in func mode pass
-  (run 13).
-- Slew: the fanout cap of 32 in placement's and global routing's repair split the four nets that missed in run 12;
-  the routed top of run 13 has no pin over a limit.
-- The floorplan repeats: each bank pair's SRAMs are placed in instance-name order, where a sort of database handles
-  had put them either way round from one run to the next.
-- The routed-database ECO's buffer path ran for the first time: 62 hold buffers legalized and routed with 0
-  violations and no unrouted net.
-- Flat timing passes func mode at SS and FF and shift mode at SS on run 13's layouts; the channel's views take every
-  arc from clk_core at the 40 ps edge that the top is held to.
+- Both levels: SIGNOFF PASS with --record and with --release, from one clean `make signoff` (run 14), and every own
+  script passes: reset and scan simulations, clock reports with the crossing registers, flat timing in both modes at
+  SS and FF, utilization and Vt share.
+- Hold in shift mode at the top: the routed-database hold ECO has a shift-mode stage, and both ECO stages read the
+  extracted wires before the constraints, so that the port budgets take the reference register that sign-off takes.
+- The channel is byte for byte the same in runs 12, 13 and 14, and the top's databases up to detailed routing are byte
+  for byte run 13's: the flow repeats at its fixed thread counts.
+- The ECO's failing cases reach the router again and fail as they should (run record 14).
 
-Open:
-- Hold in shift mode at FF, -2.8 ps at three lf_req_data inputs of u_local_port (run 13). The shift-mode hold ECO of
-  run record 14 is written; its sign-off run has not finished.
-- `make own-signoff` stopped with `make signoff` at the top's FAIL and was started by hand on run 13's outputs; its
-  reset and scan simulations, clock reports (flat: worst crossing difference 46.2 ps at SS, 35.8 ps at FF),
-  utilization (top 55.8%, channel 62.0%) and Vt share pass, and flat timing misses hold in shift mode at FF by
-  2.4 ps at two clk_scan endpoints, the same miss as sign-off's. The crossing report, `make handoff` and the top's --release run
-  have not run on run 13's layouts; where the table says 12, the figure is run 12's.
-- The channels' feeds arrive 13.3 to 29.7 ps after their target at SS and 8.4 to 23.6 ps at FF (run 13), because the
-  tree stage's hold-back of the register tree does not trigger; the core skew across the hierarchy was 46.2 ps
-  against 100 in run 12.
-- SRAM pairs 6 and 7 lead their registers by 30.5 and 32.3 ps at SS, and six pairs by 17.3 to 33.1 ps at FF, under
-  the plan's 40 ps (run 13). Every pair leads, and hold at their inputs is met in func mode.
-- The top's detailed routing needs about 27 GB, so two top runs cannot route side by side on a 47 GB machine.
-- Release 1.0 is not made.
+Open, none of them a sign-off item:
+- SRAM pairs 6 and 7 lead their registers by 32.6 and 30.9 ps at SS, and six pairs by 17.5 to 32.4 ps at FF, under
+  the plan's 40 ps. Every pair leads, and hold at the SRAM inputs is met.
+- The channels' feeds arrive 13.2 to 30.4 ps after their target at SS and 8.5 to 24.3 ps at FF, because the tree
+  stage's hold-back of the register tree does not trigger. The core skew across the hierarchy is 48.1 ps against 100.
+- The shift-mode hold ECO judges its swaps against the functional setup slack that the setup stage wrote before the
+  functional hold ECO, and names, without refusing, new buffers whose loads had under 50 ps of functional setup.
+- The top's detailed routing needs about 27 GB, so two top runs cannot route side by side on a 47 GB machine, and a
+  clean `make signoff` takes three detailed routes of the top (about 70 minutes each).
 
 ## Using the repository
 
@@ -119,7 +114,7 @@ database, before the top has a sign-off run.
 Required tools: the machine's `signoff` command (the project's sign-off), OpenROAD, Yosys with read_slang, Verilator,
 Icarus Verilog, SymbiYosys with Yosys-SMTBMC and Yices, KLayout's Python module, Python 3.11, and the ASAP7 platform of
 OpenROAD-flow-scripts at $FLOW_HOME. build/ is a link to a cache folder and is never committed. A clean `make signoff`
-took 239.5 minutes on 15 cores in run 13, most of it in the top's two detailed routes.
+took 389.6 minutes on 15 cores in run 14, most of it in the top's three detailed routes.
 
 | Folder | Contents |
 |---|---|
