@@ -54,7 +54,7 @@ What the cluster must meet
 
 The port budgets count from the mean clock arrival at our registers, so the cluster's registers on the local port
 and cyc_advance must be clocked at that mean. Our tree adds at most 350 ps to the top's registers and 595 ps to the
-channels' (run record 12 measured 287.5 to 318.5 ps at the top's registers at SS).
+channels' (run record 14 measured 286.9 to 323.4 ps at the top's registers at SS).
 
 ================================== =====================================================================================
 Port                               Requirement
