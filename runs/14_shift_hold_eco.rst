@@ -124,3 +124,15 @@ Flat timing reads func setup +8.6 ps at SS, func hold +4.3 ps and shift hold +3.
 hierarchy is 48.1 ps at SS and 30.2 ps at FF. SRAM leads at SS are 30.9 to 54.1 ps (pairs 6 and 7 under 40 ps), at FF
 17.5 to 42.9 ps (six pairs under 40 ps); the channel pins arrive 13.2 to 30.4 ps after their target at SS and 8.5 to
 24.3 ps at FF. These stay open, as in run 13, and no sign-off check covers them.
+
+Hand-off
+--------
+
+`make handoff` on the same checkout once `make signoff` had ended (21:32 to 22:02) wrote 17 files for vmb_channel
+and 16 for vmb_top under build/handoff, each listed in its manifest.tsv with its stage and commit, the sign-off
+parasitics marked "sign-off run PASS" and the crossing-register report "result PASS"::
+
+    crossing_summary: 2,148,120 pairs at SS and FF, every one within 100 ps: PASS
+
+runs/crossing_registers.rst is that report's per-instance summary. The checkout reads 544c9d0-dirty in the manifests
+and the summary because the run itself rewrote runs/signoff.csv and runs/vmb_top.png.

@@ -19,7 +19,8 @@ top's units between them.
 **Release 1.0.** Both levels are signed off: one `make signoff` on a clean checkout of 544c9d0 with an empty cache
 (run record 14, RTL f807f8c, 389.6 minutes on 15 cores) gave SIGNOFF PASS at vmb_channel and at vmb_top in whole runs
 with --record, `make own-signoff` passed on its outputs, and `signoff run --release` on the same outputs gave SIGNOFF
-PASS at both levels (28 and 30 checks passed). signoff/pending is empty and there is no tb/pending. The figures below
+PASS at both levels (28 and 30 checks passed). `make handoff` then built both levels' views from the same checkout, with every pair of
+crossing registers within 100 ps. signoff/pending is empty and there is no tb/pending. The figures below
 are run 14's unless a row says otherwise; the later commits change documents and the ECO's failing cases only.
 
 The floorplan departs from the requirements in one point: the channels stand one row above a band of eight standard-cell
