@@ -114,6 +114,12 @@ channels' M6 supply pins. The static IR-drop limit of 3% per rail is shared betw
 1% inside each channel, from its M6 pins, and 2% across the top, from its M7 straps, at 3.5 mW for each SRAM. The
 chip's grid above M7, from the bumps to those straps, is not part of this share and needs its own budget.
 
+Sign-off's power figure takes the workload run's activity on the final netlist. Each SRAM counts at its Liberty view's
+clock-pin energy, which the view charges at every clk edge whatever ce_in does, plus the specification's 3.5 mW, which
+the top's sign-off limits add to each instance (signoff/vmb_top.limits.toml). Each channel counts at the figure of its
+own sign-off run. Run record 14 reads 171.9 mW for vmb_top and 4.8 mW for vmb_channel. Neither SRAM term depends on
+whether the SRAM is accessed, so the figure is an estimate.
+
 Estimates
 ---------
 
@@ -123,4 +129,5 @@ and are estimates:
 - Every slack at an SRAM pin or through an SRAM, at both corners. This covers the paired read with its stamp compare
   and select, and hold at the SRAM inputs.
 - The lead of the SRAM clock pins over their bank's registers.
-- Power and static IR drop, which take 3.5 mW for each SRAM from the specification rather than from a model.
+- Power and static IR drop, which take each SRAM's power from its view's clock-pin energy and the specification's
+  3.5 mW rather than from a model of the SRAM (see `Power`_).

@@ -18,4 +18,6 @@ the credit loop is four half periods (:doc:`../doc/channel`), so 12 entries keep
 with up to two more quarter periods of partner latency than 8 would.
 
 The top's own logic came out at about 4.4 times the planned 17,000 cells, almost all of it in the per-source request
-and response queues that keep three accesses per cycle flowing. See :doc:`05_top_size`.
+and response queues that keep three accesses per cycle flowing. Sign-off's size check of the top's synthesized
+netlist is in :doc:`09_top_routed` (69,564 logic cells against 51,000, a miss) and :doc:`11_top_band_feeds` (a pass
+against 105,000, once the planned size was set to this synthesis's 70,000).

@@ -73,6 +73,7 @@ check-cases:
 	$(call expect_failure,$(CHECKS_OPENROAD) scripts/check_targets.py vmb_channel tests/cases/targets_pin_wrong_side.def --checks pins --pending /dev/null,targets_pin_wrong_side,phy_rx_data[0] on north$(comma) expected south)
 	$(call expect_failure,$(CHECKS_OPENROAD) scripts/check_targets.py vmb_channel tests/cases/targets_chain_broken.def --checks scan --pending /dev/null,targets_chain_broken,scan_in[2]: 1 flops$(comma) then no scan input; expected scan_out[2])
 	$(call expect_failure,$(CHECKS_OPENROAD) scripts/check_targets.py vmb_channel tests/cases/targets_wire_above_top.def --checks layers --pending /dev/null,targets_wire_above_top,nothing above M6 (2 routed nets): high_net on M7)
-	$(call expect_failure,$(CHECKS_OPENROAD) scripts/utilization.py vmb_channel tests/cases/utilization_over.def,utilization_over,utilization vmb_channel: 90.0% against at most 63.0%: FAIL)
+	$(call expect_failure,$(CHECKS_OPENROAD) scripts/utilization.py vmb_channel tests/cases/utilization_over.def,utilization_over,utilization vmb_channel: 90.0% against 61.0% to 63.0%: FAIL)
+	$(call expect_failure,$(CHECKS_OPENROAD) scripts/utilization.py vmb_channel tests/cases/utilization_under.def,utilization_under,utilization vmb_channel: 60.0% against 61.0% to 63.0%: FAIL)
 	$(call expect_failure,python3 scripts/vt_share.py tests/cases/vt_share_over.v,vt_share_over,SLVT share of 5 cells: 60.0% against at most 25%: FAIL)
 

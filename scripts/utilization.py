@@ -5,6 +5,7 @@ import sys
 import odb
 
 TARGET_PCT = {"vmb_channel": 62.0, "vmb_top": 56.0}
+TOLERANCE_PCT = 1.0
 KIT_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
 
 
@@ -94,15 +95,19 @@ def main():
     parser = argparse.ArgumentParser(description="Utilization of one level as the floorplan defines it.")
     parser.add_argument("level", choices=sorted(TARGET_PCT))
     parser.add_argument("database", help="floorplan or placed database (.odb), or a DEF read with the kit's LEFs")
-    parser.add_argument("--max-pct", type=float, help="limit; default the level's starting utilization plus 1 point")
+    parser.add_argument("--min-pct", type=float, help="default the starting utilization less 1 point")
+    parser.add_argument("--max-pct", type=float, help="default the starting utilization plus 1 point")
     args = parser.parse_args()
 
-    limit = args.max_pct if args.max_pct is not None else TARGET_PCT[args.level] + 1.0
+    # Six copies of the top set die cost, so a level well under its target fails too.
+    low = args.min_pct if args.min_pct is not None else TARGET_PCT[args.level] - TOLERANCE_PCT
+    high = args.max_pct if args.max_pct is not None else TARGET_PCT[args.level] + TOLERANCE_PCT
     figures = measure(load_block(args.database), args.level)
     for key, value in figures.items():
         print(f"{key:18s} {value:12.1f}" if isinstance(value, float) else f"{key:18s} {value:12d}")
-    verdict = "PASS" if figures["utilization_pct"] <= limit else "FAIL"
-    print(f"utilization {args.level}: {figures['utilization_pct']:.1f}% against at most {limit:.1f}%: {verdict}")
+    utilization = figures["utilization_pct"]
+    verdict = "PASS" if low <= utilization <= high else "FAIL"
+    print(f"utilization {args.level}: {utilization:.1f}% against {low:.1f}% to {high:.1f}%: {verdict}")
     finish(0 if verdict == "PASS" else 1)
 
 

@@ -16,12 +16,20 @@ top's units between them.
 
 ## Status
 
-**Release 1.0.** Both levels are signed off: one `make signoff` on a clean checkout of 544c9d0 with an empty cache
-(run record 14, RTL f807f8c, 389.6 minutes on 15 cores) gave SIGNOFF PASS at vmb_channel and at vmb_top in whole runs
-with --record, `make own-signoff` passed on its outputs, and `signoff run --release` on the same outputs gave SIGNOFF
-PASS at both levels (28 and 30 checks passed). `make handoff` then built both levels' views from the same checkout, with every pair of
-crossing registers within 100 ps. signoff/pending is empty and there is no tb/pending. The figures below
-are run 14's unless a row says otherwise; the later commits change documents and the ECO's failing cases only.
+**Release 1.0 is commit ec3a483**, and it stays buildable from that commit. Both levels are signed off: one
+`make signoff` on a clean checkout of 544c9d0 with an empty cache (run record 14, RTL f807f8c, 389.6 minutes on 15
+cores) gave SIGNOFF PASS at vmb_channel and at vmb_top in whole runs with --record, `make own-signoff` passed on its
+outputs, and `signoff run --release` on the same outputs gave SIGNOFF PASS at both levels (28 and 30 checks passed).
+`make handoff` then built both levels' views from the same checkout, with every pair of crossing registers within
+100 ps. A later rebuild from a clean checkout of ec3a483 with an empty cache gave SIGNOFF PASS at both levels again,
+with runs/signoff.csv and runs/vmb_top.png byte for byte as committed. The commits between 544c9d0 and ec3a483 change
+documents and the ECO's failing cases only. The tables below are release 1.0's, from run 14, until release 1.1 is
+signed off.
+
+**Release 1.1 is in progress: clock gating of held storage.** The plan's revision 1.1 gates the queue entries and the
+large pipeline and local-port register groups, removes the queues' recirculating muxes and shrinks both outlines to the
+targets' utilization. Nothing of 1.1 is signed off yet; what is done and what is open is listed under "What is closed
+and what is open".
 
 The floorplan departs from the requirements in one point: the channels stand one row above a band of eight standard-cell
 rows along the south edge instead of abutting it, because a channel on the edge leaves no room for the port buffers that
@@ -48,6 +56,7 @@ SS is the kit's slow corner.
 | PHY, local port and cycle-advance budgets | 1,420 / 490 / 445 ps | met in sign-off's timing at SS and FF |
 | Slew, capacitance and fanout | Liberty limits | no pin over a limit |
 | Static IR drop | 3% per rail, 2% at the top | 0.50% (VSS), 0.49% (VDD) at the top, SRAMs at 3.5 mW (estimate) |
+| Power, workload activity | none in release 1.0 | 171.9 mW at the top, 4.8 mW in a channel (estimate: each SRAM counts at its Liberty view's clock-pin energy, which ignores ce_in, plus the specification's 3.5 mW that the limits add; doc/integration.rst, Power) |
 | Sustained rate | 3.0 accesses per core cycle | 3.000 (bench workload) |
 | Cells | top's own logic planned at 70,000, at most 105,000 | 69,564, buffers and ties aside (75,660 synthesized); 85,216 placed at the top and 15,418 in each channel |
 | SLVT share | at most 25% of cells | top 6.5% (5,509 of 85,216), channel 0.0% |
