@@ -8,6 +8,7 @@ all: bench flow
 include flow/flow.mk
 include flow/backend.mk
 include tb/tb.mk
+include scripts/activity.mk
 include scripts/checks.mk
 include formal/formal.mk
 include scripts/own.mk
