@@ -11,6 +11,7 @@ include tb/tb.mk
 include scripts/activity.mk
 include scripts/checks.mk
 include formal/formal.mk
+include formal/channel_queues.mk
 include scripts/own.mk
 include scripts/handoff.mk
 include protocol/models.mk

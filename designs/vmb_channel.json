@@ -4,6 +4,7 @@
     "rtl/vmb_pkg.sv",
     "rtl/vmb_sync.sv",
     "rtl/vmb_clock_gate.sv",
+    "rtl/vmb_gated_register.sv",
     "rtl/vmb_clock_gen.sv",
     "rtl/vmb_crc32.sv",
     "rtl/vmb_rx_gearbox.sv",

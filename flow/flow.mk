@@ -71,7 +71,7 @@ endef
 # The channel reads only the files of its own hierarchy, so that a change in the top's units leaves the hardened
 # channel as it is. The top reads them all, since the parser elaborates the black box's submodules too. The kit's
 # ICG takes the place of the behavioural clock gate at both levels.
-FLOW_CHANNEL_RTL := $(addprefix rtl/,vmb_pkg.sv vmb_channel.sv vmb_clock_gen.sv vmb_config_extract.sv vmb_crc32.sv \
+FLOW_CHANNEL_RTL := $(addprefix rtl/,vmb_pkg.sv vmb_channel.sv vmb_clock_gen.sv vmb_gated_register.sv vmb_config_extract.sv vmb_crc32.sv \
   vmb_deframer.sv vmb_framer.sv vmb_link_control.sv vmb_request_port.sv vmb_rx_gearbox.sv vmb_rx_queue.sv vmb_sync.sv \
   vmb_tx_gearbox.sv vmb_tx_queue.sv)
 FLOW_TOP_RTL := $(filter-out rtl/vmb_clock_gate.sv,$(FLOW_RTL))

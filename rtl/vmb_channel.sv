@@ -172,6 +172,7 @@ module vmb_channel
   vmb_rx_queue u_rx_queue (
     .clk_half       (clk_half),
     .link_reset_half(link_reset_half),
+    .scan_en        (scan_en),
     .push_valid     (access_valid),
     .push_entry     (access_entry),
     .bypass         (rx_bypass),
@@ -219,6 +220,7 @@ module vmb_channel
     .clk_half       (clk_half),
     .link_reset_half(link_reset_half),
     .epoch          (epoch),
+    .scan_en        (scan_en),
     .rsp_valid      (rsp_valid),
     .rsp_ready      (rsp_ready),
     .rsp_data       (rsp_data),

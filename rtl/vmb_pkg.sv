@@ -23,6 +23,9 @@ package vmb_pkg;
   localparam int CRC_W = 32;
   localparam int COUNT_W = 4;               // running totals of sent flits and freed entries
 
+  // CLOCK GATING
+  localparam int GATE_FLOPS = 20;           // most flops behind one storage gate, about one leaf cluster of the tree
+
   // SCAN
   localparam int CHANNEL_CHAINS = 4;
   localparam int TOP_CHAINS = 8;

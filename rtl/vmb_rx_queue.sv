@@ -6,6 +6,7 @@ module vmb_rx_queue
 ) (
   input  logic             clk_half,
   input  logic             link_reset_half,
+  input  logic             scan_en,
   input  logic             push_valid,
   input  logic [WIDTH-1:0] push_entry,
   input  logic             bypass,          // the request port takes the pushed access itself
@@ -22,6 +23,10 @@ module vmb_rx_queue
   localparam int FILL_W = $clog2(ENTRIES + 1);
 
   logic [WIDTH-1:0]     entries [ENTRIES];
+  logic [WIDTH-1:0]     staged;
+  logic                 staged_valid;
+  logic [POINTER_W-1:0] staged_pointer;
+  logic                 staged_at_head;
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
   logic [FILL_W-1:0]    fill;
@@ -31,17 +36,36 @@ module vmb_rx_queue
   assign full = fill == FILL_W'(ENTRIES);
   assign push = push_valid && !bypass && !full;
   assign head_valid = fill != '0;
-  assign head_entry = entries[read_pointer];
 
   // An access that finds every entry taken was sent without credit. It is dropped and freed at once.
   assign dropped = push_valid && full;
 
-  // STORAGE
+  // STAGING
+  // push_entry comes from the quarter-rate flit register, so only this ungated register captures it. The entry
+  // named by staged_pointer takes it through its gate at the next edge. The staged valid and pointer have no
+  // reset, because a push at a link reset edge writes its entry as before and must reach the gate.
   always_ff @(posedge clk_half) begin
-    if (push) begin
-      entries[write_pointer] <= push_entry;
-    end
+    staged <= push_entry;
+    staged_valid <= push;
+    staged_pointer <= write_pointer;
   end
+
+  // STORAGE
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    vmb_gated_register #(
+      .WIDTH(WIDTH)
+    ) u_entry (
+      .clk        (clk_half),
+      .enable     (staged_valid && staged_pointer == POINTER_W'(i)),
+      .test_enable(scan_en),
+      .d          (staged),
+      .q          (entries[i])
+    );
+  end
+
+  // HEAD
+  assign staged_at_head = staged_valid && staged_pointer == read_pointer;
+  assign head_entry = staged_at_head ? staged : entries[read_pointer];
 
   // POINTERS
   always_ff @(posedge clk_half) begin

@@ -5,6 +5,7 @@ module vmb_tx_queue
   input  logic               clk_half,
   input  logic               link_reset_half,
   input  logic               epoch,
+  input  logic               scan_en,
 
   // FROM THE TOP
   input  logic               rsp_valid,
@@ -35,9 +36,14 @@ module vmb_tx_queue
   logic [DATA_W-1:0]    response_data;
   logic                 response_epoch;
   logic                 push;
+  logic                 write;
+  logic                 not_full;
+  logic [WIDTH-1:0]     response;
   logic [WIDTH-1:0]     entries [QUEUE_DEPTH];
+  logic [WIDTH-1:0]     head;
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
+  logic [POINTER_W-1:0] read_pointer_next;
   logic [FILL_W-1:0]    fill;
   logic [FILL_W-1:0]    fill_next;
   logic [FILL_W-1:0]    committed;
@@ -60,14 +66,32 @@ module vmb_tx_queue
   assign push = response_valid && response_epoch == epoch;
 
   // STORAGE
+  // An entry's gate opens only while the queue is not full, so a push that the top sends without room can never
+  // load the head entry.
+  assign response = {response_error, response_stamp, response_tag, response_data};
+  assign write = push && not_full;
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    vmb_gated_register #(
+      .WIDTH(WIDTH)
+    ) u_entry (
+      .clk        (clk_half),
+      .enable     (write && write_pointer == POINTER_W'(i)),
+      .test_enable(scan_en),
+      .d          (response),
+      .q          (entries[i])
+    );
+  end
+
+  // HEAD
+  // The framer's flit goes to the quarter-rate PHY register, so the head fields come from this ungated register
+  // alone. It reads ahead at every edge the entry that read_pointer will name, or the response written into it.
   always_ff @(posedge clk_half) begin
-    if (push) begin
-      entries[write_pointer] <= {response_error, response_stamp, response_tag, response_data};
-    end
+    head <= (write && write_pointer == read_pointer_next) ? response : entries[read_pointer_next];
   end
 
   assign head_valid = fill != '0;
-  assign {head_error, head_stamp, head_tag, head_data} = entries[read_pointer];
+  assign {head_error, head_stamp, head_tag, head_data} = head;
 
   // POINTERS AND ROOM
   // rsp_ready is set only if a response can still be stored after the one that may arrive at this edge for
@@ -76,22 +100,30 @@ module vmb_tx_queue
   assign fill_next = fill + FILL_W'(push) - FILL_W'(pop);
   assign committed = fill_next + FILL_W'(rsp_ready);
 
+  always_comb begin
+    read_pointer_next = read_pointer;
+    if (link_reset_half) begin
+      read_pointer_next = '0;
+    end else if (pop) begin
+      read_pointer_next = read_pointer == POINTER_W'(QUEUE_DEPTH - 1) ? '0 : read_pointer + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk_half) begin
     if (link_reset_half) begin
       write_pointer <= '0;
-      read_pointer <= '0;
       fill <= '0;
+      not_full <= 1'b1;
       rsp_ready <= 1'b0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer == POINTER_W'(QUEUE_DEPTH - 1) ? '0 : write_pointer + 1'b1;
       end
-      if (pop) begin
-        read_pointer <= read_pointer == POINTER_W'(QUEUE_DEPTH - 1) ? '0 : read_pointer + 1'b1;
-      end
       fill <= fill_next;
+      not_full <= fill_next != FILL_W'(QUEUE_DEPTH);
       rsp_ready <= committed < FILL_W'(QUEUE_DEPTH);
     end
+    read_pointer <= read_pointer_next;
   end
 
 endmodule
