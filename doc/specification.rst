@@ -184,6 +184,64 @@ sizes that sign-off holds the levels to. The outline was fixed at RTL freeze at 
   and the replay control and signatures at the centre. The local port's registers sit at the band's north edge under the
   middle of the SRAM row.
 
+Clock gating
+------------
+
+Revision 1.1 gates the clocks of held storage. Each gated group is a vmb_gated_register: its flops carry no reset and
+no recirculating mux, and they load their D input at every edge that their gate passes. The group is split into
+slices of at most GATE_FLOPS = 20 flops, each behind its own vmb_clock_gate with the group's enable, so that every gate
+drives about one leaf cluster of the tree and stands where a leaf buffer would. The gate's test enable is scan_en at
+both levels, so in shift every gated flop takes every clk_scan edge, and capture takes the functional enables.
+
+=========== =================================== ======= ======= ====== ====================================================
+Level       Storage                             Groups  Flops   Gates  Enable
+=========== =================================== ======= ======= ====== ====================================================
+vmb_channel RX queue entry                      11      924     55     staged valid and staged pointer equal to the entry
+vmb_channel TX queue entry                      12      876     48     push, registered not-full, write pointer
+vmb_top     channel request queue payload       4 x 8   2,432   128    free_slot: entry invalid or granted at this edge
+vmb_top     local request queue payload         14      1,148   70     free_slot, as above
+vmb_top     response queue word                 5 x 8   2,560   160    the push from the response crossbar, decoded from
+                                                                       the fill pointer, and a registered count below
+                                                                       the depth
+vmb_top     response queue tag fields           5 x 8   400     40     the note in T3, decoded from the note pointer, and
+                                                                       a registered count of noted entries below the depth
+vmb_top     bank pair T4 fields                 8       600     32     t3_valid, the initialization pass or reset
+=========== =================================== ======= ======= ====== ====================================================
+
+The groups were chosen from the activity of release 1.0's workload run (:doc:`register_activity`). An entry of a
+request or response queue loads on 6 to 13% of core edges, an RX entry on 4% and a TX entry on 8% of half-rate
+edges, and the T4 fields hold in 59% of core edges. Every enable comes from registers or from a few gates after them.
+
+What stays ungated:
+
+- Valid bits, pointers, counters and every register with a reset, because a synchronous reset behind a shut gate
+  never acts. The bank pair's rsp_data and rsp_stamp are reset to zero in idle slots for the response crossbar's OR,
+  so they stay as they are.
+- Every register of a path between ratios (case G2 of the design review). In release 1.0 these included every RX and
+  TX queue entry, whose data came from the quarter-rate PHY word and went to the quarter-rate PHY register through the
+  deframer and framer, and every entry of the top's four channel response queues, whose head drives rsp_* into the
+  channel's half-rate input register. Revision 1.1 moves each of these crossings onto one new ungated register. The RX
+  queue takes the access into a staging register at every half-rate edge and writes the entry from it at the next
+  edge, with the head read bypassed from the staging register while it holds the head. The TX queue and the channel
+  response queues keep a read-ahead head register that always holds the entry at the read pointer and drives the
+  head outputs alone. Each queue is proved equal to its release 1.0 module at the ports (``make proof-channel-queues``
+  and ``make proof-top-queues``).
+- The local port's request and response registers, which load on 92 to 100% of core edges in the workload.
+- Groups with no load condition: the bank pairs' copies of the replay ranges (512 flops that change on 0.1% of core
+  edges) and the signature unit's T2 hashes (four groups of 16 flops). Each would need a new enable, which this
+  revision does not add.
+- The divider and its gates, phy_clk and the SRAM clock pins.
+
+The enable of a gate must reach it before the gate's clock pin, which sits one gate delay ahead of the flops. At SS the
+ICG's enable setup is 45 to 55 ps at the tree's slews, and the gate takes 40 to 60 ps from its clock pin to its flops
+(the kit's Liberty), so an enable launched from a core register has 888.9 - 27 - 55 - 60 = 747 ps, and one on
+clk_half 1,777.8 - 53 - 55 - 60 = 1,610 ps. The queue enables are a pointer decode and a few gates after registers,
+and the T4 enable is the crossbar's grant register through one OR, so each uses a small part of its budget. The
+enable's hold at FF is helped by the gate's early clock.
+
+A gate on clk_half stands behind the channel's divider gate, so its flops see two gates in series from clk_core. The
+limits of the clock trees below hold for these flops as for every other.
+
 Clock trees
 -----------
 

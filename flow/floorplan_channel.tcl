@@ -2,7 +2,8 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/pins.tcl
 
 # CORE SIZE
-# Utilization is the scan netlist's cell area over the core, and rows are taken in pairs so both rails exist.
+# Utilization is the scan netlist's cell area over the core, and the fixed outline must also hold every PHY pin on
+# the south edge at two tracks' pitch.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -14,17 +15,15 @@ set site_master [[lindex [[ord::get_db] getLibs] 0] findSite $site]
 set site_width [expr {[$site_master getWidth] / double($dbu)}]
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
 
-# The south edge must also hold every PHY pin at two tracks' pitch.
-set core_area [expr {$cell_area / $utilization}]
-set pin_pitch [expr {2 * [[[ord::get_db_tech] findLayer $pin_layer] getPitch] / double($dbu)}]
-set pin_width [expr {([llength [get_ports phy_*]] + 8) * $pin_pitch + 2.0}]
-set core_width [expr {max(sqrt($core_area / $aspect_ratio), $pin_width)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / (2 * $row_height)) * 2 * $row_height}]
 set margin_x [expr {$core_margin_sites * $site_width}]
 set margin_y [expr {$core_margin_rows * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set pin_pitch [expr {2 * [[[ord::get_db_tech] findLayer $pin_layer] getPitch] / double($dbu)}]
+set pin_width [expr {([llength [get_ports phy_*]] + 8) * $pin_pitch + 2.0}]
+if {$core_width < $pin_width} {
+  error "floorplan: a core of $core_width um does not hold the PHY pins ($pin_width um)"
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

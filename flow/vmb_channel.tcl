@@ -6,8 +6,10 @@ set block_lefs {}
 set block_liberty {}
 
 # FLOORPLAN
+# The square outline was fixed at the revision 1.1 RTL freeze, from the starting utilization of 62%.
 set utilization 0.62
-set aspect_ratio 1.0
+set die_width 57.78
+set die_height 57.78
 set core_margin_sites 20
 set core_margin_rows 4
 set pin_layer M5

@@ -13,10 +13,10 @@ foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120
 }
 
 # FLOORPLAN
-# The outline was fixed at RTL freeze, from the starting utilization.
+# The outline was fixed at the revision 1.1 RTL freeze, from the starting utilization. The SRAM row sets its width.
 set utilization 0.56
 set die_width 331.776
-set die_height 166.860
+set die_height 159.300
 set channel_master vmb_channel
 set sram_master fakeram_256x64
 set channel_gap 8.0

@@ -7,6 +7,7 @@ module vmb_bank_pair
 )(
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
 
   // T3 ACCESS FROM THE CROSSBAR
   input  logic [PORTS-1:0]                access_port,        // one-hot, zero when idle
@@ -61,6 +62,8 @@ module vmb_bank_pair
   logic [DATA_W-1:0]    t4_data;
   logic [STAMP_W-1:0]   t4_stamp;
   logic                 t4_counted;
+  logic                 t4_load;            // enable of t4_write to t4_counted
+  logic                 t4_fields_valid;    // t4_write to t4_counted loaded at the last edge
 
   // SRAM PINS
   logic                 t3_valid;
@@ -165,15 +168,21 @@ module vmb_bank_pair
     end
   end
 
-  // The crossbar drives zeros in an idle slot, so these fields load without an enable.
-  always_ff @(posedge clk) begin
-    t4_write <= access_write;
-    t4_refused <= access_refused;
-    t4_row <= t3_row;
-    t4_data <= access_data;
-    t4_stamp <= access_stamp;
-    t4_counted <= access_counted;
-  end
+  // The fields hold while no access or scrubber step is in T3, so the flags that leave in every cycle are qualified
+  // by t4_fields_valid, where an every-edge copy would hold the crossbar's idle zeros. The fields also load through
+  // the reset and the initialization pass, which writes them into the SRAMs as they stand.
+  assign t4_load = t3_valid || init_write || !rst_n;
+  assign t4_fields_valid = t4_valid || init_write;
+
+  vmb_gated_register #(
+    .WIDTH(2 + ROW_W + DATA_W + STAMP_W + 1)
+  ) u_t4_fields (
+    .clk        (clk),
+    .enable     (t4_load),
+    .test_enable(scan_en),
+    .d          ({access_write, access_refused, t3_row, access_data, access_stamp, access_counted}),
+    .q          ({t4_write, t4_refused, t4_row, t4_data, t4_stamp, t4_counted})
+  );
 
   // STAMP CLASS OF THE NEXT SLOT
   assign current_stamp = current_read_data[DATA_W +: STAMP_W];
@@ -293,7 +302,7 @@ module vmb_bank_pair
     end else begin
       rsp_valid <= t4_valid && !t4_scrub;
       rsp_destination <= t4_scrub ? '0 : t4_port;
-      rsp_counted <= t4_counted;
+      rsp_counted <= t4_fields_valid && t4_counted;
     end
   end
 
@@ -304,7 +313,7 @@ module vmb_bank_pair
       rsp_stamp <= next_committed ? next_stamp : current_stamp;
     end else begin
       rsp_data <= '0;
-      if (t4_refused) begin
+      if (t4_fields_valid && t4_refused) begin
         rsp_stamp <= '0;
       end else if (local_access) begin
         rsp_stamp <= t4_stamp;

@@ -14,6 +14,7 @@ module vmb_request_queue
 )(
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
 
   // ENQUEUE, END OF T1
   input  logic                           enqueue,
@@ -186,13 +187,18 @@ module vmb_request_queue
   end
 
   // The payload loads into the free entry whether or not an access enqueues, so that its wide enable does not wait
-  // for the port's enqueue decision. An entry that stays free ignores its payload.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (free_slot[i]) begin
-        payload[i] <= enqueue_payload;
-      end
-    end
+  // for the port's enqueue decision. An entry that stays free ignores its payload, and an occupied entry's gate stays
+  // shut because free_slot takes only an invalid entry or one that leaves at this edge.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_payload
+    vmb_gated_register #(
+      .WIDTH(ACCESS_W)
+    ) u_payload (
+      .clk        (clk),
+      .enable     (free_slot[i]),
+      .test_enable(scan_en),
+      .d          (enqueue_payload),
+      .q          (payload[i])
+    );
   end
 
   // A write stops being the youngest of its bank when another write to the bank is enqueued.

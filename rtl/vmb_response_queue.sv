@@ -3,10 +3,12 @@ module vmb_response_queue #(
   parameter int DEPTH = 8,
   parameter int TAG_FIELDS_W = 10,
   parameter int WORD_W = 64,
-  parameter int PUSHES = 1                      // 2 needs an even DEPTH
+  parameter int PUSHES = 1,                     // 2 needs an even DEPTH
+  parameter bit HEAD_REGISTER = 1'b0            // head from one register, for a consumer on another ratio
 )(
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
   // T3, THE ISSUE SLOT
   input  logic [PUSHES-1:0]                   note,           // in grant order, port 0 first
@@ -32,7 +34,9 @@ module vmb_response_queue #(
   logic [INDEX_W-1:0]                 note_index;
   logic [INDEX_W-1:0]                 fill_index;
   logic [INDEX_W-1:0]                 read_index;
+  logic [INDEX_W-1:0]                 read_step;
   logic [COUNT_W-1:0]                 count;          // filled entries
+  logic [COUNT_W-1:0]                 held;           // noted entries, filled or not
   logic [COUNT_W-1:0]                 noted;
   logic [COUNT_W-1:0]                 pushed;
   logic [DEPTH-1:0]                   note_entry;
@@ -58,14 +62,16 @@ module vmb_response_queue #(
   // ENTRY SELECT
   // Port 1 never acts without port 0, so with two ports an entry takes port 0 when its parity matches the pointer's.
   // Each entry then loads from one lane, and the lane mux is shared by half the entries.
+  // A select opens the entry's gate only while the entry is free, judged from the registered counts. A note may land
+  // on the head that is popped at the same edge, because a channel port returns its credit at the launch.
   always_comb begin
     note_entry = '0;
     fill_entry = '0;
     for (int p = 0; p < PUSHES; p++) begin
-      if (note[p]) begin
+      if (note[p] && (int'(held) + p < DEPTH || (pop && int'(held) + p == DEPTH))) begin
         note_entry[step(note_index, p)] = 1'b1;
       end
-      if (push[p]) begin
+      if (push[p] && int'(count) + p < DEPTH) begin
         fill_entry[step(fill_index, p)] = 1'b1;
       end
     end
@@ -82,37 +88,65 @@ module vmb_response_queue #(
   end
 
   // POINTERS
+  assign read_step = pop ? step(read_index, 1) : read_index;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       note_index <= '0;
       fill_index <= '0;
       read_index <= '0;
       count <= '0;
+      held <= '0;
     end else begin
       note_index <= step(note_index, int'(noted));
       fill_index <= step(fill_index, int'(pushed));
-      if (pop) begin
-        read_index <= step(read_index, 1);
-      end
+      read_index <= read_step;
       count <= count + pushed - COUNT_W'(pop);
+      held <= held + noted - COUNT_W'(pop);
     end
   end
 
   // STORAGE
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (note_entry[i]) begin
-        tag_fields[i] <= note_lane[i % PUSHES];
-      end
-      if (fill_entry[i]) begin
-        word[i] <= push_lane[i % PUSHES];
-      end
-    end
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    vmb_gated_register #(
+      .WIDTH(TAG_FIELDS_W)
+    ) u_tag_fields (
+      .clk        (clk),
+      .enable     (note_entry[i]),
+      .test_enable(scan_en),
+      .d          (note_lane[i % PUSHES]),
+      .q          (tag_fields[i])
+    );
+
+    vmb_gated_register #(
+      .WIDTH(WORD_W)
+    ) u_word (
+      .clk        (clk),
+      .enable     (fill_entry[i]),
+      .test_enable(scan_en),
+      .d          (push_lane[i % PUSHES]),
+      .q          (word[i])
+    );
   end
 
   assign not_empty = count != '0;
   assign two_waiting = count > COUNT_W'(1);
-  assign head_tag_fields = tag_fields[read_index];
-  assign head_word = word[read_index];
+
+  // HEAD
+  // The head register reads ahead: it takes the entry that read_index names after this edge, or that entry's write
+  // at this edge straight from its lane, so it always equals the entry at read_index.
+  if (HEAD_REGISTER) begin : g_head_register
+    logic [INDEX_W-1:0] read_next;
+
+    assign read_next = rst_n ? read_step : '0;
+
+    always_ff @(posedge clk) begin
+      head_tag_fields <= note_entry[read_next] ? note_lane[int'(read_next) % PUSHES] : tag_fields[read_next];
+      head_word <= fill_entry[read_next] ? push_lane[int'(read_next) % PUSHES] : word[read_next];
+    end
+  end else begin : g_head_select
+    assign head_tag_fields = tag_fields[read_index];
+    assign head_word = word[read_index];
+  end
 
 endmodule

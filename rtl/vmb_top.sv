@@ -456,6 +456,7 @@ module vmb_top
     ) u_request_queue (
       .clk            (clk_tree),
       .rst_n          (rst_core_sync_n),
+      .scan_en        (scan_en),
       .enqueue        (enqueue[k]),
       .enqueue_bank   (enqueue_bank[k]),
       .enqueue_long   (enqueue_long[k]),
@@ -477,13 +478,17 @@ module vmb_top
                               (ACCESS_W'(channel_issue[k][CHANNEL_ACCESS_W]) << P_COUNTED);
     assign issue_note[k] = {channel_issue[k][P_REFUSED], channel_issue[k][CHANNEL_PAYLOAD_W-1 -: 1 + TAG_W]};
 
+    // The head drives the rsp fields into the channel's half-rate register, so it comes from the queue's head
+    // register and the entries stay on the core clock alone.
     vmb_response_queue #(
-      .DEPTH       (CHANNEL_RESPONSES),
-      .TAG_FIELDS_W(NOTE_W),
-      .WORD_W      (WORD_W)
+      .DEPTH        (CHANNEL_RESPONSES),
+      .TAG_FIELDS_W (NOTE_W),
+      .WORD_W       (WORD_W),
+      .HEAD_REGISTER(1'b1)
     ) u_response_queue (
       .clk            (clk_tree),
       .rst_n          (rst_core_sync_n),
+      .scan_en        (scan_en),
       .note           (issue_valid[k]),
       .note_data      (issue_note[k]),
       .push           (push[k]),
@@ -564,6 +569,7 @@ module vmb_top
   ) u_local_queue (
     .clk            (clk_tree),
     .rst_n          (rst_core_sync_n),
+    .scan_en        (scan_en),
     .enqueue        (enqueue[LOCAL]),
     .enqueue_bank   (enqueue_bank[LOCAL]),
     .enqueue_long   (enqueue_long[LOCAL]),
@@ -595,6 +601,7 @@ module vmb_top
   ) u_local_response_queue (
     .clk            (clk_tree),
     .rst_n          (rst_core_sync_n),
+    .scan_en        (scan_en),
     .note           (issue_valid[LOCAL +: 2]),
     .note_data      (issue_note[LOCAL +: 2]),
     .push           (push[LOCAL +: 2]),
@@ -696,6 +703,7 @@ module vmb_top
     ) u_bank_pair (
       .clk            (clk_tree),
       .rst_n          (rst_core_sync_n),
+      .scan_en        (scan_en),
       .access_port    (bank_port[b]),
       .access_write   (bank_payload[b][P_WRITE]),
       .access_refused (bank_payload[b][P_REFUSED]),

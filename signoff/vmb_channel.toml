@@ -83,3 +83,13 @@ model = ["tb/models/fakeram_256x64.sv"]
 # POWER
 [power]
 mode = "func"
+
+# GOALS
+# Revision 1.1: clock gating of held storage, against 4.82 mW in release 1.0, and the outline fixed at its RTL freeze.
+[[goal]]
+figure = "power_mw"
+max = 3.9
+
+[[goal]]
+figure = "die_area_um2"
+max = 3338.6

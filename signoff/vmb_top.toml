@@ -129,3 +129,20 @@ lib = { slow = "$channel/final/vmb_channel_ss.lib", typical = "$channel/final/vm
 # POWER
 [power]
 mode = "func"
+
+# GOALS
+# Revision 1.1: clock gating of held storage, against 171.9 mW in release 1.0 (45.1 mW of it the top's own logic),
+# and the outline fixed at its RTL freeze.
+[[goal]]
+figure = "power_mw"
+max = 158
+
+# The top's own logic: its clock tree, flops and combinational cells, without the channels and SRAMs.
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 34.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 52852.0
