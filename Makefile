@@ -12,6 +12,7 @@ include scripts/activity.mk
 include scripts/checks.mk
 include formal/formal.mk
 include formal/channel_queues.mk
+include formal/top_queues_proof.mk
 include scripts/own.mk
 include scripts/handoff.mk
 include protocol/models.mk
