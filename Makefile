@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/backend.mk
 include tb/tb.mk
 include scripts/activity.mk
+include tests/gating_faults.mk
 include scripts/checks.mk
 include formal/formal.mk
 include formal/channel_queues.mk

@@ -182,3 +182,44 @@ the top's port were one point. The floorplan change that followed was reviewed t
      - With clk_quarter_fwd defined at the channel's phy_clk pin, the new phy_clk buffer falls outside the receive and transmit checks, and a slower clock buffer breaks transmit hold at the PHY unseen
      - clk_quarter_fwd stays on each chN_phy_clk port, past its buffer, and phy_clk and its data use the same buffer cell
      - sign-off slack, receive and transmit setup at SS and hold at FF in both modes, transmit hold per lane, run record 11 (met in the top's timing; flat timing misses transmit hold by up to 18.4 ps) and run record 12 (with the views taken at the pin's 40 ps edge and 25 ps of hold repaired at FF, flat timing holds at +23.7 ps at SS and +19.0 ps at FF)
+
+Clock gating of held storage
+----------------------------
+
+Revision 1.1 gates the clocks of queue entries and of the larger pipeline register groups. Its section of the plan was
+reviewed the same way, by readers who had only the requirements and the plan, and five cases were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - An RX entry selected by the write pointer alone: the top stops taking requests (a core reset alone, or a next-cycle write held for the advance) while the link runs, the queue fills, both pointers name the head entry, and its gate opens at every clk_half edge, so the top later takes the last idle flit as an access. The TX queue and the top's queues fail the same way
+     - No entry gate opens on an occupied entry. An RX entry loads only with the registered staged valid and its staged pointer, a TX entry only with a registered not-full, a request payload only into an entry that is free or leaves at that edge, and a response entry only while the registered counts show it free or it is popped at that edge
+     - faulted copy gate_rx_select_pointer_only, which fails in resets (the core reset and its initialization pass with the lanes sending) and in link (link_full_queues)
+   * - G2
+     - serious
+     - A gated queue entry on a path between ratios changes the clock path of a crossing register, which release 1.0's crossing-register report measured, and the same-edge hold at FF of the 2:1 port paths. A TX entry that took rsp_* from the top directly, or an RX head that drove req_*, would be one
+     - No register of a path between ratios is gated. In release 1.0 every RX entry captured from the quarter-rate word, every TX entry reached the quarter-rate PHY register through the framer, and every entry of a channel response queue at the top drove the channel's half-rate input. Each of these queues now has one ungated register on the crossing: a staging register at the RX input, and a read-ahead head register at the TX output and in each channel response queue. Each queue is cycle-for-cycle equal to release 1.0 at its ports, and the channel-port registers stay ungated
+     - the crossing-register report of revision 1.1 (see run record 15); ``make proof-channel-queues`` and ``make proof-top-queues`` for the equality at the queues' ports
+   * - G3
+     - minor
+     - Without the recirculating muxes a channel falls from 62% to about 53% inside the outline of release 1.0, and the top about 3 points under 56%
+     - New outlines are set from the revision's first synthesis at 62% and 56%, in the arrangement of release 1.0 and within its die area, and fixed at the revision's RTL freeze: 57.78 x 57.78 um for a channel and 331.776 x 159.300 um for the top
+     - utilization check at placement of the new outlines, run record 15
+   * - G4
+     - minor
+     - A pipeline group gated by its stage's valid (the bank pair's T4 fields) with the enable stuck at 1 loads idle values that the next valid load replaces before any port sees them, so no bench run can kill the mutant
+     - Pipeline gates are for power only and their enables may be a superset of the load condition, as the T4 fields load with t3_valid, through the initialization pass and in reset. Entry gates have no mux behind them, so their mutants must be killed by the bench
+     - the mutants check, in which such a mutant is proved equivalent or listed as a survivor with its reason in :doc:`verification`
+   * - G5
+     - serious
+     - A response entry's word gate opened at the reservation: the word reaches the queue from the response crossbar three cycles after the entry is noted, when its gate is shut, so the entry returns a stale word with a valid response
+     - The word gate follows the push from the response crossbar, decoded from the queue's fill pointer and qualified by the registered count. Only the tag fields load at the note
+     - faulted copy gate_response_word_at_reservation, which fails in workload and order on the words and stamps of the responses

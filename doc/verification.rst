@@ -54,17 +54,74 @@ Revision 1.1
 Revision 1.1 gates the clocks of held storage: the queue entries of both levels and the larger pipeline register
 groups of the top. The testbench of release 1.0 runs unchanged on its RTL and on both levels' netlists, the workload
 included. Coverage, mutants, equivalence, the four-state reset simulation and the scan shift simulation run as before,
-with the new gates' enables among the mutation sites. The revision adds these faulted copies, each of which must fail
-in the bench like those of `Faulted copies`_:
+with the new gates' enables among the mutation sites.
 
-- A queue entry's gate stuck open, so that the entry loads at every edge and corrupts the word that it holds.
-- A queue entry's gate stuck shut, so that a write to the entry is lost.
-- The entry gate's qualification removed, so that the write select comes from the write pointer alone (case G1 of
-  :doc:`design_review`). A full queue whose consumer is stalled then loads its head entry at every edge.
+A gated entry has no recirculating mux behind its gate, so every fault of an entry gate must be seen by the bench.
+tests/gating_faults.mk adds the target ``bench-gating-faults``, which is read after tb/tb.mk and builds and judges its
+copies with the rule and the check of `Faulted copies`_: every named run must end on BENCH FAIL after at least one
+BENCH FAIL line. Each patch changes one module, so a fault in entry 0 is in entry 0 of every instance of that queue.
+
+=================================== ============================ ============= ===== ===================================
+Patch                               Fault                        Run           BENCH First line
+                                                                               FAIL
+                                                                               lines
+=================================== ============================ ============= ===== ===================================
+gate_rx_entry_stuck_open            RX queue entry 0's gate      workload      20    cycle 5173: lane 0 response with
+                                    stuck open, so the entry                         tag 16 overtakes tag 12 of bank 5
+                                    loads the staging register
+                                    at every edge
+                                                                 link          20    cycle 3377: lane 3 response with
+                                                                                     tag 2d overtakes tag 2c of bank 7
+gate_tx_entry_stuck_shut            TX queue entry 0's gate      workload      21    cycle 6709: lane 0 response with
+                                    stuck shut, so a response                        tag 00 matches no access in flight
+                                    written to it is lost
+                                                                 link          20    cycle 3089: lane 3 read of line
+                                                                                     70a: word 00000000000000, expected
+                                                                                     790f44473cfe11
+gate_rx_select_pointer_only         G1: the RX entry select from resets        20    cycle 985: lane 0 response with tag
+                                    the staged pointer alone,                        00 matches no access in flight
+                                    without staged_valid
+                                                                 link          20    cycle 3417: lane 3 response with
+                                                                                     tag 00 matches no access in flight
+gate_request_payload_stuck_shut     Request queue payload entry  workload      22    cycle 504: local response with tag
+                                    0's gate stuck shut, so an                       00 write 0 matches no oldest access
+                                    access enqueued there issues                     of a bank
+                                    a stale payload
+                                                                 order         20    cycle 506: as above
+gate_response_word_at_reservation   G5: the response word        workload      20    cycle 504: local write to line 03a:
+                                    entry's gate opened by the                       stamp 0, own stamp 1
+                                    note at the reservation
+                                    instead of the push from the
+                                    response crossbar
+                                                                 order         20    cycle 506: local write to line 201:
+                                                                                     stamp 0, own stamp 1
+=================================== ============================ ============= ===== ===================================
+
+Every run named above stopped after 20 to 22 errors. We ran all nine runs on each copy as well, to choose these:
+
+- The stuck-open RX entry fails every run but cases. In workload its first error comes in the advances after the
+  measuring window, because in steady traffic the request port takes most accesses before an entry has to hold one.
+- The stuck-shut TX entry fails workload, squash, link, order and stamps, and passes resets, advance, config and cases.
+- The pointer-only select fails resets, advance, link and order, where a lane keeps sending while its channel's
+  port is held, and passes workload, squash, config, stamps and cases, where the RX queue never fills. In resets the
+  first error follows the first core reset alone: the initialization pass holds every ready low while the lanes send,
+  the RX queue fills, and the first access that the top takes after the pass is built from an idle flit. In link it
+  comes in link_full_queues, where slow partners back the responses up into the top and the top stops taking
+  requests. Both are the case of G1 in :doc:`design_review`.
+- Both copies of the top fail all nine runs, at the first accesses after the initialization pass. The response
+  copy's order run also returns stale words for reads (``cycle 526: local read of line 201: word 00000000000000,
+  expected d3bf09b1957798``).
+
+All five copies were built on 269e8e9, the revision's RTL freeze, and the target was run there as ``nice make -j3
+-f tb/tb.mk -f tests/gating_faults.mk bench-gating-faults FAULTS_DIR=<folder> BENCH_JOBS=1``, which passed. A build
+takes about 30 minutes. The channel's copies had given the same lines on 277f911. With a run named that the copy
+passes (resets for the stuck-shut TX entry) the target fails with ``no BENCH FAIL line ends the run``. On the RTL of
+269e8e9 without a fault all nine runs pass, workload at 3.000 accesses per cycle.
 
 A stuck-open gate on a pipeline register group can be equivalent, because the stage's valid bit qualifies its data.
 The mutants check then proves it so or keeps it as a survivor, listed under `Surviving mutants`_ with the reason that
-no port can see it. None of these has been run yet.
+no port can see it. This section records only the bench on the RTL and these faulted copies. The netlist runs,
+coverage, mutants, equivalence and the two simulations of revision 1.1 are not recorded here yet.
 
 Testbench
 ---------
