@@ -6,7 +6,7 @@ FLOW_KLAYOUT = $(FLOW_ENV) $(PYTHON_EXE)
 .PHONY: flow-channel-backend flow-channel-final-views
 
 $(eval $(call flow_stage,vmb_channel,5_1_scan.odb,$(FLOW_CHANNEL)/5_place.odb,$(FLOW_PYTHON),$(FLOW_DIR)/scan_stitch.py))
-$(eval $(call flow_stage,vmb_channel,6_1_tree.odb,$(FLOW_CHANNEL)/5_1_scan.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/cts.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_CHANNEL_SDC)))
+$(eval $(call flow_stage,vmb_channel,6_1_tree.odb,$(FLOW_CHANNEL)/5_1_scan.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/cts.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_DIR)/gated_tree.tcl $(FLOW_CHANNEL_SDC)))
 $(eval $(call flow_stage,vmb_channel,6_2_hold.odb,$(FLOW_CHANNEL)/6_1_tree.odb,FLOW_CORNER=FF FLOW_MODE=func $(FLOW_OPENROAD),$(FLOW_DIR)/hold.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_CHANNEL_SDC)))
 $(eval $(call flow_stage,vmb_channel,6_cts.odb,$(FLOW_CHANNEL)/6_2_hold.odb,FLOW_CORNER=FF FLOW_MODE=shift $(FLOW_OPENROAD),$(FLOW_DIR)/hold.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_CHANNEL_SDC)))
 $(eval $(call flow_stage,vmb_channel,7_1_grt.odb,$(FLOW_CHANNEL)/6_cts.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/global_route.tcl,$(FLOW_DIR)/layers.tcl $(FLOW_DIR)/clock_arrivals.tcl $(FLOW_CHANNEL_SDC)))
@@ -42,7 +42,7 @@ FLOW_TOP_SHIFT_SDC := constraints/vmb_top.shift.sdc constraints/vmb_top.electric
 .PHONY: flow-top-backend
 
 $(eval $(call flow_stage,vmb_top,5_1_scan.odb,$(FLOW_TOP)/5_place.odb,$(FLOW_PYTHON),$(FLOW_DIR)/scan_stitch.py))
-$(eval $(call flow_stage,vmb_top,6_1_tree.odb,$(FLOW_TOP)/5_1_scan.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/cts_top.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_DIR)/reports.tcl $(FLOW_TOP_FUNC_SDC)))
+$(eval $(call flow_stage,vmb_top,6_1_tree.odb,$(FLOW_TOP)/5_1_scan.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/cts_top.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_DIR)/gated_tree.tcl $(FLOW_DIR)/reports.tcl $(FLOW_TOP_FUNC_SDC)))
 $(eval $(call flow_stage,vmb_top,6_2_hold.odb,$(FLOW_TOP)/6_1_tree.odb,FLOW_CORNER=FF FLOW_MODE=func $(FLOW_OPENROAD),$(FLOW_DIR)/hold.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_TOP_FUNC_SDC)))
 $(eval $(call flow_stage,vmb_top,6_cts.odb,$(FLOW_TOP)/6_2_hold.odb,FLOW_CORNER=FF FLOW_MODE=shift $(FLOW_OPENROAD),$(FLOW_DIR)/hold.tcl,$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_TOP_SHIFT_SDC)))
 $(eval $(call flow_stage,vmb_top,7_1_grt.odb,$(FLOW_TOP)/6_cts.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/global_route.tcl,$(FLOW_DIR)/layers.tcl $(FLOW_DIR)/clock_arrivals.tcl $(FLOW_TOP_FUNC_SDC)))
@@ -52,15 +52,15 @@ $(eval $(call flow_stage,vmb_top,7_route.odb,$(FLOW_TOP)/7_1_grt.odb,FLOW_ROUTE_
 # otherwise by buffers, legalized and routed again. The setup swaps keep every wire, so the functional hold stage reads
 # the same extraction, and the hold stages come last because run record 12's setup swaps, made after it, left one SRAM
 # input 1.1 ps short of hold at FF. The shift stage reads the functional stage's layout extracted again, and takes
-# each cell's functional setup slack from the setup stage. A new buffer costs a whole detailed route, since the router
-# takes every net again from its guides.
+# each pin's functional setup slack at SS from that same layout (7_3_repair_setup.tsv), since the functional stage's
+# buffers and swaps move it. A new buffer costs a whole detailed route, since the router takes every net again from
+# its guides.
 $(eval $(call flow_stage,vmb_top,7_route_rc.spef,$(FLOW_TOP)/7_route.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/extract.tcl))
 $(eval $(call flow_stage,vmb_top,7_2_eco.odb,$(FLOW_TOP)/7_route.odb,FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_route_rc.spef $(FLOW_OPENROAD),$(FLOW_DIR)/eco.tcl,$(FLOW_TOP)/7_route_rc.spef $(FLOW_DIR)/reports.tcl $(FLOW_TOP_FUNC_SDC)))
 $(eval $(call flow_stage,vmb_top,7_3_repair.odb,$(FLOW_TOP)/7_2_eco.odb,FLOW_CORNER=FF FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_route_rc.spef FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/eco_repair.tcl,$(FLOW_TOP)/7_route_rc.spef $(FLOW_DIR)/layers.tcl $(FLOW_TOP_FUNC_SDC)))
-$(FLOW_TOP)/7_2_eco_setup.tsv: $(FLOW_TOP)/7_2_eco.odb
-	@test -f $@
 $(eval $(call flow_stage,vmb_top,7_3_repair_rc.spef,$(FLOW_TOP)/7_3_repair.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/extract.tcl))
-$(eval $(call flow_stage,vmb_top,7_4_shift.odb,$(FLOW_TOP)/7_3_repair.odb,FLOW_MODE=shift FLOW_CORNER=FF FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_3_repair_rc.spef FLOW_SETUP_SLACKS=$(CURDIR)/$(FLOW_TOP)/7_2_eco_setup.tsv FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/eco_repair.tcl,$(FLOW_TOP)/7_3_repair_rc.spef $(FLOW_TOP)/7_2_eco_setup.tsv $(FLOW_DIR)/layers.tcl $(FLOW_TOP_SHIFT_SDC)))
+$(eval $(call flow_stage,vmb_top,7_3_repair_setup.tsv,$(FLOW_TOP)/7_3_repair.odb,FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_3_repair_rc.spef $(FLOW_OPENROAD),$(FLOW_DIR)/setup_slacks.tcl,$(FLOW_TOP)/7_3_repair_rc.spef $(FLOW_TOP_FUNC_SDC)))
+$(eval $(call flow_stage,vmb_top,7_4_shift.odb,$(FLOW_TOP)/7_3_repair.odb,FLOW_MODE=shift FLOW_CORNER=FF FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_3_repair_rc.spef FLOW_SETUP_SLACKS=$(CURDIR)/$(FLOW_TOP)/7_3_repair_setup.tsv FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/eco_repair.tcl,$(FLOW_TOP)/7_3_repair_rc.spef $(FLOW_TOP)/7_3_repair_setup.tsv $(FLOW_DIR)/layers.tcl $(FLOW_TOP_SHIFT_SDC)))
 $(eval $(call flow_stage,vmb_top,8_final.odb,$(FLOW_TOP)/7_4_shift.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/finish.tcl))
 # The SRAMs have an abstract and no layout in the kit, so they stay empty cells in the GDS. The top's SLVT cells come
 # with the macros' files.

@@ -1,3 +1,32 @@
+# CLOCK GATES
+# The channel's divider gates, which make clk_half and clk_quarter from the core tree, are known by instance name, as
+# the constraints find them. Every other ICG gates held storage and is a leaf driver of its domain's tree.
+proc is_divider_gate {name} {
+  return [expr {[string match *u_half_gate* $name] || [string match *u_quarter_gate* $name]}]
+}
+
+# The storage gate that a register's clock pin hangs below, through buffers and inverters, or an empty string. Each
+# net is traced once.
+proc storage_gate_of {pin} {
+  global storage_gate_of_net
+  set net [get_nets -of_objects $pin]
+  set name [get_full_name $net]
+  if {![info exists storage_gate_of_net($name)]} {
+    set storage_gate_of_net($name) ""
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 1 && ![get_property $driver is_hierarchical]} {
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {[string match ICG* $master] && ![is_divider_gate [get_full_name $cell]]} {
+        set storage_gate_of_net($name) [get_full_name $cell]
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        set storage_gate_of_net($name) [storage_gate_of [get_pins -of_objects $cell -filter "lib_pin_name == A"]]
+      }
+    }
+  }
+  return $storage_gate_of_net($name)
+}
+
 # Registers that drive a clock defined on an output port (phy_clk), through buffers and inverters.
 proc clock_source_registers {} {
   set block [ord::get_db_block]
@@ -67,20 +96,28 @@ proc mean_arrival {arrivals clock} {
   return [expr {$total / $count}]
 }
 
-# Count, earliest, latest, mean and spread of each clock's arrivals.
+# Count, earliest, latest, mean and spread of each clock's arrivals, with the registers behind storage gates counted
+# in their clock and also on a line of their own.
 proc report_clock_arrivals {file} {
   set arrivals [clock_arrivals]
   set out [open $file w]
-  puts $out [format "%-14s %8s %10s %10s %10s %10s" clock sinks min_ps max_ps mean_ps spread_ps]
+  puts $out [format "%-14s %-8s %8s %10s %10s %10s %10s" clock group sinks min_ps max_ps mean_ps spread_ps]
   foreach clock [lsort [dict keys $arrivals]] {
-    set values {}
+    set groups [dict create all {} gated {} ungated {}]
     foreach {pin arrival} [dict get $arrivals $clock] {
-      lappend values $arrival
+      dict lappend groups all $arrival
+      dict lappend groups [expr {[storage_gate_of [get_pins $pin]] eq "" ? "ungated" : "gated"}] $arrival
     }
-    set low [tcl::mathfunc::min {*}$values]
-    set high [tcl::mathfunc::max {*}$values]
-    puts $out [format "%-14s %8d %10.1f %10.1f %10.1f %10.1f" $clock [llength $values] $low $high \
-      [mean_arrival $arrivals $clock] [expr {$high - $low}]]
+    dict for {group values} $groups {
+      if {[llength $values] == 0} {
+        puts $out [format "%-14s %-8s %8d %10s %10s %10s %10s" $clock $group 0 - - - -]
+        continue
+      }
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      puts $out [format "%-14s %-8s %8d %10.1f %10.1f %10.1f %10.1f" $clock $group [llength $values] $low $high \
+        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [expr {$high - $low}]]
+    }
   }
   close $out
 }
@@ -88,8 +125,9 @@ proc report_clock_arrivals {file} {
 # BALANCE
 # Buffers are put in front of a group of clock pins, one at a time, until the mean arrival of the registers behind
 # them comes within half a buffer of the target registers' mean less a lead. The target is measured again after each
-# buffer, because the first one takes load off the net that also feeds the gates. Plain buffers scale with the
-# corner as the trees do, so a balance made at SS holds at FF.
+# buffer, because the first one takes load off the net that also feeds the gates. The last buffer then takes the size
+# that comes nearest, since a whole buffer is 20 to 30 ps. Plain buffers scale with the corner as the trees do, so a
+# balance made at SS holds at FF.
 proc delay_clock_pins {load_pins registers target_registers lead cell location name} {
   set stage 0
   set step 0.0
@@ -99,14 +137,35 @@ proc delay_clock_pins {load_pins registers target_registers lead cell location n
     if {$mean + $step / 2.0 >= $target} {
       break
     }
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pins] -location $location \
-      -buffer_name ${name}_delay$stage -net_name ${name}_delayed$stage
+    set last [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pins] \
+      -location $location -buffer_name ${name}_delay$stage -net_name ${name}_delayed$stage]]
     estimate_parasitics -placement
     set step [expr {[mean_of_pins $registers] - $mean}]
     incr stage
   }
+  if {$stage > 0} {
+    regexp {_ASAP7_75t_\w+$} [[$last getMaster] getName] suffix
+    set best ""
+    foreach size {2 3 4 5 6f 8 12} {
+      set master [[ord::get_db] findMaster BUFx$size$suffix]
+      swap_master $last $master
+      set error [expr {abs([mean_of_pins $registers] - [mean_of_pins $target_registers] + $lead)}]
+      if {$best eq "" || $error < [lindex $best 1]} {
+        set best [list $master $error]
+      }
+    }
+    swap_master $last [lindex $best 0]
+  }
   puts [format "cts: %d buffers put %s at %.1f ps against %.1f ps" $stage $name [mean_of_pins $registers] \
     [expr {[mean_of_pins $target_registers] - $lead}]]
+}
+
+# A master swapped on the database drops the estimated wires of the cell's nets, and arrivals read then leave them
+# out (35 ps early behind a channel trunk's end buffer), so the wires are estimated again before timing is read. An
+# estimate of single nets (est::estimate_parasitic_net) left the next whole one stopping on EST-0104.
+proc swap_master {inst master} {
+  $inst swapMaster $master
+  estimate_parasitics -placement
 }
 
 proc mean_of_pins {pins} {

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/clock_arrivals.tcl
+source $::env(FLOW_DIR)/gated_tree.tcl
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
 set_dont_use $dont_use
@@ -12,14 +13,30 @@ set dbu [$block getDbUnitsPerMicron]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
-# CLOCK GATES
+# DIVIDER GATES
 # The divided clocks leave an ICG each, which drives the root of a tree of 500 to 2,200 sinks. The strongest plain
 # ICG drives that root without a buffer of its own.
+set divider_gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [is_divider_gate [$inst getName]]} {
     $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$vt_first]
+    lappend divider_gates $inst
   }
 }
+if {[llength $divider_gates] != 2} {
+  error "cts: [llength $divider_gates] divider gates found, expected u_half_gate and u_quarter_gate"
+}
+set divided_roots [lmap inst $divider_gates {[$inst findITerm GCLK] getNet}]
+
+# STORAGE GATES
+# Every storage gate stands on a divided clock, and none on clk_core, which gets no tree.
+set storage_gates [storage_gates]
+foreach gate $storage_gates {
+  if {[[$gate findITerm CLK] getNet] ni $divided_roots} {
+    error "cts: storage gate [$gate getName] is clocked from [[[$gate findITerm CLK] getNet] getName]"
+  }
+}
+place_storage_gates $storage_gates
 
 # FORWARDED CLOCK REGISTER
 # phy_clk is a core register's output, and the PHY takes phy_tx_ data on its edge with no hold margin. The register,
@@ -59,11 +76,12 @@ foreach inst $forward_cells {
 detailed_placement
 
 # TREES
-# Only the gated nets get a tree. clk_core itself feeds just the two gates and a few registers, so the port drives
-# them directly and the divided trees start one gate from the pin.
+# Only the divided clocks get a tree. clk_core itself feeds just the two divider gates and a few registers, so the
+# port drives them directly and the divided trees start one gate from the pin. The storage gates on clk_half stand
+# at its leaf level (gated_tree.tcl), so that clk_half reaches a gated register through two gates in series.
 set clock_buffers [list BUFx8_ASAP7_75t_$vt_first BUFx12_ASAP7_75t_$vt_first BUFx16f_ASAP7_75t_$vt_first]
-clock_tree_synthesis -clk_nets {clk_half clk_quarter} -sink_clustering_enable -repair_clock_nets \
-  -sink_clustering_size 16 -buf_list $clock_buffers -root_buf [lindex $clock_buffers end]
+set leaf_drivers [build_gated_trees $divided_roots {} [list -sink_clustering_size 16 -buf_list $clock_buffers \
+  -root_buf [lindex $clock_buffers end]]]
 detailed_placement
 
 # PORT BUDGETS AFTER THE TREE
@@ -71,6 +89,15 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# LEAF DRIVERS
+# Clock pins within 80 ps at SS are within about 54 ps at TT, against the 60 ps that sign-off allows at TT.
+set clock_slew_limit 80.0
+set gate_masters [lmap size {2 3 4 5} {format ICGx%s_ASAP7_75t_%s $size $vt_first}]
+set leaf_masters [lmap size {2 3 4 5 6f 8 10 12 16f} {format BUFx%s_ASAP7_75t_%s $size $vt_first}]
+size_leaf_drivers $leaf_drivers $gate_masters $leaf_masters $clock_slew_limit
+detailed_placement
 estimate_parasitics -placement
 
 # The quarter-rate tree is smaller than the half-rate one, so its root is delayed to match.

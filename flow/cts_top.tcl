@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/clock_arrivals.tcl
+source $::env(FLOW_DIR)/gated_tree.tcl
 source $::env(FLOW_DIR)/reports.tcl
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
@@ -66,9 +67,18 @@ foreach iterm [concat $channel_pins $sram_pins] {
 }
 
 # REGISTER TREE
+# The storage gates stand at the tree's leaf level beside the leaf buffers of the ungated registers
+# (gated_tree.tcl). Every one of them is clocked from the clock source.
+set storage_gates [storage_gates]
+foreach gate $storage_gates {
+  if {[[$gate findITerm CLK] getNet] ne $source_net} {
+    error "cts_top: storage gate [$gate getName] is clocked from [[[$gate findITerm CLK] getNet] getName]"
+  }
+}
+place_storage_gates $storage_gates
 set clock_buffers [list BUFx8_ASAP7_75t_$vt_first BUFx12_ASAP7_75t_$vt_first BUFx16f_ASAP7_75t_$vt_first]
-clock_tree_synthesis -clk_nets [$source_net getName] -sink_clustering_enable -repair_clock_nets \
-  -sink_clustering_size 16 -buf_list $clock_buffers -root_buf [lindex $clock_buffers end]
+set leaf_drivers [build_gated_trees [list $source_net] {} [list -sink_clustering_size 16 -buf_list $clock_buffers \
+  -root_buf [lindex $clock_buffers end]]]
 
 # The tree builder moves the source buffer to its root, 29 um from the mux in the first run, which left the mux cell
 # driving that wire (61 ps). The buffer goes back beside the mux.
@@ -82,15 +92,25 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# LEAF DRIVERS
+# Clock pins within 80 ps at SS are within about 54 ps at TT, against the 60 ps that sign-off allows at TT.
+set clock_slew_limit 80.0
+set gate_masters [lmap size {2 3 4 5} {format ICGx%s_ASAP7_75t_%s $size $vt_first}]
+set leaf_masters [lmap size {2 3 4 5 6f 8 10 12 16f} {format BUFx%s_ASAP7_75t_%s $size $vt_first}]
+size_leaf_drivers $leaf_drivers $gate_masters $leaf_masters $clock_slew_limit
+detailed_placement
+estimate_parasitics -placement
+
 # MACRO FEEDS
 # Each channel's clk_core pin leads the top's registers by the channel's own mean insertion from that pin, so that its
 # registers arrive with the top's. On the routed channel at SS that is 141.0 ps from a sharp edge and 149.6 ps from
 # the 40 ps of its view, and the end buffer drives the pin at about 15 ps. Run 11 took 137 ps from the channel's clock
 # report, whose figures count the BUFx4 that its constraints put on the pin, and in flat timing its channels' registers
-# came 1 to 23 ps after the top's. Each SRAM pair leads its bank's registers by 50 ps, the middle of the 40 to 60 ps
-# that the read cycle and the SRAMs' input hold at FF call for.
+# came 1 to 23 ps after the top's. Each SRAM pair leads its bank's registers by 40 to 60 ps at SS and at FF, for the
+# read cycle and the SRAMs' input hold at FF. The lead is set at SS, and it falls by 17 to 24 ps at FF in the feeds
+# below, so it is set near the top of the window.
 set channel_clock_latency 145.0
-set sram_clock_lead 50.0
+set sram_clock_lead 57.0
 
 # Arrivals here are the tree's own delays, as the clock report and the insertion limit take them, so the derates
 # are off until the repair below. With them, the latest register read 5% late and held the register tree back less.
@@ -99,7 +119,9 @@ unset_timing_derate
 set register_pins {}
 set bank_pins [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"} {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]
+      && [$inst findITerm CLK] ne "NULL"} {
     set pin [$inst getName]/CLK
     lappend register_pins $pin
     if {[regexp {^g_bank\\\[(\d+)\\\]\.u_bank_pair/} [$inst getName] -> bank]} {
@@ -141,8 +163,16 @@ dict for {pair iterms} $pairs {
 # and edges of up to 145 ps, against the 40 ps at which the channel's view is taken. Trials are in run record 11: a
 # balanced tree of BUFx16f, a level for each halving, put every end 30 to 45 ps after its target, and a trunk for each
 # two channels or a source of their own slowed the register tree or the channels.
-set trunk_cell BUFx24_ASAP7_75t_$vt_first
-set end_cell BUFx16f_ASAP7_75t_$vt_first
+#
+# A lead is the difference of two paths that both shrink by about 40% from SS to FF, so it shrinks too, except for
+# what is wire, which does not scale. At the tree stage a trunk of LVT cells along the whole SRAM row lost 21 to 31 ps
+# of a 50 ps lead at FF. The SRAM trunk therefore drives two branch buffers, each beside its four pairs, which cuts
+# the 41 ps of wire to the outer pairs, and the branches, end buffers and delay stages are RVT, which gain more speed
+# at FF than the LVT register tree does. The trunk stays LVT, since the feed must still reach the pairs whose
+# registers are earliest. The channel feed is SLVT throughout: with LVT cells the outer channels arrived 20 ps after
+# their target, with no room left to hold the register tree back under the insertion limit.
+set channel_vt SL
+set sram_vt R
 
 proc place_buffer {master name x y} {
   set block [ord::get_db_block]
@@ -159,6 +189,21 @@ proc clock_net {name} {
   return $net
 }
 
+# Feeds are judged on the late arrival, with the derates off, as the clock report judges them: a register's early
+# arrival here is about 20 ps before its late one, and a mean of the two put the SRAM pairs 5 to 10 ps from the lead
+# that the report reads. A feed's arrival is that of its later pin, as the report takes an SRAM pair's lead.
+proc late_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc latest_of_pins {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+}
+
 proc pin_names {iterms} {
   set names {}
   foreach iterm $iterms {
@@ -168,15 +213,38 @@ proc pin_names {iterms} {
 }
 
 # Returns, for each end, the end, the pins that a delay stage goes in front of, and where it goes.
-proc feed_trunk {net ends trunk_cell end_cell name} {
+# With branches above 1, the trunk drives that many branch buffers, each at the middle of its share of the ends,
+# which drive the ends over a shorter wire.
+proc feed_trunk {net ends trunk_cell end_cell name {branches 1} {branch_cell ""}} {
   set xs [lsort -real [lmap end $ends {lindex $end 0}]]
   set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
   set trunk [place_buffer $trunk_cell ${name}_trunk $x [lindex $ends 0 1]]
   [$trunk findITerm A] connect $net
   set trunk_net [clock_net ${name}_trunk_out]
   [$trunk findITerm Y] connect $trunk_net
+  set end_nets [dict create]
+  if {$branches == 1} {
+    foreach end $ends {
+      dict set end_nets [lindex $end 3] $trunk_net
+    }
+  } else {
+    set sorted [lsort -real -index 0 $ends]
+    set size [expr {int(ceil([llength $sorted] / double($branches)))}]
+    for {set branch 0} {$branch < $branches} {incr branch} {
+      set share [lrange $sorted [expr {$branch * $size}] [expr {($branch + 1) * $size - 1}]]
+      set x [expr {([lindex $share 0 0] + [lindex $share end 0]) / 2.0}]
+      set buffer [place_buffer $branch_cell ${name}_branch$branch $x [lindex $share 0 1]]
+      [$buffer findITerm A] connect $trunk_net
+      set branch_net [clock_net ${name}_branch${branch}_out]
+      [$buffer findITerm Y] connect $branch_net
+      foreach end $share {
+        dict set end_nets [lindex $end 3] $branch_net
+      }
+    }
+  }
   set feeds {}
   foreach end $ends {
+    set trunk_net [dict get $end_nets [lindex $end 3]]
     lassign $end x y iterms label
     if {$end_cell eq ""} {
       foreach iterm $iterms {
@@ -197,17 +265,19 @@ proc feed_trunk {net ends trunk_cell end_cell name} {
   return $feeds
 }
 
-set feeds [concat [feed_trunk $source_net $channel_ends $trunk_cell $end_cell clk_channel_feed] \
-  [feed_trunk $source_net $sram_ends $trunk_cell $end_cell clk_sram_feed]]
+set feeds [concat \
+  [feed_trunk $source_net $channel_ends BUFx24_ASAP7_75t_$channel_vt BUFx16f_ASAP7_75t_$channel_vt clk_channel_feed] \
+  [feed_trunk $source_net $sram_ends BUFx24_ASAP7_75t_$vt_first BUFx16f_ASAP7_75t_$sram_vt clk_sram_feed 2 \
+    BUFx24_ASAP7_75t_$sram_vt]]
 detailed_placement
 estimate_parasitics -placement
 
 proc feed_target {end} {
   global register_pins bank_pins channel_clock_latency sram_clock_lead
   if {[regexp {^bank(\d+)_} [lindex $end 3] -> bank]} {
-    return [expr {[mean_of_pins [dict get $bank_pins $bank]] - $sram_clock_lead}]
+    return [expr {[late_mean [dict get $bank_pins $bank]] - $sram_clock_lead}]
   }
-  return [expr {[mean_of_pins $register_pins] - $channel_clock_latency}]
+  return [expr {[late_mean $register_pins] - $channel_clock_latency}]
 }
 
 # The register tree is held back by small buffers at its root while a feed would still arrive after its target, and
@@ -226,52 +296,106 @@ while {1} {
   set late 0.0
   foreach feed $feeds {
     lassign $feed end
-    set late [expr {max($late, [mean_of_pins [pin_names [lindex $end 2]]] - [feed_target $end])}]
+    set late [expr {max($late, [latest_of_pins [pin_names [lindex $end 2]]] - [feed_target $end])}]
   }
   set latest [tcl::mathfunc::max {*}[lmap pin $register_pins {get_property [get_pins $pin] arrival_max_rise}]]
   if {$late < $step / 2.0 || $latest + $step > $register_limit - 10.0} {
     break
   }
-  set before [mean_of_pins $register_pins]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_$vt_first -load_pins [get_pins $register_root_pins] \
+  set before [late_mean $register_pins]
+  # insert_buffer adds a number to the name that it is given, so the next stage's pin is found from what it returns.
+  set hold [insert_buffer -buffer_cell BUFx2_ASAP7_75t_$vt_first -load_pins [get_pins $register_root_pins] \
     -location [centre_of_pins $register_root_pins] -buffer_name clk_register_hold$hold_stage \
-    -net_name clk_register_held$hold_stage
-  set register_root_pins [list clk_register_hold$hold_stage/A]
+    -net_name clk_register_held$hold_stage]
+  set register_root_pins [list [[sta::sta_to_db_inst $hold] getName]/A]
   estimate_parasitics -placement
-  set step [expr {[mean_of_pins $register_pins] - $before}]
+  set step [expr {[late_mean $register_pins] - $before}]
   incr hold_stage
 }
-puts [format "cts: register tree held back by %d buffers, registers at %.1f ps mean" $hold_stage [mean_of_pins $register_pins]]
+puts [format "cts: register tree held back by %d buffers, registers at %.1f ps mean" $hold_stage \
+  [late_mean $register_pins]]
 
 # Each feed is then delayed to its target by buffers in front of its last stage, one at a time while a stage brings
 # it nearer. A stage of BUFx4 took 32 ps at SS in the first tree, which is the guess until one has been measured.
 proc delay_to_target {load_pins location pins target cell name} {
   set stage 0
   set step 32.0
+  set last [[ord::get_db_block] findInst ${name}_end]
   while {1} {
-    set mean [mean_of_pins $pins]
-    if {$mean + $step / 2.0 >= $target} {
+    set arrival [latest_of_pins $pins]
+    if {$arrival + $step / 2.0 >= $target} {
       break
     }
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pins] -location $location \
-      -buffer_name ${name}_delay$stage -net_name ${name}_delayed$stage
+    set last [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pins] \
+      -location $location -buffer_name ${name}_delay$stage -net_name ${name}_delayed$stage]]
     estimate_parasitics -placement
-    set step [expr {[mean_of_pins $pins] - $mean}]
+    set step [expr {[latest_of_pins $pins] - $arrival}]
     incr stage
   }
-  return $stage
+  return [list $stage $last]
 }
 
 set reports $::env(FLOW_REPORTS)
 set out [open $reports/6_1_tree_macros.txt w]
 puts $out [format "%-24s %8s %10s %10s %10s" feed delays fed_ps pins_ps target_ps]
+set tuned {}
 foreach feed $feeds {
   lassign $feed end load_pins location
   set pins [pin_names [lindex $end 2]]
-  set fed [mean_of_pins $pins]
+  set fed [latest_of_pins $pins]
   set target [feed_target $end]
-  set stages [delay_to_target $load_pins $location $pins $target BUFx4_ASAP7_75t_$vt_first [lindex $end 3]]
-  puts $out [format "%-24s %8d %10.1f %10.1f %10.1f" [lindex $end 3] $stages $fed [mean_of_pins $pins] $target]
+  set vt [expr {[string match bank* [lindex $end 3]] ? $sram_vt : $channel_vt}]
+  lassign [delay_to_target $load_pins $location $pins $target BUFx4_ASAP7_75t_$vt [lindex $end 3]] stages last
+  lappend tuned [list [lindex $end 3] $stages $fed $pins $target $last]
+}
+
+# The last stage of each feed, or its end buffer where it has none, then takes the size that brings its pins
+# nearest the target, because a whole stage left the SRAM pairs of run record 14 up to 16 ps off, against a window of
+# 20 ps. A swapped master loses its nets' estimated wires until the next estimate, which takes 7 to 11 s here, so
+# each size is tried on every feed at once.
+# An end buffer keeps BUFx8 or more, for the edge at its pins, and an SRAM pair's end buffer may also take an LVT
+# twin where even its strongest RVT size arrives late.
+set stage_sizes {2 3 4 5 6f 8 10 12 16f 24}
+set end_sizes {8 10 12 16f 24}
+set errors [dict create]
+set candidates [dict create]
+foreach entry $tuned {
+  lassign $entry name stages fed pins target inst
+  regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt
+  set masters [lmap size [expr {$stages > 0 ? $stage_sizes : $end_sizes}] {format BUFx%s_ASAP7_75t_%s $size $vt}]
+  if {$stages == 0 && $vt eq $sram_vt} {
+    lappend masters {*}[lmap size $end_sizes {format BUFx%s_ASAP7_75t_%s $size $vt_first}]
+  }
+  dict set candidates $name $masters
+}
+for {set trial 0} {1} {incr trial} {
+  set tried {}
+  foreach entry $tuned {
+    lassign $entry name stages fed pins target inst
+    set master [lindex [dict get $candidates $name] $trial]
+    if {$master ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      lappend tried $entry
+    }
+  }
+  if {[llength $tried] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  foreach entry $tried {
+    lassign $entry name stages fed pins target
+    dict lappend errors $name [list [lindex [dict get $candidates $name] $trial] \
+      [expr {abs([latest_of_pins $pins] - $target)}]]
+  }
+}
+foreach entry $tuned {
+  lassign $entry name stages fed pins target inst
+  $inst swapMaster [[ord::get_db] findMaster [lindex [lsort -real -index 1 [dict get $errors $name]] 0 0]]
+}
+estimate_parasitics -placement
+foreach entry $tuned {
+  lassign $entry name stages fed pins target
+  puts $out [format "%-24s %8d %10.1f %10.1f %10.1f" $name $stages $fed [latest_of_pins $pins] $target]
 }
 close $out
 detailed_placement

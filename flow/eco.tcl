@@ -118,28 +118,6 @@ for {set round 1} {$round <= 10} {incr round} {
   }
 }
 
-# FUNCTIONAL SETUP SLACK
-# Each cell's worst setup slack at SS over its pins, for the shift-mode hold repair, whose own timing judges setup at
-# the scan clock's period and says nothing of the functional paths. Cells on no timed path are left out.
-set file [open [file rootname [file rootname $::env(FLOW_OUTPUT)]]_setup.tsv w]
-puts $file "# cell\tworst setup slack at SS in func mode, ps (written by flow/eco.tcl)"
-set listed 0
-foreach cell [get_cells *] {
-  set worst INF
-  foreach pin [get_pins -of_objects $cell] {
-    set slack [get_property $pin slack_max]
-    if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
-      set worst $slack
-    }
-  }
-  if {$worst ne "INF"} {
-    puts $file [format "%s\t%.1f" [get_full_name $cell] $worst]
-    incr listed
-  }
-}
-close $file
-puts "eco: setup slack of $listed cells written for the shift-mode hold repair"
-
 # REPORTS
 report_clock_slack $reports/${stage}_clocks.txt
 report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} -digits 1 > $reports/${stage}_setup.txt

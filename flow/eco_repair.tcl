@@ -35,34 +35,40 @@ source $::env(FLOW_DIR)/layers.tcl
 
 # FUNCTIONAL SETUP
 # In shift mode the session's setup slack is taken at the scan clock's 5 ns and says nothing of the functional paths,
-# so a cell's setup slack comes from the functional one at SS that the threshold-swap stage wrote for each cell
-# (FLOW_SETUP_SLACKS). A cell that is not listed is on no functional path that is timed. In functional mode the
-# session's own slack at FF is read.
-set setup_slacks [dict create]
+# so setup slack comes from the functional one at SS that setup_slacks.tcl wrote for each pin of the functional hold
+# stage's layout, after that stage's swaps and buffers (FLOW_SETUP_SLACKS). A pin that is not listed is on no
+# functional path that is timed, and a cell's slack is the worst of its pins'. In functional mode the session's own
+# slack at FF is read.
+set pin_setup_slacks [dict create]
+set cell_setup_slacks [dict create]
 if {$mode eq "shift"} {
   set file [open $::env(FLOW_SETUP_SLACKS)]
   foreach line [split [read -nonewline $file] \n] {
     if {[string match #* $line]} {
       continue
     }
-    if {![regexp {^(\S+)\t(-?[0-9.]+)$} $line -> cell slack]} {
+    if {![regexp {^(\S+)/([^/\s]+)\t(-?[0-9.]+)$} $line -> cell port slack]} {
       error "eco_repair: unread line in $::env(FLOW_SETUP_SLACKS): '$line'"
     }
-    dict set setup_slacks $cell $slack
+    dict set pin_setup_slacks $cell/$port $slack
+    if {![dict exists $cell_setup_slacks $cell] || $slack < [dict get $cell_setup_slacks $cell]} {
+      dict set cell_setup_slacks $cell $slack
+    }
   }
   close $file
-  if {[dict size $setup_slacks] == 0} {
-    error "eco_repair: $::env(FLOW_SETUP_SLACKS) lists no cell"
+  if {[dict size $pin_setup_slacks] == 0} {
+    error "eco_repair: $::env(FLOW_SETUP_SLACKS) lists no pin"
   }
-  puts "eco_repair: functional setup slack of [dict size $setup_slacks] cells read"
+  puts "eco_repair: functional setup slack of [dict size $pin_setup_slacks] pins of\
+    [dict size $cell_setup_slacks] cells read"
 }
 proc setup_slack {pin} {
-  global mode setup_slacks
+  global mode cell_setup_slacks
   if {$mode eq "func"} {
     return [get_property $pin slack_max]
   }
   set cell [get_full_name [get_cells -of_objects $pin]]
-  return [expr {[dict exists $setup_slacks $cell] ? [dict get $setup_slacks $cell] : "INF"}]
+  return [expr {[dict exists $cell_setup_slacks $cell] ? [dict get $cell_setup_slacks $cell] : "INF"}]
 }
 
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 > $reports/${stage}_hold_before.txt
@@ -184,11 +190,127 @@ global_route -start_incremental
 # The last misses are repaired to 5 ps, for what the new buffers' own wires add once routed: their nets have no
 # extracted wires in this session and count as short. More than 1% of the cells in hold buffers would mean that the
 # tree or the placement's hold repair is off, so the resizer's cap (RSZ-0060) stops the stage there.
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1} message]} {
-  if {$message eq "RSZ-0060"} {
-    set message "hold repair needs more than [expr {[dict size $cells_before] / 100}] buffers, 1% of the cells"
+#
+# In shift mode the resizer judges setup at the scan clock's period, so a new buffer is refused where the pins that it
+# drives, itself or through other new buffers, include one with under 50 ps of functional setup slack at SS. The
+# refused buffers are removed, the net that they were put on is kept from the resizer, and the repair runs again, at
+# most five times. A miss that only such a buffer would mend stops the stage.
+set refusal_margin 50.0
+
+# New buffers from the first one on an existing net down to the existing pins that they drive, as
+# {driver buffers low_pins}, for each such group that drives a pin under the refusal margin
+proc refused_buffers {} {
+  global cells_before pin_setup_slacks refusal_margin
+  set block [ord::get_db_block]
+  set refused {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]]} {
+      continue
+    }
+    set input_net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      }
+    }
+    set driver ""
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [list inst [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+    }
+    foreach bterm [$input_net getBTerms] {
+      set driver [list port [$bterm getName]]
+    }
+    if {$driver eq "" || ([lindex $driver 0] eq "inst" && ![dict exists $cells_before [lindex $driver 1]])} {
+      continue
+    }
+    set buffers {}
+    set low {}
+    set queue [list $inst]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue buffer]
+      lappend buffers [$buffer getName]
+      foreach output [$buffer getITerms] {
+        if {![$output isOutputSignal]} {
+          continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+          set load [$iterm getInst]
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          if {![dict exists $cells_before [$load getName]]} {
+            lappend queue $load
+            continue
+          }
+          set pin [get_full_name [get_pins [$load getName]/[[$iterm getMTerm] getName]]]
+          if {[dict exists $pin_setup_slacks $pin] && [dict get $pin_setup_slacks $pin] < $refusal_margin} {
+            lappend low "$pin ([dict get $pin_setup_slacks $pin] ps)"
+          }
+        }
+      }
+    }
+    if {[llength $low] > 0} {
+      lappend refused [list $driver $buffers $low]
+    }
   }
-  error "eco_repair: $message"
+  return $refused
+}
+
+set kept_nets {}
+for {set round 1} {1} {incr round} {
+  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1} message]} {
+    if {$message eq "RSZ-0060"} {
+      set message "hold repair needs more than [expr {[dict size $cells_before] / 100}] buffers, 1% of the cells"
+    }
+    error "eco_repair: $message"
+  }
+  if {$mode ne "shift"} {
+    break
+  }
+  set refused [refused_buffers]
+  if {[llength $refused] == 0} {
+    break
+  }
+  if {$round > 5} {
+    error "eco_repair: hold buffers still feed pins under $refusal_margin ps of functional setup after five\
+      repairs: [join [lmap group $refused {lindex $group 2}] {, }]"
+  }
+  set names {}
+  foreach group $refused {
+    lassign $group driver buffers low
+    puts "eco_repair: refused [llength $buffers] new buffers after [join [lrange $driver 1 end] /], which feed\
+      [join $low {, }]"
+    set names [concat $names $buffers]
+  }
+  set cells [get_cells $names]
+  if {[llength $cells] != [llength $names]} {
+    error "eco_repair: [llength $names] refused buffers, of which timing finds [llength $cells]"
+  }
+  remove_buffers {*}$cells
+  foreach name $names {
+    if {[$block findInst $name] ne "NULL"} {
+      error "eco_repair: refused buffer $name was not removed"
+    }
+  }
+  foreach group $refused {
+    lassign [lindex $group 0] kind name pin
+    if {$kind eq "port"} {
+      set net [[$block findBTerm $name] getNet]
+    } else {
+      set net [[[$block findInst $name] findITerm $pin] getNet]
+    }
+    lappend kept_nets [$net getName]
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+if {[llength $kept_nets] > 0} {
+  unset_dont_touch [get_nets $kept_nets]
+  if {[sta::worst_slack -min] < 0.0} {
+    error [format "eco_repair: hold misses of %.1f ps remain in shift mode, which only buffers before pins under\
+      %.0f ps of functional setup would mend (nets %s)" [sta::worst_slack -min] $refusal_margin [join $kept_nets {, }]]
+  }
 }
 
 set new_cells {}
@@ -198,23 +320,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco_repair: [llength $new_cells] new cells, [expr {[dict size $cells_before] + [llength $new_cells] - [llength [$block getInsts]]}] removed"
-
-# The resizer judges setup in the session's own mode. In shift mode each new cell's loads are therefore named here
-# where their functional setup slack at SS was under 50 ps, for sign-off's functional timing to judge.
-if {$mode eq "shift"} {
-  foreach inst $new_cells {
-    set name [$inst getName]
-    foreach output [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
-      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
-        set cell [get_full_name [get_cells -of_objects $load]]
-        if {[dict exists $setup_slacks $cell] && [dict get $setup_slacks $cell] < 50.0} {
-          puts "eco_repair: new $name feeds $cell, whose functional setup slack at SS was\
-            [dict get $setup_slacks $cell] ps"
-        }
-      }
-    }
-  }
-}
 
 # LEGALIZATION
 # Only new and resized cells move. Every other cell is locked for the detailed placer and given back its status after.

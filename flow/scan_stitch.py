@@ -20,22 +20,30 @@ def port_x(name):
     return sum((box.xMin() + box.xMax()) / 2 for box in boxes) / len(boxes)
 
 
+DIVIDER_GATES = {"u_half_gate": "clk_half", "u_quarter_gate": "clk_quarter"}
+
+
 def clock_domain(inst):
-    """Name of the clock that reaches the flop: the port clock, or the gate whose output drives its clock net."""
+    """Name of the clock that reaches the flop: the port clock, or the divider gate that makes it. A storage gate
+    passes the clock at its own CLK pin, so the search goes on from there."""
     net = inst.findITerm("CLK").getNet()
-    for iterm in net.getITerms():
-        if iterm.isOutputSignal() and iterm.getInst().getMaster().getName().startswith("ICG"):
-            gate = iterm.getInst().getName()
-            if "half" in gate:
-                return "clk_half"
-            if "quarter" in gate:
-                return "clk_quarter"
-            raise SystemExit(f"scan_stitch: clock gate {gate} feeds no known domain")
-    if any(bterm.getName() == "clk_core" for bterm in net.getBTerms()):
-        return "clk_core"
-    if any(iterm.isOutputSignal() and iterm.getInst().getName().startswith("u_clock_mux/") for iterm in net.getITerms()):
-        return "clk_core"
-    raise SystemExit(f"scan_stitch: {inst.getName()} has no known clock on {net.getName()}")
+    while True:
+        if any(bterm.getName() == "clk_core" for bterm in net.getBTerms()):
+            return "clk_core"
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            break
+        driver = drivers[0].getInst()
+        if driver.getName().startswith("u_clock_mux/"):
+            return "clk_core"
+        if driver.getMaster().getName().startswith("ICG"):
+            for gate, clock in DIVIDER_GATES.items():
+                if f"/{gate}/" in driver.getName():
+                    return clock
+            net = driver.findITerm("CLK").getNet()
+        else:
+            break
+    raise SystemExit(f"scan_stitch: {inst.getName()} has no known clock on {inst.findITerm('CLK').getNet().getName()}")
 
 
 def center(inst):

@@ -14,6 +14,7 @@ set crossing_limit 100
 set level $::env(REPORT_LEVEL)
 set corner $::env(FLOW_CORNER)
 set failures {}
+source $::env(FLOW_DIR)/clock_arrivals.tcl
 
 proc fail {message} {
   lappend ::failures $message
@@ -41,7 +42,7 @@ if {$level eq "flat"} {
   } else {
     source $platform_dir/setRC.tcl
     set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
+    set estimated 1
   }
   set expected_partitions [list $level]
 }
@@ -49,6 +50,12 @@ if {$level eq "flat"} {
 # The targets are the tree's own delays at one corner, so the OCV derates of the constraints are taken off.
 unset_timing_derate
 set_propagated_clock [all_clocks]
+
+# Placement's estimate leaves out the wires of a clock that is not yet propagated, which put a channel's registers
+# 40 to 60 ps early, so it is made once the clocks are.
+if {[info exists estimated]} {
+  estimate_parasitics -placement
+}
 
 # REGISTERS BY PARTITION AND DOMAIN
 proc domain_of {clock_name} {
@@ -79,10 +86,13 @@ foreach port [get_ports -quiet *phy_clk] {
   }
 }
 
+# A register behind a storage gate counts in the domain of the clock that its gate passes, and is also counted as
+# gated.
 set register_pins {}
 array set pin_clock {}
 array set pin_arrival {}
 array set pin_partition {}
+array set pin_gated {}
 set unclocked 0
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
@@ -109,6 +119,7 @@ foreach pin [all_registers -clock_pins] {
   set pin_clock($name) $clock
   set pin_arrival($name) [expr {[get_property $pin arrival_max_rise] - $edge}]
   set pin_partition($name) [partition_of $name]
+  set pin_gated($name) [expr {[storage_gate_of $pin] ne ""}]
 }
 if {[llength $register_pins] == 0} {
   fail "no clocked register found"
@@ -144,8 +155,17 @@ proc by_arrival {names} {
 set out [open $::env(REPORT_OUT) w]
 puts $out "# Clock arrivals at register clock pins, $level, corner $corner, propagated clocks, no derates (ps)"
 puts $out ""
+proc gated_count {names} {
+  set count 0
+  foreach name $names {
+    incr count $::pin_gated($name)
+  }
+  return $count
+}
+
 puts $out "# INSERTION DELAY AND SKEW"
-puts $out [format "%-12s %-8s %7s %9s %9s %9s %9s %9s %9s %s" partition domain registers min mean max \
+puts $out "# Registers behind a storage gate are counted in their domain, and their number is given as gated."
+puts $out [format "%-12s %-8s %7s %7s %9s %9s %9s %9s %9s %9s %s" partition domain registers gated min mean max \
   limit skew limit result]
 foreach partition $expected_partitions {
   set kind [expr {$partition eq "vmb_top" ? "vmb_top" : "vmb_channel"}]
@@ -155,7 +175,7 @@ foreach partition $expected_partitions {
     }
     if {![info exists group_pins($partition,$domain)]} {
       fail "no $domain registers in $partition"
-      puts $out [format "%-12s %-8s %7d %9s %9s %9s %9s %9s %9s %s" $partition $domain 0 - - - - - - FAIL]
+      puts $out [format "%-12s %-8s %7d %7d %9s %9s %9s %9s %9s %9s %s" $partition $domain 0 0 - - - - - - FAIL]
       continue
     }
     lassign [arrival_stats $group_pins($partition,$domain)] minimum maximum mean
@@ -170,9 +190,9 @@ foreach partition $expected_partitions {
       fail [format "%s %s skew %.1f ps against at most %d" $partition $domain $skew $skew_limit]
       set result FAIL
     }
-    puts $out [format "%-12s %-8s %7d %9.1f %9.1f %9.1f %9d %9.1f %9d %s" $partition $domain \
-      [llength $group_pins($partition,$domain)] $minimum $mean $maximum $insertion_limit($kind,$domain) $skew \
-      $skew_limit $result]
+    puts $out [format "%-12s %-8s %7d %7d %9.1f %9.1f %9.1f %9d %9.1f %9d %s" $partition $domain \
+      [llength $group_pins($partition,$domain)] [gated_count $group_pins($partition,$domain)] $minimum $mean \
+      $maximum $insertion_limit($kind,$domain) $skew $skew_limit $result]
   }
 }
 
@@ -190,8 +210,44 @@ if {$level eq "flat"} {
   if {$result eq "FAIL"} {
     fail [format "core clock skew across the hierarchy %.1f ps against at most %d" $skew $hierarchy_skew_limit]
   }
-  puts $out [format "%-12s %-8s %7d %9.1f %9.1f %9.1f %9s %9.1f %9d %s" hierarchy core [llength $core_pins] \
-    $minimum $mean $maximum - $skew $hierarchy_skew_limit $result]
+  puts $out [format "%-12s %-8s %7d %7d %9.1f %9.1f %9.1f %9s %9.1f %9d %s" hierarchy core [llength $core_pins] \
+    [gated_count $core_pins] $minimum $mean $maximum - $skew $hierarchy_skew_limit $result]
+}
+
+# Gated and ungated registers of each domain apart. Their spread together is the skew above, so no limit is judged
+# here.
+puts $out ""
+puts $out "# GATED AND UNGATED REGISTERS"
+puts $out [format "%-12s %-8s %7s %9s %9s %9s %7s %9s %9s %9s %10s" partition domain gated min mean max ungated \
+  min mean max difference]
+foreach key [lsort [array names group_pins]] {
+  lassign [split $key ,] partition domain
+  set gated {}
+  set ungated {}
+  foreach name $group_pins($key) {
+    if {$pin_gated($name)} {
+      lappend gated $name
+    } else {
+      lappend ungated $name
+    }
+  }
+  set row [list $partition $domain [llength $gated] - - - [llength $ungated] - - - -]
+  if {[llength $gated] > 0} {
+    lassign [arrival_stats $gated] gated_min gated_max gated_mean
+    lset row 3 [format %.1f $gated_min]
+    lset row 4 [format %.1f $gated_mean]
+    lset row 5 [format %.1f $gated_max]
+  }
+  if {[llength $ungated] > 0} {
+    lassign [arrival_stats $ungated] ungated_min ungated_max ungated_mean
+    lset row 7 [format %.1f $ungated_min]
+    lset row 8 [format %.1f $ungated_mean]
+    lset row 9 [format %.1f $ungated_max]
+  }
+  if {[llength $gated] > 0 && [llength $ungated] > 0} {
+    lset row 10 [format %.1f [expr {$gated_mean - $ungated_mean}]]
+  }
+  puts $out [format "%-12s %-8s %7d %9s %9s %9s %7d %9s %9s %9s %10s" {*}$row]
 }
 
 puts $out ""
@@ -530,8 +586,8 @@ if {[llength $failures] == 0} {
   puts $out "PASS"
 }
 close $out
-puts [format "clock_report %s %s: %d registers, %d crossing pairs, worst crossing difference %.1f ps" $level \
-  $corner [llength $register_pins] $crossing_count $crossing_worst]
+puts [format "clock_report %s %s: %d registers, %d of them gated, %d crossing pairs, worst crossing difference\
+  %.1f ps" $level $corner [llength $register_pins] [gated_count $register_pins] $crossing_count $crossing_worst]
 foreach message [lrange $failures 0 19] {
   puts "clock_report $level $corner: $message: FAIL"
 }
