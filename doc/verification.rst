@@ -120,8 +120,31 @@ passes (resets for the stuck-shut TX entry) the target fails with ``no BENCH FAI
 
 A stuck-open gate on a pipeline register group can be equivalent, because the stage's valid bit qualifies its data.
 The mutants check then proves it so or keeps it as a survivor, listed under `Surviving mutants`_ with the reason that
-no port can see it. This section records only the bench on the RTL and these faulted copies. The netlist runs,
-coverage, mutants, equivalence and the two simulations of revision 1.1 are not recorded here yet.
+no port can see it.
+
+Sign-off's function checks on the frozen RTL (269e8e9, with the working tree's flow), ``signoff run
+signoff/vmb_top.toml --only lock,design,bench,coverage,mutants`` and ``signoff run signoff/vmb_channel.toml --only
+design,bench,coverage,mutants``, each with its own output folder:
+
+=========== ========= ================================ ================================ ===========================
+Level       Bench     Coverage                         Mutants                          Survivors
+=========== ========= ================================ ================================ ===========================
+vmb_top     9 of 9    100% of lines, 99.7% of branches 29 of 30 over all modules, 18 of top 11, top 91, top 108
+                                                       20 in control logic
+vmb_channel 9 of 9    100% of lines, 98.7% of branches 30 of 30, 19 of 20               channel 102
+=========== ========= ================================ ================================ ===========================
+
+The draw includes two of the new storage: top 19, a TX entry's gate latch stuck at 0 (stuck shut), and top 22, a
+gated TX entry flop's bit stuck at 1, both caught by link. Top 11 and top 91 are the survivors of release 1.0, and
+channel 102 is release 1.0's channel 100 under a new number (see `Surviving mutants`_). Top 108 is new because the
+request queue's text changed, and it is not answered: it holds same_bank at valid and not freed, so a new entry waits
+for every older entry of its source whatever the bank, and a remote write stops being the youngest of its bank when a
+write to any bank is enqueued. The bench's runs pass on it, the workload at 3.000 accesses per cycle. We have not
+worked out whether a sequence exists where it lets a local read pass an older remote write of its bank, and the
+locked bench cannot be extended, so it stays listed as a survivor within the bar.
+
+The netlist runs (gatesim), equivalence and the scan shift simulation of revision 1.1 need its layouts and are not
+recorded here yet. The four-state reset simulation of the RTL passes (``make reset-sim``).
 
 Testbench
 ---------

@@ -74,25 +74,42 @@ SS is the kit's slow corner.
 
 ## What is closed and what is open
 
-Closed:
+Release 1.0, closed (ec3a483):
 - Both levels: SIGNOFF PASS with --record and with --release, from one clean `make signoff` (run 14), and every own
   script passes: reset and scan simulations, clock reports with the crossing registers, flat timing in both modes at
   SS and FF, utilization and Vt share.
 - Hold in shift mode at the top: the routed-database hold ECO has a shift-mode stage, and both ECO stages read the
   extracted wires before the constraints, so that the port budgets take the reference register that sign-off takes.
-- The channel is byte for byte the same in runs 12, 13 and 14, and the top's databases up to detailed routing are byte
-  for byte run 13's: the flow repeats at its fixed thread counts.
 - The ECO's failing cases reach the router again and fail as they should (run record 14).
 
-Open, none of them a sign-off item:
-- SRAM pairs 6 and 7 lead their registers by 32.6 and 30.9 ps at SS, and six pairs by 17.5 to 32.4 ps at FF, under
-  the plan's 40 ps. Every pair leads, and hold at the SRAM inputs is met.
-- The channels' feeds arrive 13.2 to 30.4 ps after their target at SS and 8.5 to 24.3 ps at FF, because the tree
-  stage's hold-back of the register tree does not trigger. The core skew across the hierarchy is 48.1 ps against 100.
-- The shift-mode hold ECO judges its swaps against the functional setup slack that the setup stage wrote before the
-  functional hold ECO, and names, without refusing, new buffers whose loads had under 50 ps of functional setup.
-- The top's detailed routing needs about 27 GB, so two top runs cannot route side by side on a 47 GB machine, and a
-  clean `make signoff` takes three detailed routes of the top (about 70 minutes each).
+Release 1.1, closed so far (run record 15):
+- RTL frozen at 269e8e9: queue entries of both levels and the bank pairs' T4 fields gated (7,140 flops at the top,
+  1,800 in each channel), the recirculating muxes removed, test enables on scan_en. The groups follow release 1.0's
+  workload activity (doc/register_activity.rst) and the plan's rules, and the specification gives each with its
+  enable and the enables' budget.
+- Case G2: every RX and TX entry and every entry of the top's channel response queues was a crossing register in
+  release 1.0. Those crossings now sit on one new ungated staging or head register per queue, so no gated register is
+  on a path between ratios. Each changed queue and the bank pair are proved equal to release 1.0's modules at their
+  ports by k-induction (`make proof-channel-queues`, `make proof-top-queues`).
+- The locked bench's nine runs, coverage and mutants pass at both levels on the frozen RTL (workload 3.000 accesses
+  per cycle), and the four-state reset simulation passes. Five faulted copies (entry gate stuck open, stuck shut, the
+  G1 qualification removed, a request payload stuck shut, the G5 reservation gate) each fail their named runs
+  (`make bench-gating-faults`).
+- Outlines fixed at the freeze: channel 57.78 x 57.78 um (3,338.5 um2, 61.7% at the floorplan), top 331.776 x
+  159.300 um (52,852 um2, 56.0%). Both are die-area goals in the levels' configurations, beside the locked ceilings.
+- The utilization check now also fails a level more than one point under its target, with its failing case.
+
+Release 1.1, open:
+- No whole sign-off run of 1.1 yet: `make signoff` from a clean checkout, `make own-signoff`, `make handoff` and
+  `signoff run --release` remain, and with them the power goals (channel at most 3.9 mW, top at most 158 mW, the
+  top's own logic at most 34.0 mW) and every release 1.0 target on the new layouts.
+- The clock trees through the gates, the SRAM pairs' lead of 40 to 60 ps at SS and FF, the channel pins' arrival at
+  their target, and the shift-mode hold ECO judged against setup slacks taken after the functional hold ECO are in the
+  flow but judged only as run record 15 states.
+- Top mutant 108, a new survivor of the request queue, is not answered (verification plan).
+- Not gated, as candidates for a later revision: the bank pairs' copies of the replay ranges (512 flops with no load
+  condition that change on 0.1% of edges) and the signature unit's T2 hashes.
+- The top's detailed routing needs about 27 GB, so two top runs cannot route side by side on a 47 GB machine.
 
 ## Using the repository
 
