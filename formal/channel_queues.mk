@@ -1,7 +1,7 @@
 # QUEUE EQUIVALENCE
-# The channel's gated queues against release 1.0's, whose sources come from the release commit. Every file is copied
+# The channel's gated queues against release 1.0's, whose sources are kept in tests/fixtures/release_1_0 as they
+# stand at the release commit. Every file is copied
 # into one folder, so that a fault can be patched into the copy.
-CHANNEL_QUEUES_RELEASE := ec3a483
 CHANNEL_QUEUES_DIR     ?= $(FORMAL_BUILD)/channel_queues
 CHANNEL_QUEUES_TASKS   := rx_equal rx_reset rx_cover tx_equal tx_reset tx_cover
 CHANNEL_QUEUES_FILES   := rtl/vmb_pkg.sv rtl/vmb_clock_gate.sv rtl/vmb_gated_register.sv rtl/vmb_rx_queue.sv \
@@ -15,7 +15,7 @@ define channel_queues_sources
 	rm -rf $(1) && mkdir -p $(1)
 	cp $(CHANNEL_QUEUES_FILES) $(1)/
 	for queue in rx tx; do \
-	  git show $(CHANNEL_QUEUES_RELEASE):rtl/vmb_$${queue}_queue.sv \
+	  cat tests/fixtures/release_1_0/vmb_$${queue}_queue.sv \
 	    | sed "s/^module vmb_$${queue}_queue/module vmb_$${queue}_queue_release/" > $(1)/vmb_$${queue}_queue_release.sv; \
 	done
 endef

@@ -1,8 +1,7 @@
 # TOP QUEUES AND PIPELINE REGISTERS AGAINST RELEASE 1.0
-# Each gated module of the top against release 1.0's, whose sources come from the release commit. Every file is copied
-# into one folder, so that a fault can be put into the copy.
+# Each gated module of the top against release 1.0's, whose sources are kept in tests/fixtures/release_1_0 as they
+# stand at the release commit. Every file is copied into one folder, so that a fault can be put into the copy.
 TOP_QUEUES_BUILD   ?= build/formal/top_queues
-TOP_QUEUES_RELEASE := ec3a483
 TOP_QUEUES_MODULES := request_queue response_queue bank_pair
 TOP_QUEUES_TASKS   := request_channel request_local response_channel response_local bank_pair
 TOP_QUEUES_SOURCES := rtl/vmb_pkg.sv rtl/vmb_clock_gate.sv rtl/vmb_gated_register.sv rtl/vmb_sram.sv \
@@ -16,7 +15,7 @@ define top_queues_source
 	rm -rf $(1) && mkdir -p $(1)
 	cp $(TOP_QUEUES_SOURCES) $(1)/
 	for module in $(TOP_QUEUES_MODULES); do \
-	  git show $(TOP_QUEUES_RELEASE):rtl/vmb_$$module.sv | sed "s/^module vmb_$$module/module vmb_$${module}_release/" \
+	  cat tests/fixtures/release_1_0/vmb_$$module.sv | sed "s/^module vmb_$$module/module vmb_$${module}_release/" \
 	    > $(1)/vmb_$${module}_release.sv; \
 	done
 endef
