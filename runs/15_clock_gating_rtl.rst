@@ -125,7 +125,8 @@ IR drop                    -               0.08%
 ========================== =============== ===============
 
 The power goal (at most 3.9 mW) and both die-area goals pass. The slack check fails on one path, hold at FF in both
-modes by 0.215 ps, from u_clock_gen/_17_/QN to the scan input of u_clock_gen/_20_: a scan-chain hop between two
-core-clock flops of the divider, which the channel's hold repair left at its margin and the extracted wires took
-below zero. The channel has no routed-database hold ECO, as the top has, so this is the first item to close. record
+modes by 0.215 ps, from u_clock_gen/_17_/QN to the scan input of u_clock_gen/_20_: a scan-chain hop from the register
+of phy_clk, which the tree stage clocks straight from the pin at 45.9 ps, to a divider flop behind the three delay
+buffers that align the core registers, at 94.8 ps. The hold repair met the path on the placement estimate with its
+8 ps margin, and the extracted wires took the rest. The channel has no routed-database hold ECO, as the top has, so this is the first item to close. record
 fails only because the recorded figures are release 1.0's.

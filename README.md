@@ -106,6 +106,9 @@ Release 1.1, open:
 - The clock trees through the gates, the SRAM pairs' lead of 40 to 60 ps at SS and FF, the channel pins' arrival at
   their target, and the shift-mode hold ECO judged against setup slacks taken after the functional hold ECO are in the
   flow but judged only as run record 15 states.
+- The channel's first layout of 1.1 (run record 15) meets its power goal at 3.13 mW and passes every sign-off check
+  but one: hold at FF misses by 0.2 ps on the scan hop from the forwarded-clock register, which is clocked about 49 ps
+  ahead of the divider's other flops, to the next flop of its chain. The channel has no routed-database hold ECO yet.
 - Top mutant 108, a new survivor of the request queue, is not answered (verification plan).
 - Not gated, as candidates for a later revision: the bank pairs' copies of the replay ranges (512 flops with no load
   condition that change on 0.1% of edges) and the signature unit's T2 hashes.
