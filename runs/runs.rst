@@ -31,4 +31,7 @@ top clean, handle-sorted SRAM f807f8c  placement    -21.6  -1,128.7   -    -    
 top clean, fanout cap 32      f807f8c  GDS          +4.8   0.0        -2.8 0        0   11,294 um2 13
 channel, clean, shift ECO     f807f8c  GDS          +18.1  0.0        +4.8 0        0   2,244 um2  14
 top clean, shift-mode ECO     f807f8c  GDS          +8.6   0.0        +3.0 0        0   11,295 um2 14
+channel synthesis, gated      269e8e9  synthesis    -      -          -    -        -   1,700 um2  15
+top synthesis, gated          269e8e9  synthesis    -      -          -    -        -   8,137 um2  15
+channel, gated tree           269e8e9  GDS          +27.7  0.0        -0.2 0        0   2,167 um2  15
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======
