@@ -130,3 +130,19 @@ of phy_clk, which the tree stage clocks straight from the pin at 45.9 ps, to a d
 buffers that align the core registers, at 94.8 ps. The hold repair met the path on the placement estimate with its
 8 ps margin, and the extracted wires took the rest. The channel has no routed-database hold ECO, as the top has, so this is the first item to close. record
 fails only because the recorded figures are release 1.0's.
+
+Top placement and tree
+----------------------
+
+The top of the frozen RTL was placed and its tree built in a scratch build, with the channel's placed views and the
+working copy of the flow from which cd14099 was committed; nothing of it was routed in this session. The floorplan
+reads 56.0% (9,243.4 um2 of cells beside 11,235.8 um2 of SRAM), and placement 73,995 cells in 10,125.6 um2. After the
+tree stage, on the placement estimate at SS:
+
+- the 7,140 gated registers arrive at 296.9 to 322.9 ps, the other registers within the same window, the worst setup
+  slack on clk_core is +8.8 ps;
+- each channel's clk_core pin arrives 11.1 ps early to 2.2 ps late against its target of 177.3 ps, and each SRAM
+  pair's feed within 2.7 ps of its target of 40 to 60 ps ahead of its bank's registers.
+
+These are the tree stage's own figures. The clock report, sign-off and flat timing of the routed top remain for the
+next run.
