@@ -141,8 +141,8 @@ tree stage, on the placement estimate at SS:
 
 - the 7,140 gated registers arrive at 296.9 to 322.9 ps, the other registers within the same window, the worst setup
   slack on clk_core is +8.8 ps;
-- each channel's clk_core pin arrives 11.1 ps early to 2.2 ps late against its target of 177.3 ps, and each SRAM
-  pair's feed within 2.7 ps of its target of 40 to 60 ps ahead of its bank's registers.
+- each channel's clk_core pin arrives 8.1 ps early to 2.2 ps late against its target of 177.3 ps, and each SRAM
+  pair's feed within 2.1 ps of its target, which the stage sets inside the 40 to 60 ps lead on its bank's registers.
 
 These are the tree stage's own figures. The clock report, sign-off and flat timing of the routed top remain for the
 next run.
