@@ -144,5 +144,20 @@ tree stage, on the placement estimate at SS:
 - each channel's clk_core pin arrives 8.1 ps early to 2.2 ps late against its target of 177.3 ps, and each SRAM
   pair's feed within 2.1 ps of its target, which the stage sets inside the 40 to 60 ps lead on its bank's registers.
 
-These are the tree stage's own figures. The clock report, sign-off and flat timing of the routed top remain for the
-next run.
+These are the tree stage's own figures at SS. The same stage's clock report, in a later build of the same scratch
+flow, gave the registers 306.9 to 336.7 ps at SS (skew 29.8 ps) and 181.7 to 205.5 ps at FF (skew 23.9 ps), and two
+items still short:
+
+- The SRAM leads are 56.3 to 59.2 ps at SS but 37.0 to 41.2 ps at FF, five pairs up to 3 ps under 40. A lead is the
+  difference of two paths that both shrink by about 40% from SS to FF, so it loses 17 to 24 ps, and the feeds need
+  less wire, or a target set from an FF measurement, to meet both corners.
+- The channel's insertion from its clk_core pin rose with the gates from 141.0 to 158.5 ps at a sharp edge (162.6 ps
+  at SS at a 15 ps edge), while cts_top.tcl and the clock report still take 145 ps. With 163 ps the channel pins read
+  3.8 to 12.4 ps late at SS and 5.4 to 13.6 ps late at FF (release 1.0: up to 30.4 ps). The hold-back of the register
+  tree still does not act, because the latest register (336.7 ps) is within 15 ps of its 340 ps guard. The constant
+  is to be taken from the next whole run.
+
+On the routed channel the shift-mode hold ECO's refusal was tried with 60 ps of extra hold uncertainty at two flops:
+37 buffers went in, one was refused (ahead of a D pin with 27.7 ps of setup) and routing ended with 0 violations. With
+every slack forced to 10 ps the stage refused 30 groups and stopped without writing a database, as it should. The
+clock report, sign-off and flat timing of the routed top remain for the next run.

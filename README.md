@@ -103,6 +103,8 @@ Release 1.1, open:
 - No whole sign-off run of 1.1 yet: `make signoff` from a clean checkout, `make own-signoff`, `make handoff` and
   `signoff run --release` remain, and with them the power goals (channel at most 3.9 mW, top at most 158 mW, the
   top's own logic at most 34.0 mW) and every release 1.0 target on the new layouts.
+- At the top's tree stage the SRAM leads are 37.0 to 41.2 ps at FF (five pairs up to 3 ps short of 40), and with the
+  channel's insertion re-measured at 163 ps the channel pins arrive up to 12.4 ps late (run record 15).
 - The clock trees through the gates, the SRAM pairs' lead of 40 to 60 ps at SS and FF, the channel pins' arrival at
   their target, and the shift-mode hold ECO judged against setup slacks taken after the functional hold ECO are in the
   flow but judged only as run record 15 states.
