@@ -14,7 +14,14 @@ $(eval $(call flow_stage,vmb_channel,7_1_grt.odb,$(FLOW_CHANNEL)/6_cts.odb,$(FLO
 # The router's own end, where a run that still has markers stops rather than spending hours on them.
 FLOW_ROUTE_ITERATIONS ?= 40
 $(eval $(call flow_stage,vmb_channel,7_route.odb,$(FLOW_CHANNEL)/7_1_grt.odb,FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/route.tcl,$(FLOW_DIR)/layers.tcl))
-$(eval $(call flow_stage,vmb_channel,8_final.odb,$(FLOW_CHANNEL)/7_route.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/finish.tcl))
+# On the routed channel with its wires extracted, the last hold misses at FF in functional mode, with scan_en free so
+# that the scan hops are repaired too, by slower twins where they suffice and otherwise by buffers, legalized and
+# routed again, as at the top. The first 1.1 layout left one such miss that the placement's hold stages could not
+# see: -0.2 ps at FF on the hop from the phy_clk register u_clock_gen/_17_, which its forwarding clocks 49 ps early,
+# to u_clock_gen/_20_/SI.
+$(eval $(call flow_stage,vmb_channel,7_route_rc.spef,$(FLOW_CHANNEL)/7_route.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/extract.tcl))
+$(eval $(call flow_stage,vmb_channel,7_3_repair.odb,$(FLOW_CHANNEL)/7_route.odb,FLOW_CORNER=FF FLOW_SPEF=$(CURDIR)/$(FLOW_CHANNEL)/7_route_rc.spef FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/eco_repair.tcl,$(FLOW_CHANNEL)/7_route_rc.spef $(FLOW_DIR)/layers.tcl $(FLOW_CHANNEL_SDC)))
+$(eval $(call flow_stage,vmb_channel,8_final.odb,$(FLOW_CHANNEL)/7_3_repair.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/finish.tcl))
 $(eval $(call flow_stage,vmb_channel,vmb_channel.gds,$(FLOW_CHANNEL)/8_final.odb,$(FLOW_KLAYOUT),$(FLOW_DIR)/gds.py))
 $(eval $(call flow_stage,vmb_channel,scan_chains.txt,$(FLOW_CHANNEL)/8_final.odb,$(FLOW_PYTHON),$(FLOW_DIR)/scan_chains.py))
 

@@ -103,13 +103,14 @@ estimate_parasitics -placement
 
 # MACRO FEEDS
 # Each channel's clk_core pin leads the top's registers by the channel's own mean insertion from that pin, so that its
-# registers arrive with the top's. On the routed channel at SS that is 141.0 ps from a sharp edge and 149.6 ps from
-# the 40 ps of its view, and the end buffer drives the pin at about 15 ps. Run 11 took 137 ps from the channel's clock
-# report, whose figures count the BUFx4 that its constraints put on the pin, and in flat timing its channels' registers
-# came 1 to 23 ps after the top's. Each SRAM pair leads its bank's registers by 40 to 60 ps at SS and at FF, for the
+# registers arrive with the top's. On the routed channel at SS that is 158.5 ps from a sharp edge and 167.2 ps from
+# the 40 ps of its view, and the end buffer drives the pin at about 15 ps (162.6 ps). The storage gates added 17.5 ps
+# to release 1.0's 141.0 ps from a sharp edge. Run 11 took 137 ps from the channel's clock report, whose figures count
+# the BUFx4 that its constraints put on the pin, and in flat timing its channels' registers came 1 to 23 ps after
+# the top's. Each SRAM pair leads its bank's registers by 40 to 60 ps at SS and at FF, for the
 # read cycle and the SRAMs' input hold at FF. The lead is set at SS, and it falls by 17 to 24 ps at FF in the feeds
 # below, so it is set near the top of the window.
-set channel_clock_latency 145.0
+set channel_clock_latency 163.0
 set sram_clock_lead 57.0
 
 # Arrivals here are the tree's own delays, as the clock report and the insertion limit take them, so the derates
@@ -353,10 +354,10 @@ foreach feed $feeds {
 # nearest the target, because a whole stage left the SRAM pairs of run record 14 up to 16 ps off, against a window of
 # 20 ps. A swapped master loses its nets' estimated wires until the next estimate, which takes 7 to 11 s here, so
 # each size is tried on every feed at once.
-# An end buffer keeps BUFx8 or more, for the edge at its pins, and an SRAM pair's end buffer may also take an LVT
+# An end buffer keeps BUFx4 or more, for the edge at its pins, and an SRAM pair's end buffer may also take an LVT
 # twin where even its strongest RVT size arrives late.
 set stage_sizes {2 3 4 5 6f 8 10 12 16f 24}
-set end_sizes {8 10 12 16f 24}
+set end_sizes {4 5 6f 8 10 12 16f 24}
 set errors [dict create]
 set candidates [dict create]
 foreach entry $tuned {

@@ -78,12 +78,14 @@ report_tns -min -digits 1
 # HOLD BY THRESHOLD SWAP
 # A few small misses are first mended by taking one cell of each failing path to its slower twin, which has the same
 # footprint and keeps every wire. Paths are taken to 2 ps, for what a new extraction may move. The cell is the one past
-# the startpoint with the most setup slack, which must stay at 50 ps or more.
+# the startpoint with the most setup slack, which must stay at 50 ps or more. A cell can go from SLVT to LVT in one
+# round and to RVT in a later one. In run record 14 five rounds took the functional miss from -5.6 to -1.9 ps and
+# the stage then needed 62 buffers and a whole detailed route (81 minutes), so it takes up to ten rounds.
 set slower_twin {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 set hold_swap_margin 2.0
 set db [ord::get_db]
 set hold_swaps 0
-for {set round 1} {$round <= 5 && [sta::worst_slack -min] < $hold_swap_margin} {incr round} {
+for {set round 1} {$round <= 10 && [sta::worst_slack -min] < $hold_swap_margin} {incr round} {
   # Every path's pins are read before any slack, since a query of setup slack frees the paths found for hold.
   set path_pins {}
   foreach path [find_timing_paths -path_delay min -slack_max $hold_swap_margin -group_path_count 1000 \
@@ -193,8 +195,10 @@ global_route -start_incremental
 #
 # In shift mode the resizer judges setup at the scan clock's period, so a new buffer is refused where the pins that it
 # drives, itself or through other new buffers, include one with under 50 ps of functional setup slack at SS. The
-# refused buffers are removed, the net that they were put on is kept from the resizer, and the repair runs again, at
-# most five times. A miss that only such a buffer would mend stops the stage.
+# refused buffers are removed, the net that they were put on is marked not to be touched, and the repair runs again,
+# at most five times. The resizer honours the mark on a net's driver but may still buffer its other loads, and after
+# many removals the incremental global route has stopped on GRT-0703, so a refused buffer that remains, or a hold
+# miss left behind by the refusals, stops the stage.
 set refusal_margin 50.0
 
 # New buffers from the first one on an existing net down to the existing pins that they drive, as
@@ -264,6 +268,9 @@ for {set round 1} {1} {incr round} {
     if {$message eq "RSZ-0060"} {
       set message "hold repair needs more than [expr {[dict size $cells_before] / 100}] buffers, 1% of the cells"
     }
+    if {$round > 1} {
+      set message "the repair after refused buffers stopped ($message)"
+    }
     error "eco_repair: $message"
   }
   if {$mode ne "shift"} {
@@ -308,7 +315,7 @@ for {set round 1} {1} {incr round} {
 if {[llength $kept_nets] > 0} {
   unset_dont_touch [get_nets $kept_nets]
   if {[sta::worst_slack -min] < 0.0} {
-    error [format "eco_repair: hold misses of %.1f ps remain in shift mode, which only buffers before pins under\
+    error [format "eco_repair: a hold miss of %.1f ps remains in shift mode, which only buffers before pins under\
       %.0f ps of functional setup would mend (nets %s)" [sta::worst_slack -min] $refusal_margin [join $kept_nets {, }]]
   }
 }

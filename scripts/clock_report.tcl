@@ -456,9 +456,9 @@ if {$crossing_failures > 0} {
 
 # MACRO CLOCK PINS
 if {$level eq "vmb_top"} {
-  # The channel's mean register insertion from its clk_core pin at a 15 ps edge, between its figures at a sharp edge
-  # (141.0 ps at SS, 89.0 at FF) and at the 40 ps of its view (149.6, 93.7), on the routed channel extracted
-  set channel_clock_latency [dict get {SS 145.0 FF 91.0} $corner]
+  # The channel's mean register insertion from its clk_core pin at a 15 ps edge, on the routed channel extracted
+  # (162.6 ps at SS, 99.2 at FF, with its storage gates)
+  set channel_clock_latency [dict get {SS 163.0 FF 99.0} $corner]
   set sram_lead_window {40.0 60.0}
 
   # Macro pins in timing
