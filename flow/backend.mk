@@ -97,9 +97,9 @@ flow-top-backend: $(FLOW_TOP)/vmb_top.gds $(FLOW_TOP)/scan_chains.txt $(FLOW_TOP
 
 # ECO STAGE CASES
 # The hold ECO must fail, writing no database, on a routed channel with a supply plate shorting its wires and on one
-# with a net whose wires and guides are gone. The routed channel meets hold at FF, and the stage keeps its wires when
-# nothing fails, so the cases read the functional constraints with 20 ps more hold uncertainty on clk_core
-# (tests/cases/eco_route_hold.sdc), which leaves misses that only hold buffers mend: the router then runs. Each case
+# with a net whose wires and guides are gone. The stage keeps the wires when nothing fails, so the cases read the
+# functional constraints with 20 ps more hold uncertainty on clk_core (tests/cases/eco_route_hold.sdc), which leaves
+# misses that only hold buffers mend on any routed channel: the router then runs. Each case
 # takes a whole detailed route, 30 to 50 minutes, so it runs outside CI.
 FLOW_ECO_CASES := $(FLOW_BUILD)/eco_cases
 FLOW_ECO_ENV = LEVEL=vmb_channel FLOW_SDC=$(CURDIR)/tests/cases/eco_route_hold.sdc FLOW_REPORTS=$(CURDIR)/$(FLOW_ECO_CASES)
