@@ -52,6 +52,45 @@ if {[info exists hold_margin]} {
   set_clock_uncertainty -hold $hold_margin $macro_pins
 }
 
+# FORWARDED CLOCK REGISTER
+# The tree clocks the register behind phy_clk about 49 ps ahead of its neighbours, and the flop after it in a scan
+# chain read hold at FF 11 ps worse on the routed wires than on placement's estimate (run record 16). A level may set
+# forward_hold_margin, the hold uncertainty of that flop's clock pin in place of the constraints' 8 ps.
+set phy_clk_port [[ord::get_db_block] findBTerm phy_clk]
+if {[info exists forward_hold_margin] && $phy_clk_port ne "NULL"} {
+  set net [$phy_clk_port getNet]
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [[$driver getMaster] isSequential]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$driver eq "NULL"} {
+    error "hold: no register drives phy_clk"
+  }
+  set successor_pins {}
+  foreach output [$driver getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend successor_pins [get_pins [[$iterm getInst] getName]/CLK]
+      }
+    }
+  }
+  puts "hold: [llength $successor_pins] scan successors of [$driver getName] at $forward_hold_margin ps of hold uncertainty"
+  if {[llength $successor_pins] > 0} {
+    set_clock_uncertainty -hold $forward_hold_margin $successor_pins
+  }
+}
+
 # PHY TRANSMIT OUTPUTS
 # A level may set phy_output_hold_margin, the hold uncertainty of the forwarded clocks, whose only hold checks are the
 # PHY transmit outputs. The channel alone read them at +2.6 ps at SS in run 11, and flat timing at -18.4 ps, because

@@ -41,3 +41,4 @@ set case_analysis_ports {scan_mode}
 # The PHY transmit outputs take 25 ps of hold uncertainty in the repair at FF, where the constraints give 8, so that
 # they still hold at SS and in the top, behind its port buffers (see hold.tcl).
 set phy_output_hold_margin 25
+set forward_hold_margin 20
