@@ -60,8 +60,7 @@ $(eval $(call flow_stage,vmb_top,7_route.odb,$(FLOW_TOP)/7_1_grt.odb,FLOW_ROUTE_
 # the same extraction, and the hold stages come last because run record 12's setup swaps, made after it, left one SRAM
 # input 1.1 ps short of hold at FF. The shift stage reads the functional stage's layout extracted again, and takes
 # each pin's functional setup slack at SS from that same layout (7_3_repair_setup.tsv), since the functional stage's
-# buffers and swaps move it. A new buffer costs a whole detailed route, since the router takes every net again from
-# its guides.
+# buffers and swaps move it. New buffers' nets are routed with every other wire kept (eco_repair.tcl, ROUTING).
 $(eval $(call flow_stage,vmb_top,7_route_rc.spef,$(FLOW_TOP)/7_route.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/extract.tcl))
 $(eval $(call flow_stage,vmb_top,7_2_eco.odb,$(FLOW_TOP)/7_route.odb,FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_route_rc.spef $(FLOW_OPENROAD),$(FLOW_DIR)/eco.tcl,$(FLOW_TOP)/7_route_rc.spef $(FLOW_DIR)/reports.tcl $(FLOW_TOP_FUNC_SDC)))
 $(eval $(call flow_stage,vmb_top,7_3_repair.odb,$(FLOW_TOP)/7_2_eco.odb,FLOW_CORNER=FF FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_route_rc.spef FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/eco_repair.tcl,$(FLOW_TOP)/7_route_rc.spef $(FLOW_DIR)/layers.tcl $(FLOW_TOP_FUNC_SDC)))

@@ -80,7 +80,7 @@ report_tns -min -digits 1
 # footprint and keeps every wire. Paths are taken to 2 ps, for what a new extraction may move. The cell is the one past
 # the startpoint with the most setup slack, which must stay at 50 ps or more. A cell can go from SLVT to LVT in one
 # round and to RVT in a later one. In run record 14 five rounds took the functional miss from -5.6 to -1.9 ps and
-# the stage then needed 62 buffers and a whole detailed route (81 minutes), so it takes up to ten rounds.
+# the stage then needed 62 buffers and a detailed route (81 minutes), so it takes up to ten rounds.
 set slower_twin {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 set hold_swap_margin 2.0
 set db [ord::get_db]
@@ -148,8 +148,7 @@ for {set round 1} {$round <= 10 && [sta::worst_slack -min] < $hold_swap_margin} 
 }
 
 # NOTHING MORE TO REPAIR
-# With no hold miss left at FF on the extracted wires, the routed database goes on with its wires as they are, since
-# a new cell here costs a whole detailed route.
+# With no hold miss left at FF on the extracted wires, the routed database goes on with its wires as they are.
 set worst_hold [sta::worst_slack -min]
 if {$worst_hold >= 0.0} {
   puts [format "eco_repair: no hold miss at FF (worst %.1f ps) after %d threshold swaps, the wires are kept" \
@@ -435,19 +434,56 @@ foreach net [$block getNets] {
   }
 }
 puts "eco_repair: $rerouted nets that were routed are routed again"
-global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
-# The router routes every net again from the guides kept in the database, not only the changed ones, so this costs
-# a whole detailed route. It can still stop on a pin of a net that this stage did not touch (DRT-1231, no access
-# point). That net then loses its wires too and the router runs again, at most three times and never twice for one
-# pin. Its log names the pin.
+# The incremental global route destroys the wires of every net when it ends, and the router then routes the whole
+# block again. The wires that stay are detached from their nets across it and attached again after.
+set kept_wires {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    $wire detach
+    lappend kept_wires $net $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+foreach {net wire} $kept_wires {
+  if {[$net getWire] ne "NULL"} {
+    error "eco_repair: the incremental global route gave [$net getName] new wires"
+  }
+  $wire attach $net
+}
+puts "eco_repair: [expr {[llength $kept_wires] / 2}] nets keep their wires"
+
+# The router is run one step at a time, with the pin access found above. The first step routes only the nets without
+# wires (rip-up mode 3) and keeps every other wire, though it still visits every tile. Its tiles are twice the usual
+# size, which halved its time on the channel. The later steps rip up only the nets at a violation (mode 0), as the
+# router's own last iterations do, with the marker cost doubled every seven steps. Step arguments: tile size in
+# global-route cells, offset, maze iterations, DRC, marker and fixed-shape costs, marker decay, rip-up mode and whether
+# guides are followed.
+#
+# A pin of a net that this stage did not touch can still lack an access point (DRT-1231). That net then loses its
+# wires too and the router runs again, at most three times and never twice for one pin. Its log names the pin.
 set drc_file $reports/${stage}_drc.rpt
 set retried_pins {}
+set offsets {-2 -5 0 -3 -6 -1 -4}
 for {set attempt 1} {1} {incr attempt} {
   file delete $drc_file
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_file -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) \
-                       -drc_report_iter_step 5 -verbose 1} message]
+  set failed [catch {
+    set start [clock seconds]
+    detailed_route -no_pin_access -single_step_dr -output_drc $drc_file -verbose 1
+    drt::step_dr 14 0 3 8 0 8 0.95 3 true
+    set violations [drt::detailed_route_num_drvs]
+    puts "eco_repair: routing step 1 routed the nets without wires, $violations violations"
+    for {set step 2} {$violations > 0 && $step <= $::env(FLOW_ROUTE_ITERATIONS)} {incr step} {
+      set marker_cost [expr {32 << (($step - 2) / 7)}]
+      drt::step_dr 7 [lindex $offsets [expr {($step - 2) % 7}]] 8 8 $marker_cost 8 0.95 0 true
+      set violations [drt::detailed_route_num_drvs]
+      puts "eco_repair: routing step $step repaired around violations, $violations violations"
+    }
+    drt::step_end
+    puts "eco_repair: detailed routing took [expr {[clock seconds] - $start}] s"
+  } message]
   set log [utl::teeStringEnd]
   if {!$failed} {
     break
