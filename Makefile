@@ -36,4 +36,4 @@ signoff:
 	$(MAKE) -j4 own-signoff
 
 signoff-channel: flow-channel-backend
-	signoff run signoff/vmb_channel.toml --record
+	signoff run signoff/vmb_channel.toml --record -j 3

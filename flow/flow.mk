@@ -1,10 +1,11 @@
 FLOW_DIR := flow
 FLOW_BUILD := build/flow
 FLOW_THREADS := 4
-FLOW_THREADS_vmb_channel := 4
-FLOW_THREADS_vmb_top := 8
+FLOW_THREADS_vmb_channel := 8
+FLOW_THREADS_vmb_top := 12
 
-# Each level runs at its own fixed thread count, so that its results repeat exactly.
+# Each level runs at its own fixed thread count, so that its results repeat exactly. The channel runs alone, ahead of
+# the top, and the top beside the channel's sign-off at three cores, on a machine of 15.
 flow_threads = $(subst FLOW_THREADS=$(FLOW_THREADS) ,FLOW_THREADS=$(FLOW_THREADS_$(1)) ,$(subst -threads $(FLOW_THREADS) ,-threads $(FLOW_THREADS_$(1)) ,$(2)))
 FLOW_KIT := $(FLOW_HOME)/platforms/asap7
 FLOW_STAMP := $(FLOW_DIR)/stamp.sh
