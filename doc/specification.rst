@@ -143,6 +143,9 @@ tree now ends each channel feed at a buffer just above the pin.
 The channel repairs its transmit outputs to 25 ps of hold at FF, where its constraints ask 8 ps, because behind the
 top's port buffers the same outputs read about 20 ps worse. The forwarded clock's port buffer drives the PHY's 10 fF
 and the data buffers drive 4 fF, and flat timing reads hold inside a block 4 to 6 ps worse than the block alone.
+The flop after the phy_clk register in its scan chain is repaired against 20 ps of hold uncertainty. That register is
+clocked about 49 ps ahead of the divider's other flops, and on the routed channel its hop read 11 ps worse than on
+placement's estimate (run record 16).
 
 Floorplan
 ---------
@@ -260,17 +263,23 @@ The top's tree feeds each channel's clk_core pin early enough that the channel's
 top's flops. SRAM clock pins are taken off the macro tree and clocked 40 to 60 ps ahead of their bank's registers, which
 helps the read cycle and the SRAMs' 50 ps input hold at the fast corner (R10).
 
-The tree's feeds leave a BUFx16f beside the clock mux. One BUFx24 trunk along the channels' north edges drives a
-BUFx16f just above each channel's clk_core pin, and one along the SRAM row drives a BUFx16f at the foot of each pair's
-gap, a few microns from both clock pins. Global routing keeps clocks on M4 to M6 only on nets that drive buffers, so
-each end's buffer also keeps its trunk on the clock layers. A channel's pin is held to the top's register mean less
-the channel's own mean insertion from the pin, 145 ps at SS for the edge that the end buffer gives, and each SRAM pair
-to 50 ps before its bank's registers. Each end that arrives early is delayed to its target by BUFx4 stages in front
-of its buffer. The flow repairs hold at the macros' inputs against 20 ps of uncertainty in place of 8.
+The tree's feeds leave a BUFx16f beside the clock mux. One BUFx24 trunk along the channels' north edges drives an end
+buffer just above each channel's clk_core pin, all SLVT. One LVT BUFx24 trunk along the SRAM row drives two RVT branch
+buffers, each beside its four pairs, and they drive an end buffer at the foot of each pair's gap, a few microns from
+both clock pins. Global routing keeps clocks on M4 to M6 only on nets that drive buffers, so each end's buffer also
+keeps its trunk on the clock layers. A channel's pin is held to the top's register mean less the channel's own mean
+insertion from the pin, 163 ps at SS (99 ps at FF) since revision 1.1's storage gates, and each SRAM pair to 57 ps
+before its bank's registers at SS, near the top of the window because the lead shrinks at FF. Each end that arrives
+early is delayed to its target by BUFx4 stages in front of its buffer, and the last stage or the end buffer then takes
+the size, BUFx4 to BUFx24, that brings its pins nearest the target. The flow repairs hold at the macros' inputs against
+20 ps of uncertainty in place of 8.
 
 On run record 12's routed top every SRAM pair leads its registers, by 26 to 58 ps at SS and 15 to 37 ps at FF. The
 channels' pins arrive 8 to 28 ps after their target at SS, because the register tree was not held back, and the core
-skew across the hierarchy is 46 ps (SS) against 100.
+skew across the hierarchy is 46 ps (SS) against 100. At revision 1.1's tree stage (run record 16) the SRAM feeds land
+within 3.2 ps of their targets at SS, while the channel pins arrive 4.1 to 12.7 ps late. The channel feed is SLVT
+throughout and arrives late at its best end-buffer size, and the register tree cannot be held back further under the
+350 ps insertion limit.
 
 Power
 -----

@@ -98,8 +98,8 @@ flow-top-backend: $(FLOW_TOP)/vmb_top.gds $(FLOW_TOP)/scan_chains.txt $(FLOW_TOP
 # The hold ECO must fail, writing no database, on a routed channel with a supply plate shorting its wires and on one
 # with a net whose wires and guides are gone. The stage keeps the wires when nothing fails, so the cases read the
 # functional constraints with 20 ps more hold uncertainty on clk_core (tests/cases/eco_route_hold.sdc), which leaves
-# misses that only hold buffers mend on any routed channel: the router then runs. Each case
-# takes a whole detailed route, 30 to 50 minutes, so it runs outside CI.
+# misses that only hold buffers mend on any routed channel: the router then runs. The supply plate keeps each of the
+# router's steps busy over the whole plate (87 minutes for six steps in run record 16), so the cases run outside CI.
 FLOW_ECO_CASES := $(FLOW_BUILD)/eco_cases
 FLOW_ECO_ENV = LEVEL=vmb_channel FLOW_SDC=$(CURDIR)/tests/cases/eco_route_hold.sdc FLOW_REPORTS=$(CURDIR)/$(FLOW_ECO_CASES)
 

@@ -139,7 +139,7 @@ with other runs sharing the machine.
 | `make flow`, `make flow-image` | both levels through placement; the layout pictures, from the routed databases |
 | `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF, SDC and crossing report under build/handoff, with a manifest |
 | `make crossing-report`, `make crossing-slack`, `make exceptions-count` | the crossing-register report, the slack between ratios and the exceptions' matches for doc/exceptions.rst |
-| `make flow-eco-cases` | the routed-database ECO's failing cases (outside CI, about an hour) |
+| `make flow-eco-cases` | the routed-database ECO's failing cases (outside CI, about 100 minutes) |
 
 `OWN_TOP_SOURCE=export` runs the top's own scripts on a netlist and estimated SPEF exported from the flow's newest top
 database, before the top has a sign-off run.
