@@ -34,4 +34,6 @@ top clean, shift-mode ECO     f807f8c  GDS          +8.6   0.0        +3.0 0    
 channel synthesis, gated      269e8e9  synthesis    -      -          -    -        -   1,700 um2  15
 top synthesis, gated          269e8e9  synthesis    -      -          -    -        -   8,137 um2  15
 channel, gated tree           269e8e9  GDS          +27.7  0.0        -0.2 0        0   2,167 um2  15
+channel, hold ECO             269e8e9  GDS          +28.8  0.0        +5.1 0        0   2,169 um2  16
+top gated, global route       269e8e9  global route -36.1  -          +8.5 0        -   10,642 um2 16
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======

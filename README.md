@@ -99,18 +99,32 @@ Release 1.1, closed so far (run record 15):
   159.300 um (52,852 um2, 56.0%). Both are die-area goals in the levels' configurations, beside the locked ceilings.
 - The utilization check now also fails a level more than one point under its target, with its failing case.
 
+Release 1.1, closed in run record 16:
+- The channel's hold at FF: its first 1.1 layout missed by 0.2 ps on the scan hop after the phy_clk register. The
+  channel now has the routed-database hold ECO stage, and its hold stages repair that register's scan successor
+  against 20 ps of uncertainty, which on a trial left the routed channel at +1.6 ps with no ECO buffer. The channel
+  built in this cache with the ECO (25 buffers) gave SIGNOFF PASS with --record: 3.13 mW against the 3.9 mW goal,
+  setup +28.8 ps, hold +5.1 ps (runs/signoff.csv).
+- The routed-database ECO routes only the changed nets. The incremental global route had been destroying every wire,
+  so each hold buffer cost a whole detailed route; on the channel the routing went from 38 to about 7 minutes with the
+  same result, and the ECO's failing cases still fail.
+- `make signoff` runs the channel's sign-off beside the top's flow and the own scripts four at a time, and the channel
+  runs at 8 threads and the top at 12.
+
 Release 1.1, open:
 - No whole sign-off run of 1.1 yet: `make signoff` from a clean checkout, `make own-signoff`, `make handoff` and
-  `signoff run --release` remain, and with them the power goals (channel at most 3.9 mW, top at most 158 mW, the
-  top's own logic at most 34.0 mW) and every release 1.0 target on the new layouts.
-- At the top's tree stage the SRAM leads are 37.0 to 41.2 ps at FF (five pairs up to 3 ps short of 40), and with the
-  channel's insertion re-measured at 163 ps the channel pins arrive up to 12.4 ps late (run record 15).
-- The clock trees through the gates, the SRAM pairs' lead of 40 to 60 ps at SS and FF, the channel pins' arrival at
-  their target, and the shift-mode hold ECO judged against setup slacks taken after the functional hold ECO are in the
-  flow but judged only as run record 15 states.
-- The channel's first layout of 1.1 (run record 15) meets its power goal at 3.13 mW and passes every sign-off check
-  but one: hold at FF misses by 0.2 ps on the scan hop from the forwarded-clock register, which is clocked about 49 ps
-  ahead of the divider's other flops, to the next flop of its chain. The channel has no routed-database hold ECO yet.
+  `signoff run --release` remain, and with them the top's power goals (at most 158 mW, its own logic at most
+  34.0 mW) and every release 1.0 target on the new layouts. The channel's figures in runs/signoff.csv are from this
+  cache's channel, built before the successor's margin, and the whole run will write them again.
+- The 1.1 top has been routed only in part (run record 16): at global route it has no overflow and misses setup by
+  36.1 ps at SS (port 3's request payload to bank pair 7's T4 fields), which the routed database's SLVT swaps must
+  take; its detailed routing is about twice as slow as release 1.0's; and it carries 3,130 hold buffers on scan
+  inputs, three times release 1.0's hold buffers, because the location-ordered chains hop between gated slices.
+- At the top's tree stage the SRAM feeds land within 3.2 ps of their targets at SS, but run record 15 read the leads
+  at 37.0 to 41.2 ps at FF (five pairs up to 3 ps short of 40), and the channel pins arrive 4.1 to 12.7 ps late
+  against the 163 ps insertion (run record 16). No clock report of a routed 1.1 top exists yet.
+- The shift-mode hold ECO judged against setup slacks taken after the functional hold ECO, and the ECO's new routing,
+  have not run at the top yet.
 - Top mutant 108, a new survivor of the request queue, is not answered (verification plan).
 - Not gated, as candidates for a later revision: the bank pairs' copies of the replay ranges (512 flops with no load
   condition that change on 0.1% of edges) and the signature unit's T2 hashes.
@@ -130,7 +144,7 @@ with other runs sharing the machine.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from the committed files to GDS, `signoff run` on the channel then the top, then `make own-signoff` |
+| `make signoff` | both levels from the committed files to GDS, `signoff run` on the channel (beside the top's flow) then the top, then `make own-signoff` |
 | `make flow-channel-backend`, `make flow-top-backend` | one level to GDS with its hand-off views |
 | `make own-signoff` | the own scripts on the sign-off outputs: reset and scan simulations, clock reports at SS and FF, flat timing, utilization, Vt share |
 | `make check-targets-final`, `make check-targets-final-top` | the floorplan and scan targets on the routed databases |
@@ -147,7 +161,8 @@ database, before the top has a sign-off run.
 Required tools: the machine's `signoff` command (the project's sign-off), OpenROAD, Yosys with read_slang, Verilator,
 Icarus Verilog, SymbiYosys with Yosys-SMTBMC and Yices, KLayout's Python module, Python 3.11, and the ASAP7 platform of
 OpenROAD-flow-scripts at $FLOW_HOME. build/ is a link to a cache folder and is never committed. A clean `make signoff`
-took 389.6 minutes on 15 cores in run 14, most of it in the top's three detailed routes.
+took 389.6 minutes on 15 cores in run 14, most of it in the top's three detailed routes; the ECO stages now route only
+the changed nets, and no whole run has been timed since.
 
 | Folder | Contents |
 |---|---|
