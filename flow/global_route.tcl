@@ -28,6 +28,10 @@ if {[info exists repair_max_fanout]} {
 }
 repair_design -slew_margin $grt_electrical_margin -cap_margin $grt_electrical_margin
 repair_timing -setup -setup_margin 5 -repair_tns 100
+
+# Setup repair also removes buffers (six on the 1.1 top), and the 1.1 top left this stage with one net of 184 um
+# behind a BUFx3 at 364 ps of slew at SS (418 ps extracted) against 320, so the electrical repair runs again after it.
+repair_design -slew_margin $grt_electrical_margin -cap_margin $grt_electrical_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_1_grt_congestion_repair.rpt
