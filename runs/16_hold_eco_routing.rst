@@ -114,7 +114,12 @@ hold, functional (FF)    13:30      3,192 hold buffers, worst hold +7.8 ps (rele
 hold, shift (FF)         13:32      20 hold buffers, worst hold +8.0 ps
 global route             13:58      no overflow, usage 25% (M2 33.5%, M4 33.2%); setup -77.6 ps before repair,
                                     -36.1 ps after it
-detailed route           running    38,857 violations after the first iteration, 10,669 after the second
+detailed route           16:41      38,857, 10,669, 9,516, 643, 30, 7, 3, 3 and 0 violations after its
+                                    iterations; 163 minutes
+setup swaps (SS)         16:45      3,333 and 51 cells to SLVT, 6,900 cells on SLVT in all; setup +10.9 ps;
+                                    two pins of one net still over the slew limit (418 ps against 320)
+hold ECO, func (FF)      running    -10.3 ps on the extraction; 12 swaps took it to -7.5 ps, then 44 hold
+                                    buffers (435 new cells in all) and the routing of the changed nets
 ======================== ========== ============================================================================
 
 The feeds at the tree stage, at SS on placement's estimate (6_1_tree_macros.txt):
@@ -140,18 +145,24 @@ Three findings bear on the next run:
   and the capture among the earliest gated ones (299.7 ps), and the path crosses most of the die's width. The routed
   database's setup swaps (7_2_eco) take such paths to SLVT cells, and in release 1.0 routing itself gained 20 to
   45 ps over global route.
-- Detailed routing is about twice as slow as release 1.0's (69 minutes in all): the first two iterations took 39 and
-  42 minutes beside other runs, and the third about 30 alone. Global routing shows no congestion, so the cause is
-  local. The next run gives the top 12 threads and the channel 8 (30b275b).
+- Detailed routing took 163 minutes, against release 1.0's 69: the first two iterations took 39 and 42 minutes beside
+  other runs, and the third about 30 alone. Global routing shows no congestion. The violations at the fifth
+  iteration lay in the response crossbar (x 215 to 237 um, y 95 to 104 um), M3 spacing to the supply straps and M2
+  end-of-line rules. The next run gives the top 12 threads and the channel 8 (30b275b).
+- The routed database meets setup at SS after the swaps (+10.9 ps), so routing gained what global route had missed.
+  One net, from a BUFx3 at the response crossbar (x 237 um) to port 0's response queue (x 53 um), 184 um long, stays
+  at 418 ps of slew at SS against 320 after its driver went to SLVT. It left the global route stage at 364 ps, after
+  the stage's setup repair, which also removes buffers (six here), so that stage now repairs slew again after its
+  setup repair (218547f, run on the channel's global route only).
 
 Not done
 --------
 
-- The top's detailed route had not ended when this record was written, so its ECO stages, sign-off, own scripts,
-  hand-off and the goals at the top are not judged yet. The next whole run (`make signoff` from a clean checkout with
+- The top's functional hold ECO was still routing when this record was written, so its shift ECO, sign-off, own
+  scripts, hand-off and the goals at the top are not judged yet. The next whole run (`make signoff` from a clean checkout with
   an empty cache) builds both levels with the committed flow, the channel with the successor's margin and both levels
   at their new thread counts, so none of this cache's databases carries over.
-- The ECO's new routing was run on the channel only. The top's two ECO stages have not run with it.
+- The ECO's new routing has run whole on the channel only.
 - The SRAM leads at FF and the channel pins' lateness stand as at the tree stage above; no clock report of a routed
   1.1 top exists yet.
 - The top's scan hold buffers (3,130) are not yet reduced by a stitch that follows clock arrival.

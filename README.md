@@ -116,15 +116,17 @@ Release 1.1, open:
   `signoff run --release` remain, and with them the top's power goals (at most 158 mW, its own logic at most
   34.0 mW) and every release 1.0 target on the new layouts. The channel's figures in runs/signoff.csv are from this
   cache's channel, built before the successor's margin, and the whole run will write them again.
-- The 1.1 top has been routed only in part (run record 16): at global route it has no overflow and misses setup by
-  36.1 ps at SS (port 3's request payload to bank pair 7's T4 fields), which the routed database's SLVT swaps must
-  take; its detailed routing is about twice as slow as release 1.0's; and it carries 3,130 hold buffers on scan
-  inputs, three times release 1.0's hold buffers, because the location-ordered chains hop between gated slices.
+- The 1.1 top has been routed once, in this cache (run record 16): no overflow at global route, 0 violations after
+  163 minutes of detailed routing (release 1.0: 69), setup +10.9 ps at SS after the SLVT swaps, and hold -10.3 ps at
+  FF before its hold ECO, whose run had not ended. One 184 um net stayed at 418 ps of slew against 320; the global
+  route stage now repairs slew after its setup repair, which had removed buffers. The top carries 3,130 hold buffers
+  on scan inputs, three times release 1.0's hold buffers, because the location-ordered chains hop between gated
+  slices.
 - At the top's tree stage the SRAM feeds land within 3.2 ps of their targets at SS, but run record 15 read the leads
   at 37.0 to 41.2 ps at FF (five pairs up to 3 ps short of 40), and the channel pins arrive 4.1 to 12.7 ps late
   against the 163 ps insertion (run record 16). No clock report of a routed 1.1 top exists yet.
-- The shift-mode hold ECO judged against setup slacks taken after the functional hold ECO, and the ECO's new routing,
-  have not run at the top yet.
+- The shift-mode hold ECO judged against setup slacks taken after the functional hold ECO has not run on a 1.1 top,
+  and the ECO's new routing has run whole on the channel only.
 - Top mutant 108, a new survivor of the request queue, is not answered (verification plan).
 - Not gated, as candidates for a later revision: the bank pairs' copies of the replay ranges (512 flops with no load
   condition that change on 0.1% of edges) and the signature unit's T2 hashes.
