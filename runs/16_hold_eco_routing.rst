@@ -119,8 +119,16 @@ detailed route           16:41      38,857, 10,669, 9,516, 643, 30, 7, 3, 3 and 
 setup swaps (SS)         16:45      3,333 and 51 cells to SLVT, 6,900 cells on SLVT in all; setup +10.9 ps;
                                     two pins of one net still over the slew limit (418 ps against 320)
 hold ECO, func (FF)      running    -10.3 ps on the extraction; 12 swaps took it to -7.5 ps, then 44 hold
-                                    buffers (435 new cells in all) and the routing of the changed nets
+                                    buffers (435 new cells in all); 5,576 nets to route, 76,078 kept; the first
+                                    routing step had reached 80% of the tiles after 11 minutes, with 2,009
+                                    violations
 ======================== ========== ============================================================================
+
+Of the 5,576 nets that the ECO routed again, 5,136 were flagged because a pin had no preferred access point: every
+one of them a pin of a channel or of an SRAM (278 in each bank pair, 728 in each channel). Macro pins carry no
+preferred access point in the database, so the stage routes those nets again every time. Leaving macro pins out of
+that check would cut the ECO's routing at the top to a few hundred nets. Release 1.0's ECO stages routed 5,190 and
+5,149 nets again for the same reason.
 
 The feeds at the tree stage, at SS on placement's estimate (6_1_tree_macros.txt):
 
@@ -166,3 +174,4 @@ Not done
 - The SRAM leads at FF and the channel pins' lateness stand as at the tree stage above; no clock report of a routed
   1.1 top exists yet.
 - The top's scan hold buffers (3,130) are not yet reduced by a stitch that follows clock arrival.
+- The ECO's access-point check still flags every macro pin (above).
