@@ -141,7 +141,7 @@ The test command, which .ci/run calls:
 It runs the reference model's self-test, the generated cases check, the clock-phase proof, the channel queues'
 equivalence proof with its failing case, the activity table's failing case, the four-state reset simulation of the RTL, the own scripts' failing cases, the channel through global placement with the flow's constraint
 checks, `signoff run --only lock,design,bench,coverage,mutants` on vmb_top, `signoff run --early` on both levels, and
-the floorplan and scan target checks with their failing cases. On a clean checkout of 1b575b7 it took 18.9 minutes,
+the floorplan and scan target checks with their failing cases. On a clean checkout of 218547f it took 21.7 minutes,
 with the top's detailed routing sharing the machine.
 
 | Target | What it does |
