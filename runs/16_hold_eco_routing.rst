@@ -120,8 +120,8 @@ setup swaps (SS)         16:45      3,333 and 51 cells to SLVT, 6,900 cells on S
                                     two pins of one net still over the slew limit (418 ps against 320)
 hold ECO, func (FF)      running    -10.3 ps on the extraction; 12 swaps took it to -7.5 ps, then 44 hold
                                     buffers (435 new cells in all); 5,576 nets to route, 76,078 kept; the first
-                                    routing step had reached 80% of the tiles after 11 minutes, with 2,009
-                                    violations
+                                    routing step took about 14 minutes and left 2,507 violations, and the
+                                    second was still running 10 minutes later when this record was written
 ======================== ========== ============================================================================
 
 Of the 5,576 nets that the ECO routed again, 5,136 were flagged because a pin had no preferred access point: every
