@@ -146,3 +146,11 @@ max = 34.0
 [[goal]]
 figure = "die_area_um2"
 max = 52852.0
+
+# EXTRA BENCHES
+# A local read and a committed-cycle write of one bank held in each entry of every lane's request queue
+[[extra_bench]]
+top = "vmb_order_tb"
+files = ["tb/vmb_flit_pkg.sv", "tests/bench_order/vmb_order_tb.sv"]
+plusargs = ["+test=r9_held_write"]
+timescale = "1ns/1ps"
