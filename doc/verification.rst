@@ -137,11 +137,31 @@ vmb_channel 9 of 9    100% of lines, 98.7% of branches 30 of 30, 19 of 20       
 The draw includes two of the new storage: top 19, a TX entry's gate latch stuck at 0 (stuck shut), and top 22, a
 gated TX entry flop's bit stuck at 1, both caught by link. Top 11 and top 91 are the survivors of release 1.0, and
 channel 102 is release 1.0's channel 100 under a new number (see `Surviving mutants`_). Top 108 is new because the
-request queue's text changed, and it is not answered: it holds same_bank at valid and not freed, so a new entry waits
-for every older entry of its source whatever the bank, and a remote write stops being the youngest of its bank when a
-write to any bank is enqueued. The bench's runs pass on it, the workload at 3.000 accesses per cycle. We have not
-worked out whether a sequence exists where it lets a local read pass an older remote write of its bank, and the
-locked bench cannot be extended, so it stays listed as a survivor within the bar.
+request queue's text changed. It sticks the bank compare of same_bank at 1 in entry 2 of channel 2's request queue, and
+the locked runs pass on it, the workload at 3.000 accesses per cycle.
+
+We answered top 108 with a second bench of vmb_top (`Held-write bench`_), which signoff/vmb_top.toml adds as an
+extra bench. ``signoff run signoff/vmb_top.toml --only lock,design,bench,coverage,mutants -j 2``, on the same RTL and
+locked bench with the extra bench added and its own output folder, gave:
+
+=========== ================================ =========================================== =========================
+Check       Result                           Figures                                     Survivors
+=========== ================================ =========================================== =========================
+lock        pass
+design      pass
+bench       pass                             9 of 9, the locked runs (an extra bench is
+                                             not part of this check), 3.000 accesses per
+                                             cycle
+coverage    pass                             100% of lines, 99.7% of branches, as before
+mutants     pass                             29 of 30 over all modules, 19 of 20 in      top 11, top 91
+                                             control logic
+=========== ================================ =========================================== =========================
+
+Top 108 is caught by the extra bench's run (``vmb_order_tb.test=r9_held_write`` in mutants.csv), and the draw is
+otherwise the one above. The mutants check took 1,124 s with two cores, against 751 s for the locked bench alone.
+An extra bench does not count at a release, where signoff gives the control figure by the locked bench alone (90%, 18
+of 20). That is still above the bar of 14 of 20. The channel's configuration reads nothing that changed, so its check
+was not run again.
 
 The netlist runs (gatesim), equivalence and the scan shift simulation of revision 1.1 need its layouts and are not
 recorded here yet. The four-state reset simulation of the RTL passes (``make reset-sim``).
@@ -347,6 +367,34 @@ is every second edge. The framer's started register then misses edge 20 and rise
 edge 22 in every channel and phase alike. The earlier check compared channels and phases only with each other and
 passed on that fault. The check of exact edges fails on it (`Faulted copies`_).
 
+Held-write bench
+----------------
+
+tests/bench_order/vmb_order_tb.sv is a second testbench of vmb_top, listed as an extra bench in
+signoff/vmb_top.toml, so that signoff's coverage and mutants checks run it beside vmb_tb. It drives the design only
+through its ports. It has its own link partners, built on tb/vmb_flit_pkg.sv, and a local port driver, and it checks
+the R9 rule of :doc:`replay` (Pipeline) at the ports. A local read of a line must return the word of a committed-cycle
+remote write to that line that the top took before it, and a read that returns the older word must be followed by a
+squash.
+
+Its one run, test=r9_held_write, takes each lane in turn, with the other lanes up and idle:
+
+- After both resets the partner frees no receive entry and sends 64 reads of bank 2. The top takes accesses until the
+  lane's response entries, the channel's transmit queue and the partner's receive queue are full and the 8 entries of
+  the channel request queue are taken. The freed counts in the channel's flits give the accesses taken (40 on every
+  lane), and the fill is that number less 8 (32).
+- For each k from 0 to 6, both resets again. The partner sends the fill, waits 64 cycles for its grants, and then sends
+  k reads of bank 2, a committed-cycle write W1 to line 645 (bank 5) and a write W2 to line 646 (bank 6). The queue is
+  empty before them and issues nothing without response credit, so W1 waits in entry k and W2 in entry k + 1.
+- Once the freed counts show both writes taken, and 16 cycles later, the local port reads line 645. The partner frees
+  its entries 200 cycles after that.
+
+Every case checks that the local read returns W1's word, that no lf_squash comes, that every remote access is answered
+(reads with word 0, writes with stamp 0) and that a second local read after W1's response returns W1's word. The run
+fails if no case held the local read until the partner freed its entries, because a change of queue sizes would leave
+no write held. On the RTL every one of the 28 cases holds the read, which is answered 17 or 21 cycles after the
+release. The run is about 23,000 cycles and takes 0.5 to 0.9 s.
+
 Review findings and replay decisions
 ------------------------------------
 
@@ -367,7 +415,8 @@ R7 scrubber starvation     stamps: r7_single_bank_advances, r7_squash_burst; cas
 R8 link reset with full    link: r8_link_reset_full_queue; resets: reset_link_answered_then_lost
 queues
 R9 lookup behind the queue squash: r9_squash_latency (lf_squash at most 8 cycles after the partner drives the
-                           flit with the bank idle, and at most 2 cycles later with bank 3 held)
+                           flit with the bank idle, and at most 2 cycles later with bank 3 held); vmb_order_tb:
+                           r9_held_write (a local read does not pass a held remote write of its line)
 R10, R11                   placed timing runs, not the testbench
 R13 seed change            config: r13_seed_change, config_false_hit
 Decision 1                 cases: init_power_up, trace_pipeline_c1; resets: every core reset
@@ -604,6 +653,10 @@ top 99          clk_test of the clock mux stuck at 0                   caught by
                                                                        pattern 0000
 top 104         one channel's source_pointer never moves, so it takes  caught by order (fairness_banks): lane 3's
                 the lowest of its granted banks                        read of bank 7 not answered in 2,000 cycles
+top 108         bank compare of same_bank stuck at 1 in entry 2 of     caught by vmb_order_tb (r9_held_write): lane
+                channel 2's request queue                              2, 2 reads ahead: a local read of line 645
+                                                                       returns 00000000000000, not the word of the
+                                                                       write that the lane reported taken before it
 channel 0       bit 2 of the framer's outstanding count inverted       caught by link (link_credit_use): 8 responses
                                                                        held where the credit allows 12
 channel 2       rx_gearbox word_valid stuck at 1                       caught by link (link_valid_low): freed count
@@ -641,6 +694,16 @@ is low after E, and the port register, which samples that half period at E + 1, 
 high. The register that holds the configuration fields is loaded without
 link_up_q, but vmb_config reads it only together with config_valid, which loads it again. The bench drives vmb_top
 and does not reach inside it, so no run can see this mutant.
+
+Top 108 has two effects in channel 2's queue. Every entry written while entry 2 is occupied waits for entry 2
+whatever its bank. The interface allows this order, since requests to different banks may be answered in any order,
+and the ports show it only as later responses, which the interface does not bound. A write in entry 2 also stops
+being the youngest write of its bank when a write to any bank is enqueued. A local read of that bank enqueued
+afterwards then records no wait for it and can be granted first. The write looked up the signatures before the read
+was inserted, so no squash follows, and the run-ahead cycle reads the word from before a committed-cycle write. The
+locked scoreboard accepts either word for a local read while a remote write of its line is in flight, because it does
+not see when the top took the write (`What is checked`_), so only a bench that knows the write was taken first can
+see it.
 
 Top 11 is not answered. With two or three responses in a channel's response queue while one is on the port, the
 mutant launches the next one a half period late. Its only effect is the time at which a response reaches the
