@@ -127,7 +127,9 @@ Release 1.1, open:
   against the 163 ps insertion (run record 16). No clock report of a routed 1.1 top exists yet.
 - The shift-mode hold ECO judged against setup slacks taken after the functional hold ECO has not run on a 1.1 top,
   and the ECO's new routing has run whole on the channel only.
-- Top mutant 108, a new survivor of the request queue, is not answered (verification plan).
+- Top mutant 108, a survivor of the request queue, is caught by a second bench of vmb_top run as an extra bench in
+  the coverage and mutants checks. At a release only the locked bench counts, and there it stays a survivor within the
+  bar (verification plan).
 - Not gated, as candidates for a later revision: the bank pairs' copies of the replay ranges (512 flops with no load
   condition that change on 0.1% of edges) and the signature unit's T2 hashes.
 - The top's detailed routing needs about 27 GB, so two top runs cannot route side by side on a 47 GB machine.
