@@ -394,12 +394,17 @@ global_connect
 # PIN ACCESS
 # The router's own pin access runs before any wire is taken out. A new cell with a pin that it cannot reach stops the
 # stage. An unchanged cell's pin without an access point gets its net routed again, since the router otherwise stops
-# on it (DRT-1231) well into detailed routing.
+# on it (DRT-1231) well into detailed routing. Macros are left out: the database keeps no preferred access point for
+# their pins, and the router reaches them without one, so at the top every net to an SRAM or a channel had been
+# routed again (5,136 of 5,401 in the first 1.1 sign-off run).
 pin_access
 set new_names [lmap inst $new_cells {$inst getName}]
 set blocked_new {}
 set blocked_nets {}
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL" || [llength [$iterm getPrefAccessPoints]] > 0} {
       continue
@@ -462,7 +467,8 @@ puts "eco_repair: [expr {[llength $kept_wires] / 2}] nets keep their wires"
 # guides are followed.
 #
 # A pin of a net that this stage did not touch can still lack an access point (DRT-1231). That net then loses its
-# wires too and the router runs again, at most three times and never twice for one pin. Its log names the pin.
+# wires too and the router runs again, at most six times and never twice for one pin. Its log names the pin. The
+# first 1.1 sign-off run met two such pins at the top, scan-enable inputs of unchanged flops.
 set drc_file $reports/${stage}_drc.rpt
 set retried_pins {}
 set offsets {-2 -5 0 -3 -6 -1 -4}
@@ -488,7 +494,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin] || $pin in $retried_pins} {
+  if {$attempt >= 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin] || $pin in $retried_pins} {
     error "eco_repair: detailed routing failed on attempt $attempt: $message"
   }
   lappend retried_pins $pin
