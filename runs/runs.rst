@@ -36,4 +36,8 @@ top synthesis, gated          269e8e9  synthesis    -      -          -    -    
 channel, gated tree           269e8e9  GDS          +27.7  0.0        -0.2 0        0   2,167 um2  15
 channel, hold ECO             269e8e9  GDS          +28.8  0.0        +5.1 0        0   2,169 um2  16
 top gated, global route       269e8e9  global route -36.1  -          +8.5 0        -   10,642 um2 16
+channel, 1.1 sign-off run     269e8e9  GDS          +28.1  0.0        +1.6 0        0   2,167 um2  17
+top release run, global route 269e8e9  global route -36.7  -          +17  0        -   10,654 um2 17
+top release run, hold ECO     269e8e9  ECO failed   +10.7  0.0        -3.5 -        223 -          17
+top, scan order by gate       269e8e9  global route -39.7  -          +17  0        -   10,444 um2 18
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======

@@ -28,8 +28,8 @@ signed off.
 
 **Release 1.1 is in progress: clock gating of held storage.** The plan's revision 1.1 gates the queue entries and the
 large pipeline and local-port register groups, removes the queues' recirculating muxes and shrinks both outlines to the
-targets' utilization. Nothing of 1.1 is signed off yet; what is done and what is open is listed under "What is closed
-and what is open".
+targets' utilization. The channel is signed off in 1.1's first whole run (run record 17) and the top is not; what is
+done and what is open is listed under "What is closed and what is open".
 
 The floorplan departs from the requirements in one point: the channels stand one row above a band of eight standard-cell
 rows along the south edge instead of abutting it, because a channel on the edge leaves no room for the port buffers that
@@ -104,32 +104,41 @@ Release 1.1, closed in run record 16:
   channel now has the routed-database hold ECO stage, and its hold stages repair that register's scan successor
   against 20 ps of uncertainty, which on a trial left the routed channel at +1.6 ps with no ECO buffer. The channel
   built in this cache with the ECO (25 buffers) gave SIGNOFF PASS with --record: 3.13 mW against the 3.9 mW goal,
-  setup +28.8 ps, hold +5.1 ps (runs/signoff.csv).
+  setup +28.8 ps, hold +5.1 ps.
 - The routed-database ECO routes only the changed nets. The incremental global route had been destroying every wire,
   so each hold buffer cost a whole detailed route; on the channel the routing went from 38 to about 7 minutes with the
   same result, and the ECO's failing cases still fail.
 - `make signoff` runs the channel's sign-off beside the top's flow and the own scripts four at a time, and the channel
   runs at 8 threads and the top at 12.
 
+Release 1.1, closed in run records 17 and 18:
+- The channel in the first whole 1.1 run (`make signoff` from a clean checkout with an empty cache, run record 17):
+  SIGNOFF PASS with --record, 27 checks: 3.13 mW against the 3.9 mW goal, setup +28.1 ps, hold +1.6 ps, cell area
+  2,167.2 um2 in a die of 3,338.5 um2 (runs/signoff.csv, channel rows).
+- The routed-database ECO leaves macros out of its access-point check (094a275). That check had sent every net to an
+  SRAM or a channel back to the router; at the top the ECO now routes 276 nets again instead of 5,401, and its first
+  routing step leaves 487 violations instead of 4,479.
+- Scan chains keep each storage gate's flops together (run record 18). On the 1.1 top's placement this took the
+  functional hold buffers from 3,386 to 574 and the cells at global route from 78,328 to 75,511, with setup at
+  global route -39.7 ps against -36.7 and no overflow. Neither level has been routed with it yet.
+- Top mutant 108, a survivor of the request queue, is caught by a second bench of vmb_top run as an extra bench in
+  the coverage and mutants checks. At a release only the locked bench counts, and there it stays a survivor within the
+  bar (verification plan).
+
 Release 1.1, open:
-- No whole sign-off run of 1.1 yet: `make signoff` from a clean checkout, `make own-signoff`, `make handoff` and
-  `signoff run --release` remain, and with them the top's power goals (at most 158 mW, its own logic at most
-  34.0 mW) and every release 1.0 target on the new layouts. The channel's figures in runs/signoff.csv are from this
-  cache's channel, built before the successor's margin, and the whole run will write them again.
-- The 1.1 top has been routed once, in this cache (run record 16): no overflow at global route, 0 violations after
-  163 minutes of detailed routing (release 1.0: 69), setup +10.9 ps at SS after the SLVT swaps, and hold -10.3 ps at
-  FF before its hold ECO, whose run had not ended. One 184 um net stayed at 418 ps of slew against 320; the global
-  route stage now repairs slew after its setup repair, which had removed buffers. The top carries 3,130 hold buffers
-  on scan inputs, three times release 1.0's hold buffers, because the location-ordered chains hop between gated
-  slices.
+- The top is not signed off. Run record 17's top routed clean in 90 minutes (setup +10.7 ps at SS after the SLVT
+  swaps), but its functional hold ECO stopped with 223 routing violations that the router's later steps left alone,
+  so the shift ECO, the top's sign-off, `make own-signoff`, `make handoff` and `signoff run --release` at the top did
+  not run. With them the top's power goals (at most 158 mW, its own logic at most 34.0 mW) and every release 1.0
+  target on the new top stay open. A fix that rips up every net of a remaining marker and routes it again is being
+  tried on that run's cache.
+- That run was restarted once in its cache for the ECO change, and the scan order changed after it, so the whole run
+  that closes 1.1 is still to come: `make signoff` from a clean checkout with an empty cache.
 - At the top's tree stage the SRAM feeds land within 3.2 ps of their targets at SS, but run record 15 read the leads
   at 37.0 to 41.2 ps at FF (five pairs up to 3 ps short of 40), and the channel pins arrive 4.1 to 12.7 ps late
   against the 163 ps insertion (run record 16). No clock report of a routed 1.1 top exists yet.
 - The shift-mode hold ECO judged against setup slacks taken after the functional hold ECO has not run on a 1.1 top,
-  and the ECO's new routing has run whole on the channel only.
-- Top mutant 108, a survivor of the request queue, is caught by a second bench of vmb_top run as an extra bench in
-  the coverage and mutants checks. At a release only the locked bench counts, and there it stays a survivor within the
-  bar (verification plan).
+  and the ECO's routing of changed nets has completed on the channel only.
 - Not gated, as candidates for a later revision: the bank pairs' copies of the replay ranges (512 flops with no load
   condition that change on 0.1% of edges) and the signature unit's T2 hashes.
 - The top's detailed routing needs about 27 GB, so two top runs cannot route side by side on a 47 GB machine.
