@@ -88,29 +88,70 @@ for inst in flops:
             second_stage[first.getName()] = second.getName()
 followers = set(second_stage.values())
 
+# STORAGE GATES
+# The flops behind one storage gate share a leaf of the tree, and a scan hop between two leaves meets their skew with
+# almost no delay in between, which costs a hold buffer. Each gate's flops are therefore kept together in their chain.
+def storage_gate(net):
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    if len(drivers) != 1:
+        return None
+    driver = drivers[0].getInst()
+    if not driver.getMaster().getName().startswith("ICG") or any(f"/{gate}/" in driver.getName() for gate in DIVIDER_GATES):
+        return None
+    return driver.getName()
+
+
+clock_nets = {inst.findITerm("CLK").getNet().getName(): inst.findITerm("CLK").getNet() for inst in flops}
+net_gate = {name: storage_gate(net) for name, net in clock_nets.items()}
+gate_of = {inst.getName(): net_gate[inst.findITerm("CLK").getNet().getName()] for inst in flops}
+
+# UNITS
+# A unit is one storage gate's flops, or one ungated flop with its synchronizer's second stage, if any.
+units = {}
+for inst in flops:
+    if inst.getName() in followers:
+        continue
+    gate = gate_of[inst.getName()]
+    key = ("gate", gate) if gate is not None else ("flop", inst.getName())
+    units.setdefault(key, []).append(inst)
+for key, members in units.items():
+    clocks = {domain[inst.getName()] for inst in members}
+    if len(clocks) != 1:
+        raise SystemExit(f"scan_stitch: the flops of {key[1]} are on {', '.join(sorted(clocks))}")
+
+
+def unit_center(members):
+    points = [center(inst) for inst in members]
+    return sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)
+
+
+def unit_size(members):
+    return sum(2 if inst.getName() in second_stage else 1 for inst in members)
+
+
+centers = {key: unit_center(members) for key, members in units.items()}
+
 # CHAINS BY LOCATION
-# Flops are split into vertical stripes of equal count, one a chain, taken west to east in the order of their
-# scan_in pins. Each chain runs down its stripe and back in bands of rows, one clock domain after the other, so that a
-# chain changes domain at most twice. Domain changes need no lockup latch, because the tree brings core and divided
-# sinks within the skew limit and hold repair covers the rest.
+# Units are split into vertical stripes of about equal flop count, one a chain, taken west to east in the order of
+# their scan_in pins. Each chain runs down its stripe and back in bands of rows, one clock domain after the other, so
+# that a chain changes domain at most twice. Domain changes need no lockup latch, because the tree brings core and
+# divided sinks within the skew limit and hold repair covers the rest.
 rows = block.getRows()
 row_height = rows[0].getSite().getHeight()
 band_height = BAND_ROWS * row_height
-leaders = sorted((inst for inst in flops if inst.getName() not in followers), key=lambda inst: center(inst)[0])
-counts = [0] * CHAINS
+ordered_units = sorted(units, key=lambda key: centers[key][0])
 total = len(flops)
-for index in range(CHAINS):
-    counts[index] = total // CHAINS + (1 if index < total % CHAINS else 0)
 
 stripes = []
 start = 0
+placed = 0
 for index in range(CHAINS):
     members = []
-    size = 0
-    while start < len(leaders) and (size < counts[index] or index == CHAINS - 1):
-        inst = leaders[start]
-        members.append(inst)
-        size += 2 if inst.getName() in second_stage else 1
+    target = total * (index + 1) / CHAINS
+    while start < len(ordered_units) and (placed < target or index == CHAINS - 1):
+        key = ordered_units[start]
+        members.append(key)
+        placed += unit_size(units[key])
         start += 1
     stripes.append(members)
 
@@ -118,23 +159,35 @@ chain_ports = sorted(range(CHAINS), key=lambda index: port_x(f"scan_in[{index}]"
 top = block.getCoreArea().yMax()
 
 
-def serpentine(members, downward):
-    def key(inst):
-        x, y = center(inst)
-        band = int((top - y) // band_height) if downward else int(y // band_height)
-        return band, x if band % 2 == 0 else -x
-    return sorted(members, key=key)
+def serpentine_key(point, downward):
+    x, y = point
+    band = int((top - y) // band_height) if downward else int(y // band_height)
+    return band, x if band % 2 == 0 else -x
+
+
+def nearest_path(members, start):
+    """The members from the one nearest the start, each followed by the nearest one left."""
+    left = {inst.getName(): center(inst) for inst in members}
+    path = []
+    point = start
+    while left:
+        name = min(left, key=lambda name: abs(left[name][0] - point[0]) + abs(left[name][1] - point[1]))
+        point = left.pop(name)
+        path.append(by_name[name])
+    return path
 
 
 chains = {}
-for stripe, members in zip(chain_ports, stripes):
+for stripe, keys in zip(chain_ports, stripes):
     order = []
     downward = True
     for clock in DOMAIN_ORDER:
-        group = [inst for inst in members if domain[inst.getName()] == clock]
+        group = [key for key in keys if domain[units[key][0].getName()] == clock]
         if not group:
             continue
-        order.extend(serpentine(group, downward))
+        for key in sorted(group, key=lambda key: serpentine_key(centers[key], downward)):
+            start = center(order[-1]) if order else centers[key]
+            order.extend(nearest_path(units[key], start))
         downward = not downward
     stitched = []
     for inst in order:
@@ -187,7 +240,10 @@ for index in range(CHAINS):
     changes = sum(1 for first, second in zip(members, members[1:]) if domain[first.getName()] != domain[second.getName()])
     length = sum(abs(center(first)[0] - center(second)[0]) + abs(center(first)[1] - center(second)[1])
                  for first, second in zip(members, members[1:])) / dbu
-    print(f"scan_stitch: chain {index}: {len(members)} flops, {changes} domain changes, {length:.0f} um from flop to flop, "
+    hops = sum(1 for first, second in zip(members, members[1:])
+                 if gate_of[first.getName()] != gate_of[second.getName()] or gate_of[first.getName()] is None)
+    print(f"scan_stitch: chain {index}: {len(members)} flops, {changes} domain changes, {hops} hops between units, "
+          f"{length:.0f} um from flop to flop, "
           f"ends on {members[-1].getName()}")
 print(f"scan_stitch: {len(second_stage)} synchronizers kept in order: "
       + ", ".join(f"{first} -> {second}" for first, second in second_stage.items()))
