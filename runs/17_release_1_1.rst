@@ -84,6 +84,10 @@ setup slack, func SS       +18.1 ps        +28.1 ps
 hold slack, FF             +4.8 ps         +1.6 ps
 ========================== =============== ===============
 
+`signoff run signoff/vmb_channel.toml --release` on the same outputs, with its own output folder, also passed:
+
+    SIGNOFF PASS vmb_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
 The power goal (at most 3.9 mW) and the die-area goal pass. The hold slack is the scan hop that run record 16 found,
 now met by the hold stages' margin on the phy_clk register's successor rather than by an ECO buffer.
 

@@ -114,7 +114,8 @@ Release 1.1, closed in run record 16:
 Release 1.1, closed in run records 17 and 18:
 - The channel in the first whole 1.1 run (`make signoff` from a clean checkout with an empty cache, run record 17):
   SIGNOFF PASS with --record, 27 checks: 3.13 mW against the 3.9 mW goal, setup +28.1 ps, hold +1.6 ps, cell area
-  2,167.2 um2 in a die of 3,338.5 um2 (runs/signoff.csv, channel rows).
+  2,167.2 um2 in a die of 3,338.5 um2 (runs/signoff.csv, channel rows). `signoff run --release` on the same outputs
+  passed too (28 checks).
 - The routed-database ECO leaves macros out of its access-point check (094a275). That check had sent every net to an
   SRAM or a channel back to the router; at the top the ECO now routes 276 nets again instead of 5,401, and its first
   routing step leaves 487 violations instead of 4,479.
@@ -152,8 +153,8 @@ The test command, which .ci/run calls:
 It runs the reference model's self-test, the generated cases check, the clock-phase proof, the channel queues'
 equivalence proof with its failing case, the activity table's failing case, the four-state reset simulation of the RTL, the own scripts' failing cases, the channel through global placement with the flow's constraint
 checks, `signoff run --only lock,design,bench,coverage,mutants` on vmb_top, `signoff run --early` on both levels, and
-the floorplan and scan target checks with their failing cases. On a clean checkout of 218547f it took 21.7 minutes,
-with the top's detailed routing sharing the machine.
+the floorplan and scan target checks with their failing cases. On a clean checkout of 6294404 it took 14.9 minutes,
+with a top routing run sharing the machine.
 
 | Target | What it does |
 |---|---|
