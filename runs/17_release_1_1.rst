@@ -98,8 +98,9 @@ Of the 223 markers, 109 pair a net of a new hold buffer (net23xxx) with a kept n
 are not new, such as lf_req_data[28] and scan_in[16] on M7 (six markers). The steps after the fourth visit no tile,
 so the router sees nothing that it may rip up there. The likely cause is that the kept wires have no guides after the
 incremental global route, and the router treats them as fixed, so a marker between a kept wire and a new one is left
-once the new net has tried its ways round. This is not yet confirmed. A fix that rips up every net of a remaining
-marker and gives it guides again is being tried on this run's cache, from its 7_2_eco database.
+once the new net has tried its ways round. This is not yet confirmed. The next step is an ECO that rips up every net
+of a remaining marker and routes it again; a first version was started on this run's cache, from its 7_2_eco
+database, and had given no result when this record was written.
 
 Not done
 --------
