@@ -96,16 +96,21 @@ The stalled steps
 
 Of the 223 markers, 109 pair a net of a new hold buffer (net23xxx) with a kept net, and the others pair two nets that
 are not new, such as lf_req_data[28] and scan_in[16] on M7 (six markers). The steps after the fourth visit no tile,
-so the router sees nothing that it may rip up there. The likely cause is that the kept wires have no guides after the
-incremental global route, and the router treats them as fixed, so a marker between a kept wire and a new one is left
-once the new net has tried its ways round. This is not yet confirmed. The next step is an ECO that rips up every net
-of a remaining marker and routes it again; a first version was started on this run's cache, from its 7_2_eco
-database, and had given no result when this record was written.
+so the router sees nothing that it may rip up there. A trial on a copy of this run's cache ruled out two causes. Every routed net has guides (804,567 in 7_2_eco.odb),
+and only 8 of the 166 distinct markers lie between two nets that the stage did not route again, six of them between
+clock root nets and the supplies. Taking the wires off all 125 nets named in the markers and routing them again, twice,
+gave 783, 244, 223 and 522, 233, 223 violations, and a marker report byte for byte the same as the first. So the
+markers come from something that stays when those wires are gone. 105 of the 166 lie within 0.15 um of the first
+step's tile edges (every 7.98 um), against about 7% by chance. The track assignment and the access points that the
+stage fixes before removing any wire are the other candidates, and the router's source was not read to tell them
+apart. That change gained nothing and was not kept. Untried: the later steps in another rip-up mode, the first step
+at another tile offset, and a DRC report after every step.
 
 Not done
 --------
 
 - The top's two hold ECOs, its GDS and views, its sign-off, `make own-signoff`, `make handoff` and the top's
   `signoff run --release`. The top's power goals and every release 1.0 target at the top stay unjudged.
+- The marker rip-up trial above; the shift ECO was not run in it.
 - The run was restarted once in its cache (above), so the next whole run, from a clean checkout with an empty cache
   at a flow whose ECO routing converges, is the one that can close release 1.1.

@@ -131,8 +131,8 @@ Release 1.1, open:
   swaps), but its functional hold ECO stopped with 223 routing violations that the router's later steps left alone,
   so the shift ECO, the top's sign-off, `make own-signoff`, `make handoff` and `signoff run --release` at the top did
   not run. With them the top's power goals (at most 158 mW, its own logic at most 34.0 mW) and every release 1.0
-  target on the new top stay open. The next step is an ECO that rips up every net of a remaining marker and routes
-  it again; a first version was started on that run's cache and had given no result when this was written.
+  target on the new top stay open. Ripping up every net of a remaining marker and routing it again, tried on that
+  run's cache, ended twice at the same 223 markers (run record 17), so the cause is still to be found.
 - That run was restarted once in its cache for the ECO change, and the scan order changed after it, so the whole run
   that closes 1.1 is still to come: `make signoff` from a clean checkout with an empty cache.
 - At the top's tree stage the SRAM feeds land within 3.2 ps of their targets at SS, but run record 15 read the leads
