@@ -92,8 +92,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # LEAF DRIVERS
-# Clock pins within 80 ps at SS are within about 54 ps at TT, against the 60 ps that sign-off allows at TT.
-set clock_slew_limit 80.0
+# Sign-off allows 60 ps of clock-pin slew at TT. The limit here is read at SS on the placement's estimate, before hold
+# repair and routing. In the channel of run record 19, built with 80 ps here, the routed slew at TT of its 105 storage
+# gates' registers came to 0.68 to 0.84 times the slew read at this point (0.71 on average), and one gate of 19 flops
+# read 74.1 ps here and 61.0 ps at sign-off. At 68 ps, 0.84 times gives 57 ps.
+set clock_slew_limit 68.0
 set gate_masters [lmap size {2 3 4 5} {format ICGx%s_ASAP7_75t_%s $size $vt_first}]
 set leaf_masters [lmap size {2 3 4 5 6f 8 10 12 16f} {format BUFx%s_ASAP7_75t_%s $size $vt_first}]
 size_leaf_drivers $leaf_drivers $gate_masters $leaf_masters $clock_slew_limit

@@ -462,9 +462,15 @@ puts "eco_repair: [expr {[llength $kept_wires] / 2}] nets keep their wires"
 # The router is run one step at a time, with the pin access found above. The first step routes only the nets without
 # wires (rip-up mode 3) and keeps every other wire, though it still visits every tile. Its tiles are twice the usual
 # size, which halved its time on the channel. The later steps rip up only the nets at a violation (mode 0), as the
-# router's own last iterations do, with the marker cost doubled every seven steps. Step arguments: tile size in
-# global-route cells, offset, maze iterations, DRC, marker and fixed-shape costs, marker decay, rip-up mode and whether
-# guides are followed.
+# router's own last iterations do, with the marker cost doubled every seven steps, and may leave their guides. Step
+# arguments: tile size in global-route cells, offset, maze iterations, DRC, marker and fixed-shape costs, marker decay,
+# rip-up mode and whether guides are followed.
+#
+# The first step leaves violations where a new net meets a kept wire, most of them on its own tile edges (in run record
+# 17, 105 of the 166 places left at the top lay within 0.15 um of one). Held to their guides, the later steps left
+# 223 of them through 36 steps at the top, and again after every net that they named had lost its wires. Free of the
+# guides, the same state from that run went from 264 violations after the first step to 5 after the second and none
+# after the third (run record 19).
 #
 # A pin of a net that this stage did not touch can still lack an access point (DRT-1231). That net then loses its
 # wires too and the router runs again, at most six times and never twice for one pin. Its log names the pin. The
@@ -483,7 +489,7 @@ for {set attempt 1} {1} {incr attempt} {
     puts "eco_repair: routing step 1 routed the nets without wires, $violations violations"
     for {set step 2} {$violations > 0 && $step <= $::env(FLOW_ROUTE_ITERATIONS)} {incr step} {
       set marker_cost [expr {32 << (($step - 2) / 7)}]
-      drt::step_dr 7 [lindex $offsets [expr {($step - 2) % 7}]] 8 8 $marker_cost 8 0.95 0 true
+      drt::step_dr 7 [lindex $offsets [expr {($step - 2) % 7}]] 8 8 $marker_cost 8 0.95 0 false
       set violations [drt::detailed_route_num_drvs]
       puts "eco_repair: routing step $step repaired around violations, $violations violations"
     }
