@@ -40,4 +40,6 @@ channel, 1.1 sign-off run     269e8e9  GDS          +28.1  0.0        +1.6 0    
 top release run, global route 269e8e9  global route -36.7  -          +17  0        -   10,654 um2 17
 top release run, hold ECO     269e8e9  ECO failed   +10.7  0.0        -3.5 -        223 -          17
 top, scan order by gate       269e8e9  global route -39.7  -          +17  0        -   10,444 um2 18
+channel, second 1.1 run       269e8e9  clocks fail  -      -          -    -        -   -          19
+top ECO trial, repair free    269e8e9  ECO routing  -      -          -    -        0   -          19
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======

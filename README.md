@@ -131,10 +131,14 @@ Release 1.1, open:
   swaps), but its functional hold ECO stopped with 223 routing violations that the router's later steps left alone,
   so the shift ECO, the top's sign-off, `make own-signoff`, `make handoff` and `signoff run --release` at the top did
   not run. With them the top's power goals (at most 158 mW, its own logic at most 34.0 mW) and every release 1.0
-  target on the new top stay open. Ripping up every net of a remaining marker and routing it again, tried on that
-  run's cache, ended twice at the same 223 markers (run record 17), so the cause is still to be found.
-- That run was restarted once in its cache for the ECO change, and the scan order changed after it, so the whole run
-  that closes 1.1 is still to come: `make signoff` from a clean checkout with an empty cache.
+  target on the new top stay open. The trial points at the repair steps being held to the guides: free of them, the same
+  state routed clean in three steps (run record 19, d46d78b). No top has been through the ECO with it yet.
+- The second whole 1.1 run (run record 19, a clean checkout of 444f504) failed the channel's sign-off on clock slew:
+  61.0 ps at TT against 60 on one storage gate's registers (5 of 2,865 clock pins over). The tree's leaf drivers are
+  now sized against 68 ps at SS on the tree stage's estimate instead of 80 (d46d78b), from the ratios that run
+  measured; no channel built with it has been signed off yet.
+- So the whole run that closes 1.1 is still to come: `make signoff` from a clean checkout with an empty cache.
+- The ECO's failing cases (`make flow-eco-cases`) have not run since the repair steps left the guides.
 - At the top's tree stage the SRAM feeds land within 3.2 ps of their targets at SS, but run record 15 read the leads
   at 37.0 to 41.2 ps at FF (five pairs up to 3 ps short of 40), and the channel pins arrive 4.1 to 12.7 ps late
   against the 163 ps insertion (run record 16). No clock report of a routed 1.1 top exists yet.
