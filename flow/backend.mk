@@ -20,7 +20,7 @@ $(eval $(call flow_stage,vmb_channel,7_route.odb,$(FLOW_CHANNEL)/7_1_grt.odb,FLO
 # see: -0.2 ps at FF on the hop from the phy_clk register u_clock_gen/_17_, which its forwarding clocks 49 ps early,
 # to u_clock_gen/_20_/SI.
 $(eval $(call flow_stage,vmb_channel,7_route_rc.spef,$(FLOW_CHANNEL)/7_route.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/extract.tcl))
-$(eval $(call flow_stage,vmb_channel,7_3_repair.odb,$(FLOW_CHANNEL)/7_route.odb,FLOW_CORNER=FF FLOW_SPEF=$(CURDIR)/$(FLOW_CHANNEL)/7_route_rc.spef FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/eco_repair.tcl,$(FLOW_CHANNEL)/7_route_rc.spef $(FLOW_DIR)/layers.tcl $(FLOW_CHANNEL_SDC)))
+$(eval $(call flow_stage,vmb_channel,7_3_repair.odb,$(FLOW_CHANNEL)/7_route.odb,FLOW_CORNER=FF FLOW_SPEF=$(CURDIR)/$(FLOW_CHANNEL)/7_route_rc.spef FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/eco_repair.tcl,$(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_timing.tcl $(FLOW_CHANNEL)/7_route_rc.spef $(FLOW_DIR)/layers.tcl $(FLOW_CHANNEL_SDC)))
 $(eval $(call flow_stage,vmb_channel,8_final.odb,$(FLOW_CHANNEL)/7_3_repair.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/finish.tcl))
 $(eval $(call flow_stage,vmb_channel,vmb_channel.gds,$(FLOW_CHANNEL)/8_final.odb,$(FLOW_KLAYOUT),$(FLOW_DIR)/gds.py))
 $(eval $(call flow_stage,vmb_channel,scan_chains.txt,$(FLOW_CHANNEL)/8_final.odb,$(FLOW_PYTHON),$(FLOW_DIR)/scan_chains.py))
@@ -63,10 +63,10 @@ $(eval $(call flow_stage,vmb_top,7_route.odb,$(FLOW_TOP)/7_1_grt.odb,FLOW_ROUTE_
 # buffers and swaps move it. New buffers' nets are routed with every other wire kept (eco_repair.tcl, ROUTING).
 $(eval $(call flow_stage,vmb_top,7_route_rc.spef,$(FLOW_TOP)/7_route.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/extract.tcl))
 $(eval $(call flow_stage,vmb_top,7_2_eco.odb,$(FLOW_TOP)/7_route.odb,FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_route_rc.spef $(FLOW_OPENROAD),$(FLOW_DIR)/eco.tcl,$(FLOW_TOP)/7_route_rc.spef $(FLOW_DIR)/reports.tcl $(FLOW_TOP_FUNC_SDC)))
-$(eval $(call flow_stage,vmb_top,7_3_repair.odb,$(FLOW_TOP)/7_2_eco.odb,FLOW_CORNER=FF FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_route_rc.spef FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/eco_repair.tcl,$(FLOW_TOP)/7_route_rc.spef $(FLOW_DIR)/layers.tcl $(FLOW_TOP_FUNC_SDC)))
+$(eval $(call flow_stage,vmb_top,7_3_repair.odb,$(FLOW_TOP)/7_2_eco.odb,FLOW_CORNER=FF FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_route_rc.spef FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/eco_repair.tcl,$(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_timing.tcl $(FLOW_TOP)/7_route_rc.spef $(FLOW_DIR)/layers.tcl $(FLOW_TOP_FUNC_SDC)))
 $(eval $(call flow_stage,vmb_top,7_3_repair_rc.spef,$(FLOW_TOP)/7_3_repair.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/extract.tcl))
 $(eval $(call flow_stage,vmb_top,7_3_repair_setup.tsv,$(FLOW_TOP)/7_3_repair.odb,FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_3_repair_rc.spef $(FLOW_OPENROAD),$(FLOW_DIR)/setup_slacks.tcl,$(FLOW_TOP)/7_3_repair_rc.spef $(FLOW_TOP_FUNC_SDC)))
-$(eval $(call flow_stage,vmb_top,7_4_shift.odb,$(FLOW_TOP)/7_3_repair.odb,FLOW_MODE=shift FLOW_CORNER=FF FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_3_repair_rc.spef FLOW_SETUP_SLACKS=$(CURDIR)/$(FLOW_TOP)/7_3_repair_setup.tsv FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/eco_repair.tcl,$(FLOW_TOP)/7_3_repair_rc.spef $(FLOW_TOP)/7_3_repair_setup.tsv $(FLOW_DIR)/layers.tcl $(FLOW_TOP_SHIFT_SDC)))
+$(eval $(call flow_stage,vmb_top,7_4_shift.odb,$(FLOW_TOP)/7_3_repair.odb,FLOW_MODE=shift FLOW_CORNER=FF FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_3_repair_rc.spef FLOW_SETUP_SLACKS=$(CURDIR)/$(FLOW_TOP)/7_3_repair_setup.tsv FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/eco_repair.tcl,$(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_timing.tcl $(FLOW_TOP)/7_3_repair_rc.spef $(FLOW_TOP)/7_3_repair_setup.tsv $(FLOW_DIR)/layers.tcl $(FLOW_TOP_SHIFT_SDC)))
 $(eval $(call flow_stage,vmb_top,8_final.odb,$(FLOW_TOP)/7_4_shift.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/finish.tcl))
 # The SRAMs have an abstract and no layout in the kit, so they stay empty cells in the GDS. The top's SLVT cells come
 # with the macros' files.

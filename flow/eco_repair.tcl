@@ -3,35 +3,7 @@ set reports $::env(FLOW_REPORTS)
 set stage [file rootname [file tail [file rootname $::env(FLOW_OUTPUT)]]]
 set block [ord::get_db_block]
 
-# MODE
-# Functional mode unless FLOW_MODE names shift. The functional stage frees scan_en, as the hold stages do, so that
-# the capture paths into the scan inputs are repaired too. The shift stage reads the shift constraints and frees
-# scan_mode, as the shift hold stage does, because OpenSTA passes no edge through an ICG whose SE is held at 1 and would
-# leave every gated register untimed.
-set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
-if {$mode ni {func shift}} {
-  error "eco_repair: FLOW_MODE is $mode, not func or shift"
-}
-
-# CONSTRAINTS AND PARASITICS
-# FF, where sign-off reads every hold miss, on the routed wires extracted. The wires are read before the constraints,
-# which put the ports' delays at a register whose clock arrives at the mean, measured as they are read
-# (at_mean_arrival): with the wires in, that is the register that sign-off takes. Read the other way round, the shift
-# constraints took one 3.5 ps later than sign-off's, and run record 13 read +0.7 ps where sign-off read -2.8 ps.
-set ::clock_tree_built 1
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-read_spef $::env(FLOW_SPEF)
-if {$mode eq "shift"} {
-  read_sdc $::env(FLOW_SHIFT_SDC)
-  unset_case_analysis [get_ports scan_mode]
-} else {
-  read_sdc $::env(FLOW_SDC)
-  unset_case_analysis [get_ports scan_en]
-}
-set_propagated_clock [all_clocks]
-set_dont_use $dont_use
-source $::env(FLOW_DIR)/layers.tcl
+source $::env(FLOW_DIR)/eco_timing.tcl
 
 # FUNCTIONAL SETUP
 # In shift mode the session's setup slack is taken at the scan clock's 5 ns and says nothing of the functional paths,
@@ -459,48 +431,37 @@ foreach {net wire} $kept_wires {
 }
 puts "eco_repair: [expr {[llength $kept_wires] / 2}] nets keep their wires"
 
-# The router is run one step at a time, with the pin access found above. The first step routes only the nets without
-# wires (rip-up mode 3) and keeps every other wire, though it still visits every tile. Its tiles are twice the usual
-# size, which halved its time on the channel. The later steps rip up only the nets at a violation (mode 0), as the
-# router's own last iterations do, with the marker cost doubled every seven steps, and may leave their guides. Step
-# arguments: tile size in global-route cells, offset, maze iterations, DRC, marker and fixed-shape costs, marker decay,
-# rip-up mode and whether guides are followed.
-#
-# The first step leaves violations where a new net meets a kept wire, most of them on its own tile edges (in run record
-# 17, 105 of the 166 places left at the top lay within 0.15 um of one). Held to their guides, the later steps left
-# 223 of them through 36 steps at the top, and again after every net that they named had lost its wires. Free of the
-# guides, the same state from that run went from 264 violations after the first step to 5 after the second and none
-# after the third (run record 19).
-#
-# A pin of a net that this stage did not touch can still lack an access point (DRT-1231). That net then loses its
-# wires too and the router runs again, at most six times and never twice for one pin. Its log names the pin. The
-# first 1.1 sign-off run met two such pins at the top, scan-enable inputs of unchanged flops.
-set drc_file $reports/${stage}_drc.rpt
+# The router runs in a session of its own (eco_route.tcl), which reads the state written here, routes, checks the
+# result and writes the stage's database. A pin of a net that this stage did not touch can still lack an access point
+# (DRT-1231). That net then loses its wires too and a new session routes again, at most six times and never twice for
+# one pin. The retry had run in the same session before, and there the router kept something of the failed attempt:
+# in the third whole 1.1 run the top's functional hold ECO, retried once so, stalled at 59 violations through 38 repair
+# steps of no time, at a peak of 32 GB, where the same state routed in a fresh session went to 73, 6 and 0 violations
+# in three steps at a peak of 18 GB (run record 20).
+set route_input $::env(FLOW_OUTPUT).route.odb
 set retried_pins {}
-set offsets {-2 -5 0 -3 -6 -1 -4}
+set route_output $::env(FLOW_OUTPUT)
+set input $::env(FLOW_INPUT)
 for {set attempt 1} {1} {incr attempt} {
-  file delete $drc_file
-  utl::teeStringBegin
-  set failed [catch {
-    set start [clock seconds]
-    detailed_route -no_pin_access -single_step_dr -output_drc $drc_file -verbose 1
-    drt::step_dr 14 0 3 8 0 8 0.95 3 true
-    set violations [drt::detailed_route_num_drvs]
-    puts "eco_repair: routing step 1 routed the nets without wires, $violations violations"
-    for {set step 2} {$violations > 0 && $step <= $::env(FLOW_ROUTE_ITERATIONS)} {incr step} {
-      set marker_cost [expr {32 << (($step - 2) / 7)}]
-      drt::step_dr 7 [lindex $offsets [expr {($step - 2) % 7}]] 8 8 $marker_cost 8 0.95 0 false
-      set violations [drt::detailed_route_num_drvs]
-      puts "eco_repair: routing step $step repaired around violations, $violations violations"
-    }
-    drt::step_end
-    puts "eco_repair: detailed routing took [expr {[clock seconds] - $start}] s"
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
+  file delete $route_output
+  write_db $route_input
+  set route_log $reports/${stage}_route_$attempt.log
+  set ::env(FLOW_INPUT) $route_input
+  set failed [catch {exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit \
+    $::env(FLOW_DIR)/eco_route.tcl >& $route_log} message]
+  set ::env(FLOW_INPUT) $input
+  set file [open $route_log]
+  set log [read $file]
+  close $file
+  puts -nonewline $log
+  if {!$failed && [file exists $route_output]} {
     break
   }
+  if {[regexp -line {^Error: .*(eco_route: .*)$} $log -> fault]} {
+    set message $fault
+  }
   if {$attempt >= 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin] || $pin in $retried_pins} {
+    file delete $route_input
     error "eco_repair: detailed routing failed on attempt $attempt: $message"
   }
   lappend retried_pins $pin
@@ -511,6 +472,7 @@ for {set attempt 1} {1} {incr attempt} {
     set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
   }
   if {$inst eq "NULL"} {
+    file delete $route_input
     error "eco_repair: the router names $pin, which is not in the database"
   }
   set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
@@ -519,53 +481,4 @@ for {set attempt 1} {1} {incr attempt} {
   }
   puts "eco_repair: $pin has no access point, [$net getName] loses its wires and the router runs again"
 }
-
-# ROUTE CHECKS
-# A database with routing violations or unrouted nets is not written.
-if {![file exists $drc_file]} {
-  error "eco_repair: the router wrote no DRC report ($drc_file)"
-}
-set violations [dict create]
-set file [open $drc_file]
-foreach line [split [read $file] \n] {
-  if {[regexp {^\s*violation type:\s*(.*\S)} $line -> type]} {
-    dict incr violations $type
-  }
-}
-close $file
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  if {[$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-set antennas [check_antennas -report_file $reports/${stage}_antennas.txt]
-set count [tcl::mathop::+ 0 {*}[dict values $violations]]
-puts "eco_repair: $count routing violations, [llength $unrouted] signal nets without wires, $antennas antenna violations"
-set faults {}
-if {$count > 0} {
-  lappend faults "$count routing violations ([join [lmap {type number} $violations {format "%s %d" $type $number}] {, }]) in $drc_file"
-}
-if {[llength $unrouted] > 0} {
-  lappend faults "[llength $unrouted] signal nets without wires ([join [lrange $unrouted 0 9] {, }])"
-}
-if {$antennas ne "0"} {
-  lappend faults "$antennas antenna violations, where ASAP7 has no antenna rules"
-}
-if {[llength $faults] > 0} {
-  error "eco_repair: [join $faults {; }]"
-}
-
-# REPORTS
-# These figures use the parasitics extracted before the repair, with the new nets counted as short. The next stage
-# extracts the routed layout again.
-report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_electrical.txt
-report_checks -path_delay min -group_path_count 1 -digits 1 > $reports/${stage}_hold.txt
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-report_design_area
-
-write_db $::env(FLOW_OUTPUT)
+file delete $route_input
