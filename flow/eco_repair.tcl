@@ -119,10 +119,44 @@ for {set round 1} {$round <= 10 && [sta::worst_slack -min] < $hold_swap_margin} 
     [sta::worst_slack -min]]
 }
 
+# SLEW AT SS
+# The swap stage before this one (eco.tcl) judges slew and capacitance at SS on the extracted wires, and can only take
+# a driver to a faster twin; its report (FLOW_ELECTRICAL) lists the pins that it left over a limit. There the wire is
+# too long for its driver: in the third whole 1.1 run an SLVT BUFx6f drove eight AO221 inputs 131 um away over 40.7 fF
+# of wire, and read 25.9 ps at its output but 380 ps at the far pins against 320. Each such net gets a repeater of its
+# driver's threshold halfway between its driver and the centre of its loads, and the repeater drives every load, so
+# that each half has about a quarter of the wire's delay. This session is at FF and cannot judge SS: the next stage
+# that reads SS (setup_slacks.tcl) reports the pins over a limit again, and sign-off judges them.
+proc slew_nets_at_ss {} {
+  if {![info exists ::env(FLOW_ELECTRICAL)]} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set nets {}
+  set file [open $::env(FLOW_ELECTRICAL)]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$split < 0 || $inst eq "NULL"} {
+      error "eco_repair: $::env(FLOW_ELECTRICAL) names $name, which is not a cell pin of the database"
+    }
+    set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+    if {[$net getName] ni $nets} {
+      lappend nets [$net getName]
+    }
+  }
+  close $file
+  return $nets
+}
+
 # NOTHING MORE TO REPAIR
 # With no hold miss left at FF on the extracted wires, the routed database goes on with its wires as they are.
 set worst_hold [sta::worst_slack -min]
-if {$worst_hold >= 0.0} {
+set slew_nets [slew_nets_at_ss]
+if {$worst_hold >= 0.0 && [llength $slew_nets] == 0} {
   puts [format "eco_repair: no hold miss at FF (worst %.1f ps) after %d threshold swaps, the wires are kept" \
     $worst_hold $hold_swaps]
   report_checks -path_delay min -group_path_count 1 -digits 1 > $reports/${stage}_hold.txt
@@ -158,6 +192,42 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Repeaters for the nets over a slew or capacitance limit at SS (SLEW AT SS, above)
+set dbu [$block getDbUnitsPerMicron]
+foreach name $slew_nets {
+  set net [$block findNet $name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
+    error "eco_repair: net $name, over a limit at SS, has no cell driver or no cell loads"
+  }
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} [[[$driver getInst] getMaster] getName] -> vt]} {
+    error "eco_repair: net $name, over a limit at SS, is driven by [[[$driver getInst] getMaster] getName]"
+  }
+  set x 0.0
+  set y 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found load_x load_y
+    set x [expr {$x + $load_x / double([llength $loads])}]
+    set y [expr {$y + $load_y / double([llength $loads])}]
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set x [expr {($x + $driver_x) / 2.0 / $dbu}]
+  set y [expr {($y + $driver_y) / 2.0 / $dbu}]
+  # Without -buffer_name the command crashes in this OpenROAD (signal 11 in makeNewInstName).
+  insert_buffer -net [get_nets [$net getConstName]] -buffer_cell BUFx6f_ASAP7_75t_$vt -location [list $x $y] \
+    -buffer_name eco_slew_buf -net_name eco_slew_net
+  puts [format "eco_repair: net %s, over a limit at SS, gets a BUFx6f_ASAP7_75t_%s repeater at (%.1f, %.1f) for its %d\
+    loads" $name $vt $x $y [llength $loads]]
+}
 
 # HOLD
 # The last misses are repaired to 5 ps, for what the new buffers' own wires add once routed: their nets have no

@@ -31,3 +31,19 @@ if {$listed == 0} {
 }
 puts "setup_slacks: setup slack of $listed pins written"
 report_worst_slack -max -digits 1
+
+# SLEW AND CAPACITANCE AT SS
+# The functional hold stage before this one puts repeaters on the nets that the swap stage left over a limit at SS,
+# and judges them only at FF. Here they are read again at SS on the new extraction. A pin over a limit is reported
+# and named, not mended: sign-off's electrical check judges it.
+report_check_types -max_slew -max_capacitance -violators -max_count 100000 -digits 3 > $::env(FLOW_REPORTS)/7_3_repair_electrical_ss.txt
+set over 0
+set file [open $::env(FLOW_REPORTS)/7_3_repair_electrical_ss.txt]
+foreach line [split [read $file] \n] {
+  if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line]} {
+    incr over
+    puts "setup_slacks: over a limit at SS: [string trim $line]"
+  }
+}
+close $file
+puts "setup_slacks: $over pins over a slew or capacitance limit at SS (7_3_repair_electrical_ss.txt)"
