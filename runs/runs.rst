@@ -42,4 +42,9 @@ top release run, hold ECO     269e8e9  ECO failed   +10.7  0.0        -3.5 -    
 top, scan order by gate       269e8e9  global route -39.7  -          +17  0        -   10,444 um2 18
 channel, second 1.1 run       269e8e9  clocks fail  -      -          -    -        -   -          19
 top ECO trial, repair free    269e8e9  ECO routing  -      -          -    -        0   -          19
+channel, third 1.1 run        269e8e9  GDS          +31.3  0.0        +4.0 0        0   2,124 um2  20
+top, third 1.1 run, routed    269e8e9  routing      -73.5  -11,653.2  -    0        0   -          20
+top, setup swaps              269e8e9  ECO swaps    +9.0   0.0        -    -        -   -          20
+top hold ECO, same session    269e8e9  ECO failed   -      -          -    -        59  -          20
+top hold ECO, own session     269e8e9  ECO routing  -      -          -    -        0   -          20
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======

@@ -1,0 +1,110 @@
+Third whole 1.1 run: the top through its ECO stages
+==================================================
+
+Run
+---
+
+``make signoff`` on a clean checkout of 15bad6b (flow d46d78b: the ECO's repair steps free of the guides, and the
+tree's leaf drivers sized against 68 ps of clock slew) with an empty cache, on a new machine of 15 cores and 47 GB,
+started at 03:40. The channel ran at 8 threads, the top at 12, and the channel's sign-off beside the top's flow. The
+top's functional hold ECO failed, as in run record 17, and the run was brought twice to a new flow commit in the same
+checkout and cache, where `make signoff` rebuilt only the stages whose inputs had changed (content stamps):
+
+- at 06:37, to 62d7e85: the ECO routes in a session of its own (cause below);
+- at 07:00, to e932e05: the functional hold ECO puts repeaters on the nets that the swap stage left over a slew limit
+  at SS (below).
+
+So this run is not the clean run that closes release 1.1: the channel and the top up to the setup swaps were built
+from the clean checkout, and the top's ECO stages and everything after them at the later commits.
+
+======================== ========== ============================================================================
+Stage                    Ended      Result
+======================== ========== ============================================================================
+channel, to its views    03:57      hold ECO: no miss at FF, wires kept
+channel sign-off         04:21      SIGNOFF PASS with --record (27 passed), clock slew within its limit
+top placement            04:10      72,121 cells
+top tree                 04:26
+top hold, func (FF)      04:27      567 hold buffers (run record 17, before the gate-unit scan order: 3,386)
+top hold, shift (FF)     04:28      24 hold buffers
+top global route         04:40      no overflow, usage 25.6%, setup -17.8 ps after repair (run record 17: -36.7)
+top detailed route       05:42      33,735, 10,508, 9,270, 760, 87, 7, 4, 4 and 0 violations after its
+                                    iterations; 62 minutes (run record 17: 90)
+top setup swaps (SS)     05:45      extracted setup -73.5 ps over 549 endpoints before; 7,045 cells on SLVT in
+                                    all; setup +9.0 ps; 8 pins of one net still over the slew limit
+top hold ECO, func (FF)  06:14      failed: 59 routing violations after 40 steps (below)
+======================== ========== ============================================================================
+
+The channel
+-----------
+
+The channel came out as in run record 19 up to its tree, and with the 68 ps leaf limit its clock slew now passes
+sign-off at TT. Its figures, from sign-off's report (runs/signoff.csv, channel rows):
+
+========================== =============== ===============
+Figure                     Release 1.0     This run
+========================== =============== ===============
+power_mw                   4.82            3.13
+clock_power_mw             1.44            0.60
+sequential_power_mw        1.93            1.11
+combinational_power_mw     1.45            1.41
+leakage_power_mw (TT)      0.01            0.01
+synth_cells                14,008          11,987
+placed cells               15,418          14,532
+cell_area_um2              2,244.2         2,123.8
+die_area_um2               3,592.8         3,338.5
+utilization, routed        67.2%           69.2%
+setup slack, func SS       +18.1 ps        +31.3 ps
+hold slack, FF             +4.8 ps         +4.0 ps
+========================== =============== ===============
+
+`signoff run signoff/vmb_channel.toml --release -j 2 --out build/release/vmb_channel` on the same outputs::
+
+    SIGNOFF PASS vmb_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The ECO's routing
+-----------------
+
+The functional hold ECO found -2.2 ps at FF on the extraction, took two cells to a slower twin and added 6 hold
+buffers (61 new cells with the legalized neighbours, 64 nets routed again, 78,955 kept). The router stopped on a pin
+without access point (DRT-1231, g_port[3].u_response_queue/g_entry[4].u_word/_132_/SE, on scan_en_tree_1_734__net),
+the stage took that net's wires off and ran the router again in the same session, as designed. That second attempt's
+first step left 132 violations, its second 59, and its next 38 steps took no time and left 59.
+
+Run record 17 had stalled the same way at 223, after two such restarts in one session; the trial of run record 19,
+which converged, had taken the refused nets' wires off before the router's first run. A trial on this run's state,
+written just before routing with scan_en_tree_1_734__net's wires taken off, routed in a new session:
+
+=========================================== ============ ========
+Step                                        Violations   Time
+=========================================== ============ ========
+1, nets without wires (rip-up mode 3)       73           294 s
+2, repair (mode 0, free of guides)          6            52 s
+3, repair, rip up near violations (mode 2)  0            19 s
+=========================================== ============ ========
+
+Its peak memory was 17.7 GB, against 32.1 GB in the stage's own session. So the router, run again in a session after
+a failed attempt, keeps something of that attempt that it cannot repair. eco_repair.tcl now writes the state and runs
+the router in a session of its own (eco_route.tcl), and a retry after a pin without access point starts a new one
+(62d7e85). A repair step that leaves the count where it was is followed by one in rip-up mode 2, after the trial.
+
+In the run brought to 62d7e85, the stage's first routing session again stopped on the same pin, the stage took the
+net's wires off and started a second session, which went to 73, 6, 3 and 0 violations in four steps (mode 0 only),
+398 s, with no unrouted net and no antenna violation.
+
+Slew at SS
+----------
+
+The setup swaps left 8 pins over the slew limit at SS on the extracted wires, all loads of one net:
+u_request_crossbar/net14543, driven by an SLVT BUFx6f at (267, 87) um and loading eight AO221 inputs at x = 136 to 161
+um, with 40.7 fF of wire. The driver's output read 25.9 ps and the far pins up to 380.2 ps against 320, so the wire,
+not the driver, sets the slew, and the swap stage can only change drivers. Sign-off's electrical check would fail on
+it. The functional hold ECO now reads the swap stage's report of the pins left over a limit, and gives each such net
+a repeater of its driver's threshold halfway between its driver and the centre of its loads, which drives every
+load; that stage routes it with the hold buffers. Its session is at FF, so the stage after it (setup_slacks.tcl, at
+SS on the new extraction) reports the pins over a limit again (e932e05). ``insert_buffer`` without -buffer_name
+crashed this OpenROAD (signal 11 in makeNewInstName), so the stage names the repeater.
+
+In the run brought to e932e05, the stage put one repeater on that net (BUFx6f on SLVT at (208.9, 96.9) um), with the
+same two swaps and 6 hold buffers: 65 new cells, 65 nets routed again. Its first routing session stopped on the same
+pin, and the second went to 141 and then 0 violations in two steps, 835 s, with no unrouted net and no antenna
+violation.
