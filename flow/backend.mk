@@ -63,7 +63,10 @@ $(eval $(call flow_stage,vmb_top,7_route.odb,$(FLOW_TOP)/7_1_grt.odb,FLOW_ROUTE_
 # buffers and swaps move it. New buffers' nets are routed with every other wire kept (eco_repair.tcl, ROUTING).
 $(eval $(call flow_stage,vmb_top,7_route_rc.spef,$(FLOW_TOP)/7_route.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/extract.tcl))
 $(eval $(call flow_stage,vmb_top,7_2_eco.odb,$(FLOW_TOP)/7_route.odb,FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_route_rc.spef $(FLOW_OPENROAD),$(FLOW_DIR)/eco.tcl,$(FLOW_TOP)/7_route_rc.spef $(FLOW_DIR)/reports.tcl $(FLOW_TOP_FUNC_SDC)))
-$(eval $(call flow_stage,vmb_top,7_3_repair.odb,$(FLOW_TOP)/7_2_eco.odb,FLOW_CORNER=FF FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_route_rc.spef FLOW_ELECTRICAL=$(CURDIR)/$(FLOW_TOP)/reports/7_2_eco_electrical.txt FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/eco_repair.tcl,$(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_timing.tcl $(FLOW_TOP)/7_route_rc.spef $(FLOW_TOP)/reports/7_2_eco_electrical.txt $(FLOW_DIR)/layers.tcl $(FLOW_TOP_FUNC_SDC)))
+# The clock drivers whose registers read over 57 ps of slew at TT on the routed wires, sized up (clock_slew.tcl), for
+# the functional hold stage to apply.
+$(eval $(call flow_stage,vmb_top,7_2_clock_sizes.tsv,$(FLOW_TOP)/7_2_eco.odb,FLOW_CORNER=TT FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_route_rc.spef $(FLOW_OPENROAD),$(FLOW_DIR)/clock_slew.tcl,$(FLOW_TOP)/7_route_rc.spef $(FLOW_TOP_FUNC_SDC)))
+$(eval $(call flow_stage,vmb_top,7_3_repair.odb,$(FLOW_TOP)/7_2_eco.odb,FLOW_CORNER=FF FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_route_rc.spef FLOW_ELECTRICAL=$(CURDIR)/$(FLOW_TOP)/reports/7_2_eco_electrical.txt FLOW_CLOCK_SIZES=$(CURDIR)/$(FLOW_TOP)/7_2_clock_sizes.tsv FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/eco_repair.tcl,$(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_timing.tcl $(FLOW_TOP)/7_route_rc.spef $(FLOW_TOP)/reports/7_2_eco_electrical.txt $(FLOW_TOP)/7_2_clock_sizes.tsv $(FLOW_DIR)/layers.tcl $(FLOW_TOP_FUNC_SDC)))
 # The swap stage's report of the pins that it left over a slew or capacitance limit at SS, which the functional hold
 # stage gives repeaters.
 $(FLOW_TOP)/reports/7_2_eco_electrical.txt: $(FLOW_TOP)/7_2_eco.odb

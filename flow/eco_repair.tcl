@@ -152,11 +152,37 @@ proc slew_nets_at_ss {} {
   return $nets
 }
 
+# CLOCK SLEW AT TT
+# The clock drivers that clock_slew.tcl sized up for their registers' slew at TT on the routed wires
+# (FLOW_CLOCK_SIZES), as {instance master} pairs. They take their new masters with the repeaters below, so that the
+# hold repair after them sees their clock arrivals, and are legalized and routed with the other changed cells.
+proc clock_driver_sizes {} {
+  if {![info exists ::env(FLOW_CLOCK_SIZES)]} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set sizes {}
+  set file [open $::env(FLOW_CLOCK_SIZES)]
+  foreach line [split [read -nonewline $file] \n] {
+    if {[string match #* $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\t(\S+)$} $line -> name master] || [$block findInst $name] eq "NULL" ||
+        [[ord::get_db] findMaster $master] eq "NULL"} {
+      error "eco_repair: unread line in $::env(FLOW_CLOCK_SIZES): '$line'"
+    }
+    lappend sizes $name $master
+  }
+  close $file
+  return $sizes
+}
+
 # NOTHING MORE TO REPAIR
 # With no hold miss left at FF on the extracted wires, the routed database goes on with its wires as they are.
 set worst_hold [sta::worst_slack -min]
 set slew_nets [slew_nets_at_ss]
-if {$worst_hold >= 0.0 && [llength $slew_nets] == 0} {
+set clock_sizes [clock_driver_sizes]
+if {$worst_hold >= 0.0 && [llength $slew_nets] == 0 && [llength $clock_sizes] == 0} {
   puts [format "eco_repair: no hold miss at FF (worst %.1f ps) after %d threshold swaps, the wires are kept" \
     $worst_hold $hold_swaps]
   report_checks -path_delay min -group_path_count 1 -digits 1 > $reports/${stage}_hold.txt
@@ -192,6 +218,13 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Clock drivers sized up for their registers' slew at TT (CLOCK SLEW AT TT, above)
+foreach {name master} $clock_sizes {
+  set inst [$block findInst $name]
+  puts "eco_repair: clock driver $name from [[$inst getMaster] getName] to $master, for its registers' slew at TT"
+  $inst swapMaster [$db findMaster $master]
+}
 
 # Repeaters for the nets over a slew or capacitance limit at SS (SLEW AT SS, above)
 set dbu [$block getDbUnitsPerMicron]
