@@ -52,7 +52,7 @@ proc worst_slew {pins} {
 set file [open $::env(FLOW_OUTPUT) w]
 puts $file "# instance\tmaster: clock drivers sized up for their registers' slew at TT (written by flow/clock_slew.tcl)"
 dict for {name pins} $drivers {
-  set inst [$block findInst $name]
+  set inst [sta::sta_to_db_inst [get_cells $name]]
   set original [[$inst getMaster] getName]
   set before [worst_slew $pins]
   if {![regexp {^(ICG|BUF)(x[0-9a-z]+)_ASAP7_75t_(R|L|SL)$} $original -> kind size vt]} {
@@ -75,6 +75,6 @@ dict for {name pins} $drivers {
   }
   puts [format "clock_slew: %s from %s to %s: %.1f ps to %.1f ps over %d pins" $name $original $chosen $before $after \
     [llength $pins]]
-  puts $file "$name\t$chosen"
+  puts $file "[$inst getName]\t$chosen"
 }
 close $file
