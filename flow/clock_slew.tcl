@@ -6,7 +6,8 @@
 # clock pin over 57 ps, and tries the larger drives of its family in place, the wires kept, until its worst register
 # pin is within 57 ps, 3 ps under sign-off's limit for what legalizing the larger cell and routing its nets again may
 # add. It writes the master chosen for each driver (FLOW_OUTPUT), which the functional hold ECO (eco_repair.tcl) applies,
-# legalizes and routes. A driver that no size of its family brings within 57 ps stops the stage.
+# legalizes and routes. A driver that no size of its family brings within 57 ps is left and named where it is within
+# sign-off's 60 ps, and otherwise stops the stage.
 source $::env(FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
 read_spef $::env(FLOW_SPEF)
@@ -14,6 +15,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 set target 57.0
+set limit 60.0
 set families [list \
   ICG {ICGx2 ICGx3 ICGx4 ICGx5} \
   BUF {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}]
@@ -69,9 +71,14 @@ dict for {name pins} $drivers {
     }
   }
   $inst swapMaster [$db findMaster $original]
+  if {$chosen eq "" && $before > $limit} {
+    error [format "clock_slew: driver %s (%s) reads %.1f ps at TT, over sign-off's %.0f ps, and no larger %s brings\
+      it within %.0f ps" $name $original $before $limit $kind $target]
+  }
   if {$chosen eq ""} {
-    error [format "clock_slew: driver %s (%s) reads %.1f ps at TT, and no larger %s brings it within %.0f ps" \
-      $name $original $before $kind $target]
+    puts [format "clock_slew: %s (%s) left as it is: %.1f ps over %d pins, within sign-off's %.0f ps, and no larger\
+      %s brings it within %.0f ps" $name $original $before [llength $pins] $limit $kind $target]
+    continue
   }
   puts [format "clock_slew: %s from %s to %s: %.1f ps to %.1f ps over %d pins" $name $original $chosen $before $after \
     [llength $pins]]
