@@ -5,9 +5,9 @@
 # record 20). This stage reads the routed database with its wires extracted, at TT, finds each driver of a register
 # clock pin over 57 ps, and tries the larger drives of its family in place, the wires kept, until its worst register
 # pin is within 57 ps, 3 ps under sign-off's limit for what legalizing the larger cell and routing its nets again may
-# add. It writes the master chosen for each driver (FLOW_OUTPUT), which the functional hold ECO (eco_repair.tcl) applies,
-# legalizes and routes. A driver that no size of its family brings within 57 ps is left and named where it is within
-# sign-off's 60 ps, and otherwise stops the stage.
+# add, or else to the size with the least slew where that is within 60 ps. It writes the master chosen for each driver
+# (FLOW_OUTPUT), which the functional hold ECO (eco_repair.tcl) applies, legalizes and routes. A driver that no size
+# brings within 60 ps stops the stage.
 source $::env(FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
 read_spef $::env(FLOW_SPEF)
@@ -43,6 +43,14 @@ foreach pin $register_pins {
 puts [format "clock_slew: %d register clock pins, worst %.1f ps at TT; %d drivers with a pin over %.0f ps" \
   [llength $register_pins] $worst [dict size $drivers] $target]
 
+proc worst_slew_as {inst master original pins} {
+  set db [ord::get_db]
+  $inst swapMaster [$db findMaster $master]
+  set slew [worst_slew $pins]
+  $inst swapMaster [$db findMaster $original]
+  return $slew
+}
+
 proc worst_slew {pins} {
   set worst 0.0
   foreach pin $pins {
@@ -61,25 +69,36 @@ dict for {name pins} $drivers {
     error "clock_slew: driver $name of [llength $pins] register clock pins over $target ps is a $original"
   }
   set ladder [dict get $families $kind]
+  # The first size within the target, or else the size with the least slew if that is within sign-off's limit
   set chosen ""
+  set best ""
+  set best_slew $before
   foreach candidate [lrange $ladder [expr {[lsearch $ladder $kind$size] + 1}] end] {
     $inst swapMaster [$db findMaster ${candidate}_ASAP7_75t_$vt]
-    set after [worst_slew $pins]
-    if {$after <= $target} {
+    set slew [worst_slew $pins]
+    if {$slew < $best_slew} {
+      set best ${candidate}_ASAP7_75t_$vt
+      set best_slew $slew
+    }
+    if {$slew <= $target} {
       set chosen ${candidate}_ASAP7_75t_$vt
       break
     }
   }
   $inst swapMaster [$db findMaster $original]
+  if {$chosen eq "" && $best ne "" && $best_slew <= $limit} {
+    set chosen $best
+  }
   if {$chosen eq "" && $before > $limit} {
     error [format "clock_slew: driver %s (%s) reads %.1f ps at TT, over sign-off's %.0f ps, and no larger %s brings\
-      it within %.0f ps" $name $original $before $limit $kind $target]
+      it within %.0f ps" $name $original $before $limit $kind $limit]
   }
   if {$chosen eq ""} {
     puts [format "clock_slew: %s (%s) left as it is: %.1f ps over %d pins, within sign-off's %.0f ps, and no larger\
       %s brings it within %.0f ps" $name $original $before [llength $pins] $limit $kind $target]
     continue
   }
+  set after [expr {$chosen eq $best ? $best_slew : [worst_slew_as $inst $chosen $original $pins]}]
   puts [format "clock_slew: %s from %s to %s: %.1f ps to %.1f ps over %d pins" $name $original $chosen $before $after \
     [llength $pins]]
   puts $file "[$inst getName]\t$chosen"

@@ -34,6 +34,19 @@ top setup swaps (SS)     05:45      extracted setup -73.5 ps over 549 endpoints 
 top hold ECO, func (FF)  06:14      failed: 59 routing violations after 40 steps (below)
 ======================== ========== ============================================================================
 
+From 07:00 at e932e05:
+
+======================== ========== ============================================================================
+Stage                    Ended      Result
+======================== ========== ============================================================================
+channel sign-off again   07:39      SIGNOFF PASS with --record (27 passed; make signoff runs it each time)
+top hold ECO, func (FF)  07:28      2 swaps, 1 repeater, 6 hold buffers; routed clean in a second session
+top slew check (SS)      07:33      0 pins over a slew or capacitance limit at SS on the new extraction
+top hold ECO, shift (FF) 07:35      2 swaps, no hold miss at FF (worst +2.2 ps), wires kept
+final, GDS, views        07:40
+top sign-off             08:16      SIGNOFF FAIL: 28 passed, clocks failed (below)
+======================== ========== ============================================================================
+
 The channel
 -----------
 
@@ -108,3 +121,58 @@ In the run brought to e932e05, the stage put one repeater on that net (BUFx6f on
 same two swaps and 6 hold buffers: 65 new cells, 65 nets routed again. Its first routing session stopped on the same
 pin, and the second went to 141 and then 0 violations in two steps, 835 s, with no unrouted net and no antenna
 violation.
+
+Top sign-off
+------------
+
+``signoff run signoff/vmb_top.toml --record`` on the outputs of e932e05::
+
+    FAIL  clocks       8 of 10 items passed, 2018 s
+          fail slew/func/TT: 63.071 ps (at most 60), u_local_queue/g_payload[12].u_payload/_237_/CLK; 6 of 12043 pins over
+          fail slew/shift/TT: 63.071 ps (at most 60), u_local_queue/g_payload[12].u_payload/_237_/CLK; 6 of 12043 pins over
+    SIGNOFF FAIL vmb_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed, the goals among them (5 of 5). So these figures come from a run that is not signed off,
+and `make signoff` stopped there: the own scripts were run by hand on the same outputs (below), and neither
+`make handoff` nor `signoff run --release` at the top was run.
+
+=============================== =============== ===============
+Figure (sign-off's report.json) Release 1.0     This run
+=============================== =============== ===============
+power_mw                        171.9           149.6
+macro_power_mw                  126.7           120.0
+own logic, power - macro        45.1            29.6
+clock_power_mw                  14.3            6.5
+sequential_power_mw             17.6            10.5
+combinational_power_mw          13.3            12.5
+leakage_power_mw (TT)           2.2             2.2
+synth_cells                     75,660          66,575
+placed_cells                    85,216          75,584
+cell_area_um2                   11,294.7        10,340.2
+die_area_um2                    55,360.1        52,851.9
+core_area_um2                   54,287.8        51,795.9
+setup slack, func SS            +8.6 ps         +10.4 ps
+hold slack, func FF             +4.3 ps         +5.1 ps
+hold slack, shift FF            +3.0 ps         +2.2 ps
+static IR drop                  0.50%           0.51%
+wire length                     692,545 um      680,101 um
+=============================== =============== ===============
+
+The power goals (at most 158 mW, own logic at most 34.0 mW) and the die-area goal passed in this run's goals check.
+The SRAMs count at the view's clock-pin energy plus the specification's 3.5 mW, so the macro figure is an estimate.
+
+The clock slew
+--------------
+
+The failing gate is u_local_queue/g_payload[12].u_payload/g_slice[4].u_gate/u_icg, an ICGx4 on LVT driving 18
+flops. Read by openroad on 8_final.odb with sign-off's own parasitics at TT, its far flops are at 63.1 ps, as sign-off
+read; 26 other drivers have register pins between 50 and 60 ps. The tree stage sized this gate against 68 ps at SS on
+the placement's estimate, and the ratio of the channel's run record 19 (at most 0.84 from that estimate to the routed
+TT) did not hold for it.
+
+flow/clock_slew.tcl (2318d2f and after) is a stage at TT on the routed top's extraction, before the functional hold
+ECO: it finds each driver with a register clock pin over 57 ps, tries the larger drives of its family with the wires
+kept, and the functional hold ECO applies, legalizes and routes the sizes chosen. On this run's 7_2_eco.odb it read
+the same 63.0 ps and found 5 drivers over 57 ps: an ICGx4 of a bank pair's T4 fields went to ICGx5 (58.1 to 53.7 ps),
+the end buffer of bank 6's SRAM feed from BUFx6f to BUFx8 (59.3 to 49.3 ps), one ICGx5 at 57.8 ps has no larger size
+and is within 60, and the failing ICGx4 is not brought within 57 ps by an ICGx5.
