@@ -176,3 +176,43 @@ kept, and the functional hold ECO applies, legalizes and routes the sizes chosen
 the same 63.0 ps and found 5 drivers over 57 ps: an ICGx4 of a bank pair's T4 fields went to ICGx5 (58.1 to 53.7 ps),
 the end buffer of bank 6's SRAM feed from BUFx6f to BUFx8 (59.3 to 49.3 ps), one ICGx5 at 57.8 ps has no larger size
 and is within 60, and the failing ICGx4 is not brought within 57 ps by an ICGx5.
+
+Own scripts
+-----------
+
+``make -k -j4 own-signoff`` by hand on the outputs of that sign-off run (the top's final netlist and parasitics as
+sign-off wrote them) passed every target:
+
+    RESET SIM PASS (RTL and final netlists); scan_sim vmb_channel and vmb_top: every chain shifts its pattern: PASS
+    clock_report vmb_top, vmb_channel, flat, at SS and FF: every limit met: PASS
+    flat_timing func and shift, SS and FF: every path met: PASS
+    utilization vmb_top: 55.9% against 55.0% to 57.0%: PASS; vmb_channel: 61.7% against 61.0% to 63.0%: PASS
+    SLVT share of 75584 cells: 9.3% against at most 25%: PASS (channel 0.0%)
+
+========================================= =============== ===============
+Clock figure (own clock reports)          Release 1.0     This run
+========================================= =============== ===============
+top core insertion, SS                    286.9-323.4 ps  296.0-342.7 ps (limit 350), 7,140 of 12,043 gated
+top core skew, SS / FF                    36.5 / 30.2 ps  46.7 / 38.6 ps (limit 80)
+top core insertion, FF                    173.4-203.6 ps  179.0-217.6 ps
+channel skew, SS (half-rate domain)       12.1 ps         17.7 ps, 1,800 of 2,333 gated
+core skew across the hierarchy, SS / FF   48.1 / 30.2 ps  46.7 / 38.6 ps (limit 100)
+worst crossing pair, flat, SS / FF        46.8 / 36.2 ps  22.4 / 19.5 ps over 64,456 pairs (limit 100)
+SRAM leads, SS                            30.9-54.1 ps    41.9-54.6 ps, every pair within 40 to 60
+SRAM leads, FF                            17.5-42.9 ps    23.8-37.1 ps, every pair under 40
+channel clk_core pins against target, SS  13.2-30.4 late  -1.3 to +7.7 ps
+========================================= =============== ===============
+
+Release 1.0's flat report counted 1,074,060 crossing pairs a corner and this one 64,456; the cause of the difference
+was not looked into here, so the two worst pairs are not compared one for one. The SRAM leads at FF and the
+channel pins at SS and FF stay open items: no sign-off check covers them.
+
+Not done
+--------
+
+- The top's sign-off with flow/clock_slew.tcl: no top has been through the functional hold ECO with the sizes it
+  chose, so the clock slew after legalizing and routing them is not known.
+- The clean whole run that closes 1.1, `make handoff`, and `signoff run --release` at the top.
+- `make flow-eco-cases` ran once in this session at 15bad6b (both cases failed as they should: 328 routing violations
+  with the supply plate, and signal nets without wires); since 62d7e85 the ECO routes in a session of its own, and
+  the cases have not finished a run at that flow.

@@ -28,7 +28,7 @@ signed off.
 
 **Release 1.1 is in progress: clock gating of held storage.** The plan's revision 1.1 gates the queue entries and the
 large pipeline and local-port register groups, removes the queues' recirculating muxes and shrinks both outlines to the
-targets' utilization. The channel is signed off in 1.1's first whole run (run record 17) and the top is not; what is
+targets' utilization. The channel is signed off in 1.1's whole runs (run records 17 and 20) and the top is not; what is
 done and what is open is listed under "What is closed and what is open".
 
 The floorplan departs from the requirements in one point: the channels stand one row above a band of eight standard-cell
@@ -126,24 +126,38 @@ Release 1.1, closed in run records 17 and 18:
   the coverage and mutants checks. At a release only the locked bench counts, and there it stays a survivor within the
   bar (verification plan).
 
+Release 1.1, closed in run record 20 (the third whole 1.1 run, from a clean checkout of 15bad6b, brought to later flow
+commits in its own cache, so not the clean run that closes the release):
+- The channel: SIGNOFF PASS with --record (27 checks) and with --release (28 checks) with the tree's leaf drivers
+  sized against 68 ps: 3.13 mW against the 3.9 mW goal, setup +31.3 ps, hold +4.0 ps, cell area 2,123.8 um2 in a die
+  of 3,338.5 um2 (runs/signoff.csv, channel rows).
+- The top's routed-database ECO converges. Its stall (run records 17 and 20) came from running the router again in
+  the session whose first attempt had stopped on a pin without access point: the same state routed in a new session
+  went to 0 violations. The ECO now routes in a session of its own (flow/eco_route.tcl, 62d7e85), and at the top the
+  functional hold ECO routed clean in a second session (141 and then 0 violations).
+- A net that the setup swaps leave over a slew limit at SS gets a repeater in the functional hold ECO (e932e05): one
+  131 um net read 380 ps against 320, and 0 pins were over a limit at SS after it.
+- The top's sign-off on e932e05's outputs passed 28 of 29 checks, the goals among them: 149.6 mW against 158 (1.0:
+  171.9), own logic 29.6 mW against 34.0 (1.0: 45.1), die 52,852 um2, setup +10.4 ps at SS, hold +2.2 ps (shift, FF).
+  It failed clocks: 63.1 ps of clock slew at TT against 60 on the 18 flops of one storage gate (6 of 12,043 pins).
+- The ECO's failing cases (`make flow-eco-cases`) still fail as they should with the repair steps free of the guides
+  (at 15bad6b, run record 20).
+
 Release 1.1, open:
-- The top is not signed off. Run record 17's top routed clean in 90 minutes (setup +10.7 ps at SS after the SLVT
-  swaps), but its functional hold ECO stopped with 223 routing violations that the router's later steps left alone,
-  so the shift ECO, the top's sign-off, `make own-signoff`, `make handoff` and `signoff run --release` at the top did
-  not run. With them the top's power goals (at most 158 mW, its own logic at most 34.0 mW) and every release 1.0
-  target on the new top stay open. The trial points at the repair steps being held to the guides: free of them, the same
-  state routed clean in three steps (run record 19, d46d78b). No top has been through the ECO with it yet.
-- The second whole 1.1 run (run record 19, a clean checkout of 444f504) failed the channel's sign-off on clock slew:
-  61.0 ps at TT against 60 on one storage gate's registers (5 of 2,865 clock pins over). The tree's leaf drivers are
-  now sized against 68 ps at SS on the tree stage's estimate instead of 80 (d46d78b), from the ratios that run
-  measured; no channel built with it has been signed off yet.
-- So the whole run that closes 1.1 is still to come: `make signoff` from a clean checkout with an empty cache.
-- The ECO's failing cases (`make flow-eco-cases`) have not run since the repair steps left the guides.
+- The top is not signed off. flow/clock_slew.tcl (2318d2f to 7aa23e6), a stage at TT on the routed top's extraction,
+  now sizes up each clock driver with a register pin over 57 ps, and the functional hold ECO applies, legalizes and
+  routes the sizes. On run 20's routed top it found the failing gate (63.0 ps) at 57.3 ps as an ICGx5, and four other
+  drivers within 57 ps or at their largest size under 60. No top has been through the ECO with it, so its effect after
+  legalization and routing, and the top's sign-off with it, are still to be seen. The kit's wider ICGx5p33DC read
+  53.3 ps on the same gate in a trial and is not used.
+- So the whole run that closes 1.1 is still to come: `make signoff` from a clean checkout with an empty cache, then
+  `make own-signoff`, `make handoff` and `signoff run --release` at the top. The top's figures above come from a run
+  that is not signed off.
+- `make own-signoff` on run 20's outputs was run by hand (`make signoff` stops at a failed sign-off), and
+  `make flow-eco-cases` has not run since the ECO routes in a session of its own (see run record 20 for what ran).
 - At the top's tree stage the SRAM feeds land within 3.2 ps of their targets at SS, but run record 15 read the leads
   at 37.0 to 41.2 ps at FF (five pairs up to 3 ps short of 40), and the channel pins arrive 4.1 to 12.7 ps late
-  against the 163 ps insertion (run record 16). No clock report of a routed 1.1 top exists yet.
-- The shift-mode hold ECO judged against setup slacks taken after the functional hold ECO has not run on a 1.1 top,
-  and the ECO's routing of changed nets has completed on the channel only.
+  against the 163 ps insertion (run record 16). Run 20's clock reports are in its run record.
 - Not gated, as candidates for a later revision: the bank pairs' copies of the replay ranges (512 flops with no load
   condition that change on 0.1% of edges) and the signature unit's T2 hashes.
 - The top's detailed routing needs about 27 GB, so two top runs cannot route side by side on a 47 GB machine.
