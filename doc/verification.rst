@@ -1,6 +1,38 @@
 Verification
 ============
 
+Current results
+---------------
+
+Revision 1.1, frozen RTL 269e8e9, with the locked testbench. Run record 20 is the newest whole run: ``make signoff``
+on a clean checkout of 15bad6b, brought to later flow commits in its own cache. The channel gave SIGNOFF PASS with
+--record and with --release; the top's sign-off passed every function check below and failed only its clock slew at
+TT, a layout check (run record 20), so the top is not signed off. ``make own-signoff`` was run by hand on the same
+outputs.
+
+=============================== ============================ ======= ===============================================
+Check                           Level                        Run 20  Figures
+=============================== ============================ ======= ===============================================
+signoff bench, the nine runs of vmb_top, vmb_channel         pass    accesses_per_cycle 3.000 against 3.0,
+`Runs`_ on the RTL                                                   advance_cycles 13.5, squash_cycles 0.0
+signoff gatesim, every run on   vmb_top (channels as RTL),   pass
+the synthesized and final       vmb_channel (its netlist as
+netlist                         dut.u_channel0)
+signoff coverage                vmb_top, vmb_channel         pass    vmb_top 100% of lines (793), 99.7% of branches
+                                                                     (307 of 308); vmb_channel 100% of lines, 98.7%
+                                                                     of branches
+signoff mutants                 vmb_top, vmb_channel         pass    vmb_top 29 of 30 over all modules, 19 of 20 in
+                                                                     control logic; vmb_channel 100% and 95%
+signoff equiv, rtl, crossings   vmb_top, vmb_channel         pass
+Four-state reset simulation     RTL and both final netlists  pass    RESET SIM PASS, 632 cycles, 9,232 output checks
+(``make own-signoff``)
+Scan shift simulation           vmb_top, vmb_channel         pass    every chain shifts its pattern; 23,503 scan
+(``make own-signoff``)                                               flops at the top
+=============================== ============================ ======= ===============================================
+
+The faulted copies of the gates (``make bench-gating-faults``, `Revision 1.1`_ below) and the queues' equivalence
+proofs were last run on the same RTL and bench, as run record 15 gives; they were not part of run 20.
+
 Release 1.0 results
 -------------------
 
