@@ -207,12 +207,23 @@ Release 1.0's flat report counted 1,074,060 crossing pairs a corner and this one
 was not looked into here, so the two worst pairs are not compared one for one. The SRAM leads at FF and the
 channel pins at SS and FF stay open items: no sign-off check covers them.
 
+
+ECO cases
+---------
+
+``make flow-eco-cases FLOW_THREADS_vmb_channel=3`` on this run's routed channel, in a checkout of its own, at 15bad6b
+and again at e24f958, where the ECO already routed in a session of its own::
+
+    case eco_route_short: fails as expected: routing violations
+    case eco_route_open: fails as expected: signal nets without wires
+
+At 15bad6b the supply-plate case ended with 328 violations (Short 313, Metal Spacing 12, Lef58SpacingEndOfLine 3)
+after its six steps, so the repair steps free of the guides do not route round the plate. The ECO's changes after
+e24f958 (repeaters and clock sizes) act only on inputs that the cases do not give.
+
 Not done
 --------
 
 - The top's sign-off with flow/clock_slew.tcl: no top has been through the functional hold ECO with the sizes it
   chose, so the clock slew after legalizing and routing them is not known.
 - The clean whole run that closes 1.1, `make handoff`, and `signoff run --release` at the top.
-- `make flow-eco-cases` ran once in this session at 15bad6b (both cases failed as they should: 328 routing violations
-  with the supply plate, and signal nets without wires); since 62d7e85 the ECO routes in a session of its own, and
-  the cases have not finished a run at that flow.
