@@ -208,6 +208,23 @@ was not looked into here, so the two worst pairs are not compared one for one. T
 channel pins at SS and FF stay open items: no sign-off check covers them.
 
 
+The clock sizes through the ECO
+-------------------------------
+
+At 7aa23e6 the top was taken from its 7_2_eco.odb through the new stage and the functional hold ECO again, in the
+same cache (``make flow-top-backend``, 08:35). The stage chose ICGx5 for the failing gate (63.0 to 57.3 ps) and for two
+other ICGx4 (58.1 to 53.7 and 57.5 to 52.3 ps), BUFx8 for the end buffer of bank 6's SRAM feed (59.3 to 49.3 ps), and
+left one ICGx5 at 57.8 ps, which has no larger size in its family. The hold ECO applied them with the repeater and the
+hold buffers: 78 nets routed again. Its first routing session stopped on the same pin as before, and the second went
+to 304, 10, 3 and 2 violations and then stayed at 2 through step 40 in both rip-up modes (846 s): a Metal Spacing and a
+Lef58EolKeepOut marker between scan_en_tree_1_288__net and VSS on M3 at (120.14, 102.62) um. No new or resized cell
+stands within 1.5 um of that place; the net is a scan-enable branch with 17 flop pins in the local queue, the local
+port and bank 2's T4 fields, and is routed again because one of its pins moved. The stage wrote no database, as
+designed. So the clock sizes are not yet through routing, and what makes that marker stay is not known.
+
+A trial of the same stage with the kit's wider DC clock gates in the family (not committed) read the failing gate at
+53.3 ps as an ICGx5p33DC and the ICGx5 at 57.8 ps at 53.6 ps.
+
 ECO cases
 ---------
 
@@ -224,6 +241,6 @@ e24f958 (repeaters and clock sizes) act only on inputs that the cases do not giv
 Not done
 --------
 
-- The top's sign-off with flow/clock_slew.tcl: no top has been through the functional hold ECO with the sizes it
-  chose, so the clock slew after legalizing and routing them is not known.
+- The top's sign-off with flow/clock_slew.tcl: the functional hold ECO with its sizes left 2 routing violations
+  (above), so the clock slew after legalizing and routing them is not known.
 - The clean whole run that closes 1.1, `make handoff`, and `signoff run --release` at the top.

@@ -48,4 +48,5 @@ top, setup swaps              269e8e9  ECO swaps    +9.0   0.0        -    -    
 top hold ECO, same session    269e8e9  ECO failed   -      -          -    -        59  -          20
 top hold ECO, own session     269e8e9  ECO routing  -      -          -    -        0   -          20
 top sign-off, clocks fail     269e8e9  GDS          +10.4  0.0        +17  0        0   10,340 um2 20
+top hold ECO, clock sizes     269e8e9  ECO failed   -      -          -    -        2   -          20
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======

@@ -148,9 +148,10 @@ Release 1.1, open:
 - The top is not signed off. flow/clock_slew.tcl (2318d2f to 7aa23e6), a stage at TT on the routed top's extraction,
   now sizes up each clock driver with a register pin over 57 ps, and the functional hold ECO applies, legalizes and
   routes the sizes. On run 20's routed top it found the failing gate (63.0 ps) at 57.3 ps as an ICGx5, and four other
-  drivers within 57 ps or at their largest size under 60. No top has been through the ECO with it, so its effect after
-  legalization and routing, and the top's sign-off with it, are still to be seen. The kit's wider ICGx5p33DC read
-  53.3 ps on the same gate in a trial and is not used.
+  drivers within 57 ps or at their largest size under 60. Taken through the functional hold ECO in run 20's cache,
+  the routing then stayed at 2 violations (a scan-enable net against VSS on M3, where no changed cell stands), so the
+  stage wrote no database; why that marker stays is not known. The kit's wider ICGx5p33DC read 53.3 ps on the same
+  gate in a trial and is not used.
 - So the whole run that closes 1.1 is still to come: `make signoff` from a clean checkout with an empty cache, then
   `make own-signoff`, `make handoff` and `signoff run --release` at the top. The top's figures above come from a run
   that is not signed off.
