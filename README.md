@@ -172,7 +172,7 @@ The test command, which .ci/run calls:
 It runs the reference model's self-test, the generated cases check, the clock-phase proof, the channel queues'
 equivalence proof with its failing case, the activity table's failing case, the four-state reset simulation of the RTL, the own scripts' failing cases, the channel through global placement with the flow's constraint
 checks, `signoff run --only lock,design,bench,coverage,mutants` on vmb_top, `signoff run --early` on both levels, and
-the floorplan and scan target checks with their failing cases. On a clean checkout of 6294404 it took 14.9 minutes,
+the floorplan and scan target checks with their failing cases. On a clean checkout of 401681c it took 13.0 minutes,
 with a top routing run sharing the machine.
 
 | Target | What it does |
@@ -195,7 +195,9 @@ Required tools: the machine's `signoff` command (the project's sign-off), OpenRO
 Icarus Verilog, SymbiYosys with Yosys-SMTBMC and Yices, KLayout's Python module, Python 3.11, and the ASAP7 platform of
 OpenROAD-flow-scripts at $FLOW_HOME. build/ is a link to a cache folder and is never committed. A clean `make signoff`
 took 389.6 minutes on 15 cores in run 14, most of it in the top's three detailed routes; the ECO stages now route only
-the changed nets, and no whole run has been timed since.
+the changed nets. In run record 20 (15 cores) the channel reached its views in 17 minutes and the top its routed
+database in 2 hours, and the top's sign-off took 36 minutes; that run was resumed at later commits, so its whole time
+is not a figure for a clean run.
 
 | Folder | Contents |
 |---|---|
