@@ -1,5 +1,5 @@
 Third whole 1.1 run: the top through its ECO stages
-==================================================
+===================================================
 
 Run
 ---
