@@ -223,7 +223,9 @@ port and bank 2's T4 fields, and is routed again because one of its pins moved. 
 designed. So the clock sizes are not yet through routing, and what makes that marker stay is not known.
 
 A trial of the same stage with the kit's wider DC clock gates in the family (not committed) read the failing gate at
-53.3 ps as an ICGx5p33DC and the ICGx5 at 57.8 ps at 53.6 ps.
+53.3 ps as an ICGx5p33DC and the ICGx5 at 57.8 ps at 53.6 ps. These cells have the ICGx5's pins (CLK, ENA, SE,
+GCLK) in the kit's Liberty, stand one row high in its LEF (ICGx8DC 2.592 um wide against 1.188) and have layouts in
+its LVT GDS; the flow's tree stages do not use them, and no sign-off run has judged one.
 
 ECO cases
 ---------
