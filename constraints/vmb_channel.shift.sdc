@@ -9,6 +9,11 @@ set_clock_uncertainty -hold 8 [get_clocks clk_scan]
 # that shift and capture paths are both timed.
 set_case_analysis 1 [get_ports scan_mode]
 
+# The timer passes no rising edge through an ICG whose SE is held at 1, which would leave every register behind the
+# divider gates untimed. Their SE pins are taken as 0 instead. The CLK to GCLK arc is the same, and the divider
+# enables are not constant, so every clk_scan edge reaches those registers as it does through the open gates.
+set_case_analysis 0 [get_pins -hierarchical {*u_half_gate*/SE *u_quarter_gate*/SE}]
+
 source [file join [file dirname [info script]] vmb_channel.electrical.sdc]
 
 # PORTS

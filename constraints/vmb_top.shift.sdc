@@ -8,6 +8,14 @@ set_clock_uncertainty -hold 8 [get_clocks clk_scan]
 # flop runs on clk_scan. scan_en stays free, so that shift and capture paths are both timed.
 set_case_analysis 1 [get_ports scan_mode]
 
+# The timer passes no rising edge through an ICG whose SE is held at 1. Where the channels are read as netlists (flat
+# timing), their divider gates' SE pins are therefore taken as 0, as in the channel's own shift constraints, so that
+# clk_scan reaches the divided-clock registers. Read with the channels' timing views, the pins do not exist.
+set divider_test_enables [get_pins -quiet -hierarchical {*u_half_gate*/SE *u_quarter_gate*/SE}]
+if {[llength $divider_test_enables] > 0} {
+  set_case_analysis 0 $divider_test_enables
+}
+
 source [file join [file dirname [info script]] vmb_top.electrical.sdc]
 
 # PORTS
@@ -15,15 +23,9 @@ source [file join [file dirname [info script]] vmb_top.electrical.sdc]
 source /opt/signoff/sdc.tcl
 set scan_arrival [at_mean_arrival clk_scan]
 
-set clocked_inputs [get_ports {scan_en scan_in* lf_req_valid lf_req_data* lf_rsp_ready cyc_advance}]
+set clocked_inputs [get_ports {scan_en scan_in* lf_req_valid lf_req_data* lf_rsp_ready cyc_advance ch*_phy_rx_*}]
 set_input_delay {*}$scan_arrival -max 2000 $clocked_inputs
 set_input_delay {*}$scan_arrival -min 0 $clocked_inputs
-
-# The PHY inputs reach the channels' registers through one port buffer, and those registers are clocked up to 80 ps
-# after the top's mean (run record 09). The tester therefore changes them no sooner than 150 ps after the scan
-# clock's edge.
-set_input_delay {*}$scan_arrival -max 2000 [get_ports ch*_phy_rx_*]
-set_input_delay {*}$scan_arrival -min 150 [get_ports ch*_phy_rx_*]
 
 set_output_delay {*}$scan_arrival -max 2000 [all_outputs]
 set_output_delay {*}$scan_arrival -min 0 [all_outputs]

@@ -124,8 +124,12 @@ vmb_channel
      - As above
    * - ``set_case_analysis 1 [get_ports scan_mode]`` (shift)
      - 648 arcs
-     - Shift mode holds both divider gates open, so every flop runs on clk_scan
+     - Shift mode holds both divider gates open through their test enables, so every flop runs on clk_scan
      - Mode definition. Scan shift simulation through every chain (``make scan-sim``)
+   * - ``set_case_analysis 0 [get_pins -hierarchical {*u_half_gate*/SE *u_quarter_gate*/SE}]`` (shift)
+     - 2 pins
+     - The timer passes no rising edge through an ICG whose SE is held at 1 and would leave every register behind the divider gates untimed. With SE at 0 the CLK to GCLK arc is the same and the divider enables are not constant, so clk_scan reaches those registers as it does through the open gates
+     - Scan shift simulation through every chain, with scan_mode high and the gates open (``make scan-sim``)
 
 vmb_top
 ~~~~~~~
@@ -176,8 +180,12 @@ vmb_top
      - As above
    * - ``set_case_analysis 1 [get_ports scan_mode]`` (shift)
      - 952 arcs
-     - Shift mode selects clk_scan at the clock mux and holds every channel's gates open
+     - Shift mode selects clk_scan at the clock mux and holds every channel's gates open through their test enables
      - Mode definition. Scan shift simulation through all 24 chains
+   * - ``set_case_analysis 0`` on ``[get_pins -quiet -hierarchical {*u_half_gate*/SE *u_quarter_gate*/SE}]`` where it matches (shift)
+     - none with the channels' views, 8 pins flat
+     - As in the channel: flat, the divider gates' SE pins are taken as 0, so that clk_scan reaches each channel's divided-clock registers
+     - Flat timing (``make flat-timing``) fails unless every divider gate's SE reads 0 in shift mode
 
 The PHY multicycle paths are the only exceptions between clock ratios. They exist only because the top sees each
 channel through its timing view, and they match no path inside the channels.
@@ -196,11 +204,10 @@ The views constraints (vmb_channel.views.sdc, vmb_top.views.sdc) only serve to w
 case analysis and the reset bounds of func mode and define no divided or forwarded clock, since write_timing_model
 keeps only clocks that enter at a port.
 
-Our own flat timing changes three things in its session, and the hand-off constraints carry none of them:
+Our own flat timing changes two things in its session, which the hand-off constraints do not carry, and checks a third:
 
 - It defines clk_half and clk_quarter of each channel on its gates again, with the channel's uncertainties.
 - It sets the PHY multicycle paths back to single-cycle paths, because flat, the PHY pins meet the clk_quarter
   registers themselves.
-- In shift mode it holds the test enable of every divider gate at 0. OpenSTA passes no rising edge through a clock
-  gate whose test enable is held at 1, so the gated registers would go untimed. The arc from CLK to GCLK is the same
-  either way.
+- In shift mode it fails unless the top's constraints have held the test enable of every divider gate at 0, since
+  OpenSTA passes no rising edge through a clock gate whose test enable is held at 1.

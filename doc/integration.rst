@@ -73,9 +73,8 @@ chN_phy_tx_*                       Taken by the PHY at the next rising edge of c
 rst_core_n                         Low for at least 8 core cycles, asynchronous at the pin
 link_rst_n[k]                      Low for at least 16 core cycles, asynchronous at the pin
 scan_mode, scan_en                 Static, both 0 in functional mode and both 1 to shift
-scan_in, scan_out                  In shift mode, 2,000 ps each way against clk_scan. The PHY inputs must not change
-                                   sooner than 150 ps after a clk_scan edge, because the channel registers that take
-                                   them are clocked up to 80 ps after the top's mean
+scan_in, scan_out                  In shift mode, 2,000 ps each way against clk_scan, with no hold required of the
+                                   driver. The PHY inputs are timed the same way
 ================================== =====================================================================================
 
 The reset lengths count core cycles from the first rising edge of clk_core at which the reset is low at the pin. Both

@@ -20,14 +20,11 @@ foreach query $unmatched {
   lappend failures "sdc: $query matches nothing"
 }
 
-# OpenSTA passes no edge through an ICG whose enable is held at 1, so in shift mode, where scan_mode holds every
-# divider gate open, the registers behind the gates would read as unclocked. Freeing scan_mode lets the scan clock
-# through the gates as the sign-off times it.
-# The divider gates' own test-enable pins, which the SDC holds constant, are then left out of the endpoint check. A
-# storage gate's test enable is scan_en, which the shift constraints time, so its pin stays in.
+# The shift constraints hold the divider gates' test enables at 0, so that clk_scan passes the gates as the
+# sign-off times it. Those pins, held constant, are left out of the endpoint check. A storage gate's test enable is
+# scan_en, which the shift constraints time, so its pin stays in.
 set held_endpoints {}
 if {$::env(FLOW_MODE) eq "shift"} {
-  unset_case_analysis [get_ports scan_mode]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]] && [is_divider_gate [$inst getName]]} {
       lappend held_endpoints [$inst getName]/SE

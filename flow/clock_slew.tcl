@@ -17,7 +17,7 @@ set_propagated_clock [all_clocks]
 set target 57.0
 set limit 60.0
 set families [list \
-  ICG {ICGx2 ICGx3 ICGx4 ICGx5} \
+  ICG {ICGx2 ICGx3 ICGx4 ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC} \
   BUF {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}]
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -65,7 +65,7 @@ dict for {name pins} $drivers {
   set inst [sta::sta_to_db_inst [get_cells $name]]
   set original [[$inst getMaster] getName]
   set before [worst_slew $pins]
-  if {![regexp {^(ICG|BUF)(x[0-9a-z]+)_ASAP7_75t_(R|L|SL)$} $original -> kind size vt]} {
+  if {![regexp {^(ICG|BUF)(x[0-9a-zA-Z]+)_ASAP7_75t_(R|L|SL)$} $original -> kind size vt]} {
     error "clock_slew: driver $name of [llength $pins] register clock pins over $target ps is a $original"
   }
   set ladder [dict get $families $kind]

@@ -96,9 +96,11 @@ estimate_parasitics -placement
 # Sign-off allows 60 ps of clock-pin slew at TT. The limit here is read at SS on the placement's estimate, before hold
 # repair and routing. In the channel of run record 19, built with 80 ps here, the routed slew at TT of its 105 storage
 # gates' registers came to 0.68 to 0.84 times the slew read at this point (0.71 on average), and one gate of 19 flops
-# read 74.1 ps here and 61.0 ps at sign-off. At 68 ps, 0.84 times gives 57 ps.
-set clock_slew_limit 68.0
-set gate_masters [lmap size {2 3 4 5} {format ICGx%s_ASAP7_75t_%s $size $vt_first}]
+# read 74.1 ps here and 61.0 ps at sign-off. The top of run record 20, built with 68 ps here, had one gate of 18
+# flops at 63.1 ps at sign-off, at least 0.93 times its reading here. At 60 ps, 0.93 times gives 56 ps. The kit's
+# DC gates (the same pins, one row) continue the ladder above ICGx5.
+set clock_slew_limit 60.0
+set gate_masters [lmap size {2 3 4 5 5p33DC 6p67DC 8DC} {format ICGx%s_ASAP7_75t_%s $size $vt_first}]
 set leaf_masters [lmap size {2 3 4 5 6f 8 10 12 16f} {format BUFx%s_ASAP7_75t_%s $size $vt_first}]
 size_leaf_drivers $leaf_drivers $gate_masters $leaf_masters $clock_slew_limit
 detailed_placement

@@ -3,9 +3,7 @@
 
 # MODE
 # Functional mode unless FLOW_MODE names shift. The functional stage frees scan_en, as the hold stages do, so that
-# the capture paths into the scan inputs are repaired too. The shift stage reads the shift constraints and frees
-# scan_mode, as the shift hold stage does, because OpenSTA passes no edge through an ICG whose SE is held at 1 and would
-# leave every gated register untimed.
+# the capture paths into the scan inputs are repaired too. The shift stage reads the shift constraints as they stand.
 set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
 if {$mode ni {func shift}} {
   error "eco_repair: FLOW_MODE is $mode, not func or shift"
@@ -22,7 +20,6 @@ set_wire_rc -clock -layer M5
 read_spef $::env(FLOW_SPEF)
 if {$mode eq "shift"} {
   read_sdc $::env(FLOW_SHIFT_SDC)
-  unset_case_analysis [get_ports scan_mode]
 } else {
   read_sdc $::env(FLOW_SDC)
   unset_case_analysis [get_ports scan_en]

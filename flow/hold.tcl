@@ -5,12 +5,9 @@ set stage [file rootname [file tail [file rootname $::env(FLOW_OUTPUT)]]]
 
 # MODE
 # Shift mode times scan_en and the scan ports against clk_scan, and phy_clk as data, which the functional
-# constraints leave out, so its hold is repaired in a session of its own after the functional one. OpenSTA passes no
-# edge through an ICG whose SE is held at 1, which would leave every gated register untimed, so scan_mode is freed
-# here and clk_scan reaches them through the gates.
+# constraints leave out, so its hold is repaired in a session of its own after the functional one.
 if {$::env(FLOW_MODE) eq "shift"} {
   read_sdc $::env(FLOW_SHIFT_SDC)
-  unset_case_analysis [get_ports scan_mode]
 } else {
   read_sdc $::env(FLOW_SDC)
   unset_case_analysis [get_ports scan_en]

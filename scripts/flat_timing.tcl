@@ -99,18 +99,19 @@ proc load_flat_design {sdc} {
       set_multicycle_path -hold 0 -start -to [get_ports ch${lane}_phy_tx_*]
     }
   } else {
-    # In shift mode scan_mode holds each gate's SE at 1, and the timer then passes only falling edges through the
-    # gate, so the gated registers would go untimed. SE is taken as 0 here instead: the CLK to GCLK arc is the same,
-    # and the divider enables are not constant, so every rising clk_scan edge reaches the gated registers. The
-    # timer's warning that this differs from the propagated 1 is expected and left out.
-    suppress_msg 1521
+    # In shift mode the top's constraints take each divider gate's SE as 0 where the channels are netlists, because
+    # the timer passes no rising edge through an ICG whose SE is held at 1. A gate that they miss would leave its
+    # registers untimed, so each one is checked here.
     foreach channel $channels {
       foreach gate {u_half_gate u_quarter_gate} {
         set output [gate_output $channel $gate]
         if {[llength $output] != 1} {
           flat_fail "no single $gate output in $channel"
         }
-        set_case_analysis 0 [get_pins -of_objects [get_cells -of_objects $output] -filter "lib_pin_name == SE"]
+        set enable [get_pins -of_objects [get_cells -of_objects $output] -filter "lib_pin_name == SE"]
+        if {[sta::pin_sim_logic_value $enable] ne "0"} {
+          flat_fail "$gate SE in $channel is [sta::pin_sim_logic_value $enable], not 0, in shift mode"
+        }
       }
     }
   }

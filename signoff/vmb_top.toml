@@ -36,11 +36,6 @@ name = ["ch*_phy_clk"]
 load_ff = 10
 
 [[timing.port]]
-name = ["ch*_phy_rx_*"]
-modes = ["shift"]
-input_ns = [0.15, 2.0]
-
-[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
