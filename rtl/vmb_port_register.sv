@@ -69,6 +69,9 @@ module vmb_port_register
 
   logic               half_phase_q;
   logic               link_up_q;
+  logic               old_session;        // accesses taken before the last link reset are still in the top
+  logic               session_open;
+  logic               drained;
   logic [2:0]         quarter_phase_q;
   logic               half_edge;          // sample and launch toward clk_half at this edge
   logic               quarter_edge;       // launch toward clk_quarter at this edge
@@ -89,6 +92,7 @@ module vmb_port_register
   logic [CYCLE_W-1:0] distance;           // request cycle less the committed cycle
   logic               waiting;
   logic               move;               // T0 to T1 at this edge
+  logic               discard;            // a waiting write is dropped at this edge
   logic               launch;
   logic               credit_return;
   logic [CYCLE_W-1:0] squash_pending_cycle;
@@ -122,7 +126,7 @@ module vmb_port_register
         req_ready <= capture;
       end
       t0_valid <= t0_valid_next;
-      taken <= taken + TAKEN_W'(capture) - TAKEN_W'(issued);
+      taken <= taken + TAKEN_W'(capture) - TAKEN_W'(issued) - TAKEN_W'(discard);
     end
   end
 
@@ -144,8 +148,12 @@ module vmb_port_register
   assign move = t0_valid && !waiting;
   // T0 must be empty for a capture, so that it still holds the request in T1. A write that ends its wait in a half-edge
   // cycle therefore delays the next capture by one half period.
-  assign capture = half_edge && link_up_q && take_enable && req_valid && taken < TAKEN_W'(QUEUE_ENTRIES) && !t0_valid;
-  assign t0_valid_next = capture || (t0_valid && !move);
+  assign capture = half_edge && session_open && take_enable && req_valid && taken < TAKEN_W'(QUEUE_ENTRIES)
+                   && !t0_valid;
+
+  // A waiting write of a link that went down would hold the port into the next session, so it is dropped unperformed.
+  assign discard = t0_valid && waiting && !link_up_q;
+  assign t0_valid_next = capture || (t0_valid && !move && !discard);
   assign t0_write_next = capture ? req_write : t0_write;
   assign t0_cycle_next = capture ? req_cycle : t0_cycle;
 
@@ -183,14 +191,28 @@ module vmb_port_register
   assign t1_tag = t0_tag;
   assign t1_epoch = t0_epoch;
 
+  // SESSION
+  // After a link reset no access is taken until every access taken before it has left the top and its response entry
+  // is free again, because the one-bit link epoch repeats after two resets. Responses are dropped until then.
+  assign drained = taken == '0 && credit == CREDIT_W'(RESPONSE_ENTRIES) && !response_waiting;
+  assign session_open = link_up_q && !old_session;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      old_session <= 1'b1;
+    end else begin
+      old_session <= !link_up_q || (old_session && !drained);
+    end
+  end
+
   // RESPONSE LAUNCH
   // The queue head drives the rsp fields, so a launched response stays in the queue until the next half edge, when
   // the channel has taken it. Its credit returns at the launch: a grant made with it writes its tag fields at the end
-  // of its T3, two edges later, which is no earlier than the pop. While the link is down, responses are popped every
-  // cycle and dropped.
+  // of its T3, two edges later, which is no earlier than the pop. While the session is not open, responses are popped
+  // as they arrive and dropped.
   assign launch = half_edge && rsp_ready && (rsp_valid ? response_two_waiting : response_waiting);
-  assign response_pop = link_up_q ? half_edge && rsp_valid : response_waiting;
-  assign credit_return = (link_up_q && launch) || (response_pop && !rsp_valid);
+  assign response_pop = session_open ? half_edge && rsp_valid : response_waiting;
+  assign credit_return = (session_open && launch) || (response_pop && !rsp_valid);
   // A grant is counted one edge late. The two compares are registered, and the crossbar holds back the grant of the
   // last edge from its own grant register.
   logic [CREDIT_W-1:0] credit_next;
@@ -205,7 +227,7 @@ module vmb_port_register
       credit <= CREDIT_W'(RESPONSE_ENTRIES);
       credit_above <= 2'b11;
     end else begin
-      if (!link_up_q) begin
+      if (!session_open) begin
         rsp_valid <= 1'b0;
       end else if (half_edge) begin
         rsp_valid <= launch;
