@@ -102,5 +102,7 @@ Let k be the core edge at which the synchronizer's output goes low.
   reset. The first transmit word, with phy_tx_valid high, is launched at k + 5 as well.
 
 The link epoch flips in the first core cycle of each synchronized link reset and is cleared while core_rst_n is low.
-req_epoch is its half-rate copy. A core reset does not touch the queues or counts. The configuration sent again after a
-core reset, and the flits that a channel drops outside normal operation, are given in :doc:`interface`.
+req_epoch is its half-rate copy. Being one bit, the epoch only drops the responses that the top launched before the
+reset. Responses to older accesses never reach the channel, because the top opens a new link session only once they have
+left it (:doc:`interface`, Link sessions). A core reset does not touch the queues or counts. The configuration sent
+again after a core reset, and the flits that a channel drops outside normal operation, are given in :doc:`interface`.

@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before any design work by readers who had no part in it and had only the requirements and the
 plan. They worked concrete cases through it by hand and reported only faults that they could show. A second review of
-the plan added six cases (S1 to S6), and the testbench found one more fault in the specification (L1). Every fix is in
-the specification, and each row names the test or run that covers it.
+the plan added six cases (S1 to S6), the testbench found one more fault in the specification (L1), and a check at the
+top's ports found one in its link-reset rule (L2). Every fix is in the specification, and each row names the test or run
+that covers it.
 
 First review
 ------------
@@ -156,6 +157,11 @@ Found later
      - Squash of 12, relabel to committed stamp 14, squash of 13, squash of 15: the range 13 to 15 holds the committed stamp, and reads return older words
      - A range grows only by the stamp right after its last
      - squash run's range check; the model's self-test
+   * - L2
+     - serious
+     - The one-bit link epoch repeats after two link resets. A write of the next cycle waits in a channel-port register through two resets and, performed after the advance, is answered in the third session under a reused tag. A read queued behind a busy bank across two close resets is answered the same way. The waiting write also holds the port, so the new session's committed-cycle writes are refused as late
+     - A write still waiting when the link goes down is discarded, and a new session takes no access until every access of the earlier ones has left the top, with responses dropped until then
+     - no bench run yet
 
 PHY buffer band
 ---------------

@@ -93,6 +93,10 @@ The cluster and its partners
 - The cluster keeps taking local responses while an advance is pending, because the drain waits for its reads.
 - A link partner reports an emulated cycle finished only after its writes for that cycle are answered. A write that
   arrives after the advance is answered with the error bit and is not performed.
+- A link partner takes every access that it sent before a link reset as lost, and may reuse its tags. The block sends
+  no response to any of them after the reset, and a write of a later cycle that still waits for its advance when the
+  link goes down is not performed. The first access after the reset may wait while the block finishes the older ones,
+  for at most the time given in :doc:`interface` (Link sessions).
 - Each partner keeps the same flit format, CRC-32 and running-total credits, with a receive queue of QUEUE_DEPTH
   (12) entries. The link runs at one flit per half period while the partner returns credits within two quarter
   periods of our launch.

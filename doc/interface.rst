@@ -238,11 +238,36 @@ rst_core_n     8 core cycles    Clears the top's core logic. The channels' links
                                 after the reset. When the reset ends, the top writes every line (see :doc:`replay`), and
                                 lf_req_ready and every req_ready stay low until that pass ends.
 link_rst_n[k]  16 core cycles   Holds channel k's divider count and opens its gates, empties its queues, zeroes its link
-                                counts, flips its link epoch and drops link_up. The top keeps performing channel k's
-                                accesses already taken and drops their responses. The channel takes no PHY word and
-                                offers no request until link_up is high again.
+                                counts, flips its link epoch and drops link_up. The channel takes no PHY word and
+                                offers no request until link_up is high again. The top ends channel k's link session
+                                as `Link sessions`_ gives.
 ============== ================ =============================================================================================
 
 The minimum lengths count core cycles from the first rising edge of clk_core at which the reset is low at the pin. A
 reset of the stated length clears every synchronizer, pipeline stage and handshake behind it. Both resets together have
 the effect of each. No port takes a transfer while the logic behind it is in reset.
+
+Link sessions
+~~~~~~~~~~~~~
+
+A link session of channel k lasts from the end of one of its link resets to the start of the next. The link epoch is
+one bit, so after two resets an access of an old session would carry the present epoch again. The top therefore keeps
+every access of an earlier session away from the present one, and the partner gets a response only to an access that
+it sent in the present session. The accesses of channel k that the top holds when link_up falls end as follows.
+
+=========================================== ==========================================================================
+Access                                      Outcome
+=========================================== ==========================================================================
+Response already launched on rsp_valid      Dropped by the channel, whose epoch has flipped.
+Read, or write of the committed or an       Performed, or refused, as in a session. Its response is dropped.
+earlier emulated cycle, taken by the top
+Write of a later emulated cycle that waits  Discarded at the end of the core cycle after the first one with link_up
+in the channel-port register (d from 1 to   low, if it still waits in that cycle. It is not performed and gets no
+127, :doc:`replay`)                         response.
+=========================================== ==========================================================================
+
+The next session starts when link_up is high and every access of channel k taken before the reset has left the top
+and had its response dropped. Until then req_ready and rsp_valid stay low, and further link resets only extend the
+wait. A channel access waits for nothing but its bank, so the session starts at most 160 core cycles after link_up
+falls, or at the second core edge after link_up rises if that is later. :doc:`pipeline` derives the figure from the
+arbitration, for eight writes to one bank at which every source offers writes.

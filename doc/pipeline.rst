@@ -75,7 +75,8 @@ as :doc:`interface` requires:
 - a quarter edge closes the cycle three cycles after a quarter_phase cycle (quarter_phase delayed by three registers),
   which is the start of the next quarter phase cycle.
 
-link_up is registered once and gates every capture and launch.
+link_up is registered once. Captures and launches are made only while the session is open, that is while link_up_q is
+high and old_session is low (see `Link resets`_).
 
 =================== ====== ============== ===========================================================================
 Register            Bits   Loaded         Contents
@@ -83,6 +84,7 @@ Register            Bits   Loaded         Contents
 half_phase_q        1      every edge     half_phase of the last cycle
 quarter_phase_q     3      every edge     quarter_phase of the last three cycles
 link_up_q           1      every edge     link_up of the last cycle
+old_session         1      every edge     accesses taken before the last link reset are still in the top
 req_ready           1      half edge      1 when the request sampled at this edge was captured
 t0_valid, fields    85     half edge      the captured request (write, address, word, cycle, tag, epoch)
 taken               4      every edge     accesses of this channel in T0, T1 or the queue, counted out one
@@ -100,7 +102,7 @@ committed_write_t0  1      every edge     the next cycle's T0 register holds a w
 sq_valid, sq_cycle  9      quarter edge   the squash notice, held for one quarter period
 =================== ====== ============== ===========================================================================
 
-A request is captured at a half edge when req_valid is high, link_up_q is high, the initialization pass is over, taken
+A request is captured at a half edge when req_valid is high, the session is open, the initialization pass is over, taken
 is below the queue size, and the T0 register is empty. req_ready then stays high until the next half edge, so the
 channel sees it at its own edge in between. No capture is made at the edge at which a request leaves T0, so the T0
 fields still hold it in T1 and serve as its T1 fields. A write that ends its wait in a half-edge cycle therefore delays
@@ -108,8 +110,9 @@ the next capture by one half period. The crossbar sees a free response entry whe
 last edge, which credit does not count yet.
 
 In every T0 cycle the distance d = t0_cycle - committed_cycle (mod 256) is formed. A write with d from 1 to 127 waits in
-T0 and no further request is captured. A write with d from 128 to 255 moves on as late. Every other request moves to T1
-at the end of the cycle. A committed-cycle write (d = 0) in T0 holds a pending advance.
+T0, and no further request is captured, until d is 0 or link_up_q is low (see `Link resets`_). A write with d from 128
+to 255 moves on as late. Every other request moves to T1 at the end of the cycle. A committed-cycle write (d = 0) in T0
+holds a pending advance.
 
 The rsp fields (word, stamp, tag, epoch and error) are driven by the head entry of the channel's response queue and
 have no register of their own. A response waiting at the head is launched at a half edge when rsp_ready, sampled at that
@@ -117,12 +120,43 @@ edge, is high, by raising rsp_valid. The entry stays at the head until the next 
 it, and is popped there, so the fields hold from one half edge to the next. The next response can be launched at the
 same edge. The entry's credit returns at the launch. A grant made with that credit is at the next edge at the earliest,
 and writes its tag fields at the end of its T3, which is the pop edge, so the entry on the port is never overwritten
-while it is driven. While link_up_q is low the head is popped in every cycle and dropped, and no rsp_valid is driven, so the
-channel's accesses already taken are still performed and nothing waits for a dead link.
+while it is driven. While the session is not open the head is popped in every cycle and dropped, with its credit
+returned at the pop, and no rsp_valid is driven.
 
 When the replay control squashes, squash_pending is set at the squash edge (or the notice goes straight out if that edge
 is a quarter edge) and sq_valid carries committed_cycle + 1 for one quarter period. Notices are sent only while
 link_up_q is high.
+
+Link resets
+~~~~~~~~~~~
+
+The link epoch is one bit, so it cannot tell a response of the session before the last link reset from one of the
+session before that. We keep every older access away from a new session instead:
+
+- A write that waits in T0 in a cycle with link_up_q low is discarded at the end of that cycle. T0 empties, taken drops
+  by one, and committed_write_t0 follows, since it is loaded from the next T0 state. Without this the write would hold
+  the port into the next session and be performed there.
+- Every other access of the channel goes on through the pipeline as in a session, so nothing waits for a dead link.
+  Local reads whose R9 waits name the channel's queue entries are released by those entries' grants as usual.
+- old_session is set in every cycle with link_up_q low. It clears at the edge after a cycle in which link_up_q is high,
+  taken is 0, credit is at all 8 entries and no response waits. Until then the session is not open, so no request is
+  captured and every response is dropped as it arrives.
+
+The configuration and the squash notice hold nothing of a session: config_valid and the notice registers are cleared
+while link_up_q is low, and the top's configuration is shared by all channels.
+
+The wait for the old accesses is bounded, because a channel access waits only for its bank. No R9 wait applies to it,
+and while responses are dropped its response entry is free again four cycles after its grant, so at one grant a cycle
+the credit never runs out. At most 8 accesses are held (taken counts T0, T1 and the queue), and the worst case is eight
+writes to one bank at which every source offers writes. Each grant of the channel there follows at most three grants of
+the other channels and four of the local source, which takes a contested bank only when it did not take it at the last
+contest. That makes 64 write grants. No write is granted in the cycle before the scrubber's grant, in that grant's cycle
+or in the next, so seven writes fit in each scrubber period of 16 cycles, and the 64 grants take at most 146 cycles from
+the first, with two more for the phase of the first period. The last response is popped four edges after its grant and
+old_session clears one edge later. With the cycle of link_up_q and two cycles for the credit of responses that were
+waiting on the port, a new session therefore opens at most 160 cycles after link_up falls, or at the second edge after
+link_up rises if that is later. The figure counts grants. A cycle in which a bank grants a channel that takes another
+bank instead stays empty, and such cycles delay these accesses as they delay any queued access.
 
 Local port
 ----------

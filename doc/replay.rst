@@ -121,8 +121,9 @@ T0      Local port register. Holds the request and the        Channel-port regis
                                                               cycle, 1 to 127 waits here, 128 to 255 is late.
 T1      Bank decode, H0 and H1 with active_seed, enqueue. A   Bank decode, H0 and H1, enqueue. A waiting write
         read is inserted into both signatures at the end of   stays in T0 and holds the channel's port until d =
-        T1 if its own stamp equals runahead_stamp and no      0. Reads pass whatever their cycle field.
-        squash or advance takes effect at that edge.
+        T1 if its own stamp equals runahead_stamp and no      0, or until a link reset discards it
+        squash or advance takes effect at that edge.          (:doc:`interface`). Reads pass whatever their
+                                                              cycle field.
 T2      Per-bank arbitration.                                 A write of the committed cycle looks up both
                                                               signatures in this cycle, whether granted or
                                                               queued. Arbitration.

@@ -24,7 +24,7 @@ vmb_channel  configuration             clk_half     bank enables and hash seed f
 vmb_channel  request port              clk_half     one access per half-rate cycle to the top, with the link epoch
 vmb_channel  TX queue and framer       clk_half     QUEUE_DEPTH responses, CRC-32, credits, stale-epoch drop
 vmb_channel  TX gearbox, squash notice clk_quarter  two flits to one PHY word, squash notice from the core domain
-vmb_top      channel-port registers    clk_core     phase-qualified capture and launch, cycle-number check
+vmb_top      channel-port registers    clk_core     phase-qualified capture and launch, cycle check, link sessions
 vmb_top      local port                clk_core     128-bit valid/ready request and response
 vmb_top      request crossbar          clk_core     five sources to eight banks, per-bank issue
 vmb_top      bank pair (eight)         clk_core     two 256x64 SRAMs, stamp compare and select, read-modify-write, scrub
