@@ -258,7 +258,7 @@ it sent in the present session. The accesses of channel k that the top holds whe
 =========================================== ==========================================================================
 Access                                      Outcome
 =========================================== ==========================================================================
-Response already launched on rsp_valid      Dropped by the channel, whose epoch has flipped.
+Response already launched on rsp_valid      Dropped by the channel, which flips its epoch and empties its queues.
 Read, or write of the committed or an       Performed, or refused, as in a session. Its response is dropped.
 earlier emulated cycle, taken by the top
 Write of a later emulated cycle that waits  Discarded at the end of the core cycle after the first one with link_up
@@ -266,8 +266,8 @@ in the channel-port register (d from 1 to   low, if it still waits in that cycle
 127, :doc:`replay`)                         response.
 =========================================== ==========================================================================
 
-The next session starts when link_up is high and every access of channel k taken before the reset has left the top
-and had its response dropped. Until then req_ready and rsp_valid stay low, and further link resets only extend the
-wait. A channel access waits for nothing but its bank, so the session starts at most 160 core cycles after link_up
-falls, or at the second core edge after link_up rises if that is later. :doc:`pipeline` derives the figure from the
-arbitration, for eight writes to one bank at which every source offers writes.
+The next session starts when link_up is high and every access of channel k taken before the reset has left the top and
+had its response dropped. Until then req_ready and rsp_valid stay low, and further link resets only extend the wait. A
+channel access waits for nothing but its bank. With eight old writes to one bank at which every source offers writes,
+the session starts at most 160 core cycles after link_up falls, or at the second core edge after link_up rises if that
+is later. :doc:`pipeline` (Link resets) derives the figure and names the traffic that can take longer.

@@ -145,18 +145,20 @@ session before that. We keep every older access away from a new session instead:
 The configuration and the squash notice hold nothing of a session: config_valid and the notice registers are cleared
 while link_up_q is low, and the top's configuration is shared by all channels.
 
-The wait for the old accesses is bounded, because a channel access waits only for its bank. No R9 wait applies to it,
-and while responses are dropped its response entry is free again four cycles after its grant, so at one grant a cycle
-the credit never runs out. At most 8 accesses are held (taken counts T0, T1 and the queue), and the worst case is eight
-writes to one bank at which every source offers writes. Each grant of the channel there follows at most three grants of
-the other channels and four of the local source, which takes a contested bank only when it did not take it at the last
-contest. That makes 64 write grants. No write is granted in the cycle before the scrubber's grant, in that grant's cycle
-or in the next, so seven writes fit in each scrubber period of 16 cycles, and the 64 grants take at most 146 cycles from
-the first, with two more for the phase of the first period. The last response is popped four edges after its grant and
-old_session clears one edge later. With the cycle of link_up_q and two cycles for the credit of responses that were
-waiting on the port, a new session therefore opens at most 160 cycles after link_up falls, or at the second edge after
-link_up rises if that is later. The figure counts grants. A cycle in which a bank grants a channel that takes another
-bank instead stays empty, and such cycles delay these accesses as they delay any queued access.
+The old accesses leave as any queued access of the channel does, because a channel access waits only for its bank. No R9
+wait applies to it, and while responses are dropped its response entry is free again four cycles after its grant, so at
+one grant a cycle the credit never runs out. At most 8 accesses are held (taken counts T0, T1 and the queue), and we
+take eight writes to one bank at which every source offers writes. Each grant of the channel there follows at most three
+grants of the other channels and four of the local source, which takes a contested bank only when it did not take it at
+the last contest. That makes 64 write grants. No write is granted in the cycle before the scrubber's grant, in that
+grant's cycle or in the next, so seven writes fit in each scrubber period of 16 cycles, and the 64 grants take at most
+146 cycles from the first, with two more for the phase of the first period. The last response is popped four edges after
+its grant and old_session clears one edge later. With the cycle of link_up_q and two cycles for the credit of responses
+that were waiting on the port, a new session therefore opens at most 160 cycles after link_up falls, or at the second
+edge after link_up rises if that is later. Other traffic can take longer than this count. A cycle in which a bank grants
+a channel that takes another bank instead stays empty, and a read granted in the slot before the scrubber's, where the
+waiting channel's write is withheld, moves the bank's pointer past that channel. These delay the old accesses as they
+delay any queued access.
 
 Local port
 ----------
