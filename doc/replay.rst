@@ -420,6 +420,8 @@ The pipeline model is cut down to finish within the limit. It leaves out:
 - any order of arbitration but the local port first, and any phase of the channel's half-rate port but one;
 - the words: the cluster writes 1 and the channel writes 0 and 1 in turn;
 - response stamps;
+- link resets, which discard a waiting remote write or drop responses (:doc:`interface`, Link sessions) and change no
+  replay state;
 - the initialization pass itself, since the model starts after it (with the switch off, row 0's next slot starts with
   stamp 0 or 1 and either word).
 
