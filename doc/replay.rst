@@ -121,8 +121,9 @@ T0      Local port register. Holds the request and the        Channel-port regis
                                                               cycle, 1 to 127 waits here, 128 to 255 is late.
 T1      Bank decode, H0 and H1 with active_seed, enqueue. A   Bank decode, H0 and H1, enqueue. A waiting write
         read is inserted into both signatures at the end of   stays in T0 and holds the channel's port until d =
-        T1 if its own stamp equals runahead_stamp and no      0. Reads pass whatever their cycle field.
-        squash or advance takes effect at that edge.
+        T1 if its own stamp equals runahead_stamp and no      0, or until a link reset discards it
+        squash or advance takes effect at that edge.          (:doc:`interface`). Reads pass whatever their
+                                                              cycle field.
 T2      Per-bank arbitration.                                 A write of the committed cycle looks up both
                                                               signatures in this cycle, whether granted or
                                                               queued. Arbitration.
@@ -419,6 +420,8 @@ The pipeline model is cut down to finish within the limit. It leaves out:
 - any order of arbitration but the local port first, and any phase of the channel's half-rate port but one;
 - the words: the cluster writes 1 and the channel writes 0 and 1 in turn;
 - response stamps;
+- link resets, which discard a waiting remote write or drop responses (:doc:`interface`, Link sessions) and change no
+  replay state;
 - the initialization pass itself, since the model starts after it (with the switch off, row 0's next slot starts with
   stamp 0 or 1 and either word).
 
