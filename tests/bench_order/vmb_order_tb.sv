@@ -8,11 +8,13 @@ module vmb_order_tb;
 
   localparam int MAX_ERRORS = 20;
   localparam int CORE_RESET_CYCLES = 24;
+  localparam int LINK_RESET_CYCLES = 16;
   localparam logic [7:0] READ_TAG = 8'hA0;
   localparam logic [7:0] CHECK_TAG = 8'hA1;
 
   string  test = "r9_held_write";
   int     lane_list = 4'hF;
+  int     seed = 1;
   longint cycle_limit = 60000;
   int     errors = 0;
 
@@ -106,22 +108,80 @@ module vmb_order_tb;
   );
 
   // LINK PARTNERS
+  // An access with tag -1 gets the next free tag below AUTO_TAGS. These tags run on across link resets, and one that
+  // was unanswered at a reset is not used again for STALE_CYCLES, so that a late response from an earlier session
+  // can never pass for one of the present session.
+  localparam int AUTO_TAGS = 240;
+  localparam int STALE_CYCLES = 1000;
+  localparam int WRITE_PERCENT = 50;          // of random accesses, local and remote
+
   typedef struct {
-    logic              write;
-    logic [ADDR_W-1:0] addr;
-    logic [DATA_W-1:0] data;
-    logic [TAG_W-1:0]  tag;
+    logic               write;
+    logic [ADDR_W-1:0]  addr;
+    logic [DATA_W-1:0]  data;
+    int                 tag;
+    logic [CYCLE_W-1:0] cycle;
   } access_t;
 
   access_t     lane_queue[CHANNELS][$];
   logic        lane_hold[CHANNELS];         // free no receive entry
+  logic        lane_traffic[CHANNELS];      // random accesses whenever the queue is empty
   logic        lane_up[CHANNELS];
+  int          lane_session[CHANNELS];      // link resets seen, plus one
+  longint      lane_reset_cycle[CHANNELS];
+  int          lane_next_tag[CHANNELS];
   int          lane_taken[CHANNELS];        // accesses that the channel's freed count reports taken
   int          lane_answered[CHANNELS];
+  int          stale_responses[CHANNELS];
+  logic        remote_outstanding[CHANNELS][256];
+  int          remote_session[CHANNELS][256];
+  longint      remote_sent_cycle[CHANNELS][256];
+  longint      remote_stale_until[CHANNELS][256];
   logic        remote_answered[CHANNELS][256];
   logic        remote_error[CHANNELS][256];
   logic [7:0]  remote_stamp[CHANNELS][256];
   logic [DATA_W-1:0] remote_word[CHANNELS][256];
+
+  // Random traffic
+  logic [CYCLE_W-1:0] committed_cycle = 0;
+  logic        remote_upper = 0;            // rows 128 to 255 only
+  int          avoid_hash1 = -1;            // no random write with this H1
+  int          local_bank = -1;             // every random local access to this bank
+  int          remote_bank_percent = 0;     // share of random remote accesses sent to local_bank
+
+  function automatic logic [7:0] hash1(logic [ADDR_W-1:0] a);
+    return {a[4:0], a[10:8]} ^ {a[7:5], 5'b0};
+  endfunction
+
+  function automatic access_t random_remote();
+    access_t a;
+    a.write = $urandom_range(99) < WRITE_PERCENT;
+    a.data = {$urandom, $urandom};
+    a.tag = -1;
+    a.cycle = committed_cycle;
+    do begin
+      a.addr = {remote_upper | 1'($urandom), 7'($urandom), 3'($urandom)};
+      if (local_bank >= 0 && $urandom_range(99) < remote_bank_percent)
+        a.addr[2:0] = 3'(local_bank);
+    end while (a.write && avoid_hash1 >= 0 && hash1(a.addr) == 8'(avoid_hash1));
+    return a;
+  endfunction
+
+  function automatic int stale_total();
+    int count;
+    count = 0;
+    for (int k = 0; k < CHANNELS; k++)
+      count += stale_responses[k];
+    return count;
+  endfunction
+
+  function automatic int outstanding(int lane);
+    int count;
+    count = 0;
+    for (int t = 0; t < 256; t++)
+      count += int'(remote_outstanding[lane][t]);
+    return count;
+  endfunction
 
   for (genvar k = 0; k < CHANNELS; k++) begin : g_partner
     logic [3:0] sent;
@@ -137,11 +197,30 @@ module vmb_order_tb;
       partner_freed = 0;
       occupancy = 0;
       lane_up[k] = 0;
+      lane_session[k]++;
+      lane_reset_cycle[k] = cycle;
       lane_taken[k] = 0;
       lane_answered[k] = 0;
       lane_queue[k].delete();
-      for (int t = 0; t < 256; t++)
+      for (int t = 0; t < 256; t++) begin
         remote_answered[k][t] = 0;
+        if (remote_outstanding[k][t]) begin
+          remote_outstanding[k][t] = 0;
+          remote_stale_until[k][t] = cycle + STALE_CYCLES;
+        end
+      end
+    endfunction
+
+    function automatic int free_tag();
+      for (int i = 0; i < AUTO_TAGS; i++) begin
+        int t;
+        t = (lane_next_tag[k] + i) % AUTO_TAGS;
+        if (!remote_outstanding[k][t] && remote_stale_until[k][t] <= cycle) begin
+          lane_next_tag[k] = (t + 1) % AUTO_TAGS;
+          return t;
+        end
+      end
+      return -1;
     endfunction
 
     function automatic void take_flit(flit_t flit);
@@ -166,13 +245,21 @@ module vmb_order_tb;
         occupancy++;
         if (occupancy > QUEUE_DEPTH)
           fail($sformatf("lane %0d receive queue overrun", k));
-        if (remote_answered[k][tag])
-          fail($sformatf("lane %0d second response with tag %02h", k, tag));
-        remote_answered[k][tag] = 1;
-        remote_error[k][tag] = flit[F_ERROR];
-        remote_stamp[k][tag] = flit[F_CYCLE_LO +: STAMP_W];
-        remote_word[k][tag] = flit[F_DATA_LO +: DATA_W];
-        lane_answered[k]++;
+        if (remote_outstanding[k][tag]) begin
+          remote_outstanding[k][tag] = 0;
+          remote_answered[k][tag] = 1;
+          remote_error[k][tag] = flit[F_ERROR];
+          remote_stamp[k][tag] = flit[F_CYCLE_LO +: STAMP_W];
+          remote_word[k][tag] = flit[F_DATA_LO +: DATA_W];
+          lane_answered[k]++;
+        end else if (remote_session[k][tag] != lane_session[k]) begin
+          stale_responses[k]++;
+          fail($sformatf("lane %0d response with tag %02h (word %014h, error %0d) to an access sent in cycle %0d, before the link reset of cycle %0d",
+                         k, tag, flit[F_DATA_LO +: DATA_W], flit[F_ERROR], remote_sent_cycle[k][tag],
+                         lane_reset_cycle[k]));
+        end else begin
+          fail($sformatf("lane %0d response with tag %02h, which has no access outstanding", k, tag));
+        end
       end else if (kind != FLIT_IDLE && kind != FLIT_SQUASH) begin
         fail($sformatf("lane %0d flit %032h has type %0d", k, flit, kind));
       end
@@ -180,11 +267,30 @@ module vmb_order_tb;
 
     function automatic flit_t next_flit();
       payload_t payload;
-      if (lane_queue[k].size() > 0 && 4'(sent - partner_freed) < QUEUE_DEPTH) begin
-        access_t a;
-        a = lane_queue[k].pop_front();
-        payload = access_payload(a.write, a.addr, 8'd0, a.tag, a.data);
+      access_t  a;
+      logic     have;
+      have = 0;
+      if (4'(sent - partner_freed) < QUEUE_DEPTH) begin
+        if (lane_queue[k].size() > 0) begin
+          a = lane_queue[k][0];
+          have = 1;
+        end else if (lane_traffic[k]) begin
+          a = random_remote();
+          have = 1;
+        end
+        if (have && a.tag < 0)
+          a.tag = free_tag();
+        if (have && a.tag < 0)
+          have = 0;
+        else if (have && lane_queue[k].size() > 0)
+          void'(lane_queue[k].pop_front());
+      end
+      if (have) begin
+        payload = access_payload(a.write, a.addr, a.cycle, 8'(a.tag), a.data);
         sent = sent + 1;
+        remote_outstanding[k][a.tag] = 1;
+        remote_session[k][a.tag] = lane_session[k];
+        remote_sent_cycle[k][a.tag] = cycle;
       end else begin
         payload = header(FLIT_IDLE, 4'd0, 4'd0);
       end
@@ -194,8 +300,17 @@ module vmb_order_tb;
     endfunction
 
     initial begin
+      for (int t = 0; t < 256; t++) begin
+        remote_outstanding[k][t] = 0;
+        remote_session[k][t] = 0;
+        remote_stale_until[k][t] = 0;
+      end
+      lane_session[k] = 0;
+      lane_next_tag[k] = 0;
+      stale_responses[k] = 0;
       clear();
       lane_hold[k] = 0;
+      lane_traffic[k] = 0;
       phy_rx_valid[k] = 0;
       phy_rx_data[k] = '0;
     end
@@ -226,21 +341,55 @@ module vmb_order_tb;
     end
   end
 
+  // Link reset of the given length in core cycles, counted from the first edge that sees it low
+  task automatic link_reset(int lane, int length);
+    @(posedge clk_core);
+    #0.05;
+    link_rst_n[lane] = 0;
+    cycles(length);
+    #0.05;
+    link_rst_n[lane] = 1;
+  endtask
+
   // LOCAL PORT
-  // Sampled in mid-cycle: a request or response seen there is taken at the next edge.
+  // Sampled in mid-cycle: a request or response seen there is taken at the next edge. Tags from LOCAL_TAGS up are
+  // left to directed accesses.
+  localparam int LOCAL_TAGS = 8'hA0;
+
+  logic        local_outstanding[256];
   logic        local_answered[256];
   logic        local_error[256];
+  logic [7:0]  local_stamp[256];
   logic [DATA_W-1:0] local_word[256];
+  longint      local_take_cycle[256];
   longint      local_answer_cycle[256];
+  int          local_taken = 0;
+  int          closed_cycles = 0;
+  logic        measuring = 0;
   int          squashes = 0;
   longint      last_squash_cycle = 0;
 
   always @(negedge clk_core) begin
+    if (rst_core_n && lf_req_valid && lf_req_ready) begin
+      logic [TAG_W-1:0] tag;
+      tag = lf_req_data[LF_TAG_LO +: TAG_W];
+      if (local_outstanding[tag])
+        fail($sformatf("local tag %02h offered again while outstanding", tag));
+      local_outstanding[tag] = 1;
+      local_take_cycle[tag] = cycle + 1;
+      local_taken++;
+    end
+    if (rst_core_n && measuring && !lf_req_ready)
+      closed_cycles++;
     if (rst_core_n && lf_rsp_valid && lf_rsp_ready) begin
       logic [TAG_W-1:0] tag;
       tag = lf_rsp_data[LF_TAG_LO +: TAG_W];
+      if (!local_outstanding[tag])
+        fail($sformatf("local response with tag %02h, which has no access outstanding", tag));
+      local_outstanding[tag] = 0;
       local_answered[tag] = 1;
       local_error[tag] = lf_rsp_data[LF_ERROR];
+      local_stamp[tag] = lf_rsp_data[LF_STAMP_LO +: STAMP_W];
       local_word[tag] = lf_rsp_data[LF_DATA_LO +: DATA_W];
       local_answer_cycle[tag] = cycle + 1;
     end
@@ -254,21 +403,34 @@ module vmb_order_tb;
     repeat (count) @(posedge clk_core);
   endtask
 
-  task automatic local_read(input logic [ADDR_W-1:0] addr, input logic [TAG_W-1:0] tag, output longint taken);
+  // One directed access. It is withdrawn if lf_req_ready stays low for limit cycles.
+  task automatic local_access(input logic write, input logic [ADDR_W-1:0] addr, input logic [DATA_W-1:0] data,
+                              input logic [TAG_W-1:0] tag, input int limit, output longint taken);
+    int   waited;
+    logic ready;
     local_answered[tag] = 0;
     @(posedge clk_core);
     #0.05;
     lf_req_data = '0;
+    lf_req_data[LF_DATA_LO +: DATA_W] = write ? data : '0;
     lf_req_data[LF_ADDR_LO +: ADDR_W] = addr;
+    lf_req_data[LF_WRITE] = write;
     lf_req_data[LF_TAG_LO +: TAG_W] = tag;
     lf_req_valid = 1;
-    do
+    waited = 0;
+    do begin
       @(negedge clk_core);
-    while (!lf_req_ready);
+      ready = lf_req_ready;
+      waited++;
+    end while (!ready && waited < limit);
     @(posedge clk_core);
-    taken = cycle;
+    taken = ready ? cycle : -1;
     #0.05;
     lf_req_valid = 0;
+  endtask
+
+  task automatic local_read(input logic [ADDR_W-1:0] addr, input logic [TAG_W-1:0] tag, output longint taken);
+    local_access(0, addr, '0, tag, 1000000, taken);
   endtask
 
   task automatic wait_local(logic [TAG_W-1:0] tag, int limit);
@@ -280,11 +442,83 @@ module vmb_order_tb;
     end
   endtask
 
+  // Random local traffic, one access offered in every cycle, directed accesses first
+  logic        local_stream = 0;
+  logic        stream_busy = 0;
+  logic        stream_take = 0;
+  logic        local_lower = 0;             // rows 0 to 127 only
+  int          local_next_tag = 0;
+  access_t     local_directed[$];
+
+  always @(negedge clk_core)
+    stream_take = lf_req_valid && lf_req_ready;
+
+  always @(posedge clk_core) begin
+    if (local_stream || stream_busy) begin
+      #0.05;
+      if (!lf_req_valid || stream_take) begin
+        access_t a;
+        lf_req_valid = 0;
+        stream_busy = 0;
+        if (local_stream) begin
+          if (local_directed.size() > 0) begin
+            a = local_directed.pop_front();
+          end else begin
+            a.write = $urandom_range(99) < WRITE_PERCENT;
+            a.addr = {~local_lower & 1'($urandom), 7'($urandom), 3'($urandom)};
+            if (local_bank >= 0)
+              a.addr[2:0] = 3'(local_bank);
+            a.data = {$urandom, $urandom};
+            a.tag = -1;
+            for (int i = 0; i < LOCAL_TAGS && a.tag < 0; i++)
+              if (!local_outstanding[(local_next_tag + i) % LOCAL_TAGS])
+                a.tag = (local_next_tag + i) % LOCAL_TAGS;
+            local_next_tag = (a.tag + 1) % LOCAL_TAGS;
+          end
+          if (a.tag >= 0) begin
+            local_answered[a.tag] = 0;
+            lf_req_data = '0;
+            lf_req_data[LF_DATA_LO +: DATA_W] = a.write ? a.data : '0;
+            lf_req_data[LF_ADDR_LO +: ADDR_W] = a.addr;
+            lf_req_data[LF_WRITE] = a.write;
+            lf_req_data[LF_TAG_LO +: TAG_W] = 8'(a.tag);
+            lf_req_valid = 1;
+            stream_busy = 1;
+          end
+        end
+      end
+    end
+  end
+
+  // One cyc_advance pulse, then the first cycle with lf_req_ready high again
+  task automatic advance(int limit, output logic applied);
+    int waited;
+    @(posedge clk_core);
+    #0.05;
+    cyc_advance = 1;
+    @(posedge clk_core);
+    #0.05;
+    cyc_advance = 0;
+    waited = 0;
+    do begin
+      @(negedge clk_core);
+      waited++;
+    end while (!lf_req_ready && waited < limit);
+    applied = lf_req_ready;
+    if (applied)
+      committed_cycle++;
+  endtask
+
   // Both resets, then every link up and the initialization pass over.
   task automatic restart();
     int waited;
     rst_core_n = 0;
     link_rst_n = '0;
+    committed_cycle = 0;
+    for (int t = 0; t < 256; t++) begin
+      local_outstanding[t] = 0;
+      local_answered[t] = 0;
+    end
     cycles(CORE_RESET_CYCLES);
     #0.05;
     rst_core_n = 1;
@@ -296,6 +530,32 @@ module vmb_order_tb;
     end
     if (waited >= 600)
       fail("block not running 600 cycles after the resets");
+  endtask
+
+  // Traffic stopped, then every access answered
+  task automatic drain(string name, int limit);
+    int waited;
+    int left;
+    waited = 0;
+    do begin
+      cycles(1);
+      waited++;
+      left = 0;
+      for (int k = 0; k < CHANNELS; k++)
+        left += outstanding(k) + lane_queue[k].size();
+      for (int t = 0; t < 256; t++)
+        left += int'(local_outstanding[t]);
+    end while (left > 0 && waited < limit);
+    if (left > 0) begin
+      for (int k = 0; k < CHANNELS; k++)
+        if (outstanding(k) > 0)
+          fail($sformatf("%s: lane %0d has %0d accesses unanswered %0d cycles after the traffic stopped", name, k,
+                         outstanding(k), limit));
+      for (int t = 0; t < 256; t++)
+        if (local_outstanding[t])
+          fail($sformatf("%s: local access with tag %02h taken at edge %0d unanswered %0d cycles after the traffic stopped",
+                         name, t, local_take_cycle[t], limit));
+    end
   endtask
 
   // HELD WRITE
@@ -314,7 +574,7 @@ module vmb_order_tb;
 
   function automatic void send_reads(int lane, int first, int count);
     for (int i = first; i < first + count; i++)
-      lane_queue[lane].push_back('{write: 0, addr: {8'(i), 3'(READ_BANK)}, data: 56'd0, tag: 8'(i)});
+      lane_queue[lane].push_back('{write: 0, addr: {8'(i), 3'(READ_BANK)}, data: 56'd0, tag: i, cycle: 8'd0});
   endfunction
 
   task automatic wait_taken(int lane, int count, int limit);
@@ -366,8 +626,8 @@ module vmb_order_tb;
     wait_taken(lane, fill, 400);
     cycles(64);
     send_reads(lane, fill, ahead);
-    lane_queue[lane].push_back('{write: 1, addr: HELD_LINE, data: held_word, tag: 8'(reads)});
-    lane_queue[lane].push_back('{write: 1, addr: OTHER_LINE, data: ~held_word, tag: 8'(reads + 1)});
+    lane_queue[lane].push_back('{write: 1, addr: HELD_LINE, data: held_word, tag: reads, cycle: 8'd0});
+    lane_queue[lane].push_back('{write: 1, addr: OTHER_LINE, data: ~held_word, tag: reads + 1, cycle: 8'd0});
     wait_taken(lane, reads + 2, 400);
     ordered = lane_taken[lane] >= reads + 2;
     cycles(16);
@@ -437,12 +697,431 @@ module vmb_order_tb;
              local_word[READ_TAG], squashes - squashes_before);
   endtask
 
+  // TWO LINK RESETS
+  // Channel 0's write of the next cycle waits in the top across two link resets, and the cluster then advances.
+  // No response may come for it, because its tag belongs to the session before the resets.
+  localparam logic [ADDR_W-1:0] SESSION_LINE = {8'd210, 3'd1};
+
+  task automatic wait_up(int lane, int limit);
+    int waited;
+    waited = 0;
+    while (!lane_up[lane] && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+  endtask
+
+  task automatic two_resets_waiting_write();
+    logic applied;
+    int   stale_before;
+    int   waited;
+
+    restart();
+    stale_before = stale_responses[0];
+    lane_queue[0].push_back('{write: 1, addr: SESSION_LINE, data: {$urandom, $urandom}, tag: 1,
+                              cycle: committed_cycle + 8'd1});
+    wait_taken(0, 1, 400);
+    if (lane_taken[0] < 1) begin
+      fail("link_two_resets: lane 0 write of cycle 1 not taken");
+      return;
+    end
+    cycles(8);
+    link_reset(0, LINK_RESET_CYCLES);
+    cycles(29);
+    link_reset(0, LINK_RESET_CYCLES);
+    wait_up(0, 200);
+    advance(2000, applied);
+    if (!applied)
+      fail("link_two_resets: advance not applied within 2000 cycles");
+
+    // A read of the new session, then time for a late response to tag 1
+    lane_queue[0].push_back('{write: 0, addr: SESSION_LINE, data: '0, tag: 2, cycle: committed_cycle});
+    waited = 0;
+    while (waited < 400 && !remote_answered[0][2]) begin
+      cycles(1);
+      waited++;
+    end
+    if (!remote_answered[0][2])
+      fail("link_two_resets: lane 0 read sent after the advance not answered within 400 cycles");
+    cycles(300);
+    $display("[%0d] link_two_resets, waiting write: %0d responses to tag 01 after the resets", cycle,
+             stale_responses[0] - stale_before);
+  endtask
+
+  // All four lanes and the local port busy, and each lane's link reset twice in a row with 1 to 35 cycles between.
+  // The local port works on bank 0 alone and a quarter of the remote accesses go there too, so that remote accesses
+  // wait in the top's request queues across both resets.
+  task automatic two_resets_traffic(int count);
+    int stale_before;
+    int taken_before;
+
+    restart();
+    stale_before = stale_total();
+    taken_before = local_taken;
+    remote_upper = 1;
+    local_lower = 1;
+    local_bank = 0;
+    remote_bank_percent = 25;
+    for (int k = 0; k < CHANNELS; k++)
+      lane_traffic[k] = 1;
+    local_stream = 1;
+
+    for (int k = 0; k < CHANNELS; k++)
+      fork
+        automatic int lane = k;
+        for (int n = 0; n < count; n++) begin
+          int high;
+          cycles($urandom_range(300, 100));
+          high = $urandom_range(35, 1);
+          link_reset(lane, LINK_RESET_CYCLES);
+          cycles(high - 1);
+          link_reset(lane, LINK_RESET_CYCLES);
+        end
+      join_none
+    wait fork;
+    cycles(300);
+
+    for (int k = 0; k < CHANNELS; k++)
+      lane_traffic[k] = 0;
+    local_stream = 0;
+    drain("link_two_resets", 3000);
+    $display("[%0d] link_two_resets, traffic: %0d pairs of link resets on each lane, %0d responses from an earlier session, %0d local accesses taken",
+             cycle, count, stale_total() - stale_before, local_taken - taken_before);
+    remote_upper = 0;
+    local_lower = 0;
+    local_bank = -1;
+    remote_bank_percent = 0;
+  endtask
+
+  // HELD WRITE ACROSS A LINK RESET
+  // A write of the next cycle waits in the lane's channel-port register when the link is reset. The new session's
+  // read of its line and write of the committed cycle must be taken at once, the old write must vanish, and the new
+  // write must be performed in its own cycle.
+  localparam logic [7:0] OLD_TAG = 8'h40;
+  localparam logic [7:0] NEW_READ_TAG = 8'h41;
+  localparam logic [7:0] NEW_WRITE_TAG = 8'h42;
+  localparam int TAKE_LIMIT = 100;
+
+  task automatic held_write_link_reset(int lane);
+    logic [ADDR_W-1:0]  old_line;
+    logic [ADDR_W-1:0]  new_line;
+    logic [DATA_W-1:0]  old_word;
+    logic [DATA_W-1:0]  new_word;
+    logic [CYCLE_W-1:0] old_cycle;
+    longint             sent_cycle;
+    longint             taken_cycle;
+    longint             read_taken;
+    logic               applied;
+    int                 waited;
+
+    old_line = {8'(210 + lane), 3'd1};
+    new_line = {8'(220 + lane), 3'd4};
+    old_word = {$urandom, $urandom} | 56'h1;
+    new_word = {$urandom, $urandom} | 56'h1;
+    old_cycle = committed_cycle;
+
+    lane_queue[lane].push_back('{write: 1, addr: old_line, data: old_word, tag: OLD_TAG, cycle: committed_cycle + 8'd1});
+    wait_taken(lane, 1, 400);
+    if (lane_taken[lane] < 1) begin
+      fail($sformatf("link_held_write lane %0d: write of cycle %0d not taken", lane, old_cycle + 1));
+      return;
+    end
+    cycles(40);
+    link_reset(lane, LINK_RESET_CYCLES);
+    cycles(30);
+
+    sent_cycle = cycle;
+    lane_queue[lane].push_back('{write: 0, addr: old_line, data: '0, tag: NEW_READ_TAG, cycle: committed_cycle});
+    lane_queue[lane].push_back('{write: 1, addr: new_line, data: new_word, tag: NEW_WRITE_TAG, cycle: committed_cycle});
+    taken_cycle = -1;
+    for (int i = 0; i < 200; i++) begin
+      cycles(1);
+      if (taken_cycle < 0 && lane_taken[lane] >= 2)
+        taken_cycle = cycle;
+    end
+    advance(3000, applied);
+    waited = 0;
+    while (waited < 600 && !(remote_answered[lane][NEW_READ_TAG] && remote_answered[lane][NEW_WRITE_TAG])) begin
+      cycles(1);
+      waited++;
+    end
+
+    // The new session
+    if (taken_cycle < 0)
+      fail($sformatf("link_held_write lane %0d: the read and the write of committed cycle %0d sent at cycle %0d, 30 cycles after the link reset, were not both taken before the advance 200 cycles later",
+                     lane, old_cycle, sent_cycle));
+    else if (taken_cycle - sent_cycle > TAKE_LIMIT)
+      fail($sformatf("link_held_write lane %0d: the read and the write of the new session were taken %0d cycles after they were sent, more than %0d",
+                     lane, taken_cycle - sent_cycle, TAKE_LIMIT));
+    if (!applied)
+      fail($sformatf("link_held_write lane %0d: advance not applied within 3000 cycles", lane));
+    if (!remote_answered[lane][NEW_READ_TAG])
+      fail($sformatf("link_held_write lane %0d: read of line %03h not answered", lane, old_line));
+    else if (remote_error[lane][NEW_READ_TAG] || remote_word[lane][NEW_READ_TAG] != 0)
+      fail($sformatf("link_held_write lane %0d: read of line %03h returns %014h with error %0d, expected 00000000000000, because the write of cycle %0d that waited at the link reset is discarded",
+                     lane, old_line, remote_word[lane][NEW_READ_TAG], remote_error[lane][NEW_READ_TAG], old_cycle + 1));
+    if (!remote_answered[lane][NEW_WRITE_TAG])
+      fail($sformatf("link_held_write lane %0d: write of line %03h not answered", lane, new_line));
+    else if (remote_error[lane][NEW_WRITE_TAG])
+      fail($sformatf("link_held_write lane %0d: write of line %03h in committed cycle %0d answered with an error",
+                     lane, new_line, old_cycle));
+
+    // Lines after the advance
+    local_read(old_line, READ_TAG, read_taken);
+    wait_local(READ_TAG, 200);
+    if (!local_answered[READ_TAG])
+      fail($sformatf("link_held_write lane %0d: local read of line %03h not answered", lane, old_line));
+    else if (local_word[READ_TAG] != 0)
+      fail($sformatf("link_held_write lane %0d: after the advance a local read of line %03h returns %014h%0s, expected 00000000000000, because the write of cycle %0d that waited at the link reset is discarded",
+                     lane, old_line, local_word[READ_TAG], local_word[READ_TAG] == old_word ? ", that write's word" : "",
+                     old_cycle + 1));
+    local_read(new_line, CHECK_TAG, read_taken);
+    wait_local(CHECK_TAG, 200);
+    if (!local_answered[CHECK_TAG])
+      fail($sformatf("link_held_write lane %0d: local read of line %03h not answered", lane, new_line));
+    else if (local_word[CHECK_TAG] != new_word)
+      fail($sformatf("link_held_write lane %0d: after the advance a local read of line %03h returns %014h, expected %014h of the new session's write",
+                     lane, new_line, local_word[CHECK_TAG], new_word));
+    $display("[%0d] link_held_write lane %0d: new accesses %0s, old line reads %014h, new line reads %014h", cycle,
+             lane, taken_cycle < 0 ? "not taken before the advance" :
+             $sformatf("taken %0d cycles after they were sent", taken_cycle - sent_cycle),
+             local_word[READ_TAG], local_word[CHECK_TAG]);
+  endtask
+
+  // SQUASHED WRITE HELD BY R9
+  // Channel 0's committed-cycle write W waits for response credit that its partner never returns. A local read of
+  // bank 5 waits for W (R9), and a local write Y of bank 5 waits behind that read, with own stamp 1. The run-ahead
+  // cycle is then squashed over and over until stamp 1 is the run-ahead stamp again, and only then is the credit
+  // returned, so Y reaches T4 under a run-ahead stamp equal to its own. Y belongs to a squashed cycle and must never
+  // be written.
+  localparam logic [ADDR_W-1:0] HELD_WRITE_LINE = {8'd200, 3'd5};
+  localparam logic [ADDR_W-1:0] WAITING_READ_LINE = {8'd201, 3'd5};
+  localparam logic [ADDR_W-1:0] SQUASHED_LINE = {8'd202, 3'd5};
+  localparam logic [ADDR_W-1:0] CONFLICT_LINE = {8'd100, 3'd3};
+  localparam logic [ADDR_W-1:0] PROBE_LINE = {8'd50, 3'd6};
+  localparam logic [7:0] WAITING_READ_TAG = 8'hB0;
+  localparam logic [7:0] SQUASHED_TAG = 8'hB1;
+  localparam logic [7:0] PROBE_TAG = 8'hB2;
+  localparam logic [7:0] CONFLICT_TAG = 8'hB3;
+  localparam logic [7:0] FIRST_RUNAHEAD = 8'd1;    // runahead_stamp at the end of the initialization pass
+  localparam int SQUASH_LOOP_LIMIT = 40000;
+
+  task automatic squash_held_write();
+    int                fill;
+    int                rounds;
+    int                lane;
+    int                waited;
+    logic              wrapped;
+    logic              applied;
+    logic [DATA_W-1:0] held_word;
+    logic [DATA_W-1:0] squashed_word;
+    longint            read_taken;
+    longint            squashed_taken;
+    longint            loop_start;
+    longint            release_cycle;
+
+    measure_fill(0, fill);
+    restart();
+    lane_hold[0] = 1;
+    send_reads(0, 0, fill);
+    wait_taken(0, fill, 400);
+    cycles(64);
+    held_word = {$urandom, $urandom} | 56'h1;
+    lane_queue[0].push_back('{write: 1, addr: HELD_WRITE_LINE, data: held_word, tag: fill, cycle: committed_cycle});
+    wait_taken(0, fill + 1, 400);
+    if (lane_taken[0] < fill + 1) begin
+      fail($sformatf("squash_held_write: lane 0 write of line %03h not taken", HELD_WRITE_LINE));
+      return;
+    end
+    cycles(16);
+
+    squashed_word = {$urandom, $urandom} | 56'h1;
+    local_access(0, WAITING_READ_LINE, '0, WAITING_READ_TAG, 1000, read_taken);
+    local_access(1, SQUASHED_LINE, squashed_word, SQUASHED_TAG, 1000, squashed_taken);
+    if (read_taken < 0 || squashed_taken < 0) begin
+      fail("squash_held_write: local read or write of bank 5 not taken");
+      return;
+    end
+
+    // Squashes until a local write shows stamp 1 as the run-ahead stamp again. Each round writes the probe line,
+    // whose response carries the write's own stamp, reads the conflict line and has lanes 1 to 3 in turn write it.
+    rounds = 0;
+    wrapped = 0;
+    lane = 1;
+    loop_start = cycle;
+    while (!wrapped && cycle - loop_start < SQUASH_LOOP_LIMIT) begin
+      longint probe_taken;
+      longint conflict_taken;
+      int     squashes_before;
+
+      local_access(1, PROBE_LINE, {$urandom, $urandom}, PROBE_TAG, 10000, probe_taken);
+      if (probe_taken < 0)
+        break;
+      local_access(0, CONFLICT_LINE, '0, CONFLICT_TAG, 10000, conflict_taken);
+      if (conflict_taken < 0)
+        break;
+      wait_local(PROBE_TAG, 200);
+      wait_local(CONFLICT_TAG, 200);
+      if (!local_answered[PROBE_TAG] || !local_answered[CONFLICT_TAG]) begin
+        fail("squash_held_write: local access of banks 3 and 6 not answered within 200 cycles");
+        return;
+      end
+      if (rounds > 0 && local_stamp[PROBE_TAG] == FIRST_RUNAHEAD) begin
+        wrapped = 1;
+      end else begin
+        squashes_before = squashes;
+        lane_queue[lane].push_back('{write: 1, addr: CONFLICT_LINE, data: {$urandom, $urandom}, tag: -1,
+                                     cycle: committed_cycle});
+        lane = lane % 3 + 1;
+        waited = 0;
+        while (squashes == squashes_before && waited < 300) begin
+          cycles(1);
+          waited++;
+        end
+        if (squashes > squashes_before)
+          rounds++;
+      end
+    end
+    $display("[%0d] squash_held_write: %0d squashes in %0d cycles, %0s", cycle, rounds, cycle - loop_start,
+             wrapped ? "stamp 1 is the run-ahead stamp again" : "stamp 1 did not return as the run-ahead stamp");
+
+    // The credit returned
+    release_cycle = cycle;
+    lane_hold[0] = 0;
+    waited = 0;
+    while (waited < 4000 && !(lane_answered[0] >= fill + 1 && local_answered[WAITING_READ_TAG] &&
+                              local_answered[SQUASHED_TAG])) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 4000) begin
+      fail($sformatf("squash_held_write: %0d of %0d lane 0 accesses, the read of line %03h and the write of line %03h not all answered 4000 cycles after the release",
+                     lane_answered[0], fill + 1, WAITING_READ_LINE, SQUASHED_LINE));
+      return;
+    end
+    if (remote_error[0][fill])
+      fail($sformatf("squash_held_write: lane 0 write of line %03h answered with an error", HELD_WRITE_LINE));
+    if (local_error[SQUASHED_TAG] || local_stamp[SQUASHED_TAG] != FIRST_RUNAHEAD)
+      fail($sformatf("squash_held_write: local write of line %03h answered with stamp %0d and error %0d, expected its own stamp %0d",
+                     SQUASHED_LINE, local_stamp[SQUASHED_TAG], local_error[SQUASHED_TAG], FIRST_RUNAHEAD));
+
+    // The advance, then the squashed write's line
+    advance(4000, applied);
+    if (!applied)
+      fail("squash_held_write: advance not applied within 4000 cycles");
+    local_read(SQUASHED_LINE, READ_TAG, read_taken);
+    wait_local(READ_TAG, 200);
+    if (!local_answered[READ_TAG])
+      fail($sformatf("squash_held_write: local read of line %03h not answered", SQUASHED_LINE));
+    else if (local_word[READ_TAG] != 0)
+      fail($sformatf("squash_held_write: after the advance a local read of line %03h returns %014h%0s, expected 00000000000000; that write, taken at edge %0d with own stamp %0d and answered at edge %0d after %0d squashes, belongs to a squashed cycle",
+                     SQUASHED_LINE, local_word[READ_TAG], local_word[READ_TAG] == squashed_word ?
+                     ", the word of the local write" : "", squashed_taken, FIRST_RUNAHEAD,
+                     local_answer_cycle[SQUASHED_TAG], rounds));
+    $display("[%0d] squash_held_write: write of line %03h answered %0d cycles after its take and %0d after the release; the line then reads %014h",
+             cycle, SQUASHED_LINE, local_answer_cycle[SQUASHED_TAG] - squashed_taken,
+             local_answer_cycle[SQUASHED_TAG] - release_cycle, local_word[READ_TAG]);
+  endtask
+
+  // SQUASH ENTRIES
+  // No emulated cycle is closed in either form, so the port may close only for a full local request queue and in
+  // the cycles around each squash, never for stamps or squash entries. The workload of the locked bench offers the
+  // same rates, with half writes and random banks, and takes all but one of 4,000 local accesses, and a squash costs
+  // the lf_squash cycle. With about 100 squashes at a few cycles each the port is closed for about 3% of the window,
+  // so we fail below 0.9 accesses a cycle. The sparse form makes one squash every 1,200 to 2,000 cycles, about 10 in
+  // the window, on lines that random traffic never hits, so we allow 1% of the window (164 cycles).
+  localparam int ENTRY_WINDOW = 16384;
+  localparam real MIN_TAKE_RATE = 0.9;
+  localparam int MAX_SPARSE_CLOSED = ENTRY_WINDOW / 100;
+  localparam logic [ADDR_W-1:0] SPARSE_LINE = {8'd255, 3'd7};
+  localparam logic [7:0] SPARSE_TAG = 8'hC0;
+
+  task automatic squash_entries(logic sparse);
+    string  name;
+    int     taken_before;
+    int     squashes_before;
+    int     lane;
+    real    rate;
+    longint window_end;
+    longint last;
+
+    name = sparse ? "squash_entries_sparse" : "squash_entries";
+    restart();
+    remote_upper = sparse;
+    local_lower = sparse;
+    avoid_hash1 = sparse ? int'(hash1(SPARSE_LINE)) : -1;
+    for (int k = 0; k < CHANNELS; k++)
+      lane_traffic[k] = 1;
+    local_stream = 1;
+    cycles(200);
+
+    taken_before = local_taken;
+    squashes_before = squashes;
+    closed_cycles = 0;
+    measuring = 1;
+    window_end = cycle + ENTRY_WINDOW;
+    if (sparse) begin
+      // A local read of the line, then after 1,200 to 2,000 cycles a committed-cycle write of it from one lane
+      lane = 0;
+      last = cycle;
+      while (cycle < window_end) begin
+        int squashes_at_write;
+        int waited;
+        longint due;
+        local_answered[SPARSE_TAG] = 0;
+        local_directed.push_back('{write: 0, addr: SPARSE_LINE, data: '0, tag: SPARSE_TAG, cycle: 8'd0});
+        due = last + $urandom_range(2000, 1200);
+        while ((cycle < due || !local_answered[SPARSE_TAG]) && cycle < window_end)
+          cycles(1);
+        if (cycle >= window_end)
+          break;
+        squashes_at_write = squashes;
+        lane_queue[lane].push_back('{write: 1, addr: SPARSE_LINE, data: {$urandom, $urandom}, tag: -1,
+                                     cycle: committed_cycle});
+        lane = (lane + 1) % CHANNELS;
+        waited = 0;
+        while (squashes == squashes_at_write && waited < 300) begin
+          cycles(1);
+          waited++;
+        end
+        if (squashes == squashes_at_write)
+          fail($sformatf("%s: committed-cycle write of line %03h after a local read of it brought no squash within 300 cycles",
+                         name, SPARSE_LINE));
+        last = cycle;
+      end
+    end else begin
+      cycles(ENTRY_WINDOW);
+    end
+    measuring = 0;
+    rate = real'(local_taken - taken_before) / real'(ENTRY_WINDOW);
+
+    for (int k = 0; k < CHANNELS; k++)
+      lane_traffic[k] = 0;
+    local_stream = 0;
+    drain(name, 3000);
+    $display("[%0d] %s: %0d local accesses taken in %0d cycles (%.3f a cycle), lf_req_ready low in %0d cycles, %0d squashes",
+             cycle, name, local_taken - taken_before, ENTRY_WINDOW, rate, closed_cycles, squashes - squashes_before);
+    if (!sparse && rate < MIN_TAKE_RATE)
+      fail($sformatf("%s: the local port took %.3f accesses a cycle over %0d cycles with %0d squashes and no advance, below %.2f; lf_req_ready was low in %0d cycles",
+                     name, rate, ENTRY_WINDOW, squashes - squashes_before, MIN_TAKE_RATE, closed_cycles));
+    if (sparse && closed_cycles > MAX_SPARSE_CLOSED)
+      fail($sformatf("%s: lf_req_ready low in %0d of %0d cycles with %0d squashes and no advance, more than %0d",
+                     name, closed_cycles, ENTRY_WINDOW, squashes - squashes_before, MAX_SPARSE_CLOSED));
+    remote_upper = 0;
+    local_lower = 0;
+    avoid_hash1 = -1;
+  endtask
+
   // RUN
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("lanes=%h", lane_list));
-    for (int t = 0; t < 256; t++)
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    for (int t = 0; t < 256; t++) begin
+      local_outstanding[t] = 0;
       local_answered[t] = 0;
+    end
 
     if (test == "r9_held_write") begin
       for (int lane = 0; lane < CHANNELS; lane++)
@@ -456,12 +1135,28 @@ module vmb_order_tb;
       if (cases_held == 0)
         fail($sformatf("no case held the local read until the release (%0d with both writes taken first)",
                        cases_ordered));
+      $display("%0d cases with both writes taken before the read, %0d of them with the read held until the release",
+               cases_ordered, cases_held);
+    end else if (test == "link_two_resets") begin
+      two_resets_waiting_write();
+      for (int round = 0; round < 3; round++)
+        two_resets_traffic(16);
+    end else if (test == "link_held_write") begin
+      restart();
+      for (int lane = 0; lane < CHANNELS; lane++)
+        if (lane_list[lane])
+          held_write_link_reset(lane);
+    end else if (test == "squash_held_write") begin
+      cycle_limit = 100000;
+      squash_held_write();
+    end else if (test == "squash_entries") begin
+      squash_entries(0);
+    end else if (test == "squash_entries_sparse") begin
+      squash_entries(1);
     end else begin
       fail($sformatf("unknown test %s", test));
     end
 
-    $display("%0d cases with both writes taken before the read, %0d of them with the read held until the release",
-             cases_ordered, cases_held);
     if (errors == 0)
       $display("BENCH PASS");
     else
