@@ -10,6 +10,7 @@ include flow/backend.mk
 include tb/tb.mk
 include scripts/activity.mk
 include tests/gating_faults.mk
+include tests/bench_extra.mk
 include scripts/checks.mk
 include formal/formal.mk
 include formal/channel_queues.mk
@@ -18,12 +19,12 @@ include scripts/own.mk
 include scripts/handoff.mk
 include protocol/models.mk
 
-# Quick local check, the same bench that sign-off runs
-test: model-test cases-check bench
+# Quick local check, the same benches that sign-off runs
+test: model-test cases-check bench bench-extra
 
 # CI: sign-off's function checks, the channel through global placement, early sign-off and the target checks
-ci: model-test cases-check proof proof-bad-case proof-channel-queues proof-channel-queues-bad-case register-activity-bad-case \
-  reset-sim own-cases flow-ci checks-ci
+ci: model-test cases-check bench-extra proof proof-bad-case proof-channel-queues proof-channel-queues-bad-case \
+  register-activity-bad-case reset-sim own-cases flow-ci checks-ci
 
 # Every level from the committed files to GDS, the sign-off command on each, the channel first because the top's run
 # judges it, then the project's own scripts. Each sign-off run writes its figures to runs/signoff.csv. The channel's

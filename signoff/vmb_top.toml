@@ -154,3 +154,59 @@ top = "vmb_order_tb"
 files = ["tb/vmb_flit_pkg.sv", "tests/bench_order/vmb_order_tb.sv"]
 plusargs = ["+test=r9_held_write"]
 timescale = "1ns/1ps"
+
+# A write of the next cycle held in channel 0's port register across two link resets, then 16 pairs of link
+# resets on each lane under traffic: no response to an access taken before a link reset
+[[extra_bench]]
+top = "vmb_order_tb"
+files = ["tb/vmb_flit_pkg.sv", "tests/bench_order/vmb_order_tb.sv"]
+plusargs = ["+test=link_two_resets +seed=1"]
+timescale = "1ns/1ps"
+
+# A write of the next cycle held in the channel-port register at a link reset on each lane: the new session's
+# accesses are taken at once, and the old write is never performed
+[[extra_bench]]
+top = "vmb_order_tb"
+files = ["tb/vmb_flit_pkg.sv", "tests/bench_order/vmb_order_tb.sv"]
+plusargs = ["+test=link_held_write"]
+timescale = "1ns/1ps"
+
+# A local write held behind an R9 wait while squashes bring its stamp back as the run-ahead stamp: a write of
+# a squashed cycle is never written
+[[extra_bench]]
+top = "vmb_order_tb"
+files = ["tb/vmb_flit_pkg.sv", "tests/bench_order/vmb_order_tb.sv"]
+plusargs = ["+test=squash_held_write"]
+timescale = "1ns/1ps"
+
+# Random traffic with about 100 squashes of one cycle and no advance: the local port stays open
+[[extra_bench]]
+top = "vmb_order_tb"
+files = ["tb/vmb_flit_pkg.sv", "tests/bench_order/vmb_order_tb.sv"]
+plusargs = ["+test=squash_entries +seed=1"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "vmb_order_tb"
+files = ["tb/vmb_flit_pkg.sv", "tests/bench_order/vmb_order_tb.sv"]
+plusargs = ["+test=squash_entries +seed=2"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "vmb_order_tb"
+files = ["tb/vmb_flit_pkg.sv", "tests/bench_order/vmb_order_tb.sv"]
+plusargs = ["+test=squash_entries +seed=3"]
+timescale = "1ns/1ps"
+
+# One squash every 1,200 to 2,000 cycles and no advance: the local port stays open
+[[extra_bench]]
+top = "vmb_order_tb"
+files = ["tb/vmb_flit_pkg.sv", "tests/bench_order/vmb_order_tb.sv"]
+plusargs = ["+test=squash_entries_sparse +seed=1"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "vmb_order_tb"
+files = ["tb/vmb_flit_pkg.sv", "tests/bench_order/vmb_order_tb.sv"]
+plusargs = ["+test=squash_entries_sparse +seed=2"]
+timescale = "1ns/1ps"
