@@ -137,7 +137,7 @@ Each case held for the plan as written. The decisions are in :doc:`replay` and :
      - serious
      - Ordinary mixed traffic fills an eight-entry squashed list and stops local reads
      - Squashed stamps are kept as four ranges of consecutive stamps
-     - stamps: squash_ranges, r7_squash_burst
+     - stamps: squash_ranges, r7_squash_burst; vmb_order_tb: squash_entries, squash_entries_sparse
 
 Found later
 -----------

@@ -402,14 +402,17 @@ passed on that fault. The check of exact edges fails on it (`Faulted copies`_).
 Held-write bench
 ----------------
 
-tests/bench_order/vmb_order_tb.sv is a second testbench of vmb_top, listed as an extra bench in
+tests/bench_order/vmb_order_tb.sv is a second testbench of vmb_top. Each of its runs is listed as an extra bench in
 signoff/vmb_top.toml, so that signoff's coverage and mutants checks run it beside vmb_tb. It drives the design only
-through its ports. It has its own link partners, built on tb/vmb_flit_pkg.sv, and a local port driver, and it checks
-the R9 rule of :doc:`replay` (Pipeline) at the ports. A local read of a line must return the word of a committed-cycle
-remote write to that line that the top took before it, and a read that returns the older word must be followed by a
-squash.
+through its ports. It has its own link partners, built on tb/vmb_flit_pkg.sv, and a local port driver.
+``make bench-extra`` (tests/bench_extra.mk) builds it with Verilator as vmb_tb is built, runs all nine runs and fails
+unless each ends on BENCH PASS. ``make test`` and ``make ci`` include it.
 
-Its one run, test=r9_held_write, takes each lane in turn, with the other lanes up and idle:
+The first run checks the R9 rule of :doc:`replay` (Pipeline) at the ports. A local read of a line must return the word
+of a committed-cycle remote write to that line that the top took before it, and a read that returns the older word
+must be followed by a squash. The other runs are described in `Link-reset and squash runs`_.
+
+test=r9_held_write takes each lane in turn, with the other lanes up and idle:
 
 - After both resets the partner frees no receive entry and sends 64 reads of bank 2. The top takes accesses until the
   lane's response entries, the channel's transmit queue and the partner's receive queue are full and the 8 entries of
@@ -426,6 +429,102 @@ Every case checks that the local read returns W1's word, that no lf_squash comes
 fails if no case held the local read until the partner freed its entries, because a change of queue sizes would leave
 no write held. On the RTL every one of the 28 cases holds the read, which is answered 17 or 21 cycles after the
 release. The run is about 23,000 cycles and takes 0.5 to 0.9 s.
+
+Link-reset and squash runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These runs check four rules at the ports that vmb_tb does not reach:
+
+- a link reset ends the session, so no response comes for an access taken before it (:doc:`interface`, Resets);
+- a write that waits in the channel-port register at a link reset is discarded, and the new session's accesses are
+  taken without waiting for an advance;
+- a write of a squashed cycle is never written (:doc:`replay`, Squash), even when it waits in its queue for longer
+  than a scrub pass;
+- the local port does not close for squash entries while no emulated cycle is closed (:doc:`replay`, Cost of an
+  advance and a squash).
+
+The partners give every access a tag that runs on across link resets, and a tag that was unanswered at a reset is
+not used again for 1,000 cycles. A response to an access sent before the latest link reset of its lane fails the run,
+and so does a response to a tag with nothing outstanding. Random traffic sends one access per half period on each
+lane, half of them writes of the committed cycle, and the local port offers one access in every cycle, half of them
+writes.
+
+======================== ===================================================== ===================================
+Run                      Drives                                                Checks
+======================== ===================================================== ===================================
+link_two_resets, seed 1  Lane 0's write of cycle 1 waits in the channel-port   No response to an access sent
+                         register (d = 1) through two link resets of 16        before the latest link reset of its
+                         cycles, 30 cycles apart, and cyc_advance follows.     lane. Once the traffic stops, every
+                         Then three rounds of traffic on all lanes, with the   remote access of the present
+                         local port on bank 0 alone and a quarter of the       sessions and every local access is
+                         remote accesses there too, in which each lane's link  answered within 3,000 cycles.
+                         is reset 16 times in pairs: low 16 cycles, high 1 to
+                         35, low 16 again.
+link_held_write          On each lane in turn, at committed cycle c: a write   Both new accesses taken, as the
+                         of cycle c + 1 that waits in the channel-port         freed counts show, within 100 cycles
+                         register, the lane's link reset 40 cycles later, and  of being sent. The read returns word
+                         30 cycles after its end a read of the same line and a 0 and the write no error. After the
+                         write of another line, both of cycle c. cyc_advance   advance a local read of the old
+                         follows 200 cycles after they are sent.               write's line returns 0, and one of
+                                                                               the new write's line its word.
+squash_held_write        Lane 0's partner frees nothing, so after 32 reads of  The write of line 655 is answered
+                         bank 2 its committed-cycle write of line 645 waits    with its own stamp 1. After the
+                         for a response entry. A local read of line 64d waits  advance a local read of line 655
+                         for it (R9), and a local write of line 655, with own  returns 0, the word before that
+                         stamp 1, waits behind the read. Then rounds of a      write.
+                         local write of line 196, whose response gives the
+                         run-ahead stamp, a local read of line 323 and a
+                         committed-cycle write of line 323 from lanes 1 to 3
+                         in turn, each of which squashes, until stamp 1 is the
+                         run-ahead stamp again (at most 40,000 cycles). The
+                         partner then frees its entries, and cyc_advance
+                         follows once every access is answered.
+squash_entries, seeds 1  Random traffic over all 2,048 lines on every lane     The local port takes at least 0.9
+to 3                     and the local port, 16,384 cycles after 200 of        accesses a cycle. Every access is
+                         warm-up, with no advance, so that the squashes are    answered once the traffic stops.
+                         all of one emulated cycle.
+squash_entries_sparse,   The same traffic with remote lines in rows 128 to     lf_req_ready is low in at most 1%
+seeds 1 and 2            255 and local lines in rows 0 to 127, so that no      of the window (163 cycles). Every
+                         random write hits. A local read of line 7ff and,      access is answered.
+                         1,200 to 2,000 cycles after the last squash, a
+                         committed-cycle write of it make one squash at a
+                         time. Random writes with the H1 of line 7ff are left
+                         out.
+======================== ===================================================== ===================================
+
+In both squash_entries runs no emulated cycle is closed and far fewer than 250 stamps are allocated in 8,192
+cycles, so the port may close only for a full local request queue and in the cycles around a squash. The workload run
+offers the same rates and takes all but one of its 4,000 local accesses, and the sparse traffic with its squashes
+left out kept lf_req_ready low in 19 of 16,384 cycles. A squash costs the lf_squash cycle, so a few cycles for each of
+about 120 squashes give 0.9 accesses a cycle, and a few for each of about 10 give 1% of the window, both with a wide
+margin. The tag quarantine covers a response that is late by up to 1,000 cycles, about ten times the longest
+remote latency seen in traffic.
+
+In link_two_resets, bank 0 carries the local port and a quarter of the remote accesses, so that remote accesses wait
+in the top's request queues for tens of cycles. With random banks everywhere, 1,440 pairs of resets in three seeds
+gave no response from an earlier session on the RTL, because every access had left the top before the second reset
+ended.
+
+On the RTL of this revision every run but r9_held_write fails (``make bench-extra``, 0.1 to 0.8 s a run), so
+``make test``, ``make ci`` and signoff's coverage and mutants checks, which need every run to pass, fail as well.
+
+============================= =================================================================================
+Run                           First failing check on the RTL
+============================= =================================================================================
+r9_held_write                 passes, 28 cases, every local read held until the release
+link_two_resets               cycle 398: a response with tag 01 to lane 0's write of cycle 1, sent in cycle 285,
+                              after both link resets, the second at cycle 353. In traffic, responses from an
+                              earlier session from cycle 1,259 on, until the run stops at 20 errors
+link_held_write               every lane: the new read and write not taken before the advance, the read returns
+                              the old write's word, the write of cycle c is answered with an error, and after
+                              the advance the old line holds the old write's word and the new line 0
+squash_held_write             254 squashes in 12,125 cycles bring stamp 1 back. The waiting write is answered
+                              12,147 cycles after its take, and after the advance line 655 returns its word
+squash_entries, seeds 1 to 3  0.479, 0.479 and 0.482 accesses a cycle, lf_req_ready low in 8,535, 8,541 and
+                              8,484 cycles, with 120, 118 and 121 squashes
+squash_entries_sparse, seeds  lf_req_ready low in 4,344 and 1,734 cycles, with 10 and 9 squashes
+1 and 2
+============================= =================================================================================
 
 Review findings and replay decisions
 ------------------------------------
@@ -444,11 +543,12 @@ R5 workload at the depth   workload: workload_window
 R6 reset phases            resets: reset_core_phase0 to 3, reset_link0_phase0 to reset_link3_phase3,
                            reset_both_phase0 to 3
 R7 scrubber starvation     stamps: r7_single_bank_advances, r7_squash_burst; cases: trace_pipeline_r7_c5
-R8 link reset with full    link: r8_link_reset_full_queue; resets: reset_link_answered_then_lost
-queues
+R8 link reset with full    link: r8_link_reset_full_queue; resets: reset_link_answered_then_lost;
+queues                     vmb_order_tb: link_two_resets, link_held_write
 R9 lookup behind the queue squash: r9_squash_latency (lf_squash at most 8 cycles after the partner drives the
                            flit with the bank idle, and at most 2 cycles later with bank 3 held); vmb_order_tb:
-                           r9_held_write (a local read does not pass a held remote write of its line)
+                           r9_held_write (a local read does not pass a held remote write of its line),
+                           squash_held_write (a local write held behind R9 across many squashes)
 R10, R11                   placed timing runs, not the testbench
 R13 seed change            config: r13_seed_change, config_false_hit
 Decision 1                 cases: init_power_up, trace_pipeline_c1; resets: every core reset
@@ -457,7 +557,8 @@ Decision 2                 advance: r2_advance_drain, r3_advance_wait; cases: tr
 Decision 3                 squash: squash_crossing; cases: trace_pipeline_c3
 Decision 4 (credits)       link: link_crc_errors, link_full_queues, link_credit_exhaustion
 Decision 5                 stamps: stamp_reserve; cases: trace_pipeline_c5, trace_pipeline_relabel
-Decision 6                 stamps: squash_ranges, r7_squash_burst; cases: trace_pipeline_range
+Decision 6                 stamps: squash_ranges, r7_squash_burst; cases: trace_pipeline_range;
+                           vmb_order_tb: squash_entries, squash_entries_sparse
 ========================== ======================================================================================
 
 Model-checker traces
