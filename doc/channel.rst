@@ -73,7 +73,9 @@ The figures are derived from the register stages above. A half period is 2 core 
 From                                            To
 =============================================== ================================================================
 PHY word taken on quarter edge q                Flit 0's access launched on req_valid at q + 1 half period, flit
-                                                1's at q + 2 half periods, when the queue is empty
+                                                1's at q + 2 half periods, when the queue is empty. A
+                                                configuration flit's cfg_valid is launched as an access in the
+                                                same flit would be
 Response taken from the ports at half edge h    Its flit in the PHY word launched 2 or 3 half periods after h,
                                                 when the queue is empty and the partner has credit
 sq_valid taken on quarter edge q                Notice in flit 1 of the PHY word launched at q + 1 quarter period
@@ -95,7 +97,8 @@ The synchronized link reset is retimed by one flop into each of clk_half and clk
 clk_half. The divided clocks rise only on core edges, so each of these is a timed path of one core period. While the
 link reset is applied the divider keeps both gates open, so the link domains clear at the core rate.
 
-Let k be the core edge at which the synchronizer's output goes low.
+Let k be the core edge at which the synchronized link reset ends, which is the second core edge at which link_rst_n is
+high at the pin.
 
 - link_up rises at k + 1, and the link domains take their last reset at k + 1.
 - The half-rate logic runs from k + 3, and the first PHY word is taken at k + 5, the first rising edge of phy_clk after the

@@ -127,7 +127,8 @@ Local fabric port
 -----------------
 
 Both directions are valid/ready handshakes on clk_core. A request is taken at a rising edge where lf_req_valid and
-lf_req_ready are both high. lf_req_data must be stable while lf_req_valid is high and lf_req_ready is low. A response is
+lf_req_ready are both high. lf_req_data must be stable while lf_req_valid is high and lf_req_ready is low.
+lf_req_valid may fall before the request is taken, and the request is then not taken. A response is
 taken where lf_rsp_valid and lf_rsp_ready are both high, and lf_rsp_valid and lf_rsp_data hold until then.
 
 =========== ======= ========================================================================
@@ -221,7 +222,8 @@ seen high, which is 3 or 4 core cycles after core_rst_n rises. A channel that ha
 its link reset sends nothing then.
 
 When the top squashes the run-ahead cycle it raises sq_valid to every channel whose link is up, with the squashed cycle,
-and each of them sends one squash-notice flit ahead of any other flit. Notices that meet in one channel before the first
+and each of them sends one squash-notice flit ahead of any other flit. A squash at edge k + 3 or earlier after a link
+reset (k as in :doc:`channel`, Resets and epoch) may send no notice on that link. Notices that meet in one channel before the first
 is sent are merged, and the flit carries the latest cycle.
 
 Resets
@@ -236,7 +238,8 @@ Reset          Minimum length   Effect
 rst_core_n     8 core cycles    Clears the top's core logic. The channels' links and dividers keep running. Each channel's
                                 link epoch returns to 0 and the channel sends its present configuration to the top again
                                 after the reset. When the reset ends, the top writes every line (see :doc:`replay`), and
-                                lf_req_ready and every req_ready stay low until that pass ends.
+                                lf_req_ready and every req_ready stay low until that pass ends. A squash notice that no
+                                channel has taken from sq_valid is lost.
 link_rst_n[k]  16 core cycles   Holds channel k's divider count and opens its gates, empties its queues, zeroes its link
                                 counts, flips its link epoch and drops link_up. The channel takes no PHY word and
                                 offers no request until link_up is high again. The top ends channel k's link session

@@ -41,8 +41,8 @@ Throughput
 
 A PHY word carries two flits and arrives once a quarter period, so each link moves one flit each half period. With every
 received flit an access, a channel offers 0.5 accesses per core cycle, and the four channels and the local port together
-offer 4 x 0.5 + 1 = 3.0 accesses per core cycle. That is the block's rate, and the ports must take every offered access
-in steady traffic with banks chosen at random.
+offer 4 x 0.5 + 1 = 3.0 accesses per core cycle. That is the block's rate. In steady traffic with banks chosen at
+random the ports take nearly every offered access, and about one access in 2,000 waits for a full queue.
 
 The eight banks have one issue slot each per core cycle. A write holds its bank for two slots (R1) and the scrubber takes
 one slot in sixteen, so with half of the accesses writes a bank is busy 3.0 x 1.5 / 8 + 1/16 = 63% of the time. The

@@ -370,17 +370,17 @@ Capture edges
 In capture every flop takes its D input at each clk_scan edge and the channels' gates are open (:doc:`interface`,
 Clocks and phases), so each register stage between link_rst_n and a PHY output takes one edge. We number the clk_scan
 edges from the first at which link_rst_n is low at the pin, and hold the reset for its minimum length of 16 core
-cycles, so it is low at edges 1 to 16 and high from edge 17. As in :doc:`channel` (Resets and epoch), k is the edge at
-which the synchronizer's output changes.
+cycles, so it is low at edges 1 to 16 and high from edge 17. The synchronized reset starts at edge s, and, as in
+:doc:`channel` (Resets and epoch), ends at edge k.
 
 =============================================================== ============================= ========================
 Event                                                           Stage                         Edge
 =============================================================== ============================= ========================
-Synchronizer output goes low                                    two flops                     k = 2
-Divider count held at 3, so phy_clk is high                     divider register              k + 1 = 3
-clk_quarter copy of the reset high                              retiming flop                 k + 1 = 3
-phy_tx_valid low                                                PHY transmit register         k + 2 = 4
-Synchronizer output goes high                                   two flops from edge 17        k = 18
+Synchronized reset starts                                       two flops                     s = 2
+Divider count held at 3, so phy_clk is high                     divider register              s + 1 = 3
+clk_quarter copy of the reset high                              retiming flop                 s + 1 = 3
+phy_tx_valid low                                                PHY transmit register         s + 2 = 4
+Synchronized reset ends                                         two flops from edge 17        k = 18
 Last reset of the link domains, count leaves 3                  retiming flops, divider       k + 1 = 19
 First half edge with the half-rate logic running, framer starts framer's started register     k + 2 = 20
 phy_tx_valid high and phy_clk low                               PHY transmit register, count  k + 3 = 21

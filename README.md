@@ -57,7 +57,7 @@ SS is the kit's slow corner.
 | Slew, capacitance and fanout | Liberty limits | no pin over a limit |
 | Static IR drop | 3% per rail, 2% at the top | 0.50% (VSS), 0.49% (VDD) at the top, SRAMs at 3.5 mW (estimate) |
 | Power, workload activity | none in release 1.0 | 171.9 mW at the top, 4.8 mW in a channel (estimate: each SRAM counts at its Liberty view's clock-pin energy, which ignores ce_in, plus the specification's 3.5 mW that the limits add; doc/integration.rst, Power) |
-| Sustained rate | 3.0 accesses per core cycle | 3.000 (bench workload) |
+| Sustained rate | 3.0 accesses per core cycle | 11,999 of 12,000 offered accesses (3,999 local, 8,000 remote) in the bench workload's window of 4,000 cycles, printed as 3.000 |
 | Cells | top's own logic planned at 70,000, at most 105,000 | 69,564, buffers and ties aside (75,660 synthesized); 85,216 placed at the top and 15,418 in each channel |
 | SLVT share | at most 25% of cells | top 6.5% (5,509 of 85,216), channel 0.0% |
 | Core insertion at top flops | 350 ps | 286.9 to 323.4 ps, skew 36.5 ps (SS); 173.4 to 203.6 ps, skew 30.2 ps (FF) |
