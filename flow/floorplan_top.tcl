@@ -154,10 +154,15 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # PHY PORT BUFFERS
 # Each PHY port gets one buffer in the band, under the channel pin that it serves. A lane's buffers are dealt to the
-# band's rows in pin order, and each takes the free site nearest its pin. phy_clk and the data share one cell, so
-# the forwarded clock and its data see the same delay at the edge.
+# band's rows in pin order, and each takes the free site nearest its pin. phy_clk and the transmit data share one
+# cell, so the forwarded clock and its data see the same delay at the edge. The receive inputs take a cell of the same
+# width with more delay, for hold in shift mode.
 set buffer_master [$db findMaster $phy_buffer_cell]
+set input_master [$db findMaster $phy_input_cell]
 set buffer_sites [expr {[$buffer_master getWidth] / [$site_master getWidth]}]
+if {[$input_master getWidth] != [$buffer_master getWidth]} {
+  error "floorplan: $phy_input_cell and $phy_buffer_cell differ in width"
+}
 set site_dbu [$site_master getWidth]
 set band_rows {}
 foreach row [$block getRows] {
@@ -216,7 +221,11 @@ foreach lane [lsort -integer [dict keys $channels]] {
     set inner_net [odb::dbNet_create $block ${name}_inner]
     $iterm disconnect
     $iterm connect $inner_net
-    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set buffer [odb::dbInst_create $block $input_master ${name}_buffer]
+    } else {
+      set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+    }
     if {[$bterm getIoType] eq "INPUT"} {
       [$buffer findITerm A] connect $port_net
       [$buffer findITerm Y] connect $inner_net

@@ -27,9 +27,13 @@ set sram_pair_gap 1.0
 set macro_grid 0.432
 set core_margin_sites 20
 set core_margin_rows 4
-# A band of rows between the south core edge and the channels holds one buffer for each PHY port.
+# A band of rows between the south core edge and the channels holds one buffer for each PHY port. The receive inputs
+# take the kit's hold buffer of the same footprint, about 16 ps slower at FF: in shift mode their registers in the
+# channels are clocked after the top's mean, and with BUFx4 the shift hold stage of the first run with 0 ps of
+# external hold added 1,849 buffers to the band, which global routing could not clear.
 set phy_band_rows 8
 set phy_buffer_cell BUFx4_ASAP7_75t_$vt_first
+set phy_input_cell HB4xp67_ASAP7_75t_$vt_first
 set pin_layer M5
 set north_pin_spans {
   {0.20 0.30 {{scan_mode scan_en scan_in*}}}
