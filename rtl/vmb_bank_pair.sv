@@ -17,6 +17,7 @@ module vmb_bank_pair
   input  logic [DATA_W-1:0]               access_data,
   input  logic [STAMP_W-1:0]              access_stamp,       // a local access's own stamp
   input  logic                            access_counted,     // a remote write of the committed cycle
+  input  logic                            access_squashed,    // a local access whose cycle was squashed in the queue
 
   // SCRUBBER
   input  logic                            scrub_grant,        // this bank pair's scrubber is granted at this edge
@@ -28,6 +29,7 @@ module vmb_bank_pair
   input  logic [RANGES-1:0]               range_live_next,    // active or draining
   input  logic [RANGES-1:0][STAMP_W-1:0]  range_first_next,
   input  logic [RANGES-1:0][STAMP_W-1:0]  range_last_next,
+  input  logic [RANGES-1:0]               range_hole_next,
 
   // RESPONSE, END OF T4
   output logic                            rsp_valid,
@@ -42,6 +44,8 @@ module vmb_bank_pair
   logic [STAMP_W-1:0]   committed_stamp;
   logic [RANGES-1:0]    range_live;
   logic [RANGES-1:0]    range_wrap;         // the range runs through 255
+  logic [RANGES-1:0]    range_hole;         // first + 1 is left out of the range
+  logic [RANGES-1:0][STAMP_W-1:0] hole_stamp;
   logic [RANGES-1:0][STAMP_W-1:0] range_first;
   logic [RANGES-1:0][STAMP_W-1:0] range_last;
 
@@ -62,8 +66,9 @@ module vmb_bank_pair
   logic [DATA_W-1:0]    t4_data;
   logic [STAMP_W-1:0]   t4_stamp;
   logic                 t4_counted;
-  logic                 t4_load;            // enable of t4_write to t4_counted
-  logic                 t4_fields_valid;    // t4_write to t4_counted loaded at the last edge
+  logic                 t4_squashed;
+  logic                 t4_load;            // enable of t4_write to t4_squashed
+  logic                 t4_fields_valid;    // t4_write to t4_squashed loaded at the last edge
 
   // SRAM PINS
   logic                 t3_valid;
@@ -89,7 +94,7 @@ module vmb_bank_pair
   logic                 next_squashed;
   logic                 next_committed;
   logic                 local_access;
-  logic                 local_write_live;   // own stamp still the run-ahead stamp
+  logic                 local_write_live;   // no squash since the write was taken
   logic                 remote_write;
   logic                 read_access;
   logic                 take_current;       // current becomes the old next entry
@@ -98,6 +103,7 @@ module vmb_bank_pair
   logic [ENTRY_W-1:0]   new_current;
   logic [ENTRY_W-1:0]   new_next;
   logic [RANGES-1:0]    in_range;
+  logic [RANGES-1:0]    in_hole;
 
   // REPLAY STATE COPY
   // The copy loads at the same edges and from the same values as the replay control's own registers, so it always
@@ -117,12 +123,14 @@ module vmb_bank_pair
   always_ff @(posedge clk) begin
     range_first <= range_first_next;
     range_last <= range_last_next;
+    range_hole <= range_hole_next;
   end
 
-  // The wrap compare is made here from the copy rather than before it, because the copy's inputs arrive late and
-  // this compare has the SRAM access time to settle.
+  // The wrap compare and the hole's stamp are made here from the copy rather than before it, because the copy's
+  // inputs arrive late and these have the SRAM access time to settle.
   for (genvar i = 0; i < RANGES; i++) begin : g_wrap
     assign range_wrap[i] = range_first[i] > range_last[i];
+    assign hole_stamp[i] = range_first[i] + 1'b1;
   end
 
   // SCRUBBER AND INITIALIZATION COPY
@@ -175,13 +183,13 @@ module vmb_bank_pair
   assign t4_fields_valid = t4_valid || init_write;
 
   vmb_gated_register #(
-    .WIDTH(2 + ROW_W + DATA_W + STAMP_W + 1)
+    .WIDTH(2 + ROW_W + DATA_W + STAMP_W + 2)
   ) u_t4_fields (
     .clk        (clk),
     .enable     (t4_load),
     .test_enable(scan_en),
-    .d          ({access_write, access_refused, t3_row, access_data, access_stamp, access_counted}),
-    .q          ({t4_write, t4_refused, t4_row, t4_data, t4_stamp, t4_counted})
+    .d          ({access_write, access_refused, t3_row, access_data, access_stamp, access_counted, access_squashed}),
+    .q          ({t4_write, t4_refused, t4_row, t4_data, t4_stamp, t4_counted, t4_squashed})
   );
 
   // STAMP CLASS OF THE NEXT SLOT
@@ -190,13 +198,15 @@ module vmb_bank_pair
   assign next_stamp = next_read_data[DATA_W +: STAMP_W];
   assign next_word = next_read_data[DATA_W-1:0];
 
-  // A range runs upward from first to last and may wrap through 255.
+  // A range runs upward from first to last and may wrap through 255. The equality of the hole is shallower than the
+  // range compares beside it, so it adds one gate to the class.
   always_comb begin
     for (int i = 0; i < RANGES; i++) begin
+      in_hole[i] = range_hole[i] && next_stamp == hole_stamp[i];
       if (!range_wrap[i]) begin
-        in_range[i] = range_live[i] && next_stamp >= range_first[i] && next_stamp <= range_last[i];
+        in_range[i] = range_live[i] && !in_hole[i] && next_stamp >= range_first[i] && next_stamp <= range_last[i];
       end else begin
-        in_range[i] = range_live[i] && (next_stamp >= range_first[i] || next_stamp <= range_last[i]);
+        in_range[i] = range_live[i] && !in_hole[i] && (next_stamp >= range_first[i] || next_stamp <= range_last[i]);
       end
     end
   end
@@ -208,7 +218,9 @@ module vmb_bank_pair
   // LINE VERSIONS
   assign local_access = t4_port[CHANNELS] || t4_port[CHANNELS + 1];
   assign read_access = t4_read && !t4_scrub && !t4_write;
-  assign local_write_live = t4_read && local_access && t4_write && t4_stamp == runahead_stamp;
+  // The queue marks a squash up to the issue slot. One at the edge that begins T4 moves runahead_stamp off the own
+  // stamp, which cannot come back within the cycle.
+  assign local_write_live = t4_read && local_access && t4_write && !t4_squashed && t4_stamp == runahead_stamp;
   assign remote_write = t4_read && !t4_scrub && !local_access && t4_write;
 
   assign take_current = (local_write_live || remote_write) && next_committed;
