@@ -23,8 +23,10 @@ foreach query $unmatched {
 # The shift constraints hold the divider gates' test enables at 0, so that clk_scan passes the gates as the
 # sign-off times it. Those pins, held constant, are left out of the endpoint check. A storage gate's test enable is
 # scan_en, which the shift constraints time, so its pin stays in.
+# The timer warns that each of those case values differs from the scan_mode value propagated to the pin, as expected.
 set held_endpoints {}
 if {$::env(FLOW_MODE) eq "shift"} {
+  suppress_msg 1521
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]] && [is_divider_gate [$inst getName]]} {
       lappend held_endpoints [$inst getName]/SE
@@ -55,7 +57,8 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set report [string trim [sta::redirect_string_end]]
 foreach line [split $report "\n"] {
-  if {$line eq "" || [string match "Warning: There are *unconstrained endpoints." $line]} {
+  if {$line eq "" || [string match "Warning: There are *unconstrained endpoints." $line]
+      || [string match "Warning: There is 1 unconstrained endpoint." $line]} {
     continue
   }
   set name [string trim $line]
