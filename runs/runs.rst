@@ -49,4 +49,9 @@ top hold ECO, same session    269e8e9  ECO failed   -      -          -    -    
 top hold ECO, own session     269e8e9  ECO routing  -      -          -    -        0   -          20
 top sign-off, clocks fail     269e8e9  GDS          +10.4  0.0        +17  0        0   10,340 um2 20
 top hold ECO, clock sizes     269e8e9  ECO failed   -      -          -    -        2   -          20
+channel, shift SE timed       269e8e9  GDS          +28.9  0.0        +4.2 0        0   2,118 um2  21
+top trial, band hold buffers  269e8e9  global route -      -          -    yes      -   -          21
+top trial, HB4xp67 band       c88ae09  global route -75.8  -          -    0        -   -          21
+channel, repair run           aa4ddd5  GDS          +28.9  0.0        +4.2 0        0   2,118 um2  21
+top repair run, global route  aa4ddd5  global route -70.2  -          +23  0        -   -          21
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======

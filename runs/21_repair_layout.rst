@@ -1,0 +1,99 @@
+Repair layout: link sessions, squashed local writes, squash ranges and timed shift mode
+=======================================================================================
+
+Changes
+-------
+
+The RTL and constraints changed in five points, so both levels are laid out again:
+
+- Link sessions (vmb_port_register.sv). A write waiting in the channel-port register when link_up falls is
+  discarded, and a new session takes no access and launches no response until every access of the earlier ones has
+  left the top. The one-bit link epoch had let a response cross two link resets.
+- Squashed local writes (vmb_request_queue.sv, vmb_bank_pair.sv, vmb_top.sv). Every local queue entry carries a
+  squashed bit, so that a local write held past the reuse of its own stamp is not written.
+- Squash ranges (vmb_replay_control.sv, vmb_bank_pair.sv). A range may step over a relabel's committed stamp, which its
+  hole bit keeps out of the squashed class, so one emulated cycle squashed again and again uses one range a pass.
+- Shift constraints. Both levels take the divider gates' SE as 0 in shift mode, so that clk_scan times every
+  divided-clock register, and the PHY inputs have 0 ps of external hold in shift mode, as every other input.
+- Flow. The top's leaf drivers are sized against 60 ps at SS (was 68) with the kit's DC clock gates above ICGx5, and
+  the PHY receive inputs' band buffers are HB4xp67 (below).
+
+Runs
+----
+
+Three runs on 15 cores, two of them sharing the machine with testbench and sign-off runs:
+
+- Trial 1 in a working cache at 86712b7 (the earlier RTL, the new constraints, the 60 ps leaf limit): the channel to
+  its views and sign-off, the top to global routing.
+- Trial 2 in the same cache at 3962856 with the link-session RTL merged (c88ae09): the top to detailed routing, which
+  was stopped at 40% of its first pass, since two flows and the benches held a load of 20 on 15 cores.
+- ``make signoff`` on a clean checkout of aa4ddd5 (the whole repaired RTL) with an empty cache, started at 20:19. Its
+  channel sign-off failed on the locked bench (below), and `make signoff` then stopped the top's flow after its tree
+  stage. It was started again at 21:21 in the same checkout brought to 7f64b7a, which adds only signoff/pending, and
+  the top went on from its hold stages with every earlier stage kept by its content stamps.
+
+The channel
+-----------
+
+The channel's RTL is unchanged. In shift mode its hold stage now reads the gearbox's receive registers behind the
+divider gates as sign-off does (worst -27.8 ps at u_rx_gearbox flops before repair, ``6_cts_hold_before.txt``); those
+paths were already repaired by the flow, which had freed scan_mode, but sign-off had not timed them. Sign-off at
+7f64b7a::
+
+    SIGNOFF OPEN vmb_channel (not signed off): 23 passed; open: bench, coverage, mutants, gatesim
+
+Timing, clocks, electrical, IR, DRC and LVS pass. setup +28.9 ps, hold +4.2 ps, 3.12 mW, cell area 2,118.3 um2, wire
+65,127 um, 8 exceptions (the SE case analysis is the eighth). The open checks are the locked bench's two runs under the
+repaired range rule, which every level's bench includes (below).
+
+The locked bench
+----------------
+
+The locked bench's scoreboard keeps the squash ranges by the rule before the hole. Where a relabel falls between two
+squashes of one emulated cycle it counts a second range, so it expects lf_req_ready low for want of an entry where the
+repaired control still has one::
+
+    fail run/test=squash: BENCH FAIL cycle 8810: lf_req_ready high with 246 free stamps and no free squash entry, after: [1197] phase squash_crossing
+    fail run/test=cases: BENCH FAIL cycle 38730: lf_req_ready high with 203 free stamps and no free squash entry, after: [30226] phase trace_pipeline_relabel
+
+The bench is not edited. The two runs, and coverage, mutants and gatesim, which need every run to pass, stand in
+signoff/pending at both levels. So neither level can give SIGNOFF PASS, nor pass --release, until the locked bench
+follows the repaired rule, and coverage and mutants have not judged the repaired RTL. The extra bench's nine runs
+(``make bench-extra``), which include one test of each repaired defect, pass; each of its five new runs failed on the
+RTL before the repair.
+
+PHY inputs in shift mode
+------------------------
+
+With 0 ps of external hold at the PHY inputs and BUFx4 band buffers, trial 1's top read -7.0 ps at the channels' PHY
+pins in its shift hold stage (with the 20 ps margin on the channels' clock pins) and added 1,888 hold buffers, 1,849 of
+them in the eight band rows. Global routing then ran more than 24 extra iterations on overflow and was stopped. The
+receive inputs now take HB4xp67 in the band, which has BUFx4's width and about 16 ps more delay at FF. In trial 2 the
+shift hold stage added 7 buffers and global routing ended with no overflow after 5 extra iterations; in the clean run
+72 and no overflow after 5.
+
+Setup at global route
+---------------------
+
+Both trial 2 and the clean run leave global routing at about -70 ps (-75.8 and -70.2 ps), against -17.8 ps in run
+record 20. The worst path runs from a signature register through a fanout tree that repair_design built (a BUFx2 of 32
+loads at 223 ps of slew, then a cloned BUFx4 of 16) to the replay control, with the launch clock at 364.2 ps and the
+capture clock at 307.6 ps. On placement's estimate the same path reads -31.7 ps: the routed clock wires widen the gap
+between the two leaf buffers (BUFx4, 59.2 and 44.4 ps). repair_timing reported +5.0 ps at its end in both runs, before
+the second electrical repair, the legalization and the incremental route. The clean run's tree at global route (ps, SS):
+
+============= ====== ====== ====== ====== ======
+Group         Sinks  Min    Max    Mean   Spread
+============= ====== ====== ====== ====== ======
+all           12,153 291.3  359.9  328.1  68.7
+gated         7,148  312.6  359.4  329.3  46.8
+ungated       5,005  291.3  359.9  326.5  68.7
+============= ====== ====== ====== ====== ======
+
+Storage gates in trial 2's tree: ICGx2 26, ICGx3 78, ICGx4 230, ICGx5 70, ICGx5p33DC 20, ICGx6p67DC 3 and ICGx8DC 3.
+
+Not yet run
+-----------
+
+At the time of this record the clean run's top is in detailed routing. Its setup swaps, ECO stages, GDS, the top's
+sign-off, `make own-signoff`, `make handoff` and `signoff run --release` have not run on the repaired design.

@@ -31,6 +31,15 @@ large pipeline and local-port register groups, removes the queues' recirculating
 targets' utilization. The channel is signed off in 1.1's whole runs (run records 17 and 20) and the top is not; what is
 done and what is open is listed under "What is closed and what is open".
 
+**The release 1.1 RTL is repaired at aa4ddd5, and the repaired design is not signed off.** Four defects seen at the
+ports are mended: a response could cross two link resets, a write waiting at a link reset held the next session, a
+local write of a squashed cycle could become visible after a long wait, and one emulated cycle squashed again and
+again used up the squash entries. Each has a run of the extra bench that failed before the repair and passes after it
+(`make bench-extra`). The shift constraints now time every divided-clock register and give the PHY inputs 0 ps of
+external hold. The locked bench's runs test=squash and test=cases fail on the repaired squash-range rule, which its
+scoreboard does not follow, so both levels stand open in signoff/pending and cannot give SIGNOFF PASS until that bench
+follows the rule. The first layout of the repaired design is run record 21, not yet through routing.
+
 The floorplan departs from the requirements in one point: the channels stand one row above a band of eight standard-cell
 rows along the south edge instead of abutting it, because a channel on the edge leaves no room for the port buffers that
 sign-off requires (see the specification's floorplan section and cases A1 and A2 of the design review).
@@ -52,7 +61,7 @@ SS is the kit's slow corner.
 |---|---|---|
 | Channel, every mode and corner | 888.9 / 1,777.8 / 3,555.6 ps | setup +18.1 ps, hold +4.8 ps (SIGNOFF PASS) |
 | Top setup, every mode and corner | 888.9 ps (func), 5 ns (shift) | +8.6 ps at SS (func) |
-| Top hold, every mode and corner | 0 | +3.0 ps (shift, FF), +4.3 ps (func, FF) |
+| Top hold, every mode and corner | 0 | +3.0 ps (shift, FF), +4.3 ps (func, FF); run 14's shift figure assumed 150 ps of external hold at the PHY inputs, which the constraints no longer assume, and the repaired design's shift hold with 0 ps has no sign-off figure yet |
 | PHY, local port and cycle-advance budgets | 1,420 / 490 / 445 ps | met in sign-off's timing at SS and FF |
 | Slew, capacitance and fanout | Liberty limits | no pin over a limit |
 | Static IR drop | 3% per rail, 2% at the top | 0.50% (VSS), 0.49% (VDD) at the top, SRAMs at 3.5 mW (estimate) |
@@ -144,6 +153,29 @@ commits in its own cache, so not the clean run that closes the release):
   (at 15bad6b) and with the routing in a session of its own (at e24f958; the ECO's later changes act only on inputs
   that the cases do not give), run record 20.
 
+Repairs of the release 1.1 RTL, closed (aa4ddd5 and the constraints and flow up to this commit):
+- Link sessions: a write waiting in the channel-port register when link_up falls is discarded, and a new session
+  takes no access until every access of the earlier ones has left the top (doc/interface.rst, Link sessions). Runs
+  link_two_resets and link_held_write.
+- Squashed local writes: a local write is written only if no squash came since it was taken, whatever its wait (doc/
+  replay.rst, Line versions). Run squash_held_write.
+- Squash ranges: a range steps over a relabel's committed stamp with a hole bit, so one emulated cycle squashed in
+  every pass uses one range a pass (doc/replay.rst, Squashed ranges). Runs squash_entries and squash_entries_sparse.
+  The specification, the reference model and the pipeline model follow both replay rules.
+- Shift mode: both levels' shift constraints take the divider gates' SE as 0, so that sign-off times every
+  divided-clock register (doc/exceptions.rst), and the PHY inputs have 0 ps of external hold. The PHY receive band
+  buffers are HB4xp67, so that the top's shift hold stage needs no band buffers for them (run record 21).
+- The channel at 7f64b7a: every check passes but the locked bench's two runs and the checks that need them (SIGNOFF
+  OPEN, 23 passed; setup +28.9 ps, hold +4.2 ps, 3.12 mW, run record 21).
+
+Repairs, open:
+- The locked bench's runs test=squash and test=cases fail on the repaired squash-range rule at both levels, and
+  coverage, mutants and gatesim cannot pass while they do (signoff/pending). Coverage and mutants have therefore not
+  judged the repaired RTL, and no level can pass --release until the locked bench follows the rule.
+- The top of the repaired design: global routing ends at -70.2 ps of setup (run record 20: -17.8 ps) on a signature
+  to replay-control path behind a weak fanout tree, with 56 ps between the two registers' clocks (run record 21). Its
+  detailed routing, ECO stages, sign-off, own scripts, hand-off views and the release run are still to come.
+
 Release 1.1, open:
 - The top is not signed off. flow/clock_slew.tcl (2318d2f to 7aa23e6), a stage at TT on the routed top's extraction,
   now sizes up each clock driver with a register pin over 57 ps, and the functional hold ECO applies, legalizes and
@@ -170,7 +202,7 @@ The test command, which .ci/run calls:
     make ci
 
 It runs the reference model's self-test, the generated cases check, the clock-phase proof, the channel queues'
-equivalence proof with its failing case, the activity table's failing case, the four-state reset simulation of the RTL, the own scripts' failing cases, the channel through global placement with the flow's constraint
+equivalence proof with its failing case, the activity table's failing case, the four-state reset simulation of the RTL, the extra bench's runs (`make bench-extra`), the own scripts' failing cases, the channel through global placement with the flow's constraint
 checks, `signoff run --only lock,design,bench,coverage,mutants` on vmb_top, `signoff run --early` on both levels, and
 the floorplan and scan target checks with their failing cases. On a clean checkout of 401681c it took 13.0 minutes,
 with a top routing run sharing the machine.
@@ -182,6 +214,7 @@ with a top routing run sharing the machine.
 | `make own-signoff` | the own scripts on the sign-off outputs: reset and scan simulations, clock reports at SS and FF, flat timing, utilization, Vt share |
 | `make check-targets-final`, `make check-targets-final-top` | the floorplan and scan targets on the routed databases |
 | `make bench`, `make bench-gates` | the nine testbench runs on the RTL, or with the channel's final netlist in place of each channel |
+| `make bench-extra` | the extra bench of vmb_top (tests/bench_order): the held-write run and the runs of the repaired link-reset and squash rules |
 | `make model` | the Murphi models (needs rumur, outside CI) |
 | `make flow`, `make flow-image` | both levels through placement; the layout pictures, from the routed databases |
 | `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF, SDC and crossing report under build/handoff, with a manifest |
