@@ -24,6 +24,11 @@ module top_queues_bank_pair
   input  logic [RANGES-1:0][STAMP_W-1:0]  range_last_next
 );
 
+  // The release has no squashed bit, so it is held clear here.
+  logic                                   access_squashed;
+
+  assign access_squashed = 1'b0;
+
   logic clk = 1'b0;
   logic started = 1'b0;
 
@@ -90,6 +95,7 @@ module top_queues_bank_pair
     .access_data     (access_data),
     .access_stamp    (access_stamp),
     .access_counted  (access_counted),
+    .access_squashed (access_squashed),
     .scrub_grant     (scrub_grant),
     .scrub_row       (scrub_row),
     .runahead_next   (runahead_next),
@@ -138,7 +144,8 @@ module top_queues_bank_pair
   assign gated_fields = {u_gated.t4_write, u_gated.t4_refused, u_gated.t4_row, u_gated.t4_data, u_gated.t4_stamp,
                          u_gated.t4_counted};
 
-  assign same_state = u_gated.runahead_stamp == u_release.runahead_stamp
+  assign same_state = !u_gated.t4_squashed
+                      && u_gated.runahead_stamp == u_release.runahead_stamp
                       && u_gated.committed_stamp == u_release.committed_stamp
                       && u_gated.range_live == u_release.range_live && u_gated.range_first == u_release.range_first
                       && u_gated.range_last == u_release.range_last

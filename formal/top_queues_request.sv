@@ -19,6 +19,8 @@ module top_queues_request
   input  logic [ACCESS_W-1:0]         enqueue_payload,
   input  logic [WAIT_W-1:0]           enqueue_wait,
   input  logic [WAIT_W-1:0]           wait_issued,
+  input  logic                        enqueue_squashed,
+  input  logic                        squash,
   input  logic [ISSUE-1:0][BANKS-1:0] accept
 );
 
@@ -85,6 +87,8 @@ module top_queues_request
     .enqueue_payload(enqueue_payload),
     .enqueue_wait   (enqueue_wait),
     .wait_issued    (wait_issued),
+    .enqueue_squashed(enqueue_squashed),
+    .squash         (squash),
     .request        (request[1]),
     .request_long   (request_long[1]),
     .accept         (accept),
@@ -93,7 +97,8 @@ module top_queues_request
     .slot_last_long (slot_last_long[1]),
     .slot_bank      (slot_bank[1]),
     .issue_valid    (issue_valid[1]),
-    .issue_payload  (issue_payload[1])
+    .issue_payload  (issue_payload[1]),
+    .issue_squashed ()
   );
 
   // STATE OF BOTH VERSIONS

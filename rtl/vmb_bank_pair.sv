@@ -17,6 +17,7 @@ module vmb_bank_pair
   input  logic [DATA_W-1:0]               access_data,
   input  logic [STAMP_W-1:0]              access_stamp,       // a local access's own stamp
   input  logic                            access_counted,     // a remote write of the committed cycle
+  input  logic                            access_squashed,    // a squash came between a local access's take and T3
 
   // SCRUBBER
   input  logic                            scrub_grant,        // this bank pair's scrubber is granted at this edge
@@ -62,8 +63,9 @@ module vmb_bank_pair
   logic [DATA_W-1:0]    t4_data;
   logic [STAMP_W-1:0]   t4_stamp;
   logic                 t4_counted;
-  logic                 t4_load;            // enable of t4_write to t4_counted
-  logic                 t4_fields_valid;    // t4_write to t4_counted loaded at the last edge
+  logic                 t4_squashed;
+  logic                 t4_load;            // enable of t4_write to t4_squashed
+  logic                 t4_fields_valid;    // t4_write to t4_squashed loaded at the last edge
 
   // SRAM PINS
   logic                 t3_valid;
@@ -89,7 +91,7 @@ module vmb_bank_pair
   logic                 next_squashed;
   logic                 next_committed;
   logic                 local_access;
-  logic                 local_write_live;   // own stamp still the run-ahead stamp
+  logic                 local_write_live;   // no squash since the write was taken
   logic                 remote_write;
   logic                 read_access;
   logic                 take_current;       // current becomes the old next entry
@@ -175,13 +177,13 @@ module vmb_bank_pair
   assign t4_fields_valid = t4_valid || init_write;
 
   vmb_gated_register #(
-    .WIDTH(2 + ROW_W + DATA_W + STAMP_W + 1)
+    .WIDTH(2 + ROW_W + DATA_W + STAMP_W + 2)
   ) u_t4_fields (
     .clk        (clk),
     .enable     (t4_load),
     .test_enable(scan_en),
-    .d          ({access_write, access_refused, t3_row, access_data, access_stamp, access_counted}),
-    .q          ({t4_write, t4_refused, t4_row, t4_data, t4_stamp, t4_counted})
+    .d          ({access_write, access_refused, t3_row, access_data, access_stamp, access_counted, access_squashed}),
+    .q          ({t4_write, t4_refused, t4_row, t4_data, t4_stamp, t4_counted, t4_squashed})
   );
 
   // STAMP CLASS OF THE NEXT SLOT
@@ -208,7 +210,9 @@ module vmb_bank_pair
   // LINE VERSIONS
   assign local_access = t4_port[CHANNELS] || t4_port[CHANNELS + 1];
   assign read_access = t4_read && !t4_scrub && !t4_write;
-  assign local_write_live = t4_read && local_access && t4_write && t4_stamp == runahead_stamp;
+  // The queue marks a squash up to the issue slot. One at the edge that begins T4 moves runahead_stamp off the own
+  // stamp, which cannot come back within the cycle.
+  assign local_write_live = t4_read && local_access && t4_write && !t4_squashed && t4_stamp == runahead_stamp;
   assign remote_write = t4_read && !t4_scrub && !local_access && t4_write;
 
   assign take_current = (local_write_live || remote_write) && next_committed;

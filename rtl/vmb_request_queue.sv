@@ -23,6 +23,8 @@ module vmb_request_queue
   input  logic [ACCESS_W-1:0]           enqueue_payload,
   input  logic [WAIT_W-1:0]              enqueue_wait,    // youngest older remote write to the bank, one a group
   input  logic [WAIT_W-1:0]              wait_issued,     // remote writes granted at the last edge
+  input  logic                           enqueue_squashed, // a squash took effect since the access was taken
+  input  logic                           squash,          // a squash takes effect at this edge
 
   // OFFER REGISTERS AND GRANT, T2
   output logic [BANKS-1:0]               request,
@@ -35,13 +37,15 @@ module vmb_request_queue
 
   // ISSUE, T3
   output logic [ISSUE-1:0]               issue_valid,
-  output logic [ISSUE-1:0][ACCESS_W-1:0] issue_payload
+  output logic [ISSUE-1:0][ACCESS_W-1:0] issue_payload,
+  output logic [ISSUE-1:0]               issue_squashed
 );
 
   logic [DEPTH-1:0]                valid;
   logic [DEPTH-1:0]                long;
   logic [DEPTH-1:0][BANK_W-1:0]    bank;
   logic [DEPTH-1:0][ACCESS_W-1:0] payload;
+  logic [DEPTH-1:0]                squashed;       // a squash took effect since the access was taken
   logic [DEPTH-1:0][DEPTH-1:0]     after;          // row i: older entries of the same bank
   logic [DEPTH-1:0]                last_long;      // a write with no younger write of its bank
   logic [DEPTH-1:0][WAIT_GROUPS-1:0]                   wait_valid;
@@ -201,6 +205,19 @@ module vmb_request_queue
     );
   end
 
+  // SQUASHED BITS
+  // These stay outside the gated payload, because a squash must reach an entry that waits. Every entry takes the
+  // squash, so a free one holds no meaning until it is written.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (allocate[i]) begin
+        squashed[i] <= enqueue_squashed || squash;
+      end else begin
+        squashed[i] <= squashed[i] || squash;
+      end
+    end
+  end
+
   // A write stops being the youngest of its bank when another write to the bank is enqueued.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -244,6 +261,8 @@ module vmb_request_queue
         end
       end
     end
+
+    assign issue_squashed[p] = |(issue_select[p] & squashed);
   end
 
 endmodule

@@ -96,7 +96,8 @@ module vmb_top
   localparam int P_DATA = P_ROW + ROW_W;
   localparam int P_STAMP = P_DATA + DATA_W;      // local ports only
   localparam int P_COUNTED = P_STAMP + STAMP_W;  // channel ports only
-  localparam int ACCESS_W = P_COUNTED + 1;
+  localparam int P_SQUASHED = P_COUNTED + 1;     // local ports only
+  localparam int ACCESS_W = P_SQUASHED + 1;
 
   // TAG FIELDS, WRITTEN INTO THE RESPONSE QUEUE IN T3
   localparam int N_TAG = 0;
@@ -122,6 +123,7 @@ module vmb_top
     for (int p = 0; p < PORTS; p++) begin
       if (p < LOCAL) begin
         fields[p * ACCESS_W + P_STAMP +: STAMP_W] = '0;
+        fields[p * ACCESS_W + P_SQUASHED] = 1'b0;
       end else begin
         fields[p * ACCESS_W + P_COUNTED] = 1'b0;
       end
@@ -153,6 +155,7 @@ module vmb_top
   logic [STAMP_W-1:0]                 local_t1_stamp;
   logic [TAG_W-1:0]                   local_t1_tag;
   logic                               local_refused;
+  logic                               local_current;      // the own stamp is still the run-ahead stamp
   logic                               local_insert;
   logic [WAIT_W-1:0]                  local_wait;
   logic [WAIT_W-1:0]                  remote_issued;
@@ -165,6 +168,7 @@ module vmb_top
   logic [CHANNELS-1:0][CHANNEL_PAYLOAD_W-1:0] channel_issue;
   logic [LOCAL_PAYLOAD_W-1:0]         local_payload;
   logic [1:0][LOCAL_PAYLOAD_W-1:0]    local_issue;
+  logic [1:0]                         local_issue_squashed;
   logic [PORTS-1:0]                   issue_valid;
   logic [PORTS-1:0][NOTE_W-1:0]       issue_note;
   logic [SOURCES-1:0][BANKS-1:0]      request;
@@ -463,6 +467,8 @@ module vmb_top
       .enqueue_payload(channel_payload[k]),
       .enqueue_wait   ('0),
       .wait_issued    ('0),
+      .enqueue_squashed(1'b0),
+      .squash         (1'b0),
       .request        (request[k]),
       .request_long   (request_long[k]),
       .accept         (accept[k]),
@@ -471,7 +477,8 @@ module vmb_top
       .slot_last_long (channel_slot_last_long[k]),
       .slot_bank      (channel_slot_bank[k]),
       .issue_valid    (issue_valid[k]),
-      .issue_payload  (channel_issue[k])
+      .issue_payload  (channel_issue[k]),
+      .issue_squashed ()
     );
 
     assign issue_payload[k] = ACCESS_W'(channel_issue[k][CHANNEL_ACCESS_W-1:0]) |
@@ -541,8 +548,12 @@ module vmb_top
   );
 
   // T1: bank decode, bank enable and the signature insertion of a read of the run-ahead cycle
+  // A squash between the take and the enqueue shows as an own stamp that is no longer the run-ahead stamp, and the
+  // queue marks its entries at every later squash. A write can wait in the queue for as long as a channel's partner
+  // holds back credit, so its own stamp alone could be allocated again before its T4.
   assign local_refused = !bank_enable[local_t1_addr[BANK_W-1:0]];
-  assign local_insert = local_t1_valid && !local_t1_write && !local_refused && local_t1_stamp == runahead_stamp;
+  assign local_current = local_t1_stamp == runahead_stamp;
+  assign local_insert = local_t1_valid && !local_t1_write && !local_refused && local_current;
 
   assign enqueue[LOCAL] = local_t1_valid;
   assign enqueue_bank[LOCAL] = local_t1_addr[BANK_W-1:0];
@@ -576,6 +587,8 @@ module vmb_top
     .enqueue_payload(local_payload),
     .enqueue_wait   (local_wait),
     .wait_issued    (remote_issued),
+    .enqueue_squashed(!local_current),
+    .squash         (lf_squash),
     .request        (request[LOCAL]),
     .request_long   (request_long[LOCAL]),
     .accept         (accept[LOCAL +: 2]),
@@ -584,11 +597,13 @@ module vmb_top
     .slot_last_long (),
     .slot_bank      (),
     .issue_valid    (issue_valid[LOCAL +: 2]),
-    .issue_payload  (local_issue)
+    .issue_payload  (local_issue),
+    .issue_squashed (local_issue_squashed)
   );
 
   for (genvar p = 0; p < 2; p++) begin : g_local_issue
-    assign issue_payload[LOCAL + p] = ACCESS_W'(local_issue[p][LOCAL_ACCESS_W-1:0]);
+    assign issue_payload[LOCAL + p] = ACCESS_W'(local_issue[p][LOCAL_ACCESS_W-1:0]) |
+                                      (ACCESS_W'(local_issue_squashed[p]) << P_SQUASHED);
     assign issue_note[LOCAL + p] = {local_issue[p][P_REFUSED], local_issue[p][P_WRITE],
                                     local_issue[p][LOCAL_PAYLOAD_W-1 -: TAG_W]};
   end
@@ -711,6 +726,7 @@ module vmb_top
       .access_data    (bank_payload[b][P_DATA +: DATA_W]),
       .access_stamp   (bank_payload[b][P_STAMP +: STAMP_W]),
       .access_counted (bank_payload[b][P_COUNTED]),
+      .access_squashed(bank_payload[b][P_SQUASHED]),
       .scrub_grant    (scrub_slot[b]),
       .scrub_row      (scrub_row),
       .runahead_next  (runahead_next),
