@@ -24,10 +24,12 @@ module top_queues_bank_pair
   input  logic [RANGES-1:0][STAMP_W-1:0]  range_last_next
 );
 
-  // The release has no squashed bit, so it is held clear here.
+  // The release has no squashed bit and no hole, so both are held clear here.
   logic                                   access_squashed;
+  logic [RANGES-1:0]                      range_hole_next;
 
   assign access_squashed = 1'b0;
+  assign range_hole_next = '0;
 
   logic clk = 1'b0;
   logic started = 1'b0;
@@ -103,6 +105,7 @@ module top_queues_bank_pair
     .range_live_next (range_live_next),
     .range_first_next(range_first_next),
     .range_last_next (range_last_next),
+    .range_hole_next (range_hole_next),
     .rsp_valid       (rsp_valid[1]),
     .rsp_destination (rsp_destination[1]),
     .rsp_data        (rsp_data[1]),
@@ -144,7 +147,7 @@ module top_queues_bank_pair
   assign gated_fields = {u_gated.t4_write, u_gated.t4_refused, u_gated.t4_row, u_gated.t4_data, u_gated.t4_stamp,
                          u_gated.t4_counted};
 
-  assign same_state = !u_gated.t4_squashed
+  assign same_state = !u_gated.t4_squashed && u_gated.range_hole == '0
                       && u_gated.runahead_stamp == u_release.runahead_stamp
                       && u_gated.committed_stamp == u_release.committed_stamp
                       && u_gated.range_live == u_release.range_live && u_gated.range_first == u_release.range_first

@@ -29,6 +29,7 @@ module vmb_bank_pair
   input  logic [RANGES-1:0]               range_live_next,    // active or draining
   input  logic [RANGES-1:0][STAMP_W-1:0]  range_first_next,
   input  logic [RANGES-1:0][STAMP_W-1:0]  range_last_next,
+  input  logic [RANGES-1:0]               range_hole_next,
 
   // RESPONSE, END OF T4
   output logic                            rsp_valid,
@@ -43,6 +44,8 @@ module vmb_bank_pair
   logic [STAMP_W-1:0]   committed_stamp;
   logic [RANGES-1:0]    range_live;
   logic [RANGES-1:0]    range_wrap;         // the range runs through 255
+  logic [RANGES-1:0]    range_hole;         // first + 1 is left out of the range
+  logic [RANGES-1:0][STAMP_W-1:0] hole_stamp;
   logic [RANGES-1:0][STAMP_W-1:0] range_first;
   logic [RANGES-1:0][STAMP_W-1:0] range_last;
 
@@ -100,6 +103,7 @@ module vmb_bank_pair
   logic [ENTRY_W-1:0]   new_current;
   logic [ENTRY_W-1:0]   new_next;
   logic [RANGES-1:0]    in_range;
+  logic [RANGES-1:0]    in_hole;
 
   // REPLAY STATE COPY
   // The copy loads at the same edges and from the same values as the replay control's own registers, so it always
@@ -119,12 +123,14 @@ module vmb_bank_pair
   always_ff @(posedge clk) begin
     range_first <= range_first_next;
     range_last <= range_last_next;
+    range_hole <= range_hole_next;
   end
 
-  // The wrap compare is made here from the copy rather than before it, because the copy's inputs arrive late and
-  // this compare has the SRAM access time to settle.
+  // The wrap compare and the hole's stamp are made here from the copy rather than before it, because the copy's
+  // inputs arrive late and these have the SRAM access time to settle.
   for (genvar i = 0; i < RANGES; i++) begin : g_wrap
     assign range_wrap[i] = range_first[i] > range_last[i];
+    assign hole_stamp[i] = range_first[i] + 1'b1;
   end
 
   // SCRUBBER AND INITIALIZATION COPY
@@ -192,13 +198,15 @@ module vmb_bank_pair
   assign next_stamp = next_read_data[DATA_W +: STAMP_W];
   assign next_word = next_read_data[DATA_W-1:0];
 
-  // A range runs upward from first to last and may wrap through 255.
+  // A range runs upward from first to last and may wrap through 255. The equality of the hole is shallower than the
+  // range compares beside it, so it adds one gate to the class.
   always_comb begin
     for (int i = 0; i < RANGES; i++) begin
+      in_hole[i] = range_hole[i] && next_stamp == hole_stamp[i];
       if (!range_wrap[i]) begin
-        in_range[i] = range_live[i] && next_stamp >= range_first[i] && next_stamp <= range_last[i];
+        in_range[i] = range_live[i] && !in_hole[i] && next_stamp >= range_first[i] && next_stamp <= range_last[i];
       end else begin
-        in_range[i] = range_live[i] && (next_stamp >= range_first[i] || next_stamp <= range_last[i]);
+        in_range[i] = range_live[i] && !in_hole[i] && (next_stamp >= range_first[i] || next_stamp <= range_last[i]);
       end
     end
   end

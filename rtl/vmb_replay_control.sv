@@ -41,6 +41,7 @@ module vmb_replay_control
   output logic [RANGES-1:0]               range_live_next,
   output logic [RANGES-1:0][STAMP_W-1:0]  range_first_next,
   output logic [RANGES-1:0][STAMP_W-1:0]  range_last_next,
+  output logic [RANGES-1:0]               range_hole_next,
 
   // SCRUBBER AND INITIALIZATION
   output logic [BANKS-1:0]                scrub_slot,       // the bank's scrubber is granted at this edge
@@ -64,6 +65,7 @@ module vmb_replay_control
   logic [STAMP_W-1:0]                  pass_floor;
   logic [1:0]                          label_state;
   logic [RANGES-1:0][1:0]              range_state;
+  logic [RANGES-1:0]                   range_hole;       // first + 1 is a relabel's committed stamp, not squashed
   logic [RANGE_INDEX_W-1:0]            newest_entry;
   logic                                advance_pending;
   logic [ROW_W-1:0]                    init_row;
@@ -95,6 +97,7 @@ module vmb_replay_control
   logic [RANGES-1:0][1:0]              range_state_d;
   logic [RANGES-1:0][STAMP_W-1:0]      range_first_d;
   logic [RANGES-1:0][STAMP_W-1:0]      range_last_d;
+  logic [RANGES-1:0]                   range_hole_d;
   logic [RANGE_INDEX_W-1:0]            newest_d;
   logic                                pending_d;
   logic [RANGE_INDEX_W-1:0]            free_entry;
@@ -108,6 +111,7 @@ module vmb_replay_control
   logic [LOCAL_COUNT_W-1:0]            local_count_d;
   logic [REMOTE_COUNT_W-1:0]           remote_count_d;
   logic                                extend;           // a squash extends the newest range
+  logic                                next_in_range;    // the squashed stamp follows the newest range's last
   logic [STAMP_W-1:0]                  free_base;        // floor_d - next_stamp
   logic                                step_one;         // next_stamp moves by the squash or the advance
   logic                                relabel;
@@ -169,20 +173,22 @@ module vmb_replay_control
     range_state_d = range_state;
     range_first_d = range_first;
     range_last_d = range_last;
+    range_hole_d = range_hole;
     newest_d = newest_entry;
     pending_d = advance_pending;
 
     // SQUASH OR ADVANCE
     if (squash_edge) begin
-      // A relabel between two squashes leaves the new committed stamp between their stamps, so only a squashed stamp
-      // right after the range extends it.
-      if (label_state == LABEL_SQUASHED && range_state[newest_entry] == RANGE_ACTIVE
-          && runahead_stamp == range_last[newest_entry] + 1'b1) begin
+      // A cycle squashed again within a pass extends its range. The stamp skipped is the committed stamp of a relabel
+      // that fell between the range's only stamp and this one, and the hole keeps it out of the range.
+      if (extend) begin
         range_last_d[newest_entry] = runahead_stamp;
+        range_hole_d[newest_entry] = range_hole[newest_entry] || !next_in_range;
       end else begin
         range_state_d[free_entry] = RANGE_ACTIVE;
         range_first_d[free_entry] = runahead_stamp;
         range_last_d[free_entry] = runahead_stamp;
+        range_hole_d[free_entry] = 1'b0;
         newest_d = free_entry;
       end
       runahead_d = next_stamp;
@@ -252,8 +258,8 @@ module vmb_replay_control
   end
 
   assign stamps_open = stamps_left[label_step];
-  assign extend = label_state == LABEL_SQUASHED && range_state[newest_entry] == RANGE_ACTIVE
-                  && runahead_stamp == range_last[newest_entry] + 1'b1;
+  assign extend = label_state == LABEL_SQUASHED && range_state[newest_entry] == RANGE_ACTIVE;
+  assign next_in_range = runahead_stamp == range_last[newest_entry] + 1'b1;
 
   for (genvar i = 0; i < RANGES; i++) begin : g_free_after_end
     assign free_after_end[i] = range_state[i] == RANGE_FREE || (pass_end && range_state[i] == RANGE_DRAINING);
@@ -296,6 +302,7 @@ module vmb_replay_control
   always_ff @(posedge clk) begin
     range_first <= range_first_d;
     range_last <= range_last_d;
+    range_hole <= range_hole_d;
   end
 
   always_comb begin
@@ -309,6 +316,7 @@ module vmb_replay_control
   assign runahead_next = runahead_d;
   assign range_first_next = range_first_d;
   assign range_last_next = range_last_d;
+  assign range_hole_next = range_hole_d;
 
   // The notice names the run-ahead cycle, one after the committed one.
   assign squash_cycle = committed_cycle + 1'b1;

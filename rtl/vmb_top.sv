@@ -222,6 +222,7 @@ module vmb_top
   logic [RANGES-1:0]                  range_live_next;
   logic [RANGES-1:0][STAMP_W-1:0]     range_first_next;
   logic [RANGES-1:0][STAMP_W-1:0]     range_last_next;
+  logic [RANGES-1:0]                  range_hole_next;
   logic [BANKS-1:0]                   scrub_slot;
   logic [BANKS-1:0]                   scrub_next;
   logic [ROW_W-1:0]                   scrub_row;
@@ -687,6 +688,7 @@ module vmb_top
     .range_live_next (range_live_next),
     .range_first_next(range_first_next),
     .range_last_next (range_last_next),
+    .range_hole_next (range_hole_next),
     .scrub_slot      (scrub_slot),
     .scrub_next      (scrub_next),
     .scrub_row       (scrub_row)
@@ -734,6 +736,7 @@ module vmb_top
       .range_live_next(range_live_next),
       .range_first_next(range_first_next),
       .range_last_next(range_last_next),
+      .range_hole_next(range_hole_next),
       .rsp_valid      (rsp_valid[b]),
       .rsp_destination(rsp_destination[b]),
       .rsp_data       (rsp_data[b]),
