@@ -213,5 +213,69 @@ class Versions(unittest.TestCase):
             self.run_sequence(random.Random(seed), 300, passes=True)
 
 
+
+class SquashedRanges(unittest.TestCase):
+
+    @staticmethod
+    def in_use(replay):
+        return sum(entry.state != "free" for entry in replay.entries)
+
+    # A relabel falls between the allocation of the run-ahead stamp and its squash, so the next squashed stamp skips
+    # the relabel's committed stamp. The range grows over it as a hole, and a line that carries it stays committed,
+    # also after the next relabel while the range drains.
+    def test_relabel_between_squashes(self):
+        replay = Replay()
+        line = 0x21
+        replay.squash()
+        replay.pass_start()
+        relabeled = replay.committed_stamp
+        replay.remote_write(line, 0x55)
+        replay.squash()
+        replay.squash()
+        newest = replay.entries[replay.newest_entry]
+        self.assertEqual((newest.first, newest.last, newest.hole), (2, 4, True))
+        self.assertEqual(relabeled, 3)
+        self.assertEqual(self.in_use(replay), 2)
+        self.assertEqual(replay.classify(relabeled), "committed")
+        self.assertEqual(replay.read(line)[0], 0x55)
+        replay.pass_end()
+        replay.pass_start()
+        self.assertEqual(replay.classify(relabeled), "committed")
+        self.assertEqual(replay.read(line)[0], 0x55)
+
+    # One emulated cycle squashed again and again takes one range a pass, so at most two are in use.
+    def test_repeated_squashes_of_one_cycle(self):
+        replay = Replay()
+        for _ in range(8):
+            replay.pass_start()
+            for _ in range(20):
+                self.assertTrue(replay.port_open())
+                replay.squash()
+                self.assertLessEqual(self.in_use(replay), 2)
+            replay.pass_end()
+
+    # A write waits in its queue while its stamp is squashed, freed and allocated again as the run-ahead stamp. Its
+    # own stamp alone would then let it through, and its squashed bit stops it.
+    def test_write_held_past_the_reuse_of_its_stamp(self):
+        replay = Replay()
+        ideal = Ideal()
+        line = 0x33
+        own = replay.runahead_stamp
+        replay.squash()
+        ideal.squash()
+        while replay.runahead_stamp != own:
+            if replay.port_open():
+                replay.squash()
+                ideal.squash()
+            else:
+                replay.scrub_pass()
+        before = replay.next[line]
+        replay.local_write(line, 0x99, own, squashed=True)
+        self.assertEqual(replay.next[line], before)
+        replay.advance()
+        ideal.advance()
+        self.assertEqual(replay.read(line)[0], ideal.read(line))
+
+
 if __name__ == "__main__":
     unittest.main()

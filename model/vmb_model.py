@@ -124,6 +124,7 @@ class Entry:
     state: str = "free"
     first: int = 0
     last: int = 0
+    hole: bool = False  # first + 1 is a relabel's committed stamp and not in the range
 
 
 @dataclass
@@ -155,7 +156,9 @@ class Replay:
 
     def squashed(self, stamp):
         for entry in self.entries:
-            if entry.state != "free" and (stamp - entry.first) % STAMPS <= (entry.last - entry.first) % STAMPS:
+            if entry.state == "free" or (entry.hole and stamp == (entry.first + 1) % STAMPS):
+                continue
+            if (stamp - entry.first) % STAMPS <= (entry.last - entry.first) % STAMPS:
                 return True
         return False
 
@@ -166,10 +169,11 @@ class Replay:
             return "squashed"
         return "committed"
 
+    def extends(self):
+        return self.label_state == "squashed" and self.entries[self.newest_entry].state == "active"
+
     def port_open_after_squash(self):
-        newest = self.entries[self.newest_entry]
-        extends = (self.label_state == "squashed" and newest.state == "active"
-                   and self.runahead_stamp == (newest.last + 1) % STAMPS)
+        extends = self.extends()
         free = sum(entry.state == "free" for entry in self.entries)
         return self.free_stamps() >= 3 and (extends or free >= 2)
 
@@ -183,8 +187,9 @@ class Replay:
             return word, stamp
         return self.current[a][1], self.current[a][0]
 
-    def local_write(self, a, word, own_stamp):
-        if own_stamp != self.runahead_stamp:
+    def local_write(self, a, word, own_stamp, squashed=False):
+        """squashed: a squash took effect between the write's take and its T4."""
+        if squashed or own_stamp != self.runahead_stamp:
             return 0, own_stamp
         if self.classify(self.next[a][0]) == "committed":
             self.current[a] = self.next[a]
@@ -229,7 +234,9 @@ class Replay:
         """Returns the emulated cycle squashed."""
         stamp = self.runahead_stamp
         newest = self.entries[self.newest_entry]
-        if self.label_state == "squashed" and newest.state == "active" and stamp == (newest.last + 1) % STAMPS:
+        if self.extends():
+            # A relabel between the range's only stamp and this one leaves its committed stamp as the hole.
+            newest.hole = newest.hole or stamp != (newest.last + 1) % STAMPS
             newest.last = stamp
         else:
             index = next(i for i, entry in enumerate(self.entries) if entry.state == "free")
