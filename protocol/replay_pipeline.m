@@ -6,6 +6,7 @@ const
   K: 4;                 -- scrub period, one reserved slot in K
   QL: 2;                -- local accesses between T0 and grant
   QR: 1;                -- remote queue entries
+  SHORT_WAITS: true;    -- off: the channel's queue head waits for credit, and row 1 is a line of another bank
 
   -- SWITCHES
   -- Each one set to false brings back the plan's rule before that finding.
@@ -18,7 +19,9 @@ const
   FIX_C3: true;         -- accesses and pulses in the lf_squash cycle belong to the squashed cycle
   FIX_C5: true;         -- stamp reserve at the local port
   FIX_RELABEL: true;    -- relabel at a pass start
-  FIX_RANGE: true;      -- a range grows only by consecutive stamps
+  FIX_RANGE: true;      -- a range that grows over the relabel's committed stamp leaves it out
+  FIX_HOLE: true;       -- a range grows over the relabel's committed stamp
+  FIX_HELD_WRITE: true; -- a local write is suppressed by its squashed bit as well as by its own stamp
 
 type
   stamp_t: 0..NS-1;
@@ -46,8 +49,10 @@ type
   end;
 
   -- att is ghost state: the attempt that the cluster meant the access for.
-  -- The design's own squashed bit is dead, and its taken-while-pending bit
-  -- (used only with FIX_R3 off) is att = NEXT.
+  -- dead is the design's squashed bit, which only a queue entry and the issue
+  -- slot hold. Past T1 a read's stamp and bit are left undefined, since only a
+  -- write uses them. The taken-while-pending bit (used only with FIX_R3 off) is
+  -- att = NEXT.
   local_t: record
     valid: boolean;
     write: boolean;
@@ -86,6 +91,7 @@ type
     state: entry_state_t;
     first: stamp_t;
     last: stamp_t;
+    hole: boolean;      -- first + 1 is the relabel's committed stamp, not squashed
   end;
 
   ghost_version_t: record
@@ -109,7 +115,8 @@ var
   sig: array [line_t] of boolean;
   advance_pending: boolean;
   squash_reg: boolean;
-  ready: boolean;
+  ready: boolean;       -- lf_req_ready, but for the room of this bank's queue
+  room: boolean;        -- this bank's part of the local queue has room
   slot: slot_t;
   scrub_row: line_t;
 
@@ -148,7 +155,8 @@ function squashed(s: stamp_t): boolean;
 begin
   for i: entry_t do
     if entry[i].state != FREE then
-      if in_range(s, entry[i].first, entry[i].last) then
+      if in_range(s, entry[i].first, entry[i].last)
+         & !(entry[i].hole & s = (entry[i].first + 1) % NS) then
         return true;
       endif;
     endif;
@@ -222,18 +230,24 @@ begin
   a.valid := false;
 end;
 
-procedure kill_local(var a: local_t);
+-- A squash edge ends the attempt of every local access in flight, and sets the
+-- squashed bit of those in the queue and in the issue slot.
+procedure kill_local(var a: local_t; marked: boolean);
 begin
   if a.valid then
-    a.dead := true;
+    if marked & a.write & FIX_C3 & FIX_HELD_WRITE then
+      a.dead := true;
+    endif;
     a.att := DEAD;
   endif;
 end;
 
-procedure kill_stage(var a: stage_t);
+procedure kill_stage(var a: stage_t; marked: boolean);
 begin
   if a.valid & (a.kind = LREAD | a.kind = LWRITE) then
-    a.dead := true;
+    if marked & a.kind = LWRITE & FIX_C3 & FIX_HELD_WRITE then
+      a.dead := true;
+    endif;
     a.att := DEAD;
   endif;
 end;
@@ -335,21 +349,29 @@ begin
       shift(entry[i].last, d);
     endif;
   endfor;
-  if !FIX_C3 then
-    for i: 0..QL-1 do
-      if i < lqn then
+  if FIX_C3 then
+    if lt0.valid then
+      shift(lt0.stamp, d);
+    endif;
+    if lt1.valid then
+      shift(lt1.stamp, d);
+    endif;
+  endif;
+  for i: 0..QL-1 do
+    if i < lqn then
+      if lq[i].write then
         shift(lq[i].stamp, d);
       endif;
-    endfor;
-    if t3.valid then
-      if t3.kind = LREAD | t3.kind = LWRITE then
-        shift(t3.stamp, d);
-      endif;
     endif;
-    if t4.valid then
-      if t4.kind = LREAD | t4.kind = LWRITE then
-        shift(t4.stamp, d);
-      endif;
+  endfor;
+  if t3.valid then
+    if t3.kind = LWRITE then
+      shift(t3.stamp, d);
+    endif;
+  endif;
+  if t4.valid then
+    if t4.kind = LWRITE then
+      shift(t4.stamp, d);
     endif;
   endif;
   if !FIX_R4 then
@@ -361,35 +383,32 @@ end;
 
 -- ONE CLOCK CYCLE
 
-function false_hit_possible(): boolean;
-begin
-  if !exists i: line_t do sig[i] endexists then
-    return false;
-  endif;
-  for i: 0..QR-1 do
-    if i < rqn then
-      if rq[i].fresh then
-        return true;
-      endif;
-    endif;
-  endfor;
-  return false;
-end;
-
 -- Each firing is one clk_core cycle of one bank pair. lop is the local port's offer
 -- (none, read of row 0 or 1, write of word 1 to row 0) and rop the channel's (none,
 -- write of the committed cycle, write of the next cycle). Only row 0 has SRAM
--- contents, and reads of row 1 only feed the signatures. The channel writes 0 and 1
--- in turn, so that two writes in a row differ, and its port takes a request only at
--- the edge after an odd slot, as a half-rate port would. The arbiter prefers the
--- local port. The guard drops inputs that would make no difference.
-ruleset lop: 0..3; adv: boolean; rop: 0..2; false_hit: boolean do
+-- contents, and reads of row 1 only feed the signatures. A lookup hits on its own
+-- row's bit alone. The channel writes 0 and 1 in turn, so that two writes in a row
+-- differ, and its port takes a request only at the edge after an odd slot, as a
+-- half-rate port would. The arbiter prefers the local port. The guard drops inputs
+-- that would make no difference.
+--
+-- With SHORT_WAITS off, row 1 stands for a line of another bank. Its reads feed the
+-- signatures at T1 and leave, and other channels' committed-cycle writes of it look
+-- up in any cycle (waits 2 and 3). The channel's queue head may wait for response
+-- credit while a local read waits for it (waits 1 and 3), so the local accesses
+-- behind that read can wait for any number of passes. To stay within the time
+-- limit the cluster then makes no advance and the channel sends no next-cycle
+-- write.
+ruleset lop: 0..3; adv: boolean; rop: 0..2; waits: 0..(SHORT_WAITS ? 0 : 3) do
 rule "cycle"
-  (!adv | (!g_wait & !g_replay))
+  (rop = 0 | slot % 2 = 1)
+  & (!adv | (!g_wait & !g_replay))
   & (lop = 0 | ready)
-  & (rop = 0 | slot % 2 = 1)
+  & (lop = 0 | (!SHORT_WAITS & lop = 2) | room)
   & (rop = 0 | !rt0.valid | rt0.late | (FIX_R4 ? !rt0.wait : true))
-  & (!false_hit | false_hit_possible())
+  & (SHORT_WAITS | (!adv & rop != 2))
+  & (waits < 2 | (sig[1] & !squash_reg))
+  & (waits % 2 = 0 | (rqn > 0 & lqn > 0 & !lq[0].write & lq[0].ahead > 0))
 ==>
 var
   l: line_t;
@@ -398,7 +417,6 @@ var
   s: stamp_t;
   pass_start: boolean;
   hit: boolean;
-  any_sig: boolean;
   squash_now: boolean;
   apply_now: boolean;
   drain_empty: boolean;
@@ -417,7 +435,6 @@ var
   pending_before: boolean;
   ready_before: boolean;
   squash_before: boolean;
-  insert: boolean;
   e: entry_t;
   found: boolean;
   r: boolean;
@@ -445,10 +462,12 @@ begin
         endif;
       endif;
     case LWRITE:
+      r := t4.stamp = runahead_stamp;
+      if FIX_C3 & FIX_HELD_WRITE then
+        r := r & !t4.dead;
+      endif;
       if FIX_C3 then
-        r := !t4.dead;
-      else
-        r := t4.stamp = runahead_stamp;
+        assert !r | t4.att != DEAD "a write of a squashed cycle is written";
       endif;
       if r then
         c := class_of(mem[l].nxt.st);
@@ -494,16 +513,18 @@ begin
 
   -- T2 LOOKUP
   hit := false;
-  any_sig := exists i: line_t do sig[i] endexists;
   for i: 0..QR-1 do
     if i < rqn then
       if rq[i].fresh then
-        if sig[0] | (false_hit & any_sig) then
+        if sig[0] then
           hit := true;
         endif;
       endif;
     endif;
   endfor;
+  if waits >= 2 then
+    hit := true;
+  endif;
   if squash_reg then
     hit := false;
   endif;
@@ -521,7 +542,7 @@ begin
       endif;
     endif;
   endfor;
-  if rqn > 0 then
+  if rqn > 0 | waits >= 2 then
     drain_empty := false;
   endif;
   if FIX_C2 then
@@ -562,7 +583,7 @@ begin
       endif;
       remote_ok := false;
       if rqn > 0 then
-        remote_ok := !no_write;
+        remote_ok := !no_write & waits % 2 = 0;
       endif;
       if local_ok then
         grant := 1;
@@ -611,10 +632,12 @@ begin
     if lq[0].write then
       t3.data := lq[0].data;
     endif;
-    if !FIX_C3 then
+    if lq[0].write then
       t3.stamp := lq[0].stamp;
+      if FIX_C3 & FIX_HELD_WRITE then
+        t3.dead := lq[0].dead;
+      endif;
     endif;
-    t3.dead := lq[0].dead;
     t3.att := lq[0].att;
     for i: 0..QL-1 do
       if i < QL - 1 then
@@ -664,19 +687,21 @@ begin
       lt1.stamp := runahead_stamp;
     endif;
     if !lt1.write & !squash_now & !apply_now then
-      if FIX_C3 then
-        insert := !lt1.dead;
-      else
-        insert := lt1.stamp = runahead_stamp;
-      endif;
-      if insert then
+      if lt1.stamp = runahead_stamp then
         sig[lt1.line] := true;
       endif;
     endif;
-    assert lqn < QL "local queue overflow";
-    lq[lqn] := lt1;
-    lq[lqn].ahead := rqn;
-    lqn := lqn + 1;
+    if lt1.line = 0 | SHORT_WAITS then
+      assert lqn < QL "local queue overflow";
+      lq[lqn] := lt1;
+      lq[lqn].ahead := rqn;
+      if !lt1.write then
+        undefine lq[lqn].stamp;
+      elsif FIX_C3 & FIX_HELD_WRITE then
+        lq[lqn].dead := lt1.stamp != runahead_stamp;
+      endif;
+      lqn := lqn + 1;
+    endif;
     clear_local(lt1);
   endif;
   if rt1_moves then
@@ -711,7 +736,9 @@ begin
     else
       lt0.line := lop - 1;
     endif;
-    lt0.dead := false;
+    if FIX_C3 then
+      lt0.stamp := runahead_stamp;
+    endif;
     if advance_pending & !FIX_R3 then
       lt0.att := NEXT;
     else
@@ -749,36 +776,49 @@ begin
 
   -- SQUASH EDGE
   if squash_now then
-    kill_local(lt0);
-    kill_local(lt1);
+    kill_local(lt0, false);
+    kill_local(lt1, false);
     for i: 0..QL-1 do
       if i < lqn then
-        kill_local(lq[i]);
+        kill_local(lq[i], true);
       endif;
     endfor;
-    kill_stage(t3);
-    kill_stage(t4);
+    kill_stage(t3, true);
+    kill_stage(t4, false);
 
-    -- A range grows only by the stamp right after its last one.
+    -- The newest range grows while the cycle is squashed again within a pass.
+    -- A relabel before the squash leaves its committed stamp after the range's
+    -- only stamp, and the range then grows over it as a hole.
     found := false;
     if entry[newest_entry].state = ACTIVE then
-      if FIX_RANGE then
-        r := (entry[newest_entry].last + 1) % NS = runahead_stamp;
-      else
+      if FIX_HOLE then
         r := label_state = SQUASH_SINCE;
+      else
+        r := (entry[newest_entry].last + 1) % NS = runahead_stamp;
       endif;
       if r then
+        if (entry[newest_entry].last + 1) % NS != runahead_stamp then
+          assert entry[newest_entry].first = entry[newest_entry].last
+                 & (entry[newest_entry].last + 2) % NS = runahead_stamp
+                 & (entry[newest_entry].last + 1) % NS = committed_stamp
+                 & label_state = SQUASH_SINCE
+                 "a range grows over more than the relabel's committed stamp";
+          entry[newest_entry].hole := FIX_RANGE;
+        endif;
         entry[newest_entry].last := runahead_stamp;
         found := true;
       endif;
     endif;
     if !found then
       assert free_entry_exists() "squash finds no free entry";
+      assert label_state != SQUASH_SINCE | entry[newest_entry].state != ACTIVE
+             "a cycle squashed again within a pass opens a second entry";
       for i: entry_t do
         if !found & entry[i].state = FREE then
           entry[i].state := ACTIVE;
           entry[i].first := runahead_stamp;
           entry[i].last := runahead_stamp;
+          entry[i].hole := false;
           newest_entry := i;
           found := true;
         endif;
@@ -880,6 +920,7 @@ begin
         entry[i].state := FREE;
         undefine entry[i].first;
         undefine entry[i].last;
+        undefine entry[i].hole;
       endif;
     endfor;
     rebase(pass_floor);
@@ -911,18 +952,18 @@ begin
   -- REGISTERS OF THE NEXT CYCLE
   squash_reg := hit;
   occupancy := lqn;
-  if lt0.valid then
+  if lt0.valid & (lt0.line = 0 | SHORT_WAITS) then
     occupancy := occupancy + 1;
   endif;
-  if lt1.valid then
+  if lt1.valid & (lt1.line = 0 | SHORT_WAITS) then
     occupancy := occupancy + 1;
   endif;
+  room := occupancy < QL;
   r := !advance_pending | !FIX_R3;
   if FIX_C5 then
     r := r & free_stamps() >= 2;
   endif;
-  r := r & free_entry_exists() & occupancy < QL;
-  ready := r;
+  ready := r & free_entry_exists();
 
   -- The cluster pulses again only after it has seen lf_req_ready high or lf_squash,
   -- and after a squash only once an access of the replay has been taken.
@@ -952,6 +993,7 @@ begin
   advance_pending := false;
   squash_reg := false;
   ready := true;
+  room := true;
   slot := 0;
   scrub_row := 0;
   clear_local(lt0);
@@ -1026,4 +1068,4 @@ invariant "run-ahead stamp is never squashed"
 -- From every state the block can reach one in which no advance is pending, the
 -- local port is open and no remote write waits, so nothing is stuck for good.
 liveness "no advance pending, the local port open and no remote write waiting"
-  !advance_pending & ready & (rt0.valid ? !rt0.wait : true);
+  !advance_pending & ready & room & (rt0.valid ? !rt0.wait : true);

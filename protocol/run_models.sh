@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Checks the replay models with rumur. Each model runs once as written, where it
 # must find no error, and once for each switch turned off, where it must find the
-# error named in the table below. Fails on any other outcome or on a time-out.
+# error named in the table below. SHORT_WAITS is a size switch rather than a rule:
+# turned off, it runs the pipeline with the waits of the held-write case. Fails on
+# any other outcome or on a time-out.
 # Arguments, if given, name the runs to do (replay_pipeline-FIX_R2, say).
 set -u
 
@@ -15,7 +17,8 @@ for tool in rumur cc timeout; do
   command -v $tool > /dev/null || { echo "FAIL: $tool not found"; exit 1; }
 done
 
-# model, switches turned off (none = as written), expected result
+# model, switches turned off (none = as written), expected result (one of those
+# separated by |, since the four threads may find any of them first)
 RUNS="
 replay_messages none pass
 replay_messages FIX_R4 deadlock
@@ -23,7 +26,7 @@ replay_messages BARRIER_ON_RESPONSES pass
 replay_messages FIX_C2,BARRIER_ON_RESPONSES 'remote write performed in another emulated cycle'
 replay_pipeline none pass
 replay_pipeline FIX_R2 'committed data matches the emulation'
-replay_pipeline FIX_R3 'next cycle'
+replay_pipeline FIX_R3 'committed data matches the emulation|changed afterwards|next cycle'
 replay_pipeline FIX_R4 'remote write performed in another emulated cycle'
 replay_pipeline FIX_R7,FIX_C5 'lie in the window'
 replay_pipeline FIX_C1 'committed data matches the emulation'
@@ -32,6 +35,9 @@ replay_pipeline FIX_C3 'did not make'
 replay_pipeline FIX_C5 'lie in the window'
 replay_pipeline FIX_RELABEL 'local port open'
 replay_pipeline FIX_RANGE 'committed data matches the emulation'
+replay_pipeline FIX_HOLE 'opens a second entry'
+replay_pipeline SHORT_WAITS pass
+replay_pipeline SHORT_WAITS,FIX_HELD_WRITE 'a write of a squashed cycle is written'
 "
 
 failures=0
@@ -84,8 +90,13 @@ while read -r model switch expected; do
     result="no verdict (exit $status)"
   fi
 
+  matched=0
+  IFS='|' read -ra choices <<< "$expected"
+  for choice in "${choices[@]}"; do
+    [[ "$result" == *"$choice"* ]] && matched=1
+  done
   if { [ "$expected" = pass ] && [ "$result" = pass ]; } || \
-     { [ "$expected" != pass ] && [ "$result" != pass ] && [[ "$result" == *"$expected"* ]]; }; then
+     { [ "$expected" != pass ] && [ "$result" != pass ] && [ $matched -eq 1 ]; }; then
     echo "ok    $name: $result ($states, $seconds s)"
   else
     echo "FAIL  $name: $result, expected $expected ($states, $seconds s)"
