@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before any design work by readers who had no part in it and had only the requirements and the
 plan. They worked concrete cases through it by hand and reported only faults that they could show. A second review of
-the plan added six cases (S1 to S6), and the testbench found one more fault in the specification (L1). Every fix is in
-the specification, and each row names the test or run that covers it.
+the plan added six cases (S1 to S6), the testbench found one more fault in the specification (L1), and two more followed
+(L2 and L3). Every fix is in the specification, and each row names the test or run that covers it.
 
 First review
 ------------
@@ -156,6 +156,16 @@ Found later
      - Squash of 12, relabel to committed stamp 14, squash of 13, squash of 15: the range 13 to 15 holds the committed stamp, and reads return older words
      - A range grows only by the stamp right after its last
      - squash run's range check; the model's self-test
+   * - L2
+     - serious
+     - A local write waits in its queue behind an R9 read while a channel's partner holds back credit, and repeated squashes free its stamp and allocate it as the run-ahead stamp again 16,046 cycles after the take: the write is performed as a run-ahead version and a read after the next advance returns the squashed cycle's word
+     - Every local access carries a squashed bit that each squash edge sets from its take to its grant, and a local write is written only with the bit clear and its own stamp equal to runahead_stamp
+     - replay_pipeline with short waits off, alone and with the held write off; the model's self-test
+   * - L3
+     - serious
+     - One emulated cycle squashed again and again: each relabel falls between two of its squashed stamps, so it opens two ranges a pass, the four entries fill and lf_req_ready is low for 9,734 to 9,887 of 16,384 cycles
+     - The newest range grows over the relabel's committed stamp and leaves it out as a hole, so one cycle holds at most two entries
+     - replay_pipeline with the hole off and with the range rule off; the model's self-test; trace pipeline_range
 
 PHY buffer band
 ---------------

@@ -21,8 +21,9 @@ T0    Cycle e. Local port register, with the run-ahead     Cycle r and later. Ch
       stamp of cycle e - 1 as the access's own stamp.      is checked against committed_cycle in every T0 cycle. A
                                                            write of a later cycle stays here.
 T1    Cycle e + 1. T1 register. Bank decode, bank enable,  T1 flags, fields still in T0. Bank decode, bank enable,
-      hashes. A read is inserted into the signatures and   refusal of a late write or a disabled bank, lookup
-      the access enters the queue at the end of T1.        hashes registered. Enqueue at the end of T1.
+      hashes, squashed bit. A read is inserted into the    refusal of a late write or a disabled bank, lookup
+      signatures and the access enters the queue at the    hashes registered. Enqueue at the end of T1.
+      end of T1.
 T2    In the queue. Per-bank arbitration on the offer      In the queue. A committed-cycle write looks up the
       registers; the grant is registered at the end of T2. signatures in its first T2 cycle. Arbitration.
 T3    Issue slot. The access crosses the request           Same.
@@ -62,8 +63,9 @@ first write with its enables held low                  T4 in cycle r + 4, enable
 ====================================================== ===============================================
 
 The last row is the limit of five cycles from the channel-port register to write-enable suppression at all sixteen
-SRAMs. The suppression is the T4 test of a local write's own stamp against runahead_stamp, and runahead_stamp changes
-at the squash edge, so every bank pair suppresses from the same edge.
+SRAMs. The suppression is the T4 test of a local write's squashed bit and of its own stamp against runahead_stamp. A
+write in T4 at the squash edge is stopped by the stamp, because runahead_stamp changes at that edge, and a write still in
+its queue or issue slot by the bit, so every bank pair suppresses from the same edge.
 
 Channel-port registers
 ----------------------
@@ -178,6 +180,11 @@ issue slots (a performed write), and the payload. The payload holds only what th
 
 - a channel entry has write, refused, row, word, the committed-write flag, tag and epoch (76 bits);
 - a local entry has write, refused, row, word, the access's own stamp and tag (82 bits).
+
+A local entry also has a squashed bit, kept beside the gated payload so that a squash reaches an entry that waits. It
+loads at the enqueue with the T1 test that :doc:`replay` gives (own stamp other than runahead_stamp, or
+lf_squash high in T1), and every squash edge sets it in every entry. Each local issue port carries it to the bank pair
+in a field of its own, which the channel ports leave at zero. A channel entry has no such bit.
 
 An entry's "after" row records the older entries of its own bank,
 set when it is written, so an entry is eligible only when no older entry of its bank remains. The queue therefore
@@ -363,10 +370,11 @@ Register           Bits   Loaded          Contents
 ================== ====== =============== ===================================================================
 t4 flags           3      every edge      t4_valid, t4_read (the SRAMs were read) and t4_scrub
 t4_port            6      every edge      issue port of the access, one-hot (channels 0 to 3, local 0 and 1)
-t4 fields          75     every edge      write, refused, row, word, own stamp, committed-write flag
+t4 fields          76     every edge      write, refused, row, word, own stamp, committed-write flag, squashed bit
 rsp_valid, dest    7      every edge      a response leaves T4, and its issue port
 rsp fields         65     every edge      word, stamp, committed-write flag
-replay copy        84     every edge      runahead_stamp, committed_stamp, range_live, range_first, range_last
+replay copy        88     every edge      runahead_stamp, committed_stamp, range_live, range_first, range_last,
+                                          range_hole
 access_scrub       1      every edge      the scrubber's issue slot (the bank pair's scrubber grant delayed)
 scrub_issue_row    8      scrubber grant  scrub_row at the bank pair's own scrubber grant
 init_write         1      every edge      the initialization pass runs
@@ -376,21 +384,23 @@ init_row           8      every edge      row of the initialization pass
 Each bank pair keeps its own copy of the replay state that T4 reads. The copy is loaded at every edge from the values
 that the replay control's registers load at that edge, and resets to the same values, so it changes at exactly the
 edges that :doc:`replay` gives. The T4 logic then takes no input from across the die. Each range's wrap flag (first
-above last) is compared from the copy in T4, where it settles during the SRAM access time, rather than ahead of the
-copy, where it would lengthen the replay control's next-state paths. The local write's suppression test uses the copy
-of runahead_stamp, so the enables are still held low from edge r + 5.
+above last) and its hole stamp (first + 1) are formed from the copy in T4, where they settle during the SRAM access
+time, rather than ahead of the copy, where they would lengthen the replay control's next-state paths. The hole's
+equality compare is shallower than the range compares beside it and adds one gate to the class. The local write's
+suppression test uses the squashed bit and the copy of runahead_stamp, so the enables are still held low from edge
+r + 5.
 
 In T3 the SRAM pins take the read of the granted access (ce high, we low, the access's row, or scrub_issue_row for a
 scrubber step). No port is granted in a scrubber slot, so the access row is zero there and is ORed with the masked
 scrub_issue_row instead of passing a select. A refused access makes no SRAM operation. In T4 both SRAMs' read data,
-which exists only after a read, give the next slot's stamp. Its class (run-ahead, squashed in one of the four ranges,
-else committed) chooses the action of the line-versions table in :doc:`replay`, and the new entries drive the SRAM pins
-with ce and we high, so the write is captured at the end of T4. The new current entry for a committed class and for any
-other class are formed in parallel from the read data, so the class drives only the last select. The arbiter has left
-that edge's read slot empty. During the initialization pass both SRAMs of every bank pair write (0, 0) at init_row in
-every cycle. Every bank pair counts init_row itself, from the same reset and in the same cycles as the replay control's
-counter. No access is issued during the pass, so the new entries that the T4 logic forms from the crossbar's zero
-payload and committed_stamp 0 are written unchanged.
+which exists only after a read, give the next slot's stamp. Its class (run-ahead, squashed in one of the four ranges
+outside its hole, else committed) chooses the action of the line-versions table in :doc:`replay`, and the new entries
+drive the SRAM pins with ce and we high, so the write is captured at the end of T4. The new current entry for a
+committed class and for any other class are formed in parallel from the read data, so the class drives only the last
+select. The arbiter has left that edge's read slot empty. During the initialization pass both SRAMs of every bank pair
+write (0, 0) at init_row in every cycle. Every bank pair counts init_row itself, from the same reset and in the same
+cycles as the replay control's counter. No access is issued during the pass, so the new entries that the T4 logic forms
+from the crossbar's zero payload and committed_stamp 0 are written unchanged.
 
 The response word is the selected version's for a read and 0 otherwise. Its stamp follows the response table of
 :doc:`replay`, and the error bit is set for a refused access.

@@ -43,7 +43,7 @@ next_stamp          8                  The next stamp to be allocated
 floor_stamp         8                  The oldest stamp that a line may still carry
 pass_floor          8                  Value that floor_stamp takes at the end of the scrub pass now running
 label_state         2                  normal, squashed or relabeled (see `Stamp allocation`_)
-squash entry 0 to 3 4 x (8 + 8 + 2)    First stamp, last stamp and state (free, active or draining) of a squashed range
+squash entry 0 to 3 4 x 19             First and last stamp, state (free, active, draining) and hole of a range
 newest_entry        2                  The entry written by the latest squash
 signature0, 1       2 x 256            Read signatures of the run-ahead cycle, indexed by H0 and H1
 active_seed         16                 Hash seed in use since the last clearing of the signatures
@@ -70,7 +70,7 @@ At T4 the stamp of the line's next slot is classified:
 
 - run-ahead, when it equals runahead_stamp;
 - squashed, when it lies in the range of an entry that is active or draining, that is when
-  (s - first) mod 256 <= (last - first) mod 256;
+  (s - first) mod 256 <= (last - first) mod 256, and is not that entry's hole (s = first + 1 with the hole bit set);
 - committed otherwise.
 
 The run-ahead test comes first. The current slot's stamp is never classified. The current slot always holds a committed
@@ -87,10 +87,10 @@ Access                                      Next slot             Current become
 =========================================== ===================== ========================= ========================= =======
 read (local or remote)                      committed             unchanged                 unchanged                 next
 read (local or remote)                      run-ahead or squashed unchanged                 unchanged                 current
-local write, own stamp = runahead_stamp     run-ahead             unchanged                 (run-ahead, word)
-local write, own stamp = runahead_stamp     committed             old next entry            (run-ahead, word)
-local write, own stamp = runahead_stamp     squashed              unchanged                 (run-ahead, word)
-local write, own stamp other than run-ahead any                   not written               not written
+local write, no squash since its take       run-ahead             unchanged                 (run-ahead, word)
+local write, no squash since its take       committed             old next entry            (run-ahead, word)
+local write, no squash since its take       squashed              unchanged                 (run-ahead, word)
+local write, squashed since its take        any                   not written               not written
 remote write of the committed cycle         run-ahead             (committed, word)         unchanged
 remote write of the committed cycle         committed             old next entry            (committed, word)
 remote write of the committed cycle         squashed              unchanged                 (committed, word)
@@ -101,10 +101,10 @@ scrubber step                               squashed              (committed, cu
 
 In the table, "committed" in a new entry is committed_stamp and "run-ahead" is runahead_stamp, both as they stand in T4.
 A remote write takes its stamp at T4 and not at T1, because the committed stamp can be relabeled while the write waits in
-its queue (see `Stamp allocation`_). A local write whose own stamp is no longer the run-ahead stamp belongs to a squashed
-cycle, and its write enables are held low (the write-enable suppression of the plan). The compare is exact only while every local
-access reaches T4 within one scrub pass (4,096 cycles) of being taken, because a squashed stamp is freed no sooner than a
-whole pass after its squash and can then be allocated again. The arbitration must guarantee this bound.
+its queue (see `Stamp allocation`_). A local write is squashed since its take when a squash takes effect at the edge at
+which it was taken or at any later edge up to and including the one that begins its T4. It belongs to a squashed cycle, and its write
+enables are held low (the write-enable suppression of the plan). This does not depend on how long the write waits, and it
+is detected as `Squashed bit`_ gives.
 
 The scrubber step puts the committed stamp on every slot that it rewrites, so that after a whole pass no line carries a
 stamp older than the committed stamp at the pass start.
@@ -122,7 +122,8 @@ T0      Local port register. Holds the request and the        Channel-port regis
 T1      Bank decode, H0 and H1 with active_seed, enqueue. A   Bank decode, H0 and H1, enqueue. A waiting write
         read is inserted into both signatures at the end of   stays in T0 and holds the channel's port until d =
         T1 if its own stamp equals runahead_stamp and no      0. Reads pass whatever their cycle field.
-        squash or advance takes effect at that edge.
+        squash or advance takes effect at that edge. The
+        squashed bit is formed (`Squashed bit`_).
 T2      Per-bank arbitration.                                 A write of the committed cycle looks up both
                                                               signatures in this cycle, whether granted or
                                                               queued. Arbitration.
@@ -193,6 +194,34 @@ Consequences that the cluster and the testbench see:
   T0. This meets the limit of five cycles from the channel-port register.
 - Two squashes are at least five cycles apart, because the second needs a read that was taken after the first.
 
+Squashed bit
+------------
+
+A local access can wait in its bank queue for any number of cycles, so its own stamp alone cannot tell whether its
+cycle was squashed. A squashed stamp is freed one to two passes after its squash and can then be allocated as the
+run-ahead stamp again. Every local access therefore carries a squashed bit from T1 to T4. A local write is written at T4
+only when the bit is clear and its own stamp equals runahead_stamp, and each squash edge is caught by one of three tests:
+
+- At T1 the bit is set when the own stamp differs from runahead_stamp, or when a squash takes effect at the enqueue
+  edge. This covers the squash edges from the take edge to the enqueue edge.
+- In the queue every squash edge sets the bit of every entry, up to and including the grant edge. The entry still
+  drives its payload in its issue slot, and the bit goes with it into T4.
+- A squash at the edge that begins T4 moves runahead_stamp off the own stamp, which the T4 compare sees.
+
+Both compares are exact. While a local access is in flight runahead_stamp changes only at a squash edge, because an
+advance waits until no local access is left in T0 to T5. At a squash edge it takes next_stamp, which is free, while the
+own stamp was the run-ahead stamp until that edge. Each compare spans at most two edges, and the own stamp cannot be
+freed and allocated again within them.
+
+A local access waits as follows. Only the bank queue has no bound, and the bit covers the whole of it.
+
+- The local port register (T0) and T1 hold it for one cycle each. It always moves on, because lf_req_ready is high
+  only with room in the queue.
+- In its bank queue (T2) a local read waits under R9 for a channel's committed-cycle write to its bank, and that write
+  waits for as long as the channel's partner holds back response credit. Per-bank order holds every later local access
+  of the bank behind the read.
+- The issue slot (T3) and T4 take one cycle each, because a granted access never stalls.
+
 Advance
 -------
 
@@ -250,17 +279,25 @@ up the free stamps and leave the cluster unable to finish the cycle. We found th
 Squashed ranges
 ---------------
 
-Squashed stamps are kept as up to four ranges. Squashes without an advance or a pass start between them use consecutive
-stamps and extend one range (decision 6).
+Squashed stamps are kept as up to four ranges. The squashes of one emulated cycle within one pass extend one range
+(decisions 6 and 8).
 
-- At a squash, when label_state is squashed, entry newest_entry is active and the squashed stamp is that entry's last
-  stamp + 1, its last stamp takes the squashed stamp.
-  Otherwise a free entry becomes active with first = last = the squashed stamp, and newest_entry points at it. The lowest
-  free entry is used.
+- At a squash, when label_state is squashed and entry newest_entry is active, the entry's last stamp takes the squashed
+  stamp, and its hole bit is set if the squashed stamp is not its last stamp + 1.
+  Otherwise a free entry becomes active with first = last = the squashed stamp and a clear hole bit, and newest_entry
+  points at it. The lowest free entry is used.
 - At the start of a scrub pass, every active entry becomes draining.
 - At the end of a pass, every draining entry becomes free.
 - lf_req_ready is low while no entry is free. A squash therefore always finds an entry, by the argument given for the
   stamps.
+
+With label_state squashed and the newest entry active, the last event among squashes, advances and relabels was the
+squash that wrote that entry, and no pass has started since. That squash made the run-ahead stamp next_stamp, which
+was the entry's last stamp + 1 unless a relabel allocated a stamp between the two. A relabel happens only at a pass
+start, which would have drained any entry opened before it, so the entry was opened by that same squash and holds one
+stamp. The squashed stamp is therefore last + 1, or first + 2 with first + 1 the committed stamp of that relabel, so an
+entry gets at most one hole and it is always first + 1. The hole is a committed label, and lines that carry it stay
+committed after the next relabel moves committed_stamp on, until the entry drains.
 
 A stamp leaves the squashed class only when no line carries it. Its writes that had reached T4 before its squash edge
 were performed before the pass that drains it began, later ones were not written, and every step of that pass restored
@@ -341,8 +378,8 @@ scrub_row, slot_count        0
 The emulated memory therefore starts every run with all words 0 at committed cycle 0, and a stamp left in an SRAM by a
 power-up or by traffic before the reset is never classified (decision 1).
 
-Decisions on the second review
-------------------------------
+Decisions
+---------
 
 == ======================================================== =================================================================
 #  Case                                                     Decision
@@ -362,6 +399,10 @@ Decisions on the second review
                                                             would have left in a deadlock
 6  Mixed traffic fills the squashed list                    Ranges of consecutive squashed stamps, split at each pass start, in
                                                             four entries
+7  A local write held in its queue past the reuse of its    A squashed bit that every squash edge from the take to the grant
+   stamp is written as a version of a later cycle           sets, beside the compare of the own stamp at T4 (`Squashed bit`_)
+8  One cycle squashed again after each relabel opens two    The newest range grows over the relabel's committed stamp and
+   ranges a pass and fills the four entries                 leaves it out as a hole (`Squashed ranges`_)
 == ======================================================== =================================================================
 
 Cost of an advance and a squash
@@ -371,11 +412,15 @@ An advance closes the local port from the cycle after the pulse until the drain 
 the cycle has left T5. An access taken just before the pulse can wait in its queue, so the closed time depends on the
 traffic. A squash costs the block only the lf_squash cycle. The cluster then replays the cycle.
 
-The port also closes when the stamps or the squash entries run out. With the scrubber at one slot in sixteen, a squashed
-range lives for at most two passes (8,192 cycles) after it is closed, and a stamp returns to the free ones at most two
-passes after it stops being the committed or run-ahead stamp. The port therefore never closes for stamps while fewer than
-about 250 stamps are allocated in 8,192 cycles (one in 32 cycles), and never for entries while at most three squashed
-emulated cycles are closed within 8,192 cycles.
+The port also closes when the stamps or the squash entries run out. With the scrubber at one slot in sixteen, a stamp
+returns to the free ones at most two passes (8,192 cycles) after it stops being the committed or run-ahead stamp, so the
+port never closes for stamps while fewer than about 250 stamps are allocated in 8,192 cycles (one in 32 cycles).
+
+A range is opened by the first squash of an emulated cycle in a pass, stays active to the end of that pass and drains
+through the next. Entries in use are therefore the ranges opened in the pass now running and in the one before it, and
+the port never closes for entries while at most three ranges are opened in any two consecutive passes. One emulated
+cycle that is squashed again and again without an advance holds two entries. A fourth range opened within two passes
+closes the port until the older of them ends.
 
 Model checking
 --------------
@@ -383,8 +428,9 @@ Model checking
 Two Murphi models in protocol/ check these rules. ``protocol/run_models.sh`` (``make model``) generates C from each with
 rumur, compiles it with ``cc -O2 -mcx16``, and runs it with four checker threads and a limit of 300 s. Each model runs once
 as written, where it must find no error, and once with each of its switches turned off. A switch brings back the rule
-that the plan had before a finding, and the run must then find the error given below. The script fails on any other
-outcome, on a time-out, and on a switch that it cannot find.
+that the plan had before a finding, and the run must then find the error given below. One switch of the pipeline model,
+short waits, is a size switch instead: turned off, it gives the model the long waits of `Squashed bit`_. The script fails
+on any other outcome, on a time-out, and on a switch that it cannot find.
 
 The message model (replay_messages.m) has the cluster, the replay control and one link partner, with every access a single
 message. Emulated cycle numbers are kept modulo 4, the link queues hold two messages each way, and the partner sends two
@@ -397,9 +443,10 @@ without a pending advance and a state with committed cycle 0 must be reachable.
 The pipeline model (replay_pipeline.m) is one bank pair cycle by cycle from T0 to T5, with the local port register, T1, the
 local queue, the channel-port register, the remote queue, the signatures, the squash register, the stamps, the squashed
 ranges, the scrubber and the advance drain, and with the stalls of this document (lf_req_ready, the held channel port, the
-two-slot hold, the reserved scrub slot, the R9 rule). Ghost state follows the ideal emulation: the committed word of
-each row, the run-ahead cycle's writes, the rows that the run-ahead cycle has read, and the advance that the cluster has
-made. It checks in every state:
+two-slot hold, the reserved scrub slot, the R9 rule). A local access carries its own stamp from its take, and a local
+write in the queue and the issue slot carries the squashed bit, so that the three tests of `Squashed bit`_ are modelled
+as the RTL makes them. Ghost state follows the ideal emulation: the committed word of each row, the run-ahead cycle's
+writes, the rows that the run-ahead cycle has read, and the advance that the cluster has made. It checks in every state:
 
 - the committed version that the stamps select equals the ideal committed word;
 - the current slot holds a committed version;
@@ -408,13 +455,17 @@ made. It checks in every state:
 - a local read of the run-ahead cycle returns the committed word, and no remote write of the committed cycle changes a
   row that the run-ahead cycle has read unless that cycle is squashed before its advance;
 - a remote write is performed in its own emulated cycle, and an advance is applied only when the cluster made it;
+- no local write of a squashed cycle is written;
+- a range grows only by its last stamp + 1, or over the committed stamp of a relabel when it holds one stamp, and a
+  squash opens an entry only as the first squash of its emulated cycle in a pass;
 - from every state, a state is reachable in which no advance is pending, lf_req_ready is high and no remote write waits.
 
 The pipeline model is cut down to finish within the limit. It leaves out:
 
-- the other seven bank pairs, the crossbars, the response queues and their back-pressure, remote reads, bank enables and
-  error responses;
-- the hash and the seed: each row has one signature bit, and a lookup may hit falsely whenever a bit is set;
+- the other seven bank pairs, the crossbars, the response queues and their back-pressure (but for the channel's credit
+  with short waits off), remote reads, bank enables and error responses;
+- the hash and the seed: each row has one signature bit, and a lookup hits only on the bit of its own row, so no lookup
+  hits falsely;
 - SRAM contents of row 1, whose local reads only feed the signatures, so only row 0 shows versions;
 - any order of arbitration but the local port first, and any phase of the channel's half-rate port but one;
 - the words: the cluster writes 1 and the channel writes 0 and 1 in turn;
@@ -423,36 +474,50 @@ The pipeline model is cut down to finish within the limit. It leaves out:
   stamp 0 or 1 and either word).
 
 Its sizes are stamps modulo 5, two rows, two squashed ranges, a reserved scrub slot in every four cycles, two local
-accesses between T0 and the grant, and one remote queue entry. At this size a pass is eight cycles, so a squashed stamp
-can be freed and allocated again while a write of the squashed cycle still waits in its queue. The model therefore
-suppresses such a write by a squashed bit, set at the squash edge in every local access from T0 to T3, and not by a
-compare of its own stamp. The two agree when every local access reaches T4 within one pass (4,096 cycles) of being
-taken, which the arbitration must guarantee.
+accesses between T0 and the grant, and one remote queue entry. At this size a pass is eight cycles. As written, every
+local access reaches T4 within a few cycles of its take, and no stamp is freed and allocated again while a write waits:
+with the held-write switch alone off, the compare of the own stamp finds no error either (2,302,625 states, 164 s).
+
+With short waits off, row 1 stands for a line of another bank. Its reads feed the signatures at T1 and do not enter the
+bank's queue, other channels' committed-cycle writes of it may look up in any cycle, and the channel's queue head may
+wait for response credit while a local read waits for it under R9. A local write behind that read then waits through
+several passes while its cycle is squashed again and again, and its stamp is freed and allocated as the run-ahead stamp
+again, which is the case of decision 7. To stay within the limit this run makes no advance and sends no next-cycle
+write.
 
 Results of ``protocol/run_models.sh`` with rumur 2025.02.02. The runs that find an error stop there, and their state
 counts vary from run to run with the order of the four threads.
 
-========================================= ============== ======== ===================================================
-Run                                       States         Time (s) Result
-========================================= ============== ======== ===================================================
-replay_messages                           45,552         0        no error
-replay_messages, R4 off                   3,198          0        deadlock: the partner's write waits for a stamp
-                                                                  that was squashed (R4)
-replay_messages, barrier off              527,392        3        no error: late writes are refused
-replay_messages, case 2 and barrier off   837            0        remote write performed in another emulated cycle
-replay_pipeline                           2,476,705      187      no error
-replay_pipeline, R2 off                   9,636          0        committed data differs from the emulation
-replay_pipeline, R3 off                   765,801        5        a read of the next cycle missed the run-ahead
-                                                                  cycle's write
-replay_pipeline, R4 off                   1,669,332      14       remote write performed in another emulated cycle
-replay_pipeline, R7 and case 5 off        2,464,645      14       line stamp outside the window
-replay_pipeline, case 1 off               207            0        committed data differs from the emulation
-replay_pipeline, case 2 off               64,826         1        remote write performed in another emulated cycle
-replay_pipeline, case 3 off               463,447        3        advance applied that the cluster did not make
-replay_pipeline, case 5 off               769,398        5        line stamp outside the window
-replay_pipeline, relabel off              1,956,090      228      the local port never opens again
-replay_pipeline, range rule off           1,173,240      8        committed data differs from the emulation
-========================================= ============== ======== ===================================================
+============================================== ============== ======== ===================================================
+Run                                            States         Time (s) Result
+============================================== ============== ======== ===================================================
+replay_messages                                45,552         1        no error
+replay_messages, R4 off                        944            0        deadlock: the partner's write waits for a stamp
+                                                                       that was squashed (R4)
+replay_messages, barrier off                   527,392        2        no error: late writes are refused
+replay_messages, case 2 and barrier off        171            0        remote write performed in another emulated cycle
+replay_pipeline                                2,302,625      156      no error
+replay_pipeline, R2 off                        2,381          0        committed data differs from the emulation
+replay_pipeline, R3 off                        107,971        1        a read of the next cycle missed the run-ahead
+                                                                       cycle's write
+replay_pipeline, R4 off                        385,131        3        remote write performed in another emulated cycle
+replay_pipeline, R7 and case 5 off             3,418,823      23       line stamp outside the window
+replay_pipeline, case 1 off                    566            0        committed data differs from the emulation
+replay_pipeline, case 2 off                    71,099         1        remote write performed in another emulated cycle
+replay_pipeline, case 3 off                    170,317        1        advance applied that the cluster did not make
+replay_pipeline, case 5 off                    687,177        5        line stamp outside the window
+replay_pipeline, relabel off                   1,813,174      183      the local port never opens again
+replay_pipeline, range rule off                1,640,134      13       committed data differs from the emulation
+replay_pipeline, hole off                      937,718        5        a cycle squashed again within a pass opens a second
+                                                                       entry
+replay_pipeline, short waits off               1,270,421      67       no error
+replay_pipeline, short waits, held write off   1,083,285      14       a write of a squashed cycle is written
+============================================== ============== ======== ===================================================
+
+With R3 off, the four threads find one of three errors first: the one above, a write taken while the advance was pending
+that kept the old run-ahead stamp and was not written (committed data differs from the emulation), or a read taken at
+the apply edge that kept the old stamp and so was not inserted (a remote write then changes a row that the committed
+cycle read). The script accepts any of them.
 
 In an earlier run of the same model, R7 alone off gave no error in the safety search, because the stamp reserve of case
 5 closes the local port, so the bank idles and the scrubber catches up. Its liveness search did not finish within the
@@ -464,10 +529,17 @@ What the models decided:
 - The relabel. Without it, squashes of one cycle use up the free stamps while the committed stamp stays the oldest one
   carried, and the cluster cannot replay its cycle (relabel off). The model's cluster pulses cyc_advance after a squash
   only once an access of the replay has been taken, as a real cluster must.
-- A range grows only by the stamp right after its last one (range rule off).
+- A range grows by the stamp right after its last one, or over the committed stamp of a relabel that fell between its
+  only stamp and the next squashed one, which it leaves out as a hole. Growing over that stamp without the hole makes
+  lines that carry it read as squashed (range rule off), and growing by consecutive stamps alone opens a second range
+  in the pass (hole off).
+- A local write is suppressed by its squashed bit and its own stamp. With the own stamp alone, a write that waits while
+  its stamp is freed and allocated again is written as a version of a later cycle (short waits and held write off).
 - A remote write takes its stamp at T4, so that a relabel while it waits in its queue does not leave a line below the
   floor.
 - A partner should report a cycle finished only once its writes of that cycle are answered. Otherwise a write can arrive
   after the advance and is refused as late (barrier off), which is the outcome that decision 2 gives.
+
+The message model has no stamps, ranges or local writes, so decisions 7 and 8 leave it unchanged.
 
 Each error trace is a testbench case in tests/cases/replay_sequences.rst, written as the sequence at the ports.

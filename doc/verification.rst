@@ -33,6 +33,13 @@ Scan shift simulation           vmb_top, vmb_channel         pass    every chain
 The faulted copies of the gates (``make bench-gating-faults``, `Revision 1.1`_ below) and the queues' equivalence
 proofs were last run on the same RTL and bench, as run record 15 gives; they were not part of run 20.
 
+The replay repair of decisions 7 and 8 in :doc:`replay` (the squashed bit of a local write and the hole of a squashed
+range) changes the RTL after 269e8e9. On it we ran the locked bench (``make bench``), which passes seven of its nine
+runs. Squash and cases fail, because the scoreboard grows a squashed range only by consecutive stamps and so counts no
+free squash entry where the design has one, and both stand in signoff/pending. The extra bench (r9_held_write), ``make
+model-test cases-check``, ``make model``, ``make proof-top-queues`` with its faulted copies and ``make reset-sim`` pass.
+No sign-off run, synthesis or layout has been made on this RTL.
+
 Release 1.0 results
 -------------------
 
@@ -458,6 +465,9 @@ Decision 3                 squash: squash_crossing; cases: trace_pipeline_c3
 Decision 4 (credits)       link: link_crc_errors, link_full_queues, link_credit_exhaustion
 Decision 5                 stamps: stamp_reserve; cases: trace_pipeline_c5, trace_pipeline_relabel
 Decision 6                 stamps: squash_ranges, r7_squash_burst; cases: trace_pipeline_range
+Decision 7                 no run of the benches yet; the pipeline model with short waits off
+Decision 8                 cases: trace_pipeline_range, whose third squash grows the second range over the hole; no
+                           bench run yet counts the entries of one cycle squashed across many passes
 ========================== ======================================================================================
 
 Model-checker traces
@@ -538,9 +548,8 @@ Some traces cannot be driven at the ports exactly as the model has them:
   in every cycle and only the reserve is seen.
 - pipeline, relabel off. There is no trace, and the case follows Replay sequences (Relabel).
 - pipeline, range rule off. The trace has three squashes: one before a pass start that relabels, and two after it, the
-  second of which grows the range of the first of them over the relabeled committed stamp. Replay sequences (Range
-  rule) gives two squashes, which cannot show the fault, because the pass start drains the first range before the
-  second squash. The case waits up to 4,096 cycles for the pass start.
+  second of which grows the range of the first of them over the relabeled committed stamp, as Replay sequences (Range
+  rule and hole) gives. The case waits up to 4,096 cycles for the pass start.
 - The messages model has no cycles. Its case 2 trace takes the write before the pulse and performs it after the
   advance, which the pipeline's drain misses only while the write is in the channel-port register or T1.
   trace_messages_c2 takes the pulse at the edge that captures the write, and trace_pipeline_c2 one edge later, as the

@@ -159,7 +159,7 @@ Release 1.1, open:
 - At the top's tree stage the SRAM feeds land within 3.2 ps of their targets at SS, but run record 15 read the leads
   at 37.0 to 41.2 ps at FF (five pairs up to 3 ps short of 40), and the channel pins arrive 4.1 to 12.7 ps late
   against the 163 ps insertion (run record 16). Run 20's clock reports are in its run record.
-- Not gated, as candidates for a later revision: the bank pairs' copies of the replay ranges (512 flops with no load
+- Not gated, as candidates for a later revision: the bank pairs' copies of the replay ranges (544 flops with no load
   condition that change on 0.1% of edges) and the signature unit's T2 hashes.
 - The top's detailed routing needs about 27 GB, so two top runs cannot route side by side on a 47 GB machine.
 
