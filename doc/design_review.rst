@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed before any design work by readers who had no part in it and had only the requirements and the
 plan. They worked concrete cases through it by hand and reported only faults that they could show. A second review of
-the plan added six cases (S1 to S6), the testbench found one more fault in the specification (L1), and a check at the
-top's ports found one in its link-reset rule (L2). Every fix is in the specification, and each row names the test or run
-that covers it.
+the plan added six cases (S1 to S6), the testbench found one more fault in the specification (L1), a check at the
+top's ports found one in its link-reset rule (L2) and two in its replay rules (L3 and L4). Every fix is in the
+specification, and each row names the test or run that covers it.
 
 First review
 ------------
@@ -155,13 +155,23 @@ Found later
    * - L1
      - serious
      - Squash of 12, relabel to committed stamp 14, squash of 13, squash of 15: the range 13 to 15 holds the committed stamp, and reads return older words
-     - A range grows only by the stamp right after its last
+     - A range grows only by the stamp right after its last, or over a relabel's committed stamp, which its hole leaves out (L4)
      - squash run's range check; the model's self-test
    * - L2
      - serious
      - The one-bit link epoch repeats after two link resets. A write of the next cycle waits in a channel-port register through two resets and, performed after the advance, is answered in the third session under a reused tag. A read queued behind a busy bank across two close resets is answered the same way. The waiting write also holds the port, so the new session's committed-cycle writes are refused as late
      - A write still waiting when the link goes down is discarded, and a new session takes no access until every access of the earlier ones has left the top, with responses dropped until then
-     - no bench run yet
+     - vmb_order_tb: link_two_resets, link_held_write
+   * - L3
+     - serious
+     - A local write waits in its queue behind an R9 read while a channel's partner holds back credit, and repeated squashes free its stamp and allocate it as the run-ahead stamp again 16,046 cycles after the take: the write is performed as a run-ahead version and a read after the next advance returns the squashed cycle's word
+     - Every local access carries a squashed bit that each squash edge sets from its take to its grant, and a local write is written only with the bit clear and its own stamp equal to runahead_stamp
+     - replay_pipeline with short waits off, alone and with the held write off; the model's self-test; vmb_order_tb: squash_held_write
+   * - L4
+     - serious
+     - One emulated cycle squashed again and again: each relabel falls between two of its squashed stamps, so it opens two ranges a pass, the four entries fill and lf_req_ready is low for 9,734 to 9,887 of 16,384 cycles
+     - The newest range grows over the relabel's committed stamp and leaves it out as a hole, so one cycle holds at most two entries
+     - replay_pipeline with the hole off and with the range rule off; the model's self-test; trace pipeline_range; vmb_order_tb: squash_entries, squash_entries_sparse
 
 PHY buffer band
 ---------------
