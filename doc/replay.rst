@@ -135,7 +135,8 @@ T6      Response crossbar to the local response queue.        Response crossbar 
 
 A late remote write and any access to a disabled bank are not inserted, not looked up and not performed. They pass
 through their bank queue, take one issue slot without an SRAM operation, and are answered with the error bit. The bank
-enable is sampled at T1.
+enable is sampled at T1. A configuration that a channel launches on cfg_valid at half edge h is seen by every access
+whose T1 is in cycle h + 2 or later.
 
 Arbitration within one bank obeys these rules, and is otherwise free:
 
@@ -226,8 +227,9 @@ Advance
 -------
 
 cyc_advance is sampled at every edge. A pulse is taken at edge a unless the initialization pass runs, an advance is
-already pending, or a squash takes effect at edge a. A taken pulse sets advance_pending, and lf_req_ready is low from
-cycle a. An access taken at edge a itself belongs to the cycle that ends.
+already pending, or a squash takes effect at edge a. A pulse sampled at the edge at which the initialization pass ends
+is ignored. A taken pulse sets advance_pending, and lf_req_ready is low from cycle a. An access taken at edge a itself
+belongs to the cycle that ends.
 
 The advance is applied at edge p when, in cycle p - 1:
 
