@@ -204,7 +204,7 @@ The test command, which .ci/run calls:
 It runs the reference model's self-test, the generated cases check, the clock-phase proof, the channel queues'
 equivalence proof with its failing case, the activity table's failing case, the four-state reset simulation of the RTL, the extra bench's runs (`make bench-extra`), the own scripts' failing cases, the channel through global placement with the flow's constraint
 checks, `signoff run --only lock,design,bench,coverage,mutants` on vmb_top, `signoff run --early` on both levels, and
-the floorplan and scan target checks with their failing cases. On a clean checkout of 401681c it took 13.0 minutes,
+the floorplan and scan target checks with their failing cases. On a clean checkout of 97302c1 it took 12.1 minutes,
 with a top routing run sharing the machine.
 
 | Target | What it does |
