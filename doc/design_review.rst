@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before any design work by readers who had no part in it and had only the requirements and the
 plan. They worked concrete cases through it by hand and reported only faults that they could show. A second review of
 the plan added six cases (S1 to S6), the testbench found one more fault in the specification (L1), a check at the
-top's ports found one in its link-reset rule (L2) and two in its replay rules (L3 and L4). Every fix is in the
-specification, and each row names the test or run that covers it.
+top's ports found one in its link-reset rule (L2) and two in its replay rules (L3 and L4). A review of those three
+repairs, by reading their documents and RTL, found only a fault of the text (L5). Every fix is in the specification,
+and each row names the test or run that covers it.
 
 First review
 ------------
@@ -172,6 +173,11 @@ Found later
      - One emulated cycle squashed again and again: each relabel falls between two of its squashed stamps, so it opens two ranges a pass, the four entries fill and lf_req_ready is low for 9,734 to 9,887 of 16,384 cycles
      - The newest range grows over the relabel's committed stamp and leaves it out as a hole, so one cycle holds at most two entries
      - replay_pipeline with the hole off and with the range rule off; the model's self-test; trace pipeline_range; vmb_order_tb: squash_entries, squash_entries_sparse
+   * - L5
+     - minor
+     - The synchronized link reset rises in a half-phase cycle: the channel still offers a request at the next half edge, and the top, whose copy of link_up falls one edge later, takes it or launches a response after link_up has fallen, where the interface document said that the channel offers no request and the session table covered only the accesses held when link_up falls
+     - The interface document gives the two core edges after link_up falls, and such accesses belong to the earlier session. The pipeline document's account of old_session and of the credit at a dropped pop follows the RTL
+     - review only; no run
 
 PHY buffer band
 ---------------

@@ -241,9 +241,9 @@ rst_core_n     8 core cycles    Clears the top's core logic. The channels' links
                                 lf_req_ready and every req_ready stay low until that pass ends. A squash notice that no
                                 channel has taken from sq_valid is lost.
 link_rst_n[k]  16 core cycles   Holds channel k's divider count and opens its gates, empties its queues, zeroes its link
-                                counts, flips its link epoch and drops link_up. The channel takes no PHY word and
-                                offers no request until link_up is high again. The top ends channel k's link session
-                                as `Link sessions`_ gives.
+                                counts, flips its link epoch and drops link_up. The channel takes no PHY word, and
+                                from the second core edge after link_up falls it offers no request until link_up is
+                                high again. The top ends channel k's link session as `Link sessions`_ gives.
 ============== ================ =============================================================================================
 
 The minimum lengths count core cycles from the first rising edge of clk_core at which the reset is low at the pin. A
@@ -268,6 +268,9 @@ Write of a later emulated cycle that waits  Discarded at the end of the core cyc
 in the channel-port register (d from 1 to   low, if it still waits in that cycle. It is not performed and gets no
 127, :doc:`replay`)                         response.
 =========================================== ==========================================================================
+
+Up to the second core edge after link_up falls, the channel can still offer a request, and the top can take it or
+launch a response. Such an access belongs to the earlier session, and the table gives what becomes of it.
 
 The next session starts when link_up is high and every access of channel k taken before the reset has left the top and
 had its response dropped. Until then req_ready and rsp_valid stay low, and further link resets only extend the wait. A

@@ -122,8 +122,8 @@ edge, is high, by raising rsp_valid. The entry stays at the head until the next 
 it, and is popped there, so the fields hold from one half edge to the next. The next response can be launched at the
 same edge. The entry's credit returns at the launch. A grant made with that credit is at the next edge at the earliest,
 and writes its tag fields at the end of its T3, which is the pop edge, so the entry on the port is never overwritten
-while it is driven. While the session is not open the head is popped in every cycle and dropped, with its credit
-returned at the pop, and no rsp_valid is driven.
+while it is driven. While the session is not open the head is popped in every cycle and dropped, and no rsp_valid is
+driven. A head that was not launched returns its credit at the pop, and one that was launched already had it back.
 
 When the replay control squashes, squash_pending is set at the squash edge (or the notice goes straight out if that edge
 is a quarter edge) and sq_valid carries committed_cycle + 1 for one quarter period. Notices are sent only while
@@ -140,7 +140,8 @@ session before that. We keep every older access away from a new session instead:
   the port into the next session and be performed there.
 - Every other access of the channel goes on through the pipeline as in a session, so nothing waits for a dead link.
   Local reads whose R9 waits name the channel's queue entries are released by those entries' grants as usual.
-- old_session is set in every cycle with link_up_q low. It clears at the edge after a cycle in which link_up_q is high,
+- old_session is set at the edge after each cycle with link_up_q low, and the session is closed in that cycle itself.
+  old_session clears at the edge after a cycle in which link_up_q is high,
   taken is 0, credit is at all 8 entries and no response waits. Until then the session is not open, so no request is
   captured and every response is dropped as it arrives.
 
