@@ -162,6 +162,8 @@ Repairs of the release 1.1 RTL, closed (aa4ddd5 and the constraints and flow up 
 - Squash ranges: a range steps over a relabel's committed stamp with a hole bit, so one emulated cycle squashed in
   every pass uses one range a pass (doc/replay.rst, Squashed ranges). Runs squash_entries and squash_entries_sparse.
   The specification, the reference model and the pipeline model follow both replay rules.
+- A review of the three repaired rules by reading their documents and RTL, with no run, found no fault of the design
+  and two of the text, which are mended (design review, row L5).
 - Shift mode: both levels' shift constraints take the divider gates' SE as 0, so that sign-off times every
   divided-clock register (doc/exceptions.rst), and the PHY inputs have 0 ps of external hold. The PHY receive band
   buffers are HB4xp67, so that the top's shift hold stage needs no band buffers for them (run record 21).
