@@ -92,8 +92,39 @@ ungated       5,005  291.3  359.9  326.5  68.7
 
 Storage gates in trial 2's tree: ICGx2 26, ICGx3 78, ICGx4 230, ICGx5 70, ICGx5p33DC 20, ICGx6p67DC 3 and ICGx8DC 3.
 
+Detailed routing and setup swaps
+--------------------------------
+
+The clean run's detailed routing took 55 minutes at 12 threads with 43,287, 11,804, 10,198, 901, 104, 10, 1, 1 and 0
+violations after its iterations, peak 28.7 GB, and no antenna violation. On the extracted wires at SS the setup swaps
+took the top from -80.6 ps (338 failing endpoints, -6,438.3 ps total) to +9.6 ps with 6,612 cells on SLVT::
+
+    clock               period_ps     wns_ps     tns_ps  wns_pct  failing
+    clk_core                888.9      -80.6    -6438.3     -9.1      338     (before)
+    clk_core                888.9        9.6        0.0      1.1        0     (after)
+
+Two pins of one net in a channel response queue are left at 323.8 ps of slew against 320, which the functional hold
+ECO takes a repeater for.
+
+Clock slew at TT
+----------------
+
+With the 60 ps leaf limit, flow/clock_slew.tcl still found 5 drivers with a register clock pin over 57 ps at TT on the
+routed wires (worst 63.5 ps of 12,157 pins):
+
+============================================================================ ============ ============ ============
+Driver                                                                       From         To           Slew (ps)
+============================================================================ ============ ============ ============
+bank0_sram_clock_end, bank1_sram_clock_end, bank7_sram_clock_end             BUFx6f       BUFx8        59.5 to 49.5
+g_port[2].u_request_queue/g_payload[0].u_payload/g_slice[0].u_gate/u_icg     ICGx5p33DC   ICGx8DC      63.5 to 57.2
+g_port[2].u_request_queue/g_payload[1].u_payload/g_slice[0].u_gate/u_icg     ICGx5        ICGx5p33DC   57.0 to 52.9
+============================================================================ ============ ============ ============
+
+The gate at 63.5 ps drives only 7 flops, so its wire, not its load count, sets the slew; it was not examined further.
+The sizes go through the functional hold ECO, which in run record 20 left 2 routing violations with four sizes.
+
 Not yet run
 -----------
 
-At the time of this record the clean run's top is in detailed routing. Its setup swaps, ECO stages, GDS, the top's
-sign-off, `make own-signoff`, `make handoff` and `signoff run --release` have not run on the repaired design.
+At the time of this record the clean run's top is in its functional hold ECO with the clock sizes. Its shift ECO, GDS,
+the top's sign-off, `make own-signoff`, `make handoff` and `signoff run --release` have not run on the repaired design.
