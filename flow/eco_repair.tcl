@@ -131,19 +131,19 @@ proc slew_nets_at_ss {} {
   if {![info exists ::env(FLOW_ELECTRICAL)]} {
     return {}
   }
-  set block [ord::get_db_block]
   set nets {}
   set file [open $::env(FLOW_ELECTRICAL)]
   foreach line [split [read $file] \n] {
     if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
       continue
     }
-    set split [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
-    if {$split < 0 || $inst eq "NULL"} {
+    # The report gives the timer's names, in which the database's escaped brackets are plain, so the pin is found by
+    # the timer.
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
       error "eco_repair: $::env(FLOW_ELECTRICAL) names $name, which is not a cell pin of the database"
     }
-    set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+    set net [[sta::sta_to_db_pin $pin] getNet]
     if {[$net getName] ni $nets} {
       lappend nets [$net getName]
     }
