@@ -123,8 +123,29 @@ g_port[2].u_request_queue/g_payload[1].u_payload/g_slice[0].u_gate/u_icg     ICG
 The gate at 63.5 ps drives only 7 flops, so its wire, not its load count, sets the slew; it was not examined further.
 The sizes go through the functional hold ECO, which in run record 20 left 2 routing violations with four sizes.
 
+The functional hold ECO
+-----------------------
+
+Its first attempt stopped before any repair on the swap stage's report of the pins over a slew limit:
+``g_port[0].u_response_queue/_1246_/A ... is not a cell pin of the database``. The report gives the timer's names, in
+which the database's escaped brackets are plain, and the stage looked the instance up in the database; run record
+20's one net had no bracket in its path. The pin is now found by the timer (d54fe7d). Run again at d54fe7d in the same
+cache (the channel's ECO stage ran again on its changed script, kept its wires, and its views came out the same, so
+the top kept every earlier stage), the stage took 16 cells to slower twins (worst hold -6.0 ps), added 64 hold
+buffers, and then failed to legalize the two resized storage gates::
+
+    [INFO DPL-0034] Detailed placement failed on the following 2 instances:
+    [INFO DPL-0035]  g_port\[2\].u_request_queue/g_payload\[0\].u_payload/g_slice\[0\].u_gate/u_icg
+    [INFO DPL-0035]  g_port\[2\].u_request_queue/g_payload\[1\].u_payload/g_slice\[0\].u_gate/u_icg
+    [ERROR DPL-0036] Detailed placement failed.
+
+These are the ICGx8DC and ICGx5p33DC of the clock sizes, each wider than the gate it replaces. The stage pads every
+new or changed cell by a site on each side and keeps it out of 436 blockages (two sites beside each M5 strap and 5 um
+round every macro) while every other cell is locked, and neither gate found room within the legalizer's reach. Why,
+and where the gates stand, was not examined. The three SRAM clock-end buffers legalized.
+
 Not yet run
 -----------
 
-At the time of this record the clean run's top is in its functional hold ECO with the clock sizes. Its shift ECO, GDS,
-the top's sign-off, `make own-signoff`, `make handoff` and `signoff run --release` have not run on the repaired design.
+The top's functional and shift hold ECOs, GDS, the top's sign-off, `make own-signoff`, `make handoff` and
+`signoff run --release` have not run on the repaired design.

@@ -56,4 +56,5 @@ channel, repair run           aa4ddd5  GDS          +28.9  0.0        +4.2 0    
 top repair run, global route  aa4ddd5  global route -70.2  -          +23  0        -   -          21
 top repair run, routed        aa4ddd5  routing      -80.6  -6,438.3   -    0        0   -          21
 top repair run, setup swaps   aa4ddd5  ECO swaps    +9.6   0.0        -    -        -   -          21
+top repair run, hold ECO      aa4ddd5  ECO failed   -      -          -6.0 -        -   -          21
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======

@@ -38,7 +38,7 @@ again used up the squash entries. Each has a run of the extra bench that failed 
 (`make bench-extra`). The shift constraints now time every divided-clock register and give the PHY inputs 0 ps of
 external hold. The locked bench's runs test=squash and test=cases fail on the repaired squash-range rule, which its
 scoreboard does not follow, so both levels stand open in signoff/pending and cannot give SIGNOFF PASS until that bench
-follows the rule. The first layout of the repaired design is run record 21, routed and through its setup swaps, not yet signed off.
+follows the rule. The first layout of the repaired design is run record 21: routed and through its setup swaps, it stopped in the functional hold ECO.
 
 The floorplan departs from the requirements in one point: the channels stand one row above a band of eight standard-cell
 rows along the south edge instead of abutting it, because a channel on the edge leaves no room for the port buffers that
@@ -177,8 +177,9 @@ Repairs, open:
 - The top of the repaired design (run record 21): global routing ended at -70.2 ps of setup (run record 20: -17.8
   ps) on a signature to replay-control path behind a weak fanout tree; detailed routing ended with 0 violations, and
   the setup swaps took the extracted -80.6 ps to +9.6 ps. With the 60 ps leaf limit one storage gate still read 63.5
-  ps of clock slew at TT, and the functional hold ECO sizes it up with four other drivers. That ECO, the shift ECO,
-  sign-off, the own scripts, the hand-off views and the release run are still to come.
+  ps of clock slew at TT, and the functional hold ECO sizes it up with four other drivers. That ECO then failed to
+  legalize the two resized storage gates (ICGx8DC and ICGx5p33DC, DPL-0036), so the ECO stages, sign-off, the own
+  scripts, the hand-off views and the release run of the repaired design are still to come.
 
 Release 1.1, open:
 - The top is not signed off. flow/clock_slew.tcl (2318d2f to 7aa23e6), a stage at TT on the routed top's extraction,
