@@ -140,9 +140,14 @@ buffers, and then failed to legalize the two resized storage gates::
     [ERROR DPL-0036] Detailed placement failed.
 
 These are the ICGx8DC and ICGx5p33DC of the clock sizes, each wider than the gate it replaces. The stage pads every
-new or changed cell by a site on each side and keeps it out of 436 blockages (two sites beside each M5 strap and 5 um
-round every macro) while every other cell is locked, and neither gate found room within the legalizer's reach. Why,
-and where the gates stand, was not examined. The three SRAM clock-end buffers legalized.
+new cell by a site on each side and keeps the moving cells out of 436 blockages (two sites beside each M5 strap and
+5 um round every macro) while every other cell is locked. The three SRAM clock-end buffers legalized.
+
+A trial (2d9aa7a, reverted in the next commit) left the placed cells within 5 um of every cell that grew free to
+move, 382 of them. Legalization failed again, now on three gates of the same queue, one of them
+g_payload[3]'s gate, which was not resized and only freed. So the width is not the whole cause: a gate of that queue
+finds no legal site within the legalizer's reach even at its own size. Where these gates stand against the
+blockages, and whether a region holds them, was not examined.
 
 Not yet run
 -----------
