@@ -404,42 +404,11 @@ puts "eco_repair: [llength $new_cells] new cells, [expr {[dict size $cells_befor
 
 # LEGALIZATION
 # Only new and resized cells move. Every other cell is locked for the detailed placer and given back its status after.
-# A resized cell that grew may find no room where it stands among locked neighbours (run record 21: two storage gates
-# sized up to DC gates, DPL-0036), so the placed cells within 5 um of it, in its row and the rows beside it, may move
-# too. Their nets are routed again, as a moved cell's are.
-set grown {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name]} {
-    set master_before [[ord::get_db] findMaster [lindex [dict get $cells_before $name] 0]]
-    if {[[$inst getMaster] getWidth] > [$master_before getWidth]} {
-      lappend grown [$inst getBBox]
-    }
-  }
-}
-set reach_x [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
-set reach_y [[[lindex [$block getRows] 0] getSite] getHeight]
-proc beside_grown {inst grown reach_x reach_y} {
-  set box [$inst getBBox]
-  foreach other $grown {
-    if {[$box xMax] >= [$other xMin] - $reach_x && [$box xMin] <= [$other xMax] + $reach_x &&
-        [$box yMax] >= [$other yMin] - $reach_y && [$box yMin] <= [$other yMax] + $reach_y} {
-      return 1
-    }
-  }
-  return 0
-}
-set freed 0
 set statuses [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] &&
       [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]
-        && [beside_grown $inst $grown $reach_x $reach_y]} {
-      incr freed
-      continue
-    }
     dict set statuses $name [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
@@ -483,7 +452,6 @@ foreach inst [$block getInsts] {
 }
 set strap_layer [[[ord::get_db] getTech] findRoutingLayer $strap_level]
 puts "eco_repair: [llength $keepouts] keep-outs for new cells, straps on [$strap_layer getName]"
-puts "eco_repair: [llength $grown] cells grew, $freed placed cells beside them free to move"
 
 detailed_placement
 foreach blockage $keepouts {

@@ -143,7 +143,7 @@ These are the ICGx8DC and ICGx5p33DC of the clock sizes, each wider than the gat
 new cell by a site on each side and keeps the moving cells out of 436 blockages (two sites beside each M5 strap and
 5 um round every macro) while every other cell is locked. The three SRAM clock-end buffers legalized.
 
-A trial (2d9aa7a, reverted in the next commit) left the placed cells within 5 um of every cell that grew free to
+A trial (2d9aa7a, since reverted) left the placed cells within 5 um of every cell that grew free to
 move, 382 of them. Legalization failed again, now on three gates of the same queue, one of them
 g_payload[3]'s gate, which was not resized and only freed. So the width is not the whole cause: a gate of that queue
 finds no legal site within the legalizer's reach even at its own size. Where these gates stand against the
