@@ -403,18 +403,31 @@ foreach inst [$block getInsts] {
 puts "eco_repair: [llength $new_cells] new cells, [expr {[dict size $cells_before] + [llength $new_cells] - [llength [$block getInsts]]}] removed"
 
 # LEGALIZATION
-# Only new and resized cells move. Every other cell is locked for the detailed placer and given back its status after.
+# In the first pass only new and moved cells move. Every other cell is locked for the detailed placer and given back its
+# status after; a resized cell that is no wider than before stays where it stands, which is legal. A resized cell that
+# grew stands in its old master for this pass and is placed in the second.
+set db [ord::get_db]
+set grown [dict create]
 set statuses [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] &&
-      [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    dict set statuses $name [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
+  if {![dict exists $cells_before $name]} {
+    continue
   }
+  lassign [dict get $cells_before $name] master_before location_before
+  if {$location_before ne [$inst getLocation]} {
+    continue
+  }
+  set master_before [$db findMaster $master_before]
+  if {[[$inst getMaster] getWidth] > [$master_before getWidth]} {
+    dict set grown $name [$inst getMaster]
+    $inst swapMaster $master_before
+  }
+  dict set statuses $name [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
 }
 
-# New cells keep a site free on each side. Placement blockages, removed after legalization, keep them two sites clear
+# New cells keep a site free on each side. Placement blockages, removed after the first pass, keep them two sites clear
 # of the lowest straps, which run upright and whose via stacks down to the M2 rails fill the M2 to M4 tracks that pin
 # access needs. They also keep new cells 5 um from every macro edge, a little beyond where the rows are cut, since the
 # macros' pins bring their wires down to the rows there.
@@ -450,12 +463,54 @@ foreach inst [$block getInsts] {
                         [expr {[$box yMax] + $macro_clearance}]]
   }
 }
-set strap_layer [[[ord::get_db] getTech] findRoutingLayer $strap_level]
+set strap_layer [[$db getTech] findRoutingLayer $strap_level]
 puts "eco_repair: [llength $keepouts] keep-outs for new cells, straps on [$strap_layer getName]"
-
 detailed_placement
 foreach blockage $keepouts {
   odb::dbBlockage_destroy $blockage
+}
+
+# The second pass places the cells that grew, among the placed cells within 5 um of them, in their row and the rows
+# beside it, which may move too; their nets are routed again, as a moved cell's are. The strap keep-outs stay away
+# here: they leave 2.17 um between straps 2.7 um apart, and a DC clock gate is 2.59 um wide, so a freed DC gate had no
+# legal site anywhere (run record 21, DPL-0036), although it had stood across a strap since the tree stage.
+if {[dict size $grown] > 0} {
+  set grown_boxes {}
+  dict for {name master} $grown {
+    set inst [$block findInst $name]
+    $inst swapMaster $master
+    $inst setPlacementStatus [dict get $statuses $name]
+    lappend grown_boxes [$inst getBBox]
+  }
+  set reach_x [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+  set reach_y [[[lindex [$block getRows] 0] getSite] getHeight]
+  set freed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $grown $name] || [$inst getPlacementStatus] ni {PLACED LOCKED} || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {![dict exists $statuses $name]} {
+      dict set statuses $name [$inst getPlacementStatus]
+    }
+    set box [$inst getBBox]
+    set beside 0
+    foreach other $grown_boxes {
+      if {[$box xMax] >= [$other xMin] - $reach_x && [$box xMin] <= [$other xMax] + $reach_x &&
+          [$box yMax] >= [$other yMin] - $reach_y && [$box yMin] <= [$other yMax] + $reach_y} {
+        set beside 1
+        break
+      }
+    }
+    if {$beside && [dict exists $cells_before $name] && [dict get $statuses $name] eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+      incr freed
+    } else {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  puts "eco_repair: [dict size $grown] cells grew; they and $freed placed cells beside them are placed again"
+  detailed_placement
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
