@@ -192,14 +192,51 @@ if {$worst_hold >= 0.0 && [llength $slew_nets] == 0 && [llength $clock_sizes] ==
 }
 
 # STATE BEFORE THE REPAIR
-# What each net connects and where, so that the nets that change can be found afterwards. Masters are compared by
-# footprint, because a threshold twin keeps the pins and the wires.
+# What each net connects and where, so that the nets that change can be found afterwards. A net's signature names each pin with its cell, place and the cell's abstract: size, pin shapes and obstructions on
+# routing and cut layers (the Vt implants differ between twins and do not touch the wires).
+# A resized cell whose new master has the same abstract (the Vt twins, and the kit's ICGx5p33DC, ICGx6p67DC and ICGx8DC,
+# whose abstracts are one) leaves its nets' wires valid, so they are kept. In run record 21 the footprint name stood
+# here, and the GCLK net of a storage gate sized from ICGx5p33DC to ICGx8DC lost its wires; routed again, it read
+# 63.5 ps at TT where its old wires gave 57.2.
+set abstracts [dict create]
+set abstract_keys [dict create]
+proc box_shape {box} {
+  set layer [$box getTechLayer]
+  if {$layer ne "NULL" && [$layer getType] ni {ROUTING CUT}} {
+    return {}
+  }
+  return [list [expr {$layer eq "NULL" ? "via" : [$layer getName]}] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc master_abstract {master} {
+  global abstracts abstract_keys
+  set name [$master getName]
+  if {![dict exists $abstracts $name]} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      lappend shapes [$mterm getName]
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes [box_shape $box]
+        }
+      }
+    }
+    foreach box [$master getObstructions] {
+      lappend shapes [box_shape $box]
+    }
+    # Masters of one abstract share a short key, so that the signatures of 80,000 nets stay small.
+    set shapes [join $shapes]
+    if {![dict exists $abstract_keys $shapes]} {
+      dict set abstract_keys $shapes [dict size $abstract_keys]
+    }
+    dict set abstracts $name [dict get $abstract_keys $shapes]
+  }
+  return [dict get $abstracts $name]
+}
 proc net_signature {net} {
   set terms {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
-    lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:$footprint"
+    lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]:[master_abstract [$inst getMaster]]"
   }
   foreach bterm [$net getBTerms] {
     lappend terms "port:[$bterm getName]"
@@ -471,7 +508,8 @@ foreach blockage $keepouts {
 }
 
 # The second pass places the cells that grew, among the placed cells within 5 um of them, in their row and the rows
-# beside it, which may move too; their nets are routed again, as a moved cell's are. The strap keep-outs stay away
+# beside it, which may move too; their nets are routed again, as a moved cell's are. Resized cells and cells with a pin
+# on a clock net stay where they are, so that no other clock net is routed again. The strap keep-outs stay away
 # here: they leave 2.17 um between straps 2.7 um apart, and a DC clock gate is 2.59 um wide, so a freed DC gate had no
 # legal site anywhere (run record 21, DPL-0036), although it had stood across a strap since the tree stage.
 if {[dict size $grown] > 0} {
@@ -502,7 +540,15 @@ if {[dict size $grown] > 0} {
         break
       }
     }
-    if {$beside && [dict exists $cells_before $name] && [dict get $statuses $name] eq "PLACED"} {
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clocked 1
+        break
+      }
+    }
+    if {$beside && !$clocked && [dict exists $cells_before $name] && [dict get $statuses $name] eq "PLACED" &&
+        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus PLACED
       incr freed
     } else {
