@@ -139,15 +139,61 @@ buffers, and then failed to legalize the two resized storage gates::
     [INFO DPL-0035]  g_port\[2\].u_request_queue/g_payload\[1\].u_payload/g_slice\[0\].u_gate/u_icg
     [ERROR DPL-0036] Detailed placement failed.
 
-These are the ICGx8DC and ICGx5p33DC of the clock sizes, each wider than the gate it replaces. The stage pads every
-new cell by a site on each side and keeps the moving cells out of 436 blockages (two sites beside each M5 strap and
-5 um round every macro) while every other cell is locked. The three SRAM clock-end buffers legalized.
+The ICGx8DC of g_payload[0] is as wide as the ICGx5p33DC it replaces (2.59 um); the ICGx5p33DC of g_payload[1]
+replaces an ICGx5 of 1.19 um. The stage pads every new cell by a site on each side and keeps the moving cells out of
+436 blockages (two sites beside each M5 strap and 5 um round every macro) while every other cell is locked. The three
+SRAM clock-end buffers legalized.
 
-A trial (2d9aa7a, since reverted) left the placed cells within 5 um of every cell that grew free to
-move, 382 of them. Legalization failed again, now on three gates of the same queue, one of them
-g_payload[3]'s gate, which was not resized and only freed. So the width is not the whole cause: a gate of that queue
-finds no legal site within the legalizer's reach even at its own size. Where these gates stand against the
-blockages, and whether a region holds them, was not examined.
+A trial (2d9aa7a, since reverted) left the placed cells within 5 um of every cell that grew free to move, 382 of
+them. Legalization failed again, now on three gates of the same queue, one of them g_payload[3]'s gate, an ICGx5p33DC
+since the tree stage that was not resized and only freed.
+
+Cause. The M5 straps stand 2.7 um apart, and the strap blockage covers each VSS/VDD pair from two sites left of the
+one to two sites right of the other, 0.53 um; 2.17 um of row is left between blockages. A DC gate is 2.59 um wide, so
+a DC gate that the stage lets move has no legal site anywhere in the block; the tree stage, which has no such
+blockage, had placed every one of them across a strap. Placing the two resized gates alone on 7_2_eco.odb, every other
+cell locked, failed with the strap blockages (DPL-0036) and passed without them (an OpenROAD session on the cached
+database, not a flow stage). With the placed cells within 5 um of the widened g_payload[1] gate free and no strap
+blockage, the gate kept its site and its neighbours moved at most 1.1 um.
+
+Legalization now runs in two passes (79fd2ac). The first places new and moved cells with the blockages, as before; a
+resized cell that is no wider than before (the Vt twins, g_payload[0]'s gate) is locked where it stands, and one that
+grew stands in its old master. The second gives each cell that grew its new master and places it with the placed cells
+within 5 um of it, in its row and the rows beside it, free, without the strap blockages; their nets are routed again.
+
+The stage rerun at 79fd2ac in the same cache (the channel's ECO stage ran again on its changed script and its
+database came out the same, so nothing after it ran): the first pass placed the 65 new cells (max displacement
+27.0 um), the second placed the 4 cells that grew and 383 beside them (max displacement 1.1 um), 116 routed nets were
+routed again, and detailed routing ended with 0 violations in 1,432 s, at a peak of about 31 GB.
+
+The rest of the run at 79fd2ac
+-----------------------------
+
+The shift hold ECO took 6 cells to slower twins (worst hold 2.2 ps at FF) and kept every wire. GDS, views and the
+top's sign-off followed (``signoff run signoff/vmb_top.toml --record``, 43 minutes)::
+
+    SIGNOFF FAIL vmb_top (not signed off): 23 passed; failed: clocks; open: bench, coverage, mutants, gatesim,
+    levels; not applicable: frozen, antenna, rebuilt, faults, record
+    fail slew/func/TT: 63.536 ps (at most 60), g_port[2].u_request_queue/g_payload[0].u_payload/_170_/CLK;
+    4 of 12137 pins over
+
+bench, coverage, mutants and gatesim are the locked bench's rows in signoff/pending; levels is open because the
+channel is. Every other check passed: setup +1.9 ps at SS, hold +2.2 ps, power 150.03 mW (own logic 30.04 mW), die
+52,852 um2, 68,170 synthesized cells, 694,730 um of wire, 11 exceptions (runs/signoff.csv as that run wrote it). The
+channel's sign-off in the same run: SIGNOFF OPEN, 23 passed, setup +28.9 ps, hold +4.2 ps, 3.12 mW, as before.
+
+Cause of the clock slew. The failing flop is one of the 19 on the storage gate that the clock-size stage took from
+ICGx5p33DC to ICGx8DC, reading 57.2 ps on the routed wires. OpenSTA on the final database at TT, with sign-off's
+parasitics or with the flow's extraction of the ECO's database alike, reads 26.3 ps at the gate's GCLK pin and 63.5
+ps at the far flop (15 um off) with the ICGx8DC, and 69.7 ps with the ICGx5p33DC put back in the same session: the
+size still helps, but the net's new wires are worse. The ECO had routed the net again because its signature compared
+cell footprints by name; the two DC masters have one abstract (their LEF macros differ only in name), so the wires
+were valid as they stood. The second legalization pass had also freed cells on clock nets beside the widened gate.
+
+Since e71c56f a net's signature compares each cell's abstract (size, and pin and obstruction shapes on the routing
+and cut layers; the Vt twins stay equal, all 424 pairs), so a size of the same abstract keeps its wires, and the
+second pass frees no resized cell and no cell with a pin on a clock net. A trial on 7_2_eco.odb with only such cells
+free (90 of them) placed the widened g_payload[1] gate where it stood, with neighbours moved at most 1.1 um.
 
 Not yet run
 -----------
