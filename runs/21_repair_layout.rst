@@ -195,8 +195,44 @@ and cut layers; the Vt twins stay equal, all 424 pairs), so a size of the same a
 second pass frees no resized cell and no cell with a pin on a clock net. A trial on 7_2_eco.odb with only such cells
 free (90 of them) placed the widened g_payload[1] gate where it stood, with neighbours moved at most 1.1 um.
 
+The run at e71c56f
+------------------
+
+Same cache, ``make flow-top-backend`` at e71c56f. The channel's ECO stage ran again on its changed script and wrote
+the same database, so nothing after it ran. The top's functional hold ECO: the clock sizes as before, 65 new cells,
+4 cells grew and were placed with 371 unclocked cells beside them, 114 routed nets routed again, 81,386 kept; detailed
+routing went 413, 12, 0 violations in 1,240 s. On its extraction at TT the sized storage gate's far flop reads 59.2 ps
+(it had read 63.5 with its net routed again), and no register clock pin of the top is over 59.3 ps. The shift hold
+ECO took 8 cells to slower twins (worst hold 1.3 ps at FF), no buffer, every wire kept.
+
+The top's sign-off on these outputs (``signoff run signoff/vmb_top.toml --record``, 61 minutes beside another run)::
+
+    SIGNOFF OPEN vmb_top (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+No check failed. The open ones are the locked bench's rows of signoff/pending and levels, which is open because the
+channel is open on the same rows. Figures: setup +1.9 ps at SS, hold +1.3 ps, 150.03 mW (own logic 30.04 mW), die
+52,852 um2, cell area 10,605 um2, 694,730 um of wire, 68,170 synthesized cells, 11 exceptions over 4,132 endpoints
+(runs/signoff.csv). The channel's rows there are its sign-off at 79fd2ac (the channel is the same at e71c56f).
+
+The own scripts (``make -k -j4 own-signoff`` on these outputs): the top's clock report fails at SS, every other script
+that had ended when this record was written passed (reset simulations of the RTL and the final netlists, scan flush
+of the channel's four chains, the channel's clock reports at SS and FF, the top's at FF)::
+
+    clock_report vmb_top SS: vmb_top core insertion delay 357.8 ps against at most 350: FAIL
+    clock_report flat SS: vmb_top core insertion delay 357.8 ps against at most 350: FAIL
+
+The core registers of the top arrive at 296.8 to 357.8 ps at SS (skew 61.1 ps against 80); run record 20's layout had
+296.0 to 342.7. Nearly all of the latest are storage flops of the request queues of ports 0 and 2 and leaf buffers
+beside them, below two level-6 tree buffers (clkbuf_6_0__f and clkbuf_6_36__f, BUFx16f) that each drive about 13
+loads, most of them storage gates; on the routed wires clkbuf_6_36__f drives 45 fF, the gates' clock pins see about
+100 ps of slew, and an ICGx5 gate adds 65 ps. The flow's own clock reports read 342.1 ps at most at the tree stage on
+the placement's estimate and 359.9 at global route, so the excess is there from the tree on and does not come from
+the ECOs. The 60 ps leaf limit and the DC gates in the tree's ladder, new since run record 20, are the likely cause;
+that is not verified. Mending it means building the tree again (the tree stage onwards, about three hours at the top);
+it is not mended in this run.
+
 Not yet run
 -----------
 
-The top's functional and shift hold ECOs, GDS, the top's sign-off, `make own-signoff`, `make handoff` and
-`signoff run --release` have not run on the repaired design.
+`signoff run --release` has not run on the repaired design: it cannot pass while the locked bench's rows are open.

@@ -2,33 +2,34 @@ name,figure,value
 vmb_channel,bench_accesses_per_cycle,3
 vmb_channel,bench_advance_cycles,13.5
 vmb_channel,bench_squash_cycles,0
-vmb_channel,cell_area_um2,2167.24
+vmb_channel,cell_area_um2,2118.27
 vmb_channel,core_area_um2,3093.58
 vmb_channel,die_area_um2,3338.53
 vmb_channel,excepted_endpoints,4
-vmb_channel,exceptions,7
-vmb_channel,hold_slack_ns,0.001561
+vmb_channel,exceptions,8
+vmb_channel,hold_slack_ns,0.004191
 vmb_channel,max_delays_ns,0.444444
 vmb_channel,period_ns,0.888889
-vmb_channel,power_mw,3.13075
-vmb_channel,setup_slack_ns,0.028107
+vmb_channel,power_mw,3.12312
+vmb_channel,setup_slack_ns,0.028864
 vmb_channel,synth_cells,11987
 vmb_channel,timed_endpoints,15367
-vmb_channel,wire_length_um,61324.7
+vmb_channel,wire_length_um,65126.9
 vmb_top,bench_accesses_per_cycle,3
 vmb_top,bench_advance_cycles,13.5
 vmb_top,bench_squash_cycles,0
-vmb_top,cell_area_um2,11294.7
-vmb_top,core_area_um2,54287.8
-vmb_top,die_area_um2,55360.1
+vmb_top,cell_area_um2,10605.4
+vmb_top,core_area_um2,51795.9
+vmb_top,die_area_um2,52851.9
 vmb_top,excepted_endpoints,4132
 vmb_top,exceptions,11
-vmb_top,hold_slack_ns,0.003001
+vmb_top,hold_slack_ns,0.001334
 vmb_top,max_delays_ns,0.888889
 vmb_top,multicycles,7
+vmb_top,own_power_mw,30.0413
 vmb_top,period_ns,0.888889
-vmb_top,power_mw,171.861
-vmb_top,setup_slack_ns,0.008571
-vmb_top,synth_cells,75660
-vmb_top,timed_endpoints,66049
-vmb_top,wire_length_um,692545
+vmb_top,power_mw,150.026
+vmb_top,setup_slack_ns,0.001906
+vmb_top,synth_cells,68170
+vmb_top,timed_endpoints,69389
+vmb_top,wire_length_um,694728

@@ -10,9 +10,9 @@ rules in [doc/replay.rst](doc/replay.rst).
 
 ![Routed top](runs/vmb_top.png)
 
-The routed top of run record 14 (drawn by flow/image.py from the routed database, legend in the picture): four
-channels on the PHY buffer band along the south edge, sixteen SRAMs in facing pairs along the north edge, and the
-top's units between them.
+The routed top of run record 21, the repaired design, which is not signed off (drawn by flow/image.py from the routed
+database with `make flow-image`, legend in the picture): four channels on the PHY buffer band along the south edge,
+sixteen SRAMs in facing pairs along the north edge, and the top's units between them.
 
 ## Status
 
@@ -31,14 +31,18 @@ large pipeline and local-port register groups, removes the queues' recirculating
 targets' utilization. The channel is signed off in 1.1's whole runs (run records 17 and 20) and the top is not; what is
 done and what is open is listed under "What is closed and what is open".
 
-**The release 1.1 RTL is repaired at aa4ddd5, and the repaired design is not signed off.** Four defects seen at the
-ports are mended: a response could cross two link resets, a write waiting at a link reset held the next session, a
-local write of a squashed cycle could become visible after a long wait, and one emulated cycle squashed again and
-again used up the squash entries. Each has a run of the extra bench that failed before the repair and passes after it
-(`make bench-extra`). The shift constraints now time every divided-clock register and give the PHY inputs 0 ps of
-external hold. The locked bench's runs test=squash and test=cases fail on the repaired squash-range rule, which its
-scoreboard does not follow, so both levels stand open in signoff/pending and cannot give SIGNOFF PASS until that bench
-follows the rule. The first layout of the repaired design is run record 21: routed and through its setup swaps, it stopped in the functional hold ECO.
+**The release 1.1 RTL is repaired at aa4ddd5, and the repaired design is laid out but not signed off.** Four defects
+seen at the ports are mended: a response could cross two link resets, a write waiting at a link reset held the next
+session, a local write of a squashed cycle could become visible after a long wait, and one emulated cycle squashed
+again and again used up the squash entries. Each has a run of the extra bench that failed before the repair and
+passes after it (`make bench-extra`). The shift constraints now time every divided-clock register and give the PHY
+inputs 0 ps of external hold. The repaired design's layout (run record 21: `make signoff` begun on a clean checkout of
+aa4ddd5 with an empty cache, resumed in the same cache at 79fd2ac and e71c56f, which change only the routed-database
+ECO) fails no check of sign-off at either level: the channel gives SIGNOFF OPEN with 23 checks passed and the top
+SIGNOFF OPEN with 24 passed. Both stay open because the locked bench's runs test=squash and test=cases fail on the
+repaired squash-range rule, which its scoreboard does not follow (signoff/pending); no level can give SIGNOFF PASS
+until that bench follows the rule. Of the own scripts, the top's clock report fails: core insertion reaches 357.8 ps
+at SS against 350.
 
 The floorplan departs from the requirements in one point: the channels stand one row above a band of eight standard-cell
 rows along the south edge instead of abutting it, because a channel on the edge leaves no room for the port buffers that
@@ -170,29 +174,37 @@ Repairs of the release 1.1 RTL, closed (aa4ddd5 and the constraints and flow up 
 - The channel at 7f64b7a: every check passes but the locked bench's two runs and the checks that need them (SIGNOFF
   OPEN, 23 passed; setup +28.9 ps, hold +4.2 ps, 3.12 mW, run record 21).
 
+Repairs, closed in run record 21 (aa4ddd5, flow at e71c56f):
+- The routed-database ECO legalizes in two passes: new cells with the strap and macro keep-outs, then the cells that
+  grew without the strap keep-outs, which leave 2.17 um between straps and no site for a 2.59 um DC clock gate
+  (79fd2ac). A net keeps its wires where its cells keep their places and abstracts, so a storage gate sized to a DC
+  gate of the same abstract keeps its clock net's wires (e71c56f); routed again, that net had read 63.5 ps of clock
+  slew at TT against 60.
+- The top of the repaired design, from those stages: detailed routing 0 violations, the functional hold ECO 0
+  violations, the shift hold ECO 8 swaps and no buffer. Its sign-off: SIGNOFF OPEN, 24 passed, none failed; setup +1.9
+  ps at SS, hold +1.3 ps, 150.03 mW (own logic 30.04 mW), die 52,852 um2, cell area 10,605 um2 (runs/signoff.csv,
+  written by that run). The channel: SIGNOFF OPEN, 23 passed, none failed; setup +28.9 ps, hold +4.2 ps, 3.12 mW.
+
 Repairs, open:
 - The locked bench's runs test=squash and test=cases fail on the repaired squash-range rule at both levels, and
   coverage, mutants and gatesim cannot pass while they do (signoff/pending). Coverage and mutants have therefore not
   judged the repaired RTL, and no level can pass --release until the locked bench follows the rule.
-- The top of the repaired design (run record 21): global routing ended at -70.2 ps of setup (run record 20: -17.8
-  ps) on a signature to replay-control path behind a weak fanout tree; detailed routing ended with 0 violations, and
-  the setup swaps took the extracted -80.6 ps to +9.6 ps. With the 60 ps leaf limit one storage gate still read 63.5
-  ps of clock slew at TT, and the functional hold ECO sizes it up with four other drivers. That ECO then failed to
-  legalize the two resized storage gates (ICGx8DC and ICGx5p33DC, DPL-0036), so the ECO stages, sign-off, the own
-  scripts, the hand-off views and the release run of the repaired design are still to come.
+- The top's clock report (`make own-signoff`) fails at SS: the core registers arrive at 296.8 to 357.8 ps against 350
+  (run record 20's layout: 296.0 to 342.7). The latest hang below two level-6 tree buffers loaded with storage gates;
+  the flow's reports show the excess from the tree stage on. The tree has to be built again (run record 21).
+- The top's setup margin is 1.9 ps at SS (run record 20: +10.4).
+- `make signoff` from a clean checkout of this commit with an empty cache has not run to its end: the run of record
+  was resumed at two flow commits. A second `make signoff`, begun on a clean checkout of 79fd2ac with an empty cache
+  and brought to e71c56f before the top's ECO stages, reproduced the top's ECO stages count for count (run record 21).
 
 Release 1.1, open:
-- The top is not signed off. flow/clock_slew.tcl (2318d2f to 7aa23e6), a stage at TT on the routed top's extraction,
-  now sizes up each clock driver with a register pin over 57 ps, and the functional hold ECO applies, legalizes and
-  routes the sizes. On run 20's routed top it found the failing gate (63.0 ps) at 57.3 ps as an ICGx5, and four other
-  drivers within 57 ps or at their largest size under 60. Taken through the functional hold ECO in run 20's cache,
-  the routing then stayed at 2 violations (a scan-enable net against VSS on M3, where no changed cell stands), so the
-  stage wrote no database; why that marker stays is not known. The kit's wider ICGx5p33DC read 53.3 ps on the same
-  gate in a trial and is not used.
-- So the whole run that closes 1.1 is still to come: `make signoff` from a clean checkout with an empty cache, then
-  `make own-signoff`, `make handoff` and `signoff run --release` at the top. The top's figures above come from a run
-  that is not signed off.
-- `make own-signoff` on run 20's outputs was run by hand (`make signoff` stops at a failed sign-off); it passed.
+- The top is not signed off (see the repairs above). flow/clock_slew.tcl sizes the clock drivers at TT on the routed
+  top's extraction, and the functional hold ECO applies, legalizes and routes the sizes; in run record 21 no register
+  clock pin of the top was over 60 ps and sign-off's clocks check passed.
+- So the whole run that closes 1.1 is still to come: `make signoff` from a clean checkout with an empty cache with
+  SIGNOFF PASS at both levels, then `make own-signoff`, `make handoff` and `signoff run --release`.
+- `make signoff` stops at a sign-off that does not pass, so in run record 21 `make -k -j4 own-signoff` and
+  `make handoff` were run by hand on its outputs.
 - At the top's tree stage the SRAM feeds land within 3.2 ps of their targets at SS, but run record 15 read the leads
   at 37.0 to 41.2 ps at FF (five pairs up to 3 ps short of 40), and the channel pins arrive 4.1 to 12.7 ps late
   against the 163 ps insertion (run record 16). Run 20's clock reports are in its run record.
