@@ -215,9 +215,11 @@ channel is open on the same rows. Figures: setup +1.9 ps at SS, hold +1.3 ps, 15
 52,852 um2, cell area 10,605 um2, 694,730 um of wire, 68,170 synthesized cells, 11 exceptions over 4,132 endpoints
 (runs/signoff.csv). The channel's rows there are its sign-off at 79fd2ac (the channel is the same at e71c56f).
 
-The own scripts (``make -k -j4 own-signoff`` on these outputs): the top's clock report fails at SS, every other script
-that had ended when this record was written passed (reset simulations of the RTL and the final netlists, scan flush
-of the channel's four chains, the channel's clock reports at SS and FF, the top's at FF)::
+The own scripts (``make -k -j4 own-signoff`` on these outputs) passed but for the top's clock report at SS: reset
+simulations of the RTL and the final netlists, scan flush of the channel's 4 and the top's 24 chains, the channel's
+clock reports and the top's at FF, flat timing in both modes at SS and FF (every path met), utilization 56.4% (top)
+and 61.7% (channel), SLVT share 8.5% of 78,030 cells (top) and 0.0% (channel), and the crossing registers (worst
+pair 37.3 ps at SS and 31.7 ps at FF, every one within 100 ps, from ``make handoff``). The failures::
 
     clock_report vmb_top SS: vmb_top core insertion delay 357.8 ps against at most 350: FAIL
     clock_report flat SS: vmb_top core insertion delay 357.8 ps against at most 350: FAIL

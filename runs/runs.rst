@@ -59,4 +59,6 @@ top repair run, setup swaps   aa4ddd5  ECO swaps    +9.6   0.0        -    -    
 top repair run, hold ECO      aa4ddd5  ECO failed   -      -          -6.0 -        -   -          21
 top hold ECO, two passes      aa4ddd5  ECO routing  -      -          -    -        0   -          21
 top repair sign-off, clocks   aa4ddd5  GDS          +1.9   0.0        -    0        0   10,605 um2 21
+top hold ECO, wires kept      aa4ddd5  ECO routing  -      -          -    -        0   -          21
+top repair sign-off, open     aa4ddd5  GDS          +1.9   0.0        -    0        0   10,605 um2 21
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======

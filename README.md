@@ -78,7 +78,7 @@ SS is the kit's slow corner.
 | Divided-clock insertion | 714 ps | at most 337.5 ps (SS, flat) |
 | Skew per domain within a partition | 80 ps | 36.5 ps at the top, 12.1 ps in a channel (SS) |
 | Core skew across the hierarchy | 100 ps | 48.1 ps (SS), 30.2 ps (FF), flat |
-| Crossing registers, every pair | 100 ps | worst pair 46.8 ps (SS), 36.2 ps (FF) over 1,074,060 pairs a corner (runs/crossing_registers.rst) |
+| Crossing registers, every pair | 100 ps | worst pair 46.8 ps (SS), 36.2 ps (FF) over 1,074,060 pairs a corner; run record 21's repaired design: worst pair 37.3 ps (SS), 31.7 ps (FF) (runs/crossing_registers.rst, now that run's) |
 | Paths between ratios | met | worst setup +31.0 ps, worst hold +6.1 ps, flat at SS and FF (doc/exceptions.rst) |
 | Flat timing, both modes, SS and FF | met | met: func setup +8.6 ps (SS), func hold +4.3 ps and shift hold +3.5 ps (FF) |
 | Utilization | 56% top, 62% channel | 55.8%, 62.0% |
@@ -184,6 +184,10 @@ Repairs, closed in run record 21 (aa4ddd5, flow at e71c56f):
   violations, the shift hold ECO 8 swaps and no buffer. Its sign-off: SIGNOFF OPEN, 24 passed, none failed; setup +1.9
   ps at SS, hold +1.3 ps, 150.03 mW (own logic 30.04 mW), die 52,852 um2, cell area 10,605 um2 (runs/signoff.csv,
   written by that run). The channel: SIGNOFF OPEN, 23 passed, none failed; setup +28.9 ps, hold +4.2 ps, 3.12 mW.
+- The own scripts on those outputs (`make -k -j4 own-signoff`, `make handoff`): all pass but the top's clock report
+  at SS (below). Flat timing meets every path in both modes at SS and FF, scan flush passes on the channel's 4 and
+  the top's 24 chains, utilization 56.4% and 61.7%, SLVT 8.5% of the top's cells, and every pair of crossing
+  registers is within 100 ps (worst 37.3 ps at SS). `make handoff` wrote both levels' views (16 and 17 files).
 
 Repairs, open:
 - The locked bench's runs test=squash and test=cases fail on the repaired squash-range rule at both levels, and
