@@ -234,6 +234,18 @@ the ECOs. The 60 ps leaf limit and the DC gates in the tree's ladder, new since 
 that is not verified. Mending it means building the tree again (the tree stage onwards, about three hours at the top);
 it is not mended in this run.
 
+A second whole run
+------------------
+
+``make signoff`` on a clean checkout of 79fd2ac with an empty cache (started at 23:35 on the same 15 cores, beside the
+run above), brought to e71c56f by a pull before its top reached the functional hold ECO; the channel's ECO stage had
+run at 79fd2ac, whose script gives the same channel database. Every ECO count of the top equalled the run above (65
+new cells, 371 freed, 114 nets routed again, 413, 12 and 0 violations; 8 swaps in shift mode), and its top's
+8_final.odb, vmb_top.gds and runs/signoff.csv came out byte for byte the same. Sign-off gave the same verdicts:
+SIGNOFF OPEN at the channel (23 passed) and at the top (24 passed), no check failed. The channel had its GDS after 28
+minutes, the top its GDS after 3 hours 30 minutes (two detailed routes held back for each other's memory for about 40
+minutes), and the top's sign-off took 60 minutes.
+
 Not yet run
 -----------
 

@@ -65,7 +65,7 @@ SS is the kit's slow corner.
 |---|---|---|
 | Channel, every mode and corner | 888.9 / 1,777.8 / 3,555.6 ps | setup +18.1 ps, hold +4.8 ps (SIGNOFF PASS) |
 | Top setup, every mode and corner | 888.9 ps (func), 5 ns (shift) | +8.6 ps at SS (func) |
-| Top hold, every mode and corner | 0 | +3.0 ps (shift, FF), +4.3 ps (func, FF); run 14's shift figure assumed 150 ps of external hold at the PHY inputs, which the constraints no longer assume, and the repaired design's shift hold with 0 ps has no sign-off figure yet |
+| Top hold, every mode and corner | 0 | +3.0 ps (shift, FF), +4.3 ps (func, FF); run 14's shift figure assumed 150 ps of external hold at the PHY inputs, which the constraints no longer assume; the repaired design with 0 ps (run record 21): +1.3 ps, the worst of both modes at sign-off |
 | PHY, local port and cycle-advance budgets | 1,420 / 490 / 445 ps | met in sign-off's timing at SS and FF |
 | Slew, capacitance and fanout | Liberty limits | no pin over a limit |
 | Static IR drop | 3% per rail, 2% at the top | 0.50% (VSS), 0.49% (VDD) at the top, SRAMs at 3.5 mW (estimate) |
@@ -197,9 +197,10 @@ Repairs, open:
   (run record 20's layout: 296.0 to 342.7). The latest hang below two level-6 tree buffers loaded with storage gates;
   the flow's reports show the excess from the tree stage on. The tree has to be built again (run record 21).
 - The top's setup margin is 1.9 ps at SS (run record 20: +10.4).
-- `make signoff` from a clean checkout of this commit with an empty cache has not run to its end: the run of record
-  was resumed at two flow commits. A second `make signoff`, begun on a clean checkout of 79fd2ac with an empty cache
-  and brought to e71c56f before the top's ECO stages, reproduced the top's ECO stages count for count (run record 21).
+- Neither `make signoff` of run record 21 is a whole run of one commit. The first was resumed at two flow commits. The
+  second, begun on a clean checkout of 79fd2ac with an empty cache and brought to e71c56f before the top's ECO stages
+  (the channel's had run at 79fd2ac), gave the top's final database, GDS and runs/signoff.csv byte for byte as the
+  first, and both levels SIGNOFF OPEN as above.
 
 Release 1.1, open:
 - The top is not signed off (see the repairs above). flow/clock_slew.tcl sizes the clock drivers at TT on the routed
