@@ -230,9 +230,15 @@ beside them, below two level-6 tree buffers (clkbuf_6_0__f and clkbuf_6_36__f, B
 loads, most of them storage gates; on the routed wires clkbuf_6_36__f drives 45 fF, the gates' clock pins see about
 100 ps of slew, and an ICGx5 gate adds 65 ps. The flow's own clock reports read 342.1 ps at most at the tree stage on
 the placement's estimate and 359.9 at global route, so the excess is there from the tree on and does not come from
-the ECOs. The 60 ps leaf limit and the DC gates in the tree's ladder, new since run record 20, are the likely cause;
-that is not verified. Mending it means building the tree again (the tree stage onwards, about three hours at the top);
-it is not mended in this run.
+the ECOs. The 60 ps leaf limit and the DC gates in the tree's ladder, new since run record 20, are the likely cause.
+Mending it means building the tree again (the tree stage onwards, about three hours at the top); it is not mended in
+this run. One trial points the way: the top's tree stage alone, run again by hand on the same placement (5_1_scan.odb
+of this run) with cts_top.tcl's leaf limit at 68 ps and the ladder without the DC gates, two lines changed and 4
+threads, read 256.7 to 329.8 ps in its clock report (gated registers at most 329.0), against 250.2 to 342.1 (339.0)
+with 60 ps and the DC gates. The tree stage's report came 15.7 ps under the own clock report of the routed top in
+this run; the same offset, an estimate and not a run, would put the routed tree near 345 ps. The 68 ps limit brings
+back leaf slews over sign-off's 60 ps at TT (run record 20: one gate at 63.1 ps), which the clock-size stage and the
+functional hold ECO would then have to mend on the routed top. The trial was not taken further than the tree stage.
 
 A second whole run
 ------------------

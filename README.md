@@ -195,7 +195,9 @@ Repairs, open:
   judged the repaired RTL, and no level can pass --release until the locked bench follows the rule.
 - The top's clock report (`make own-signoff`) fails at SS: the core registers arrive at 296.8 to 357.8 ps against 350
   (run record 20's layout: 296.0 to 342.7). The latest hang below two level-6 tree buffers loaded with storage gates;
-  the flow's reports show the excess from the tree stage on. The tree has to be built again (run record 21).
+  the flow's reports show the excess from the tree stage on. The tree has to be built again (run record 21). A trial
+  of the tree stage alone with the leaf limit back at 68 ps and no DC gates in its ladder read 329.8 ps at most on the
+  placement's estimate, against 342.1 with the present settings; it was not routed.
 - The top's setup margin is 1.9 ps at SS (run record 20: +10.4).
 - Neither `make signoff` of run record 21 is a whole run of one commit. The first was resumed at two flow commits. The
   second, begun on a clean checkout of 79fd2ac with an empty cache and brought to e71c56f before the top's ECO stages
