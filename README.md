@@ -226,10 +226,12 @@ The test command, which .ci/run calls:
     make ci
 
 It runs the reference model's self-test, the generated cases check, the clock-phase proof, the channel queues'
-equivalence proof with its failing case, the activity table's failing case, the four-state reset simulation of the RTL, the extra bench's runs (`make bench-extra`), the own scripts' failing cases, the channel through global placement with the flow's constraint
-checks, `signoff run --only lock,design,bench,coverage,mutants` on vmb_top, `signoff run --early` on both levels, and
-the floorplan and scan target checks with their failing cases. On a clean checkout of 97302c1 it took 12.1 minutes,
-with a top routing run sharing the machine.
+equivalence proof with its failing case, the activity table's failing case, the four-state reset simulation of the
+RTL, the extra bench's runs (`make bench-extra`), the own scripts' failing cases, the channel through global placement
+with the flow's constraint checks, `signoff run --only lock,design,bench,coverage,mutants` on vmb_top, `signoff run
+--early` on both levels, and the floorplan and scan target checks with their failing cases. `.ci/run` with an empty
+HOME on a clean checkout of aa33fc4 passed in 14.5 minutes, with a tree-stage trial and a sign-off run sharing the
+machine.
 
 | Target | What it does |
 |---|---|
@@ -252,9 +254,9 @@ Required tools: the machine's `signoff` command (the project's sign-off), OpenRO
 Icarus Verilog, SymbiYosys with Yosys-SMTBMC and Yices, KLayout's Python module, Python 3.11, and the ASAP7 platform of
 OpenROAD-flow-scripts at $FLOW_HOME. build/ is a link to a cache folder and is never committed. A clean `make signoff`
 took 389.6 minutes on 15 cores in run 14, most of it in the top's three detailed routes; the ECO stages now route only
-the changed nets. In run record 20 (15 cores) the channel reached its views in 17 minutes and the top its routed
-database in 2 hours, and the top's sign-off took 36 minutes; that run was resumed at later commits, so its whole time
-is not a figure for a clean run.
+the changed nets. In run record 21's second run (15 cores, from an empty cache, beside another run) the channel had its
+GDS after 28 minutes and the top after 3 hours 30 minutes, about 40 minutes of it waiting for memory, and the top's
+sign-off took 60 minutes.
 
 | Folder | Contents |
 |---|---|
