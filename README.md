@@ -199,6 +199,11 @@ Repairs, open:
   of the tree stage alone with the leaf limit back at 68 ps and no DC gates in its ladder read 329.8 ps at most on the
   placement's estimate, against 342.1 with the present settings; it was not routed.
 - The top's setup margin is 1.9 ps at SS (run record 20: +10.4).
+- The bank pairs' SRAMs lead their registers by 23.4 to 31.3 ps at SS and 10.0 to 24.7 ps at FF in run record 21's
+  clock reports, outside the clock plan's target of 40 to 60 ps, which the reports give and do not fail; sign-off's
+  timing passes with them.
+- The ECO's failing cases (`make flow-eco-cases`, about 100 minutes) have not run on the two-pass legalization and the
+  abstract signatures (79fd2ac, e71c56f).
 - Neither `make signoff` of run record 21 is a whole run of one commit. The first was resumed at two flow commits. The
   second, begun on a clean checkout of 79fd2ac with an empty cache and brought to e71c56f before the top's ECO stages
   (the channel's had run at 79fd2ac), gave the top's final database, GDS and runs/signoff.csv byte for byte as the
@@ -217,7 +222,8 @@ Release 1.1, open:
   against the 163 ps insertion (run record 16). Run 20's clock reports are in its run record.
 - Not gated, as candidates for a later revision: the bank pairs' copies of the replay ranges (544 flops with no load
   condition that change on 0.1% of edges) and the signature unit's T2 hashes.
-- The top's detailed routing needs about 27 GB, so two top runs cannot route side by side on a 47 GB machine.
+- The top's detailed routing needs about 28 GB and its functional hold ECO's routing about 31 GB, so two top runs
+  cannot route side by side on a 47 GB machine; in run record 21 one router was stopped while the other ran.
 
 ## Using the repository
 
