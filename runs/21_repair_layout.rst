@@ -256,3 +256,4 @@ Not yet run
 -----------
 
 `signoff run --release` has not run on the repaired design: it cannot pass while the locked bench's rows are open.
+The ECO's failing cases (``make flow-eco-cases``) have not run on 79fd2ac's and e71c56f's ECO.
