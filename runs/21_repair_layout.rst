@@ -238,7 +238,12 @@ threads, read 256.7 to 329.8 ps in its clock report (gated registers at most 329
 with 60 ps and the DC gates. The tree stage's report came 15.7 ps under the own clock report of the routed top in
 this run; the same offset, an estimate and not a run, would put the routed tree near 345 ps. The 68 ps limit brings
 back leaf slews over sign-off's 60 ps at TT (run record 20: one gate at 63.1 ps), which the clock-size stage and the
-functional hold ECO would then have to mend on the routed top. The trial was not taken further than the tree stage.
+functional hold ECO would then have to mend on the routed top. The same change was then taken through the hold, tree
+and global-route stages in the second run's cache (``make`` at 12 threads, the change not committed): 529 functional
+hold buffers (583 at 60 ps), no overflow, setup -66.1 ps after repair (-70.2 at 60 ps, on the same signature to
+replay-control path), and the global-route stage's clock report read 295.4 to 350.6 ps (gated at most 348.8)
+against 291.3 to 359.9 at 60 ps. At 60 ps the own report on the routed top came 2.1 ps under that stage's figure, so
+68 ps would leave the routed top at about 348 ps, within 350 by little; this estimate has not been routed.
 
 A second whole run
 ------------------

@@ -197,7 +197,8 @@ Repairs, open:
   (run record 20's layout: 296.0 to 342.7). The latest hang below two level-6 tree buffers loaded with storage gates;
   the flow's reports show the excess from the tree stage on. The tree has to be built again (run record 21). A trial
   of the tree stage alone with the leaf limit back at 68 ps and no DC gates in its ladder read 329.8 ps at most on the
-  placement's estimate, against 342.1 with the present settings; it was not routed.
+  placement's estimate, against 342.1 with the present settings, and at global route 350.6 against 359.9 (setup -66.1
+  against -70.2 ps, no overflow, 529 hold buffers against 583); it was not routed, and the margin it promises is small.
 - The top's setup margin is 1.9 ps at SS (run record 20: +10.4).
 - The bank pairs' SRAMs lead their registers by 23.4 to 31.3 ps at SS and 10.0 to 24.7 ps at FF in run record 21's
   clock reports, outside the clock plan's target of 40 to 60 ps, which the reports give and do not fail; sign-off's
