@@ -70,6 +70,7 @@ package vmb_scoreboard_pkg;
   entry_state_t entry_state[ENTRIES];
   logic [7:0]   entry_first[ENTRIES];
   logic [7:0]   entry_last[ENTRIES];
+  logic         entry_hole[ENTRIES];        // first + 1 is a relabel's committed stamp, left out of the range
   int           newest_entry;
 
   // Cycles that the local port stays closed after a taken cyc_advance and after lf_squash
@@ -306,8 +307,10 @@ package vmb_scoreboard_pkg;
     floor_stamp = 0;
     pass_floor = 0;
     pass_end = NEVER;
-    for (int i = 0; i < ENTRIES; i++)
+    for (int i = 0; i < ENTRIES; i++) begin
       entry_state[i] = ENTRY_FREE;
+      entry_hole[i] = 0;
+    end
     newest_entry = 0;
     squashed_stamps.delete();
     history_stamp.delete();
@@ -470,10 +473,18 @@ package vmb_scoreboard_pkg;
     note($sformatf("squash edge %0d: stamp %0d squashed, cycle %0d", edge_number, runahead_stamp,
                    committed_cycle + 8'd1));
     squashed_stamps.push_back(runahead_stamp);
-    if (label_state == SQUASHED && entry_state[newest_entry] == ENTRY_ACTIVE &&
-        runahead_stamp == entry_last[newest_entry] + 8'd1) begin
+    if (label_state == SQUASHED && entry_state[newest_entry] == ENTRY_ACTIVE) begin
+      // A range steps over a stamp only where a relabel's committed stamp fell right after its only stamp.
+      if (runahead_stamp != entry_last[newest_entry] + 8'd1) begin
+        if (entry_hole[newest_entry] || entry_last[newest_entry] != entry_first[newest_entry] ||
+            runahead_stamp != entry_first[newest_entry] + 8'd2 || committed_stamp != entry_first[newest_entry] + 8'd1)
+          fail($sformatf("squashed range %0d to %0d grows by stamp %0d, which is neither its last + 1 nor first + 2 over committed stamp %0d",
+                         entry_first[newest_entry], entry_last[newest_entry], runahead_stamp, committed_stamp));
+        entry_hole[newest_entry] = 1;
+      end
       entry_last[newest_entry] = runahead_stamp;
-      if (8'(committed_stamp - entry_first[newest_entry]) <= 8'(runahead_stamp - entry_first[newest_entry]))
+      if (8'(committed_stamp - entry_first[newest_entry]) <= 8'(runahead_stamp - entry_first[newest_entry]) &&
+          !(entry_hole[newest_entry] && committed_stamp == entry_first[newest_entry] + 8'd1))
         fail($sformatf("squashed range %0d to %0d takes in committed stamp %0d, so lines that carry it read as squashed",
                        entry_first[newest_entry], runahead_stamp, committed_stamp));
     end else begin
@@ -488,6 +499,7 @@ package vmb_scoreboard_pkg;
         entry_state[chosen] = ENTRY_ACTIVE;
         entry_first[chosen] = runahead_stamp;
         entry_last[chosen] = runahead_stamp;
+        entry_hole[chosen] = 0;
         newest_entry = chosen;
       end
     end
