@@ -5,7 +5,9 @@ The plan was reviewed before any design work by readers who had no part in it an
 plan. They worked concrete cases through it by hand and reported only faults that they could show. A second review of
 the plan added six cases (S1 to S6), the testbench found one more fault in the specification (L1), a check at the
 top's ports found one in its link-reset rule (L2) and two in its replay rules (L3 and L4). A review of those three
-repairs, by reading their documents and RTL, found only a fault of the text (L5). Every fix is in the specification,
+repairs, by reading their documents and RTL, found only a fault of the text (L5). A check at the ports later found that
+the four squash entries still ran out once the cluster advanced often, so S6's fix was replaced by one bit a stamp, and
+that change was reviewed from the requirements and the plan (`Squashed stamps`_). Every fix is in the specification,
 and each row names the test or run that covers it.
 
 First review
@@ -137,9 +139,9 @@ Each case held for the plan as written. The decisions are in :doc:`replay` and :
      - stamps: stamp_reserve
    * - S6
      - serious
-     - Ordinary mixed traffic fills an eight-entry squashed list and stops local reads
-     - Squashed stamps are kept as four ranges of consecutive stamps
-     - stamps: squash_ranges, r7_squash_burst; vmb_order_tb: squash_entries, squash_entries_sparse
+     - Ordinary mixed traffic fills an eight-entry squashed list and stops local reads. Kept as four ranges, the list still fills once the cluster advances more often than about once in 2,700 cycles, since nearly every emulated cycle is squashed and opens a range that stays in use to the end of the next pass: lf_req_ready is low for 4,134 to 10,092 of 16,384 cycles
+     - One bit a stamp, set at its squash and cleared when the stamp is allocated again, so squashes never close the local port
+     - stamps: squash_ranges, r7_squash_burst; vmb_order_tb: squash_entries, squash_entries_sparse, squash_entries_advancing; replay_pipeline with the clear at allocation off
 
 Found later
 -----------
@@ -156,8 +158,8 @@ Found later
    * - L1
      - serious
      - Squash of 12, relabel to committed stamp 14, squash of 13, squash of 15: the range 13 to 15 holds the committed stamp, and reads return older words
-     - A range grows only by the stamp right after its last, or over a relabel's committed stamp, which its hole leaves out (L4)
-     - squash run's range check; the model's self-test
+     - A relabel's committed stamp is allocated and never squashed, so its bit stays clear (S6)
+     - the model's self-test; trace pipeline_range
    * - L2
      - serious
      - The one-bit link epoch repeats after two link resets. A write of the next cycle waits in a channel-port register through two resets and, performed after the advance, is answered in the third session under a reused tag. A read queued behind a busy bank across two close resets is answered the same way. The waiting write also holds the port, so the new session's committed-cycle writes are refused as late
@@ -171,8 +173,8 @@ Found later
    * - L4
      - serious
      - One emulated cycle squashed again and again: each relabel falls between two of its squashed stamps, so it opens two ranges a pass, the four entries fill and lf_req_ready is low for 9,734 to 9,887 of 16,384 cycles
-     - The newest range grows over the relabel's committed stamp and leaves it out as a hole, so one cycle holds at most two entries
-     - replay_pipeline with the hole off and with the range rule off; the model's self-test; trace pipeline_range; vmb_order_tb: squash_entries, squash_entries_sparse
+     - No entries are kept (S6), so a cycle squashed any number of times closes the port for nothing but stamps
+     - the model's self-test; trace pipeline_range; vmb_order_tb: squash_entries, squash_entries_sparse
    * - L5
      - minor
      - The synchronized link reset rises in a half-phase cycle: the channel still offers a request at the next half edge, and the top, whose copy of link_up falls one edge later, takes it or launches a response after link_up has fallen, where the interface document said that the channel offers no request and the session table covered only the accesses held when link_up falls
@@ -245,3 +247,51 @@ reviewed the same way, by readers who had only the requirements and the plan, an
      - A response entry's word gate opened at the reservation: the word reaches the queue from the response crossbar three cycles after the entry is noted, when its gate is shut, so the entry returns a stale word with a valid response
      - The word gate follows the push from the response crossbar, decoded from the queue's fill pointer and qualified by the registered count. Only the tag fields load at the note
      - faulted copy gate_response_word_at_reservation, which fails in workload and order on the words and stamps of the responses
+
+Squashed stamps
+---------------
+
+S6's four squash entries were replaced by one bit a stamp. The changed sections of :doc:`replay` and :doc:`pipeline`
+were reviewed by a reader who had only the requirements and the plan, and who worked stamps that are squashed, freed and
+allocated again, squashes and advances at pass starts with 0 to 2 free stamps, reset, and wrap-around through the rule.
+No case broke the rule itself. Six faults were found in what the plan states around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - serious
+     - The pipeline model and its section still describe ranges, so no model run covers the bits, and the old liveness results were reached with a port that closed for entries
+     - The pipeline model keeps one bit a model stamp. A switch turns off the clear at allocation, so a stamp that is squashed, freed and relabeled as the committed stamp keeps its bit and a remote write of it is read as squashed
+     - ``make model``, with the new switch
+   * - B2
+     - minor
+     - The pipeline document still asks lf_req_ready for a free squash entry, and the scrubber's rule still frees ranges, so a bench written from it expects the port to close where the replay rules keep it open
+     - Both passages follow the bits
+     - review only
+   * - B3
+     - minor
+     - The cost of the bits is not stated. Loaded from the replay control's next state, the eight copies would take 2,048 nets across the top, where the replay state once pulled bank 0's logic away from its SRAMs
+     - Each copy forms its own next state from lf_squash, runahead_stamp, runahead_next, committed_next and stamps_step, and loads only at stamps_step behind storage gates. :doc:`pipeline` gives the registers
+     - the top's synthesis in run record 22
+   * - B4
+     - minor
+     - The lookup of a 256-bit register by the SRAM's own stamp starts only when the read data arrive, about 90 ps later in T4 than the range compares by an estimate from the kit's slow Liberty, where the top closed with a few picoseconds
+     - The address in T4 no longer waits for the class, since the slot after a write's issue slot is empty (R1). The class drives only ce, we and the data
+     - ``make proof-top-queues`` (the bank pair against release 1.0 with R1 assumed); the top's timing in run record 22
+   * - B5
+     - minor
+     - An advance closes the local port for at least seven takes, so with an advance every A cycles the local port takes at most 1 - 7/A accesses a cycle, which the plan does not state against the three accesses a cycle of the requirements
+     - Stated in Cost of an advance and a squash. The drain is decision 2 and is not changed here
+     - the workload's accesses per cycle in sign-off; squash_entries_advancing prints its rate
+   * - B6
+     - minor
+     - The stamp budget counts 8,192 cycles, but the stamps in use reach back to the pass_floor of the pass before, up to two emulated cycles more
+     - The budget is given as (8,192 + 2A)(1/A + 1/S) + 3 of at most 254 stamps, with examples
+     - review only

@@ -185,7 +185,7 @@ credit_above            4      every edge   credit above 0, 1, 2 and 3, so the c
 ======================= ====== ============ ======================================================================
 
 lf_req_ready is loaded at every edge with the replay control's conditions for the next cycle (reset and initialization
-over, no pending advance, at least two free stamps and one free squash entry) and taken_next + lf_req_ready < 14,
+over, no pending advance, at least two free stamps) and taken_next + lf_req_ready < 14,
 where taken_next adds the access in T0 and subtracts those granted at the last edge, and lf_req_ready stands for the
 access that may be taken at this edge. lf_req_valid therefore drives only t0_valid, and the T0 fields load whenever
 ready is high. When no request comes, ready may stay low for one more cycle near a full queue. In steady traffic
@@ -198,8 +198,8 @@ The replay control forms these conditions, and apply, from registers. The drain 
 zero, and each channel's committed-cycle write in T0) are registered from the next state. The committed-cycle compare of
 a channel is made against both committed_cycle and committed_cycle + 1, and apply selects one. The registered
 distances floor_stamp - next_stamp and pass_floor - next_stamp give the reserve test for 0, 1 and 2 stamps taken at
-this edge, and the number that the edge takes (a squash or an advance, and a relabel) selects one. A free squash
-entry follows from the range states, the pass end and the squash alone. Apply is then a few gates from flip-flops, and
+this edge, and the number that the edge takes (a squash or an advance, and a relabel) selects one. Apply is then a few
+gates from flip-flops, and
 so is the signature clear that it drives.
 
 The output register loads when it is empty or its response is taken at this edge, from the skid register if that holds
@@ -410,8 +410,8 @@ t4_port            6      every edge      issue port of the access, one-hot (cha
 t4 fields          76     every edge      write, refused, row, word, own stamp, committed-write flag, squashed bit
 rsp_valid, dest    7      every edge      a response leaves T4, and its issue port
 rsp fields         65     every edge      word, stamp, committed-write flag
-replay copy        88     every edge      runahead_stamp, committed_stamp, range_live, range_first, range_last,
-                                          range_hole
+replay copy        16     every edge      runahead_stamp, committed_stamp
+stamp_squashed     256    stamps_step     one bit a stamp, squashed_stamps of :doc:`replay`
 access_scrub       1      every edge      the scrubber's issue slot (the bank pair's scrubber grant delayed)
 scrub_issue_row    8      scrubber grant  scrub_row at the bank pair's own scrubber grant
 init_write         1      every edge      the initialization pass runs
@@ -420,21 +420,22 @@ init_row           8      every edge      row of the initialization pass
 
 Each bank pair keeps its own copy of the replay state that T4 reads. The copy is loaded at every edge from the values
 that the replay control's registers load at that edge, and resets to the same values, so it changes at exactly the
-edges that :doc:`replay` gives. The T4 logic then takes no input from across the die. Each range's wrap flag (first
-above last) and its hole stamp (first + 1) are formed from the copy in T4, where they settle during the SRAM access
-time, rather than ahead of the copy, where they would lengthen the replay control's next-state paths. The hole's
-equality compare is shallower than the range compares beside it and adds one gate to the class. The local write's
+edges that :doc:`replay` gives. The T4 logic then takes no input from across the die. The copy of squashed_stamps
+sets the bit of runahead_stamp when lf_squash is high and clears the bits of runahead_next and committed_next. It
+loads only at stamps_step (a squash, an advance or a pass start), behind clock gates of at most 20 flops, and resets
+to all clear. The class looks up the bit of the next slot's stamp with a 256-to-1 select on the read data. The local write's
 suppression test uses the squashed bit and the copy of runahead_stamp, so the enables are still held low from edge
 r + 5.
 
 In T3 the SRAM pins take the read of the granted access (ce high, we low, the access's row, or scrub_issue_row for a
 scrubber step). No port is granted in a scrubber slot, so the access row is zero there and is ORed with the masked
 scrub_issue_row instead of passing a select. A refused access makes no SRAM operation. In T4 both SRAMs' read data,
-which exists only after a read, give the next slot's stamp. Its class (run-ahead, squashed in one of the four ranges
-outside its hole, else committed) chooses the action of the line-versions table in :doc:`replay`, and the new entries
-drive the SRAM pins with ce and we high, so the write is captured at the end of T4. The new current entry for a
-committed class and for any other class are formed in parallel from the read data, so the class drives only the last
-select. The arbiter has left that edge's read slot empty. During the initialization pass both SRAMs of every bank pair
+which exists only after a read, give the next slot's stamp. Its class (run-ahead, squashed by its bit, else committed)
+chooses the action of the line-versions table in :doc:`replay`, and the new entries drive the SRAM pins with ce and we
+high, so the write is captured at the end of T4. The new current entry for a committed class and for any other class
+are formed in parallel from the read data, so the class drives only the last select. The arbiter has left that edge's
+read slot empty (R1), so the address in T4 is the access's row whenever a write or a scrubber step is there, and the
+class reaches only ce, we and the data. During the initialization pass both SRAMs of every bank pair
 write (0, 0) at init_row in every cycle. Every bank pair counts init_row itself, from the same reset and in the same
 cycles as the replay control's counter. No access is issued during the pass, so the new entries that the T4 logic forms
 from the crossbar's zero payload and committed_stamp 0 are written unchanged.

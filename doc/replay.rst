@@ -43,8 +43,7 @@ next_stamp          8                  The next stamp to be allocated
 floor_stamp         8                  The oldest stamp that a line may still carry
 pass_floor          8                  Value that floor_stamp takes at the end of the scrub pass now running
 label_state         2                  normal, squashed or relabeled (see `Stamp allocation`_)
-squash entry 0 to 3 4 x 19             First and last stamp, state (free, active, draining) and hole of a range
-newest_entry        2                  The entry written by the latest squash
+squashed_stamps     256                One bit a stamp, set at the stamp's squash (see `Squashed stamps`_)
 signature0, 1       2 x 256            Read signatures of the run-ahead cycle, indexed by H0 and H1
 active_seed         16                 Hash seed in use since the last clearing of the signatures
 advance_pending     1                  A cyc_advance has been taken and is neither applied nor cancelled
@@ -69,8 +68,7 @@ Stamp classes
 At T4 the stamp of the line's next slot is classified:
 
 - run-ahead, when it equals runahead_stamp;
-- squashed, when it lies in the range of an entry that is active or draining, that is when
-  (s - first) mod 256 <= (last - first) mod 256, and is not that entry's hole (s = first + 1 with the hole bit set);
+- squashed, when its bit in squashed_stamps is set;
 - committed otherwise.
 
 The run-ahead test comes first. The current slot's stamp is never classified. The current slot always holds a committed
@@ -175,7 +173,7 @@ Edge or cycle Effect
 ============= ===================================================================================================
 cycle l       W hits. Hits in a cycle in which lf_squash is already high are ignored, so every squash has one hit.
 edge l + 1    The squash register is loaded. lf_squash is high in cycle l + 1.
-edge l + 2    The squash edge. The old runahead_stamp becomes squashed (see `Squashed ranges`_), runahead_stamp
+edge l + 2    The squash edge. The old runahead_stamp becomes squashed (see `Squashed stamps`_), runahead_stamp
               takes next_stamp, next_stamp advances, label_state becomes squashed, both signatures are cleared,
               active_seed takes the configured seed, and a pending advance is cancelled. sq_valid is raised to every
               channel whose link is up, with sq_cycle = committed_cycle + 1.
@@ -278,32 +276,24 @@ up the free stamps and leave the cluster unable to finish the cycle. We found th
   committed_stamp otherwise (the older of the two).
 - At the end of the pass, floor_stamp takes pass_floor.
 
-Squashed ranges
+Squashed stamps
 ---------------
 
-Squashed stamps are kept as up to four ranges. The squashes of one emulated cycle within one pass extend one range
-(decisions 6 and 8).
+Each of the 256 stamps has a bit in squashed_stamps.
 
-- At a squash, when label_state is squashed and entry newest_entry is active, the entry's last stamp takes the squashed
-  stamp, and its hole bit is set if the squashed stamp is not its last stamp + 1.
-  Otherwise a free entry becomes active with first = last = the squashed stamp and a clear hole bit, and newest_entry
-  points at it. The lowest free entry is used.
-- At the start of a scrub pass, every active entry becomes draining.
-- At the end of a pass, every draining entry becomes free.
-- lf_req_ready is low while no entry is free. A squash therefore always finds an entry, by the argument given for the
-  stamps.
+- At a squash edge, the bit of the squashed stamp (the old runahead_stamp) is set.
+- At every edge, the bits of the stamps that become runahead_stamp and committed_stamp are cleared. This clears every
+  stamp that a squash, an advance or a relabel allocates, and leaves the bits of the stamps in use unchanged, because
+  the run-ahead and committed stamps are never squashed.
 
-With label_state squashed and the newest entry active, the last event among squashes, advances and relabels was the
-squash that wrote that entry, and no pass has started since. That squash made the run-ahead stamp next_stamp, which
-was the entry's last stamp + 1 unless a relabel allocated a stamp between the two. A relabel happens only at a pass
-start, which would have drained any entry opened before it, so the entry was opened by that same squash and holds one
-stamp. The squashed stamp is therefore last + 1, or first + 2 with first + 1 the committed stamp of that relabel, so an
-entry gets at most one hole and it is always first + 1. The hole is a committed label, and lines that carry it stay
-committed after the next relabel moves committed_stamp on, until the entry drains.
+A stamp therefore stays squashed from its squash until it is allocated again. It is freed one to two passes after its
+squash, when floor_stamp passes it, and a free stamp is carried by no line and by no write in flight that can still be
+performed. Its bit is thus read only while lines may carry its squashed version. Those lines are restored by the pass
+that starts after the squash: its writes that had reached T4 before the squash edge were performed before that pass
+began, later ones were not written, and every step of the pass rewrote the lines that carried it.
 
-A stamp leaves the squashed class only when no line carries it. Its writes that had reached T4 before its squash edge
-were performed before the pass that drains it began, later ones were not written, and every step of that pass restored
-the lines that carried it.
+The bits do not depend on the order of squashes, advances and relabels, so every emulated cycle may be squashed any
+number of times, and the relabel's committed stamp is never taken in, because it is allocated and never squashed.
 
 Scrubber
 --------
@@ -317,7 +307,7 @@ cycles.
 - A pass starts at the edge that begins the issue slot of bank pair 0's row 0 step.
 - It ends at the edge that ends the T4 of bank pair 7's row 255 step, where that step's write is captured.
 - A pass ends at the edge at which the next one starts, since bank pair 7's last T4 ends where bank pair 0's first issue
-  slot begins. The end acts first, so a range is freed only after a whole pass that began after its squash.
+  slot begins. The end acts first, so a squashed stamp is freed only after a whole pass that began after its squash.
 - When a squash or an advance takes effect at the edge at which a pass starts, it is taken first, and the pass start
   then acts on the new state.
 
@@ -330,7 +320,7 @@ lf_req_ready is high in a cycle only when all of these hold in it:
 
 - the core reset and the initialization pass are over;
 - advance_pending is clear;
-- free_stamps >= 2 and at least one squash entry is free;
+- free_stamps >= 2;
 - the local request queue has room.
 
 lf_squash is high for exactly the one cycle before each squash edge.
@@ -371,7 +361,7 @@ runahead_stamp               1
 next_stamp                   2
 pass_floor                   0
 label_state                  normal
-squash entries               free
+squashed_stamps              clear
 signatures                   clear
 advance_pending              0
 scrub_row, slot_count        0
@@ -399,30 +389,40 @@ Decisions
 5  A squash can move the run-ahead stamp onto a stamp that  Reserve of two free stamps for the local port and one for an
    lines still carry                                        advance, and the relabel at a pass start, which the reserve alone
                                                             would have left in a deadlock
-6  Mixed traffic fills the squashed list                    Ranges of consecutive squashed stamps, split at each pass start, in
-                                                            four entries
+6  Mixed traffic fills the squashed list                    One bit a stamp, set at its squash and cleared when the stamp is
+                                                            allocated again (`Squashed stamps`_), so no list can fill
 7  A local write held in its queue past the reuse of its    A squashed bit that every squash edge from the take to the grant
    stamp is written as a version of a later cycle           sets, beside the compare of the own stamp at T4 (`Squashed bit`_)
-8  One cycle squashed again after each relabel opens two    The newest range grows over the relabel's committed stamp and
-   ranges a pass and fills the four entries                 leaves it out as a hole (`Squashed ranges`_)
+8  A relabel's committed stamp falls among the squashed     Decision 6 covers it: the relabel allocates that stamp, which is
+   stamps of one emulated cycle                             never squashed
 == ======================================================== =================================================================
 
 Cost of an advance and a squash
 -------------------------------
 
 An advance closes the local port from the cycle after the pulse until the drain ends, that is until the last access of
-the cycle has left T5. An access taken just before the pulse can wait in its queue, so the closed time depends on the
-traffic. A squash costs the block only the lf_squash cycle. The cluster then replays the cycle.
+the cycle has left T5. An access taken at the pulse edge leaves T5 five cycles later, so the port loses at least seven
+takes, and with an advance every A cycles the local port takes at most 1 - 7/A accesses a cycle. An access taken just
+before the pulse can wait in its queue, so the closed time depends on the traffic. A squash costs the block only the
+lf_squash cycle. The cluster then replays the cycle.
 
-The port also closes when the stamps or the squash entries run out. With the scrubber at one slot in sixteen, a stamp
-returns to the free ones at most two passes (8,192 cycles) after it stops being the committed or run-ahead stamp, so the
-port never closes for stamps while fewer than about 250 stamps are allocated in 8,192 cycles (one in 32 cycles).
+The port also closes when the stamps run out. With the scrubber at one slot in sixteen, a stamp returns to the free
+ones at most two passes after it stops being the committed or run-ahead stamp. Just before a pass end, the stamps in
+use run from the pass_floor of the pass before, so they cover 8,192 cycles and up to two emulated cycles. With an
+advance every A cycles and a squash every S cycles, about (8,192 + 2A)(1/A + 1/S) + 3 stamps are in use, the three
+being a relabel in each of two passes and the run-ahead stamp. The port stays open for stamps while this is at most
+254:
 
-A range is opened by the first squash of an emulated cycle in a pass, stays active to the end of that pass and drains
-through the next. Entries in use are therefore the ranges opened in the pass now running and in the one before it, and
-the port never closes for entries while at most three ranges are opened in any two consecutive passes. One emulated
-cycle that is squashed again and again without an advance holds two entries. A fourth range opened within two passes
-closes the port until the older of them ends.
+========== ========== ============= ================
+A (cycles) S (cycles) Stamps in use Port
+========== ========== ============= ================
+100        70         about 207     open
+300        100        about 120     open
+100        48         about 259     closes for stamps
+========== ========== ============= ================
+
+Squashed stamps take no entry of a list, so squashes close the port for no other reason, whatever the number of
+emulated cycles that are squashed.
 
 Model checking
 --------------

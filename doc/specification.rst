@@ -230,9 +230,8 @@ What stays ungated:
   head outputs alone. Each queue is proved equal to its release 1.0 module at the ports (``make proof-channel-queues``
   and ``make proof-top-queues``).
 - The local port's request and response registers, which load on 92 to 100% of core edges in the workload.
-- Groups with no load condition: the bank pairs' copies of the replay ranges (544 flops that change on 0.1% of core
-  edges) and the signature unit's T2 hashes (four groups of 16 flops). Each would need a new enable, which this
-  revision does not add. The local queue's squashed bits (14 flops) are not gated either, because a squash must set
+- Groups with no load condition: the signature unit's T2 hashes (four groups of 16 flops). They would need a new
+  enable, which this revision does not add. The local queue's squashed bits (14 flops) are not gated either, because a squash must set
   them in entries whose payload gate is shut.
 - The divider and its gates, phy_clk and the SRAM clock pins.
 

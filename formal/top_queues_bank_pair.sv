@@ -4,6 +4,7 @@ module top_queues_bank_pair
 #(
   parameter int RANGES = 4,
   localparam int PORTS = CHANNELS + 2,
+  localparam int STAMPS = 1 << STAMP_W,
   localparam int FIELDS_W = 2 + ROW_W + DATA_W + STAMP_W + 1
 )(
   (* gclk *) input logic                  formal_clk,
@@ -21,15 +22,15 @@ module top_queues_bank_pair
   input  logic [STAMP_W-1:0]              committed_next,
   input  logic [RANGES-1:0]               range_live_next,
   input  logic [RANGES-1:0][STAMP_W-1:0]  range_first_next,
-  input  logic [RANGES-1:0][STAMP_W-1:0]  range_last_next
+  input  logic [RANGES-1:0][STAMP_W-1:0]  range_last_next,
+  input  logic                            squash_edge,
+  input  logic                            stamps_step
 );
 
-  // The release has no squashed bit and no hole, so both are held clear here.
+  // The release has no squashed bit, so it is held clear here.
   logic                                   access_squashed;
-  logic [RANGES-1:0]                      range_hole_next;
 
   assign access_squashed = 1'b0;
-  assign range_hole_next = '0;
 
   logic clk = 1'b0;
   logic started = 1'b0;
@@ -84,9 +85,7 @@ module top_queues_bank_pair
     .rsp_counted     (rsp_counted[0])
   );
 
-  vmb_bank_pair #(
-    .RANGES(RANGES)
-  ) u_gated (
+  vmb_bank_pair u_gated (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (1'b0),
@@ -102,16 +101,44 @@ module top_queues_bank_pair
     .scrub_row       (scrub_row),
     .runahead_next   (runahead_next),
     .committed_next  (committed_next),
-    .range_live_next (range_live_next),
-    .range_first_next(range_first_next),
-    .range_last_next (range_last_next),
-    .range_hole_next (range_hole_next),
+    .squash_edge     (squash_edge),
+    .stamps_step     (stamps_step),
     .rsp_valid       (rsp_valid[1]),
     .rsp_destination (rsp_destination[1]),
     .rsp_data        (rsp_data[1]),
     .rsp_stamp       (rsp_stamp[1]),
     .rsp_counted     (rsp_counted[1])
   );
+
+  // STAMP CLASSES
+  // The release keeps squashed stamps as ranges and the design as one bit a stamp. Both are held to the same set of
+  // squashed stamps, so the proof covers the gated registers and the T4 logic around the class.
+  logic [STAMPS-1:0] release_squashed;
+
+  for (genvar s = 0; s < STAMPS; s++) begin : g_release_squashed
+    logic [RANGES-1:0] in_range;
+
+    for (genvar i = 0; i < RANGES; i++) begin : g_range
+      assign in_range[i] = u_release.range_live[i]
+                           && (u_release.range_wrap[i]
+                               ? STAMP_W'(s) >= u_release.range_first[i] || STAMP_W'(s) <= u_release.range_last[i]
+                               : STAMP_W'(s) >= u_release.range_first[i] && STAMP_W'(s) <= u_release.range_last[i]);
+    end
+
+    assign release_squashed[s] = |in_range;
+  end
+
+  always @(*) begin
+    assume (u_gated.stamp_squashed == release_squashed);
+  end
+
+  // SLOTS
+  // The arbiters leave the slot after a write's or a scrubber step's issue slot empty (R1).
+  always @(*) begin
+    if (u_release.t4_read && (u_release.t4_write || u_release.t4_scrub)) begin
+      assume (!u_release.t3_read);
+    end
+  end
 
   // SRAM CUT
   // Both versions read the same words. Equal pins then keep two real SRAMs of equal contents equal.
@@ -147,11 +174,9 @@ module top_queues_bank_pair
   assign gated_fields = {u_gated.t4_write, u_gated.t4_refused, u_gated.t4_row, u_gated.t4_data, u_gated.t4_stamp,
                          u_gated.t4_counted};
 
-  assign same_state = !u_gated.t4_squashed && u_gated.range_hole == '0
+  assign same_state = !u_gated.t4_squashed
                       && u_gated.runahead_stamp == u_release.runahead_stamp
                       && u_gated.committed_stamp == u_release.committed_stamp
-                      && u_gated.range_live == u_release.range_live && u_gated.range_first == u_release.range_first
-                      && u_gated.range_last == u_release.range_last
                       && u_gated.access_scrub == u_release.access_scrub
                       && u_gated.scrub_issue_row == u_release.scrub_issue_row
                       && u_gated.init_write == u_release.init_write && u_gated.init_row == u_release.init_row

@@ -2,8 +2,8 @@
 module vmb_bank_pair
   import vmb_pkg::*;
 #(
-  parameter int RANGES = 4,
-  localparam int PORTS = CHANNELS + 2
+  localparam int PORTS = CHANNELS + 2,
+  localparam int STAMPS = 1 << STAMP_W
 )(
   input  logic                            clk,
   input  logic                            rst_n,
@@ -26,10 +26,8 @@ module vmb_bank_pair
   // REPLAY STATE, AS LOADED AT THIS EDGE
   input  logic [STAMP_W-1:0]              runahead_next,
   input  logic [STAMP_W-1:0]              committed_next,
-  input  logic [RANGES-1:0]               range_live_next,    // active or draining
-  input  logic [RANGES-1:0][STAMP_W-1:0]  range_first_next,
-  input  logic [RANGES-1:0][STAMP_W-1:0]  range_last_next,
-  input  logic [RANGES-1:0]               range_hole_next,
+  input  logic                            squash_edge,        // runahead_stamp is squashed at this edge
+  input  logic                            stamps_step,        // stamp_squashed may change at this edge
 
   // RESPONSE, END OF T4
   output logic                            rsp_valid,
@@ -42,12 +40,9 @@ module vmb_bank_pair
   // REPLAY STATE COPY
   logic [STAMP_W-1:0]   runahead_stamp;
   logic [STAMP_W-1:0]   committed_stamp;
-  logic [RANGES-1:0]    range_live;
-  logic [RANGES-1:0]    range_wrap;         // the range runs through 255
-  logic [RANGES-1:0]    range_hole;         // first + 1 is left out of the range
-  logic [RANGES-1:0][STAMP_W-1:0] hole_stamp;
-  logic [RANGES-1:0][STAMP_W-1:0] range_first;
-  logic [RANGES-1:0][STAMP_W-1:0] range_last;
+  logic [STAMPS-1:0]    stamp_squashed;     // one bit a stamp
+  logic [STAMPS-1:0]    stamp_squashed_d;
+  logic                 stamp_squashed_load;
 
   // SCRUBBER AND INITIALIZATION COPY
   logic                 access_scrub;       // the scrubber's issue slot
@@ -100,10 +95,9 @@ module vmb_bank_pair
   logic                 take_current;       // current becomes the old next entry
   logic                 write_current;
   logic                 write_next;
+  logic                 t4_modify;          // a read-modify-write is in T4, so T3 is empty (R1)
   logic [ENTRY_W-1:0]   new_current;
   logic [ENTRY_W-1:0]   new_next;
-  logic [RANGES-1:0]    in_range;
-  logic [RANGES-1:0]    in_hole;
 
   // REPLAY STATE COPY
   // The copy loads at the same edges and from the same values as the replay control's own registers, so it always
@@ -112,26 +106,33 @@ module vmb_bank_pair
     if (!rst_n) begin
       runahead_stamp <= 8'd1;
       committed_stamp <= '0;
-      range_live <= '0;
     end else begin
       runahead_stamp <= runahead_next;
       committed_stamp <= committed_next;
-      range_live <= range_live_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    range_first <= range_first_next;
-    range_last <= range_last_next;
-    range_hole <= range_hole_next;
+  // SQUASHED STAMPS
+  // A squash sets its stamp's bit, and every stamp that an edge allocates is cleared as it becomes runahead_next or
+  // committed_next. A free stamp keeps its bit until then, which no line or performed write can observe.
+  always_comb begin
+    for (int i = 0; i < STAMPS; i++) begin
+      stamp_squashed_d[i] = rst_n && (stamp_squashed[i] || (squash_edge && runahead_stamp == STAMP_W'(i)))
+                            && runahead_next != STAMP_W'(i) && committed_next != STAMP_W'(i);
+    end
   end
 
-  // The wrap compare and the hole's stamp are made here from the copy rather than before it, because the copy's
-  // inputs arrive late and these have the SRAM access time to settle.
-  for (genvar i = 0; i < RANGES; i++) begin : g_wrap
-    assign range_wrap[i] = range_first[i] > range_last[i];
-    assign hole_stamp[i] = range_first[i] + 1'b1;
-  end
+  assign stamp_squashed_load = stamps_step || !rst_n;
+
+  vmb_gated_register #(
+    .WIDTH(STAMPS)
+  ) u_stamp_squashed (
+    .clk        (clk),
+    .enable     (stamp_squashed_load),
+    .test_enable(scan_en),
+    .d          (stamp_squashed_d),
+    .q          (stamp_squashed)
+  );
 
   // SCRUBBER AND INITIALIZATION COPY
   // Each bank pair runs its own copy of the initialization counter and takes its own scrubber row, so the pass and
@@ -198,21 +199,8 @@ module vmb_bank_pair
   assign next_stamp = next_read_data[DATA_W +: STAMP_W];
   assign next_word = next_read_data[DATA_W-1:0];
 
-  // A range runs upward from first to last and may wrap through 255. The equality of the hole is shallower than the
-  // range compares beside it, so it adds one gate to the class.
-  always_comb begin
-    for (int i = 0; i < RANGES; i++) begin
-      in_hole[i] = range_hole[i] && next_stamp == hole_stamp[i];
-      if (!range_wrap[i]) begin
-        in_range[i] = range_live[i] && !in_hole[i] && next_stamp >= range_first[i] && next_stamp <= range_last[i];
-      end else begin
-        in_range[i] = range_live[i] && !in_hole[i] && (next_stamp >= range_first[i] || next_stamp <= range_last[i]);
-      end
-    end
-  end
-
   assign next_runahead = next_stamp == runahead_stamp;
-  assign next_squashed = !next_runahead && |in_range;
+  assign next_squashed = !next_runahead && stamp_squashed[next_stamp];
   assign next_committed = !next_runahead && !next_squashed;
 
   // LINE VERSIONS
@@ -255,37 +243,27 @@ module vmb_bank_pair
   assign current_write_data = new_current;
   assign next_write_data = new_next;
 
-  always_comb begin
-    if (init_write) begin
-      current_enable = 1'b1;
-      current_write = 1'b1;
-      current_address = init_row;
-    end else if (write_current) begin
-      current_enable = 1'b1;
-      current_write = 1'b1;
-      current_address = t4_row;
-    end else begin
-      current_enable = t3_read;
-      current_write = 1'b0;
-      current_address = t3_row;
-    end
-  end
+  // The address follows the access in T4 whether or not the class writes it, so the class reaches only the enables
+  // and the data. The slot after a write's issue slot is empty, so t3_read is low whenever t4_modify is high.
+  assign t4_modify = t4_read && (t4_write || t4_scrub);
 
   always_comb begin
     if (init_write) begin
-      next_enable = 1'b1;
-      next_write = 1'b1;
+      current_address = init_row;
       next_address = init_row;
-    end else if (write_next) begin
-      next_enable = 1'b1;
-      next_write = 1'b1;
+    end else if (t4_modify) begin
+      current_address = t4_row;
       next_address = t4_row;
     end else begin
-      next_enable = t3_read;
-      next_write = 1'b0;
+      current_address = t3_row;
       next_address = t3_row;
     end
   end
+
+  assign current_enable = init_write || write_current || t3_read;
+  assign current_write = init_write || write_current;
+  assign next_enable = init_write || write_next || t3_read;
+  assign next_write = init_write || write_next;
 
   vmb_sram u_current (
     .clk       (clk),

@@ -1,8 +1,7 @@
-// Stamps, squash, advance, squashed ranges, scrubber position and the initialization pass.
+// Stamps, squash, advance, squashed bits, scrubber position and the initialization pass.
 module vmb_replay_control
   import vmb_pkg::*;
 #(
-  parameter int RANGES = 4,
   parameter int LOCAL_COUNT_W = 5,
   parameter int REMOTE_COUNT_W = 6
 )(
@@ -33,15 +32,9 @@ module vmb_replay_control
   output logic [STAMP_W-1:0]              committed_stamp,
   output logic [STAMP_W-1:0]              runahead_stamp,
   output logic [CYCLE_W-1:0]              squash_cycle,
-  output logic [RANGES-1:0]               range_live,
-  output logic [RANGES-1:0][STAMP_W-1:0]  range_first,
-  output logic [RANGES-1:0][STAMP_W-1:0]  range_last,
   output logic [STAMP_W-1:0]              committed_next,   // the values loaded at this edge, for the bank pairs' copies
   output logic [STAMP_W-1:0]              runahead_next,
-  output logic [RANGES-1:0]               range_live_next,
-  output logic [RANGES-1:0][STAMP_W-1:0]  range_first_next,
-  output logic [RANGES-1:0][STAMP_W-1:0]  range_last_next,
-  output logic [RANGES-1:0]               range_hole_next,
+  output logic                            stamps_step,      // a squash, an advance or a pass start acts at this edge
 
   // SCRUBBER AND INITIALIZATION
   output logic [BANKS-1:0]                scrub_slot,       // the bank's scrubber is granted at this edge
@@ -53,20 +46,11 @@ module vmb_replay_control
   localparam logic [1:0] LABEL_SQUASHED = 2'd1;
   localparam logic [1:0] LABEL_RELABELED = 2'd2;
 
-  localparam logic [1:0] RANGE_FREE = 2'd0;
-  localparam logic [1:0] RANGE_ACTIVE = 2'd1;
-  localparam logic [1:0] RANGE_DRAINING = 2'd2;
-
-  localparam int RANGE_INDEX_W = $clog2(RANGES);
-
   // STATE
   logic [STAMP_W-1:0]                  next_stamp;
   logic [STAMP_W-1:0]                  floor_stamp;
   logic [STAMP_W-1:0]                  pass_floor;
   logic [1:0]                          label_state;
-  logic [RANGES-1:0][1:0]              range_state;
-  logic [RANGES-1:0]                   range_hole;       // first + 1 is a relabel's committed stamp, not squashed
-  logic [RANGE_INDEX_W-1:0]            newest_entry;
   logic                                advance_pending;
   logic [ROW_W-1:0]                    init_row;
   logic [3:0]                          slot_count;
@@ -94,14 +78,7 @@ module vmb_replay_control
   logic [STAMP_W-1:0]                  floor_d;
   logic [STAMP_W-1:0]                  pass_floor_d;
   logic [1:0]                          label_d;
-  logic [RANGES-1:0][1:0]              range_state_d;
-  logic [RANGES-1:0][STAMP_W-1:0]      range_first_d;
-  logic [RANGES-1:0][STAMP_W-1:0]      range_last_d;
-  logic [RANGES-1:0]                   range_hole_d;
-  logic [RANGE_INDEX_W-1:0]            newest_d;
   logic                                pending_d;
-  logic [RANGE_INDEX_W-1:0]            free_entry;
-  logic                                any_free_d;
   logic [STAMP_W-1:0]                  free_stamps_d;
   logic                                init_running_d;
   logic [3:0]                          slot_count_d;
@@ -110,16 +87,12 @@ module vmb_replay_control
   logic [LOCAL_COUNT_W-1:0]            local_leave_count;
   logic [LOCAL_COUNT_W-1:0]            local_count_d;
   logic [REMOTE_COUNT_W-1:0]           remote_count_d;
-  logic                                extend;           // a squash extends the newest range
-  logic                                next_in_range;    // the squashed stamp follows the newest range's last
   logic [STAMP_W-1:0]                  free_base;        // floor_d - next_stamp
   logic                                step_one;         // next_stamp moves by the squash or the advance
   logic                                relabel;
   logic [1:0]                          label_step;
   logic [2:0]                          stamps_left;      // free_base - k >= 2, for k = 0, 1, 2
   logic                                stamps_open;
-  logic [RANGES-1:0]                   free_after_end;
-  logic [RANGES-1:0]                   allocated;
 
   // EVENTS
   assign squash_edge = lf_squash;
@@ -152,15 +125,6 @@ module vmb_replay_control
   assign clear_signatures = squash_edge || apply;
   assign load_seed = clear_signatures || (init_running && init_row == '1);
 
-  always_comb begin
-    free_entry = '0;
-    for (int i = RANGES - 1; i >= 0; i--) begin
-      if (range_state[i] == RANGE_FREE) begin
-        free_entry = RANGE_INDEX_W'(i);
-      end
-    end
-  end
-
   // A squash or an advance is taken first, then a pass start acts on the new state.
   always_comb begin
     cycle_d = committed_cycle;
@@ -170,27 +134,10 @@ module vmb_replay_control
     floor_d = floor_stamp;
     pass_floor_d = pass_floor;
     label_d = label_state;
-    range_state_d = range_state;
-    range_first_d = range_first;
-    range_last_d = range_last;
-    range_hole_d = range_hole;
-    newest_d = newest_entry;
     pending_d = advance_pending;
 
     // SQUASH OR ADVANCE
     if (squash_edge) begin
-      // A cycle squashed again within a pass extends its range. The stamp skipped is the committed stamp of a relabel
-      // that fell between the range's only stamp and this one, and the hole keeps it out of the range.
-      if (extend) begin
-        range_last_d[newest_entry] = runahead_stamp;
-        range_hole_d[newest_entry] = range_hole[newest_entry] || !next_in_range;
-      end else begin
-        range_state_d[free_entry] = RANGE_ACTIVE;
-        range_first_d[free_entry] = runahead_stamp;
-        range_last_d[free_entry] = runahead_stamp;
-        range_hole_d[free_entry] = 1'b0;
-        newest_d = free_entry;
-      end
       runahead_d = next_stamp;
       next_d = next_stamp + 1'b1;
       label_d = LABEL_SQUASHED;
@@ -210,11 +157,6 @@ module vmb_replay_control
     // A pass ends at the edge at which the next one starts, and the end acts first.
     if (pass_end) begin
       floor_d = pass_floor;
-      for (int i = 0; i < RANGES; i++) begin
-        if (range_state_d[i] == RANGE_DRAINING) begin
-          range_state_d[i] = RANGE_FREE;
-        end
-      end
     end
 
     // PASS START
@@ -225,18 +167,6 @@ module vmb_replay_control
         label_d = LABEL_RELABELED;
       end
       pass_floor_d = label_d == LABEL_RELABELED ? runahead_d : committed_d;
-      for (int i = 0; i < RANGES; i++) begin
-        if (range_state_d[i] == RANGE_ACTIVE) begin
-          range_state_d[i] = RANGE_DRAINING;
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    any_free_d = 1'b0;
-    for (int i = 0; i < RANGES; i++) begin
-      any_free_d = any_free_d || range_state_d[i] == RANGE_FREE;
     end
   end
 
@@ -244,9 +174,8 @@ module vmb_replay_control
   assign init_running_d = init_running && init_row != '1;
 
   // LOCAL PORT OPENING
-  // This repeats the reserve test on free_stamps_d and any_free_d of the block above, but from registers: the stamps
-  // that the edge allocates (a squash or an advance, and a relabel) select one of three compares made on the floor
-  // distance, and the range entries follow from the squash alone.
+  // This repeats the reserve test on free_stamps_d of the block above, but from registers: the stamps that the edge
+  // allocates (a squash or an advance, and a relabel) select one of three compares made on the floor distance.
   assign free_base = pass_end ? pass_free_q : free_q;
   assign step_one = squash_edge || apply;
   assign relabel = pass_start && (squash_edge || (!apply && label_state == LABEL_SQUASHED))
@@ -258,16 +187,9 @@ module vmb_replay_control
   end
 
   assign stamps_open = stamps_left[label_step];
-  assign extend = label_state == LABEL_SQUASHED && range_state[newest_entry] == RANGE_ACTIVE;
-  assign next_in_range = runahead_stamp == range_last[newest_entry] + 1'b1;
-
-  for (genvar i = 0; i < RANGES; i++) begin : g_free_after_end
-    assign free_after_end[i] = range_state[i] == RANGE_FREE || (pass_end && range_state[i] == RANGE_DRAINING);
-    assign allocated[i] = squash_edge && !extend && free_entry == RANGE_INDEX_W'(i);
-  end
 
   // PORTS
-  assign local_open = !init_running_d && !pending_d && stamps_open && |(free_after_end & ~allocated);
+  assign local_open = !init_running_d && !pending_d && stamps_open;
   assign remote_open = !init_running;
 
   // REGISTERS
@@ -280,8 +202,6 @@ module vmb_replay_control
       floor_stamp <= '0;
       pass_floor <= '0;
       label_state <= LABEL_NORMAL;
-      range_state <= '0;
-      newest_entry <= '0;
       advance_pending <= 1'b0;
       lf_squash <= 1'b0;
     end else begin
@@ -292,31 +212,15 @@ module vmb_replay_control
       floor_stamp <= floor_d;
       pass_floor <= pass_floor_d;
       label_state <= label_d;
-      range_state <= range_state_d;
-      newest_entry <= newest_d;
       advance_pending <= pending_d;
       lf_squash <= hit && !lf_squash && !init_running;
     end
   end
 
-  always_ff @(posedge clk) begin
-    range_first <= range_first_d;
-    range_last <= range_last_d;
-    range_hole <= range_hole_d;
-  end
-
-  always_comb begin
-    for (int i = 0; i < RANGES; i++) begin
-      range_live[i] = range_state[i] != RANGE_FREE;
-      range_live_next[i] = range_state_d[i] != RANGE_FREE;
-    end
-  end
-
   assign committed_next = committed_d;
   assign runahead_next = runahead_d;
-  assign range_first_next = range_first_d;
-  assign range_last_next = range_last_d;
-  assign range_hole_next = range_hole_d;
+  // Every stamp that an edge allocates becomes runahead_next or committed_next, so the squashed bits change only here.
+  assign stamps_step = squash_edge || apply || pass_start;
 
   // The notice names the run-ahead cycle, one after the committed one.
   assign squash_cycle = committed_cycle + 1'b1;

@@ -86,7 +86,6 @@ module vmb_top
   localparam int LOCAL_QUEUE = 14;
   localparam int CHANNEL_RESPONSES = 8;
   localparam int LOCAL_RESPONSES = 8;
-  localparam int RANGES = 4;
   localparam int WAIT_W = CHANNELS * CHANNEL_QUEUE;   // one bit for each channel-queue entry
 
   // ACCESS FIELDS IN THE CROSSBAR AND THE BANK PAIRS
@@ -214,15 +213,9 @@ module vmb_top
   logic [STAMP_W-1:0]                 committed_stamp;
   logic [STAMP_W-1:0]                 runahead_stamp;
   logic [CYCLE_W-1:0]                 squash_cycle;
-  logic [RANGES-1:0]                  range_live;
-  logic [RANGES-1:0][STAMP_W-1:0]     range_first;
-  logic [RANGES-1:0][STAMP_W-1:0]     range_last;
   logic [STAMP_W-1:0]                 committed_next;
   logic [STAMP_W-1:0]                 runahead_next;
-  logic [RANGES-1:0]                  range_live_next;
-  logic [RANGES-1:0][STAMP_W-1:0]     range_first_next;
-  logic [RANGES-1:0][STAMP_W-1:0]     range_last_next;
-  logic [RANGES-1:0]                  range_hole_next;
+  logic                               stamps_step;
   logic [BANKS-1:0]                   scrub_slot;
   logic [BANKS-1:0]                   scrub_next;
   logic [ROW_W-1:0]                   scrub_row;
@@ -658,9 +651,7 @@ module vmb_top
     assign local_response[b] = rsp_valid[b] && (rsp_destination[b][LOCAL] || rsp_destination[b][LOCAL + 1]);
   end
 
-  vmb_replay_control #(
-    .RANGES(RANGES)
-  ) u_replay_control (
+  vmb_replay_control u_replay_control (
     .clk             (clk_tree),
     .rst_n           (rst_core_sync_n),
     .cyc_advance     (cyc_advance),
@@ -680,15 +671,9 @@ module vmb_top
     .committed_stamp (committed_stamp),
     .runahead_stamp  (runahead_stamp),
     .squash_cycle    (squash_cycle),
-    .range_live      (range_live),
-    .range_first     (range_first),
-    .range_last      (range_last),
     .committed_next  (committed_next),
     .runahead_next   (runahead_next),
-    .range_live_next (range_live_next),
-    .range_first_next(range_first_next),
-    .range_last_next (range_last_next),
-    .range_hole_next (range_hole_next),
+    .stamps_step     (stamps_step),
     .scrub_slot      (scrub_slot),
     .scrub_next      (scrub_next),
     .scrub_row       (scrub_row)
@@ -715,9 +700,7 @@ module vmb_top
 
   // BANK PAIRS
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    vmb_bank_pair #(
-      .RANGES(RANGES)
-    ) u_bank_pair (
+    vmb_bank_pair u_bank_pair (
       .clk            (clk_tree),
       .rst_n          (rst_core_sync_n),
       .scan_en        (scan_en),
@@ -733,10 +716,8 @@ module vmb_top
       .scrub_row      (scrub_row),
       .runahead_next  (runahead_next),
       .committed_next (committed_next),
-      .range_live_next(range_live_next),
-      .range_first_next(range_first_next),
-      .range_last_next(range_last_next),
-      .range_hole_next(range_hole_next),
+      .squash_edge    (lf_squash),
+      .stamps_step    (stamps_step),
       .rsp_valid      (rsp_valid[b]),
       .rsp_destination(rsp_destination[b]),
       .rsp_data       (rsp_data[b]),
