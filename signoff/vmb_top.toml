@@ -205,3 +205,28 @@ top = "vmb_order_tb"
 files = ["tb/vmb_flit_pkg.sv", "tests/bench_order/vmb_order_tb.sv"]
 plusargs = ["+test=squash_entries_sparse +seed=2"]
 timescale = "1ns/1ps"
+
+# Random traffic, 200 writes an emulated cycle from each partner, an advance once they are answered: the port stays open
+[[extra_bench]]
+top = "vmb_order_tb"
+files = ["tb/vmb_flit_pkg.sv", "tests/bench_order/vmb_order_tb.sv"]
+plusargs = ["+test=squash_entries_advancing +seed=1"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "vmb_order_tb"
+files = ["tb/vmb_flit_pkg.sv", "tests/bench_order/vmb_order_tb.sv"]
+plusargs = ["+test=squash_entries_advancing +seed=2"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "vmb_order_tb"
+files = ["tb/vmb_flit_pkg.sv", "tests/bench_order/vmb_order_tb.sv"]
+plusargs = ["+test=squash_entries_advancing +seed=3"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "vmb_order_tb"
+files = ["tb/vmb_flit_pkg.sv", "tests/bench_order/vmb_order_tb.sv"]
+plusargs = ["+test=squash_entries_advancing +seed=4"]
+timescale = "1ns/1ps"

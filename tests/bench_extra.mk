@@ -7,7 +7,9 @@ EXTRA_OBJ    := $(EXTRA_DIR)/obj
 EXTRA_BINARY := $(EXTRA_OBJ)/Vvmb_order_tb
 EXTRA_RUNS   := test=r9_held_write test=link_two_resets,seed=1 test=link_held_write test=squash_held_write \
                 test=squash_entries,seed=1 test=squash_entries,seed=2 test=squash_entries,seed=3 \
-                test=squash_entries_sparse,seed=1 test=squash_entries_sparse,seed=2
+                test=squash_entries_sparse,seed=1 test=squash_entries_sparse,seed=2 \
+                test=squash_entries_advancing,seed=1 test=squash_entries_advancing,seed=2 \
+                test=squash_entries_advancing,seed=3 test=squash_entries_advancing,seed=4
 
 .PHONY: bench-extra bench-extra-build bench-extra-run
 

@@ -141,6 +141,8 @@ module vmb_order_tb;
   logic        remote_error[CHANNELS][256];
   logic [7:0]  remote_stamp[CHANNELS][256];
   logic [DATA_W-1:0] remote_word[CHANNELS][256];
+  logic        remote_write[CHANNELS][256];
+  logic [CYCLE_W-1:0] remote_cycle[CHANNELS][256];
 
   // Random traffic
   logic [CYCLE_W-1:0] committed_cycle = 0;
@@ -149,11 +151,19 @@ module vmb_order_tb;
   int          local_bank = -1;             // every random local access to this bank
   int          remote_bank_percent = 0;     // share of random remote accesses sent to local_bank
 
+  // Emulated cycles of the random writes
+  localparam int CYCLE_WRITES = 200;        // writes of each emulated cycle from each partner
+  logic        advancing = 0;               // random writes carry the emulated cycle of their place in the lane
+  logic        next_cycle_answered = 0;     // a write of committed_cycle + 1 answered, so the advance was applied
+  int          lane_writes_sent[CHANNELS];
+  int          cycle_writes_sent[CHANNELS][256];
+  int          cycle_writes_answered[CHANNELS][256];
+
   function automatic logic [7:0] hash1(logic [ADDR_W-1:0] a);
     return {a[4:0], a[10:8]} ^ {a[7:5], 5'b0};
   endfunction
 
-  function automatic access_t random_remote();
+  function automatic access_t random_remote(int lane);
     access_t a;
     a.write = $urandom_range(99) < WRITE_PERCENT;
     a.data = {$urandom, $urandom};
@@ -164,6 +174,17 @@ module vmb_order_tb;
       if (local_bank >= 0 && $urandom_range(99) < remote_bank_percent)
         a.addr[2:0] = 3'(local_bank);
     end while (a.write && avoid_hash1 >= 0 && hash1(a.addr) == 8'(avoid_hash1));
+
+    // Writes 0 to 199 of a lane belong to cycle 0, writes 200 to 399 to cycle 1, and so on. A write two cycles ahead
+    // of the bench's committed cycle is sent as a read instead. It comes only after 200 writes of the next cycle have
+    // passed the channel-port register, so only when the bench sees an advance hundreds of cycles late.
+    if (advancing && a.write) begin
+      a.cycle = 8'(lane_writes_sent[lane] / CYCLE_WRITES);
+      if (8'(a.cycle - committed_cycle) > 8'd1) begin
+        a.write = 0;
+        a.cycle = committed_cycle;
+      end
+    end
     return a;
   endfunction
 
@@ -252,6 +273,14 @@ module vmb_order_tb;
           remote_stamp[k][tag] = flit[F_CYCLE_LO +: STAMP_W];
           remote_word[k][tag] = flit[F_DATA_LO +: DATA_W];
           lane_answered[k]++;
+          if (advancing && remote_write[k][tag]) begin
+            cycle_writes_answered[k][remote_cycle[k][tag]]++;
+            if (flit[F_ERROR])
+              fail($sformatf("lane %0d write with tag %02h of emulated cycle %0d answered with an error, committed cycle %0d",
+                             k, tag, remote_cycle[k][tag], committed_cycle));
+            else if (remote_cycle[k][tag] == committed_cycle + 8'd1)
+              next_cycle_answered = 1;
+          end
         end else if (remote_session[k][tag] != lane_session[k]) begin
           stale_responses[k]++;
           fail($sformatf("lane %0d response with tag %02h (word %014h, error %0d) to an access sent in cycle %0d, before the link reset of cycle %0d",
@@ -275,7 +304,7 @@ module vmb_order_tb;
           a = lane_queue[k][0];
           have = 1;
         end else if (lane_traffic[k]) begin
-          a = random_remote();
+          a = random_remote(k);
           have = 1;
         end
         if (have && a.tag < 0)
@@ -291,6 +320,12 @@ module vmb_order_tb;
         remote_outstanding[k][a.tag] = 1;
         remote_session[k][a.tag] = lane_session[k];
         remote_sent_cycle[k][a.tag] = cycle;
+        remote_write[k][a.tag] = a.write;
+        remote_cycle[k][a.tag] = a.cycle;
+        if (advancing && a.write) begin
+          lane_writes_sent[k]++;
+          cycle_writes_sent[k][a.cycle]++;
+        end
       end else begin
         payload = header(FLIT_IDLE, 4'd0, 4'd0);
       end
@@ -368,8 +403,33 @@ module vmb_order_tb;
   logic        measuring = 0;
   int          squashes = 0;
   longint      last_squash_cycle = 0;
+  int          local_in_flight = 0;         // taken and not answered since the latest core reset
+  longint      init_end_cycle = -1;         // first cycle with lf_req_ready high after the latest core reset
+
+  // Advances seen at the ports
+  // A pulse sampled at advance_edge is taken as applied at the first cycle with lf_req_ready high or the first
+  // answer to a write of the next cycle, and as cancelled at lf_squash. A pulse in the lf_squash cycle is dropped,
+  // which the bench counts as cancelled too.
+  localparam int LOCAL_REQUEST_QUEUE = 14;  // entries, Top pipeline (Queue sizes)
+  logic        advance_waiting = 0;
+  longint      advance_edge = 0;
+  int          advances = 0;
+  int          advance_cancels = 0;
+  int          pending_cycles = 0;          // lf_req_ready low from a taken pulse until its advance is seen to end
+  int          full_cycles = 0;             // low outside them, LOCAL_REQUEST_QUEUE or more accesses in flight
+  int          blocked_cycles = 0;          // low outside them, fewer accesses in flight
 
   always @(negedge clk_core) begin
+    if (rst_core_n && measuring) begin
+      logic pending;
+      pending = advance_waiting && cycle >= advance_edge && !lf_req_ready;
+      if (pending)
+        pending_cycles++;
+      if (!lf_req_ready && !pending && local_in_flight >= LOCAL_REQUEST_QUEUE)
+        full_cycles++;
+      else if (!lf_req_ready && !pending)
+        blocked_cycles++;
+    end
     if (rst_core_n && lf_req_valid && lf_req_ready) begin
       logic [TAG_W-1:0] tag;
       tag = lf_req_data[LF_TAG_LO +: TAG_W];
@@ -378,6 +438,7 @@ module vmb_order_tb;
       local_outstanding[tag] = 1;
       local_take_cycle[tag] = cycle + 1;
       local_taken++;
+      local_in_flight++;
     end
     if (rst_core_n && measuring && !lf_req_ready)
       closed_cycles++;
@@ -392,10 +453,20 @@ module vmb_order_tb;
       local_stamp[tag] = lf_rsp_data[LF_STAMP_LO +: STAMP_W];
       local_word[tag] = lf_rsp_data[LF_DATA_LO +: DATA_W];
       local_answer_cycle[tag] = cycle + 1;
+      local_in_flight--;
     end
     if (rst_core_n && lf_squash) begin
       squashes++;
       last_squash_cycle = cycle + 1;
+    end
+    if (rst_core_n && advance_waiting && lf_squash) begin
+      advance_waiting = 0;
+      advance_cancels++;
+    end else if (rst_core_n && advance_waiting && cycle >= advance_edge && (lf_req_ready || next_cycle_answered)) begin
+      advance_waiting = 0;
+      next_cycle_answered = 0;
+      committed_cycle++;
+      advances++;
     end
   end
 
@@ -519,13 +590,17 @@ module vmb_order_tb;
       local_outstanding[t] = 0;
       local_answered[t] = 0;
     end
+    local_in_flight = 0;
     cycles(CORE_RESET_CYCLES);
     #0.05;
     rst_core_n = 1;
     link_rst_n = '1;
+    init_end_cycle = -1;
     waited = 0;
     while (waited < 600 && !(lf_req_ready && lane_up[0] && lane_up[1] && lane_up[2] && lane_up[3])) begin
       @(negedge clk_core);
+      if (lf_req_ready && init_end_cycle < 0)
+        init_end_cycle = cycle;
       waited++;
     end
     if (waited >= 600)
@@ -1112,6 +1187,156 @@ module vmb_order_tb;
     avoid_hash1 = -1;
   endtask
 
+  // SQUASH ENTRIES WITH ADVANCES
+  // Every partner sends 200 writes of the committed cycle and then writes of the next one, which wait in its
+  // channel-port register, and the cluster advances once the 200 are answered. An emulated cycle then lasts about 900
+  // cycles and is squashed about a dozen times, so every pass squashes four or five emulated cycles. Outside a
+  // pending advance the port may close for a full local request queue, which needs LOCAL_REQUEST_QUEUE accesses in
+  // flight, and for the stamps, but about 110 squashes and 9 advances in 8,192 cycles stay far below the 250 stamps
+  // that the scrubber frees in that time. A squash costs at most its lf_squash cycle, so we fail when the port is
+  // closed for other reasons in more cycles than there are squashes. Over the cycles without a pending advance the
+  // port must also take MIN_TAKE_RATE accesses a cycle, as in squash_entries.
+  localparam int ADVANCING_START = 2000;
+  localparam int CLUSTER_LIMIT = 10000;
+
+  // Every write of the committed cycle answered, and all of its writes sent while the lanes are busy
+  function automatic logic cycle_writes_done();
+    for (int k = 0; k < CHANNELS; k++) begin
+      if (cycle_writes_answered[k][committed_cycle] < cycle_writes_sent[k][committed_cycle])
+        return 0;
+      if (lane_traffic[k] && cycle_writes_sent[k][committed_cycle] < CYCLE_WRITES)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic logic next_cycle_empty();
+    for (int k = 0; k < CHANNELS; k++)
+      if (lane_traffic[k] || cycle_writes_sent[k][committed_cycle + 8'd1] > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // The cluster pulses cyc_advance when the partners have finished the committed cycle, and after a pulse waits for
+  // lf_req_ready high before the next one. It returns when the lanes are stopped and no write of the next cycle is
+  // left.
+  task automatic cluster_advances(string name);
+    int waited;
+    forever begin
+      waited = 0;
+      while (!cycle_writes_done() && waited < CLUSTER_LIMIT) begin
+        cycles(1);
+        waited++;
+      end
+      if (waited >= CLUSTER_LIMIT) begin
+        fail($sformatf("%s: writes of committed cycle %0d not all answered within %0d cycles", name,
+                       committed_cycle, CLUSTER_LIMIT));
+        return;
+      end
+      if (next_cycle_empty())
+        return;
+
+      // One pulse, sampled at advance_edge
+      @(posedge clk_core);
+      #0.05;
+      cyc_advance = 1;
+      advance_edge = cycle + 1;
+      advance_waiting = 1;
+      @(posedge clk_core);
+      #0.05;
+      cyc_advance = 0;
+
+      waited = 0;
+      while (advance_waiting && waited < CLUSTER_LIMIT) begin
+        cycles(1);
+        waited++;
+      end
+      if (advance_waiting) begin
+        fail($sformatf("%s: advance of committed cycle %0d pulsed at edge %0d neither applied nor cancelled within %0d cycles",
+                       name, committed_cycle, advance_edge, CLUSTER_LIMIT));
+        return;
+      end
+
+      // After either outcome the next pulse waits for lf_req_ready high, which after a cancel is the first access
+      // of the replay.
+      waited = 0;
+      do begin
+        @(negedge clk_core);
+        waited++;
+      end while (!lf_req_ready && waited < CLUSTER_LIMIT);
+      if (!lf_req_ready) begin
+        fail($sformatf("%s: lf_req_ready low for %0d cycles after the advance pulsed at edge %0d", name,
+                       CLUSTER_LIMIT, advance_edge));
+        return;
+      end
+    end
+  endtask
+
+  task automatic squash_entries_advancing();
+    string  name;
+    int     taken_before;
+    int     squashes_before;
+    int     advances_before;
+    int     cancels_before;
+    real    rate;
+    real    min_rate;
+
+    name = "squash_entries_advancing";
+    restart();
+    for (int k = 0; k < CHANNELS; k++) begin
+      lane_writes_sent[k] = 0;
+      for (int c = 0; c < 256; c++) begin
+        cycle_writes_sent[k][c] = 0;
+        cycle_writes_answered[k][c] = 0;
+      end
+    end
+    next_cycle_answered = 0;
+    advancing = 1;
+    for (int k = 0; k < CHANNELS; k++)
+      lane_traffic[k] = 1;
+    local_stream = 1;
+    fork
+      cluster_advances(name);
+    join_none
+    while (cycle < init_end_cycle + ADVANCING_START)
+      cycles(1);
+
+    // Counted window
+    taken_before = local_taken;
+    squashes_before = squashes;
+    advances_before = advances;
+    cancels_before = advance_cancels;
+    closed_cycles = 0;
+    pending_cycles = 0;
+    full_cycles = 0;
+    blocked_cycles = 0;
+    measuring = 1;
+    cycles(ENTRY_WINDOW);
+    measuring = 0;
+    rate = real'(local_taken - taken_before) / real'(ENTRY_WINDOW);
+    min_rate = MIN_TAKE_RATE * real'(ENTRY_WINDOW - pending_cycles) / real'(ENTRY_WINDOW);
+
+    // Lanes stopped, the last cycles advanced, then every access answered
+    for (int k = 0; k < CHANNELS; k++)
+      lane_traffic[k] = 0;
+    local_stream = 0;
+    wait fork;
+    drain(name, 3000);
+    advancing = 0;
+
+    $display("[%0d] %s: %0d squashes, %0d advances (%0d cancelled), %0d local accesses taken in %0d cycles (%.3f a cycle, at least %.3f expected)",
+             cycle, name, squashes - squashes_before, advances - advances_before, advance_cancels - cancels_before,
+             local_taken - taken_before, ENTRY_WINDOW, rate, min_rate);
+    $display("[%0d] %s: lf_req_ready low in %0d cycles, %0d cycles with an advance pending, outside them %0d cycles low with %0d or more local accesses outstanding and %0d with fewer",
+             cycle, name, closed_cycles, pending_cycles, full_cycles, LOCAL_REQUEST_QUEUE, blocked_cycles);
+    if (blocked_cycles > squashes - squashes_before)
+      fail($sformatf("%s: lf_req_ready low in %0d cycles with no advance pending and the local request queue not full, more than the %0d squashes",
+                     name, blocked_cycles, squashes - squashes_before));
+    if (rate < min_rate)
+      fail($sformatf("%s: the local port took %.3f accesses a cycle over %0d cycles with %0d squashes and %0d advances, below %.3f",
+                     name, rate, ENTRY_WINDOW, squashes - squashes_before, advances - advances_before, min_rate));
+  endtask
+
   // RUN
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -1153,6 +1378,8 @@ module vmb_order_tb;
       squash_entries(0);
     end else if (test == "squash_entries_sparse") begin
       squash_entries(1);
+    end else if (test == "squash_entries_advancing") begin
+      squash_entries_advancing();
     end else begin
       fail($sformatf("unknown test %s", test));
     end
