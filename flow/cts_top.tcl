@@ -97,10 +97,13 @@ estimate_parasitics -placement
 # repair and routing. In the channel of run record 19, built with 80 ps here, the routed slew at TT of its 105 storage
 # gates' registers came to 0.68 to 0.84 times the slew read at this point (0.71 on average), and one gate of 19 flops
 # read 74.1 ps here and 61.0 ps at sign-off. The top of run record 20, built with 68 ps here, had one gate of 18
-# flops at 63.1 ps at sign-off, at least 0.93 times its reading here. At 60 ps, 0.93 times gives 56 ps. The kit's
-# DC gates (the same pins, one row) continue the ladder above ICGx5.
-set clock_slew_limit 60.0
-set gate_masters [lmap size {2 3 4 5 5p33DC 6p67DC 8DC} {format ICGx%s_ASAP7_75t_%s $size $vt_first}]
+# flops at 63.1 ps at sign-off, at least 0.93 times its reading here. We keep 68 ps and leave the kit's DC gates out
+# of the ladder, because the top's insertion limit binds harder than the slew. The DC gates' clock pins loaded the
+# level-6 buffers that feed many storage gates, and on run record 21's placement the limit of 60 ps with them read
+# 342.1 ps of latest insertion here against 329.8 ps with 68 ps and ICGx5 at most. The routed leaves over 60 ps at TT
+# are sized by the clock-slew stage and the ECO.
+set clock_slew_limit 68.0
+set gate_masters [lmap size {2 3 4 5} {format ICGx%s_ASAP7_75t_%s $size $vt_first}]
 set leaf_masters [lmap size {2 3 4 5 6f 8 10 12 16f} {format BUFx%s_ASAP7_75t_%s $size $vt_first}]
 size_leaf_drivers $leaf_drivers $gate_masters $leaf_masters $clock_slew_limit
 detailed_placement
