@@ -421,9 +421,11 @@ init_row           8      every edge      row of the initialization pass
 Each bank pair keeps its own copy of the replay state that T4 reads. The copy is loaded at every edge from the values
 that the replay control's registers load at that edge, and resets to the same values, so it changes at exactly the
 edges that :doc:`replay` gives. The T4 logic then takes no input from across the die. The copy of squashed_stamps
-sets the bit of runahead_stamp when lf_squash is high and clears the bits of runahead_next and committed_next. It
-loads only at stamps_step (a squash, an advance or a pass start), behind clock gates of at most 20 flops, and resets
-to all clear. The class looks up the bit of the next slot's stamp with a 256-to-1 select on the read data. The local write's
+(stamp_squashed) sets the bit of runahead_stamp when lf_squash is high. At the edge after each stamps_step (a squash,
+an advance or a pass start) it clears the bits of the copied runahead_stamp and committed_stamp, so a newly allocated
+stamp is cleared one edge after its allocation. Decoding runahead_next and committed_next in eight bank pairs would
+load the replay control's next-state paths, and no line carries a stamp in the cycle after it is allocated. The copy
+loads only at those edges, behind clock gates of at most 20 flops, and resets to all clear. The class looks up the bit of the next slot's stamp with a 256-to-1 select on the read data. The local write's
 suppression test uses the squashed bit and the copy of runahead_stamp, so the enables are still held low from edge
 r + 5.
 

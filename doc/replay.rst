@@ -60,7 +60,9 @@ Every line slot, and every write in flight that can still be performed, carries 
 next_stamp - 1. The pipeline model checks this for the line slots in every state.
 
 Every bank pair uses these registers as they stand in its own T4 cycle. The RTL may keep copies beside the bank pairs
-(the squash distribution register is one), provided that every copy changes at the edge given here.
+(the squash distribution register is one), provided that every copy changes at the edge given here. A copy of
+squashed_stamps may clear the bit of a newly allocated stamp one edge later, because no line carries that stamp
+before then.
 
 Stamp classes
 -------------

@@ -27,7 +27,7 @@ module vmb_bank_pair
   input  logic [STAMP_W-1:0]              runahead_next,
   input  logic [STAMP_W-1:0]              committed_next,
   input  logic                            squash_edge,        // runahead_stamp is squashed at this edge
-  input  logic                            stamps_step,        // stamp_squashed may change at this edge
+  input  logic                            stamps_step,        // stamps may be allocated at this edge
 
   // RESPONSE, END OF T4
   output logic                            rsp_valid,
@@ -43,6 +43,7 @@ module vmb_bank_pair
   logic [STAMPS-1:0]    stamp_squashed;     // one bit a stamp
   logic [STAMPS-1:0]    stamp_squashed_d;
   logic                 stamp_squashed_load;
+  logic                 stamps_allocated;   // stamps_step at the last edge
 
   // SCRUBBER AND INITIALIZATION COPY
   logic                 access_scrub;       // the scrubber's issue slot
@@ -113,16 +114,26 @@ module vmb_bank_pair
   end
 
   // SQUASHED STAMPS
-  // A squash sets its stamp's bit, and every stamp that an edge allocates is cleared as it becomes runahead_next or
-  // committed_next. A free stamp keeps its bit until then, which no line or performed write can observe.
-  always_comb begin
-    for (int i = 0; i < STAMPS; i++) begin
-      stamp_squashed_d[i] = rst_n && (stamp_squashed[i] || (squash_edge && runahead_stamp == STAMP_W'(i)))
-                            && runahead_next != STAMP_W'(i) && committed_next != STAMP_W'(i);
+  // A squash sets its stamp's bit. A stamp allocated at an edge is cleared at the next one from the copy of
+  // runahead_stamp and committed_stamp rather than from their next values, which would put eight banks of decoders
+  // on the replay control's next-state paths. No line carries a stamp in the cycle after its allocation.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stamps_allocated <= 1'b0;
+    end else begin
+      stamps_allocated <= stamps_step;
     end
   end
 
-  assign stamp_squashed_load = stamps_step || !rst_n;
+  always_comb begin
+    for (int i = 0; i < STAMPS; i++) begin
+      stamp_squashed_d[i] = rst_n && ((stamp_squashed[i] && !(stamps_allocated && (runahead_stamp == STAMP_W'(i)
+                                                                                   || committed_stamp == STAMP_W'(i))))
+                                      || (squash_edge && runahead_stamp == STAMP_W'(i)));
+    end
+  end
+
+  assign stamp_squashed_load = squash_edge || stamps_allocated || !rst_n;
 
   vmb_gated_register #(
     .WIDTH(STAMPS)
