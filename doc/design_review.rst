@@ -268,8 +268,8 @@ No case broke the rule itself. Six faults were found in what the plan states aro
    * - B1
      - serious
      - The pipeline model and its section still describe ranges, so no model run covers the bits, and the old liveness results were reached with a port that closed for entries
-     - The pipeline model keeps one bit a model stamp. A switch turns off the clear at allocation, so a stamp that is squashed, freed and relabeled as the committed stamp keeps its bit and a remote write of it is read as squashed
-     - ``make model``, with the new switch
+     - The pipeline model keeps one bit a model stamp and checks that lf_req_ready is low only for a pending advance or the stamps. One switch turns off the clear at allocation, and a relabel then takes a stamp that still reads as squashed. Another brings back two squash entries, and lf_req_ready then falls with two stamps free
+     - ``make model``: replay_pipeline as written, with bit clearing off and with stamp bits off
    * - B2
      - minor
      - The pipeline document still asks lf_req_ready for a free squash entry, and the scrubber's rule still frees ranges, so a bench written from it expects the port to close where the replay rules keep it open

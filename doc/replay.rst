@@ -446,22 +446,24 @@ without a pending advance and a state with committed cycle 0 must be reachable.
 
 The pipeline model (replay_pipeline.m) is one bank pair cycle by cycle from T0 to T5, with the local port register, T1, the
 local queue, the channel-port register, the remote queue, the signatures, the squash register, the stamps, the squashed
-ranges, the scrubber and the advance drain, and with the stalls of this document (lf_req_ready, the held channel port, the
+bits, the scrubber and the advance drain, and with the stalls of this document (lf_req_ready, the held channel port, the
 two-slot hold, the reserved scrub slot, the R9 rule). A local access carries its own stamp from its take, and a local
 write in the queue and the issue slot carries the squashed bit, so that the three tests of `Squashed bit`_ are modelled
-as the RTL makes them. Ghost state follows the ideal emulation: the committed word of each row, the run-ahead cycle's
-writes, the rows that the run-ahead cycle has read, and the advance that the cluster has made. It checks in every state:
+as the RTL makes them. The squashed bits of the free stamps are left undefined, because nothing may read them before an
+allocation clears them, and rumur stops on any read of an undefined value. Ghost state follows the ideal emulation: the
+committed word of each row, the run-ahead cycle's writes, the rows that the run-ahead cycle has read, and the advance
+that the cluster has made. It checks in every state:
 
 - the committed version that the stamps select equals the ideal committed word;
 - the current slot holds a committed version;
 - every line stamp lies between floor_stamp and next_stamp - 1, and an allocated stamp is carried by no line, is not
-  squashed and is neither the committed nor the run-ahead stamp;
+  squashed and is neither the committed nor the run-ahead stamp (its bit is read after the clearing at its edge);
 - a local read of the run-ahead cycle returns the committed word, and no remote write of the committed cycle changes a
   row that the run-ahead cycle has read unless that cycle is squashed before its advance;
 - a remote write is performed in its own emulated cycle, and an advance is applied only when the cluster made it;
 - no local write of a squashed cycle is written;
-- a range grows only by its last stamp + 1, or over the committed stamp of a relabel when it holds one stamp, and a
-  squash opens an entry only as the first squash of its emulated cycle in a pass;
+- lf_req_ready is low only while an advance is pending or fewer than two stamps are free (the queue room is modelled
+  apart, and the model starts after the initialization pass);
 - from every state, a state is reachable in which no advance is pending, lf_req_ready is high and no remote write waits.
 
 The pipeline model is cut down to finish within the limit. It leaves out:
@@ -479,10 +481,10 @@ The pipeline model is cut down to finish within the limit. It leaves out:
 - the initialization pass itself, since the model starts after it (with the switch off, row 0's next slot starts with
   stamp 0 or 1 and either word).
 
-Its sizes are stamps modulo 5, two rows, two squashed ranges, a reserved scrub slot in every four cycles, two local
-accesses between T0 and the grant, and one remote queue entry. At this size a pass is eight cycles. As written, every
-local access reaches T4 within a few cycles of its take, and no stamp is freed and allocated again while a write waits:
-with the held-write switch alone off, the compare of the own stamp finds no error either (2,302,625 states, 164 s).
+Its sizes are stamps modulo 5, two rows, a reserved scrub slot in every four cycles, two local accesses between T0 and
+the grant, and one remote queue entry. At this size a pass is eight cycles. As written, every local access reaches T4
+within a few cycles of its take, and no stamp is freed and allocated again while a write waits. With the held-write
+switch alone off, the compare of the own stamp finds no error either (2,301,755 states, 160 s).
 
 With short waits off, row 1 stands for a line of another bank. Its reads feed the signatures at T1 and do not enter the
 bank's queue, other channels' committed-cycle writes of it may look up in any cycle, and the channel's queue head may
@@ -491,54 +493,62 @@ several passes while its cycle is squashed again and again, and its stamp is fre
 again, which is the case of decision 7. To stay within the limit this run makes no advance and sends no next-cycle
 write.
 
+With stamp bits off, the squashed list is two squash entries (free, active or draining, each a range with a hole bit)
+under the range and hole rules that they had, and lf_req_ready also waits for a free entry. This run counts stamps
+modulo 7. With fewer stamps, two entries never run out while two stamps are free, and the same model finds no error at
+5 stamps (2,302,625 states, 170 s) or at 6 (3,705,683 states, 253 s).
+
 Results of ``protocol/run_models.sh`` with rumur 2025.02.02. The runs that find an error stop there, and their state
 counts vary from run to run with the order of the four threads.
 
 ============================================== ============== ======== ===================================================
 Run                                            States         Time (s) Result
 ============================================== ============== ======== ===================================================
-replay_messages                                45,552         1        no error
-replay_messages, R4 off                        944            0        deadlock: the partner's write waits for a stamp
+replay_messages                                45,552         0        no error
+replay_messages, R4 off                        2,224          0        deadlock: the partner's write waits for a stamp
                                                                        that was squashed (R4)
-replay_messages, barrier off                   527,392        2        no error: late writes are refused
-replay_messages, case 2 and barrier off        171            0        remote write performed in another emulated cycle
-replay_pipeline                                2,302,625      156      no error
-replay_pipeline, R2 off                        2,381          0        committed data differs from the emulation
-replay_pipeline, R3 off                        107,971        1        a read of the next cycle missed the run-ahead
+replay_messages, barrier off                   527,392        3        no error: late writes are refused
+replay_messages, case 2 and barrier off        380            0        remote write performed in another emulated cycle
+replay_pipeline                                2,301,755      162      no error
+replay_pipeline, R2 off                        13,319         0        committed data differs from the emulation
+replay_pipeline, R3 off                        72,102         1        a read of the next cycle missed the run-ahead
                                                                        cycle's write
-replay_pipeline, R4 off                        385,131        3        remote write performed in another emulated cycle
-replay_pipeline, R7 and case 5 off             3,418,823      23       line stamp outside the window
-replay_pipeline, case 1 off                    566            0        committed data differs from the emulation
-replay_pipeline, case 2 off                    71,099         1        remote write performed in another emulated cycle
-replay_pipeline, case 3 off                    170,317        1        advance applied that the cluster did not make
-replay_pipeline, case 5 off                    687,177        5        line stamp outside the window
-replay_pipeline, relabel off                   1,813,174      183      the local port never opens again
-replay_pipeline, range rule off                1,640,134      13       committed data differs from the emulation
-replay_pipeline, hole off                      937,718        5        a cycle squashed again within a pass opens a second
-                                                                       entry
-replay_pipeline, short waits off               1,270,421      67       no error
-replay_pipeline, short waits, held write off   1,083,285      14       a write of a squashed cycle is written
+replay_pipeline, R4 off                        1,803,285      15       remote write performed in another emulated cycle
+replay_pipeline, R7 and case 5 off             3,170,048      18       line stamp outside the window
+replay_pipeline, case 1 off                    210            0        committed data differs from the emulation
+replay_pipeline, case 2 off                    67,344         1        remote write performed in another emulated cycle
+replay_pipeline, case 3 off                    202,271        1        advance applied that the cluster did not make
+replay_pipeline, case 5 off                    766,587        5        line stamp outside the window
+replay_pipeline, relabel off                   1,489,584      133      the local port never opens again
+replay_pipeline, bit clearing off              902,552        6        a relabel allocates a stamp whose bit is still
+                                                                       set from its squash in an earlier pass
+replay_pipeline, stamp bits off                43,028         0        lf_req_ready low for want of an entry with two
+                                                                       stamps free
+replay_pipeline, short waits off               1,267,126      67       no error
+replay_pipeline, short waits, held write off   1,042,765      12       a write of a squashed cycle is written
 ============================================== ============== ======== ===================================================
 
-With R3 off, the four threads find one of three errors first: the one above, a write taken while the advance was pending
-that kept the old run-ahead stamp and was not written (committed data differs from the emulation), or a read taken at
-the apply edge that kept the old stamp and so was not inserted (a remote write then changes a row that the committed
-cycle read). The script accepts any of them.
+With R2 off, the four threads find one of two errors first: the one above, or a remote write in T3 or T4 at the apply
+edge that is then performed in the next emulated cycle. With R3 off, they find one of three: the one above, a write
+taken while the advance was pending that kept the old run-ahead stamp and was not written (committed data differs from
+the emulation), or a read taken at the apply edge that kept the old stamp and so was not inserted (a remote write then
+changes a row that the committed cycle read). The script accepts any of them.
 
-In an earlier run of the same model, R7 alone off gave no error in the safety search, because the stamp reserve of case
-5 closes the local port, so the bank idles and the scrubber catches up. Its liveness search did not finish within the
-limit, so the run turns off both. The liveness search takes most of the time of the full runs, and the relabel run is
-the one nearest the limit.
+With R7 alone off, the safety search finds no error in more than 7.8 million states (64 s), because the stamp reserve of
+case 5 closes the local port, so the bank idles and the scrubber catches up. Its liveness search does not finish within
+the limit, so the run turns off both. The liveness search takes most of the time of the full runs, and the run as
+written is the one nearest the limit.
 
 What the models decided:
 
 - The relabel. Without it, squashes of one cycle use up the free stamps while the committed stamp stays the oldest one
   carried, and the cluster cannot replay its cycle (relabel off). The model's cluster pulses cyc_advance after a squash
   only once an access of the replay has been taken, as a real cluster must.
-- A range grows by the stamp right after its last one, or over the committed stamp of a relabel that fell between its
-  only stamp and the next squashed one, which it leaves out as a hole. Growing over that stamp without the hole makes
-  lines that carry it read as squashed (range rule off), and growing by consecutive stamps alone opens a second range
-  in the pass (hole off).
+- The squashed stamps are one bit a stamp. With squash entries in their place, a cycle squashed before a pass start
+  and again after it holds two entries, and lf_req_ready falls while stamps are free (stamp bits off). A stamp keeps
+  its bit when it is freed, so the bit must be cleared when the stamp is allocated again. Without that, a relabel can
+  take a stamp that still reads as squashed as the committed stamp (bit clearing off), and the lines that it labels
+  would then read as squashed.
 - A local write is suppressed by its squashed bit and its own stamp. With the own stamp alone, a write that waits while
   its stamp is freed and allocated again is written as a version of a later cycle (short waits and held write off).
 - A remote write takes its stamp at T4, so that a relabel while it waits in its queue does not leave a line below the
@@ -546,6 +556,6 @@ What the models decided:
 - A partner should report a cycle finished only once its writes of that cycle are answered. Otherwise a write can arrive
   after the advance and is refused as late (barrier off), which is the outcome that decision 2 gives.
 
-The message model has no stamps, ranges or local writes, so decisions 7 and 8 leave it unchanged.
+The message model has no squashed stamps or local writes, so decisions 6 to 8 leave it unchanged.
 
 Each error trace is a testbench case in tests/cases/replay_sequences.rst, written as the sequence at the ports.

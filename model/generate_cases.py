@@ -51,7 +51,9 @@ def false_hit(write, seed, other_seed, rows):
 # over a few lines of two banks. Every line is in a row that the scrubber reaches only late in a pass, so that no
 # scrubber step or relabel falls inside the sequence in the testbench. Squashes come from reads of the run-ahead cycle
 # that a remote write then hits. The slot model's results are checked against the ideal memory here, so a case that
-# the rules get wrong stops the generator.
+# the rules get wrong stops the generator. The committed cases were drawn while four squash entries could close the
+# port, so a hitting write still becomes a read where its squash would have opened a fourth entry, that is where it
+# would squash a third emulated cycle. This keeps the draw, and with it the committed cases, unchanged.
 def version_cases(rng, count):
     replay = Replay()
     ideal = Ideal()
@@ -68,6 +70,7 @@ def version_cases(rng, count):
     replay.advance()
     ideal.advance()
     records = [record(CONFIGURE, data=SEED, word=first_step), record(ADVANCE)]
+    squashed_cycles = 0
     while len(records) < count:
         step = len(records)
         if script:
@@ -92,8 +95,8 @@ def version_cases(rng, count):
             _, stamp = replay.local_write(a, data, replay.runahead_stamp)
             ideal.local_write(a, data)
             records.append(record(LOCAL_WRITE, addr=a, data=data, stamp=stamp))
-        elif op == REMOTE_READ or (replay.hits(a) and not replay.port_open_after_squash()):
-            # A squash now would close the local port for whole scrub passes, so the write becomes a read.
+        elif op == REMOTE_READ or (replay.hits(a) and not (replay.port_open_after_squash()
+                                                           and (replay.label_state == "squashed" or squashed_cycles < 3))):
             word, stamp = replay.read(a)
             records.append(record(REMOTE_READ, lane=rng.randrange(4), addr=a, word=word, stamp=stamp))
         else:
@@ -102,6 +105,7 @@ def version_cases(rng, count):
             hit = replay.hits(a)
             if hit:
                 # The squash edge comes before the write's T4, so the write sees the new run-ahead stamp.
+                squashed_cycles += replay.label_state != "squashed"
                 replay.squash()
                 ideal.squash()
             _, stamp = replay.remote_write(a, data)

@@ -122,8 +122,8 @@ class Scrubber(unittest.TestCase):
             self.assertEqual(pass_end(number), pass_start(number + 1))
             self.assertEqual(pass_end(number) - pass_start(number), PASS_CYCLES)
 
-    # A pass ends at the edge at which the next one starts. The end must act first, or a range squashed during the
-    # ending pass is freed while a line scrubbed before the squash still carries its stamp.
+    # A pass ends at the edge at which the next one starts. The end must act first, or the floor passes the stamp of a
+    # cycle squashed during the ending pass while a line scrubbed before the squash still carries it.
     def test_squash_inside_a_pass(self):
         line = 0x010
         for end_first in (True, False):
@@ -131,7 +131,8 @@ class Scrubber(unittest.TestCase):
             replay.pass_start()
             for a in range(0x320):
                 replay.scrub(a)
-            replay.local_write(line, 0x77, replay.runahead_stamp)
+            squashed = replay.runahead_stamp
+            replay.local_write(line, 0x77, squashed)
             replay.squash()
             for a in range(0x320, LINES):
                 replay.scrub(a)
@@ -141,7 +142,10 @@ class Scrubber(unittest.TestCase):
             else:
                 replay.pass_start()
                 replay.pass_end()
-            self.assertEqual(replay.read(line)[0] == 0, end_first)
+            self.assertEqual(replay.next[line], (squashed, 0x77))
+            self.assertEqual(replay.read(line)[0], 0)
+            allocated = (replay.next_stamp - replay.floor_stamp) % 256
+            self.assertEqual((squashed - replay.floor_stamp) % 256 < allocated, end_first)
 
     def test_write_bar(self):
         for bank in range(BANKS):
@@ -214,15 +218,15 @@ class Versions(unittest.TestCase):
 
 
 
-class SquashedRanges(unittest.TestCase):
+class SquashedStamps(unittest.TestCase):
 
     @staticmethod
-    def in_use(replay):
-        return sum(entry.state != "free" for entry in replay.entries)
+    def squashed_in_use(replay):
+        allocated = (replay.next_stamp - replay.floor_stamp) % 256
+        return sum(replay.squashed((replay.floor_stamp + k) % 256) for k in range(allocated))
 
     # A relabel falls between the allocation of the run-ahead stamp and its squash, so the next squashed stamp skips
-    # the relabel's committed stamp. The range grows over it as a hole, and a line that carries it stays committed,
-    # also after the next relabel while the range drains.
+    # the relabel's committed stamp. A line that carries that stamp stays committed, also after the next relabel.
     def test_relabel_between_squashes(self):
         replay = Replay()
         line = 0x21
@@ -232,18 +236,16 @@ class SquashedRanges(unittest.TestCase):
         replay.remote_write(line, 0x55)
         replay.squash()
         replay.squash()
-        newest = replay.entries[replay.newest_entry]
-        self.assertEqual((newest.first, newest.last, newest.hole), (2, 4, True))
         self.assertEqual(relabeled, 3)
-        self.assertEqual(self.in_use(replay), 2)
-        self.assertEqual(replay.classify(relabeled), "committed")
+        self.assertEqual([replay.classify(stamp) for stamp in range(1, 6)],
+                         ["squashed", "squashed", "committed", "squashed", "runahead"])
         self.assertEqual(replay.read(line)[0], 0x55)
         replay.pass_end()
         replay.pass_start()
         self.assertEqual(replay.classify(relabeled), "committed")
         self.assertEqual(replay.read(line)[0], 0x55)
 
-    # One emulated cycle squashed again and again takes one range a pass, so at most two are in use.
+    # One emulated cycle squashed again and again across many passes.
     def test_repeated_squashes_of_one_cycle(self):
         replay = Replay()
         for _ in range(8):
@@ -251,8 +253,59 @@ class SquashedRanges(unittest.TestCase):
             for _ in range(20):
                 self.assertTrue(replay.port_open())
                 replay.squash()
-                self.assertLessEqual(self.in_use(replay), 2)
+                self.assertEqual(replay.classify(replay.committed_stamp), "committed")
             replay.pass_end()
+
+    # Every emulated cycle is squashed once and then advanced, with a pass every sixteen cycles. The port stays open
+    # while far more squashed stamps are in use than four ranges could hold.
+    def test_many_cycles_squashed(self):
+        replay = Replay()
+        ideal = Ideal()
+        line = 0x52
+        most = 0
+        for cycle in range(600):
+            if cycle % 16 == 0:
+                replay.scrub_pass()
+            self.assertTrue(replay.port_open(), f"cycle {cycle}")
+            replay.local_write(line, cycle, replay.runahead_stamp)
+            ideal.local_write(line, cycle)
+            replay.squash()
+            ideal.squash()
+            replay.remote_write(line, cycle + 1000)
+            ideal.remote_write(line, cycle + 1000)
+            replay.local_write(line, cycle + 2000, replay.runahead_stamp)
+            ideal.local_write(line, cycle + 2000)
+            replay.advance()
+            ideal.advance()
+            self.assertEqual(replay.read(line)[0], ideal.read(line), f"cycle {cycle}")
+            most = max(most, self.squashed_in_use(replay))
+        self.assertGreater(most, 4)
+
+    # A squashed stamp is freed with its bit set. Allocated again, as the run-ahead stamp by a squash or as the
+    # committed stamp by a relabel, it must read as that class, and lines written under it must be selected.
+    def test_stamp_allocated_again_is_not_squashed(self):
+        for relabel in (False, True):
+            replay = Replay()
+            line = 0x64
+            first = replay.runahead_stamp
+            replay.squash()
+            while replay.next_stamp != first or replay.free_stamps() < 2:
+                if replay.port_open() and replay.free_stamps() > 2:
+                    replay.squash()
+                else:
+                    replay.scrub_pass()
+            self.assertTrue(replay.squashed(first))
+            if relabel:
+                self.assertEqual(replay.label_state, "squashed")
+                replay.pass_start()
+                self.assertEqual(replay.committed_stamp, first)
+            else:
+                replay.squash()
+                self.assertEqual(replay.runahead_stamp, first)
+                replay.advance()
+            self.assertEqual(replay.classify(first), "committed")
+            replay.remote_write(line, 0x5A)
+            self.assertEqual(replay.read(line), (0x5A, first))
 
     # A write waits in its queue while its stamp is squashed, freed and allocated again as the run-ahead stamp. Its
     # own stamp alone would then let it through, and its squashed bit stops it.

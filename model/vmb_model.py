@@ -8,7 +8,6 @@ ROWS = 256
 LINES = BANKS * ROWS
 QUEUE_DEPTH = 12
 STAMPS = 256
-ENTRIES = 4
 PASS_CYCLES = 4096
 
 # FLIT TYPES
@@ -120,14 +119,6 @@ def hash1(a):
 
 # VERSIONS AND REPLAY
 @dataclass
-class Entry:
-    state: str = "free"
-    first: int = 0
-    last: int = 0
-    hole: bool = False  # first + 1 is a relabel's committed stamp and not in the range
-
-
-@dataclass
 class Replay:
     """The replay control and every line's two slots, one access at a time."""
 
@@ -138,8 +129,7 @@ class Replay:
     floor_stamp: int = 0
     pass_floor: int = 0
     label_state: str = "normal"
-    entries: list = field(default_factory=lambda: [Entry() for _ in range(ENTRIES)])
-    newest_entry: int = 0
+    squashed_stamps: list = field(default_factory=lambda: [False] * STAMPS)
     signature0: set = field(default_factory=set)
     signature1: set = field(default_factory=set)
     seed: int = 0
@@ -155,12 +145,7 @@ class Replay:
         return (self.floor_stamp - self.next_stamp) % STAMPS
 
     def squashed(self, stamp):
-        for entry in self.entries:
-            if entry.state == "free" or (entry.hole and stamp == (entry.first + 1) % STAMPS):
-                continue
-            if (stamp - entry.first) % STAMPS <= (entry.last - entry.first) % STAMPS:
-                return True
-        return False
+        return self.squashed_stamps[stamp]
 
     def classify(self, stamp):
         if stamp == self.runahead_stamp:
@@ -169,16 +154,11 @@ class Replay:
             return "squashed"
         return "committed"
 
-    def extends(self):
-        return self.label_state == "squashed" and self.entries[self.newest_entry].state == "active"
-
     def port_open_after_squash(self):
-        extends = self.extends()
-        free = sum(entry.state == "free" for entry in self.entries)
-        return self.free_stamps() >= 3 and (extends or free >= 2)
+        return self.free_stamps() >= 3
 
     def port_open(self):
-        return self.free_stamps() >= 2 and any(entry.state == "free" for entry in self.entries)
+        return self.free_stamps() >= 2
 
     # ACCESSES AT T4
     def read(self, a):
@@ -229,22 +209,19 @@ class Replay:
         self.signature1.clear()
         self.seed = self.configured_seed
 
+    # A freed stamp keeps the bit of its squash until it is allocated again, as the run-ahead or committed stamp.
+    def clear_squashed(self):
+        self.squashed_stamps[self.runahead_stamp] = False
+        self.squashed_stamps[self.committed_stamp] = False
+
     # EVENTS
     def squash(self):
         """Returns the emulated cycle squashed."""
-        stamp = self.runahead_stamp
-        newest = self.entries[self.newest_entry]
-        if self.extends():
-            # A relabel between the range's only stamp and this one leaves its committed stamp as the hole.
-            newest.hole = newest.hole or stamp != (newest.last + 1) % STAMPS
-            newest.last = stamp
-        else:
-            index = next(i for i, entry in enumerate(self.entries) if entry.state == "free")
-            self.entries[index] = Entry("active", stamp, stamp)
-            self.newest_entry = index
+        self.squashed_stamps[self.runahead_stamp] = True
         self.runahead_stamp = self.next_stamp
         self.next_stamp = (self.next_stamp + 1) % STAMPS
         self.label_state = "squashed"
+        self.clear_squashed()
         self.clear()
         self.squashes += 1
         return (self.committed_cycle + 1) % 256
@@ -255,6 +232,7 @@ class Replay:
         self.runahead_stamp = self.next_stamp
         self.next_stamp = (self.next_stamp + 1) % STAMPS
         self.label_state = "normal"
+        self.clear_squashed()
         self.clear()
         self.advances += 1
 
@@ -263,16 +241,11 @@ class Replay:
             self.committed_stamp = self.next_stamp
             self.next_stamp = (self.next_stamp + 1) % STAMPS
             self.label_state = "relabeled"
+            self.clear_squashed()
         self.pass_floor = self.runahead_stamp if self.label_state == "relabeled" else self.committed_stamp
-        for entry in self.entries:
-            if entry.state == "active":
-                entry.state = "draining"
 
     def pass_end(self):
         self.floor_stamp = self.pass_floor
-        for entry in self.entries:
-            if entry.state == "draining":
-                entry.state = "free"
 
     # Steps in the order of the schedule below: every bank pair on row 0, then on row 1, and so on.
     def scrub_pass(self):

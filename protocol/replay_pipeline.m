@@ -1,13 +1,4 @@
 const
-  NS: 5;                -- stamps, modulo
-  NL: 2;                -- rows of the bank
-  DATA_ROWS: 1;         -- rows with SRAM contents, the others only feed the signatures
-  NE: 2;                -- squash entries
-  K: 4;                 -- scrub period, one reserved slot in K
-  QL: 2;                -- local accesses between T0 and grant
-  QR: 1;                -- remote queue entries
-  SHORT_WAITS: true;    -- off: the channel's queue head waits for credit, and row 1 is a line of another bank
-
   -- SWITCHES
   -- Each one set to false brings back the plan's rule before that finding.
   FIX_R2: true;         -- drain through T5
@@ -19,9 +10,20 @@ const
   FIX_C3: true;         -- accesses and pulses in the lf_squash cycle belong to the squashed cycle
   FIX_C5: true;         -- stamp reserve at the local port
   FIX_RELABEL: true;    -- relabel at a pass start
-  FIX_RANGE: true;      -- a range that grows over the relabel's committed stamp leaves it out
-  FIX_HOLE: true;       -- a range grows over the relabel's committed stamp
+  FIX_STAMP_BITS: true; -- one squashed bit a stamp, in place of the squash entries and their ranges
+  FIX_CLEAR_BITS: true; -- the bits of the new run-ahead and committed stamps are cleared at every edge
   FIX_HELD_WRITE: true; -- a local write is suppressed by its squashed bit as well as by its own stamp
+
+  -- SIZES
+  -- Two squash entries run out while two stamps are free only from seven stamps on.
+  NS: FIX_STAMP_BITS ? 5 : 7;  -- stamps, modulo
+  NL: 2;                -- rows of the bank
+  DATA_ROWS: 1;         -- rows with SRAM contents, the others only feed the signatures
+  NE: 2;                -- squash entries, FIX_STAMP_BITS off only
+  K: 4;                 -- scrub period, one reserved slot in K
+  QL: 2;                -- local accesses between T0 and grant
+  QR: 1;                -- remote queue entries
+  SHORT_WAITS: true;    -- off: the channel's queue head waits for credit, and row 1 is a line of another bank
 
 type
   stamp_t: 0..NS-1;
@@ -110,6 +112,7 @@ var
   floor_stamp: stamp_t;
   pass_floor: stamp_t;
   label_state: label_t;
+  squashed_bits: array [stamp_t] of boolean;
   entry: array [entry_t] of squash_entry_t;
   newest_entry: entry_t;
   sig: array [line_t] of boolean;
@@ -153,6 +156,9 @@ end;
 
 function squashed(s: stamp_t): boolean;
 begin
+  if FIX_STAMP_BITS then
+    return squashed_bits[s];
+  endif;
   for i: entry_t do
     if entry[i].state != FREE then
       if in_range(s, entry[i].first, entry[i].last)
@@ -203,11 +209,42 @@ begin
   return exists i: entry_t do entry[i].state = FREE endexists;
 end;
 
+-- With FIX_STAMP_BITS off, the newest range grows while its cycle is squashed
+-- again within a pass. A relabel before the squash leaves its committed stamp
+-- after the range's only stamp, and the range then grows over it as a hole.
+procedure squash_range();
+var
+  found: boolean;
+begin
+  found := false;
+  if entry[newest_entry].state = ACTIVE & label_state = SQUASH_SINCE then
+    if (entry[newest_entry].last + 1) % NS != runahead_stamp then
+      assert entry[newest_entry].first = entry[newest_entry].last
+             & (entry[newest_entry].last + 2) % NS = runahead_stamp
+             & (entry[newest_entry].last + 1) % NS = committed_stamp
+             "a range grows over more than the relabel's committed stamp";
+      entry[newest_entry].hole := true;
+    endif;
+    entry[newest_entry].last := runahead_stamp;
+    found := true;
+  endif;
+  assert found | free_entry_exists() "squash finds no free entry";
+  for i: entry_t do
+    if !found & entry[i].state = FREE then
+      entry[i].state := ACTIVE;
+      entry[i].first := runahead_stamp;
+      entry[i].last := runahead_stamp;
+      entry[i].hole := false;
+      newest_entry := i;
+      found := true;
+    endif;
+  endfor;
+end;
+
 procedure allocate(var s: stamp_t);
 begin
   assert !carried(next_stamp) "allocated stamp is still carried by a line";
   assert next_stamp != committed_stamp & next_stamp != runahead_stamp "allocated stamp is in use";
-  assert !squashed(next_stamp) "allocated stamp is still squashed";
   s := next_stamp;
   next_stamp := (next_stamp + 1) % NS;
 end;
@@ -334,6 +371,8 @@ begin
 end;
 
 procedure rebase(d: stamp_t);
+var
+  bits: array [stamp_t] of boolean;
 begin
   for i: data_line_t do
     shift(mem[i].cur.st, d);
@@ -343,12 +382,27 @@ begin
   shift(runahead_stamp, d);
   shift(next_stamp, d);
   shift(pass_floor, d);
-  for i: entry_t do
-    if entry[i].state != FREE then
-      shift(entry[i].first, d);
-      shift(entry[i].last, d);
-    endif;
-  endfor;
+
+  -- The bits of the stamps that the new floor frees are left undefined, because
+  -- nothing reads them before their allocation clears them. A stamp allocated at
+  -- this edge has its bit cleared only at the end of the edge.
+  if FIX_STAMP_BITS then
+    undefine bits;
+    for s: stamp_t do
+      if (in_window(s) | !FIX_CLEAR_BITS) & !isundefined(squashed_bits[(s + d) % NS]) then
+        bits[s] := squashed_bits[(s + d) % NS];
+      endif;
+    endfor;
+    squashed_bits := bits;
+  else
+    for i: entry_t do
+      if entry[i].state != FREE then
+        shift(entry[i].first, d);
+        shift(entry[i].last, d);
+      endif;
+    endfor;
+  endif;
+
   if FIX_C3 then
     if lt0.valid then
       shift(lt0.stamp, d);
@@ -435,8 +489,7 @@ var
   pending_before: boolean;
   ready_before: boolean;
   squash_before: boolean;
-  e: entry_t;
-  found: boolean;
+  relabel: boolean;
   r: boolean;
   occupancy: 0..QL + 2;
 begin
@@ -786,43 +839,10 @@ begin
     kill_stage(t3, true);
     kill_stage(t4, false);
 
-    -- The newest range grows while the cycle is squashed again within a pass.
-    -- A relabel before the squash leaves its committed stamp after the range's
-    -- only stamp, and the range then grows over it as a hole.
-    found := false;
-    if entry[newest_entry].state = ACTIVE then
-      if FIX_HOLE then
-        r := label_state = SQUASH_SINCE;
-      else
-        r := (entry[newest_entry].last + 1) % NS = runahead_stamp;
-      endif;
-      if r then
-        if (entry[newest_entry].last + 1) % NS != runahead_stamp then
-          assert entry[newest_entry].first = entry[newest_entry].last
-                 & (entry[newest_entry].last + 2) % NS = runahead_stamp
-                 & (entry[newest_entry].last + 1) % NS = committed_stamp
-                 & label_state = SQUASH_SINCE
-                 "a range grows over more than the relabel's committed stamp";
-          entry[newest_entry].hole := FIX_RANGE;
-        endif;
-        entry[newest_entry].last := runahead_stamp;
-        found := true;
-      endif;
-    endif;
-    if !found then
-      assert free_entry_exists() "squash finds no free entry";
-      assert label_state != SQUASH_SINCE | entry[newest_entry].state != ACTIVE
-             "a cycle squashed again within a pass opens a second entry";
-      for i: entry_t do
-        if !found & entry[i].state = FREE then
-          entry[i].state := ACTIVE;
-          entry[i].first := runahead_stamp;
-          entry[i].last := runahead_stamp;
-          entry[i].hole := false;
-          newest_entry := i;
-          found := true;
-        endif;
-      endfor;
+    if FIX_STAMP_BITS then
+      squashed_bits[runahead_stamp] := true;
+    else
+      squash_range();
     endif;
 
     allocate(s);
@@ -914,15 +934,18 @@ begin
   -- With the bank pairs stepping in turn, a pass ends at the edge at which the next
   -- one starts, and the end acts first. The last row has no contents here, so the
   -- end can wait for that edge.
+  relabel := false;
   if pass_start then
-    for i: entry_t do
-      if entry[i].state = DRAINING then
-        entry[i].state := FREE;
-        undefine entry[i].first;
-        undefine entry[i].last;
-        undefine entry[i].hole;
-      endif;
-    endfor;
+    if !FIX_STAMP_BITS then
+      for i: entry_t do
+        if entry[i].state = DRAINING then
+          entry[i].state := FREE;
+          undefine entry[i].first;
+          undefine entry[i].last;
+          undefine entry[i].hole;
+        endif;
+      endfor;
+    endif;
     rebase(pass_floor);
   endif;
   if pass_start then
@@ -930,12 +953,15 @@ begin
       allocate(s);
       committed_stamp := s;
       label_state := RELABELED;
+      relabel := true;
     endif;
-    for i: entry_t do
-      if entry[i].state = ACTIVE then
-        entry[i].state := DRAINING;
-      endif;
-    endfor;
+    if !FIX_STAMP_BITS then
+      for i: entry_t do
+        if entry[i].state = ACTIVE then
+          entry[i].state := DRAINING;
+        endif;
+      endfor;
+    endif;
     if label_state = RELABELED then
       pass_floor := runahead_stamp;
     else
@@ -945,8 +971,24 @@ begin
   slot := next_slot;
 
   -- newest_entry matters only while its entry is active
-  if entry[newest_entry].state != ACTIVE then
-    newest_entry := 0;
+  if !FIX_STAMP_BITS then
+    if entry[newest_entry].state != ACTIVE then
+      newest_entry := 0;
+    endif;
+  endif;
+
+  -- SQUASHED BITS
+  -- A stamp is freed with the bit of its squash still set, so the allocation
+  -- check reads the bits after the clearing.
+  if FIX_STAMP_BITS & FIX_CLEAR_BITS then
+    squashed_bits[runahead_stamp] := false;
+    squashed_bits[committed_stamp] := false;
+  endif;
+  if squash_now | apply_now then
+    assert !squashed(runahead_stamp) "allocated stamp is still squashed";
+  endif;
+  if relabel then
+    assert !squashed(committed_stamp) "allocated stamp is still squashed";
   endif;
 
   -- REGISTERS OF THE NEXT CYCLE
@@ -963,7 +1005,7 @@ begin
   if FIX_C5 then
     r := r & free_stamps() >= 2;
   endif;
-  ready := r & free_entry_exists();
+  ready := r & (FIX_STAMP_BITS | free_entry_exists());
 
   -- The cluster pulses again only after it has seen lf_req_ready high or lf_squash,
   -- and after a squash only once an access of the replay has been taken.
@@ -985,11 +1027,21 @@ begin
   floor_stamp := 0;
   pass_floor := 0;
   label_state := NORMAL;
-  for i: entry_t do
-    undefine entry[i];
-    entry[i].state := FREE;
-  endfor;
-  newest_entry := 0;
+  undefine squashed_bits;
+  undefine entry;
+  undefine newest_entry;
+  if FIX_STAMP_BITS then
+    for s: stamp_t do
+      if s < next_stamp | !FIX_CLEAR_BITS then
+        squashed_bits[s] := false;
+      endif;
+    endfor;
+  else
+    for i: entry_t do
+      entry[i].state := FREE;
+    endfor;
+    newest_entry := 0;
+  endif;
   advance_pending := false;
   squash_reg := false;
   ready := true;
@@ -1064,6 +1116,9 @@ invariant "committed and run-ahead stamps differ and lie in the window"
 
 invariant "run-ahead stamp is never squashed"
   !squashed(runahead_stamp);
+
+invariant "the local port closes only for a pending advance or the stamp reserve"
+  ready = ((!advance_pending | !FIX_R3) & (!FIX_C5 | free_stamps() >= 2));
 
 -- From every state the block can reach one in which no advance is pending, the
 -- local port is open and no remote write waits, so nothing is stuck for good.

@@ -25,7 +25,7 @@ replay_messages FIX_R4 deadlock
 replay_messages BARRIER_ON_RESPONSES pass
 replay_messages FIX_C2,BARRIER_ON_RESPONSES 'remote write performed in another emulated cycle'
 replay_pipeline none pass
-replay_pipeline FIX_R2 'committed data matches the emulation'
+replay_pipeline FIX_R2 'committed data matches the emulation|remote write performed in another emulated cycle'
 replay_pipeline FIX_R3 'committed data matches the emulation|changed afterwards|next cycle'
 replay_pipeline FIX_R4 'remote write performed in another emulated cycle'
 replay_pipeline FIX_R7,FIX_C5 'lie in the window'
@@ -34,8 +34,8 @@ replay_pipeline FIX_C2 'remote write performed in another emulated cycle'
 replay_pipeline FIX_C3 'did not make'
 replay_pipeline FIX_C5 'lie in the window'
 replay_pipeline FIX_RELABEL 'local port open'
-replay_pipeline FIX_RANGE 'committed data matches the emulation'
-replay_pipeline FIX_HOLE 'opens a second entry'
+replay_pipeline FIX_CLEAR_BITS 'allocated stamp is still squashed'
+replay_pipeline FIX_STAMP_BITS 'closes only for'
 replay_pipeline SHORT_WAITS pass
 replay_pipeline SHORT_WAITS,FIX_HELD_WRITE 'a write of a squashed cycle is written'
 "
