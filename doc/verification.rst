@@ -33,12 +33,14 @@ Scan shift simulation           vmb_top, vmb_channel         pass    every chain
 The faulted copies of the gates (``make bench-gating-faults``, `Revision 1.1`_ below) and the queues' equivalence
 proofs were last run on the same RTL and bench, as run record 15 gives; they were not part of run 20.
 
-The replay repair of decisions 7 and 8 in :doc:`replay` (the squashed bit of a local write and the hole of a squashed
-range) changes the RTL after 269e8e9. On it we ran the locked bench (``make bench``), which passes seven of its nine
-runs. Squash and cases fail, because the scoreboard grows a squashed range only by consecutive stamps and so counts no
-free squash entry where the design has one, and both stand in signoff/pending. The extra bench (r9_held_write), ``make
-model-test cases-check``, ``make model``, ``make proof-top-queues`` with its faulted copies and ``make reset-sim`` pass.
-No sign-off run, synthesis or layout has been made on this RTL.
+The replay repairs of decisions 6 and 7 in :doc:`replay` (one squashed bit a stamp, and the squashed bit of a local
+write) change the RTL after 269e8e9. On the RTL of ee424a3 we ran the locked bench (``make bench``), which passes six of
+its nine runs (workload 3.000 accesses a cycle). Squash, config and stamps fail, because the scoreboard still keeps
+squashed stamps in four squash entries and fails wherever lf_req_ready is high while its four entries are in use,
+which the design allows. Every failing line of the three runs is of that kind ("lf_req_ready high with N free stamps
+and no free squash entry"), and each run stops at its twentieth, so the rest of those runs is not reached. All three
+stand in signoff/pending, with coverage, mutants and gatesim, which need every run to pass. The extra bench (all
+thirteen runs), ``make model-test cases-check``, ``make model`` and the bank pair's proof against release 1.0 pass.
 
 Release 1.0 results
 -------------------
@@ -288,7 +290,7 @@ Reference model
 
 model/vmb_model.py is the block at transaction level: flit packing and CRC-32 through zlib.crc32, the credit counts,
 the hashes, each line's two slots with the stamp classes and the line-versions table of :doc:`replay`, squash, advance,
-scrub passes with relabels and squashed ranges, the scrubber's schedule (the grant cycle of each bank pair's step, the
+scrub passes with relabels and squashed stamps, the scrubber's schedule (the grant cycle of each bank pair's step, the
 pass start and end edges, and the slot barred to writes), and an ideal memory that holds only committed and run-ahead
 words. ``make -f tb/tb.mk model-test`` runs its self-test. It compares the slot model with the ideal memory over random
 sequences with and without scrub passes, checks one hand-worked line of each hash, finds two reads that build a false
@@ -447,8 +449,8 @@ These runs check four rules at the ports that vmb_tb does not reach:
   taken without waiting for an advance;
 - a write of a squashed cycle is never written (:doc:`replay`, Squash), even when it waits in its queue for longer
   than a scrub pass;
-- the local port does not close for squash entries while no emulated cycle is closed (:doc:`replay`, Cost of an
-  advance and a squash).
+- the local port does not close for squashes, whether no emulated cycle is closed or the cluster advances often
+  (:doc:`replay`, Cost of an advance and a squash).
 
 The partners give every access a tag that runs on across link resets, and a tag that was unanswered at a reset is
 not used again for 1,000 cycles. A response to an access sent before the latest link reset of its lane fails the run,
@@ -497,6 +499,14 @@ seeds 1 and 2            255 and local lines in rows 0 to 127, so that no      o
                          committed-cycle write of it make one squash at a
                          time. Random writes with the H1 of line 7ff are left
                          out.
+squash_entries_advancing The same random traffic, 16,384 cycles after 2,000   lf_req_ready is low, outside a
+seeds 1 to 4             of warm-up. Each partner numbers its random writes    pending advance and with fewer than
+                         by emulated cycle, 200 to a cycle, so that the later  14 local accesses in flight, in no
+                         ones wait in the channel-port register, and the       more cycles than there are squashes.
+                         cluster pulses cyc_advance once the 200 of every      Over the cycles without a pending
+                         partner are answered, then waits for lf_req_ready.    advance the port takes at least 0.9
+                                                                               accesses a cycle, and no write is
+                                                                               answered with an error.
 ======================== ===================================================== ===================================
 
 In both squash_entries runs no emulated cycle is closed and far fewer than 250 stamps are allocated in 8,192
@@ -533,6 +543,14 @@ squash_entries_sparse, seeds  lf_req_ready low in 4,344 and 1,734 cycles, with 1
 1 and 2
 ============================= =================================================================================
 
+squash_entries_advancing was written later and run on the RTL of 670b5f9, which kept four squash entries. All four
+seeds fail there: lf_req_ready is low outside pending advances in 10,674 to 10,878 of the 16,384 cycles, with 60 to 78
+squashes and 10 advances, and the port takes 0.33 to 0.34 accesses a cycle. With one bit a stamp the same seeds give no
+such cycle, 0.985 to 0.986 accesses a cycle, 195 to 216 squashes and 18 advances. The allowance of one closed cycle a
+squash is loose: a design that closed the port for squashes in fewer cycles than it has squashes would pass. The
+bench's handling of a cancelled advance is written to the rules but never exercised, because every committed-cycle
+write has hit and been answered before the pulse.
+
 Review findings and replay decisions
 ------------------------------------
 
@@ -565,9 +583,10 @@ Decision 3                 squash: squash_crossing; cases: trace_pipeline_c3
 Decision 4 (credits)       link: link_crc_errors, link_full_queues, link_credit_exhaustion
 Decision 5                 stamps: stamp_reserve; cases: trace_pipeline_c5, trace_pipeline_relabel
 Decision 6                 stamps: squash_ranges, r7_squash_burst; cases: trace_pipeline_range;
-                           vmb_order_tb: squash_entries, squash_entries_sparse
+                           vmb_order_tb: squash_entries, squash_entries_sparse, squash_entries_advancing; the
+                           pipeline model with bit clearing off and with stamp bits off
 Decision 7                 vmb_order_tb: squash_held_write; the pipeline model with short waits off
-Decision 8                 cases: trace_pipeline_range, whose third squash grows the second range over the hole;
+Decision 8                 cases: trace_pipeline_range, whose third squash follows a relabel's committed stamp;
                            vmb_order_tb: squash_entries, squash_entries_sparse (one cycle squashed across many passes)
 ========================== ======================================================================================
 

@@ -88,6 +88,10 @@ module vmb_bank_pair
   logic [DATA_W-1:0]    next_word;
   logic                 next_runahead;
   logic                 next_squashed;
+  logic [15:0]          stamp_low;          // next_stamp[3:0], one-hot
+  logic [15:0]          stamp_high;         // next_stamp[7:4], one-hot
+  logic [15:0]          group_squashed;     // the bit of next_stamp[3:0] in each group of 16 stamps
+  logic                 lookup_squashed;
   logic                 next_committed;
   logic                 local_access;
   logic                 local_write_live;   // no squash since the write was taken
@@ -210,8 +214,17 @@ module vmb_bank_pair
   assign next_stamp = next_read_data[DATA_W +: STAMP_W];
   assign next_word = next_read_data[DATA_W-1:0];
 
+  // The lookup starts when the read data arrive, so it is written as two one-hot selects of 16, which map to two
+  // shallow AND-OR trees, rather than as an index, which maps to a chain of eight 2:1 selects.
+  for (genvar i = 0; i < 16; i++) begin : g_stamp_decode
+    assign stamp_low[i] = next_stamp[3:0] == 4'(i);
+    assign stamp_high[i] = next_stamp[7:4] == 4'(i);
+    assign group_squashed[i] = |(stamp_squashed[16 * i +: 16] & stamp_low);
+  end
+
+  assign lookup_squashed = |(group_squashed & stamp_high);
   assign next_runahead = next_stamp == runahead_stamp;
-  assign next_squashed = !next_runahead && stamp_squashed[next_stamp];
+  assign next_squashed = !next_runahead && lookup_squashed;
   assign next_committed = !next_runahead && !next_squashed;
 
   // LINE VERSIONS
