@@ -44,6 +44,7 @@
       "rtl/vmb_clock_mux.sv",
       "rtl/vmb_sram.sv",
       "rtl/vmb_bank_pair.sv",
+      "rtl/vmb_stamp_class.sv",
       "rtl/vmb_hash.sv",
       "rtl/vmb_signature.sv",
       "rtl/vmb_config.sv",

@@ -133,10 +133,14 @@ module top_queues_bank_pair
   end
 
   // SLOTS
-  // The arbiters leave the slot after a write's or a scrubber step's issue slot empty (R1).
+  // The arbiters leave the slot after a write's or a scrubber step's issue slot empty (R1), and grant nothing during
+  // the initialization pass, whose writes then carry no access's data.
   always @(*) begin
     if (u_release.t4_read && (u_release.t4_write || u_release.t4_scrub)) begin
       assume (!u_release.t3_read);
+    end
+    if (u_release.init_write) begin
+      assume (!u_release.t4_read);
     end
   end
 

@@ -37,6 +37,7 @@ vmb_sram.sv
 vmb_request_queue.sv
 vmb_response_queue.sv
 vmb_bank_pair.sv
+vmb_stamp_class.sv
 vmb_request_queue_release.sv
 vmb_response_queue_release.sv
 vmb_bank_pair_release.sv

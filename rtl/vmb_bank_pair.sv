@@ -88,10 +88,6 @@ module vmb_bank_pair
   logic [DATA_W-1:0]    next_word;
   logic                 next_runahead;
   logic                 next_squashed;
-  logic [15:0]          stamp_low;          // next_stamp[3:0], one-hot
-  logic [15:0]          stamp_high;         // next_stamp[7:4], one-hot
-  logic [15:0]          group_squashed;     // the bit of next_stamp[3:0] in each group of 16 stamps
-  logic                 lookup_squashed;
   logic                 next_committed;
   logic                 local_access;
   logic                 local_write_live;   // no squash since the write was taken
@@ -214,18 +210,16 @@ module vmb_bank_pair
   assign next_stamp = next_read_data[DATA_W +: STAMP_W];
   assign next_word = next_read_data[DATA_W-1:0];
 
-  // The lookup starts when the read data arrive, so it is written as two one-hot selects of 16, which map to two
-  // shallow AND-OR trees, rather than as an index, which maps to a chain of eight 2:1 selects.
-  for (genvar i = 0; i < 16; i++) begin : g_stamp_decode
-    assign stamp_low[i] = next_stamp[3:0] == 4'(i);
-    assign stamp_high[i] = next_stamp[7:4] == 4'(i);
-    assign group_squashed[i] = |(stamp_squashed[16 * i +: 16] & stamp_low);
-  end
-
-  assign lookup_squashed = |(group_squashed & stamp_high);
-  assign next_runahead = next_stamp == runahead_stamp;
-  assign next_squashed = !next_runahead && lookup_squashed;
-  assign next_committed = !next_runahead && !next_squashed;
+  // The class starts when the read data arrive, a few hundred picoseconds into T4, which synthesis cannot see. It is a
+  // module of its own so that synthesis maps it for the least delay.
+  vmb_stamp_class u_stamp_class (
+    .stamp         (next_stamp),
+    .runahead_stamp(runahead_stamp),
+    .stamp_squashed(stamp_squashed),
+    .runahead      (next_runahead),
+    .squashed      (next_squashed),
+    .committed     (next_committed)
+  );
 
   // LINE VERSIONS
   assign local_access = t4_port[CHANNELS] || t4_port[CHANNELS + 1];
@@ -239,16 +233,17 @@ module vmb_bank_pair
   assign write_current = (t4_read && t4_scrub) || take_current || (remote_write && next_runahead);
   assign write_next = (t4_read && t4_scrub && !next_runahead) || local_write_live || (remote_write && !next_runahead);
 
-  // Both outcomes are formed before the class is known, and the class only picks one of them.
-  logic [ENTRY_W-1:0]   current_if_committed;
-  logic [ENTRY_W-1:0]   current_otherwise;
+  // The class selects one word for the scrubber's entry and the read response. A write changes the current slot
+  // only with the old next entry (committed class) or a remote write's own word (run-ahead class), so its data follow
+  // the run-ahead compare, and the slower squashed lookup reaches only the enables and the selected word.
+  logic [DATA_W-1:0]    selected_word;
   logic [ENTRY_W-1:0]   scrub_entry;
+  logic                 take_old_next;
 
-  assign scrub_entry = {committed_stamp, next_committed ? next_word : current_word};
-  assign current_if_committed = t4_scrub ? {committed_stamp, next_word}
-                              : (local_write_live || remote_write) ? next_read_data : {committed_stamp, t4_data};
-  assign current_otherwise = t4_scrub ? {committed_stamp, current_word} : {committed_stamp, t4_data};
-  assign new_current = next_committed ? current_if_committed : current_otherwise;
+  assign selected_word = next_committed ? next_word : current_word;
+  assign scrub_entry = {committed_stamp, selected_word};
+  assign take_old_next = (local_write_live || remote_write) && !next_runahead;
+  assign new_current = t4_scrub ? scrub_entry : take_old_next ? next_read_data : {committed_stamp, t4_data};
 
   always_comb begin
     if (t4_scrub) begin
@@ -323,7 +318,7 @@ module vmb_bank_pair
   // Read data is taken only from a read made at the end of T3.
   always_ff @(posedge clk) begin
     if (read_access) begin
-      rsp_data <= next_committed ? next_word : current_word;
+      rsp_data <= selected_word;
       rsp_stamp <= next_committed ? next_stamp : current_stamp;
     end else begin
       rsp_data <= '0;
