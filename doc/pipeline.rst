@@ -425,7 +425,10 @@ edges that :doc:`replay` gives. The T4 logic then takes no input from across the
 an advance or a pass start) it clears the bits of the copied runahead_stamp and committed_stamp, so a newly allocated
 stamp is cleared one edge after its allocation. Decoding runahead_next and committed_next in eight bank pairs would
 load the replay control's next-state paths, and no line carries a stamp in the cycle after it is allocated. The copy
-loads only at those edges, behind clock gates of at most 20 flops, and resets to all clear. The class looks up the bit of the next slot's stamp with a 256-to-1 select on the read data. The local write's
+loads only at those edges, behind clock gates of at most 20 flops, and resets to all clear. The class (vmb_stamp_class)
+compares the next slot's stamp with runahead_stamp and looks up its bit with two one-hot selects of 16 stamps. It
+starts only when the read data arrive, about 220 ps into T4 at SS, so synthesis maps it first and alone for the least
+delay. The local write's
 suppression test uses the squashed bit and the copy of runahead_stamp, so the enables are still held low from edge
 r + 5.
 
@@ -434,9 +437,10 @@ scrubber step). No port is granted in a scrubber slot, so the access row is zero
 scrub_issue_row instead of passing a select. A refused access makes no SRAM operation. In T4 both SRAMs' read data,
 which exists only after a read, give the next slot's stamp. Its class (run-ahead, squashed by its bit, else committed)
 chooses the action of the line-versions table in :doc:`replay`, and the new entries drive the SRAM pins with ce and we
-high, so the write is captured at the end of T4. The new current entry for a committed class and for any other class
-are formed in parallel from the read data, so the class drives only the last select. The arbiter has left that edge's
-read slot empty (R1), so the address in T4 is the access's row whenever a write or a scrubber step is there, and the
+high, so the write is captured at the end of T4. A write changes the current slot only with the old next entry
+(committed class) or a remote write's own word (run-ahead class), so its current-slot data follow the run-ahead
+compare. The squashed lookup drives the enables and one selected word, which is the scrubber's entry for both SRAMs
+and a read's response word. The arbiter has left that edge's read slot empty (R1), so the address in T4 is the access's row whenever a write or a scrubber step is there, and the
 class reaches only ce, we and the data. During the initialization pass both SRAMs of every bank pair
 write (0, 0) at init_row in every cycle. Every bank pair counts init_row itself, from the same reset and in the same
 cycles as the replay control's counter. No access is issued during the pass, so the new entries that the T4 logic forms

@@ -1,0 +1,60 @@
+Squashed stamps: one bit a stamp, laid out with the repairs
+===========================================================
+
+Changes
+-------
+
+The four squash entries ran out under ordinary traffic in which the cluster advances: with 200 committed-cycle writes
+a partner and an emulated cycle and an advance once they are answered, nearly every emulated cycle was squashed and
+opened a range that stayed in use to the end of the next pass. On the RTL of 670b5f9 the extra bench's new run
+squash_entries_advancing read lf_req_ready low outside pending advances in 10,674 to 10,878 of 16,384 cycles, and the
+local port took 0.33 to 0.34 accesses a cycle. The RTL changed in these points (doc/replay.rst, Squashed stamps):
+
+- Each bank pair keeps a 256-bit stamp_squashed. lf_squash sets the bit of runahead_stamp, the edge after each
+  stamps_step (a squash, an advance or a pass start) clears the bits of the copied runahead_stamp and committed_stamp,
+  and the register loads behind 13 storage gates only at those edges. The replay control loses its entries and the
+  entry term of local_open.
+- The stamp class is a module of its own (vmb_stamp_class). flow/synth.tcl maps it first with ABC against 100 ps,
+  because its input, the SRAM's read data, arrives about 220 ps into T4 and ABC cannot be told so. The channel's
+  netlist came out byte for byte the same.
+- In T4 the SRAM address no longer waits for the class (R1 leaves the next slot empty), and a write's current-slot
+  data follow the run-ahead compare alone, so the squashed lookup drives only the enables and one selected word.
+- flow/cts_top.tcl sizes the top's leaf drivers against 68 ps with ICGx2 to ICGx5 (no DC gates), which on run record
+  21's placement read 329.8 ps of latest core insertion at the tree stage against 342.1 ps.
+
+Top synthesis: 80,904 cells against 68,190 at e71c56f.
+
+Placements on the way
+---------------------
+
+Three placements of the top in one cache (/var/cache, build/ linked to it) decided the RTL of the class. Each stage
+repeats exactly at its fixed thread count.
+
+=============================================== ========== ======== ========== ===================================
+RTL                                             Start (ps) WNS (ps) Failing    Worst after repair
+=============================================== ========== ======== ========== ===================================
+bits cleared from runahead_next, committed_next -536.6     -81.5    3,969      replay control; 256 bitmap flops a
+                                                                               bank pair at -63.7 from the local
+                                                                               port through apply and the decoders
+bits cleared one edge later, index lookup       -446.6     -165.8   2,355      repair stopped; a second
+                                                                               repair_timing on the same database:
+                                                                               -65.6 at the bank pairs' T4
+class module mapped for delay (52ec493)         -282.3     -98.7    1,814      bank pair 3's T4, next SRAM to
+                                                                               current SRAM write data
+=============================================== ========== ======== ========== ===================================
+
+In the second placement ABC had mapped the lookup ``stamp_squashed[next_stamp]`` into a chain of AO21 and OA21 cells
+after the SRAM pins, because the class had slack in ABC's view. Unplaced STA at SS on each synthesized top, from the
+next SRAM's read data to an SRAM's write data of bank pair 4:
+
+================================================ ============ ===================
+Lookup                                           Class ready  SRAM write data
+================================================ ============ ===================
+index, mapped with the rest                      600 ps       816.2 ps
+one-hot selects of 16, mapped with the rest      567 ps       782.1 ps
+vmb_stamp_class, mapped first against 100 ps     470 ps       709.8 ps
+================================================ ============ ===================
+
+On the placement of 52ec493 the worst path is the run-ahead compare that now selects the current slot's data: the
+read data of stamp bit 63 reach the compare through a BUFx2 at 90 ps of slew, and the select reaches its 64 loads
+through two BUFx2 fanout buffers of 25 and 32 loads (60 and 76 ps).
