@@ -10,8 +10,9 @@ rules in [doc/replay.rst](doc/replay.rst).
 
 ![Routed top](runs/vmb_top.png)
 
-The routed top of run record 21, the repaired design, which is not signed off (drawn by flow/image.py from the routed
-database with `make flow-image`, legend in the picture): four channels on the PHY buffer band along the south edge,
+The routed top of run record 21, the repaired design before its squashed stamps became one bit a stamp, which is not
+signed off and is not the RTL of this commit (drawn by flow/image.py from the routed database with `make flow-image`,
+legend in the picture): four channels on the PHY buffer band along the south edge,
 sixteen SRAMs in facing pairs along the north edge, and the top's units between them.
 
 ## Status
@@ -31,18 +32,22 @@ large pipeline and local-port register groups, removes the queues' recirculating
 targets' utilization. The channel is signed off in 1.1's whole runs (run records 17 and 20) and the top is not; what is
 done and what is open is listed under "What is closed and what is open".
 
-**The release 1.1 RTL is repaired at aa4ddd5, and the repaired design is laid out but not signed off.** Four defects
-seen at the ports are mended: a response could cross two link resets, a write waiting at a link reset held the next
-session, a local write of a squashed cycle could become visible after a long wait, and one emulated cycle squashed
-again and again used up the squash entries. Each has a run of the extra bench that failed before the repair and
-passes after it (`make bench-extra`). The shift constraints now time every divided-clock register and give the PHY
-inputs 0 ps of external hold. The repaired design's layout (run record 21: `make signoff` begun on a clean checkout of
-aa4ddd5 with an empty cache, resumed in the same cache at 79fd2ac and e71c56f, which change only the routed-database
-ECO) fails no check of sign-off at either level: the channel gives SIGNOFF OPEN with 23 checks passed and the top
-SIGNOFF OPEN with 24 passed. Both stay open because the locked bench's runs test=squash and test=cases fail on the
-repaired squash-range rule, which its scoreboard does not follow (signoff/pending); no level can give SIGNOFF PASS
-until that bench follows the rule. Of the own scripts, the top's clock report fails: core insertion reaches 357.8 ps
-at SS against 350.
+**The release 1.1 RTL is repaired, and its last repair is not laid out yet.** Five defects seen at the ports are
+mended: a response could cross two link resets, a write waiting at a link reset held the next session, a local write
+of a squashed cycle could become visible after a long wait, and the squash entries ran out, both when one emulated
+cycle was squashed again and again and when the cluster advanced often (design review S6). Squashed stamps are now
+kept as one bit a stamp (doc/replay.rst, Squashed stamps; RTL at 52ec493), so squashes never close the local port. Each
+defect has a run of the extra bench that failed before its repair and passes after it (`make bench-extra`, 13 runs).
+The shift constraints time every divided-clock register and give the PHY inputs 0 ps of external hold.
+
+The layout of record is still run record 21 (aa4ddd5, flow at e71c56f), the RTL before the squashed stamps: both
+levels fail no check of sign-off there and give SIGNOFF OPEN. The RTL of 52ec493 changes only the top, and its layout
+(run record 22) has been begun and is not finished: synthesis 80,904 cells, setup -42.2 ps at SS after the tree, and
+350.3 ps of latest core insertion at the tree stage against the 350 ps limit, so the clock report is expected to fail
+once routed. The channel's sign-off at 52ec493 gives SIGNOFF OPEN, 23 checks passed, with figures equal to run record
+21's (runs/signoff.csv, channel rows). Neither level can give SIGNOFF PASS while the locked bench keeps four
+squash entries: its runs test=squash, test=config and test=stamps fail on that model alone (signoff/pending), and with
+a copy of its scoreboard whose entries close nothing all nine runs pass.
 
 The floorplan departs from the requirements in one point: the channels stand one row above a band of eight standard-cell
 rows along the south edge instead of abutting it, because a channel on the edge leaves no room for the port buffers that
@@ -163,9 +168,9 @@ Repairs of the release 1.1 RTL, closed (aa4ddd5 and the constraints and flow up 
   link_two_resets and link_held_write.
 - Squashed local writes: a local write is written only if no squash came since it was taken, whatever its wait (doc/
   replay.rst, Line versions). Run squash_held_write.
-- Squash ranges: a range steps over a relabel's committed stamp with a hole bit, so one emulated cycle squashed in
-  every pass uses one range a pass (doc/replay.rst, Squashed ranges). Runs squash_entries and squash_entries_sparse.
-  The specification, the reference model and the pipeline model follow both replay rules.
+- One emulated cycle squashed in every pass no longer fills the squash entries (runs squash_entries and
+  squash_entries_sparse). At aa4ddd5 this was a hole bit in the range entries; the entries are now replaced by one bit
+  a stamp (below), and the runs pass there too.
 - A review of the three repaired rules by reading their documents and RTL, with no run, found no fault of the design
   and two of the text, which are mended (design review, row L5).
 - Shift mode: both levels' shift constraints take the divider gates' SE as 0, so that sign-off times every
@@ -189,16 +194,33 @@ Repairs, closed in run record 21 (aa4ddd5, flow at e71c56f):
   the top's 24 chains, utilization 56.4% and 61.7%, SLVT 8.5% of the top's cells, and every pair of crossing
   registers is within 100 ps (worst 37.3 ps at SS). `make handoff` wrote both levels' views (16 and 17 files).
 
+Squashed stamps, closed (52ec493 and the documents up to this commit):
+- One bit a stamp in each bank pair, set at the squash and cleared the edge after the stamp is allocated again; the
+  replay control keeps no entries (doc/replay.rst, Squashed stamps). Run squash_entries_advancing (four seeds) fails
+  on 670b5f9 (lf_req_ready low outside pending advances in 10,674 to 10,878 of 16,384 cycles, 0.33 accesses a cycle)
+  and passes here (none, 0.985 a cycle).
+- The reference model and the pipeline model follow the rule; `make model` gives every expected outcome, with the new
+  switches bit clearing off and stamp bits off (doc/replay.rst, Model checking). `make model-test`, `make
+  cases-check` (the case generator keeps the draw that wrote the locked cases) and `make reset-sim` pass.
+- The change was reviewed from the requirements and the plan alone; six faults of the plan's text and budgets were
+  found and mended (design review, rows B1 to B6).
+- The bank pair's proof against release 1.0 passes with both versions held to one set of squashed stamps. The stamp
+  class is a module that synthesis maps first for delay (flow/synth.tcl), and a write's current-slot data follow the
+  run-ahead compare alone; unplaced STA of SRAM read to SRAM write data at SS: 709.8 ps against 816.2 (run record 22).
+
 Repairs, open:
-- The locked bench's runs test=squash and test=cases fail on the repaired squash-range rule at both levels, and
+- The layout of 52ec493 (run record 22): routing, the ECO stages, both sign-off runs, the own scripts and the hand-off
+  views are still to run. Its placement read -98.7 ps at SS with 1,814 endpoints failing when repair_timing stopped,
+  and -42.2 ps after the tree stage's repair, on the bank pairs' T4 paths.
+- The locked bench's runs test=squash, test=config and test=stamps fail at both levels on its four-entry model, and
   coverage, mutants and gatesim cannot pass while they do (signoff/pending). Coverage and mutants have therefore not
-  judged the repaired RTL, and no level can pass --release until the locked bench follows the rule.
-- The top's clock report (`make own-signoff`) fails at SS: the core registers arrive at 296.8 to 357.8 ps against 350
-  (run record 20's layout: 296.0 to 342.7). The latest hang below two level-6 tree buffers loaded with storage gates;
-  the flow's reports show the excess from the tree stage on. The tree has to be built again (run record 21). A trial
-  of the tree stage alone with the leaf limit back at 68 ps and no DC gates in its ladder read 329.8 ps at most on the
-  placement's estimate, against 342.1 with the present settings, and at global route 350.6 against 359.9 (setup -66.1
-  against -70.2 ps, no overflow, 529 hold buffers against 583); it was not routed, and the margin it promises is small.
+  judged the repaired RTL, and no level can pass --release until the locked bench follows one bit a stamp.
+- The top's clock insertion: 350.3 ps at most at the tree stage of run record 22 against the 350 ps limit of the
+  clock report, which routing raised by 15 to 18 ps in run record 21 (296.8 to 357.8 ps there, failing). The latest
+  registers are the bank pairs' squashed-stamp flops below storage gates on a level-6 buffer of 20 loads (39.4 fF).
+  The leaf limit of 68 ps without DC gates is in the flow (61df124); the tree itself has to change.
+- The five rewritten fault patches (`make -f tb/tb.mk bench-faults`) were started on 52ec493 and their result is in
+  run record 22 only where it finished.
 - The top's setup margin is 1.9 ps at SS (run record 20: +10.4).
 - The bank pairs' SRAMs lead their registers by 23.4 to 31.3 ps at SS and 10.0 to 24.7 ps at FF in run record 21's
   clock reports, outside the clock plan's target of 40 to 60 ps, which the reports give and do not fail; sign-off's
@@ -221,8 +243,7 @@ Release 1.1, open:
 - At the top's tree stage the SRAM feeds land within 3.2 ps of their targets at SS, but run record 15 read the leads
   at 37.0 to 41.2 ps at FF (five pairs up to 3 ps short of 40), and the channel pins arrive 4.1 to 12.7 ps late
   against the 163 ps insertion (run record 16). Run 20's clock reports are in its run record.
-- Not gated, as candidates for a later revision: the bank pairs' copies of the replay ranges (544 flops with no load
-  condition that change on 0.1% of edges) and the signature unit's T2 hashes.
+- Not gated, as a candidate for a later revision: the signature unit's T2 hashes.
 - The top's detailed routing needs about 28 GB and its functional hold ECO's routing about 31 GB, so two top runs
   cannot route side by side on a 47 GB machine; in run record 21 one router was stopped while the other ran.
 
