@@ -58,3 +58,29 @@ vmb_stamp_class, mapped first against 100 ps     470 ps       709.8 ps
 On the placement of 52ec493 the worst path is the run-ahead compare that now selects the current slot's data: the
 read data of stamp bit 63 reach the compare through a BUFx2 at 90 ps of slew, and the select reaches its 64 loads
 through two BUFx2 fanout buffers of 25 and 32 loads (60 and 76 ps).
+
+The tree stage
+--------------
+
+The first tree stage on 52ec493's placement stopped in the leaf-driver sizing on a division by zero
+(``cts_top.tcl, 108 domain error``). One storage gate, ``g_port[1].u_response_queue/g_entry[2].u_tag_fields``'s, had no
+clock arrival: after the second run of the tree builder its clock pin was unconnected, although the builder had
+reported all 806 sinks covered. It was connected to the clock source on the placed database. The cause inside the
+builder was not found. flow/cts_top.tcl now connects a storage gate that the tree leaves unclocked to the leaf net of
+the nearest storage gate and names it, and leaves any driver without clocked loads out of the sizing.
+
+With the gate left out of the sizing, the stage's repair ended at -42.2 ps with 1,260 endpoints failing (worst at bank
+pair 5's next SRAM write data), against +8.6 ps in run record 21. Its clock balance at SS on the placement's estimate:
+
+============= ====== ====== ====== ====== ======
+Group         Sinks  Min    Max    Mean   Spread
+============= ====== ====== ====== ====== ======
+all           13,545 271.9  350.3  325.4  78.4
+gated         9,186  311.8  350.3  326.5  38.5
+ungated       4,359  271.9  343.9  322.9  72.0
+============= ====== ====== ====== ====== ======
+
+The leaf drivers were sized to 343.2 ps, against 329.8 ps on run record 21's placement with the same settings. The
+latest registers are bank pair 1's stamp_squashed flops, 20 behind an ICGx3 on clkbuf_6_0__f, a BUFx16f with 20
+loads and 39.4 fF six buffers below the source. Routing raised the latest insertion by 15 to 18 ps in run record 21, so
+the clock report's 350 ps is expected to fail on this tree.

@@ -61,4 +61,8 @@ top hold ECO, two passes      aa4ddd5  ECO routing  -      -          -    -    
 top repair sign-off, clocks   aa4ddd5  GDS          +1.9   0.0        -    0        0   10,605 um2 21
 top hold ECO, wires kept      aa4ddd5  ECO routing  -      -          -    -        0   -          21
 top repair sign-off, open     aa4ddd5  GDS          +1.9   0.0        -    0        0   10,605 um2 21
+top place, bits from next     fae3e93  placement    -81.5  -127,409.7 -    -        -   11,950 um2 22
+top place, index lookup       ee424a3  placement    -165.8 -142,912.0 -    -        -   12,135 um2 22
+top place, class module       52ec493  placement    -98.7  -72,266.9  -    -        -   12,089 um2 22
+top tree, class module        52ec493  clock tree   -42.2  -26,313.1  -    -        -   -          22
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======
