@@ -80,6 +80,25 @@ set clock_buffers [list BUFx8_ASAP7_75t_$vt_first BUFx12_ASAP7_75t_$vt_first BUF
 set leaf_drivers [build_gated_trees [list $source_net] {} [list -sink_clustering_size 16 -buf_list $clock_buffers \
   -root_buf [lindex $clock_buffers end]]]
 
+# In run record 22 one storage gate (a response queue's tag fields) came out of the tree stage with its clock pin
+# unconnected although the builder reported every sink covered. A gate left so takes the leaf net of the nearest
+# storage gate, which stands at the same level of the tree, and is named.
+set clocked_gates [lmap gate $storage_gates {expr {[[$gate findITerm CLK] getNet] eq "NULL" ? [continue] : $gate}}]
+foreach gate $storage_gates {
+  if {[[$gate findITerm CLK] getNet] ne "NULL"} {
+    continue
+  }
+  lassign [$gate getLocation] x y
+  set nearest [lindex [lsort -integer -index 0 [lmap other $clocked_gates {
+    lassign [$other getLocation] other_x other_y
+    list [expr {abs($other_x - $x) + abs($other_y - $y)}] $other
+  }]] 0 1]
+  set net [[$nearest findITerm CLK] getNet]
+  [$gate findITerm CLK] connect $net
+  puts "cts_top: storage gate [$gate getName] left unclocked by the tree, connected to [$net getName] of\
+    [$nearest getName]"
+}
+
 # The tree builder moves the source buffer to its root, 29 um from the mux in the first run, which left the mux cell
 # driving that wire (61 ps). The buffer goes back beside the mux.
 $buffer setLocation [$mux_box xMin] [$mux_box yMin]
@@ -105,6 +124,20 @@ estimate_parasitics -placement
 set clock_slew_limit 68.0
 set gate_masters [lmap size {2 3 4 5} {format ICGx%s_ASAP7_75t_%s $size $vt_first}]
 set leaf_masters [lmap size {2 3 4 5 6f 8 10 12 16f} {format BUFx%s_ASAP7_75t_%s $size $vt_first}]
+# A driver whose output reaches no clocked input pin would divide by zero in the sizing, so it keeps its size and is
+# named.
+set idle_drivers {}
+foreach inst $leaf_drivers {
+  set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+  set loads [expr {[$output getNet] eq "NULL" ? {} : [lmap iterm [[$output getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+  }]}]
+  if {[llength $loads] == 0 || [catch {mean_of_pins $loads}]} {
+    lappend idle_drivers $inst
+  }
+}
+puts "cts_top: [llength $idle_drivers] leaf drivers without clocked loads: [lmap inst $idle_drivers {$inst getName}]"
+set leaf_drivers [lmap inst $leaf_drivers {expr {$inst in $idle_drivers ? [continue] : $inst}}]
 size_leaf_drivers $leaf_drivers $gate_masters $leaf_masters $clock_slew_limit
 detailed_placement
 estimate_parasitics -placement
