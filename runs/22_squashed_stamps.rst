@@ -84,3 +84,26 @@ The leaf drivers were sized to 343.2 ps, against 329.8 ps on run record 21's pla
 latest registers are bank pair 1's stamp_squashed flops, 20 behind an ICGx3 on clkbuf_6_0__f, a BUFx16f with 20
 loads and 39.4 fF six buffers below the source. Routing raised the latest insertion by 15 to 18 ps in run record 21, so
 the clock report's 350 ps is expected to fail on this tree.
+
+The tree stage again, with the gate connected (``cts_top: storage gate ... left unclocked by the tree, connected to
+clknet_6_38__leaf_clk_source_out``), gave the same balance within 0.1 ps and -42.2 ps with 1,271 endpoints failing.
+To find the driver that sets the sizing's target, every leaf driver was set to its fastest size on that database and
+its registers' mean arrival read at SS (placement estimate, derates off):
+
+===================================================================== ======== ======= ===== =========================
+Leaf driver                                                           Input    Loads   Mean  Leaf net above
+===================================================================== ======== ======= ===== =========================
+g_bank[1].u_bank_pair/u_stamp_squashed/g_slice[9] to [12], [4] to [8] 301.7 to 19, 20    351.5 clknet_6_0__leaf
+(11 gates)                                                            305.2 ps           to    (BUFx16f, 20 loads,
+                                                                                         355.5 39.4 fF)
+g_bank[0].u_bank_pair/u_stamp_squashed/g_slice[5], [7] to [11]        296.9 to 19, 20    343.2 clknet_6_1__leaf
+                                                                      298.5 ps           to
+                                                                                         347.0
+next, other units (bank 2's T4 fields, a request queue payload)       282.6,   19        338.6 clknet_6_25, 6_5
+                                                                      290.3 ps
+===================================================================== ======== ======= ===== =========================
+
+So the bound is the squashed-stamp gates of bank pairs 0 and 1. Each bank pair's 13 gates sit at nearly one point (the
+centre of their flops, which are interleaved), so the builder hangs them on one or two leaf nets, whose buffers are the
+latest of level 6. A tree that spreads those gates over more leaf nets, or feeds them earlier, is the next step; it
+was not tried in this session.
