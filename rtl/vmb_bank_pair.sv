@@ -135,15 +135,20 @@ module vmb_bank_pair
 
   assign stamp_squashed_load = squash_edge || stamps_allocated || !rst_n;
 
-  vmb_gated_register #(
-    .WIDTH(STAMPS)
-  ) u_stamp_squashed (
-    .clk        (clk),
-    .enable     (stamp_squashed_load),
-    .test_enable(scan_en),
-    .d          (stamp_squashed_d),
-    .q          (stamp_squashed)
-  );
+  // One gate for each group of 16 stamps that the class reads together, so that each gate's flops are placed by their
+  // own part of the lookup. With 256 bits in slices of 20, each bank pair's gates met at one point, and the tree hung
+  // them on one leaf net, the latest of the top (run record 22).
+  for (genvar g = 0; g < STAMPS / 16; g++) begin : g_stamp_group
+    vmb_gated_register #(
+      .WIDTH(16)
+    ) u_stamp_squashed (
+      .clk        (clk),
+      .enable     (stamp_squashed_load),
+      .test_enable(scan_en),
+      .d          (stamp_squashed_d[16 * g +: 16]),
+      .q          (stamp_squashed[16 * g +: 16])
+    );
+  end
 
   // SCRUBBER AND INITIALIZATION COPY
   // Each bank pair runs its own copy of the initialization counter and takes its own scrubber row, so the pass and
