@@ -107,3 +107,8 @@ So the bound is the squashed-stamp gates of bank pairs 0 and 1. Each bank pair's
 centre of their flops, which are interleaved), so the builder hangs them on one or two leaf nets, whose buffers are the
 latest of level 6. A tree that spreads those gates over more leaf nets, or feeds them earlier, is the next step; it
 was not tried in this session.
+
+Global routing of 52ec493's tree ended its extra iterations with no overflow (917,725 um of wire) and read -199.3 ps at
+SS with 2,397 endpoints failing before its repair, worst at the bank pairs' T4 fields from the request queues. That is
+far from met, so the run was stopped during the stage's repair and not routed, and the next one began from the RTL of
+32e7a52 with the squashed-stamp gates split by lookup group.
