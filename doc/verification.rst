@@ -690,7 +690,9 @@ runs named with the patch in tb/tb.mk. The target fails unless every run ends on
 BENCH FAIL line. A crash, a pass or a time-out of 300 s fails it.
 
 We ran it as ``nice make -j4 -f tb/tb.mk bench-faults FAULTS_DIR=<folder> BENCH_JOBS=2`` on the bench of this change,
-and every run failed as it should. Each copy takes a full build of the bench (about 20 minutes on the loaded machine),
+and every run failed as it should. The five patches of the replay control and the bank pair that one bit a stamp
+changed (replay_range, replay_relabel, replay_c5_reserve, replay_r3_ready, replay_r7_c5_reserve) were rewritten for
+it and run again on the RTL of 52ec493 with ``FAULTS="..."``, and each failed with the first line given below. Each copy takes a full build of the bench (about 20 minutes on the loaded machine),
 and each run less than a second.
 
 ========================== ============================== ====================== ======== ==============================
@@ -752,9 +754,12 @@ replay_relabel             The relabel taken out          trace pipeline_relabel
                                                                                           20a: stamp 0, expected -1 or a
                                                                                           committed stamp held since
                                                                                           edge 4649
-replay_range               Decision 6: a range grows by   trace pipeline_range   2        cycle 4722: local read of line
-                           any squashed stamp while                                       20d: word 00000000000000,
-                           label_state is squashed                                        expected b52463f077f65f
+replay_range               Decision 8: a squash also      trace pipeline_range   2        cycle 4722: local read of line
+                           sets the bit of the stamp                                      20d: word 00000000000000,
+                           before its own, and a new                                      expected b52463f077f65f
+                           committed stamp keeps its bit,
+                           as a range grown over a
+                           relabel's committed stamp
 ========================== ============================== ====================== ======== ==============================
 
 The relabel copy fails first on the stamps in its responses: at the first pass start after the squashes began, the
