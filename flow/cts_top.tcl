@@ -454,6 +454,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
+# The first call stops short, as at placement (run record 22), so it is run once more.
+repair_timing -setup -setup_margin 10 -repair_tns 100
 detailed_placement
 check_placement -verbose
 global_connect

@@ -67,6 +67,11 @@ detailed_placement -max_displacement $max_displacement
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
+# At the top the first call stops with endpoints that it has not touched. On the placed top of ee424a3 it ended at
+# -165.8 ps with 2,355 failing, and a second call on the same database reached -65.6 ps (run record 22).
+if {$::env(LEVEL) eq "vmb_top"} {
+  repair_timing -setup -skip_last_gasp
+}
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 global_connect
