@@ -258,8 +258,7 @@ equivalence proof with its failing case, the activity table's failing case, the 
 RTL, the extra bench's runs (`make bench-extra`), the own scripts' failing cases, the channel through global placement
 with the flow's constraint checks, `signoff run --only lock,design,bench,coverage,mutants` on vmb_top, `signoff run
 --early` on both levels, and the floorplan and scan target checks with their failing cases. `.ci/run` with an empty
-HOME on a clean checkout of aa33fc4 passed in 14.5 minutes, with a tree-stage trial and a sign-off run sharing the
-machine.
+HOME on a clean checkout of 7b2d167 passed in 15.5 minutes, with the top's flow sharing the machine.
 
 | Target | What it does |
 |---|---|
@@ -268,7 +267,8 @@ machine.
 | `make own-signoff` | the own scripts on the sign-off outputs: reset and scan simulations, clock reports at SS and FF, flat timing, utilization, Vt share |
 | `make check-targets-final`, `make check-targets-final-top` | the floorplan and scan targets on the routed databases |
 | `make bench`, `make bench-gates` | the nine testbench runs on the RTL, or with the channel's final netlist in place of each channel |
-| `make bench-extra` | the extra bench of vmb_top (tests/bench_order): the held-write run and the runs of the repaired link-reset and squash rules |
+| `make bench-extra` | the extra bench of vmb_top (tests/bench_order): the held-write run and the runs of the repaired link-reset and squash rules, 13 runs |
+| `make -f tb/tb.mk bench-faults` | the locked bench on copies of the RTL with one replay rule turned back each (tests/cases/*.patch), each of which must fail (outside CI, about 20 minutes a copy) |
 | `make model` | the Murphi models (needs rumur, outside CI) |
 | `make flow`, `make flow-image` | both levels through placement; the layout pictures, from the routed databases |
 | `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF, SDC and crossing report under build/handoff, with a manifest |
