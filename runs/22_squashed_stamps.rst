@@ -112,3 +112,27 @@ Global routing of 52ec493's tree ended its extra iterations with no overflow (91
 SS with 2,397 endpoints failing before its repair, worst at the bank pairs' T4 fields from the request queues. That is
 far from met, so the run was stopped during the stage's repair and not routed, and the next one began from the RTL of
 32e7a52 with the squashed-stamp gates split by lookup group.
+
+Gates by lookup group, and a second repair
+------------------------------------------
+
+At 32e7a52 each bank pair's stamp_squashed is 16 gated registers of 16 bits, one for each group of the lookup. In a
+cache of its own (build/ linked to another folder, the channel copied in and kept by its content stamps), the
+placement read -122.2 ps with 1,802 endpoints failing when repair_timing stopped, and the tree stage sized its 830
+leaf drivers for 336.8 ps (against 343.2), with no gate left unclocked:
+
+============= ====== ====== ====== ====== ======
+Group         Sinks  Min    Max    Mean   Spread
+============= ====== ====== ====== ====== ======
+all           13,555 268.0  348.3  326.1  80.3
+gated         9,196  312.1  344.3  327.0  32.2
+ungated       4,359  268.0  348.3  324.2  80.3
+============= ====== ====== ====== ====== ======
+
+The gated registers came 6.0 ps earlier, and the ungated ones now set the latest arrival. A trial of the same tree
+with the builder's sink clustering size at 32 in its second run (a copy of flow/gated_tree.tcl outside the repository)
+built the same six levels, because the builder still stopped its H-tree at 15 sinks, and was stopped. The tree's six
+levels of BUFx16f take about 200 ps, and the clock mux (an AO21x2) 44 ps of the rest.
+
+At f592ffe both the placement and the tree stage run repair_timing a second time. On the same placement the second
+call took the top from -122.2 to -75.9 ps (1,309 endpoints failing), worst again at a bank pair's T4.

@@ -41,11 +41,12 @@ defect has a run of the extra bench that failed before its repair and passes aft
 The shift constraints time every divided-clock register and give the PHY inputs 0 ps of external hold.
 
 The layout of record is still run record 21 (aa4ddd5, flow at e71c56f), the RTL before the squashed stamps: both
-levels fail no check of sign-off there and give SIGNOFF OPEN. The RTL of 52ec493 changes only the top, and its layout
-(run record 22) has been begun and is not finished: synthesis 80,904 cells, setup -42.2 ps at SS after the tree, and
-350.3 ps of latest core insertion at the tree stage against the 350 ps limit, so the clock report is expected to fail
-once routed. The channel's sign-off at 52ec493 gives SIGNOFF OPEN, 23 checks passed, with figures equal to run record
-21's (runs/signoff.csv, channel rows). Neither level can give SIGNOFF PASS while the locked bench keeps four
+levels fail no check of sign-off there and give SIGNOFF OPEN. The squashed stamps change only the top, whose layout
+(run record 22) has been begun and not routed. At 32e7a52's RTL with the flow of f592ffe the top synthesizes to about
+81,000 cells, its placement reads -75.9 ps at SS after two repairs, and its tree stage 348.3 ps of latest core
+insertion on the placement's estimate against the clock report's 350 ps, which routing is expected to exceed. The
+channel's sign-off at 52ec493 gives SIGNOFF OPEN, 23 checks passed, with figures equal to run record 21's
+(runs/signoff.csv, channel rows). Neither level can give SIGNOFF PASS while the locked bench keeps four
 squash entries: its runs test=squash, test=config and test=stamps fail on that model alone (signoff/pending), and with
 a copy of its scoreboard whose entries close nothing all nine runs pass.
 
@@ -209,16 +210,20 @@ Squashed stamps, closed (52ec493 and the documents up to this commit):
   run-ahead compare alone; unplaced STA of SRAM read to SRAM write data at SS: 709.8 ps against 816.2 (run record 22).
 
 Repairs, open:
-- The layout of 52ec493 (run record 22): routing, the ECO stages, both sign-off runs, the own scripts and the hand-off
-  views are still to run. Its placement read -98.7 ps at SS with 1,814 endpoints failing when repair_timing stopped,
-  and -42.2 ps after the tree stage's repair, on the bank pairs' T4 paths.
+- The top's layout of the squashed stamps (run record 22): routing, the ECO stages, both sign-off runs, the own scripts
+  and the hand-off views are still to run. Setup is far from met before routing: at 32e7a52 and f592ffe the placement
+  reads -75.9 ps at SS after its second repair, worst on the bank pairs' T4 paths from the next SRAM's read data
+  through the stamp class to the SRAMs' write data, and 52ec493's global route read -199.3 ps before its repair.
+  repair_timing stops each call with many endpoints untouched, so the flow now calls it twice at placement and after
+  the tree.
 - The locked bench's runs test=squash, test=config and test=stamps fail at both levels on its four-entry model, and
   coverage, mutants and gatesim cannot pass while they do (signoff/pending). Coverage and mutants have therefore not
   judged the repaired RTL, and no level can pass --release until the locked bench follows one bit a stamp.
-- The top's clock insertion: 350.3 ps at most at the tree stage of run record 22 against the 350 ps limit of the
-  clock report, which routing raised by 15 to 18 ps in run record 21 (296.8 to 357.8 ps there, failing). The latest
-  registers are the bank pairs' squashed-stamp flops below storage gates on a level-6 buffer of 20 loads (39.4 fF).
-  The leaf limit of 68 ps without DC gates is in the flow (61df124); the tree itself has to change.
+- The top's clock insertion: 348.3 ps at most at the tree stage of run record 22 (32e7a52) against the 350 ps limit
+  of the clock report, which routing raised by 15 to 18 ps in run record 21 (296.8 to 357.8 ps there, failing). With
+  the squashed-stamp gates split by lookup group the ungated registers are the latest. The path is the clock mux (an
+  AO21x2, 44 ps), six levels of BUFx16f (about 200 ps) and the leaf driver; the tree builder's H-tree stops at 15
+  sinks whatever its sink clustering size. The tree itself has to change.
 - The five rewritten fault patches (`make -f tb/tb.mk bench-faults`) were started on 52ec493 and their result is in
   run record 22 only where it finished.
 - The top's setup margin is 1.9 ps at SS (run record 20: +10.4).
