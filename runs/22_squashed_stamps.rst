@@ -136,3 +136,8 @@ levels of BUFx16f take about 200 ps, and the clock mux (an AO21x2) 44 ps of the 
 
 At f592ffe both the placement and the tree stage run repair_timing a second time. On the same placement the second
 call took the top from -122.2 to -75.9 ps (1,309 endpoints failing), worst again at a bank pair's T4.
+
+The tree stage at f592ffe ended at -52.4 ps with 573 endpoints failing (-7,125.3 ps in total), against -42.2 ps with
+1,271 failing (-26,398.1 ps) after one repair on 52ec493's placement. The first call ended at -67.3 ps with 1,429
+failing, and the second took it there. The functional hold stage then added 617 buffers and the shift-mode stage 19,
+both ending at +8.0 ps at FF.
