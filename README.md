@@ -43,8 +43,9 @@ The shift constraints time every divided-clock register and give the PHY inputs 
 The layout of record is still run record 21 (aa4ddd5, flow at e71c56f), the RTL before the squashed stamps: both
 levels fail no check of sign-off there and give SIGNOFF OPEN. The squashed stamps change only the top, whose layout
 (run record 22) has been begun and not routed. At 32e7a52's RTL with the flow of f592ffe the top synthesizes to about
-81,000 cells, its placement reads -75.9 ps at SS after two repairs, and its tree stage 348.3 ps of latest core
-insertion on the placement's estimate against the clock report's 350 ps, which routing is expected to exceed. The
+81,000 cells, its placement reads -75.9 ps at SS after two repairs and its tree stage -52.4 ps (573 endpoints
+failing), and the tree gives 348.3 ps of latest core insertion on the placement's estimate against the clock report's
+350 ps, which routing is expected to exceed. The
 channel's sign-off at 52ec493 gives SIGNOFF OPEN, 23 checks passed, with figures equal to run record 21's
 (runs/signoff.csv, channel rows). Neither level can give SIGNOFF PASS while the locked bench keeps four
 squash entries: its runs test=squash, test=config and test=stamps fail on that model alone (signoff/pending), and with
