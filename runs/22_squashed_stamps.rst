@@ -141,3 +141,18 @@ The tree stage at f592ffe ended at -52.4 ps with 573 endpoints failing (-7,125.3
 1,271 failing (-26,398.1 ps) after one repair on 52ec493's placement. The first call ended at -67.3 ps with 1,429
 failing, and the second took it there. The functional hold stage then added 617 buffers and the shift-mode stage 19,
 both ending at +8.0 ps at FF.
+
+Global routing at f592ffe ended its extra iterations with no overflow and read -122.2 ps at SS with 2,251 endpoints
+failing before its repair (52ec493: -199.3 ps, 2,397), worst at the local queue. Its repair had printed no progress
+after 20 minutes when the session's runs were stopped, so this top has not been routed.
+
+Not run
+-------
+
+- Detailed routing, the routed-database ECO stages, the GDS and the hand-off views of the top at 32e7a52, its
+  sign-off, `make own-signoff` and `make handoff`. The layout of record stays run record 21, of the RTL before the
+  squashed stamps.
+- The top's sign-off on any layout of the squashed stamps. The channel's sign-off at 52ec493 gave SIGNOFF OPEN, 23
+  passed, with run record 21's figures (setup +28.9 ps, hold +4.2 ps, 3.12 mW).
+- ``make flow-eco-cases`` on the two-pass legalization of run record 21.
+- doc/register_activity.rst is release 1.0's measurement and was not run again.

@@ -65,8 +65,9 @@ top place, bits from next     fae3e93  placement    -81.5  -127,409.7 -    -    
 top place, index lookup       ee424a3  placement    -165.8 -142,912.0 -    -        -   12,135 um2 22
 top place, class module       52ec493  placement    -98.7  -72,266.9  -    -        -   12,089 um2 22
 top tree, class module        52ec493  clock tree   -42.2  -26,313.1  -    -        -   -          22
-top grt, before its repair   52ec493  global route -199.3 -          -    0        -   -          22
+top grt, before its repair    52ec493  global route -199.3 -          -    0        -   -          22
 top place, gates by group     32e7a52  placement    -122.2 -98,997.4  -    -        -   -          22
 top place, second repair      32e7a52  placement    -75.9  -44,706.8  -    -        -   -          22
 top tree, second repair       32e7a52  clock tree   -52.4  -7,125.3   -    -        -   -          22
+top grt, before its repair    32e7a52  global route -122.2 -          -    0        -   -          22
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======
