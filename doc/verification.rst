@@ -505,7 +505,7 @@ seeds 1 and 2            255 and local lines in rows 0 to 127, so that no      o
                          committed-cycle write of it make one squash at a
                          time. Random writes with the H1 of line 7ff are left
                          out.
-squash_entries_advancing The same random traffic, 16,384 cycles after 2,000   lf_req_ready is low, outside a
+squash_entries_advancing The same random traffic, 16,384 cycles after 2,000    lf_req_ready is low, outside a
 seeds 1 to 4             of warm-up. Each partner numbers its random writes    pending advance and with fewer than
                          by emulated cycle, 200 to a cycle, so that the later  14 local accesses in flight, in no
                          ones wait in the channel-port register, and the       more cycles than there are squashes.

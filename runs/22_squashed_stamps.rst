@@ -90,23 +90,19 @@ clknet_6_38__leaf_clk_source_out``), gave the same balance within 0.1 ps and -42
 To find the driver that sets the sizing's target, every leaf driver was set to its fastest size on that database and
 its registers' mean arrival read at SS (placement estimate, derates off):
 
-===================================================================== ======== ======= ===== =========================
-Leaf driver                                                           Input    Loads   Mean  Leaf net above
-===================================================================== ======== ======= ===== =========================
-g_bank[1].u_bank_pair/u_stamp_squashed/g_slice[9] to [12], [4] to [8] 301.7 to 19, 20    351.5 clknet_6_0__leaf
-(11 gates)                                                            305.2 ps           to    (BUFx16f, 20 loads,
-                                                                                         355.5 39.4 fF)
-g_bank[0].u_bank_pair/u_stamp_squashed/g_slice[5], [7] to [11]        296.9 to 19, 20    343.2 clknet_6_1__leaf
-                                                                      298.5 ps           to
-                                                                                         347.0
-next, other units (bank 2's T4 fields, a request queue payload)       282.6,   19        338.6 clknet_6_25, 6_5
-                                                                      290.3 ps
-===================================================================== ======== ======= ===== =========================
+=============================================== ================ ===== ============== =======================
+Leaf drivers                                    Input (ps)       Loads Mean (ps)      Leaf net above
+=============================================== ================ ===== ============== =======================
+bank pair 1, 11 squashed-stamp gates            301.7 to 305.2   19-20 351.5 to 355.5 clknet_6_0__leaf
+bank pair 0, 6 squashed-stamp gates             296.9 to 298.5   19-20 343.2 to 347.0 clknet_6_1__leaf
+bank pair 2's T4 fields, a request queue slice  282.6, 290.3     19    338.6          clknet_6_25, clknet_6_5
+=============================================== ================ ===== ============== =======================
+
+clknet_6_0__leaf is driven by a BUFx16f with 20 loads and 39.4 fF.
 
 So the bound is the squashed-stamp gates of bank pairs 0 and 1. Each bank pair's 13 gates sit at nearly one point (the
 centre of their flops, which are interleaved), so the builder hangs them on one or two leaf nets, whose buffers are the
-latest of level 6. A tree that spreads those gates over more leaf nets, or feeds them earlier, is the next step; it
-was not tried in this session.
+latest of level 6. The next step was to spread those gates over more leaf nets (below).
 
 Global routing of 52ec493's tree ended its extra iterations with no overflow (917,725 um of wire) and read -199.3 ps at
 SS with 2,397 endpoints failing before its repair, worst at the bank pairs' T4 fields from the request queues. That is
