@@ -36,7 +36,7 @@ done and what is open is listed under "What is closed and what is open".
 mended: a response could cross two link resets, a write waiting at a link reset held the next session, a local write
 of a squashed cycle could become visible after a long wait, and the squash entries ran out, both when one emulated
 cycle was squashed again and again and when the cluster advanced often (design review S6). Squashed stamps are now
-kept as one bit a stamp (doc/replay.rst, Squashed stamps; RTL at 52ec493), so squashes never close the local port. Each
+kept as one bit a stamp (doc/replay.rst, Squashed stamps; RTL at 32e7a52), so squashes never close the local port. Each
 defect has a run of the extra bench that failed before its repair and passes after it (`make bench-extra`, 13 runs).
 The shift constraints time every divided-clock register and give the PHY inputs 0 ps of external hold.
 
@@ -196,7 +196,7 @@ Repairs, closed in run record 21 (aa4ddd5, flow at e71c56f):
   the top's 24 chains, utilization 56.4% and 61.7%, SLVT 8.5% of the top's cells, and every pair of crossing
   registers is within 100 ps (worst 37.3 ps at SS). `make handoff` wrote both levels' views (16 and 17 files).
 
-Squashed stamps, closed (52ec493 and the documents up to this commit):
+Squashed stamps, closed (RTL at 32e7a52 and the documents up to this commit):
 - One bit a stamp in each bank pair, set at the squash and cleared the edge after the stamp is allocated again; the
   replay control keeps no entries (doc/replay.rst, Squashed stamps). Run squash_entries_advancing (four seeds) fails
   on 670b5f9 (lf_req_ready low outside pending advances in 10,674 to 10,878 of 16,384 cycles, 0.33 accesses a cycle)
@@ -225,8 +225,10 @@ Repairs, open:
   the squashed-stamp gates split by lookup group the ungated registers are the latest. The path is the clock mux (an
   AO21x2, 44 ps), six levels of BUFx16f (about 200 ps) and the leaf driver; the tree builder's H-tree stops at 15
   sinks whatever its sink clustering size. The tree itself has to change.
-- The five rewritten fault patches (`make -f tb/tb.mk bench-faults`) were started on 52ec493 and their result is in
-  run record 22 only where it finished.
+- The locked bench at 32e7a52 itself was not run again; the runs above (extra bench, locked bench and its diagnostic
+  copy, the five rewritten fault patches, which each fail their trace) were made on 52ec493, whose RTL differs only in
+  how the squashed-stamp register is split into gated slices. The extra bench and the bank pair's proof were run at
+  32e7a52 too.
 - The top's setup margin is 1.9 ps at SS (run record 20: +10.4).
 - The bank pairs' SRAMs lead their registers by 23.4 to 31.3 ps at SS and 10.0 to 24.7 ps at FF in run record 21's
   clock reports, outside the clock plan's target of 40 to 60 ps, which the reports give and do not fail; sign-off's
