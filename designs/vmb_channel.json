@@ -45,6 +45,7 @@
       "rtl/vmb_sram.sv",
       "rtl/vmb_bank_pair.sv",
       "rtl/vmb_stamp_class.sv",
+      "rtl/vmb_word_select.sv",
       "rtl/vmb_hash.sv",
       "rtl/vmb_signature.sv",
       "rtl/vmb_config.sv",

@@ -56,10 +56,13 @@ puts $constraints "set_load 3.898"
 close $constraints
 
 # The bank pairs' stamp class starts from SRAM read data that arrive about 220 ps into the cycle at SS, which ABC
-# cannot be told, so it is mapped first on its own against a target that it cannot meet, for the least delay.
-if {[llength [tee -q -s result.string select -list vmb_stamp_class*]] > 0} {
+# cannot be told, so it is mapped first on its own against a target that it cannot meet, for the least delay. The
+# word selects behind it are mapped the same way, so that their late select enters the last gate of each bit.
+set late_modules [tee -q -s result.string select -list vmb_stamp_class* vmb_word_select*]
+if {[llength $late_modules] > 0} {
   abc -D 100 -constr $out_dir/abc.constr {*}$liberty_args {*}$dont_use_args \
-    -script "+strash;dch;map,-B,0.9,-D,100;topo;stime,-c;buffer,-c;upsize,-c,-D,100;dnsize,-c,-D,100" vmb_stamp_class*
+    -script "+strash;dch;map,-B,0.9,-D,100;topo;stime,-c;buffer,-c;upsize,-c,-D,100;dnsize,-c,-D,100" \
+    vmb_stamp_class* vmb_word_select*
 }
 
 # No adder map: arithmetic goes to ABC with the rest and is mapped for delay at the core period.

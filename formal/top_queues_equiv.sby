@@ -38,6 +38,7 @@ vmb_request_queue.sv
 vmb_response_queue.sv
 vmb_bank_pair.sv
 vmb_stamp_class.sv
+vmb_word_select.sv
 vmb_request_queue_release.sv
 vmb_response_queue_release.sv
 vmb_bank_pair_release.sv

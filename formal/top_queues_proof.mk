@@ -5,6 +5,7 @@ TOP_QUEUES_BUILD   ?= build/formal/top_queues
 TOP_QUEUES_MODULES := request_queue response_queue bank_pair
 TOP_QUEUES_TASKS   := request_channel request_local response_channel response_local bank_pair
 TOP_QUEUES_SOURCES := rtl/vmb_pkg.sv rtl/vmb_clock_gate.sv rtl/vmb_gated_register.sv rtl/vmb_sram.sv rtl/vmb_stamp_class.sv \
+                      rtl/vmb_word_select.sv \
                       $(addprefix rtl/vmb_,$(addsuffix .sv,$(TOP_QUEUES_MODULES))) \
                       $(wildcard formal/top_queues_*.sv) formal/top_queues_sram.v formal/top_queues_equiv.sby
 

@@ -240,25 +240,64 @@ module vmb_bank_pair
 
   // The class selects one word for the scrubber's entry and the read response. A write changes the current slot
   // only with the old next entry (committed class) or a remote write's own word (run-ahead class), so its data follow
-  // the run-ahead compare, and the slower squashed lookup reaches only the enables and the selected word.
+  // the run-ahead compare, and the slower squashed lookup reaches only the enables and the selected words.
+  // Each word is one late select between the next word and an earlier word (vmb_word_select), so that the class
+  // enters the last gate of each bit: with the selects written as the rule reads, synthesis put the class four gates
+  // ahead of the SRAM's write data pins (run record 22).
+  logic                 take_old_next;      // a write moves the old next entry into the current slot
+  logic                 current_takes_next; // the current slot's word is the next word
+  logic                 next_takes_next;    // the next slot's word is the next word
+  logic [DATA_W-1:0]    early_word;         // the word of either slot when it is not the next word
   logic [DATA_W-1:0]    selected_word;
-  logic [ENTRY_W-1:0]   scrub_entry;
-  logic                 take_old_next;
+  logic [DATA_W-1:0]    current_new_word;
+  logic [DATA_W-1:0]    next_new_word;
+  logic [STAMP_W-1:0]   current_new_stamp;
 
-  assign selected_word = next_committed ? next_word : current_word;
-  assign scrub_entry = {committed_stamp, selected_word};
   assign take_old_next = (local_write_live || remote_write) && !next_runahead;
-  assign new_current = t4_scrub ? scrub_entry : take_old_next ? next_read_data : {committed_stamp, t4_data};
+  assign current_takes_next = (t4_scrub && next_committed) || (!t4_scrub && take_old_next);
+  assign next_takes_next = t4_scrub && next_committed;
+  assign early_word = t4_scrub ? current_word : t4_data;
 
-  always_comb begin
-    if (t4_scrub) begin
-      new_next = scrub_entry;
-    end else if (local_access) begin
-      new_next = {runahead_stamp, t4_data};
-    end else begin
-      new_next = {committed_stamp, t4_data};
-    end
-  end
+  vmb_word_select #(
+    .WIDTH(DATA_W)
+  ) u_selected_word (
+    .select(next_committed),
+    .one   (next_word),
+    .zero  (current_word),
+    .y     (selected_word)
+  );
+
+  vmb_word_select #(
+    .WIDTH(DATA_W)
+  ) u_current_word (
+    .select(current_takes_next),
+    .one   (next_word),
+    .zero  (early_word),
+    .y     (current_new_word)
+  );
+
+  vmb_word_select #(
+    .WIDTH(DATA_W)
+  ) u_next_word (
+    .select(next_takes_next),
+    .one   (next_word),
+    .zero  (early_word),
+    .y     (next_new_word)
+  );
+
+  vmb_word_select #(
+    .WIDTH(STAMP_W)
+  ) u_current_stamp (
+    .select(!t4_scrub && take_old_next),
+    .one   (next_stamp),
+    .zero  (committed_stamp),
+    .y     (current_new_stamp)
+  );
+
+  // The scrubber writes {committed_stamp, selected_word} into both slots, an old next entry moves as it stands, and
+  // an access's own word goes in with committed_stamp, or runahead_stamp for the next slot of a local access.
+  assign new_current = {current_new_stamp, current_new_word};
+  assign new_next = {(!t4_scrub && local_access) ? runahead_stamp : committed_stamp, next_new_word};
 
   // SRAMS
   // A write is captured at the end of T4, where the crossbar has left the next slot empty.
