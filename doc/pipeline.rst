@@ -425,7 +425,8 @@ edges that :doc:`replay` gives. The T4 logic then takes no input from across the
 an advance or a pass start) it clears the bits of the copied runahead_stamp and committed_stamp, so a newly allocated
 stamp is cleared one edge after its allocation. Decoding runahead_next and committed_next in eight bank pairs would
 load the replay control's next-state paths, and no line carries a stamp in the cycle after it is allocated. The copy
-loads only at those edges, behind clock gates of at most 20 flops, and resets to all clear. The class (vmb_stamp_class)
+loads only at those edges, behind one clock gate for each group of 16 stamps that the lookup reads together, and
+resets to all clear. The class (vmb_stamp_class)
 compares the next slot's stamp with runahead_stamp and looks up its bit with two one-hot selects of 16 stamps. It
 starts only when the read data arrive, about 220 ps into T4 at SS, so synthesis maps it first and alone for the least
 delay. The local write's
@@ -439,8 +440,10 @@ which exists only after a read, give the next slot's stamp. Its class (run-ahead
 chooses the action of the line-versions table in :doc:`replay`, and the new entries drive the SRAM pins with ce and we
 high, so the write is captured at the end of T4. A write changes the current slot only with the old next entry
 (committed class) or a remote write's own word (run-ahead class), so its current-slot data follow the run-ahead
-compare. The squashed lookup drives the enables and one selected word, which is the scrubber's entry for both SRAMs
-and a read's response word. The arbiter has left that edge's read slot empty (R1), so the address in T4 is the access's row whenever a write or a scrubber step is there, and the
+compare. The squashed lookup drives the enables and the word selects. Each slot's new word is one select between the
+next word and an earlier word (the current word for a scrubber step, else the access's own word), and a read's
+response word one select between the two read words. Each select is a module of its own (vmb_word_select) that
+synthesis maps with the class, so that the class enters the last gate of every bit. The arbiter has left that edge's read slot empty (R1), so the address in T4 is the access's row whenever a write or a scrubber step is there, and the
 class reaches only ce, we and the data. During the initialization pass both SRAMs of every bank pair
 write (0, 0) at init_row in every cycle. Every bank pair counts init_row itself, from the same reset and in the same
 cycles as the replay control's counter. No access is issued during the pass, so the new entries that the T4 logic forms

@@ -15,7 +15,8 @@ set_wire_rc -clock -layer M5
 
 # CLOCK SOURCE
 # The clock mux drives the register tree's root and the macro feeds, in both modes. Its output cell is sized up to
-# drive them over the wires from where placement put it.
+# drive them over the wires from where placement put it, and it and the source buffer are SLVT, since every register
+# and feed is behind them: at f592ffe's tree the mux alone (AO21x2 on RVT) took 44 ps of the latest register's 348 ps.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $channel_master} {
     set source_net [[$inst findITerm clk_core] getNet]
@@ -27,14 +28,14 @@ foreach iterm [$source_net getITerms] {
   }
 }
 set source_master [[$source_inst getMaster] getName]
-if {[regsub {x1_} $source_master {x2_} stronger]} {
-  $source_inst swapMaster [$db findMaster $stronger]
-}
+regsub {x1_} $source_master {x2_} stronger
+regsub {_ASAP7_75t_[LR]$} $stronger {_ASAP7_75t_SL} stronger
+$source_inst swapMaster [$db findMaster $stronger]
 
 # The mux cell drives one BUFx16f beside it and nothing else. Loaded with the tree's root and two BUFx24 over 30 to
 # 55 um of wire, it took 100 ps with a 139 ps edge.
 set mux_box [$source_inst getBBox]
-set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_$vt_first] clk_source]
+set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] clk_source]
 $buffer setLocation [$mux_box xMin] [$mux_box yMin]
 $buffer setPlacementStatus PLACED
 set buffered [odb::dbNet_create $block clk_source_out]
@@ -68,7 +69,8 @@ foreach iterm [concat $channel_pins $sram_pins] {
 
 # REGISTER TREE
 # The storage gates stand at the tree's leaf level beside the leaf buffers of the ungated registers
-# (gated_tree.tcl). Every one of them is clocked from the clock source.
+# (gated_tree.tcl). Every one of them is clocked from the clock source. The tree's six levels of buffers above the
+# leaves took about 200 ps of f592ffe's 348 ps on LVT, so they are SLVT, which is about 15% faster at SS.
 set storage_gates [storage_gates]
 foreach gate $storage_gates {
   if {[[$gate findITerm CLK] getNet] ne $source_net} {
@@ -76,7 +78,7 @@ foreach gate $storage_gates {
   }
 }
 place_storage_gates $storage_gates
-set clock_buffers [list BUFx8_ASAP7_75t_$vt_first BUFx12_ASAP7_75t_$vt_first BUFx16f_ASAP7_75t_$vt_first]
+set clock_buffers [list BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL]
 set leaf_drivers [build_gated_trees [list $source_net] {} [list -sink_clustering_size 16 -buf_list $clock_buffers \
   -root_buf [lindex $clock_buffers end]]]
 
@@ -323,7 +325,8 @@ proc feed_target {end} {
 }
 
 # The register tree is held back by small buffers at its root while a feed would still arrive after its target, and
-# while the latest register stays 10 ps inside the insertion limit, which routing took up to 7 ps of in run 09.
+# while the latest register stays 25 ps inside the insertion limit, since routing raised the latest register by 15
+# to 18 ps over this stage's estimate in run record 21.
 set register_root_pins {}
 foreach iterm [$source_net getITerms] {
   if {[$iterm isInputSignal] && ![string match clk_*_feed* [[$iterm getInst] getName]]} {
@@ -341,7 +344,7 @@ while {1} {
     set late [expr {max($late, [latest_of_pins [pin_names [lindex $end 2]]] - [feed_target $end])}]
   }
   set latest [tcl::mathfunc::max {*}[lmap pin $register_pins {get_property [get_pins $pin] arrival_max_rise}]]
-  if {$late < $step / 2.0 || $latest + $step > $register_limit - 10.0} {
+  if {$late < $step / 2.0 || $latest + $step > $register_limit - 25.0} {
     break
   }
   set before [late_mean $register_pins]
