@@ -34,19 +34,13 @@ The faulted copies of the gates (``make bench-gating-faults``, `Revision 1.1`_ b
 proofs were last run on the same RTL and bench, as run record 15 gives; they were not part of run 20.
 
 The replay repairs of decisions 6 and 7 in :doc:`replay` (one squashed bit a stamp, and the squashed bit of a local
-write) change the RTL after 269e8e9. On the RTL of ee424a3 and again of 52ec493 we ran the locked bench (``make
-bench``), which passes six of its nine runs (workload 3.000 accesses a cycle). Squash, config and stamps fail, because
-the scoreboard still keeps squashed stamps in four squash entries and fails wherever lf_req_ready is high while its
-four entries are in use, which the design allows. Every failing line of the three runs is of that kind ("lf_req_ready
-high with N free stamps and no free squash entry"), and each run stops at its twentieth. All three stand in
-signoff/pending, with coverage, mutants and gatesim, which need every run to pass.
-
-To see the rest of those three runs, we built the locked bench once more in a folder outside the repository from a
-copy of its scoreboard with two lines changed: reserve_closed() tests the stamps alone, and a squash with no free
-entry is noted instead of failed. On the RTL of both commits all nine runs then pass (workload 3.000). This copy is a
-diagnostic, not a check of the project, and sign-off runs the locked bench as it stands. The extra bench (all
-thirteen runs), ``make model-test cases-check``, ``make model``, ``make reset-sim`` and the bank pair's proof against
-release 1.0 pass.
+write) change the RTL after 269e8e9. The locked bench's scoreboard keeps squashed stamps as one bit a stamp, as
+Squashed stamps in :doc:`replay` gives them: a squash sets the old run-ahead stamp's bit, every stamp that an edge
+allocates is cleared, a squash whose run-ahead or committed stamp is already squashed fails, and lf_req_ready high
+with fewer than two free stamps fails. With it, ``make bench`` passes all nine runs on the RTL of 477d190 (workload
+3.000 accesses a cycle, advance_cycles 13.5, squash_cycles 0.0). The extra bench (all thirteen runs) and the bank
+pair's proof against release 1.0 pass on the RTL of cad0d67, whose word selects change only the mapping of the T4
+selects.
 
 Release 1.0 results
 -------------------

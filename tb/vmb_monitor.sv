@@ -123,8 +123,8 @@ module vmb_monitor
         advance_open = 0;
       end
 
-      // A pass ends at the edge at which the next one starts. The end frees only the ranges that its own start
-      // drained, so it acts first.
+      // A pass ends at the edge at which the next one starts. The end frees only the stamps that its own start
+      // left behind the floor, so it acts first.
       if (pass_end == c)
         pass_end_edge(c);
       if (next_pass_start == c) begin
@@ -134,8 +134,7 @@ module vmb_monitor
       if (free_stamps() < 2)
         stamp_closed_cycles++;
       if (lf_req_ready && reserve_closed())
-        fail($sformatf("lf_req_ready high with %0d free stamps and %0s free squash entry", free_stamps(),
-                       entry_free() ? "a" : "no"));
+        fail($sformatf("lf_req_ready high with %0d free stamps", free_stamps()));
 
       // Local request taken at the next edge, with the stamp as it stands before a squash there
       if (lf_req_valid && lf_req_ready) begin

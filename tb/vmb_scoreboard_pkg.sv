@@ -64,14 +64,8 @@ package vmb_scoreboard_pkg;
   logic [7:0]  pass_floor;
   longint      pass_end;                    // edge at which the running pass ends
 
-  // Squashed ranges
-  typedef enum int {ENTRY_FREE, ENTRY_ACTIVE, ENTRY_DRAINING} entry_state_t;
-  localparam int ENTRIES = 4;
-  entry_state_t entry_state[ENTRIES];
-  logic [7:0]   entry_first[ENTRIES];
-  logic [7:0]   entry_last[ENTRIES];
-  logic         entry_hole[ENTRIES];        // first + 1 is a relabel's committed stamp, left out of the range
-  int           newest_entry;
+  // Squashed stamps, one bit a stamp
+  logic [255:0] squashed_bits;
 
   // Cycles that the local port stays closed after a taken cyc_advance and after lf_squash
   int          advance_closed_total;
@@ -307,11 +301,7 @@ package vmb_scoreboard_pkg;
     floor_stamp = 0;
     pass_floor = 0;
     pass_end = NEVER;
-    for (int i = 0; i < ENTRIES; i++) begin
-      entry_state[i] = ENTRY_FREE;
-      entry_hole[i] = 0;
-    end
-    newest_entry = 0;
+    squashed_bits = '0;
     squashed_stamps.delete();
     history_stamp.delete();
     history_from.delete();
@@ -473,40 +463,16 @@ package vmb_scoreboard_pkg;
     note($sformatf("squash edge %0d: stamp %0d squashed, cycle %0d", edge_number, runahead_stamp,
                    committed_cycle + 8'd1));
     squashed_stamps.push_back(runahead_stamp);
-    if (label_state == SQUASHED && entry_state[newest_entry] == ENTRY_ACTIVE) begin
-      // A range steps over a stamp only where a relabel's committed stamp fell right after its only stamp.
-      if (runahead_stamp != entry_last[newest_entry] + 8'd1) begin
-        if (entry_hole[newest_entry] || entry_last[newest_entry] != entry_first[newest_entry] ||
-            runahead_stamp != entry_first[newest_entry] + 8'd2 || committed_stamp != entry_first[newest_entry] + 8'd1)
-          fail($sformatf("squashed range %0d to %0d grows by stamp %0d, which is neither its last + 1 nor first + 2 over committed stamp %0d",
-                         entry_first[newest_entry], entry_last[newest_entry], runahead_stamp, committed_stamp));
-        entry_hole[newest_entry] = 1;
-      end
-      entry_last[newest_entry] = runahead_stamp;
-      if (8'(committed_stamp - entry_first[newest_entry]) <= 8'(runahead_stamp - entry_first[newest_entry]) &&
-          !(entry_hole[newest_entry] && committed_stamp == entry_first[newest_entry] + 8'd1))
-        fail($sformatf("squashed range %0d to %0d takes in committed stamp %0d, so lines that carry it read as squashed",
-                       entry_first[newest_entry], runahead_stamp, committed_stamp));
-    end else begin
-      int chosen;
-      chosen = -1;
-      for (int i = ENTRIES - 1; i >= 0; i--)
-        if (entry_state[i] == ENTRY_FREE)
-          chosen = i;
-      if (chosen < 0) begin
-        fail("squash with no free squashed-range entry");
-      end else begin
-        entry_state[chosen] = ENTRY_ACTIVE;
-        entry_first[chosen] = runahead_stamp;
-        entry_last[chosen] = runahead_stamp;
-        entry_hole[chosen] = 0;
-        newest_entry = chosen;
-      end
-    end
+    // The run-ahead and committed stamps are never squashed, so a set bit here or a squashed committed stamp is an error.
+    if (squashed_bits[runahead_stamp] || squashed_bits[committed_stamp])
+      fail($sformatf("squash of run-ahead stamp %0d with committed stamp %0d, where one of them is already squashed",
+                     runahead_stamp, committed_stamp));
+    squashed_bits[runahead_stamp] = 1;
     if (free_stamps() < 1)
       fail("squash with no free stamp");
     runahead_stamp = next_stamp;
     next_stamp = next_stamp + 1;
+    squashed_bits[runahead_stamp] = 0;
     label_state = SQUASHED;
     advance_pending = 0;
     last_squash_edge = edge_number;
@@ -531,6 +497,7 @@ package vmb_scoreboard_pkg;
     committed_stamp = runahead_stamp;
     runahead_stamp = next_stamp;
     next_stamp = next_stamp + 1;
+    squashed_bits[runahead_stamp] = 0;
     label_state = NORMAL;
     advance_pending = 0;
     push_history(edge_number);
@@ -550,13 +517,6 @@ package vmb_scoreboard_pkg;
     return int'(8'(floor_stamp - next_stamp));
   endfunction
 
-  function automatic logic entry_free();
-    for (int i = 0; i < ENTRIES; i++)
-      if (entry_state[i] == ENTRY_FREE)
-        return 1;
-    return 0;
-  endfunction
-
   function automatic logic pipeline_idle();
     if (lookups.size() > 0)
       return 0;
@@ -566,16 +526,13 @@ package vmb_scoreboard_pkg;
     return 1;
   endfunction
 
-  // The port must be closed when the stamps or the squash entries run out.
+  // The port must be closed when the stamps run out. Squashes take no entry of a list.
   function automatic logic reserve_closed();
-    return free_stamps() < 2 || !entry_free();
+    return free_stamps() < 2;
   endfunction
 
   function automatic void pass_end_edge(longint edge_number);
     floor_stamp = pass_floor;
-    for (int i = 0; i < ENTRIES; i++)
-      if (entry_state[i] == ENTRY_DRAINING)
-        entry_state[i] = ENTRY_FREE;
     pass_end = NEVER;
     note($sformatf("pass end %0d: floor stamp %0d, %0d free", edge_number, floor_stamp, free_stamps()));
   endfunction
@@ -585,14 +542,12 @@ package vmb_scoreboard_pkg;
       relabels++;
       committed_stamp = next_stamp;
       next_stamp = next_stamp + 1;
+      squashed_bits[committed_stamp] = 0;
       label_state = RELABELED;
       push_history(edge_number);
       note($sformatf("relabel at pass start %0d: committed stamp %0d", edge_number, committed_stamp));
     end
     pass_floor = (label_state == RELABELED) ? runahead_stamp : committed_stamp;
-    for (int i = 0; i < ENTRIES; i++)
-      if (entry_state[i] == ENTRY_ACTIVE)
-        entry_state[i] = ENTRY_DRAINING;
     // Bank pair 7's row 255 step is granted 2 * 7 cycles into its round, and its T4 ends two edges after its issue
     // slot begins. That is the edge at which the next pass starts.
     pass_end = edge_number + (ROWS - 1) * SCRUB_PERIOD + 2 * (BANKS - 1) + 2;

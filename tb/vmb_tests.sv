@@ -179,7 +179,7 @@ module vmb_tests
         lane_write_mode[k] = WRITE_NONE;
     end
     waited = 0;
-    while ((lookups.size() > 0 || !entry_free()) && waited < limit) begin
+    while (lookups.size() > 0 && waited < limit) begin
       cycles(1);
       waited++;
     end
@@ -245,7 +245,7 @@ module vmb_tests
       fail($sformatf("cyc_advance neither applied nor cancelled within %0d cycles", limit));
   endtask
 
-  // Waits until the stamps and squash entries let the local port open.
+  // Waits until the stamps let the local port open.
   task automatic wait_open(int limit = 9000);
     int waited;
     waited = 0;
@@ -254,7 +254,7 @@ module vmb_tests
       waited++;
     end
     if (waited >= limit)
-      fail("the squash entries or stamps stayed used up");
+      fail("the stamps stayed used up");
   endtask
 
   // A local read of a line, then a write of the committed cycle to it from a lane: a true hit.

@@ -47,9 +47,8 @@ levels fail no check of sign-off there and give SIGNOFF OPEN. The squashed stamp
 failing), and the tree gives 348.3 ps of latest core insertion on the placement's estimate against the clock report's
 350 ps, which routing is expected to exceed. The
 channel's sign-off at 52ec493 gives SIGNOFF OPEN, 23 checks passed, with figures equal to run record 21's
-(runs/signoff.csv, channel rows). Neither level can give SIGNOFF PASS while the locked bench keeps four
-squash entries: its runs test=squash, test=config and test=stamps fail on that model alone (signoff/pending), and with
-a copy of its scoreboard whose entries close nothing all nine runs pass.
+(runs/signoff.csv, channel rows). The locked bench keeps squashed stamps as one bit a stamp, and `make bench` passes
+all nine runs on the RTL of 477d190 (workload 3.000 accesses a cycle), so signoff/pending is empty.
 
 The floorplan departs from the requirements in one point: the channels stand one row above a band of eight standard-cell
 rows along the south edge instead of abutting it, because a channel on the edge leaves no room for the port buffers that
@@ -217,18 +216,11 @@ Repairs, open:
   through the stamp class to the SRAMs' write data, and 52ec493's global route read -199.3 ps before its repair.
   repair_timing stops each call with many endpoints untouched, so the flow now calls it twice at placement and after
   the tree.
-- The locked bench's runs test=squash, test=config and test=stamps fail at both levels on its four-entry model, and
-  coverage, mutants and gatesim cannot pass while they do (signoff/pending). Coverage and mutants have therefore not
-  judged the repaired RTL, and no level can pass --release until the locked bench follows one bit a stamp.
 - The top's clock insertion: 348.3 ps at most at the tree stage of run record 22 (32e7a52) against the 350 ps limit
   of the clock report, which routing raised by 15 to 18 ps in run record 21 (296.8 to 357.8 ps there, failing). With
   the squashed-stamp gates split by lookup group the ungated registers are the latest. The path is the clock mux (an
   AO21x2, 44 ps), six levels of BUFx16f (about 200 ps) and the leaf driver; the tree builder's H-tree stops at 15
   sinks whatever its sink clustering size. The tree itself has to change.
-- The locked bench at 32e7a52 itself was not run again; the runs above (extra bench, locked bench and its diagnostic
-  copy, the five rewritten fault patches, which each fail their trace) were made on 52ec493, whose RTL differs only in
-  how the squashed-stamp register is split into gated slices. The extra bench and the bank pair's proof were run at
-  32e7a52 too.
 - The top's setup margin is 1.9 ps at SS (run record 20: +10.4).
 - The bank pairs' SRAMs lead their registers by 23.4 to 31.3 ps at SS and 10.0 to 24.7 ps at FF in run record 21's
   clock reports, outside the clock plan's target of 40 to 60 ps, which the reports give and do not fail; sign-off's
