@@ -26,8 +26,62 @@ foreach port $case_analysis_ports {
 }
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 
+# BANK PAIR REGIONS
+# A level that sets sram_pair_region_density holds each SRAM pair's own cells in a region below the pair during global
+# placement, filled to that density. The regions are removed after it, so that repair and legalization may move any
+# cell.
+set block [ord::get_db_block]
+if {[info exists sram_pair_region_density]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [[lindex [$block getRows] 0] getBBox]
+  set row_height [$row_height dy]
+  set pairs [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+      dict lappend pairs [lindex [split [$inst getName] /] 0] $inst
+    }
+  }
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    set parent [lindex [split [$inst getName] /] 0]
+    if {![[$inst getMaster] isBlock] && [dict exists $pairs $parent]} {
+      dict lappend members $parent $inst
+    }
+  }
+  set gap [expr {int(round($sram_pair_gap * $dbu))}]
+  dict for {parent srams} $pairs {
+    set west [tcl::mathfunc::min {*}[lmap sram $srams {[$sram getBBox] xMin}]]
+    set east [tcl::mathfunc::max {*}[lmap sram $srams {[$sram getBBox] xMax}]]
+    set bottom [tcl::mathfunc::min {*}[lmap sram $srams {[$sram getBBox] yMin}]]
+    set area 0.0
+    foreach inst [dict get $members $parent] {
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set width [expr {$east - $west + $gap}]
+    set rows [expr {int(ceil($area / $sram_pair_region_density / $width / $row_height))}]
+    set top [expr {$bottom - int(round($channel_halo * $dbu))}]
+    set region [odb::dbRegion_create $block ${parent}_region]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {$west - $gap / 2}] [expr {$top - $rows * $row_height}] [expr {$east + $gap / 2}] $top
+    set group [odb::dbGroup_create $region ${parent}_group]
+    foreach inst [dict get $members $parent] {
+      $group addInst $inst
+    }
+    puts [format "place: %s, %d cells of %.1f um2 in %.2f x %.2f um below its SRAMs" $parent \
+      [llength [dict get $members $parent]] [expr {$area / $dbu / $dbu}] [expr {double($width) / $dbu}] \
+      [expr {double($rows * $row_height) / $dbu}]]
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # REPAIR AND LEGALIZATION
 # The detailed placer counts a partial blockage's sites as blocked and then rejects the taps under it, so the
