@@ -46,9 +46,10 @@ levels fail no check of sign-off there and give SIGNOFF OPEN. The squashed stamp
 81,000 cells, its placement reads -75.9 ps at SS after two repairs and its tree stage -52.4 ps (573 endpoints
 failing), and the tree gives 348.3 ps of latest core insertion on the placement's estimate against the clock report's
 350 ps, which routing is expected to exceed. The
-channel's sign-off at 52ec493 gives SIGNOFF OPEN, 23 checks passed, with figures equal to run record 21's
-(runs/signoff.csv, channel rows). The locked bench keeps squashed stamps as one bit a stamp, and `make bench` passes
-all nine runs on the RTL of 477d190 (workload 3.000 accesses a cycle), so signoff/pending is empty.
+locked bench keeps squashed stamps as one bit a stamp, and `make bench` passes all nine runs on the RTL of 477d190 and
+of cad0d67 (workload 3.000 accesses a cycle), so signoff/pending is empty. The channel's whole sign-off run with
+--record at bcd3c42 (RTL of cad0d67, channel layout unchanged since run record 21) gives SIGNOFF PASS, 27 checks
+passed, with figures equal to run record 21's (runs/signoff.csv, channel rows).
 
 The floorplan departs from the requirements in one point: the channels stand one row above a band of eight standard-cell
 rows along the south edge instead of abutting it, because a channel on the edge leaves no room for the port buffers that
