@@ -31,7 +31,13 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 
 # Setup repair also removes buffers (six on the 1.1 top), and the 1.1 top left this stage with one net of 184 um
 # behind a BUFx3 at 364 ps of slew at SS (418 ps extracted) against 320, so the electrical repair runs again after it.
+# That repair splits nets over the fanout limit with a BUFx2 whatever their slack: on cad0d67's top it hung 32 loads
+# of a bank pair's word select on one, at 210 ps of slew, and took the top from -14.7 to -126.5 ps, so the top's
+# setup is repaired once more after it.
 repair_design -slew_margin $grt_electrical_margin -cap_margin $grt_electrical_margin
+if {$::env(LEVEL) eq "vmb_top"} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_1_grt_congestion_repair.rpt

@@ -140,7 +140,74 @@ both ending at +8.0 ps at FF.
 
 Global routing at f592ffe ended its extra iterations with no overflow and read -122.2 ps at SS with 2,251 endpoints
 failing before its repair (52ec493: -199.3 ps, 2,397), worst at the local queue. Its repair had printed no progress
-after 20 minutes when the session's runs were stopped, so this top has not been routed.
+after 20 minutes when the session's runs were stopped. Run again in the same cache, it took 32 minutes and ended at
+-31.6 ps in its own view; the stage's report after the second electrical repair and legalization read -96.5 ps at
+bank pair 3's current SRAM write data. That top was not routed.
+
+Where the T4 path goes
+----------------------
+
+The worst path of f592ffe's tree stage, bank pair 4's next SRAM read data to its current SRAM's write data at SS on
+the placement's estimate (arrival in ps)::
+
+    526.0  rd_out[57] (fakeram_256x64)
+    631.0  u_stamp_class/place19127/Y (BUFx12f)       105.0 ps, mostly wire
+    873.2  u_stamp_class/_1240_/Y (NOR3x1)            the class, 9 gates
+   1009.9  place12442/Y (BUFx12f)                     four buffers for 168 loads
+   1137.1  _2130_/Y (AO21x2)                          AND2, AO21, AND2, AO21
+   1150.6  u_current/u_ram/wd_in[0]                   required 1098.2, slack -52.4
+
+Two causes were read from it. The write data were mapped as the rule reads (scrubber entry, old next entry or the
+access's word), so the class output entered four gates before the pin and one net of the class fed 168 select
+inputs. And the first buffer after the SRAM's pin took 105 ps: the class stood far from its SRAMs.
+
+At cad0d67 each new word is one select between the next word and an earlier word (vmb_word_select), mapped first for
+delay like the class, so the class enters the last gate of each bit and each select net feeds one word. Unplaced STA
+at SS on the synthesized top, from bank pair 4's next SRAM read data: 756.2 ps against 727.2 ps at the next SRAM's
+write data (55.7 against 84.7 ps of slack), and the current SRAM's write enable 704.4 against 645.6 ps. The bank
+pair's proof against release 1.0 and the extra bench's thirteen runs pass at cad0d67.
+
+The placement of cad0d67 (build/ linked to a new cache folder) read -294.0 ps before repair, -62.9 ps after the first
+repair_timing and -48.7 ps after the second, with 1,140 endpoints failing (f592ffe: -122.2 and -75.9 ps). The worst
+path now spent 115.9 ps on the wire from rd_out[57] and 62.9 ps on the wire from the class to the selects. The cells
+of every bank pair were located on that placement (median position of each group, um):
+
+========= ================== ========================== ==========================
+Bank pair SRAM pair (x)      stamp class                squashed-stamp registers
+========= ================== ========================== ==========================
+0         3.9 to 40.3        x 11.7, y 67.0             x 10.3, y 65.3
+3         127.4 to 163.9     x 38.3, y 98.3             x 36.5, y 96.1
+4         168.5 to 204.9     x 296.4, y 96.7            x 296.6, y 95.3
+7         292.0 to 328.5     x 320.4, y 71.5            x 320.8, y 70.5
+========= ================== ========================== ==========================
+
+The classes and registers of banks 0 to 3 were spread into the free core west of the channel row and those of banks 4
+to 7 into the free core east of it, up to 130 um from their SRAMs, while the word selects stood under the SRAMs. The
+class and its 256 registers are a cluster with few nets to the rest, so global placement moves them to wherever
+density is lowest. At c035a2c each bank pair's cells (3,870 cells, 504.9 um2 at synthesis) are held in a region of
+36.4 um by about 21.5 um below their SRAM pair during global placement, which repair and legalization no longer see.
+
+The register tree on SLVT
+-------------------------
+
+At f592ffe's tree stage the latest register was at 348.3 ps on the placement's estimate, of which the clock mux
+(AO21x2 on RVT) took 44 ps and the six levels of BUFx16f on LVT about 200 ps. Routing added 15 to 18 ps in run record
+21. At 722e1e5 the mux and the source buffer are SLVT and the tree builder's buffers too (the leaf drivers and storage
+gates stay LVT), and the register tree is held back only while its latest register stays 25 ps inside the limit. On
+f592ffe's placement, the tree stage up to its repair (the script cut before it) gave:
+
+============= ====== ====== ====== ====== ======
+Group         Sinks  Min    Max    Mean   Spread
+============= ====== ====== ====== ====== ======
+all           13,555 243.8  319.0  299.3  75.3
+gated         9,196  286.8  315.5  300.2  28.7
+ungated       4,359  243.8  319.0  297.6  75.3
+============= ====== ====== ====== ====== ======
+
+with the channel feeds 143.7 to 149.9 ps against their target of 146.8 ps and every SRAM pair within 3.5 ps of its
+target. The sinks include the 16 SRAMs, which are the earliest; the registers alone spread over about 44 ps. On
+cad0d67's placement the same tree stage read 243.0 to 317.6 ps (mean 300.7), the register tree held back by one
+buffer.
 
 Not run
 -------
