@@ -28,13 +28,36 @@ buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 
 # BANK PAIR REGIONS
 # A level that sets sram_pair_region_density holds each SRAM pair's own cells in a region below the pair during global
-# placement, filled to that density. The regions are removed after it, so that repair and legalization may move any
-# cell.
+# placement, filled to that density. The global placer counts every soft blockage's whole area into each region as
+# fixed area (641.9 um2 of the PHY band in a region of 778 um2, GPL-0301), so during global placement the band's
+# blockage becomes a region of its own that holds only the band's fixed buffers. Both go back to the floorplan's
+# blockage after it, so that repair and legalization may move any cell.
 set block [ord::get_db_block]
+set soft_blockages {}
 if {[info exists sram_pair_region_density]} {
   set dbu [$block getDbUnitsPerMicron]
-  set row_height [[lindex [$block getRows] 0] getBBox]
-  set row_height [$row_height dy]
+  set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend soft_blockages $corners
+    odb::dbBlockage_destroy $blockage
+    set region [odb::dbRegion_create $block soft_blockage_[llength $soft_blockages]]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}$corners
+    set group [odb::dbGroup_create $region soft_blockage_[llength $soft_blockages]]
+    foreach inst [$block getInsts] {
+      set inst_box [$inst getBBox]
+      if {[$inst isFixed] && [$inst_box xMin] >= [lindex $corners 0] && [$inst_box yMin] >= [lindex $corners 1]
+          && [$inst_box xMax] <= [lindex $corners 2] && [$inst_box yMax] <= [lindex $corners 3]} {
+        $group addInst $inst
+      }
+    }
+  }
+
   set pairs [dict create]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $sram_master} {
@@ -81,6 +104,9 @@ foreach group [$block getGroups] {
 }
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
+}
+foreach corners $soft_blockages {
+  [odb::dbBlockage_create $block {*}$corners] setSoft
 }
 
 # REPAIR AND LEGALIZATION
