@@ -30,10 +30,12 @@ buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 # A level that sets sram_pair_region_density holds each SRAM pair's own cells in a region below the pair during global
 # placement, filled to that density. The global placer counts every soft blockage's whole area into each region as
 # fixed area (641.9 um2 of the PHY band in a region of 778 um2, GPL-0301), so during global placement the band's
-# blockage becomes a region of its own that holds only the band's fixed buffers. Both go back to the floorplan's
-# blockage after it, so that repair and legalization may move any cell.
+# blockage becomes a region of its own that holds only the band's fixed buffers. The placer diverges on a region
+# without a movable cell (GPL-0304), so one of those buffers is movable in it and goes back to its place afterwards.
+# Both go back to the floorplan's blockage after global placement, so that repair and legalization may move any cell.
 set block [ord::get_db_block]
 set soft_blockages {}
+set held_cells {}
 if {[info exists sram_pair_region_density]} {
   set dbu [$block getDbUnitsPerMicron]
   set row_height [[[lindex [$block getRows] 0] getBBox] dy]
@@ -56,6 +58,9 @@ if {[info exists sram_pair_region_density]} {
         $group addInst $inst
       }
     }
+    set held [lindex [$group getInsts] 0]
+    lappend held_cells [list $held {*}[$held getLocation] [$held getPlacementStatus]]
+    $held setPlacementStatus PLACED
   }
 
   set pairs [dict create]
@@ -107,6 +112,11 @@ foreach region [$block getRegions] {
 }
 foreach corners $soft_blockages {
   [odb::dbBlockage_create $block {*}$corners] setSoft
+}
+foreach held $held_cells {
+  lassign $held inst x y status
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
 }
 
 # REPAIR AND LEGALIZATION
