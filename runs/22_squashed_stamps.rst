@@ -184,8 +184,20 @@ Bank pair SRAM pair (x)      stamp class                squashed-stamp registers
 The classes and registers of banks 0 to 3 were spread into the free core west of the channel row and those of banks 4
 to 7 into the free core east of it, up to 130 um from their SRAMs, while the word selects stood under the SRAMs. The
 class and its 256 registers are a cluster with few nets to the rest, so global placement moves them to wherever
-density is lowest. At c035a2c each bank pair's cells (3,870 cells, 504.9 um2 at synthesis) are held in a region of
-36.4 um by about 21.5 um below their SRAM pair during global placement, which repair and legalization no longer see.
+density is lowest. Three trials of global placement alone (4 threads, the same database) did not keep them: without
+timing-driven placement, with timing-driven net weights up to 5, and with every bank pair's class and registers
+started below its SRAMs, the classes of banks 4 to 7 still ended at x = 294 to 320 um. Net weights set on the
+database (4 and 16 on the 4,273 nets of the SRAMs and the class ports) gave the same placement, so the placer does
+not read them.
+
+At a3dac02 each bank pair's cells (3,870 cells, 504.9 um2 at synthesis) are held in an exclusive region of 37.44 by
+22.68 um below their SRAM pair during global placement, and the regions are removed before repair and legalization.
+The first run stopped at GPL-0301 (405% in a region of 778 um2): the placer counts the PHY band's soft blockage,
+641.9 um2, into every region as fixed area. A hard blockage does the same. So during global placement the band's
+blockage becomes a region of the band's fixed buffers, and the blockage is put back after it. A region with no
+movable cell made the placer diverge at its first step (GPL-0304), so one band buffer is movable there and is put
+back where it stood. Global placement alone with such regions kept bank 0's and bank 4's classes at x = 18.7 and
+186.0 um, below their SRAM pairs (centres 22.1 and 186.7 um).
 
 The register tree on SLVT
 -------------------------
