@@ -54,10 +54,6 @@ set m7_strap_offset 2.0
 
 # PLACEMENT
 set place_density 0.70
-# Each bank pair's cells stay below their SRAM pair in global placement. Without a region the placer took the stamp
-# class and the squashed-stamp registers of every pair to the die's west and east corners, up to 100 um from their
-# SRAMs, and the T4 path lost about 110 ps on the wires from the read data and back to the write data (run record 22).
-set sram_pair_region_density 0.60
 set max_displacement {30 50}
 set case_analysis_ports {scan_mode}
 # scan_en reaches 11,727 scan flops and the four channels: a tree of BUFx4 with 16 loads a buffer.

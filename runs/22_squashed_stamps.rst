@@ -199,6 +199,13 @@ movable cell made the placer diverge at its first step (GPL-0304), so one band b
 back where it stood. Global placement alone with such regions kept bank 0's and bank 4's classes at x = 18.7 and
 186.0 um, below their SRAM pairs (centres 22.1 and 186.7 um).
 
+The whole placement stage with the regions (a3dac02) was worse everywhere. It began at -429.0 ps with 4,086
+endpoints failing and ended at -108.6 ps after both repairs (cad0d67 without regions: -294.0 and -48.7 ps). The
+bank pairs' T4 paths still led (bank 7 at -110.9 ps: the class now 50 ps from its SRAM pin, but four single-load
+rebuffers and five levels of select buffers behind it), and the paths into the bank pairs from the port registers and
+the replay control, which the regions held away from them, read -78.7 to -86.7 ps (-37.1 ps at most without regions).
+The regions were taken out again, and the run was stopped at its tree stage.
+
 The register tree on SLVT
 -------------------------
 
