@@ -226,7 +226,20 @@ ungated       4,359  243.8  319.0  297.6  75.3
 with the channel feeds 143.7 to 149.9 ps against their target of 146.8 ps and every SRAM pair within 3.5 ps of its
 target. The sinks include the 16 SRAMs, which are the earliest; the registers alone spread over about 44 ps. On
 cad0d67's placement the same tree stage read 243.0 to 317.6 ps (mean 300.7), the register tree held back by one
-buffer.
+buffer, and its repair ended at -28.7 ps with 304 endpoints failing.
+
+That top (cad0d67's RTL, the tree of 722e1e5) was taken through global and detailed routing. Global routing had no
+overflow; its setup repair ended at -14.7 ps, and the electrical repair after it left -126.5 ps (the fanout split
+mended at 0095180). Detailed routing took 59 minutes at 12 threads and ended with 0 violations and 746,897 um of wire.
+Extracted at SS, setup read -115.3 ps with 622 endpoints failing, and the ECO's Vt swaps took it to -63.3 ps (182
+failing). The run was stopped in the functional hold ECO. The clock report (scripts/clock_report.tcl) on that routed
+database and its extraction at SS::
+
+    partition    domain   registers   gated       min      mean       max     limit      skew     limit result
+    vmb_top      core       13539    9196     280.2     307.1     328.0       350      47.7        80 PASS
+
+against 296.8 to 357.8 ps (failing) in run record 21. The bank pairs' SRAMs lead their registers by 34.2 to 43.6 ps,
+five of the eight pairs under the plan's 40 ps.
 
 Not run
 -------

@@ -70,4 +70,11 @@ top place, gates by group     32e7a52  placement    -122.2 -98,997.4  -    -    
 top place, second repair      32e7a52  placement    -75.9  -44,706.8  -    -        -   -          22
 top tree, second repair       32e7a52  clock tree   -52.4  -7,125.3   -    -        -   -          22
 top grt, before its repair    32e7a52  global route -122.2 -          -    0        -   -          22
+top grt, after its repair    32e7a52  global route -96.5  -          -    0        -   -          22
+top place, word selects       cad0d67  placement    -50.5  -18,083.0  -    -        -   -          22
+top tree, SLVT tree           722e1e5  clock tree   -28.7  -2,793.0   -    -        -   -          22
+top grt, SLVT tree            722e1e5  global route -126.5 -          +20  0        -   -          22
+top routed, SLVT tree         722e1e5  routing      -115.3 -13,548.5  -    0        0   -          22
+top setup swaps, SLVT tree    722e1e5  ECO swaps    -63.3  -4,548.5   -    -        -   -          22
+top place, bank pair regions  a3dac02  placement    -110.9 -64,677.9  -    -        -   -          22
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======
