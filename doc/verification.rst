@@ -686,8 +686,12 @@ BENCH FAIL line. A crash, a pass or a time-out of 300 s fails it.
 We ran it as ``nice make -j4 -f tb/tb.mk bench-faults FAULTS_DIR=<folder> BENCH_JOBS=2`` on the bench of this change,
 and every run failed as it should. The five patches of the replay control and the bank pair that one bit a stamp
 changed (replay_range, replay_relabel, replay_c5_reserve, replay_r3_ready, replay_r7_c5_reserve) were rewritten for
-it and run again on the RTL of 52ec493 with ``FAULTS="..."``, and each failed with the first line given below. Each copy takes a full build of the bench (about 20 minutes on the loaded machine),
-and each run less than a second.
+it and run again on the RTL of 52ec493 with ``FAULTS="..."``, and each failed with the first line given below. With
+the locked bench as now copied (squashed stamps as one bit a stamp) the same five ran again on the RTL of cad0d67
+(``make -f tb/tb.mk -j2 bench-faults BENCH_JOBS=2 FAULTS="..."``, 72 minutes), and each failed with the same number
+of lines at the same first cycle, as the table gives (the two reserve faults' first lines no longer name a squash
+entry). Each copy takes a full build of the bench (about 20 minutes on the loaded
+machine), and each run less than a second.
 
 ========================== ============================== ====================== ======== ==============================
 Patch                      Turned back                    Run                    BENCH    First line
@@ -739,11 +743,11 @@ replay_c3_squash_cycle     Decision 3: a pulse in the     trace pipeline_c3     
                                                                                           the local write then carries
                                                                                           stamp 2 where its own is 1
 replay_c5_reserve          Decision 5: no stamp reserve   trace pipeline_c5      20 (run  cycle 1572: lf_req_ready high
-                           at the local port or for the                          stopped) with 1 free stamps and a free
-                           relabel                                                        squash entry
+                           at the local port or for the                          stopped) with 1 free stamps
+                           relabel
 replay_r7_c5_reserve       R7 and decision 5: as above,   trace pipeline_r7_c5   9        cycle 4596: lf_req_ready high
-                           and an advance not held                                        with 1 free stamps and a free
-                           without a free stamp                                           squash entry
+                           and an advance not held                                        with 1 free stamps
+                           without a free stamp
 replay_relabel             The relabel taken out          trace pipeline_relabel 4        cycle 4666: local read of line
                                                                                           20a: stamp 0, expected -1 or a
                                                                                           committed stamp held since
