@@ -26,8 +26,101 @@ foreach port $case_analysis_ports {
 }
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 
+# BANK PAIR REGIONS
+# A level that sets sram_pair_region_density holds the cells of the named units of each SRAM pair's parent
+# (sram_pair_region_units) in a region below the pair during global placement, sram_pair_region_offset under the
+# macro halo and filled to that density. The global placer counts every soft blockage's whole area into each region as
+# fixed area (641.9 um2 of the PHY band in a region of 778 um2, GPL-0301), so during global placement the band's
+# blockage becomes a region of its own that holds only the band's fixed buffers. The placer diverges on a region
+# without a movable cell (GPL-0304), so one of those buffers is movable in it and goes back to its place afterwards.
+# Both go back to the floorplan's blockage after global placement, so that repair and legalization may move any cell.
+set block [ord::get_db_block]
+set soft_blockages {}
+set held_cells {}
+if {[info exists sram_pair_region_density]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend soft_blockages $corners
+    odb::dbBlockage_destroy $blockage
+    set region [odb::dbRegion_create $block soft_blockage_[llength $soft_blockages]]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}$corners
+    set group [odb::dbGroup_create $region soft_blockage_[llength $soft_blockages]]
+    foreach inst [$block getInsts] {
+      set inst_box [$inst getBBox]
+      if {[$inst isFixed] && [$inst_box xMin] >= [lindex $corners 0] && [$inst_box yMin] >= [lindex $corners 1]
+          && [$inst_box xMax] <= [lindex $corners 2] && [$inst_box yMax] <= [lindex $corners 3]} {
+        $group addInst $inst
+      }
+    }
+    set held [lindex [$group getInsts] 0]
+    lappend held_cells [list $held {*}[$held getLocation] [$held getPlacementStatus]]
+    $held setPlacementStatus PLACED
+  }
+
+  set pairs [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+      dict lappend pairs [lindex [split [$inst getName] /] 0] $inst
+    }
+  }
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    set parent [lindex [split [$inst getName] /] 0]
+    set unit [lindex [split [$inst getName] /] 1]
+    if {![[$inst getMaster] isBlock] && [dict exists $pairs $parent]
+        && [llength [lmap pattern $sram_pair_region_units {expr {[string match $pattern $unit] ? 1 : [continue]}}]] > 0} {
+      dict lappend members $parent $inst
+    }
+  }
+  set gap [expr {int(round($sram_pair_gap * $dbu))}]
+  dict for {parent srams} $pairs {
+    set west [tcl::mathfunc::min {*}[lmap sram $srams {[$sram getBBox] xMin}]]
+    set east [tcl::mathfunc::max {*}[lmap sram $srams {[$sram getBBox] xMax}]]
+    set bottom [tcl::mathfunc::min {*}[lmap sram $srams {[$sram getBBox] yMin}]]
+    set area 0.0
+    foreach inst [dict get $members $parent] {
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set width [expr {$east - $west + $gap}]
+    set rows [expr {int(ceil($area / $sram_pair_region_density / $width / $row_height))}]
+    set top [expr {$bottom - int(round(($channel_halo + $sram_pair_region_offset) * $dbu))}]
+    set region [odb::dbRegion_create $block ${parent}_region]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {$west - $gap / 2}] [expr {$top - $rows * $row_height}] [expr {$east + $gap / 2}] $top
+    set group [odb::dbGroup_create $region ${parent}_group]
+    foreach inst [dict get $members $parent] {
+      $group addInst $inst
+    }
+    puts [format "place: %s, %d cells of %.1f um2 in %.2f x %.2f um below its SRAMs" $parent \
+      [llength [dict get $members $parent]] [expr {$area / $dbu / $dbu}] [expr {double($width) / $dbu}] \
+      [expr {double($rows * $row_height) / $dbu}]]
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+foreach corners $soft_blockages {
+  [odb::dbBlockage_create $block {*}$corners] setSoft
+}
+foreach held $held_cells {
+  lassign $held inst x y status
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+}
 
 # REPAIR AND LEGALIZATION
 # The detailed placer counts a partial blockage's sites as blocked and then rejects the taps under it, so the
