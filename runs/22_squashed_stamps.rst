@@ -206,6 +206,22 @@ rebuffers and five levels of select buffers behind it), and the paths into the b
 the replay control, which the regions held away from them, read -78.7 to -86.7 ps (-37.1 ps at most without regions).
 The regions were taken out again, and the run was stopped at its tree stage.
 
+At c47745e the regions hold only each pair's stamp class and squashed-stamp registers (1,150 cells, 188.8 um2 at
+synthesis) in 37.44 by 8.64 um, 8 um below the SRAM pair's halo, so that the word selects keep the rows beside the
+SRAM pins and the rest of the pair is free. The placement stage (in a worktree whose place.tcl and vmb_top.tcl
+differ from c47745e only in comments) began at -345.1 ps with 3,482 endpoints failing. The first repair_timing ended
+at -21.2 ps with 230, and the second met its target with none. The stage's report:
+
+=================================== ======== ============ ======== ===========================================
+Placement                           WNS (ps) TNS (ps)     Failing  Worst unit pair
+=================================== ======== ============ ======== ===========================================
+no regions (cad0d67)                -50.5    -18,083.0    1,148    bank pair 4's T4
+each pair's cells held (a3dac02)    -110.9   -64,677.9    1,849    bank pair 7's T4
+class and registers held (c47745e)  -2.4     -12.0        12       request crossbar to port 0's request queue
+=================================== ======== ============ ======== ===========================================
+
+Utilization at the end of the stage is 71.4% of the core's free area by the placer's count.
+
 The register tree on SLVT
 -------------------------
 
