@@ -32,24 +32,30 @@ large pipeline and local-port register groups, removes the queues' recirculating
 targets' utilization. The channel is signed off in 1.1's whole runs (run records 17 and 20) and the top is not; what is
 done and what is open is listed under "What is closed and what is open".
 
-**The release 1.1 RTL is repaired, and its last repair is not laid out yet.** Five defects seen at the ports are
-mended: a response could cross two link resets, a write waiting at a link reset held the next session, a local write
-of a squashed cycle could become visible after a long wait, and the squash entries ran out, both when one emulated
-cycle was squashed again and again and when the cluster advanced often (design review S6). Squashed stamps are now
-kept as one bit a stamp (doc/replay.rst, Squashed stamps; RTL at 32e7a52), so squashes never close the local port. Each
-defect has a run of the extra bench that failed before its repair and passes after it (`make bench-extra`, 13 runs).
-The shift constraints time every divided-clock register and give the PHY inputs 0 ps of external hold.
+**The release 1.1 RTL is repaired, and its last repair is not laid out to sign-off yet.** Five defects seen at the
+ports are mended: a response could cross two link resets, a write waiting at a link reset held the next session, a
+local write of a squashed cycle could become visible after a long wait, and the squash entries ran out, both when one
+emulated cycle was squashed again and again and when the cluster advanced often (design review S6). Squashed stamps
+are kept as one bit a stamp (doc/replay.rst, Squashed stamps), so squashes never close the local port. Each defect
+has a run of the extra bench that failed before its repair and passes after it (`make bench-extra`, 13 runs). The
+shift constraints time every divided-clock register and give the PHY inputs 0 ps of external hold. The RTL of this
+commit is that of cad0d67, whose T4 word selects are mapped so that the stamp class enters their last gate.
 
-The layout of record is still run record 21 (aa4ddd5, flow at e71c56f), the RTL before the squashed stamps: both
-levels fail no check of sign-off there and give SIGNOFF OPEN. The squashed stamps change only the top, whose layout
-(run record 22) has been begun and not routed. At 32e7a52's RTL with the flow of f592ffe the top synthesizes to about
-81,000 cells, its placement reads -75.9 ps at SS after two repairs and its tree stage -52.4 ps (573 endpoints
-failing), and the tree gives 348.3 ps of latest core insertion on the placement's estimate against the clock report's
-350 ps, which routing is expected to exceed. The
-locked bench keeps squashed stamps as one bit a stamp, and `make bench` passes all nine runs on the RTL of 477d190 and
-of cad0d67 (workload 3.000 accesses a cycle), so signoff/pending is empty. The channel's whole sign-off run with
+The locked bench keeps squashed stamps as one bit a stamp, and `make bench` passes all nine runs on the RTL of 477d190
+and of cad0d67 (workload 3.000 accesses a cycle), so signoff/pending is empty. The channel's whole sign-off run with
 --record at bcd3c42 (RTL of cad0d67, channel layout unchanged since run record 21) gives SIGNOFF PASS, 27 checks
 passed, with figures equal to run record 21's (runs/signoff.csv, channel rows).
+
+The layout of record is still run record 21 (aa4ddd5, flow at e71c56f), the RTL before the squashed stamps: both
+levels fail no check of sign-off there and give SIGNOFF OPEN. The top's layout of the squashed stamps is run record
+22 and is not signed off. Its figures so far, at SS:
+
+| Run record 22 | Commit | Stage | Setup | Note |
+|---|---|---|---|---|
+| word selects, no regions | cad0d67 | placement | -50.5 ps, 1,148 failing | stamp classes placed up to 130 um from their SRAMs |
+| the same, SLVT register tree | 722e1e5 | routed, extracted | -115.3 ps, -63.3 after the Vt swaps | 0 routing violations; core insertion 280.2 to 328.0 ps (limit 350) |
+| the same, global route repaired after its fanout split | 2133aca | global route | -31.9 ps | 5.0 ps in the repair's own view |
+| class and squashed-stamp registers held below their SRAMs | c47745e | placement | -2.4 ps, 12 failing | the flow of this commit |
 
 The floorplan departs from the requirements in one point: the channels stand one row above a band of eight standard-cell
 rows along the south edge instead of abutting it, because a channel on the edge leaves no room for the port buffers that
@@ -207,25 +213,27 @@ Squashed stamps, closed (RTL at 32e7a52 and the documents up to this commit):
 - The change was reviewed from the requirements and the plan alone; six faults of the plan's text and budgets were
   found and mended (design review, rows B1 to B6).
 - The bank pair's proof against release 1.0 passes with both versions held to one set of squashed stamps. The stamp
-  class is a module that synthesis maps first for delay (flow/synth.tcl), and a write's current-slot data follow the
-  run-ahead compare alone; unplaced STA of SRAM read to SRAM write data at SS: 709.8 ps against 816.2 (run record 22).
+  class is a module that synthesis maps first for delay (flow/synth.tcl), and so are the T4 word selects behind it
+  (vmb_word_select, cad0d67), so that the class enters the last gate of each bit; unplaced STA of SRAM read to SRAM
+  write data at SS: 727.2 ps against 756.2 ps before the selects and 816.2 ps before the class module (run record 22).
+- The locked bench copied again with one bit a stamp: all nine runs pass on 477d190 and cad0d67, and the five fault
+  patches of the replay rules still fail their traces (`make -f tb/tb.mk bench-faults`, on cad0d67).
+- The top's core insertion: the clock mux, the source buffer and the tree builder's buffers are SLVT (722e1e5). On a
+  routed top of cad0d67 the clock report read 280.2 to 328.0 ps at SS (limit 350, skew 47.7 ps against 80), against
+  296.8 to 357.8 ps in run record 21.
 
 Repairs, open:
-- The top's layout of the squashed stamps (run record 22): routing, the ECO stages, both sign-off runs, the own scripts
-  and the hand-off views are still to run. Setup is far from met before routing: at 32e7a52 and f592ffe the placement
-  reads -75.9 ps at SS after its second repair, worst on the bank pairs' T4 paths from the next SRAM's read data
-  through the stamp class to the SRAMs' write data, and 52ec493's global route read -199.3 ps before its repair.
-  repair_timing stops each call with many endpoints untouched, so the flow now calls it twice at placement and after
-  the tree.
-- The top's clock insertion: 348.3 ps at most at the tree stage of run record 22 (32e7a52) against the 350 ps limit
-  of the clock report, which routing raised by 15 to 18 ps in run record 21 (296.8 to 357.8 ps there, failing). With
-  the squashed-stamp gates split by lookup group the ungated registers are the latest. The path is the clock mux (an
-  AO21x2, 44 ps), six levels of BUFx16f (about 200 ps) and the leaf driver; the tree builder's H-tree stops at 15
-  sinks whatever its sink clustering size. The tree itself has to change.
-- The top's setup margin is 1.9 ps at SS (run record 20: +10.4).
-- The bank pairs' SRAMs lead their registers by 23.4 to 31.3 ps at SS and 10.0 to 24.7 ps at FF in run record 21's
-  clock reports, outside the clock plan's target of 40 to 60 ps, which the reports give and do not fail; sign-off's
-  timing passes with them.
+- The top's layout of the squashed stamps (run record 22) is not signed off. The flow of this commit places it at
+  -2.4 ps at SS (12 endpoints failing), with each bank pair's stamp class and squashed-stamp registers held below
+  their SRAMs during global placement; its tree stage, routing, the ECO stages, both sign-off runs, the own scripts
+  and the hand-off views have not run to the end on it. A routed top of the flow before the regions read -115.3 ps
+  extracted and -63.3 ps after the Vt swaps.
+- The regions work round two faults of the global placer (place.tcl): it counts the PHY band's soft blockage into
+  every region as fixed area, and it diverges on a region without a movable cell.
+- Run record 21's top, the layout of record, has 1.9 ps of setup margin at SS (run record 20: +10.4).
+- The bank pairs' SRAMs lead their registers by less than the clock plan's target of 40 to 60 ps, which the clock
+  reports give and do not fail: 23.4 to 31.3 ps at SS and 10.0 to 24.7 ps at FF in run record 21, and 34.2 to 43.6 ps
+  at SS (five pairs under 40) on the routed top of cad0d67 with the SLVT tree.
 - The ECO's failing cases (`make flow-eco-cases`, about 100 minutes) have not run on the two-pass legalization and the
   abstract signatures (79fd2ac, e71c56f).
 - Neither `make signoff` of run record 21 is a whole run of one commit. The first was resumed at two flow commits. The
