@@ -133,6 +133,8 @@ module vmb_order_tb;
   int          lane_taken[CHANNELS];        // accesses that the channel's freed count reports taken
   int          lane_answered[CHANNELS];
   int          stale_responses[CHANNELS];
+  int          lanes_done;                  // lanes whose link resets have ended
+  logic        advances_done;               // the cluster's advances have ended
   logic        remote_outstanding[CHANNELS][256];
   int          remote_session[CHANNELS][256];
   longint      remote_sent_cycle[CHANNELS][256];
@@ -841,19 +843,24 @@ module vmb_order_tb;
       lane_traffic[k] = 1;
     local_stream = 1;
 
+    // Each lane counts itself done, since Verilator's coverage build cannot compile a wait fork here.
+    lanes_done = 0;
     for (int k = 0; k < CHANNELS; k++)
       fork
         automatic int lane = k;
-        for (int n = 0; n < count; n++) begin
-          int high;
-          cycles($urandom_range(300, 100));
-          high = $urandom_range(35, 1);
-          link_reset(lane, LINK_RESET_CYCLES);
-          cycles(high - 1);
-          link_reset(lane, LINK_RESET_CYCLES);
+        begin
+          for (int n = 0; n < count; n++) begin
+            int high;
+            cycles($urandom_range(300, 100));
+            high = $urandom_range(35, 1);
+            link_reset(lane, LINK_RESET_CYCLES);
+            cycles(high - 1);
+            link_reset(lane, LINK_RESET_CYCLES);
+          end
+          lanes_done++;
         end
       join_none
-    wait fork;
+    wait (lanes_done == CHANNELS);
     cycles(300);
 
     for (int k = 0; k < CHANNELS; k++)
@@ -1295,8 +1302,12 @@ module vmb_order_tb;
     for (int k = 0; k < CHANNELS; k++)
       lane_traffic[k] = 1;
     local_stream = 1;
+    advances_done = 0;
     fork
-      cluster_advances(name);
+      begin
+        cluster_advances(name);
+        advances_done = 1;
+      end
     join_none
     while (cycle < init_end_cycle + ADVANCING_START)
       cycles(1);
@@ -1320,7 +1331,7 @@ module vmb_order_tb;
     for (int k = 0; k < CHANNELS; k++)
       lane_traffic[k] = 0;
     local_stream = 0;
-    wait fork;
+    wait (advances_done);
     drain(name, 3000);
     advancing = 0;
 
