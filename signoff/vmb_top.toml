@@ -230,3 +230,11 @@ top = "vmb_order_tb"
 files = ["tb/vmb_flit_pkg.sv", "tests/bench_order/vmb_order_tb.sv"]
 plusargs = ["+test=squash_entries_advancing +seed=4"]
 timescale = "1ns/1ps"
+
+# 600 squashes of one cycle with no advance, so that relabels take stamps squashed earlier as the committed stamp:
+# a committed-cycle write of a line is read back after each squash
+[[extra_bench]]
+top = "vmb_order_tb"
+files = ["tb/vmb_flit_pkg.sv", "tests/bench_order/vmb_order_tb.sv"]
+plusargs = ["+test=squash_relabel_wrap"]
+timescale = "1ns/1ps"

@@ -1112,6 +1112,80 @@ module vmb_order_tb;
   // the lf_squash cycle. With about 100 squashes at a few cycles each the port is closed for about 3% of the window,
   // so we fail below 0.9 accesses a cycle. The sparse form makes one squash every 1,200 to 2,000 cycles, about 10 in
   // the window, on lines that random traffic never hits, so we allow 1% of the window (164 cycles).
+  // SQUASHED STAMPS TAKEN AGAIN BY A RELABEL
+  // One emulated cycle is squashed again and again with no advance, so every pass starts with a relabel and the
+  // allocations wrap round the 256 stamps, most of them squashed earlier. After each squash a committed-cycle write
+  // puts a new word into the check line, whose next slot then carries the committed stamp, and a local read of the
+  // line must return that word.
+  localparam logic [ADDR_W-1:0] WRAP_CHECK_LINE = {8'd60, 3'd2};
+  localparam logic [7:0] WRAP_WRITE_TAG = 8'h50;
+  localparam logic [7:0] WRAP_READ_TAG = 8'hB4;
+  localparam int WRAP_SQUASHES = 600;
+  localparam int WRAP_LOOP_LIMIT = 80000;
+
+  task automatic squash_relabel_wrap();
+    int                rounds;
+    int                lane;
+    int                waited;
+    int                squashes_before;
+    longint            taken;
+    longint            loop_start;
+    logic [DATA_W-1:0] word;
+
+    restart();
+    rounds = 0;
+    lane = 1;
+    loop_start = cycle;
+    while (rounds < WRAP_SQUASHES && cycle - loop_start < WRAP_LOOP_LIMIT && errors == 0) begin
+      // A local read puts the conflict line into the run-ahead signature, and a remote write of it squashes
+      local_access(0, CONFLICT_LINE, '0, CONFLICT_TAG, 10000, taken);
+      if (taken < 0)
+        break;
+      wait_local(CONFLICT_TAG, 200);
+      squashes_before = squashes;
+      lane_queue[lane].push_back('{write: 1, addr: CONFLICT_LINE, data: {$urandom, $urandom}, tag: -1,
+                                   cycle: committed_cycle});
+      lane = lane % 3 + 1;
+      waited = 0;
+      while (squashes == squashes_before && waited < 300) begin
+        cycles(1);
+        waited++;
+      end
+      if (squashes > squashes_before)
+        rounds++;
+
+      // Committed-cycle write of the check line, then a local read of it
+      word = {$urandom, $urandom} | 56'h1;
+      remote_answered[0][WRAP_WRITE_TAG] = 0;
+      lane_queue[0].push_back('{write: 1, addr: WRAP_CHECK_LINE, data: word, tag: WRAP_WRITE_TAG,
+                                cycle: committed_cycle});
+      waited = 0;
+      while (!remote_answered[0][WRAP_WRITE_TAG] && waited < 400) begin
+        cycles(1);
+        waited++;
+      end
+      if (!remote_answered[0][WRAP_WRITE_TAG]) begin
+        fail($sformatf("squash_relabel_wrap: lane 0 write of line %03h not answered within 400 cycles",
+                       WRAP_CHECK_LINE));
+        return;
+      end
+      local_access(0, WRAP_CHECK_LINE, '0, WRAP_READ_TAG, 10000, taken);
+      if (taken < 0)
+        break;
+      wait_local(WRAP_READ_TAG, 200);
+      if (!local_answered[WRAP_READ_TAG])
+        fail($sformatf("squash_relabel_wrap: local read of line %03h not answered within 200 cycles", WRAP_CHECK_LINE));
+      else if (local_error[WRAP_READ_TAG] || local_word[WRAP_READ_TAG] != word)
+        fail($sformatf("squash_relabel_wrap: after %0d squashes, local read of line %03h returns %014h (error %0d, stamp %0d), expected the committed write's %014h (stamp %0d)",
+                       rounds, WRAP_CHECK_LINE, local_word[WRAP_READ_TAG], local_error[WRAP_READ_TAG],
+                       local_stamp[WRAP_READ_TAG], word, remote_stamp[0][WRAP_WRITE_TAG]));
+    end
+    $display("[%0d] squash_relabel_wrap: %0d squashes in %0d cycles", cycle, rounds, cycle - loop_start);
+    if (rounds < WRAP_SQUASHES)
+      fail($sformatf("squash_relabel_wrap: %0d squashes, expected %0d", rounds, WRAP_SQUASHES));
+    drain("squash_relabel_wrap", 3000);
+  endtask
+
   localparam int ENTRY_WINDOW = 16384;
   localparam real MIN_TAKE_RATE = 0.9;
   localparam int MAX_SPARSE_CLOSED = ENTRY_WINDOW / 100;
@@ -1391,6 +1465,9 @@ module vmb_order_tb;
       squash_entries(1);
     end else if (test == "squash_entries_advancing") begin
       squash_entries_advancing();
+    end else if (test == "squash_relabel_wrap") begin
+      cycle_limit = 150000;
+      squash_relabel_wrap();
     end else begin
       fail($sformatf("unknown test %s", test));
     end
