@@ -507,6 +507,13 @@ seeds 1 to 4             of warm-up. Each partner numbers its random writes    p
                          partner are answered, then waits for lf_req_ready.    advance the port takes at least 0.9
                                                                                accesses a cycle, and no write is
                                                                                answered with an error.
+squash_relabel_wrap      600 squashes of one emulated cycle with no advance,   Every read returns the word of the
+                         each by a local read of line 323 and a committed-     write before it.
+                         cycle write of it from lanes 1 to 3 in turn, so that
+                         each pass starts with a relabel and the allocations
+                         wrap round the 256 stamps. After each squash lane 0
+                         writes a new word into row 60 of every bank in the
+                         committed cycle and the local port reads each back.
 ======================== ===================================================== ===================================
 
 In both squash_entries runs no emulated cycle is closed and far fewer than 250 stamps are allocated in 8,192
@@ -550,6 +557,12 @@ such cycle, 0.985 to 0.986 accesses a cycle, 195 to 216 squashes and 18 advances
 squash is loose: a design that closed the port for squashes in fewer cycles than it has squashes would pass. The
 bench's handling of a cancelled advance is written to the rules but never exercised, because every committed-cycle
 write has hit and been answered before the pulse.
+
+squash_relabel_wrap was written after signoff's mutants check on the RTL of cad0d67 left mutant 2 alive with both
+benches: the committed stamp's bit is not cleared when a relabel allocates it. It passes on that RTL (600 squashes in
+51,199 cycles, 1.2 s). On a copy with that one term taken out (``|| committed_stamp == STAMP_W'(i)`` in the bank
+pair's stamp_squashed_d), built and run by hand, it fails after 289 squashes: the local reads of the check lines
+return the words before the committed writes, because the writes' committed stamp reads as squashed.
 
 Review findings and replay decisions
 ------------------------------------

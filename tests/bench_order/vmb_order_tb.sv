@@ -1115,22 +1115,23 @@ module vmb_order_tb;
   // SQUASHED STAMPS TAKEN AGAIN BY A RELABEL
   // One emulated cycle is squashed again and again with no advance, so every pass starts with a relabel and the
   // allocations wrap round the 256 stamps, most of them squashed earlier. After each squash a committed-cycle write
-  // puts a new word into the check line, whose next slot then carries the committed stamp, and a local read of the
-  // line must return that word.
-  localparam logic [ADDR_W-1:0] WRAP_CHECK_LINE = {8'd60, 3'd2};
-  localparam logic [7:0] WRAP_WRITE_TAG = 8'h50;
-  localparam logic [7:0] WRAP_READ_TAG = 8'hB4;
+  // puts a new word into a check line of every bank, whose next slot then carries the committed stamp, and a local
+  // read of each line must return its word.
+  localparam logic [7:0] WRAP_CHECK_ROW = 8'd60;
+  localparam logic [7:0] WRAP_WRITE_TAG = 8'h50;   // and the seven after it
+  localparam logic [7:0] WRAP_READ_TAG = 8'hB8;    // and the seven after it
   localparam int WRAP_SQUASHES = 600;
-  localparam int WRAP_LOOP_LIMIT = 80000;
+  localparam int WRAP_LOOP_LIMIT = 200000;
 
   task automatic squash_relabel_wrap();
     int                rounds;
     int                lane;
     int                waited;
     int                squashes_before;
+    logic              answered;
     longint            taken;
     longint            loop_start;
-    logic [DATA_W-1:0] word;
+    logic [DATA_W-1:0] word[BANKS];
 
     restart();
     rounds = 0;
@@ -1154,31 +1155,41 @@ module vmb_order_tb;
       if (squashes > squashes_before)
         rounds++;
 
-      // Committed-cycle write of the check line, then a local read of it
-      word = {$urandom, $urandom} | 56'h1;
-      remote_answered[0][WRAP_WRITE_TAG] = 0;
-      lane_queue[0].push_back('{write: 1, addr: WRAP_CHECK_LINE, data: word, tag: WRAP_WRITE_TAG,
-                                cycle: committed_cycle});
+      // Committed-cycle writes of the check lines, then a local read of each
+      for (int b = 0; b < BANKS; b++) begin
+        word[b] = {$urandom, $urandom} | 56'h1;
+        remote_answered[0][WRAP_WRITE_TAG + b] = 0;
+        lane_queue[0].push_back('{write: 1, addr: {WRAP_CHECK_ROW, 3'(b)}, data: word[b], tag: WRAP_WRITE_TAG + b,
+                                  cycle: committed_cycle});
+      end
       waited = 0;
-      while (!remote_answered[0][WRAP_WRITE_TAG] && waited < 400) begin
+      do begin
         cycles(1);
         waited++;
-      end
-      if (!remote_answered[0][WRAP_WRITE_TAG]) begin
-        fail($sformatf("squash_relabel_wrap: lane 0 write of line %03h not answered within 400 cycles",
-                       WRAP_CHECK_LINE));
+        answered = 1;
+        for (int b = 0; b < BANKS; b++)
+          answered &= remote_answered[0][WRAP_WRITE_TAG + b];
+      end while (!answered && waited < 400);
+      if (!answered) begin
+        fail($sformatf("squash_relabel_wrap: lane 0 writes of row %0d not answered within 400 cycles", WRAP_CHECK_ROW));
         return;
       end
-      local_access(0, WRAP_CHECK_LINE, '0, WRAP_READ_TAG, 10000, taken);
-      if (taken < 0)
-        break;
-      wait_local(WRAP_READ_TAG, 200);
-      if (!local_answered[WRAP_READ_TAG])
-        fail($sformatf("squash_relabel_wrap: local read of line %03h not answered within 200 cycles", WRAP_CHECK_LINE));
-      else if (local_error[WRAP_READ_TAG] || local_word[WRAP_READ_TAG] != word)
-        fail($sformatf("squash_relabel_wrap: after %0d squashes, local read of line %03h returns %014h (error %0d, stamp %0d), expected the committed write's %014h (stamp %0d)",
-                       rounds, WRAP_CHECK_LINE, local_word[WRAP_READ_TAG], local_error[WRAP_READ_TAG],
-                       local_stamp[WRAP_READ_TAG], word, remote_stamp[0][WRAP_WRITE_TAG]));
+      for (int b = 0; b < BANKS; b++) begin
+        local_access(0, {WRAP_CHECK_ROW, 3'(b)}, '0, WRAP_READ_TAG + b, 10000, taken);
+        if (taken < 0)
+          break;
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        wait_local(WRAP_READ_TAG + b, 200);
+        if (!local_answered[WRAP_READ_TAG + b])
+          fail($sformatf("squash_relabel_wrap: local read of line %03h not answered within 200 cycles",
+                         {WRAP_CHECK_ROW, 3'(b)}));
+        else if (local_error[WRAP_READ_TAG + b] || local_word[WRAP_READ_TAG + b] != word[b])
+          fail($sformatf("squash_relabel_wrap: after %0d squashes, local read of line %03h returns %014h (error %0d, stamp %0d), expected the committed write's %014h (stamp %0d)",
+                         rounds, {WRAP_CHECK_ROW, 3'(b)}, local_word[WRAP_READ_TAG + b],
+                         local_error[WRAP_READ_TAG + b], local_stamp[WRAP_READ_TAG + b], word[b],
+                         remote_stamp[0][WRAP_WRITE_TAG + b]));
+      end
     end
     $display("[%0d] squash_relabel_wrap: %0d squashes in %0d cycles", cycle, rounds, cycle - loop_start);
     if (rounds < WRAP_SQUASHES)
@@ -1466,7 +1477,7 @@ module vmb_order_tb;
     end else if (test == "squash_entries_advancing") begin
       squash_entries_advancing();
     end else if (test == "squash_relabel_wrap") begin
-      cycle_limit = 150000;
+      cycle_limit = 250000;
       squash_relabel_wrap();
     end else begin
       fail($sformatf("unknown test %s", test));
