@@ -257,6 +257,14 @@ database and its extraction at SS::
 against 296.8 to 357.8 ps (failing) in run record 21. The bank pairs' SRAMs lead their registers by 34.2 to 43.6 ps,
 five of the eight pairs under the plan's 40 ps.
 
+The same tree stage was then taken again through global routing with the setup repair after the electrical repair
+(2133aca). That repair went from -125.4 to +5.0 ps in its own view over 58 endpoints, and the stage's report after
+legalization and the incremental route read -31.9 ps, worst on a request crossbar path into port 3's request queue
+whose launch register is clocked 64 ps after its capture register. Detailed routing again ended with 0 violations
+(746,946 um). Extracted at SS, setup read -43.6 ps with 546 endpoints failing, and the Vt swaps took it to -33.6 ps
+(106 failing). The run was stopped in the functional hold ECO, so that the next run's detailed routing had the memory.
+The clock report on that routed database: 279.4 to 326.7 ps at SS, skew 47.3 ps.
+
 Not run
 -------
 

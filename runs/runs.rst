@@ -78,4 +78,6 @@ top routed, SLVT tree         722e1e5  routing      -115.3 -13,548.5  -    0    
 top setup swaps, SLVT tree    722e1e5  ECO swaps    -63.3  -4,548.5   -    -        -   -          22
 top place, bank pair regions  a3dac02  placement    -110.9 -64,677.9  -    -        -   -          22
 top place, class regions      c47745e  placement    -2.4   -12.0      -    -        -   -          22
+top routed, grt repaired      2133aca  routing      -43.6  -6,484.9   -    0        0   -          22
+top setup swaps, grt repaired 2133aca  ECO swaps    -33.6  -1,119.5   -    -        -   -          22
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======
