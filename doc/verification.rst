@@ -562,7 +562,9 @@ squash_relabel_wrap was written after signoff's mutants check on the RTL of cad0
 benches: the committed stamp's bit is not cleared when a relabel allocates it. It passes on that RTL (600 squashes in
 51,199 cycles, 1.2 s). On a copy with that one term taken out (``|| committed_stamp == STAMP_W'(i)`` in the bank
 pair's stamp_squashed_d), built and run by hand, it fails after 289 squashes: the local reads of the check lines
-return the words before the committed writes, because the writes' committed stamp reads as squashed.
+return the words before the committed writes, because the writes' committed stamp reads as squashed. signoff's
+mutant 2 still survives with the run in the draw: it names the term in bank pair 5's stamp_squashed_d, and the run's
+reads of bank 5 do not see it. Why was not found, so the survivor is listed below as not answered.
 
 Review findings and replay decisions
 ------------------------------------
@@ -817,7 +819,22 @@ rises. In shift mode every edge is a half edge and the same holds.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Mutants are numbered as in signoff's draw. Each new check was seen to fail on the mutant it targets, in a bench built
+On the RTL of cad0d67 (``signoff run signoff/vmb_top.toml --only coverage,mutants`` at 012bef8, both benches) the
+draw is new: lines 100% (738), branches 99.7% (291 of 292, the framer's arm below), mutants 27 of 30 over all modules
+and 19 of 20 in control logic, one more proved equivalent. The survivors:
+
+=============== ====================================================== =================================================
+Mutant          Change                                                 Outcome
+=============== ====================================================== =================================================
+top 2           committed_stamp's compare stuck at 0 in bank pair 5's  not answered: squash_relabel_wrap catches the
+                stamp_squashed_d, so a relabel's committed stamp       term taken out of every bank pair, not this
+                keeps its squashed bit                                 mutant
+top 9           channel 2's half-rate epoch register stuck at 1        not answered
+top 14          release 1.0's top 11 under a new number                survives, see below
+top 91          as release 1.0's top 91                                equivalent, see below
+=============== ====================================================== =================================================
+
+The table below is release 1.0's draw. Mutants are numbered as in signoff's draw. Each new check was seen to fail on the mutant it targets, in a bench built
 from signoff's mutated netlist with ``+signoff_mutant=N``, at ``+verilator+seed+1``.
 
 =============== ====================================================== =================================================
