@@ -37,10 +37,10 @@ The replay repairs of decisions 6 and 7 in :doc:`replay` (one squashed bit a sta
 write) change the RTL after 269e8e9. The locked bench's scoreboard keeps squashed stamps as one bit a stamp, as
 Squashed stamps in :doc:`replay` gives them: a squash sets the old run-ahead stamp's bit, every stamp that an edge
 allocates is cleared, a squash whose run-ahead or committed stamp is already squashed fails, and lf_req_ready high
-with fewer than two free stamps fails. With it, ``make bench`` passes all nine runs on the RTL of 477d190 (workload
-3.000 accesses a cycle, advance_cycles 13.5, squash_cycles 0.0). The extra bench (all fourteen runs, thirteen at cad0d67) and the bank
-pair's proof against release 1.0 pass on the RTL of cad0d67, whose word selects change only the mapping of the T4
-selects.
+with fewer than two free stamps fails. With it, ``make bench`` passes all nine runs on the RTL of 477d190 and of
+cad0d67 (workload 3.000 accesses a cycle, advance_cycles 13.5, squash_cycles 0.0). The extra bench (fourteen runs,
+thirteen of them at cad0d67 itself) and the bank pair's proof against release 1.0 pass on the RTL of cad0d67, whose
+word selects change only the mapping of the T4 selects.
 
 Release 1.0 results
 -------------------
