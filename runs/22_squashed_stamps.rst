@@ -222,6 +222,18 @@ class and registers held (c47745e)  -2.4     -12.0        12       request cross
 
 Utilization at the end of the stage is 71.4% of the core's free area by the placer's count.
 
+The tree stage of that placement ended at +6.7 ps at SS with no endpoint failing (its two repairs went from -104.3 to
+-16.6 and +8.3 ps), and the hold stages added 504 and 15 buffers, ending at +8.0 ps at FF. The register tree came
+faster than before (224.8 to 300.6 ps over every sink, mean 280.6), and with it not held back the channel pins arrive
+12 to 21 ps after their target of 127.3 ps.
+
+Global routing had no overflow but 1,049,494 um of wire (914,009 um on cad0d67's placement without regions). It read
+-130.3 ps with 2,254 endpoints failing before its repair, and its three setup repairs ended at -2.1 ps with 2 failing
+in their own view. After the legalization and the incremental route the stage's report read -93.9 ps, worst on a path
+from the local port into the local queue with two wires of 100.7 and 158.2 ps behind repair's buffers (37.9 fF on
+one). The repair's buffers are legalized away from where it put them, which cost 37 ps on 2133aca's run and 92 ps
+here. Detailed routing of this database was started and had not ended when the session's runs were stopped.
+
 The register tree on SLVT
 -------------------------
 

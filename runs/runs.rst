@@ -80,4 +80,6 @@ top place, bank pair regions  a3dac02  placement    -110.9 -64,677.9  -    -    
 top place, class regions      c47745e  placement    -2.4   -12.0      -    -        -   -          22
 top routed, grt repaired      2133aca  routing      -43.6  -6,484.9   -    0        0   -          22
 top setup swaps, grt repaired 2133aca  ECO swaps    -33.6  -1,119.5   -    -        -   -          22
+top tree, class regions       c47745e  clock tree   +6.7   0.0        +8   -        -   -          22
+top grt, class regions        c47745e  global route -93.9  -          +17  0        -   -          22
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======
