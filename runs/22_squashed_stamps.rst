@@ -231,8 +231,12 @@ Global routing had no overflow but 1,049,494 um of wire (914,009 um on cad0d67's
 -130.3 ps with 2,254 endpoints failing before its repair, and its three setup repairs ended at -2.1 ps with 2 failing
 in their own view. After the legalization and the incremental route the stage's report read -93.9 ps, worst on a path
 from the local port into the local queue with two wires of 100.7 and 158.2 ps behind repair's buffers (37.9 fF on
-one). The repair's buffers are legalized away from where it put them, which cost 37 ps on 2133aca's run and 92 ps
-here. Detailed routing of this database was started and had not ended when the session's runs were stopped.
+one). On 2133aca's run the same step had cost 37 ps. To tell the legalization from the routes, the stage's database
+was routed globally again in a session of its own and repaired once more (a script outside the repository): it read
+-105.5 ps, the repair stopped at -88.5 ps, and a legalization limited to 10 by 20 um left -91.6 ps. So the loss is in
+the placement's wires, which the placement's estimate did not show: with the classes and registers held, the local
+queue's nets from the local port run up to about 190 um. Detailed routing of this database was started and had not
+ended when the session's runs were stopped.
 
 The register tree on SLVT
 -------------------------

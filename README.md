@@ -57,7 +57,7 @@ levels fail no check of sign-off there and give SIGNOFF OPEN. The top's layout o
 | the same, global route repaired after its fanout split | 2133aca | global route | -31.9 ps | 5.0 ps in the repair's own view |
 | class and squashed-stamp registers held below their SRAMs | c47745e | placement | -2.4 ps, 12 failing | the flow of this commit |
 | the same | c47745e | tree stage | +6.7 ps, none failing | hold +8.0 ps at FF after 519 buffers |
-| the same | c47745e | global route | -93.9 ps | -2.1 ps in the repair's own view; repair's buffers lose it in legalization |
+| the same | c47745e | global route | -93.9 ps | -2.1 ps in the repair's own view; the local queue's long nets |
 
 The floorplan departs from the requirements in one point: the channels stand one row above a band of eight standard-cell
 rows along the south edge instead of abutting it, because a channel on the edge leaves no room for the port buffers that
@@ -227,11 +227,12 @@ Squashed stamps, closed (RTL at 32e7a52 and the documents up to this commit):
 Repairs, open:
 - The top's layout of the squashed stamps (run record 22) is not signed off. The flow of this commit places it at
   -2.4 ps at SS (12 endpoints failing), with each bank pair's stamp class and squashed-stamp registers held below
-  their SRAMs during global placement, and its tree stage meets setup (+6.7 ps). Its global route reads -93.9 ps: the
-  stage's last legalization moves repair's buffers away and costs 92 ps here (37 ps without the regions), which is
-  the next thing to mend. Detailed routing, the ECO stages, both sign-off runs, the own scripts and the hand-off
-  views have not run to the end on this flow. A routed top of the flow without the regions read -43.6 ps extracted
-  and -33.6 ps after the Vt swaps.
+  their SRAMs during global placement, and its tree stage meets setup (+6.7 ps). Its global route reads -93.9 ps and
+  has 15% more wire than without the regions: the nets from the local port into the local queue, which the regions
+  push away, run up to about 190 um, and a further repair on routed wires stopped at -88.5 ps. The placement's
+  estimate did not show it, so the regions are judged at global route from now on. Detailed routing, the ECO stages,
+  both sign-off runs, the own scripts and the hand-off views have not run to the end on this flow. A routed top of
+  the flow without the regions (2133aca) read -43.6 ps extracted and -33.6 ps after the Vt swaps.
 - The regions work round two faults of the global placer (place.tcl): it counts the PHY band's soft blockage into
   every region as fixed area, and it diverges on a region without a movable cell.
 - Mutants 2 and 9 of signoff's draw on cad0d67 survive both benches and are not answered (doc/verification.rst,
