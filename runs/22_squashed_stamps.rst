@@ -234,8 +234,8 @@ from the local port into the local queue with two wires of 100.7 and 158.2 ps be
 one). On 2133aca's run the same step had cost 37 ps. To tell the legalization from the routes, the stage's database
 was routed globally again in a session of its own and repaired once more (a script outside the repository): it read
 -105.5 ps, the repair stopped at -88.5 ps, and a legalization limited to 10 by 20 um left -91.6 ps. So the loss is in
-the placement's wires, which the placement's estimate did not show: with the classes and registers held, the local
-queue's nets from the local port run up to about 190 um. Detailed routing of this database was started and had not
+the placement's wires, which the placement's estimate did not show: with the classes and registers held, nets from
+the local port into the local queue are long (37.9 fF on the worst path's). Detailed routing of this database was started and had not
 ended when the session's runs were stopped.
 
 The register tree on SLVT

@@ -228,8 +228,8 @@ Repairs, open:
 - The top's layout of the squashed stamps (run record 22) is not signed off. The flow of this commit places it at
   -2.4 ps at SS (12 endpoints failing), with each bank pair's stamp class and squashed-stamp registers held below
   their SRAMs during global placement, and its tree stage meets setup (+6.7 ps). Its global route reads -93.9 ps and
-  has 15% more wire than without the regions: the nets from the local port into the local queue, which the regions
-  push away, run up to about 190 um, and a further repair on routed wires stopped at -88.5 ps. The placement's
+  has 15% more wire than without the regions: nets from the local port into the local queue, which the regions push
+  away, are long (37.9 fF on the worst path's), and a further repair on routed wires stopped at -88.5 ps. The placement's
   estimate did not show it, so the regions are judged at global route from now on. Detailed routing, the ECO stages,
   both sign-off runs, the own scripts and the hand-off views have not run to the end on this flow. A routed top of
   the flow without the regions (2133aca) read -43.6 ps extracted and -33.6 ps after the Vt swaps.
