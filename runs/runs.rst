@@ -70,7 +70,7 @@ top place, gates by group     32e7a52  placement    -122.2 -98,997.4  -    -    
 top place, second repair      32e7a52  placement    -75.9  -44,706.8  -    -        -   -          22
 top tree, second repair       32e7a52  clock tree   -52.4  -7,125.3   -    -        -   -          22
 top grt, before its repair    32e7a52  global route -122.2 -          -    0        -   -          22
-top grt, after its repair    32e7a52  global route -96.5  -          -    0        -   -          22
+top grt, after its repair     32e7a52  global route -96.5  -          -    0        -   -          22
 top place, word selects       cad0d67  placement    -50.5  -18,083.0  -    -        -   -          22
 top tree, SLVT tree           722e1e5  clock tree   -28.7  -2,793.0   -    -        -   -          22
 top grt, SLVT tree            722e1e5  global route -126.5 -          +20  0        -   -          22
