@@ -54,14 +54,6 @@ set m7_strap_offset 2.0
 
 # PLACEMENT
 set place_density 0.70
-# Each bank pair's stamp class and squashed-stamp registers stay in a band below their SRAM pair in global placement,
-# 8 um under the macro halo so that the word selects keep the rows beside the SRAM pins. Without it the placer took
-# them to the die's west and east corners, up to 130 um from their SRAMs, and the T4 path lost about 180 ps on the
-# wires from the read data and back to the selects. Holding all of a pair's cells there cost the paths into the pair
-# up to 50 ps (run record 22).
-set sram_pair_region_density 0.60
-set sram_pair_region_units {u_stamp_class g_stamp_group*}
-set sram_pair_region_offset 8.0
 set max_displacement {30 50}
 set case_analysis_ports {scan_mode}
 # scan_en reaches 11,727 scan flops and the four channels: a tree of BUFx4 with 16 loads a buffer.
