@@ -236,7 +236,11 @@ was routed globally again in a session of its own and repaired once more (a scri
 -105.5 ps, the repair stopped at -88.5 ps, and a legalization limited to 10 by 20 um left -91.6 ps. So the loss is in
 the placement's wires, which the placement's estimate did not show: with the classes and registers held, nets from
 the local port into the local queue are long (37.9 fF on the worst path's). Detailed routing of this database was started and had not
-ended when the session's runs were stopped.
+ended when it was stopped.
+
+Judged at global route, the regions lose: -93.9 ps against -31.9 ps without them (2133aca), which routed to -43.6 ps
+and -33.6 ps after the Vt swaps. At bb13929 place.tcl and vmb_top.tcl are as at cad0d67 again, so the flow is that
+of 2133aca.
 
 The register tree on SLVT
 -------------------------

@@ -52,10 +52,12 @@ levels fail no check of sign-off there and give SIGNOFF OPEN. The top's layout o
 
 | Run record 22 | Commit | Stage | Setup | Note |
 |---|---|---|---|---|
-| word selects, no regions | cad0d67 | placement | -50.5 ps, 1,148 failing | stamp classes placed up to 130 um from their SRAMs |
+| word selects | cad0d67 | placement | -50.5 ps, 1,148 failing | stamp classes placed up to 130 um from their SRAMs |
+| the same, SLVT register tree | 722e1e5 | tree stage | -28.7 ps, 304 failing | core insertion at most 317.6 ps on the estimate |
 | the same, SLVT register tree | 722e1e5 | routed, extracted | -115.3 ps, -63.3 after the Vt swaps | 0 routing violations; core insertion 280.2 to 328.0 ps (limit 350) |
 | the same, global route repaired after its fanout split | 2133aca | global route | -31.9 ps | 5.0 ps in the repair's own view |
-| class and squashed-stamp registers held below their SRAMs | c47745e | placement | -2.4 ps, 12 failing | the flow of this commit |
+| the same | 2133aca | routed, extracted | -43.6 ps, -33.6 after the Vt swaps (106 failing) | 0 routing violations; core insertion 279.4 to 326.7 ps; the flow of this commit |
+| class and squashed-stamp registers held below their SRAMs | c47745e | placement | -2.4 ps, 12 failing | a trial, taken out again |
 | the same | c47745e | tree stage | +6.7 ps, none failing | hold +8.0 ps at FF after 519 buffers |
 | the same | c47745e | global route | -93.9 ps | -2.1 ps in the repair's own view; the local queue's long nets |
 
@@ -225,15 +227,16 @@ Squashed stamps, closed (RTL at 32e7a52 and the documents up to this commit):
   296.8 to 357.8 ps in run record 21.
 
 Repairs, open:
-- The top's layout of the squashed stamps (run record 22) is not signed off. The flow of this commit places it at
-  -2.4 ps at SS (12 endpoints failing), with each bank pair's stamp class and squashed-stamp registers held below
-  their SRAMs during global placement, and its tree stage meets setup (+6.7 ps). Its global route reads -93.9 ps and
-  has 15% more wire than without the regions: nets from the local port into the local queue, which the regions push
-  away, are long (37.9 fF on the worst path's), and a further repair on routed wires stopped at -88.5 ps. The placement's
-  estimate did not show it, so the regions are judged at global route from now on. Detailed routing, the ECO stages,
-  both sign-off runs, the own scripts and the hand-off views have not run to the end on this flow. A routed top of
-  the flow without the regions (2133aca) read -43.6 ps extracted and -33.6 ps after the Vt swaps.
-- The regions work round two faults of the global placer (place.tcl): it counts the PHY band's soft blockage into
+- The top's layout of the squashed stamps (run record 22) is not signed off. With the flow of this commit (that of
+  2133aca) it routes with no violation and reads -43.6 ps at SS extracted and -33.6 ps after the Vt swaps (106
+  endpoints failing); the hold ECO, the shift stage, the GDS, both sign-off runs, the own scripts and the hand-off
+  views have not run on it. The worst paths left are the bank pairs' T4 paths, whose stamp classes and squashed-stamp
+  registers global placement takes up to 130 um from their SRAMs, and request crossbar paths whose launch registers
+  are clocked up to 64 ps after their capture registers.
+- Holding the classes and registers below their SRAMs in placement regions (c47745e) met setup at placement (-2.4
+  ps) and at the tree stage (+6.7 ps), but global routing read -93.9 ps with 15% more wire, because the regions push
+  the local queue's nets from the local port away; the regions were taken out again (run record 22).
+- The regions of c47745e worked round two faults of the global placer: it counts the PHY band's soft blockage into
   every region as fixed area, and it diverges on a region without a movable cell.
 - Mutants 2 and 9 of signoff's draw on cad0d67 survive both benches and are not answered (doc/verification.rst,
   Surviving mutants). The extra bench's run squash_relabel_wrap catches the fault of mutant 2 in every bank pair, not
