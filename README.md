@@ -278,8 +278,8 @@ equivalence proof with its failing case, the activity table's failing case, the 
 RTL, the extra bench's runs (`make bench-extra`), the own scripts' failing cases, the channel through global placement
 with the flow's constraint checks, `signoff run --only lock,design,bench,coverage,mutants` on vmb_top, `signoff run
 --early` on both levels, and the floorplan and scan target checks with their failing cases. `.ci/run` with an empty
-HOME on a clean checkout of 012bef8 passed in 18.8 minutes, with a top flow and a sign-off run sharing the machine;
-later commits change documents and run records only.
+HOME on a clean checkout of bb13929 passed in 12.3 minutes, with a top flow sharing the machine; later commits
+change documents and run records only.
 
 | Target | What it does |
 |---|---|
