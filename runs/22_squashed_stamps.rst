@@ -283,7 +283,10 @@ legalization and the incremental route read -31.9 ps, worst on a request crossba
 whose launch register is clocked 64 ps after its capture register. Detailed routing again ended with 0 violations
 (746,946 um). Extracted at SS, setup read -43.6 ps with 546 endpoints failing, and the Vt swaps took it to -33.6 ps
 (106 failing). The run was stopped in the functional hold ECO, so that the next run's detailed routing had the memory.
-The clock report on that routed database: 279.4 to 326.7 ps at SS, skew 47.3 ps.
+The clock report on that routed database: 279.4 to 326.7 ps at SS, skew 47.3 ps. Resumed later in the same cache, the
+functional hold ECO read -7.0 ps of hold at FF before its repair, took 2 cells to a slower twin and added 48 cells
+(worst hold after its first round -3.1 ps), and routed 58 nets again; its detailed route was in its 31st iteration
+with 10 violations when the session's runs were stopped.
 
 Not run
 -------
