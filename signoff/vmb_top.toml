@@ -238,3 +238,11 @@ top = "vmb_order_tb"
 files = ["tb/vmb_flit_pkg.sv", "tests/bench_order/vmb_order_tb.sv"]
 plusargs = ["+test=squash_relabel_wrap"]
 timescale = "1ns/1ps"
+
+# Stamp 178 squashed as the run-ahead stamp and, one round of allocations later, taken by a relabel as the
+# committed stamp: a committed-cycle write of a line of every bank is read back
+[[extra_bench]]
+top = "vmb_order_tb"
+files = ["tb/vmb_flit_pkg.sv", "tests/bench_order/vmb_order_tb.sv"]
+plusargs = ["+test=squash_relabel_stamp"]
+timescale = "1ns/1ps"

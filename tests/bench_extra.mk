@@ -9,7 +9,8 @@ EXTRA_RUNS   := test=r9_held_write test=link_two_resets,seed=1 test=link_held_wr
                 test=squash_entries,seed=1 test=squash_entries,seed=2 test=squash_entries,seed=3 \
                 test=squash_entries_sparse,seed=1 test=squash_entries_sparse,seed=2 \
                 test=squash_entries_advancing,seed=1 test=squash_entries_advancing,seed=2 \
-                test=squash_entries_advancing,seed=3 test=squash_entries_advancing,seed=4 test=squash_relabel_wrap
+                test=squash_entries_advancing,seed=3 test=squash_entries_advancing,seed=4 test=squash_relabel_wrap \
+                test=squash_relabel_stamp
 
 .PHONY: bench-extra bench-extra-build bench-extra-run
 

@@ -1433,6 +1433,139 @@ module vmb_order_tb;
                      name, rate, ENTRY_WINDOW, squashes - squashes_before, advances - advances_before, min_rate));
   endtask
 
+  // ONE SQUASHED STAMP TAKEN BY A RELABEL
+  // Stamp 178 is squashed as the run-ahead stamp and, one round of allocations later, is the stamp that a relabel
+  // gives the committed cycle. Advances make the allocations, since each takes one stamp in a few cycles and leaves
+  // no squash for the next pass start to act on. The steps follow the allocation rules from the end of the
+  // initialization pass, and each must end before the pass start that acts on it.
+  localparam logic [7:0] RELABEL_STAMP = 8'd178;
+  localparam logic [7:0] RELABEL_ROW = 8'd61;
+  localparam logic [7:0] RELABEL_SQUASH_TAG = 8'h60;
+  localparam logic [7:0] RELABEL_WRITE_TAG = 8'h68;   // and the seven after it
+  localparam int PASS_CYCLES = 4096;
+  localparam int PASS_MARGIN = 64;
+
+  task automatic advance_series(string name, int count);
+    logic applied;
+    for (int n = 0; n < count; n++) begin
+      advance(200, applied);
+      if (!applied) begin
+        fail($sformatf("%s: advance %0d of %0d not applied within 200 cycles", name, n + 1, count));
+        return;
+      end
+    end
+  endtask
+
+  // A local read of the conflict line and a committed-cycle write of it from lane 1, whose response gives the
+  // committed stamp at its T4
+  task automatic squash_once(string name, logic [7:0] committed_stamp);
+    int     waited;
+    int     squashes_before;
+    longint taken;
+
+    local_access(0, CONFLICT_LINE, '0, CONFLICT_TAG, 1000, taken);
+    wait_local(CONFLICT_TAG, 200);
+    if (taken < 0 || !local_answered[CONFLICT_TAG]) begin
+      fail($sformatf("%s: local read of line %03h not taken and answered", name, CONFLICT_LINE));
+      return;
+    end
+    squashes_before = squashes;
+    remote_answered[1][RELABEL_SQUASH_TAG] = 0;
+    lane_queue[1].push_back('{write: 1, addr: CONFLICT_LINE, data: {$urandom, $urandom}, tag: RELABEL_SQUASH_TAG,
+                              cycle: committed_cycle});
+    waited = 0;
+    while ((squashes == squashes_before || !remote_answered[1][RELABEL_SQUASH_TAG]) && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    if (squashes == squashes_before)
+      fail($sformatf("%s: committed-cycle write of line %03h after a local read of it brought no squash", name,
+                     CONFLICT_LINE));
+    else if (!remote_answered[1][RELABEL_SQUASH_TAG])
+      fail($sformatf("%s: lane 1 write of line %03h not answered", name, CONFLICT_LINE));
+    else if (remote_error[1][RELABEL_SQUASH_TAG] || remote_stamp[1][RELABEL_SQUASH_TAG] != committed_stamp)
+      fail($sformatf("%s: lane 1 write of line %03h answered with stamp %0d and error %0d, expected committed stamp %0d",
+                     name, CONFLICT_LINE, remote_stamp[1][RELABEL_SQUASH_TAG], remote_error[1][RELABEL_SQUASH_TAG],
+                     committed_stamp));
+  endtask
+
+  task automatic until_pass(string name, longint first_start, int pass);
+    if (cycle >= first_start + longint'(pass) * PASS_CYCLES)
+      fail($sformatf("%s: step before pass %0d ended at cycle %0d, after the pass start at edge %0d", name, pass,
+                     cycle, first_start + longint'(pass) * PASS_CYCLES));
+    while (cycle < first_start + longint'(pass) * PASS_CYCLES + PASS_MARGIN)
+      cycles(1);
+  endtask
+
+  task automatic squash_relabel_stamp();
+    string             name;
+    longint            first_start;
+    longint            taken;
+    int                waited;
+    int                read_back;
+    logic              answered;
+    logic [DATA_W-1:0] word[BANKS];
+
+    name = "squash_relabel_stamp";
+    restart();
+    first_start = init_end_cycle + 1;
+
+    // 177 advances in pass 0 make stamp 178 the run-ahead stamp, and a squash sets its bit
+    advance_series(name, int'(RELABEL_STAMP) - 1);
+    squash_once(name, RELABEL_STAMP - 8'd1);
+
+    // The relabel at the start of pass 1 takes stamp 180, and 73 advances take the stamps up to 253
+    until_pass(name, first_start, 1);
+    advance_series(name, 73);
+
+    // In pass 2 floor_stamp is 179, so 179 advances take the stamps round to 176, and a squash leaves 178 next
+    until_pass(name, first_start, 2);
+    advance_series(name, 179);
+    squash_once(name, RELABEL_STAMP - 8'd3);
+
+    // The relabel at the start of pass 3 takes stamp 178. Committed-cycle writes of a line of every bank, then
+    // local reads of them.
+    until_pass(name, first_start, 3);
+    for (int b = 0; b < BANKS; b++) begin
+      word[b] = {$urandom, $urandom} | 56'h1;
+      remote_answered[0][RELABEL_WRITE_TAG + b] = 0;
+      lane_queue[0].push_back('{write: 1, addr: {RELABEL_ROW, 3'(b)}, data: word[b], tag: RELABEL_WRITE_TAG + b,
+                                cycle: committed_cycle});
+    end
+    waited = 0;
+    do begin
+      cycles(1);
+      waited++;
+      answered = 1;
+      for (int b = 0; b < BANKS; b++)
+        answered &= remote_answered[0][RELABEL_WRITE_TAG + b];
+    end while (!answered && waited < 400);
+    for (int b = 0; b < BANKS; b++)
+      if (!remote_answered[0][RELABEL_WRITE_TAG + b])
+        fail($sformatf("%s: lane 0 write of line %03h not answered within 400 cycles", name, {RELABEL_ROW, 3'(b)}));
+      else if (remote_error[0][RELABEL_WRITE_TAG + b] || remote_stamp[0][RELABEL_WRITE_TAG + b] != RELABEL_STAMP)
+        fail($sformatf("%s: lane 0 write of line %03h answered with stamp %0d and error %0d, expected the relabel's committed stamp %0d",
+                       name, {RELABEL_ROW, 3'(b)}, remote_stamp[0][RELABEL_WRITE_TAG + b],
+                       remote_error[0][RELABEL_WRITE_TAG + b], RELABEL_STAMP));
+    for (int b = 0; b < BANKS; b++)
+      local_access(0, {RELABEL_ROW, 3'(b)}, '0, WRAP_READ_TAG + b, 1000, taken);
+    read_back = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      wait_local(WRAP_READ_TAG + b, 200);
+      if (!local_answered[WRAP_READ_TAG + b])
+        fail($sformatf("%s: local read of line %03h not answered within 200 cycles", name, {RELABEL_ROW, 3'(b)}));
+      else if (local_error[WRAP_READ_TAG + b] || local_word[WRAP_READ_TAG + b] != word[b])
+        fail($sformatf("%s: local read of line %03h returns %014h (error %0d, stamp %0d), expected %014h of the committed-cycle write answered with stamp %0d",
+                       name, {RELABEL_ROW, 3'(b)}, local_word[WRAP_READ_TAG + b], local_error[WRAP_READ_TAG + b],
+                       local_stamp[WRAP_READ_TAG + b], word[b], RELABEL_STAMP));
+      else
+        read_back++;
+    end
+    $display("[%0d] %s: %0d squashes, committed cycle %0d, relabel to stamp %0d at edge %0d; %0d of %0d lines read back",
+             cycle, name, squashes, committed_cycle, RELABEL_STAMP, first_start + 3 * PASS_CYCLES, read_back, BANKS);
+    drain(name, 3000);
+  endtask
+
   // RUN
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -1479,6 +1612,8 @@ module vmb_order_tb;
     end else if (test == "squash_relabel_wrap") begin
       cycle_limit = 250000;
       squash_relabel_wrap();
+    end else if (test == "squash_relabel_stamp") begin
+      squash_relabel_stamp();
     end else begin
       fail($sformatf("unknown test %s", test));
     end
