@@ -414,7 +414,7 @@ Held-write bench
 tests/bench_order/vmb_order_tb.sv is a second testbench of vmb_top. Each of its runs is listed as an extra bench in
 signoff/vmb_top.toml, so that signoff's coverage and mutants checks run it beside vmb_tb. It drives the design only
 through its ports. It has its own link partners, built on tb/vmb_flit_pkg.sv, and a local port driver.
-``make bench-extra`` (tests/bench_extra.mk) builds it with Verilator as vmb_tb is built, runs all nine runs and fails
+``make bench-extra`` (tests/bench_extra.mk) builds it with Verilator as vmb_tb is built, runs every run and fails
 unless each ends on BENCH PASS. ``make test`` and ``make ci`` include it.
 
 The first run checks the R9 rule of :doc:`replay` (Pipeline) at the ports. A local read of a line must return the word
@@ -514,6 +514,16 @@ squash_relabel_wrap      600 squashes of one emulated cycle with no advance,   E
                          wrap round the 256 stamps. After each squash lane 0
                          writes a new word into row 60 of every bank in the
                          committed cycle and the local port reads each back.
+squash_relabel_stamp     From the end of the initialization pass, 177          Both squashing writes and the eight
+                         advances make stamp 178 the run-ahead stamp, and a    writes after the relabel are
+                         squash sets its bit. The next pass starts with a      answered with the committed stamp
+                         relabel to stamp 180, and 73 advances follow. In the  that the allocation rules give
+                         pass after it, 179 advances take the stamps round to  (177, 175 and 178). Every read
+                         176 and a squash leaves 178 as next_stamp. The pass   returns the word of the write
+                         after that starts with a relabel to stamp 178, and    before it.
+                         lane 0 then writes a new word into row 61 of every
+                         bank in the committed cycle and the local port reads
+                         each back.
 ======================== ===================================================== ===================================
 
 In both squash_entries runs no emulated cycle is closed and far fewer than 250 stamps are allocated in 8,192
@@ -562,9 +572,26 @@ squash_relabel_wrap was written after signoff's mutants check on the RTL of cad0
 benches: the committed stamp's bit is not cleared when a relabel allocates it. It passes on that RTL (600 squashes in
 51,199 cycles, 1.2 s). On a copy with that one term taken out (``|| committed_stamp == STAMP_W'(i)`` in the bank
 pair's stamp_squashed_d), built and run by hand, it fails after 289 squashes: the local reads of the check lines
-return the words before the committed writes, because the writes' committed stamp reads as squashed. signoff's
-mutant 2 still survives with the run in the draw: it names the term in bank pair 5's stamp_squashed_d, and the run's
-reads of bank 5 do not see it. Why was not found, so the survivor is listed below as not answered.
+return the words before the committed writes, because the writes' committed stamp reads as squashed.
+
+signoff's mutant 2 survived squash_relabel_wrap because it is narrower than that copy. The loop of stamp_squashed_d has
+the same text for all 256 stamps, but Yosys builds one compare of committed_stamp for each stamp, and the draw took the
+compare with 8'hb2 (stamp 178) in bank pair 5, as signoff's mutated netlist shows. Only a relabel that takes stamp 178
+while its bit is set can show it. squash_relabel_wrap makes 48 or 49 squashes in each pass, so its twelve relabels take
+stamps 50, 99, 148, 197, 246, 39, 88, 137, 186, 235, 28 and 77 (read from the responses to its check writes in a build
+of our own that printed them), and never 178.
+
+squash_relabel_stamp sets up that relabel with advances, which allocate one stamp each in a few cycles and leave
+label_state normal, so that the relabels come only at the pass starts after its two squashes. It passes on the RTL of
+cad0d67 (12,697 cycles, 0.3 s). In a bench built from signoff's mutated netlist and run with the plusargs of signoff's
+own runs (``+verilator+seed+1 +verilator+rand+reset+1``) it passes at ``+signoff_mutant=150`` (no mutant) and fails at
+``+signoff_mutant=2`` with ``local read of line 1ed returns 00000000000000 (error 0, stamp 175), expected 0aa78bef604059
+of the committed-cycle write answered with stamp 178``. It fails the same way on a copy of the RTL in which bank pair 5
+alone leaves the bit of stamp 178 set at its relabel, built and run by hand, and squash_relabel_wrap passes on both. The
+run checks one stamp, because each relabel needs a pass start. The same check of all 256 stamps would take about a
+million cycles, or about 25 s at the speed of these runs, against the 40 s that signoff allows all runs together and
+repeats for every mutant. The compares of the other stamps are therefore checked only where squash_relabel_wrap's
+relabels land.
 
 Review findings and replay decisions
 ------------------------------------
@@ -602,7 +629,8 @@ Decision 6                 stamps: squash_ranges, r7_squash_burst; cases: trace_
                            pipeline model with bit clearing off and with stamp bits off
 Decision 7                 vmb_order_tb: squash_held_write; the pipeline model with short waits off
 Decision 8                 cases: trace_pipeline_range, whose third squash follows a relabel's committed stamp;
-                           vmb_order_tb: squash_entries, squash_entries_sparse (one cycle squashed across many passes)
+                           vmb_order_tb: squash_entries, squash_entries_sparse (one cycle squashed across many passes),
+                           squash_relabel_wrap, squash_relabel_stamp (a relabel takes a stamp squashed earlier)
 ========================== ======================================================================================
 
 Model-checker traces
@@ -937,6 +965,9 @@ Not checked
 - ``make bench-gates`` with the capture edges and the traces. Sign-off's gatesim runs them on the channel's netlist
   as channel 0 and on the top's netlist with the channels as RTL.
 - The launch time of a channel's responses (top 11 above), which the interface does not bound.
+- The clearing of a squashed bit by a relabel, for most stamps. squash_relabel_stamp checks stamp 178 and
+  squash_relabel_wrap the seven stamps that its relabels take after the allocations wrap, so a bank pair that kept the
+  bit of another stamp at its relabel would pass both benches.
 - The exact cycle of a remote access's T0, which the ports do not show. The R9 check compares the squash latency from
   the flit with and without a busy bank instead. The traces place T0 from the channel's latencies, 9 cycles after the
   phy_clk falling edge before the partner's word, and trace_pipeline_r4 holds it from one side, since its write is
