@@ -914,6 +914,34 @@ C - 1, so the mutant did load at the end of C - 1, and scrub_slot[7], which need
 scrub_row did not move: scrub_row(C - 1) = scrub_row(C). Both give the same row in every reachable state. signoff's
 proof starts from zeros without these invariants, which is why it stays undecided.
 
+Top 9 is equivalent at vmb_top's ports. It holds channel 2's half-rate epoch register (epoch in vmb_link_control) at
+1. That register feeds only req_epoch and the transmit queue's compare with response_epoch. The top carries the epoch
+of an access in its queues and returns it on rsp_epoch without reading it, so in the mutant every response to
+channel 2 carries 1 and the compare always passes. The mutant can therefore change only push, in a half period in
+which the RTL's response register holds a valid response whose epoch is not the present one. That needs a change of
+epoch_core since the access was taken, which comes only at a core reset or at the first edge L of a link reset.
+
+- A core reset clears epoch_core and the top's rsp_valid at the same edge R. At R the response register samples
+  rsp_valid and the epoch register takes its old value, so they agree. From the first half edge after R the epoch
+  register holds 0, while rsp_valid stays low until accesses are taken again after the initialization pass, with
+  epoch 0.
+- At L, epoch_core flips and the divider opens both gates, so L + 1 is a half edge and L may be one. link_reset_half
+  rises at the first half edge from L on. If that is L, the epoch register still takes the old value at L, and the
+  response register is held invalid from L + 1. If it is L + 1, the epoch register flips at that edge while the
+  response register takes a response that the top launched before the reset. The RTL drops it and the mutant writes
+  it into an entry, but at L + 2, a half edge because the gates are open, link_reset_half clears the pointers and the
+  fill in both. That entry is written again before it is next the head, and the framer reads the head only while the
+  fill is above 0.
+- The top launches no response to channel 2 from the edge after link_up_q falls until the next session opens, and
+  that session opens only when every access taken before the reset has left the top and had its response dropped
+  (:doc:`interface`, Link sessions). The accesses of the new session are taken with the flipped epoch, which is the
+  present one when their responses arrive.
+
+In capture every edge is a half edge, so only the first case of a link reset occurs. The two designs thus drive the
+same outputs in every state reached from the resets. A bench of the channel alone could see the mutant by driving a
+response with the other epoch, but the top never sends one. signoff's proof reached its limit of eight time frames
+without a result, so the mutant stays a survivor in its count.
+
 Channel 100 is seen on the channel's own cfg_valid during a link reset, but never at vmb_top's ports. It changes
 cfg_valid only in a half period that starts at a half edge E with link_reset_half high before E. link_reset_half was
 loaded high at the half edge before E from a cycle with link_reset high, and that edge opened both gates, so it is
