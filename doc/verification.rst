@@ -942,6 +942,13 @@ same outputs in every state reached from the resets. A bench of the channel alon
 response with the other epoch, but the top never sends one. signoff's proof reached its limit of eight time frames
 without a result, so the mutant stays a survivor in its count.
 
+The case of L + 1 does occur. In link_two_resets (seed 1), channel 2's response register held a response of the other
+epoch in 8 half periods, each with link_reset_half high, in a build of our own that printed them. In the bench built
+from signoff's mutated netlist, with a copy of vmb_order_tb that printed every PHY transmit word and the local port's
+outputs in every cycle with lf_rsp_valid or lf_squash high or lf_req_ready low, runs link_two_resets (seed 1),
+link_held_write, squash_entries (seed 1) and r9_held_write gave the same lines at ``+signoff_mutant=9`` as at
+``+signoff_mutant=150``.
+
 Channel 100 is seen on the channel's own cfg_valid during a link reset, but never at vmb_top's ports. It changes
 cfg_valid only in a half period that starts at a half edge E with link_reset_half high before E. link_reset_half was
 loaded high at the half edge before E from a cycle with link_reset high, and that edge opened both gates, so it is
