@@ -40,7 +40,8 @@ allocates is cleared, a squash whose run-ahead or committed stamp is already squ
 with fewer than two free stamps fails. With it, ``make bench`` passes all nine runs on the RTL of 477d190 and of
 cad0d67 (workload 3.000 accesses a cycle, advance_cycles 13.5, squash_cycles 0.0). The extra bench (fourteen runs,
 thirteen of them at cad0d67 itself) and the bank pair's proof against release 1.0 pass on the RTL of cad0d67, whose
-word selects change only the mapping of the T4 selects.
+word selects change only the mapping of the T4 selects. The fifteenth run of the extra bench, squash_relabel_stamp,
+was added at 1ea29e9, where ``make bench-extra`` passes all fifteen on that RTL (0.04 to 1.2 s a run).
 
 Release 1.0 results
 -------------------
@@ -847,23 +848,39 @@ rises. In shift mode every edge is a half edge and the same holds.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-On the RTL of cad0d67 (``signoff run signoff/vmb_top.toml --only coverage,mutants`` at 012bef8, both benches) the
-draw is new: lines 100% (738), branches 99.7% (291 of 292, the framer's arm below), mutants 27 of 30 over all modules
-and 19 of 20 in control logic, one more proved equivalent. The survivors:
+On the RTL of cad0d67 the draw is new. ``signoff run signoff/vmb_top.toml --only coverage,mutants`` at 012bef8, with
+both benches, gave lines 100% (738), branches 99.7% (291 of 292, the framer's arm below), mutants 27 of 30 over all
+modules and 19 of 20 in control logic, one more proved equivalent, and left top 2 and top 9 unanswered. With
+squash_relabel_stamp added, the same command at 1ea29e9 (``--out`` a folder of our own, ``-j 2``, coverage 813 s and
+mutants 1,324 s) gave:
+
+=========== ================================ =========================================== =========================
+Check       Result                           Figures                                     Survivors
+=========== ================================ =========================================== =========================
+coverage    pass                             100% of lines (738 of 738), 99.7% of
+                                             branches (291 of 292)
+mutants     pass                             28 of 30 over all modules (93.3%), 19 of 20 top 9, top 14, top 91
+                                             in control logic (95%), one more proved
+                                             equivalent
+=========== ================================ =========================================== =========================
+
+By the locked bench alone, which is what counts at a release, signoff gives 90% over all modules and 95% in control
+logic. Top 2 is caught by ``vmb_order_tb.test=squash_relabel_stamp`` in mutants.csv.
 
 =============== ====================================================== =================================================
 Mutant          Change                                                 Outcome
 =============== ====================================================== =================================================
-top 2           committed_stamp's compare stuck at 0 in bank pair 5's  not answered: squash_relabel_wrap catches the
-                stamp_squashed_d, so a relabel's committed stamp       term taken out of every bank pair, not this
-                keeps its squashed bit                                 mutant
-top 9           channel 2's half-rate epoch register stuck at 1        not answered
+top 2           committed_stamp's compare with stamp 178 stuck at 0 in caught by vmb_order_tb (squash_relabel_stamp):
+                bank pair 5's stamp_squashed_d, so a relabel to stamp  local read of line 1ed returns the word before
+                178 keeps its squashed bit                             the committed-cycle write
+top 9           channel 2's half-rate epoch register stuck at 1        equivalent at vmb_top's ports, see below
 top 14          release 1.0's top 11 under a new number                survives, see below
 top 91          as release 1.0's top 91                                equivalent, see below
 =============== ====================================================== =================================================
 
-The table below is release 1.0's draw. Mutants are numbered as in signoff's draw. Each new check was seen to fail on the mutant it targets, in a bench built
-from signoff's mutated netlist with ``+signoff_mutant=N``, at ``+verilator+seed+1``.
+The table below is release 1.0's draw. Mutants are numbered as in signoff's draw. Each new check was seen to fail on
+the mutant it targets, in a bench built from signoff's mutated netlist with ``+signoff_mutant=N``, at
+``+verilator+seed+1``.
 
 =============== ====================================================== =================================================
 Mutant          Change                                                 Outcome
