@@ -931,17 +931,17 @@ C - 1, so the mutant did load at the end of C - 1, and scrub_slot[7], which need
 scrub_row did not move: scrub_row(C - 1) = scrub_row(C). Both give the same row in every reachable state. signoff's
 proof starts from zeros without these invariants, which is why it stays undecided.
 
-Top 9 is equivalent at vmb_top's ports. It holds channel 2's half-rate epoch register (epoch in vmb_link_control) at
-1. That register feeds only req_epoch and the transmit queue's compare with response_epoch. The top carries the epoch
-of an access in its queues and returns it on rsp_epoch without reading it, so in the mutant every response to
-channel 2 carries 1 and the compare always passes. The mutant can therefore change only push, in a half period in
-which the RTL's response register holds a valid response whose epoch is not the present one. That needs a change of
-epoch_core since the access was taken, which comes only at a core reset or at the first edge L of a link reset.
+Top 9 is equivalent at vmb_top's ports. It holds channel 2's half-rate epoch register, epoch in vmb_link_control, at 1.
+That register feeds only req_epoch and the transmit queue's compare with response_epoch. The top carries the epoch of an
+access in its queues and returns it on rsp_epoch without reading it, so in the mutant every response to channel 2
+carries 1 and the compare always passes. The mutant can therefore change only push, in a half period in which the RTL's
+response register holds a valid response whose epoch is not the present one. That needs a change of epoch_core since the
+access was taken, which comes only at a core reset or at the first edge L of a link reset.
 
 - A core reset clears epoch_core and the top's rsp_valid at the same edge R. At R the response register samples
   rsp_valid and the epoch register takes its old value, so they agree. From the first half edge after R the epoch
   register holds 0, while rsp_valid stays low until accesses are taken again after the initialization pass, with
-  epoch 0.
+  the epoch then present.
 - At L, epoch_core flips and the divider opens both gates, so L + 1 is a half edge and L may be one. link_reset_half
   rises at the first half edge from L on. If that is L, the epoch register still takes the old value at L, and the
   response register is held invalid from L + 1. If it is L + 1, the epoch register flips at that edge while the
