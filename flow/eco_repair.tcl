@@ -644,6 +644,7 @@ puts "eco_repair: [expr {[llength $kept_wires] / 2}] nets keep their wires"
 # in three steps at a peak of 18 GB (run record 20).
 set route_input $::env(FLOW_OUTPUT).route.odb
 set retried_pins {}
+set stuck_retries 0
 set route_output $::env(FLOW_OUTPUT)
 set input $::env(FLOW_INPUT)
 for {set attempt 1} {1} {incr attempt} {
@@ -663,6 +664,43 @@ for {set attempt 1} {1} {incr attempt} {
   }
   if {[regexp -line {^Error: .*(eco_route: .*)$} $log -> fault]} {
     set message $fault
+  }
+  # A few violations that the router's repair steps leave where they stand send every signal net named at them back
+  # to the router with the changed nets, up to three times. In run record 23 the functional hold ECO left 10 in one
+  # spot beside a ground via stack, among a new hold buffer's net and routed nets of the response crossbar, and 1
+  # after their first return.
+  set stuck_nets {}
+  if {[regexp {eco_route: ([0-9]+) routing violations \(} $log -> count] && $count <= 50 && $stuck_retries < 3 &&
+      [file exists $reports/${stage}_drc.rpt]} {
+    set file [open $reports/${stage}_drc.rpt]
+    foreach line [split [read $file] \n] {
+      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        # The names keep the router's escaped brackets, so they are split by pattern rather than read as a list.
+        foreach source [regexp -all -inline {\S+} $sources] {
+          if {[regexp {^net:(.+)$} $source -> name]} {
+            set net [$block findNet [string map {\\ {}} $name]]
+            if {$net eq "NULL"} {
+              set net [$block findNet $name]
+            }
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $stuck_nets} {
+              lappend stuck_nets $net
+            }
+          }
+        }
+      }
+    }
+    close $file
+  }
+  if {[llength $stuck_nets] > 0} {
+    incr stuck_retries
+    foreach net $stuck_nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco_repair: $count violations left on attempt $attempt; [llength $stuck_nets] nets named at them lose their\
+      wires and the router runs again ([join [lmap net $stuck_nets {$net getName}] {, }])"
+    continue
   }
   if {$attempt >= 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin] || $pin in $retried_pins} {
     file delete $route_input

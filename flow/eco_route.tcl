@@ -34,13 +34,17 @@ drt::step_dr 14 0 3 8 0 8 0.95 3 true
 set violations [drt::detailed_route_num_drvs]
 puts "eco_route: routing step 1 routed the nets without wires, $violations violations"
 set ripup 0
-for {set step 2} {$violations > 0 && $step <= $::env(FLOW_ROUTE_ITERATIONS)} {incr step} {
+# Ten steps in a row without a change end the loop. In run record 23's functional hold ECO the count stood at 10 from
+# the second step to the fortieth (40 minutes), all within 1.5 um of one spot.
+set unchanged 0
+for {set step 2} {$violations > 0 && $step <= $::env(FLOW_ROUTE_ITERATIONS) && $unchanged < 10} {incr step} {
   set marker_cost [expr {32 << (($step - 2) / 7)}]
   drt::step_dr 7 [lindex $offsets [expr {($step - 2) % 7}]] 8 8 $marker_cost 8 0.95 $ripup false
   set before $violations
   set violations [drt::detailed_route_num_drvs]
   puts "eco_route: routing step $step repaired around violations (rip-up mode $ripup), $violations violations"
   set ripup [expr {$violations == $before && $ripup == 0 ? 2 : 0}]
+  set unchanged [expr {$violations == $before ? $unchanged + 1 : 0}]
 }
 drt::step_end
 puts "eco_route: detailed routing took [expr {[clock seconds] - $start}] s"
