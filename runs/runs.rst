@@ -82,4 +82,14 @@ top routed, grt repaired      2133aca  routing      -43.6  -6,484.9   -    0    
 top setup swaps, grt repaired 2133aca  ECO swaps    -33.6  -1,119.5   -    -        -   -          22
 top tree, class regions       c47745e  clock tree   +6.7   0.0        +8   -        -   -          22
 top grt, class regions        c47745e  global route -93.9  -          +17  0        -   -          22
+top setup ECO, resizer        cad0d67  ECO routing  -66.5  -          -    -        0   -          23
+top place, density 0.80       cad0d67  placement    -17.8  -169.4     -    -        -   12,112 um2 23
+top tree, density 0.80        cad0d67  clock tree   -6.5   -16.7      -    -        -   -          23
+top grt, density 0.80         cad0d67  global route -61.2  -          -    0        -   -          23
+top place, density 0.90       cad0d67  placement    -1.3   -5.2       -    -        -   12,057 um2 23
+top tree, density 0.90        cad0d67  clock tree   +5.0   0.0        -    -        -   -          23
+top grt, density 0.90         cad0d67  global route -62.0  -          -    0        -   -          23
+top grt, three repair rounds  cad0d67  global route -8.9   -          -    0        -   -          23
+top routed, three rounds      cad0d67  routing      -37.8  -4,875.8   -    0        0   -          23
+top setup swaps, three rounds cad0d67  ECO swaps    -35.7  -1,059.6   -    -        -   -          23
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======

@@ -47,10 +47,10 @@ and of cad0d67 (workload 3.000 accesses a cycle), so signoff/pending is empty. T
 passed, with figures equal to run record 21's (runs/signoff.csv, channel rows).
 
 The layout of record is still run record 21 (aa4ddd5, flow at e71c56f), the RTL before the squashed stamps: both
-levels fail no check of sign-off there and give SIGNOFF OPEN. The top's layout of the squashed stamps is run record
-22 and is not signed off. Its figures so far, at SS:
+levels fail no check of sign-off there and give SIGNOFF OPEN. The top's layout of the squashed stamps is in run
+records 22 and 23 and is not signed off. Its figures so far, at SS:
 
-| Run record 22 | Commit | Stage | Setup | Note |
+| Run record 22 or 23 | Commit | Stage | Setup | Note |
 |---|---|---|---|---|
 | word selects | cad0d67 | placement | -50.5 ps, 1,148 failing | stamp classes placed up to 130 um from their SRAMs |
 | the same, SLVT register tree | 722e1e5 | tree stage | -28.7 ps, 304 failing | core insertion at most 317.6 ps on the estimate |
@@ -60,6 +60,10 @@ levels fail no check of sign-off there and give SIGNOFF OPEN. The top's layout o
 | class and squashed-stamp registers held below their SRAMs | c47745e | placement | -2.4 ps, 12 failing | a trial, taken out again |
 | the same | c47745e | tree stage | +6.7 ps, none failing | hold +8.0 ps at FF after 519 buffers |
 | the same | c47745e | global route | -93.9 ps | -2.1 ps in the repair's own view; the local queue's long nets |
+| 2133aca's routed top, setup repaired by the resizer on the routed database | 2133aca | routed, extracted | -66.5 ps | record 23, a trial: resizing lengthened the T4 wires |
+| placement density 0.90 | 0f1a41c | placement, tree stage | -1.3 ps, +5.0 ps | record 23, a trial |
+| the same | 0f1a41c | global route | -62.0 ps | bank pairs to the response queues; bank pair T4 still at -45.2 ps |
+| global route repaired in three rounds | 2133aca | routed, extracted | -37.8 ps, -35.7 after the Vt swaps (103 failing) | record 23, a trial: the same T4 path and wires |
 
 The floorplan departs from the requirements in one point: the channels stand one row above a band of eight standard-cell
 rows along the south edge instead of abutting it, because a channel on the edge leaves no room for the port buffers that
@@ -227,12 +231,18 @@ Squashed stamps, closed (RTL at 32e7a52 and the documents up to this commit):
   296.8 to 357.8 ps in run record 21.
 
 Repairs, open:
-- The top's layout of the squashed stamps (run record 22) is not signed off. With the flow of this commit (that of
-  2133aca) it routes with no violation and reads -43.6 ps at SS extracted and -33.6 ps after the Vt swaps (106
-  endpoints failing); the hold ECO, the shift stage, the GDS, both sign-off runs, the own scripts and the hand-off
-  views have not run on it. The worst paths left are the bank pairs' T4 paths, whose stamp classes and squashed-stamp
-  registers global placement takes up to 130 um from their SRAMs, and request crossbar paths whose launch registers
-  are clocked up to 64 ps after their capture registers.
+- The top's layout of the squashed stamps (run records 22 and 23) is not signed off. With the flow of this commit
+  (that of 2133aca, with the ECO's routing changes below) it routes with no violation and reads -43.6 ps at SS
+  extracted and -33.6 ps after the Vt swaps (106 endpoints failing); the shift stage, the GDS, both sign-off runs, the
+  own scripts and the hand-off views have not run on it. Every failing path is a T4 path from a next SRAM's read data,
+  all but two in bank pair 3, whose stamp class global placement puts 106 um from its SRAMs. Launch and capture are
+  one SRAM's clock on most of them, and the three wires to and from the class take 220 ps.
+- Nothing after placement mends those wires (run record 23): setup repair by the resizer on the routed database took
+  the top to -66.5 ps, and repairing again twice at global route gave -8.9 ps there but -35.7 ps routed after the
+  swaps. Placement densities of 0.80 and 0.90 met setup at placement and at the tree stage, but read -61.2 and -62.0
+  ps at global route, with the classes of bank pairs 2 to 5 still 60 to 90 um from their SRAMs. Holding the classes
+  below their SRAMs pushes the replay control and the local port's registers out of the centre. A placement that also
+  holds those two where the plan puts them is the next thing to judge at global route.
 - Holding the classes and registers below their SRAMs in placement regions (c47745e) met setup at placement (-2.4
   ps) and at the tree stage (+6.7 ps), but global routing read -93.9 ps with 15% more wire, because the regions push
   the local queue's nets from the local port away; the regions were taken out again (run record 22).
@@ -248,8 +258,11 @@ Repairs, open:
 - The bank pairs' SRAMs lead their registers by less than the clock plan's target of 40 to 60 ps, which the clock
   reports give and do not fail: 23.4 to 31.3 ps at SS and 10.0 to 24.7 ps at FF in run record 21, and 34.2 to 43.6 ps
   at SS (five pairs under 40) on the routed top of cad0d67 with the SLVT tree.
-- The ECO's failing cases (`make flow-eco-cases`, about 100 minutes) have not run on the two-pass legalization and the
-  abstract signatures (79fd2ac, e71c56f).
+- The functional hold ECO of 2133aca's top stalled at 10 routing violations in one spot beside a ground via stack.
+  At 4f93857 the ECO's router ends its repair steps after ten without a change, and the nets named at the violations
+  go back to the router, up to three times; returned once, the spot went from 10 violations to 1 (run record 23). The
+  ECO with three returns has not run to its end on a top. `make flow-eco-cases` at 4f93857 passed, both cases failing
+  as they must.
 - Neither `make signoff` of run record 21 is a whole run of one commit. The first was resumed at two flow commits. The
   second, begun on a clean checkout of 79fd2ac with an empty cache and brought to e71c56f before the top's ECO stages
   (the channel's had run at 79fd2ac), gave the top's final database, GDS and runs/signoff.csv byte for byte as the
@@ -281,7 +294,7 @@ equivalence proof with its failing case, the activity table's failing case, the 
 RTL, the extra bench's runs (`make bench-extra`), the own scripts' failing cases, the channel through global placement
 with the flow's constraint checks, `signoff run --only lock,design,bench,coverage,mutants` on vmb_top, `signoff run
 --early` on both levels, and the floorplan and scan target checks with their failing cases. `.ci/run` with an empty
-HOME on a clean checkout of bb13929 passed in 12.3 minutes, with a top flow sharing the machine; later commits
+HOME on a clean checkout of 4f93857 passed in 12.9 minutes, with top flows sharing the machine; later commits
 change documents and run records only.
 
 | Target | What it does |
