@@ -82,6 +82,9 @@ classes and registers held    683,645     -225.8        -351.0        -366.4    
 classes held, 18 um regions   699,383     -245.0        -464.7        -            146.4
 density 0.80                  531,329     -258.2        -202.6        -280.3        48.0
 density 0.90                  509,052     -155.6        -184.7        -277.3        69.1
+classes held, 18 um regions,  698,456     -362.1        -564.8        -             144.5
+replay control and local port
+held at the centre
 ============================= =========== ============= ============= ============= ==================
 
 Holding the classes below their SRAMs lengthens the wire by a fifth, because the replay control (median x 196 um) and
@@ -146,8 +149,17 @@ Bank pair 3's T4 paths miss by up to 35 ps (bank pair 2 by 0.7 ps, bank pairs 4 
 stamp classes of bank pairs 2 to 5 are placed 90 to 110 um from their SRAMs, and nothing after placement shortens
 those wires. Holding the classes below their SRAMs works for T4 but
 pushes the replay control and the local port's registers, which the plan puts at the centre and at the band's north
-edge under the middle of the SRAM row, out to the free core. A placement that holds all three where the plan's
-floorplan puts them, with the local queue free to move south, is the next thing to judge at global route.
+edge under the middle of the SRAM row, out to the free core. A last global placement held all three where the plan's
+floorplan puts them (the replay control in 35 x 14 um at the centre, the local port in 23 x 14 um between the classes
+of bank pairs 3 and 4 at the band's north edge): the local queue then moved west (median x 80 um against 115), the
+wire grew by a fifth again, and the request queues' paths read -564.8 ps before repair (last row of the table above).
+Regions of this kind were not taken further. What remains is a floorplan with room for each bank pair's class below
+its SRAMs beside the local queue, or fewer levels between the SRAM read data and the write data in T4, which changes
+the RTL and needs the plan's review.
+
+The three-round top went on through the functional hold ECO (52 new cells, 62 nets routed again, 11 violations and
+then none in three steps, worst hold +2.2 ps at FF in the repair's own view), which did not stall there, so the nets' return
+was not exercised on it.
 
 Not run
 -------

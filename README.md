@@ -241,8 +241,10 @@ Repairs, open:
   the top to -66.5 ps, and repairing again twice at global route gave -8.9 ps there but -35.7 ps routed after the
   swaps. Placement densities of 0.80 and 0.90 met setup at placement and at the tree stage, but read -61.2 and -62.0
   ps at global route, with the classes of bank pairs 2 to 5 still 60 to 90 um from their SRAMs. Holding the classes
-  below their SRAMs pushes the replay control and the local port's registers out of the centre. A placement that also
-  holds those two where the plan puts them is the next thing to judge at global route.
+  below their SRAMs pushes the replay control and the local port's registers out of the centre, and holding those two
+  at the centre as well pushed the local queue west and read worse still before repair. What remains is a floorplan
+  with room for each class below its SRAMs beside the local queue, or fewer levels in T4 after the SRAM read, an RTL
+  change that needs the plan's review.
 - Holding the classes and registers below their SRAMs in placement regions (c47745e) met setup at placement (-2.4
   ps) and at the tree stage (+6.7 ps), but global routing read -93.9 ps with 15% more wire, because the regions push
   the local queue's nets from the local port away; the regions were taken out again (run record 22).
