@@ -1,5 +1,5 @@
 Routed top: setup on the routed database, the hold ECO's stalled spot, placement density
-======================================================================================
+========================================================================================
 
 These runs continue run record 22 in its cache, on the routed top of 2133aca (RTL of cad0d67), whose flow is that of
 this record's commit apart from the changes named below. After the Vt swaps it read -33.6 ps at SS with 106 endpoints
