@@ -67,25 +67,25 @@ Placement density and regions
 
 The stamp classes and their squashed-stamp registers are a cluster with few nets to the rest, and at a target density
 of 0.70, about the core's utilization, global placement must spread every cell evenly over the core. The clusters then
-fill the free core west and east of the channel row. Five global placements of the top were made from run record 22's
+fill the free core west and east of the channel row. Six global placements of the top were made from run record 22's
 floorplan, each legalized and routed globally without timing repair (a scratch copy of the placement script, 2 or 3
-threads, outside the repository). Slack is at SS on the global routes, before any repair:
+threads, outside the repository). Slack is at SS on the global routes, before any repair, for the paths into SRAM
+write data, through the local queue and from the replay control:
 
-============================= =========== ============= ============= ============= ==================
-Placement                     HPWL (um)   To SRAM data  Local queue   Replay        Bank pair 3 class
-                                                        or request    control       (median x, um)
-                                                        queue
-============================= =========== ============= ============= ============= ==================
-density 0.70 (the flow)       566,917     -289.5        -229.5        -296.3        38.2
-classes and registers held    683,645     -225.8        -351.0        -366.4        144.8
+============================== =========== ============= ============= =============== ==================
+Placement                      HPWL (um)   To SRAM data  Through the   From the        Bank pair 3 class
+                                                         local queue   replay control  (median x, um)
+============================== =========== ============= ============= =============== ==================
+density 0.70 (the flow)        566,917     -289.5        -229.5        -296.3          38.2
+classes and registers held     683,645     -225.8        -351.0        -366.4          144.8
 (c47745e's regions)
-classes held, 18 um regions   699,383     -245.0        -464.7        -            146.4
-density 0.80                  531,329     -258.2        -202.6        -280.3        48.0
-density 0.90                  509,052     -155.6        -184.7        -277.3        69.1
-classes held, 18 um regions,  698,456     -362.1        -564.8        -             144.5
+classes held, 18 um regions    699,383     -245.0        -459.9        -464.7          146.4
+density 0.80                   531,329     -258.2        -202.6        -280.3          48.0
+density 0.90                   509,052     -155.6        -184.7        -277.3          69.1
+classes held, 18 um regions,   698,456     -362.1        -564.8        -485.3          144.5
 replay control and local port
 held at the centre
-============================= =========== ============= ============= ============= ==================
+============================== =========== ============= ============= =============== ==================
 
 Holding the classes below their SRAMs lengthens the wire by a fifth, because the replay control (median x 196 um) and
 the local port's registers are pushed out to the free core in their place (replay control at x 44 to 49 um). A density
@@ -152,7 +152,8 @@ pushes the replay control and the local port's registers, which the plan puts at
 edge under the middle of the SRAM row, out to the free core. A last global placement held all three where the plan's
 floorplan puts them (the replay control in 35 x 14 um at the centre, the local port in 23 x 14 um between the classes
 of bank pairs 3 and 4 at the band's north edge): the local queue then moved west (median x 80 um against 115), the
-wire grew by a fifth again, and the request queues' paths read -564.8 ps before repair (last row of the table above).
+wire grew by a fifth again, and the paths through the local queue read -564.8 ps before repair (last row of the table
+above).
 Regions of this kind were not taken further. What remains is a floorplan with room for each bank pair's class below
 its SRAMs beside the local queue, or fewer levels between the SRAM read data and the write data in T4, which changes
 the RTL and needs the plan's review.
