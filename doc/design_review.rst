@@ -7,8 +7,9 @@ the plan added six cases (S1 to S6), the testbench found one more fault in the s
 top's ports found one in its link-reset rule (L2) and two in its replay rules (L3 and L4). A review of those three
 repairs, by reading their documents and RTL, found only a fault of the text (L5). A check at the ports later found that
 the four squash entries still ran out once the cluster advanced often, so S6's fix was replaced by one bit a stamp, and
-that change was reviewed from the requirements and the plan (`Squashed stamps`_). Every fix is in the specification,
-and each row names the test or run that covers it.
+that change was reviewed from the requirements and the plan (`Squashed stamps`_). The T4 selects were later moved into
+the stamp class for timing, and that change was reviewed in the same way (`Stamp class selects`_). Every fix is in the
+specification, and each row names the test or run that covers it.
 
 First review
 ------------
@@ -295,3 +296,37 @@ No case broke the rule itself. Six faults were found in what the plan states aro
      - The stamp budget counts 8,192 cycles, but the stamps in use reach back to the pass_floor of the pass before, up to two emulated cycles more
      - The budget is given as (8,192 + 2A)(1/A + 1/S) + 3 of at most 254 stamps, with examples
      - review only
+
+Stamp class selects
+-------------------
+
+The top's T4 paths from the next SRAMs missed setup at SS with the squashed lookup in the class and the three selects
+that it decides (take_current, current_takes_next, next_takes_next) formed behind it in the bank pair. The selects are
+now formed inside vmb_stamp_class from two more inputs (the scrubber step and a live local or remote write), so that
+synthesis puts the lookup in their last gate. The function and the latencies are meant to stay as they are. A reader
+who had only the requirements, the plan, the changed RTL and the changed section of :doc:`pipeline` worked scrubber
+steps, live and squashed local writes and remote writes against run-ahead, squashed and committed next slots, reads,
+idle cycles and the initialization pass through the old and the new RTL. Every SRAM pin and response register took the
+same value in each case, no register moved, and the response and the write-enable suppression keep their edges. The
+bank pair's proof against release 1.0 (``make proof-top-queues``) passes on the new RTL. Two faults were found, both in
+comments.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - minor
+     - The bank pair's take_old_next was still described as moving the old next entry into the current slot, but a remote write with a squashed next slot sets it while nothing moves
+     - It is described by its remaining use, a write whose next slot is not run-ahead
+     - review only
+   * - C2
+     - minor
+     - The class's comment cited a run record that did not exist yet and counted three gates behind the class where the mapped form has two
+     - The comment counts two gates, and run record 24 gives the path
+     - run record 24

@@ -426,12 +426,12 @@ an advance or a pass start) it clears the bits of the copied runahead_stamp and 
 stamp is cleared one edge after its allocation. Decoding runahead_next and committed_next in eight bank pairs would
 load the replay control's next-state paths, and no line carries a stamp in the cycle after it is allocated. The copy
 loads only at those edges, behind one clock gate for each group of 16 stamps that the lookup reads together, and
-resets to all clear. The class (vmb_stamp_class)
-compares the next slot's stamp with runahead_stamp and looks up its bit with two one-hot selects of 16 stamps. It
-starts only when the read data arrive, about 220 ps into T4 at SS, so synthesis maps it first and alone for the least
-delay. The local write's
-suppression test uses the squashed bit and the copy of runahead_stamp, so the enables are still held low from edge
-r + 5.
+resets to all clear. The class (vmb_stamp_class) compares the next slot's stamp with runahead_stamp and looks up its
+bit with two one-hot selects of 16 stamps. It also forms the three signals that the class decides: a write's move of
+the old next entry into the current slot, and the current and the next slot's word selects. It starts only when the
+read data arrive, about 220 ps into T4 at SS, so synthesis maps it first and alone for the least delay, with the
+lookup in the last gate of each of those signals. The local write's suppression test uses the squashed bit and the
+copy of runahead_stamp, so the enables are still held low from edge r + 5.
 
 In T3 the SRAM pins take the read of the granted access (ce high, we low, the access's row, or scrub_issue_row for a
 scrubber step). No port is granted in a scrubber slot, so the access row is zero there and is ORed with the masked

@@ -87,13 +87,11 @@ module vmb_bank_pair
   logic [STAMP_W-1:0]   next_stamp;
   logic [DATA_W-1:0]    next_word;
   logic                 next_runahead;
-  logic                 next_squashed;
   logic                 next_committed;
   logic                 local_access;
   logic                 local_write_live;   // no squash since the write was taken
   logic                 remote_write;
   logic                 read_access;
-  logic                 take_current;       // current becomes the old next entry
   logic                 write_current;
   logic                 write_next;
   logic                 t4_modify;          // a read-modify-write is in T4, so T3 is empty (R1)
@@ -216,14 +214,22 @@ module vmb_bank_pair
   assign next_word = next_read_data[DATA_W-1:0];
 
   // The class starts when the read data arrive, a few hundred picoseconds into T4, which synthesis cannot see. It is a
-  // module of its own so that synthesis maps it for the least delay.
+  // module of its own so that synthesis maps it for the least delay, and it forms the selects that it decides (below).
+  logic                 take_current;       // current becomes the old next entry
+  logic                 current_takes_next; // the current slot's word is the next word
+  logic                 next_takes_next;    // the next slot's word is the next word
+
   vmb_stamp_class u_stamp_class (
-    .stamp         (next_stamp),
-    .runahead_stamp(runahead_stamp),
-    .stamp_squashed(stamp_squashed),
-    .runahead      (next_runahead),
-    .squashed      (next_squashed),
-    .committed     (next_committed)
+    .stamp             (next_stamp),
+    .runahead_stamp    (runahead_stamp),
+    .stamp_squashed    (stamp_squashed),
+    .scrub             (t4_scrub),
+    .write             (local_write_live || remote_write),
+    .runahead          (next_runahead),
+    .committed         (next_committed),
+    .take_current      (take_current),
+    .current_takes_next(current_takes_next),
+    .next_takes_next   (next_takes_next)
   );
 
   // LINE VERSIONS
@@ -234,7 +240,6 @@ module vmb_bank_pair
   assign local_write_live = t4_read && local_access && t4_write && !t4_squashed && t4_stamp == runahead_stamp;
   assign remote_write = t4_read && !t4_scrub && !local_access && t4_write;
 
-  assign take_current = (local_write_live || remote_write) && next_committed;
   assign write_current = (t4_read && t4_scrub) || take_current || (remote_write && next_runahead);
   assign write_next = (t4_read && t4_scrub && !next_runahead) || local_write_live || (remote_write && !next_runahead);
 
@@ -244,9 +249,7 @@ module vmb_bank_pair
   // Each word is one late select between the next word and an earlier word (vmb_word_select), so that the class
   // enters the last gate of each bit: with the selects written as the rule reads, synthesis put the class four gates
   // ahead of the SRAM's write data pins (run record 22).
-  logic                 take_old_next;      // a write moves the old next entry into the current slot
-  logic                 current_takes_next; // the current slot's word is the next word
-  logic                 next_takes_next;    // the next slot's word is the next word
+  logic                 take_old_next;      // a write whose next slot is not run-ahead
   logic [DATA_W-1:0]    early_word;         // the word of either slot when it is not the next word
   logic [DATA_W-1:0]    selected_word;
   logic [DATA_W-1:0]    current_new_word;
@@ -254,8 +257,6 @@ module vmb_bank_pair
   logic [STAMP_W-1:0]   current_new_stamp;
 
   assign take_old_next = (local_write_live || remote_write) && !next_runahead;
-  assign current_takes_next = (t4_scrub && next_committed) || (!t4_scrub && take_old_next);
-  assign next_takes_next = t4_scrub && next_committed;
   assign early_word = t4_scrub ? current_word : t4_data;
 
   vmb_word_select #(
