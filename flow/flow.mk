@@ -118,7 +118,7 @@ FLOW_VIEWS_READ_vmb_top = $(FLOW_CHANNEL_FINAL_VIEWS)
 $(eval $(call flow_stage,vmb_top,2_scan.odb,$(FLOW_TOP)/1_synth.v,$(FLOW_PYTHON),$(FLOW_DIR)/scan_replace.py,$(FLOW_CHANNEL_FINAL_VIEWS)))
 $(eval $(call flow_stage,vmb_top,3_floorplan.odb,$(FLOW_TOP)/2_scan.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/floorplan_top.tcl,$(FLOW_DIR)/pins.tcl))
 $(eval $(call flow_stage,vmb_top,4_pdn.odb,$(FLOW_TOP)/3_floorplan.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/pdn_top.tcl))
-$(eval $(call flow_stage,vmb_top,5_place.odb,$(FLOW_TOP)/4_pdn.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/place.tcl,$(FLOW_DIR)/reports.tcl $(FLOW_DIR)/fanout_tree.tcl constraints/vmb_top.func.sdc constraints/vmb_top.electrical.sdc))
+$(eval $(call flow_stage,vmb_top,5_place.odb,$(FLOW_TOP)/4_pdn.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/place.tcl,$(FLOW_DIR)/reports.tcl $(FLOW_DIR)/fanout_tree.tcl $(FLOW_DIR)/bank_pull.tcl constraints/vmb_top.func.sdc constraints/vmb_top.electrical.sdc))
 
 flow-top: $(FLOW_TOP)/5_place.odb
 	@cat $(FLOW_TOP)/reports/5_place_clocks.txt $(FLOW_TOP)/reports/5_place_area.txt

@@ -28,6 +28,9 @@ buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
+if {[info exists bank_pull_distance]} {
+  source $::env(FLOW_DIR)/bank_pull.tcl
+}
 
 # REPAIR AND LEGALIZATION
 # The detailed placer counts a partial blockage's sites as blocked and then rejects the taps under it, so the

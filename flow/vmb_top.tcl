@@ -55,6 +55,13 @@ set m7_strap_offset 2.0
 # PLACEMENT
 set place_density 0.70
 set max_displacement {30 50}
+# Each bank pair's stray cells are moved under its SRAMs after global placement (flow/bank_pull.tcl). A density of 0.6
+# in the boxes left 10% less wire after legalization than 0.8, with the same T4 slack (run record 24).
+set banks 8
+set bank_pull_distance 30.0
+set bank_pull_width 24.0
+set bank_pull_offset 1.0
+set bank_pull_density 0.6
 set case_analysis_ports {scan_mode}
 # scan_en reaches 11,727 scan flops and the four channels: a tree of BUFx4 with 16 loads a buffer.
 set fanout_tree_ports {scan_en}

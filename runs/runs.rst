@@ -92,4 +92,6 @@ top grt, density 0.90         cad0d67  global route -62.0  -          -    0    
 top grt, three repair rounds  cad0d67  global route -8.9   -          -    0        -   -          23
 top routed, three rounds      cad0d67  routing      -37.8  -4,875.8   -    0        0   -          23
 top setup swaps, three rounds cad0d67  ECO swaps    -35.7  -1,059.6   -    -        -   -          23
+top place, classes held (F)   cad0d67  placement    -69.1  -2,400.3   -    -        -   -          24
+top place, class selects      5339820  placement    -31.2  -377.8     -    -        -   12,301 um2 24
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======
