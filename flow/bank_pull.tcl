@@ -88,8 +88,11 @@ for {set k 0} {$k < $banks} {incr k} {
 }
 
 # Second placement
+# It is timing-driven like the first, so that the nets of failing paths keep their weights while the other cells
+# spread. Without that the local queue spread over 140 um in x, and its path from the local port's T1 registers
+# missed by 31.2 ps after the stage's repair; with it the placed top read -1.2 ps (run record 25).
 if {[llength $pulled] > 0} {
-  global_placement -skip_initial_place -routability_driven -density $place_density
+  global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
   foreach inst $pulled {
     $inst setPlacementStatus PLACED
   }
