@@ -94,4 +94,12 @@ top routed, three rounds      cad0d67  routing      -37.8  -4,875.8   -    0    
 top setup swaps, three rounds cad0d67  ECO swaps    -35.7  -1,059.6   -    -        -   -          23
 top place, classes held (F)   cad0d67  placement    -69.1  -2,400.3   -    -        -   -          24
 top place, class selects      5339820  placement    -31.2  -377.8     -    -        -   12,301 um2 24
+top tree, class selects       5339820  clock tree   -52.0  -702.0     -    -        -   -          25
+top grt, class selects        5339820  global route -94.8  -          +20  0        -   -          25
+top place, timed pull         5339820  placement    -1.2   -1.3       -    -        -   12,100 um2 25
+top tree, timed pull          5339820  clock tree   +8.0   0.0        -    -        -   -          25
+top grt, timed pull           5339820  global route -35.3  -          +13  0        -   -          25
+top place, wire bound 100 um  5339820  placement    -0.0   -0.0       -    -        -   12,248 um2 25
+top tree, wire bound 100 um   5339820  clock tree   +9.5   0.0        -    -        -   -          25
+top grt, wire bound 100 um    5339820  global route -102.1 -          +12  0        -   -          25
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======

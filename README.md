@@ -39,37 +39,34 @@ emulated cycle was squashed again and again and when the cluster advanced often 
 are kept as one bit a stamp (doc/replay.rst, Squashed stamps), so squashes never close the local port. Each defect
 has a run of the extra bench that failed before its repair and passes after it (`make bench-extra`, 15 runs). The
 shift constraints time every divided-clock register and give the PHY inputs 0 ps of external hold. The RTL of this
-commit is that of cad0d67, whose T4 word selects are mapped so that the stamp class enters their last gate.
+commit is that of 5339820, whose stamp class forms the T4 selects that it decides (design review, Stamp class
+selects).
 
-The locked bench keeps squashed stamps as one bit a stamp, and `make bench` passes all nine runs on the RTL of 477d190
-and of cad0d67 (workload 3.000 accesses a cycle), so signoff/pending is empty. The channel's whole sign-off run with
---record at bcd3c42 (RTL of cad0d67, channel layout unchanged since run record 21) gives SIGNOFF PASS, 27 checks
-passed, with figures equal to run record 21's (runs/signoff.csv, channel rows).
+The locked bench keeps squashed stamps as one bit a stamp, and `make bench` passes all nine runs on the RTL of
+5339820 (workload 3.000 accesses a cycle), so signoff/pending is empty. `.ci/run` on a clean checkout of e070089
+(the RTL of this commit) passed, the locked bench's runs within it. The channel's whole sign-off run with --record at
+bcd3c42 (channel layout unchanged since run record 21) gives SIGNOFF PASS, 27 checks passed, with figures equal to
+run record 21's (runs/signoff.csv, channel rows).
 
 The layout of record is still run record 21 (aa4ddd5, flow at e71c56f), the RTL before the squashed stamps: both
-levels fail no check of sign-off there and give SIGNOFF OPEN. The top's layout of the squashed stamps is in run
-records 22 and 23 and is not signed off. Its figures so far, at SS:
+levels fail no check of sign-off there and give SIGNOFF OPEN. The top's layout of the present RTL is in run records
+24 and 25 and is not signed off. Its figures at SS, each from the stage's own report at 12 threads:
 
-| Run record 22 or 23 | Commit | Stage | Setup | Note |
+| Run record | Commit | Stage | Setup | Note |
 |---|---|---|---|---|
-| word selects | cad0d67 | placement | -50.5 ps, 1,148 failing | stamp classes placed up to 130 um from their SRAMs |
-| the same, SLVT register tree | 722e1e5 | tree stage | -28.7 ps, 304 failing | core insertion at most 317.6 ps on the estimate |
-| the same, SLVT register tree | 722e1e5 | routed, extracted | -115.3 ps, -63.3 after the Vt swaps | 0 routing violations; core insertion 280.2 to 328.0 ps (limit 350) |
-| the same, global route repaired after its fanout split | 2133aca | global route | -31.9 ps | 5.0 ps in the repair's own view |
-| the same | 2133aca | routed, extracted | -43.6 ps, -33.6 after the Vt swaps (106 failing) | 0 routing violations; core insertion 279.4 to 326.7 ps; the flow of this commit |
-| class and squashed-stamp registers held below their SRAMs | c47745e | placement | -2.4 ps, 12 failing | a trial, taken out again |
-| the same | c47745e | tree stage | +6.7 ps, none failing | hold +8.0 ps at FF after 519 buffers |
-| the same | c47745e | global route | -93.9 ps | -2.1 ps in the repair's own view; the local queue's long nets |
-| 2133aca's routed top, setup repaired by the resizer on the routed database | 2133aca | routed, extracted | -66.5 ps | record 23, a trial: resizing lengthened the T4 wires |
-| placement density 0.90 | 0f1a41c | placement, tree stage | -1.3 ps, +5.0 ps | record 23, a trial |
-| the same | 0f1a41c | global route | -62.0 ps | bank pairs to the response queues; bank pair T4 still at -45.2 ps |
-| global route repaired in three rounds | 2133aca | routed, extracted | -37.8 ps, -35.7 after the Vt swaps (103 failing) | record 23, a trial: the same T4 path and wires |
+| 24 | 5339820 (flow of e070089) | placement | -31.2 ps, 19 failing | no T4 path fails; the local port to the local queue |
+| 25 | the same | tree stage | -52.0 ps, 16 failing | |
+| 25 | the same | global route | -94.8 ps | -143.2 ps before the stage's repair |
+| 25 | bdcd1df | placement | -1.2 ps, 4 failing | the bank pull's second placement timing-driven; SLVT 2.1% |
+| 25 | bdcd1df | tree stage | +8.0 ps, none failing | core insertion 239.1 to 314.9 ps on the estimate |
+| 25 | bdcd1df | global route | -35.3 ps | +5.0 ps in the repair's own view; a request queue through the request crossbar |
+| 25 | trial on bdcd1df | global route | -102.1 ps | repeaters every 100 um of wire; not taken |
 
 The floorplan departs from the requirements in one point: the channels stand one row above a band of eight standard-cell
 rows along the south edge instead of abutting it, because a channel on the edge leaves no room for the port buffers that
 sign-off requires (see the specification's floorplan section and cases A1 and A2 of the design review).
 
-The RTL is frozen at f807f8c. The outline is 331.776 x 166.860 um (55,360 um2).
+Release 1.0's RTL is frozen at f807f8c, and its outline is 331.776 x 166.860 um (55,360 um2).
 
 | Level | Outline | Area | Utilization, as the specification defines it | Cells and macros over the core (signoff) |
 |---|---|---|---|---|
@@ -231,20 +228,15 @@ Squashed stamps, closed (RTL at 32e7a52 and the documents up to this commit):
   296.8 to 357.8 ps in run record 21.
 
 Repairs, open:
-- The top's layout of the squashed stamps (run records 22 and 23) is not signed off. With the flow of this commit
-  (that of 2133aca, with the ECO's routing changes below) it routes with no violation and reads -43.6 ps at SS
-  extracted and -33.6 ps after the Vt swaps (106 endpoints failing); the shift stage, the GDS, both sign-off runs, the
-  own scripts and the hand-off views have not run on it. Every failing path is a T4 path from a next SRAM's read data,
-  all but two in bank pair 3, whose stamp class global placement puts 106 um from its SRAMs. Launch and capture are
-  one SRAM's clock on most of them, and the three wires to and from the class take 220 ps.
-- Nothing after placement mends those wires (run record 23): setup repair by the resizer on the routed database took
-  the top to -66.5 ps, and repairing again twice at global route gave -8.9 ps there but -35.7 ps routed after the
-  swaps. Placement densities of 0.80 and 0.90 met setup at placement and at the tree stage, but read -61.2 and -62.0
-  ps at global route, with the classes of bank pairs 2 to 5 still 60 to 90 um from their SRAMs. Holding the classes
-  below their SRAMs pushes the replay control and the local port's registers out of the centre, and holding those two
-  at the centre as well pushed the local queue west and read worse still before repair. What remains is a floorplan
-  with room for each class below its SRAMs beside the local queue, or fewer levels in T4 after the SRAM read, an RTL
-  change that needs the plan's review.
+- The top's layout of the present RTL (run records 24 and 25) is not signed off, and has not been routed with the
+  flow of this commit. With the stamp class's selects (5339820) and the bank pull (e070089) no T4 path fails at
+  placement, and with the bank pull's second placement timing-driven (bdcd1df) the top reads -1.2 ps at placement,
+  +8.0 ps at the tree stage and -35.3 ps at global route. The routed top of 2133aca (run record 23, before those
+  three changes) read -33.6 ps after the Vt swaps, every failing path a T4 path of bank pairs 2 and 3.
+- Global routing loses what its own repair gains: the repair ends near its 5 ps margin, and after legalization and
+  the incremental route the top reads 40 to 90 ps worse on a few long nets of the crossbars and queues (run record
+  25). Repeaters every 100 um did not help (-102.1 ps). What remains is a global-route stage whose repair rates its
+  changed nets by routed wires, or that keeps its buffers; a trial of the second is in run record 25.
 - Holding the classes and registers below their SRAMs in placement regions (c47745e) met setup at placement (-2.4
   ps) and at the tree stage (+6.7 ps), but global routing read -93.9 ps with 15% more wire, because the regions push
   the local queue's nets from the local port away; the regions were taken out again (run record 22).
