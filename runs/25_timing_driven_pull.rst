@@ -74,5 +74,12 @@ In all three runs the setup repair at global route ends near its own margin, and
 legalization loses 40 to 90 ps on a few nets: -37.4 to -94.8 ps (e070089), +5.0 to -35.3 ps (bdcd1df) and -15.8 to
 -102.1 ps (the trial). The repair rated its new and changed nets by the placement's estimate, not by routed wires,
 and it also removed buffers (19 in bdcd1df's run, 28 and 40 in the trial's two calls). A global-route stage that
-keeps the buffers (``repair_timing -skip_buffer_removal``) was started from bdcd1df's tree stage at 4 threads; its
-result is below where it finished.
+keeps the buffers (``repair_timing -skip_buffer_removal``), run from bdcd1df's tree stage at 4 threads, removed none,
+ended its repair at +5.0 ps again, and read -87.9 ps after the incremental route. Its worst path runs from the local
+port to the local queue, where a BUFx16f that the stage's electrical repair added drives 36.2 fF of wire and the far
+buffer's arc reads 183.6 ps. So the loss is not the buffers' removal: it is in nets that the repair adds or changes,
+which it rates by the placement's estimate (the kit's mean resistance per um). The arc's delay fits about 200 um of
+wire on M2's or M3's resistance, up to 1.4 times that mean; the net's layers were not read.
+
+Repeating the repair and the incremental route twice more in the same stage, with the buffers kept, took that trial
+from -87.9 to -72.8 and then -71.6 ps: each round rated its new nets by the same estimate.
