@@ -13,8 +13,11 @@ source $::env(FLOW_DIR)/layers.tcl
 set_global_routing_layer_adjustment $signal_layers 0.25
 
 # GLOBAL ROUTE
+# A level may have the router give its timing-critical nets the layers of least resistance (grt_resistance_aware),
+# in the first route and in the incremental one after the repair.
+set route_args [expr {[info exists grt_resistance_aware] && $grt_resistance_aware ? {-resistance_aware} : {}}]
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $reports/7_1_grt_congestion.rpt -verbose
+global_route {*}$route_args -congestion_iterations 30 -congestion_report_file $reports/7_1_grt_congestion.rpt -verbose
 
 # REPAIR WITH ROUTED PARASITICS
 estimate_parasitics -global_routing
@@ -40,7 +43,7 @@ if {$::env(LEVEL) eq "vmb_top"} {
 }
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/7_1_grt_congestion_repair.rpt
+global_route -end_incremental {*}$route_args -congestion_report_file $reports/7_1_grt_congestion_repair.rpt
 check_placement -verbose
 global_connect
 

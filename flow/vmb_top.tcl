@@ -80,6 +80,11 @@ set repair_max_fanout 32
 # up to 0.28 ns on 18 pins, against these stages' estimates at the kit's margins; the top repairs with more room.
 set hold_margin 20
 set grt_electrical_margin 25
+# The stage's repair rates the nets that it adds or changes by the kit's mean resistance, and the router then laid
+# some of them as 200 to 260 um wires whose arcs read 180 to 270 ps: on bdcd1df's top the repair ended at +5.0 ps in
+# its own view and the stage at -35.3 ps. Routed resistance-aware, the same top read -49.1 ps before the repair
+# (-106.9 without) and +2.1 ps at the stage's end (run record 25).
+set grt_resistance_aware 1
 
 # The PHY transmit outputs take 25 ps of hold uncertainty in the repair at FF. Behind the port buffers they read
 # about 15 ps worse at FF than in the channel alone, whose routed figures are +7.9 ps at SS and +11.8 ps at FF.
