@@ -2,7 +2,7 @@ Timing-driven second placement, and the losses of global routing
 =================================================================
 
 This record takes the top of run record 24 (RTL of 5339820, flow of e070089) through global routing in a cache that
-began empty, changes the bank pull's second placement, and tries one more change at placement. Every figure is at SS
+began empty, changes the bank pull's second placement, and tries changes at placement and at global route. Every figure is at SS
 from the flow's own stage reports at 12 threads, unless a trial names another count. The three runs share the
 channel's views, built in the same cache.
 
@@ -83,3 +83,24 @@ wire on M2's or M3's resistance, up to 1.4 times that mean; the net's layers wer
 
 Repeating the repair and the incremental route twice more in the same stage, with the buffers kept, took that trial
 from -87.9 to -72.8 and then -71.6 ps: each round rated its new nets by the same estimate.
+
+Resistance-aware global routing
+-------------------------------
+
+The router's ``-resistance_aware`` option gives timing-critical nets the layers of least resistance. On the first
+route and on the incremental one, from bdcd1df's tree stage at 4 threads, with the stage otherwise as in bdcd1df:
+
+============================== ========================== ==========================
+At global route                bdcd1df (12 threads)       resistance-aware (4)
+============================== ========================== ==========================
+before the repair              -106.9 ps                  -49.1 ps
+repair's own view              +5.0 ps                    +5.1 ps
+after the incremental route    -35.3 ps                   +2.1 ps
+hold                           +12.6 ps                   +19.1 ps
+wire                           964,014 um                 958,449 um
+core insertion                 272.8 to 346.1 ps          240.8 to 319.6 ps
+============================== ========================== ==========================
+
+The worst path at the stage's end is bank pair 4's write data. The top's flow takes the option from 0947b1b
+(``grt_resistance_aware`` in the top's settings); the channel's stage is unchanged.
+

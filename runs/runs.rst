@@ -102,4 +102,5 @@ top grt, timed pull           5339820  global route -35.3  -          +13  0    
 top place, wire bound 100 um  5339820  placement    -0.0   -0.0       -    -        -   12,248 um2 25
 top tree, wire bound 100 um   5339820  clock tree   +9.5   0.0        -    -        -   -          25
 top grt, wire bound 100 um    5339820  global route -102.1 -          +12  0        -   -          25
+top grt, resistance-aware     5339820  global route +2.1   -          +19  0        -   -          25
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======
