@@ -102,5 +102,7 @@ core insertion                 272.8 to 346.1 ps          240.8 to 319.6 ps
 ============================== ========================== ==========================
 
 The worst path at the stage's end is bank pair 4's write data. The top's flow takes the option from 0947b1b
-(``grt_resistance_aware`` in the top's settings); the channel's stage is unchanged.
+(``grt_resistance_aware`` in the top's settings); the channel's stage is unchanged. The flow's own stage of 0947b1b
+at 12 threads, on the same tree stage (the earlier stages' outputs kept from bdcd1df's run, whose inputs differ only
+in that setting), gave the same figures: +2.1 ps of setup and +19.1 ps of hold.
 

@@ -61,7 +61,7 @@ levels fail no check of sign-off there and give SIGNOFF OPEN. The top's layout o
 | 25 | bdcd1df | tree stage | +8.0 ps, none failing | core insertion 239.1 to 314.9 ps on the estimate |
 | 25 | bdcd1df | global route | -35.3 ps | +5.0 ps in the repair's own view; a request queue through the request crossbar |
 | 25 | trial on bdcd1df | global route | -102.1 ps | repeaters every 100 um of wire; not taken |
-| 25 | trial on bdcd1df, 4 threads | global route | +2.1 ps | routed resistance-aware; -49.1 ps before the repair; hold +19.1 ps; the flow of 0947b1b |
+| 25 | 0947b1b | global route | +2.1 ps | routed resistance-aware; -49.1 ps before the repair; hold +19.1 ps; the same in a trial at 4 threads |
 
 The floorplan departs from the requirements in one point: the channels stand one row above a band of eight standard-cell
 rows along the south edge instead of abutting it, because a channel on the edge leaves no room for the port buffers that
@@ -232,8 +232,8 @@ Repairs, open:
 - The top's layout of the present RTL (run records 24 and 25) is not signed off, and has not been routed with the
   flow of this commit. With the stamp class's selects (5339820) and the bank pull (e070089) no T4 path fails at
   placement, and with the bank pull's second placement timing-driven (bdcd1df) the top reads -1.2 ps at placement,
-  +8.0 ps at the tree stage and -35.3 ps at global route; routed resistance-aware (0947b1b) its global route read
-  +2.1 ps in a trial at 4 threads. The routed top of 2133aca (run record 23, before those
+  +8.0 ps at the tree stage and -35.3 ps at global route; routed resistance-aware (0947b1b) its global route reads
+  +2.1 ps, hold +19.1 ps. The routed top of 2133aca (run record 23, before those
   three changes) read -33.6 ps after the Vt swaps, every failing path a T4 path of bank pairs 2 and 3.
 - Without the router's resistance-aware layers, global routing lost what its own repair gained: the repair ended near
   its 5 ps margin, and after legalization and the incremental route the top read 40 to 90 ps worse on a few long
@@ -292,8 +292,8 @@ equivalence proof with its failing case, the activity table's failing case, the 
 RTL, the extra bench's runs (`make bench-extra`), the own scripts' failing cases, the channel through global placement
 with the flow's constraint checks, `signoff run --only lock,design,bench,coverage,mutants` on vmb_top, `signoff run
 --early` on both levels, and the floorplan and scan target checks with their failing cases. `.ci/run` with an empty
-HOME passed on clean checkouts of e070089 (17.4 minutes, with top flows sharing the machine) and 4707b1c; 0947b1b
-changes only the top's global-route stage, which CI does not run.
+HOME passed on clean checkouts of e070089 (17.4 minutes, with top flows sharing the machine), 4707b1c and 0947b1b;
+later commits change documents and run records only.
 
 | Target | What it does |
 |---|---|
