@@ -23,8 +23,8 @@ include protocol/models.mk
 test: model-test cases-check bench bench-extra
 
 # CI: sign-off's function checks, the channel through global placement, early sign-off and the target checks
-ci: model-test cases-check bench-extra proof proof-bad-case proof-channel-queues proof-channel-queues-bad-case \
-  register-activity-bad-case reset-sim own-cases flow-ci checks-ci
+ci: model-test cases-check bench-extra bench-extra-faults proof proof-bad-case proof-channel-queues \
+  proof-channel-queues-bad-case register-activity-bad-case reset-sim own-cases flow-ci checks-ci
 
 # Every level from the committed files to GDS, the sign-off command on each, the channel first because the top's run
 # judges it, then the project's own scripts. Each sign-off run writes its figures to runs/signoff.csv. The channel's

@@ -422,6 +422,13 @@ The first run checks the R9 rule of :doc:`replay` (Pipeline) at the ports. A loc
 of a committed-cycle remote write to that line that the top took before it, and a read that returns the older word
 must be followed by a squash. The other runs are described in `Link-reset and squash runs`_.
 
+Every run also checks the squash notices at the PHY ports (:doc:`interface`, The link). Each lf_squash expects a notice
+of committed_cycle + 1 on every lane whose link is up, and a lane's notices must come in squash order. A notice may
+carry the cycle of a later pending squash, the earlier ones then counting as merged, and a notice that matches no
+pending squash fails. A notice still missing 16 cycles after its squash edge fails, where every run sees 7 to 10. A
+squash at edge k + 3 or earlier after a link reset may send no notice, and a link reset empties its lane's list,
+because the partner takes no PHY word while the reset is asserted.
+
 test=r9_held_write takes each lane in turn, with the other lanes up and idle:
 
 - After both resets the partner frees no receive entry and sends 64 reads of bank 2. The top takes accesses until the
@@ -443,7 +450,7 @@ release. The run is about 23,000 cycles and takes 0.5 to 0.9 s.
 Link-reset and squash runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These runs check four rules at the ports that vmb_tb does not reach:
+These runs check five rules at the ports that vmb_tb does not reach:
 
 - a link reset ends the session, so no response comes for an access taken before it (:doc:`interface`, Resets);
 - a write that waits in the channel-port register at a link reset is discarded, and the new session's accesses are
@@ -452,6 +459,8 @@ These runs check four rules at the ports that vmb_tb does not reach:
   than a scrub pass;
 - the local port does not close for squashes, whether no emulated cycle is closed or the cluster advances often
   (:doc:`replay`, Cost of an advance and a squash).
+- a squash notice carries the cycle of its own squash, whichever core edge of the quarter period the squash falls on
+  (:doc:`interface`, The link).
 
 The partners give every access a tag that runs on across link resets, and a tag that was unanswered at a reset is
 not used again for 1,000 cycles. A response to an access sent before the latest link reset of its lane fails the run,
@@ -525,6 +534,14 @@ squash_relabel_stamp     From the end of the initialization pass, 177          B
                          lane 0 then writes a new word into row 61 of every
                          bank in the committed cycle and the local port reads
                          each back.
+squash_notice_phases,    The four links are released one cycle apart, so each  Every notice carries the cycle of
+seed 1                   lane's quarter period starts on its own core edge.    its squash, 192 notices in the
+                         48 rounds of an advance and then a squash by a        first part. Each of the four phases
+                         committed-cycle write from the next lane in turn, so  of every lane's quarter period has
+                         that no two squashes in a row carry one cycle, half   a squash edge, and the reset rounds
+                         of them behind a read in the same PHY word. Then 48   put squash edges before a reset,
+                         such rounds with another lane's link reset around     from it to k + 3 and from k + 4 to
+                         the squash.                                           k + 11.
 ======================== ===================================================== ===================================
 
 In both squash_entries runs no emulated cycle is closed and far fewer than 250 stamps are allocated in 8,192
@@ -534,6 +551,12 @@ left out kept lf_req_ready low in 19 of 16,384 cycles. A squash costs the lf_squ
 about 120 squashes give 0.9 accesses a cycle, and a few for each of about 10 give 1% of the window, both with a wide
 margin. The tag quarantine covers a response that is late by up to 1,000 cycles, about ten times the longest
 remote latency seen in traffic.
+
+In the other runs every lane's quarter period starts on one core edge, after the link resets at the start of the run,
+and their squash edges fall only in phases 1 and 3 of it (phase 0 is a rising edge of phy_clk). squash_notice_phases starts the
+four quarter periods on four edges, and each phase of each lane then gets 11 to 13 of its 48 squash edges. A squash
+edge in phase 2 is where the faulted port register of `Faulted copies`_ sends the previous squash's cycle. The run
+takes 6,040 cycles and 0.2 s.
 
 In link_two_resets, bank 0 carries the local port and a quarter of the remote accesses, so that remote accesses wait
 in the top's request queues for tens of cycles. With random banks everywhere, 1,440 pairs of resets in three seeds
@@ -817,6 +840,14 @@ channel-port register compare the cycle field with committed_stamp and hold any 
 sent its guess of the stamp, which equals the cycle number until the first squash, so the bench's cycle numbers stand
 for it in both R4 cases.
 
+``make bench-extra-faults`` (tests/bench_extra.mk) does the same for the extra bench, in build/bench_extra_faults, and
+is part of ``make ci``. Its one patch, port_register_notice_cycle_hold, makes the port register reload sq_cycle from
+squash_pending_cycle in every cycle that is not a quarter edge and hold it at a quarter edge with only a pending squash,
+so a squash in the cycle before a quarter edge is sent with the previous squash's cycle. On the working tree over
+0de2472 the copy built in 19.5 s, and squash_notice_phases (seed 1) ended on BENCH FAIL with 20 lines, the first
+``cycle 365: lane 1 squash notice for emulated cycle 0, pending squashes: cycle 2 (squash edge 357, phase 2)``. Every
+other run of the extra bench passes on that copy.
+
 Coverage and mutants
 --------------------
 
@@ -1027,6 +1058,11 @@ Not checked
   them (R2, R3, case 2 twice, R4 and case 3) agree with the table of `Model-checker traces`_ once, in a build of our
   own that printed them from inside the design, which is not part of the bench.
 - lf_req_ready high: the bench checks when it must be low, not that it rises as soon as it may.
+- A change of sq_cycle between quarter edges while sq_valid is high. The channel's quarter-rate register samples it one
+  core edge after the quarter edge that loads it, and a later squash can change it only after that sample, so no port
+  shows such a change in a simulation without delays. The timing of that crossing is the static timing's.
+- Merged squash notices. No run of the extra bench merges two notices, so the check's allowance for a merged notice
+  is not exercised.
 - Which of the answered-then-lost link resets catch the second write in the channel depends on the RTL's queue timing.
   The resets run fails only when none of the 16 does.
 - The edge at which an advance is applied is not seen at the ports. With no local access and no committed-cycle write

@@ -246,3 +246,10 @@ top = "vmb_order_tb"
 files = ["tb/vmb_flit_pkg.sv", "tests/bench_order/vmb_order_tb.sv"]
 plusargs = ["+test=squash_relabel_stamp"]
 timescale = "1ns/1ps"
+
+# A squash after each advance, in every phase of each lane's quarter period and beside link resets: notice cycles
+[[extra_bench]]
+top = "vmb_order_tb"
+files = ["tb/vmb_flit_pkg.sv", "tests/bench_order/vmb_order_tb.sv"]
+plusargs = ["+test=squash_notice_phases +seed=1"]
+timescale = "1ns/1ps"

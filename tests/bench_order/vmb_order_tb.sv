@@ -198,6 +198,95 @@ module vmb_order_tb;
     return count;
   endfunction
 
+  // SQUASH NOTICES
+  // Every squash edge expects a notice of committed_cycle + 1 on each lane. Notices come in squash order, and one may
+  // carry a later squash's cycle when the earlier notices were merged into it. A notice reaches the PHY 7 to 10 cycles
+  // after its squash edge, so one missing after NOTICE_LIMIT cycles fails. A squash at edge k + 3 or earlier after a
+  // link reset, with k the second edge that sees link_rst_n high, or before a core reset, may send no notice.
+  localparam int NOTICE_LIMIT = 16;
+
+  typedef struct {
+    logic [CYCLE_W-1:0] cycle;
+    longint             squash_edge;
+    int                 phase;
+    logic               due;
+  } notice_t;
+
+  notice_t     notice_expected[CHANNELS][$];
+  longint      quarter_rise[CHANNELS];      // last rising edge of phy_clk, which is a clk_quarter edge
+  longint      link_release[CHANNELS];      // edge k of the latest link reset
+  int          notices_checked = 0;
+  int          notices_merged = 0;
+  int          notices_lost = 0;
+  int          squash_phase[CHANNELS][4];   // squash edges by position in the lane's quarter period, 0 on its edge
+
+  function automatic string notices_text(int lane);
+    string text;
+    text = "none";
+    foreach (notice_expected[lane][i])
+      text = $sformatf("%0scycle %0d (squash edge %0d, phase %0d)", i == 0 ? "" : {text, ", "},
+                       notice_expected[lane][i].cycle, notice_expected[lane][i].squash_edge,
+                       notice_expected[lane][i].phase);
+    return text;
+  endfunction
+
+  function automatic void notice_expect(longint squash_edge);
+    for (int k = 0; k < CHANNELS; k++)
+      if (link_rst_n[k]) begin
+        notice_t n;
+        n.cycle = committed_cycle + 8'd1;
+        n.squash_edge = squash_edge;
+        n.phase = (quarter_rise[k] > link_release[k]) ? int'((squash_edge - quarter_rise[k]) % 4) : -1;
+        n.due = squash_edge > link_release[k] + 3;
+        notice_expected[k].push_back(n);
+        if (n.due && n.phase >= 0)
+          squash_phase[k][n.phase]++;
+      end
+  endfunction
+
+  function automatic void notice_seen(int lane, logic [CYCLE_W-1:0] emulated);
+    int match;
+    match = -1;
+    foreach (notice_expected[lane][i])
+      if (match < 0 && notice_expected[lane][i].cycle == emulated)
+        match = i;
+    // A notice of no pending cycle is taken as the oldest squash's, so that one fault gives one line.
+    if (match < 0) begin
+      fail($sformatf("lane %0d squash notice for emulated cycle %0d, pending squashes: %s", lane, emulated,
+                     notices_text(lane)));
+      if (notice_expected[lane].size() > 0)
+        void'(notice_expected[lane].pop_front());
+      return;
+    end
+    notices_checked++;
+    notices_merged += match;
+    repeat (match + 1)
+      void'(notice_expected[lane].pop_front());
+  endfunction
+
+  // Emptied at a link reset, since the partner takes no word in it
+  function automatic void notices_clear(int lane);
+    notices_lost += notice_expected[lane].size();
+    notice_expected[lane].delete();
+  endfunction
+
+  always @(negedge clk_core)
+    for (int k = 0; k < CHANNELS; k++)
+      while (notice_expected[k].size() > 0 && cycle - notice_expected[k][0].squash_edge > NOTICE_LIMIT) begin
+        if (notice_expected[k][0].due)
+          fail($sformatf("lane %0d got no squash notice for emulated cycle %0d within %0d cycles of the squash edge %0d",
+                         k, notice_expected[k][0].cycle, NOTICE_LIMIT, notice_expected[k][0].squash_edge));
+        else
+          notices_lost++;
+        void'(notice_expected[k].pop_front());
+      end
+
+  // A notice still in the port register at a core reset is lost.
+  always @(negedge rst_core_n)
+    for (int k = 0; k < CHANNELS; k++)
+      foreach (notice_expected[k][i])
+        notice_expected[k][i].due = 0;
+
   function automatic int outstanding(int lane);
     int count;
     count = 0;
@@ -225,6 +314,7 @@ module vmb_order_tb;
       lane_taken[k] = 0;
       lane_answered[k] = 0;
       lane_queue[k].delete();
+      notices_clear(k);
       for (int t = 0; t < 256; t++) begin
         remote_answered[k][t] = 0;
         if (remote_outstanding[k][t]) begin
@@ -291,7 +381,9 @@ module vmb_order_tb;
         end else begin
           fail($sformatf("lane %0d response with tag %02h, which has no access outstanding", k, tag));
         end
-      end else if (kind != FLIT_IDLE && kind != FLIT_SQUASH) begin
+      end else if (kind == FLIT_SQUASH) begin
+        notice_seen(k, flit[F_SQUASH_CYCLE_LO +: CYCLE_W]);
+      end else if (kind != FLIT_IDLE) begin
         fail($sformatf("lane %0d flit %032h has type %0d", k, flit, kind));
       end
     endfunction
@@ -345,12 +437,22 @@ module vmb_order_tb;
       lane_session[k] = 0;
       lane_next_tag[k] = 0;
       stale_responses[k] = 0;
+      quarter_rise[k] = 0;
+      link_release[k] = 0;
+      for (int p = 0; p < 4; p++)
+        squash_phase[k][p] = 0;
       clear();
       lane_hold[k] = 0;
       lane_traffic[k] = 0;
       phy_rx_valid[k] = 0;
       phy_rx_data[k] = '0;
     end
+
+    always @(posedge phy_clk[k])
+      quarter_rise[k] = cycle;
+
+    always @(posedge link_rst_n[k])
+      link_release[k] = cycle + 2;
 
     // The PHY side works on the falling edge of the forwarded clock.
     always @(negedge phy_clk[k] or negedge link_rst_n[k]) begin
@@ -460,6 +562,7 @@ module vmb_order_tb;
     if (rst_core_n && lf_squash) begin
       squashes++;
       last_squash_cycle = cycle + 1;
+      notice_expect(cycle + 1);
     end
     if (rst_core_n && advance_waiting && lf_squash) begin
       advance_waiting = 0;
@@ -1566,6 +1669,210 @@ module vmb_order_tb;
     drain(name, 3000);
   endtask
 
+  // SQUASH NOTICES IN EVERY PHASE
+  // Lane k is reset for 16 + k cycles, so the four quarter periods start on four different core edges. Each round
+  // applies an advance and then squashes the new run-ahead cycle with a write from the next lane, so no two squashes
+  // in a row carry one emulated cycle. A squash edge falls at a fixed phase of the writing lane's quarter period, or
+  // half a period later when a read goes ahead of the write in its PHY word, and the lane offsets carry it into every
+  // phase of the other lanes. Each round allocates two stamps, and the rounds stay below the stamps that the scrubber
+  // frees in their time.
+  localparam int PHASE_ROUNDS = 48;
+  localparam int RESET_ROUNDS = 48;
+  localparam int RESET_DELAY = 20;
+  localparam int WRITE_DELAY_MAX = 48;
+  localparam logic [ADDR_W-1:0] PHASE_READ_LINE = {8'd40, 3'd2};
+
+  logic        reset_done;                  // the link reset of the round has ended
+
+  task automatic squash_notice_phases();
+    string  name;
+    int     rounds;
+    int     reset_rounds;
+    int     reset_windows[4];               // before the reset, up to k + 3, the next two quarter periods, later
+    int     waited;
+    int     missing;
+    int     squashes_before;
+    int     checked_before;
+    int     checked;
+    int     phases[CHANNELS][4];
+    int     lost_before;
+    logic [CYCLE_W-1:0] first_cycle;
+    logic   applied;
+    longint taken;
+
+    name = "squash_notice_phases";
+    restart();
+
+    // Lane offsets
+    @(posedge clk_core);
+    #0.05;
+    link_rst_n = '0;
+    cycles(LINK_RESET_CYCLES - 1);
+    for (int k = 0; k < CHANNELS; k++) begin
+      cycles(1);
+      #0.05;
+      link_rst_n[k] = 1;
+    end
+    for (int k = 0; k < CHANNELS; k++)
+      wait_up(k, 200);
+    cycles(NOTICE_LIMIT);
+
+    for (int k = 0; k < CHANNELS; k++)
+      for (int p = 0; p < 4; p++)
+        squash_phase[k][p] = 0;
+    squashes_before = squashes;
+    checked_before = notices_checked;
+    first_cycle = committed_cycle + 8'd2;
+    rounds = 0;
+    while (rounds < PHASE_ROUNDS) begin
+      int lane;
+      lane = rounds % CHANNELS;
+      advance(200, applied);
+      if (!applied) begin
+        fail($sformatf("%s: advance of committed cycle %0d not applied within 200 cycles", name, committed_cycle));
+        break;
+      end
+      local_access(0, CONFLICT_LINE, '0, CONFLICT_TAG, 1000, taken);
+      wait_local(CONFLICT_TAG, 200);
+      if (taken < 0 || !local_answered[CONFLICT_TAG]) begin
+        fail($sformatf("%s: local read of line %03h not taken and answered", name, CONFLICT_LINE));
+        break;
+      end
+
+      // The squashing write, in flit 0 or flit 1
+      cycles($urandom_range(7));
+      if ($urandom_range(1))
+        lane_queue[lane].push_back('{write: 0, addr: PHASE_READ_LINE, data: '0, tag: -1, cycle: committed_cycle});
+      lane_queue[lane].push_back('{write: 1, addr: CONFLICT_LINE, data: {$urandom, $urandom}, tag: -1,
+                                   cycle: committed_cycle});
+      waited = 0;
+      while (squashes == squashes_before + rounds && waited < 300) begin
+        cycles(1);
+        waited++;
+      end
+      if (squashes == squashes_before + rounds) begin
+        fail($sformatf("%s: lane %0d write of line %03h in committed cycle %0d brought no squash within 300 cycles",
+                       name, lane, CONFLICT_LINE, committed_cycle));
+        break;
+      end
+      rounds++;
+
+      // Every lane's notice, before the next advance
+      waited = 0;
+      do begin
+        cycles(1);
+        waited++;
+        missing = 0;
+        for (int k = 0; k < CHANNELS; k++)
+          missing += notice_expected[k].size();
+      end while (missing > 0 && waited <= NOTICE_LIMIT);
+    end
+    checked = notices_checked - checked_before;
+    phases = squash_phase;
+    $display("[%0d] %s: %0d squashes of emulated cycles %0d to %0d, %0d notices checked", cycle, name, rounds,
+             first_cycle, committed_cycle + 8'd1, checked);
+
+    // Link resets around the squash. The reset starts RESET_DELAY cycles into the round and the write is sent 0 to
+    // WRITE_DELAY_MAX cycles into it, about 11 cycles before its squash edge, so the squash edge falls before the
+    // reset, inside it, in the first two quarter periods after k + 3 or later.
+    reset_rounds = 0;
+    reset_windows = '{0, 0, 0, 0};
+    lost_before = notices_lost;
+    for (int n = 0; n < RESET_ROUNDS && rounds == PHASE_ROUNDS; n++) begin
+      int     lane;
+      int     target;
+      int     length;
+      int     squashes_at_write;
+      longint squash_edge;
+      longint release_edge;
+      lane = n % CHANNELS;
+      target = (lane + 1 + (n / CHANNELS) % (CHANNELS - 1)) % CHANNELS;
+      length = LINK_RESET_CYCLES + $urandom_range(3);
+      advance(200, applied);
+      if (!applied) begin
+        fail($sformatf("%s: advance of committed cycle %0d not applied within 200 cycles", name, committed_cycle));
+        break;
+      end
+      local_access(0, CONFLICT_LINE, '0, CONFLICT_TAG, 1000, taken);
+      wait_local(CONFLICT_TAG, 200);
+
+      reset_done = 0;
+      fork
+        automatic int reset_lane = target;
+        automatic int reset_length = length;
+        begin
+          cycles(RESET_DELAY);
+          link_reset(reset_lane, reset_length);
+          reset_done = 1;
+        end
+      join_none
+      cycles($urandom_range(WRITE_DELAY_MAX));
+      squashes_at_write = squashes;
+      lane_queue[lane].push_back('{write: 1, addr: CONFLICT_LINE, data: {$urandom, $urandom}, tag: -1,
+                                   cycle: committed_cycle});
+      waited = 0;
+      while (squashes == squashes_at_write && waited < 300) begin
+        cycles(1);
+        waited++;
+      end
+      squash_edge = last_squash_cycle;
+      wait (reset_done);
+      wait_up(target, 200);
+      cycles(NOTICE_LIMIT + 1);
+      if (squashes == squashes_at_write) begin
+        fail($sformatf("%s: lane %0d write of line %03h in committed cycle %0d brought no squash within 300 cycles",
+                       name, lane, CONFLICT_LINE, committed_cycle));
+        break;
+      end
+
+      // Where the squash edge fell on the reset lane
+      release_edge = link_release[target];
+      if (squash_edge < release_edge - length - 1)
+        reset_windows[0]++;
+      else if (squash_edge <= release_edge + 3)
+        reset_windows[1]++;
+      else if (squash_edge <= release_edge + 11)
+        reset_windows[2]++;
+      else
+        reset_windows[3]++;
+      reset_rounds++;
+    end
+    drain(name, 3000);
+
+    // Results
+    for (int k = 0; k < CHANNELS; k++)
+      $display("[%0d] %s: lane %0d squash edges by phase %0d %0d %0d %0d", cycle, name, k, phases[k][0],
+               phases[k][1], phases[k][2], phases[k][3]);
+    $display("[%0d] %s: %0d squashes beside a link reset, of them %0d before it, %0d from it to k + 3, %0d from k + 4 to k + 11, %0d later; %0d notices lost",
+             cycle, name, reset_rounds, reset_windows[0], reset_windows[1], reset_windows[2], reset_windows[3],
+             notices_lost - lost_before);
+    $display("FIGURE notices_checked %0d", checked);
+
+    // Squash edges in each phase on the lane with the fewest
+    for (int p = 0; p < 4; p++) begin
+      int fewest;
+      fewest = phases[0][p];
+      for (int k = 1; k < CHANNELS; k++)
+        fewest = (phases[k][p] < fewest) ? phases[k][p] : fewest;
+      $display("FIGURE squash_phase_%0d %0d", p, fewest);
+    end
+
+    if (rounds < PHASE_ROUNDS || reset_rounds < RESET_ROUNDS) begin
+      fail($sformatf("%s: %0d and %0d rounds, expected %0d and %0d", name, rounds, reset_rounds, PHASE_ROUNDS,
+                     RESET_ROUNDS));
+      return;
+    end
+    if (checked != rounds * CHANNELS)
+      fail($sformatf("%s: %0d notices checked for %0d squashes on %0d lanes", name, checked, rounds, CHANNELS));
+    for (int k = 0; k < CHANNELS; k++)
+      for (int p = 0; p < 4; p++)
+        if (phases[k][p] == 0)
+          fail($sformatf("%s: no squash edge in phase %0d of lane %0d's quarter period", name, p, k));
+    if (reset_windows[0] == 0 || reset_windows[1] == 0 || reset_windows[2] == 0)
+      fail($sformatf("%s: squash edges before a link reset, from it to k + 3 and from k + 4 to k + 11: %0d, %0d and %0d, none may be 0",
+                     name, reset_windows[0], reset_windows[1], reset_windows[2]));
+  endtask
+
   // RUN
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -1614,8 +1921,22 @@ module vmb_order_tb;
       squash_relabel_wrap();
     end else if (test == "squash_relabel_stamp") begin
       squash_relabel_stamp();
+    end else if (test == "squash_notice_phases") begin
+      squash_notice_phases();
     end else begin
       fail($sformatf("unknown test %s", test));
+    end
+
+    // The last notices
+    cycles(NOTICE_LIMIT + 1);
+    begin
+      int total[4];
+      total = '{0, 0, 0, 0};
+      for (int k = 0; k < CHANNELS; k++)
+        for (int p = 0; p < 4; p++)
+          total[p] += squash_phase[k][p];
+      $display("[%0d] squash notices: %0d checked, %0d merged into a later one, %0d lost at a reset; squash edges by phase on all lanes %0d %0d %0d %0d",
+               cycle, notices_checked, notices_merged, notices_lost, total[0], total[1], total[2], total[3]);
     end
 
     if (errors == 0)

@@ -37,7 +37,7 @@ ports are mended: a response could cross two link resets, a write waiting at a l
 local write of a squashed cycle could become visible after a long wait, and the squash entries ran out, both when one
 emulated cycle was squashed again and again and when the cluster advanced often (design review S6). Squashed stamps
 are kept as one bit a stamp (doc/replay.rst, Squashed stamps), so squashes never close the local port. Each defect
-has a run of the extra bench that failed before its repair and passes after it (`make bench-extra`, 15 runs). The
+has a run of the extra bench that failed before its repair and passes after it (`make bench-extra`, 16 runs in all). The
 shift constraints time every divided-clock register and give the PHY inputs 0 ps of external hold. The RTL of this
 commit is that of 5339820, whose stamp class forms the T4 selects that it decides (design review, Stamp class
 selects).
@@ -289,7 +289,7 @@ The test command, which .ci/run calls:
 
 It runs the reference model's self-test, the generated cases check, the clock-phase proof, the channel queues'
 equivalence proof with its failing case, the activity table's failing case, the four-state reset simulation of the
-RTL, the extra bench's runs (`make bench-extra`), the own scripts' failing cases, the channel through global placement
+RTL, the extra bench's runs (`make bench-extra`) and its faulted copy (`make bench-extra-faults`), the own scripts' failing cases, the channel through global placement
 with the flow's constraint checks, `signoff run --only lock,design,bench,coverage,mutants` on vmb_top, `signoff run
 --early` on both levels, and the floorplan and scan target checks with their failing cases. `.ci/run` with an empty
 HOME passed on clean checkouts of e070089 (17.4 minutes, with top flows sharing the machine), 4707b1c and 0947b1b;
@@ -302,7 +302,8 @@ later commits change documents and run records only.
 | `make own-signoff` | the own scripts on the sign-off outputs: reset and scan simulations, clock reports at SS and FF, flat timing, utilization, Vt share |
 | `make check-targets-final`, `make check-targets-final-top` | the floorplan and scan targets on the routed databases |
 | `make bench`, `make bench-gates` | the nine testbench runs on the RTL, or with the channel's final netlist in place of each channel |
-| `make bench-extra` | the extra bench of vmb_top (tests/bench_order): the held-write run, the runs of the repaired link-reset and squash rules and the relabel run of mutant 2, 15 runs |
+| `make bench-extra` | the extra bench of vmb_top (tests/bench_order): the held-write run, the runs of the repaired link-reset and squash rules, the relabel run of mutant 2 and the squash-notice run, 16 runs, each of which also checks the cycle of every squash notice at the PHY ports (all 16 passed on the working tree over 0de2472, 20 s to build and 8.2 s to run) |
+| `make bench-extra-faults` | the extra bench on a copy of the RTL in which the port register keeps the previous squash's cycle for a squash just before a quarter edge (tests/cases/port_register_notice_cycle_hold.patch), where the squash-notice run must fail (in CI; on the working tree over 0de2472 it failed with 20 BENCH FAIL lines, 19.5 s to build and 0.03 s to run) |
 | `make -f tb/tb.mk bench-faults` | the locked bench on copies of the RTL with one replay rule turned back each (tests/cases/*.patch), each of which must fail (outside CI, about 20 minutes a copy) |
 | `make model` | the Murphi models (needs rumur, outside CI) |
 | `make flow`, `make flow-image` | both levels through placement; the layout pictures, from the routed databases |
