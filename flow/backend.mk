@@ -66,14 +66,15 @@ $(eval $(call flow_stage,vmb_top,7_2_eco.odb,$(FLOW_TOP)/7_route.odb,FLOW_SPEF=$
 # The clock drivers whose registers read over 57 ps of slew at TT on the routed wires, sized up (clock_slew.tcl), for
 # the functional hold stage to apply.
 $(eval $(call flow_stage,vmb_top,7_2_clock_sizes.tsv,$(FLOW_TOP)/7_2_eco.odb,FLOW_CORNER=TT FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_route_rc.spef $(FLOW_OPENROAD),$(FLOW_DIR)/clock_slew.tcl,$(FLOW_TOP)/7_route_rc.spef $(FLOW_TOP_FUNC_SDC)))
-$(eval $(call flow_stage,vmb_top,7_3_repair.odb,$(FLOW_TOP)/7_2_eco.odb,FLOW_CORNER=FF FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_route_rc.spef FLOW_ELECTRICAL=$(CURDIR)/$(FLOW_TOP)/reports/7_2_eco_electrical.txt FLOW_CLOCK_SIZES=$(CURDIR)/$(FLOW_TOP)/7_2_clock_sizes.tsv FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/eco_repair.tcl,$(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_timing.tcl $(FLOW_TOP)/7_route_rc.spef $(FLOW_TOP)/reports/7_2_eco_electrical.txt $(FLOW_TOP)/7_2_clock_sizes.tsv $(FLOW_DIR)/layers.tcl $(FLOW_TOP_FUNC_SDC)))
-# The swap stage's report of the pins that it left over a slew or capacitance limit at SS, which the functional hold
-# stage gives repeaters.
-$(FLOW_TOP)/reports/7_2_eco_electrical.txt: $(FLOW_TOP)/7_2_eco.odb
+$(eval $(call flow_stage,vmb_top,7_3_repair.odb,$(FLOW_TOP)/7_2_eco.odb,FLOW_CORNER=FF FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_route_rc.spef FLOW_ELECTRICAL=$(CURDIR)/$(FLOW_TOP)/reports/7_2_eco_electrical.txt FLOW_SLEW_NEAR=$(CURDIR)/$(FLOW_TOP)/reports/7_2_eco_slew_near.txt FLOW_CLOCK_SIZES=$(CURDIR)/$(FLOW_TOP)/7_2_clock_sizes.tsv FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/eco_repair.tcl,$(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_timing.tcl $(FLOW_TOP)/7_route_rc.spef $(FLOW_TOP)/reports/7_2_eco_electrical.txt $(FLOW_TOP)/reports/7_2_eco_slew_near.txt $(FLOW_TOP)/7_2_clock_sizes.tsv $(FLOW_DIR)/layers.tcl $(FLOW_TOP_FUNC_SDC)))
+# The swap stage's report of the pins that it left over a slew or capacitance limit at SS (the slew limit taken 20 ps
+# low), which the functional hold stage gives repeaters, and its list of the drivers of nets within 40 ps of the slew
+# limit, which neither hold stage takes to a slower twin.
+$(FLOW_TOP)/reports/7_2_eco_electrical.txt $(FLOW_TOP)/reports/7_2_eco_slew_near.txt: $(FLOW_TOP)/7_2_eco.odb
 	@test -f $@
 $(eval $(call flow_stage,vmb_top,7_3_repair_rc.spef,$(FLOW_TOP)/7_3_repair.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/extract.tcl))
 $(eval $(call flow_stage,vmb_top,7_3_repair_setup.tsv,$(FLOW_TOP)/7_3_repair.odb,FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_3_repair_rc.spef $(FLOW_OPENROAD),$(FLOW_DIR)/setup_slacks.tcl,$(FLOW_TOP)/7_3_repair_rc.spef $(FLOW_TOP_FUNC_SDC)))
-$(eval $(call flow_stage,vmb_top,7_4_shift.odb,$(FLOW_TOP)/7_3_repair.odb,FLOW_MODE=shift FLOW_CORNER=FF FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_3_repair_rc.spef FLOW_SETUP_SLACKS=$(CURDIR)/$(FLOW_TOP)/7_3_repair_setup.tsv FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/eco_repair.tcl,$(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_timing.tcl $(FLOW_TOP)/7_3_repair_rc.spef $(FLOW_TOP)/7_3_repair_setup.tsv $(FLOW_DIR)/layers.tcl $(FLOW_TOP_SHIFT_SDC)))
+$(eval $(call flow_stage,vmb_top,7_4_shift.odb,$(FLOW_TOP)/7_3_repair.odb,FLOW_MODE=shift FLOW_CORNER=FF FLOW_SPEF=$(CURDIR)/$(FLOW_TOP)/7_3_repair_rc.spef FLOW_SLEW_NEAR=$(CURDIR)/$(FLOW_TOP)/reports/7_2_eco_slew_near.txt FLOW_SETUP_SLACKS=$(CURDIR)/$(FLOW_TOP)/7_3_repair_setup.tsv FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD),$(FLOW_DIR)/eco_repair.tcl,$(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_timing.tcl $(FLOW_TOP)/7_3_repair_rc.spef $(FLOW_TOP)/7_3_repair_setup.tsv $(FLOW_TOP)/reports/7_2_eco_slew_near.txt $(FLOW_DIR)/layers.tcl $(FLOW_TOP_SHIFT_SDC)))
 $(eval $(call flow_stage,vmb_top,8_final.odb,$(FLOW_TOP)/7_4_shift.odb,$(FLOW_OPENROAD),$(FLOW_DIR)/finish.tcl))
 # The SRAMs have an abstract and no layout in the kit, so they stay empty cells in the GDS. The top's SLVT cells come
 # with the macros' files.

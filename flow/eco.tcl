@@ -20,13 +20,56 @@ set_propagated_clock [all_clocks]
 # are. The resizer is not used, because it crashes on a routed database whose global routes are not loaded.
 set vt_rank {R 0 L 1 SL 2}
 
+# SETUP BY THRESHOLD SWAP
+# Every cell on a path that misses setup by less than the margin goes to its SLVT twin, a round at a time, until no
+# such path is left.
+report_clock_slack $reports/${stage}_before.txt
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 > $reports/${stage}_setup_before.txt
+
+set eco_setup_margin 10
+for {set round 1} {$round <= 10} {incr round} {
+  set insts {}
+  foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 5000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      lappend insts [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+    }
+  }
+  set swaps 0
+  foreach inst [lsort -unique $insts] {
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] {_ASAP7_75t_SL} twin] && [$db findMaster $twin] ne "NULL"} {
+      $inst swapMaster [$db findMaster $twin]
+      incr swaps
+    }
+  }
+  puts "eco: round $round swapped $swaps cells"
+  if {$swaps == 0} {
+    break
+  }
+}
+
 # SLEW AND CAPACITANCE
-# Misses that remain on the routed database are repaired only by swapping the driver to its fastest twin. Ports held
-# by case analysis are freed for this check, because sign-off judges their nets as well.
+# Judged after the setup swaps, which change the loads' pins. Misses that remain on the routed database are repaired
+# only by swapping the driver to its fastest twin. Ports held by case analysis are freed for this check, because
+# sign-off judges their nets as well.
+#
+# The stages after this one move slew at SS a little and cannot judge it: the hold stages run at FF, take cells to
+# slower twins and add buffers and wires. So the cells' slew limit of 320 ps is judged here 20 ps lower (a design-wide
+# limit, which the timer takes with the Liberty limit, the lower of the two; pins with a lower limit of their own
+# keep it), and what the swaps leave over that goes to the functional hold stage for repeaters (FLOW_ELECTRICAL). The
+# nets whose slew at SS comes within 40 ps of the limit are listed (${stage}_slew_near.txt), and the hold stages take
+# no driver of theirs to a slower twin (FLOW_SLEW_NEAR).
 set held_ports [concat $case_analysis_ports scan_en]
 foreach port $held_ports {
   unset_case_analysis [get_ports $port]
 }
+set eco_slew_margin 20
+set eco_slew_near 40
+set_max_transition [expr {320 - $eco_slew_near}] [current_design]
+report_check_types -max_slew -violators -max_count 100000 -digits 3 > $reports/${stage}_slew_near_pins.txt
+set_max_transition [expr {320 - $eco_slew_margin}] [current_design]
 report_check_types -max_slew -max_capacitance -violators -max_count 100000 -digits 3 > $reports/${stage}_electrical_before.txt
 
 set reasons [dict create]
@@ -82,40 +125,38 @@ foreach line [split [read $file] \n] {
   }
 }
 close $file
-puts "eco: $sized drivers swapped to a faster twin for slew or capacitance, $remaining pins still over a limit\
-  ([file tail $reports/${stage}_electrical.txt])"
+puts "eco: $sized drivers swapped to a faster twin for slew or capacitance, $remaining pins still over a limit less\
+  the margin ([file tail $reports/${stage}_electrical.txt])"
+
+# The nets near the limit, by the report taken before the swaps, and each net's driver, which the hold stages keep.
+set near_drivers {}
+set file [open $reports/${stage}_slew_near_pins.txt]
+foreach line [split [read $file] \n] {
+  if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $driver] == 1} {
+    lappend near_drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
+  }
+}
+close $file
+set near_drivers [lsort -unique $near_drivers]
+set file [open $reports/${stage}_slew_near.txt w]
+puts $file "# Drivers of the nets within $eco_slew_near ps of the slew limit at SS after the setup swaps, by database name"
+foreach name $near_drivers {
+  puts $file $name
+}
+close $file
+puts "eco: [llength $near_drivers] drivers of nets within $eco_slew_near ps of the slew limit\
+  ([file tail $reports/${stage}_slew_near.txt])"
+set_max_transition 320 [current_design]
 foreach port $held_ports {
   set_case_analysis 0 [get_ports $port]
-}
-
-# SETUP BY THRESHOLD SWAP
-# Every cell on a path that misses setup by less than the margin goes to its SLVT twin, a round at a time, until no
-# such path is left.
-report_clock_slack $reports/${stage}_before.txt
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 > $reports/${stage}_setup_before.txt
-
-set eco_setup_margin 10
-for {set round 1} {$round <= 10} {incr round} {
-  set insts {}
-  foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 5000 -endpoint_path_count 1] {
-    foreach point [get_property $path points] {
-      lappend insts [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
-    }
-  }
-  set swaps 0
-  foreach inst [lsort -unique $insts] {
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    if {[regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] {_ASAP7_75t_SL} twin] && [$db findMaster $twin] ne "NULL"} {
-      $inst swapMaster [$db findMaster $twin]
-      incr swaps
-    }
-  }
-  puts "eco: round $round swapped $swaps cells"
-  if {$swaps == 0} {
-    break
-  }
 }
 
 # REPORTS

@@ -53,7 +53,25 @@ report_tns -min -digits 1
 # the startpoint with the most setup slack, which must stay at 50 ps or more. A cell can go from SLVT to LVT in one
 # round and to RVT in a later one. In run record 14 five rounds took the functional miss from -5.6 to -1.9 ps and
 # the stage then needed 62 buffers and a detailed route (81 minutes), so it takes up to ten rounds.
+#
+# The swap stage lists the drivers of nets within 40 ps of the slew limit at SS (FLOW_SLEW_NEAR), and none of them is
+# taken to a slower twin, which would slow its edges at SS too, where this session cannot judge them.
 set slower_twin {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+set slew_near_drivers [dict create]
+if {[info exists ::env(FLOW_SLEW_NEAR)]} {
+  set file [open $::env(FLOW_SLEW_NEAR)]
+  foreach line [split [read -nonewline $file] \n] {
+    if {[string match #* $line]} {
+      continue
+    }
+    if {![regexp {^\S+$} $line] || [$block findInst $line] eq "NULL"} {
+      error "eco_repair: unread line in $::env(FLOW_SLEW_NEAR): '$line'"
+    }
+    dict set slew_near_drivers $line 1
+  }
+  close $file
+  puts "eco_repair: [dict size $slew_near_drivers] drivers near the slew limit at SS kept from slower twins"
+}
 set hold_swap_margin 2.0
 set db [ord::get_db]
 set hold_swaps 0
@@ -82,7 +100,8 @@ for {set round 1} {$round <= 10 && [sta::worst_slack -min] < $hold_swap_margin} 
     foreach name $pins {
       set pin [get_pins $name]
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock] ||
+          [dict exists $slew_near_drivers [$inst getName]]} {
         continue
       }
       set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
@@ -121,7 +140,8 @@ for {set round 1} {$round <= 10 && [sta::worst_slack -min] < $hold_swap_margin} 
 
 # SLEW AT SS
 # The swap stage before this one (eco.tcl) judges slew and capacitance at SS on the extracted wires, and can only take
-# a driver to a faster twin; its report (FLOW_ELECTRICAL) lists the pins that it left over a limit. There the wire is
+# a driver to a faster twin; its report (FLOW_ELECTRICAL) lists the pins that it left over a limit, the slew limit
+# taken 20 ps low. There the wire is
 # too long for its driver: in the third whole 1.1 run an SLVT BUFx6f drove eight AO221 inputs 131 um away over 40.7 fF
 # of wire, and read 25.9 ps at its output but 380 ps at the far pins against 320. Each such net gets a repeater of its
 # driver's threshold halfway between its driver and the centre of its loads, and the repeater drives every load, so
@@ -141,6 +161,10 @@ proc slew_nets_at_ss {} {
     # the timer.
     set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} {
+      if {[llength [get_ports -quiet $name]] == 1} {
+        puts "eco_repair: port $name, over the swap stage's limit at SS, takes no repeater; sign-off judges it"
+        continue
+      }
       error "eco_repair: $::env(FLOW_ELECTRICAL) names $name, which is not a cell pin of the database"
     }
     set net [[sta::sta_to_db_pin $pin] getNet]
@@ -276,11 +300,17 @@ foreach name $slew_nets {
       lappend loads $iterm
     }
   }
+  # The swap stage lists pins 20 ps under the limit, so a net that cannot take a repeater here may still be within
+  # it: such a net is named and left, and sign-off judges it.
   if {$driver eq "" || [llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
-    error "eco_repair: net $name, over a limit at SS, has no cell driver or no cell loads"
+    puts "eco_repair: net $name, over the swap stage's limit at SS, has a port, no cell driver or no cell loads, and\
+      takes no repeater; sign-off judges it"
+    continue
   }
   if {![regexp {_ASAP7_75t_(R|L|SL)$} [[[$driver getInst] getMaster] getName] -> vt]} {
-    error "eco_repair: net $name, over a limit at SS, is driven by [[[$driver getInst] getMaster] getName]"
+    puts "eco_repair: net $name, over the swap stage's limit at SS, is driven by\
+      [[[$driver getInst] getMaster] getName] and takes no repeater; sign-off judges it"
+    continue
   }
   set x 0.0
   set y 0.0
