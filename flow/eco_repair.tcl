@@ -699,11 +699,18 @@ for {set attempt 1} {1} {incr attempt} {
   # to the router with the changed nets, up to three times. In run record 23 the functional hold ECO left 10 in one
   # spot beside a ground via stack, among a new hold buffer's net and routed nets of the response crossbar, and 1
   # after their first return.
+  # From the second return on, the signal nets of the cells within 2 um of each violation, clock nets aside, lose
+  # their wires too, since the router, given the same nets, lays the same wires again: in this commit's functional
+  # hold ECO one cut-spacing violation on V3 of a repeater's net stood through two returns of its net alone.
   set stuck_nets {}
+  set boxes {}
   if {[regexp {eco_route: ([0-9]+) routing violations \(} $log -> count] && $count <= 50 && $stuck_retries < 3 &&
       [file exists $reports/${stage}_drc.rpt]} {
     set file [open $reports/${stage}_drc.rpt]
     foreach line [split [read $file] \n] {
+      if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+        lappend boxes [list $x1 $y1 $x2 $y2]
+      }
       if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
         # The names keep the router's escaped brackets, so they are split by pattern rather than read as a list.
         foreach source [regexp -all -inline {\S+} $sources] {
@@ -720,6 +727,33 @@ for {set attempt 1} {1} {incr attempt} {
       }
     }
     close $file
+    if {$stuck_retries >= 1} {
+      set dbu [$block getDbUnitsPerMicron]
+      set near 0
+      foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set inside 0
+        foreach marker $boxes {
+          lassign $marker x1 y1 x2 y2
+          if {[$box xMax] >= ($x1 - 2.0) * $dbu && [$box xMin] <= ($x2 + 2.0) * $dbu &&
+              [$box yMax] >= ($y1 - 2.0) * $dbu && [$box yMin] <= ($y2 + 2.0) * $dbu} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && $net ni $stuck_nets} {
+            lappend stuck_nets $net
+            incr near
+          }
+        }
+      }
+      puts "eco_repair: $near nets of the cells within 2 um of the violations return with them"
+    }
   }
   if {[llength $stuck_nets] > 0} {
     incr stuck_retries
