@@ -103,4 +103,7 @@ top place, wire bound 100 um  5339820  placement    -0.0   -0.0       -    -    
 top tree, wire bound 100 um   5339820  clock tree   +9.5   0.0        -    -        -   -          25
 top grt, wire bound 100 um    5339820  global route -102.1 -          +12  0        -   -          25
 top grt, resistance-aware     5339820  global route +2.1   -          +19  0        -   -          25
+top routed, resistance-aware  5339820  routing      -89.0  -47,755.6  -    0        0   -          26
+top setup swaps, slew 300 ps  5339820  ECO swaps    +7.6   0.0        -    -        -   -          26
+top hold ECO, repeaters       5339820  ECO failed   -      -          -    -        1   -          26
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======

@@ -50,7 +50,7 @@ run record 21's (runs/signoff.csv, channel rows).
 
 The layout of record is still run record 21 (aa4ddd5, flow at e71c56f), the RTL before the squashed stamps: both
 levels fail no check of sign-off there and give SIGNOFF OPEN. The top's layout of the present RTL is in run records
-24 and 25 and is not signed off. Its figures at SS, each from the stage's own report at 12 threads:
+24 to 26 and is not signed off. Its figures at SS, each from the stage's own report at 12 threads:
 
 | Run record | Commit | Stage | Setup | Note |
 |---|---|---|---|---|
@@ -62,6 +62,8 @@ levels fail no check of sign-off there and give SIGNOFF OPEN. The top's layout o
 | 25 | bdcd1df | global route | -35.3 ps | +5.0 ps in the repair's own view; a request queue through the request crossbar |
 | 25 | trial on bdcd1df | global route | -102.1 ps | repeaters every 100 um of wire; not taken |
 | 25 | 0947b1b | global route | +2.1 ps | routed resistance-aware; -49.1 ps before the repair; hold +19.1 ps; the same in a trial at 4 threads |
+| 26 | 51f6f97 | detailed route | -89.0 ps, 1,633 failing | 0 violations; extracted wires, before the swap stage |
+| 26 | 51f6f97 | swap stage | +7.6 ps, none failing | 8,677 cells on SLVT; 18 pins over 300 ps of slew (worst 320.0 ps) |
 
 The floorplan departs from the requirements in one point: the channels stand one row above a band of eight standard-cell
 rows along the south edge instead of abutting it, because a channel on the edge leaves no room for the port buffers that
@@ -229,18 +231,23 @@ Squashed stamps, closed (RTL at 32e7a52 and the documents up to this commit):
   296.8 to 357.8 ps in run record 21.
 
 Repairs, open:
-- The top's layout of the present RTL (run records 24 and 25) is not signed off, and has not been routed with the
-  flow of this commit. With the stamp class's selects (5339820) and the bank pull (e070089) no T4 path fails at
-  placement, and with the bank pull's second placement timing-driven (bdcd1df) the top reads -1.2 ps at placement,
-  +8.0 ps at the tree stage and -35.3 ps at global route; routed resistance-aware (0947b1b) its global route reads
-  +2.1 ps, hold +19.1 ps. The routed top of 2133aca (run record 23, before those
-  three changes) read -33.6 ps after the Vt swaps, every failing path a T4 path of bank pairs 2 and 3.
+- The top's layout of the present RTL (run records 24 to 26) is not signed off. `make signoff` on a clean checkout
+  of 0de2472 failed only vmb_top's slew check at SS, in both modes: u_request_crossbar/_6889_/A2 at 320.1 ps against
+  320. Routed with the flow of 51f6f97, that pin reads 328.8 ps on the extracted wires and 320.0 ps after the setup
+  swaps. The swap stage now judges slew after its setup swaps against 300 ps, the functional hold stage gives what
+  is left a repeater (four nets on that route, _6889_'s among them), and neither hold stage takes a driver of a net
+  within 40 ps of the limit to a slower twin (run record 26). Whether this clears the check is not known yet: that
+  route's functional hold stage stopped in its routing on one cut-spacing violation on a repeater's net, which the
+  router laid out the same way each time the net returned alone, and the stage with the nets around the violation
+  returned as well (6b03eb3) has not yet run to its end. With bdcd1df's placement and the resistance-aware global
+  route (0947b1b) the top reads +2.1 ps at global route, hold +19.1 ps, -89.0 ps on the extracted routed wires and
+  +7.6 ps after the setup swaps (run record 26).
 - Without the router's resistance-aware layers, global routing lost what its own repair gained: the repair ended near
   its 5 ps margin, and after legalization and the incremental route the top read 40 to 90 ps worse on a few long
   nets of the crossbars and queues (run record 25). Repeaters every 100 um (-102.1 ps), keeping the repair's buffers
-  (-87.9 ps) and two more repair rounds (-71.6 ps) did not mend it. The top has not been routed in detail with the
-  resistance-aware global route, and the gap between global route and the extracted routed top (about 29 ps in run
-  record 23) is still to be measured on it.
+  (-87.9 ps) and two more repair rounds (-71.6 ps) did not mend it. With the resistance-aware global route the
+  extracted routed top reads 91 ps worse than global route (+2.1 to -89.0 ps), and the setup swaps recover it
+  (+7.6 ps, run record 26).
 - Holding the classes and registers below their SRAMs in placement regions (c47745e) met setup at placement (-2.4
   ps) and at the tree stage (+6.7 ps), but global routing read -93.9 ps with 15% more wire, because the regions push
   the local queue's nets from the local port away; the regions were taken out again (run record 22).
