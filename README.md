@@ -299,8 +299,9 @@ equivalence proof with its failing case, the activity table's failing case, the 
 RTL, the extra bench's runs (`make bench-extra`) and its faulted copy (`make bench-extra-faults`), the own scripts' failing cases, the channel through global placement
 with the flow's constraint checks, `signoff run --only lock,design,bench,coverage,mutants` on vmb_top, `signoff run
 --early` on both levels, and the floorplan and scan target checks with their failing cases. `.ci/run` with an empty
-HOME passed on clean checkouts of e070089 (17.4 minutes, with top flows sharing the machine), 4707b1c and 0947b1b;
-later commits change documents and run records only.
+HOME passed on clean checkouts of e070089 (17.4 minutes, with top flows sharing the machine), 4707b1c, 0947b1b,
+fbbde57 (14.1 minutes) and 6b03eb3 (16.6 minutes, beside the top's ECO stage); later commits change documents and run
+records only.
 
 | Target | What it does |
 |---|---|
@@ -309,7 +310,7 @@ later commits change documents and run records only.
 | `make own-signoff` | the own scripts on the sign-off outputs: reset and scan simulations, clock reports at SS and FF, flat timing, utilization, Vt share |
 | `make check-targets-final`, `make check-targets-final-top` | the floorplan and scan targets on the routed databases |
 | `make bench`, `make bench-gates` | the nine testbench runs on the RTL, or with the channel's final netlist in place of each channel |
-| `make bench-extra` | the extra bench of vmb_top (tests/bench_order): the held-write run, the runs of the repaired link-reset and squash rules, the relabel run of mutant 2 and the squash-notice run, 16 runs, each of which also checks the cycle of every squash notice at the PHY ports (all 16 passed on the working tree over 0de2472, 20 s to build and 8.2 s to run) |
+| `make bench-extra` | the extra bench of vmb_top (tests/bench_order): the held-write run, the runs of the repaired link-reset and squash rules, the relabel run of mutant 2 and the squash-notice run, 16 runs, each of which also checks the cycle of every squash notice at the PHY ports (all 16 passed on the working tree over 0de2472, 20 s to build and 8.2 s to run, and in CI on 6b03eb3) |
 | `make bench-extra-faults` | the extra bench on a copy of the RTL in which the port register keeps the previous squash's cycle for a squash just before a quarter edge (tests/cases/port_register_notice_cycle_hold.patch), where the squash-notice run must fail (in CI; on the working tree over 0de2472 it failed with 20 BENCH FAIL lines, 19.5 s to build and 0.03 s to run) |
 | `make -f tb/tb.mk bench-faults` | the locked bench on copies of the RTL with one replay rule turned back each (tests/cases/*.patch), each of which must fail (outside CI, about 20 minutes a copy) |
 | `make model` | the Murphi models (needs rumur, outside CI) |
