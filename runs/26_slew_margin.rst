@@ -39,3 +39,7 @@ wires then went, as the stage provides), and each of the next three on one Lef58
 the repeater net u_response_crossbar/net34702 at (214.60, 115.85) um, which the router laid out the same way each
 time that the net returned alone. From 6b03eb3, from the second return on, the signal nets of the cells within 2 um
 of a violation return with it.
+The stage of 6b03eb3 ran again from the same swap stage, with the same hold repair and repeaters; its second
+routing attempt again left that one violation on net34702 (783 s), and the return that sends the nearby nets too was
+still to come when this record was written. The stages after it, the top's GDS and views, and the top's sign-off
+have not run on this route.
