@@ -675,6 +675,7 @@ puts "eco_repair: [expr {[llength $kept_wires] / 2}] nets keep their wires"
 set route_input $::env(FLOW_OUTPUT).route.odb
 set retried_pins {}
 set stuck_retries 0
+set route_obstructions {}
 set route_output $::env(FLOW_OUTPUT)
 set input $::env(FLOW_INPUT)
 for {set attempt 1} {1} {incr attempt} {
@@ -682,6 +683,7 @@ for {set attempt 1} {1} {incr attempt} {
   write_db $route_input
   set route_log $reports/${stage}_route_$attempt.log
   set ::env(FLOW_INPUT) $route_input
+  set ::env(FLOW_ROUTE_OBSTRUCTIONS) $route_obstructions
   set failed [catch {exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit \
     $::env(FLOW_DIR)/eco_route.tcl >& $route_log} message]
   set ::env(FLOW_INPUT) $input
@@ -699,17 +701,22 @@ for {set attempt 1} {1} {incr attempt} {
   # to the router with the changed nets, up to three times. In run record 23 the functional hold ECO left 10 in one
   # spot beside a ground via stack, among a new hold buffer's net and routed nets of the response crossbar, and 1
   # after their first return.
-  # From the second return on, the signal nets of the cells within 2 um of each violation, clock nets aside, lose
-  # their wires too, since the router, given the same nets, lays the same wires again: in this commit's functional
-  # hold ECO one cut-spacing violation on V3 of a repeater's net stood through two returns of its net alone.
+  # The signal nets of the cells within 2 um of each violation, clock nets aside, lose their wires too, since the
+  # router, given the same nets, lays the same wires again: the top's functional hold ECO left one cut-spacing
+  # violation on V3 of a repeater's net, two cuts of one M3 track 24 nm apart (the layer's spacing is 34), through two
+  # returns of its net alone. Each violation on a cut layer also gets an obstruction of its marker's size on that
+  # layer, the gap between the two cuts, so that the router cannot lay the same pair of cuts again. eco_route.tcl
+  # removes these obstructions (FLOW_ROUTE_OBSTRUCTIONS) once the router is done, before it checks and writes the
+  # database; a violation against one of them is a violation like any other.
   set stuck_nets {}
   set boxes {}
   if {[regexp {eco_route: ([0-9]+) routing violations \(} $log -> count] && $count <= 50 && $stuck_retries < 3 &&
       [file exists $reports/${stage}_drc.rpt]} {
     set file [open $reports/${stage}_drc.rpt]
     foreach line [split [read $file] \n] {
-      if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-        lappend boxes [list $x1 $y1 $x2 $y2]
+      if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)(?: on Layer (\S+))?} $line -> \
+          x1 y1 x2 y2 layer]} {
+        lappend boxes [list $x1 $y1 $x2 $y2 $layer]
       }
       if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
         # The names keep the router's escaped brackets, so they are split by pattern rather than read as a list.
@@ -727,32 +734,55 @@ for {set attempt 1} {1} {incr attempt} {
       }
     }
     close $file
-    if {$stuck_retries >= 1} {
-      set dbu [$block getDbUnitsPerMicron]
-      set near 0
-      foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        set inside 0
-        foreach marker $boxes {
-          lassign $marker x1 y1 x2 y2
-          if {[$box xMax] >= ($x1 - 2.0) * $dbu && [$box xMin] <= ($x2 + 2.0) * $dbu &&
-              [$box yMax] >= ($y1 - 2.0) * $dbu && [$box yMin] <= ($y2 + 2.0) * $dbu} {
-            set inside 1
-            break
-          }
-        }
-        if {!$inside} {
-          continue
-        }
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && $net ni $stuck_nets} {
-            lappend stuck_nets $net
-            incr near
-          }
+    set dbu [$block getDbUnitsPerMicron]
+    set near 0
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      set inside 0
+      foreach marker $boxes {
+        lassign $marker x1 y1 x2 y2 layer
+        if {[$box xMax] >= ($x1 - 2.0) * $dbu && [$box xMin] <= ($x2 + 2.0) * $dbu &&
+            [$box yMax] >= ($y1 - 2.0) * $dbu && [$box yMin] <= ($y2 + 2.0) * $dbu} {
+          set inside 1
+          break
         }
       }
-      puts "eco_repair: $near nets of the cells within 2 um of the violations return with them"
+      if {!$inside} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && $net ni $stuck_nets} {
+          lappend stuck_nets $net
+          incr near
+        }
+      }
+    }
+    puts "eco_repair: $near nets of the cells within 2 um of the violations return with them"
+    set tech [[ord::get_db] getTech]
+    foreach marker $boxes {
+      lassign $marker x1 y1 x2 y2 name
+      set layer [expr {$name eq "" ? "NULL" : [$tech findLayer $name]}]
+      if {$layer eq "NULL" || [$layer getType] ne "CUT"} {
+        continue
+      }
+      set box [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] \
+        [expr {round($y2 * $dbu)}]]
+      # A marker of no width or height (two corners that meet) grows by one database unit each way.
+      lassign $box bx1 by1 bx2 by2
+      if {$bx2 <= $bx1} {
+        set box [list [expr {$bx1 - 1}] $by1 [expr {$bx2 + 1}] $by2]
+      }
+      lassign $box bx1 by1 bx2 by2
+      if {$by2 <= $by1} {
+        set box [list $bx1 [expr {$by1 - 1}] $bx2 [expr {$by2 + 1}]]
+      }
+      if {[list $name {*}$box] in $route_obstructions} {
+        continue
+      }
+      odb::dbObstruction_create $block $layer {*}$box
+      lappend route_obstructions [list $name {*}$box]
+      puts "eco_repair: obstruction on $name at ($x1, $y1) - ($x2, $y2), where a violation stood"
     }
   }
   if {[llength $stuck_nets] > 0} {

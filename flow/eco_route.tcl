@@ -49,6 +49,28 @@ for {set step 2} {$violations > 0 && $step <= $::env(FLOW_ROUTE_ITERATIONS) && $
 drt::step_end
 puts "eco_route: detailed routing took [expr {[clock seconds] - $start}] s"
 
+# The obstructions that eco_repair.tcl laid where a violation had stood through a return (FLOW_ROUTE_OBSTRUCTIONS,
+# each a layer and a box in database units) go before the checks. Each must be found.
+if {[info exists ::env(FLOW_ROUTE_OBSTRUCTIONS)]} {
+  foreach entry $::env(FLOW_ROUTE_OBSTRUCTIONS) {
+    lassign $entry name x1 y1 x2 y2
+    set found 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] eq $name && [$box xMin] == $x1 && [$box yMin] == $y1 &&
+          [$box xMax] == $x2 && [$box yMax] == $y2} {
+        odb::dbObstruction_destroy $obstruction
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      error "eco_route: no obstruction on $name at ($x1, $y1) - ($x2, $y2) to remove"
+    }
+    puts "eco_route: the obstruction on $name at ($x1, $y1) - ($x2, $y2) is removed"
+  }
+}
+
 # ROUTE CHECKS
 if {![file exists $drc_file]} {
   error "eco_route: the router wrote no DRC report ($drc_file)"
