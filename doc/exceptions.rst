@@ -53,24 +53,24 @@ marked so.
 =================================== ======================= ========== ========== =========== =========
 Path                                Launch to capture       Setup SS   Hold SS    Setup FF    Hold FF
 =================================== ======================= ========== ========== =========== =========
-Top to half rate, channel port      clk_core to clk_half    +31.0 (1)  +113.7 (0) +416.5 (1)  +34.6 (0)
-Half rate to top, channel port      clk_half to clk_core    +61.0 (0)  +104.8 (2) +434.3 (0)  +42.7 (2)
-Half to quarter rate, gearboxes     clk_half to clk_quarter +339.7 (0) +31.3 (2)  +985.0 (0)  +6.1 (0)
-Quarter to half rate, gearboxes     clk_quarter to clk_half +331.1 (2) +81.6 (2)  +1016.6 (0) +32.4 (0)
-Core to quarter rate, squash notice clk_core to clk_quarter +448.8 (3) +100.8 (3) +627.0 (3)  +31.4 (3)
-Channel core to divided, retiming   clk_core to divided     +608.1 (0) +61.3 (2)  +703.0 (0)  +14.5 (0)
+Top to half rate, channel port      clk_core to clk_half    +208.3 (3) +146.7 (0) +466.9 (3)  +68.4 (3)
+Half rate to top, channel port      clk_half to clk_core    +16.2 (3)  +83.3 (3)  +393.8 (3)  +27.7 (3)
+Half to quarter rate, gearboxes     clk_half to clk_quarter +573.5 (0) +35.3 (3)  +1102.2 (0) +8.3 (0)
+Quarter to half rate, gearboxes     clk_quarter to clk_half +325.4 (0) +84.3 (0)  +1023.0 (3) +38.0 (0)
+Core to quarter rate, squash notice clk_core to clk_quarter +416.6 (3) +163.7 (1) +599.0 (3)  +66.1 (2)
+Channel core to divided, retiming   clk_core to divided     +528.0 (3) +46.2 (0)  +695.8 (3)  +13.0 (3)
 =================================== ======================= ========== ========== =========== =========
 
 SS figures from flat timing of build/signoff/vmb_top/layout/final.v, build/signoff/vmb_channel/layout/final.v,
-build/signoff/vmb_top/parasitics/SS.spef, build/signoff/vmb_channel/parasitics/SS.spef, checkout 544c9d0-dirty.
+build/signoff/vmb_top/parasitics/SS.spef, build/signoff/vmb_channel/parasitics/SS.spef, checkout 06895f6-dirty.
 
 FF figures from flat timing of build/signoff/vmb_top/layout/final.v, build/signoff/vmb_channel/layout/final.v,
-build/signoff/vmb_top/parasitics/FF.spef, build/signoff/vmb_channel/parasitics/FF.spef, checkout 544c9d0-dirty.
+build/signoff/vmb_top/parasitics/FF.spef, build/signoff/vmb_channel/parasitics/FF.spef, checkout 06895f6-dirty.
 
 .. End of the slack table
 
-These are run record 14's layouts. Its checkout differs from 544c9d0 only in runs/signoff.csv and runs/vmb_top.png,
-which the run itself wrote.
+These are run record 27's layouts. Its checkout differs from 06895f6 only in files that the run and its reports wrote
+(runs/, README.md and this table).
 
 The arrivals at the registers at both ends of each of these paths, within 100 ps of each other, are in the crossing
 register report (``make crossing-report``, summary in runs/).

@@ -106,4 +106,6 @@ top grt, resistance-aware     5339820  global route +2.1   -          +19  0    
 top routed, resistance-aware  5339820  routing      -89.0  -47,755.6  -    0        0   -          26
 top setup swaps, slew 300 ps  5339820  ECO swaps    +7.6   0.0        -    -        -   -          26
 top hold ECO, repeaters       5339820  ECO failed   -      -          -    -        1   -          26
+top hold ECO, cut obstruction 5339820  ECO routed   -      -          +5.0 -        0   -          27
+top sign-off, repaired RTL    5339820  GDS          +7.7   0.0        +2.1 0        0   12,310 um2 27
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======

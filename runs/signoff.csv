@@ -18,18 +18,18 @@ vmb_channel,wire_length_um,65126.9
 vmb_top,bench_accesses_per_cycle,3
 vmb_top,bench_advance_cycles,13.5
 vmb_top,bench_squash_cycles,0
-vmb_top,cell_area_um2,10605.4
+vmb_top,cell_area_um2,12310.2
 vmb_top,core_area_um2,51795.9
 vmb_top,die_area_um2,52851.9
 vmb_top,excepted_endpoints,4132
 vmb_top,exceptions,11
-vmb_top,hold_slack_ns,0.001334
+vmb_top,hold_slack_ns,0.002144
 vmb_top,max_delays_ns,0.888889
 vmb_top,multicycles,7
-vmb_top,own_power_mw,30.0413
+vmb_top,own_power_mw,28.9945
 vmb_top,period_ns,0.888889
-vmb_top,power_mw,150.026
-vmb_top,setup_slack_ns,0.001906
-vmb_top,synth_cells,68170
-vmb_top,timed_endpoints,69389
-vmb_top,wire_length_um,694728
+vmb_top,power_mw,149.152
+vmb_top,setup_slack_ns,0.007707
+vmb_top,synth_cells,82969
+vmb_top,timed_endpoints,76783
+vmb_top,wire_length_um,786159
