@@ -45,6 +45,10 @@ foreach lib $liberty_files {
   lappend liberty_args -liberty $lib
 }
 
+# Each flip-flop takes the name of the RTL register bit that it holds (suffix _reg), so that sign-off's rtl check pairs
+# the netlist's registers with the RTL's by name rather than by function, which mispaired the top's (run record 27).
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
 dfflibmap -liberty $flop_liberty {*}$dont_use_args
 opt
 setundef -zero
