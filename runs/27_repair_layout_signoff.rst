@@ -89,6 +89,29 @@ netlist was written by yosys from build/flow/vmb_top/1_synth.v, and the cone tra
 in the tree. The synthesis script and the RTL are those of 0de2472, on which the
 clean ``make signoff`` that the slew miss came from reported no rtl failure. No stand-in check was written.
 
+The rtl failure's cause
+-----------------------
+
+The check was then run alone, ``signoff run ... --only rtl`` in folders of their own, on the synthesized top read into
+a database without placement (OpenROAD: the kit's LEFs, the SRAM's and the channel's, read_verilog, link_design), from
+scratch worktrees whose configuration named those files:
+
+=============================================================== ======= ============================================
+Netlist                                                         Time    Result
+=============================================================== ======= ============================================
+build/flow/vmb_top/1_synth.v of this layout (no RTL names)      348 s   FAIL, 1 of 13,627 registers: lf_req_ready
+the same RTL, splitnets and rename -wire t:*DFF* before         92 s    PASS, 6 of 6 items
+dfflibmap (names such as committed_stamp[0]$_SDFF_PN0_)
+the same with -suffix _reg (committed_stamp[0]_reg)             111 s   PASS, 6 of 6 items
+the channel's synthesized netlist with -suffix _reg             17 s    PASS, 5 of 5 items
+=============================================================== ======= ============================================
+
+So the failure comes from the synthesized netlist's names, not from the layout: with no register named as in the RTL,
+the check pairs registers by function and found a difference that it does not find once they are paired by name.
+Synthesis now names each flip-flop after its register bit with the suffix _reg (29b7fb9). The top's cell area at
+synthesis moved from 21,363.2 to 21,348.3 um2 (Yosys's report, SRAMs included), so both levels must be laid out again;
+that layout has not run.
+
 Own scripts and hand-off
 ------------------------
 

@@ -43,6 +43,11 @@ record 26 (inputs of the same content). It is not a run from a clean checkout wi
   requirements' 56% (below). `make handoff` wrote both levels' views.
 - signoff/pending is empty.
 
+**This commit's synthesis differs from the layout of record**: each flip-flop now takes its RTL register bit's name
+(29b7fb9). Run alone on the synthesized netlists of this commit, sign-off's rtl check passes at the top (6 of 6 items)
+and in the channel (5 of 5), where on the layout of record's synthesized top it fails as in sign-off (run record 27).
+Both levels must be laid out again with it; that has not run.
+
 ## Targets and results
 
 Sign-off figures from run record 27's runs with --record (runs/signoff.csv, written by that run at 06895f6), own
@@ -57,7 +62,7 @@ the same outputs. SS is the kit's slow corner.
 | Shift mode times every divided-clock register | divider gates' SE held at 0 in both levels' shift constraints | met: sign-off's slack and constrained checks pass in shift mode with those constraints |
 | PHY, local port and cycle-advance budgets | 1,420 / 490 / 445 ps | met in sign-off's timing (slack and constrained checks pass) |
 | Slew, capacitance and fanout | Liberty limits | no pin over a limit, both modes, SS, TT and FF |
-| RTL against the final netlist | sign-off's rtl check | **fails** at the top: lf_req_ready's next state (1 of 13,683 registers); passes in the channel |
+| RTL against the final netlist | sign-off's rtl check | **fails** at the top: lf_req_ready's next state (1 of 13,683 registers); passes in the channel. Passes at both levels on this commit's synthesized netlists, not yet laid out |
 | Static IR drop | 3% per rail, 2% at the top | 0.52% (VDD), 0.50% (VSS) at the top |
 | Power, workload activity | 158 mW top, 34 mW own logic, 3.9 mW a channel | 149.2 mW, 29.0 mW, 3.12 mW (SRAMs estimated from their Liberty views; doc/integration.rst, Power) |
 | Sustained rate | 3.0 accesses per core cycle | 3 in the locked bench's workload run |
@@ -101,12 +106,10 @@ Closed:
 - The channel: SIGNOFF PASS in run record 27.
 
 Open:
-- **The top's rtl check fails** on lf_req_ready's next state. Read so far (run record 27): equiv (final netlist
-  against the synthesized one) and gatesim (the locked bench on the final netlist) pass; the 14 registers without a
-  partner are the local queue's last_long bits, which drive only their own next state and an output that vmb_top
-  leaves unconnected; 64 registers of the channel request queues are undecided. No flip-flop of either level's
-  synthesized netlist keeps an RTL name, so sign-off pairs registers by function alone (the channel passes so). The
-  RTL and the synthesis script are those of 0de2472. The cause is not found, and no stand-in check was written.
+- **The top's rtl check fails in the layout of record** on lf_req_ready's next state. Its synthesized netlist named
+  no flip-flop as in the RTL, so the check paired registers by function; on that netlist alone it fails the same way,
+  and on this commit's synthesis, which names them, it passes at both levels (run record 27). No layout of this
+  commit has run, so the check has not passed on a layout.
 - **The top's utilization** on the floorplan is 61.6% against 56% (scripts/utilization.py, failing): the top's own
   cells take 11,558.4 um2 beside 11,235.8 um2 of SRAM in the outline fixed at the 1.1 freeze, where run record 21's
   RTL took 56.4%. The outline has not been changed.
