@@ -45,9 +45,11 @@ foreach lib $liberty_files {
   lappend liberty_args -liberty $lib
 }
 
-# Each flip-flop takes the name of the RTL register bit that it holds (suffix _reg), so that sign-off's rtl check pairs
-# the netlist's registers with the RTL's by name rather than by function, which mispaired the top's (run record 27).
-splitnets
+# Each flip-flop takes the name of the RTL register bit that it holds, as in committed_stamp_0__reg, so that sign-off's
+# rtl check pairs the netlist's registers with the RTL's by name rather than by function, which mispaired the top's
+# (run record 27). The bit index goes between underscores: a bracket in a cell's own name reaches OpenSTA escaped, and
+# the flow's lookups of cells by name then find nothing.
+splitnets -format __
 yosys rename -wire -suffix _reg t:*DFF*
 dfflibmap -liberty $flop_liberty {*}$dont_use_args
 opt
