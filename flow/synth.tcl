@@ -45,10 +45,11 @@ foreach lib $liberty_files {
   lappend liberty_args -liberty $lib
 }
 
-# Each flip-flop takes the name of the RTL register bit that it holds, as in committed_stamp_0__reg, so that sign-off's
-# rtl check pairs the netlist's registers with the RTL's by name rather than by function, which mispaired the top's
-# (run record 27). The bit index goes between underscores: a bracket in a cell's own name reaches OpenSTA escaped, and
-# the flow's lookups of cells by name then find nothing.
+# Each flip-flop takes the name of the RTL register bit that it holds, so that sign-off's rtl check pairs the netlist's
+# registers with the RTL's by name rather than by function, which mispaired the top's (run record 27). Bits of
+# internal wires are named with underscores (committed_stamp_0__reg): with brackets there, the channel's tree stage
+# found no cell by one of the names. Flip-flops that drive a module's port keep the port's bracketed bit (q[0]_reg),
+# which the rtl check needs: with those brackets replaced too, it mispaired the top's registers again.
 splitnets -format __
 yosys rename -wire -suffix _reg t:*DFF*
 dfflibmap -liberty $flop_liberty {*}$dont_use_args

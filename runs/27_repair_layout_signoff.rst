@@ -1,5 +1,5 @@
 Layout of the repaired RTL to sign-off: slew at SS met, rtl check failed
-=======================================================================
+========================================================================
 
 This record takes the top of run record 26 (RTL of 5339820, mends 1 to 5) through the functional hold ECO, the
 shift-mode hold ECO, GDS, sign-off at both levels, the own scripts and the hand-off views, with the flow of 06895f6.
@@ -104,13 +104,30 @@ the same RTL, splitnets and rename -wire t:*DFF* before         92 s    PASS, 6 
 dfflibmap (names such as committed_stamp[0]$_SDFF_PN0_)
 the same with -suffix _reg (committed_stamp[0]_reg)             111 s   PASS, 6 of 6 items
 the channel's synthesized netlist with -suffix _reg             17 s    PASS, 5 of 5 items
+the top with splitnets -format __ as well                       128 s   PASS, 6 of 6 items
+(committed_stamp_0__reg; flip-flops that drive a module's port
+keep the port's bit, q[0]_reg)
+the same with every bracket of a flip-flop's name replaced by _   401 s   FAIL, 1 of 13,473 registers:
+(q_0__reg)                                                              u_local_port.lf_req_ready
 =============================================================== ======= ============================================
 
 So the failure comes from the synthesized netlist's names, not from the layout: with no register named as in the RTL,
 the check pairs registers by function and found a difference that it does not find once they are paired by name.
-Synthesis now names each flip-flop after its register bit with the suffix _reg (29b7fb9). The top's cell area at
-synthesis moved from 21,363.2 to 21,348.3 um2 (Yosys's report, SRAMs included), so both levels must be laid out again;
-that layout has not run.
+Synthesis now names each flip-flop after its register bit with the suffix _reg (29b7fb9), the bits of internal wires
+between underscores (428e5f7): with 29b7fb9's names the channel's tree stage stopped at cts.tcl line 130, a cell looked
+up by name not found. Flip-flops that drive a module's port keep the bracketed bit, 2,251 of the channel's 2,865 and
+11,021 of the top's 13,539, since with those replaced too the check failed again. The top's cell area at synthesis
+moved from 21,363.2 to 21,348.3 um2 (Yosys's report, SRAMs included), so both levels must be laid out again.
+
+With 428e5f7's synthesis, in a new cache (build linked to a new folder):
+
+- The channel's back end ran in 17.5 minutes, and ``signoff run signoff/vmb_channel.toml -j 3`` (without --record, so
+  that runs/signoff.csv stays this record's) passed every check but record, which compares the figures with
+  runs/signoff.csv: cell area 2,065.0 um2 against 2,118.3 and wire 62,820 um against 65,127. Its figures: setup
+  +42.8 ps, hold +3.1 ps, 3.11 mW, rtl 5 of 5.
+- The top: placement -3.6 ps (5 failing endpoints), the tree stage +7.2 ps, global route -6.3 ps with hold +15.4 ps
+  and no overflow (each from the stage's own report at SS, 12 threads). Its tree stage and every other stage up to
+  global route ran with the new names. Detailed routing and what follows were not started.
 
 Own scripts and hand-off
 ------------------------

@@ -108,4 +108,8 @@ top setup swaps, slew 300 ps  5339820  ECO swaps    +7.6   0.0        -    -    
 top hold ECO, repeaters       5339820  ECO failed   -      -          -    -        1   -          26
 top hold ECO, cut obstruction 5339820  ECO routed   -      -          +5.0 -        0   -          27
 top sign-off, repaired RTL    5339820  GDS          +7.7   0.0        +2.1 0        0   12,310 um2 27
+channel, named flip-flops     5339820  GDS          +42.8  0.0        +3.1 0        0   2,065 um2  27
+top place, named flip-flops   5339820  placement    -3.6   -5.0       -    -        -   -          27
+top tree, named flip-flops    5339820  clock tree   +7.2   0.0        -    -        -   -          27
+top grt, named flip-flops     5339820  global route -6.3   -          +15  0        -   -          27
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======

@@ -36,17 +36,20 @@ record 26 (inputs of the same content). It is not a run from a clean checkout wi
 
 - vmb_channel: **SIGNOFF PASS**, 27 checks passed (setup +28.9 ps, hold +4.2 ps, 3.12 mW).
 - vmb_top: **SIGNOFF FAIL**, 28 checks passed, 1 failed: rtl, "1 of 13683 registers' next states differ from the
-  RTL: lf_req_ready". The same item failed again in a run of that check alone. Its cause is not found (below, and run
-  record 27). Every other check passes, among them slew at SS in both modes (0 pins over), timing in both modes at SS,
+  RTL: lf_req_ready". The same item failed again in a run of that check alone. Its cause is the synthesized
+  netlist's flip-flop names (below, and run record 27). Every other check passes, among them slew at SS in both modes (0 pins over), timing in both modes at SS,
   TT and FF, and the goals.
 - `make -k -j4 own-signoff` on those outputs: every own script passes but the top's utilization, 61.6% against the
   requirements' 56% (below). `make handoff` wrote both levels' views.
 - signoff/pending is empty.
 
 **This commit's synthesis differs from the layout of record**: each flip-flop now takes its RTL register bit's name
-(29b7fb9). Run alone on the synthesized netlists of this commit, sign-off's rtl check passes at the top (6 of 6 items)
-and in the channel (5 of 5), where on the layout of record's synthesized top it fails as in sign-off (run record 27).
-Both levels must be laid out again with it; that has not run.
+(29b7fb9, 428e5f7). Run alone on the synthesized top of 428e5f7, sign-off's rtl check passes (6 of 6 items), where on
+the layout of record's synthesized top it fails as in sign-off (run record 27). The channel laid out with it passes
+every check of sign-off but record, whose figures are the layout of record's (runs/signoff.csv, not rewritten):
+setup +42.8 ps, hold +3.1 ps, 3.11 mW, cell area 2,065.0 um2 against 2,118.3. The top with it has run to global
+routing only (setup -6.3 ps and hold +15.4 ps at SS in that stage's report, no overflow); its detailed routing,
+ECO stages and sign-off have not run.
 
 ## Targets and results
 
@@ -108,11 +111,15 @@ Closed:
 Open:
 - **The top's rtl check fails in the layout of record** on lf_req_ready's next state. Its synthesized netlist named
   no flip-flop as in the RTL, so the check paired registers by function; on that netlist alone it fails the same way,
-  and on this commit's synthesis, which names them, it passes at both levels (run record 27). No layout of this
-  commit has run, so the check has not passed on a layout.
+  and on this commit's synthesis, which names them, it passes (run record 27). The top has not been laid out with
+  this synthesis, so the check has not passed on a top layout.
+- The next layout of the top must take this commit's synthesis and meet the utilization target below, and it must run
+  from a clean checkout with an empty cache.
 - **The top's utilization** on the floorplan is 61.6% against 56% (scripts/utilization.py, failing): the top's own
   cells take 11,558.4 um2 beside 11,235.8 um2 of SRAM in the outline fixed at the 1.1 freeze, where run record 21's
-  RTL took 56.4%. The outline has not been changed.
+  RTL took 56.4%. The outline has not been changed: the configuration holds the die to 52,852 um2, and at the
+  limits' 55,361 um2 the same cells would still read about 58% (an estimate from the areas above, with the added die
+  area all in the top's own core), so the top's own cell area has to come down as well.
 - No `make signoff` of this RTL has run from a clean checkout with an empty cache, and `signoff run --release` has not
   run on 1.1. `make signoff` stops at a sign-off that does not pass, so in run record 27 `make -k -j4 own-signoff` and
   `make handoff` were run by hand on its outputs.
