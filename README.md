@@ -146,8 +146,8 @@ RTL, the extra bench's runs (`make bench-extra`) and its faulted copy (`make ben
 with the flow's constraint checks, `signoff run --only lock,design,bench,coverage,mutants` on vmb_top, `signoff run
 --early` on both levels, and the floorplan and scan target checks with their failing cases. `.ci/run` with an empty
 HOME passed on clean checkouts of e070089 (17.4 minutes, with top flows sharing the machine), 4707b1c, 0947b1b,
-fbbde57 (14.1 minutes) and 6b03eb3 (16.6 minutes, beside the top's ECO stage); later commits change documents and run
-records only.
+fbbde57 (14.1 minutes), 6b03eb3 (16.6 minutes, beside the top's ECO stage), b4de153 (14.0 minutes) and 688cc72 (16.3
+minutes); later commits change documents only.
 
 | Target | What it does |
 |---|---|
