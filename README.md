@@ -65,7 +65,7 @@ the same outputs. SS is the kit's slow corner.
 | Shift mode times every divided-clock register | divider gates' SE held at 0 in both levels' shift constraints | met: sign-off's slack and constrained checks pass in shift mode with those constraints |
 | PHY, local port and cycle-advance budgets | 1,420 / 490 / 445 ps | met in sign-off's timing (slack and constrained checks pass) |
 | Slew, capacitance and fanout | Liberty limits | no pin over a limit, both modes, SS, TT and FF |
-| RTL against the final netlist | sign-off's rtl check | **fails** at the top: lf_req_ready's next state (1 of 13,683 registers); passes in the channel. Passes at both levels on this commit's synthesized netlists, not yet laid out |
+| RTL against the final netlist | sign-off's rtl check | **fails** at the top: lf_req_ready's next state (1 of 13,683 registers); passes in the channel. With this commit's synthesis: passes on the synthesized top (not laid out) and in the channel laid out with it |
 | Static IR drop | 3% per rail, 2% at the top | 0.52% (VDD), 0.50% (VSS) at the top |
 | Power, workload activity | 158 mW top, 34 mW own logic, 3.9 mW a channel | 149.2 mW, 29.0 mW, 3.12 mW (SRAMs estimated from their Liberty views; doc/integration.rst, Power) |
 | Sustained rate | 3.0 accesses per core cycle | 3 in the locked bench's workload run |
@@ -128,8 +128,9 @@ Open:
 - The bank pairs' SRAMs lead their registers by less than the clock plan's target of 40 to 60 ps in some pairs, which
   the clock reports give and do not fail: 28.4 to 53.1 ps at SS (four pairs under 40) and 30.2 to 48.3 ps at FF (five
   under 40) in run record 27.
-- Mutant survivors in run record 27's sign-off: 9, 14 and 91 at the top (28 of 30 caught, 19 of 20 in control logic;
-  mutant 9 is equivalent at vmb_top's ports, doc/verification.rst, Surviving mutants), 98 and 102 in the channel.
+- Mutant survivors in run record 27's sign-off: top 9, 14 and 91 (28 of 30 caught over all modules, 19 of 20 in
+  control logic, one more proved equivalent; doc/verification.rst, Surviving mutants, gives each), and channel 98 and
+  102.
 - The top's detailed routing and its ECO's routing peak at about 32 and 34 GB, so two top runs cannot route side by side
   on a 47 GB machine.
 - Not gated, as a candidate for a later revision: the signature unit's T2 hashes.
