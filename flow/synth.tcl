@@ -40,6 +40,16 @@ set dont_use_args {}
 foreach pattern $dont_use {
   lappend dont_use_args -dont_use $pattern
 }
+# A level may let its logic map to cells that later stages bar (synth_dont_use), and may leave buffering and sizing
+# of all but the late modules to placement (synth_abc_sizing 0); see the level's settings.
+set main_dont_use_args {}
+foreach pattern [expr {[info exists synth_dont_use] ? $synth_dont_use : $dont_use}] {
+  lappend main_dont_use_args -dont_use $pattern
+}
+set main_script "+strash;dch;map,-B,0.9,-D,$clock_period;topo;stime,-c"
+if {![info exists synth_abc_sizing] || $synth_abc_sizing} {
+  append main_script ";buffer,-c;upsize,-c,-D,$clock_period;dnsize,-c,-D,$clock_period"
+}
 set liberty_args {}
 foreach lib $liberty_files {
   lappend liberty_args -liberty $lib
@@ -67,14 +77,13 @@ close $constraints
 # word selects behind it are mapped the same way, so that their late select enters the last gate of each bit.
 set late_modules [tee -q -s result.string select -list vmb_stamp_class* vmb_word_select*]
 if {[llength $late_modules] > 0} {
-  abc -D 100 -constr $out_dir/abc.constr {*}$liberty_args {*}$dont_use_args \
+  abc -D 100 -constr $out_dir/abc.constr {*}$liberty_args {*}$main_dont_use_args \
     -script "+strash;dch;map,-B,0.9,-D,100;topo;stime,-c;buffer,-c;upsize,-c,-D,100;dnsize,-c,-D,100" \
     vmb_stamp_class* vmb_word_select*
 }
 
 # No adder map: arithmetic goes to ABC with the rest and is mapped for delay at the core period.
-abc -D $clock_period -constr $out_dir/abc.constr {*}$liberty_args {*}$dont_use_args \
-  -script "+strash;dch;map,-B,0.9,-D,$clock_period;topo;stime,-c;buffer,-c;upsize,-c,-D,$clock_period;dnsize,-c,-D,$clock_period"
+abc -D $clock_period -constr $out_dir/abc.constr {*}$liberty_args {*}$main_dont_use_args -script $main_script
 
 splitnets
 opt_clean -purge

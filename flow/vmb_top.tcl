@@ -2,6 +2,14 @@
 set design vmb_top
 set blackboxes {vmb_channel}
 set clock_period 888.9
+# The top's own cells and SRAMs must start at 56% of its core less the channel band, in the outline fixed at RTL freeze.
+# Mapped as the channel is, its own cells came to 10,341 um2 at synthesis and 61.6% on the floorplan (run record 27).
+# So the top's logic may also map to the kit's smallest gates (xp), which the kit's platform bars to ease congestion;
+# the top's global route had no overflow. Placement, repair and ECO keep them barred, so timing repair resizes them
+# to full-strength cells. Apart from the late modules, ABC maps for delay at the core period without its own
+# buffering and sizing, which placement's repair does with the wires known.
+set synth_dont_use [lsearch -all -inline -not -exact $dont_use {*xp*_ASAP7*}]
+set synth_abc_sizing 0
 
 # ROUTED CHANNEL VIEWS AND SLVT CELLS
 # Synthesis maps to LVT and RVT alone. From placement on, timing repair may also swap cells on failing paths to their
