@@ -5,11 +5,14 @@ set clock_period 888.9
 # The top's own cells and SRAMs must start at 56% of its core less the channel band, in the outline fixed at RTL freeze.
 # Mapped as the channel is, its own cells came to 10,341 um2 at synthesis and 61.6% on the floorplan (run record 27).
 # So the top's logic may also map to the kit's smallest gates (xp), which the kit's platform bars to ease congestion;
-# the top's global route had no overflow. Placement, repair and ECO keep them barred, so timing repair resizes them
-# to full-strength cells. Apart from the late modules, ABC maps for delay at the core period without its own
-# buffering and sizing, which placement's repair does with the wires known.
+# the top's global route had no overflow. Apart from the late modules, ABC maps for delay at the core period without
+# its own buffering and sizing, which placement's repair does with the wires known. Every later stage may take those
+# gates to their SLVT twins and to other sizes: with them barred there, repair could not take an xp gate to its SLVT
+# twin, and the top's tree stage read -76.6 ps on paths of RVT xp gates (run record 28). The hold buffers (HB) stay
+# barred.
 set synth_dont_use [lsearch -all -inline -not -exact $dont_use {*xp*_ASAP7*}]
 set synth_abc_sizing 0
+set dont_use [concat $synth_dont_use {HB*_ASAP7*}]
 
 # ROUTED CHANNEL VIEWS AND SLVT CELLS
 # Synthesis maps to LVT and RVT alone. From placement on, timing repair may also swap cells on failing paths to their
