@@ -112,4 +112,12 @@ channel, named flip-flops     5339820  GDS          +42.8  0.0        +3.1 0    
 top place, named flip-flops   5339820  placement    -3.6   -5.0       -    -        -   -          27
 top tree, named flip-flops    5339820  clock tree   +7.2   0.0        -    -        -   -          27
 top grt, named flip-flops     5339820  global route -6.3   -          +15  0        -   -          27
+top place, xp, clean run      5339820  placement    -58.0  -          -    -        -   10,690 um2 28
+top tree, xp, clean run       5339820  clock tree   -76.6  -1,723.1   -    -        -   -          28
+channel, clean run            5339820  GDS          +42.8  0.0        +3.1 0        0   2,065 um2  28
+top place, xp free later      5339820  placement    -1.0   -          -    -        -   10,621 um2 28
+top tree, xp free later       5339820  clock tree   +9.5   0.0        -    -        -   -          28
+top grt, xp free later        5339820  global route -      -          -    992      -   -          28
+top place, xp, sized requests 5339820  placement    -1.9   -          -    -        -   10,710 um2 28
+top tree, xp, sized requests  5339820  clock tree   -10.4  -18.7      -    -        -   -          28
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======

@@ -43,23 +43,32 @@ record 26 (inputs of the same content). It is not a run from a clean checkout wi
   requirements' 56% (below). `make handoff` wrote both levels' views.
 - signoff/pending is empty.
 
-**This commit's synthesis differs from the layout of record**: each flip-flop now takes its RTL register bit's name
-(29b7fb9, 428e5f7). Run alone on the synthesized top of 428e5f7, sign-off's rtl check passes (6 of 6 items), where on
-the layout of record's synthesized top it fails as in sign-off (run record 27). The channel laid out with it passes
-every check of sign-off but record, whose figures are the layout of record's (runs/signoff.csv, not rewritten):
-setup +42.8 ps, hold +3.1 ps, 3.11 mW, cell area 2,065.0 um2 against 2,118.3. The top with it has run to global
-routing only (setup -6.3 ps and hold +15.4 ps at SS in that stage's report, no overflow); its detailed routing,
-ECO stages and sign-off have not run.
+**This commit's flow differs from the layout of record** in two points:
+
+- Each flip-flop takes its RTL register bit's name (29b7fb9, 428e5f7). Run alone on the synthesized top of 428e5f7,
+  sign-off's rtl check passes (6 of 6 items), where on the layout of record's synthesized top it fails as in sign-off
+  (run record 27).
+- The top's logic may map to the kit's xp gates, and outside the late modules ABC leaves buffering and sizing to
+  placement (cae357c); the stages after synthesis may use those gates too, hold buffers aside (ad5c6a7). The top's
+  own cells on the floorplan went from 11,542.2 to 9,634.0 um2, and its utilization from 61.6% to 56.4% (run record
+  28).
+
+`make signoff` from a clean checkout of cae357c with an empty cache gave **SIGNOFF PASS at vmb_channel** (27 passed;
+setup +42.8 ps, hold +3.1 ps, 3.11 mW; runs/signoff.csv's channel rows). Its top read -76.6 ps at the tree stage and
+was stopped during global routing; ad5c6a7 mends that timing's cause (run record 28). With ad5c6a7's settings, in a cache holding
+that run's channel, the top read -1.0 ps at placement and +9.5 ps at the tree stage, and its **global route failed
+with 992 overflows**, all beside channel 0's southwest corner, among hold buffers on the PHY receive inputs (run
+record 28). Its detailed routing, ECO stages and sign-off have not run.
 
 ## Targets and results
 
-Sign-off figures from run record 27's runs with --record (runs/signoff.csv, written by that run at 06895f6), own
+Sign-off figures from run record 27's runs with --record (runs/signoff.csv's top rows, written by that run at 06895f6; its channel rows are the clean run of cae357c, run record 28), own
 scripts' figures from `make -k -j4 own-signoff` and crossing figures from `make handoff` and `make crossing-slack` on
 the same outputs. SS is the kit's slow corner.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Channel, every mode and corner | 888.9 / 1,777.8 / 3,555.6 ps | setup +28.9 ps, hold +4.2 ps (SIGNOFF PASS) |
+| Channel, every mode and corner | 888.9 / 1,777.8 / 3,555.6 ps | setup +28.9 ps, hold +4.2 ps (SIGNOFF PASS); in the clean run of cae357c setup +42.8 ps, hold +3.1 ps (SIGNOFF PASS) |
 | Top setup, every mode and corner | 888.9 ps (func), 5 ns (shift) | +7.7 ps at SS (func) |
 | Top hold, every mode and corner | 0 | +2.1 ps (shift, FF), +5.0 ps (func, FF); shift at SS +15.2 ps with the PHY inputs at 0 ps of external hold |
 | Shift mode times every divided-clock register | divider gates' SE held at 0 in both levels' shift constraints | met: sign-off's slack and constrained checks pass in shift mode with those constraints |
@@ -79,7 +88,7 @@ the same outputs. SS is the kit's slow corner.
 | Crossing registers, every pair | 100 ps | worst pair 29.8 ps (SS), 26.0 ps (FF) over 64,456 pairs a corner (runs/crossing_registers.rst) |
 | Paths between ratios | met | worst setup +16.2 ps, worst hold +8.3 ps, flat at SS and FF (doc/exceptions.rst) |
 | Flat timing, both modes, SS and FF | met | met: func setup +7.7 ps (SS), func hold +4.2 ps (FF), shift hold +0.7 ps (FF) |
-| Utilization | 56% top, 62% channel | **61.6%** top (a miss), 61.7% channel |
+| Utilization | 56% top, 62% channel | **61.6%** top (a miss), 61.7% channel; 56.4% top on the floorplan of cae357c and ad5c6a7 (scripts/utilization.py passes; not laid out to sign-off) |
 | Layers | channel M1 to M6, top M1 to M7 | sign-off's routing check passes at both levels; no net above M7 at the top |
 | Testbench, gate level | passes | bench, coverage, mutants and gatesim pass at both levels |
 
@@ -113,13 +122,13 @@ Open:
   no flip-flop as in the RTL, so the check paired registers by function; on that netlist alone it fails the same way,
   and on this commit's synthesis, which names them, it passes (run record 27). The top has not been laid out with
   this synthesis, so the check has not passed on a top layout.
-- The next layout of the top must take this commit's synthesis and meet the utilization target below, and it must run
-  from a clean checkout with an empty cache.
-- **The top's utilization** on the floorplan is 61.6% against 56% (scripts/utilization.py, failing): the top's own
-  cells take 11,558.4 um2 beside 11,235.8 um2 of SRAM in the outline fixed at the 1.1 freeze, where run record 21's
-  RTL took 56.4%. The outline has not been changed: the configuration holds the die to 52,852 um2, and at the
-  limits' 55,361 um2 the same cells would still read about 58% (an estimate from the areas above, with the added die
-  area all in the top's own core), so the top's own cell area has to come down as well.
+- **The top's global route fails on this commit's flow**: 992 overflows in the corner southwest of channel 0 and the
+  band under it, where 255 hold buffers on the PHY receive inputs stand against 47 on 428e5f7's top; the channels'
+  clock pins arrive about 10 ps later on this tree (run record 28). Not yet mended.
+- The next layout of the top must take this commit's flow, and it must run from a clean checkout with an empty cache.
+- **The top's utilization** in the layout of record is 61.6% against 56% (scripts/utilization.py, failing). This
+  commit's flow gives 56.4% on the floorplan in the same outline (run record 28), which no sign-off run has yet taken
+  to GDS.
 - No `make signoff` of this RTL has run from a clean checkout with an empty cache, and `signoff run --release` has not
   run on 1.1. `make signoff` stops at a sign-off that does not pass, so in run record 27 `make -k -j4 own-signoff` and
   `make handoff` were run by hand on its outputs.
@@ -147,8 +156,8 @@ RTL, the extra bench's runs (`make bench-extra`) and its faulted copy (`make ben
 with the flow's constraint checks, `signoff run --only lock,design,bench,coverage,mutants` on vmb_top, `signoff run
 --early` on both levels, and the floorplan and scan target checks with their failing cases. `.ci/run` with an empty
 HOME passed on clean checkouts of e070089 (17.4 minutes, with top flows sharing the machine), 4707b1c, 0947b1b,
-fbbde57 (14.1 minutes), 6b03eb3 (16.6 minutes, beside the top's ECO stage), b4de153 (14.0 minutes) and 688cc72 (16.3
-minutes); later commits change documents only.
+fbbde57 (14.1 minutes), 6b03eb3 (16.6 minutes, beside the top's ECO stage), b4de153 (14.0 minutes), 688cc72 (16.3
+minutes) and cae357c (26.2 minutes, beside the clean run's channel) and ad5c6a7 (18.0 minutes); later commits change documents only.
 
 | Target | What it does |
 |---|---|
