@@ -82,6 +82,18 @@ if {[llength $late_modules] > 0} {
     vmb_stamp_class* vmb_word_select*
 }
 
+# A level may map some modules with the platform's cells alone (synth_platform_modules, with the platform's list
+# in platform_dont_use), as every module is mapped when the level sets nothing.
+if {[info exists synth_platform_modules]} {
+  set platform_dont_use_args {}
+  foreach pattern $platform_dont_use {
+    lappend platform_dont_use_args -dont_use $pattern
+  }
+  abc -D $clock_period -constr $out_dir/abc.constr {*}$liberty_args {*}$platform_dont_use_args \
+    -script "+strash;dch;map,-B,0.9,-D,$clock_period;topo;stime,-c;buffer,-c;upsize,-c,-D,$clock_period;dnsize,-c,-D,$clock_period" \
+    {*}$synth_platform_modules
+}
+
 # No adder map: arithmetic goes to ABC with the rest and is mapped for delay at the core period.
 abc -D $clock_period -constr $out_dir/abc.constr {*}$liberty_args {*}$main_dont_use_args -script $main_script
 

@@ -10,9 +10,15 @@ set clock_period 888.9
 # gates to their SLVT twins and to other sizes: with them barred there, repair could not take an xp gate to its SLVT
 # twin, and the top's tree stage read -76.6 ps on paths of RVT xp gates (run record 28). The hold buffers (HB) stay
 # barred.
+set platform_dont_use $dont_use
 set synth_dont_use [lsearch -all -inline -not -exact $dont_use {*xp*_ASAP7*}]
 set synth_abc_sizing 0
 set dont_use [concat $synth_dont_use {HB*_ASAP7*}]
+# The clock mux keeps the platform's cells: the tree stage takes its output cell to the x2 SLVT twin, which an xp gate
+# lacks. Mapped to OAI21xp33 it was not swapped, and at SS the channels' clock feeds came 32 ps later and the top's
+# registers 25 ps later; global routing then failed beside channel 0 among the PHY inputs' hold buffers (run record
+# 28). The level's own list is kept as platform_dont_use for this mapping.
+set synth_platform_modules {vmb_clock_mux*}
 
 # ROUTED CHANNEL VIEWS AND SLVT CELLS
 # Synthesis maps to LVT and RVT alone. From placement on, timing repair may also swap cells on failing paths to their
