@@ -90,6 +90,31 @@ holds 255 hold buffers beside the 99 PHY port buffers, against 47 on 428e5f7's t
 gained cells too (the top's cells at y < 20 um: 3,158 on 428e5f7's top, 3,982 here).
 The channels' clock pins arrive about 10 ps later at FF on this tree (ch0_phy_tx_data[10] in the hold stage's report:
 clock path 256.1 ps against 246.3), which the PHY receive inputs, at 0 ps of external hold, must meet with more
-delay in front of the channel. Not yet done: the mend. The channels' clock target against the top's tree, and where
-those hold buffers may stand, are the places to look. Detailed routing, the ECO stages and sign-off of ad5c6a7 have
-not run.
+delay in front of the channel. 
+The clock mux
+-------------
+
+The later clock came from the clock mux. cae357c mapped it, like the rest of the top, with xp gates allowed, and its
+output cell became OAI21xp33 (AO21x1 at 428e5f7). The tree stage takes that cell to its x2 SLVT twin by name
+(x1 to x2), which an xp gate does not match, so the weak gate drove the source buffer. At the tree stage (SS) the
+channels' clock feeds arrived at 184.3 ps against 152.1 on 428e5f7's top, and the top's registers at 310.2 ps mean
+against 285.7.
+
+6df1064 maps the clock mux first, with the platform's list (kept as platform_dont_use, since the level's own list
+now frees the xp gates), and it maps again to INVx1, AND2x2 and AO21x1. Synthesis: 19,437.8 um2 with the SRAMs, the
+channel's netlist byte-identical; floorplan 56.4%. The top run again from synthesis, in the same cache:
+
+============================================ =====================================================================
+Stage                                        Result
+============================================ =====================================================================
+placement                                    -6.8 ps (g_port[3].u_request_queue to g_bank[7].u_bank_pair), 90,818
+                                             cells, 10,640.4 um2, SLVT 2.6%
+tree stage                                   +7.9 ps, 0 failing; channel feeds at 139.3 to 149.9 ps against a
+                                             target of 139.4, registers at 291.7 ps mean
+hold stage                                   1,204 hold buffers, hold +7.6 ps; 9 of them in x < 50 um, y < 20 um
+global route                                 0 overflow, 901,424 um of wire; setup +1.8 ps (u_replay_control to
+                                             g_port[2].u_request_queue), hold +20.1 ps at SS after its repair
+============================================ =====================================================================
+
+428e5f7's top read -6.3 ps at the same stage. Detailed routing, the ECO stages and sign-off of 6df1064 have not run;
+the run that closes the layout is one ``make signoff`` of it from a clean checkout with an empty cache.

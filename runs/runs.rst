@@ -120,4 +120,7 @@ top tree, xp free later       5339820  clock tree   +9.5   0.0        -    -    
 top grt, xp free later        5339820  global route -      -          -    992      -   -          28
 top place, xp, sized requests 5339820  placement    -1.9   -          -    -        -   10,710 um2 28
 top tree, xp, sized requests  5339820  clock tree   -10.4  -18.7      -    -        -   -          28
+top place, clock mux mended   5339820  placement    -6.8   -          -    -        -   10,640 um2 28
+top tree, clock mux mended    5339820  clock tree   +7.9   0.0        -    -        -   -          28
+top grt, clock mux mended     5339820  global route +1.8   -          +20  0        -   -          28
 ============================= ======== ============ ====== ========== ==== ======== === ========== ======

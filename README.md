@@ -49,16 +49,17 @@ record 26 (inputs of the same content). It is not a run from a clean checkout wi
   sign-off's rtl check passes (6 of 6 items), where on the layout of record's synthesized top it fails as in sign-off
   (run record 27).
 - The top's logic may map to the kit's xp gates, and outside the late modules ABC leaves buffering and sizing to
-  placement (cae357c); the stages after synthesis may use those gates too, hold buffers aside (ad5c6a7). The top's
-  own cells on the floorplan went from 11,542.2 to 9,634.0 um2, and its utilization from 61.6% to 56.4% (run record
-  28).
+  placement (cae357c); the stages after synthesis may use those gates too, hold buffers aside (ad5c6a7); the clock
+  mux keeps the platform's cells (6df1064). The top's own cells on the floorplan went from 11,542.2 to 9,634.0 um2,
+  and its utilization from 61.6% to 56.4% (run record 28).
 
 `make signoff` from a clean checkout of cae357c with an empty cache gave **SIGNOFF PASS at vmb_channel** (27 passed;
 setup +42.8 ps, hold +3.1 ps, 3.11 mW; runs/signoff.csv's channel rows). Its top read -76.6 ps at the tree stage and
-was stopped during global routing; ad5c6a7 mends that timing's cause (run record 28). With ad5c6a7's settings, in a cache holding
-that run's channel, the top read -1.0 ps at placement and +9.5 ps at the tree stage, and its **global route failed
-with 992 overflows**, all beside channel 0's southwest corner, among hold buffers on the PHY receive inputs (run
-record 28). Its detailed routing, ECO stages and sign-off have not run.
+was stopped during global routing; ad5c6a7 mends that timing's cause (run record 28). With ad5c6a7's settings the top's global route
+failed with 992 overflows beside channel 0, since the clock mux, mapped to an xp gate, made the whole clock late.
+With this commit's flow, in a cache holding the clean run's channel, the top read -6.8 ps at placement, +7.9 ps at
+the tree stage and **+1.8 ps with 0 overflow at global route** (hold +20.1 ps; run record 28). **Its detailed
+routing, ECO stages and sign-off have not run**, so the top is not laid out with this commit's flow.
 
 ## Targets and results
 
@@ -88,7 +89,7 @@ the same outputs. SS is the kit's slow corner.
 | Crossing registers, every pair | 100 ps | worst pair 29.8 ps (SS), 26.0 ps (FF) over 64,456 pairs a corner (runs/crossing_registers.rst) |
 | Paths between ratios | met | worst setup +16.2 ps, worst hold +8.3 ps, flat at SS and FF (doc/exceptions.rst) |
 | Flat timing, both modes, SS and FF | met | met: func setup +7.7 ps (SS), func hold +4.2 ps (FF), shift hold +0.7 ps (FF) |
-| Utilization | 56% top, 62% channel | **61.6%** top (a miss), 61.7% channel; 56.4% top on the floorplan of cae357c and ad5c6a7 (scripts/utilization.py passes; not laid out to sign-off) |
+| Utilization | 56% top, 62% channel | **61.6%** top (a miss), 61.7% channel; 56.4% top on this commit's floorplan (scripts/utilization.py passes; not laid out to sign-off) |
 | Layers | channel M1 to M6, top M1 to M7 | sign-off's routing check passes at both levels; no net above M7 at the top |
 | Testbench, gate level | passes | bench, coverage, mutants and gatesim pass at both levels |
 
@@ -122,10 +123,8 @@ Open:
   no flip-flop as in the RTL, so the check paired registers by function; on that netlist alone it fails the same way,
   and on this commit's synthesis, which names them, it passes (run record 27). The top has not been laid out with
   this synthesis, so the check has not passed on a top layout.
-- **The top's global route fails on this commit's flow**: 992 overflows in the corner southwest of channel 0 and the
-  band under it, where 255 hold buffers on the PHY receive inputs stand against 47 on 428e5f7's top; the channels'
-  clock pins arrive about 10 ps later on this tree (run record 28). Not yet mended.
-- The next layout of the top must take this commit's flow, and it must run from a clean checkout with an empty cache.
+- The top with this commit's flow has run to global route only (+1.8 ps, 0 overflow). The next layout must take it
+  to sign-off in one `make signoff` from a clean checkout with an empty cache.
 - **The top's utilization** in the layout of record is 61.6% against 56% (scripts/utilization.py, failing). This
   commit's flow gives 56.4% on the floorplan in the same outline (run record 28), which no sign-off run has yet taken
   to GDS.
@@ -157,7 +156,7 @@ with the flow's constraint checks, `signoff run --only lock,design,bench,coverag
 --early` on both levels, and the floorplan and scan target checks with their failing cases. `.ci/run` with an empty
 HOME passed on clean checkouts of e070089 (17.4 minutes, with top flows sharing the machine), 4707b1c, 0947b1b,
 fbbde57 (14.1 minutes), 6b03eb3 (16.6 minutes, beside the top's ECO stage), b4de153 (14.0 minutes), 688cc72 (16.3
-minutes) and cae357c (26.2 minutes, beside the clean run's channel) and ad5c6a7 (18.0 minutes); later commits change documents only.
+minutes) and cae357c (26.2 minutes, beside the clean run's channel), ad5c6a7 (18.0 minutes) and 6df1064 (15.8 minutes, beside a top run); later commits change documents only.
 
 | Target | What it does |
 |---|---|
