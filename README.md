@@ -116,12 +116,14 @@ Closed:
 - The routed-database ECO's routing ends clean: a violation left after the router's repair steps returns with the
   signal nets of the cells within 2 um, and one on a cut layer gets an obstruction of its marker's size until the
   router is done (run record 27: 1 violation, then 0).
-- The channel: SIGNOFF PASS in run record 27.
+- The channel: SIGNOFF PASS in run record 27, and from a clean checkout of cae357c with an empty cache (run record
+  28; the channel's files are the same at this commit).
 
 Open:
 - **The top's rtl check fails in the layout of record** on lf_req_ready's next state. Its synthesized netlist named
   no flip-flop as in the RTL, so the check paired registers by function; on that netlist alone it fails the same way,
-  and on this commit's synthesis, which names them, it passes (run record 27). The top has not been laid out with
+  and on 428e5f7's synthesized top, which names them as this commit's does, it passes (run record 27); it has not run on
+  this commit's netlist. The top has not been laid out with
   this synthesis, so the check has not passed on a top layout.
 - The top with this commit's flow has run to global route only (+1.8 ps, 0 overflow). The next layout must take it
   to sign-off in one `make signoff` from a clean checkout with an empty cache.
