@@ -117,7 +117,7 @@ Closed:
   signal nets of the cells within 2 um, and one on a cut layer gets an obstruction of its marker's size until the
   router is done (run record 27: 1 violation, then 0).
 - The channel: SIGNOFF PASS in run record 27, and from a clean checkout of cae357c with an empty cache (run record
-  28; the channel's files are the same at this commit).
+  28; at this commit the channel's synthesized netlist is byte-identical).
 
 Open:
 - **The top's rtl check fails in the layout of record** on lf_req_ready's next state. Its synthesized netlist named
